@@ -12,7 +12,7 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = ROOT / "build" / "tests"
+BUILD = Path(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")).resolve()
 CORES = 15
 
 # PARTS BUILT LATER
