@@ -111,7 +111,8 @@ One decoded frame per packet, good or failed.
    * - 16
      - 1
      - status: bit 0 FCS good, bit 1 holdover, bit 2 antenna A used, bit 3
-       antenna B used
+       antenna B used, bits 5:4 path (0 both antennas, 1 A alone, 2 B
+       alone)
    * - 17
      - 1
      - channel map entry, 0 to 15
@@ -162,7 +163,8 @@ of the group has its own run with the same burst number and start.
    * - 16
      - 1
      - flags: bit 0 first packet of the burst, bit 1 last packet, bit 2
-       holdover, bit 3 antenna A up, bit 4 antenna B up
+       holdover, bit 3 antenna A up, bit 4 antenna B up, bit 5 cut by a map
+       write
    * - 17
      - 1
      - channel map entry
@@ -602,6 +604,11 @@ Mixer and noise floors (dsp)
      - RO
      - 0
      - bit 0 antenna A chain valid, bit 1 antenna B chain valid
+   * - 0x0510
+     - ``JOB_FIFO_DROPS``
+     - RO
+     - 0
+     - jobs dropped because the job FIFO was full
    * - ``0x0800 + 2*s``
      - ``NF_LOW``
      - RW
@@ -645,8 +652,55 @@ Detector (det_clk)
      - RO
      - 0
      - jobs dropped because their start was overwritten
+   * - 0x1012
+     - ``CORRELATION_THRESHOLD``
+     - RW
+     - 0x0000_0064
+     - 7:0 least ``|corr|`` of a training peak, out of 167
+   * - 0x1013
+     - ``JOBS``
+     - RO
+     - 0
+     - AIS jobs given a context
+   * - 0x1014
+     - ``FRAMES_GOOD``
+     - RO
+     - 0
+     - message packets with a good FCS
+   * - 0x1015
+     - ``FRAMES_FAILED``
+     - RO
+     - 0
+     - message packets with a failed frame
+   * - 0x1016
+     - ``CUT_JOBS``
+     - RO
+     - 0
+     - AIS and IQ jobs ended by a map mark
+   * - 0x1017
+     - ``NO_FLAG``
+     - RO
+     - 0
+     - AIS jobs ended with no start flag on any path
+   * - 0x1018
+     - ``CONTEXTS``
+     - RO
+     - 0
+     - 31:24 most busy contexts of engine 1 since the last read, 23:16 the
+       same for engine 0, 12:8 busy contexts of engine 1, 4:0 of engine 0
+   * - 0x1019
+     - ``IQ_JOBS``
+     - RO
+     - 0
+     - IQ jobs started
 
-A map write applies to jobs opened after it. Running jobs keep their entry.
+Counters wrap at 2^32. The dsp domain keeps a copy of ``MAP``,
+``ENERGY_THRESHOLD`` and ``CORRELATION_THRESHOLD`` for burst detection,
+which a det reset returns to these reset values.
+
+A map write applies to jobs opened after it. It marks the entry's rings
+for one frame, and a job that meets the mark ends as cut: a message is not
+reported and an IQ burst ends with a packet that has the cut flag.
 
 Ethernet (eth_tx_clk)
 ~~~~~~~~~~~~~~~~~~~~~

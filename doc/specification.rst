@@ -318,65 +318,67 @@ because a shift chosen from a quiet channel's floor leaves a burst above
 -12 dBFS to clip, while a shift per sample stores every sample below
 -24 dBFS exactly and larger ones to 15 bits.
 
-The count of frames written crosses to det_clk as a 16-bit Gray count. A
-context may read a frame while fewer than 1,008 newer frames have been
-written. The 16 frames of guard cover the crossing and the read pipeline.
+The count of frames written crosses to det_clk as a 24-bit Gray count, the
+width of the frame tag, because time stamps need the whole frame number and
+16 bits would wrap every 1.3 s. A context may read a frame while fewer than
+1,008 newer frames have been written. The 16 frames of guard cover the crossing and the read pipeline.
 A dsp datapath reset invalidates every ring.
 
 Burst detection
 ---------------
 
-Burst detection runs in dsp_clk on the 32 mapped streams, with each
-stream's noise floor from the statistics unit. A group of up to four
-adjacent entries has one energy detector on its summed power. The detector
-compares the power summed over 8 frames with eight times the summed floor
-scaled by ``ENERGY_THRESHOLD``. On AIS entries a correlator matches the
-frequency discriminator output against the 24-bit training sequence and
-start flag as transmitted after NRZI and GMSK, at 5.2083 samples per bit.
+Burst detection runs in dsp_clk on the 32 mapped streams. A group of up to
+four adjacent entries has one energy detector on its summed power, which
+compares the power summed over 8 frames with eight times the group's
+summed floor scaled by ``ENERGY_THRESHOLD``. On AIS entries a correlator
+matches the sign of the one-symbol phase change against the 24-bit training
+sequence and start flag as transmitted after NRZI and GMSK, at 5.2083
+samples per bit. The arithmetic, the event rules and the job record are
+in *Unit interfaces and arithmetic*, receive side.
 
 A detection on either antenna opens one job, and a detection on the other
 antenna within 6 frames of it joins the same job. The start of an AIS job
-lies 40 bits (209 frames) before the correlation peak, and that of an
-energy job 8 frames before the rise. An antenna that is down, or that has
-not yet had one whole slot of valid statistics since it came back, opens
-no job. The map and ``ENERGY_THRESHOLD`` are det_clk registers, so the dsp
-side keeps a copy of each that it loads when the bus completes a write to
-them without error, and clears when the det domain enters reset.
+opened by the correlator lies 40 bits (209 frames) before the correlation
+peak, and that of an energy job 8 frames before the rise. An antenna that
+is down, or that has not yet had one whole slot of valid statistics since
+it came back, opens no job. The map and the two thresholds are det_clk
+registers, so the dsp side keeps a copy of each that it loads when the bus
+completes a write to them without error, and returns to their reset values
+while the det domain is in reset (RX-5).
 
-A job is one 64-bit word in the job FIFO:
+The detector keeps its own floor for each mapped stream, taken from the
+least eight-frame power of each slot. This replaces the statistics unit's
+floor, because under full load every 64-frame block of a slot holds signal
+and that floor climbs to the burst level (RX-1), while the gap between two
+slot-synchronous AIS bursts still holds many quiet eight-frame windows.
 
-.. list-table::
-   :header-rows: 1
+The correlator works on the sign of ``Im(x[n] conj(x[n - 5]))`` rather than
+on a one-sample discriminator. At the sensitivity level the one-sample sign
+agrees with the template only about 62 % of the time and the correlation
+would rarely pass its threshold, while over one symbol the phase step of
+about 63 degrees stands well above the noise. Energy opens the job for
+most AIS bursts, and the correlator finds the training of a burst that
+starts while the channel is already busy.
 
-   * - Bits
-     - Field
-   * - 63
-     - record start mark, always 1
-   * - 62:60
-     - reserved, 0
-   * - 59:56
-     - map entry (the first entry of its group)
-   * - 55:54
-     - kind: 1 AIS decode, 2 IQ export
-   * - 53:52
-     - antennas that detected, bit 0 A, bit 1 B
-   * - 51:36
-     - start frame, low 16 bits
-   * - 35:32
-     - reserved, 0
-   * - 31:16
-     - ``f16`` of antenna B's noise floor for the entry
-   * - 15:0
-     - ``f16`` of antenna A's noise floor for the entry
+Carrier offsets of up to +/-1 kHz are within the specification's range. The
+AIS transmitter tolerance is +/-500 Hz, and the margin covers the reference
+of an older transmitter.
 
 Scheduler and detector engines
 ------------------------------
 
-Two engines in det_clk hold 16 contexts each. The scheduler gives the
-oldest job a free context, in the engine with fewer busy contexts (engine 0
-on a tie). A job whose start frame is no longer readable when a context
-frees is dropped and counted in ``DROPPED_JOBS``, and so is a job that finds
-the job FIFO full. With a burst in every mapped channel of both antennas in
+Two engines in det_clk hold 16 contexts each for AIS decoding. The
+scheduler gives the oldest AIS job a free context, in the engine with fewer
+busy contexts (engine 0 on a tie). A job whose start frame is no longer
+readable when a context frees is dropped and counted in ``DROPPED_JOBS``. A
+job that finds the job FIFO full is dropped in the dsp domain and counted in
+``JOB_FIFO_DROPS``, because the count has to be kept where the drop
+happens. A dropped burst is either of the two.
+
+IQ jobs take no context. The IQ exporter keeps one export state for each
+map entry, because an IQ copy needs no state per sample beyond its
+position, and with every entry exporting at once IQ jobs would otherwise
+hold 16 of the 32 contexts. With a burst in every mapped channel of both antennas in
 every slot, at most 16 jobs open per slot, and a context is held for its
 burst plus at most the 20.48 ms of ring it starts behind, so no more than
 two contexts per entry are busy at once, 32 in all. A job may wait up to
@@ -395,14 +397,21 @@ Per context, an engine:
   training correlation;
 * interpolates each antenna to one sample per symbol and forms its
   one-symbol product ``x[k] * conj(x[k - 1])``;
-* divides each antenna's product by that entry's noise floor from the job
-  word (the ``f16`` code taken to 8 significant bits, a floor of zero read as
-  one) and adds the products of the antennas that are up;
+* scales each antenna's samples by the inverse square root of that entry's
+  floor from the job word (the ``f16`` code taken to 8 or 9 significant
+  bits, a floor of zero read as one), so that the sum of the antennas'
+  products divides each by its own floor;
 * removes the carrier offset estimated over the training sequence and runs
   a Viterbi equaliser of at least 4 states for the GMSK intersymbol
   interference;
 * undoes NRZI, finds the flags, removes stuffed bits and checks the frame
   check sequence.
+
+Each context runs three paths through its own add-compare-select
+recursion: the weighted sum of both antennas, antenna A alone and antenna B
+alone. It reports every distinct frame that passes its check, so that two
+bursts colliding from different sectors (ship X strong on A, ship Y strong
+on B) are both decoded where the sum alone would lose both (RX-3).
 
 Dividing by the floor before adding replaces the plan's plain sum, because
 the plain sum weights each antenna by its signal power. With antenna B
@@ -416,9 +425,11 @@ flight. With one context active the engine waits for the loop rather than
 shortening it. A sample whose ring shift code is 15 removes that antenna
 from the context's sum from that sample on.
 
-A context is released when its frame has been reported, when no start flag
-appears within 16 symbols of the expected position, or when no end flag
-appears within 1,280 bits (5 slots).
+A context is released when its frames have been reported, when no start
+flag appears within 16 symbols of the expected position on any path, or
+when no end flag appears within 1,280 bits (5 slots). A context that reads
+a map mark (ring shift code 14) ends at once and counts the job in
+``CUT_JOBS``, so no part of the new bin is attributed to it (RX-4).
 
 Framing
 ~~~~~~~
@@ -442,13 +453,16 @@ that is released or reset with a packet half written abandons it.
 IQ export
 ~~~~~~~~~
 
-An IQ context copies both antennas' samples of every entry of its group
+The IQ exporter copies both antennas' samples of every entry of its group
 from the job's start frame, until the group's power summed over 8 frames
 falls below the detector's threshold, or for at most 5 slots (6,667
-frames). Packets carry up to 232 samples of one entry. The exponent of each
+frames). The burst detector sends the frame of that fall as an end record
+through the job FIFO, so the summed floor of the group never has to reach
+det_clk (RX-2), and the exporter stays 32 frames behind the newest frame so
+that the end record is in before it reads past the fall. Packets carry up to 232 samples of one entry. The exponent of each
 antenna is the smallest ``e`` for which every sample of the packet fits 12
 bits, with ``I = sat12(rnd(i, e))`` (``i`` itself for ``e = 0``) and ``i`` the
-22-bit value rebuilt from the ring. The context reads each packet's samples
+22-bit value rebuilt from the ring. The exporter reads each packet's samples
 twice, first for the exponents.
 
 Host port and export budget
@@ -500,8 +514,12 @@ Buffers
        restart.
    * - Job FIFO
      - dsp_clk to det_clk
-     - 32 x 64, LUT RAM
-     - A full FIFO drops the job and counts it.
+     - 32 x 65, LUT RAM
+     - A full FIFO drops the job and counts it in ``JOB_FIFO_DROPS``.
+   * - Pulse records
+     - dsp_clk to det_clk
+     - 65 bits, request and acknowledge toggles
+     - The newest record is held while its toggle crosses.
    * - Rings
      - dsp_clk to det_clk
      - 32 x 1,024 x 36, 64 EBR

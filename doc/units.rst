@@ -313,6 +313,431 @@ after a dsp reset, and a preload access in that time is answered with
 ``err``. A preload write that meets the same stream's slot-end update takes
 effect after it.
 
+Receive side
+------------
+
+The receive side starts at the two channelizer streams and ends at the
+export stream of the host port. Ring writer, burst detector and job FIFO
+write side run on dsp_clk, everything after the job FIFO and the ring read
+ports on det_clk. All frame numbers on this side are 24-bit frame tags and
+are compared modulo ``2**24`` (or ``2**16`` where a field has 16 bits).
+Three constants of the engine are set from the floating-point model
+(``C_T``, ``C_A``, ``R_HI`` and ``R_LO`` below) and written here once.
+
+Map copy
+~~~~~~~~
+
+A map entry is the 14-bit register value ``{type[1:0], group[1:0], 1'b0,
+bin[8:0]}`` (*Host interface*, detector). Type 0 is off, 1 AIS decode, 2 IQ
+export. Entry ``e`` heads a group when its type is not 0 and it lies in no
+earlier head's group. A head of type 2 with group field ``g`` covers entries
+``e`` to ``min(e + g, 15)``, whose own type and group fields are then
+ignored. A head of type 1 always covers its own entry only.
+
+The dsp domain keeps a copy of the map, ``ENERGY_THRESHOLD`` and
+``CORRELATION_THRESHOLD``. It loads a copy when the register bus completes
+a write to that register without ``err``, and loads the registers' reset
+values while the det domain is in reset.
+
+Ring writer
+~~~~~~~~~~~
+
+For every frame ``f``, the writer captures the channel sample of each
+entry's bin from both channelizer streams. Several entries may name the
+same bin, and each of them is written. After the last bin of frame ``f`` of
+antenna B it writes the 32 ring words of frame ``f`` and presents each on
+its output stream, in the order entry 0 A, entry 0 B, entry 1 A, and so on.
+A ring word is ``{s[3:0], I[15:0], Q[15:0]}``:
+
+* ``s = 15``, ``I = Q = 0`` when the stream's ``up`` is 0;
+* ``s = 14``, ``I = Q = 0`` for both antennas of entry ``e`` in the first
+  frame written after the dsp copy of entry ``e`` changed (map mark);
+* otherwise ``s`` is the least value in ``0..6`` for which ``rnd(i, s)``
+  and ``rnd(q, s)`` both lie in ``[-32768, 32767]`` (``i`` and ``q`` for
+  ``s = 0``), or 6 when none does, and ``I = sat16(rnd(i, s))``,
+  ``Q = sat16(rnd(q, s))``.
+
+Word ``(e, f)`` of antenna ``a`` is stored at address ``{e[3:0], f[9:0]}``
+of that antenna's ring. Once all 32 words of frame ``f`` are stored, the
+writer sets ``ring_frame = f + 1``, which crosses to det_clk as a 24-bit
+Gray count. In det_clk, frame ``g`` is readable while
+``(ring_frame - 1 - g) mod 2**24 < 1008``. A dsp datapath reset clears
+``ring_frame`` to 0, and the det side treats every frame as unreadable
+until the job FIFO's crossing reset has completed.
+
+.. list-table:: ``rings`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``a_valid``, ``a_bin``, ``a_i``, ``a_q``, ``a_frame``, ``a_first``, ``a_up``
+     - in
+     - 1, 9, 22, 22, 24, 1, 1
+     - dsp
+     - channelizer stream of antenna A; ``b_*`` likewise for B
+   * - ``map``
+     - in
+     - 16 x 14
+     - dsp
+     - dsp copy of the map
+   * - ``word_valid``, ``word_entry``, ``word_antenna``, ``word_frame``, ``word_data``, ``word_i``, ``word_q``
+     - out
+     - 1, 4, 1, 24, 36, 22, 22
+     - dsp
+     - every ring word as it is stored, with the channel sample it came from
+   * - ``rd_addr_a``, ``rd_addr_b``
+     - in
+     - 14
+     - det
+     - read address ``{entry, frame[9:0]}``
+   * - ``rd_data_a``, ``rd_data_b``
+     - out
+     - 36
+     - det
+     - ring word, two det_clk cycles after its address
+   * - ``ring_frame``
+     - out
+     - 24
+     - det
+     - ``ring_frame`` after the crossing
+
+Burst detector
+~~~~~~~~~~~~~~
+
+The detector works on the ring writer's output stream, once per frame for
+each of the 32 mapped streams, and keeps its own floor ``H`` for each of
+them.
+
+Power and floor. The power of a stream in frame ``f`` is ``p = i*i + q*q``
+of the channel sample (44 bits). ``E[f]`` is the sum of ``p`` over frames
+``f - 7`` to ``f`` (47 bits). Over each slot the detector keeps the least
+``E`` of the stream. At the end of the slot, when the antenna was up for the
+whole slot, ``m = min_E >> 3`` and::
+
+   d = m - H
+   H = m                       if H has not been set since the dsp reset
+   H = H + (d >>> 2)           if d < 0
+   H = H + ((d + 63) >>> 6)    otherwise
+
+Slots end as in the statistics unit, at the first word whose frame equals
+``slot_start[23:0]``. The least eight-frame power finds the gap between
+two slot-synchronous bursts, so ``H`` does not climb under full AIS load,
+where the statistics unit's block minimum does (RX-1).
+
+Antenna enable. An antenna opens no job while it is down, and again from
+the slot in which it comes back until the end of the first whole slot in
+which it is up. Its ``H`` is frozen while it is down.
+
+Energy. For a group with entries ``G`` and antenna ``a``, ``P_a[f]`` is the
+sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
+sum of their ``H``. The group is high on antenna ``a`` when::
+
+   P_a[f] * 256 >= 8 * F_a * ENERGY_THRESHOLD
+
+A rise is a frame in which an enabled antenna becomes high, a fall one in
+which the group stops being high on every antenna.
+
+Correlation. On type 1 entries, for each antenna,
+``c[f] = +1`` when ``Q_f * I_(f-5) - I_f * Q_(f-5) >= 0`` and ``-1``
+otherwise, from the 16-bit ring mantissas (a word with ``s >= 14`` counts
+as zero). Then::
+
+   corr[f] = sum_(k=0..166) t[k] * c[f - 166 + k]
+
+with the template ``t[k]`` of ``rtl/gen/ais_template.hex``, generated by
+``tools/gen_tables.py``: the sign of ``Im(y[k] * conj(y[k - 5]))`` for the
+noise-free GMSK envelope ``y`` of four training bits, the 24-bit training
+sequence and the start flag, NRZI from level 1, with sample 0 at the start
+of the first training bit and four training bits before it. A peak is a
+frame ``f`` with ``|corr[f]| >= CORRELATION_THRESHOLD``,
+``|corr[f]| >= |corr[f - 1]|`` and ``|corr[f]| > |corr[f + 1]|``, decided
+in frame ``f + 1``. After a peak the same stream reports no peak for 32
+frames.
+
+Jobs. An event is a rise (any group) or a peak (type 1) on an enabled
+antenna, with start frame ``f - 8`` for a rise in frame ``f`` and ``f - 209``
+for a peak at frame ``f``. An event that finds no job of its group opened in
+the last 6 frames opens one and sets its antenna bit, and an event within
+those 6 frames only sets its antenna bit. The job is written to the job
+FIFO 6 frames after it opened. On a type 1 group, events in the 300 frames
+after a job opened open no new job, because they belong to that burst. On a
+type 2 group a rise opens a job only when the group was not high on either
+antenna in the frame before, and the fall that follows writes an end record
+with the frame of the fall. A job written when the FIFO is full is dropped
+and counted in ``JOB_FIFO_DROPS``.
+
+Job record. One 64-bit word, with these fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - record start mark, 1
+   * - 62:60
+     - 0
+   * - 59:56
+     - map entry of the group head
+   * - 55:54
+     - kind: 1 AIS decode, 2 IQ export, 3 IQ end
+   * - 53:52
+     - antennas with an event, bit 0 A, bit 1 B (0 for an end record)
+   * - 51:36
+     - start frame, or the frame of the fall for an end record, low 16 bits
+   * - 35:34
+     - group size less one
+   * - 33
+     - 1 when a peak opened the job
+   * - 32
+     - 0
+   * - 31:16
+     - ``f16(H)`` of antenna B's stream of the head entry
+   * - 15:0
+     - ``f16(H)`` of antenna A's stream of the head entry
+
+.. list-table:: ``burst_detect`` ports (dsp_clk)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``word_*``
+     - in
+     -
+     - ring writer output stream
+   * - ``map``, ``energy_threshold``, ``correlation_threshold``
+     - in
+     - 16 x 14, 16, 16
+     - dsp copies
+   * - ``slot_start``
+     - in
+     - 32
+     - from the time base, as for the statistics unit
+   * - ``job_valid``, ``job_data``, ``job_full``
+     - out, out, in
+     - 1, 64, 1
+     - job FIFO write side; a job offered while ``job_full`` is dropped
+   * - ``fifo_drops``
+     - out
+     - 32
+     - ``JOB_FIFO_DROPS``
+
+Pulse records
+~~~~~~~~~~~~~
+
+At every change of the pulse count the dsp domain sends to det_clk the
+record ``{P[31:0], m_P[31:0], hold}``: the new pulse count, the pair count of
+its marker on the reference time line (``pair_count - time_pair`` in the
+cycle of the change) and 1 for a virtual pulse. det_clk keeps the newest two
+records. After a dsp reset it holds ``{0, 0, 1}`` as the newest and no
+older record.
+
+Time stamps. A time ``x = 24 F + r`` in 1/24 of a frame, with ``F`` the
+frame number modulo ``2**21`` and ``r`` in ``0..23``, is stamped from the
+newest record whose ``w = (2048 F - 14465 - m_P) mod 2**32`` is below
+``2**31``, or the older record when the newest fails that::
+
+   v        = 256 * w + floor(65536 * r / 3)     (mod 2**40)
+   pulse    = P
+   pair     = v >> 8
+   fraction = v & 255
+   hold     = hold of that record
+
+Scheduler
+~~~~~~~~~
+
+AIS jobs take contexts, IQ jobs go to the IQ exporter. The scheduler reads
+the job FIFO into a pending list of 32 jobs in arrival order, so that end
+records never wait behind a job. The 24-bit start is rebuilt as the frame
+at or before ``ring_frame - 1`` whose low 16 bits are the job's. A pending
+job whose start is no longer readable is dropped and counted in
+``DROPPED_JOBS``. When a context is free, the oldest pending AIS job takes
+it, in the engine with fewer busy contexts, engine 0 on a tie.
+
+Engine
+~~~~~~
+
+Each context decodes one AIS job through three paths: the floor-weighted
+sum of both antennas (path 0), antenna A alone (path 1) and antenna B alone
+(path 2). Frames are read from the rings. A context reads frame ``g`` only
+while it is readable, and waits otherwise.
+
+Sample scaling. For antenna ``a``, ``v`` is the value of the job's
+``f16(H)`` code (the mantissa placed back at its exponent, 1 when it is 0).
+With ``L = msb(v)``, ``e = 2 * floor((L - 7) / 2)`` and ``m = v >> e``
+(``v << -e`` when ``e < 0``), ``m`` lies in ``128..511`` and
+``G = round(2**16 / sqrt(m))`` (``rtl/gen/engine_gain.hex``). A ring word
+``{s, I, Q}`` with ``s <= 6`` gives::
+
+   y = sat18( rnd( I * G, 12 + e/2 + K - s ) )      likewise for Q
+
+where ``K`` is the context's extra shift below. A word with ``s = 15``
+gives 0 and drops the antenna from path 0 from that symbol on. A word with
+``s = 14`` ends the context as cut.
+
+Acquisition. With ``n0 = J + 42`` for the job's start frame ``J``, the
+context makes four passes over frames ``n0 - 1`` to ``n0 + 124``:
+
+1. ``M`` is the largest ``|I * G| >> (12 + e/2 - s)`` over both antennas'
+   I and Q, and ``K`` the least value ``>= 0`` with ``M >> K < 2**15``.
+   ``sd = max(0, 2 * msb(M >> K) - 14)``.
+2. ``disc[n] = sum_a (yq[n] * yi[n-1] - yi[n] * yq[n-1])`` over the
+   antennas that are up, ``dq[n] = sat18(rnd(disc[n], sd))`` (``disc`` when
+   ``sd = 0``), and::
+
+      S = sum_(j=0..124) dq[n0 + j] * (TC[j] - i TS[j])
+
+   with ``TC[j] = round(511 cos(2 pi 6 j / 125))`` and ``TS`` the sine
+   likewise. ``S`` is shifted right by ``max(0, msb(max(|Re S|, |Im S|)) -
+   18)`` and its angle ``A`` (16 bits a turn) taken by the CORDIC below.
+   The symbol grid is ``tau = ((((65536 - A) mod 65536) * 500) >> 16) +
+   C_T) mod 125``, and symbol ``k`` lies at ``t_k = 24 n0 + tau + 125 k``
+   in 1/24 of a frame.
+3. Symbol products (below) for ``k = 1..24`` give ``u_p = sum D_p[k]`` for
+   each path. ``su_p`` is the least shift with ``max(|Re u_p|, |Im u_p|)
+   >> su_p < 512`` and ``w_p = u_p >> su_p`` (both parts).
+4. ``z_p[k] = Im(D_p[k]) * Re(w_p) - Re(D_p[k]) * Im(w_p)`` for ``k =
+   1..24`` gives ``A_p = sum |z_p[k]|``, ``sz_p = max(0, msb(A_p) - 14)``
+   and ``S_p = ((A_p >> sz_p) * 683) >> 14``.
+
+CORDIC. With ``(X, Y)`` the shifted ``S``: when ``X < 0``, negate both
+and start at ``A = 32768``, else at 0. Then for ``i = 0..13``, when
+``Y >= 0``: ``X, Y, A = X + (Y >>> i), Y - (X >>> i), A + AT[i]``, else
+``X - (Y >>> i), Y + (X >>> i), A - AT[i]``, with ``AT[i] =
+round(65536 atan(2**-i) / (2 pi))`` and ``A`` kept modulo 65536.
+
+Symbol products. For ``t = t_k``, ``n = t div 24`` and ``r = t mod 24``,
+each antenna's sample at the symbol is::
+
+   x[k] = sat18( y[n] + rnd( (y[n+1] - y[n]) * F[r], 6 ) ),   F[r] = round(64 r / 24)
+
+and its product ``d[k] = x[k] * conj(x[k-1])`` rounded as
+``sat18(rnd(d, sd))`` per part. ``D_0`` is the sum over the antennas not
+dropped, ``D_1`` antenna A's and ``D_2`` antenna B's (19 bits). Each path's
+soft value is::
+
+   z_p[k] = sat14( rnd( Im(D_p[k]) Re(w_p) - Re(D_p[k]) Im(w_p), sz_p ) )
+
+Viterbi. Each path runs a four-state trellis from ``k = 1``, with states
+``s = 2 b(a_(k-1)) + b(a_k)``, ``b(+1) = 1``, ``b(-1) = 0``, metrics
+``M[s]`` of 24 bits starting at 0 and survivors ``V[s]`` of 16 bits starting
+at 0. For symbol ``k`` and each new state ``s' = 2 b(a_k) + b(a_(k+1))``, the
+two candidates ``s = 2 p + b(a_k)`` score::
+
+   M[s] + sign(a_k) * R(q) * z_p[k] - ((S_p * R(q)**2) >> 5)
+
+where ``q`` counts the neighbours ``a_(k-1)``, ``a_(k+1)`` equal to ``a_k``,
+``R(2) = R_HI``, ``R(1) = 16`` and ``R(0) = R_LO``. The larger score wins,
+``p = 0`` on a tie, ``M'[s']`` is the score and ``V'[s'] = ((V[s] << 1) |
+b(a_(k+1))) mod 2**16``. All four ``M'`` then have ``M'[0]`` subtracted.
+The decision on ``a_(k-14)`` is bit 15 of ``V'`` of the state with the
+largest ``M'``, the lowest index on a tie, and it is used from ``k = 15`` on.
+
+Deframing. Each path turns its decisions into bits, 1 where a decision
+equals the one before and 0 where it differs, numbering each bit by the
+symbol of its decision. The start flag is the first ``01111110`` whose
+first bit has a number in ``8..40``. With none by bit 47 the path ends
+without a frame. After the flag, each bit is handled in turn:
+
+* after five ones, a 0 is a stuffed bit and is removed;
+* after five ones, a 1 makes six. A 0 next ends the frame, and the last six
+  collected bits belong to the flag, so ``n`` is the count less six. A 1
+  next aborts the frame as failed;
+* otherwise the bit is collected.
+
+A frame fails when it is aborted, when more than 1,030 bits are collected,
+or when 1,280 bits pass after the start flag with no end. An ended frame is
+good when ``n >= 16`` and the ISO/IEC 3309 check (register preset to ones)
+over its ``n`` bits leaves ``0xF0B8``.
+
+Report. When all three paths have ended, the context reports each good
+frame in path order, except one whose ``n`` and last 16 bits equal those of
+a frame it has already reported. With no good frame it reports path 0's
+failed frame, or else the first of paths 1 and 2 that found a start flag,
+and with no start flag on any path it reports nothing and counts
+``NO_FLAG``. The arrival of a frame is the time stamp of
+``t_(k_f) - 125 - C_A``, with ``k_f`` the number of the flag's first bit.
+A cut context reports nothing and counts ``CUT_JOBS``.
+
+Constants: ``C_T = ?``, ``C_A = ?``, ``R_HI = ?``, ``R_LO = ?`` (set from the
+floating-point model; ``rtl/det/det_pkg.sv`` and ``model/cpp/rx_const.h``
+carry the same values).
+
+Per-symbol values. The bit-exact model gives, for every context and
+symbol, ``x[k]`` of each antenna, ``D_p[k]``, ``z_p[k]``, the four ``M'``
+and the decision of each path, and for each context ``K``, ``sd``, ``A``,
+``tau``, ``w_p``, ``sz_p`` and ``S_p``. The engine testbench compares them
+one for one.
+
+IQ exporter
+~~~~~~~~~~~
+
+The IQ exporter keeps one export state for each map entry and takes IQ jobs
+and end records from the scheduler. It copies frames ``J`` to ``E`` of every
+entry of the group, with ``E`` the end record's frame or ``J + 6666``,
+whichever comes first, and it stops before a frame that carries the map
+mark. It reads a frame only once it is 32 frames older than the newest
+readable frame, so that the end record has arrived. A second job for a
+group waits until the first has ended.
+
+Frames go out in blocks of 232, the last one shorter. For each block and
+each entry of the group in order, one packet is written. Per antenna the
+exponent ``e`` is the least value for which ``rnd(v, e)`` fits 12 bits for
+the I and Q of every sample of that antenna in the packet, with ``v = I <<
+s`` (0 for ``s >= 14``), and the sample goes out as ``sat12(rnd(v, e))``
+(``v`` when ``e = 0``). Each packet's samples are therefore read twice.
+
+Export packets
+~~~~~~~~~~~~~~
+
+Engines and the IQ exporter write whole packets into the export queue in
+the host port's export format (*Host interface*, host port ports), one
+packet at a time. Body words carry bytes in network order, the first byte
+in bits 31:24. A writer is granted the queue only when the queue has room
+for its whole packet.
+
+A message packet is the descriptor ``{8'd1, 8'd0, words}``, the header words
+``pulse`` and ``pair`` of the arrival, then::
+
+   {status[7:0], entry[7:0], 7'd0, bin[8:0]}
+   pulse
+   pair
+   {fraction[7:0], 8'd0, n[15:0]}
+   32'd0                                 (level, carrier offset)
+   ceil(n / 32) words of bits, first bit in bit 31
+
+with status bit 0 good, 1 holdover, 2 antenna A used, 3 antenna B used and
+bits 5:4 the path. An IQ packet is the descriptor ``{8'd2, 8'd0, words}``,
+the first sample's ``pulse`` and ``pair``, then::
+
+   {flags[7:0], entry[7:0], 7'd0, bin[8:0]}
+   {burst[15:0], index[15:0]}
+   pulse
+   pair
+   {ea[7:0], eb[7:0], m[15:0]}
+   ceil(6m / 4) words of samples, three bytes per antenna and sample
+
+with flags bit 0 first, 1 last, 2 holdover, 3 antenna A up (no sample of A
+with ``s = 15``), 4 antenna B up, 5 cut. The time of frame ``g``'s sample is
+the stamp of ``x = 24 g``. A message's antenna ``a`` is used when its path
+includes ``a`` and ``a`` was not dropped before the start flag.
+
+Export queue
+~~~~~~~~~~~~
+
+The export queue is 2,048 words of 36 bits in block RAM, written on det_clk
+and read on eth_tx_clk through the host port's ``export_*`` stream. Bit 32
+marks a descriptor and bit 33 the last word. The read pointer crosses as
+Gray code. The write side publishes its pointer only after a packet's last
+word, so the reader never sees part of a packet. A det or eth_tx reset
+resets both ends through the crossing reset, and the packet being written
+is abandoned.
+
 Register bus
 ------------
 
