@@ -727,6 +727,78 @@ with ``s = 15``), 4 antenna B up, 5 cut. The time of frame ``g``'s sample is
 the stamp of ``x = 24 g``. A message's antenna ``a`` is used when its path
 includes ``a`` and ``a`` was not dropped before the start flag.
 
+Receive-side blocks
+~~~~~~~~~~~~~~~~~~~
+
+The dsp-side blocks sit in ``rtl/rings`` and the det-side blocks in
+``rtl/det``, under one ``det_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``rings``
+     - dsp, det
+     - ring writer, 64 EBR, ``ring_frame`` crossing
+   * - ``burst_detect``
+     - dsp
+     - floors, energy, correlator, events, job records
+   * - ``job_fifo``
+     - dsp, det
+     - 32 x 65 crossing FIFO with start marks and the crossing reset
+   * - ``pulse_cross``
+     - dsp, det
+     - pulse records into det_clk
+   * - ``det_top``
+     - det, eth_tx
+     - scheduler, two engines, IQ exporter, export writer and queue, detector registers
+
+.. list-table:: ``det_top`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - 1
+     -
+     - det_clk and the det domain reset
+   * - ``job_valid``, ``job_data``, ``job_ready``
+     - in, in, out
+     - 1, 64, 1
+     - det
+     - job FIFO read side, start-marked records only
+   * - ``rd_addr_a``, ``rd_addr_b``, ``rd_data_a``, ``rd_data_b``, ``ring_frame``, ``ring_ok``
+     - out, out, in, in, in, in
+     - 14, 14, 36, 36, 24, 1
+     - det
+     - ring read ports; ``ring_ok`` is 0 while the job FIFO's crossing reset runs
+   * - ``pulse_new``, ``pulse_old``, ``pulse_old_valid``
+     - in
+     - 65, 65, 1
+     - det
+     - newest two pulse records ``{P, m_P, hold}``
+   * - ``bus_req``, ``bus_addr``, ``bus_write``, ``bus_wdata``, ``bus_ack``, ``bus_rdata``, ``bus_err``
+     - in, in, in, in, out, out, out
+     - 1, 16, 1, 32, 1, 32, 1
+     - det
+     - far side of the det register bridge
+   * - ``eth_tx_clk``, ``eth_tx_rst``
+     - in
+     - 1
+     -
+     - export queue read clock and reset
+   * - ``export_valid``, ``export_ready``, ``export_data``, ``export_last``
+     - out, in, out, out
+     - 1, 1, 32, 1
+     - eth_tx
+     - to the host port
+
 Export queue
 ~~~~~~~~~~~~
 
