@@ -267,6 +267,39 @@ module test_reg_bridge;
     executed_before = a_executed;
     expect_read(16'h0109, executed_before + 1, "after a far reset");
 
+    // far reset once the answer's toggle has reached the master's first
+    // synchronizer flop, on both toggle levels: the executed read must
+    // still return its data
+    for (int round = 0; round < 2; round++) begin
+      executed_before = a_executed;
+      fork
+        access(16'h010B, 0, 0, timeout_limit);
+        begin
+          @(posedge m_clk);
+          while (!(u_bridge_a.busy && u_bridge_a.issued &&
+                   u_bridge_a.ack_sync[0] == u_bridge_a.req_toggle))
+            @(posedge m_clk);
+          #1 a_rst = 1;
+          repeat (3) @(posedge m_clk);
+          #1 a_down = 1;
+        end
+      join
+      if (a_executed != executed_before + 1)
+        fail("answer capture: the read did not execute exactly once");
+      else if (got_err)
+        fail($sformatf("answer capture: far reset after the answer crossed turned read %0d into err",
+                       round));
+      else if (got_rdata !== {16'h010B, 16'(executed_before + 1)})
+        fail($sformatf("answer capture: read %0d returned %h", round, got_rdata));
+      repeat (10) @(posedge a_clk);
+      a_rst = 0;
+      repeat (10) @(posedge a_clk);
+      a_down = 0;
+      repeat (10) @(posedge m_clk);
+      executed_before = a_executed;
+      expect_read(16'h010C, executed_before + 1, "after the answer capture case");
+    end
+
     // an access in each of the first cycles after the far reset ends: err
     // while the release has not crossed, the right data once it has
     for (int offset = 0; offset < 10; offset++) begin
