@@ -115,12 +115,11 @@ def main():
             problems.append("log: " + line.strip())
     problems += floorplan_problems(args.folder)
 
-    # The timing analyser prints hold paths only when it finds one, and no
-    # bad case has yet shown that it finds one on this device.
+    # The timing analyser prints hold paths only when it finds one
+    # (tests/tools/test_hold_check.py shows it finding one on this device).
     hold_lines = [line for line in log_text.splitlines() if "Hold/min time violation" in line]
     problems += ["log: " + line.strip() for line in hold_lines]
-    print(f"hold: {len(hold_lines)} hold or min-time violation lines in the log "
-          "(the analyser's hold check is not shown to work on this device)")
+    print(f"hold: {len(hold_lines)} hold or min-time violation lines in the log")
 
     for problem in problems:
         print(f"pnr_check: {problem}")
