@@ -5,8 +5,9 @@ Before design work we worked concrete cases through the plan (rates,
 buffer depths, clock crossings, resources and pins) and recomputed its
 budgets. A second pass over the fixed plan gave six more cases (SR-a to
 SR-f), and working the specification's figures and the first model runs
-gave DR-12 to DR-20. Every row holds a fault shown by its failing case. A
-row stays open until the test or run named for it exists and passes.
+gave DR-12 to DR-20, and a review of the receive side as specified gave
+RX-1 to RX-5. Every row holds a fault shown by its failing case. A row stays
+open until the test or run named for it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +328,70 @@ row stays open until the test or run named for it exists and passes.
        dropped records.
      - ``stats`` unit test with ``ready`` held low over two slot ends and
        the count read over the bus (not yet written)
+     - open
+   * - RX-1
+     - With a burst in every mapped channel in every slot, every 64-frame
+       block of a slot holds signal, so the statistics floor climbs and
+       passes a quarter of the burst power after 13 to 18 slots. Energy
+       detection then stops and the lost bursts never reach
+       ``DROPPED_JOBS``.
+     - high
+     - Burst detection keeps its own floor for each mapped stream from the
+       least eight-frame power of each slot, which falls in the gap
+       between slot-synchronous bursts. This replaces the review's fix
+       (hold the statistics update after a slot with a job), which never
+       lets a floor that starts at zero rise, because every slot of a
+       low floor opens a job.
+     - full load for 20 real-length slots from unloaded floors, bursts sent
+       against messages reported, in the bit-exact model and at the top
+       level (not yet run)
+     - open
+   * - RX-2
+     - A start flag 30,000 frames after marker ``P`` must be stamped with
+       ``P``, the pairs since its marker and the holdover bit, but det_clk
+       holds only 16 bits of frame number. An IQ context of a four-entry
+       group needs the summed floors of all four entries.
+     - high
+     - Pulse records ``{P, m_P, hold}`` cross into det_clk at every pulse,
+       ``ring_frame`` crosses with 24 bits, and the stamp arithmetic is
+       fixed in *Unit interfaces and arithmetic*. The detector sends the
+       fall of a group's summed power as an end record, so no floor has to
+       reach det_clk.
+     - ``det_stamp`` unit test; top-level time of arrival around a pulse,
+       in holdover and at +20 ppm; four-entry group export ending on its
+       summed power (not yet run)
+     - open
+   * - RX-3
+     - Ship X 20 dB above floor on A and at floor on B, ship Y the
+       reverse, in one slot: the two detections join one job, the weighted
+       sum holds both at 0 dB SIR and both fail, where each antenna alone
+       decodes one.
+     - medium
+     - Every context runs three paths (weighted sum, A alone, B alone),
+       each with its own add-compare-select recursion, and reports every
+       distinct good frame.
+     - engine unit test and top-level two-sector collision (not yet run)
+     - open
+   * - RX-4
+     - A map write at frame ``F + 400`` moves entry 3 from bin 79 to bin
+       200. From ``F + 401`` the ring holds bin 200, and the running
+       context decodes the rest from the wrong channel.
+     - medium
+     - A map change writes shift code 14 into both rings of the entry for
+       one frame. A context that reads it ends and counts the job cut, and
+       an IQ burst ends with a packet flagged cut.
+     - rings unit test; top-level map write mid-burst and mid-export (not
+       yet run)
+     - open
+   * - RX-5
+     - At power-on or after a det reset the dsp copy of
+       ``ENERGY_THRESHOLD`` clears to 0 while the register reads 0x0400, so
+       every group is above threshold from the first frame.
+     - medium
+     - The dsp copies load the registers' reset values while det is in
+       reset.
+     - ``burst_detect`` unit test of the copies; top level with only the
+       map written (not yet run)
      - open
 
 Rechecked without fault, with the figures in the specification: the PLL
