@@ -98,6 +98,8 @@ BUILDS = {
                  model=True, cores=6, timeout=1500),
     "top_icarus": Build("icarus", "tb_top_fourstate",
                         ["rtl/top/osier_top.sv", "tests/top/tb_top_fourstate.sv"], cores=1),
+    # receive side
+    "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
 }
 
 # TESTS
@@ -129,6 +131,8 @@ TESTS = [
     Test("stats_neg_floor", "unit", "stats", ["+model_nf_bias=1"], expect_fail="mismatch"),
     Test("host", "unit", "host", timeout=600),
     Test("host_neg_fcs", "unit", "host", ["+accept_bad_fcs=1"], expect_fail="bad FCS"),
+    Test("stamp", "unit", "stamp"),
+    Test("stamp_neg_expect", "unit", "stamp", ["+bad_expect=1"], expect_fail="stamp"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),
     Test("strong_weak", "top", "top", ["+scenario=strong_weak"], timeout=900),
     Test("eth_stalls", "top", "top", ["+scenario=eth_stalls"], timeout=900),
