@@ -100,6 +100,8 @@ BUILDS = {
                         ["rtl/top/osier_top.sv", "tests/top/tb_top_fourstate.sv"], cores=1),
     # receive side
     "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
+    "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
+                   cpp=["tests/unit/test_rings.cpp"], model=True),
 }
 
 # TESTS
@@ -133,6 +135,8 @@ TESTS = [
     Test("host_neg_fcs", "unit", "host", ["+accept_bad_fcs=1"], expect_fail="bad FCS"),
     Test("stamp", "unit", "stamp"),
     Test("stamp_neg_expect", "unit", "stamp", ["+bad_expect=1"], expect_fail="stamp"),
+    Test("rings", "unit", "rings"),
+    Test("rings_neg_expect", "unit", "rings", ["+bad_expect=1"], expect_fail="ring word mismatch"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),
     Test("strong_weak", "top", "top", ["+scenario=strong_weak"], timeout=900),
     Test("eth_stalls", "top", "top", ["+scenario=eth_stalls"], timeout=900),

@@ -1,0 +1,190 @@
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdlib>
+#include <vector>
+
+// Receive-side arithmetic of "Unit interfaces and arithmetic", written again
+// for the unit tests so that they do not share code with the bit-exact model.
+
+namespace rxref {
+
+// ARITHMETIC
+inline int64_t rnd(int64_t x, int s) { return s == 0 ? x : (x + (int64_t(1) << (s - 1))) >> s; }
+
+inline int64_t sat(int64_t x, int bits) {
+    const int64_t high = (int64_t(1) << (bits - 1)) - 1;
+    const int64_t low = -high - 1;
+    return x > high ? high : (x < low ? low : x);
+}
+
+inline int msb(uint64_t v) {
+    int b = -1;
+    while (v) {
+        v >>= 1;
+        ++b;
+    }
+    return b;
+}
+
+inline int64_t sign_extend(uint64_t v, int bits) {
+    const uint64_t m = uint64_t(1) << (bits - 1);
+    v &= (m << 1) - 1;
+    return int64_t(v ^ m) - int64_t(m);
+}
+
+inline uint16_t f16(uint64_t v) {
+    if (v < 1024) return uint16_t(v);
+    const int e = msb(v) - 9;
+    return uint16_t((e << 10) | ((v >> e) & 1023));
+}
+
+inline uint64_t f16_value(uint16_t code) {
+    const int e = code >> 10;
+    return uint64_t(code & 1023) << e;
+}
+
+// RING WORD
+// {s[3:0], I[15:0], Q[15:0]}
+struct RingWord {
+    int s = 0;
+    int i = 0;
+    int q = 0;
+
+    uint64_t pack() const {
+        return (uint64_t(s & 15) << 32) | (uint64_t(uint16_t(i)) << 16) | uint16_t(q);
+    }
+    static RingWord unpack(uint64_t w) {
+        RingWord r;
+        r.s = int((w >> 32) & 15);
+        r.i = int(sign_extend(w >> 16, 16));
+        r.q = int(sign_extend(w, 16));
+        return r;
+    }
+    // value in channelizer units, 0 for the codes 14 and 15
+    int64_t value_i() const { return s <= 6 ? int64_t(i) << s : 0; }
+    int64_t value_q() const { return s <= 6 ? int64_t(q) << s : 0; }
+};
+
+inline bool fits16(int64_t v) { return v >= -32768 && v <= 32767; }
+
+inline RingWord ring_word(int64_t i, int64_t q, bool up, bool mark) {
+    RingWord r;
+    if (!up) {
+        r.s = 15;
+        return r;
+    }
+    if (mark) {
+        r.s = 14;
+        return r;
+    }
+    r.s = 6;
+    for (int s = 0; s <= 6; ++s)
+        if (fits16(rnd(i, s)) && fits16(rnd(q, s))) {
+            r.s = s;
+            break;
+        }
+    r.i = int(sat(rnd(i, r.s), 16));
+    r.q = int(sat(rnd(q, r.s), 16));
+    return r;
+}
+
+// MAP
+struct MapEntry {
+    int type = 0;
+    int group = 0;
+    int bin = 0;
+    uint32_t pack() const { return (uint32_t(type & 3) << 12) | (uint32_t(group & 3) << 10) | uint32_t(bin & 511); }
+    static MapEntry unpack(uint32_t v) {
+        MapEntry m;
+        m.type = int((v >> 12) & 3);
+        m.group = int((v >> 10) & 3);
+        m.bin = int(v & 511);
+        return m;
+    }
+};
+
+using Map = std::array<MapEntry, 16>;
+
+// Head of every entry (-1 when it belongs to no group) and the size of each head's group
+inline void groups_of(const Map& map, std::array<int, 16>* head, std::array<int, 16>* size) {
+    head->fill(-1);
+    size->fill(0);
+    for (int e = 0; e < 16; ++e) {
+        if ((*head)[e] >= 0 || map[e].type == 0) continue;
+        int last = map[e].type == 2 ? std::min(e + map[e].group, 15) : e;
+        for (int k = e; k <= last; ++k) (*head)[k] = e;
+        (*size)[e] = last - e + 1;
+    }
+}
+
+// PULSE RECORDS AND TIME STAMPS
+struct PulseRecord {
+    uint32_t pulse = 0;
+    uint32_t marker = 0;
+    bool hold = true;
+};
+
+struct Stamp {
+    uint32_t pulse = 0;
+    uint32_t pair = 0;
+    int fraction = 0;
+    bool hold = false;
+};
+
+// x = 24 F + r in 1/24 of a frame
+inline Stamp stamp(uint64_t frame, int r, const PulseRecord& newest, const PulseRecord* older) {
+    const uint32_t base = uint32_t((frame & 0x1FFFFF) << 11) - 14465u;
+    const PulseRecord* rec = &newest;
+    uint32_t w = base - newest.marker;
+    if ((w >> 31) && older) {
+        rec = older;
+        w = base - older->marker;
+    }
+    const uint64_t v = ((uint64_t(w) << 8) + uint64_t(65536 * r / 3)) & ((uint64_t(1) << 40) - 1);
+    Stamp s;
+    s.pulse = rec->pulse;
+    s.pair = uint32_t(v >> 8);
+    s.fraction = int(v & 255);
+    s.hold = rec->hold;
+    return s;
+}
+
+// FRAMES
+using Bits = std::vector<int>;
+
+// ISO/IEC 3309 register, preset to ones, bits in order of reception
+inline unsigned crc16(const Bits& bits, unsigned reg = 0xFFFF) {
+    for (int b : bits) {
+        const unsigned feedback = (reg ^ unsigned(b)) & 1u;
+        reg >>= 1;
+        if (feedback) reg ^= 0x8408u;
+    }
+    return reg;
+}
+
+// data bits followed by the complemented check sequence, lowest bit first
+inline Bits with_fcs(const Bits& data) {
+    Bits out = data;
+    const unsigned value = crc16(data) ^ 0xFFFFu;
+    for (int k = 0; k < 16; ++k) out.push_back(int((value >> k) & 1u));
+    return out;
+}
+
+inline Bits stuffed(const Bits& bits) {
+    Bits out;
+    int run = 0;
+    for (int b : bits) {
+        out.push_back(b);
+        run = b ? run + 1 : 0;
+        if (run == 5) {
+            out.push_back(0);
+            run = 0;
+        }
+    }
+    return out;
+}
+
+}  // namespace rxref
