@@ -5,13 +5,13 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra
 ARFLAGS = rcs
 
-SOURCES := ddc.cpp channelizer.cpp stats.cpp ais_tx.cpp
+SOURCES := ddc.cpp channelizer.cpp stats.cpp ais_tx.cpp rx_rings.cpp rx_engine.cpp
 OBJECTS := $(SOURCES:%.cpp=$(OUT)/%.o)
 
 .PHONY: all clean
 all: $(OUT)/libosier_model.a $(OUT)/osier_ref
 
-$(OUT)/%.o: $(HERE)%.cpp $(HERE)osier_model.h $(HERE)ais_tx.h $(HERE)gen/tables.h | $(OUT)
+$(OUT)/%.o: $(HERE)%.cpp $(HERE)osier_model.h $(HERE)ais_tx.h $(HERE)rx.h $(HERE)gen/tables.h $(HERE)gen/rx_tables.h | $(OUT)
 	$(CXX) $(CXXFLAGS) -I$(HERE) -c $< -o $@
 
 $(OUT)/libosier_model.a: $(OBJECTS)

@@ -1,0 +1,318 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+#include <string>
+#include <vector>
+
+#include "gen/rx_tables.h"
+#include "osier_model.h"
+
+namespace osier {
+namespace rx {
+
+// The receive side of "Unit interfaces and arithmetic" to the bit. Frame
+// numbers are kept as 64-bit counts inside the model and cut to the width of
+// each field where the RTL has one (24-bit tags, 16-bit job starts).
+
+constexpr int ENTRIES = 16;
+constexpr int RING_FRAMES = 1024;
+constexpr int READABLE_FRAMES = 1008;
+constexpr uint32_t TAG_MASK = 0xFFFFFF;
+constexpr int PATHS = 3;
+constexpr int CONTEXTS_PER_ENGINE = 16;
+constexpr int PENDING_JOBS = 32;
+constexpr int JOB_FIFO_DEPTH = 32;
+
+constexpr int SHIFT_DOWN = 15;
+constexpr int SHIFT_MARK = 14;
+
+int msb(uint64_t v);                       // -1 for 0
+
+// MAP
+
+enum EntryType { TYPE_OFF = 0, TYPE_AIS = 1, TYPE_IQ = 2 };
+
+struct MapEntry {
+    int type = TYPE_OFF;
+    int group = 0;       // further entries of an IQ group
+    int bin = 0;
+
+    uint32_t value() const { return (uint32_t(type & 3) << 12) | (uint32_t(group & 3) << 10) | uint32_t(bin & 511); }
+    static MapEntry from(uint32_t value);
+    bool operator==(const MapEntry& o) const { return value() == o.value(); }
+};
+
+using Map = std::array<MapEntry, ENTRIES>;
+
+struct Group {
+    int head = 0;
+    int type = TYPE_OFF;
+    int size = 1;        // entries head .. head + size - 1
+};
+
+// Groups in head order; entry_group[e] is the group index or -1.
+std::vector<Group> map_groups(const Map& map, std::array<int, ENTRIES>* entry_group = nullptr);
+
+// RING WORDS
+
+struct RingWord {
+    int s = SHIFT_DOWN;
+    int i = 0;
+    int q = 0;
+
+    uint64_t bits() const { return (uint64_t(s & 15) << 32) | (uint64_t(uint16_t(i)) << 16) | uint16_t(q); }
+    static RingWord from(uint64_t bits);
+};
+
+// Shift code and mantissas of a channel sample (s = 0..6).
+RingWord ring_word(const Cplx& c);
+
+// 32 rings of 1,024 frames as the det side reads them.
+class Rings {
+public:
+    Rings();
+    void clear();
+    void store(int antenna, int entry, uint64_t frame, const RingWord& word);
+    const RingWord& word(int antenna, int entry, uint64_t frame) const {
+        return words_[antenna][(size_t(entry) << 10) | size_t(frame & (RING_FRAMES - 1))];
+    }
+
+    // Frames 0 .. written - 1 have been stored, so ring_frame = written mod 2^24.
+    uint64_t written = 0;
+    bool ok = true;      // false until the job FIFO's crossing reset completes
+    bool readable(uint64_t frame) const {
+        return ok && frame < written && written - 1 - frame < uint64_t(READABLE_FRAMES);
+    }
+    uint32_t ring_frame() const { return uint32_t(written & TAG_MASK); }
+
+private:
+    std::vector<RingWord> words_[2];
+};
+
+// PULSE RECORDS AND TIME STAMPS
+
+struct PulseRecord {
+    uint32_t pulse = 0;
+    uint32_t marker = 0;     // m_P
+    bool hold = true;
+};
+
+struct PulseState {
+    PulseRecord newest;      // {0, 0, 1} after a dsp reset
+    PulseRecord older;
+    bool older_valid = false;
+
+    void push(const PulseRecord& r) {
+        older = newest;
+        older_valid = true;
+        newest = r;
+    }
+};
+
+struct Stamp {
+    uint32_t pulse = 0;
+    uint32_t pair = 0;
+    int fraction = 0;
+    bool hold = false;
+};
+
+// x = 24 F + r in 1/24 of a frame
+Stamp stamp(const PulseState& pulses, uint64_t x);
+
+// JOB RECORDS
+
+enum JobKind { JOB_AIS = 1, JOB_IQ = 2, JOB_END = 3 };
+
+struct JobRecord {
+    int entry = 0;           // group head
+    int kind = JOB_AIS;
+    int antennas = 0;        // bit 0 A, bit 1 B
+    uint32_t start = 0;      // low 16 bits of the start (or fall) frame
+    int size_less_one = 0;
+    bool peak = false;
+    uint16_t floor_b = 0;    // f16(H) of the head entry, antenna B
+    uint16_t floor_a = 0;
+
+    uint64_t word() const;
+    static JobRecord from(uint64_t word);
+};
+
+// The 24-bit frame at or before ring_frame - 1 whose low 16 bits are start16.
+uint32_t rebuild_start(uint32_t ring_frame, uint32_t start16);
+
+// ENGINE
+
+struct Scaling {
+    uint64_t v = 1;          // floor value of the f16 code, 1 for 0
+    int e = 0;               // even exponent, may be negative
+    int m = 256;             // 128 .. 511
+    int gain = 0;            // G
+};
+
+Scaling engine_scaling(uint16_t floor_code);
+
+struct Acquisition {
+    int64_t peak = 0;        // M
+    int K = 0;
+    int sd = 0;
+    int64_t s_re = 0, s_im = 0;     // S before its shift
+    int s_shift = 0;
+    int angle = 0;           // A
+    int tau = 0;
+    int64_t u_re[PATHS] = {}, u_im[PATHS] = {};
+    int su[PATHS] = {};
+    int w_re[PATHS] = {}, w_im[PATHS] = {};
+    int64_t a_sum[PATHS] = {};      // A_p
+    int sz[PATHS] = {};
+    int S[PATHS] = {};
+    Scaling scaling[2];
+};
+
+struct SymbolTrace {
+    int k = 0;
+    Cplx x[2];                       // per antenna
+    Cplx D[PATHS];
+    int z[PATHS] = {};
+    int32_t metric[PATHS][4] = {};   // M' after the step
+    int decision[PATHS] = {-1, -1, -1};   // b(a_(k-14)), -1 before k = 15
+    bool active[PATHS] = {};         // path still running at this step
+    bool dropped[2] = {};            // antenna out of path 0 from this symbol
+};
+
+struct PathFrame {
+    bool flag = false;       // start flag found
+    int flag_bit = 0;        // k_f
+    bool ended = false;      // path finished
+    bool good = false;
+    int n = 0;
+    std::vector<uint8_t> bits;
+    bool used[2] = {};       // antenna not dropped at the flag's symbol
+    int last_step = 0;
+};
+
+struct MessageReport {
+    int path = 0;
+    bool good = false;
+    int n = 0;
+    std::vector<uint8_t> bits;
+    uint64_t arrival = 0;    // x of the arrival, 1/24 frame
+    bool used[2] = {};
+};
+
+struct EngineJob {
+    int entry = 0;
+    uint64_t start = 0;      // J, full frame count
+    uint16_t floor_code[2] = {0, 0};
+};
+
+// Engine constants; the defaults are the committed ones. The calibration
+// and the tests may run the engine with others.
+struct EngineConstants {
+    int c_t = rx_tables::C_T;
+    int c_a = rx_tables::C_A;
+    int r_hi = rx_tables::R_HI;
+    int r_lo = rx_tables::R_LO;
+};
+
+// One context. advance() runs every step whose frames are readable and
+// returns true once the context has finished (reported, no flag or cut).
+class EngineContext {
+public:
+    explicit EngineContext(const EngineJob& job, const EngineConstants& constants = EngineConstants());
+
+    bool advance(const Rings& rings);
+    bool finished() const { return finished_; }
+    bool cut() const { return cut_; }
+    bool no_flag() const { return finished_ && !cut_ && reports_.empty(); }
+
+    const EngineJob& job() const { return job_; }
+    const Acquisition& acquisition() const { return acq_; }
+    bool acquired() const { return acquired_; }
+    const std::vector<SymbolTrace>& symbols() const { return trace_; }
+    const PathFrame& path(int p) const { return paths_[p].frame; }
+    const std::vector<MessageReport>& reports() const { return reports_; }
+    uint64_t next_frame() const { return next_frame_; }   // first frame not yet read
+
+private:
+    struct Sample {
+        int64_t i = 0, q = 0;
+        int s = 0;
+    };
+
+    struct PathState {
+        int32_t metric[4] = {0, 0, 0, 0};
+        uint16_t survivor[4] = {0, 0, 0, 0};
+        bool active = true;
+        int previous = -1;               // last decision
+        uint32_t window = 0;             // last bits, newest in bit 0
+        int seen = 0;                    // bits seen in the search
+        bool in_frame = false;
+        int ones = 0;
+        bool six = false;
+        int since_flag = 0;
+        std::vector<uint8_t> collected;
+        PathFrame frame;
+    };
+
+    bool read_frame(const Rings& rings, uint64_t frame);
+    const Sample& sample(int antenna, uint64_t frame) const { return samples_[antenna][frame - first_frame_]; }
+    Cplx symbol_sample(int antenna, int k) const;
+    void symbol_position(int k, uint64_t* n, int* r) const;
+    void acquire_timing();
+    void acquire_paths();
+    void step(int k);
+    void push_bit(PathState& path, int bit, int number);
+    void finish_path(PathState& path, int k);
+    void report();
+
+    EngineJob job_;
+    EngineConstants constants_;
+    uint64_t n0_;
+    uint64_t first_frame_;
+    uint64_t next_frame_;
+    std::vector<Sample> samples_[2];
+    Acquisition acq_;
+    bool acquired_ = false;
+    bool timed_ = false;
+    int next_step_ = 1;
+    Cplx previous_x_[2];
+    bool dropped_[2] = {false, false};
+    std::vector<SymbolTrace> trace_;
+    std::vector<Cplx> D_[PATHS];         // D_p[k], k = 1..24
+    PathState paths_[PATHS];
+    bool finished_ = false;
+    bool cut_ = false;
+    std::vector<MessageReport> reports_;
+};
+
+// ISO/IEC 3309 register over n bits, preset to ones
+unsigned crc16_bits(const std::vector<uint8_t>& bits, int n);
+
+// EXPORT PACKETS
+
+// Packet as the export queue holds it: descriptor first.
+using Packet = std::vector<uint32_t>;
+
+Packet message_packet(const MessageReport& report, int entry, int bin, const Stamp& arrival);
+
+struct IqBlock {
+    int flags = 0;           // bit 0 first, 1 last, 2 holdover, 3 A up, 4 B up, 5 cut
+    int entry = 0;
+    int bin = 0;
+    int burst = 0;
+    int index = 0;
+    Stamp first;
+    int exponent[2] = {0, 0};
+    std::vector<RingWord> words[2];   // per antenna, frames in order
+};
+
+Packet iq_packet(const IqBlock& block);
+
+// Exponent of one antenna over a packet's ring words
+int iq_exponent(const std::vector<RingWord>& words);
+int iq_value(const RingWord& word, int exponent, bool quadrature);
+
+}  // namespace rx
+}  // namespace osier

@@ -1,0 +1,588 @@
+#include <algorithm>
+#include <cstdlib>
+
+#include "rx.h"
+
+namespace osier {
+namespace rx {
+
+namespace {
+
+using namespace rx_tables;
+
+constexpr int TRAINING_SYMBOLS = 24;
+constexpr int TONE_POINTS = 125;
+constexpr int SYMBOL_UNITS = 125;       // one symbol in 1/24 of a frame
+constexpr int FLAG_FIRST_LOW = 8;
+constexpr int FLAG_FIRST_HIGH = 40;
+constexpr int MAX_COLLECTED = 1030;
+constexpr int MAX_AFTER_FLAG = 1280;
+constexpr int DECISION_DELAY = 14;
+
+inline int64_t mag(int64_t x) { return x < 0 ? -x : x; }
+
+inline int64_t rnd0(int64_t x, int s) { return s > 0 ? rnd(x, s) : x; }
+
+inline int32_t wrap24(int64_t x) {
+    const int64_t low = x & 0xFFFFFF;
+    return int32_t(low >= 0x800000 ? low - 0x1000000 : low);
+}
+
+inline int64_t floor_div(int64_t a, int64_t b) {
+    const int64_t q = a / b;
+    return (a % b != 0 && ((a < 0) != (b < 0))) ? q - 1 : q;
+}
+
+inline int64_t mod(int64_t a, int64_t b) { return a - floor_div(a, b) * b; }
+
+}  // namespace
+
+int msb(uint64_t v) {
+    int m = -1;
+    while (v) {
+        ++m;
+        v >>= 1;
+    }
+    return m;
+}
+
+// SCALING
+
+Scaling engine_scaling(uint16_t code) {
+    Scaling sc;
+    const int exponent = code >> 10;
+    const uint64_t mantissa = code & 1023u;
+    sc.v = exponent == 0 ? mantissa : (mantissa << exponent);
+    if (sc.v == 0) sc.v = 1;
+    const int L = msb(sc.v);
+    sc.e = int(2 * floor_div(L - 7, 2));
+    sc.m = int(sc.e >= 0 ? (sc.v >> sc.e) : (sc.v << -sc.e));
+    sc.gain = GAIN[sc.m - GAIN_FIRST];
+    return sc;
+}
+
+// TIME STAMPS
+
+Stamp stamp(const PulseState& pulses, uint64_t x) {
+    const uint64_t F = (x / 24) & 0x1FFFFF;
+    const uint64_t r = x % 24;
+    const uint32_t frame_pair = uint32_t(2048 * F - 14465);
+    const uint32_t w_new = frame_pair - pulses.newest.marker;
+    const bool old = (w_new >> 31) && pulses.older_valid;
+    const PulseRecord& rec = old ? pulses.older : pulses.newest;
+    const uint32_t w = frame_pair - rec.marker;
+    const uint64_t v = ((uint64_t(w) << 8) + (65536 * r) / 3) & ((uint64_t(1) << 40) - 1);
+    Stamp s;
+    s.pulse = rec.pulse;
+    s.pair = uint32_t(v >> 8);
+    s.fraction = int(v & 255);
+    s.hold = rec.hold;
+    return s;
+}
+
+// ENGINE CONTEXT
+
+EngineContext::EngineContext(const EngineJob& job, const EngineConstants& constants)
+    : job_(job), constants_(constants), n0_(job.start + 42), first_frame_(job.start + 41),
+      next_frame_(job.start + 41) {
+    acq_.scaling[0] = engine_scaling(job.floor_code[0]);
+    acq_.scaling[1] = engine_scaling(job.floor_code[1]);
+}
+
+bool EngineContext::read_frame(const Rings& rings, uint64_t frame) {
+    for (int a = 0; a < 2; ++a) {
+        const RingWord& w = rings.word(a, job_.entry, frame);
+        Sample s;
+        s.s = (w.s <= 6 || w.s == SHIFT_MARK) ? w.s : SHIFT_DOWN;
+        s.i = s.s <= 6 ? w.i : 0;
+        s.q = s.s <= 6 ? w.q : 0;
+        samples_[a].push_back(s);
+        if (w.s == SHIFT_MARK) cut_ = true;
+    }
+    ++next_frame_;
+    return !cut_;
+}
+
+void EngineContext::symbol_position(int k, uint64_t* n, int* r) const {
+    const uint64_t t = 24 * n0_ + uint64_t(acq_.tau) + uint64_t(SYMBOL_UNITS) * uint64_t(k);
+    *n = t / 24;
+    *r = int(t % 24);
+}
+
+Cplx EngineContext::symbol_sample(int antenna, int k) const {
+    uint64_t n;
+    int r;
+    symbol_position(k, &n, &r);
+    const Scaling& sc = acq_.scaling[antenna];
+    auto y = [&](const Sample& s, bool quad) -> int64_t {
+        if (s.s > 6) return 0;
+        const int64_t m = quad ? s.q : s.i;
+        return sat(rnd(m * sc.gain, 12 + sc.e / 2 + acq_.K - s.s), 18);
+    };
+    const Sample& s0 = sample(antenna, n);
+    const Sample& s1 = sample(antenna, n + 1);
+    Cplx x;
+    const int64_t i0 = y(s0, false), i1 = y(s1, false), q0 = y(s0, true), q1 = y(s1, true);
+    x.i = int32_t(sat(i0 + rnd((i1 - i0) * F[r], 6), 18));
+    x.q = int32_t(sat(q0 + rnd((q1 - q0) * F[r], 6), 18));
+    return x;
+}
+
+void EngineContext::acquire_timing() {
+    // pass 1: peak and extra shift
+    int64_t peak = 0;
+    for (int a = 0; a < 2; ++a) {
+        const Scaling& sc = acq_.scaling[a];
+        for (uint64_t n = n0_ - 1; n <= n0_ + 124; ++n) {
+            const Sample& s = sample(a, n);
+            if (s.s > 6) continue;
+            const int shift = 12 + sc.e / 2 - s.s;
+            peak = std::max(peak, mag(s.i * sc.gain) >> shift);
+            peak = std::max(peak, mag(s.q * sc.gain) >> shift);
+        }
+    }
+    acq_.peak = peak;
+    acq_.K = 0;
+    while ((peak >> acq_.K) >= (int64_t(1) << 15)) ++acq_.K;
+    acq_.sd = std::max(0, 2 * msb(uint64_t(peak >> acq_.K)) - 14);
+
+    // pass 2: discriminator against the training tone
+    auto y = [&](int a, uint64_t n, bool quad) -> int64_t {
+        const Sample& s = sample(a, n);
+        if (s.s > 6) return 0;
+        const Scaling& sc = acq_.scaling[a];
+        return sat(rnd((quad ? s.q : s.i) * sc.gain, 12 + sc.e / 2 + acq_.K - s.s), 18);
+    };
+    int64_t s_re = 0, s_im = 0;
+    for (int j = 0; j < TONE_POINTS; ++j) {
+        const uint64_t n = n0_ + uint64_t(j);
+        int64_t disc = 0;
+        for (int a = 0; a < 2; ++a)
+            disc += y(a, n, true) * y(a, n - 1, false) - y(a, n, false) * y(a, n - 1, true);
+        const int64_t dq = sat(rnd0(disc, acq_.sd), 18);
+        s_re += dq * TC[j];
+        s_im -= dq * TS[j];
+    }
+    acq_.s_re = s_re;
+    acq_.s_im = s_im;
+    const int top = msb(uint64_t(std::max(mag(s_re), mag(s_im))));
+    acq_.s_shift = std::max(0, top - 18);
+
+    // CORDIC
+    int64_t X = s_re >> acq_.s_shift, Y = s_im >> acq_.s_shift;
+    int angle = 0;
+    if (X < 0) {
+        X = -X;
+        Y = -Y;
+        angle = 32768;
+    }
+    for (int i = 0; i < 14; ++i) {
+        const int64_t x = X, yv = Y;
+        if (yv >= 0) {
+            X = x + (yv >> i);
+            Y = yv - (x >> i);
+            angle += AT[i];
+        } else {
+            X = x - (yv >> i);
+            Y = yv + (x >> i);
+            angle -= AT[i];
+        }
+        angle &= 0xFFFF;
+    }
+    acq_.angle = angle;
+    const int64_t turn = ((int64_t((65536 - angle) & 0xFFFF) * 500) >> 16) + constants_.c_t;
+    acq_.tau = int(mod(turn, SYMBOL_UNITS));
+    timed_ = true;
+}
+
+void EngineContext::acquire_paths() {
+    // pass 3: training products give each path's carrier rotation
+    for (int a = 0; a < 2; ++a) {
+        previous_x_[a] = symbol_sample(a, 0);
+        uint64_t n;
+        int r;
+        symbol_position(0, &n, &r);
+        if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
+    }
+    for (int p = 0; p < PATHS; ++p) D_[p].clear();
+    std::vector<SymbolTrace> early;
+    for (int k = 1; k <= TRAINING_SYMBOLS; ++k) {
+        SymbolTrace t;
+        t.k = k;
+        uint64_t n;
+        int r;
+        symbol_position(k, &n, &r);
+        Cplx d[2];
+        for (int a = 0; a < 2; ++a) {
+            if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
+            t.x[a] = symbol_sample(a, k);
+            const Cplx& x = t.x[a];
+            const Cplx& px = previous_x_[a];
+            const int64_t re = int64_t(x.i) * px.i + int64_t(x.q) * px.q;
+            const int64_t im = int64_t(x.q) * px.i - int64_t(x.i) * px.q;
+            d[a].i = int32_t(sat(rnd0(re, acq_.sd), 18));
+            d[a].q = int32_t(sat(rnd0(im, acq_.sd), 18));
+            previous_x_[a] = x;
+            t.dropped[a] = dropped_[a];
+        }
+        t.D[0].i = (dropped_[0] ? 0 : d[0].i) + (dropped_[1] ? 0 : d[1].i);
+        t.D[0].q = (dropped_[0] ? 0 : d[0].q) + (dropped_[1] ? 0 : d[1].q);
+        t.D[1] = d[0];
+        t.D[2] = d[1];
+        for (int p = 0; p < PATHS; ++p) D_[p].push_back(t.D[p]);
+        early.push_back(t);
+    }
+    for (int p = 0; p < PATHS; ++p) {
+        int64_t ur = 0, ui = 0;
+        for (const Cplx& D : D_[p]) {
+            ur += D.i;
+            ui += D.q;
+        }
+        acq_.u_re[p] = ur;
+        acq_.u_im[p] = ui;
+        int su = 0;
+        while ((std::max(mag(ur), mag(ui)) >> su) >= 512) ++su;
+        acq_.su[p] = su;
+        acq_.w_re[p] = int(ur >> su);
+        acq_.w_im[p] = int(ui >> su);
+
+        // pass 4: training level
+        int64_t total = 0;
+        for (const Cplx& D : D_[p])
+            total += mag(int64_t(D.q) * acq_.w_re[p] - int64_t(D.i) * acq_.w_im[p]);
+        acq_.a_sum[p] = total;
+        acq_.sz[p] = std::max(0, msb(uint64_t(total)) - 14);
+        acq_.S[p] = int(((total >> acq_.sz[p]) * 683) >> 14);
+    }
+    trace_ = early;
+    acquired_ = true;
+}
+
+void EngineContext::step(int k) {
+    SymbolTrace* t;
+    if (k <= TRAINING_SYMBOLS) {
+        t = &trace_[k - 1];
+    } else {
+        SymbolTrace fresh;
+        fresh.k = k;
+        uint64_t n;
+        int r;
+        symbol_position(k, &n, &r);
+        Cplx d[2];
+        for (int a = 0; a < 2; ++a) {
+            if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
+            fresh.x[a] = symbol_sample(a, k);
+            const Cplx& x = fresh.x[a];
+            const Cplx& px = previous_x_[a];
+            const int64_t re = int64_t(x.i) * px.i + int64_t(x.q) * px.q;
+            const int64_t im = int64_t(x.q) * px.i - int64_t(x.i) * px.q;
+            d[a].i = int32_t(sat(rnd0(re, acq_.sd), 18));
+            d[a].q = int32_t(sat(rnd0(im, acq_.sd), 18));
+            previous_x_[a] = x;
+            fresh.dropped[a] = dropped_[a];
+        }
+        fresh.D[0].i = (dropped_[0] ? 0 : d[0].i) + (dropped_[1] ? 0 : d[1].i);
+        fresh.D[0].q = (dropped_[0] ? 0 : d[0].q) + (dropped_[1] ? 0 : d[1].q);
+        fresh.D[1] = d[0];
+        fresh.D[2] = d[1];
+        trace_.push_back(fresh);
+        t = &trace_.back();
+    }
+
+    for (int p = 0; p < PATHS; ++p) {
+        PathState& path = paths_[p];
+        t->active[p] = path.active;
+        if (!path.active) continue;
+        const Cplx& D = t->D[p];
+        const int z = int(sat(rnd0(int64_t(D.q) * acq_.w_re[p] - int64_t(D.i) * acq_.w_im[p], acq_.sz[p]), 14));
+        t->z[p] = z;
+
+        // add, compare, select
+        int64_t next_metric[4];
+        uint16_t next_survivor[4];
+        for (int sn = 0; sn < 4; ++sn) {
+            const int bk = sn >> 1, bnext = sn & 1;
+            int64_t best = 0;
+            int best_p = 0;
+            for (int pv = 0; pv < 2; ++pv) {
+                const int s = 2 * pv + bk;
+                const int q = (pv == bk) + (bnext == bk);
+                const int64_t R = q == 2 ? constants_.r_hi : (q == 1 ? 16 : constants_.r_lo);
+                const int64_t score = int64_t(path.metric[s]) + (bk ? 1 : -1) * R * z - ((int64_t(acq_.S[p]) * R * R) >> 5);
+                if (pv == 0 || score > best) {
+                    best = score;
+                    best_p = pv;
+                }
+            }
+            next_metric[sn] = best;
+            next_survivor[sn] = uint16_t((path.survivor[2 * best_p + bk] << 1) | bnext);
+        }
+        const int64_t base = next_metric[0];
+        int pick = 0;
+        for (int sn = 0; sn < 4; ++sn) {
+            path.metric[sn] = wrap24(next_metric[sn] - base);
+            path.survivor[sn] = next_survivor[sn];
+            t->metric[p][sn] = path.metric[sn];
+            if (path.metric[sn] > path.metric[pick]) pick = sn;
+        }
+        if (k < DECISION_DELAY + 1) continue;
+        const int decision = (path.survivor[pick] >> 15) & 1;
+        t->decision[p] = decision;
+
+        // bits from decisions, numbered by the decision's symbol
+        const int number = k - DECISION_DELAY;
+        if (path.previous >= 0) push_bit(path, decision == path.previous ? 1 : 0, number);
+        path.previous = decision;
+        if (!path.active) path.frame.last_step = k;
+    }
+}
+
+void EngineContext::push_bit(PathState& path, int bit, int number) {
+    PathFrame& f = path.frame;
+    if (!path.in_frame) {
+        path.window = ((path.window << 1) | uint32_t(bit)) & 0xFF;
+        ++path.seen;
+        const int first = number - 7;
+        if (path.seen >= 8 && path.window == 0x7E && first >= FLAG_FIRST_LOW && first <= FLAG_FIRST_HIGH) {
+            path.in_frame = true;
+            f.flag = true;
+            f.flag_bit = first;
+            const SymbolTrace& at = trace_[size_t(first - 1)];
+            f.used[0] = !at.dropped[0];
+            f.used[1] = !at.dropped[1];
+        } else if (number >= FLAG_FIRST_HIGH + 7) {
+            path.active = false;
+            f.ended = true;
+        }
+        return;
+    }
+
+    ++path.since_flag;
+    bool done = false;
+    if (path.six) {
+        done = true;
+        if (bit == 0) {
+            f.n = int(path.collected.size()) - 6;
+            f.bits.assign(path.collected.begin(), path.collected.begin() + f.n);
+            f.good = f.n >= 16 && crc16_bits(f.bits, f.n) == 0xF0B8;
+        } else {
+            f.n = int(path.collected.size());
+            f.bits = path.collected;
+        }
+    } else if (path.ones == 5) {
+        if (bit == 0)
+            path.ones = 0;
+        else
+            path.six = true;
+    } else {
+        path.collected.push_back(uint8_t(bit));
+        path.ones = bit ? path.ones + 1 : 0;
+        if (int(path.collected.size()) > MAX_COLLECTED) {
+            done = true;
+            f.n = int(path.collected.size());
+            f.bits = path.collected;
+        }
+    }
+    if (!done && path.since_flag >= MAX_AFTER_FLAG) {
+        done = true;
+        f.n = int(path.collected.size());
+        f.bits = path.collected;
+    }
+    if (done) {
+        f.ended = true;
+        path.active = false;
+    }
+}
+
+void EngineContext::report() {
+    auto add = [&](int p) {
+        const PathFrame& f = paths_[p].frame;
+        MessageReport r;
+        r.path = p;
+        r.good = f.good;
+        r.n = f.n;
+        r.bits = f.bits;
+        r.used[0] = f.used[0] && p != 2;
+        r.used[1] = f.used[1] && p != 1;
+        r.arrival = 24 * n0_ + uint64_t(acq_.tau) + uint64_t(SYMBOL_UNITS) * uint64_t(f.flag_bit) -
+                    uint64_t(SYMBOL_UNITS) - uint64_t(int64_t(constants_.c_a));
+        reports_.push_back(r);
+    };
+    auto tail16 = [](const PathFrame& f) {
+        unsigned v = 0;
+        for (int i = std::max(0, f.n - 16); i < f.n; ++i) v = (v << 1) | f.bits[size_t(i)];
+        return v;
+    };
+    for (int p = 0; p < PATHS; ++p) {
+        const PathFrame& f = paths_[p].frame;
+        if (!f.good) continue;
+        bool repeat = false;
+        for (const MessageReport& r : reports_)
+            if (r.n == f.n && tail16(paths_[r.path].frame) == tail16(f)) repeat = true;
+        if (!repeat) add(p);
+    }
+    if (!reports_.empty()) return;
+    if (paths_[0].frame.flag) {
+        add(0);
+    } else if (paths_[1].frame.flag) {
+        add(1);
+    } else if (paths_[2].frame.flag) {
+        add(2);
+    }
+}
+
+bool EngineContext::advance(const Rings& rings) {
+    if (finished_) return true;
+
+    // acquisition window
+    if (!timed_) {
+        while (next_frame_ <= n0_ + 124) {
+            if (!rings.readable(next_frame_)) return false;
+            if (!read_frame(rings, next_frame_)) return finished_ = true;
+        }
+        acquire_timing();
+    }
+    if (!acquired_) {
+        uint64_t n;
+        int r;
+        symbol_position(TRAINING_SYMBOLS, &n, &r);
+        while (next_frame_ <= n + 1) {
+            if (!rings.readable(next_frame_)) return false;
+            if (!read_frame(rings, next_frame_)) return finished_ = true;
+        }
+        acquire_paths();
+    }
+
+    // symbol steps
+    for (;;) {
+        if (!paths_[0].active && !paths_[1].active && !paths_[2].active) {
+            report();
+            return finished_ = true;
+        }
+        const int k = next_step_;
+        uint64_t n;
+        int r;
+        symbol_position(k, &n, &r);
+        while (next_frame_ <= n + 1) {
+            if (!rings.readable(next_frame_)) return false;
+            if (!read_frame(rings, next_frame_)) return finished_ = true;
+        }
+        step(k);
+        ++next_step_;
+    }
+}
+
+unsigned crc16_bits(const std::vector<uint8_t>& bits, int n) {
+    unsigned reg = 0xFFFF;
+    for (int i = 0; i < n; ++i) {
+        const unsigned feedback = (reg ^ bits[size_t(i)]) & 1u;
+        reg >>= 1;
+        if (feedback) reg ^= 0x8408u;
+    }
+    return reg;
+}
+
+// JOB RECORDS
+
+uint64_t JobRecord::word() const {
+    return (uint64_t(1) << 63) | (uint64_t(entry & 15) << 56) | (uint64_t(kind & 3) << 54) |
+           (uint64_t(antennas & 3) << 52) | (uint64_t(start & 0xFFFF) << 36) | (uint64_t(size_less_one & 3) << 34) |
+           (uint64_t(peak) << 33) | (uint64_t(floor_b) << 16) | floor_a;
+}
+
+JobRecord JobRecord::from(uint64_t w) {
+    JobRecord r;
+    r.entry = int((w >> 56) & 15);
+    r.kind = int((w >> 54) & 3);
+    r.antennas = int((w >> 52) & 3);
+    r.start = uint32_t((w >> 36) & 0xFFFF);
+    r.size_less_one = int((w >> 34) & 3);
+    r.peak = (w >> 33) & 1;
+    r.floor_b = uint16_t((w >> 16) & 0xFFFF);
+    r.floor_a = uint16_t(w & 0xFFFF);
+    return r;
+}
+
+uint32_t rebuild_start(uint32_t ring_frame, uint32_t start16) {
+    const uint32_t newest = (ring_frame - 1) & TAG_MASK;
+    const uint32_t back = (newest - start16) & 0xFFFF;
+    return (newest - back) & TAG_MASK;
+}
+
+// EXPORT PACKETS
+
+Packet message_packet(const MessageReport& r, int entry, int bin, const Stamp& arrival) {
+    const int bit_words = (r.n + 31) / 32;
+    Packet p;
+    p.push_back((1u << 24) | uint32_t(2 + 5 + bit_words));
+    p.push_back(arrival.pulse);
+    p.push_back(arrival.pair);
+    const uint32_t status = uint32_t(r.good) | (uint32_t(arrival.hold) << 1) | (uint32_t(r.used[0]) << 2) |
+                            (uint32_t(r.used[1]) << 3) | (uint32_t(r.path & 3) << 4);
+    p.push_back((status << 24) | (uint32_t(entry & 255) << 16) | uint32_t(bin & 511));
+    p.push_back(arrival.pulse);
+    p.push_back(arrival.pair);
+    p.push_back((uint32_t(arrival.fraction & 255) << 24) | uint32_t(r.n & 0xFFFF));
+    p.push_back(0);
+    for (int w = 0; w < bit_words; ++w) {
+        uint32_t word = 0;
+        for (int b = 0; b < 32; ++b) {
+            const int i = 32 * w + b;
+            if (i < r.n && r.bits[size_t(i)]) word |= 1u << (31 - b);
+        }
+        p.push_back(word);
+    }
+    return p;
+}
+
+int iq_value(const RingWord& word, int exponent, bool quadrature) {
+    const int64_t mantissa = quadrature ? word.q : word.i;
+    const int64_t v = word.s >= 14 ? 0 : (mantissa << word.s);
+    return int(sat(rnd0(v, exponent), 12));
+}
+
+int iq_exponent(const std::vector<RingWord>& words) {
+    for (int e = 0;; ++e) {
+        bool fits = true;
+        for (const RingWord& w : words) {
+            if (w.s >= 14) continue;
+            for (int part = 0; part < 2 && fits; ++part) {
+                const int64_t v = int64_t(part ? w.q : w.i) << w.s;
+                const int64_t r = rnd0(v, e);
+                fits = r >= -2048 && r <= 2047;
+            }
+            if (!fits) break;
+        }
+        if (fits) return e;
+    }
+}
+
+Packet iq_packet(const IqBlock& b) {
+    const int m = int(b.words[0].size());
+    std::vector<uint8_t> bytes;
+    for (int k = 0; k < m; ++k)
+        for (int a = 0; a < 2; ++a) {
+            const uint32_t I = uint32_t(iq_value(b.words[a][size_t(k)], b.exponent[a], false)) & 0xFFF;
+            const uint32_t Q = uint32_t(iq_value(b.words[a][size_t(k)], b.exponent[a], true)) & 0xFFF;
+            bytes.push_back(uint8_t(I >> 4));
+            bytes.push_back(uint8_t(((I & 15) << 4) | (Q >> 8)));
+            bytes.push_back(uint8_t(Q & 255));
+        }
+    while (bytes.size() % 4) bytes.push_back(0);
+    Packet p;
+    p.push_back((2u << 24) | uint32_t(2 + 5 + bytes.size() / 4));
+    p.push_back(b.first.pulse);
+    p.push_back(b.first.pair);
+    p.push_back((uint32_t(b.flags & 255) << 24) | (uint32_t(b.entry & 255) << 16) | uint32_t(b.bin & 511));
+    p.push_back((uint32_t(b.burst & 0xFFFF) << 16) | uint32_t(b.index & 0xFFFF));
+    p.push_back(b.first.pulse);
+    p.push_back(b.first.pair);
+    p.push_back((uint32_t(b.exponent[0] & 255) << 24) | (uint32_t(b.exponent[1] & 255) << 16) | uint32_t(m & 0xFFFF));
+    for (size_t i = 0; i < bytes.size(); i += 4)
+        p.push_back((uint32_t(bytes[i]) << 24) | (uint32_t(bytes[i + 1]) << 16) | (uint32_t(bytes[i + 2]) << 8) |
+                    bytes[i + 3]);
+    return p;
+}
+
+}  // namespace rx
+}  // namespace osier
