@@ -1,0 +1,67 @@
+// Job record queue from dsp_clk into det_clk with start marks and a joint reset.
+module job_fifo (
+  input  logic        dsp_clk,
+  input  logic        dsp_rst,
+  input  logic        wr_valid,
+  input  logic [63:0] wr_data,
+  output logic        wr_full,
+
+  input  logic        det_clk,
+  input  logic        det_rst,
+  output logic        job_valid,
+  output logic [63:0] job_data,
+  input  logic        job_ready,
+  output logic        ring_ok
+);
+
+  // CROSSING RESET
+  logic wr_side_rst, rd_side_rst;
+
+  crossing_reset link (
+    .a_clk (dsp_clk), .a_rst_in (dsp_rst), .b_clk (det_clk), .b_rst_in (det_rst),
+    .a_rst_out (wr_side_rst), .b_rst_out (rd_side_rst)
+  );
+
+  // Each end shows that it has left the reset through a flop of its own,
+  // cleared at once by the reset, and the far end waits to see it.
+  logic wr_alive, rd_alive, wr_alive_seen, rd_alive_seen;
+
+  always_ff @(posedge dsp_clk or posedge wr_side_rst)
+    if (wr_side_rst) wr_alive <= 1'b0;
+    else             wr_alive <= 1'b1;
+
+  always_ff @(posedge det_clk or posedge rd_side_rst)
+    if (rd_side_rst) rd_alive <= 1'b0;
+    else             rd_alive <= 1'b1;
+
+  sync_bit rd_alive_sync (.clk (dsp_clk), .rst (wr_side_rst), .d (rd_alive), .q (rd_alive_seen));
+  sync_bit wr_alive_sync (.clk (det_clk), .rst (rd_side_rst), .d (wr_alive), .q (wr_alive_seen));
+
+  // QUEUE
+  // Every job record is one word, so each word carries the start mark and
+  // is published as soon as it is written.
+  logic        queue_full, queue_empty, pop;
+  logic [64:0] head;
+
+  async_fifo #(.WIDTH(65), .ADDR_BITS(5), .BLOCK_RAM(1'b0)) queue (
+    .wr_clk (dsp_clk), .wr_rst (wr_side_rst), .wr_en (wr_valid && rd_alive_seen),
+    .wr_data ({1'b1, wr_data}), .wr_commit (1'b1), .wr_abort (1'b0),
+    .wr_full (queue_full), .wr_space (),
+    .rd_clk (det_clk), .rd_rst (rd_side_rst), .rd_en (pop), .rd_data (head),
+    .rd_empty (queue_empty)
+  );
+
+  assign wr_full = queue_full || !rd_alive_seen;
+
+  // READ SIDE
+  // A word without the start mark belongs to a record cut by a reset and is
+  // dropped.
+  logic head_seen;
+
+  assign head_seen = !queue_empty && wr_alive_seen;
+  assign job_valid = head_seen && head[64];
+  assign job_data  = head[63:0];
+  assign pop       = head_seen && (!head[64] || job_ready);
+  assign ring_ok   = wr_alive_seen;
+
+endmodule

@@ -1,0 +1,106 @@
+// Pulse records from the dsp time base into det_clk under a toggle handshake.
+module pulse_cross (
+  input  logic        dsp_clk,
+  input  logic        dsp_rst,
+  input  logic [31:0] time_pulse,       // pulse count
+  input  logic [31:0] time_pair,        // pairs since the pulse's marker
+  input  logic [31:0] pair_count,
+  input  logic        holdover,
+
+  input  logic        det_clk,
+  input  logic        det_rst,
+  output logic [64:0] pulse_new,        // {P, m_P, hold}
+  output logic [64:0] pulse_old,
+  output logic        pulse_old_valid
+);
+
+  localparam logic [64:0] NO_PULSE = {32'd0, 32'd0, 1'b1};
+
+  // NEWEST RECORD
+  logic [31:0] last_pulse;
+  logic [64:0] latest;
+  logic        pulse_changed;
+
+  assign pulse_changed = time_pulse != last_pulse;
+
+  always_ff @(posedge dsp_clk)
+    if (dsp_rst) begin
+      last_pulse <= time_pulse;
+      latest     <= NO_PULSE;
+    end else begin
+      last_pulse <= time_pulse;
+      if (pulse_changed)
+        latest <= {time_pulse, pair_count - time_pair, holdover};
+    end
+
+  // CROSSING RESET
+  // Either reset restarts the handshake at both ends. The dsp end then sends
+  // the newest record again, so a det reset alone keeps the time line.
+  logic send_rst, take_rst;
+
+  crossing_reset link (
+    .a_clk (dsp_clk), .a_rst_in (dsp_rst), .b_clk (det_clk), .b_rst_in (det_rst),
+    .a_rst_out (send_rst), .b_rst_out (take_rst)
+  );
+
+  // SEND
+  // The held record stays unchanged from its toggle until the echo, so the
+  // det end samples settled data.
+  logic        request, echo_seen, fresh, busy;
+  logic [64:0] held;
+  logic        echo, request_seen, first_taken;
+
+  sync_bit echo_sync (.clk (dsp_clk), .rst (send_rst), .d (echo), .q (echo_seen));
+
+  assign busy = request != echo_seen;
+
+  always_ff @(posedge dsp_clk or posedge send_rst)
+    if (send_rst) begin
+      request <= 1'b0;
+      fresh   <= 1'b1;
+      held    <= NO_PULSE;
+    end else begin
+      if (!busy && fresh) begin
+        held    <= latest;
+        request <= !request;
+      end
+      if (pulse_changed && !dsp_rst)
+        fresh <= 1'b1;
+      else if (!busy)
+        fresh <= 1'b0;
+    end
+
+  // TAKE
+  sync_bit request_sync (.clk (det_clk), .rst (take_rst), .d (request), .q (request_seen));
+
+  always_ff @(posedge det_clk or posedge take_rst)
+    if (take_rst) begin
+      echo            <= 1'b0;
+      first_taken     <= 1'b0;
+      pulse_new       <= NO_PULSE;
+      pulse_old       <= '0;
+      pulse_old_valid <= 1'b0;
+    end else if (request_seen != echo) begin
+      echo        <= request_seen;
+      first_taken <= 1'b1;
+      pulse_new   <= held;
+      if (first_taken) begin
+        pulse_old       <= pulse_new;
+        pulse_old_valid <= 1'b1;
+      end
+    end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  logic        was_busy;
+  logic [64:0] was_held;
+
+  always @(posedge dsp_clk) begin
+    if (!send_rst && busy && was_busy && held != was_held)
+      $error("pulse_cross: record changed while its toggle crosses");
+    was_busy <= busy;
+    was_held <= held;
+  end
+`endif
+
+endmodule
