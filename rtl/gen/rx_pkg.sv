@@ -3,10 +3,10 @@
 package rx_pkg;
 
   // ENGINE CONSTANTS
-  localparam int C_T = 0;
-  localparam int C_A = 0;
-  localparam int R_HI = 18;
-  localparam int R_LO = 11;
+  localparam int C_T = 119;
+  localparam int C_A = 2;
+  localparam int R_HI = 17;
+  localparam int R_LO = 12;
 
   // Element t of a table is NAME[W*t +: W]. Array parameters are avoided
   // because Icarus does not accept them, so the functions below index them.

@@ -6,10 +6,10 @@
 namespace osier {
 namespace rx_tables {
 
-inline constexpr int C_T = 0;
-inline constexpr int C_A = 0;
-inline constexpr int R_HI = 18;
-inline constexpr int R_LO = 11;
+inline constexpr int C_T = 119;
+inline constexpr int C_A = 2;
+inline constexpr int R_HI = 17;
+inline constexpr int R_LO = 12;
 
 inline constexpr int32_t AT[14] = {
     8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5,
