@@ -1,0 +1,756 @@
+// IQ export of every entry of a group, in packets of up to 232 frames with one exponent per antenna.
+module iq_exporter (
+  input  logic        clk,
+  input  logic        rst,
+
+  // IQ JOBS AND END RECORDS
+  input  logic        iq_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] iq_data,               // job record, floors unused here
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        iq_ready,
+
+  // RINGS
+  input  logic [23:0] ring_frame,
+  input  logic        ring_ok,
+  output logic        rd_req,
+  output logic [13:0] rd_addr,
+  input  logic        rd_gnt,
+  input  logic [35:0] rd_data_a,
+  input  logic [35:0] rd_data_b,
+
+  // TIME
+  input  logic [64:0] pulse_new,
+  input  logic [64:0] pulse_old,
+  input  logic        pulse_old_valid,
+
+  input  logic [8:0]  map_bins [16],
+
+  // PACKETS
+  output logic        pkt_req,
+  output logic [15:0] pkt_words,
+  input  logic        pkt_gnt,
+  output logic        pkt_valid,
+  output logic [31:0] pkt_data,
+  output logic        pkt_last,
+
+  output logic [31:0] dropped_jobs,
+  output logic [31:0] cut_jobs,
+  output logic [31:0] iq_jobs
+);
+
+  localparam logic [12:0] LIMIT    = 13'd6666;   // 5 slots after the start
+  localparam logic [12:0] BLOCK    = 13'd232;
+  localparam logic [23:0] LAG      = 24'd32;
+  localparam logic [23:0] READABLE = 24'd1008;
+
+  // HEAD STATE
+  // One record per group head in LUT RAM. Offsets count frames from the
+  // job's start. The valid bits live in flops so that a reset or a ring
+  // invalidation clears every head at once.
+  typedef struct packed {
+    logic [23:0] start;
+    logic [12:0] block;        // first frame of the next block
+    logic [4:0]  index;        // packet index of that block
+    logic [12:0] last;         // last frame to copy
+    logic        end_known;
+    logic [1:0]  size;         // entries less one
+    logic [15:0] burst;
+    logic [3:0]  done;         // entries whose run has ended
+    logic        cut_counted;
+    logic [23:0] next_start;   // job waiting for this head
+    logic [12:0] next_last;
+    logic        next_end_known;
+    logic [1:0]  next_size;
+  } head_t;
+
+  head_t       heads [16];
+  head_t       head_read, head_write, work;
+  logic [3:0]  read_head, write_head;
+  logic        head_we;
+  logic [15:0] active, waiting;
+
+  always_ff @(posedge clk)
+    if (head_we) heads[write_head] <= head_write;
+
+  assign head_read = heads[read_head];
+
+  // RECORD FIELDS
+  logic [3:0]  rec_head;
+  logic [1:0]  rec_kind;
+  logic [15:0] rec_frame;
+  logic [1:0]  rec_size;
+
+  assign rec_head  = iq_data[59:56];
+  assign rec_kind  = iq_data[55:54];
+  assign rec_frame = iq_data[51:36];
+  assign rec_size  = iq_data[35:34];
+
+  logic [23:0] newest;
+  assign newest = ring_frame - 24'd1;
+
+  // FSM
+  typedef enum logic [4:0] {
+    SCAN, REC_READ, REC_WRITE, EVAL_READ, EVAL_SUM, EVAL_DIST, DECIDE,
+    ENTRY, PASS1, EXPONENT, REQUEST, HEADER, PASS2, FLUSH, ENTRY_DONE, WRITE_BACK
+  } state_t;
+
+  state_t state;
+
+  // Scan and record registers
+  logic [3:0]  scan_head;
+  logic [23:0] rec_start;
+  logic        rec_readable;
+
+  // Block registers
+  logic [23:0] block_frame, check_frame;
+  logic        at_end, passed;
+  logic [8:0]  block_frames;
+  logic [23:0] dist_block, dist_check, dist_next;
+
+  // Entry registers
+  logic [1:0]  entry_index;
+  logic [3:0]  done_bits;      // entries of the block whose run has ended
+  logic [3:0]  entry;
+  logic [8:0]  count;          // frames in the packet
+  logic        cut, cut_ahead;
+  logic        up_a, up_b;
+  logic [3:0]  exp_a, exp_b, exp_try;
+  logic [31:0] stamp_pulse, stamp_pair;
+  logic        stamp_hold;
+  logic [2:0]  header_word;
+  logic [15:0] words;
+
+  // BIN COPY
+  // Each entry keeps the bin it had when its job started, because packets
+  // leave at least 32 frames after their samples and a map write in
+  // between must not relabel them.
+  logic [8:0] entry_bin [16];
+  logic       latch_bins;
+  logic [3:0] latch_head;
+  logic [1:0] latch_size;
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 16; e++)
+      if (latch_bins && 4'(e) >= latch_head && 5'(e) <= 5'(latch_head) + 5'(latch_size))
+        entry_bin[e] <= map_bins[e];
+
+  // FRAME READER
+  // Reads one frame pair at a time, at most one in flight and one held, so
+  // a pass runs at one frame per four cycles, the rate of the value stage.
+  logic        reading;
+  logic [23:0] read_frame;
+  logic [8:0]  reads_left;
+  logic [2:0]  flight;
+  logic [71:0] held;
+  logic        held_valid, take;
+
+  assign rd_req  = reading && reads_left != 0 && flight == 3'd0 && (!held_valid || take);
+  assign rd_addr = {entry, read_frame[9:0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      flight     <= '0;
+      held_valid <= 1'b0;
+      held       <= '0;
+    end else begin
+      flight <= {flight[1:0], rd_req && rd_gnt};
+      if (flight[2]) begin
+        held       <= {rd_data_a, rd_data_b};
+        held_valid <= 1'b1;
+      end else if (take) begin
+        held_valid <= 1'b0;
+      end
+    end
+
+  // VALUE STAGE
+  // Four values per frame pair, A I, A Q, B I, B Q, one a cycle.
+  logic [71:0] pair;
+  logic        pair_valid;
+  logic [1:0]  step;
+  logic [8:0]  frame_count;    // frames taken in this pass
+  logic        stop;           // pass 1 met a map mark
+  logic        use_pair;
+
+  logic [35:0] word_now;
+  logic [3:0]  shift_now;
+  logic [15:0] mantissa_now;
+  logic signed [21:0] value_now;
+
+  assign word_now     = step[1] ? pair[35:0] : pair[71:36];
+  assign shift_now    = word_now[35:32];
+  assign mantissa_now = step[0] ? word_now[15:0] : word_now[31:16];
+  assign value_now    = shift_now >= 4'd14 ? 22'sd0 :
+                        22'(signed'({{6{mantissa_now[15]}}, mantissa_now}) <<< shift_now[2:0]);
+
+  assign take = held_valid && (!pair_valid || step == 2'd3) && (state == PASS1 || state == PASS2);
+
+  logic       mark_a, mark_b, down_a, down_b;
+  assign mark_a = held[71:68] == 4'd14;
+  assign mark_b = held[35:32] == 4'd14;
+  assign down_a = held[71:68] == 4'd15;
+  assign down_b = held[35:32] == 4'd15;
+
+  // In pass 1 a frame is used while no mark has been met and it lies in
+  // the packet; the frame after the packet is read only for its mark.
+  assign use_pair = state == PASS2 ||
+                    (!stop && !(mark_a || mark_b) && frame_count < block_frames);
+
+  // EXPONENT BOUNDS
+  // rnd(v, e) fits 12 bits exactly when lower(e) <= v < upper(e), with
+  // upper(e) = 2**(11+e) - 2**(e-1) and lower(e) = -2**(11+e) - 2**(e-1).
+  function automatic logic signed [23:0] upper(input logic [3:0] e);
+    case (e)
+      4'd0 : upper = 24'sd2048;
+      4'd1 : upper = 24'sd4095;
+      4'd2 : upper = 24'sd8190;
+      4'd3 : upper = 24'sd16380;
+      4'd4 : upper = 24'sd32760;
+      4'd5 : upper = 24'sd65520;
+      4'd6 : upper = 24'sd131040;
+      4'd7 : upper = 24'sd262080;
+      4'd8 : upper = 24'sd524160;
+      4'd9 : upper = 24'sd1048320;
+      4'd10: upper = 24'sd2096640;
+      4'd11: upper = 24'sd4193280;
+      default: upper = 24'sd4194304;
+    endcase
+  endfunction
+
+  function automatic logic signed [23:0] lower(input logic [3:0] e);
+    case (e)
+      4'd0 : lower = -24'sd2048;
+      4'd1 : lower = -24'sd4097;
+      4'd2 : lower = -24'sd8194;
+      4'd3 : lower = -24'sd16388;
+      4'd4 : lower = -24'sd32776;
+      4'd5 : lower = -24'sd65552;
+      4'd6 : lower = -24'sd131104;
+      4'd7 : lower = -24'sd262208;
+      4'd8 : lower = -24'sd524416;
+      4'd9 : lower = -24'sd1048832;
+      4'd10: lower = -24'sd2097664;
+      4'd11: lower = -24'sd4195328;
+      default: lower = -24'sd4194304;
+    endcase
+  endfunction
+
+  logic signed [21:0] max_a, min_a, max_b, min_b;
+
+  // SAMPLE CODE
+  logic [3:0]         exp_now;
+  logic signed [22:0] rounded;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [22:0] scaled;                // low 12 bits once in range
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]        code_now;
+
+  // One pair of bound comparators serves both the exponent search, on the
+  // extremes of one antenna, and the saturation of each sample code.
+  logic               exp_antenna;     // antenna under search, B when set
+  logic [3:0]         bound_exp;
+  logic signed [21:0] bound_high, bound_low;
+  logic               below_upper, above_lower;
+
+  assign exp_now     = step[1] ? exp_b : exp_a;
+  assign bound_exp   = state == EXPONENT ? exp_try : exp_now;
+  assign bound_high  = state == EXPONENT ? (exp_antenna ? max_b : max_a) : value_now;
+  assign bound_low   = state == EXPONENT ? (exp_antenna ? min_b : min_a) : value_now;
+  assign below_upper = 24'(bound_high) < upper(bound_exp);
+  assign above_lower = 24'(bound_low) >= lower(bound_exp);
+
+  assign rounded = 23'(value_now) + (exp_now == 4'd0 ? 23'sd0 : (23'sd1 <<< (exp_now - 4'd1)));
+  assign scaled  = rounded >>> exp_now;
+
+  always_comb begin
+    if (!below_upper)      code_now = 12'h7FF;
+    else if (!above_lower) code_now = 12'h800;
+    else                   code_now = scaled[11:0];
+  end
+
+  // PACKER
+  // Codes of 12 bits go into words of 32, first in the top bits. A packet
+  // holds 48 bits a frame, so 0 or 16 bits are left for the last word.
+  logic [31:0] pack;
+  logic [4:0]  pack_bits;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [43:0] pack_joined;                  // top bits spill past a word
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] pack_word;
+  logic        pack_full;
+
+  assign pack_joined = {pack, code_now};
+  assign pack_full   = pack_bits >= 5'd20;
+  always_comb
+    case (pack_bits)
+      5'd28:   pack_word = pack_joined[39:8];
+      5'd24:   pack_word = pack_joined[35:4];
+      default: pack_word = pack_joined[31:0];
+    endcase
+
+  // WORD COUNT AND FLAGS
+  logic [7:0] flags;
+  logic       first_packet, last_packet;
+
+  assign first_packet = work.index == 5'd0;
+  assign last_packet  = at_end || cut || cut_ahead;
+  assign flags        = {2'b00, cut || cut_ahead, up_b, up_a, stamp_hold, last_packet, first_packet};
+
+  // TIME STAMP
+  logic        stamp_go, stamp_valid, stamp_hold_out;
+  logic [31:0] stamp_pulse_out, stamp_pair_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  stamp_fraction;               // samples start on whole frames
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  det_stamp time_stamp (
+    .clk             (clk),
+    .in_valid        (stamp_go),
+    .in_frame        (block_frame),
+    .in_r            (5'd0),
+    .pulse_new       (pulse_new),
+    .pulse_old       (pulse_old),
+    .pulse_old_valid (pulse_old_valid),
+    .out_valid       (stamp_valid),
+    .out_pulse       (stamp_pulse_out),
+    .out_pair        (stamp_pair_out),
+    .out_fraction    (stamp_fraction),
+    .out_hold        (stamp_hold_out)
+  );
+
+  // HEAD RAM PORTS
+  always_comb begin
+    read_head = scan_head;
+    if (state == SCAN || state == REC_READ) read_head = rec_head;
+    if (state == EVAL_READ)                 read_head = scan_head;
+  end
+
+  assign iq_ready = state == REC_WRITE;
+
+  // SEQUENCER
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state        <= SCAN;
+      active       <= '0;
+      waiting      <= '0;
+      scan_head    <= '0;
+      head_we      <= 1'b0;
+      write_head   <= '0;
+      head_write   <= '0;
+      work         <= '0;
+      rec_start    <= '0;
+      rec_readable <= 1'b0;
+      block_frame  <= '0;
+      check_frame  <= '0;
+      at_end       <= 1'b0;
+      passed       <= 1'b0;
+      block_frames <= '0;
+      dist_block   <= '0;
+      dist_check   <= '0;
+      dist_next    <= '0;
+      entry_index  <= '0;
+      done_bits    <= '0;
+      entry        <= '0;
+      count        <= '0;
+      cut          <= 1'b0;
+      cut_ahead    <= 1'b0;
+      up_a         <= 1'b1;
+      up_b         <= 1'b1;
+      exp_a        <= '0;
+      exp_b        <= '0;
+      exp_try      <= '0;
+      exp_antenna  <= 1'b0;
+      max_a        <= '0;
+      min_a        <= '0;
+      max_b        <= '0;
+      min_b        <= '0;
+      stamp_go     <= 1'b0;
+      stamp_pulse  <= '0;
+      stamp_pair   <= '0;
+      stamp_hold   <= 1'b0;
+      header_word  <= '0;
+      words        <= '0;
+      reading      <= 1'b0;
+      read_frame   <= '0;
+      reads_left   <= '0;
+      pair         <= '0;
+      pair_valid   <= 1'b0;
+      step         <= '0;
+      frame_count  <= '0;
+      stop         <= 1'b0;
+      pack         <= '0;
+      pack_bits    <= '0;
+      pkt_req      <= 1'b0;
+      pkt_words    <= '0;
+      pkt_valid    <= 1'b0;
+      pkt_data     <= '0;
+      pkt_last     <= 1'b0;
+      latch_bins   <= 1'b0;
+      latch_head   <= '0;
+      latch_size   <= '0;
+      dropped_jobs <= '0;
+      cut_jobs     <= '0;
+      iq_jobs      <= '0;
+    end else begin
+      head_we    <= 1'b0;
+      stamp_go   <= 1'b0;
+      latch_bins <= 1'b0;
+      pkt_valid  <= 1'b0;
+      pkt_last   <= 1'b0;
+
+      if (stamp_valid) begin
+        stamp_pulse <= stamp_pulse_out;
+        stamp_pair  <= stamp_pair_out;
+        stamp_hold  <= stamp_hold_out;
+      end
+
+      // reads taken by the reader
+      if (rd_req && rd_gnt) begin
+        read_frame <= read_frame + 24'd1;
+        reads_left <= reads_left - 9'd1;
+      end
+
+      // value stage
+      if (take) begin
+        pair        <= held;
+        pair_valid  <= use_pair;
+        step        <= '0;
+        frame_count <= frame_count + 9'd1;
+        if (state == PASS1 && !stop) begin
+          if (mark_a || mark_b) begin
+            stop <= 1'b1;
+            if (frame_count < block_frames) cut <= 1'b1;
+            else                            cut_ahead <= 1'b1;
+          end else if (frame_count < block_frames) begin
+            count <= frame_count + 9'd1;
+            if (down_a) up_a <= 1'b0;
+            if (down_b) up_b <= 1'b0;
+          end
+        end
+      end else if (pair_valid) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) pair_valid <= 1'b0;
+      end
+
+      if (pair_valid && state == PASS1) begin
+        if (value_now > (step[1] ? max_b : max_a)) begin
+          if (step[1]) max_b <= value_now;
+          else         max_a <= value_now;
+        end
+        if (value_now < (step[1] ? min_b : min_a)) begin
+          if (step[1]) min_b <= value_now;
+          else         min_a <= value_now;
+        end
+      end
+
+      if (pair_valid && state == PASS2) begin
+        pkt_valid <= pack_full;
+        pkt_data  <= pack_word;
+        pack      <= pack_joined[31:0];
+        pack_bits <= pack_full ? pack_bits - 5'd20 : pack_bits + 5'd12;
+        if (pack_full) words <= words - 16'd1;
+        pkt_last  <= pack_full && words == 16'd1;
+      end
+
+      case (state)
+        // A record goes first, then the next head in turn. A ring
+        // invalidation ends every run and drops every waiting job.
+        SCAN: begin
+          if (!ring_ok && (active != '0 || waiting != '0)) begin
+            active  <= '0;
+            waiting <= '0;
+          end else if (iq_valid) begin
+            state <= REC_READ;
+          end else begin
+            state <= EVAL_READ;
+          end
+        end
+
+        // RECORDS
+        REC_READ: begin
+          work <= head_read;
+          rec_start <= {newest[23:16] - 8'(rec_frame > newest[15:0]), rec_frame};
+          rec_readable <= ring_ok && (newest[15:0] - rec_frame) < 16'(READABLE);
+          state <= REC_WRITE;
+        end
+
+        REC_WRITE: begin
+          state      <= SCAN;
+          write_head <= rec_head;
+          head_write <= work;
+          if (rec_kind == 2'd2) begin
+            if (!rec_readable || waiting[rec_head]) begin
+              dropped_jobs <= dropped_jobs + 32'd1;
+            end else if (active[rec_head]) begin
+              waiting[rec_head]         <= 1'b1;
+              head_write.next_start     <= rec_start;
+              head_write.next_last      <= LIMIT;
+              head_write.next_end_known <= 1'b0;
+              head_write.next_size      <= rec_size;
+              head_we                   <= 1'b1;
+            end else begin
+              active[rec_head]       <= 1'b1;
+              head_write.start       <= rec_start;
+              head_write.block       <= '0;
+              head_write.index       <= '0;
+              head_write.last        <= LIMIT;
+              head_write.end_known   <= 1'b0;
+              head_write.size        <= rec_size;
+              head_write.burst       <= iq_jobs[15:0];
+              head_write.done        <= done_of(rec_head, rec_size);
+              head_write.cut_counted <= 1'b0;
+              head_we                <= 1'b1;
+              iq_jobs                <= iq_jobs + 32'd1;
+              latch_bins             <= 1'b1;
+              latch_head             <= rec_head;
+              latch_size             <= rec_size;
+            end
+          end else if (rec_kind == 2'd3) begin
+            if (waiting[rec_head]) begin
+              if (!work.next_end_known) begin
+                head_write.next_last      <= end_of(rec_frame, work.next_start[15:0]);
+                head_write.next_end_known <= 1'b1;
+                head_we                   <= 1'b1;
+              end
+            end else if (active[rec_head] && !work.end_known) begin
+              head_write.last      <= end_of(rec_frame, work.start[15:0]);
+              head_write.end_known <= 1'b1;
+              head_we              <= 1'b1;
+            end
+          end
+        end
+
+        // BLOCK TEST
+        EVAL_READ: begin
+          work  <= head_read;
+          if (active[scan_head] || waiting[scan_head]) begin
+            state <= EVAL_SUM;
+          end else begin
+            state     <= SCAN;
+            scan_head <= scan_head + 4'd1;
+          end
+        end
+
+        EVAL_SUM: begin
+          block_frame <= work.start + 24'(work.block);
+          if (work.block + 13'd231 >= work.last) begin
+            at_end       <= 1'b1;
+            block_frames <= 9'(work.last - work.block) + 9'd1;
+            check_frame  <= work.start + 24'(work.last);
+          end else begin
+            at_end       <= 1'b0;
+            block_frames <= 9'd232;
+            check_frame  <= work.start + 24'(work.block) + 24'd232;
+          end
+          passed <= work.end_known && work.last < work.block;
+          state  <= EVAL_DIST;
+        end
+
+        EVAL_DIST: begin
+          dist_block <= newest - block_frame;
+          dist_check <= newest - check_frame;
+          dist_next  <= newest - work.next_start;
+          state      <= DECIDE;
+        end
+
+        DECIDE: begin
+          state     <= SCAN;
+          scan_head <= scan_head + 4'd1;
+          if (active[scan_head]) begin
+            if (!ring_ok) begin
+              // left to the scan, which clears every head
+            end else if (passed) begin
+              active[scan_head] <= 1'b0;
+            end else if (!dist_block[23] && dist_block >= READABLE) begin
+              active[scan_head] <= 1'b0;
+              dropped_jobs      <= dropped_jobs + 32'd1;
+            end else if (!dist_check[23] && dist_check >= LAG) begin
+              scan_head   <= scan_head;
+              entry_index <= '0;
+              done_bits   <= work.done;
+              state       <= ENTRY;
+            end
+          end else if (ring_ok) begin
+            waiting[scan_head] <= 1'b0;
+            if (dist_next[23] || dist_next >= READABLE) begin
+              dropped_jobs <= dropped_jobs + 32'd1;
+            end else begin
+              active[scan_head]      <= 1'b1;
+              write_head             <= scan_head;
+              head_write             <= work;
+              head_write.start       <= work.next_start;
+              head_write.block       <= '0;
+              head_write.index       <= '0;
+              head_write.last        <= work.next_last;
+              head_write.end_known   <= work.next_end_known;
+              head_write.size        <= work.next_size;
+              head_write.burst       <= iq_jobs[15:0];
+              head_write.done        <= done_of(scan_head, work.next_size);
+              head_write.cut_counted <= 1'b0;
+              head_we                <= 1'b1;
+              iq_jobs                <= iq_jobs + 32'd1;
+              latch_bins             <= 1'b1;
+              latch_head             <= scan_head;
+              latch_size             <= work.next_size;
+            end
+          end
+        end
+
+        // ENTRIES OF THE BLOCK
+        ENTRY: begin
+          entry <= scan_head + 4'(entry_index);
+          if (done_bits[entry_index]) begin
+            state <= ENTRY_DONE;
+          end else begin
+            state        <= PASS1;
+            stamp_go     <= 1'b1;
+            reading      <= 1'b1;
+            read_frame   <= block_frame;
+            reads_left   <= block_frames + 9'(!at_end);
+            frame_count  <= '0;
+            count        <= '0;
+            stop         <= 1'b0;
+            cut          <= 1'b0;
+            cut_ahead    <= 1'b0;
+            up_a         <= 1'b1;
+            up_b         <= 1'b1;
+            max_a        <= '0;
+            min_a        <= '0;
+            max_b        <= '0;
+            min_b        <= '0;
+          end
+        end
+
+        PASS1: begin
+          if (!ring_ok) begin
+            if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
+              reading <= 1'b0;
+              state   <= SCAN;
+            end else begin
+              reads_left <= '0;
+            end
+          end else if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
+            reading <= 1'b0;
+            exp_try     <= '0;
+            exp_antenna <= 1'b0;
+            state       <= EXPONENT;
+          end
+        end
+
+        EXPONENT: begin
+          // e = 11 always fits, so each search ends by then
+          exp_try <= exp_try + 4'd1;
+          if ((below_upper && above_lower) || exp_try == 4'd11) begin
+            exp_try     <= '0;
+            exp_antenna <= 1'b1;
+            if (exp_antenna) exp_b <= exp_try;
+            else             exp_a <= exp_try;
+          end
+          if (exp_antenna && ((below_upper && above_lower) || exp_try == 4'd11)) begin
+            if (count == 9'd0) begin
+              state <= ENTRY_DONE;
+            end else begin
+              pkt_req   <= 1'b1;
+              pkt_words <= 16'd7 + (((16'(count) << 2) + (16'(count) << 1) + 16'd3) >> 2);
+              state     <= REQUEST;
+            end
+          end
+        end
+
+        REQUEST: begin
+          words <= pkt_words;
+          if (pkt_gnt) begin
+            pkt_req     <= 1'b0;
+            header_word <= '0;
+            state       <= HEADER;
+          end else if (!ring_ok) begin
+            pkt_req <= 1'b0;
+            state   <= SCAN;
+          end
+        end
+
+        HEADER: begin
+          pkt_valid   <= 1'b1;
+          header_word <= header_word + 3'd1;
+          if (header_word != 3'd0) words <= words - 16'd1;
+          case (header_word)
+            3'd0: pkt_data <= {8'd2, 8'd0, pkt_words};
+            3'd1: pkt_data <= stamp_pulse;
+            3'd2: pkt_data <= stamp_pair;
+            3'd3: pkt_data <= {flags, 4'd0, entry, 7'd0, entry_bin[entry]};
+            3'd4: pkt_data <= {work.burst, 11'd0, work.index};
+            3'd5: pkt_data <= stamp_pulse;
+            3'd6: pkt_data <= stamp_pair;
+            default: pkt_data <= {4'd0, exp_a, 4'd0, exp_b, 7'd0, count};
+          endcase
+          if (header_word == 3'd7) begin
+            state       <= PASS2;
+            reading     <= 1'b1;
+            read_frame  <= block_frame;
+            reads_left  <= count;
+            frame_count <= '0;
+            pack_bits   <= '0;
+          end
+        end
+
+        PASS2: begin
+          if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
+            reading <= 1'b0;
+            state   <= FLUSH;
+          end
+        end
+
+        FLUSH: begin
+          if (pack_bits != 5'd0) begin
+            pkt_valid <= 1'b1;
+            pkt_data  <= {pack[15:0], 16'd0};
+            pkt_last  <= 1'b1;
+          end
+          state <= ENTRY_DONE;
+        end
+
+        ENTRY_DONE: begin
+          if (!done_bits[entry_index] && (last_packet || count == 9'd0)) begin
+            done_bits[entry_index] <= 1'b1;
+            if ((cut || cut_ahead) && !work.cut_counted) begin
+              work.cut_counted <= 1'b1;
+              cut_jobs         <= cut_jobs + 32'd1;
+            end
+          end
+          entry_index <= entry_index + 2'd1;
+          if (entry_index == 2'd3) state <= WRITE_BACK;
+          else                     state <= ENTRY;
+        end
+
+        WRITE_BACK: begin
+          write_head       <= scan_head;
+          head_write       <= work;
+          head_write.done  <= done_bits;
+          head_write.block <= work.block + BLOCK;
+          head_write.index <= work.index + 5'd1;
+          head_we          <= 1'b1;
+          if (at_end || done_bits == 4'hF) active[scan_head] <= 1'b0;
+          scan_head <= scan_head + 4'd1;
+          state     <= SCAN;
+        end
+
+        default: state <= SCAN;
+      endcase
+    end
+
+  // The entries past the group, or past entry 15, start as done.
+  function automatic logic [3:0] done_of(input logic [3:0] head, input logic [1:0] size);
+    logic [3:0] done;
+    for (int i = 0; i < 4; i++)
+      done[i] = 3'(i) > 3'(size) || 5'(head) + 5'(i) > 5'd15;
+    return done;
+  endfunction
+
+  // Offset of an end record's frame from the start, held to the limit.
+  function automatic logic [12:0] end_of(input logic [15:0] frame, input logic [15:0] start);
+    logic [15:0] offset;
+    offset = frame - start;
+    return offset > 16'(LIMIT) ? LIMIT : offset[12:0];
+  endfunction
+
+endmodule
