@@ -12,16 +12,8 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = Path(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")).resolve()
+BUILD = Path(os.path.abspath(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")))
 CORES = 15
-
-# PARTS BUILT LATER
-# A test that needs one of these parts is skipped while the part's files are
-# absent. Every other missing file fails the test.
-LATER_PARTS = {
-    "rings": ["rtl/rings"],
-    "detectors": ["rtl/det"],
-}
 
 RTL_DIRS = ["rtl/common", "rtl/capture", "rtl/ddc", "rtl/chan", "rtl/stats",
             "rtl/host", "rtl/top", "rtl/rings", "rtl/det", "sim/ecp5"]
@@ -39,7 +31,6 @@ class Test:
     build: str                 # key of a shared build
     args: list = field(default_factory=list)
     timeout: int = 300
-    needs: list = field(default_factory=list)    # parts from LATER_PARTS
     expect_fail: str = ""      # text the failure line must carry
 
 
@@ -85,15 +76,24 @@ BUILDS = {
                           "rtl/gen/fft_twiddle.hex"],
                          cpp=["tests/unit/test_channelizer.cpp"], model=True, cores=3),
     "stats": Build("cc", "stats_dut",
-                   ["rtl/stats/channel_stats.sv", "rtl/stats/time_base.sv",
+                   ["rtl/stats/channel_stats.sv", "rtl/stats/time_base.sv", "rtl/top/dsp_regs.sv",
                     "tests/unit/stats_dut.sv"],
                    cpp=["tests/unit/test_stats.cpp"], model=True, cores=3),
+    "stats_wrap": Build("cc", "stats_dut",
+                        ["rtl/stats/channel_stats.sv", "rtl/stats/time_base.sv", "rtl/top/dsp_regs.sv",
+                         "tests/unit/stats_dut.sv"],
+                        cpp=["tests/unit/test_stats.cpp"], model=True, cores=3,
+                        params=["START_FRAME=16776916"]),
+    "stats_full": Build("cc", "stats_dut",
+                        ["rtl/stats/channel_stats.sv", "rtl/stats/time_base.sv", "rtl/top/dsp_regs.sv",
+                         "tests/unit/stats_dut.sv"],
+                        cpp=["tests/unit/test_stats.cpp"], model=True, cores=3, params=["SIM_SHORT=0"]),
     "host": Build("cc", "host_port", ["rtl/host/host_port.sv"],
                   cpp=["tests/unit/test_host.cpp", "tests/common/host_model.cpp"] + COMMON_CPP,
                   cores=3),
     "top": Build("cc", "tb_top",
                  ["rtl/top/osier_top.sv", "tests/top/tb_top.sv"],
-                 cpp=["tests/top/harness.cpp", "tests/top/scenarios.cpp",
+                 cpp=["tests/top/harness.cpp", "tests/top/scenarios.cpp", "tests/top/scenarios_rx.cpp",
                       "tests/common/adc.cpp", "tests/common/host_model.cpp"] + COMMON_CPP,
                  model=True, cores=6, timeout=1500),
     "top_icarus": Build("icarus", "tb_top_fourstate",
@@ -102,6 +102,10 @@ BUILDS = {
     "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
     "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
                    cpp=["tests/unit/test_rings.cpp"], model=True),
+    "burst": Build("cc", "rx_burst_dut",
+                   ["rtl/rings/rings.sv", "rtl/rings/burst_detect.sv", "rtl/gen/ais_template.hex",
+                    "tests/unit/rx_burst_dut.sv"],
+                   cpp=["tests/unit/test_burst.cpp"], model=True),
 }
 
 # TESTS
@@ -131,23 +135,26 @@ TESTS = [
          expect_fail="mismatch"),
     Test("stats", "unit", "stats", timeout=600),
     Test("stats_neg_floor", "unit", "stats", ["+model_nf_bias=1"], expect_fail="mismatch"),
+    Test("stats_wrap", "unit", "stats_wrap", ["+scenario=wrap"], timeout=600),
+    Test("stats_missing_pulse", "unit", "stats", ["+scenario=missing_pulse"], timeout=600),
+    Test("stats_spans", "unit", "stats", ["+scenario=spans"], timeout=600),
+    Test("stats_first_epoch", "unit", "stats_full", ["+scenario=first_epoch"], timeout=900),
     Test("host", "unit", "host", timeout=600),
     Test("host_neg_fcs", "unit", "host", ["+accept_bad_fcs=1"], expect_fail="bad FCS"),
     Test("stamp", "unit", "stamp"),
     Test("stamp_neg_expect", "unit", "stamp", ["+bad_expect=1"], expect_fail="stamp"),
     Test("rings", "unit", "rings"),
     Test("rings_neg_expect", "unit", "rings", ["+bad_expect=1"], expect_fail="ring word mismatch"),
+    Test("burst", "unit", "burst"),
+    Test("burst_neg_expect", "unit", "burst", ["+bad_expect=1", "+cases=groups"], expect_fail="job record"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),
     Test("strong_weak", "top", "top", ["+scenario=strong_weak"], timeout=900),
     Test("eth_stalls", "top", "top", ["+scenario=eth_stalls"], timeout=900),
     Test("dr3_reset_dsp", "top", "top", ["+scenario=dr3_reset_dsp"], timeout=900),
     Test("dr3_reset_det", "top", "top", ["+scenario=dr3_reset_det"], timeout=900),
-    Test("dr3_job_fifo", "top", "top", ["+scenario=dr3_job_fifo"], timeout=900,
-         needs=["detectors"]),
-    Test("dr7_rejoin", "top", "top", ["+scenario=dr7_rejoin"], timeout=900,
-         needs=["rings", "detectors"]),
-    Test("dr8_vde_group", "top", "top", ["+scenario=dr8_vde_group"], timeout=900,
-         needs=["rings", "detectors"]),
+    Test("dr3_job_fifo", "top", "top", ["+scenario=dr3_job_fifo"], timeout=900),
+    Test("dr7_rejoin", "top", "top", ["+scenario=dr7_rejoin"], timeout=900),
+    Test("dr8_vde_group", "top", "top", ["+scenario=dr8_vde_group"], timeout=900),
     Test("reset_eth_tx", "top", "top", ["+scenario=reset_eth_tx"], timeout=900),
     Test("reset_eth_rx", "top", "top", ["+scenario=reset_eth_rx"], timeout=900),
     Test("reset_adc_a", "top", "top", ["+scenario=reset_adc_a"], timeout=900),
@@ -162,6 +169,24 @@ TESTS = [
          timeout=900, expect_fail="statistics mismatch"),
     Test("top_neg_adc_pins", "top", "top", ["+scenario=tones_bursts", "+adc_swap_edges=1"],
          timeout=900, expect_fail="capture A"),
+    Test("rx_single", "top", "top", ["+scenario=rx_single"], timeout=900),
+    Test("rx_collisions", "top", "top", ["+scenario=rx_collisions"], timeout=900),
+    Test("rx3_two_sector", "top", "top", ["+scenario=rx3_two_sector"], timeout=900),
+    Test("rx_asm_iq", "top", "top", ["+scenario=rx_asm_iq"], timeout=900),
+    Test("rx_lost_a", "top", "top", ["+scenario=rx_lost_a"], timeout=900),
+    Test("rx4_map_change", "top", "top", ["+scenario=rx4_map_change"], timeout=900),
+    Test("rx5_threshold_copy", "top", "top", ["+scenario=rx5_threshold_copy"], timeout=900),
+    Test("rx_export_hold", "top", "top", ["+scenario=rx_export_hold"], timeout=900),
+    Test("rx2_arrival", "top", "top", ["+scenario=rx2_arrival"], timeout=900),
+    Test("rx2_arrival_ppm", "top", "top", ["+scenario=rx2_arrival_ppm"], timeout=900),
+    Test("top_neg_rx_ring", "top", "top", ["+scenario=rx3_two_sector", "+model_ring_bias=1"],
+         timeout=900, expect_fail="ring word mismatch"),
+    Test("top_neg_rx_message", "top", "top", ["+scenario=rx3_two_sector", "+model_message_bias=1"],
+         timeout=900, expect_fail="message mismatch"),
+    Test("top_neg_rx_iq", "top", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
+         timeout=900, expect_fail="IQ mismatch"),
+    Test("top_neg_rx_arrival", "top", "top", ["+scenario=rx2_arrival_ppm", "+arrival_bias_ns=1000"],
+         timeout=900, expect_fail="arrival of"),
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
 ]
 
@@ -204,10 +229,6 @@ def run_command(cmd, log, timeout, cwd=ROOT):
 
 def missing_files(paths):
     return [p for p in paths if not (ROOT / p).exists()]
-
-
-def part_present(part):
-    return any((ROOT / d).is_dir() and any((ROOT / d).glob("*.sv")) for d in LATER_PARTS[part])
 
 
 def library_args(prefix_y="-y"):
@@ -373,9 +394,6 @@ def verdict(test, rc, late, text):
 
 def run_test(test, builder):
     start = time.time()
-    for part in test.needs:
-        if not part_present(part):
-            return "skip", f"unit not yet built ({part}: {', '.join(LATER_PARTS[part])})", 0.0
     cmd, why = builder.get(test.build)
     if cmd is None:
         return "fail", why, time.time() - start
@@ -409,7 +427,7 @@ def main():
         return 1
     BUILD.mkdir(parents=True, exist_ok=True)
     builder = Builder(Cores(args.jobs))
-    counts = {"pass": 0, "fail": 0, "skip": 0}
+    counts = {"pass": 0, "fail": 0}
     lock = threading.Lock()
 
     def work(test):
@@ -426,8 +444,6 @@ def main():
         list(pool.map(work, selected))
 
     line = f"{counts['pass']} passed, {counts['fail']} failed"
-    if counts["skip"]:
-        line += f", {counts['skip']} skipped"
     print(line)
     return 1 if counts["fail"] else 0
 

@@ -1,0 +1,64 @@
+// Ring writer and burst detector joined as in the dsp domain, with the dsp copies held in test registers.
+module rx_burst_dut (
+  input  logic               dsp_clk,
+  input  logic               dsp_rst,
+  input  logic               det_clk,
+  input  logic               det_rst,
+
+  input  logic               a_valid,
+  input  logic [8:0]         a_bin,
+  input  logic [21:0]        a_i, a_q,
+  input  logic [23:0]        a_frame,
+  input  logic               a_first, a_up,
+  input  logic               b_valid,
+  input  logic [8:0]         b_bin,
+  input  logic [21:0]        b_i, b_q,
+  input  logic [23:0]        b_frame,
+  input  logic               b_first, b_up,
+
+  input  logic               map_write,
+  input  logic [3:0]         map_entry,
+  input  logic [13:0]        map_value,
+  input  logic [15:0]        energy_threshold,
+  input  logic [15:0]        correlation_threshold,
+  input  logic [31:0]        slot_start,
+
+  output logic               word_valid,
+  output logic [23:0]        word_frame,
+  output logic               job_valid,
+  output logic [63:0]        job_data,
+  input  logic               job_full,
+  output logic [31:0]        fifo_drops,
+  output logic [23:0]        ring_frame
+);
+
+  logic [13:0] map [16];
+
+  always_ff @(posedge dsp_clk)
+    if (map_write) map[map_entry] <= map_value;
+
+  initial for (int e = 0; e < 16; e++) map[e] = '0;
+
+  logic        word_antenna;
+  logic [3:0]  word_entry;
+  logic [35:0] word_data;
+  logic [21:0] word_i, word_q;
+  logic [35:0] rd_data_a, rd_data_b;
+
+  rings u_rings (
+    .dsp_clk, .dsp_rst, .det_clk, .det_rst,
+    .a_valid, .a_bin, .a_i, .a_q, .a_frame, .a_first, .a_up,
+    .b_valid, .b_bin, .b_i, .b_q, .b_frame, .b_first, .b_up,
+    .map,
+    .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
+    .rd_addr_a(14'd0), .rd_addr_b(14'd0), .rd_data_a, .rd_data_b, .ring_frame
+  );
+
+  burst_detect u_detect (
+    .clk(dsp_clk), .rst(dsp_rst),
+    .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
+    .map, .energy_threshold, .correlation_threshold, .slot_start,
+    .job_valid, .job_data, .job_full, .fifo_drops
+  );
+
+endmodule

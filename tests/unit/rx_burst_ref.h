@@ -1,0 +1,308 @@
+#pragma once
+
+#include <algorithm>
+#include <array>
+#include <cstdint>
+#include <cstdio>
+#include <fstream>
+#include <string>
+#include <vector>
+
+#include "rx_ref.h"
+
+// Burst detector of "Unit interfaces and arithmetic", receive side, frame by
+// frame: own floors, energy, correlator, events and job records.
+//
+// Readings taken where the text leaves a choice:
+// * after a dsp reset each antenna counts as coming back, so it opens no job
+//   before the end of its first whole slot, and the slot in which the first
+//   word arrives is not whole;
+// * an event joins a job opened in frames f - JOIN .. f, and the job is
+//   written in frame open + 6 after the events of that frame;
+// * a type 1 group opens no job from events in frames open + 1 .. open + 300;
+// * a peak at frame f is an event of frame f + 1, where it is decided;
+// * the floors in a job record are those at its write.
+
+namespace rxref {
+
+constexpr int TEMPLATE_POINTS = 167;
+
+inline bool load_template(const std::string& path, std::vector<int>* t) {
+    std::ifstream in(path);
+    std::string line;
+    t->clear();
+    while (std::getline(in, line)) {
+        if (line.empty() || line.rfind("//", 0) == 0) continue;
+        if (line == "1") t->push_back(1);
+        else if (line == "0") t->push_back(-1);
+        else return false;
+    }
+    return int(t->size()) == TEMPLATE_POINTS;
+}
+
+struct JobRecord {
+    uint64_t word = 0;
+    uint64_t frame = 0;       // frame whose words the detector was taking when it wrote the record
+    bool dropped = false;
+};
+
+inline uint64_t job_word(int entry, int kind, int antennas, uint32_t frame16, int size, bool peak, uint16_t floor_a,
+                         uint16_t floor_b) {
+    return (uint64_t(1) << 63) | (uint64_t(entry & 15) << 56) | (uint64_t(kind & 3) << 54) |
+           (uint64_t(antennas & 3) << 52) | (uint64_t(frame16 & 0xFFFF) << 36) | (uint64_t((size - 1) & 3) << 34) |
+           (uint64_t(peak) << 33) | (uint64_t(floor_b) << 16) | floor_a;
+}
+
+class BurstRef {
+public:
+    static constexpr int JOIN = 6;
+    static constexpr int WRITE_DELAY = 6;
+    static constexpr int HOLD_OFF = 300;
+    static constexpr int PEAK_QUIET = 32;
+    static constexpr int RISE_START = 8;
+    static constexpr int PEAK_START = 209;
+
+    Map map{};
+    uint32_t energy_threshold = 0x400;
+    uint32_t correlation_threshold = 0x64;
+    uint64_t tag_offset = 0;      // frame tag of frame f is f + tag_offset
+    std::vector<int> tmpl;
+
+    uint64_t drops = 0;
+    long peaks_seen = 0, rises_seen = 0, falls_seen = 0;
+    int64_t max_corr = 0;
+
+    // corr[f] of every type 1 stream, for a probe of the correlator
+    bool keep_corr = false;
+    std::vector<std::array<std::array<int, 2>, 16>> corr_trace;
+
+    void reset() {
+        for (auto& pair : stream_)
+            for (auto& s : pair) s = Stream();
+        for (auto& a : antenna_) a = Antenna();
+        for (auto& g : group_) g = Group();
+        first_ = true;
+        drops = 0;
+        corr_trace.clear();
+    }
+
+    // H of entry e, antenna a (0 while unset)
+    uint64_t floor(int e, int a) const { return stream_[e][a].h; }
+
+    // One frame: the ring words and channel samples of the 16 entries of both
+    // antennas, whether a slot starts at this frame, and whether the FIFO is
+    // full while its records are written. Records written go to out.
+    void frame(uint64_t f, const std::array<std::array<uint64_t, 16>, 2>& word,
+               const std::array<std::array<std::pair<int, int>, 16>, 2>& sample, bool slot_start, bool full,
+               std::vector<JobRecord>* out) {
+        std::array<int, 16> head, size;
+        groups_of(map, &head, &size);
+
+        // SLOT END
+        if (slot_start) {
+            for (int a = 0; a < 2; ++a) {
+                Antenna& ant = antenna_[a];
+                const bool whole = !first_ && ant.slot_seen && ant.slot_up;
+                if (whole) {
+                    for (int e = 0; e < 16; ++e) {
+                        Stream& s = stream_[e][a];
+                        if (!s.min_valid) continue;
+                        const uint64_t m = s.min_e >> 3;
+                        if (!s.h_set) {
+                            s.h = m;
+                            s.h_set = true;
+                        } else {
+                            const int64_t d = int64_t(m) - int64_t(s.h);
+                            s.h = uint64_t(int64_t(s.h) + (d < 0 ? (d >> 2) : ((d + 63) >> 6)));
+                        }
+                    }
+                    if (ant.whole_slots < 2) ++ant.whole_slots;
+                }
+                ant.slot_seen = true;
+                ant.slot_up = true;
+                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+            }
+        }
+        first_ = false;
+
+        // POWER
+        bool up[2];
+        for (int a = 0; a < 2; ++a) {
+            up[a] = ((word[a][0] >> 32) & 15) != 15;
+            if (!up[a]) {
+                antenna_[a].slot_up = false;
+                antenna_[a].whole_slots = 0;
+            }
+            for (int e = 0; e < 16; ++e) {
+                Stream& s = stream_[e][a];
+                const int64_t i = sample[a][e].first, q = sample[a][e].second;
+                const uint64_t p = uint64_t(i * i) + uint64_t(q * q);
+                s.e = s.e + p - s.p[s.n % 8];
+                s.p[s.n % 8] = p;
+                ++s.n;
+                if (!s.min_valid || s.e < s.min_e) s.min_e = s.e;
+                s.min_valid = true;
+            }
+        }
+        bool enabled[2];
+        for (int a = 0; a < 2; ++a) enabled[a] = up[a] && antenna_[a].whole_slots >= 1;
+
+        // CORRELATION
+        struct Event {
+            int antenna;
+            bool peak;
+            uint64_t start;
+        };
+        std::array<std::vector<Event>, 16> events;
+        if (keep_corr) corr_trace.emplace_back();
+        for (int e = 0; e < 16; ++e) {
+            if (head[e] != e || map[e].type != 1) continue;
+            for (int a = 0; a < 2; ++a) {
+                Stream& s = stream_[e][a];
+                const RingWord w = RingWord::unpack(word[a][e]);
+                const int64_t mi = w.s >= 14 ? 0 : w.i, mq = w.s >= 14 ? 0 : w.q;
+                const int64_t pi = s.mi[(s.cn + 1) % 6], pq = s.mq[(s.cn + 1) % 6];   // f - 5
+                s.mi[s.cn % 6] = mi;
+                s.mq[s.cn % 6] = mq;
+                ++s.cn;
+                const int c = (mq * pi - mi * pq) >= 0 ? 1 : -1;
+                s.c[s.ck % TEMPLATE_POINTS] = c;
+                ++s.ck;
+                int corr = 0;
+                for (int k = 0; k < TEMPLATE_POINTS; ++k) corr += tmpl[k] * s.c[(s.ck + k) % TEMPLATE_POINTS];
+                if (keep_corr) corr_trace.back()[e][a] = corr;
+                const int now = std::abs(corr);
+                max_corr = std::max<int64_t>(max_corr, now);
+                // decide frame f - 1
+                if (s.corr_count >= 2) {
+                    const int mid = s.corr1, before = s.corr2;
+                    const uint64_t pf = f - 1;
+                    if (uint32_t(mid) >= correlation_threshold && mid >= before && mid > now &&
+                        (!s.peaked || pf - s.last_peak > uint64_t(PEAK_QUIET))) {
+                        s.peaked = true;
+                        s.last_peak = pf;
+                        ++peaks_seen;
+                        if (enabled[a]) events[e].push_back({a, true, pf - PEAK_START});
+                    }
+                }
+                s.corr2 = s.corr1;
+                s.corr1 = now;
+                ++s.corr_count;
+            }
+        }
+
+        // ENERGY
+        for (int e = 0; e < 16; ++e) {
+            if (head[e] != e) continue;
+            Group& g = group_[e];
+            bool high[2];
+            for (int a = 0; a < 2; ++a) {
+                uint64_t p = 0, h = 0;
+                for (int k = e; k < e + size[e]; ++k) {
+                    p += stream_[k][a].e;
+                    h += stream_[k][a].h;
+                }
+                high[a] = (unsigned __int128)p * 256 >= (unsigned __int128)h * 8 * energy_threshold;
+            }
+            const bool any = high[0] || high[1];
+            std::vector<Event> rises;
+            for (int a = 0; a < 2; ++a)
+                if (enabled[a] && high[a] && !g.high[a]) {
+                    ++rises_seen;
+                    rises.push_back({a, false, f - RISE_START});
+                }
+            events[e].insert(events[e].begin(), rises.begin(), rises.end());
+            g.fall = g.any && !any;
+            g.any_before = g.any;
+            g.high[0] = high[0];
+            g.high[1] = high[1];
+            g.any = any;
+            if (g.fall) ++falls_seen;
+        }
+
+        // JOBS
+        for (int e = 0; e < 16; ++e) {
+            if (head[e] != e) continue;
+            Group& g = group_[e];
+            const int type = map[e].type;
+            for (const Event& ev : events[e]) {
+                if (g.opened && f - g.open_frame <= uint64_t(JOIN) && !g.written_this) {
+                    g.antennas |= 1 << ev.antenna;
+                    continue;
+                }
+                if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF)) continue;
+                if (type == 2 && g.any_before) continue;
+                g.opened = true;
+                g.pending = true;
+                g.written_this = false;
+                g.open_frame = f;
+                g.antennas = 1 << ev.antenna;
+                g.start = ev.start;
+                g.peak = ev.peak;
+                if (type == 2) g.iq_open = true;
+            }
+            if (g.pending && f == g.open_frame + WRITE_DELAY) {
+                g.pending = false;
+                g.written_this = true;
+                emit(job_word(e, type == 1 ? 1 : 2, g.antennas, uint32_t(g.start + tag_offset), size[e], g.peak,
+                              f16(stream_[e][0].h), f16(stream_[e][1].h)),
+                     f, full, out);
+            }
+            if (type == 2 && g.fall && g.iq_open) {
+                g.iq_open = false;
+                emit(job_word(e, 3, 0, uint32_t(f + tag_offset), size[e], false, f16(stream_[e][0].h), f16(stream_[e][1].h)), f,
+                     full, out);
+            }
+        }
+    }
+
+private:
+    struct Stream {
+        uint64_t p[8] = {0, 0, 0, 0, 0, 0, 0, 0};
+        uint64_t n = 0;
+        uint64_t e = 0;
+        uint64_t min_e = 0;
+        bool min_valid = false;
+        uint64_t h = 0;
+        bool h_set = false;
+        int64_t mi[6] = {0, 0, 0, 0, 0, 0}, mq[6] = {0, 0, 0, 0, 0, 0};
+        uint64_t cn = 0;
+        int c[TEMPLATE_POINTS];
+        uint64_t ck = 0;
+        int corr1 = 0, corr2 = 0;
+        uint64_t corr_count = 0;
+        bool peaked = false;
+        uint64_t last_peak = 0;
+        Stream() {
+            for (int& v : c) v = 1;
+        }
+    };
+    struct Antenna {
+        bool slot_seen = false;
+        bool slot_up = true;
+        int whole_slots = 0;
+    };
+    struct Group {
+        bool high[2] = {false, false};
+        bool any = false, any_before = false, fall = false;
+        bool opened = false, pending = false, written_this = false, iq_open = false, peak = false;
+        uint64_t open_frame = 0, start = 0;
+        int antennas = 0;
+    };
+
+    void emit(uint64_t word, uint64_t f, bool full, std::vector<JobRecord>* out) {
+        JobRecord r;
+        r.word = word;
+        r.frame = f;
+        r.dropped = full;
+        if (full) ++drops;
+        out->push_back(r);
+    }
+
+    std::array<std::array<Stream, 2>, 16> stream_;
+    std::array<Antenna, 2> antenna_;
+    std::array<Group, 16> group_;
+    bool first_ = true;
+};
+
+}  // namespace rxref

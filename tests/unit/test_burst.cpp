@@ -1,0 +1,518 @@
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <map>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vrx_burst_dut.h"
+#include "args.h"
+#include "rx_bench.h"
+#include "rx_burst_ref.h"
+#include "rx_ref.h"
+#include "verilated.h"
+
+namespace {
+
+using rxbench::Bins;
+using rxref::JobRecord;
+using rxref::MapEntry;
+
+constexpr uint32_t TAG_OFFSET = 0x12FC00;     // low 16 bits of the tags wrap at stream frame 1024
+
+struct Case {
+    std::string name;
+    uint64_t frames = 0;
+    std::vector<Bins> bins[2];
+    std::vector<uint8_t> up[2];
+    rxref::Map map{};
+    uint32_t energy = 0x400, correlation = 0x64;
+    std::vector<uint64_t> slots;               // first frames of the slots
+    uint64_t full_from = 0, full_to = 0;       // frames whose records meet a full FIFO
+    std::vector<JobRecord> expect;
+    uint64_t expect_drops = 0;
+    long peaks = 0, rises = 0, falls = 0;
+    int64_t max_corr = 0;
+    std::vector<std::array<uint64_t, 16>> floors_a;   // H of every entry at every frame, antenna A
+};
+
+MapEntry entry(int type, int group, int bin) {
+    MapEntry m;
+    m.type = type;
+    m.group = group;
+    m.bin = bin;
+    return m;
+}
+
+// SYNTHETIC STREAMS
+// Complex noise on the listed bins, with constant-envelope pulses on top.
+struct Pulse {
+    int bin;
+    unsigned antennas;
+    uint64_t from, to;     // frames from .. to - 1
+    double amplitude;
+};
+
+void synthesize(Case* c, const std::vector<int>& bins, double sigma, const std::vector<Pulse>& pulses, uint64_t seed) {
+    std::mt19937_64 random(seed);
+    std::normal_distribution<double> normal(0.0, sigma);
+    std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
+    for (int a = 0; a < 2; ++a) {
+        c->bins[a].assign(c->frames, Bins{});
+        for (uint64_t f = 0; f < c->frames; ++f) {
+            for (int b : bins) {
+                double i = normal(random), q = normal(random);
+                for (const Pulse& p : pulses)
+                    if (p.bin == b && ((p.antennas >> a) & 1) && f >= p.from && f < p.to) {
+                        const double phase = turn(random);
+                        i += p.amplitude * std::cos(phase);
+                        q += p.amplitude * std::sin(phase);
+                    }
+                c->bins[a][f][b].i = int32_t(std::lround(i));
+                c->bins[a][f][b].q = int32_t(std::lround(q));
+            }
+        }
+    }
+}
+
+void all_up(Case* c) {
+    c->up[0].assign(c->frames, 1);
+    c->up[1].assign(c->frames, 1);
+}
+
+void down(Case* c, int a, uint64_t from, uint64_t to) {
+    for (uint64_t f = from; f < to; ++f) {
+        c->up[a][f] = 0;
+        c->bins[a][f] = Bins{};
+    }
+}
+
+void slot_plan(Case* c, uint64_t first, uint64_t length) {
+    for (uint64_t s = first; s < c->frames + length; s += length) c->slots.push_back(s);
+}
+
+// REFERENCE
+void expect_case(Case* c, const std::vector<int>& tmpl) {
+    rxref::BurstRef ref;
+    ref.map = c->map;
+    ref.energy_threshold = c->energy;
+    ref.correlation_threshold = c->correlation;
+    ref.tag_offset = TAG_OFFSET;
+    ref.tmpl = tmpl;
+    ref.reset();
+    std::array<std::array<uint64_t, 16>, 2> word;
+    std::array<std::array<std::pair<int, int>, 16>, 2> sample;
+    size_t slot = 0;
+    for (uint64_t f = 0; f < c->frames; ++f) {
+        for (int a = 0; a < 2; ++a)
+            for (int e = 0; e < 16; ++e) {
+                const osier::Cplx s = c->bins[a][f][c->map[e].bin];
+                word[a][e] = rxref::ring_word(s.i, s.q, c->up[a][f], false).pack();
+                sample[a][e] = {s.i, s.q};
+            }
+        bool start = false;
+        while (slot < c->slots.size() && c->slots[slot] <= f) {
+            start = c->slots[slot] == f;
+            ++slot;
+        }
+        const bool full = f >= c->full_from && f < c->full_to;
+        ref.frame(f, word, sample, start, full, &c->expect);
+        std::array<uint64_t, 16> fa;
+        for (int e = 0; e < 16; ++e) fa[e] = ref.floor(e, 0);
+        c->floors_a.push_back(fa);
+    }
+    c->expect_drops = ref.drops;
+    c->peaks = ref.peaks_seen;
+    c->rises = ref.rises_seen;
+    c->falls = ref.falls_seen;
+    c->max_corr = ref.max_corr;
+}
+
+std::string describe(uint64_t w) {
+    char text[160];
+    static const char* kinds[4] = {"?", "AIS", "IQ", "end"};
+    snprintf(text, sizeof text, "%016llx (entry %d %s antennas %d frame %04x size %d peak %d H_B %04x H_A %04x)",
+             (unsigned long long)w, int((w >> 56) & 15), kinds[(w >> 54) & 3], int((w >> 52) & 3),
+             unsigned((w >> 36) & 0xFFFF), int((w >> 34) & 3) + 1, int((w >> 33) & 1), unsigned((w >> 16) & 0xFFFF),
+             unsigned(w & 0xFFFF));
+    return text;
+}
+
+// HARNESS
+struct Harness {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vrx_burst_dut> dut;
+    rxbench::TwoClocks<Vrx_burst_dut> clocks;
+    rxbench::ChannelDriver driver;
+    rxbench::Failures failures;
+    Case* c = nullptr;
+
+    struct Seen {
+        uint64_t word;
+        uint64_t frame;
+        bool full;
+    };
+    std::vector<Seen> seen;
+    int64_t processing = -1;     // stream frame of the newest ring word
+    int bad_expect = 0;
+
+    int64_t stream_frame(uint32_t tag) const { return int64_t((tag - TAG_OFFSET) & 0xFFFFFF); }
+
+    void on_dsp() {
+        dut->map_write = 0;
+        if (dut->word_valid) processing = stream_frame(dut->word_frame);
+        if (dut->job_valid) seen.push_back({dut->job_data, uint64_t(std::max<int64_t>(processing, 0)), bool(dut->job_full)});
+
+        // the slot start shown from four frames after the previous one
+        uint64_t shown = c->slots.back();
+        for (uint64_t s : c->slots)
+            if (int64_t(s) + 4 > processing) {
+                shown = s;
+                break;
+            }
+        dut->slot_start = uint32_t(shown + TAG_OFFSET);
+        dut->job_full = processing >= int64_t(c->full_from) && processing < int64_t(c->full_to);
+
+        if (driver.running && driver.frame() >= c->frames) driver.running = false;
+        driver.drive(dut.get());
+    }
+
+    void run(Case& cs) {
+        c = &cs;
+        seen.clear();
+        processing = -1;
+        clocks.on_dsp = [this] { on_dsp(); };
+        driver = rxbench::ChannelDriver();
+        driver.tag_offset = TAG_OFFSET;
+        driver.source = [this](uint64_t f, int a, bool* up) {
+            *up = c->up[a][f];
+            return &c->bins[a][f];
+        };
+        dut->energy_threshold = cs.energy;
+        dut->correlation_threshold = cs.correlation;
+        dut->dsp_rst = 1;
+        dut->det_rst = 1;
+        clocks.run_dsp(4);
+        for (int e = 0; e < 16; ++e) {
+            dut->map_write = 1;
+            dut->map_entry = e;
+            dut->map_value = cs.map[e].pack();
+            clocks.on_dsp = nullptr;
+            clocks.run_dsp(1);
+        }
+        dut->map_write = 0;
+        clocks.on_dsp = [this] { on_dsp(); };
+        clocks.run_dsp(20);
+        dut->dsp_rst = 0;
+        dut->det_rst = 0;
+        clocks.run_dsp(40);
+        driver.running = true;
+        while (driver.running) clocks.run_dsp(2048);
+        clocks.run_dsp(3 * 2048);
+        compare();
+    }
+
+    void compare() {
+        std::vector<JobRecord> expect;
+        for (const JobRecord& r : c->expect)
+            if (!r.dropped) expect.push_back(r);
+        if (bad_expect && !expect.empty()) expect[expect.size() / 2].word ^= uint64_t(1) << 52;
+        std::vector<Seen> taken;
+        long offered_full = 0;
+        for (const Seen& s : seen) {
+            if (s.full) ++offered_full;
+            else taken.push_back(s);
+        }
+        auto by_frame = [](auto& list) {
+            std::stable_sort(list.begin(), list.end(), [](const auto& x, const auto& y) {
+                return x.frame != y.frame ? x.frame < y.frame : x.word < y.word;
+            });
+        };
+        by_frame(expect);
+
+        // records of one frame may come in any order; the DUT may write them
+        // up to one frame late
+        size_t k = 0;
+        long shown = 0;
+        for (; k < std::min(expect.size(), taken.size()); ++k) {
+            const bool same = expect[k].word == taken[k].word;
+            const int64_t late = int64_t(taken[k].frame) - int64_t(expect[k].frame);
+            if (!same) {
+                // look for the same record within its frame
+                bool found = false;
+                for (size_t j = k + 1; j < taken.size() && taken[j].frame <= expect[k].frame + 1; ++j)
+                    if (taken[j].word == expect[k].word) {
+                        std::swap(taken[j], taken[k]);
+                        found = true;
+                        break;
+                    }
+                if (!found) {
+                    if (shown++ < 8)
+                        failures.add(c->name + ": job record " + std::to_string(k) + " at frame " +
+                                     std::to_string(taken[k].frame) + ": " + describe(taken[k].word) +
+                                     ", expected at frame " + std::to_string(expect[k].frame) + ": " +
+                                     describe(expect[k].word));
+                    else
+                        ++failures.count;
+                    continue;
+                }
+            }
+            if (late < 0 || late > 1)
+                failures.add(c->name + ": job record " + describe(taken[k].word) + " written while frame " +
+                             std::to_string(taken[k].frame) + " was taken, expected " + std::to_string(expect[k].frame));
+        }
+        for (size_t j = k; j < expect.size(); ++j)
+            if (shown++ < 12)
+                failures.add(c->name + ": job record missing, expected at frame " + std::to_string(expect[j].frame) +
+                             ": " + describe(expect[j].word));
+        for (size_t j = k; j < taken.size(); ++j)
+            if (shown++ < 12)
+                failures.add(c->name + ": job record unexpected at frame " + std::to_string(taken[j].frame) + ": " +
+                             describe(taken[j].word));
+        if (uint64_t(offered_full) != c->expect_drops)
+            failures.add(c->name + ": job record offered while full " + std::to_string(offered_full) + ", expected " +
+                         std::to_string(c->expect_drops));
+        if (dut->fifo_drops != c->expect_drops)
+            failures.add(c->name + ": JOB_FIFO_DROPS " + std::to_string(dut->fifo_drops) + ", expected " +
+                         std::to_string(c->expect_drops));
+        printf("case %-10s %llu frames, %zu records expected (%llu dropped), %zu taken; %ld rises, %ld falls, "
+               "%ld peaks, largest |corr| %lld\n",
+               c->name.c_str(), (unsigned long long)c->frames, c->expect.size(),
+               (unsigned long long)c->expect_drops, taken.size(), c->rises, c->falls, c->peaks,
+               (long long)c->max_corr);
+    }
+};
+
+// CASES
+// Each case names what it must show. These checks read the reference's
+// records, so that a reference that drifts from the intent fails too.
+struct Intent {
+    rxbench::Failures* failures;
+    const Case* c;
+
+    std::vector<uint64_t> records(int entry, int kind) const {
+        std::vector<uint64_t> out;
+        for (const JobRecord& r : c->expect)
+            if (int((r.word >> 56) & 15) == entry && int((r.word >> 54) & 3) == kind) out.push_back(r.word);
+        return out;
+    }
+    void require(bool ok, const std::string& what) const {
+        if (!ok) failures->add(c->name + ": case intent: " + what);
+    }
+};
+
+uint32_t start16(uint64_t w) { return uint32_t((w >> 36) & 0xFFFF); }
+int antennas(uint64_t w) { return int((w >> 52) & 3); }
+uint32_t tag16(uint64_t f) { return uint32_t(f + TAG_OFFSET) & 0xFFFF; }
+
+Case chain_case(const std::string& name, const rxbench::ChannelRun& run, uint64_t frames, uint32_t energy) {
+    Case c;
+    c.name = name;
+    c.frames = frames;
+    c.bins[0] = run.bins[0];
+    c.bins[1] = run.bins[1];
+    all_up(&c);
+    c.map[0] = entry(1, 0, 79);
+    c.map[1] = entry(1, 0, 81);
+    c.map[2] = entry(1, 0, 83);
+    c.map[3] = entry(2, 0, 79);
+    c.energy = energy;
+    slot_plan(&c, 50, 600);
+    return c;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    tb::Args args(argc, argv);
+    Harness h;
+    h.context = std::make_unique<VerilatedContext>();
+    h.context->commandArgs(argc, argv);
+    h.dut = std::make_unique<Vrx_burst_dut>(h.context.get());
+    h.clocks.dut = h.dut.get();
+    h.bad_expect = int(args.number("bad_expect", 0));
+    h.failures.shown = int(args.number("show", 30));
+
+    std::vector<int> tmpl;
+    if (!rxref::load_template("rtl/gen/ais_template.hex", &tmpl)) {
+        printf("FAIL burst: rtl/gen/ais_template.hex missing or not 167 lines of 0 and 1\n");
+        return 1;
+    }
+
+    std::vector<Case> cases;
+
+    // AIS bursts of the generator through the bit-exact chain, 5 dB weaker
+    // for the correlator so that energy never rises at the top threshold
+    const uint64_t chain_frames = 2050;
+    auto chain_scene = [](double level) {
+        osier::Scene scene;
+        scene.seed = 5;
+        for (auto& antenna : scene.antennas) {
+            antenna.noisy = true;
+            antenna.noise_db = -50.0;
+        }
+        scene.bursts.push_back(rxbench::ais_burst(79, level, rxbench::frame_time(700.0), 21));
+        osier::Burst only_a = rxbench::ais_burst(81, level - 2.0, rxbench::frame_time(1000.0), 22);
+        only_a.antennas = 1;
+        scene.bursts.push_back(only_a);
+        scene.bursts.push_back(rxbench::ais_burst(83, level + 1.0, rxbench::frame_time(750.0), 23, 1000.0));
+        return scene;
+    };
+    if (args.selects("cases", "ais_energy")) {
+        rxbench::ChannelRun run;
+        rxbench::render_channels(chain_scene(-69.0), chain_frames, &run);
+        cases.push_back(chain_case("ais_energy", run, chain_frames, 0x2000));
+    }
+    if (args.selects("cases", "ais_peaks")) {
+        rxbench::ChannelRun run;
+        rxbench::render_channels(chain_scene(-74.0), chain_frames, &run);
+        cases.push_back(chain_case("ais_peaks", run, chain_frames, 0xFFFF));
+    }
+
+    if (args.selects("cases", "groups")) {
+        // a four-entry group, a one-entry IQ group with a join, and an AIS
+        // entry whose second rise falls inside the hold-off
+        Case c;
+        c.name = "groups";
+        c.frames = 1300;
+        c.energy = 0x1000;
+        for (int e = 0; e < 4; ++e) c.map[e] = entry(e == 0 ? 2 : 1, e == 0 ? 3 : 2, 300 + e);
+        c.map[4] = entry(2, 0, 100);
+        c.map[5] = entry(1, 0, 120);
+        c.map[6] = entry(2, 1, 200);
+        c.map[7] = entry(1, 3, 201);
+        const double sigma = 30.0, strong = 600.0;
+        synthesize(&c, {300, 301, 302, 303, 100, 120, 200, 201}, sigma,
+                   {{300, 3, 400, 700, strong}, {301, 3, 400, 700, strong}, {302, 3, 401, 700, strong},
+                    {303, 3, 402, 700, strong}, {302, 3, 900, 1000, 20 * sigma},
+                    {100, 1, 400, 500, strong}, {100, 2, 403, 500, strong}, {100, 1, 520, 600, strong},
+                    {100, 1, 700, 800, strong}, {100, 2, 720, 800, strong},
+                    {120, 3, 400, 450, strong}, {120, 3, 470, 600, strong}, {120, 3, 730, 800, strong},
+                    {200, 1, 1000, 1100, strong}, {201, 2, 1000, 1100, strong}},
+                   31);
+        all_up(&c);
+        slot_plan(&c, 64, 128);
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "down")) {
+        // antenna B down for 50 frames and A for two, bursts before, during and after
+        Case c;
+        c.name = "down";
+        c.frames = 1300;
+        c.energy = 0x1000;
+        c.map[0] = entry(2, 0, 100);
+        c.map[1] = entry(1, 0, 120);
+        const double sigma = 30.0, strong = 600.0;
+        synthesize(&c, {100, 120}, sigma,
+                   {{100, 2, 400, 450, strong}, {100, 2, 620, 640, strong}, {100, 1, 620, 660, strong},
+                    {100, 2, 700, 740, strong}, {100, 2, 800, 850, strong}, {100, 2, 950, 1000, strong},
+                    {120, 2, 700, 760, strong}, {120, 3, 1110, 1200, strong}},
+                   32);
+        all_up(&c);
+        down(&c, 1, 600, 651);
+        down(&c, 0, 1100, 1102);
+        slot_plan(&c, 64, 128);
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "full_load")) {
+        // a burst in every entry in every slot, with a 60-frame gap, and a full
+        // FIFO for 400 frames
+        Case c;
+        c.name = "full_load";
+        const uint64_t slot = 320, first = 40;
+        const int slots = 20;
+        c.frames = first + slot * slots;
+        c.energy = 0x1000;
+        std::vector<int> bins;
+        std::vector<Pulse> pulses;
+        for (int e = 0; e < 16; ++e) {
+            c.map[e] = entry(e % 2 ? 2 : 1, 0, 10 + 20 * e);
+            bins.push_back(10 + 20 * e);
+            for (int s = 1; s < slots; ++s)
+                pulses.push_back({10 + 20 * e, 3, first + slot * s + 20 + e, first + slot * s + 260, 400.0});
+        }
+        synthesize(&c, bins, 40.0, pulses, 33);
+        all_up(&c);
+        slot_plan(&c, first, slot);
+        c.full_from = first + slot * 6;
+        c.full_to = c.full_from + 400;
+        cases.push_back(std::move(c));
+    }
+
+    if (cases.empty()) {
+        printf("FAIL burst: no case selected\n");
+        return 1;
+    }
+
+    const bool list = args.number("list", 0) != 0;
+    for (Case& c : cases) {
+        expect_case(&c, tmpl);
+        if (list)
+            for (const JobRecord& r : c.expect)
+                printf("%s: frame %llu%s %s\n", c.name.c_str(), (unsigned long long)r.frame, r.dropped ? " dropped" : "",
+                       describe(r.word).c_str());
+        Intent in{&h.failures, &c};
+        if (c.name == "ais_energy") {
+            const auto j79 = in.records(0, 1), j81 = in.records(1, 1), j83 = in.records(2, 1), iq = in.records(3, 2);
+            in.require(j79.size() == 1 && antennas(j79[0]) == 3, "one AIS job on bin 79 from both antennas");
+            in.require(j81.size() == 1 && antennas(j81[0]) == 1, "one AIS job on bin 81 from antenna A alone");
+            in.require(j83.size() == 1, "one AIS job on bin 83 at +1 kHz");
+            in.require(iq.size() == 1 && in.records(3, 3).size() == 1, "one IQ job and one end record on bin 79");
+        } else if (c.name == "ais_peaks") {
+            const auto j79 = in.records(0, 1), j83 = in.records(2, 1);
+            in.require(!j79.empty() && ((j79[0] >> 33) & 1), "a peak opens the bin 79 job");
+            in.require(!j79.empty() && std::abs(int(start16(j79[0])) - int(tag16(700))) < 40,
+                       "the peak job starts within 40 frames of the burst");
+            in.require(!j83.empty() && ((j83[0] >> 33) & 1), "a peak opens the +1 kHz job");
+            in.require(in.records(3, 2).empty(), "no IQ job with the energy threshold at its top");
+        } else if (c.name == "groups") {
+            const auto vde = in.records(0, 2);
+            in.require(vde.size() == 2 && ((vde[0] >> 34) & 3) == 3 && antennas(vde[0]) == 3,
+                       "the four-entry group opens one job for its burst and one for its single-bin burst");
+            in.require(in.records(1, 2).empty() && in.records(2, 2).empty() && in.records(3, 2).empty() &&
+                           in.records(1, 1).empty() && in.records(3, 1).empty(),
+                       "no job from the group's other entries");
+            in.require(in.records(0, 3).size() == 2, "an end record for each of the group's jobs");
+            const auto iq = in.records(4, 2);
+            in.require(iq.size() == 3 && antennas(iq[0]) == 3 && antennas(iq[1]) == 1 && antennas(iq[2]) == 1,
+                       "bin 100: B joins within 6 frames, a new job after the fall, none for a late rise");
+            in.require(in.records(4, 3).size() == 3, "bin 100: an end record for each job");
+            in.require(in.records(5, 1).size() == 2, "bin 120: the second rise is held off, the third opens a job");
+            in.require(in.records(6, 2).size() == 1 && in.records(7, 1).empty(),
+                       "the two-entry group takes its second entry's burst");
+        } else if (c.name == "down") {
+            const auto iq = in.records(0, 2);
+            bool b_while_down = false;
+            for (uint64_t w : iq) {
+                const uint32_t rise = (start16(w) - (TAG_OFFSET & 0xFFFF) + 8) & 0xFFFF;
+                if ((antennas(w) & 2) && rise >= 600 && rise < 832) b_while_down = true;
+            }
+            in.require(!b_while_down, "no job from B while down or before the end of its first whole slot");
+            in.require(iq.size() == 3 && antennas(iq[0]) == 2 && antennas(iq[1]) == 1 && antennas(iq[2]) == 2,
+                       "bin 100: jobs from B before it goes down, from A while B is down, and from B after");
+            const auto ais = in.records(1, 1);
+            in.require(ais.size() == 1 && antennas(ais[0]) == 2,
+                       "bin 120: one job, from B alone, while A waits for a whole slot");
+        } else if (c.name == "full_load") {
+            // RX-1: the floors do not climb under load
+            const uint64_t early = c.floors_a[40 + 320 * 2][0], late = c.floors_a[c.frames - 1][0];
+            in.require(early > 0 && late < 2 * early, "H of entry 0 stays within twice its unloaded value");
+            for (int e = 0; e < 16; ++e)
+                in.require(in.records(e, e % 2 ? 2 : 1).size() >= 17, "a job for every burst of entry " + std::to_string(e));
+            in.require(c.expect_drops >= 8, "the full FIFO drops jobs");
+        }
+    }
+
+    for (Case& c : cases) h.run(c);
+
+    if (h.failures.count) {
+        printf("FAIL burst: %ld errors\n", h.failures.count);
+        return 1;
+    }
+    printf("PASS burst: %zu cases, every job record equal to the detector rules\n", cases.size());
+    return 0;
+}
