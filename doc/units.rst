@@ -604,6 +604,9 @@ newest record whose ``w = (2048 F - 14465 - m_P) mod 2**32`` is below
    fraction = v & 255
    hold     = hold of that record
 
+With no older record (after a dsp reset), the newest record is used even
+when it fails the test.
+
 Scheduler
 ~~~~~~~~~
 
@@ -760,6 +763,30 @@ exponent ``e`` is the least value for which ``rnd(v, e)`` fits 12 bits for
 the I and Q of every sample of that antenna in the packet, with ``v = I <<
 s`` (0 for ``s >= 14``), and the sample goes out as ``sat12(rnd(v, e))``
 (``v`` when ``e = 0``). Each packet's samples are therefore read twice.
+
+Readings of the IQ exporter. The text above leaves the following open, and
+the RTL reads it this way:
+
+* Frame ``E`` itself is copied. An end record belongs to the newest job of its head
+  that has no end yet, and is ignored when there is none.
+* One job may wait per head. A further job for that head while one waits,
+  and a job whose start is not readable when it arrives or when its turn
+  comes, is dropped and counted in ``DROPPED_JOBS``.
+* The burst number is the count of IQ jobs started before this one, modulo
+  ``2**16``, and each entry's bin is the one it had when the job started.
+* A map mark ends only the run of the entry that carries it. Its last
+  packet holds the frames before the mark and has the cut and last flags,
+  so when the mark falls on the first frame of a block the exporter looks
+  one frame past every block that does not end the run. A mark on frame
+  ``J`` gives that entry no packet. ``CUT_JOBS`` counts a job once however
+  many of its entries are cut.
+* The holdover flag is the hold bit of the first sample's stamp, and the
+  antenna-up flags cover the samples of that packet.
+* A run whose next block starts on a frame that is no longer readable ends
+  without a last packet and counts in ``DROPPED_JOBS``. A run whose end
+  record comes after its frames were sent ends the same way, uncounted.
+* While ``ring_ok`` is 0 every run ends and every waiting job is discarded,
+  neither counted.
 
 Export packets
 ~~~~~~~~~~~~~~
