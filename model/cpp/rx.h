@@ -3,9 +3,11 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <memory>
 #include <string>
 #include <vector>
 
+#include "ais_tx.h"
 #include "gen/rx_tables.h"
 #include "osier_model.h"
 
@@ -313,6 +315,249 @@ Packet iq_packet(const IqBlock& block);
 // Exponent of one antenna over a packet's ring words
 int iq_exponent(const std::vector<RingWord>& words);
 int iq_value(const RingWord& word, int exponent, bool quadrature);
+
+// RING WRITER AND BURST DETECTOR
+
+struct RxSettings {
+    Map map{};
+    uint32_t energy_threshold = 0x0400;
+    uint32_t correlation_threshold = 0x0064;
+    EngineConstants constants;
+};
+
+// One ring word as the writer presents it, with the channel sample behind it
+struct WordOut {
+    int entry = 0;
+    int antenna = 0;
+    uint64_t frame = 0;
+    RingWord word;
+    Cplx sample;
+};
+
+// Streams are s = 2 * entry + antenna, in the writer's order.
+class BurstDetector {
+public:
+    void reset();
+    void set_thresholds(uint32_t energy, uint32_t correlation) {
+        energy_threshold_ = energy;
+        correlation_threshold_ = correlation;
+    }
+
+    // Frame g: its 32 words in order, the map in force, and whether a slot
+    // starts at g. Returns the job records written in this frame.
+    std::vector<uint64_t> frame(uint64_t g, const std::vector<WordOut>& words, const Map& map, bool slot_start,
+                                const bool up[2]);
+
+    uint64_t floor(int entry, int antenna) const { return streams_[2 * entry + antenna].floor; }
+    bool floor_set(int entry, int antenna) const { return streams_[2 * entry + antenna].floor_set; }
+    bool enabled(int antenna) const { return antennas_[antenna].enabled; }
+    int correlation(int entry, int antenna) const { return streams_[2 * entry + antenna].corr[0]; }
+    uint64_t energy(int entry, int antenna) const { return streams_[2 * entry + antenna].energy; }
+
+private:
+    struct Stream {
+        std::array<uint64_t, 8> power{};    // p of frames g-7 .. g by g mod 8
+        uint64_t energy = 0;                 // E[g]
+        uint64_t least = 0;                  // least E of the slot
+        bool least_set = false;
+        uint64_t floor = 0;                  // H
+        bool floor_set = false;
+        std::array<RingWord, 6> words{};     // frames g-5 .. g by g mod 6
+        std::array<int8_t, 167> signs{};     // c of frames g-166 .. g by g mod 167
+        int corr[3] = {0, 0, 0};             // corr[g], corr[g-1], corr[g-2]
+        int64_t last_peak = -1000;
+    };
+
+    struct Antenna {
+        bool enabled = false;
+        bool waiting = true;                 // came back, no whole slot up yet
+        bool slot_up = false;                // up on every frame of the slot so far
+    };
+
+    struct GroupState {
+        bool high[2] = {false, false};
+        bool open = false;                   // job opened and not yet written
+        uint64_t opened = 0;
+        bool ever_opened = false;
+        uint64_t start = 0;
+        int antennas = 0;
+        bool peak = false;
+        int size = 1;
+        int type = TYPE_OFF;
+        bool iq_running = false;             // type 2 job written, no end yet
+        bool end_waiting = false;            // fall seen before its job was written
+        uint64_t end_frame = 0;
+    };
+
+    void close_slot();
+    uint64_t job_word(int head, const GroupState& g, int kind, uint64_t frame) const;
+
+    std::array<Stream, 2 * ENTRIES> streams_{};
+    Antenna antennas_[2];
+    std::array<GroupState, ENTRIES> groups_{};
+    bool started_ = false;
+    uint32_t energy_threshold_ = 0x0400;
+    uint32_t correlation_threshold_ = 0x0064;
+};
+
+// RECEIVE CHAIN
+
+struct ExportPacket {
+    uint64_t frame = 0;      // frame boundary at which it was written
+    int writer = 0;          // 0 and 1 engines, 2 IQ exporter
+    Packet words;
+};
+
+struct ContextRecord {
+    int engine = 0;
+    uint64_t assigned = 0;   // frame boundary of the assignment
+    uint64_t finished = 0;
+    EngineJob job;
+    JobRecord record;
+    bool acquired = false;
+    Acquisition acquisition;
+    std::vector<SymbolTrace> symbols;
+    std::vector<MessageReport> reports;
+    PathFrame paths[PATHS];
+    bool cut = false;
+    bool no_flag = false;
+};
+
+struct Counters {
+    uint32_t job_fifo_drops = 0;
+    uint32_t dropped_jobs = 0;
+    uint32_t jobs = 0;
+    uint32_t frames_good = 0;
+    uint32_t frames_failed = 0;
+    uint32_t cut_jobs = 0;
+    uint32_t no_flag = 0;
+    uint32_t iq_jobs = 0;
+    int busy[2] = {0, 0};
+    int most_busy[2] = {0, 0};
+};
+
+// The receive side from the channelizer streams to the export queue, one
+// frame at a time. Engines are taken to keep up with the rings, so a context
+// finishes in the frame in which its last frame becomes readable.
+class RxChain {
+public:
+    explicit RxChain(const RxSettings& settings);
+
+    // Host write of MAP[entry]; the dsp copy changes before the next frame.
+    void write_map(int entry, uint32_t value);
+    void write_thresholds(uint32_t energy, uint32_t correlation);
+    void pulse(const PulseRecord& record) { pulses_.push(record); }
+
+    // Channel samples of frame g of both antennas (bin order) and their up flags
+    void push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* bins_b, bool up_b, bool slot_start);
+
+    std::vector<ExportPacket> take_packets();
+    std::vector<ContextRecord> take_contexts();
+    const std::vector<WordOut>& last_words() const { return words_; }
+    const std::vector<uint64_t>& last_jobs() const { return jobs_written_; }
+    const Counters& counters() const { return counters_; }
+    const BurstDetector& detector() const { return detector_; }
+    const Map& map() const { return dsp_map_; }
+    const Rings& rings() const { return rings_; }
+    bool keep_traces = false;
+
+private:
+    struct Context {
+        bool busy = false;
+        std::unique_ptr<EngineContext> engine;
+        ContextRecord record;
+    };
+
+    struct PendingJob {
+        JobRecord record;
+        uint32_t start = 0;       // rebuilt 24-bit start
+    };
+
+    struct IqJob {
+        JobRecord record;
+        uint64_t start = 0;
+        uint64_t end = 0;         // last frame to copy
+        bool end_known = false;
+        bool started = false;
+        uint64_t next = 0;        // next frame to copy
+        int index = 0;
+        int burst = 0;
+        bool first = true;
+    };
+
+    void run_contexts();
+    void schedule();
+    void finish_context(int engine, Context& context);
+    void run_exporter();
+    uint64_t full_frame(uint32_t tag) const;
+
+    RxSettings settings_;
+    Map dsp_map_;
+    Map det_map_;
+    std::array<bool, ENTRIES> mark_{};
+    Rings rings_;
+    BurstDetector detector_;
+    std::deque<uint64_t> job_fifo_;
+    std::deque<PendingJob> pending_;
+    std::vector<Context> contexts_[2];
+    std::array<std::deque<IqJob>, ENTRIES> iq_jobs_;
+    PulseState pulses_;
+    Counters counters_;
+    std::vector<WordOut> words_;
+    std::vector<uint64_t> jobs_written_;
+    std::vector<ExportPacket> packets_;
+    std::vector<ContextRecord> finished_;
+    uint64_t frame_ = 0;
+    uint32_t burst_count_ = 0;
+};
+
+// SCENES
+
+// Channel frames of both antennas of a scene from pair 0, each antenna's
+// chain on its own thread when threads is 2.
+class SceneFrames {
+public:
+    SceneFrames(const Scene& scene, int threads = 2);
+    ~SceneFrames();
+
+    // Frame g of both antennas, g counting from 0 on each call
+    const Frame& next(int antenna);
+    void advance();
+    uint64_t frame() const { return next_frame_; }
+
+private:
+    void fill(uint64_t first, int count);
+
+    Renderer renderer_;
+    int threads_;
+    Ddc ddc_[2];
+    Channelizer channelizer_[2];
+    std::vector<Frame> block_[2];
+    uint64_t block_first_ = 0;
+    uint64_t next_frame_ = 0;
+    bool failed_ = false;
+};
+
+// The first frame whose inputs all follow pair 0, so earlier frames are down.
+constexpr uint64_t FIRST_UP_FRAME = 15;
+
+// Slot starts of the time base. Epochs start at frame 0 and at the markers of
+// even pulses. A marker in slot 0 of its epoch moves the slots after it, and
+// one anywhere else starts slot 0 at its own frame.
+class SlotGrid {
+public:
+    SlotGrid(const EpochPlan& plan, std::vector<uint64_t> even_marker_frames = {});
+    bool starts(uint64_t g);        // called for every frame in order
+
+private:
+    uint64_t next_start() const;
+
+    EpochPlan plan_;
+    std::vector<uint64_t> markers_;
+    size_t next_marker_ = 0;
+    uint64_t anchor_ = 0;
+    uint32_t slot_ = 0;
+};
 
 }  // namespace rx
 }  // namespace osier

@@ -1,0 +1,206 @@
+#include <algorithm>
+
+#include "rx.h"
+
+namespace osier {
+namespace rx {
+
+namespace {
+
+constexpr int TEMPLATE_LENGTH = 167;
+constexpr int PEAK_HOLD = 32;
+constexpr int JOIN_FRAMES = 6;
+constexpr int BURST_FRAMES = 300;
+constexpr int RISE_LEAD = 8;
+constexpr int PEAK_LEAD = 209;
+
+int template_sum() {
+    int sum = 0;
+    for (int k = 0; k < TEMPLATE_LENGTH; ++k) sum += rx_tables::TEMPLATE[k];
+    return sum;
+}
+
+int mantissa(const RingWord& w, bool quadrature) {
+    if (w.s >= SHIFT_MARK) return 0;
+    return quadrature ? w.q : w.i;
+}
+
+int64_t magnitude(int v) { return v < 0 ? -int64_t(v) : int64_t(v); }
+
+}  // namespace
+
+void BurstDetector::reset() {
+    const int start = template_sum();
+    for (Stream& s : streams_) {
+        s = Stream();
+        s.signs.fill(1);
+        for (RingWord& w : s.words) w = RingWord{0, 0, 0};
+        s.corr[0] = s.corr[1] = s.corr[2] = start;
+    }
+    for (Antenna& a : antennas_) a = Antenna();
+    for (GroupState& g : groups_) g = GroupState();
+    started_ = true;
+}
+
+void BurstDetector::close_slot() {
+    for (int a = 0; a < 2; ++a) {
+        Antenna& ant = antennas_[a];
+        if (!ant.slot_up) continue;
+        for (int e = 0; e < ENTRIES; ++e) {
+            Stream& s = streams_[2 * e + a];
+            if (!s.least_set) continue;
+            const int64_t m = int64_t(s.least >> 3);
+            if (!s.floor_set) {
+                s.floor = uint64_t(m);
+                s.floor_set = true;
+            } else {
+                const int64_t d = m - int64_t(s.floor);
+                s.floor = uint64_t(int64_t(s.floor) + (d < 0 ? (d >> 2) : ((d + 63) >> 6)));
+            }
+        }
+        if (ant.waiting) {
+            ant.waiting = false;
+            ant.enabled = true;
+        }
+    }
+}
+
+uint64_t BurstDetector::job_word(int head, const GroupState& g, int kind, uint64_t frame) const {
+    JobRecord r;
+    r.entry = head;
+    r.kind = kind;
+    r.start = uint32_t(frame & 0xFFFF);
+    r.size_less_one = g.size - 1;
+    if (kind != JOB_END) {
+        r.antennas = g.antennas;
+        r.peak = g.peak;
+        r.floor_a = f16(streams_[2 * head].floor);
+        r.floor_b = f16(streams_[2 * head + 1].floor);
+    }
+    return r.word();
+}
+
+std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut>& words, const Map& map,
+                                           bool slot_start, const bool up[2]) {
+    if (!started_) reset();
+    std::vector<uint64_t> written;
+
+    // SLOT END
+    if (slot_start) {
+        if (g > 0) close_slot();
+        for (int a = 0; a < 2; ++a) antennas_[a].slot_up = true;
+        for (Stream& s : streams_) s.least_set = false;
+    }
+    for (int a = 0; a < 2; ++a)
+        if (!up[a]) {
+            antennas_[a].enabled = false;
+            antennas_[a].waiting = true;
+            antennas_[a].slot_up = false;
+        }
+
+    // POWER AND CORRELATION
+    bool peak[2 * ENTRIES] = {};
+    for (const WordOut& w : words) {
+        Stream& s = streams_[2 * w.entry + w.antenna];
+        s.power[g & 7] = power(w.sample);
+        s.energy = 0;
+        for (uint64_t p : s.power) s.energy += p;
+        if (!s.least_set || s.energy < s.least) s.least = s.energy;
+        s.least_set = true;
+
+        const RingWord& old = s.words[(g + 1) % 6];   // frame g - 5
+        const int64_t turn = int64_t(mantissa(w.word, true)) * mantissa(old, false) -
+                             int64_t(mantissa(w.word, false)) * mantissa(old, true);
+        s.words[g % 6] = w.word;
+        s.signs[g % TEMPLATE_LENGTH] = turn >= 0 ? 1 : -1;
+        int corr = 0;
+        for (int k = 0; k < TEMPLATE_LENGTH; ++k)
+            corr += rx_tables::TEMPLATE[k] * s.signs[(g + 1 + uint64_t(k)) % TEMPLATE_LENGTH];
+        s.corr[2] = s.corr[1];
+        s.corr[1] = s.corr[0];
+        s.corr[0] = corr;
+
+        // peak at g - 1, decided now
+        const int64_t c1 = magnitude(s.corr[1]);
+        const int64_t f = int64_t(g) - 1;
+        if (c1 >= int64_t(correlation_threshold_) && c1 >= magnitude(s.corr[2]) && c1 > magnitude(s.corr[0]) &&
+            f - s.last_peak > PEAK_HOLD) {
+            s.last_peak = f;
+            peak[2 * w.entry + w.antenna] = true;
+        }
+    }
+
+    // GROUPS
+    for (const Group& group : map_groups(map)) {
+        GroupState& gs = groups_[group.head];
+        gs.size = group.size;
+        gs.type = group.type;
+
+        // energy against the group's floors
+        bool high[2];
+        for (int a = 0; a < 2; ++a) {
+            unsigned __int128 P = 0, F = 0;
+            for (int e = group.head; e < group.head + group.size; ++e) {
+                P += streams_[2 * e + a].energy;
+                F += streams_[2 * e + a].floor;
+            }
+            high[a] = P * 256 >= F * 8 * energy_threshold_;
+        }
+        const bool was_high = gs.high[0] || gs.high[1];
+        const bool fall = was_high && !high[0] && !high[1];
+        bool rise[2];
+        for (int a = 0; a < 2; ++a) rise[a] = high[a] && !gs.high[a] && antennas_[a].enabled;
+        gs.high[0] = high[0];
+        gs.high[1] = high[1];
+
+        // write the job opened six frames ago
+        if (gs.open && g - gs.opened >= JOIN_FRAMES) {
+            gs.open = false;
+            written.push_back(job_word(group.head, gs, gs.type == TYPE_IQ ? JOB_IQ : JOB_AIS, gs.start));
+            if (gs.type == TYPE_IQ) {
+                gs.iq_running = true;
+                if (gs.end_waiting) {
+                    written.push_back(job_word(group.head, gs, JOB_END, gs.end_frame));
+                    gs.end_waiting = false;
+                    gs.iq_running = false;
+                }
+            }
+        }
+
+        // events: rises, then peaks, antenna A first
+        auto event = [&](int a, int64_t start, bool by_peak) {
+            if (gs.open) {
+                gs.antennas |= 1 << a;
+                return;
+            }
+            if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES) return;
+            if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
+            gs.open = true;
+            gs.ever_opened = true;
+            gs.opened = g;
+            gs.start = uint64_t(start);
+            gs.antennas = 1 << a;
+            gs.peak = by_peak;
+        };
+        for (int a = 0; a < 2; ++a)
+            if (rise[a]) event(a, int64_t(g) - RISE_LEAD, false);
+        if (gs.type == TYPE_AIS)
+            for (int a = 0; a < 2; ++a)
+                if (peak[2 * group.head + a] && antennas_[a].enabled) event(a, int64_t(g) - 1 - PEAK_LEAD, true);
+
+        // the fall that ends an IQ job
+        if (gs.type == TYPE_IQ && fall) {
+            if (gs.iq_running) {
+                written.push_back(job_word(group.head, gs, JOB_END, g));
+                gs.iq_running = false;
+            } else if (gs.open) {
+                gs.end_waiting = true;
+                gs.end_frame = g;
+            }
+        }
+    }
+    return written;
+}
+
+}  // namespace rx
+}  // namespace osier
