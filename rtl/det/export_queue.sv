@@ -184,21 +184,26 @@ module export_queue #(
 
   // PACKET GATE
   // The host port sends a frame as it reads it, so a descriptor is offered
-  // only once every word of its packet has crossed. Words ahead of a
-  // descriptor can only be left by a reset and are dropped.
-  logic               sending, whole;
-  logic [ADDR_BITS:0] held;
+  // only once every word of its packet has crossed. The count of words
+  // behind the output is registered and used only while the descriptor has
+  // sat in the output for a cycle, so it never counts a word twice. Words
+  // ahead of a descriptor can only be left by a reset and are dropped.
+  logic               sending, whole, settled;
+  logic [ADDR_BITS:0] behind;
 
-  assign held   = (ADDR_BITS+1)'(ram_valid) + (ADDR_BITS+1)'(out_valid);
   assign unread = wr_ptr_seen - rd_ptr;
 
   always_ff @(posedge eth_tx_clk or posedge rd_rst)
     if (rd_rst) begin
       sending <= 1'b0;
       whole   <= 1'b0;
+      settled <= 1'b0;
+      behind  <= '0;
     end else begin
-      whole <= out_valid && out_word[32] && !sending &&
-               17'(unread + held) >= 17'(out_word[15:0]) + 17'd1;
+      behind  <= unread + (ADDR_BITS+1)'(ram_valid);
+      settled <= out_valid && !move;
+      whole   <= settled && out_valid && out_word[32] && !sending &&
+                 17'(behind) >= 17'(out_word[15:0]);
       if (!sending && whole && out_valid)
         sending <= 1'b1;
       else if (take && out_word[33])

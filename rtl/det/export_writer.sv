@@ -54,12 +54,15 @@ module export_writer #(
   state_t     state;
   logic [1:0] gap;
   logic       iq_last_won;
-  logic       dec_ready, iq_ready;
+  logic       dec_waits, iq_waits, iq_turn;
 
-  assign dec_ready = dec_req && dec_held && dec_room;
-  assign iq_ready  = iq_req && iq_held && iq_room;
-  assign dec_gnt   = state == IDLE && dec_ready && !(iq_ready && !iq_last_won);
-  assign iq_gnt    = state == IDLE && iq_ready && !(dec_ready && iq_last_won);
+  // The turn is settled before room is judged, so a long IQ packet is not
+  // starved by short messages that always fit.
+  assign dec_waits = dec_req && dec_held;
+  assign iq_waits  = iq_req && iq_held;
+  assign iq_turn   = iq_waits && !(dec_waits && iq_last_won);
+  assign dec_gnt   = state == IDLE && dec_waits && !iq_turn && dec_room;
+  assign iq_gnt    = state == IDLE && iq_turn && iq_room;
 
   logic first;
 

@@ -237,36 +237,73 @@ module iq_exporter (
 
   logic signed [21:0] max_a, min_a, max_b, min_b;
 
-  // SAMPLE CODE
-  logic [3:0]         exp_now;
-  logic signed [22:0] rounded;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [22:0] scaled;                // low 12 bits once in range
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0]        code_now;
+  // SAMPLE PIPELINE
+  // Three stages after the value stage: the value with its ring shift
+  // undone, then the rounded value with its bound tests, then the code.
+  logic               value_valid;
+  logic               value_b;         // antenna B
+  logic signed [21:0] value;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      value_valid <= 1'b0;
+      value_b     <= 1'b0;
+      value       <= '0;
+    end else begin
+      value_valid <= pair_valid;
+      value_b     <= step[1];
+      value       <= value_now;
+    end
 
   // One pair of bound comparators serves both the exponent search, on the
   // extremes of one antenna, and the saturation of each sample code.
   logic               exp_antenna;     // antenna under search, B when set
-  logic [3:0]         bound_exp;
+  logic [3:0]         exp_now, bound_exp;
   logic signed [21:0] bound_high, bound_low;
   logic               below_upper, above_lower;
 
-  assign exp_now     = step[1] ? exp_b : exp_a;
+  assign exp_now     = value_b ? exp_b : exp_a;
   assign bound_exp   = state == EXPONENT ? exp_try : exp_now;
-  assign bound_high  = state == EXPONENT ? (exp_antenna ? max_b : max_a) : value_now;
-  assign bound_low   = state == EXPONENT ? (exp_antenna ? min_b : min_a) : value_now;
+  assign bound_high  = state == EXPONENT ? (exp_antenna ? max_b : max_a) : value;
+  assign bound_low   = state == EXPONENT ? (exp_antenna ? min_b : min_a) : value;
   assign below_upper = 24'(bound_high) < upper(bound_exp);
   assign above_lower = 24'(bound_low) >= lower(bound_exp);
 
-  assign rounded = 23'(value_now) + (exp_now == 4'd0 ? 23'sd0 : (23'sd1 <<< (exp_now - 4'd1)));
-  assign scaled  = rounded >>> exp_now;
+  logic               round_valid, round_high, round_low;
+  logic [3:0]         round_exp;
+  logic signed [22:0] rounded;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [22:0] scaled;                // low 12 bits once in range
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic               code_valid;
+  logic [11:0]        code;
 
-  always_comb begin
-    if (!below_upper)      code_now = 12'h7FF;
-    else if (!above_lower) code_now = 12'h800;
-    else                   code_now = scaled[11:0];
-  end
+  assign scaled = rounded >>> round_exp;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      round_valid <= 1'b0;
+      round_high  <= 1'b0;
+      round_low   <= 1'b0;
+      round_exp   <= '0;
+      rounded     <= '0;
+      code_valid  <= 1'b0;
+      code        <= '0;
+    end else begin
+      round_valid <= value_valid && state == PASS2;
+      round_high  <= !below_upper;
+      round_low   <= !above_lower;
+      round_exp   <= exp_now;
+      rounded     <= 23'(value) + (exp_now == 4'd0 ? 23'sd0 : (23'sd1 <<< (exp_now - 4'd1)));
+      code_valid  <= round_valid;
+      if (round_high)     code <= 12'h7FF;
+      else if (round_low) code <= 12'h800;
+      else                code <= scaled[11:0];
+    end
+
+  logic pipe_busy;
+  assign pipe_busy = held_valid || pair_valid || value_valid || round_valid || code_valid ||
+                     flight != 3'd0 || reads_left != 0;
 
   // PACKER
   // Codes of 12 bits go into words of 32, first in the top bits. A packet
@@ -279,7 +316,7 @@ module iq_exporter (
   logic [31:0] pack_word;
   logic        pack_full;
 
-  assign pack_joined = {pack, code_now};
+  assign pack_joined = {pack, code};
   assign pack_full   = pack_bits >= 5'd20;
   always_comb
     case (pack_bits)
@@ -432,18 +469,18 @@ module iq_exporter (
         if (step == 2'd3) pair_valid <= 1'b0;
       end
 
-      if (pair_valid && state == PASS1) begin
-        if (value_now > (step[1] ? max_b : max_a)) begin
-          if (step[1]) max_b <= value_now;
-          else         max_a <= value_now;
+      if (value_valid && state == PASS1) begin
+        if (value > (value_b ? max_b : max_a)) begin
+          if (value_b) max_b <= value;
+          else         max_a <= value;
         end
-        if (value_now < (step[1] ? min_b : min_a)) begin
-          if (step[1]) min_b <= value_now;
-          else         min_a <= value_now;
+        if (value < (value_b ? min_b : min_a)) begin
+          if (value_b) min_b <= value;
+          else         min_a <= value;
         end
       end
 
-      if (pair_valid && state == PASS2) begin
+      if (code_valid) begin
         pkt_valid <= pack_full;
         pkt_data  <= pack_word;
         pack      <= pack_joined[31:0];
@@ -623,14 +660,13 @@ module iq_exporter (
 
         PASS1: begin
           if (!ring_ok) begin
-            if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
+            reads_left <= '0;
+            if (!pipe_busy) begin
               reading <= 1'b0;
               state   <= SCAN;
-            end else begin
-              reads_left <= '0;
             end
-          end else if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
-            reading <= 1'b0;
+          end else if (!pipe_busy) begin
+            reading     <= 1'b0;
             exp_try     <= '0;
             exp_antenna <= 1'b0;
             state       <= EXPONENT;
@@ -694,7 +730,7 @@ module iq_exporter (
         end
 
         PASS2: begin
-          if (reads_left == 0 && flight == 3'd0 && !held_valid && !pair_valid) begin
+          if (!pipe_busy) begin
             reading <= 1'b0;
             state   <= FLUSH;
           end
