@@ -198,32 +198,30 @@ module rings (
     {s2_up, s2_i, s2_q} <= capture_mem[{s1_parity, s1_antenna, s1_source}];
   end
 
-  // STAGE 3: SHIFT CHOICE
-  function automatic logic signed [22:0] rounded(input logic signed [21:0] x, input int s);
-    logic signed [22:0] wide;
-    wide = 23'(x);
-    if (s == 0) return wide;
-    return (wide + (23'sd1 <<< (s - 1))) >>> s;
+  // STAGE 3: ROUNDED CANDIDATES
+  // rnd(x, s) fits 16 bits exactly when x + 2**(s-1) has equal bits from
+  // bit 15 + s up, so each shift costs one increment and no compare. At
+  // s = 6 the mantissa saturates instead.
+  function automatic logic signed [22:0] biased(input logic signed [21:0] x, input int s);
+    return (s == 0) ? 23'(x) : 23'(x) + (23'sd1 <<< (s - 1));
   endfunction
 
-  function automatic logic fits16(input logic signed [22:0] x);
-    return x >= -23'sd32768 && x <= 23'sd32767;
+  function automatic logic top_equal(input logic signed [22:0] y, input int s);
+    logic [22:0] bits;
+    bits = y >>> (15 + s);
+    return bits == '0 || bits == '1;
   endfunction
 
-  logic [6:0]         fit;
-  logic [2:0]         shift_choice;
+  function automatic logic [15:0] saturated(input logic signed [22:0] y);
+    if (top_equal(y, 6)) return y[21:6];
+    return y[22] ? 16'h8000 : 16'h7FFF;
+  endfunction
+
   logic               s3_valid, s3_last, s3_antenna, s3_up, s3_mark;
   logic [3:0]         s3_entry;
-  logic [2:0]         s3_shift;
   logic signed [21:0] s3_i, s3_q;
-
-  always_comb begin
-    for (int s = 0; s <= 6; s++)
-      fit[s] = fits16(rounded(s2_i, s)) && fits16(rounded(s2_q, s));
-    shift_choice = 3'd6;
-    for (int s = 6; s >= 0; s--)
-      if (fit[s]) shift_choice = 3'(s);
-  end
+  logic [6:0]         s3_fit;
+  logic [6:0][15:0]   s3_round_i, s3_round_q;
 
   always_ff @(posedge dsp_clk) begin
     if (dsp_rst) s3_valid <= 1'b0;
@@ -233,27 +231,32 @@ module rings (
     s3_antenna <= s2_antenna;
     s3_up      <= s2_up;
     s3_mark    <= s2_mark;
-    s3_shift   <= shift_choice;
     s3_i       <= s2_i;
     s3_q       <= s2_q;
+    for (int s = 0; s < 6; s++) begin
+      s3_fit[s]     <= top_equal(biased(s2_i, s), s) && top_equal(biased(s2_q, s), s);
+      s3_round_i[s] <= 16'(biased(s2_i, s) >>> s);
+      s3_round_q[s] <= 16'(biased(s2_q, s) >>> s);
+    end
+    s3_fit[6]     <= 1'b1;
+    s3_round_i[6] <= saturated(biased(s2_i, 6));
+    s3_round_q[6] <= saturated(biased(s2_q, 6));
   end
 
   // STAGE 4: RING WORD
-  function automatic logic [15:0] mantissa(input logic signed [21:0] x, input logic [2:0] s);
-    logic signed [22:0] wide, r;
-    wide = 23'(x);
-    r = (s == 3'd0) ? wide : (wide + (23'sd1 <<< (s - 3'd1))) >>> s;
-    if (r > 23'sd32767)  return 16'h7FFF;
-    if (r < -23'sd32768) return 16'h8000;
-    return r[15:0];
-  endfunction
-
+  logic [2:0]  shift_choice;
   logic [35:0] ring_word;
 
+  always_comb begin
+    shift_choice = 3'd6;
+    for (int s = 5; s >= 0; s--)
+      if (s3_fit[s]) shift_choice = 3'(s);
+  end
+
   always_comb
-    if (!s3_up)      ring_word = {4'd15, 32'd0};
+    if (!s3_up)       ring_word = {4'd15, 32'd0};
     else if (s3_mark) ring_word = {4'd14, 32'd0};
-    else             ring_word = {1'b0, s3_shift, mantissa(s3_i, s3_shift), mantissa(s3_q, s3_shift)};
+    else              ring_word = {1'b0, shift_choice, s3_round_i[shift_choice], s3_round_q[shift_choice]};
 
   logic word_last;
 
@@ -274,30 +277,39 @@ module rings (
   end
 
   // RING STORE
-  // Each antenna's 16 rings form one 16,384 x 36 memory, 32 EBR in 512 x 36
-  // mode, written on dsp_clk and read on det_clk.
-  (* ram_style = "block" *) logic [35:0] ring_a [16384];
-  (* ram_style = "block" *) logic [35:0] ring_b [16384];
+  // One memory of 1,024 x 36 per ring, two EBR each, written on dsp_clk and
+  // read on det_clk. An antenna's 16 rings form its 16,384-word read port.
+  logic [15:0][35:0] read_a, read_b;
+  logic [3:0]        select_a, select_b;
 
-  logic [13:0] store_address;
+  for (genvar e = 0; e < 16; e++) begin : g_ring
+    (* ram_style = "block" *) logic [35:0] ring_a [1024];
+    (* ram_style = "block" *) logic [35:0] ring_b [1024];
 
-  assign store_address = {word_entry, word_frame[9:0]};
+    always_ff @(posedge dsp_clk)
+      if (word_valid && !word_antenna && word_entry == 4'(e))
+        ring_a[word_frame[9:0]] <= word_data;
 
-  always_ff @(posedge dsp_clk)
-    if (word_valid && !word_antenna)
-      ring_a[store_address] <= word_data;
+    always_ff @(posedge dsp_clk)
+      if (word_valid && word_antenna && word_entry == 4'(e))
+        ring_b[word_frame[9:0]] <= word_data;
 
-  always_ff @(posedge dsp_clk)
-    if (word_valid && word_antenna)
-      ring_b[store_address] <= word_data;
+    logic [35:0] out_a, out_b;
 
-  logic [35:0] read_a, read_b;
+    always_ff @(posedge det_clk) begin
+      out_a <= ring_a[rd_addr_a[9:0]];
+      out_b <= ring_b[rd_addr_b[9:0]];
+    end
+
+    assign read_a[e] = out_a;
+    assign read_b[e] = out_b;
+  end
 
   always_ff @(posedge det_clk) begin
-    read_a    <= ring_a[rd_addr_a];
-    read_b    <= ring_b[rd_addr_b];
-    rd_data_a <= read_a;
-    rd_data_b <= read_b;
+    select_a  <= rd_addr_a[13:10];
+    select_b  <= rd_addr_b[13:10];
+    rd_data_a <= read_a[select_a];
+    rd_data_b <= read_b[select_b];
   end
 
   // FRAME COUNT

@@ -1,0 +1,821 @@
+// Burst detector on the ring word stream: own floors, energy, training correlator and job records.
+module burst_detect #(
+  parameter TEMPLATE_FILE = "rtl/gen/ais_template.hex"
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               word_valid,
+  input  logic [3:0]         word_entry,
+  input  logic               word_antenna,
+  input  logic [23:0]        word_frame,
+  input  logic [35:0]        word_data,
+  input  logic signed [21:0] word_i,
+  input  logic signed [21:0] word_q,
+
+  input  logic [13:0]        map [16],
+  input  logic [15:0]        energy_threshold,
+  input  logic [15:0]        correlation_threshold,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        slot_start,       // compared as a 24-bit tag
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  output logic               job_valid,
+  output logic [63:0]        job_data,
+  input  logic               job_full,
+  output logic [31:0]        fifo_drops
+);
+
+  localparam int TEMPLATE_POINTS = 167;
+  localparam int PEAK_HOLD       = 32;
+  localparam int JOIN_FRAMES     = 6;
+  localparam int AIS_HOLD        = 300;
+  localparam int RISE_LEAD       = 8;
+  localparam int PEAK_LEAD       = 210;      // 209 before a peak decided one frame late
+
+  // 4-bit square as a table, so no multiplier cell is inferred
+  function automatic logic [7:0] square4(input logic [3:0] x);
+    case (x)
+      4'd0:  return 8'd0;    4'd1:  return 8'd1;    4'd2:  return 8'd4;    4'd3:  return 8'd9;
+      4'd4:  return 8'd16;   4'd5:  return 8'd25;   4'd6:  return 8'd36;   4'd7:  return 8'd49;
+      4'd8:  return 8'd64;   4'd9:  return 8'd81;   4'd10: return 8'd100;  4'd11: return 8'd121;
+      4'd12: return 8'd144;  4'd13: return 8'd169;  4'd14: return 8'd196;  default: return 8'd225;
+    endcase
+  endfunction
+
+  // CLEAR AFTER RESET
+  // Every history starts as zero samples: p = 0, mantissas 0 and c = +1.
+  logic       clearing;
+  logic [7:0] clear_address;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      clearing      <= 1'b1;
+      clear_address <= '0;
+    end else if (clearing) begin
+      clear_address <= clear_address + 8'd1;
+      if (clear_address == 8'd255)
+        clearing <= 1'b0;
+    end
+
+  // SETTINGS
+  logic [13:0] map_q [16];
+  logic [13:0] map_prev [16];
+  logic [23:0] slot_frame;
+  logic [15:0] energy_q;
+  logic [15:0] correlation_q;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      map_q[e]    <= map[e];
+      map_prev[e] <= map_q[e];
+    end
+    slot_frame    <= slot_start[23:0];
+    energy_q      <= energy_threshold;
+    correlation_q <= correlation_threshold;
+  end
+
+  // WORD INPUT
+  logic               s1_valid, s1_boundary, s1_first;
+  logic [4:0]         s1_stream;
+  logic [23:0]        s1_frame;
+  logic signed [15:0] s1_mi, s1_mq;
+  logic signed [21:0] s1_i, s1_q;
+  logic               frame_boundary;
+  logic [1:0]         frame_up;
+  logic               boundary_now;
+  logic               word_first;
+  logic               word_zero;
+
+  assign word_first   = word_entry == 4'd0 && !word_antenna;
+  assign boundary_now = word_first ? word_frame == slot_frame : frame_boundary;
+  assign word_zero    = word_data[35:33] == 3'b111;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid       <= 1'b0;
+      frame_boundary <= 1'b0;
+      frame_up       <= '0;
+    end else begin
+      s1_valid <= word_valid;
+      if (word_valid) begin
+        frame_boundary <= boundary_now;
+        if (word_first)
+          frame_up <= {1'b1, word_data[35:32] != 4'd15};
+        else
+          frame_up[word_antenna] <= frame_up[word_antenna] && word_data[35:32] != 4'd15;
+      end
+    end
+    s1_boundary <= boundary_now;
+    s1_first    <= word_first;
+    s1_stream   <= {word_entry, word_antenna};
+    s1_frame    <= word_frame;
+    s1_mi       <= word_zero ? 16'sd0 : word_data[31:16];
+    s1_mq       <= word_zero ? 16'sd0 : word_data[15:0];
+    s1_i        <= word_i;
+    s1_q        <= word_q;
+  end
+
+  // POWER HISTORY AND MANTISSA HISTORY
+  // Eight frames of p per stream for the running sum, and the mantissas of
+  // the last eight frames for the five-frame lag.
+  (* ram_style = "block" *) logic [43:0] power_mem [256];
+  (* ram_style = "block" *) logic [31:0] mantissa_mem [256];
+
+  logic [43:0] power_read;
+  logic [31:0] mantissa_read;
+  logic        power_write;
+  logic [7:0]  power_write_address;
+  logic [43:0] power_write_data;
+  logic [2:0]  lag_frame;
+
+  assign lag_frame = s1_frame[2:0] - 3'd5;
+
+  always_ff @(posedge clk) begin
+    power_read    <= power_mem[{s1_stream, s1_frame[2:0]}];
+    mantissa_read <= mantissa_mem[{s1_stream, lag_frame}];
+  end
+
+  always_ff @(posedge clk)
+    if (clearing)
+      mantissa_mem[clear_address] <= '0;
+    else if (s1_valid)
+      mantissa_mem[{s1_stream, s1_frame[2:0]}] <= {s1_mi, s1_mq};
+
+  always_ff @(posedge clk)
+    if (power_write)
+      power_mem[power_write_address] <= power_write_data;
+
+  // WORD PIPELINE CONTROL
+  localparam int LAST = 7;
+
+  logic [LAST:2]       p_valid;
+  logic [LAST:2][4:0]  p_stream;
+  logic [LAST:2][2:0]  p_frame;
+  logic [LAST:2]       p_boundary;
+
+  always_ff @(posedge clk) begin
+    if (rst) p_valid <= '0;
+    else     p_valid <= {p_valid[LAST-1:2], s1_valid};
+    p_stream[2]   <= s1_stream;
+    p_frame[2]    <= s1_frame[2:0];
+    p_boundary[2] <= s1_boundary;
+    for (int s = 3; s <= LAST; s++) begin
+      p_stream[s]   <= p_stream[s-1];
+      p_frame[s]    <= p_frame[s-1];
+      p_boundary[s] <= p_boundary[s-1];
+    end
+  end
+
+  // STREAM STATE
+  // E of each stream, read early for the running sum, and {h_set, H, least
+  // E of the slot}, read late for the floor update.
+  localparam int FLOOR_BITS = 1 + 44 + 47;
+
+  logic                  phase_b;                  // frame work after the words
+  logic [4:0]            group_read_address;
+  logic [46:0]           energy_read;
+  logic [FLOOR_BITS-1:0] floor_read;
+  logic                  state_write;
+  logic [4:0]            state_write_address;
+  logic [46:0]           energy_write_data;
+  logic [FLOOR_BITS-1:0] floor_write_data;
+
+  (* ram_style = "distributed" *) logic [46:0]           energy_mem [32];
+  (* ram_style = "distributed" *) logic [FLOOR_BITS-1:0] floor_mem [32];
+
+  always_ff @(posedge clk)
+    if (state_write) begin
+      energy_mem[state_write_address] <= energy_write_data;
+      floor_mem[state_write_address]  <= floor_write_data;
+    end
+
+  always_ff @(posedge clk) begin
+    energy_read <= energy_mem[phase_b ? group_read_address : p_stream[2]];
+    floor_read  <= floor_mem[phase_b ? group_read_address : p_stream[5]];
+  end
+
+  // SQUARES
+  // Each part takes one multiplier for its top 18 bits, and the low 4 bits
+  // are squared and crossed in LUTs.
+  logic signed [17:0] i_high, q_high;
+  logic [3:0]         i_low, q_low;
+  logic signed [35:0] i_hh, q_hh;
+  logic signed [21:0] i_cross, q_cross;
+  logic [7:0]         i_ll, q_ll;
+  logic [43:0]        i_square, q_square;
+  logic [43:0]        power;
+
+  function automatic logic signed [21:0] cross_term(input logic signed [17:0] high, input logic [3:0] low);
+    return (low[0] ? 22'(high)       : 22'sd0) + (low[1] ? 22'(high) <<< 1 : 22'sd0)
+         + (low[2] ? 22'(high) <<< 2 : 22'sd0) + (low[3] ? 22'(high) <<< 3 : 22'sd0);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    i_high   <= s1_i[21:4];
+    i_low    <= s1_i[3:0];
+    q_high   <= s1_q[21:4];
+    q_low    <= s1_q[3:0];
+
+    i_hh     <= i_high * i_high;
+    q_hh     <= q_high * q_high;
+    i_cross  <= cross_term(i_high, i_low);
+    q_cross  <= cross_term(q_high, q_low);
+    i_ll     <= square4(i_low);
+    q_ll     <= square4(q_low);
+
+    i_square <= 44'({i_hh, i_ll}) + 44'(45'(i_cross) <<< 5);
+    q_square <= 44'({q_hh, q_ll}) + 44'(45'(q_cross) <<< 5);
+
+    power    <= i_square + q_square;
+  end
+
+  // PHASE STEP SIGN
+  // c = +1 when Q_f * I_(f-5) - I_f * Q_(f-5) >= 0.
+  logic signed [15:0] now_i, now_q, old_i, old_q;
+  logic signed [31:0] turn_qi, turn_iq;
+  logic               step_sign;
+  logic [31:0]        frame_signs;
+  logic signed [15:0] s2_mi, s2_mq;
+
+  always_ff @(posedge clk) begin
+    s2_mi     <= s1_mi;
+    s2_mq     <= s1_mq;
+    now_i     <= s2_mi;
+    now_q     <= s2_mq;
+    old_i     <= mantissa_read[31:16];
+    old_q     <= mantissa_read[15:0];
+    turn_qi   <= now_q * old_i;
+    turn_iq   <= now_i * old_q;
+    step_sign <= turn_qi >= turn_iq;
+    if (p_valid[5])
+      frame_signs[p_stream[5]] <= step_sign;
+  end
+
+  // ENERGY AND FLOOR
+  logic        slot_open;
+  logic [1:0]  up_whole;
+  logic [1:0]  enable;
+
+  logic [43:0] power_old;
+  logic [46:0] rest4, rest5;
+  logic [46:0] energy6, energy7;
+  logic [46:0] least7;
+  logic signed [44:0] floor_step7;
+  logic        update7;
+
+  logic        h_set6, h_set7;
+  logic [43:0] h6, h7;
+  logic [46:0] least6;
+  logic [43:0] slot_floor6, slot_floor7;
+  logic signed [44:0] floor_diff6;
+  logic        update6;
+
+  assign h_set6      = floor_read[FLOOR_BITS-1];
+  assign h6          = floor_read[FLOOR_BITS-2 -: 44];
+  assign least6      = floor_read[46:0];
+  assign slot_floor6 = least6[46:3];
+  assign floor_diff6 = $signed({1'b0, slot_floor6}) - $signed({1'b0, h6});
+  assign update6     = p_boundary[6] && slot_open && up_whole[p_stream[6][0]];
+
+  always_ff @(posedge clk) begin
+    power_old   <= power_read;
+    rest4       <= energy_read - 47'(power_old);
+    rest5       <= rest4;
+    energy6     <= rest5 + 47'(power);
+
+    energy7     <= energy6;
+    slot_floor7 <= slot_floor6;
+    if (p_boundary[6] || energy6 < least6)
+      least7 <= energy6;
+    else
+      least7 <= least6;
+    update7     <= update6;
+    h_set7      <= h_set6;
+    h7          <= h6;
+    floor_step7 <= floor_diff6[44] ? floor_diff6 >>> 2 : (floor_diff6 + 45'sd63) >>> 6;
+  end
+
+  logic [43:0] h_next;
+
+  always_comb
+    if (!update7)     h_next = h7;
+    else if (!h_set7) h_next = slot_floor7;
+    else              h_next = 44'($signed({1'b0, h7}) + floor_step7);
+
+  always_comb begin
+    state_write         = 1'b0;
+    state_write_address = p_stream[LAST];
+    energy_write_data   = energy7;
+    floor_write_data    = {h_set7 | update7, h_next, least7};
+    if (clearing) begin
+      state_write         = 1'b1;
+      state_write_address = clear_address[4:0];
+      energy_write_data   = '0;
+      floor_write_data    = '0;
+    end else if (p_valid[LAST]) begin
+      state_write = 1'b1;
+    end
+  end
+
+  always_comb begin
+    power_write         = 1'b0;
+    power_write_address = {p_stream[5], p_frame[5]};
+    power_write_data    = power;
+    if (clearing) begin
+      power_write         = 1'b1;
+      power_write_address = clear_address;
+      power_write_data    = '0;
+    end else if (p_valid[5]) begin
+      power_write = 1'b1;
+    end
+  end
+
+  // FRAME END
+  logic        frame_end;
+  logic [23:0] frame_number;
+  logic        frame_was_boundary;
+
+  assign frame_end = p_valid[LAST] && p_stream[LAST] == 5'd31;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      slot_open <= 1'b0;
+      up_whole  <= '0;
+      enable    <= '0;
+    end else if (frame_end) begin
+      if (frame_was_boundary) begin
+        slot_open <= 1'b1;
+        up_whole  <= frame_up;
+        enable    <= {2{slot_open}} & up_whole & frame_up;
+      end else begin
+        up_whole <= up_whole & frame_up;
+        enable   <= enable & frame_up;
+      end
+    end
+
+  // Taken from the first word, because the frame's work ends before the
+  // next frame's words arrive.
+  always_ff @(posedge clk)
+    if (s1_valid && s1_first) begin
+      frame_number       <= s1_frame;
+      frame_was_boundary <= s1_boundary;
+    end
+
+  // TRAINING TEMPLATE
+  logic template_bits [TEMPLATE_POINTS];
+
+  initial $readmemh(TEMPLATE_FILE, template_bits);
+
+`ifndef SYNTHESIS
+  initial begin
+    #0;
+    for (int k = 0; k < TEMPLATE_POINTS; k++)
+      if (template_bits[k] !== 1'b0 && template_bits[k] !== 1'b1)
+        $fatal(1, "burst_detect: template %s missing or short at point %0d", TEMPLATE_FILE, k);
+  end
+`endif
+
+  // FRAME SEQUENCER
+  typedef enum logic [3:0] {
+    IDLE, CORRELATE, PEAKS, HEAD, READ, MULTIPLY, EVENT, RECORD_JOB, RECORD_END
+  } step_t;
+
+  step_t step;
+  logic [7:0] step_count;
+
+  // CORRELATOR
+  // One word of c per frame holds all 32 streams, so the 167 terms are read
+  // once per frame and summed for every stream at the same time.
+  (* ram_style = "block" *) logic [31:0] sign_mem [256];
+
+  logic [31:0]      sign_read, sign_held;
+  logic [7:0]       sign_address;
+  logic             sign_write;
+  logic [7:0]       sign_write_address;
+  logic [31:0]      sign_write_data;
+  logic [1:0]       term_valid;
+  logic [1:0]       term_template;
+  logic signed [8:0] correlation [32];
+
+  assign sign_address = frame_number[7:0] - 8'(TEMPLATE_POINTS - 1) + step_count;
+
+  always_comb begin
+    sign_write         = 1'b0;
+    sign_write_address = frame_number[7:0];
+    sign_write_data    = frame_signs;
+    if (clearing) begin
+      sign_write         = 1'b1;
+      sign_write_address = clear_address;
+      sign_write_data    = '1;
+    end else if (step == IDLE && frame_end) begin
+      sign_write         = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (sign_write)
+      sign_mem[sign_write_address] <= sign_write_data;
+
+  always_ff @(posedge clk) begin
+    sign_read        <= sign_mem[sign_address];
+    sign_held        <= sign_read;
+    term_valid       <= {term_valid[0], step == CORRELATE && step_count < 8'(TEMPLATE_POINTS)};
+    term_template    <= {term_template[0], template_bits[step_count < 8'(TEMPLATE_POINTS) ? step_count : 8'd0]};
+    if (step == IDLE) begin
+      for (int s = 0; s < 32; s++) correlation[s] <= '0;
+    end else if (term_valid[1]) begin
+      for (int s = 0; s < 32; s++)
+        correlation[s] <= correlation[s] + ((sign_held[s] == term_template[1]) ? 9'sd1 : -9'sd1);
+    end
+  end
+
+  // PEAKS
+  // Per stream: |corr| of the last two frames and the peak hold count. The
+  // frame before the newest is the candidate, so a peak is decided one
+  // frame late.
+  localparam int PEAK_BITS = 8 + 8 + 6;
+
+  (* ram_style = "distributed" *) logic [PEAK_BITS-1:0] peak_mem [32];
+
+  logic [31:0]          peak_bits;
+  logic                 peak_stage;
+  logic [4:0]           peak_stream;
+  logic [PEAK_BITS-1:0] peak_state;
+  logic [7:0]           peak_next;
+  logic [7:0]           peak_candidate, peak_before;
+  logic [5:0]           peak_hold;
+  logic                 peak_found;
+  logic                 peak_write;
+  logic [4:0]           peak_write_address;
+  logic [PEAK_BITS-1:0] peak_write_data;
+
+  function automatic logic [7:0] magnitude(input logic signed [8:0] x);
+    return x[8] ? 8'(-x) : x[7:0];
+  endfunction
+
+  assign peak_candidate = peak_state[21:14];
+  assign peak_before    = peak_state[13:6];
+  assign peak_hold      = peak_state[5:0];
+  assign peak_found     = 16'(peak_candidate) >= correlation_q && peak_candidate >= peak_before
+                          && peak_candidate > peak_next && peak_hold == 6'd0;
+
+  always_ff @(posedge clk) begin
+    peak_stage  <= step == PEAKS && step_count < 8'd32;
+    peak_stream <= step_count[4:0];
+    peak_state  <= peak_mem[step_count[4:0]];
+    peak_next   <= magnitude(correlation[step_count[4:0]]);
+    if (peak_stage)
+      peak_bits[peak_stream] <= peak_found;
+  end
+
+  always_comb begin
+    peak_write         = 1'b0;
+    peak_write_address = peak_stream;
+    peak_write_data    = {peak_next, peak_candidate,
+                          peak_found ? 6'(PEAK_HOLD) : (peak_hold != 6'd0 ? peak_hold - 6'd1 : 6'd0)};
+    if (clearing) begin
+      peak_write         = 1'b1;
+      peak_write_address = clear_address[4:0];
+      peak_write_data    = '0;
+    end else if (peak_stage) begin
+      peak_write = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (peak_write)
+      peak_mem[peak_write_address] <= peak_write_data;
+
+  // GROUP STATE
+  typedef struct packed {
+    logic        live;          // opened, not yet written
+    logic        opened;
+    logic [8:0]  age;           // frames since the last opening, saturating
+    logic [1:0]  antennas;
+    logic [15:0] start;
+    logic        peak;
+    logic [1:0]  kind;
+    logic [1:0]  high;          // high on each antenna in the frame before
+    logic        iq_open;
+    logic        end_pending;
+    logic [15:0] end_frame;
+  } group_t;
+
+  (* ram_style = "distributed" *) group_t group_mem [16];
+
+  group_t      group_read;
+  logic        group_write;
+  logic [3:0]  group_write_address;
+  group_t      group_write_data;
+  logic [15:0] stale;                      // map entry changed since its last visit
+
+  // GROUP SCAN
+  logic [4:0]  scan_entry;
+  logic [3:0]  head;
+  logic [1:0]  head_type;
+  logic [2:0]  size;
+  logic [2:0]  read_index;
+  logic        read_valid;
+  logic        read_antenna;
+  logic        read_head;
+  logic [48:0] sum_power [2];
+  logic [45:0] sum_floor [2];
+  logic [43:0] head_floor [2];
+  logic [15:0] head_code [2];
+  logic [1:0]  high;
+
+  logic [1:0]  entry_type;
+  logic [1:0]  entry_group;
+  logic [2:0]  entry_size;
+  logic [3:0]  entries_left;
+
+  assign entry_type   = map_q[scan_entry[3:0]][13:12];
+  assign entry_group  = map_q[scan_entry[3:0]][11:10];
+  assign entries_left = 4'd15 - scan_entry[3:0];
+  assign entry_size   = (entry_type == 2'd2)
+                        ? ((4'(entry_group) > entries_left) ? 3'(entries_left) : 3'(entry_group)) + 3'd1
+                        : 3'd1;
+
+  assign group_read_address = {head + 4'(read_index[2:1]), read_index[0]};
+
+  f16_encode #(.WIDTH(44)) code_a (.clk (clk), .value (head_floor[0]), .code (head_code[0]));
+  f16_encode #(.WIDTH(44)) code_b (.clk (clk), .value (head_floor[1]), .code (head_code[1]));
+
+  // FLOOR TIMES THRESHOLD
+  // F * ENERGY_THRESHOLD is formed from three 17-bit parts of F in one
+  // multiplier, and the group is high when 32 P >= F * T with P above 0.
+  logic [16:0] multiply_part;
+  logic [32:0] multiply_product;
+  logic [1:0]  multiply_shift, product_shift;
+  logic        multiply_valid, product_valid;
+  logic        multiply_antenna, product_antenna;
+  logic [61:0] floor_threshold [2];
+
+  always_ff @(posedge clk) begin
+    multiply_valid <= step == MULTIPLY && step_count < 8'd6;
+    case (step_count[2:0])
+      3'd0:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd0, sum_floor[0][16:0]};
+      3'd1:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd1, sum_floor[0][33:17]};
+      3'd2:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd2, 17'(sum_floor[0][45:34])};
+      3'd3:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd0, sum_floor[1][16:0]};
+      3'd4:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd1, sum_floor[1][33:17]};
+      default: {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd2, 17'(sum_floor[1][45:34])};
+    endcase
+
+    multiply_product <= 33'(multiply_part) * 33'(energy_q);
+    product_valid    <= multiply_valid;
+    product_antenna  <= multiply_antenna;
+    product_shift    <= multiply_shift;
+
+    if (step == READ) begin
+      floor_threshold[0] <= '0;
+      floor_threshold[1] <= '0;
+    end else if (product_valid) begin
+      floor_threshold[product_antenna] <= floor_threshold[product_antenna]
+                                          + (62'(multiply_product) << (5'd17 * 5'(product_shift)));
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int a = 0; a < 2; a++)
+      high[a] <= sum_power[a] != 49'd0 && 62'({sum_power[a], 5'd0}) >= floor_threshold[a];
+
+  // EVENTS
+  group_t      group_now;
+  group_t      group_next;
+  logic [1:0]  rise, peak, events;
+  logic        was_busy, fall;
+  logic [8:0]  age_now;
+  logic        in_window, holding, open, joined, write_job, write_end, end_now;
+  logic [15:0] end_frame_now;
+  logic [63:0] job_record, end_record;
+
+  always_comb begin
+    group_now = stale[head] ? '0 : group_read;
+    rise    = enable & high & ~group_now.high;
+    peak[0] = head_type == 2'd1 && enable[0] && peak_bits[{head, 1'b0}];
+    peak[1] = head_type == 2'd1 && enable[1] && peak_bits[{head, 1'b1}];
+    events    = rise | peak;
+    was_busy  = group_now.high != 2'b00;
+    fall      = was_busy && high == 2'b00;
+    age_now   = (group_now.age == 9'd511) ? 9'd511 : group_now.age + 9'd1;
+    in_window = group_now.opened && age_now < 9'(JOIN_FRAMES);
+    holding   = group_now.opened && age_now <= 9'(AIS_HOLD);
+    open      = events != 2'b00 && !in_window && (head_type == 2'd1 ? !holding : !was_busy);
+    joined      = events != 2'b00 && in_window;
+    write_job = group_now.live && age_now == 9'(JOIN_FRAMES);
+    end_now   = fall && group_now.iq_open;
+    end_frame_now = end_now ? frame_number[15:0] : group_now.end_frame;
+    write_end = (group_now.end_pending || end_now) && !(group_now.live && !write_job);
+
+    group_next             = group_now;
+    group_next.high        = high;
+    group_next.age         = group_now.opened ? age_now : 9'd511;
+    if (write_job)
+      group_next.live = 1'b0;
+    if (joined)
+      group_next.antennas = group_now.antennas | events;
+    if (end_now) begin
+      group_next.iq_open   = 1'b0;
+      group_next.end_frame = frame_number[15:0];
+    end
+    group_next.end_pending = (group_now.end_pending || end_now) && !write_end;
+    if (open) begin
+      group_next.live     = 1'b1;
+      group_next.opened   = 1'b1;
+      group_next.age      = 9'd0;
+      group_next.antennas = events;
+      group_next.peak     = peak != 2'b00;
+      group_next.start    = (peak != 2'b00) ? 16'(frame_number - 24'(PEAK_LEAD))
+                                            : 16'(frame_number - 24'(RISE_LEAD));
+      group_next.kind     = head_type;
+      group_next.iq_open  = head_type == 2'd2;
+    end
+
+    job_record = {1'b1, 3'd0, head, group_now.kind, group_now.antennas, group_now.start,
+                  2'(size - 3'd1), group_now.peak, 1'b0, head_code[1], head_code[0]};
+    end_record = {1'b1, 3'd0, head, 2'd3, 2'b00, end_frame_now,
+                  2'(size - 3'd1), 1'b0, 1'b0, head_code[1], head_code[0]};
+  end
+
+  // SEQUENCER
+  logic job_pending, end_pending_out;
+  logic [63:0] end_held;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      step        <= IDLE;
+      step_count  <= '0;
+      phase_b     <= 1'b0;
+      scan_entry  <= '0;
+      head        <= '0;
+      head_type   <= '0;
+      size        <= 3'd1;
+      read_index  <= '0;
+      read_valid  <= 1'b0;
+      stale       <= '1;
+      job_pending <= 1'b0;
+      end_pending_out <= 1'b0;
+    end else begin
+      read_valid <= 1'b0;
+      for (int e = 0; e < 16; e++)
+        if (map_q[e] != map_prev[e]) stale[e] <= 1'b1;
+
+      case (step)
+        IDLE:
+          if (frame_end) begin
+            step       <= CORRELATE;
+            step_count <= '0;
+            phase_b    <= 1'b1;
+          end
+
+        CORRELATE:
+          if (step_count == 8'(TEMPLATE_POINTS + 2)) begin
+            step       <= PEAKS;
+            step_count <= '0;
+          end else begin
+            step_count <= step_count + 8'd1;
+          end
+
+        PEAKS:
+          if (step_count == 8'd33) begin
+            step       <= HEAD;
+            scan_entry <= '0;
+          end else begin
+            step_count <= step_count + 8'd1;
+          end
+
+        HEAD:
+          if (scan_entry == 5'd16) begin
+            step    <= IDLE;
+            phase_b <= 1'b0;
+          end else if (entry_type == 2'd1 || entry_type == 2'd2) begin
+            step       <= READ;
+            head       <= scan_entry[3:0];
+            head_type  <= entry_type;
+            size       <= entry_size;
+            read_index <= '0;
+            step_count <= '0;
+          end else begin
+            scan_entry <= scan_entry + 5'd1;
+          end
+
+        READ: begin
+          read_valid   <= 1'b1;
+          read_antenna <= read_index[0];
+          read_head    <= read_index[2:1] == 2'd0;
+          read_index   <= read_index + 3'd1;
+          if (read_index == 3'(2 * size - 1)) begin
+            step       <= MULTIPLY;
+            step_count <= '0;
+          end
+        end
+
+        MULTIPLY:
+          if (step_count == 8'd10) begin
+            step <= EVENT;
+          end else begin
+            step_count <= step_count + 8'd1;
+          end
+
+        EVENT: begin
+          stale[head]     <= map_q[head] != map_prev[head];
+          job_pending     <= write_job;
+          end_pending_out <= write_end;
+          end_held        <= end_record;
+          scan_entry      <= 5'(head) + 5'(size);
+          step            <= RECORD_JOB;
+        end
+
+        RECORD_JOB:
+          step <= RECORD_END;
+
+        default:
+          step <= HEAD;
+      endcase
+    end
+
+  // SUMS OVER THE GROUP
+  always_ff @(posedge clk)
+    if (step == HEAD) begin
+      for (int a = 0; a < 2; a++) begin
+        sum_power[a] <= '0;
+        sum_floor[a] <= '0;
+      end
+    end else if (read_valid) begin
+      sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read);
+      sum_floor[read_antenna] <= sum_floor[read_antenna] + 46'(floor_read[FLOOR_BITS-2 -: 44]);
+      if (read_head)
+        head_floor[read_antenna] <= floor_read[FLOOR_BITS-2 -: 44];
+    end
+
+  // GROUP STATE WRITES
+  // Entries inside a group, and entries that head none, are cleared as the
+  // scan passes them, so an entry that later heads a group starts clean.
+  logic group_clear;
+
+  assign group_clear = step == HEAD && scan_entry != 5'd16 && !(entry_type == 2'd1 || entry_type == 2'd2);
+
+  always_ff @(posedge clk)
+    group_read <= group_mem[head];
+
+  always_comb begin
+    group_write         = 1'b0;
+    group_write_address = head;
+    group_write_data    = group_next;
+    if (clearing) begin
+      group_write         = 1'b1;
+      group_write_address = clear_address[3:0];
+      group_write_data    = '0;
+    end else if (step == EVENT) begin
+      group_write = 1'b1;
+    end else if (group_clear) begin
+      group_write         = 1'b1;
+      group_write_address = scan_entry[3:0];
+      group_write_data    = '0;
+    end else if (step == READ && read_index[0] && read_index[2:1] != 2'd0) begin
+      group_write         = 1'b1;
+      group_write_address = head + 4'(read_index[2:1]);
+      group_write_data    = '0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (group_write)
+      group_mem[group_write_address] <= group_write_data;
+
+  // RECORDS OUT
+  logic [63:0] job_held;
+
+  always_ff @(posedge clk)
+    if (step == EVENT)
+      job_held <= job_record;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      job_valid  <= 1'b0;
+      fifo_drops <= '0;
+    end else begin
+      job_valid <= 1'b0;
+      if (step == RECORD_JOB && job_pending) begin
+        job_valid <= 1'b1;
+        job_data  <= job_held;
+      end else if (step == RECORD_END && end_pending_out) begin
+        job_valid <= 1'b1;
+        job_data  <= end_held;
+      end
+      if (job_valid && job_full)
+        fifo_drops <= fifo_drops + 32'd1;
+    end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (word_valid && (clearing || phase_b))
+        $error("burst_detect: word of frame %0d while the last frame is still being worked", word_frame);
+    end
+`endif
+
+endmodule
