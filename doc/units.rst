@@ -764,29 +764,32 @@ the I and Q of every sample of that antenna in the packet, with ``v = I <<
 s`` (0 for ``s >= 14``), and the sample goes out as ``sat12(rnd(v, e))``
 (``v`` when ``e = 0``). Each packet's samples are therefore read twice.
 
-Readings of the IQ exporter. The text above leaves the following open, and
-the RTL reads it this way:
+Readings of the IQ exporter. The text above leaves the following open. The
+RTL and the bit-exact model read it this way:
 
-* Frame ``E`` itself is copied. An end record belongs to the newest job of its head
-  that has no end yet, and is ignored when there is none.
-* One job may wait per head. A further job for that head while one waits,
-  and a job whose start is not readable when it arrives or when its turn
-  comes, is dropped and counted in ``DROPPED_JOBS``.
+* Frame ``E`` itself is copied. An end record belongs to the oldest job of
+  its head that has no end yet, and is ignored when there is none.
+* Jobs for a head that is busy wait in arrival order. A job whose start is
+  not readable when its turn comes is dropped and counted in
+  ``DROPPED_JOBS``.
 * The burst number is the count of IQ jobs started before this one, modulo
-  ``2**16``, and each entry's bin is the one it had when the job started.
-* A map mark ends only the run of the entry that carries it. Its last
-  packet holds the frames before the mark and has the cut and last flags,
-  so when the mark falls on the first frame of a block the exporter looks
-  one frame past every block that does not end the run. A mark on frame
-  ``J`` gives that entry no packet. ``CUT_JOBS`` counts a job once however
-  many of its entries are cut.
+  ``2**16``. The bin in a packet is the det map's when the packet is
+  written.
+* A map mark on any entry of the group ends the run of every entry before
+  the marked frame, so all entries keep one length. The packets of that
+  block have the cut and last flags. To see a mark on the first frame of
+  the next block, the exporter also checks the frame after every block that
+  does not end the run, and a mark on frame ``J`` gives no packet at all.
+  Either way the job counts once in ``CUT_JOBS``.
 * The holdover flag is the hold bit of the first sample's stamp, and the
   antenna-up flags cover the samples of that packet.
-* A run whose next block starts on a frame that is no longer readable ends
-  without a last packet and counts in ``DROPPED_JOBS``. A run whose end
-  record comes after its frames were sent ends the same way, uncounted.
-* While ``ring_ok`` is 0 every run ends and every waiting job is discarded,
-  neither counted.
+
+The RTL adds three bounds that the model, which always keeps up, never
+meets. At most four jobs wait for one head, and a fifth is dropped and
+counted in ``DROPPED_JOBS``. A run whose next block starts on a frame that
+is no longer readable ends without a last packet and is counted the same
+way. While ``ring_ok`` is 0 every run ends and every waiting job is
+discarded, neither counted.
 
 Export packets
 ~~~~~~~~~~~~~~

@@ -43,11 +43,12 @@ module iq_exporter (
   localparam logic [12:0] BLOCK    = 13'd232;
   localparam logic [23:0] LAG      = 24'd32;
   localparam logic [23:0] READABLE = 24'd1008;
+  localparam int          QUEUED   = 4;          // jobs that may wait for one head
 
-  // HEAD STATE
-  // One record per group head in LUT RAM. Offsets count frames from the
-  // job's start. The valid bits live in flops so that a reset or a ring
-  // invalidation clears every head at once.
+  // RUNNING JOBS
+  // One record per group head in LUT RAM, with frame offsets counted from
+  // the job's start. The active bits live in flops so that a reset or a
+  // ring invalidation clears every head at once.
   typedef struct packed {
     logic [23:0] start;
     logic [12:0] block;        // first frame of the next block
@@ -56,24 +57,40 @@ module iq_exporter (
     logic        end_known;
     logic [1:0]  size;         // entries less one
     logic [15:0] burst;
-    logic [3:0]  done;         // entries whose run has ended
-    logic        cut_counted;
-    logic [23:0] next_start;   // job waiting for this head
-    logic [12:0] next_last;
-    logic        next_end_known;
-    logic [1:0]  next_size;
   } head_t;
 
   head_t       heads [16];
   head_t       head_read, head_write, work;
   logic [3:0]  read_head, write_head;
   logic        head_we;
-  logic [15:0] active, waiting;
+  logic [15:0] active;
 
   always_ff @(posedge clk)
     if (head_we) heads[write_head] <= head_write;
 
   assign head_read = heads[read_head];
+
+  // WAITING JOBS
+  // Up to four jobs per head wait in arrival order. End records follow
+  // their jobs in the same order, so the waiting jobs whose end is known
+  // are always the oldest ones, and a count of them is enough.
+  logic [25:0] queue_jobs [64];              // {start, size}
+  logic [13:0] queue_ends [64];              // {end_known, last}
+  logic [5:0]  queue_read_slot, job_write_slot, end_write_slot;
+  logic        job_we, end_we;
+  logic [25:0] job_write, job_read;
+  logic [13:0] end_write, end_read;
+  logic [1:0]  queue_first [16];
+  logic [2:0]  queue_count [16];
+  logic [2:0]  queue_ended [16];
+
+  always_ff @(posedge clk) begin
+    if (job_we) queue_jobs[job_write_slot] <= job_write;
+    if (end_we) queue_ends[end_write_slot] <= end_write;
+  end
+
+  assign job_read = queue_jobs[queue_read_slot];
+  assign end_read = queue_ends[queue_read_slot];
 
   // RECORD FIELDS
   logic [3:0]  rec_head;
@@ -92,7 +109,7 @@ module iq_exporter (
   // FSM
   typedef enum logic [4:0] {
     SCAN, REC_READ, REC_WRITE, EVAL_READ, EVAL_SUM, EVAL_DIST, DECIDE,
-    ENTRY, PASS1, EXPONENT, REQUEST, HEADER, PASS2, FLUSH, ENTRY_DONE, WRITE_BACK
+    MARKS, PLAN, ENTRY, PASS1, EXPONENT, REQUEST, HEADER, PASS2, FLUSH, BLOCK_END
   } state_t;
 
   state_t state;
@@ -101,39 +118,31 @@ module iq_exporter (
   logic [3:0]  scan_head;
   logic [23:0] rec_start;
   logic        rec_readable;
+  logic [1:0]  head_first;
+  logic [2:0]  head_count, head_ended;
+  logic [23:0] next_start;
+  logic [1:0]  next_size;
+  logic [12:0] next_last;
+  logic        next_end_known;
 
   // Block registers
   logic [23:0] block_frame, check_frame;
   logic        at_end, passed;
   logic [8:0]  block_frames;
   logic [23:0] dist_block, dist_check, dist_next;
+  logic [8:0]  cut_at;         // first marked frame of the group, from the block start
+  logic        cut;
 
   // Entry registers
-  logic [1:0]  entry_index;
-  logic [3:0]  done_bits;      // entries of the block whose run has ended
+  logic [2:0]  entry_index;
   logic [3:0]  entry;
   logic [8:0]  count;          // frames in the packet
-  logic        cut, cut_ahead;
   logic        up_a, up_b;
   logic [3:0]  exp_a, exp_b, exp_try;
   logic [31:0] stamp_pulse, stamp_pair;
   logic        stamp_hold;
   logic [2:0]  header_word;
   logic [15:0] words;
-
-  // BIN COPY
-  // Each entry keeps the bin it had when its job started, because packets
-  // leave at least 32 frames after their samples and a map write in
-  // between must not relabel them.
-  logic [8:0] entry_bin [16];
-  logic       latch_bins;
-  logic [3:0] latch_head;
-  logic [1:0] latch_size;
-
-  always_ff @(posedge clk)
-    for (int e = 0; e < 16; e++)
-      if (latch_bins && 4'(e) >= latch_head && 5'(e) <= 5'(latch_head) + 5'(latch_size))
-        entry_bin[e] <= map_bins[e];
 
   // FRAME READER
   // Reads one frame pair at a time, at most one in flight and one held, so
@@ -164,13 +173,13 @@ module iq_exporter (
     end
 
   // VALUE STAGE
-  // Four values per frame pair, A I, A Q, B I, B Q, one a cycle.
+  // Four values per frame pair, A I, A Q, B I, B Q, one a cycle. The mark
+  // scan takes frame pairs without passing them on.
   logic [71:0] pair;
   logic        pair_valid;
   logic [1:0]  step;
   logic [8:0]  frame_count;    // frames taken in this pass
-  logic        stop;           // pass 1 met a map mark
-  logic        use_pair;
+  logic        marked;
 
   logic [35:0] word_now;
   logic [3:0]  shift_now;
@@ -183,18 +192,9 @@ module iq_exporter (
   assign value_now    = shift_now >= 4'd14 ? 22'sd0 :
                         22'(signed'({{6{mantissa_now[15]}}, mantissa_now}) <<< shift_now[2:0]);
 
-  assign take = held_valid && (!pair_valid || step == 2'd3) && (state == PASS1 || state == PASS2);
-
-  logic       mark_a, mark_b, down_a, down_b;
-  assign mark_a = held[71:68] == 4'd14;
-  assign mark_b = held[35:32] == 4'd14;
-  assign down_a = held[71:68] == 4'd15;
-  assign down_b = held[35:32] == 4'd15;
-
-  // In pass 1 a frame is used while no mark has been met and it lies in
-  // the packet; the frame after the packet is read only for its mark.
-  assign use_pair = state == PASS2 ||
-                    (!stop && !(mark_a || mark_b) && frame_count < block_frames);
+  assign take   = held_valid && (!pair_valid || step == 2'd3) &&
+                  (state == MARKS || state == PASS1 || state == PASS2);
+  assign marked = held[71:68] == 4'd14 || held[35:32] == 4'd14;
 
   // EXPONENT BOUNDS
   // rnd(v, e) fits 12 bits exactly when lower(e) <= v < upper(e), with
@@ -318,6 +318,7 @@ module iq_exporter (
 
   assign pack_joined = {pack, code};
   assign pack_full   = pack_bits >= 5'd20;
+
   always_comb
     case (pack_bits)
       5'd28:   pack_word = pack_joined[39:8];
@@ -325,13 +326,9 @@ module iq_exporter (
       default: pack_word = pack_joined[31:0];
     endcase
 
-  // WORD COUNT AND FLAGS
+  // FLAGS
   logic [7:0] flags;
-  logic       first_packet, last_packet;
-
-  assign first_packet = work.index == 5'd0;
-  assign last_packet  = at_end || cut || cut_ahead;
-  assign flags        = {2'b00, cut || cut_ahead, up_b, up_a, stamp_hold, last_packet, first_packet};
+  assign flags = {2'b00, cut, up_b, up_a, stamp_hold, at_end || cut, work.index == 5'd0};
 
   // TIME STAMP
   logic        stamp_go, stamp_valid, stamp_hold_out;
@@ -355,85 +352,100 @@ module iq_exporter (
     .out_hold        (stamp_hold_out)
   );
 
-  // HEAD RAM PORTS
-  always_comb begin
-    read_head = scan_head;
-    if (state == SCAN || state == REC_READ) read_head = rec_head;
-    if (state == EVAL_READ)                 read_head = scan_head;
-  end
+  // RAM ADDRESSES
+  assign read_head       = (state == EVAL_READ) ? scan_head : rec_head;
+  assign queue_read_slot = (state == EVAL_READ) ? {scan_head, queue_first[scan_head]} :
+                           {rec_head, queue_first[rec_head] + 2'(queue_ended[rec_head])};
 
   assign iq_ready = state == REC_WRITE;
+
+  // The entries past the group, or past entry 15, are skipped.
+  logic entry_used;
+  assign entry_used = entry_index <= 3'(work.size) && 5'(scan_head) + 5'(entry_index) <= 5'd15;
 
   // SEQUENCER
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state        <= SCAN;
-      active       <= '0;
-      waiting      <= '0;
-      scan_head    <= '0;
-      head_we      <= 1'b0;
-      write_head   <= '0;
-      head_write   <= '0;
-      work         <= '0;
-      rec_start    <= '0;
-      rec_readable <= 1'b0;
-      block_frame  <= '0;
-      check_frame  <= '0;
-      at_end       <= 1'b0;
-      passed       <= 1'b0;
-      block_frames <= '0;
-      dist_block   <= '0;
-      dist_check   <= '0;
-      dist_next    <= '0;
-      entry_index  <= '0;
-      done_bits    <= '0;
-      entry        <= '0;
-      count        <= '0;
-      cut          <= 1'b0;
-      cut_ahead    <= 1'b0;
-      up_a         <= 1'b1;
-      up_b         <= 1'b1;
-      exp_a        <= '0;
-      exp_b        <= '0;
-      exp_try      <= '0;
-      exp_antenna  <= 1'b0;
-      max_a        <= '0;
-      min_a        <= '0;
-      max_b        <= '0;
-      min_b        <= '0;
-      stamp_go     <= 1'b0;
-      stamp_pulse  <= '0;
-      stamp_pair   <= '0;
-      stamp_hold   <= 1'b0;
-      header_word  <= '0;
-      words        <= '0;
-      reading      <= 1'b0;
-      read_frame   <= '0;
-      reads_left   <= '0;
-      pair         <= '0;
-      pair_valid   <= 1'b0;
-      step         <= '0;
-      frame_count  <= '0;
-      stop         <= 1'b0;
-      pack         <= '0;
-      pack_bits    <= '0;
-      pkt_req      <= 1'b0;
-      pkt_words    <= '0;
-      pkt_valid    <= 1'b0;
-      pkt_data     <= '0;
-      pkt_last     <= 1'b0;
-      latch_bins   <= 1'b0;
-      latch_head   <= '0;
-      latch_size   <= '0;
-      dropped_jobs <= '0;
-      cut_jobs     <= '0;
-      iq_jobs      <= '0;
+      state          <= SCAN;
+      active         <= '0;
+      for (int h = 0; h < 16; h++) begin
+        queue_first[h] <= '0;
+        queue_count[h] <= '0;
+        queue_ended[h] <= '0;
+      end
+      scan_head      <= '0;
+      head_we        <= 1'b0;
+      write_head     <= '0;
+      head_write     <= '0;
+      work           <= '0;
+      job_we         <= 1'b0;
+      end_we         <= 1'b0;
+      job_write_slot <= '0;
+      end_write_slot <= '0;
+      job_write      <= '0;
+      end_write      <= '0;
+      rec_start      <= '0;
+      rec_readable   <= 1'b0;
+      head_first     <= '0;
+      head_count     <= '0;
+      head_ended     <= '0;
+      next_start     <= '0;
+      next_size      <= '0;
+      next_last      <= '0;
+      next_end_known <= 1'b0;
+      block_frame    <= '0;
+      check_frame    <= '0;
+      at_end         <= 1'b0;
+      passed         <= 1'b0;
+      block_frames   <= '0;
+      dist_block     <= '0;
+      dist_check     <= '0;
+      dist_next      <= '0;
+      cut_at         <= '0;
+      cut            <= 1'b0;
+      entry_index    <= '0;
+      entry          <= '0;
+      count          <= '0;
+      up_a           <= 1'b1;
+      up_b           <= 1'b1;
+      exp_a          <= '0;
+      exp_b          <= '0;
+      exp_try        <= '0;
+      exp_antenna    <= 1'b0;
+      max_a          <= '0;
+      min_a          <= '0;
+      max_b          <= '0;
+      min_b          <= '0;
+      stamp_go       <= 1'b0;
+      stamp_pulse    <= '0;
+      stamp_pair     <= '0;
+      stamp_hold     <= 1'b0;
+      header_word    <= '0;
+      words          <= '0;
+      reading        <= 1'b0;
+      read_frame     <= '0;
+      reads_left     <= '0;
+      pair           <= '0;
+      pair_valid     <= 1'b0;
+      step           <= '0;
+      frame_count    <= '0;
+      pack           <= '0;
+      pack_bits      <= '0;
+      pkt_req        <= 1'b0;
+      pkt_words      <= '0;
+      pkt_valid      <= 1'b0;
+      pkt_data       <= '0;
+      pkt_last       <= 1'b0;
+      dropped_jobs   <= '0;
+      cut_jobs       <= '0;
+      iq_jobs        <= '0;
     end else begin
-      head_we    <= 1'b0;
-      stamp_go   <= 1'b0;
-      latch_bins <= 1'b0;
-      pkt_valid  <= 1'b0;
-      pkt_last   <= 1'b0;
+      head_we   <= 1'b0;
+      job_we    <= 1'b0;
+      end_we    <= 1'b0;
+      stamp_go  <= 1'b0;
+      pkt_valid <= 1'b0;
+      pkt_last  <= 1'b0;
 
       if (stamp_valid) begin
         stamp_pulse <= stamp_pulse_out;
@@ -450,19 +462,14 @@ module iq_exporter (
       // value stage
       if (take) begin
         pair        <= held;
-        pair_valid  <= use_pair;
+        pair_valid  <= state != MARKS;
         step        <= '0;
         frame_count <= frame_count + 9'd1;
-        if (state == PASS1 && !stop) begin
-          if (mark_a || mark_b) begin
-            stop <= 1'b1;
-            if (frame_count < block_frames) cut <= 1'b1;
-            else                            cut_ahead <= 1'b1;
-          end else if (frame_count < block_frames) begin
-            count <= frame_count + 9'd1;
-            if (down_a) up_a <= 1'b0;
-            if (down_b) up_b <= 1'b0;
-          end
+        if (state == MARKS && marked && frame_count < cut_at)
+          cut_at <= frame_count;
+        if (state == PASS1) begin
+          if (held[71:68] == 4'd15) up_a <= 1'b0;
+          if (held[35:32] == 4'd15) up_b <= 1'b0;
         end
       end else if (pair_valid) begin
         step <= step + 2'd1;
@@ -493,9 +500,12 @@ module iq_exporter (
         // A record goes first, then the next head in turn. A ring
         // invalidation ends every run and drops every waiting job.
         SCAN: begin
-          if (!ring_ok && (active != '0 || waiting != '0)) begin
-            active  <= '0;
-            waiting <= '0;
+          if (!ring_ok && (active != '0 || head_waiting())) begin
+            active <= '0;
+            for (int h = 0; h < 16; h++) begin
+              queue_count[h] <= '0;
+              queue_ended[h] <= '0;
+            end
           end else if (iq_valid) begin
             state <= REC_READ;
           end else begin
@@ -505,10 +515,14 @@ module iq_exporter (
 
         // RECORDS
         REC_READ: begin
-          work <= head_read;
-          rec_start <= {newest[23:16] - 8'(rec_frame > newest[15:0]), rec_frame};
+          work         <= head_read;
+          head_first   <= queue_first[rec_head];
+          head_count   <= queue_count[rec_head];
+          head_ended   <= queue_ended[rec_head];
+          next_start   <= job_read[25:2];
+          rec_start    <= {newest[23:16] - 8'(rec_frame > newest[15:0]), rec_frame};
           rec_readable <= ring_ok && (newest[15:0] - rec_frame) < 16'(READABLE);
-          state <= REC_WRITE;
+          state        <= REC_WRITE;
         end
 
         REC_WRITE: begin
@@ -516,51 +530,52 @@ module iq_exporter (
           write_head <= rec_head;
           head_write <= work;
           if (rec_kind == 2'd2) begin
-            if (!rec_readable || waiting[rec_head]) begin
+            if (!rec_readable || head_count == 3'(QUEUED)) begin
               dropped_jobs <= dropped_jobs + 32'd1;
-            end else if (active[rec_head]) begin
-              waiting[rec_head]         <= 1'b1;
-              head_write.next_start     <= rec_start;
-              head_write.next_last      <= LIMIT;
-              head_write.next_end_known <= 1'b0;
-              head_write.next_size      <= rec_size;
-              head_we                   <= 1'b1;
+            end else if (active[rec_head] || head_count != 3'd0) begin
+              job_we                <= 1'b1;
+              job_write_slot        <= {rec_head, head_first + 2'(head_count)};
+              job_write             <= {rec_start, rec_size};
+              end_we                <= 1'b1;
+              end_write_slot        <= {rec_head, head_first + 2'(head_count)};
+              end_write             <= {1'b0, LIMIT};
+              queue_count[rec_head] <= head_count + 3'd1;
             end else begin
-              active[rec_head]       <= 1'b1;
-              head_write.start       <= rec_start;
-              head_write.block       <= '0;
-              head_write.index       <= '0;
-              head_write.last        <= LIMIT;
-              head_write.end_known   <= 1'b0;
-              head_write.size        <= rec_size;
-              head_write.burst       <= iq_jobs[15:0];
-              head_write.done        <= done_of(rec_head, rec_size);
-              head_write.cut_counted <= 1'b0;
-              head_we                <= 1'b1;
-              iq_jobs                <= iq_jobs + 32'd1;
-              latch_bins             <= 1'b1;
-              latch_head             <= rec_head;
-              latch_size             <= rec_size;
+              active[rec_head]      <= 1'b1;
+              head_write.start      <= rec_start;
+              head_write.block      <= '0;
+              head_write.index      <= '0;
+              head_write.last       <= LIMIT;
+              head_write.end_known  <= 1'b0;
+              head_write.size       <= rec_size;
+              head_write.burst      <= iq_jobs[15:0];
+              head_we               <= 1'b1;
+              iq_jobs               <= iq_jobs + 32'd1;
             end
           end else if (rec_kind == 2'd3) begin
-            if (waiting[rec_head]) begin
-              if (!work.next_end_known) begin
-                head_write.next_last      <= end_of(rec_frame, work.next_start[15:0]);
-                head_write.next_end_known <= 1'b1;
-                head_we                   <= 1'b1;
-              end
-            end else if (active[rec_head] && !work.end_known) begin
+            if (active[rec_head] && !work.end_known) begin
               head_write.last      <= end_of(rec_frame, work.start[15:0]);
               head_write.end_known <= 1'b1;
               head_we              <= 1'b1;
+            end else if (head_ended < head_count) begin
+              end_we                <= 1'b1;
+              end_write_slot        <= {rec_head, head_first + 2'(head_ended)};
+              end_write             <= {1'b1, end_of(rec_frame, next_start[15:0])};
+              queue_ended[rec_head] <= head_ended + 3'd1;
             end
           end
         end
 
         // BLOCK TEST
         EVAL_READ: begin
-          work  <= head_read;
-          if (active[scan_head] || waiting[scan_head]) begin
+          work           <= head_read;
+          next_start     <= job_read[25:2];
+          next_size      <= job_read[1:0];
+          next_end_known <= end_read[13];
+          next_last      <= end_read[12:0];
+          head_count     <= queue_count[scan_head];
+          head_ended     <= queue_ended[scan_head];
+          if (active[scan_head] || queue_count[scan_head] != 3'd0) begin
             state <= EVAL_SUM;
           end else begin
             state     <= SCAN;
@@ -586,17 +601,17 @@ module iq_exporter (
         EVAL_DIST: begin
           dist_block <= newest - block_frame;
           dist_check <= newest - check_frame;
-          dist_next  <= newest - work.next_start;
+          dist_next  <= newest - next_start;
           state      <= DECIDE;
         end
 
         DECIDE: begin
           state     <= SCAN;
           scan_head <= scan_head + 4'd1;
-          if (active[scan_head]) begin
-            if (!ring_ok) begin
-              // left to the scan, which clears every head
-            end else if (passed) begin
+          if (!ring_ok) begin
+            // left to the scan, which clears every head
+          end else if (active[scan_head]) begin
+            if (passed) begin
               active[scan_head] <= 1'b0;
             end else if (!dist_block[23] && dist_block >= READABLE) begin
               active[scan_head] <= 1'b0;
@@ -604,57 +619,82 @@ module iq_exporter (
             end else if (!dist_check[23] && dist_check >= LAG) begin
               scan_head   <= scan_head;
               entry_index <= '0;
-              done_bits   <= work.done;
-              state       <= ENTRY;
+              cut_at      <= 9'h1FF;
+              stamp_go    <= 1'b1;
+              state       <= MARKS;
             end
-          end else if (ring_ok) begin
-            waiting[scan_head] <= 1'b0;
+          end else begin
+            queue_first[scan_head] <= queue_first[scan_head] + 2'd1;
+            queue_count[scan_head] <= head_count - 3'd1;
+            queue_ended[scan_head] <= head_ended == 3'd0 ? 3'd0 : head_ended - 3'd1;
             if (dist_next[23] || dist_next >= READABLE) begin
               dropped_jobs <= dropped_jobs + 32'd1;
             end else begin
-              active[scan_head]      <= 1'b1;
-              write_head             <= scan_head;
-              head_write             <= work;
-              head_write.start       <= work.next_start;
-              head_write.block       <= '0;
-              head_write.index       <= '0;
-              head_write.last        <= work.next_last;
-              head_write.end_known   <= work.next_end_known;
-              head_write.size        <= work.next_size;
-              head_write.burst       <= iq_jobs[15:0];
-              head_write.done        <= done_of(scan_head, work.next_size);
-              head_write.cut_counted <= 1'b0;
-              head_we                <= 1'b1;
-              iq_jobs                <= iq_jobs + 32'd1;
-              latch_bins             <= 1'b1;
-              latch_head             <= scan_head;
-              latch_size             <= work.next_size;
+              active[scan_head]    <= 1'b1;
+              write_head           <= scan_head;
+              head_write.start     <= next_start;
+              head_write.block     <= '0;
+              head_write.index     <= '0;
+              head_write.last      <= next_last;
+              head_write.end_known <= next_end_known;
+              head_write.size      <= next_size;
+              head_write.burst     <= iq_jobs[15:0];
+              head_we              <= 1'b1;
+              iq_jobs              <= iq_jobs + 32'd1;
             end
+          end
+        end
+
+        // MAP MARKS
+        // Every entry of the group is read over the block and the frame
+        // after it, because a mark on any entry ends the whole group.
+        MARKS: begin
+          if (!reading) begin
+            if (entry_used) begin
+              entry       <= scan_head + 4'(entry_index);
+              reading     <= 1'b1;
+              read_frame  <= block_frame;
+              reads_left  <= block_frames + 9'(!at_end);
+              frame_count <= '0;
+            end else begin
+              state <= PLAN;
+            end
+          end else if (!pipe_busy) begin
+            reading     <= 1'b0;
+            entry_index <= entry_index + 3'd1;
+          end
+        end
+
+        PLAN: begin
+          entry_index <= '0;
+          cut         <= cut_at <= block_frames;
+          count       <= cut_at < block_frames ? cut_at : block_frames;
+          state       <= ENTRY;
+          if (cut_at == 9'd0) begin
+            active[scan_head] <= 1'b0;
+            cut_jobs          <= cut_jobs + 32'd1;
+            scan_head         <= scan_head + 4'd1;
+            state             <= SCAN;
           end
         end
 
         // ENTRIES OF THE BLOCK
         ENTRY: begin
           entry <= scan_head + 4'(entry_index);
-          if (done_bits[entry_index]) begin
-            state <= ENTRY_DONE;
+          if (!entry_used) begin
+            state <= BLOCK_END;
           end else begin
-            state        <= PASS1;
-            stamp_go     <= 1'b1;
-            reading      <= 1'b1;
-            read_frame   <= block_frame;
-            reads_left   <= block_frames + 9'(!at_end);
-            frame_count  <= '0;
-            count        <= '0;
-            stop         <= 1'b0;
-            cut          <= 1'b0;
-            cut_ahead    <= 1'b0;
-            up_a         <= 1'b1;
-            up_b         <= 1'b1;
-            max_a        <= '0;
-            min_a        <= '0;
-            max_b        <= '0;
-            min_b        <= '0;
+            state       <= PASS1;
+            reading     <= 1'b1;
+            read_frame  <= block_frame;
+            reads_left  <= count;
+            frame_count <= '0;
+            up_a        <= 1'b1;
+            up_b        <= 1'b1;
+            max_a       <= '0;
+            min_a       <= '0;
+            max_b       <= '0;
+            min_b       <= '0;
           end
         end
 
@@ -681,11 +721,7 @@ module iq_exporter (
             exp_antenna <= 1'b1;
             if (exp_antenna) exp_b <= exp_try;
             else             exp_a <= exp_try;
-          end
-          if (exp_antenna && ((below_upper && above_lower) || exp_try == 4'd11)) begin
-            if (count == 9'd0) begin
-              state <= ENTRY_DONE;
-            end else begin
+            if (exp_antenna) begin
               pkt_req   <= 1'b1;
               pkt_words <= 16'd7 + (((16'(count) << 2) + (16'(count) << 1) + 16'd3) >> 2);
               state     <= REQUEST;
@@ -713,7 +749,7 @@ module iq_exporter (
             3'd0: pkt_data <= {8'd2, 8'd0, pkt_words};
             3'd1: pkt_data <= stamp_pulse;
             3'd2: pkt_data <= stamp_pair;
-            3'd3: pkt_data <= {flags, 4'd0, entry, 7'd0, entry_bin[entry]};
+            3'd3: pkt_data <= {flags, 4'd0, entry, 7'd0, map_bins[entry]};
             3'd4: pkt_data <= {work.burst, 11'd0, work.index};
             3'd5: pkt_data <= stamp_pulse;
             3'd6: pkt_data <= stamp_pair;
@@ -742,30 +778,18 @@ module iq_exporter (
             pkt_data  <= {pack[15:0], 16'd0};
             pkt_last  <= 1'b1;
           end
-          state <= ENTRY_DONE;
+          entry_index <= entry_index + 3'd1;
+          state       <= ENTRY;
         end
 
-        ENTRY_DONE: begin
-          if (!done_bits[entry_index] && (last_packet || count == 9'd0)) begin
-            done_bits[entry_index] <= 1'b1;
-            if ((cut || cut_ahead) && !work.cut_counted) begin
-              work.cut_counted <= 1'b1;
-              cut_jobs         <= cut_jobs + 32'd1;
-            end
-          end
-          entry_index <= entry_index + 2'd1;
-          if (entry_index == 2'd3) state <= WRITE_BACK;
-          else                     state <= ENTRY;
-        end
-
-        WRITE_BACK: begin
+        BLOCK_END: begin
           write_head       <= scan_head;
           head_write       <= work;
-          head_write.done  <= done_bits;
           head_write.block <= work.block + BLOCK;
           head_write.index <= work.index + 5'd1;
           head_we          <= 1'b1;
-          if (at_end || done_bits == 4'hF) active[scan_head] <= 1'b0;
+          if (at_end || cut) active[scan_head] <= 1'b0;
+          if (cut) cut_jobs <= cut_jobs + 32'd1;
           scan_head <= scan_head + 4'd1;
           state     <= SCAN;
         end
@@ -774,12 +798,12 @@ module iq_exporter (
       endcase
     end
 
-  // The entries past the group, or past entry 15, start as done.
-  function automatic logic [3:0] done_of(input logic [3:0] head, input logic [1:0] size);
-    logic [3:0] done;
-    for (int i = 0; i < 4; i++)
-      done[i] = 3'(i) > 3'(size) || 5'(head) + 5'(i) > 5'd15;
-    return done;
+  function automatic logic head_waiting();
+    logic any;
+    any = 1'b0;
+    for (int h = 0; h < 16; h++)
+      if (queue_count[h] != 3'd0) any = 1'b1;
+    return any;
   endfunction
 
   // Offset of an end record's frame from the start, held to the limit.
