@@ -27,6 +27,27 @@ PLANTS = {
     "poly": "polyphase sum",
 }
 
+# Each planted input must turn the named receive check into a FAIL line;
+# the value names the group of checks to run and the check.
+RX_PLANTS = {
+    "tables": ("tables", "receive tables against"),
+    "template": ("tables", "AIS template"),
+    "hex": ("tables", "receive hex files"),
+    "ring": ("units", "ring word shift"),
+    "scaling": ("units", "engine scaling"),
+    "stamp": ("units", "time stamp"),
+    "job": ("units", "job record"),
+    "weak_b": ("decode", "decode on both antennas"),
+    "late": ("decode", "arrival within"),
+    "deaf": ("antenna", "antenna B"),
+    "unstuffed": ("flag", "0x7E byte"),
+    "too_long": ("long", "1,008 data bits"),
+    "split_group": ("vde", "one IQ job"),
+    "samples": ("vde", "IQ samples rebuild"),
+    "same_value": ("cut", "map change cuts"),
+}
+RX_CHECKS = 17
+
 results = []
 
 
@@ -50,6 +71,31 @@ def tail(text):
     return lines[-1][:160] if lines else "no output"
 
 
+def check_osier_rx(out):
+    # One burst through the whole chain, bits against the Python generator.
+    sys.path.insert(0, str(ROOT / "model/py"))
+    import ais_tx
+
+    burst = ais_tx.Burst("ais", 161.975e6, -50.0, start=5.0e-3, offset_hz=250.0, seed=5, mmsi=211000042)
+    scene = ais_tx.Scene([burst], [ais_tx.Antenna(noise_db=-69.0), ais_tx.Antenna(gain_db=-2.0, noise_db=-69.0)],
+                         seed=3)
+    scene_file = out / "rx_scene.txt"
+    scene_file.write_text(scene.to_text())
+    data = ais_tx.byte_order(burst.message)
+    bits = data + ais_tx.fcs_bits(data)
+    sent = "".join("%x" % int("".join(map(str, (bits + [0, 0, 0])[k:k + 4])), 2) for k in range(0, len(bits), 4))
+
+    exe = out / "osier_rx"
+    rc, text = run([exe, "--scene", scene_file, "--sim-short", "--energy-threshold", "0x1000"])
+    good = [l for l in text.splitlines() if l.startswith("msg ") and " good 1 " in l and l.endswith(" bits " + sent)]
+    timing = [l for l in text.splitlines() if l.startswith("run ") and " s per 64-frame slot" in l]
+    record(rc == 0 and len(good) == 1 and bool(timing), "osier_rx decodes a generator burst",
+           (timing[0] if timing else tail(text)) if good else "no good message with the sent bits: " + tail(text))
+
+    rc, text = run([exe, "--scene", scene_file, "--map", "3:1:0"])
+    record(rc == 2 and "E:TYPE:GROUP:BIN" in text, "osier_rx rejects a malformed map entry", tail(text))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(ROOT / "build" / "model"))
@@ -62,7 +108,7 @@ def main():
     record(rc == 0, "model library builds", "make OUT=%s" % out if rc == 0 else tail(text))
     test_exe = out / "model_test"
     rc, text = run(["g++", "-std=c++17", "-O2", "-Wall", "-Wextra", "-I%s" % (ROOT / "model/cpp"),
-                    ROOT / "tests/model/model_test.cpp", out / "libosier_model.a", "-o", test_exe])
+                    ROOT / "tests/model/model_test.cpp", out / "libosier_model.a", "-pthread", "-o", test_exe])
     record(rc == 0, "self-test program builds", tail(text) if rc else "g++ -std=c++17 -O2")
 
     # SELF-TESTS
@@ -86,6 +132,35 @@ def main():
                    caught[0][:120] if caught else "no FAIL line for '%s'" % check_name)
     else:
         record(False, "model self-tests", "no test program")
+
+    # RECEIVE SELF-TESTS
+    rx_exe = out / "rx_test"
+    rc, text = run(["g++", "-std=c++17", "-O2", "-Wall", "-Wextra", "-I%s" % (ROOT / "model/cpp"),
+                    ROOT / "tests/model/rx_test.cpp", out / "libosier_model.a", "-pthread", "-o", rx_exe])
+    record(rc == 0, "receive self-test program builds", tail(text) if rc else "g++ -std=c++17 -O2")
+    if rx_exe.exists():
+        rc, text = run([rx_exe, "--root", ROOT], timeout=900)
+        lines = text.splitlines()
+        checks = [l for l in lines if l.startswith("PASS ") or l.startswith("FAIL ")]
+        for line in checks:
+            results.append(line.startswith("PASS "))
+            print(line, flush=True)
+        closing = lines[-1] if lines else ""
+        fails = sum(l.startswith("FAIL ") for l in checks)
+        expected = "%d passed, %d failed" % (len(checks) - fails, fails)
+        record(len(checks) == RX_CHECKS and closing == expected and (rc == 0) == (fails == 0),
+               "receive self-test program completes", "%s, %d checks expected" % (closing or tail(text), RX_CHECKS))
+
+        for plant, (group, check_name) in RX_PLANTS.items():
+            rc, text = run([rx_exe, "--root", ROOT, "--only", group, "--plant", plant], timeout=600)
+            caught = [l for l in text.splitlines() if l.startswith("FAIL ") and check_name in l]
+            record(rc not in (0, None) and bool(caught), "planted %s is caught" % plant,
+                   caught[0][:120] if caught else "no FAIL line for '%s'" % check_name)
+    else:
+        record(False, "receive self-tests", "no test program")
+
+    # RECEIVE DRIVER
+    check_osier_rx(out)
 
     # GENERATED TABLES
     rc, text = run([sys.executable, ROOT / "tools/gen_tables.py", "--check"])

@@ -1,0 +1,563 @@
+#include <algorithm>
+#include <cmath>
+#include <complex>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <fstream>
+#include <string>
+#include <vector>
+
+#include "ais_tx.h"
+#include "rx.h"
+
+using namespace osier;
+using cd = std::complex<double>;
+
+namespace {
+
+int passed = 0;
+int failed = 0;
+std::string plant;   // deliberately broken input, empty for a normal run
+std::string only;    // run one group of checks
+
+void check(const std::string& name, bool ok, const std::string& detail) {
+    std::printf("%s %s: %s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.c_str());
+    std::fflush(stdout);
+    ++(ok ? passed : failed);
+}
+
+std::string fmt(const char* f, double a = 0, double b = 0, double c = 0, double d = 0) {
+    char text[256];
+    std::snprintf(text, sizeof text, f, a, b, c, d);
+    return text;
+}
+
+bool wanted(const char* group) { return only.empty() || only == group; }
+
+const double PI = std::acos(-1.0);
+constexpr double PAIR_RATE = 102.4e6;
+constexpr double AIS_A = 161.975e6;
+constexpr double SYMBOL_PAIRS = PAIR_RATE / AIS_BAUD;
+
+// SCENES
+
+Bits unstuffed_frame(const Bits& message) {
+    const Bits flag = {0, 1, 1, 1, 1, 1, 1, 0};
+    Bits data = byte_order(message);
+    const Bits fcs = fcs_bits(data);
+    data.insert(data.end(), fcs.begin(), fcs.end());
+    Bits out;
+    for (int k = 0; k < TRAINING_BITS; ++k) out.push_back(k & 1);
+    out.insert(out.end(), flag.begin(), flag.end());
+    out.insert(out.end(), data.begin(), data.end());
+    out.insert(out.end(), flag.begin(), flag.end());
+    return out;
+}
+
+Burst ais_burst(double rf, double level, double start, double offset, uint64_t seed, unsigned antennas,
+                const Bits& message = Bits(), bool stuffing = true) {
+    Burst b;
+    b.kind = BurstKind::ais;
+    b.rf_hz = rf;
+    b.level_db = level;
+    b.start = start;
+    b.offset_hz = offset;
+    b.phase = 0.1 * double(seed % 31);
+    b.seed = seed;
+    b.antennas = antennas;
+    prepare_burst(&b);
+    if (!message.empty() || !stuffing) {
+        if (!message.empty()) b.message = message;
+        if (stuffing) {
+            b.symbols = ais_symbols(b.message);
+        } else {
+            const std::vector<int> levels = nrzi(unstuffed_frame(b.message));
+            b.symbols.assign(RAMP_BITS, levels.front());
+            b.symbols.insert(b.symbols.end(), levels.begin(), levels.end());
+            b.symbols.insert(b.symbols.end(), RAMP_BITS, levels.back());
+        }
+        b.length = double(b.symbols.size()) / AIS_BAUD;
+        b.running.assign(1, 0);
+        for (int a : b.symbols) b.running.push_back(b.running.back() + a);
+    }
+    return b;
+}
+
+Scene noisy_scene(double noise_a = -69.0, double noise_b = -69.0) {
+    Scene s;
+    s.seed = 11;
+    s.antennas[0].noisy = noise_a < 0;
+    s.antennas[0].noise_db = noise_a;
+    s.antennas[1].noisy = noise_b < 0;
+    s.antennas[1].noise_db = noise_b;
+    return s;
+}
+
+struct MapWrite {
+    uint64_t frame;
+    int entry;
+    uint32_t value;
+};
+
+struct Run {
+    std::vector<rx::ExportPacket> packets;
+    std::vector<rx::ContextRecord> contexts;
+    std::vector<uint64_t> jobs;
+    rx::Counters counters;
+};
+
+Run run_scene(const Scene& scene, const rx::RxSettings& settings, uint64_t frames,
+              const std::vector<MapWrite>& writes = {}, int64_t b_down_from = -1) {
+    Run run;
+    rx::SceneFrames source(scene, 2);
+    rx::RxChain chain(settings);
+    chain.keep_traces = true;
+    rx::SlotGrid grid(EpochPlan::sim_short());
+    for (uint64_t g = 0; g < frames; ++g, source.advance()) {
+        for (const MapWrite& w : writes)
+            if (w.frame == g) chain.write_map(w.entry, w.value);
+        const bool up = g >= rx::FIRST_UP_FRAME;
+        const bool up_b = up && !(b_down_from >= 0 && g >= uint64_t(b_down_from));
+        chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up_b, grid.starts(g));
+        for (uint64_t j : chain.last_jobs()) run.jobs.push_back(j);
+        for (rx::ExportPacket& p : chain.take_packets()) run.packets.push_back(p);
+        for (rx::ContextRecord& c : chain.take_contexts()) run.contexts.push_back(c);
+    }
+    run.counters = chain.counters();
+    return run;
+}
+
+rx::RxSettings ais_settings() {
+    rx::RxSettings s;
+    s.map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
+    s.map[1] = rx::MapEntry{rx::TYPE_AIS, 0, 81};
+    s.energy_threshold = 0x1000;
+    return s;
+}
+
+uint64_t frames_after(const Burst& b) { return uint64_t((b.start + b.length) * ADC_RATE / 4096.0) + 300; }
+
+// MESSAGES
+
+struct Message {
+    int entry = 0, bin = 0, path = 0;
+    bool good = false, hold = false, used[2] = {false, false};
+    int n = 0;
+    uint32_t pulse = 0, pair = 0;
+    int fraction = 0;
+    Bits bits;
+};
+
+std::vector<Message> messages(const Run& run) {
+    std::vector<Message> out;
+    for (const rx::ExportPacket& p : run.packets) {
+        const rx::Packet& w = p.words;
+        if (w.empty() || (w[0] >> 24) != 1) continue;
+        Message m;
+        const unsigned status = w[3] >> 24;
+        m.good = status & 1;
+        m.hold = (status >> 1) & 1;
+        m.used[0] = (status >> 2) & 1;
+        m.used[1] = (status >> 3) & 1;
+        m.path = int((status >> 4) & 3);
+        m.entry = int((w[3] >> 16) & 255);
+        m.bin = int(w[3] & 511);
+        m.pulse = w[4];
+        m.pair = w[5];
+        m.fraction = int(w[6] >> 24);
+        m.n = int(w[6] & 0xFFFF);
+        for (int i = 0; i < m.n && 8 + size_t(i / 32) < w.size(); ++i) m.bits.push_back(int((w[8 + i / 32] >> (31 - i % 32)) & 1));
+        const bool sizes = (w[0] & 0xFFFF) == w.size() - 1 && w.size() == size_t(8 + (m.n + 31) / 32) &&
+                           w[1] == w[4] && w[2] == w[5] && w[7] == 0;
+        if (!sizes) m.good = false;
+        out.push_back(m);
+    }
+    return out;
+}
+
+Bits sent_bits(const Burst& b) {
+    Bits data = byte_order(b.message);
+    const Bits fcs = fcs_bits(data);
+    data.insert(data.end(), fcs.begin(), fcs.end());
+    return data;
+}
+
+// Pin time of the first start-flag bit, in pairs, and the reported arrival
+double flag_pair(const Burst& b, double delay = 0.0) { return (b.start + delay + (RAMP_BITS + 24) / AIS_BAUD) * PAIR_RATE; }
+double arrival_pair(const Message& m) { return double(m.pair) + m.fraction / 256.0; }
+
+const Message* find_good(const std::vector<Message>& list, const Bits& bits, int entry) {
+    for (const Message& m : list)
+        if (m.good && m.entry == entry && m.bits == bits) return &m;
+    return nullptr;
+}
+
+// CHECKS
+
+void test_tables(const std::string& root) {
+    using namespace rx_tables;
+    bool ok = true;
+    const double turn = plant == "tables" ? 2.002 * PI : 2 * PI;
+    for (int i = 0; i < 14; ++i) ok = ok && AT[i] == std::lround(65536.0 * std::atan(std::ldexp(1.0, -i)) / turn);
+    for (int r = 0; r < 24; ++r) ok = ok && F[r] == std::lround(64.0 * r / 24.0);
+    for (int j = 0; j < 125; ++j)
+        ok = ok && TC[j] == std::lround(511 * std::cos(2 * PI * 6 * j / 125.0)) &&
+             TS[j] == std::lround(511 * std::sin(2 * PI * 6 * j / 125.0));
+    for (int m = 128; m < 512; ++m) ok = ok && GAIN[m - 128] == std::lround(65536.0 / std::sqrt(double(m)));
+    check("receive tables against their formulas", ok, "AT, F, TC, TS and G");
+
+    // The template again, from the C++ generator's phase table.
+    const std::vector<double> table = gmsk_phase_table();
+    std::vector<int> levels;
+    int level = 1;
+    for (int k = 0; k < 36; ++k) {
+        const int bit = k < 28 ? (k & 1) : (k == 28 || (k == 35 && plant != "template") ? 0 : 1);
+        if (!bit) level = -level;
+        levels.push_back(level);
+    }
+    auto phase = [&](double u) {
+        double sum = 0;
+        for (int k = 0; k < int(levels.size()); ++k) {
+            const double x = std::min(std::max(u - k - 0.5, -3.0), 3.0) + 3.0;
+            const double pos = x * TABLE_STEPS;
+            const long long i = std::min((long long)std::floor(pos), (long long)table.size() - 2);
+            sum += levels[size_t(k)] * (table[size_t(i)] + (pos - double(i)) * (table[size_t(i) + 1] - table[size_t(i)]));
+        }
+        return 0.5 * PI * sum;
+    };
+    int differ = 0;
+    for (int k = 0; k < 167; ++k) {
+        const double u1 = k / 50000.0 * AIS_BAUD + 4, u0 = (k - 5) / 50000.0 * AIS_BAUD + 4;
+        const double turn = std::sin(phase(u1) - phase(u0));
+        if ((turn >= 0 ? 1 : -1) != TEMPLATE[k]) ++differ;
+    }
+    check("AIS template from the C++ pulse table", differ == 0, fmt("%.0f of 167 signs differ", differ));
+
+    // hex files against the header
+    bool files = true;
+    std::vector<long> gains, signs;
+    for (const char* name : {"rtl/gen/engine_gain.hex", "rtl/gen/ais_template.hex"}) {
+        std::ifstream in(root + "/" + name);
+        files = files && bool(in);
+        std::string line;
+        while (std::getline(in, line)) {
+            if (line.empty() || line.rfind("//", 0) == 0) continue;
+            (std::strstr(name, "gain") ? gains : signs).push_back(std::strtol(line.c_str(), nullptr, 16));
+        }
+    }
+    if (plant == "hex" && gains.size() > 7) gains[7] += 1;
+    files = files && gains.size() == 384 && signs.size() == 167;
+    for (size_t i = 0; files && i < gains.size(); ++i) files = gains[i] == GAIN[i];
+    for (size_t i = 0; files && i < signs.size(); ++i) files = (signs[i] ? 1 : -1) == TEMPLATE[i];
+    check("receive hex files match the model header", files, fmt("%.0f gains, %.0f template signs", gains.size(), signs.size()));
+}
+
+void test_units() {
+    // ring word shift
+    const Cplx edge{plant == "ring" ? 32768 : 32767, -32768};
+    const rx::RingWord wide = rx::ring_word(Cplx{65535, 1});
+    const rx::RingWord full = rx::ring_word(Cplx{-2097152, 2097151});
+    bool ok = rx::ring_word(edge).s == 0 && rx::ring_word(Cplx{32768, 0}).s == 1 && wide.s == 2 && wide.i == 16384 &&
+              wide.q == 0 && full.s == 6 && full.i == -32768 && full.q == 32767;
+    const rx::RingWord w{5, -3, 1234};
+    ok = ok && rx::RingWord::from(w.bits()).i == -3 && rx::RingWord::from(w.bits()).q == 1234 &&
+         rx::RingWord::from(w.bits()).s == 5;
+    check("ring word shift and packing", ok, "s = 0, 1, 2 and a saturated 6, and a round trip");
+
+    // gain exponent over every f16 code
+    bool scaling = true;
+    for (int code = 0; code < 65536; ++code) {
+        if ((code >> 10) > 34) break;
+        const rx::Scaling s = rx::engine_scaling(uint16_t(code));
+        const double ideal = 16.0 / std::sqrt(double(s.v));
+        const double got = s.gain * std::pow(2.0, -(12 + s.e / 2.0)) * (plant == "scaling" ? 1.1 : 1.0);
+        scaling = scaling && s.m >= 128 && s.m <= 511 && s.e % 2 == 0 && std::fabs(got / ideal - 1) < 0.01;
+    }
+    check("engine scaling over every floor code", scaling, "m in 128..511 and gain within 1% of 16/sqrt(v)");
+
+    // time stamps against the formula with wrapped markers
+    rx::PulseState pulses;
+    pulses.push(rx::PulseRecord{7, 4000000000u, false});
+    pulses.push(rx::PulseRecord{8, plant == "stamp" ? 3900000000u : 4100000000u, false});
+    const uint64_t x = 24 * 1953125 + 13;   // frame 1953125 mod 2^21
+    const rx::Stamp s = rx::stamp(pulses, x);
+    const uint64_t F = 1953125 & 0x1FFFFF;
+    const uint32_t frame_pair = uint32_t(2048 * F - 14465);
+    const uint32_t w_old = frame_pair - 4000000000u;
+    const uint64_t v = (uint64_t(w_old) << 8) + 65536 * 13 / 3;
+    check("time stamp falls back to the older record", s.pulse == 7 && s.pair == uint32_t(v >> 8) && s.fraction == int(v & 255),
+          fmt("pulse %.0f pair %.0f fraction %.0f", s.pulse, s.pair, s.fraction));
+
+    const uint64_t record = rx::JobRecord{5, rx::JOB_IQ, 3, 0xBEEF, 3, true, 0x1234, 0x5678}.word() ^
+                            (plant == "job" ? uint64_t(1) << 40 : 0);
+    const rx::JobRecord r = rx::JobRecord::from(record);
+    check("job record fields", (record >> 63) == 1 && r.entry == 5 && r.kind == 2 && r.antennas == 3 && r.start == 0xBEEF &&
+                                   r.size_less_one == 3 && r.peak && r.floor_b == 0x1234 && r.floor_a == 0x5678 &&
+                                   rx::rebuild_start(0x12F000, 0xEF00) == 0x12EF00 &&
+                                   rx::rebuild_start(0x130100, 0xEF00) == 0x12EF00 &&
+                                   rx::rebuild_start(0x000010, 0xFFF0) == 0xFFFFF0,
+          "fields of a packed record and a start rebuilt across a 16-bit wrap");
+}
+
+// High-SNR bursts on both antennas at three carrier offsets, with the
+// arrival check on each.
+void test_decode() {
+    double worst = 0;
+    int good = 0, paths_good = 0, runs = 0;
+    for (double offset : {0.0, 1000.0, -1000.0}) {
+        Scene scene = noisy_scene();
+        scene.antennas[1].gain_db = plant == "weak_b" ? -60.0 : -3.0;
+        scene.antennas[1].delay = 30e-9;
+        const double start = 5.0e-3 + 0.37e-3 * (offset / 1000.0 + 1);
+        const Burst b = ais_burst(AIS_A, -50.0, start, offset, 41 + uint64_t(runs), 3);
+        scene.bursts.push_back(b);
+        rx::RxSettings settings = ais_settings();
+        if (plant == "late") settings.constants.c_a -= 200;
+        const Run run = run_scene(scene, settings, frames_after(b));
+        ++runs;
+        const std::vector<Message> list = messages(run);
+        const Message* m = find_good(list, sent_bits(b), 0);
+        if (m && m->used[0] && m->used[1] && m->path == 0 && m->bin == 79) ++good;
+        for (const rx::ContextRecord& c : run.contexts)
+            if (c.paths[1].good && c.paths[2].good && Bits(c.paths[1].bits.begin(), c.paths[1].bits.end()) == sent_bits(b) &&
+                Bits(c.paths[2].bits.begin(), c.paths[2].bits.end()) == sent_bits(b))
+                ++paths_good;
+        if (m) worst = std::max(worst, std::fabs(arrival_pair(*m) - flag_pair(b)));
+        else worst = 1e9;
+    }
+    check("high-SNR bursts decode on both antennas", good == runs && paths_good == runs,
+          fmt("%.0f of %.0f summed paths and %.0f of %.0f A-alone and B-alone pairs right, offsets 0 and +/-1 kHz", good,
+              runs, paths_good, runs));
+    check("arrival within 1/8 symbol", worst <= SYMBOL_PAIRS / 8,
+          fmt("worst error %.1f pairs against %.1f", worst, SYMBOL_PAIRS / 8));
+}
+
+void test_one_antenna() {
+    // B hears nothing at all
+    {
+        Scene scene = noisy_scene(-69.0, 0.0);
+        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, 200.0, 52, plant == "deaf" ? 0 : 1);
+        scene.bursts.push_back(b);
+        const Run run = run_scene(scene, ais_settings(), frames_after(b));
+        const std::vector<Message> list = messages(run);
+        const Message* m = find_good(list, sent_bits(b), 0);
+        bool b_alone_failed = true;
+        for (const rx::ContextRecord& c : run.contexts) b_alone_failed = b_alone_failed && !c.paths[2].good;
+        check("antenna B silent", m != nullptr && b_alone_failed,
+              m ? fmt("good frame on path %.0f, B alone finds none", m->path) : std::string("no good frame"));
+    }
+    // B down before the burst
+    {
+        Scene scene = noisy_scene();
+        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, -300.0, 53, 3);
+        scene.bursts.push_back(b);
+        const Run run = run_scene(scene, ais_settings(), frames_after(b), {}, plant == "deaf" ? -1 : 200);
+        const std::vector<Message> list = messages(run);
+        const Message* m = find_good(list, sent_bits(b), 0);
+        bool ok = m != nullptr && m->used[0] && !m->used[1];
+        for (const Message& other : list) ok = ok && !other.used[1];
+        check("antenna B down", ok,
+              m ? fmt("good frame, used A %.0f B %.0f", m->used[0], m->used[1]) : std::string("no good frame"));
+    }
+}
+
+void test_flag_byte() {
+    Bits message = ais_payload(61, 244123456);
+    // byte 9 is 0x7E, written most significant bit first as the field order
+    for (int k = 0; k < 8; ++k) message[size_t(72 + k)] = (0x7E >> (7 - k)) & 1;
+    Scene scene = noisy_scene();
+    const Burst b = ais_burst(AIS_A, -45.0, 5.0e-3, 400.0, 61, 3, message, plant != "unstuffed");
+    scene.bursts.push_back(b);
+    const Run run = run_scene(scene, ais_settings(), frames_after(b));
+    const Message* m = find_good(messages(run), sent_bits(b), 0);
+    check("0x7E byte in the data", m != nullptr, m ? "good frame with the right 184 bits" : "no good frame with the sent bits");
+}
+
+void test_long() {
+    const int bits = plant == "too_long" ? 1016 : 1008;
+    Scene scene = noisy_scene();
+    Burst b = ais_burst(AIS_A, -45.0, 5.0e-3, -700.0, 71, 3, ais_payload(71, 366000001, bits));
+    scene.bursts.push_back(b);
+    const Run run = run_scene(scene, ais_settings(), frames_after(b));
+    const Message* m = find_good(messages(run), sent_bits(b), 0);
+    check("1,008 data bits", m != nullptr && m->n == 1024,
+          m ? fmt("good frame, n = %.0f", m->n) : fmt("no good frame with the sent %.0f bits", bits + 16));
+}
+
+struct IqPacket {
+    int flags = 0, entry = 0, bin = 0, burst = 0, index = 0, ea = 0, eb = 0, m = 0;
+    uint32_t pulse = 0, pair = 0;
+    std::vector<cd> samples[2];
+};
+
+std::vector<IqPacket> iq_packets(const Run& run) {
+    std::vector<IqPacket> out;
+    for (const rx::ExportPacket& p : run.packets) {
+        const rx::Packet& w = p.words;
+        if ((w[0] >> 24) != 2) continue;
+        IqPacket q;
+        q.flags = int(w[3] >> 24);
+        q.entry = int((w[3] >> 16) & 255);
+        q.bin = int(w[3] & 511);
+        q.burst = int(w[4] >> 16);
+        q.index = int(w[4] & 0xFFFF);
+        q.pulse = w[5];
+        q.pair = w[6];
+        q.ea = int(w[7] >> 24);
+        q.eb = int((w[7] >> 16) & 255);
+        q.m = int(w[7] & 0xFFFF);
+        std::vector<uint8_t> bytes;
+        for (size_t i = 8; i < w.size(); ++i)
+            for (int b = 3; b >= 0; --b) bytes.push_back(uint8_t(w[i] >> (8 * b)));
+        auto s12 = [](unsigned v) { return int(v & 0x800 ? int(v) - 4096 : int(v)); };
+        for (int k = 0; k < q.m; ++k)
+            for (int a = 0; a < 2; ++a) {
+                const uint8_t* t = &bytes[size_t(6 * k + 3 * a)];
+                const unsigned I = (unsigned(t[0]) << 4) | (t[1] >> 4);
+                const unsigned Q = (unsigned(t[1] & 15) << 8) | t[2];
+                const int e = a ? q.eb : q.ea;
+                q.samples[a].push_back(cd(std::ldexp(s12(I), e), std::ldexp(s12(Q), e)));
+            }
+        out.push_back(q);
+    }
+    return out;
+}
+
+rx::RxSettings vde_settings(bool split) {
+    rx::RxSettings s;
+    s.energy_threshold = 0x1000;
+    s.map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
+    for (int e = 0; e < 4; ++e) s.map[size_t(2 + e)] = rx::MapEntry{rx::TYPE_IQ, split || e ? 0 : 3, 400 + e};
+    return s;
+}
+
+void test_vde_group() {
+    Scene scene = noisy_scene();
+    Burst b;
+    b.kind = BurstKind::vde;
+    b.rf_hz = 157.2375e6;
+    b.level_db = -50.0;
+    b.start = 5.0e-3;
+    b.length = 4.0e-3;
+    b.seed = 81;
+    b.antennas = 3;
+    prepare_burst(&b);
+    scene.bursts.push_back(b);
+    const Run run = run_scene(scene, vde_settings(plant == "split_group"), 560);
+
+    std::vector<rx::JobRecord> iq, ends;
+    for (uint64_t j : run.jobs) {
+        const rx::JobRecord r = rx::JobRecord::from(j);
+        if (r.kind == rx::JOB_IQ) iq.push_back(r);
+        if (r.kind == rx::JOB_END) ends.push_back(r);
+    }
+    const bool one_job = iq.size() == 1 && ends.size() == 1 && iq[0].entry == 2 && iq[0].size_less_one == 3 &&
+                         ((ends[0].start - iq[0].start) & 0xFFFF) > 150;
+    const std::vector<IqPacket> packets = iq_packets(run);
+    bool same = !packets.empty();
+    int firsts = 0, lasts = 0;
+    for (const IqPacket& p : packets) {
+        same = same && p.burst == packets[0].burst && (p.index != 0 || (p.pair == packets[0].pair && p.pulse == packets[0].pulse));
+        firsts += p.flags & 1;
+        lasts += (p.flags >> 1) & 1;
+    }
+    check("four-entry VDE group gives one IQ job", one_job && same && firsts == 4 && lasts == 4,
+          fmt("%.0f IQ jobs, %.0f end records, %.0f packets, %.0f first flags", iq.size(), ends.size(), packets.size(), firsts) +
+              fmt(", %.0f last flags", lasts));
+
+    // samples against the ring words they came from
+    double worst = 0;
+    int samples = 0;
+    if (!packets.empty() && !iq.empty()) {
+        Scene again = scene;
+        rx::SceneFrames source(again, 2);
+        uint64_t start = 0;
+        for (uint64_t j : run.jobs)
+            if (rx::JobRecord::from(j).kind == rx::JOB_IQ) start = rx::JobRecord::from(j).start;
+        std::vector<Cplx> bins[2];
+        for (uint64_t g = 0; g < start + 232; ++g, source.advance())
+            if (g >= start)
+                for (int a = 0; a < 2; ++a) bins[a].push_back(source.next(a).bin[plant == "samples" ? 401 : 400]);
+        const IqPacket& p = packets[0];
+        for (int a = 0; a < 2 && p.entry == 2; ++a)
+            for (int k = 0; k < p.m; ++k) {
+                const rx::RingWord w = rx::ring_word(bins[a][size_t(k)]);
+                const cd ring(std::ldexp(w.i, w.s), std::ldexp(w.q, w.s));
+                const int e = a ? p.eb : p.ea;
+                worst = std::max(worst, std::abs(p.samples[a][size_t(k)] - ring) / std::ldexp(1.0, e));
+                ++samples;
+            }
+    }
+    check("IQ samples rebuild the ring words", samples > 0 && worst <= 0.75,
+          fmt("%.0f samples, worst error %.3f of the exponent's LSB", samples, worst));
+}
+
+void test_cut() {
+    // AIS burst on entry 0 with entry 0 moved to bin 200 in mid-burst
+    {
+        Scene scene = noisy_scene();
+        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, 0.0, 91, 3);
+        scene.bursts.push_back(b);
+        const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_AIS, 0, 79}.value()
+                                                     : rx::MapEntry{rx::TYPE_AIS, 0, 200}.value();
+        const Run run = run_scene(scene, ais_settings(), frames_after(b), {{900, 0, value}});
+        int entry0 = 0;
+        for (const Message& m : messages(run)) entry0 += m.entry == 0;
+        check("map change cuts an AIS job", run.counters.cut_jobs == 1 && entry0 == 0,
+              fmt("CUT_JOBS %.0f, %.0f message packets for entry 0", run.counters.cut_jobs, entry0));
+    }
+    // VDE group with its third entry rewritten in mid-burst
+    {
+        Scene scene = noisy_scene();
+        Burst b;
+        b.kind = BurstKind::vde;
+        b.rf_hz = 157.2375e6;
+        b.level_db = -50.0;
+        b.start = 5.0e-3;
+        b.length = 8.0e-3;
+        b.seed = 82;
+        b.antennas = 3;
+        prepare_burst(&b);
+        scene.bursts.push_back(b);
+        const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_IQ, 0, 402}.value()
+                                                     : rx::MapEntry{rx::TYPE_IQ, 0, 410}.value();
+        const Run run = run_scene(scene, vde_settings(false), 800, {{500, 4, value}});
+        const std::vector<IqPacket> packets = iq_packets(run);
+        int cut = 0, after = 0;
+        uint64_t first_frame = 0;
+        for (uint64_t j : run.jobs)
+            if (rx::JobRecord::from(j).kind == rx::JOB_IQ) first_frame = rx::JobRecord::from(j).start;
+        int total = 0;
+        for (const IqPacket& p : packets) {
+            cut += (p.flags >> 5) & 1;
+            if ((p.flags >> 5) & 1) total = std::max(total, p.index * 232 + p.m);
+            if ((p.flags >> 5) & 1 && !((p.flags >> 1) & 1)) ++after;
+        }
+        check("map change cuts an IQ burst", cut == 4 && after == 0 && first_frame + uint64_t(total) == 500 &&
+                                                  run.counters.cut_jobs == 1,
+              fmt("%.0f packets with the cut flag, copy ends before frame %.0f, CUT_JOBS %.0f", cut,
+                  double(first_frame) + total, run.counters.cut_jobs));
+    }
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    std::string root = ".";
+    for (int k = 1; k + 1 < argc; k += 2) {
+        if (!std::strcmp(argv[k], "--root")) root = argv[k + 1];
+        else if (!std::strcmp(argv[k], "--plant")) plant = argv[k + 1];
+        else if (!std::strcmp(argv[k], "--only")) only = argv[k + 1];
+    }
+    if (wanted("tables")) test_tables(root);
+    if (wanted("units")) test_units();
+    if (wanted("decode")) test_decode();
+    if (wanted("antenna")) test_one_antenna();
+    if (wanted("flag")) test_flag_byte();
+    if (wanted("long")) test_long();
+    if (wanted("vde")) test_vde_group();
+    if (wanted("cut")) test_cut();
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}
