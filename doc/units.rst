@@ -460,6 +460,12 @@ until the job FIFO's crossing reset has completed.
      - det
      - ``ring_frame`` after the crossing
 
+Readings of the ring writer. The bit-exact model and the RTL take these:
+
+* A down antenna's word has ``s = 15`` even in the frame of a map mark.
+* A mark follows a change of the dsp copy's value. A write of the same
+  value leaves no mark.
+
 Burst detector
 ~~~~~~~~~~~~~~
 
@@ -583,6 +589,25 @@ Job record. One 64-bit word, with these fields:
      - 32
      - ``JOB_FIFO_DROPS``
 
+Readings of the burst detector. The bit-exact model and the RTL take these:
+
+* Frames before a dsp reset count as zero power and as zero ring words, so
+  their ``c`` is +1. A floor that has not been set counts as 0 in ``F_a``.
+* A slot's floor update, and the enable it gives a returning antenna, take
+  effect at the first frame of the next slot, before that frame's words.
+* Peaks are found on every stream whatever its type or enable. Only a type
+  1 entry on an enabled antenna turns a peak at ``f`` into an event, and
+  the event belongs to frame ``f + 1``, where the peak is decided. After a
+  peak at ``f``, frames ``f + 1`` to ``f + 32`` give none.
+* Within a frame the groups are taken in head order. For each group the job
+  opened 6 frames earlier is written first, then the events follow in the
+  order rise A, rise B, peak A, peak B. An event joins a job opened 0 to 5
+  frames before it, and on a type 1 group an event up to 300 frames after
+  the opening is otherwise ignored.
+* An end record carries the head, kind 3, the frame of the fall and the
+  group size, and zeros elsewhere. A fall that comes before its job has
+  been written is written right after the job, in the same frame.
+
 Pulse records
 ~~~~~~~~~~~~~
 
@@ -617,6 +642,12 @@ at or before ``ring_frame - 1`` whose low 16 bits are the job's. A pending
 job whose start is no longer readable is dropped and counted in
 ``DROPPED_JOBS``. When a context is free, the oldest pending AIS job takes
 it, in the engine with fewer busy contexts, engine 0 on a tie.
+
+Readings of the scheduler. Only AIS jobs enter the pending list, and IQ
+jobs and end records pass to the IQ exporter in FIFO order. The start is
+rebuilt when a job leaves the FIFO. Its readability is checked when the job
+is about to take a context, and a dropped job lets the next oldest try at
+once.
 
 Engine
 ~~~~~~
@@ -722,6 +753,31 @@ and with no start flag on any path it reports nothing and counts
 ``NO_FLAG``. The arrival of a frame is the time stamp of
 ``t_(k_f) - 125 - C_A``, with ``k_f`` the number of the flag's first bit.
 A cut context reports nothing and counts ``CUT_JOBS``.
+
+Readings of the engine. The bit-exact model and the RTL take these:
+
+* Shift codes 7 to 13 never occur and are read as 15.
+* Antenna ``a`` leaves path 0 from symbol ``k`` on (from symbol 1 when
+  ``k = 0``) when a word behind ``x[k]``, in frame ``n`` or ``n + 1`` of
+  ``t_k``, has ``s = 15``. Frames read only by the acquisition drop
+  nothing.
+* The context reads every frame from ``n0 - 1`` to frame ``n + 1`` of its
+  last step, and a word with ``s = 14`` in any of them cuts it, even when
+  some paths have already ended.
+* The trellis steps ``k = 1..24`` use the ``D_p[k]`` of pass 3. The model
+  keeps ``M'`` modulo ``2**24`` after the subtraction, a bound that the
+  metrics do not reach.
+* The decision at ``k = 15`` is bit 15 of a survivor that still holds its
+  starting zero. It only serves as the reference for bit 2, so the first
+  bit is numbered 2.
+* A path that has ended stops its trellis, and its per-symbol values are
+  undefined from then on.
+* A failed frame reports the bits collected when it failed: all of them
+  after an abort or 1,280 bits, 1,031 when it grew too long, and the count
+  less six when it ended with ``n < 16`` or a bad check.
+* A message's antenna is used when it has not left path 0 at symbol
+  ``k_f``. The context reports, and stamps, in the step where its last path
+  ends, and the bin is the det map's at that time.
 
 Constants: ``C_T = 119``, ``C_A = 2``, ``R_HI = 17``, ``R_LO = 12``
 (``rtl/gen/rx_pkg.sv`` and ``model/cpp/gen/rx_tables.h`` carry the same
