@@ -277,37 +277,38 @@ module rings (
   end
 
   // RING STORE
-  // One memory of 1,024 x 36 per ring, two EBR each, written on dsp_clk and
-  // read on det_clk. An antenna's 16 rings form its 16,384-word read port.
-  logic [15:0][35:0] read_a, read_b;
-  logic [3:0]        select_a, select_b;
+  // Each pair of rings is one 2,048 x 36 memory, four EBR in 2,048 x 9
+  // mode, written on dsp_clk and read on det_clk. An antenna's eight pairs
+  // form its 16,384-word read port behind an 8-way select.
+  logic [7:0][35:0] read_a, read_b;
+  logic [2:0]       select_a, select_b;
 
-  for (genvar e = 0; e < 16; e++) begin : g_ring
-    (* ram_style = "block" *) logic [35:0] ring_a [1024];
-    (* ram_style = "block" *) logic [35:0] ring_b [1024];
-
-    always_ff @(posedge dsp_clk)
-      if (word_valid && !word_antenna && word_entry == 4'(e))
-        ring_a[word_frame[9:0]] <= word_data;
+  for (genvar pair = 0; pair < 8; pair++) begin : g_ring
+    (* ram_style = "block" *) logic [35:0] ring_a [2048];
+    (* ram_style = "block" *) logic [35:0] ring_b [2048];
 
     always_ff @(posedge dsp_clk)
-      if (word_valid && word_antenna && word_entry == 4'(e))
-        ring_b[word_frame[9:0]] <= word_data;
+      if (word_valid && !word_antenna && word_entry[3:1] == 3'(pair))
+        ring_a[{word_entry[0], word_frame[9:0]}] <= word_data;
+
+    always_ff @(posedge dsp_clk)
+      if (word_valid && word_antenna && word_entry[3:1] == 3'(pair))
+        ring_b[{word_entry[0], word_frame[9:0]}] <= word_data;
 
     logic [35:0] out_a, out_b;
 
     always_ff @(posedge det_clk) begin
-      out_a <= ring_a[rd_addr_a[9:0]];
-      out_b <= ring_b[rd_addr_b[9:0]];
+      out_a <= ring_a[rd_addr_a[10:0]];
+      out_b <= ring_b[rd_addr_b[10:0]];
     end
 
-    assign read_a[e] = out_a;
-    assign read_b[e] = out_b;
+    assign read_a[pair] = out_a;
+    assign read_b[pair] = out_b;
   end
 
   always_ff @(posedge det_clk) begin
-    select_a  <= rd_addr_a[13:10];
-    select_b  <= rd_addr_b[13:10];
+    select_a  <= rd_addr_a[13:11];
+    select_b  <= rd_addr_b[13:11];
     rd_data_a <= read_a[select_a];
     rd_data_b <= read_b[select_b];
   end
