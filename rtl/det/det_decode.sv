@@ -1,0 +1,195 @@
+// AIS decoding: the scheduler and two engines of sixteen contexts each.
+module det_decode #(
+  parameter GAIN_FILE = "rtl/gen/engine_gain.hex"
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        job_valid,
+  input  logic [63:0] job_data,
+  output logic        job_ready,
+
+  output logic        iq_valid,
+  output logic [63:0] iq_data,
+  input  logic        iq_ready,
+
+  input  logic [23:0] ring_frame,
+  input  logic        ring_ok,
+
+  output logic        rd_req,
+  output logic [13:0] rd_addr,
+  input  logic        rd_gnt,
+  input  logic [35:0] rd_data_a,
+  input  logic [35:0] rd_data_b,
+
+  input  logic [64:0] pulse_new,
+  input  logic [64:0] pulse_old,
+  input  logic        pulse_old_valid,
+
+  input  logic [8:0]  map_bins [16],
+
+  output logic        pkt_req,
+  output logic [15:0] pkt_words,
+  input  logic        pkt_gnt,
+  output logic        pkt_valid,
+  output logic [31:0] pkt_data,
+  output logic        pkt_last,
+
+  output logic [31:0] dropped_jobs,
+  output logic [31:0] jobs,
+  output logic [31:0] frames_good,
+  output logic [31:0] frames_failed,
+  output logic [31:0] cut_jobs,
+  output logic [31:0] no_flag,
+  output logic [4:0]  busy0,
+  output logic [4:0]  busy1,
+
+  // SIMULATION TRACE
+  // Index e of every field is engine e. Symbol records: trace_symbol_valid[e]
+  // is high for one cycle per run symbol k >= 1 of a context, in symbol order
+  // for each context. It carries the context number, the 24-bit start frame J
+  // of its job, k, x[k] as {I A, Q A, I B, Q B} (18 bits each, index 3 first),
+  // D_p[k] as {Re, Im} (19 bits each) for p = 0 (both antennas), 1 (A), 2 (B),
+  // z_p[k], the four M' of each path after M'[0] is subtracted (so entry 0 is
+  // always 0), and the decision bit of each path (1 for +1), meaningful from
+  // k = 15 on and then the decision on a_(k-14). Acquisition records:
+  // trace_acq_valid[e] is high for one cycle when a context has finished its
+  // four passes, with K, sd, the angle A, tau, w_p as {Re, Im} (10 bits each),
+  // sz_p and S_p. A cut job stops its records wherever the mark was read.
+  output logic [1:0]                  trace_symbol_valid,
+  output logic [1:0][3:0]             trace_context,
+  output logic [1:0][23:0]            trace_start,
+  output logic [1:0][10:0]            trace_symbol,
+  output logic [1:0][3:0][17:0]       trace_x,
+  output logic [1:0][2:0][37:0]       trace_d,
+  output logic [1:0][2:0][13:0]       trace_z,
+  output logic [1:0][2:0][3:0][23:0]  trace_metric,
+  output logic [1:0][2:0]             trace_decision,
+  output logic [1:0]                  trace_acq_valid,
+  output logic [1:0][3:0]             trace_acq_context,
+  output logic [1:0][23:0]            trace_acq_start,
+  output logic [1:0][3:0]             trace_k,
+  output logic [1:0][3:0]             trace_sd,
+  output logic [1:0][15:0]            trace_angle,
+  output logic [1:0][6:0]             trace_tau,
+  output logic [1:0][2:0][19:0]       trace_w,
+  output logic [1:0][2:0][4:0]        trace_sz,
+  output logic [1:0][2:0][10:0]       trace_s
+);
+
+  // SCHEDULER
+  logic        assign_valid, assign_engine;
+  logic [63:0] assign_job;
+  logic [23:0] assign_start;
+
+  scheduler pending_jobs (
+    .clk(clk), .rst(rst),
+    .job_valid(job_valid), .job_data(job_data), .job_ready(job_ready),
+    .iq_valid(iq_valid), .iq_data(iq_data), .iq_ready(iq_ready),
+    .ring_frame(ring_frame), .ring_ok(ring_ok),
+    .busy0(busy0), .busy1(busy1),
+    .assign_valid(assign_valid), .assign_engine(assign_engine),
+    .assign_job(assign_job), .assign_start(assign_start),
+    .dropped_jobs(dropped_jobs), .jobs(jobs)
+  );
+
+  // ENGINES
+  logic [1:0]        engine_rd_req, engine_rd_gnt;
+  logic [1:0][13:0]  engine_rd_addr;
+  logic [1:0]        engine_pkt_req, engine_pkt_gnt, engine_pkt_valid, engine_pkt_last;
+  logic [1:0][15:0]  engine_pkt_words;
+  logic [1:0][31:0]  engine_pkt_data;
+  logic [1:0]        good, failed, flagless, cut;
+  logic [1:0][4:0]   busy;
+
+  for (genvar e = 0; e < 2; e++) begin : engines
+    engine #(.SLOT_PHASE(8 * e), .GAIN_FILE(GAIN_FILE)) decoder (
+      .clk(clk), .rst(rst),
+      .ring_frame(ring_frame), .ring_ok(ring_ok),
+      .rd_req(engine_rd_req[e]), .rd_addr(engine_rd_addr[e]), .rd_gnt(engine_rd_gnt[e]),
+      .rd_data_a(rd_data_a), .rd_data_b(rd_data_b),
+      .assign_valid(assign_valid && assign_engine == 1'(e)),
+      .assign_job(assign_job), .assign_start(assign_start),
+      .busy_count(busy[e]),
+      .map_bins(map_bins),
+      .pulse_new(pulse_new), .pulse_old(pulse_old), .pulse_old_valid(pulse_old_valid),
+      .pkt_req(engine_pkt_req[e]), .pkt_words(engine_pkt_words[e]), .pkt_gnt(engine_pkt_gnt[e]),
+      .pkt_valid(engine_pkt_valid[e]), .pkt_data(engine_pkt_data[e]),
+      .pkt_last(engine_pkt_last[e]),
+      .count_good(good[e]), .count_failed(failed[e]), .count_no_flag(flagless[e]),
+      .count_cut(cut[e]),
+      .trace_symbol_valid(trace_symbol_valid[e]), .trace_context(trace_context[e]),
+      .trace_start(trace_start[e]), .trace_symbol(trace_symbol[e]), .trace_x(trace_x[e]),
+      .trace_d(trace_d[e]), .trace_z(trace_z[e]), .trace_metric(trace_metric[e]),
+      .trace_decision(trace_decision[e]),
+      .trace_acq_valid(trace_acq_valid[e]), .trace_acq_context(trace_acq_context[e]),
+      .trace_acq_start(trace_acq_start[e]), .trace_k(trace_k[e]), .trace_sd(trace_sd[e]),
+      .trace_angle(trace_angle[e]), .trace_tau(trace_tau[e]), .trace_w(trace_w[e]),
+      .trace_sz(trace_sz[e]), .trace_s(trace_s[e])
+    );
+  end
+
+  assign busy0 = busy[0];
+  assign busy1 = busy[1];
+
+  // RING READ PORT
+  // The engines' read windows sit half a slot apart; when both ask at once the
+  // one not served last goes first.
+  logic last_read;
+  logic read_owner;
+
+  assign read_owner       = (engine_rd_req == 2'b11) ? !last_read : engine_rd_req[1];
+  assign rd_req           = |engine_rd_req;
+  assign rd_addr          = engine_rd_addr[read_owner];
+  assign engine_rd_gnt[0] = rd_gnt && engine_rd_req[0] && !read_owner;
+  assign engine_rd_gnt[1] = rd_gnt && engine_rd_req[1] && read_owner;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 last_read <= 1'b0;
+    else if (rd_req && rd_gnt) last_read <= read_owner;
+
+  // PACKET PORT
+  // One engine holds the port from its request to its last word.
+  logic packet_busy, packet_owner, packet_sending;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      packet_busy    <= 1'b0;
+      packet_owner   <= 1'b0;
+      packet_sending <= 1'b0;
+    end else if (!packet_busy) begin
+      if (engine_pkt_req != 2'b00) begin
+        packet_busy  <= 1'b1;
+        packet_owner <= (engine_pkt_req == 2'b11) ? !packet_owner : engine_pkt_req[1];
+      end
+    end else begin
+      if (pkt_req && pkt_gnt) packet_sending <= 1'b1;
+      if (pkt_valid && pkt_last) begin
+        packet_busy    <= 1'b0;
+        packet_sending <= 1'b0;
+      end
+    end
+
+  assign pkt_req           = packet_busy && !packet_sending && engine_pkt_req[packet_owner];
+  assign pkt_words         = engine_pkt_words[packet_owner];
+  assign engine_pkt_gnt[0] = pkt_gnt && pkt_req && !packet_owner;
+  assign engine_pkt_gnt[1] = pkt_gnt && pkt_req && packet_owner;
+  assign pkt_valid         = packet_busy && engine_pkt_valid[packet_owner];
+  assign pkt_data          = engine_pkt_data[packet_owner];
+  assign pkt_last          = packet_busy && engine_pkt_last[packet_owner];
+
+  // COUNTERS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frames_good   <= '0;
+      frames_failed <= '0;
+      cut_jobs      <= '0;
+      no_flag       <= '0;
+    end else begin
+      frames_good   <= frames_good + 32'(good[0]) + 32'(good[1]);
+      frames_failed <= frames_failed + 32'(failed[0]) + 32'(failed[1]);
+      cut_jobs      <= cut_jobs + 32'(cut[0]) + 32'(cut[1]);
+      no_flag       <= no_flag + 32'(flagless[0]) + 32'(flagless[1]);
+    end
+
+endmodule

@@ -1,0 +1,600 @@
+// One detector engine: sixteen AIS contexts interleaved slot by slot through a shared datapath.
+module engine #(
+  parameter int SLOT_PHASE = 0,             // offset of this engine's slot in the 16-cycle grid
+  parameter     GAIN_FILE  = "rtl/gen/engine_gain.hex"
+) (
+  input  logic              clk,
+  input  logic              rst,
+
+  input  logic [23:0]       ring_frame,
+  input  logic              ring_ok,
+  output logic              rd_req,
+  output logic [13:0]       rd_addr,
+  input  logic              rd_gnt,
+  input  logic [35:0]       rd_data_a,
+  input  logic [35:0]       rd_data_b,
+
+  input  logic              assign_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]       assign_job,       // entry and floors used
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [23:0]       assign_start,
+  output logic [4:0]        busy_count,
+
+  input  logic [8:0]        map_bins [16],
+  input  logic [64:0]       pulse_new,
+  input  logic [64:0]       pulse_old,
+  input  logic              pulse_old_valid,
+
+  output logic              pkt_req,
+  output logic [15:0]       pkt_words,
+  input  logic              pkt_gnt,
+  output logic              pkt_valid,
+  output logic [31:0]       pkt_data,
+  output logic              pkt_last,
+
+  output logic              count_good,
+  output logic              count_failed,
+  output logic              count_no_flag,
+  output logic              count_cut,
+
+  output logic              trace_symbol_valid,
+  output logic [3:0]        trace_context,
+  output logic [23:0]       trace_start,
+  output logic [10:0]       trace_symbol,
+  output logic [3:0][17:0]  trace_x,
+  output logic [2:0][37:0]  trace_d,
+  output logic [2:0][13:0]  trace_z,
+  output logic [2:0][3:0][23:0] trace_metric,
+  output logic [2:0]        trace_decision,
+  output logic              trace_acq_valid,
+  output logic [3:0]        trace_acq_context,
+  output logic [23:0]       trace_acq_start,
+  output logic [3:0]        trace_k,
+  output logic [3:0]        trace_sd,
+  output logic [15:0]       trace_angle,
+  output logic [6:0]        trace_tau,
+  output logic [2:0][19:0]  trace_w,
+  output logic [2:0][4:0]   trace_sz,
+  output logic [2:0][10:0]  trace_s
+);
+
+  localparam logic [2:0] IDLE   = 3'd0;
+  localparam logic [2:0] NEW    = 3'd1;
+  localparam logic [2:0] SCAN   = 3'd2;
+  localparam logic [2:0] TONE   = 3'd3;
+  localparam logic [2:0] SUM    = 3'd4;
+  localparam logic [2:0] SOFT   = 3'd5;
+  localparam logic [2:0] RUN    = 3'd6;
+  localparam logic [2:0] REPORT = 3'd7;
+
+  localparam logic [2:0] KIND_INIT = 3'd0;
+
+  // SLOT GRID
+  // Every context owns one slot of 24 cycles in 16, busy or not, so a context's
+  // next step enters only after its previous one has left every stage.
+  localparam logic [4:0] SLOT_LAST = 5'd23;
+
+  logic [4:0] cycle;
+  logic [3:0] slot_context;
+  logic       slot_end;
+
+  assign slot_end = cycle == SLOT_LAST;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cycle        <= 5'(SLOT_PHASE);
+      slot_context <= '0;
+    end else begin
+      cycle <= slot_end ? 5'd0 : cycle + 5'd1;
+      if (slot_end) slot_context <= slot_context + 4'd1;
+    end
+
+  // CONTEXT CONTROL
+  logic [15:0]      busy, cut, done, pending;
+  logic [2:0]       phase [16];
+  logic [10:0]      step_index [16];
+  logic [23:0]      position_frame [16];
+  logic [4:0]       position_phase [16];
+  logic [23:0]      job_start [16];
+  logic [3:0]       job_entry [16];
+  logic [31:0]      job_floor [16];     // f16 floor codes {B, A}
+  logic [6:0]       job_tau [16];
+  logic [15:0]      job_angle [16];
+
+  // free context and busy count
+  logic [3:0] free_context;
+  logic [4:0] busy_total;
+
+  always_comb begin
+    free_context = 4'd0;
+    busy_total   = 5'd0;
+    for (int c = 15; c >= 0; c--)
+      if (!busy[c]) free_context = 4'(c);
+    for (int c = 0; c < 16; c++)
+      busy_total = busy_total + 5'(busy[c]);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) busy_count <= '0;
+    else     busy_count <= busy_total;
+
+  // STAGE 0: STEP CHOICE AND RING READS
+  logic        s_busy, s_cut, s_done;
+  logic [2:0]  s_phase;
+  logic [10:0] s_index;
+  logic [23:0] s_frame, s_start;
+  logic [4:0]  s_phase24;
+  logic [3:0]  s_entry;
+  logic [31:0] s_floor;
+  logic [6:0]  s_tau;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd0) begin
+      s_busy    <= busy[slot_context];
+      s_cut     <= cut[slot_context];
+      s_done    <= done[slot_context];
+      s_phase   <= phase[slot_context];
+      s_index   <= step_index[slot_context];
+      s_frame   <= position_frame[slot_context];
+      s_phase24 <= position_phase[slot_context];
+      s_start   <= job_start[slot_context];
+      s_entry   <= job_entry[slot_context];
+      s_floor   <= job_floor[slot_context];
+      s_tau     <= job_tau[slot_context];
+    end
+
+  // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
+  // A symbol step k takes every frame after those of step k - 1 up to n + 1,
+  // with t_k = 24 n0 + tau + 125 k = 24 n + r, so that a map mark in any frame
+  // is seen in the order the frames are written.
+  logic        reading, symbol_pass;
+  logic [23:0] frame_first, symbol_frame;
+  logic [2:0]  frame_count;
+  logic [4:0]  symbol_phase;
+  logic [2:0]  tau_frames;
+  logic [4:0]  tau_phase;
+
+  always_comb begin
+    if (s_tau >= 7'd120)     tau_frames = 3'd5;
+    else if (s_tau >= 7'd96) tau_frames = 3'd4;
+    else if (s_tau >= 7'd72) tau_frames = 3'd3;
+    else if (s_tau >= 7'd48) tau_frames = 3'd2;
+    else if (s_tau >= 7'd24) tau_frames = 3'd1;
+    else                     tau_frames = 3'd0;
+    tau_phase = 5'(s_tau - 7'd24 * 7'(tau_frames));
+  end
+
+  assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN;
+  assign symbol_pass = s_phase >= SUM;
+
+  always_comb begin
+    if (!symbol_pass) begin
+      frame_first  = s_start + 24'd41 + 24'({s_index, 2'b00});
+      frame_count  = 3'd4;
+      symbol_frame = frame_first;
+      symbol_phase = 5'd0;
+    end else if (s_index == 11'd0) begin
+      frame_first  = s_start + 24'd42 + 24'(tau_frames);
+      frame_count  = 3'd2;
+      symbol_frame = frame_first;
+      symbol_phase = tau_phase;
+    end else if (s_phase24 + 5'd5 >= 5'd24) begin
+      frame_first  = s_frame + 24'd2;
+      frame_count  = 3'd6;
+      symbol_frame = s_frame + 24'd6;
+      symbol_phase = s_phase24 + 5'd5 - 5'd24;
+    end else begin
+      frame_first  = s_frame + 24'd2;
+      frame_count  = 3'd5;
+      symbol_frame = s_frame + 24'd5;
+      symbol_phase = s_phase24 + 5'd5;
+    end
+  end
+
+  logic [9:0]  read_first;
+  logic [23:0] read_symbol;
+  logic [2:0]  read_count;
+  logic [4:0]  read_phase;
+  logic        read_allowed;
+  logic [23:0] newest, age_first, age_last;
+
+  assign newest    = ring_frame - 24'd1;
+  assign age_first = newest - frame_first;
+  assign age_last  = newest - frame_first - 24'(frame_count) + 24'd1;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd1) begin
+      read_first   <= frame_first[9:0];
+      read_count   <= frame_count;
+      read_symbol  <= symbol_frame;
+      read_phase   <= symbol_phase;
+      read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
+    end
+
+  // Reads are answered three cycles after their grant. A step whose reads are
+  // not all granted by cycle 19 is dropped and tried again in the next round.
+  // The last four frame pairs read stay in words, oldest first.
+  logic [2:0]       issued, returned;
+  logic [2:0]       grant_pipe;
+  logic [7:0][35:0] words;
+  logic             marked;
+  logic             touched;
+
+  assign rd_req  = reading && read_allowed && cycle >= 5'd2 && cycle <= 5'd19 && issued < read_count;
+  assign rd_addr = {s_entry, read_first + 10'(issued)};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      issued     <= '0;
+      returned   <= '0;
+      grant_pipe <= '0;
+      marked     <= 1'b0;
+    end else begin
+      grant_pipe <= {grant_pipe[1:0], rd_req && rd_gnt};
+      if (slot_end) begin
+        issued   <= '0;
+        returned <= '0;
+        marked   <= 1'b0;
+      end else begin
+        if (rd_req && rd_gnt) issued <= issued + 3'd1;
+        if (grant_pipe[2]) begin
+          returned <= returned + 3'd1;
+          if (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14) marked <= 1'b1;
+        end
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (grant_pipe[2]) words <= {rd_data_b, rd_data_a, words[7:2]};
+
+  // Step outcome at the end of the slot
+  logic init_step, report_step, read_step;
+
+  assign init_step   = s_busy && s_phase == NEW;
+  assign report_step = s_busy && (s_cut || s_done) && s_phase >= SCAN && s_phase <= RUN;
+  assign read_step   = reading && read_allowed && returned == read_count;
+
+  // ASSIGNMENT, RELEASE AND STEP COMMIT
+  logic       release_valid;
+  logic [3:0] release_context;
+  logic       take;
+  logic [3:0] take_context;
+  logic       report_active;
+  logic [3:0] report_context;
+  logic       cut_set, cut_clear, done_set;
+  logic [3:0] cut_context, done_context;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) touched <= 1'b0;
+    else if (slot_end) touched <= 1'b0;
+    else if ((assign_valid && free_context == slot_context) ||
+             (release_valid && release_context == slot_context) || !ring_ok)
+      touched <= 1'b1;
+
+  logic       commit;
+  logic [2:0] phase_next;
+  logic [10:0] index_next;
+
+  assign commit = slot_end && !touched && (init_step || report_step || read_step);
+
+  always_comb begin
+    phase_next = s_phase;
+    index_next = s_index + 11'd1;
+    if (init_step) begin
+      phase_next = SCAN;
+      index_next = 11'd0;
+    end else if (report_step) begin
+      phase_next = REPORT;
+    end else if ((s_phase == SCAN || s_phase == TONE) && s_index == 11'd31) begin
+      phase_next = s_phase + 3'd1;
+      index_next = 11'd0;
+    end else if ((s_phase == SUM || s_phase == SOFT) && s_index == 11'd24) begin
+      phase_next = s_phase + 3'd1;
+      index_next = 11'd0;
+    end else if (s_phase == RUN && s_index == 11'd2047) begin
+      index_next = s_index;
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      busy    <= '0;
+      cut     <= '0;
+      done    <= '0;
+      pending <= '0;
+      for (int c = 0; c < 16; c++) phase[c] <= IDLE;
+    end else begin
+      if (commit) begin
+        phase[slot_context]      <= phase_next;
+        step_index[slot_context] <= index_next;
+        if (report_step) pending[slot_context] <= 1'b1;
+        if (read_step && symbol_pass) begin
+          position_frame[slot_context] <= read_symbol;
+          position_phase[slot_context] <= read_phase;
+        end
+      end
+
+      if (cut_set)   cut[cut_context]   <= 1'b1;
+      if (cut_clear) cut[cut_context]   <= 1'b0;
+      if (done_set)  done[done_context] <= 1'b1;
+      if (take)      pending[take_context] <= 1'b0;
+
+      if (release_valid) begin
+        busy[release_context]  <= 1'b0;
+        phase[release_context] <= IDLE;
+      end
+
+      // A dsp reset empties the rings, so every context is let go except one
+      // whose packet is on its way out.
+      if (!ring_ok)
+        for (int c = 0; c < 16; c++)
+          if (!(report_active && report_context == 4'(c))) begin
+            busy[c]    <= 1'b0;
+            pending[c] <= 1'b0;
+            phase[c]   <= IDLE;
+          end
+
+      if (assign_valid && !busy[free_context]) begin
+        busy[free_context]    <= 1'b1;
+        phase[free_context]   <= NEW;
+        cut[free_context]     <= 1'b0;
+        done[free_context]    <= 1'b0;
+        pending[free_context] <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (assign_valid && !busy[free_context]) begin
+      job_start[free_context] <= assign_start;
+      job_entry[free_context] <= assign_job[59:56];
+      job_floor[free_context] <= assign_job[31:0];
+    end
+
+  // STAGE 0 OUTPUT
+  logic              t0_valid;
+  logic [3:0]        t0_context;
+  logic [2:0]        t0_kind;
+  logic [10:0]       t0_index;
+  logic              t0_last;
+  logic [4:0]        t0_phase;
+  logic [7:0][35:0]  t0_words;
+  logic              t0_mark;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           t0_valid <= 1'b0;
+    else if (slot_end) t0_valid <= !touched && (init_step || read_step);
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      t0_context <= slot_context;
+      t0_kind    <= init_step ? KIND_INIT : s_phase - 3'd1;
+      t0_index   <= s_index;
+      t0_last    <= (s_phase <= TONE) ? s_index == 11'd31 : s_index == 11'd24;
+      t0_phase   <= read_phase;
+      t0_words   <= init_step ? {216'd0, 20'd0, s_floor[31:16], 20'd0, s_floor[15:0]} : words;
+      t0_mark    <= !init_step && marked;
+    end
+
+  // STAGE 1: SCALING
+  logic              t1_valid;
+  logic [3:0]        t1_context;
+  logic [2:0]        t1_kind;
+  logic [10:0]       t1_index;
+  logic              t1_last;
+  logic [4:0]        t1_phase;
+  logic [15:0][17:0] t1_y;
+  logic [3:0]        t1_down, t1_shift, t1_round;
+
+  engine_scale #(.GAIN_FILE(GAIN_FILE)) scale (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t0_valid), .in_context(t0_context), .in_kind(t0_kind), .in_index(t0_index),
+    .in_last(t0_last), .in_phase(t0_phase), .in_words(t0_words), .in_mark(t0_mark),
+    .out_valid(t1_valid), .out_context(t1_context), .out_kind(t1_kind), .out_index(t1_index),
+    .out_last(t1_last), .out_phase(t1_phase), .out_y(t1_y), .out_down(t1_down),
+    .out_shift(t1_shift), .out_round(t1_round),
+    .cut_set(cut_set), .cut_clear(cut_clear), .cut_context(cut_context)
+  );
+
+  // STAGE 2: DISCRIMINATOR OR INTERPOLATION
+  logic              t2_valid;
+  logic [3:0]        t2_context;
+  logic [2:0]        t2_kind;
+  logic [10:0]       t2_index;
+  logic              t2_last;
+  logic [3:0]        t2_down, t2_shift, t2_round;
+  logic [3:0][17:0]  t2_dq;
+  logic [3:0][17:0]  t2_x;
+
+  engine_interp interp (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t1_valid), .in_context(t1_context), .in_kind(t1_kind), .in_index(t1_index),
+    .in_last(t1_last), .in_phase(t1_phase), .in_y(t1_y), .in_down(t1_down),
+    .in_shift(t1_shift), .in_round(t1_round),
+    .out_valid(t2_valid), .out_context(t2_context), .out_kind(t2_kind), .out_index(t2_index),
+    .out_last(t2_last), .out_down(t2_down), .out_shift(t2_shift), .out_round(t2_round),
+    .out_dq(t2_dq), .out_x(t2_x)
+  );
+
+  // STAGE 3: TONE CORRELATION OR SYMBOL PRODUCT
+  logic              t3_valid;
+  logic [3:0]        t3_context;
+  logic [2:0]        t3_kind;
+  logic [10:0]       t3_index;
+  logic              t3_last;
+  logic [3:0]        t3_shift, t3_round;
+  logic [1:0][35:0]  t3_tone;
+  logic [3:0][17:0]  t3_d, t3_x;
+  logic [1:0]        t3_dropped;
+  logic [1:0][10:0]  t3_drop_symbol;
+
+  engine_product products (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t2_valid), .in_context(t2_context), .in_kind(t2_kind), .in_index(t2_index),
+    .in_last(t2_last), .in_down(t2_down), .in_shift(t2_shift), .in_round(t2_round),
+    .in_dq(t2_dq), .in_x(t2_x),
+    .out_valid(t3_valid), .out_context(t3_context), .out_kind(t3_kind), .out_index(t3_index),
+    .out_last(t3_last), .out_shift(t3_shift), .out_round(t3_round), .out_tone(t3_tone),
+    .out_d(t3_d), .out_dropped(t3_dropped), .out_drop_symbol(t3_drop_symbol), .out_x(t3_x)
+  );
+
+  // STAGE 4: ACQUISITION SUMS AND SOFT VALUES
+  logic              angle_start;
+  logic [3:0]        angle_context;
+  logic [35:0]       angle_re, angle_im;
+  logic              angle_done;
+  logic [3:0]        angle_done_context;
+  logic [15:0]       angle_value;
+  logic [6:0]        angle_tau;
+
+  logic              t4_valid;
+  logic [3:0]        t4_context;
+  logic [10:0]       t4_index;
+  logic [2:0][13:0]  t4_z;
+  logic [2:0][10:0]  t4_scale;
+  logic [1:0]        t4_dropped;
+  logic [1:0][10:0]  t4_drop_symbol;
+  logic [3:0][17:0]  t4_x;
+  logic [2:0][37:0]  t4_sum;
+
+  logic              acquired;
+  logic [3:0]        acquired_context, acquired_k, acquired_sd;
+  logic [2:0][19:0]  acquired_w;
+  logic [2:0][4:0]   acquired_sz;
+  logic [2:0][10:0]  acquired_s;
+
+  engine_soft soft_values (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t3_valid), .in_context(t3_context), .in_kind(t3_kind), .in_index(t3_index),
+    .in_last(t3_last), .in_shift(t3_shift), .in_round(t3_round), .in_tone(t3_tone),
+    .in_d(t3_d), .in_dropped(t3_dropped), .in_drop_symbol(t3_drop_symbol), .in_x(t3_x),
+    .angle_start(angle_start), .angle_context(angle_context),
+    .angle_re(angle_re), .angle_im(angle_im),
+    .out_valid(t4_valid), .out_context(t4_context), .out_index(t4_index), .out_z(t4_z),
+    .out_scale(t4_scale), .out_dropped(t4_dropped), .out_drop_symbol(t4_drop_symbol),
+    .out_x(t4_x), .out_sum(t4_sum),
+    .acquired(acquired), .acquired_context(acquired_context), .acquired_k(acquired_k),
+    .acquired_sd(acquired_sd), .acquired_w(acquired_w), .acquired_sz(acquired_sz),
+    .acquired_s(acquired_s)
+  );
+
+  engine_angle tone_angle (
+    .clk(clk), .rst(rst),
+    .start(angle_start), .start_context(angle_context),
+    .start_re(angle_re), .start_im(angle_im),
+    .done(angle_done), .done_context(angle_done_context),
+    .angle(angle_value), .tau(angle_tau)
+  );
+
+  always_ff @(posedge clk)
+    if (angle_done) begin
+      job_tau[angle_done_context]   <= angle_tau;
+      job_angle[angle_done_context] <= angle_value;
+    end
+
+  // STAGE 5: ADD, COMPARE, SELECT
+  logic                 t5_valid;
+  logic [3:0]           t5_context;
+  logic [10:0]          t5_index;
+  logic [2:0]           t5_decision;
+  logic [2:0][3:0][23:0] t5_metric;
+
+  engine_acs acs (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t4_valid), .in_context(t4_context), .in_index(t4_index),
+    .in_z(t4_z), .in_scale(t4_scale),
+    .out_valid(t5_valid), .out_context(t5_context), .out_index(t5_index),
+    .out_decision(t5_decision), .out_metric(t5_metric)
+  );
+
+  // Stage 4 values that travel beside the ACS stage
+  logic [1:0]        t5_dropped;
+  logic [1:0][10:0]  t5_drop_symbol;
+  logic [3:0][17:0]  t5_x;
+  logic [2:0][37:0]  t5_sum;
+  logic [2:0][13:0]  t5_z;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      t5_dropped     <= t4_dropped;
+      t5_drop_symbol <= t4_drop_symbol;
+      t5_x           <= t4_x;
+      t5_sum         <= t4_sum;
+      t5_z           <= t4_z;
+    end
+
+  // STAGE 6: DEFRAMING
+  logic [3:0]   record_context;
+  logic [290:0] record;
+  logic [10:0]  bits_address;
+  logic [31:0]  bits_data;
+
+  engine_deframe deframe (
+    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .in_valid(t5_valid && t5_index >= 11'd15), .in_context(t5_context), .in_index(t5_index),
+    .in_decision(t5_decision), .in_dropped(t5_dropped), .in_drop_symbol(t5_drop_symbol),
+    .done_set(done_set), .done_context(done_context),
+    .record_context(record_context), .record(record),
+    .bits_address(bits_address), .bits_data(bits_data)
+  );
+
+  // REPORT
+  logic [3:0] job_context_read;
+
+  engine_report report (
+    .clk(clk), .rst(rst), .cycle(cycle),
+    .pending(pending), .cut(cut),
+    .take(take), .take_context(take_context),
+    .release_valid(release_valid), .release_context(release_context),
+    .active(report_active),
+    .job_context(job_context_read), .job_start(job_start[job_context_read]),
+    .job_entry(job_entry[job_context_read]), .job_tau(job_tau[job_context_read]),
+    .record_context(record_context), .record(record),
+    .bits_address(bits_address), .bits_data(bits_data),
+    .map_bins(map_bins), .pulse_new(pulse_new), .pulse_old(pulse_old),
+    .pulse_old_valid(pulse_old_valid),
+    .pkt_req(pkt_req), .pkt_words(pkt_words), .pkt_gnt(pkt_gnt), .pkt_valid(pkt_valid),
+    .pkt_data(pkt_data), .pkt_last(pkt_last),
+    .count_good(count_good), .count_failed(count_failed),
+    .count_no_flag(count_no_flag), .count_cut(count_cut)
+  );
+
+  assign report_context = job_context_read;
+
+  // TRACE
+  // The ACS results and the stage 4 values beside them are complete after the
+  // edge that ends a slot, so the symbol record goes out in cycle 1.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      trace_symbol_valid <= 1'b0;
+      trace_acq_valid    <= 1'b0;
+    end else begin
+      trace_symbol_valid <= cycle == 5'd0 && t5_valid;
+      trace_acq_valid    <= acquired;
+    end
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) begin
+      trace_context  <= t5_context;
+      trace_start    <= job_start[t5_context];
+      trace_symbol   <= t5_index;
+      trace_x        <= t5_x;
+      trace_d        <= t5_sum;
+      trace_z        <= t5_z;
+      trace_metric   <= t5_metric;
+      trace_decision <= t5_decision;
+    end
+    if (acquired) begin
+      trace_acq_context <= acquired_context;
+      trace_acq_start   <= job_start[acquired_context];
+      trace_k           <= acquired_k;
+      trace_sd          <= acquired_sd;
+      trace_angle       <= job_angle[acquired_context];
+      trace_tau         <= job_tau[acquired_context];
+      trace_w           <= acquired_w;
+      trace_sz          <= acquired_sz;
+      trace_s           <= acquired_s;
+    end
+  end
+
+endmodule

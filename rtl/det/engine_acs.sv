@@ -1,0 +1,188 @@
+// Engine stage 5: add-compare-select of the three paths' four-state trellis.
+module engine_acs (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,
+  input  logic              slot_end,
+
+  input  logic              in_valid,
+  input  logic [3:0]        in_context,
+  input  logic [10:0]       in_index,       // symbol k
+  input  logic [2:0][13:0]  in_z,
+  input  logic [2:0][10:0]  in_scale,
+
+  output logic              out_valid,
+  output logic [3:0]        out_context,
+  output logic [10:0]       out_index,
+  output logic [2:0]        out_decision,   // a_(k-14) of each path, from k = 15
+  output logic [2:0][3:0][23:0] out_metric  // M' after M'[0] is taken off
+);
+
+  // PATH MEMORY
+  // Four 36-bit words per context and path: {8'd0, V3, V2, V1, V0, M3, M2, M1}.
+  // M0 is always 0 after the subtraction and is not stored.
+  (* ram_style = "block" *) logic [35:0] path_mem [0:255];
+  logic [7:0]  read_address, write_address;
+  logic [35:0] read_data, write_data;
+  logic        write_enable;
+
+  always_ff @(posedge clk) begin
+    read_data <= path_mem[read_address];
+    if (write_enable) path_mem[write_address] <= write_data;
+  end
+
+  assign read_address = {in_context, cycle[3:2], cycle[1:0]};
+
+  logic [143:0] fetched;
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd1 && cycle <= 5'd12) fetched <= {read_data, fetched[143:36]};
+
+  // BRANCH METRICS
+  // bm(b, q) = sign(a_k) R(q) z - ((S R(q)^2) >> 5), with q the number of
+  // neighbours equal to a_k. Path p's six values are formed in cycle 1 + p.
+  function automatic int r_of(input int q);
+    return (q == 2) ? rx_pkg::R_HI : ((q == 1) ? 16 : rx_pkg::R_LO);
+  endfunction
+
+  logic [1:0] metric_path;
+  logic signed [31:0] branch [2][3];
+
+  assign metric_path = 2'(cycle - 5'd1);
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd1 && cycle <= 5'd3)
+      for (int b = 0; b < 2; b++)
+        for (int q = 0; q < 3; q++) begin
+          logic signed [31:0] gain, penalty;
+          gain    = 32'($signed(in_z[metric_path])) * r_of(q);
+          penalty = (32'(in_scale[metric_path]) * (r_of(q) * r_of(q))) >>> 5;
+          branch[b][q] <= (b == 1 ? gain : -gain) - penalty;
+        end
+
+  // Branch metrics of all three paths are kept until their turn.
+  logic signed [31:0] branch_path [3][2][3];
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd2 && cycle <= 5'd4)
+      for (int b = 0; b < 2; b++)
+        for (int q = 0; q < 3; q++)
+          branch_path[2'(cycle - 5'd2)][b][q] <= branch[b][q];
+
+  // ADD, COMPARE, SELECT
+  // Path p's words are complete in cycle 4p + 5, where the scores are selected,
+  // and the subtraction and decision follow in cycle 4p + 6.
+  logic [1:0] acs_path;
+  logic       acs_select, acs_finish;
+
+  assign acs_select = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
+  assign acs_finish = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
+  assign acs_path   = 2'(cycle[3:2] - 2'd1);
+
+  logic signed [31:0] metric [4];
+  logic [15:0]        survivor [4];
+
+  always_comb begin
+    logic [143:0] words;
+    words = fetched;
+    if (in_index == 11'd1) words = '0;
+    metric[0] = 32'sd0;
+    for (int s = 1; s < 4; s++) metric[s] = 32'($signed(words[24*(s-1) +: 24]));
+    for (int s = 0; s < 4; s++) survivor[s] = words[72 + 16*s +: 16];
+  end
+
+  logic signed [31:0] chosen [4];
+  logic [15:0]        chosen_survivor [4];
+
+  always_ff @(posedge clk)
+    if (acs_select)
+      for (int next = 0; next < 4; next++) begin
+        logic        bit_k, bit_next;
+        logic signed [31:0] score [2];
+        bit_k    = next[1];
+        bit_next = next[0];
+        for (int p = 0; p < 2; p++) begin
+          logic [1:0] q;
+          q = 2'(p == int'(bit_k)) + 2'(bit_next == bit_k);
+          score[p] = metric[2 * p + int'(bit_k)] + branch_path[acs_path][bit_k][q];
+        end
+        if (score[1] > score[0]) begin
+          chosen[next]          <= score[1];
+          chosen_survivor[next] <= {survivor[2 + int'(bit_k)][14:0], bit_next};
+        end else begin
+          chosen[next]          <= score[0];
+          chosen_survivor[next] <= {survivor[int'(bit_k)][14:0], bit_next};
+        end
+      end
+
+  logic [2:0]  decision;
+  logic [23:0] normalized [3][4];
+  logic [15:0] survivors_new [3][4];
+
+  // The largest M' is taken among the stored 24-bit values, lowest state first.
+  logic signed [23:0] wrapped [4];
+  logic [1:0]         best;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) wrapped[s] = 24'(chosen[s] - chosen[0]);
+    best = 2'd0;
+    for (int s = 1; s < 4; s++)
+      if (wrapped[s] > wrapped[best]) best = 2'(s);
+  end
+
+  always_ff @(posedge clk)
+    if (acs_finish) begin
+      decision[acs_path] <= chosen_survivor[best][15];
+      for (int s = 0; s < 4; s++) begin
+        normalized[acs_path][s]    <= wrapped[s];
+        survivors_new[acs_path][s] <= chosen_survivor[s];
+      end
+    end
+
+  // WRITE-BACK
+  // The words go back during the next slot, long before this context's next
+  // symbol reads them sixteen slots later.
+  logic [3:0]        back_context;
+  logic              back_valid;
+  logic [143:0]      back_words [3];
+  logic [143:0]      back_now;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           back_valid <= 1'b0;
+    else if (slot_end) back_valid <= in_valid;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      back_context <= in_context;
+      for (int p = 0; p < 3; p++)
+        back_words[p] <= {8'd0, survivors_new[p][3], survivors_new[p][2], survivors_new[p][1],
+                          survivors_new[p][0], normalized[p][3], normalized[p][2], normalized[p][1]};
+    end
+
+  assign write_enable  = back_valid && cycle <= 5'd11;
+  assign write_address = {back_context, cycle[3:2], cycle[1:0]};
+  assign back_now      = back_words[(cycle[3:2] == 2'd3) ? 2'd0 : cycle[3:2]];
+  assign write_data    = back_now[36*cycle[1:0] +: 36];
+
+  // OUTPUT
+  logic [2:0][3:0][23:0] metric_now;
+
+  for (genvar p = 0; p < 3; p++) begin : metric_paths
+    for (genvar s = 0; s < 4; s++) begin : metric_states
+      assign metric_now[p][s] = normalized[p][s];
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           out_valid <= 1'b0;
+    else if (slot_end) out_valid <= in_valid;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      out_context  <= in_context;
+      out_index    <= in_index;
+      out_decision <= decision;
+      out_metric   <= metric_now;
+    end
+
+endmodule

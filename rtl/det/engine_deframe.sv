@@ -1,0 +1,205 @@
+// Engine stage 6: NRZI, flags, bit stuffing and frame check of each path's decisions.
+module engine_deframe (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,
+  input  logic              slot_end,
+
+  input  logic              in_valid,
+  input  logic [3:0]        in_context,
+  input  logic [10:0]       in_index,       // symbol k; decision on a_(k-14)
+  input  logic [2:0]        in_decision,
+  input  logic [1:0]        in_dropped,
+  input  logic [1:0][10:0]  in_drop_symbol,
+
+  output logic              done_set,       // every path has ended
+  output logic [3:0]        done_context,
+
+  // reporter side, read in cycles 13 to 15 of a slot
+  input  logic [3:0]        record_context,
+  output logic [290:0]      record,
+  input  logic [10:0]       bits_address,   // {context, word of the context}
+  output logic [31:0]       bits_data       // one cycle after its address
+);
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] FRAME  = 2'd1;
+  localparam logic [1:0] ENDED  = 2'd2;
+
+  localparam logic [1:0] NO_FLAG = 2'd0;
+  localparam logic [1:0] GOOD    = 2'd1;
+  localparam logic [1:0] FAILED  = 2'd2;
+
+  // PATH RECORD
+  // {partial[31:0], used[1:0], kf[5:0], crc[15:0], count[10:0], ones[2:0],
+  //  history[21:0], previous, result[1:0], mode[1:0]}
+  localparam int RECORD_BITS = 97;
+
+  (* ram_style = "distributed" *) logic [3*RECORD_BITS-1:0] record_mem [16];
+  logic [3*RECORD_BITS-1:0] state, state_next;
+  logic                     state_write;
+
+  // The reporter shares the read port in the cycles that the step leaves free.
+  logic [3*RECORD_BITS-1:0] record_read;
+
+  assign record_read = record_mem[(cycle >= 5'd13) ? record_context : in_context];
+  assign record      = record_read;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd0) state <= record_read;
+
+  always_ff @(posedge clk)
+    if (state_write) record_mem[in_context] <= state_next;
+
+  // FRAME BITS
+  // 33 words of 32 bits per path, at {context, 33 path + word}.
+  (* ram_style = "block" *) logic [31:0] bits_mem [0:2047];
+  logic [10:0] write_address;
+  logic [31:0] write_data;
+  logic        write_enable;
+
+  always_ff @(posedge clk) begin
+    if (write_enable) bits_mem[write_address] <= write_data;
+    bits_data <= bits_mem[bits_address];
+  end
+
+  function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic bit_in);
+    return (crc[0] ^ bit_in) ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
+  endfunction
+
+  // ONE STEP OF EACH PATH
+  logic [10:0] bit_number;
+  logic [2:0]  word_write;
+  logic [2:0][5:0]  word_index;
+  logic [2:0][31:0] word_value;
+
+  assign bit_number = in_index - 11'd14;
+
+  always_comb begin
+    state_next = state;
+    word_write = '0;
+    word_index = '0;
+    word_value = '0;
+    for (int p = 0; p < 3; p++) begin
+      logic [1:0]  mode, result;
+      logic        previous, bit_now, ended;
+      logic [21:0] history;
+      logic [2:0]  ones;
+      logic [10:0] count, after, collected;
+      logic [15:0] crc;
+      logic [5:0]  kf;
+      logic [1:0]  used;
+      logic [31:0] partial;
+
+      {partial, used, kf, crc, count, ones, history, previous, result, mode} =
+        state[RECORD_BITS*p +: RECORD_BITS];
+      bit_now = (in_decision[p] == previous);
+      ended   = 1'b0;
+      after   = bit_number - 11'(kf) - 11'd7;
+      collected = count;
+
+      if (in_index == 11'd15) begin
+        {partial, used, kf, crc, count, ones, history, result, mode} = '0;
+        previous = in_decision[p];
+      end else if (in_index > 11'd15 && mode != ENDED) begin
+        previous = in_decision[p];
+        if (mode == SEARCH) begin
+          history = {history[20:0], bit_now};
+          if (bit_number >= 11'd15 && history[7:0] == 8'b0111_1110) begin
+            mode    = FRAME;
+            kf      = 6'(bit_number - 11'd7);
+            count   = '0;
+            ones    = '0;
+            crc     = 16'hFFFF;
+            history = '0;
+            partial = '0;
+            used[0] = !(in_dropped[0] && in_drop_symbol[0] < 11'(bit_number - 11'd7));
+            used[1] = !(in_dropped[1] && in_drop_symbol[1] < 11'(bit_number - 11'd7));
+          end else if (bit_number >= 11'd47) begin
+            mode   = ENDED;
+            result = NO_FLAG;
+          end
+        end else begin
+          if (ones == 3'd5) begin
+            ones = bit_now ? 3'd6 : 3'd0;
+          end else if (ones == 3'd6) begin
+            mode      = ENDED;
+            ended     = 1'b1;
+            collected = count;
+            if (bit_now) begin
+              result = FAILED;
+            end else begin
+              count  = (count >= 11'd6) ? count - 11'd6 : 11'd0;
+              result = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
+            end
+          end else begin
+            if (count >= 11'd6) crc = crc_step(crc, history[5]);
+            partial[5'd31 - count[4:0]] = bit_now;
+            history = {history[20:0], bit_now};
+            ones    = bit_now ? ones + 3'd1 : 3'd0;
+            count   = count + 11'd1;
+            collected = count;
+            if (count[4:0] == 5'd0) begin
+              word_write[p] = 1'b1;
+              word_index[p] = 6'(count[10:5] - 6'd1);
+              word_value[p] = partial;
+              partial       = '0;
+            end
+            if (count > 11'd1030) begin
+              mode   = ENDED;
+              ended  = 1'b1;
+              result = FAILED;
+            end
+          end
+          if (!ended && after == 11'd1280) begin
+            mode   = ENDED;
+            ended  = 1'b1;
+            result = FAILED;
+          end
+          // A frame that ends leaves its last partial word in the memory.
+          if (ended && collected[4:0] != 5'd0) begin
+            word_write[p] = 1'b1;
+            word_index[p] = collected[10:5];
+            word_value[p] = partial;
+          end
+        end
+      end
+
+      state_next[RECORD_BITS*p +: RECORD_BITS] =
+        {partial, used, kf, crc, count, ones, history, previous, result, mode};
+    end
+  end
+
+  logic [2:0]       write_pending;
+  logic [2:0][5:0]  write_index;
+  logic [2:0][31:0] write_value;
+  logic             finished;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd1) begin
+      write_pending <= in_valid ? word_write : 3'b000;
+      write_index   <= word_index;
+      write_value   <= word_value;
+      finished      <= in_valid && in_index >= 11'd15 &&
+                       state_next[1:0] == ENDED &&
+                       state_next[RECORD_BITS +: 2] == ENDED &&
+                       state_next[2*RECORD_BITS +: 2] == ENDED;
+    end
+
+  assign state_write = in_valid && cycle == 5'd1;
+
+  // Words go out in cycles 2, 3 and 4, one path each.
+  logic [1:0] write_path;
+
+  assign write_path    = 2'(cycle - 5'd2);
+  assign write_enable  = (cycle >= 5'd2) && (cycle <= 5'd4) && write_pending[write_path];
+  assign write_address = {in_context, 7'(33 * write_path) + 7'(write_index[write_path])};
+  assign write_data    = write_value[write_path];
+
+  assign done_set     = slot_end && finished;
+  assign done_context = in_context;
+
+  logic unused;
+  assign unused = ^{rst, GOOD};
+
+endmodule

@@ -1,0 +1,152 @@
+// Engine stage 2: discriminator of the tone pass, or each antenna's sample at the symbol.
+module engine_interp (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,
+  input  logic              slot_end,
+
+  input  logic              in_valid,
+  input  logic [3:0]        in_context,
+  input  logic [2:0]        in_kind,
+  input  logic [10:0]       in_index,
+  input  logic              in_last,
+  input  logic [4:0]        in_phase,
+  input  logic [15:0][17:0] in_y,           // frame f, antenna a: I in 4f + 2a, Q above it
+  input  logic [3:0]        in_down,
+  input  logic [3:0]        in_shift,
+  input  logic [3:0]        in_round,
+
+  output logic              out_valid,
+  output logic [3:0]        out_context,
+  output logic [2:0]        out_kind,
+  output logic [10:0]       out_index,
+  output logic              out_last,
+  output logic [3:0]        out_down,
+  output logic [3:0]        out_shift,
+  output logic [3:0]        out_round,
+  output logic [3:0][17:0]  out_dq,         // tone pass: dq of frames 0 to 3 of the step
+  output logic [3:0][17:0]  out_x           // symbol: I A, Q A, I B, Q B
+);
+
+  localparam logic [2:0] KIND_TONE = 3'd2;
+
+  logic tone;
+  assign tone = in_kind == KIND_TONE;
+
+  // LAST SAMPLE OF THE PREVIOUS TONE STEP
+  (* ram_style = "distributed" *) logic [71:0] previous_mem [16];
+  logic [71:0] previous;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd0) previous <= previous_mem[in_context];
+
+  always_ff @(posedge clk)
+    if (in_valid && tone && cycle == 5'd20)
+      previous_mem[in_context] <= {in_y[15], in_y[14], in_y[13], in_y[12]};
+
+  // PRODUCTS
+  // Tone, j = 4f + t: disc of frame f against frame f - 1 (the stored sample
+  // for f = 0) is yq yi' - yi yq' of A, then of B. Symbol, j = 0..7: y[n] (64 - F)
+  // and y[n+1] F for I A, Q A, I B, Q B, with n in frame 2 of the step.
+  logic [287:0] y_flat;
+  logic [359:0] y_wide;                     // the stored sample below frame 0
+  logic [7:0]   weight;
+  logic [17:0]  operand_a, operand_b;
+  logic [35:0]  product;
+  logic [3:0]   issue, drain;
+  logic         issue_on, drain_on;
+  logic [4:0]   products;
+
+  assign y_flat   = in_y;
+  assign y_wide   = {y_flat, previous};
+  assign weight   = rx_pkg::f_weight(int'(in_phase));
+  assign products = tone ? 5'd16 : 5'd8;
+  assign issue_on = (cycle >= 5'd1) && (cycle <= products);
+  assign issue    = 4'(cycle - 5'd1);
+  assign drain_on = (cycle >= 5'd3) && (cycle <= products + 5'd2);
+  assign drain    = 4'(cycle - 5'd3);
+
+  always_comb begin
+    logic [1:0] frame;
+    logic       antenna;
+    frame     = issue[3:2];
+    antenna   = issue[1];
+    operand_a = '0;
+    operand_b = '0;
+    if (tone) begin
+      // y_wide word 4 (f + 1) + 2 a + iq is sample iq of antenna a in frame f
+      if (!issue[0]) begin
+        operand_a = y_wide[18 * (4 * (int'(frame) + 1) + 2 * int'(antenna) + 1) +: 18];
+        operand_b = y_wide[18 * (4 * int'(frame) + 2 * int'(antenna)) +: 18];
+      end else begin
+        operand_a = y_wide[18 * (4 * (int'(frame) + 1) + 2 * int'(antenna)) +: 18];
+        operand_b = y_wide[18 * (4 * int'(frame) + 2 * int'(antenna) + 1) +: 18];
+      end
+    end else begin
+      operand_a = issue[0] ? y_flat[18 * (12 + int'(issue[2:1])) +: 18] : y_flat[18 * (8 + int'(issue[2:1])) +: 18];
+      operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
+    end
+    if (!issue_on) begin
+      operand_a = '0;
+      operand_b = '0;
+    end
+  end
+
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+
+  // SUMS
+  // Tone: disc = p0 - p1 + p2 - p3 for each frame. Symbol: pairs p0 + p1 and so on.
+  logic signed [37:0] total;
+  logic signed [37:0] term;
+  logic [37:0]        sums [4];
+
+  assign term = (tone && drain[0]) ? -38'($signed(product)) : 38'($signed(product));
+
+  always_ff @(posedge clk)
+    if (drain_on) begin
+      if (tone ? (drain[1:0] == 2'd0) : !drain[0]) total <= term;
+      else                                         total <= total + term;
+      if (tone ? (drain[1:0] == 2'd3) : drain[0])
+        sums[tone ? drain[3:2] : drain[2:1]] <= total + term;
+    end
+
+  // ROUNDING
+  // Tone: sat18(rnd(disc, sd)), disc itself when sd is 0. Symbol: sat18(rnd(., 6)).
+  function automatic logic [17:0] round_saturate(input logic signed [37:0] value,
+                                                 input logic [3:0] amount);
+    logic signed [37:0] shifted;
+    if (amount == 4'd0) shifted = value;
+    else                shifted = (value + (38'sd1 <<< (amount - 4'd1))) >>> amount;
+    if (shifted > 38'sd131071)       return 18'h1FFFF;
+    else if (shifted < -38'sd131072) return 18'h20000;
+    else                             return shifted[17:0];
+  endfunction
+
+  logic [1:0]       finish;
+  logic [3:0][17:0] rounded;
+
+  assign finish = 2'(cycle - 5'd19);
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd19 && cycle <= 5'd22)
+      rounded[finish] <= round_saturate(sums[finish], tone ? in_round : 4'd6);
+
+  // OUTPUT
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           out_valid <= 1'b0;
+    else if (slot_end) out_valid <= in_valid;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      out_context <= in_context;
+      out_kind    <= in_kind;
+      out_index   <= in_index;
+      out_last    <= in_last;
+      out_down    <= in_down;
+      out_shift   <= in_shift;
+      out_round   <= in_round;
+      out_dq      <= rounded;
+      out_x       <= rounded;
+    end
+
+endmodule

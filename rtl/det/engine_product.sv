@@ -1,0 +1,203 @@
+// Engine stage 3: training tone correlation, or each antenna's one-symbol product.
+module engine_product (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,
+  input  logic              slot_end,
+
+  input  logic              in_valid,
+  input  logic [3:0]        in_context,
+  input  logic [2:0]        in_kind,
+  input  logic [10:0]       in_index,
+  input  logic              in_last,
+  input  logic [3:0]        in_down,
+  input  logic [3:0]        in_shift,
+  input  logic [3:0]        in_round,
+  input  logic [3:0][17:0]  in_dq,
+  input  logic [3:0][17:0]  in_x,
+
+  output logic              out_valid,
+  output logic [3:0]        out_context,
+  output logic [2:0]        out_kind,
+  output logic [10:0]       out_index,
+  output logic              out_last,
+  output logic [3:0]        out_shift,
+  output logic [3:0]        out_round,
+  output logic [1:0][35:0]  out_tone,       // S at the end of the tone pass: [1] Re, [0] Im
+  output logic [3:0][17:0]  out_d,          // Re A, Im A, Re B, Im B
+  output logic [1:0]        out_dropped,    // antenna left out of path 0
+  output logic [1:0][10:0]  out_drop_symbol,
+  output logic [3:0][17:0]  out_x
+);
+
+  localparam logic [2:0] KIND_TONE = 3'd2;
+
+  logic tone;
+  assign tone = in_kind == KIND_TONE;
+
+  // CONTEXT STATE
+  // {S Re, S Im, x[k-1] (I A, Q A, I B, Q B), dropped, drop symbols}
+  localparam int STATE_BITS = 36 + 36 + 72 + 2 + 22;
+
+  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
+  logic [STATE_BITS-1:0] state, state_next;
+  logic                  state_write;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd0) state <= state_mem[in_context];
+
+  always_ff @(posedge clk)
+    if (state_write) state_mem[in_context] <= state_next;
+
+  logic signed [35:0] tone_re, tone_im;
+  logic [71:0]        last_x;
+  logic [1:0]         dropped;
+  logic [1:0][10:0]   drop_symbol;
+
+  assign {tone_re, tone_im, last_x, dropped, drop_symbol} = state;
+
+  // PRODUCTS
+  // Tone, j = 2f + c: dq of frame f times TC (c = 0) or TS at the frame's tone
+  // index 4i + f - 1, which counts only from 0 to 124. Symbol, j = 0..7 per
+  // antenna: xI pI, xQ pQ, xQ pI, xI pQ.
+  logic [71:0]  dq_flat, x_flat;
+  logic [1:0]   issue_frame, drain_frame;
+  logic [7:0]   issue_point, drain_point;
+  logic [17:0]  operand_a, operand_b;
+  logic [35:0]  product;
+  logic [2:0]   issue, drain;
+  logic         issue_on, drain_on;
+
+  assign dq_flat     = in_dq;
+  assign x_flat      = in_x;
+  assign issue_on    = (cycle >= 5'd1) && (cycle <= 5'd8);
+  assign issue       = 3'(cycle - 5'd1);
+  assign drain_on    = (cycle >= 5'd3) && (cycle <= 5'd10);
+  assign drain       = 3'(cycle - 5'd3);
+  assign issue_frame = issue[2:1];
+  assign drain_frame = drain[2:1];
+  assign issue_point = 8'({in_index[5:0], issue_frame}) - 8'd1;
+  assign drain_point = 8'({in_index[5:0], drain_frame}) - 8'd1;
+
+  function automatic logic in_tone(input logic [7:0] point);
+    return point <= 8'd124;                 // 255 stands for -1
+  endfunction
+
+  always_comb begin
+    logic signed [9:0] tone_value;
+    logic [6:0]        point;
+    logic [1:0]        base;
+    point      = in_tone(issue_point) ? issue_point[6:0] : 7'd0;
+    tone_value = issue[0] ? rx_pkg::ts_tone(int'(point)) : rx_pkg::tc_tone(int'(point));
+    base       = {issue[2], 1'b0};
+    operand_a  = '0;
+    operand_b  = '0;
+    if (tone) begin
+      if (in_tone(issue_point)) begin
+        operand_a = dq_flat[18 * issue_frame +: 18];
+        operand_b = 18'(tone_value);
+      end
+    end else begin
+      case (issue[1:0])
+        2'd0: begin operand_a = x_flat[18 * int'(base) +: 18];       operand_b = last_x[18 * int'(base) +: 18]; end
+        2'd1: begin operand_a = x_flat[18 * (int'(base) + 1) +: 18]; operand_b = last_x[18 * (int'(base) + 1) +: 18]; end
+        2'd2: begin operand_a = x_flat[18 * (int'(base) + 1) +: 18]; operand_b = last_x[18 * int'(base) +: 18]; end
+        default: begin operand_a = x_flat[18 * int'(base) +: 18];    operand_b = last_x[18 * (int'(base) + 1) +: 18]; end
+      endcase
+    end
+    if (!issue_on) begin
+      operand_a = '0;
+      operand_b = '0;
+    end
+  end
+
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+
+  // SUMS
+  logic signed [35:0] sum_re, sum_im;
+  logic signed [36:0] pair_sum;
+  logic [36:0]        pairs [4];
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd1) begin
+      sum_re <= (in_index == 11'd0) ? 36'sd0 : tone_re;
+      sum_im <= (in_index == 11'd0) ? 36'sd0 : tone_im;
+    end else if (drain_on && tone && in_tone(drain_point)) begin
+      if (drain[0]) sum_im <= sum_im - $signed(product);
+      else          sum_re <= sum_re + $signed(product);
+    end
+    if (drain_on && !tone) begin
+      if (!drain[0]) pair_sum <= 37'($signed(product));
+      else           pairs[drain[2:1]] <= drain[1] ? pair_sum - 37'($signed(product))
+                                                   : pair_sum + 37'($signed(product));
+    end
+  end
+
+  // ROUNDING BY sd
+  function automatic logic [17:0] round_saturate(input logic signed [36:0] value,
+                                                 input logic [3:0] amount);
+    logic signed [36:0] shifted;
+    if (amount == 4'd0) shifted = value;
+    else                shifted = (value + (37'sd1 <<< (amount - 4'd1))) >>> amount;
+    if (shifted > 37'sd131071)       return 18'h1FFFF;
+    else if (shifted < -37'sd131072) return 18'h20000;
+    else                             return shifted[17:0];
+  endfunction
+
+  logic [3:0][17:0] d;
+  logic [1:0]       finish;
+
+  assign finish = 2'(cycle - 5'd11);
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd11 && cycle <= 5'd14)
+      d[finish] <= round_saturate(pairs[finish], in_round);
+
+  // DROPPED ANTENNAS
+  // A word without a sample takes its antenna out of path 0 from that symbol on.
+  // Each symbol pass starts with both antennas in, and repeats the same steps.
+  logic [1:0]       down_now, dropped_new;
+  logic [1:0][10:0] drop_symbol_new;
+
+  always_comb begin
+    down_now[0] = in_down[0] || in_down[2];
+    down_now[1] = in_down[1] || in_down[3];
+    for (int a = 0; a < 2; a++) begin
+      if (in_index == 11'd0) begin
+        dropped_new[a]     = down_now[a];
+        drop_symbol_new[a] = 11'd0;
+      end else begin
+        dropped_new[a]     = dropped[a] || down_now[a];
+        drop_symbol_new[a] = dropped[a] ? drop_symbol[a] : in_index;
+      end
+    end
+  end
+
+  // STATE UPDATE
+  always_comb begin
+    state_write = in_valid && cycle == 5'd20 && in_kind >= KIND_TONE;
+    if (tone) state_next = {sum_re, sum_im, last_x, dropped, drop_symbol};
+    else      state_next = {tone_re, tone_im, x_flat, dropped_new, drop_symbol_new};
+  end
+
+  // OUTPUT
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           out_valid <= 1'b0;
+    else if (slot_end) out_valid <= in_valid;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      out_context     <= in_context;
+      out_kind        <= in_kind;
+      out_index       <= in_index;
+      out_last        <= in_last;
+      out_shift       <= in_shift;
+      out_round       <= in_round;
+      out_tone        <= {sum_re, sum_im};
+      out_d           <= d;
+      out_dropped     <= dropped_new;
+      out_drop_symbol <= drop_symbol_new;
+      out_x           <= in_x;
+    end
+
+endmodule

@@ -1,0 +1,303 @@
+// Report of an ended context: message packets of its frames, or the count of a cut or flagless job.
+module engine_report (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,
+
+  input  logic [15:0]       pending,        // contexts waiting for their report
+  input  logic [15:0]       cut,
+  output logic              take,           // clears pending of take_context
+  output logic [3:0]        take_context,
+  output logic              release_valid,  // context free again
+  output logic [3:0]        release_context,
+  output logic              active,         // a context is held for its report
+
+  output logic [3:0]        job_context,
+  input  logic [23:0]       job_start,      // J
+  input  logic [3:0]        job_entry,
+  input  logic [6:0]        job_tau,
+
+  output logic [3:0]        record_context,
+  input  logic [290:0]      record,         // valid in cycles 13 to 15
+  output logic [10:0]       bits_address,
+  input  logic [31:0]       bits_data,
+
+  input  logic [8:0]        map_bins [16],
+  input  logic [64:0]       pulse_new,
+  input  logic [64:0]       pulse_old,
+  input  logic              pulse_old_valid,
+
+  output logic              pkt_req,
+  output logic [15:0]       pkt_words,
+  input  logic              pkt_gnt,
+  output logic              pkt_valid,
+  output logic [31:0]       pkt_data,
+  output logic              pkt_last,
+
+  output logic              count_good,
+  output logic              count_failed,
+  output logic              count_no_flag,
+  output logic              count_cut
+);
+
+  localparam logic [1:0] NO_FLAG = 2'd0;
+  localparam logic [1:0] GOOD    = 2'd1;
+
+  // The arrival x = 24 n0 + tau + 125 (kf - 1) - C_A is split into frames and
+  // 1/24 as (n0 + 5 (kf - 1) - BIAS) + (tau + 5 (kf - 1) - C_A + 24 BIAS) with a
+  // bias that keeps the second part positive for every kf from 8.
+  localparam int BIAS = (rx_pkg::C_A > 35) ? (rx_pkg::C_A - 35 + 23) / 24 : 0;
+
+  typedef enum logic [3:0] {
+    IDLE, LOAD, DECIDE, NEXT, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
+  } state_t;
+
+  state_t state;
+
+  // PATH RECORDS
+  logic [290:0] held;
+  logic [3:0]   context_id;
+  logic [23:0]  start;
+  logic [3:0]   entry;
+  logic [6:0]   tau;
+
+  logic [1:0]  result [3];
+  logic [10:0] count [3];
+  logic [5:0]  kf [3];
+  logic [1:0]  used [3];
+  logic [15:0] tail [3];                    // last 16 bits of the frame
+
+  always_comb
+    for (int p = 0; p < 3; p++) begin
+      result[p] = held[97*p + 2 +: 2];
+      count[p]  = held[97*p + 30 +: 11];
+      kf[p]     = held[97*p + 57 +: 6];
+      used[p]   = held[97*p + 63 +: 2];
+      tail[p]   = held[97*p + 11 +: 16];
+    end
+
+
+  assign job_context    = context_id;
+  assign active         = state != IDLE;
+  assign record_context = context_id;
+
+  // FRAMES TO REPORT
+  // Every good frame in path order unless an earlier reported one has the same
+  // n and last 16 bits; with none, the failed frame of path 0, or else of the
+  // first of paths 1 and 2 that found a start flag.
+  logic [2:0] good, flagged, chosen;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      good[p]    = result[p] == GOOD;
+      flagged[p] = result[p] != NO_FLAG;
+    end
+    chosen[0] = good[0];
+    chosen[1] = good[1] && !(chosen[0] && count[1] == count[0] && tail[1] == tail[0]);
+    chosen[2] = good[2] && !(chosen[0] && count[2] == count[0] && tail[2] == tail[0])
+                        && !(chosen[1] && count[2] == count[1] && tail[2] == tail[1]);
+    if (good == 3'b000) begin
+      if (flagged[0])      chosen = 3'b001;
+      else if (flagged[1]) chosen = 3'b010;
+      else if (flagged[2]) chosen = 3'b100;
+    end
+  end
+
+  logic [2:0] remaining;
+  logic [1:0] path;
+
+  // ARRIVAL
+  logic [23:0] frames;
+  logic [10:0] rest;
+  logic [31:0] pulse, pair;
+  logic [7:0]  fraction;
+  logic        hold;
+  logic        stamp_valid;
+
+  logic        stamp_out_valid;
+  logic [31:0] stamp_pulse, stamp_pair;
+  logic [7:0]  stamp_fraction;
+  logic        stamp_hold;
+
+  det_stamp arrival_stamp (
+    .clk             (clk),
+    .in_valid        (stamp_valid),
+    .in_frame        (frames),
+    .in_r            (rest[4:0]),
+    .pulse_new       (pulse_new),
+    .pulse_old       (pulse_old),
+    .pulse_old_valid (pulse_old_valid),
+    .out_valid       (stamp_out_valid),
+    .out_pulse       (stamp_pulse),
+    .out_pair        (stamp_pair),
+    .out_fraction    (stamp_fraction),
+    .out_hold        (stamp_hold)
+  );
+
+  // PACKET
+  logic [10:0] n;
+  logic [5:0]  bit_words;
+  logic [15:0] words;
+  logic [15:0] word;
+  logic        fetch;
+  logic [7:0]  status;
+  logic [31:0] mask;
+  logic [10:0] bits_left;
+
+  assign n         = count[path];
+  assign bit_words = 6'((n + 11'd31) >> 5);
+  assign words     = 16'd7 + 16'(bit_words);
+  assign status    = {2'b00, path, used[path][1] && path != 2'd1, used[path][0] && path != 2'd2,
+                      hold, good[path]};
+  assign bits_left = n - {word[5:0] - 6'd8, 5'd0};
+  assign mask      = (bits_left >= 11'd32) ? 32'hFFFF_FFFF : ~(32'hFFFF_FFFF >> bits_left[4:0]);
+
+  always_comb begin
+    case (word)
+      16'd0: pkt_data = {8'd1, 8'd0, words};
+      16'd1, 16'd4: pkt_data = pulse;
+      16'd2, 16'd5: pkt_data = pair;
+      16'd3: pkt_data = {status, 4'd0, entry, 7'd0, map_bins[entry]};
+      16'd6: pkt_data = {fraction, 8'd0, 5'd0, n};
+      16'd7: pkt_data = 32'd0;
+      default: pkt_data = bits_data & mask;
+    endcase
+  end
+
+  assign bits_address = {context_id, 7'(33 * path) + 7'(word - 16'd8)};
+  assign pkt_valid    = (state == SEND) && !fetch;
+  assign pkt_last     = pkt_valid && word == words;
+  assign pkt_words    = words;
+
+  function automatic logic [1:0] first_of(input logic [1:0] set);
+    return set[0] ? 2'd0 : (set[1] ? 2'd1 : 2'd2);
+  endfunction
+
+  // SEQUENCE
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state         <= IDLE;
+      take          <= 1'b0;
+      release_valid <= 1'b0;
+      pkt_req       <= 1'b0;
+      stamp_valid   <= 1'b0;
+      count_good    <= 1'b0;
+      count_failed  <= 1'b0;
+      count_no_flag <= 1'b0;
+      count_cut     <= 1'b0;
+      context_id    <= '0;
+      word          <= '0;
+      fetch         <= 1'b0;
+    end else begin
+      take          <= 1'b0;
+      release_valid <= 1'b0;
+      stamp_valid   <= 1'b0;
+      count_good    <= 1'b0;
+      count_failed  <= 1'b0;
+      count_no_flag <= 1'b0;
+      count_cut     <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (pending != 16'd0) begin
+            logic [3:0] pick;
+            pick = 4'd0;
+            for (int c = 15; c >= 0; c--)
+              if (pending[c]) pick = 4'(c);
+            context_id   <= pick;
+            take         <= 1'b1;
+            take_context <= pick;
+            if (cut[pick]) begin
+              count_cut       <= 1'b1;
+              release_valid   <= 1'b1;
+              release_context <= pick;
+              state           <= FINISH;
+            end else begin
+              state <= LOAD;
+            end
+          end
+
+        LOAD:
+          if (cycle == 5'd13) begin
+            held  <= record;
+            start <= job_start;
+            entry <= job_entry;
+            tau   <= job_tau;
+            state <= DECIDE;
+          end
+
+        DECIDE:
+          if (chosen == 3'b000) begin
+            count_no_flag   <= 1'b1;
+            release_valid   <= 1'b1;
+            release_context <= context_id;
+            state           <= FINISH;
+          end else begin
+            remaining <= chosen;
+            state     <= NEXT;
+          end
+
+        NEXT:
+          if (remaining == 3'b000) begin
+            release_valid   <= 1'b1;
+            release_context <= context_id;
+            state           <= FINISH;
+          end else begin
+            logic [10:0] steps;
+            steps   = 11'd5 * (11'(kf[first_of(remaining[1:0])]) - 11'd1);
+            path   <= first_of(remaining[1:0]);
+            frames <= start + 24'd42 + 24'(steps) - 24'(BIAS);
+            rest   <= 11'(tau) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
+            state  <= DIVIDE;
+          end
+
+        DIVIDE:
+          if (rest >= 11'd24) begin
+            rest   <= rest - 11'd24;
+            frames <= frames + 24'd1;
+          end else begin
+            stamp_valid <= 1'b1;
+            state       <= STAMP;
+          end
+
+        STAMP:
+          if (stamp_out_valid) begin
+            pulse    <= stamp_pulse;
+            pair     <= stamp_pair;
+            fraction <= stamp_fraction;
+            hold     <= stamp_hold;
+            pkt_req  <= 1'b1;
+            state    <= REQUEST;
+          end
+
+        REQUEST:
+          if (pkt_gnt) begin
+            pkt_req <= 1'b0;
+            word    <= 16'd0;
+            fetch   <= 1'b0;
+            state   <= SEND;
+          end
+
+        SEND:
+          // Bit words take a cycle to read, so each is preceded by a gap.
+          if (fetch) begin
+            fetch <= 1'b0;
+          end else if (word == words) begin
+            state <= SENT;
+          end else begin
+            word  <= word + 16'd1;
+            fetch <= word + 16'd1 >= 16'd8;
+          end
+
+        SENT: begin
+          count_good   <= good[path];
+          count_failed <= !good[path];
+          remaining    <= remaining & ~(3'b001 << path);
+          state        <= NEXT;
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+
+endmodule

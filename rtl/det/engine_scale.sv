@@ -1,0 +1,286 @@
+// Engine stage 1: ring words scaled by the floor gain, and the peak scan of acquisition.
+module engine_scale #(
+  parameter GAIN_FILE = "rtl/gen/engine_gain.hex"
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic [4:0]        cycle,          // cycle within the slot
+  input  logic              slot_end,
+
+  input  logic              in_valid,
+  input  logic [3:0]        in_context,
+  input  logic [2:0]        in_kind,
+  input  logic [10:0]       in_index,
+  input  logic              in_last,
+  input  logic [4:0]        in_phase,       // symbol position in 1/24 frame
+  input  logic [7:0][35:0]  in_words,       // frame f of the step: A in 2f, B in 2f + 1
+  input  logic              in_mark,        // a word of the step carried shift code 14
+
+  output logic              out_valid,
+  output logic [3:0]        out_context,
+  output logic [2:0]        out_kind,
+  output logic [10:0]       out_index,
+  output logic              out_last,
+  output logic [4:0]        out_phase,
+  output logic [15:0][17:0] out_y,          // I then Q of each word
+  output logic [3:0]        out_down,       // words 4 to 7 carried no sample
+  output logic [3:0]        out_shift,      // K
+  output logic [3:0]        out_round,      // sd
+
+  output logic              cut_set,
+  output logic              cut_clear,
+  output logic [3:0]        cut_context
+);
+
+  localparam logic [2:0] KIND_INIT = 3'd0;
+  localparam logic [2:0] KIND_SCAN = 3'd1;
+  localparam logic [2:0] KIND_TONE = 3'd2;
+  localparam logic [10:0] LAST_FRAME_STEP = 11'd31;
+
+  logic scan, four_frames;
+
+  assign scan        = in_kind == KIND_SCAN;
+  assign four_frames = in_kind == KIND_SCAN || in_kind == KIND_TONE;
+
+  // CONTEXT STATE
+  // {gain A, half exponent A, gain B, half exponent B, peak, K, sd}
+  localparam int STATE_BITS = 13 + 7 + 13 + 7 + 28 + 4 + 4;
+
+  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
+  logic [STATE_BITS-1:0] state;
+  logic                  state_write;
+  logic [STATE_BITS-1:0] state_next;
+
+  always_ff @(posedge clk)
+    if (state_write) state_mem[in_context] <= state_next;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd0) state <= state_mem[in_context];
+
+  logic [12:0]        gain_a, gain_b;
+  logic signed [6:0]  half_a, half_b;
+  logic [27:0]        peak;
+  logic [3:0]         shift_k, round_sd;
+
+  assign {gain_a, half_a, gain_b, half_b, peak, shift_k, round_sd} = state;
+
+  // WORD FIELDS
+  logic [287:0] words_flat;
+  logic [3:0]   code [8];
+
+  assign words_flat = in_words;
+
+  always_comb
+    for (int w = 0; w < 8; w++) code[w] = words_flat[36*w + 32 +: 4];
+
+  // FLOOR GAIN AT INIT
+  // v is the f16 floor code (mantissa at its exponent, 1 for 0). With
+  // L = msb(v) and e = 2 floor((L - 7) / 2), m = v >> e is the mantissa moved by
+  // d = exponent - e, which stays within -2..8, so no wide shifter is needed.
+  function automatic logic [3:0] msb10(input logic [9:0] value);
+    logic [3:0] top;
+    top = 4'd0;
+    for (int b = 0; b < 10; b++)
+      if (value[b]) top = 4'(b);
+    return top;
+  endfunction
+
+  logic [15:0]       init_code;
+  logic [9:0]        init_mantissa;
+  logic [5:0]        init_exponent;
+  logic signed [7:0] init_l;
+  logic signed [6:0] init_half;
+  logic signed [7:0] init_move;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [17:0]       init_wide;          // m in the low nine bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]        init_m;
+
+  assign init_code = (cycle < 5'd4) ? words_flat[15:0] : words_flat[36 +: 16];
+
+  always_comb begin
+    if (init_code[9:0] == 10'd0) begin
+      init_mantissa = 10'd1;
+      init_exponent = 6'd0;
+    end else begin
+      init_mantissa = init_code[9:0];
+      init_exponent = init_code[15:10];
+    end
+    init_l    = 8'(msb10(init_mantissa)) + 8'(init_exponent);
+    init_half = 7'((init_l - 8'sd7) >>> 1);
+    init_move = 8'(init_exponent) - 8'(2 * init_half);
+    init_wide = (init_move >= 0) ? (18'(init_mantissa) << init_move[3:0])
+                                 : (18'(init_mantissa) >> (-init_move));
+    init_m    = init_wide[8:0];
+  end
+
+  // The table's lines carry 16 bits, of which G uses 13.
+  (* ram_style = "block" *) logic [15:0] gain_rom [0:383];
+  initial $readmemh(GAIN_FILE, gain_rom);
+
+  logic [8:0]  rom_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] rom_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [6:0] half_hold;
+  logic [12:0]       gain_a_new;
+  logic signed [6:0] half_a_new;
+
+  assign rom_address = init_m - 9'd128;
+
+  always_ff @(posedge clk)
+    rom_data <= gain_rom[rom_address];
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd1) half_hold <= init_half;
+    if (cycle == 5'd2) begin
+      gain_a_new <= rom_data[12:0];
+      half_a_new <= half_hold;
+    end
+    if (cycle == 5'd5) half_hold <= init_half;
+  end
+
+  // PRODUCTS
+  // Product j is I (j even) or Q of word j / 2, words 0 to 7 in the first two
+  // passes and words 4 to 7 for a symbol. Its operands enter in cycle j + 1 and
+  // it is read in cycle j + 3.
+  logic [17:0] operand_a, operand_b;
+  logic [35:0] product;
+  logic [3:0]  issue, drain;
+  logic        issue_on, drain_on;
+  logic [4:0]  products;
+
+  assign products = four_frames ? 5'd16 : 5'd8;
+  assign issue_on = (cycle >= 5'd1) && (cycle <= products);
+  assign issue    = 4'(cycle - 5'd1) + (four_frames ? 4'd0 : 4'd8);
+  assign drain_on = (cycle >= 5'd3) && (cycle <= products + 5'd2);
+  assign drain    = 4'(cycle - 5'd3) + (four_frames ? 4'd0 : 4'd8);
+
+  always_comb begin
+    logic [15:0] mantissa;
+    mantissa  = words_flat[36*issue[3:1] + (issue[0] ? 0 : 16) +: 16];
+    operand_a = {{2{mantissa[15]}}, mantissa};
+    operand_b = {5'd0, issue[1] ? gain_b : gain_a};
+    if (!issue_on) begin
+      operand_a = '0;
+      operand_b = '0;
+    end
+  end
+
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+
+  // ROUNDING
+  // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
+  // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
+  logic signed [8:0] shift_full;
+  logic [4:0]        shift_amount;
+  logic [3:0]        drain_code;
+
+  assign drain_code = code[drain[3:1]];
+
+  always_comb begin
+    shift_full = 9'sd12 + 9'(drain[1] ? half_b : half_a) - 9'({5'd0, drain_code});
+    if (!scan) shift_full = shift_full + 9'({5'd0, shift_k});
+    if (shift_full > 9'sd30)     shift_amount = 5'd30;
+    else if (shift_full < 9'sd1) shift_amount = 5'd1;
+    else                         shift_amount = shift_full[4:0];
+  end
+
+  logic signed [35:0] sum_hold;
+  logic [4:0]         amount_hold;
+  logic [3:0]         slot_hold;
+  logic               hold_on, hold_sample, hold_peak;
+
+  // Words without a sample (codes 7 to 15) count as zero.
+  always_ff @(posedge clk) begin
+    hold_on     <= drain_on;
+    slot_hold   <= drain;
+    amount_hold <= shift_amount;
+    hold_sample <= drain_code <= 4'd6;
+    hold_peak   <= !(in_index == LAST_FRAME_STEP && drain[3]);
+    if (scan) sum_hold <= product[35] ? -$signed(product) : $signed(product);
+    else      sum_hold <= $signed(product) + (36'sd1 <<< (shift_amount - 5'd1));
+  end
+
+  logic signed [35:0] shifted;
+  logic [17:0]        saturated;
+
+  always_comb begin
+    shifted = sum_hold >>> amount_hold;
+    if (!hold_sample)                saturated = 18'd0;
+    else if (shifted > 36'sd131071)  saturated = 18'h1FFFF;
+    else if (shifted < -36'sd131072) saturated = 18'h20000;
+    else                             saturated = shifted[17:0];
+  end
+
+  // The scan covers n0 - 1 to n0 + 124, the first half of its last step.
+  logic [15:0][17:0] y;
+  logic [27:0]       scan_peak;
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) scan_peak <= '0;
+    if (hold_on) begin
+      y[slot_hold] <= saturated;
+      if (hold_sample && hold_peak && shifted[27:0] > scan_peak) scan_peak <= shifted[27:0];
+    end
+  end
+
+  // K AND sd AT THE END OF THE SCAN
+  function automatic logic [4:0] msb28(input logic [27:0] value);
+    logic [4:0] top;
+    top = 5'd0;
+    for (int b = 0; b < 28; b++)
+      if (value[b]) top = 5'(b);
+    return top;
+  endfunction
+
+  logic [27:0] peak_new;
+  logic [3:0]  k_new;
+  logic [4:0]  peak_top;
+  logic [3:0]  sd_new;
+
+  always_comb begin
+    peak_new = (in_index == 11'd0 || scan_peak > peak) ? scan_peak : peak;
+    peak_top = msb28(peak_new);
+    k_new    = (peak_top >= 5'd15) ? 4'(peak_top - 5'd14) : 4'd0;
+    peak_top = peak_top - 5'(k_new);
+    sd_new   = (peak_top >= 5'd8) ? 4'({peak_top, 1'b0} - 6'd14) : 4'd0;
+  end
+
+  // STATE UPDATE
+  always_comb begin
+    state_write = 1'b0;
+    state_next  = state;
+    if (in_valid && in_kind == KIND_INIT && cycle == 5'd7) begin
+      state_write = 1'b1;
+      state_next  = {gain_a_new, half_a_new, rom_data[12:0], half_hold, 28'd0, 4'd0, 4'd0};
+    end else if (in_valid && scan && !in_mark && cycle == 5'd20) begin
+      state_write = 1'b1;
+      state_next  = {gain_a, half_a, gain_b, half_b, peak_new,
+                     in_last ? k_new : shift_k, in_last ? sd_new : round_sd};
+    end
+  end
+
+  // OUTPUT
+  assign cut_set     = slot_end && in_valid && in_kind != KIND_INIT && in_mark;
+  assign cut_clear   = slot_end && in_valid && in_kind == KIND_INIT;
+  assign cut_context = in_context;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)           out_valid <= 1'b0;
+    else if (slot_end) out_valid <= in_valid && !(in_kind != KIND_INIT && in_mark);
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      out_context <= in_context;
+      out_kind    <= in_kind;
+      out_index   <= in_index;
+      out_last    <= in_last;
+      out_phase   <= in_phase;
+      out_y       <= y;
+      out_shift   <= shift_k;
+      out_round   <= round_sd;
+      for (int w = 0; w < 4; w++) out_down[w] <= code[4 + w] > 4'd6 && code[4 + w] != 4'd14;
+    end
+
+endmodule

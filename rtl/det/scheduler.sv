@@ -1,0 +1,137 @@
+// Pending list of the job FIFO: AIS jobs to engine contexts, IQ records to the IQ exporter.
+module scheduler (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        job_valid,
+  input  logic [63:0] job_data,
+  output logic        job_ready,
+
+  output logic        iq_valid,
+  output logic [63:0] iq_data,
+  input  logic        iq_ready,
+
+  input  logic [23:0] ring_frame,
+  input  logic        ring_ok,
+
+  input  logic [4:0]  busy0,            // busy contexts of each engine, 0 to 16
+  input  logic [4:0]  busy1,
+  output logic        assign_valid,     // one cycle, to engine assign_engine
+  output logic        assign_engine,
+  output logic [63:0] assign_job,
+  output logic [23:0] assign_start,
+
+  output logic [31:0] dropped_jobs,
+  output logic [31:0] jobs
+);
+
+  localparam int DEPTH = 32;
+  localparam logic [1:0] KIND_AIS = 2'd1;
+
+  // READ SIDE OF THE JOB FIFO
+  // Every record counts against the one list of 32, so a full list of AIS
+  // jobs can hold back IQ records but an IQ record never waits for a context.
+  logic [5:0] held;
+  logic       take;
+  logic       take_ais;
+
+  assign job_ready = held < 6'(DEPTH);
+  assign take      = job_valid && job_ready;
+  assign take_ais  = job_data[55:54] == KIND_AIS;
+
+  // The start is the frame at or before ring_frame - 1 with the job's low 16 bits.
+  logic [23:0] newest;
+  logic [15:0] behind;
+  logic [23:0] start_of_job;
+
+  assign newest       = ring_frame - 24'd1;
+  assign behind       = newest[15:0] - job_data[51:36];
+  assign start_of_job = newest - {8'd0, behind};
+
+  // AIS LIST
+  (* ram_style = "distributed" *) logic [87:0] ais_mem [DEPTH];
+  logic [4:0] ais_write, ais_read;
+  logic [5:0] ais_count;
+
+  always_ff @(posedge clk)
+    if (take && take_ais) ais_mem[ais_write] <= {start_of_job, job_data};
+
+  // IQ LIST
+  (* ram_style = "distributed" *) logic [63:0] iq_mem [DEPTH];
+  logic [4:0] iq_write, iq_read;
+  logic [5:0] iq_count;
+
+  always_ff @(posedge clk)
+    if (take && !take_ais) iq_mem[iq_write] <= job_data;
+
+  assign iq_valid = iq_count != 6'd0;
+  assign iq_data  = iq_mem[iq_read];
+
+  // HEAD OF THE AIS LIST
+  logic [87:0] head;
+  logic [23:0] head_start;
+  logic [23:0] head_age;
+  logic        head_readable;
+
+  assign head          = ais_mem[ais_read];
+  assign head_start    = head[87:64];
+  assign head_age      = newest - head_start;
+  assign head_readable = ring_ok && (head_age < 24'd1008);
+
+  // ENGINE CHOICE
+  // Fewer busy contexts wins, engine 0 on a tie. The busy counts take a cycle
+  // to show an assignment, so a second one waits out a short hold.
+  logic       pick_one;
+  logic       room;
+  logic [1:0] hold_off;
+  logic       head_drop, head_assign;
+
+  assign pick_one    = busy1 < busy0;
+  assign room        = pick_one ? (busy1 < 5'd16) : (busy0 < 5'd16);
+  assign head_drop   = (ais_count != 6'd0) && !head_readable;
+  assign head_assign = (ais_count != 6'd0) && head_readable && room && (hold_off == 2'd0);
+
+  logic pop_ais, pop_iq;
+
+  assign pop_ais = head_drop || head_assign;
+  assign pop_iq  = iq_valid && iq_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ais_write     <= '0;
+      ais_read      <= '0;
+      ais_count     <= '0;
+      iq_write      <= '0;
+      iq_read       <= '0;
+      iq_count      <= '0;
+      held          <= '0;
+      hold_off      <= '0;
+      assign_valid  <= 1'b0;
+      assign_engine <= 1'b0;
+      assign_job    <= '0;
+      assign_start  <= '0;
+      dropped_jobs  <= '0;
+      jobs          <= '0;
+    end else begin
+      if (take && take_ais) ais_write <= ais_write + 5'd1;
+      if (take && !take_ais) iq_write <= iq_write + 5'd1;
+      if (pop_ais) ais_read <= ais_read + 5'd1;
+      if (pop_iq) iq_read <= iq_read + 5'd1;
+
+      ais_count <= ais_count + 6'(take && take_ais) - 6'(pop_ais);
+      iq_count  <= iq_count + 6'(take && !take_ais) - 6'(pop_iq);
+      held      <= held + 6'(take) - 6'(pop_ais) - 6'(pop_iq);
+
+      assign_valid <= head_assign;
+      if (head_assign) begin
+        assign_engine <= pick_one;
+        assign_job    <= head[63:0];
+        assign_start  <= head_start;
+        jobs          <= jobs + 32'd1;
+      end
+      hold_off <= head_assign ? 2'd3 : (hold_off == 2'd0 ? 2'd0 : hold_off - 2'd1);
+
+      if (head_drop) dropped_jobs <= dropped_jobs + 32'd1;
+    end
+
+endmodule
