@@ -1,5 +1,7 @@
 // Detector domain: scheduler and engines, IQ exporter, export queue and detector registers.
-module det_top (
+module det_top #(
+  parameter GAIN_FILE = "rtl/gen/engine_gain.hex"
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -90,69 +92,60 @@ module det_top (
   logic [15:0] dec_pkt_words;
   logic [31:0] dec_pkt_data;
 
-`ifdef DET_DECODE
-  det_decode decode (
-    .clk             (clk),
-    .rst             (rst),
-    .job_valid       (job_valid),
-    .job_data        (job_data),
-    .job_ready       (job_ready),
-    .iq_valid        (iq_valid),
-    .iq_data         (iq_data),
-    .iq_ready        (iq_ready),
-    .ring_frame      (ring_frame),
-    .ring_ok         (ring_ok),
-    .rd_req          (dec_rd_req),
-    .rd_addr         (dec_rd_addr),
-    .rd_gnt          (dec_rd_gnt),
-    .rd_data_a       (dec_rd_data_a),
-    .rd_data_b       (dec_rd_data_b),
-    .pulse_new       (pulse_new),
-    .pulse_old       (pulse_old),
-    .pulse_old_valid (pulse_old_valid),
-    .map_bins        (map_bins),
-    .pkt_req         (dec_pkt_req),
-    .pkt_words       (dec_pkt_words),
-    .pkt_gnt         (dec_pkt_gnt),
-    .pkt_valid       (dec_pkt_valid),
-    .pkt_data        (dec_pkt_data),
-    .pkt_last        (dec_pkt_last),
-    .dropped_jobs    (dec_dropped),
-    .jobs            (dec_jobs),
-    .frames_good     (dec_good),
-    .frames_failed   (dec_failed),
-    .cut_jobs        (dec_cut),
-    .no_flag         (dec_no_flag),
-    .busy0           (busy0),
-    .busy1           (busy1)
+  det_decode #(.GAIN_FILE(GAIN_FILE)) decode (
+    .clk                (clk),
+    .rst                (rst),
+    .job_valid          (job_valid),
+    .job_data           (job_data),
+    .job_ready          (job_ready),
+    .iq_valid           (iq_valid),
+    .iq_data            (iq_data),
+    .iq_ready           (iq_ready),
+    .ring_frame         (ring_frame),
+    .ring_ok            (ring_ok),
+    .rd_req             (dec_rd_req),
+    .rd_addr            (dec_rd_addr),
+    .rd_gnt             (dec_rd_gnt),
+    .rd_data_a          (dec_rd_data_a),
+    .rd_data_b          (dec_rd_data_b),
+    .pulse_new          (pulse_new),
+    .pulse_old          (pulse_old),
+    .pulse_old_valid    (pulse_old_valid),
+    .map_bins           (map_bins),
+    .pkt_req            (dec_pkt_req),
+    .pkt_words          (dec_pkt_words),
+    .pkt_gnt            (dec_pkt_gnt),
+    .pkt_valid          (dec_pkt_valid),
+    .pkt_data           (dec_pkt_data),
+    .pkt_last           (dec_pkt_last),
+    .dropped_jobs       (dec_dropped),
+    .jobs               (dec_jobs),
+    .frames_good        (dec_good),
+    .frames_failed      (dec_failed),
+    .cut_jobs           (dec_cut),
+    .no_flag            (dec_no_flag),
+    .busy0              (busy0),
+    .busy1              (busy1),
+    .trace_symbol_valid (),
+    .trace_context      (),
+    .trace_start        (),
+    .trace_symbol       (),
+    .trace_x            (),
+    .trace_d            (),
+    .trace_z            (),
+    .trace_metric       (),
+    .trace_decision     (),
+    .trace_acq_valid    (),
+    .trace_acq_context  (),
+    .trace_acq_start    (),
+    .trace_k            (),
+    .trace_sd           (),
+    .trace_angle        (),
+    .trace_tau          (),
+    .trace_w            (),
+    .trace_sz           (),
+    .trace_s            ()
   );
-`else
-  // Without the decoder the job FIFO is held and nothing is decoded.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic no_decoder;
-  assign no_decoder = &{1'b0, job_valid, job_data, iq_ready, dec_rd_gnt, dec_rd_data_a,
-                        dec_rd_data_b, dec_pkt_gnt};
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign job_ready     = 1'b0;
-  assign iq_valid      = 1'b0;
-  assign iq_data       = '0;
-  assign dec_rd_req    = 1'b0;
-  assign dec_rd_addr   = '0;
-  assign dec_pkt_req   = 1'b0;
-  assign dec_pkt_words = '0;
-  assign dec_pkt_valid = 1'b0;
-  assign dec_pkt_data  = '0;
-  assign dec_pkt_last  = 1'b0;
-  assign dec_dropped   = '0;
-  assign dec_jobs      = '0;
-  assign dec_good      = '0;
-  assign dec_failed    = '0;
-  assign dec_cut       = '0;
-  assign dec_no_flag   = '0;
-  assign busy0         = '0;
-  assign busy1         = '0;
-`endif
 
   // RING READ PORTS
   logic        iq_rd_req, iq_rd_gnt;
