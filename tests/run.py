@@ -103,8 +103,8 @@ BUILDS = {
     "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
                    cpp=["tests/unit/test_rings.cpp"], model=True),
     "burst": Build("cc", "rx_burst_dut",
-                   ["rtl/rings/rings.sv", "rtl/rings/burst_detect.sv", "rtl/gen/ais_template.hex",
-                    "tests/unit/rx_burst_dut.sv"],
+                   ["rtl/rings/rings.sv", "rtl/rings/burst_detect.sv", "rtl/rings/det_copies.sv",
+                    "rtl/gen/ais_template.hex", "tests/unit/rx_burst_dut.sv"],
                    cpp=["tests/unit/test_burst.cpp"], model=True),
 }
 

@@ -1,4 +1,4 @@
-// Ring writer and burst detector joined as in the dsp domain, with the dsp copies held in test registers.
+// Ring writer, burst detector and dsp copies of the detector settings, joined as in the dsp domain.
 module rx_burst_dut (
   input  logic               dsp_clk,
   input  logic               dsp_rst,
@@ -16,11 +16,17 @@ module rx_burst_dut (
   input  logic [23:0]        b_frame,
   input  logic               b_first, b_up,
 
-  input  logic               map_write,
-  input  logic [3:0]         map_entry,
-  input  logic [13:0]        map_value,
-  input  logic [15:0]        energy_threshold,
-  input  logic [15:0]        correlation_threshold,
+  input  logic               det_in_reset,
+  input  logic               bus_req,
+  input  logic [15:0]        bus_addr,
+  input  logic               bus_write,
+  input  logic [31:0]        bus_wdata,
+  input  logic               bus_ack,
+  input  logic               bus_err,
+  input  logic [3:0]         copy_entry,
+  output logic [13:0]        copy_map,
+  output logic [15:0]        copy_energy,
+  output logic [15:0]        copy_correlation,
   input  logic [31:0]        slot_start,
 
   output logic               word_valid,
@@ -33,11 +39,16 @@ module rx_burst_dut (
 );
 
   logic [13:0] map [16];
+  logic [15:0] energy_threshold, correlation_threshold;
 
-  always_ff @(posedge dsp_clk)
-    if (map_write) map[map_entry] <= map_value;
+  det_copies u_copies (
+    .clk(dsp_clk), .det_in_reset, .bus_req, .bus_addr, .bus_write, .bus_wdata, .bus_ack, .bus_err,
+    .map, .energy_threshold, .correlation_threshold
+  );
 
-  initial for (int e = 0; e < 16; e++) map[e] = '0;
+  assign copy_map         = map[copy_entry];
+  assign copy_energy      = energy_threshold;
+  assign copy_correlation = correlation_threshold;
 
   logic        word_antenna;
   logic [3:0]  word_entry;

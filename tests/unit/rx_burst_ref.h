@@ -17,8 +17,11 @@
 // * after a dsp reset each antenna counts as coming back, so it opens no job
 //   before the end of its first whole slot, and the slot in which the first
 //   word arrives is not whole;
-// * an event joins a job opened in frames f - JOIN .. f, and the job is
-//   written in frame open + 6 after the events of that frame;
+// * a job is written in frame open + 6 before the events of that frame, and
+//   an event joins it only until then;
+// * an end record carries zero floors, as the bit-exact model writes it, and
+//   a fall seen before its job is written gives its end record right after
+//   that job;
 // * a type 1 group opens no job from events in frames open + 1 .. open + 300;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
@@ -55,7 +58,6 @@ inline uint64_t job_word(int entry, int kind, int antennas, uint32_t frame16, in
 
 class BurstRef {
 public:
-    static constexpr int JOIN = 6;
     static constexpr int WRITE_DELAY = 6;
     static constexpr int HOLD_OFF = 300;
     static constexpr int PEAK_QUIET = 32;
@@ -225,33 +227,42 @@ public:
             if (head[e] != e) continue;
             Group& g = group_[e];
             const int type = map[e].type;
+            if (g.pending && f >= g.open_frame + WRITE_DELAY) {
+                g.pending = false;
+                emit(job_word(e, type == 1 ? 1 : 2, g.antennas, uint32_t(g.start + tag_offset), size[e], g.peak,
+                              f16(stream_[e][0].h), f16(stream_[e][1].h)),
+                     f, full, out);
+                if (type == 2) {
+                    g.iq_open = true;
+                    if (g.end_waiting) {
+                        g.end_waiting = false;
+                        g.iq_open = false;
+                        emit(job_word(e, 3, 0, uint32_t(g.end_frame + tag_offset), size[e], false, 0, 0), f, full, out);
+                    }
+                }
+            }
             for (const Event& ev : events[e]) {
-                if (g.opened && f - g.open_frame <= uint64_t(JOIN) && !g.written_this) {
+                if (g.pending) {
                     g.antennas |= 1 << ev.antenna;
                     continue;
                 }
                 if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF)) continue;
-                if (type == 2 && g.any_before) continue;
+                if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.pending = true;
-                g.written_this = false;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
                 g.start = ev.start;
                 g.peak = ev.peak;
-                if (type == 2) g.iq_open = true;
             }
-            if (g.pending && f == g.open_frame + WRITE_DELAY) {
-                g.pending = false;
-                g.written_this = true;
-                emit(job_word(e, type == 1 ? 1 : 2, g.antennas, uint32_t(g.start + tag_offset), size[e], g.peak,
-                              f16(stream_[e][0].h), f16(stream_[e][1].h)),
-                     f, full, out);
-            }
-            if (type == 2 && g.fall && g.iq_open) {
-                g.iq_open = false;
-                emit(job_word(e, 3, 0, uint32_t(f + tag_offset), size[e], false, f16(stream_[e][0].h), f16(stream_[e][1].h)), f,
-                     full, out);
+            if (type == 2 && g.fall) {
+                if (g.iq_open) {
+                    g.iq_open = false;
+                    emit(job_word(e, 3, 0, uint32_t(f + tag_offset), size[e], false, 0, 0), f, full, out);
+                } else if (g.pending) {
+                    g.end_waiting = true;
+                    g.end_frame = f;
+                }
             }
         }
     }
@@ -285,8 +296,8 @@ private:
     struct Group {
         bool high[2] = {false, false};
         bool any = false, any_before = false, fall = false;
-        bool opened = false, pending = false, written_this = false, iq_open = false, peak = false;
-        uint64_t open_frame = 0, start = 0;
+        bool opened = false, pending = false, iq_open = false, end_waiting = false, peak = false;
+        uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };
 

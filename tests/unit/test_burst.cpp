@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <deque>
 #include <map>
 #include <memory>
 #include <random>
@@ -31,12 +32,71 @@ struct Case {
     uint32_t energy = 0x400, correlation = 0x64;
     std::vector<uint64_t> slots;               // first frames of the slots
     uint64_t full_from = 0, full_to = 0;       // frames whose records meet a full FIFO
+    std::vector<struct Action> actions;        // register traffic in the middle of a frame
     std::vector<JobRecord> expect;
     uint64_t expect_drops = 0;
     long peaks = 0, rises = 0, falls = 0;
     int64_t max_corr = 0;
     std::vector<std::array<uint64_t, 16>> floors_a;   // H of every entry at every frame, antenna A
 };
+
+// REGISTER TRAFFIC
+// A completed write (or one answered with err) and a det reset, as the dsp
+// copies see them. The copies follow the rules of the map copy.
+struct Action {
+    uint64_t frame = 0;
+    bool det_reset = false;
+    uint16_t addr = 0;
+    uint32_t data = 0;
+    bool err = false;
+};
+
+struct Copies {
+    rxref::Map map{};
+    uint32_t energy = 0x400, correlation = 0x64;
+
+    // entries whose copy changed
+    uint16_t apply(const Action& a) {
+        const rxref::Map before = map;
+        if (a.det_reset) {
+            *this = Copies();
+        } else if (!a.err) {
+            if ((a.addr & 0xFFF0) == 0x1000) map[a.addr & 15] = rxref::MapEntry::unpack(a.data & 0x3DFF);
+            if (a.addr == 0x1010) energy = a.data & 0xFFFF;
+            if (a.addr == 0x1012) correlation = a.data & 0xFF;
+        }
+        uint16_t changed = 0;
+        for (int e = 0; e < 16; ++e)
+            if (map[e].pack() != before[e].pack()) changed |= uint16_t(1u << e);
+        return changed;
+    }
+};
+
+Action write(uint64_t frame, uint16_t addr, uint32_t data, bool err = false) {
+    Action a;
+    a.frame = frame;
+    a.addr = addr;
+    a.data = data;
+    a.err = err;
+    return a;
+}
+
+Action det_reset(uint64_t frame) {
+    Action a;
+    a.frame = frame;
+    a.det_reset = true;
+    return a;
+}
+
+// The writes that give a case its settings before the stream starts
+std::vector<Action> setup_actions(const Case& c) {
+    std::vector<Action> out = {det_reset(0)};
+    for (int e = 0; e < 16; ++e)
+        if (c.map[e].pack()) out.push_back(write(0, uint16_t(0x1000 + e), c.map[e].pack()));
+    if (c.energy != 0x400) out.push_back(write(0, 0x1010, c.energy));
+    if (c.correlation != 0x64) out.push_back(write(0, 0x1012, c.correlation));
+    return out;
+}
 
 MapEntry entry(int type, int group, int bin) {
     MapEntry m;
@@ -95,21 +155,28 @@ void slot_plan(Case* c, uint64_t first, uint64_t length) {
 
 // REFERENCE
 void expect_case(Case* c, const std::vector<int>& tmpl) {
+    Copies copies;
+    for (const Action& a : setup_actions(*c)) copies.apply(a);
     rxref::BurstRef ref;
-    ref.map = c->map;
-    ref.energy_threshold = c->energy;
-    ref.correlation_threshold = c->correlation;
+    ref.map = copies.map;
+    ref.energy_threshold = copies.energy;
+    ref.correlation_threshold = copies.correlation;
     ref.tag_offset = TAG_OFFSET;
     ref.tmpl = tmpl;
     ref.reset();
     std::array<std::array<uint64_t, 16>, 2> word;
     std::array<std::array<std::pair<int, int>, 16>, 2> sample;
-    size_t slot = 0;
+    size_t slot = 0, action = 0;
     for (uint64_t f = 0; f < c->frames; ++f) {
+        uint16_t marked = 0;
+        while (action < c->actions.size() && c->actions[action].frame == f) marked |= copies.apply(c->actions[action++]);
+        ref.map = copies.map;
+        ref.energy_threshold = copies.energy;
+        ref.correlation_threshold = copies.correlation;
         for (int a = 0; a < 2; ++a)
             for (int e = 0; e < 16; ++e) {
-                const osier::Cplx s = c->bins[a][f][c->map[e].bin];
-                word[a][e] = rxref::ring_word(s.i, s.q, c->up[a][f], false).pack();
+                const osier::Cplx s = c->bins[a][f][copies.map[e].bin];
+                word[a][e] = rxref::ring_word(s.i, s.q, c->up[a][f], (marked >> e) & 1).pack();
                 sample[a][e] = {s.i, s.q};
             }
         bool start = false;
@@ -158,10 +225,53 @@ struct Harness {
     int64_t processing = -1;     // stream frame of the newest ring word
     int bad_expect = 0;
 
+    std::deque<Action> bus;
+    int bus_step = 0;
+    size_t next_action = 0;
+    Copies copies;               // what the dsp copies must hold once the bus is idle
+
+    void drive_bus() {
+        dut->bus_req = 0;
+        dut->bus_ack = 0;
+        dut->bus_err = 0;
+        dut->det_in_reset = 0;
+        if (bus.empty()) return;
+        const Action& a = bus.front();
+        if (a.det_reset) {
+            dut->det_in_reset = 1;
+        } else if (bus_step == 0) {
+            dut->bus_req = 1;
+            dut->bus_addr = a.addr;
+            dut->bus_write = 1;
+            dut->bus_wdata = a.data;
+        } else if (bus_step == 3) {
+            dut->bus_ack = 1;
+            dut->bus_err = a.err;
+        }
+        if (++bus_step == (a.det_reset ? 16 : 4)) {
+            bus_step = 0;
+            copies.apply(a);
+            bus.pop_front();
+        }
+    }
+
+    void check_copies(const std::string& when) {
+        if (dut->copy_energy != copies.energy || dut->copy_correlation != copies.correlation)
+            failures.add(c->name + ": dsp copies " + when + ": thresholds " + std::to_string(dut->copy_energy) + ", " +
+                         std::to_string(dut->copy_correlation) + ", expected " + std::to_string(copies.energy) + ", " +
+                         std::to_string(copies.correlation));
+        for (int e = 0; e < 16; ++e) {
+            dut->copy_entry = e;
+            dut->eval();
+            if (dut->copy_map != copies.map[e].pack())
+                failures.add(c->name + ": dsp copies " + when + ": map entry " + std::to_string(e) + " " +
+                             std::to_string(dut->copy_map) + ", expected " + std::to_string(copies.map[e].pack()));
+        }
+    }
+
     int64_t stream_frame(uint32_t tag) const { return int64_t((tag - TAG_OFFSET) & 0xFFFFFF); }
 
     void on_dsp() {
-        dut->map_write = 0;
         if (dut->word_valid) processing = stream_frame(dut->word_frame);
         if (dut->job_valid) seen.push_back({dut->job_data, uint64_t(std::max<int64_t>(processing, 0)), bool(dut->job_full)});
 
@@ -175,14 +285,26 @@ struct Harness {
         dut->slot_start = uint32_t(shown + TAG_OFFSET);
         dut->job_full = processing >= int64_t(c->full_from) && processing < int64_t(c->full_to);
 
+        // register traffic in the middle of its frame, after the detector has
+        // finished the frame before
+        if (driver.running && driver.phase() == 1024) {
+            if (next_action < c->actions.size() && c->actions[next_action].frame == driver.frame())
+                check_copies("before the traffic of frame " + std::to_string(driver.frame()));
+            while (next_action < c->actions.size() && c->actions[next_action].frame == driver.frame())
+                bus.push_back(c->actions[next_action++]);
+        }
+        drive_bus();
+
         if (driver.running && driver.frame() >= c->frames) driver.running = false;
         driver.drive(dut.get());
     }
 
     void run(Case& cs) {
         c = &cs;
+        copies = Copies();
         seen.clear();
         processing = -1;
+        next_action = 0;
         clocks.on_dsp = [this] { on_dsp(); };
         driver = rxbench::ChannelDriver();
         driver.tag_offset = TAG_OFFSET;
@@ -190,27 +312,19 @@ struct Harness {
             *up = c->up[a][f];
             return &c->bins[a][f];
         };
-        dut->energy_threshold = cs.energy;
-        dut->correlation_threshold = cs.correlation;
         dut->dsp_rst = 1;
         dut->det_rst = 1;
-        clocks.run_dsp(4);
-        for (int e = 0; e < 16; ++e) {
-            dut->map_write = 1;
-            dut->map_entry = e;
-            dut->map_value = cs.map[e].pack();
-            clocks.on_dsp = nullptr;
-            clocks.run_dsp(1);
-        }
-        dut->map_write = 0;
-        clocks.on_dsp = [this] { on_dsp(); };
+        for (const Action& a : setup_actions(cs)) bus.push_back(a);
+        while (!bus.empty()) clocks.run_dsp(1);
         clocks.run_dsp(20);
+        check_copies("after the settings");
         dut->dsp_rst = 0;
         dut->det_rst = 0;
         clocks.run_dsp(40);
         driver.running = true;
         while (driver.running) clocks.run_dsp(2048);
         clocks.run_dsp(3 * 2048);
+        check_copies("at the end");
         compare();
     }
 
@@ -443,6 +557,66 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    if (args.selects("cases", "copies")) {
+        // RX-5: the dsp copies take the reset values at power-on and at a det
+        // reset, so a burst opens one job that ends with it when only the map
+        // is written. Noise of constant power keeps the default threshold
+        // free of false rises, and bin 0, where a cleared entry points, carries
+        // the same noise so that the map mark moves no power.
+        Case c;
+        c.name = "copies";
+        c.frames = 1150;
+        c.map[0] = entry(2, 0, 100);
+        std::mt19937_64 random(34);
+        std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
+        for (int a = 0; a < 2; ++a) {
+            c.bins[a].assign(c.frames, Bins{});
+            for (uint64_t f = 0; f < c.frames; ++f) {
+                const double phase = turn(random);
+                osier::Cplx n;
+                n.i = int32_t(std::lround(200.0 * std::cos(phase)));
+                n.q = int32_t(std::lround(200.0 * std::sin(phase)));
+                c.bins[a][f][0] = n;
+                c.bins[a][f][100] = n;
+                const bool burst = (f >= 300 && f < 400) || (f >= 600 && f < 700) || (f >= 900 && f < 1000);
+                if (burst) {
+                    const double p2 = turn(random);
+                    c.bins[a][f][100].i += int32_t(std::lround(2000.0 * std::cos(p2)));
+                    c.bins[a][f][100].q += int32_t(std::lround(2000.0 * std::sin(p2)));
+                }
+            }
+        }
+        all_up(&c);
+        slot_plan(&c, 64, 128);
+        c.actions = {write(500, 0x1010, 0x7FFF, true), write(520, 0x1010, 0xFFFF), write(530, 0x1005, 0x0255),
+                     write(540, 0x1012, 0x1A5), det_reset(800), write(820, 0x1000, entry(2, 0, 100).pack())};
+        cases.push_back(std::move(c));
+    }
+
+    // The largest |corr| of the weaker AIS scene as the threshold, and one
+    // above it: the first must give a peak and the second none, so the
+    // correlator's value is checked to the count.
+    int corr_max = -1;
+    Case peaks_scene;
+    for (const Case& c : cases)
+        if (c.name == "ais_peaks") {
+            peaks_scene = c;
+            Case probe = c;
+            probe.expect.clear();
+            probe.floors_a.clear();
+            probe.correlation = 0;
+            expect_case(&probe, tmpl);
+            corr_max = int(probe.max_corr);
+        }
+    if (corr_max > 0 && (args.selects("cases", "corr_at") || args.text("cases").empty())) {
+        for (int above = 0; above < 2; ++above) {
+            Case c = peaks_scene;
+            c.name = above ? "corr_above" : "corr_at";
+            c.correlation = uint32_t(corr_max + above);
+            cases.push_back(std::move(c));
+        }
+    }
+
     if (cases.empty()) {
         printf("FAIL burst: no case selected\n");
         return 1;
@@ -497,6 +671,17 @@ int main(int argc, char** argv) {
             const auto ais = in.records(1, 1);
             in.require(ais.size() == 1 && antennas(ais[0]) == 2,
                        "bin 120: one job, from B alone, while A waits for a whole slot");
+        } else if (c.name == "copies") {
+            const auto iq = in.records(0, 2), end = in.records(0, 3);
+            in.require(iq.size() == 2 && end.size() == 2,
+                       "one job and one end record for the bursts after power-on and after the det reset, none at the top threshold");
+        } else if (c.name == "corr_at") {
+            bool peak = false;
+            for (int e = 0; e < 3; ++e)
+                for (uint64_t w : in.records(e, 1)) peak |= (w >> 33) & 1;
+            in.require(peak, "a peak at a threshold equal to the largest |corr|");
+        } else if (c.name == "corr_above") {
+            in.require(c.expect.empty(), "no peak at a threshold above the largest |corr|");
         } else if (c.name == "full_load") {
             // RX-1: the floors do not climb under load
             const uint64_t early = c.floors_a[40 + 320 * 2][0], late = c.floors_a[c.frames - 1][0];
