@@ -7,6 +7,7 @@ import os
 UNIT_CLOCKS = {
     "iq_exporter": "clk=102.4",
     "export_queue": "clk=102.4 eth_tx_clk=166",
+    "det_top": "clk=102.4 eth_tx_clk=166",
     "rings": "dsp_clk=136 det_clk=102.4",
     "burst_detect": "clk=136",
 }
