@@ -320,6 +320,213 @@ Observations
   so it acts as a weak nonlinearity rather than the noise floor that the
   budget assumes for the trim. We did not study other gains.
 
+Receive side
+------------
+
+The bit-exact model of the receive side follows *Unit interfaces and
+arithmetic*, receive side, with the readings stated there. It sits in
+``model/cpp`` beside the chain up to the channelizer, and the tables it
+shares with the RTL come from ``tools/gen_tables.py``
+(``model/cpp/gen/rx_tables.h``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - File
+     - Class or function
+   * - Map copy, ring words, rings
+     - ``rx_rings.cpp``
+     - ``MapEntry``, ``map_groups``, ``ring_word``, ``Rings``
+   * - Burst detector, job records
+     - ``rx_detect.cpp``, ``rx_engine.cpp``
+     - ``BurstDetector``, ``JobRecord``
+   * - Engine context, deframer, report, time stamps, export packets
+     - ``rx_engine.cpp``
+     - ``EngineContext``, ``stamp``, ``message_packet``, ``iq_packet``
+   * - Ring writer, job FIFO, scheduler, IQ exporter
+     - ``rx_chain.cpp``
+     - ``RxChain``
+   * - Scene frames and slot grid
+     - ``rx_scene.cpp``
+     - ``SceneFrames``, ``SlotGrid``
+   * - Command-line driver
+     - ``rx_main.cpp``
+     - ``osier_rx``
+   * - Constant calibration
+     - ``rx_calibrate.cpp``
+     - ``rx_calibrate``
+
+``RxChain`` takes one frame of both antennas' channel samples at a time,
+with their ``up`` flags and whether a slot starts there, and hands back the
+ring words, the job records, the export packets and the counters of the
+detector registers. The engines are taken to keep up with the rings, so a
+context runs as far as the readable frames allow each time a frame is
+written, and finishes in the frame in which its last frame becomes readable.
+The RTL finishes a little later. This moves nothing in a packet except a
+message stamp taken when a pulse record arrives in between, and it changes
+the order of packets from different writers, which the testbenches should
+therefore compare as sets.
+
+An engine testbench can drive one context alone. It stores ring words with
+``Rings::store``, sets ``Rings::written`` to one past the newest frame,
+builds an ``EngineContext`` from the job (head entry, 24-bit start and the
+two ``f16`` floor codes) and calls ``advance`` until it returns true.
+``acquisition()`` then holds ``K``, ``sd``, ``A``, ``tau``, ``w_p``,
+``sz_p`` and ``S_p``, ``symbols()`` the per-symbol values of every step,
+``path(p)`` each path's frame, and ``reports()`` the messages in report
+order. ``EngineConstants`` lets a test run other constants than the
+committed ones.
+
+Engine constants
+~~~~~~~~~~~~~~~~
+
+``rx_calibrate`` renders 48 AIS bursts in bin 79 on one antenna, clean at
+-40 dBFS and at -92 dBFS against -69 dBFS noise (13 dB in the channel), at
+0 and +/-1 kHz, with starts spread over a symbol. It passes them through the
+bit-exact decimator and channelizer and runs the engine's steps in double
+precision, without rounding, against the known symbols. It picks ``C_T``
+from the least eye over 125 grid offsets, ``C_A`` from the mean arrival
+error, and ``R_HI`` and ``R_LO`` from the mean ``|z|`` of each neighbour
+pattern, then runs the bit-exact engine with the rounded values. The values
+and figures are in *Unit interfaces and arithmetic*. The bit-exact engine
+decoded 24 of the 24 clean bursts and 23 of the 24 noisy ones. The run
+takes about 50 s.
+
+Command line
+~~~~~~~~~~~~
+
+``osier_rx`` runs a scene in the generator's text format through the
+bit-exact decimator, channelizer and receive side, frame by frame from pair
+0, and prints one line per export packet. It is built with the model
+(``make -C model/cpp``) and is the bit-exact side of the sensitivity runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Meaning
+   * - ``--scene FILE``
+     - scene file, required
+   * - ``--frames N``
+     - frames to run; by default two slots past the end of the last burst
+   * - ``--sim-short``
+     - the ``SIM_SHORT`` slot grid (64-frame slots) instead of real slots
+   * - ``--map E:TYPE:GROUP:BIN``
+     - map entry ``E``; repeatable. Without it entry 0 is AIS in bin 79 and
+       entry 1 AIS in bin 81.
+   * - ``--map-write F:E:VALUE``
+     - host write of ``MAP[E]`` before frame ``F``; repeatable
+   * - ``--energy-threshold V``, ``--correlation-threshold V``
+     - the two thresholds, reset values by default
+   * - ``--pps PAIR``
+     - real 1PPS markers at ``PAIR`` plus whole periods; without it no
+       pulse arrives and every stamp is against the reset record
+       ``{0, 0, 1}``
+   * - ``--jobs``, ``--words``, ``--trace``
+     - also print every job record, every export word, and each context's
+       acquisition and per-symbol values
+   * - ``--threads N``
+     - 2 (default) renders and channelizes the antennas on two threads
+
+.. list-table:: Output lines
+   :header-rows: 1
+
+   * - Line
+     - Fields
+   * - ``msg``
+     - frame written, engine, entry, bin, path, good, hold, used (A then
+       B), ``n``, pulse, pair, fraction, and the ``n`` bits in hex, first
+       bit in the top bit of the first digit
+   * - ``iq``
+     - frame written, entry, bin, burst, index, flags, ``m``, ``ea``,
+       ``eb``, pulse, pair
+   * - ``counters``
+     - ``JOBS``, ``DROPPED_JOBS``, ``JOB_FIFO_DROPS``, ``FRAMES_GOOD``,
+       ``FRAMES_FAILED``, ``CUT_JOBS``, ``NO_FLAG``, ``IQ_JOBS`` and the most
+       busy contexts of each engine
+   * - ``run``
+     - frames, seconds and seconds per slot
+
+The chain starts from a dsp reset at pair 0. Frames 0 to 14 reach back
+before it and are down, so every antenna opens its first job only after the
+first whole slot, from frame 128 under ``SIM_SHORT`` and frame 2,667 with
+real slots. Bursts for a sensitivity run have to start after that. A
+malformed option or scene line ends the run with exit status 2.
+
+.. list-table:: Run time (two threads, machine shared with other runs)
+   :header-rows: 1
+
+   * - Scene
+     - Slots
+     - Seconds per slot
+   * - noise only, -69 dBFS on both antennas
+     - 6 real
+     - 0.66
+   * - two AIS bursts near -96 dBFS in that noise
+     - 4 real
+     - 1.03 (1.34 on one thread)
+   * - two AIS bursts at -50 and -60 dBFS
+     - 27 ``SIM_SHORT``
+     - 0.094 (0.169 on one thread)
+
+The generator's burst rendering takes most of the time (the pulse table
+lookups, ``cos`` and ``pow`` for each sample of a burst). The receive side
+itself takes under 2%.
+
+Observations
+~~~~~~~~~~~~
+
+* Noise alone opens many jobs. The floor ``H`` is the least eight-frame
+  power of a slot, which for ADC noise alone lies at 0.1 to 0.3 of its mean,
+  so ``ENERGY_THRESHOLD`` counts from well below the noise. With -69 dBFS
+  noise on both antennas and entries 0 and 1 mapped, 5,333 frames (four
+  real slots) opened 33 jobs at the reset value 0x400 and 23 at 0x1000, all
+  ending without a good frame (27 and 21 counted in ``NO_FLAG``, 3 and 0
+  reported as failed frames). With 16 AIS entries that would hold a large
+  share of the 32 contexts. The self-tests run at 0x1000.
+* The correlator template is mostly the alternating training sequence, so
+  data that alternates for a few bytes also reaches the reset threshold of
+  100. In the two-burst run above one burst opened a second job 349 frames
+  after its first, past the 300 frames that the detector ignores, and it
+  ended in ``NO_FLAG``.
+* In noise, a path finds a flag in random bits about one time in eight, so
+  a false job often reports a short failed frame.
+* Under ``SIM_SHORT`` the 1PPS period (96 frames) is far shorter than an
+  AIS burst (about 1,333 frames), so a message is reported several pulses
+  after its start flag. Both held records then fail the stamp test and the
+  older one is used, with a negative pair count: with ``--pps 50000`` the
+  first burst of the two-burst scene came out as pulse 15, pair
+  4,293,018,159 (-1,949,137). With real slots the same flag time gave pulse
+  1, pair 6,434,692, as it should. Stamps of messages can therefore only be
+  checked with the real 1PPS period, or under ``SIM_SHORT`` against this
+  formula.
+
+What was run
+~~~~~~~~~~~~
+
+* ``python3 tests/model/run.py``: 80 passed, 0 failed in 72 s, of them 17
+  receive checks, 15 receive planted faults and 2 checks of ``osier_rx``.
+  The receive checks cover high-SNR bursts on both antennas at 0 and +/-1
+  kHz (the summed path and each antenna alone), antenna B silent and B down,
+  a 0x7E data byte, 1,008 data bits, the arrival within 1/8 symbol (worst
+  385 pairs against 1,333), a four-entry VDE group giving one IQ job with
+  one start, map-change cuts of an AIS and an IQ job, the IQ samples against
+  their ring words, the receive tables, the AIS template rebuilt from the
+  C++ pulse table, the hex files, ring words, engine scaling over every
+  floor code, stamps and job records. Each has a planted fault that it
+  catches (a weak antenna B, ``C_A`` off by 200, no signal on B, data sent
+  without stuffing, 1,016 data bits, the group split into four, a
+  neighbouring bin, a map write of the same value, and table, template,
+  hex, shift, gain, marker and record faults). The ``osier_rx`` check was
+  seen to fail on a stand-in program that prints a wrong line.
+* ``rx_calibrate 8``: the figures above, in 52 s.
+
+Not run: the model against any RTL of the receive side, full load (a burst
+in every mapped channel in every slot) and the drop counters under it, the
+``--pps`` path of ``osier_rx`` beyond the two runs by hand quoted above, and
+a dsp or det reset in the middle of a run, which ``RxChain`` does not model.
+
 Sensitivity
 -----------
 
