@@ -57,6 +57,9 @@ module iq_exporter (
     logic        end_known;
     logic [1:0]  size;         // entries less one
     logic [15:0] burst;
+    logic [1:0]  queue_first;  // waiting jobs, slot of the oldest
+    logic [2:0]  queue_count;
+    logic [2:0]  queue_ended;  // waiting jobs whose end is known
   } head_t;
 
   head_t       heads [16];
@@ -64,6 +67,7 @@ module iq_exporter (
   logic [3:0]  read_head, write_head;
   logic        head_we;
   logic [15:0] active;
+  logic [15:0] queued;         // jobs wait, so the queue fields hold
 
   always_ff @(posedge clk)
     if (head_we) heads[write_head] <= head_write;
@@ -71,18 +75,20 @@ module iq_exporter (
   assign head_read = heads[read_head];
 
   // WAITING JOBS
-  // Up to four jobs per head wait in arrival order. End records follow
-  // their jobs in the same order, so the waiting jobs whose end is known
-  // are always the oldest ones, and a count of them is enough.
+  // Up to four jobs per head wait in arrival order, and the head record
+  // keeps their queue pointers. End records follow their jobs in the same
+  // order, so the waiting jobs whose end is known are always the oldest
+  // ones, and a count of them is enough.
   logic [25:0] queue_jobs [64];              // {start, size}
   logic [13:0] queue_ends [64];              // {end_known, last}
   logic [5:0]  queue_read_slot, job_write_slot, end_write_slot;
   logic        job_we, end_we;
   logic [25:0] job_write, job_read;
   logic [13:0] end_write, end_read;
-  logic [1:0]  queue_first [16];
-  logic [2:0]  queue_count [16];
-  logic [2:0]  queue_ended [16];
+  logic [2:0]  read_count, read_ended;
+
+  assign read_count = queued[read_head] ? head_read.queue_count : 3'd0;
+  assign read_ended = queued[read_head] ? head_read.queue_ended : 3'd0;
 
   always_ff @(posedge clk) begin
     if (job_we) queue_jobs[job_write_slot] <= job_write;
@@ -354,8 +360,8 @@ module iq_exporter (
 
   // RAM ADDRESSES
   assign read_head       = (state == EVAL_READ) ? scan_head : rec_head;
-  assign queue_read_slot = (state == EVAL_READ) ? {scan_head, queue_first[scan_head]} :
-                           {rec_head, queue_first[rec_head] + 2'(queue_ended[rec_head])};
+  assign queue_read_slot = (state == EVAL_READ) ? {scan_head, head_read.queue_first} :
+                           {rec_head, head_read.queue_first + 2'(read_ended)};
 
   assign iq_ready = state == REC_WRITE;
 
@@ -368,11 +374,7 @@ module iq_exporter (
     if (rst) begin
       state          <= SCAN;
       active         <= '0;
-      for (int h = 0; h < 16; h++) begin
-        queue_first[h] <= '0;
-        queue_count[h] <= '0;
-        queue_ended[h] <= '0;
-      end
+      queued         <= '0;
       scan_head      <= '0;
       head_we        <= 1'b0;
       write_head     <= '0;
@@ -500,12 +502,9 @@ module iq_exporter (
         // A record goes first, then the next head in turn. A ring
         // invalidation ends every run and drops every waiting job.
         SCAN: begin
-          if (!ring_ok && (active != '0 || head_waiting())) begin
+          if (!ring_ok && (active != '0 || queued != '0)) begin
             active <= '0;
-            for (int h = 0; h < 16; h++) begin
-              queue_count[h] <= '0;
-              queue_ended[h] <= '0;
-            end
+            queued <= '0;
           end else if (iq_valid) begin
             state <= REC_READ;
           end else begin
@@ -516,9 +515,9 @@ module iq_exporter (
         // RECORDS
         REC_READ: begin
           work         <= head_read;
-          head_first   <= queue_first[rec_head];
-          head_count   <= queue_count[rec_head];
-          head_ended   <= queue_ended[rec_head];
+          head_first   <= head_read.queue_first;
+          head_count   <= read_count;
+          head_ended   <= read_ended;
           next_start   <= job_read[25:2];
           rec_start    <= {newest[23:16] - 8'(rec_frame > newest[15:0]), rec_frame};
           rec_readable <= ring_ok && (newest[15:0] - rec_frame) < 16'(READABLE);
@@ -533,13 +532,16 @@ module iq_exporter (
             if (!rec_readable || head_count == 3'(QUEUED)) begin
               dropped_jobs <= dropped_jobs + 32'd1;
             end else if (active[rec_head] || head_count != 3'd0) begin
-              job_we                <= 1'b1;
-              job_write_slot        <= {rec_head, head_first + 2'(head_count)};
-              job_write             <= {rec_start, rec_size};
-              end_we                <= 1'b1;
-              end_write_slot        <= {rec_head, head_first + 2'(head_count)};
-              end_write             <= {1'b0, LIMIT};
-              queue_count[rec_head] <= head_count + 3'd1;
+              job_we                 <= 1'b1;
+              job_write_slot         <= {rec_head, head_first + 2'(head_count)};
+              job_write              <= {rec_start, rec_size};
+              end_we                 <= 1'b1;
+              end_write_slot         <= {rec_head, head_first + 2'(head_count)};
+              end_write              <= {1'b0, LIMIT};
+              head_write.queue_count <= head_count + 3'd1;
+              head_write.queue_ended <= head_ended;
+              head_we                <= 1'b1;
+              queued[rec_head]       <= 1'b1;
             end else begin
               active[rec_head]      <= 1'b1;
               head_write.start      <= rec_start;
@@ -558,10 +560,11 @@ module iq_exporter (
               head_write.end_known <= 1'b1;
               head_we              <= 1'b1;
             end else if (head_ended < head_count) begin
-              end_we                <= 1'b1;
-              end_write_slot        <= {rec_head, head_first + 2'(head_ended)};
-              end_write             <= {1'b1, end_of(rec_frame, next_start[15:0])};
-              queue_ended[rec_head] <= head_ended + 3'd1;
+              end_we                 <= 1'b1;
+              end_write_slot         <= {rec_head, head_first + 2'(head_ended)};
+              end_write              <= {1'b1, end_of(rec_frame, next_start[15:0])};
+              head_write.queue_ended <= head_ended + 3'd1;
+              head_we                <= 1'b1;
             end
           end
         end
@@ -573,9 +576,9 @@ module iq_exporter (
           next_size      <= job_read[1:0];
           next_end_known <= end_read[13];
           next_last      <= end_read[12:0];
-          head_count     <= queue_count[scan_head];
-          head_ended     <= queue_ended[scan_head];
-          if (active[scan_head] || queue_count[scan_head] != 3'd0) begin
+          head_count     <= read_count;
+          head_ended     <= read_ended;
+          if (active[scan_head] || queued[scan_head]) begin
             state <= EVAL_SUM;
           end else begin
             state     <= SCAN;
@@ -624,14 +627,17 @@ module iq_exporter (
               state       <= MARKS;
             end
           end else begin
-            queue_first[scan_head] <= queue_first[scan_head] + 2'd1;
-            queue_count[scan_head] <= head_count - 3'd1;
-            queue_ended[scan_head] <= head_ended == 3'd0 ? 3'd0 : head_ended - 3'd1;
+            write_head             <= scan_head;
+            head_write             <= work;
+            head_write.queue_first <= work.queue_first + 2'd1;
+            head_write.queue_count <= head_count - 3'd1;
+            head_write.queue_ended <= head_ended == 3'd0 ? 3'd0 : head_ended - 3'd1;
+            head_we                <= 1'b1;
+            queued[scan_head]      <= head_count != 3'd1;
             if (dist_next[23] || dist_next >= READABLE) begin
               dropped_jobs <= dropped_jobs + 32'd1;
             end else begin
               active[scan_head]    <= 1'b1;
-              write_head           <= scan_head;
               head_write.start     <= next_start;
               head_write.block     <= '0;
               head_write.index     <= '0;
@@ -639,7 +645,6 @@ module iq_exporter (
               head_write.end_known <= next_end_known;
               head_write.size      <= next_size;
               head_write.burst     <= iq_jobs[15:0];
-              head_we              <= 1'b1;
               iq_jobs              <= iq_jobs + 32'd1;
             end
           end
@@ -797,14 +802,6 @@ module iq_exporter (
         default: state <= SCAN;
       endcase
     end
-
-  function automatic logic head_waiting();
-    logic any;
-    any = 1'b0;
-    for (int h = 0; h < 16; h++)
-      if (queue_count[h] != 3'd0) any = 1'b1;
-    return any;
-  endfunction
 
   // Offset of an end record's frame from the start, held to the limit.
   function automatic logic [12:0] end_of(input logic [15:0] frame, input logic [15:0] start);
