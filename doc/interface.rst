@@ -257,6 +257,23 @@ by it.
    * - 32
      - 4
      - ``RX_ERRORS``
+   * - 36
+     - 4
+     - span: pairs from the oldest to the newest of the last markers of the
+       reference antenna, over the periods in byte 40
+   * - 40
+     - 4
+     - span periods: bit 16 the antenna counted on (0 A, 1 B), 4:0 the
+       number of 1PPS periods in the span, 1 to 16, or 0 before the first
+
+The device keeps the pair counts of the last 17 markers of each antenna
+that were taken as pulses, so the span covers up to 16 periods, and the
+host scales the second of pulse ``P`` by span divided by periods from the
+status packet of pulse ``P + 1`` (*Specification*, Time of arrival). An
+antenna that goes down, or a virtual pulse, starts that antenna's history
+again. Until two markers have arrived since then, the fields keep the last
+span formed. The antenna named is the reference antenna when the packet
+was formed, A while it is up.
 
 Register command (kind 6) and reply (kind 5)
 --------------------------------------------
@@ -410,8 +427,9 @@ Control block (dsp, power-on reset only)
      - ``DOMAIN_RESET``
      - RW
      - inputs
-     - write 1: bit 0 adc_a, bit 1 adc_b, bit 2 dsp, bit 3 det. Read: the
-       domain's in-reset or lost flag, same bits
+     - write 1: bit 0 adc_a, bit 1 adc_b, bit 2 dsp, bit 3 det, bit 4
+       eth_rx, bit 5 eth_tx. Read: the domain's in-reset or lost flag, same
+       bits
    * - 0x0006
      - ``COMMANDS``
      - RO
@@ -454,8 +472,13 @@ Control block (dsp, power-on reset only)
 
 A write of 1 to a ``DOMAIN_RESET`` bit asserts that domain's reset request
 for 16 dsp_clk cycles. A write during a running request restarts the 16
-cycles. The reply to a reset of the dsp or det domain is sent normally,
-because the control block and the reply path are not reset by it.
+cycles. The reply to a reset of the dsp, det or eth_rx domain is sent
+normally, because the control block and the reply path are not reset by
+it. An eth_tx reset also resets the reply queue (see Resets), so the reply
+to the command that asked for it can be lost. The host then resends the
+command and gets the stored reply with the repeat flag, and the reset is
+not repeated. Commands that were queued behind an eth_rx reset command
+are lost with the command queue.
 
 Where the hardware sets an ``EVENTS`` bit in the same cycle as a host write
 clears it, the bit stays set.
@@ -604,6 +627,12 @@ Mixer and noise floors (dsp)
      - RO
      - 0
      - bit 0 antenna A chain valid, bit 1 antenna B chain valid
+   * - 0x0502
+     - ``STATS_DROPS``
+     - RO
+     - 0
+     - statistics records dropped because the host port took none of their
+       words before the next slot end, since the dsp datapath left reset
    * - 0x0510
      - ``JOB_FIFO_DROPS``
      - RO
@@ -935,9 +964,9 @@ register bus master port.
      - adc_a, adc_b, dsp, det in reset or lost
    * - ``domain_reset``
      - out
-     - 4
+     - 6
      - dsp_clk
-     - host reset requests, same bit order
+     - host reset requests, ``DOMAIN_RESET`` bit order
    * - ``status_in``
      - in
      - 32
@@ -948,6 +977,11 @@ register bus master port.
      - 32, 32
      - dsp_clk
      - pulse count and pairs since its marker, for time stamps
+   * - ``time_span``, ``time_span_info``
+     - in
+     - 32, 32
+     - dsp_clk
+     - status packet bytes 36 and 40, from the time base
    * - ``stats_valid``, ``stats_ready``, ``stats_data``, ``stats_last``
      - in, out, in, in
      - 1, 1, 32, 1

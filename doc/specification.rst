@@ -247,9 +247,13 @@ frame field holds every such slot.
 The statistics unit needs each slot start before the frame arrives, so the
 time base predicts the next epoch start from the last marker and the
 measured period. Slot 0 starts at the predicted frame when the marker has
-not yet arrived, and a marker that arrives after that only moves the
-starts of the following slots. In holdover the grid runs on from the
-prediction, so a virtual pulse moves no slot. Under ``SIM_SHORT`` an epoch
+not yet arrived, so a missing even pulse leaves the grid where the
+prediction put it. A marker that arrives after that, at most 64 frames
+into slot 0, only moves the starts of the following slots, and one that
+arrives later in slot 0 starts slot 0 again at its own frame. Only the first
+epoch after a dsp reset, whose slot 0 is predicted from nothing, meets the
+second case (*Unit interfaces and arithmetic*, Time base). In holdover the
+grid runs on from the prediction, so a virtual pulse moves no slot. Under ``SIM_SHORT`` an epoch
 is 192 frames in 3 slots of 64, and the 1PPS period 96 frames.
 
 Time of arrival
@@ -259,16 +263,31 @@ A message's arrival is the pin time of the first bit of its start flag. The
 device reports it as a pulse count ``P``, the pairs ``q`` since ``P``'s marker
 on the reference antenna's time line, and a fraction of a pair (*Host
 interface*, decoded message). The host turns it into time with ``N_P``, the
-pairs between markers ``P`` and ``P + 1`` of the same antenna::
+pairs in the second of pulse ``P`` on the reference antenna::
 
    t = UTC(P) + (q + fraction) / N_P + C_pin
 
-The device reports ``N_P`` of each second in the status packet of pulse
-``P + 1``, and in holdover the last measured count stands for it. We scale by
-the measured count instead of the nominal 102,400,000 pairs, because a
-free-running reference 20 ppm fast would otherwise put an arrival at the
-end of the second 20.0 us late, while the scaled error stays below 0.5 ns
-(computed).
+``N_P`` is ``S / K`` from the status packet of pulse ``P + 1``, where ``S`` is
+the span in pairs of the reference antenna's last ``K`` periods, ``K`` up to
+16 (*Host interface*, Status). In holdover the last span stands for it. We
+scale by the measured rate instead of the nominal 102,400,000 pairs,
+because a free-running reference 20 ppm fast would otherwise put an arrival
+at the end of the second 20.0 us late.
+
+Each marker lies up to one pair after its pulse, so the pairs between two
+markers can be almost a pair short of the second, which puts an arrival at
+the end of the second up to 9.8 ns late. Over 16 periods that term is a
+sixteenth of a pair, so with the single stamp's 4.883 ns the bound is::
+
+   |error| <= 4.883 ns + (q / N_P) * 9.766 ns / K
+
+which is 5.49 ns at the end of a second with ``K = 16`` (computed, with the
+pulse phase swept over one pair in ``model/py/budget/plan_figures.py``) and
+14.65 ns while ``K = 1``. We chose the 16-period span over the two-marker
+count with its wider bound because it cuts both the marker quantization
+and the 1PPS jitter to a sixteenth, at the cost of a lag that stays below
+0.75 ns while the reference changes its rate by less than 0.1 ppb per
+second (assumed).
 
 The device forms ``q`` from the engine's timing estimate. The channel sample
 of frame ``f`` stands for pair ``2048f - 14465`` (computed from the committed

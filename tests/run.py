@@ -163,6 +163,7 @@ TESTS = [
     Test("dr6_pps_handover", "top", "top", ["+scenario=dr6_pps_handover"], timeout=900),
     Test("pps_holdover", "top", "top", ["+scenario=pps_holdover"], timeout=900),
     Test("adc_rejoin", "top", "top", ["+scenario=adc_rejoin"], timeout=900),
+    Test("slip_restarts", "top", "top", ["+scenario=slip_restarts"], timeout=900),
     Test("top_neg_channel", "top", "top", ["+scenario=tones_bursts", "+model_channel_bias=1"],
          timeout=900, expect_fail="mismatch"),
     Test("top_neg_stats", "top", "top", ["+scenario=tones_bursts", "+model_nf_bias=1"],

@@ -34,10 +34,12 @@ module host_control (
   input  logic        spi_err,
 
   input  logic [3:0]  domain_down,
-  output logic [3:0]  domain_reset,
+  output logic [5:0]  domain_reset,     // adc_a, adc_b, dsp, det, eth_rx, eth_tx
   input  logic [15:0] status_in,
   input  logic [31:0] time_pulse,
   input  logic [31:0] time_pair,
+  input  logic [31:0] time_span,
+  input  logic [31:0] time_span_info,
   input  logic        fcs_event,
   input  logic        drop_event
 );
@@ -96,7 +98,7 @@ module host_control (
   logic [15:0] status_q, events, event_mask, cause;     // STATUS bits 31:16 are reserved
   logic [31:0] scratch;
   logic [15:0] executed_count, repeat_count, fcs_count, drop_count;
-  logic [4:0]  reset_timer [4];
+  logic [4:0]  reset_timer [6];
   logic        status_pending;
   logic [31:0] last_pulse;
   logic        cause_take;
@@ -154,7 +156,7 @@ module host_control (
       16'h0002: begin local_rdata = {16'h0, status_q}; local_err = op_write; end
       16'h0003: local_rdata = {16'h0, events};
       16'h0004: local_rdata = {16'h0, event_mask};
-      16'h0005: local_rdata = {28'h0, domain_down};
+      16'h0005: local_rdata = {26'h0, status_in[13:12], domain_down};
       16'h0006: begin local_rdata = {repeat_count, executed_count}; local_err = op_write; end
       16'h0007: begin local_rdata = {fcs_count, drop_count};        local_err = op_write; end
       16'h0008: local_rdata = scratch;
@@ -166,7 +168,7 @@ module host_control (
   // EMIT WORDS
   logic [4:0]  emit_index;
   logic [4:0]  emit_last;
-  logic [31:0] snap_pulse, snap_pair;
+  logic [31:0] snap_pulse, snap_pair, snap_span, snap_span_info;
   logic [31:0] emit_word;
   logic [15:0] status_cause;
 
@@ -180,6 +182,7 @@ module host_control (
   logic [31:0] descriptor_word;
   logic        pick_descriptor, pick_mac_high, pick_command, pick_port, pick_pulse, pick_pair;
   logic        pick_reply, pick_status, pick_events, pick_cause, pick_commands, pick_errors;
+  logic        pick_span, pick_span_info;
 
   assign reply_words = 5'd9 + {op_count, 1'b0};
 
@@ -190,7 +193,7 @@ module host_control (
     case (emit_kind)
       EMIT_ARP:   descriptor_word = {KIND_ARP, 8'h00, 16'd3};
       EMIT_REPLY: descriptor_word = {KIND_REPLY, 8'h00, 11'd0, reply_words};
-      default:    descriptor_word = {KIND_STATUS, 8'h00, 16'd7};
+      default:    descriptor_word = {KIND_STATUS, 8'h00, 16'd9};
     endcase
 
     pick_descriptor = emit_index == 5'd0;
@@ -208,6 +211,8 @@ module host_control (
     pick_cause      = emit_kind == EMIT_STATUS && emit_index == 5'd5;
     pick_commands   = emit_kind == EMIT_STATUS && emit_index == 5'd6;
     pick_errors     = emit_kind == EMIT_STATUS && emit_index == 5'd7;
+    pick_span       = emit_kind == EMIT_STATUS && emit_index == 5'd8;
+    pick_span_info  = emit_kind == EMIT_STATUS && emit_index == 5'd9;
 
     emit_word = ({32{pick_descriptor}} & descriptor_word)
               | ({32{pick_mac_high}}   & {16'h0, command_word[15:0]})
@@ -220,7 +225,9 @@ module host_control (
               | ({32{pick_events}}     & {16'h0, events})
               | ({32{pick_cause}}      & {16'h0, status_cause})
               | ({32{pick_commands}}   & {repeat_count, executed_count})
-              | ({32{pick_errors}}     & {fcs_count, drop_count});
+              | ({32{pick_errors}}     & {fcs_count, drop_count})
+              | ({32{pick_span}}       & snap_span)
+              | ({32{pick_span_info}}  & snap_span_info);
   end
 
   // A record is written only once the queue has room for all of it, so
@@ -273,6 +280,8 @@ module host_control (
       emit_last         <= '0;
       snap_pulse        <= '0;
       snap_pair         <= '0;
+      snap_span         <= '0;
+      snap_span_info    <= '0;
       executed_count    <= '0;
       repeat_count      <= '0;
       cause_take        <= 1'b0;
@@ -304,9 +313,11 @@ module host_control (
             state      <= EMIT;
             emit_kind  <= EMIT_STATUS;
             emit_index <= '0;
-            emit_last  <= 5'd7;
+            emit_last  <= 5'd9;
             snap_pulse <= time_pulse;
             snap_pair  <= time_pair;
+            snap_span      <= time_span;
+            snap_span_info <= time_span_info;
             cause_take <= 1'b1;
           end
 
@@ -515,7 +526,7 @@ module host_control (
       last_pulse     <= '0;
       fcs_count      <= '0;
       drop_count     <= '0;
-      for (int i = 0; i < 4; i++) reset_timer[i] <= '0;
+      for (int i = 0; i < 6; i++) reset_timer[i] <= '0;
     end else begin
       status_q   <= status_in;
       last_pulse <= time_pulse;
@@ -536,7 +547,7 @@ module host_control (
       if (local_write && op_addr == 16'h0004) event_mask <= op_wdata[15:0];
       if (local_write && op_addr == 16'h0008) scratch    <= op_wdata;
 
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 6; i++)
         if (local_write && op_addr == 16'h0005 && op_wdata[i])
           reset_timer[i] <= 5'd16;
         else if (reset_timer[i] != 0)
@@ -546,7 +557,7 @@ module host_control (
       if (drop_event) drop_count <= drop_count + 1'b1;
     end
 
-  for (genvar i = 0; i < 4; i++) begin : g_reset
+  for (genvar i = 0; i < 6; i++) begin : g_reset
     assign domain_reset[i] = reset_timer[i] != 0;
   end
 

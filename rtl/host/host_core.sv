@@ -38,10 +38,12 @@ module host_core (
   input  logic        bus_err,
 
   input  logic [3:0]  domain_down,
-  output logic [3:0]  domain_reset,
+  output logic [5:0]  domain_reset,
   input  logic [31:0] status_in,
   input  logic [31:0] time_pulse,
   input  logic [31:0] time_pair,
+  input  logic [31:0] time_span,
+  input  logic [31:0] time_span_info,
 
   input  logic        stats_valid,
   output logic        stats_ready,
@@ -202,7 +204,7 @@ module host_core (
     .eth_req, .spi_req, .eth_ack, .eth_rdata, .eth_err, .spi_ack, .spi_rdata, .spi_err,
     .domain_down, .domain_reset,
     .status_in ({status_in[15:14], tx_down, rx_down, status_in[11:0]}),
-    .time_pulse, .time_pair, .fcs_event, .drop_event
+    .time_pulse, .time_pair, .time_span, .time_span_info, .fcs_event, .drop_event
   );
 
   reg_bridge eth_bridge (

@@ -39,12 +39,14 @@ module host_port (
   input  logic [31:0] bus_rdata,
   input  logic        bus_err,
 
-  // Domains: adc_a, adc_b, dsp, det
+  // Domains: adc_a, adc_b, dsp, det, and for resets eth_rx, eth_tx
   input  logic [3:0]  domain_down,
-  output logic [3:0]  domain_reset,
+  output logic [5:0]  domain_reset,
   input  logic [31:0] status_in,
   input  logic [31:0] time_pulse,
   input  logic [31:0] time_pair,
+  input  logic [31:0] time_span,
+  input  logic [31:0] time_span_info,
 
   // Statistics export record, dsp_clk
   input  logic        stats_valid,
@@ -126,6 +128,8 @@ module host_port (
     .status_in    (status_in),
     .time_pulse   (time_pulse),
     .time_pair    (time_pair),
+    .time_span    (time_span),
+    .time_span_info (time_span_info),
     .stats_valid  (stats_valid),
     .stats_ready  (stats_ready),
     .stats_data   (stats_data),

@@ -37,7 +37,13 @@ module channel_stats (
   output logic [31:0]        rec_data,
   output logic               rec_last,
 
-  output logic [31:0]        drop_count
+  output logic [31:0]        drop_count,
+
+  output logic               floor_valid,   // one stream's floor after a slot end
+  output logic [9:0]         floor_stream,
+  output logic [43:0]        floor_value,
+  output logic               floor_moved,
+  output logic               floor_done     // every stream of the slot end shown
 );
 
   localparam int STAGES = 11;
@@ -389,6 +395,34 @@ module channel_stats (
   end
 
   assign acc_write      = pipe_valid[8];
+
+  // FLOOR TAP
+  // Every close op passes stage 8 once per stream and slot end, within one
+  // frame of the boundary. The count starts again at each boundary of A.
+  logic [9:0] floor_count;
+  logic       floor_last;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      floor_valid <= 1'b0;
+      floor_last  <= 1'b0;
+      floor_done  <= 1'b0;
+      floor_count <= '0;
+    end else begin
+      floor_valid <= pipe_valid[8] && pipe_close[8];
+      floor_last  <= pipe_valid[8] && pipe_close[8] && floor_count == 10'd1023;
+      floor_done  <= floor_last;
+      if (close_a)
+        floor_count <= '0;
+      else if (pipe_valid[8] && pipe_close[8])
+        floor_count <= floor_count + 10'd1;
+    end
+
+  always_ff @(posedge clk) begin
+    floor_stream <= pipe_stream[8];
+    floor_value  <= e2_nf_new;
+    floor_moved  <= pipe_update[8];
+  end
   assign acc_write_data = {e2_min_new, e2_blk_new, e2_sum_new};
 
   // EXPORT CODES

@@ -4,7 +4,9 @@ module time_base #(
   parameter int        MARKER_LAG    = 0,        // cycles from pair_count to the trim output pair
   parameter int        MARKER_WINDOW = 16,       // wait for the other antenna's marker
   parameter int        HOLD_FRAMES   = 8,        // a slot start stays shown this long
-  parameter bit [15:0] BASE          = 16'h0040
+  parameter bit [15:0] BASE          = 16'h0040,
+  parameter int        START_FRAME   = 0,        // frame number at reset, tests near a wrap
+  parameter int        LATE_FRAMES   = 64        // a marker later than this in slot 0 restarts it
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -27,6 +29,8 @@ module time_base #(
   output logic        holdover,
   output logic        ref_b,
   output logic [15:0] marker_skew,
+  output logic [31:0] span_pairs,      // reference antenna, up to SPAN_SECONDS periods
+  output logic [31:0] span_info,       // 16 antenna, 4:0 periods in span_pairs
 
   input  logic        bus_req,
   input  logic [15:0] bus_addr,
@@ -46,15 +50,18 @@ module time_base #(
   localparam int SLOT_REMAINDER   = FRAMES_PER_EPOCH % SLOTS_PER_EPOCH;
   localparam int FIRST_OFFSET     = SLOT_QUOTIENT + ((SLOT_REMAINDER != 0) ? 1 : 0);
   localparam int PERIOD_TOLERANCE = PPS_PAIRS / 64;
+  localparam int SPAN_SECONDS     = 16;
+  localparam logic [31:0] FRAME_ZERO = 32'(START_FRAME);
+  localparam logic [31:0] PAIR_ZERO  = 32'(START_FRAME) << 11;
 
   // PAIR AND FRAME COUNTERS
   logic [31:0] frame_previous;
 
   always_ff @(posedge clk)
     if (rst) begin
-      pair_count     <= '0;
-      frame          <= '0;
-      frame_previous <= 32'hFFFF_FFFF;
+      pair_count     <= PAIR_ZERO;
+      frame          <= FRAME_ZERO;
+      frame_previous <= FRAME_ZERO - 32'd1;
     end else begin
       pair_count <= pair_count + 32'd1;
       if (pair_count[10:0] == 11'h7FF) begin
@@ -143,6 +150,8 @@ module time_base #(
   logic [31:0] skew;
   logic        decided;
   logic [31:0] decided_pair;
+  logic        decided_a, decided_b;
+  logic [31:0] decided_a_pair, decided_b_pair;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -171,7 +180,11 @@ module time_base #(
         end
         if (window_a && window_b)
           skew <= window_b_pair - window_a_pair;
-        decided_pair <= window_a ? window_a_pair : window_b_pair - skew;
+        decided_pair   <= window_a ? window_a_pair : window_b_pair - skew;
+        decided_a      <= window_a;
+        decided_b      <= window_b;
+        decided_a_pair <= window_a_pair;
+        decided_b_pair <= window_b_pair;
       end
     end
 
@@ -231,6 +244,8 @@ module time_base #(
   // classify one cycle after the decision to keep the compares short
   logic        class_new, class_replace;
   logic [31:0] class_pair, class_frame;
+  logic        class_a, class_b;
+  logic [31:0] class_a_pair, class_b_pair;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -241,6 +256,10 @@ module time_base #(
       class_replace <= decided && have_pulse && decided_delta < period_half && virtual_last;
       class_pair    <= decided_pair;
       class_frame   <= decided_frame;
+      class_a       <= decided_a;
+      class_b       <= decided_b;
+      class_a_pair  <= decided_a_pair;
+      class_b_pair  <= decided_b_pair;
     end
 
   assign marker_new     = class_new;
@@ -264,7 +283,7 @@ module time_base #(
       virtual_last         <= 1'b0;
       holdover             <= 1'b0;
       last_pair            <= '0;
-      last_frame           <= '0;
+      last_frame           <= FRAME_ZERO;
       pulse_count          <= '0;
       pulse_count_plus_one <= 32'd1;
       pulse_age            <= '0;
@@ -272,7 +291,7 @@ module time_base #(
       virtual_ready        <= 1'b0;
       virtual_frame_step   <= '0;
       anchor               <= 1'b0;
-      anchor_frame         <= '0;
+      anchor_frame         <= FRAME_ZERO;
       anchor_count         <= '0;
     end else begin
       pulse_age          <= pair_count - last_pair;
@@ -311,6 +330,74 @@ module time_base #(
       end
     end
 
+  // MARKER SPANS
+  // Each antenna keeps the pair counts of its last 16 counted markers, so
+  // the host can scale a second by the span of 16 periods, which holds a
+  // sixteenth of the quantization of one marker. A gap in the markers, with
+  // the antenna down or the pulse virtual, starts the history again, and
+  // the span last formed stays shown meanwhile.
+  logic [31:0] history_a [SPAN_SECONDS];
+  logic [31:0] history_b [SPAN_SECONDS];
+  logic [3:0]  history_next_a, history_next_b;
+  logic [4:0]  history_depth_a, history_depth_b;
+  logic [31:0] oldest_a, oldest_b;
+  logic [31:0] span_a, span_b;
+  logic [4:0]  seconds_a, seconds_b;
+  logic        push_a, push_b;
+
+  assign push_a   = (marker_new || marker_replace) && class_a;
+  assign push_b   = (marker_new || marker_replace) && class_b;
+  assign oldest_a = history_a[(history_depth_a == 5'(SPAN_SECONDS)) ? history_next_a : 4'd0];
+  assign oldest_b = history_b[(history_depth_b == 5'(SPAN_SECONDS)) ? history_next_b : 4'd0];
+
+  always_ff @(posedge clk) begin
+    if (push_a) history_a[history_next_a] <= class_a_pair;
+    if (push_b) history_b[history_next_b] <= class_b_pair;
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      history_next_a  <= '0;
+      history_next_b  <= '0;
+      history_depth_a <= '0;
+      history_depth_b <= '0;
+      span_a          <= '0;
+      span_b          <= '0;
+      seconds_a       <= '0;
+      seconds_b       <= '0;
+    end else begin
+      if (push_a) begin
+        history_next_a <= history_next_a + 4'd1;
+        if (history_depth_a != 5'(SPAN_SECONDS))
+          history_depth_a <= history_depth_a + 5'd1;
+        if (history_depth_a != 5'd0) begin
+          span_a    <= class_a_pair - oldest_a;
+          seconds_a <= history_depth_a;
+        end
+      end
+      if (push_b) begin
+        history_next_b <= history_next_b + 4'd1;
+        if (history_depth_b != 5'(SPAN_SECONDS))
+          history_depth_b <= history_depth_b + 5'd1;
+        if (history_depth_b != 5'd0) begin
+          span_b    <= class_b_pair - oldest_b;
+          seconds_b <= history_depth_b;
+        end
+      end
+
+      if (!a_up || virtual_due) begin
+        history_next_a  <= '0;
+        history_depth_a <= '0;
+      end
+      if (!b_up || virtual_due) begin
+        history_next_b  <= '0;
+        history_depth_b <= '0;
+      end
+    end
+
+  assign span_pairs = ref_b ? span_b : span_a;
+  assign span_info  = {15'd0, ref_b, 11'd0, ref_b ? seconds_b : seconds_a};
+
   // PREDICTED EPOCH START
   // Two registered steps; the result is read only at the start of an
   // epoch's last slot, long after the pulse that changes it.
@@ -326,7 +413,7 @@ module time_base #(
       next_pulse_even  <= 1'b0;
       predicted_span   <= 32'(PPS_PAIRS);
       predicted_offset <= '0;
-      predicted_epoch  <= 32'(FRAMES_PER_EPOCH);
+      predicted_epoch  <= FRAME_ZERO + 32'(FRAMES_PER_EPOCH);
     end else begin
       next_pulse_even  <= (pulse_count[0] ^ 1'b1) == count_parity_next;
       predicted_span   <= next_pulse_even ? period_used : period_used << 1;
@@ -354,15 +441,16 @@ module time_base #(
 
   assign advance          = sequence_hold == 2'd0 && $signed(frame - next_start) >= 0 && !anchor;
   assign following_slot   = (next_slot == 8'(SLOTS_PER_EPOCH - 1)) ? 8'd0 : next_slot + 8'd1;
-  assign anchor_late      = current_slot == 8'd0 && (anchor_frame - current_start) < 32'(FIRST_OFFSET);
+  assign anchor_late      = current_slot == 8'd0 && (anchor_frame - current_start) < 32'(FIRST_OFFSET)
+                            && (anchor_frame - current_start) <= 32'(LATE_FRAMES);
   assign remainder_sum    = 9'(offset_remainder) + 9'(SLOT_REMAINDER);
 
   always_ff @(posedge clk)
     if (rst) begin
-      current_start    <= '0;
+      current_start    <= FRAME_ZERO;
       current_slot     <= '0;
       current_epoch    <= '0;
-      epoch_start      <= '0;
+      epoch_start      <= FRAME_ZERO;
       next_slot        <= 8'd1;
       next_epoch       <= '0;
       offset_base      <= 32'(SLOT_QUOTIENT);
@@ -411,7 +499,7 @@ module time_base #(
   always_ff @(posedge clk)
     if (rst) begin
       slot_offset <= 32'(FIRST_OFFSET);
-      next_start  <= 32'(FIRST_OFFSET);
+      next_start  <= FRAME_ZERO + 32'(FIRST_OFFSET);
     end else begin
       slot_offset <= offset_base + ((offset_remainder != 8'd0) ? 32'd1 : 32'd0);
       next_start  <= (next_slot == 8'd0) ? predicted_epoch : epoch_start + slot_offset;
@@ -423,7 +511,7 @@ module time_base #(
 
   always_ff @(posedge clk)
     if (rst) begin
-      slot_start   <= '0;
+      slot_start   <= FRAME_ZERO;
       slot_number  <= '0;
       epoch_number <= '0;
     end else if (frames_since_start < 32'(HOLD_FRAMES)) begin

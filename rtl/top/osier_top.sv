@@ -34,7 +34,7 @@ module osier_top #(
   logic dsp_clk, det_clk, eth_tx_clk, eth_rx_clk;
   logic core_locked, eth_locked;
   logic por_dsp, rst_dsp, rst_det, rst_eth_tx, rst_eth_rx;
-  logic [3:0] domain_reset;
+  logic [5:0] domain_reset;
   logic [1:0] domain_reset_q;
 
   clock_gen u_clock_gen (
@@ -56,8 +56,8 @@ module osier_top #(
     .eth_locked      (eth_locked),
     .host_rst_dsp    (domain_reset[2]),
     .host_rst_det    (domain_reset[3]),
-    .host_rst_eth_tx (1'b0),
-    .host_rst_eth_rx (1'b0),
+    .host_rst_eth_tx (domain_reset[5]),
+    .host_rst_eth_rx (domain_reset[4]),
     .por_dsp         (por_dsp),
     .rst_dsp         (rst_dsp),
     .rst_det         (rst_det),
@@ -280,6 +280,7 @@ module osier_top #(
   logic signed [17:0] trim_gain_a, trim_gain_b;
   logic [31:0]        nco_fw;
   logic               chain_up_a, chain_up_b;
+  logic [31:0]        stats_drops;
 
   dsp_regs u_dsp_regs (
     .clk           (dsp_clk),
@@ -313,13 +314,15 @@ module osier_top #(
     .seq_state_a   ({restarting_a, 3'd0}),
     .seq_state_b   ({restarting_b, 3'd0}),
     .chain_up_a    (chain_up_a),
-    .chain_up_b    (chain_up_b)
+    .chain_up_b    (chain_up_b),
+    .stats_drops   (stats_drops)
   );
 
   // TIME BASE
   logic signed [15:0] trim_a_s0, trim_a_s1, trim_b_s0, trim_b_s1;
   logic               trim_a_pps, trim_a_up, trim_b_pps, trim_b_up;
   logic [31:0] pair_count, slot_start, epoch_number, pps_period, pulse_count;
+  logic [31:0] span_pairs, span_info;
   logic [7:0]  slot_number;
   logic        pps_lost, holdover;
 
@@ -342,6 +345,8 @@ module osier_top #(
     .holdover     (holdover),
     .ref_b        (),
     .marker_skew  (),
+    .span_pairs   (span_pairs),
+    .span_info    (span_info),
     .bus_req      (time_req),
     .bus_addr     (bus_addr),
     .bus_write    (bus_write),
@@ -507,6 +512,12 @@ module osier_top #(
   // STATISTICS
   logic        rec_valid, rec_ready, rec_last;
   logic [31:0] rec_data;
+  // Floor tap for the burst detector, which is not built yet.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        floor_valid, floor_moved, floor_done;
+  logic [9:0]  floor_stream;
+  logic [43:0] floor_value;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   channel_stats u_stats (
     .clk          (dsp_clk),
@@ -540,7 +551,12 @@ module osier_top #(
     .rec_ready    (rec_ready),
     .rec_data     (rec_data),
     .rec_last     (rec_last),
-    .drop_count   ()
+    .drop_count   (stats_drops),
+    .floor_valid  (floor_valid),
+    .floor_stream (floor_stream),
+    .floor_value  (floor_value),
+    .floor_moved  (floor_moved),
+    .floor_done   (floor_done)
   );
 
   // DETECTOR DOMAIN REGISTERS
@@ -651,6 +667,8 @@ module osier_top #(
     .status_in    (status_word),
     .time_pulse   (pulse_count),
     .time_pair    (pair_count),
+    .time_span    (span_pairs),
+    .time_span_info (span_info),
     .stats_valid  (rec_valid),
     .stats_ready  (rec_ready),
     .stats_data   (rec_data),

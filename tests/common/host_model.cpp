@@ -70,7 +70,7 @@ bool parse_reply(const Bytes &payload, Reply &r, std::string &error) {
 
 bool parse_status(const Bytes &payload, StatusPacket &s, std::string &error) {
     if (!parse_header(payload, s.header, error)) return false;
-    if (payload.size() != 36) {
+    if (payload.size() != 44) {
         error = "status payload of " + std::to_string(payload.size()) + " bytes";
         return false;
     }
@@ -79,6 +79,8 @@ bool parse_status(const Bytes &payload, StatusPacket &s, std::string &error) {
     s.cause = get32(&payload[24]);
     s.commands = get32(&payload[28]);
     s.rx_errors = get32(&payload[32]);
+    s.span_pairs = get32(&payload[36]);
+    s.span_info = get32(&payload[40]);
     return true;
 }
 

@@ -49,6 +49,7 @@ struct Reply {
 struct StatusPacket {
     Header header;
     uint32_t status = 0, events = 0, cause = 0, commands = 0, rx_errors = 0;
+    uint32_t span_pairs = 0, span_info = 0;
 };
 
 struct StatsPacket {

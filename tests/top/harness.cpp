@@ -64,8 +64,6 @@ void Top::start() {
     t->pps_in = 0;
     t->adc_sdio_drive = 0;
     t->adc_sdio_value = 0;
-    t->force_eth_tx_reset = 0;
-    t->force_eth_rx_reset = 0;
     t->eval();
 
     // board reference and the clocks locked to it
@@ -80,13 +78,22 @@ void Top::start() {
     const double drift_fs[2] = {800e3, 600e3};
     const double drift_period_fs[2] = {230.0 * FS_PER_US, 170.0 * FS_PER_US};
     for (int a = 0; a < 2; ++a) {
-        auto drive = [t, a](bool dco, uint8_t pairs) {
+        // A data change keeps the DCO level. The pairs in late_pairs carry
+        // the data of two changes before, one DCO period late.
+        auto drive = [t, a, this](bool dco, uint8_t pairs) {
+            PairDelay &p = pair_delay_[a];
+            if (dco == p.dco) {
+                p.driven = uint8_t((pairs & ~late_pairs[a]) | (p.history[1] & late_pairs[a]));
+                p.history[1] = p.history[0];
+                p.history[0] = pairs;
+            }
+            p.dco = dco;
             if (a == 0) {
                 t->adc_a_dco = dco;
-                t->adc_a_d = pairs;
+                t->adc_a_d = p.driven;
             } else {
                 t->adc_b_dco = dco;
-                t->adc_b_d = pairs;
+                t->adc_b_d = p.driven;
             }
         };
         SignalSource *s = &source[a];
@@ -151,9 +158,45 @@ void Top::run_for(int64_t fs) { run_until(now() + fs); }
 void Top::poll() {
     host.poll(now_text());
     while (!host.status.empty()) {
+        check_span(host.status.front());
         status_seen.push_back({now(), host.status.front()});
         host.status.pop_front();
     }
+}
+
+// The span in a status packet is the pairs between markers of the antenna
+// it names, over the periods it names, ending at one of that antenna's two
+// newest markers (the newer one may have arrived while the packet was on
+// its way). A span held over a gap in the markers ends at an older one.
+void Top::check_span(const StatusPacket &s) {
+    int antenna = (s.span_info >> 16) & 1;
+    uint32_t periods = s.span_info & 0x1F;
+    const std::vector<uint32_t> &m = chain[antenna].marker_pairs;
+    ++span_checks;
+    if ((s.span_info & ~0x1001Fu) != 0 || periods > 16) {
+        fail("status packet span field 0x" + std::to_string(s.span_info) + " out of range");
+        return;
+    }
+    if (periods == 0) {
+        if (s.span_pairs != 0) fail("status packet span of pairs over no period");
+        return;
+    }
+    for (size_t back = 0; back < 2 && back < m.size(); ++back) {
+        size_t j = m.size() - 1 - back;
+        if (j >= periods && m[j] - m[j - periods] == s.span_pairs) {
+            if (periods > span_periods_max) span_periods_max = periods;
+            return;
+        }
+    }
+    for (size_t j = periods; j < m.size(); ++j)
+        if (m[j] - m[j - periods] == s.span_pairs) {
+            ++span_held;
+            return;
+        }
+    char text[200];
+    snprintf(text, sizeof text, "status packet span of %u pairs over %u periods of antenna %c matches no markers",
+             s.span_pairs, periods, 'A' + antenna);
+    fail(text);
 }
 
 // MONITORS
@@ -237,6 +280,11 @@ void Top::on_dsp_edge() {
     for (int d = 0; d < 4; ++d)
         if (((last_domain_down_ >> d) & 1) && !((down >> d) & 1)) release_cycle[d] = dsp_cycles;
     last_domain_down_ = down;
+    if (last_tx_down_ && !t->eth_tx_down) tx_release_cycles.push_back(dsp_cycles);
+    if (last_rx_down_ && !t->eth_rx_down) rx_release_cycles.push_back(dsp_cycles);
+    last_tx_down_ = t->eth_tx_down;
+    last_rx_down_ = t->eth_rx_down;
+    if (t->eth_req) eth_requests.push_back(dsp_cycles);
 
     // register bus
     if (t->bus_ack && !bus_log.empty() && bus_log.back().ack_cycle == 0) {
@@ -315,7 +363,7 @@ void Top::chain_edge(ChainCheck &c, uint32_t pair, uint32_t s0, uint32_t s1, boo
         if (c.next_sample >= 0) {
             if (pps) {
                 // pin time of the marked pair's first bit, less the 1PPS edge
-                int64_t pin = c.adc->rising_times[c.next_sample];
+                int64_t pin = c.adc->rising_times[c.next_sample] + pin_lag_fs[c.antenna];
                 int64_t best = INT64_MAX;
                 for (int64_t e : pps_edges)
                     if (std::llabs(pin - e) < std::llabs(best)) best = pin - e;
@@ -813,6 +861,8 @@ int Top::finish(const std::string &summary) {
             printf("marker %c: first bit %.3f to %.3f ns after the 1PPS edge\n", 'A' + a, double(low) / 1e6,
                    double(high) / 1e6);
         }
+    printf("status spans: %llu packets checked, %llu held over a gap, up to %u periods\n",
+           (unsigned long long)span_checks, (unsigned long long)span_held, span_periods_max);
     printf("latency: decimator %lld, channelizer %lld, statistics up to %lld cycles\n",
            (long long)chain[0].dec_latency, (long long)chain[0].chan_latency, (long long)stats_latency_max);
     printf("host: %llu frames, %llu statistics records checked, %llu slot starts on the epoch grid, "

@@ -89,6 +89,8 @@ public:
     uint64_t dsp_cycles = 0;
     bool check_chains = true;
     bool rx_running = true;
+    uint8_t late_pairs[2] = {0, 0};         // pairs whose data the board delays by one sample
+    int64_t pin_lag_fs[2] = {0, 0};         // pin time of the captured samples after that delay
 
     // statistics scoreboard
     osier::Stats stats_model;
@@ -131,9 +133,14 @@ public:
     };
     std::vector<BusAccess> bus_log;
     uint64_t release_cycle[4] = {0, 0, 0, 0};   // adc_a, adc_b, dsp, det leave reset or loss
+    std::vector<uint64_t> tx_release_cycles, rx_release_cycles;   // eth domains seen out of reset
+    std::vector<uint64_t> eth_requests;        // cycles of requests into the eth_tx bridge
     std::function<void(uint16_t)> on_bus_request;
     std::vector<std::pair<int64_t, StatusPacket>> status_seen;
     void poll();
+    void check_span(const StatusPacket &s);
+    uint64_t span_checks = 0, span_held = 0;
+    uint32_t span_periods_max = 0;
 
     // running
     void start();
@@ -167,9 +174,16 @@ private:
     bool spi_active_ = false, last_sclk_ = false;
     int spi_chip_ = 0, spi_bits_ = 0, spi_sent_ = 0;
     uint32_t spi_instruction_ = 0, spi_data_ = 0;
+    struct PairDelay {
+        bool dco = false;
+        uint8_t history[2] = {0, 0};
+        uint8_t driven = 0;
+    };
+    PairDelay pair_delay_[2];
     bool last_dsp_clk_ = false, last_txc_ = false, finishing_ = false;
     uint32_t last_pair_count_ = 0;
     uint32_t last_domain_down_ = 0xF;
+    bool last_tx_down_ = true, last_rx_down_ = true;
     int record_word_ = 0;
     uint64_t record_start_cycle_ = 0;
     uint32_t record_head_ = 0;

@@ -239,6 +239,9 @@ int tones_bursts(Top &t) {
             t.fail("status packet shows 0x" + std::to_string(s.second.status));
     }
     if (packets < 2) t.fail("fewer than two status packets after the first pulse");
+    if (t.span_periods_max < 2 || t.span_held != 0)
+        t.fail("status packet spans: at most " + std::to_string(t.span_periods_max) + " periods, " +
+               std::to_string(t.span_held) + " held with no gap in the markers");
 
     // MARKER_SKEW is B's marker less A's for the last pulse both saw
     uint32_t skew = 0;
@@ -403,25 +406,33 @@ int dr3_reset_det(Top &t) {
     return t.finish("det reset alone: registers answer err then reset values, dsp side untouched");
 }
 
+// Waits for the domain reset probe to rise and then to fall.
+bool reset_pulse(Top &t, const std::function<bool()> &in_reset, int64_t step, const char *name) {
+    if (!run_while_not(t, in_reset, step, 20 * FS_PER_US) ||
+        !run_while_not(t, [&in_reset] { return !in_reset(); }, step, 10 * FS_PER_US)) {
+        t.fail(std::string(name) + " reset command did not assert and release the domain reset");
+        return false;
+    }
+    return true;
+}
+
 int reset_eth_tx(Top &t) {
     traffic(t);
     if (!bring_up(t)) return t.finish("");
     t.wait_stats_records(1, 3000 * FS_PER_US);
     uint32_t commands_before = 0;
     t.read(0x0006, commands_before);
+    auto in_reset = [&t] { return bool(t.top->rst_eth_tx); };
 
-    // reset while a command's reply and statistics may be queued
-    t.host.bad_fcs_allowed = 2;
+    // MID-TRAFFIC RESET
+    // One command writes SCRATCH and resets eth_tx through DOMAIN_RESET, which
+    // may cut its own reply and a statistics frame. The resend is answered
+    // from the repeat store.
+    t.host.bad_fcs_allowed = 40;
     uint32_t cut = t.sequence++;
-    std::vector<RegOp> write = {{true, 0x0008, 0x0000C0DE}};
+    std::vector<RegOp> write = {{true, 0x0008, 0x0000C0DE}, {true, 0x0005, 1u << 5}};
     t.host.send_command(cut, write);
-    t.run_for(3 * FS_PER_US);
-    t.top->force_eth_tx_reset = 1;
-    t.run_for(160 * FS_PER_NS);
-    t.top->force_eth_tx_reset = 0;
-    if (!run_while_not(t, [&t] { return bool(t.top->rst_eth_tx); }, 10 * FS_PER_NS, 2 * FS_PER_US) ||
-        !run_while_not(t, [&t] { return !t.top->rst_eth_tx; }, 2 * FS_PER_NS, 5 * FS_PER_US))
-        t.fail("eth_tx reset request did not assert and release the domain reset");
+    reset_pulse(t, in_reset, 2 * FS_PER_NS, "eth_tx");
 
     // packets sent before the reset are sorted first, then every kind's
     // sequence starts again and the Ethernet registers are back at reset
@@ -429,13 +440,17 @@ int reset_eth_tx(Top &t) {
     t.host.next_kind_sequence.clear();
     t.host.export_mac.fill(0xFF);
 
-    // the command is answered once, from the repeat store if its reply was lost
     Reply r;
     if (!t.wait_reply(cut, r, 100 * FS_PER_US)) {
         t.notes.push_back("reply cut by the eth_tx reset, command resent");
         t.host.send_command(cut, write);
         if (!t.wait_reply(cut, r, 200 * FS_PER_US)) t.fail("resent command not answered");
+        else if (!r.repeat) t.fail("resent reset command executed again");
+    } else if (r.repeat) {
+        t.fail("first reply to the reset command flagged repeat");
     }
+    if (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[1].result != 0)
+        t.fail("reset command not answered ok");
     uint32_t value = 0;
     t.read(0x0008, value);
     if (value != 0x0000C0DE) t.fail("SCRATCH write across the eth_tx reset lost");
@@ -444,6 +459,90 @@ int reset_eth_tx(Top &t) {
     if ((commands_after & 0xFFFF) - (commands_before & 0xFFFF) != 3)
         t.fail("commands executed across the eth_tx reset: " +
                std::to_string((commands_after & 0xFFFF) - (commands_before & 0xFFFF)) + ", expected 3");
+    t.read(0x0005, value);
+    if (value & (1u << 5)) t.fail("DOMAIN_RESET still shows eth_tx in reset");
+    t.read(0x1108, value);
+    if (value != 0x00000008) t.fail("EXPORT_ENABLE not at its reset value after the eth_tx reset");
+
+    // FIRST CYCLE AFTER THE RELEASE
+    // Each attempt resets eth_tx and reads EXPORT_ENABLE through the bridge,
+    // in the same command and in a second one queued behind it. Local and
+    // dsp bus reads placed between the reset and the bridge reads move the
+    // bridge reads against the release, until one reaches the bridge in the
+    // first dsp_clk cycle in which the host port sees eth_tx out of reset.
+    bool hit = false;
+    int attempts = 0;
+    std::string offsets;
+    std::vector<std::pair<int, int>> paddings;     // local and dsp bus reads
+    for (int total = 0; total <= 6; ++total)
+        for (int bus = 0; bus <= total; ++bus) paddings.push_back({total - bus, bus});
+    for (size_t attempt = 0; attempt < paddings.size() && !hit; ++attempt) {
+        ++attempts;
+        std::vector<RegOp> first = {{true, 0x0005, 1u << 5}};
+        for (int k = 0; k < paddings[attempt].first; ++k) first.push_back({false, 0x0008, 0});
+        for (int k = 0; k < paddings[attempt].second; ++k) first.push_back({false, 0x0500, 0});
+        while (first.size() < 8) first.push_back({false, 0x1108, 0});
+        std::vector<RegOp> second(8, RegOp{false, 0x1108, 0});
+        size_t requests_before = t.eth_requests.size(), releases_before = t.tx_release_cycles.size();
+        uint32_t s1 = t.sequence, s2 = t.sequence + 1;
+        t.sequence += 2;
+        t.host.send_command(s1, first);
+        t.host.send_command(s2, second);
+        if (!reset_pulse(t, in_reset, 2 * FS_PER_NS, "eth_tx")) break;
+        t.poll();
+        t.host.next_kind_sequence.clear();
+        Reply r1, r2;
+        bool got1 = t.wait_reply(s1, r1, 100 * FS_PER_US);
+        bool got2 = t.wait_reply(s2, r2, 100 * FS_PER_US);
+        if (!got2) {
+            t.fail("no reply to the bridge reads behind an eth_tx reset");
+            continue;
+        }
+
+        // bridge reads in order: error while the release has not crossed,
+        // then the reset value
+        std::vector<int> results;
+        for (const Reply *reply : {&r1, &r2}) {
+            if (reply == &r1 && !got1) {
+                for (const RegOp &o : first)
+                    if (o.addr == 0x1108) results.push_back(-1);
+                continue;
+            }
+            for (const OpResult &o : reply->ops) {
+                if (o.addr != 0x1108) continue;
+                results.push_back(o.result);
+                if (o.result == 0 && o.data != 0x00000008) t.fail("EXPORT_ENABLE read back wrong after the release");
+            }
+        }
+        bool ok_seen = false;
+        for (int result : results) {
+            if (result == 0) ok_seen = true;
+            else if (result > 0 && ok_seen) t.fail("bridge read failed after an ok read during the eth_tx release");
+        }
+        if (!ok_seen) t.fail("no bridge read answered ok after the eth_tx release");
+        if (t.tx_release_cycles.size() == releases_before) {
+            t.fail("the host port never saw eth_tx leave reset");
+            continue;
+        }
+        uint64_t release = t.tx_release_cycles.back();
+        int64_t offset = -1;
+        size_t index = 0;
+        for (size_t i = requests_before; i < t.eth_requests.size(); ++i)
+            if (t.eth_requests[i] >= release) {
+                offset = int64_t(t.eth_requests[i] - release);
+                index = i - requests_before;
+                break;
+            }
+        offsets += (offsets.empty() ? "" : " ") + std::to_string(offset);
+        if (offset == 0 && index < results.size() && results[index] >= 0) {
+            hit = true;
+            t.notes.push_back("eth_tx: bridge read in the first cycle after the release answered " +
+                              std::string(results[index] == 0 ? "ok" : "with an error") + ", attempt " +
+                              std::to_string(attempts));
+        }
+    }
+    t.notes.push_back("eth_tx: first bridge read after each release, cycles: " + offsets);
+    if (!hit) t.fail("no bridge read reached the first cycle after an eth_tx release");
 
     t.configure_host();
     t.collect_stats();
@@ -451,36 +550,83 @@ int reset_eth_tx(Top &t) {
     t.records_skipped = true;
     uint64_t records = t.stats_records;
     t.wait_stats_records(records + 2, 3000 * FS_PER_US);
-    return t.finish("eth_tx reset alone: sequences restart, one execution, statistics equal");
+    return t.finish("eth_tx reset by register: sequences restart, one execution, first-cycle read, statistics equal");
 }
 
 int reset_eth_rx(Top &t) {
     traffic(t);
     if (!bring_up(t)) return t.finish("");
     t.write(0x0008, 0x11111111);
-
-    // a command frame that starts and is cut by the receive reset
-    t.host.send_command(t.sequence++, {{true, 0x0008, 0x22222222}});
-    t.run_for(300 * FS_PER_NS);
-    t.top->force_eth_rx_reset = 1;
-    t.run_for(160 * FS_PER_NS);
-    t.top->force_eth_rx_reset = 0;
-    if (!run_while_not(t, [&t] { return bool(t.top->rst_eth_rx); }, 4 * FS_PER_NS, 2 * FS_PER_US) ||
-        !run_while_not(t, [&t] { return !t.top->rst_eth_rx; }, 2 * FS_PER_NS, 5 * FS_PER_US))
-        t.fail("eth_rx reset request did not assert and release the domain reset");
     run_while_not(t, [&t] { return !t.host.sender.busy(); }, 8 * FS_PER_NS, 20 * FS_PER_US);
+    auto in_reset = [&t] { return bool(t.top->rst_eth_rx); };
 
-    // a command that starts right after the release
+    // MID-FRAME RESET
+    // The reset command is followed at the minimum gap by a SCRATCH write,
+    // which is still on the wire when the reset lands.
+    uint32_t reset_seq = t.sequence++, cut = t.sequence++;
+    uint64_t sent_before = t.host.sender.frames_sent;
+    t.host.send_command(reset_seq, {{true, 0x0005, 1u << 4}});
+    t.host.send_command(cut, {{true, 0x0008, 0x22222222}});
+    if (!run_while_not(t, in_reset, 2 * FS_PER_NS, 20 * FS_PER_US)) {
+        t.fail("eth_rx reset command did not assert the domain reset");
+        return t.finish("");
+    }
+    if (t.host.sender.frames_sent != sent_before + 1 || !t.host.sender.busy())
+        t.fail("the second frame was not on the wire when the receive reset asserted");
+    run_while_not(t, [&in_reset] { return !in_reset(); }, 2 * FS_PER_NS, 10 * FS_PER_US);
+    run_while_not(t, [&t] { return !t.host.sender.busy(); }, 8 * FS_PER_NS, 20 * FS_PER_US);
     Reply r;
-    t.command({{false, 0x0008, 0}}, r);
-    if (!r.ops.empty() && r.ops[0].data != 0x11111111)
-        t.fail("a command cut by the receive reset was executed: SCRATCH 0x" + std::to_string(r.ops[0].data));
-    t.write(0x0008, 0x33333333);
+    if (!t.wait_reply(reset_seq, r, 100 * FS_PER_US) || r.ops.size() != 1 || r.ops[0].result != 0)
+        t.fail("eth_rx reset command not answered ok");
     uint32_t value = 0;
     t.read(0x0008, value);
+    if (value != 0x11111111) t.fail("a command cut by the receive reset was executed: SCRATCH 0x" + std::to_string(value));
+    if (t.wait_reply(cut, r, 20 * FS_PER_US)) t.fail("a command cut by the receive reset was answered");
+
+    // FIRST CYCLE AFTER THE RELEASE
+    // The harness watches the domain reset in 1 ns steps and queues a frame
+    // as soon as it falls. The sender launches a symbol 2 ns after each edge
+    // for the next one, so the preamble starts at the first rising edge of
+    // eth_rxc after the release edge.
+    uint32_t again = t.sequence++;
+    t.host.send_command(again, {{true, 0x0005, 1u << 4}});
+    if (!run_while_not(t, in_reset, 1 * FS_PER_NS, 20 * FS_PER_US) ||
+        !run_while_not(t, [&in_reset] { return !in_reset(); }, 1 * FS_PER_NS, 10 * FS_PER_US)) {
+        t.fail("second eth_rx reset did not assert and release");
+        return t.finish("");
+    }
+    int64_t released = t.now();
+    uint32_t probe = t.sequence++;
+    t.host.send_command(probe, {{false, 0x0008, 0}, {false, 0x0000, 0}});
+    bool rxc = t.top->eth_rxc, dv_first = false;
+    int64_t first_edge = -1;
+    while (t.now() < released + 20 * FS_PER_NS) {
+        t.run_for(1 * FS_PER_NS);
+        if (t.top->eth_rxc && !rxc) {
+            first_edge = t.now();
+            dv_first = t.top->eth_rx_ctl;
+            break;
+        }
+        rxc = t.top->eth_rxc;
+    }
+    if (first_edge < 0 || !dv_first)
+        t.fail("the probe frame did not start at the first eth_rxc edge after the release");
+    else
+        t.notes.push_back("eth_rx: frame starts at the rising edge " +
+                          std::to_string(double(first_edge - released) / FS_PER_NS) +
+                          " ns after the release was seen, the first after the release edge");
+    if (!t.wait_reply(again, r, 100 * FS_PER_US)) t.fail("second eth_rx reset command not answered");
+    if (!t.wait_reply(probe, r, 100 * FS_PER_US))
+        t.fail("the frame in the first cycle after the receive reset was not answered");
+    else if (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[0].data != 0x11111111 || r.ops[1].data != 0x56444553)
+        t.fail("the frame in the first cycle after the receive reset was answered wrong");
+    t.write(0x0008, 0x33333333);
+    t.read(0x0008, value);
     if (value != 0x33333333) t.fail("commands after the receive reset not executed");
+    t.read(0x0005, value);
+    if (value & (1u << 4)) t.fail("DOMAIN_RESET still shows eth_rx in reset");
     t.wait_stats_records(2, 4000 * FS_PER_US);
-    return t.finish("eth_rx reset alone: cut frame dropped, next command answered");
+    return t.finish("eth_rx reset by register: cut frame dropped, frame in the first cycle after the release answered");
 }
 
 int reset_adc_a(Top &t) {
@@ -498,6 +644,52 @@ int reset_adc_a(Top &t) {
     uint64_t records = t.stats_records;
     t.wait_stats_records(records + 2, 3000 * FS_PER_US);
     return t.finish("adc_a reset alone: antenna A restarts and rejoins, B and statistics equal");
+}
+
+// The board delays every pair of antenna A but pair 2 by one sample, and
+// ALIGN slips pair 2 by one bit pair at every restart, so the capture is
+// right only if each restart slips pair 2 exactly once. Three restarts run:
+// two by RESTART and one by DOMAIN_RESET.
+int slip_restarts(Top &t) {
+    traffic(t);
+    if (!bring_up(t)) return t.finish("");
+    t.wait_stats_records(1, 3000 * FS_PER_US);
+    t.write(0x0107, 0x04);
+    uint32_t align = 0;
+    t.read(0x0107, align);
+    if (align != 0x04) t.fail("ALIGN of antenna A reads back " + std::to_string(align));
+
+    // the delay starts with the first restart request
+    t.on_bus_request = [&t](uint16_t addr) {
+        if (addr != 0x0304) return;
+        t.late_pairs[0] = 0x7F & ~0x04;
+        t.pin_lag_fs[0] = 2 * AdcDriver::HALF_NUM / AdcDriver::HALF_DEN;
+    };
+    uint32_t restarts_before = 0, sequencer = 0;
+    t.read(0x0303, restarts_before);
+    for (int restart = 0; restart < 3; ++restart) {
+        if (restart < 2)
+            t.write(0x0304, 1);
+        else
+            t.write(0x0005, 1u << 0);
+        t.run_for(20 * FS_PER_US);
+        if (!run_while_not(t, [&t] { return (status_now(t) & STATUS_UP_A) != 0; }, 20 * FS_PER_US,
+                           1500 * FS_PER_US)) {
+            t.fail("antenna A not back up after restart " + std::to_string(restart + 1));
+            break;
+        }
+        uint64_t records = t.stats_records;
+        t.wait_stats_records(records + 1, 3000 * FS_PER_US);
+    }
+    t.on_bus_request = nullptr;
+    t.read(0x0303, sequencer);
+    if ((sequencer >> 16) - (restarts_before >> 16) != 3)
+        t.fail("antenna A restarted " + std::to_string((sequencer >> 16) - (restarts_before >> 16)) +
+               " times, expected 3");
+    if (t.chain[0].pairs == 0) t.fail("no capture pairs of antenna A checked");
+    for (const std::string &n : t.notes)
+        if (n.find("pair_count restarted") == 0) t.fail("a capture restart reset the dsp datapath");
+    return t.finish("word slip of pair 2 across three restarts: antenna A captured right after each");
 }
 
 int dr2_repeat(Top &t) {
@@ -729,7 +921,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"reset_eth_rx", reset_eth_rx},   {"reset_adc_a", reset_adc_a},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
-        {"adc_rejoin", adc_rejoin},
+        {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
     };
     auto it = scenarios.find(name);
     if (it == scenarios.end()) {

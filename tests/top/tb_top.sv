@@ -23,11 +23,6 @@ module tb_top (
   input  logic        pps_in,
   output logic [3:0]  led,
 
-  // No pin or register resets eth_tx or eth_rx alone, so these hold the
-  // reset controller's own request flop of that domain.
-  input  logic        force_eth_tx_reset,
-  input  logic        force_eth_rx_reset,
-
   // PROBES
   output logic        dsp_clk,
   output logic [31:0] pair_count,
@@ -39,6 +34,9 @@ module tb_top (
   output logic        rst_det,
   output logic        rst_eth_tx,
   output logic        rst_eth_rx,
+  output logic        eth_req,
+  output logic        eth_tx_down,
+  output logic        eth_rx_down,
   output logic [3:0]  domain_down,
   output logic        rec_valid,
   output logic        rec_ready,
@@ -85,14 +83,6 @@ module tb_top (
   // The chain input of each antenna is the capture stream after the restart
   // sequencer, the pair that enters the trim in the cycle where pair_count
   // holds its number.
-  always @(force_eth_tx_reset)
-    if (force_eth_tx_reset) force dut.u_reset_ctrl.tx_hold = 1'b1;
-    else                    release dut.u_reset_ctrl.tx_hold;
-
-  always @(force_eth_rx_reset)
-    if (force_eth_rx_reset) force dut.u_reset_ctrl.rx_hold = 1'b1;
-    else                    release dut.u_reset_ctrl.rx_hold;
-
   assign dsp_clk      = dut.dsp_clk;
   assign bus_req      = dut.bus_req;
   assign bus_addr     = dut.bus_addr;
@@ -102,6 +92,9 @@ module tb_top (
   assign rst_det      = dut.rst_det;
   assign rst_eth_tx   = dut.rst_eth_tx;
   assign rst_eth_rx   = dut.rst_eth_rx;
+  assign eth_req      = dut.u_host.core.eth_req;
+  assign eth_tx_down  = dut.u_host.core.tx_down;
+  assign eth_rx_down  = dut.u_host.core.rx_down;
   assign domain_down  = dut.domain_down;
   assign rec_valid    = dut.rec_valid;
   assign rec_ready    = dut.rec_ready;

@@ -315,11 +315,15 @@ int main(int argc, char **argv) {
 
     // a pulse count change sends a status packet with STATUS as it is
     size_t status_before = h.host.status.size();
+    d->time_span = 0x061A8030;
+    d->time_span_info = 0x00010010;
     d->time_pulse = 8;
     h.run_for(30 * US);
     h.poll();
     if (h.host.status.size() != status_before + 1) h.fail("no status packet for a pulse count change");
     else if ((h.host.status.back().status & 0xFF) != 0xDF) h.fail("status packet STATUS field");
+    else if (h.host.status.back().span_pairs != 0x061A8030 || h.host.status.back().span_info != 0x00010010)
+        h.fail("status packet span fields");
 
     // a record while statistics export is off is discarded and counted
     h.write(0x1108, 0x00000008);

@@ -4,6 +4,7 @@
 #include <map>
 #include <memory>
 #include <random>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -14,12 +15,10 @@
 
 namespace {
 
-constexpr uint32_t PPS_PAIRS = 196608;     // SIM_SHORT
-constexpr uint32_t FIRST_MARKER = 20000;
-constexpr int FRAMES_PER_SLOT = 64;
-constexpr int SLOTS_PER_EPOCH = 3;
 constexpr uint32_t OUTPUT_DELAY = 130;     // pairs from a frame's last pair to its first word
 constexpr int RECORD_WORDS = 1028;
+constexpr int STREAMS = 1024;
+constexpr uint64_t TAP_LIMIT = 4096;       // cycles from a slot end to its last floor
 
 uint64_t mix(uint64_t x) {
     x ^= x >> 33;
@@ -44,21 +43,47 @@ osier::Cplx channel_word(int a, unsigned b, uint64_t f) {
     return c;
 }
 
+// What one run drives. Frames and pairs are counted from the reset, and
+// start_frame is added for the DUT's own numbering.
+struct Plan {
+    bool full = false;                  // real slot and 1PPS lengths
+    uint64_t start_frame = 0;
+    uint64_t last_frame = 680;
+    uint64_t first_marker = 20000;
+    int pulses = 1000;                  // markers driven
+    std::set<int> missing;              // pulses, from 1, with no marker and no pin edge
+    bool jitter = false;                // markers a few pairs off the period
+    uint64_t stall_first = 490, stall_last = 620;   // frames without rec_ready
+    uint64_t down_first = 361, down_last = 424;     // antenna A down
+    bool preloads = true;
+    bool utc_first_even = false;        // UTC names pulse 1 an even second
+    uint32_t pps_pairs() const { return full ? 102400000u : 196608u; }
+};
+
+struct Tap {
+    uint32_t stream;
+    uint64_t value;
+    bool moved;
+    uint64_t cycle;
+};
+
 struct Harness {
     std::unique_ptr<VerilatedContext> context;
     std::unique_ptr<Vstats_dut> dut;
     osier::Stats model;
     std::map<uint64_t, std::array<osier::Frame, 2>> frames;   // by frame number
     std::map<uint64_t, std::array<bool, 2>> frame_up;
-    std::vector<uint32_t> markers;
+    std::vector<uint64_t> markers;      // pairs since the reset
     struct Preload {
         uint64_t frame;
         int stream;
         uint64_t value;
     };
     std::deque<Preload> preloads;   // applied when the model reaches their slot
+    std::vector<osier::SlotRecord> closed;   // model slots in order
     long mismatches = 0;
     uint64_t cycle = 0;
+    uint64_t start_frame = 0;
 
     void tick() {
         dut->clk = 0;
@@ -87,7 +112,8 @@ struct Harness {
         return it->second[a];
     }
 
-    // Runs the model over frames [first, first + count) and returns its record.
+    // Runs the model over frames [first, first + count) and returns its
+    // record. first is the DUT's frame number.
     std::vector<uint32_t> model_slot(uint64_t first, uint32_t count, uint32_t slot, uint32_t epoch) {
         model.open_slot(first, slot, epoch);
         for (uint64_t f = first; f < first + count; ++f)
@@ -96,13 +122,21 @@ struct Harness {
             model.preload(preloads.front().stream, preloads.front().value);
             preloads.pop_front();
         }
-        uint64_t end_pair = (first + count) << 11;
+        uint64_t end_pair = (first + count - start_frame) << 11;
         uint32_t pairs = 0;
         for (size_t m = 1; m < markers.size(); ++m)
-            if (markers[m] < end_pair + 4 * 2048) pairs = markers[m] - markers[m - 1];
-        return model.close_slot(pairs).words;
+            if (markers[m] < end_pair + 4 * 2048) pairs = uint32_t(markers[m] - markers[m - 1]);
+        osier::SlotRecord r = model.close_slot(pairs);
+        closed.push_back(r);
+        return r.words;
     }
 };
+
+// Marker offset of pulse k (from 1) against its nominal place, in pairs.
+int64_t marker_jitter(const Plan &plan, int k) {
+    if (!plan.jitter) return 0;
+    return int64_t(mix(uint64_t(k) * 977) % 7) - 3;
+}
 
 }  // namespace
 
@@ -113,9 +147,41 @@ int main(int argc, char **argv) {
     h.context->commandArgs(argc, argv);
     h.dut = std::make_unique<Vstats_dut>(h.context.get());
     Vstats_dut *d = h.dut.get();
-    const uint64_t last_frame = uint64_t(args.number("frames", 560));
-    const uint64_t down_first = 361, down_last = 424;    // slot 1 of the epoch at frame 297
-    const uint64_t stall_first = 490, stall_last = 560;  // frames without rec_ready
+
+    // SCENARIO
+    const std::string scenario = args.text("scenario", "records");
+    Plan plan;
+    if (scenario == "records") {
+    } else if (scenario == "wrap") {
+        plan.start_frame = (uint64_t(1) << 24) - 300;   // the frame tag wraps in slot 0 of the third epoch
+    } else if (scenario == "missing_pulse") {
+        plan.missing = {6};
+        plan.last_frame = 760;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
+    } else if (scenario == "first_epoch") {
+        plan.full = true;
+        plan.first_marker = 1000 * 2048 + 700;
+        plan.pulses = 1;
+        plan.last_frame = 2345;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
+        plan.down_first = plan.down_last = UINT64_MAX;
+        plan.preloads = false;
+        plan.utc_first_even = true;
+    } else if (scenario == "spans") {
+        plan.jitter = true;
+        plan.missing = {20};
+        plan.last_frame = 2200;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
+        plan.preloads = false;
+    } else {
+        printf("FAIL scenario %s is not written\n", scenario.c_str());
+        return 1;
+    }
+    plan.start_frame = uint64_t(args.number("start_frame", long(plan.start_frame)));
+    plan.last_frame = uint64_t(args.number("frames", long(plan.last_frame)));
+    h.start_frame = plan.start_frame;
+    const uint32_t pps_pairs = plan.pps_pairs();
+    const uint32_t start_pair = uint32_t(plan.start_frame << 11);
     std::mt19937 random(5);
 
     // RESET
@@ -124,6 +190,12 @@ int main(int argc, char **argv) {
     d->rec_ready = 1;
     for (int i = 0; i < 8; ++i) h.tick();
     d->rst = 0;
+    d->eval();
+    if (d->pair_count != start_pair) {
+        printf("FAIL the DUT starts at pair 0x%08x, the test at 0x%08x: build and scenario differ\n",
+               d->pair_count, start_pair);
+        return 1;
+    }
 
     if (args.number("model_nf_bias", 0)) h.model.preload(3, 1);
 
@@ -132,32 +204,75 @@ int main(int argc, char **argv) {
     std::deque<std::vector<uint32_t>> records;
     std::vector<std::pair<uint64_t, uint64_t>> preloads = {{5, 0x00000A0B0C0ull}, {600, 0x0FFFFFFFFFFull},
                                                            {1023, 0x000000000001ull}};
+    if (!plan.preloads) preloads.clear();
+    struct Access {
+        bool write;
+        uint16_t addr;
+        uint32_t data;
+    };
+    std::deque<Access> accesses;
+    for (const auto &p : preloads) {
+        accesses.push_back({true, uint16_t(0x0800 + 2 * p.first), uint32_t(p.second)});
+        accesses.push_back({true, uint16_t(0x0801 + 2 * p.first), uint32_t(p.second >> 32)});
+        accesses.push_back({false, uint16_t(0x0800 + 2 * p.first), 0});
+    }
+    if (plan.utc_first_even) {
+        accesses.push_front({true, 0x0045, 1000});
+        accesses.push_front({true, 0x0044, 1});
+    }
     size_t preload_next = 0;
-    int bus_phase = 0;
+    bool bus_busy = false;
+    Access current{};
     uint64_t bus_started = 0;
     bool stall_seen = false;
     uint64_t record_words_seen = 0;
+    std::vector<uint64_t> slot_ends;               // cycle of each boundary word of A
+    std::vector<std::vector<Tap>> tap_groups;
+    std::vector<Tap> taps;
+    int done_strobes = 0;
+    uint32_t last_pulse = 0;
+    int span_checks = 0, span_longest = 0, spans_wrong = 0;
+    std::vector<uint64_t> span_markers;            // A markers since the last gap
+    uint64_t pulse_seen_cycle = 0;
+    bool span_due = false;
 
-    while (true) {
-        uint32_t pair = d->pair_count;
-        uint64_t frame_now = pair >> 11;
-        if (frame_now > last_frame + 8) break;
+    for (uint64_t pair = 0;; ++pair) {
+        uint64_t frame_rel = pair >> 11;
+        uint64_t frame_now = plan.start_frame + frame_rel;
+        if (frame_rel > plan.last_frame + 8) break;
+        if (uint32_t(d->pair_count - start_pair) != uint32_t(pair)) {
+            printf("FAIL pair count 0x%08x out of step with the test\n", d->pair_count);
+            return 1;
+        }
 
         // 1PPS markers on both antennas, B one pair after A
-        uint32_t since = pair - FIRST_MARKER;
-        d->a_pps = pair >= FIRST_MARKER && since % PPS_PAIRS == 0;
-        d->b_pps = pair >= FIRST_MARKER + 1 && (since - 1) % PPS_PAIRS == 0;
-        d->pps_async = pair + 3 >= FIRST_MARKER && (pair + 3 - FIRST_MARKER) % PPS_PAIRS < 1000;
-        if (d->a_pps) h.markers.push_back(pair);
+        d->a_pps = d->b_pps = 0;
+        d->pps_async = 0;
+        if (pair + 3 >= plan.first_marker) {
+            uint64_t since = pair + 3 - plan.first_marker;
+            int k = int(since / pps_pairs) + 1;
+            int64_t place = int64_t(plan.first_marker + uint64_t(k - 1) * pps_pairs) + marker_jitter(plan, k);
+            bool driven = k <= plan.pulses && !plan.missing.count(k);
+            if (driven) {
+                d->a_pps = int64_t(pair) == place;
+                d->b_pps = int64_t(pair) == place + 1;
+                d->pps_async = int64_t(pair) + 3 >= place && int64_t(pair) + 3 < place + 1000;
+            }
+        }
+        if (d->a_pps) {
+            h.markers.push_back(pair);
+            span_markers.push_back(pair);
+        }
 
         // channel streams: frame f leaves after its last pair, A on 4j, B on 4j + 2
         d->a_valid = d->b_valid = 0;
         if (pair >= 2048 + OUTPUT_DELAY) {
-            uint32_t offset = pair - OUTPUT_DELAY;
-            uint64_t f = (offset >> 11) - 1;
-            uint32_t within = offset & 2047;
+            uint64_t offset = pair - OUTPUT_DELAY;
+            uint64_t f_rel = (offset >> 11) - 1;
+            uint64_t f = plan.start_frame + f_rel;
+            uint32_t within = uint32_t(offset & 2047);
             int position = int(within >> 2);
-            bool up_a = !(f >= down_first && f <= down_last);
+            bool up_a = !(f_rel >= plan.down_first && f_rel <= plan.down_last);
             h.frame_up[f] = {up_a, true};
             if ((within & 3) == 0 || (within & 3) == 2) {
                 int a = (within & 3) == 0 ? 0 : 1;
@@ -171,6 +286,7 @@ int main(int argc, char **argv) {
                     d->a_frame = uint32_t(f & 0xFFFFFF);
                     d->a_first = position == 0;
                     d->a_up = up_a;
+                    if (position == 0 && d->a_frame == (d->slot_start & 0xFFFFFF)) slot_ends.push_back(h.cycle);
                 } else {
                     d->b_valid = 1;
                     d->b_bin = bin;
@@ -183,23 +299,23 @@ int main(int argc, char **argv) {
             }
         }
 
-        // noise-floor preloads inside slot 0 of the epoch at frame 297,
-        // each a write of the low word, then the high word, then a read back
+        // register accesses: UTC at the start, noise-floor preloads inside
+        // slot 0 of the epoch at frame 297, each a low write, a high write and
+        // a read back
         d->bus_req = 0;
-        if (preload_next < preloads.size() && frame_now >= 310 && bus_phase == 0) {
-            bus_phase = 1;
-        }
-        if (bus_phase == 1 || bus_phase == 3 || bus_phase == 5) {
-            auto p = preloads[preload_next];
+        bool bus_allowed = plan.utc_first_even ? frame_rel >= 2 : frame_rel >= 310;
+        if (!bus_busy && !accesses.empty() && bus_allowed) {
+            current = accesses.front();
+            accesses.pop_front();
             d->bus_req = 1;
-            d->bus_write = bus_phase != 5;
-            d->bus_addr = uint16_t(0x0800 + 2 * p.first + (bus_phase == 3 ? 1 : 0));
-            d->bus_wdata = bus_phase == 1 ? uint32_t(p.second) : uint32_t(p.second >> 32);
+            d->bus_write = current.write;
+            d->bus_addr = current.addr;
+            d->bus_wdata = current.data;
             bus_started = h.cycle;
-            ++bus_phase;
+            bus_busy = true;
         }
 
-        d->rec_ready = !(frame_now >= stall_first && frame_now <= stall_last) && (random() % 100) < 85;
+        d->rec_ready = !(frame_rel >= plan.stall_first && frame_rel <= plan.stall_last) && (random() % 100) < 85;
         d->eval();
 
         // record stream, taken at the coming edge
@@ -215,41 +331,94 @@ int main(int argc, char **argv) {
         }
         h.tick();
 
+        // floor tap
+        if (d->floor_valid) taps.push_back({d->floor_stream, d->floor_value, bool(d->floor_moved), h.cycle});
+        if (d->floor_done) {
+            ++done_strobes;
+            tap_groups.push_back(taps);
+            taps.clear();
+        }
+
         // bus completion
-        if ((bus_phase == 2 || bus_phase == 4 || bus_phase == 6) && d->bus_ack) {
-            if (d->bus_err) h.report("preload access answered with an error");
-            if (h.cycle - bus_started > 8) h.report("preload access answered after more than 8 cycles");
-            if (bus_phase == 4)
-                h.preloads.push_back({frame_now, int(preloads[preload_next].first), preloads[preload_next].second});
-            if (bus_phase == 6) {
+        if (bus_busy && d->bus_ack) {
+            bus_busy = false;
+            if (d->bus_err) h.report("access to 0x" + std::to_string(current.addr) + " answered with an error");
+            if (h.cycle - bus_started > 8) h.report("access answered after more than 8 cycles");
+            if (current.write && (current.addr & 1) && current.addr >= 0x0800)
+                h.preloads.push_back({frame_now, int((current.addr - 0x0800) / 2), preloads[preload_next].second});
+            if (!current.write && current.addr >= 0x0800) {
                 if (d->bus_rdata != uint32_t(preloads[preload_next].second))
                     h.report("floor low word reads back " + std::to_string(d->bus_rdata));
                 ++preload_next;
-                bus_phase = 0;
-            } else {
-                ++bus_phase;
             }
-        } else if (bus_phase != 0 && h.cycle - bus_started > 64) {
-            h.report("preload access never answered");
-            bus_phase = 0;
-            ++preload_next;
+        } else if (bus_busy && h.cycle - bus_started > 64) {
+            h.report("register access never answered");
+            bus_busy = false;
         }
 
-        if (frame_now >= stall_first && frame_now <= stall_last) stall_seen = true;
+        // marker spans, a few cycles after each pulse
+        if (d->pulse_count != last_pulse) {
+            last_pulse = d->pulse_count;
+            pulse_seen_cycle = h.cycle;
+            span_due = true;
+        }
+        if (span_due && h.cycle == pulse_seen_cycle + 3) {
+            span_due = false;
+            // a virtual pulse starts the history again
+            if (!h.markers.empty() && pair - h.markers.back() > pps_pairs / 2) {
+                span_markers.clear();
+            } else if (span_markers.size() >= 2) {
+                size_t periods = span_markers.size() - 1;
+                if (periods > 16) periods = 16;
+                uint32_t want = uint32_t(span_markers.back() - span_markers[span_markers.size() - 1 - periods]);
+                ++span_checks;
+                if (int(periods) > span_longest) span_longest = int(periods);
+                if (d->span_pairs != want || d->span_info != uint32_t(periods)) {
+                    if (spans_wrong++ < 4)
+                        h.report("span after pulse " + std::to_string(last_pulse) + ": " +
+                                 std::to_string(d->span_pairs) + " pairs over " +
+                                 std::to_string(d->span_info & 0x1F) + " periods, expected " +
+                                 std::to_string(want) + " over " + std::to_string(periods));
+                }
+            }
+        }
+
+        if (frame_rel >= plan.stall_first && frame_rel <= plan.stall_last) stall_seen = true;
     }
+
+    // statistics drop count over the bus, beside CHAIN_STATUS
+    uint32_t drops_read = 0;
+    bool drops_answered = false;
+    d->bus_req = 1;
+    d->bus_write = 0;
+    d->bus_addr = 0x0502;
+    d->eval();
+    h.tick();
+    d->bus_req = 0;
+    for (int i = 0; i < 8 && !drops_answered; ++i) {
+        d->eval();
+        if (d->bus_ack) {
+            drops_answered = true;
+            drops_read = d->bus_rdata;
+            if (d->bus_err) h.report("drop count read answered with an error");
+        }
+        h.tick();
+    }
+    if (!drops_answered) h.report("drop count read not answered");
 
     // COMPARE
     uint64_t expect_first = 0;
     bool have_first = false;
     int compared = 0, skipped_slots = 0, grid = 0;
     std::map<uint64_t, uint32_t> heads;
+    std::map<uint64_t, uint32_t> epochs;
     for (const std::vector<uint32_t> &r : records) {
         if (r.size() != RECORD_WORDS) continue;
         uint64_t first = r[2];
         uint32_t count = r[0] & 0x7FF, slot = (r[0] >> 16) & 0xFF;
         // a dropped record leaves slots the model must still run
         while (have_first && expect_first < first) {
-            uint64_t end = expect_first + FRAMES_PER_SLOT;
+            uint64_t end = expect_first + 64;
             if (end > first) end = first;
             h.model_slot(expect_first, uint32_t(end - expect_first), 0, 0);
             ++skipped_slots;
@@ -265,67 +434,145 @@ int main(int argc, char **argv) {
                 h.report(text);
             }
         heads[first] = r[0];
+        epochs[first] = r[1];
         expect_first = first + count;
         have_first = true;
         ++compared;
     }
 
-    // the epoch of the fourth pulse is predicted from the second, so its
-    // slots sit exactly on the grid; slot 1 has antenna A down
-    uint64_t epoch4 = (uint64_t(FIRST_MARKER) + 3 * PPS_PAIRS) >> 11;
-    for (int k = 0; k < SLOTS_PER_EPOCH; ++k) {
-        auto it = heads.find(epoch4 + uint64_t(FRAMES_PER_SLOT) * k);
+    // FLOOR TAP
+    // Group k of the tap belongs to the k-th closed slot. Every stream is
+    // shown once with the model's floor after that slot end and whether the
+    // update ran, and the last one within the limit of its slot end.
+    int tap_groups_checked = 0;
+    uint64_t tap_latest = 0;
+    for (size_t k = 0; k < tap_groups.size() && k < h.closed.size(); ++k) {
+        const std::vector<Tap> &g = tap_groups[k];
+        const osier::SlotRecord &r = h.closed[k];
+        std::vector<int> seen(STREAMS, 0);
+        int wrong = 0;
+        for (const Tap &t : g) {
+            if (t.stream >= STREAMS) continue;
+            ++seen[t.stream];
+            bool moved = r.up[t.stream / 512] && r.blocks[t.stream] > 0;
+            if ((t.value != r.nf[t.stream] || t.moved != moved) && wrong++ < 3) {
+                char text[200];
+                snprintf(text, sizeof text, "floor tap of slot at frame %llu stream %u: 0x%011llx moved %d, model 0x%011llx moved %d",
+                         (unsigned long long)r.first_frame, t.stream, (unsigned long long)t.value, int(t.moved),
+                         (unsigned long long)r.nf[t.stream], int(moved));
+                h.report(text);
+            }
+        }
+        for (int s = 0; s < STREAMS; ++s)
+            if (seen[s] != 1) {
+                h.report("floor tap of slot at frame " + std::to_string(r.first_frame) + " shows stream " +
+                         std::to_string(s) + " " + std::to_string(seen[s]) + " times");
+                break;
+            }
+        if (!g.empty()) {
+            uint64_t end = 0;
+            for (uint64_t c : slot_ends)
+                if (c <= g.front().cycle) end = c;
+            uint64_t latency = g.back().cycle - end;
+            if (latency > tap_latest) tap_latest = latency;
+            if (end == 0 || latency > TAP_LIMIT)
+                h.report("floor tap of slot at frame " + std::to_string(r.first_frame) + " ends " +
+                         std::to_string(latency) + " cycles after its slot end");
+        }
+        ++tap_groups_checked;
+    }
+    if (!taps.empty() && taps.size() >= size_t(STREAMS)) h.report("a floor tap group without floor_done");
+    if (tap_groups_checked < 2) h.report("only " + std::to_string(tap_groups_checked) + " floor tap groups");
+
+    // SCENARIO CHECKS
+    auto expect = [&](uint64_t first_rel, uint32_t slot, int epoch, uint32_t frames, const char *what) {
+        uint64_t first = plan.start_frame + first_rel;
+        auto it = heads.find(first);
         if (it == heads.end()) {
-            if (epoch4 + uint64_t(FRAMES_PER_SLOT) * (k + 1) + 4 <= stall_first)
-                h.report("no record for slot " + std::to_string(k) + " of the epoch at frame " +
-                         std::to_string(epoch4));
-            continue;
+            h.report(std::string(what) + ": no record at frame " + std::to_string(first));
+            return;
         }
         ++grid;
-        bool up_a = (it->second >> 14) & 1;
-        if (((it->second >> 16) & 0xFF) != uint32_t(k)) h.report("slot number off the grid");
-        if (up_a != (k != 1)) h.report("antenna A up flag of slot " + std::to_string(k));
-    }
-    // Before the first epoch the predicted epoch is epoch 0 at frame 0. The
-    // second pulse's marker falls in its slot 1, so it starts slot 0 of
-    // epoch 2 at its own frame and shortens slot 1 of epoch 0.
-    uint64_t epoch2 = (uint64_t(FIRST_MARKER) + PPS_PAIRS) >> 11;
-    struct Expected {
-        uint64_t first;
-        uint32_t slot, epoch, frames;
+        if (((it->second >> 16) & 0xFF) != slot || (it->second & 0x7FF) != frames ||
+            (epoch >= 0 && epochs[first] != uint32_t(epoch))) {
+            char text[200];
+            snprintf(text, sizeof text, "%s: record at frame %llu is slot %u of epoch %u with %u frames, expected slot %u of epoch %d with %u",
+                     what, (unsigned long long)first, (it->second >> 16) & 0xFF, epochs[first], it->second & 0x7FF, slot,
+                     epoch, frames);
+            h.report(text);
+        }
     };
-    const Expected early[] = {{0, 0, 0, 64},
-                              {64, 1, 0, uint32_t(epoch2 - 64)},
-                              {epoch2, 0, 2, 64},
-                              {epoch2 + 64, 1, 2, 64},
-                              {epoch2 + 128, 2, 2, uint32_t(epoch4 - epoch2 - 128)}};
-    for (const Expected &e : early) {
-        auto it = heads.find(e.first);
-        if (it == heads.end()) {
-            h.report("no record at frame " + std::to_string(e.first) + " before the steady epochs");
-            continue;
+    uint64_t pulse_frame[12];
+    for (int k = 1; k < 12; ++k)
+        pulse_frame[k] = (plan.first_marker + uint64_t(k - 1) * pps_pairs + marker_jitter(plan, k)) >> 11;
+
+    if (scenario == "records" || scenario == "wrap") {
+        // The epoch of the fourth pulse is predicted from the second, so its
+        // slots sit exactly on the grid, and slot 1 has antenna A down.
+        for (int k = 0; k < 3; ++k) {
+            if (pulse_frame[4] + 64 * (k + 1) + 4 > plan.stall_first) continue;
+            expect(pulse_frame[4] + 64 * k, uint32_t(k), 4, 64, "epoch of pulse 4");
+            auto it = heads.find(plan.start_frame + pulse_frame[4] + 64 * k);
+            if (it != heads.end() && bool((it->second >> 14) & 1) != (k != 1))
+                h.report("antenna A up flag of slot " + std::to_string(k));
         }
-        ++grid;
-        if (((it->second >> 16) & 0xFF) != e.slot || (it->second & 0x7FF) != e.frames)
-            h.report("record at frame " + std::to_string(e.first) + " off the first epoch's grid");
+        // Before the first epoch the predicted epoch is epoch 0 at frame 0.
+        // The second pulse's marker falls in its slot 1, so it starts slot 0
+        // of epoch 2 at its own frame and shortens slot 1 of epoch 0.
+        expect(0, 0, 0, 64, "first epoch");
+        expect(64, 1, 0, uint32_t(pulse_frame[2] - 64), "first epoch");
+        expect(pulse_frame[2], 0, 2, 64, "first epoch");
+        expect(pulse_frame[2] + 64, 1, 2, 64, "first epoch");
+        expect(pulse_frame[2] + 128, 2, 2, uint32_t(pulse_frame[4] - pulse_frame[2] - 128), "first epoch");
+
+        // DR-24: the long stall drops two records, counted and readable
+        uint32_t drops = d->drop_count;
+        if (!stall_seen || drops < 2) h.report("the stall over two slot ends dropped " + std::to_string(drops) + " records");
+        if (int(drops) != skipped_slots)
+            h.report(std::to_string(drops) + " records counted as dropped, " + std::to_string(skipped_slots) +
+                     " missing from the stream");
+        if (drops_read != drops)
+            h.report("drop count register reads " + std::to_string(drops_read) + ", the unit holds " + std::to_string(drops));
+        if (scenario == "wrap") {
+            bool across = false;
+            for (const auto &e : heads)
+                if (e.first < (uint64_t(1) << 24) && e.first + (e.second & 0x7FF) > (uint64_t(1) << 24)) across = true;
+            if (!across) h.report("no record spans the frame tag wrap");
+            if (heads.empty() || heads.rbegin()->first < (uint64_t(1) << 24) + 256)
+                h.report("statistics did not run on past the frame tag wrap");
+        }
+    } else if (scenario == "missing_pulse") {
+        // DR-16: pulse 6 is even and has no marker, so slot 0 of its epoch
+        // starts at the frame predicted from pulse 5, and slot 2 before it
+        // keeps its 64 frames. Pulse 8 is back on its own marker.
+        uint64_t predicted = pulse_frame[4] + 192;
+        expect(pulse_frame[4] + 128, 2, 4, uint32_t(predicted - pulse_frame[4] - 128), "before the missing pulse");
+        expect(predicted, 0, 6, 64, "missing even pulse");
+        expect(predicted + 64, 1, 6, 64, "missing even pulse");
+        expect(predicted + 128, 2, 6, uint32_t(pulse_frame[8] - predicted - 128), "missing even pulse");
+        expect(pulse_frame[8], 0, 8, 64, "after the missing pulse");
+    } else if (scenario == "first_epoch") {
+        // DR-23: pulse 1 is named even and its marker is at frame 1,000,
+        // inside slot 0 of the predicted epoch, more than 64 frames after its
+        // start, so slot 0 starts again at that frame.
+        expect(0, 0, 0, uint32_t(pulse_frame[1]), "first epoch at full length");
+        expect(pulse_frame[1], 0, 1, 1334, "first epoch at full length");
+    } else if (scenario == "spans") {
+        if (span_checks < 12 || span_longest != 16)
+            h.report(std::to_string(span_checks) + " spans checked, the longest over " + std::to_string(span_longest) +
+                     " periods");
     }
-    for (const std::vector<uint32_t> &r : records)
-        if (r.size() == RECORD_WORDS && r[2] == epoch2 && r[1] != 2) h.report("epoch number of the first epoch");
 
-    uint32_t drops = d->drop_count;
-    if (!stall_seen || drops == 0) h.report("the long stall dropped no record");
-    if (int(drops) != skipped_slots)
-        h.report(std::to_string(drops) + " records counted as dropped, " + std::to_string(skipped_slots) +
-                 " missing from the stream");
-    if (compared < 6) h.report("only " + std::to_string(compared) + " records");
-
-    printf("%d records compared, %d slots on the epoch grid, %u dropped, %llu record words\n", compared,
-           grid, drops, (unsigned long long)record_words_seen);
+    printf("%d records compared, %d slots checked on the epoch grid, %u dropped (register %u), %llu record words\n",
+           compared, grid, d->drop_count, drops_read, (unsigned long long)record_words_seen);
+    printf("floor tap: %d slot ends checked against the model, %d done strobes, last floor %llu cycles after its slot end\n",
+           tap_groups_checked, done_strobes, (unsigned long long)tap_latest);
+    if (span_checks) printf("spans: %d checked, up to %d periods\n", span_checks, span_longest);
     if (h.mismatches) {
         printf("FAIL %ld mismatches\n", h.mismatches);
         return 1;
     }
-    printf("PASS %d statistics records equal to the model word for word, %u dropped and counted\n", compared,
-           drops);
+    printf("PASS %s: %d statistics records equal to the model word for word, %d floor tap slot ends, %u dropped and counted\n",
+           scenario.c_str(), compared, tap_groups_checked, d->drop_count);
     return 0;
 }

@@ -99,13 +99,39 @@ def main():
     print("Time of arrival through one second, reference at +20 ppm")
     pairs = PAIR_RATE * (1 + 20e-6)
     for t in (0.25, 0.5, 0.999):
-        q = round(t * pairs)
-        nominal = q / PAIR_RATE - t
-        scaled = q / round(pairs) - t
-        print("  t = %.3f s: nominal scale error %+.3f us, measured scale error %+.4f ns"
-              % (t, nominal * 1e6, scaled * 1e9))
-    check(abs(0.999 * pairs / round(pairs) - 0.999) < 1e-9, "scaled time of arrival within 1 ns")
+        q = t * pairs
+        print("  t = %.3f s: scaled by the nominal 102,400,000 pairs %+.3f us late"
+              % (t, (q / PAIR_RATE - t) * 1e6))
     print("  marker quantization: one pair, %.3f ns" % PAIR_NS)
+
+    # Pulse P falls at pair phi + k T, and its marker is the first pair at or
+    # after it. An arrival at 0.999 s is q pairs after marker P, and the host
+    # scales q by the span of K periods over K. The scaling error alone is
+    # swept over the pulse phase; the stamp's own 4.883 ns comes on top.
+    period = 102402048.98
+    t = 0.999
+    print("  scaling error of an arrival at %.3f s, %.2f pairs a second, pulse phase swept over one pair"
+          % (t, period))
+    worst = {}
+    for periods in (1, 16):
+        high = 0.0
+        for step in range(200):
+            phase = step / 200.0
+            first = math.ceil(phase)
+            last = math.ceil(phase + periods * period)
+            rate = (last - first) / periods
+            q = phase + t * period - first
+            error = (q / rate - q / period) * 1e9
+            high = max(high, abs(error))
+        worst[periods] = high
+        bound = t * PAIR_NS / periods
+        print("    span of %2d periods: worst %.3f ns, bound (q / N_P) * 9.766 ns / K = %.3f ns"
+              % (periods, high, bound))
+        check(high <= bound + 1e-3, "scaling error within the bound over %d periods" % periods)
+    check(worst[1] > 9.0, "one period shows the near-one-pair shortfall")
+    check(worst[16] + 4.883 < 5.5, "time of arrival at the end of a second within 5.5 ns over 16 periods")
+    print("    stamp bound at the end of a second: %.2f ns with 16 periods, %.2f ns with one"
+          % (4.883 + PAIR_NS / 16, 4.883 + PAIR_NS))
 
     print("Rings")
     depth = 1024
@@ -143,7 +169,7 @@ def main():
     stats = 37.5 * 4 * (16 + 16 + 1024 + frame_extra) * 8
     longest = 36 + 4 * math.ceil(1280 / 32)
     messages = 37.5 * 32 * (longest + frame_extra) * 8
-    status = 2 * (16 + 20 + frame_extra) * 8
+    status = 2 * (16 + 28 + frame_extra) * 8
     total = iq + stats + messages + status
     for name, value in (("IQ, 16 entries, both antennas", iq), ("statistics", stats),
                         ("messages, 32 per slot at the longest", messages), ("status", status),
