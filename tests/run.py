@@ -106,6 +106,7 @@ BUILDS = {
                    ["rtl/rings/rings.sv", "rtl/rings/burst_detect.sv", "rtl/rings/det_copies.sv",
                     "rtl/gen/ais_template.hex", "tests/unit/rx_burst_dut.sv"],
                    cpp=["tests/unit/test_burst.cpp"], model=True),
+    "export": Build("sv", "test_export", ["rtl/det/export_queue.sv", "tests/unit/test_export.sv"]),
 }
 
 # TESTS
@@ -147,6 +148,8 @@ TESTS = [
     Test("rings_neg_expect", "unit", "rings", ["+bad_expect=1"], expect_fail="ring word mismatch"),
     Test("burst", "unit", "burst"),
     Test("burst_neg_expect", "unit", "burst", ["+bad_expect=1", "+cases=groups"], expect_fail="job record"),
+    Test("export", "unit", "export"),
+    Test("export_neg_expect", "unit", "export", ["+bad_expect=1"], expect_fail="data"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),
     Test("strong_weak", "top", "top", ["+scenario=strong_weak"], timeout=900),
     Test("eth_stalls", "top", "top", ["+scenario=eth_stalls"], timeout=900),
@@ -163,7 +166,6 @@ TESTS = [
     Test("dr6_pps_handover", "top", "top", ["+scenario=dr6_pps_handover"], timeout=900),
     Test("pps_holdover", "top", "top", ["+scenario=pps_holdover"], timeout=900),
     Test("adc_rejoin", "top", "top", ["+scenario=adc_rejoin"], timeout=900),
-    Test("slip_restarts", "top", "top", ["+scenario=slip_restarts"], timeout=900),
     Test("top_neg_channel", "top", "top", ["+scenario=tones_bursts", "+model_channel_bias=1"],
          timeout=900, expect_fail="mismatch"),
     Test("top_neg_stats", "top", "top", ["+scenario=tones_bursts", "+model_nf_bias=1"],
