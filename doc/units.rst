@@ -843,8 +843,9 @@ RTL and the bit-exact model read it this way:
 The RTL adds three bounds that the model, which always keeps up, never
 meets. At most four jobs wait for one head, and a fifth is dropped and
 counted in ``DROPPED_JOBS``. A run whose next block starts on a frame that
-is no longer readable ends without a last packet and is counted the same
-way. While ``ring_ok`` is 0 every run ends and every waiting job is
+is no longer readable, or whose packet is still waiting for the export
+queue when that frame stops being readable, ends without a last packet and
+is counted the same way. While ``ring_ok`` is 0 every run ends and every waiting job is
 discarded, neither counted.
 
 Export packets

@@ -136,6 +136,7 @@ module iq_exporter (
   logic        at_end, passed;
   logic [8:0]  block_frames;
   logic [23:0] dist_block, dist_check, dist_next;
+  logic [23:0] waited;         // age of the block's first frame while a packet waits
   logic [8:0]  cut_at;         // first marked frame of the group, from the block start
   logic        cut;
 
@@ -403,6 +404,7 @@ module iq_exporter (
       dist_block     <= '0;
       dist_check     <= '0;
       dist_next      <= '0;
+      waited         <= '0;
       cut_at         <= '0;
       cut            <= 1'b0;
       entry_index    <= '0;
@@ -448,6 +450,8 @@ module iq_exporter (
       stamp_go  <= 1'b0;
       pkt_valid <= 1'b0;
       pkt_last  <= 1'b0;
+
+      waited <= newest - block_frame;
 
       if (stamp_valid) begin
         stamp_pulse <= stamp_pulse_out;
@@ -734,6 +738,10 @@ module iq_exporter (
           end
         end
 
+        // The queue can be held for long by the link, so the request is
+        // withdrawn once the block's first frame is no longer readable.
+        // After the grant the emit pass takes under a frame, well inside
+        // the 16 frames of ring past the readable ones.
         REQUEST: begin
           words <= pkt_words;
           if (pkt_gnt) begin
@@ -743,6 +751,12 @@ module iq_exporter (
           end else if (!ring_ok) begin
             pkt_req <= 1'b0;
             state   <= SCAN;
+          end else if (!waited[23] && waited >= READABLE) begin
+            pkt_req           <= 1'b0;
+            active[scan_head] <= 1'b0;
+            dropped_jobs      <= dropped_jobs + 32'd1;
+            scan_head         <= scan_head + 4'd1;
+            state             <= SCAN;
           end
         end
 
