@@ -911,6 +911,75 @@ The dsp-side blocks sit in ``rtl/rings`` and the det-side blocks in
      - det, eth_tx
      - scheduler, two engines, IQ exporter, export writer and queue, detector registers
 
+Ports of the dsp-side blocks. The tables of ``rings`` and ``burst_detect``
+above leave out clocks and resets, and three blocks have no table. We take
+``dsp_clk``, ``dsp_rst``, ``det_clk`` and ``det_rst`` for every block with
+two clocks, ``clk`` and ``rst`` for ``burst_detect``, and add ``det_copies``
+for the dsp copies of the map and thresholds. The other ports are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Use
+   * - ``job_fifo``
+     - ``wr_valid``, ``wr_data``, ``wr_full``
+     - in, in, out
+     - 1, 64, 1
+     - dsp
+     - from ``burst_detect``; full while either end is in reset or its release has not crossed
+   * - ``job_fifo``
+     - ``job_valid``, ``job_data``, ``job_ready``, ``ring_ok``
+     - out, out, in, out
+     - 1, 64, 1, 1
+     - det
+     - start-marked records to ``det_top``; ``ring_ok`` is 1 once both ends have left the crossing reset and seen each other
+   * - ``pulse_cross``
+     - ``time_pulse``, ``time_pair``, ``pair_count``, ``holdover``
+     - in
+     - 32, 32, 32, 1
+     - dsp
+     - pulse count, pairs since its marker, pair count, holdover flag
+   * - ``pulse_cross``
+     - ``pulse_new``, ``pulse_old``, ``pulse_old_valid``
+     - out
+     - 65, 65, 1
+     - det
+     - newest two records ``{P, m_P, hold}``
+   * - ``det_copies``
+     - ``clk``, ``det_in_reset``
+     - in
+     - 1, 1
+     - dsp
+     - ``det_in_reset`` is the det domain reset as seen in dsp_clk
+   * - ``det_copies``
+     - ``bus_req``, ``bus_addr``, ``bus_write``, ``bus_wdata``, ``bus_ack``, ``bus_err``
+     - in
+     - 1, 16, 1, 32, 1, 1
+     - dsp
+     - the register bus at the control block
+   * - ``det_copies``
+     - ``map``, ``energy_threshold``, ``correlation_threshold``
+     - out
+     - 16 x 14, 16, 16
+     - dsp
+     - to ``rings`` and ``burst_detect``
+
+The 32 words of frame ``f`` leave ``rings`` on consecutive cycles, the first
+seven cycles after the strobe of antenna B's last bin. ``word_i`` and
+``word_q`` carry the captured channel sample of every word, also when
+``s`` is 14 or 15. ``burst_detect`` clears its histories in the 256 cycles
+after its reset and finishes a frame within 512 cycles of the frame's last
+word, so a testbench must leave those gaps. The job FIFO holds 31 records,
+because its registered full flag keeps one word free. A det reset alone
+restarts the pulse record handshake, and det_clk then holds the newest
+record again with no older one. ``det_copies`` keeps bit 9 of a map entry
+at 0 and only bits 7:0 of ``CORRELATION_THRESHOLD``, as the registers do.
+
 .. list-table:: ``det_top`` ports
    :header-rows: 1
 

@@ -32,6 +32,11 @@ module burst_detect #(
   localparam int AIS_HOLD        = 300;
   localparam int RISE_LEAD       = 8;
   localparam int PEAK_LEAD       = 210;      // 209 before a peak decided one frame late
+  localparam int TEMPLATE_START  = 29;       // |corr| of the zero history, |sum of t[k]|
+
+  localparam logic [1:0] TYPE_OFF = 2'd0;
+  localparam logic [1:0] TYPE_AIS = 2'd1;
+  localparam logic [1:0] TYPE_IQ  = 2'd2;
 
   // 4-bit square as a table, so no multiplier cell is inferred
   function automatic logic [7:0] square4(input logic [3:0] x);
@@ -60,15 +65,13 @@ module burst_detect #(
 
   // SETTINGS
   logic [13:0] map_q [16];
-  logic [13:0] map_prev [16];
   logic [23:0] slot_frame;
   logic [15:0] energy_q;
   logic [15:0] correlation_q;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      map_q[e]    <= map[e];
-      map_prev[e] <= map_q[e];
+      map_q[e] <= map[e];
     end
     slot_frame    <= slot_start[23:0];
     energy_q      <= energy_threshold;
@@ -477,7 +480,7 @@ module burst_detect #(
     if (clearing) begin
       peak_write         = 1'b1;
       peak_write_address = clear_address[4:0];
-      peak_write_data    = '0;
+      peak_write_data    = {8'(TEMPLATE_START), 8'(TEMPLATE_START), 6'd0};
     end else if (peak_stage) begin
       peak_write = 1'b1;
     end
@@ -488,17 +491,18 @@ module burst_detect #(
       peak_mem[peak_write_address] <= peak_write_data;
 
   // GROUP STATE
+  // A head keeps its state while the map changes around it, and a state
+  // left by an earlier map is taken up again when the entry heads a group.
   typedef struct packed {
-    logic        live;          // opened, not yet written
-    logic        opened;
-    logic [8:0]  age;           // frames since the last opening, saturating
-    logic [1:0]  antennas;
-    logic [15:0] start;
-    logic        peak;
-    logic [1:0]  kind;
     logic [1:0]  high;          // high on each antenna in the frame before
-    logic        iq_open;
-    logic        end_pending;
+    logic        open;          // opened and not yet written
+    logic        ever_opened;
+    logic [8:0]  age;           // frames since the last opening, saturating
+    logic [15:0] start;
+    logic [1:0]  antennas;
+    logic        peak;
+    logic        iq_running;    // IQ job written and not yet ended
+    logic        end_waiting;   // fall seen before its job was written
     logic [15:0] end_frame;
   } group_t;
 
@@ -508,7 +512,6 @@ module burst_detect #(
   logic        group_write;
   logic [3:0]  group_write_address;
   group_t      group_write_data;
-  logic [15:0] stale;                      // map entry changed since its last visit
 
   // GROUP SCAN
   logic [4:0]  scan_entry;
@@ -533,7 +536,7 @@ module burst_detect #(
   assign entry_type   = map_q[scan_entry[3:0]][13:12];
   assign entry_group  = map_q[scan_entry[3:0]][11:10];
   assign entries_left = 4'd15 - scan_entry[3:0];
-  assign entry_size   = (entry_type == 2'd2)
+  assign entry_size   = (entry_type == TYPE_IQ)
                         ? ((4'(entry_group) > entries_left) ? 3'(entries_left) : 3'(entry_group)) + 3'd1
                         : 3'd1;
 
@@ -550,6 +553,8 @@ module burst_detect #(
   logic [1:0]  multiply_shift, product_shift;
   logic        multiply_valid, product_valid;
   logic        multiply_antenna, product_antenna;
+  logic        shifted_valid, shifted_antenna;
+  logic [61:0] shifted_product;
   logic [61:0] floor_threshold [2];
 
   always_ff @(posedge clk) begin
@@ -568,75 +573,94 @@ module burst_detect #(
     product_antenna  <= multiply_antenna;
     product_shift    <= multiply_shift;
 
+    shifted_valid    <= product_valid;
+    shifted_antenna  <= product_antenna;
+    case (product_shift)
+      2'd0:    shifted_product <= 62'(multiply_product);
+      2'd1:    shifted_product <= 62'(multiply_product) << 17;
+      default: shifted_product <= 62'(multiply_product) << 34;
+    endcase
+
     if (step == READ) begin
       floor_threshold[0] <= '0;
       floor_threshold[1] <= '0;
-    end else if (product_valid) begin
-      floor_threshold[product_antenna] <= floor_threshold[product_antenna]
-                                          + (62'(multiply_product) << (5'd17 * 5'(product_shift)));
+    end else if (shifted_valid) begin
+      floor_threshold[shifted_antenna] <= floor_threshold[shifted_antenna] + shifted_product;
     end
   end
 
   always_ff @(posedge clk)
     for (int a = 0; a < 2; a++)
-      high[a] <= sum_power[a] != 49'd0 && 62'({sum_power[a], 5'd0}) >= floor_threshold[a];
+      high[a] <= 62'({sum_power[a], 5'd0}) >= floor_threshold[a];
 
   // EVENTS
+  // The job opened six frames ago is written first, then the rises of A and
+  // B and the peaks of A and B are taken in that order: the first opens a
+  // job and the others join it. An IQ group's fall ends its running job, or
+  // is kept when its job is not written yet.
   group_t      group_now;
   group_t      group_next;
   logic [1:0]  rise, peak, events;
-  logic        was_busy, fall;
+  logic        was_high, fall;
   logic [8:0]  age_now;
-  logic        in_window, holding, open, joined, write_job, write_end, end_now;
+  logic        write_job, write_end, eligible, open, end_fall, end_waited;
+  logic        running_now;
   logic [15:0] end_frame_now;
+  logic [1:0]  job_kind;
   logic [63:0] job_record, end_record;
 
   always_comb begin
-    group_now = stale[head] ? '0 : group_read;
-    rise    = enable & high & ~group_now.high;
-    peak[0] = head_type == 2'd1 && enable[0] && peak_bits[{head, 1'b0}];
-    peak[1] = head_type == 2'd1 && enable[1] && peak_bits[{head, 1'b1}];
+    group_now = group_read;
+    rise      = enable & high & ~group_now.high;
+    peak[0]   = head_type == TYPE_AIS && enable[0] && peak_bits[{head, 1'b0}];
+    peak[1]   = head_type == TYPE_AIS && enable[1] && peak_bits[{head, 1'b1}];
     events    = rise | peak;
-    was_busy  = group_now.high != 2'b00;
-    fall      = was_busy && high == 2'b00;
+    was_high  = group_now.high != 2'b00;
+    fall      = was_high && high == 2'b00;
     age_now   = (group_now.age == 9'd511) ? 9'd511 : group_now.age + 9'd1;
-    in_window = group_now.opened && age_now < 9'(JOIN_FRAMES);
-    holding   = group_now.opened && age_now <= 9'(AIS_HOLD);
-    open      = events != 2'b00 && !in_window && (head_type == 2'd1 ? !holding : !was_busy);
-    joined      = events != 2'b00 && in_window;
-    write_job = group_now.live && age_now == 9'(JOIN_FRAMES);
-    end_now   = fall && group_now.iq_open;
-    end_frame_now = end_now ? frame_number[15:0] : group_now.end_frame;
-    write_end = (group_now.end_pending || end_now) && !(group_now.live && !write_job);
 
-    group_next             = group_now;
-    group_next.high        = high;
-    group_next.age         = group_now.opened ? age_now : 9'd511;
+    write_job   = group_now.open && age_now >= 9'(JOIN_FRAMES);
+    end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
+    running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
+
+    case (head_type)
+      TYPE_AIS: eligible = !(group_now.ever_opened && age_now <= 9'(AIS_HOLD));
+      TYPE_IQ:  eligible = rise != 2'b00 && !was_high && !running_now;
+      default:  eligible = 1'b1;
+    endcase
+    open     = events != 2'b00 && !(group_now.open && !write_job) && eligible;
+    end_fall = head_type == TYPE_IQ && fall && running_now;
+    write_end = end_waited || end_fall;
+    end_frame_now = end_waited ? group_now.end_frame : frame_number[15:0];
+
+    group_next      = group_now;
+    group_next.high = high;
+    group_next.age  = age_now;
     if (write_job)
-      group_next.live = 1'b0;
-    if (joined)
+      group_next.open = 1'b0;
+    if (end_waited)
+      group_next.end_waiting = 1'b0;
+    group_next.iq_running = running_now && !end_fall;
+    if (group_now.open && !write_job)
       group_next.antennas = group_now.antennas | events;
-    if (end_now) begin
-      group_next.iq_open   = 1'b0;
-      group_next.end_frame = frame_number[15:0];
-    end
-    group_next.end_pending = (group_now.end_pending || end_now) && !write_end;
     if (open) begin
-      group_next.live     = 1'b1;
-      group_next.opened   = 1'b1;
-      group_next.age      = 9'd0;
-      group_next.antennas = events;
-      group_next.peak     = peak != 2'b00;
-      group_next.start    = (peak != 2'b00) ? 16'(frame_number - 24'(PEAK_LEAD))
-                                            : 16'(frame_number - 24'(RISE_LEAD));
-      group_next.kind     = head_type;
-      group_next.iq_open  = head_type == 2'd2;
+      group_next.open        = 1'b1;
+      group_next.ever_opened = 1'b1;
+      group_next.age         = 9'd0;
+      group_next.antennas    = events;
+      group_next.peak        = rise == 2'b00;
+      group_next.start       = (rise != 2'b00) ? 16'(frame_number - 24'(RISE_LEAD))
+                                               : 16'(frame_number - 24'(PEAK_LEAD));
+    end
+    if (head_type == TYPE_IQ && fall && !running_now && group_next.open) begin
+      group_next.end_waiting = 1'b1;
+      group_next.end_frame   = frame_number[15:0];
     end
 
-    job_record = {1'b1, 3'd0, head, group_now.kind, group_now.antennas, group_now.start,
+    job_kind   = (head_type == TYPE_IQ) ? 2'd2 : 2'd1;
+    job_record = {1'b1, 3'd0, head, job_kind, group_now.antennas, group_now.start,
                   2'(size - 3'd1), group_now.peak, 1'b0, head_code[1], head_code[0]};
-    end_record = {1'b1, 3'd0, head, 2'd3, 2'b00, end_frame_now,
-                  2'(size - 3'd1), 1'b0, 1'b0, head_code[1], head_code[0]};
+    end_record = {1'b1, 3'd0, head, 2'd3, 2'b00, end_frame_now, 2'(size - 3'd1), 34'd0};
   end
 
   // SEQUENCER
@@ -654,13 +678,10 @@ module burst_detect #(
       size        <= 3'd1;
       read_index  <= '0;
       read_valid  <= 1'b0;
-      stale       <= '1;
       job_pending <= 1'b0;
       end_pending_out <= 1'b0;
     end else begin
       read_valid <= 1'b0;
-      for (int e = 0; e < 16; e++)
-        if (map_q[e] != map_prev[e]) stale[e] <= 1'b1;
 
       case (step)
         IDLE:
@@ -690,7 +711,7 @@ module burst_detect #(
           if (scan_entry == 5'd16) begin
             step    <= IDLE;
             phase_b <= 1'b0;
-          end else if (entry_type == 2'd1 || entry_type == 2'd2) begin
+          end else if (entry_type != TYPE_OFF) begin
             step       <= READ;
             head       <= scan_entry[3:0];
             head_type  <= entry_type;
@@ -720,7 +741,6 @@ module burst_detect #(
           end
 
         EVENT: begin
-          stale[head]     <= map_q[head] != map_prev[head];
           job_pending     <= write_job;
           end_pending_out <= write_end;
           end_held        <= end_record;
@@ -751,33 +771,26 @@ module burst_detect #(
     end
 
   // GROUP STATE WRITES
-  // Entries inside a group, and entries that head none, are cleared as the
-  // scan passes them, so an entry that later heads a group starts clean.
-  logic group_clear;
+  // The new state is written one cycle after it is formed, to keep the LUT
+  // RAM write data off the event logic.
+  group_t group_held;
 
-  assign group_clear = step == HEAD && scan_entry != 5'd16 && !(entry_type == 2'd1 || entry_type == 2'd2);
-
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     group_read <= group_mem[head];
+    if (step == EVENT)
+      group_held <= group_next;
+  end
 
   always_comb begin
     group_write         = 1'b0;
     group_write_address = head;
-    group_write_data    = group_next;
+    group_write_data    = group_held;
     if (clearing) begin
       group_write         = 1'b1;
       group_write_address = clear_address[3:0];
       group_write_data    = '0;
-    end else if (step == EVENT) begin
+    end else if (step == RECORD_JOB) begin
       group_write = 1'b1;
-    end else if (group_clear) begin
-      group_write         = 1'b1;
-      group_write_address = scan_entry[3:0];
-      group_write_data    = '0;
-    end else if (step == READ && read_index[0] && read_index[2:1] != 2'd0) begin
-      group_write         = 1'b1;
-      group_write_address = head + 4'(read_index[2:1]);
-      group_write_data    = '0;
     end
   end
 
