@@ -292,12 +292,19 @@ private:
 // ISO/IEC 3309 register over n bits, preset to ones
 unsigned crc16_bits(const std::vector<uint8_t>& bits, int n);
 
+// The context's job from an AIS job record, its start rebuilt against the
+// rings' ring_frame as the scheduler does.
+EngineJob engine_job(const JobRecord& record, const Rings& rings);
+
 // EXPORT PACKETS
 
 // Packet as the export queue holds it: descriptor first.
 using Packet = std::vector<uint32_t>;
 
 Packet message_packet(const MessageReport& report, int entry, int bin, const Stamp& arrival);
+
+// A finished context's message packets in report order
+std::vector<Packet> context_packets(const EngineContext& context, const PulseState& pulses, int bin);
 
 struct IqBlock {
     int flags = 0;           // bit 0 first, 1 last, 2 holdover, 3 A up, 4 B up, 5 cut
@@ -482,7 +489,6 @@ private:
         uint64_t next = 0;        // next frame to copy
         int index = 0;
         int burst = 0;
-        bool first = true;
     };
 
     void run_contexts();

@@ -509,7 +509,25 @@ uint32_t rebuild_start(uint32_t ring_frame, uint32_t start16) {
     return (newest - back) & TAG_MASK;
 }
 
+EngineJob engine_job(const JobRecord& record, const Rings& rings) {
+    const uint32_t tag = rebuild_start(rings.ring_frame(), record.start);
+    const uint64_t newest = rings.written - 1;
+    EngineJob job;
+    job.entry = record.entry;
+    job.start = newest - ((newest - tag) & TAG_MASK);
+    job.floor_code[0] = record.floor_a;
+    job.floor_code[1] = record.floor_b;
+    return job;
+}
+
 // EXPORT PACKETS
+
+std::vector<Packet> context_packets(const EngineContext& context, const PulseState& pulses, int bin) {
+    std::vector<Packet> out;
+    for (const MessageReport& r : context.reports())
+        out.push_back(message_packet(r, context.job().entry, bin, stamp(pulses, r.arrival)));
+    return out;
+}
 
 Packet message_packet(const MessageReport& r, int entry, int bin, const Stamp& arrival) {
     const int bit_words = (r.n + 31) / 32;

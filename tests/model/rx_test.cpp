@@ -292,11 +292,15 @@ void test_units() {
     const uint64_t record = rx::JobRecord{5, rx::JOB_IQ, 3, 0xBEEF, 3, true, 0x1234, 0x5678}.word() ^
                             (plant == "job" ? uint64_t(1) << 40 : 0);
     const rx::JobRecord r = rx::JobRecord::from(record);
+    rx::Rings rings;
+    rings.written = 70000;
+    const rx::EngineJob job = rx::engine_job(rx::JobRecord{3, rx::JOB_AIS, 1, 4000, 0, false, 7, 9}, rings);
     check("job record fields", (record >> 63) == 1 && r.entry == 5 && r.kind == 2 && r.antennas == 3 && r.start == 0xBEEF &&
                                    r.size_less_one == 3 && r.peak && r.floor_b == 0x1234 && r.floor_a == 0x5678 &&
                                    rx::rebuild_start(0x12F000, 0xEF00) == 0x12EF00 &&
                                    rx::rebuild_start(0x130100, 0xEF00) == 0x12EF00 &&
-                                   rx::rebuild_start(0x000010, 0xFFF0) == 0xFFFFF0,
+                                   rx::rebuild_start(0x000010, 0xFFF0) == 0xFFFFF0 && job.start == 69536 &&
+                                   job.entry == 3 && job.floor_code[0] == 9 && job.floor_code[1] == 7,
           "fields of a packed record and a start rebuilt across a 16-bit wrap");
 }
 
