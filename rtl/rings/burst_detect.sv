@@ -619,12 +619,12 @@ module burst_detect #(
     fall      = was_high && high == 2'b00;
     age_now   = (group_now.age == 9'd511) ? 9'd511 : group_now.age + 9'd1;
 
-    write_job   = group_now.open && age_now >= 9'(JOIN_FRAMES);
+    write_job   = group_now.open && group_now.age >= 9'(JOIN_FRAMES - 1);
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
     running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
 
     case (head_type)
-      TYPE_AIS: eligible = !(group_now.ever_opened && age_now <= 9'(AIS_HOLD));
+      TYPE_AIS: eligible = !(group_now.ever_opened && group_now.age < 9'(AIS_HOLD));
       TYPE_IQ:  eligible = rise != 2'b00 && !was_high && !running_now;
       default:  eligible = 1'b1;
     endcase
