@@ -1,0 +1,61 @@
+# Out-of-context timing of the ring writer and the burst detector
+
+Both units were synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1` through
+`make ooc UNIT=rings OOC_UNIT=rings OOC_FREQ=136` and the same for `burst_detect`. The Makefile does
+not list the two units yet, so we named the target frequency and the unit's clock entry in
+`flow/ooc_clocks.py` on the command line. `rings` is timed at 136 MHz on dsp_clk and 102.4 MHz on
+det_clk, `burst_detect` at 136 MHz.
+
+## rings
+
+The first image inferred each antenna's 16 rings as one 16,384 x 36 memory, and yosys built it from
+32 EBR in 512 x 36 mode behind a 32-way read select. It was only synthesized (1,737 LUT4). Splitting the
+store into one 1,024 x 36 memory per ring cut the select to 16 ways, but the first routed image then
+failed on dsp_clk through the ring word's rounding, a variable shift feeding the 16-bit range compare:
+
+```
+Info: Max frequency for clock 'det_clk': 117.14 MHz (PASS at 102.41 MHz)
+ERROR: Max frequency for clock 'dsp_clk': 111.09 MHz (FAIL at 136.02 MHz)
+```
+
+We now form all seven rounded candidates in one stage, each as one increment whose top bits must be
+equal for the value to fit, and pick the least fitting shift in the next. The read select still cost
+15 LUT4 per bit with wide LUTs off, so each pair of rings became one 2,048 x 36 memory, four EBR in
+2,048 x 9 mode, and the select shrank to eight ways.
+
+| Image | dsp_clk | det_clk | LUT4 | CCU2C |
+|---|---|---|---|---|
+| one 1,024 x 36 memory per ring | 111.09 MHz | 117.14 MHz | 2,275 | 265 |
+| rounded candidates | 174.25 MHz | 116.00 MHz | 2,201 | 135 |
+| 2,048 x 9 ring pairs | 168.24 MHz | 133.07 MHz | 1,677 | 135 |
+
+Resources of the last image: 64 DP16KD, 48 TRELLIS_DPR16X4 for the two-frame capture buffer,
+2,293 TRELLIS_COMB and 1,558 flip-flops.
+
+## burst_detect
+
+The first image failed at 68.28 MHz. The threshold multiplier took its part index as `step_count % 3`,
+and yosys built a divider ahead of it. With the parts picked by a case, the path ran from the
+multiplier output through the part shift into the 62-bit sum (79.50 MHz), so the shift got a stage of
+its own. The next limits were in the group state: the event logic fed the LUT RAM write data directly
+(120.71 MHz), and with the write held one cycle the increment of the state's age sat ahead of the
+job and hold-off compares (131.15 MHz). Comparing the stored age against bounds one lower removed it.
+
+| Image | clk | LUT4 | CCU2C |
+|---|---|---|---|
+| first | 68.28 MHz | 3,429 | 665 |
+| part index by a case | 79.50 MHz | 3,367 | 636 |
+| part shift registered, model's event rules | 120.71 MHz | 2,425 | 636 |
+| group state written a cycle later | 131.15 MHz | 2,469 | 636 |
+| age compared before its increment | 139.24 MHz | 2,479 | 636 |
+
+Resources of the last image: 4 DP16KD (power, mantissa and sign histories), 5 MULT18X18D (two
+squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,601 TRELLIS_COMB and
+3,108 flip-flops. The plan allows 3,500 LUTs for the unit, so it is over by about 1,100.
+
+## Not checked
+
+Only seed 1 was run for each image. The margin of `burst_detect` is 2.4 %. The crossings inside
+`rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
+project's crossing check.
