@@ -37,7 +37,8 @@ module dsp_regs (
   input  logic [3:0]         seq_state_b,
   input  logic               chain_up_a,
   input  logic               chain_up_b,
-  input  logic [31:0]        stats_drops
+  input  logic [31:0]        stats_drops,
+  input  logic [31:0]        job_fifo_drops
 );
 
   // DECODE
@@ -145,6 +146,7 @@ module dsp_regs (
           8'h00: begin hit = 1'b1; writable = 1'b1; read_value = nco_fw; end
           8'h01: begin hit = 1'b1; read_value = {30'd0, chain_up_b, chain_up_a}; end
           8'h02: begin hit = 1'b1; read_value = stats_drops; end
+          8'h10: begin hit = 1'b1; read_value = job_fifo_drops; end
           default: ;
         endcase
       default: ;

@@ -281,6 +281,7 @@ module osier_top #(
   logic [31:0]        nco_fw;
   logic               chain_up_a, chain_up_b;
   logic [31:0]        stats_drops;
+  logic [31:0]        job_fifo_drops;
 
   dsp_regs u_dsp_regs (
     .clk           (dsp_clk),
@@ -315,7 +316,8 @@ module osier_top #(
     .seq_state_b   ({restarting_b, 3'd0}),
     .chain_up_a    (chain_up_a),
     .chain_up_b    (chain_up_b),
-    .stats_drops   (stats_drops)
+    .stats_drops   (stats_drops),
+    .job_fifo_drops (job_fifo_drops)
   );
 
   // TIME BASE
@@ -559,20 +561,139 @@ module osier_top #(
     .floor_done   (floor_done)
   );
 
-  // DETECTOR DOMAIN REGISTERS
-  logic        det_s_req, det_s_write, det_s_ack, det_s_err;
-  logic [15:0] det_s_addr;
-  logic [31:0] det_s_wdata, det_s_rdata;
-  // The map and threshold feed the burst detectors, which are not built yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [13:0] channel_map [16];
-  logic [15:0] energy_threshold;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // DSP COPIES OF THE DETECTOR SETTINGS
+  logic [13:0] dsp_map [16];
+  logic [15:0] dsp_energy_threshold, dsp_correlation_threshold;
   logic        det_down;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_det_down_sync (
     .clk (dsp_clk), .rst (por_dsp), .d (rst_det), .q (det_down)
   );
+
+  det_copies u_det_copies (
+    .clk                   (dsp_clk),
+    .det_in_reset          (det_down),
+    .bus_req               (bus_req),
+    .bus_addr              (bus_addr),
+    .bus_write             (bus_write),
+    .bus_wdata             (bus_wdata),
+    .bus_ack               (bus_ack),
+    .bus_err               (bus_err),
+    .map                   (dsp_map),
+    .energy_threshold      (dsp_energy_threshold),
+    .correlation_threshold (dsp_correlation_threshold)
+  );
+
+  // RINGS
+  logic               ring_word_valid, ring_word_antenna;
+  logic [3:0]         ring_word_entry;
+  logic [23:0]        ring_word_frame;
+  logic [35:0]        ring_word_data;
+  logic signed [21:0] ring_word_i, ring_word_q;
+  logic [13:0]        ring_addr_a, ring_addr_b;
+  logic [35:0]        ring_data_a, ring_data_b;
+  logic [23:0]        det_ring_frame;
+
+  rings u_rings (
+    .dsp_clk      (dsp_clk),
+    .dsp_rst      (rst_dsp),
+    .det_clk      (det_clk),
+    .det_rst      (rst_det),
+    .a_valid      (chan_a_valid),
+    .a_bin        (chan_a_bin),
+    .a_i          (chan_a_i),
+    .a_q          (chan_a_q),
+    .a_frame      (chan_a_frame),
+    .a_first      (chan_a_first),
+    .a_up         (chan_a_up),
+    .b_valid      (stag_valid[1]),
+    .b_bin        (stag_bin[1]),
+    .b_i          (stag_i[1]),
+    .b_q          (stag_q[1]),
+    .b_frame      (stag_frame[1]),
+    .b_first      (stag_first[1]),
+    .b_up         (stag_up[1]),
+    .map          (dsp_map),
+    .word_valid   (ring_word_valid),
+    .word_entry   (ring_word_entry),
+    .word_antenna (ring_word_antenna),
+    .word_frame   (ring_word_frame),
+    .word_data    (ring_word_data),
+    .word_i       (ring_word_i),
+    .word_q       (ring_word_q),
+    .rd_addr_a    (ring_addr_a),
+    .rd_addr_b    (ring_addr_b),
+    .rd_data_a    (ring_data_a),
+    .rd_data_b    (ring_data_b),
+    .ring_frame   (det_ring_frame)
+  );
+
+  // BURST DETECTION AND JOB FIFO
+  logic        burst_job_valid, burst_job_full;
+  logic [63:0] burst_job_data;
+  logic        det_job_valid, det_job_ready, ring_ok;
+  logic [63:0] det_job_data;
+
+  burst_detect u_burst (
+    .clk                   (dsp_clk),
+    .rst                   (rst_dsp),
+    .word_valid            (ring_word_valid),
+    .word_entry            (ring_word_entry),
+    .word_antenna          (ring_word_antenna),
+    .word_frame            (ring_word_frame),
+    .word_data             (ring_word_data),
+    .word_i                (ring_word_i),
+    .word_q                (ring_word_q),
+    .map                   (dsp_map),
+    .energy_threshold      (dsp_energy_threshold),
+    .correlation_threshold (dsp_correlation_threshold),
+    .slot_start            (slot_start),
+    .job_valid             (burst_job_valid),
+    .job_data              (burst_job_data),
+    .job_full              (burst_job_full),
+    .fifo_drops            (job_fifo_drops)
+  );
+
+  // A reset of either domain resets both ends of the job FIFO, and ring_ok
+  // holds det off the rings until that reset has crossed.
+  job_fifo u_job_fifo (
+    .dsp_clk   (dsp_clk),
+    .dsp_rst   (rst_dsp),
+    .wr_valid  (burst_job_valid),
+    .wr_data   (burst_job_data),
+    .wr_full   (burst_job_full),
+    .det_clk   (det_clk),
+    .det_rst   (rst_det),
+    .job_valid (det_job_valid),
+    .job_data  (det_job_data),
+    .job_ready (det_job_ready),
+    .ring_ok   (ring_ok)
+  );
+
+  // PULSE RECORDS
+  logic [64:0] det_pulse_new, det_pulse_old;
+  logic        det_pulse_old_valid;
+
+  pulse_cross u_pulse_cross (
+    .dsp_clk         (dsp_clk),
+    .dsp_rst         (rst_dsp),
+    .time_pulse      (pulse_count),
+    .time_pair       (pair_count),
+    .pair_count      (pair_count),
+    .holdover        (holdover),
+    .det_clk         (det_clk),
+    .det_rst         (rst_det),
+    .pulse_new       (det_pulse_new),
+    .pulse_old       (det_pulse_old),
+    .pulse_old_valid (det_pulse_old_valid)
+  );
+
+  // DETECTOR DOMAIN
+  logic        det_s_req, det_s_write, det_s_ack, det_s_err;
+  logic [15:0] det_s_addr;
+  logic [31:0] det_s_wdata, det_s_rdata;
+  logic        export_valid, export_ready, export_last;
+  logic [31:0] export_data;
 
   reg_bridge u_det_bridge (
     .m_clk    (dsp_clk),
@@ -596,19 +717,34 @@ module osier_top #(
     .s_err    (det_s_err)
   );
 
-  det_regs u_det_regs (
-    .clk              (det_clk),
-    .rst              (rst_det),
-    .bus_req          (det_s_req),
-    .bus_addr         (det_s_addr),
-    .bus_write        (det_s_write),
-    .bus_wdata        (det_s_wdata),
-    .bus_ack          (det_s_ack),
-    .bus_rdata        (det_s_rdata),
-    .bus_err          (det_s_err),
-    .map              (channel_map),
-    .energy_threshold (energy_threshold),
-    .dropped_jobs     (32'd0)
+  det_top u_det (
+    .clk             (det_clk),
+    .rst             (rst_det),
+    .job_valid       (det_job_valid),
+    .job_data        (det_job_data),
+    .job_ready       (det_job_ready),
+    .rd_addr_a       (ring_addr_a),
+    .rd_addr_b       (ring_addr_b),
+    .rd_data_a       (ring_data_a),
+    .rd_data_b       (ring_data_b),
+    .ring_frame      (det_ring_frame),
+    .ring_ok         (ring_ok),
+    .pulse_new       (det_pulse_new),
+    .pulse_old       (det_pulse_old),
+    .pulse_old_valid (det_pulse_old_valid),
+    .bus_req         (det_s_req),
+    .bus_addr        (det_s_addr),
+    .bus_write       (det_s_write),
+    .bus_wdata       (det_s_wdata),
+    .bus_ack         (det_s_ack),
+    .bus_rdata       (det_s_rdata),
+    .bus_err         (det_s_err),
+    .eth_tx_clk      (eth_tx_clk),
+    .eth_tx_rst      (rst_eth_tx),
+    .export_valid    (export_valid),
+    .export_ready    (export_ready),
+    .export_data     (export_data),
+    .export_last     (export_last)
   );
 
   // HOST PORT
@@ -673,10 +809,10 @@ module osier_top #(
     .stats_ready  (rec_ready),
     .stats_data   (rec_data),
     .stats_last   (rec_last),
-    .export_valid (1'b0),
-    .export_ready (),
-    .export_data  (32'd0),
-    .export_last  (1'b0)
+    .export_valid (export_valid),
+    .export_ready (export_ready),
+    .export_data  (export_data),
+    .export_last  (export_last)
   );
 
   assign eth_mdio = eth_mdio_oe ? eth_mdio_o : 1'bz;

@@ -144,7 +144,7 @@ void Top::pps_edge() {
             pps_edges.push_back(at);
         }
         kernel->after(100 * FS_PER_US, [this] { top->pps_in = 0; });
-        pps_next = at + PPS_FS;
+        pps_next = at + pps_period_fs;
         pps_edge();
     });
 }
@@ -155,7 +155,60 @@ void Top::run_until(int64_t fs) {
 
 void Top::run_for(int64_t fs) { run_until(now() + fs); }
 
+// The host model knows only the control kinds, so message and IQ frames are
+// taken out of its queue first, with the same header and sequence checks.
+void Top::take_export_frames() {
+    std::deque<Bytes> rest;
+    while (!host.receiver.frames.empty()) {
+        Bytes frame = std::move(host.receiver.frames.front());
+        host.receiver.frames.pop_front();
+        Decoded d = decode_frame(frame);
+        bool export_kind = d.error.empty() && d.udp && d.payload.size() >= 16 &&
+                           (d.payload[0] == KIND_MESSAGE || d.payload[0] == KIND_IQ);
+        if (!export_kind) {
+            rest.push_back(std::move(frame));
+            continue;
+        }
+        ++host.frames;
+        Header h;
+        std::string error;
+        if (!parse_header(d.payload, h, error)) {
+            fail("export packet header: " + error);
+            continue;
+        }
+        if (d.src != host.device_mac || d.ip_src != host.device_ip || d.src_port != host.device_port)
+            fail("export packet source");
+        if (d.dst != host.export_mac || d.ip_dst != host.host_ip || d.dst_port != host.host_port)
+            fail("destination of export kind " + std::to_string(h.kind));
+        auto seen = host.next_kind_sequence.find(h.kind);
+        if (!host.allow_sequence_gaps &&
+            ((seen == host.next_kind_sequence.end() && h.sequence != 0) ||
+             (seen != host.next_kind_sequence.end() && h.sequence != seen->second)))
+            fail("kind " + std::to_string(h.kind) + " sequence " + std::to_string(h.sequence));
+        host.next_kind_sequence[h.kind] = h.sequence + 1;
+        ++host.kind_count[h.kind];
+        if (d.payload.size() % 4 != 0) {
+            fail("export packet of " + std::to_string(d.payload.size()) + " bytes");
+            continue;
+        }
+        ExportPacket p;
+        p.kind = h.kind;
+        p.sequence = h.sequence;
+        p.time = now();
+        for (size_t b = 8; b < d.payload.size(); b += 4) p.words.push_back(get32(&d.payload[b]));
+        if (h.kind == KIND_MESSAGE) {
+            messages.push_back(std::move(p));
+            ++message_count;
+        } else {
+            iq_packets.push_back(std::move(p));
+            ++iq_count;
+        }
+    }
+    host.receiver.frames = std::move(rest);
+}
+
 void Top::poll() {
+    take_export_frames();
     host.poll(now_text());
     while (!host.status.empty()) {
         check_span(host.status.front());
@@ -204,6 +257,7 @@ void Top::settle() {
     Vtb_top *t = top.get();
     if (t->dsp_clk && !last_dsp_clk_) on_dsp_edge();
     last_dsp_clk_ = t->dsp_clk;
+    if (settle_hook) settle_hook();
 
     // sample the transmit pins 1 ns after each edge of eth_txc
     if (t->eth_txc != last_txc_) {
@@ -272,6 +326,7 @@ void Top::on_dsp_edge() {
         if (args.number("model_nf_bias", 0)) stats_model.preload(3, 1);
         record_heads.clear();
         have_record_end = false;
+        if (dsp_reset_hook) dsp_reset_hook();
     }
     last_pair_count_ = pair;
 
@@ -320,6 +375,8 @@ void Top::on_dsp_edge() {
             record_offered_ = false;
         }
     }
+
+    if (dsp_edge_hook) dsp_edge_hook();
 
     if (!check_chains) return;
     chain_edge(chain[0], pair, t->chain_a_s0, t->chain_a_s1, t->chain_a_pps, t->chain_a_up,
@@ -476,6 +533,7 @@ void Top::chain_edge(ChainCheck &c, uint32_t pair, uint32_t s0, uint32_t s1, boo
             // a frame number that steps back starts the sequence again
             if (!c.frames_done.empty() && e.frame.f <= c.frames_done.back().frame.f) c.frames_done.clear();
             if (c.frame_clean) c.frames_done.push_back(e);
+            if (c.frame_clean && frame_hook) frame_hook(c.antenna, e);
             c.frame_clean = true;
             c.frames_expected.pop_front();
         }

@@ -60,6 +60,15 @@ struct ChainCheck {
     void restart();
 };
 
+// A message or IQ packet as it left on the wire: the words of the export
+// stream after the descriptor (pulse, pair, then the body), big-endian.
+struct ExportPacket {
+    uint8_t kind = 0;
+    uint32_t sequence = 0;
+    int64_t time = 0;
+    std::vector<uint32_t> words;
+};
+
 class Top {
 public:
     Top(int argc, char **argv);
@@ -142,6 +151,17 @@ public:
     uint64_t span_checks = 0, span_held = 0;
     uint32_t span_periods_max = 0;
 
+    // message and IQ packets from the wire, in order of arrival
+    std::deque<ExportPacket> messages, iq_packets;
+    std::vector<ExportPacket> message_log, iq_log;
+    uint64_t message_count = 0, iq_count = 0;
+
+    // hooks of the receive-side scoreboard: every evaluation, every dsp_clk
+    // edge, a dsp datapath reset, and each frame of an antenna that matched
+    std::function<void()> settle_hook, dsp_edge_hook, dsp_reset_hook;
+    std::function<void(int, const ChainCheck::FrameExpected &)> frame_hook;
+    int64_t pps_period_fs = PPS_FS;
+
     // running
     void start();
     void run_for(int64_t fs);
@@ -170,6 +190,7 @@ private:
                     bool chan_valid, bool chan_first, bool chan_up, uint32_t bin, uint32_t chan_i,
                     uint32_t chan_q, uint32_t chan_frame);
     void pps_edge();
+    void take_export_frames();
     void spi_settle();
     bool spi_active_ = false, last_sclk_ = false;
     int spi_chip_ = 0, spi_bits_ = 0, spi_sent_ = 0;
@@ -194,5 +215,20 @@ private:
 };
 
 int run_scenario(Top &t, const std::string &name);
+
+// RECEIVE-SIDE SCENARIOS
+int rx_single(Top &t);
+int rx_collisions(Top &t);
+int rx3_two_sector(Top &t);
+int dr8_vde_group(Top &t);
+int rx_asm_iq(Top &t);
+int rx_lost_a(Top &t);
+int dr7_rejoin(Top &t);
+int dr3_job_fifo(Top &t);
+int rx4_map_change(Top &t);
+int rx5_threshold_copy(Top &t);
+int rx_export_hold(Top &t);
+int rx2_arrival(Top &t);
+int rx2_arrival_ppm(Top &t);
 
 }  // namespace tb

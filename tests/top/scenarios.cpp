@@ -922,6 +922,19 @@ int run_scenario(Top &t, const std::string &name) {
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
+        {"rx_single", rx_single},
+        {"rx_collisions", rx_collisions},
+        {"rx3_two_sector", rx3_two_sector},
+        {"dr8_vde_group", dr8_vde_group},
+        {"rx_asm_iq", rx_asm_iq},
+        {"rx_lost_a", rx_lost_a},
+        {"dr7_rejoin", dr7_rejoin},
+        {"dr3_job_fifo", dr3_job_fifo},
+        {"rx4_map_change", rx4_map_change},
+        {"rx5_threshold_copy", rx5_threshold_copy},
+        {"rx_export_hold", rx_export_hold},
+        {"rx2_arrival", rx2_arrival},
+        {"rx2_arrival_ppm", rx2_arrival_ppm},
     };
     auto it = scenarios.find(name);
     if (it == scenarios.end()) {

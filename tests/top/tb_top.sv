@@ -58,7 +58,29 @@ module tb_top (
   output logic        chan_b_valid, chan_b_first, chan_b_up,
   output logic [8:0]  chan_b_bin,
   output logic [21:0] chan_b_i, chan_b_q,
-  output logic [23:0] chan_b_frame
+  output logic [23:0] chan_b_frame,
+
+  // RECEIVE SIDE PROBES
+  output logic         det_clk,
+  output logic         ring_word_valid,
+  output logic [3:0]   ring_word_entry,
+  output logic         ring_word_antenna,
+  output logic [23:0]  ring_word_frame,
+  output logic [35:0]  ring_word_data,
+  output logic [223:0] map_copy,          // dsp copy of the map, entry e at 14e
+  output logic [15:0]  energy_copy,
+  output logic [15:0]  correlation_copy,
+  output logic [31:0]  slot_start,
+  output logic         burst_job_valid,
+  output logic         burst_job_full,
+  output logic [63:0]  burst_job_data,
+  output logic         det_job_valid,
+  output logic         det_job_ready,
+  output logic [63:0]  det_job_data,
+  output logic [23:0]  det_ring_frame,
+  output logic [64:0]  det_pulse_new,
+  output logic [64:0]  det_pulse_old,
+  output logic         det_pulse_old_valid
 );
 
   wire eth_mdio;
@@ -132,5 +154,29 @@ module tb_top (
   assign chan_b_i     = dut.chan_b_i;
   assign chan_b_q     = dut.chan_b_q;
   assign chan_b_frame = dut.chan_b_frame;
+
+  assign det_clk             = dut.det_clk;
+  assign ring_word_valid     = dut.ring_word_valid;
+  assign ring_word_entry     = dut.ring_word_entry;
+  assign ring_word_antenna   = dut.ring_word_antenna;
+  assign ring_word_frame     = dut.ring_word_frame;
+  assign ring_word_data      = dut.ring_word_data;
+  assign energy_copy         = dut.dsp_energy_threshold;
+  assign correlation_copy    = dut.dsp_correlation_threshold;
+  assign slot_start          = dut.slot_start;
+  assign burst_job_valid     = dut.burst_job_valid;
+  assign burst_job_full      = dut.burst_job_full;
+  assign burst_job_data      = dut.burst_job_data;
+  assign det_job_valid       = dut.det_job_valid;
+  assign det_job_ready       = dut.det_job_ready;
+  assign det_job_data        = dut.det_job_data;
+  assign det_ring_frame      = dut.det_ring_frame;
+  assign det_pulse_new       = dut.det_pulse_new;
+  assign det_pulse_old       = dut.det_pulse_old;
+  assign det_pulse_old_valid = dut.det_pulse_old_valid;
+
+  for (genvar e = 0; e < 16; e++) begin : g_map
+    assign map_copy[14*e +: 14] = dut.dsp_map[e];
+  end
 
 endmodule

@@ -1,0 +1,1143 @@
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <memory>
+
+#include "ais_tx.h"
+#include "harness.h"
+#include "rx.h"
+
+namespace tb {
+
+namespace {
+
+using namespace osier::rx;
+
+constexpr double FRAME_S = 2048.0 / 102.4e6;
+constexpr int SHORT_MESSAGE_BITS = 40;          // five bytes keep a burst near 12 ms
+constexpr double BURST_US = 3200.0;              // first start after the detectors are enabled
+constexpr int IQ_BLOCK = 232;
+constexpr int IQ_LONGEST = 6666;
+
+// The reset threshold (4.0) lets channel noise alone cross it in a few
+// frames of every slot, so most scenarios raise it to 16 to keep the jobs
+// to the bursts sent.
+constexpr uint32_t QUIET_THRESHOLD = 0x1000;
+
+using MapList = std::vector<std::pair<int, uint32_t>>;
+
+// BURSTS SENT
+struct SentBurst {
+    std::string name;
+    int entry = 0;
+    unsigned antennas = 3;
+    bool expect = true;            // must be decoded exactly once
+    double flag_s = 0.0;           // waveform time of the start flag's first bit
+    double end_s = 0.0;
+    std::vector<int> bits;         // data and FCS as the message carries them
+    int found = 0;
+};
+
+// RECEIVE-SIDE SCOREBOARD
+// The model rings are written from the model channelizer frames, which the
+// harness has matched to the RTL, and from the dsp map copy that the RTL
+// shows at each frame's first ring word. Every job that det_top takes from
+// the job FIFO then runs through the model engine or the IQ copy rule on
+// those rings, and each packet on the wire must equal a model packet word
+// for word.
+struct RxCheck {
+    Rings rings;
+    std::deque<ChainCheck::FrameExpected> frames[2];
+    struct FrameControl {
+        Map map;
+        uint32_t energy, correlation;
+        bool slot_start;
+    };
+    std::map<uint32_t, FrameControl> control_of_frame;   // dsp copies at each frame's first ring word
+    Map last_map;
+    bool have_last_map = false;
+
+    BurstDetector detector;
+    std::deque<uint64_t> model_jobs, rtl_jobs;
+    uint64_t jobs_compared = 0, job_mismatches = 0, rtl_jobs_dropped = 0;
+
+    struct RtlWord {
+        int entry, antenna;
+        uint32_t frame;
+        uint64_t data;
+    };
+    std::deque<RtlWord> rtl_words;
+    uint64_t words_checked = 0, word_mismatches = 0;
+
+    struct Context {
+        EngineContext engine;
+        int bin;
+        uint64_t taken;            // det cycle of the job
+        bool done;
+    };
+    std::vector<Context> contexts;
+
+    // One IQ job; each entry of its group runs on its own, since a map
+    // mark ends only the run of the entry that carries it.
+    struct IqRun {
+        int entry = 0, bin = 0;
+        uint64_t next = 0;                   // next frame to look at
+        std::vector<RingWord> block[2];      // frames of the block being filled
+        int index = 0;
+        bool done = false;
+    };
+    struct IqJob {
+        int head = 0, size = 1;
+        uint64_t start = 0, end = UINT64_MAX;
+        int burst = 0;
+        std::vector<IqRun> runs;
+        bool done = false;
+        uint64_t taken = 0;
+    };
+    std::vector<IqJob> iq_jobs;
+    int iq_bursts = 0;
+
+    struct ModelPacket {
+        int kind = 0;
+        int entry = 0;
+        int bin = 0;
+        MessageReport report;
+        IqBlock block;
+        uint64_t stamp_x = 0;
+        uint64_t from_cycle = 0;   // det cycle from which its pulse records apply
+        uint64_t made_frame = 0;
+        bool matched = false;
+    };
+    std::vector<ModelPacket> packets;
+
+    struct PulseView {
+        uint64_t cycle;
+        PulseState state;
+    };
+    std::vector<PulseView> pulses;
+    uint32_t last_pulse_words[7] = {};
+    bool have_pulse_view = false;
+
+    struct JobSeen {
+        uint64_t cycle;
+        JobRecord job;
+    };
+    std::vector<JobSeen> jobs;
+    uint64_t ais_jobs = 0, iq_started = 0, cut = 0, no_flag = 0;
+    uint64_t messages_matched = 0, iq_matched = 0;
+    uint64_t det_cycles = 0;
+    bool last_det_clk = false;
+    std::vector<ExportPacket> message_log, iq_log;
+
+    uint64_t loss_frame = 0;      // model packets made before it may be lost on the wire
+    int ring_bias = 0, message_bias = 0, iq_bias = 0;
+    double arrival_bias_ns = 0.0;
+    bool check_arrivals = false;
+    std::vector<SentBurst> sent;
+};
+
+RxCheck rx;
+
+uint64_t bits_of(const uint32_t *w, int low, int bits) {
+    uint64_t v = 0;
+    for (int k = 0; k < bits; ++k) v |= uint64_t((w[(low + k) / 32] >> ((low + k) % 32)) & 1u) << k;
+    return v;
+}
+
+PulseRecord pulse_record(const uint32_t *w) {
+    PulseRecord r;
+    r.hold = w[0] & 1;
+    r.marker = uint32_t(bits_of(w, 1, 32));
+    r.pulse = uint32_t(bits_of(w, 33, 32));
+    return r;
+}
+
+std::string hex_words(const std::vector<uint32_t> &w, size_t from, size_t count) {
+    std::string text;
+    char part[16];
+    for (size_t k = from; k < w.size() && k < from + count; ++k) {
+        snprintf(part, sizeof part, " %08x", w[k]);
+        text += part;
+    }
+    return text;
+}
+
+std::vector<int> message_bits(const ExportPacket &p) {
+    std::vector<int> bits;
+    uint32_t n = p.words[5] & 0xFFFF;
+    for (uint32_t k = 0; k < n && 7 + k / 32 < p.words.size(); ++k)
+        bits.push_back(int((p.words[7 + k / 32] >> (31 - k % 32)) & 1));
+    return bits;
+}
+
+int packet_entry(const ExportPacket &p) { return int((p.words[2] >> 16) & 0xFF); }
+
+void reset_det_side() {
+    rx.loss_frame = rx.rings.written;
+    rx.contexts.clear();
+    for (RxCheck::IqJob &j : rx.iq_jobs) j.done = true;
+    rx.iq_bursts = 0;
+}
+
+// MODEL PACKETS
+void iq_packet_out(RxCheck::IqJob &j, RxCheck::IqRun &r, bool last, bool cut) {
+    if (r.block[0].empty()) return;
+    RxCheck::ModelPacket m;
+    m.kind = KIND_IQ;
+    m.entry = r.entry;
+    IqBlock &block = m.block;
+    block.entry = r.entry;
+    block.bin = r.bin;
+    block.burst = j.burst;
+    block.index = r.index++;
+    bool up[2] = {true, true};
+    for (int a = 0; a < 2; ++a) {
+        block.words[a] = r.block[a];
+        for (const RingWord &w : block.words[a]) up[a] = up[a] && w.s != SHIFT_DOWN;
+        block.exponent[a] = iq_exponent(block.words[a]);
+    }
+    if (rx.iq_bias && block.index == 0) ++block.words[0][0].i;
+    block.flags = (block.index == 0 ? 1 : 0) | (last ? 2 : 0) | (up[0] ? 8 : 0) | (up[1] ? 16 : 0) | (cut ? 32 : 0);
+    m.stamp_x = 24 * (r.next - r.block[0].size());
+    m.from_cycle = j.taken;
+    m.made_frame = rx.rings.written;
+    rx.packets.push_back(m);
+    r.block[0].clear();
+    r.block[1].clear();
+}
+
+// A run reads frame g once it is 32 frames older than the newest, copies
+// frames J to E and looks one frame past every full block, so that a mark
+// or the end on the next frame makes the full block the last one.
+void iq_advance(RxCheck::IqJob &j) {
+    j.done = true;
+    for (RxCheck::IqRun &r : j.runs) {
+        while (!r.done && r.next + 33 <= rx.rings.written) {
+            uint64_t g = r.next;
+            bool ended = g > j.end || g > j.start + IQ_LONGEST;
+            bool mark = !ended && (rx.rings.word(0, r.entry, g).s == SHIFT_MARK ||
+                                   rx.rings.word(1, r.entry, g).s == SHIFT_MARK);
+            if (ended || mark) {
+                if (mark) ++rx.cut;
+                iq_packet_out(j, r, true, mark);
+                r.done = true;
+                break;
+            }
+            if (r.block[0].size() == size_t(IQ_BLOCK)) iq_packet_out(j, r, false, false);
+            for (int a = 0; a < 2; ++a) r.block[a].push_back(rx.rings.word(a, r.entry, g));
+            r.next = g + 1;
+        }
+        j.done = j.done && r.done;
+    }
+}
+
+// Runs every model context and IQ copy over the frames stored so far.
+void advance() {
+    for (RxCheck::Context &c : rx.contexts) {
+        if (c.done || !c.engine.advance(rx.rings)) continue;
+        c.done = true;
+        if (c.engine.cut()) {
+            ++rx.cut;
+            continue;
+        }
+        if (c.engine.no_flag()) ++rx.no_flag;
+        for (const MessageReport &r : c.engine.reports()) {
+            RxCheck::ModelPacket m;
+            m.kind = KIND_MESSAGE;
+            m.entry = c.engine.job().entry;
+            m.bin = c.bin;
+            m.report = r;
+            if (rx.message_bias && !m.report.bits.empty()) m.report.bits[0] ^= 1;
+            m.from_cycle = c.taken;
+            m.made_frame = rx.rings.written;
+            rx.packets.push_back(m);
+        }
+    }
+    for (RxCheck::IqJob &j : rx.iq_jobs)
+        if (!j.done) iq_advance(j);
+}
+
+// Job records in the order offered, model against RTL.
+void compare_jobs(Top &t) {
+    while (!rx.model_jobs.empty() && !rx.rtl_jobs.empty()) {
+        uint64_t want = rx.model_jobs.front(), got = rx.rtl_jobs.front();
+        rx.model_jobs.pop_front();
+        rx.rtl_jobs.pop_front();
+        ++rx.jobs_compared;
+        if (want != got && rx.job_mismatches++ < 6) {
+            char text[160];
+            snprintf(text, sizeof text, "job record mismatch: RTL 0x%016llx model 0x%016llx",
+                     (unsigned long long)got, (unsigned long long)want);
+            t.fail(text);
+        }
+    }
+}
+
+// A frame is stored in the model rings once both antennas' model frames and
+// the RTL's first ring word of it (which gives the map copy) are in. The
+// RTL's ring words of the frame are then compared with the model's.
+void store_frames(Top &t) {
+    while (!rx.frames[0].empty() && !rx.frames[1].empty()) {
+        const ChainCheck::FrameExpected &fa = rx.frames[0].front(), &fb = rx.frames[1].front();
+        if (fa.frame.f != fb.frame.f) {
+            int older = fa.frame.f < fb.frame.f ? 0 : 1;
+            t.fail("receive model: frame " + std::to_string(rx.frames[older].front().frame.f) +
+                   " of one antenna only");
+            rx.frames[older].pop_front();
+            continue;
+        }
+        uint32_t tag = fa.frame.tag & TAG_MASK;
+        auto it = rx.control_of_frame.find(tag);
+        if (it == rx.control_of_frame.end()) return;
+        const RxCheck::FrameControl control = it->second;
+        const Map &map = control.map;
+        const ChainCheck::FrameExpected *by_antenna[2] = {&fa, &fb};
+        uint64_t f = fa.frame.f;
+        std::vector<WordOut> words;
+        for (int e = 0; e < ENTRIES; ++e) {
+            bool marked = rx.have_last_map && !(rx.last_map[e] == map[e]);
+            for (int a = 0; a < 2; ++a) {
+                WordOut w;
+                w.entry = e;
+                w.antenna = a;
+                w.frame = f;
+                w.sample = by_antenna[a]->frame.bin[map[e].bin];
+                if (!by_antenna[a]->up)
+                    w.word = RingWord{SHIFT_DOWN, 0, 0};
+                else if (marked)
+                    w.word = RingWord{SHIFT_MARK, 0, 0};
+                else
+                    w.word = ring_word(w.sample);
+                if (rx.ring_bias && e == 0 && a == 0 && w.word.s <= 6) w.word.i += 1;
+                rx.rings.store(a, e, f, w.word);
+                words.push_back(w);
+            }
+        }
+        rx.rings.written = f + 1;
+        rx.last_map = map;
+        rx.have_last_map = true;
+        rx.control_of_frame.erase(it);
+        bool up[2] = {fa.up, fb.up};
+        rx.frames[0].pop_front();
+        rx.frames[1].pop_front();
+
+        // burst detector, against the job records the RTL offers
+        rx.detector.set_thresholds(control.energy, control.correlation);
+        for (uint64_t job : rx.detector.frame(f, words, map, control.slot_start, up)) rx.model_jobs.push_back(job);
+        compare_jobs(t);
+
+        while (!rx.rtl_words.empty() && ((tag - rx.rtl_words.front().frame) & TAG_MASK) < (1u << 23)) {
+            RxCheck::RtlWord w = rx.rtl_words.front();
+            rx.rtl_words.pop_front();
+            uint64_t frame = f - ((tag - w.frame) & TAG_MASK);
+            if (frame + 1000 < rx.rings.written) continue;
+            uint64_t want = rx.rings.word(w.antenna, w.entry, frame).bits();
+            ++rx.words_checked;
+            if (want != w.data && rx.word_mismatches++ < 8) {
+                char text[200];
+                snprintf(text, sizeof text,
+                         "ring word mismatch: frame %llu entry %d antenna %c: RTL 0x%09llx model 0x%09llx",
+                         (unsigned long long)frame, w.entry, 'A' + w.antenna, (unsigned long long)w.data,
+                         (unsigned long long)want);
+                t.fail(text);
+            }
+        }
+        advance();
+    }
+}
+
+// PROBES
+// The ring writer's output, the dsp copies and the slot start at each
+// frame's first ring word, and the job records offered to the job FIFO, at
+// every dsp_clk edge.
+void dsp_edge(Top &t) {
+    Vtb_top *v = t.top.get();
+    if (v->burst_job_valid) {
+        rx.rtl_jobs.push_back(v->burst_job_data);
+        if (v->burst_job_full) ++rx.rtl_jobs_dropped;
+        compare_jobs(t);
+    }
+    if (!v->ring_word_valid) return;
+    uint64_t data = v->ring_word_data;
+    if (v->ring_word_entry == 0 && v->ring_word_antenna == 0) {
+        RxCheck::FrameControl c;
+        for (int e = 0; e < ENTRIES; ++e)
+            c.map[e] = MapEntry::from(uint32_t(bits_of(v->map_copy.data(), 14 * e, 14)));
+        c.energy = v->energy_copy;
+        c.correlation = v->correlation_copy;
+        c.slot_start = (v->slot_start & TAG_MASK) == v->ring_word_frame;
+        rx.control_of_frame[v->ring_word_frame] = c;
+    }
+    rx.rtl_words.push_back({int(v->ring_word_entry), int(v->ring_word_antenna), v->ring_word_frame, data});
+    store_frames(t);
+}
+
+// det_top's side of the job FIFO and its pulse records, at every det_clk
+// edge.
+void det_edge(Top &t) {
+    Vtb_top *v = t.top.get();
+    ++rx.det_cycles;
+
+    uint32_t words[7] = {v->det_pulse_new[0], v->det_pulse_new[1], v->det_pulse_new[2] & 1u,
+                         v->det_pulse_old[0], v->det_pulse_old[1], v->det_pulse_old[2] & 1u,
+                         uint32_t(v->det_pulse_old_valid)};
+    if (!rx.have_pulse_view || !std::equal(words, words + 7, rx.last_pulse_words)) {
+        PulseState state;
+        state.newest = pulse_record(v->det_pulse_new.data());
+        state.older = pulse_record(v->det_pulse_old.data());
+        state.older_valid = v->det_pulse_old_valid;
+        rx.pulses.push_back({rx.det_cycles, state});
+        std::copy(words, words + 7, rx.last_pulse_words);
+        rx.have_pulse_view = true;
+    }
+
+    if (v->rst_det) {
+        if (!rx.contexts.empty() || rx.iq_bursts) reset_det_side();
+        return;
+    }
+    if (!(v->det_job_valid && v->det_job_ready)) return;
+    uint64_t word = v->det_job_data;
+    JobRecord job = JobRecord::from(word);
+    rx.jobs.push_back({rx.det_cycles, job});
+
+    // the 16-bit start, rebuilt against det's ring_frame, then taken to the
+    // model's full frame count
+    uint32_t start24 = rebuild_start(v->det_ring_frame, job.start);
+    uint64_t written = rx.rings.written;
+    uint64_t start = written - ((uint32_t(written) - start24) & TAG_MASK);
+    const Map &map = rx.last_map;
+    if (job.kind == JOB_AIS) {
+        ++rx.ais_jobs;
+        EngineJob e;
+        e.entry = job.entry;
+        e.start = start;
+        e.floor_code[0] = job.floor_a;
+        e.floor_code[1] = job.floor_b;
+        rx.contexts.push_back({EngineContext(e), map[job.entry].bin, rx.det_cycles, false});
+    } else if (job.kind == JOB_IQ) {
+        RxCheck::IqJob j;
+        j.head = job.entry;
+        j.size = job.size_less_one + 1;
+        j.start = start;
+        j.burst = rx.iq_bursts++ & 0xFFFF;
+        j.taken = rx.det_cycles;
+        for (int k = 0; k < j.size && j.head + k < ENTRIES; ++k) {
+            RxCheck::IqRun r;
+            r.entry = j.head + k;
+            r.bin = map[j.head + k].bin;
+            r.next = start;
+            j.runs.push_back(r);
+        }
+        rx.iq_jobs.push_back(j);
+        ++rx.iq_started;
+    } else if (job.kind == JOB_END) {
+        // the newest job of the head with no end yet takes it
+        for (auto j = rx.iq_jobs.rbegin(); j != rx.iq_jobs.rend(); ++j)
+            if (!j->done && j->head == job.entry && j->end == UINT64_MAX) {
+                j->end = start;
+                break;
+            }
+    }
+    advance();
+}
+
+// MATCHING
+// The stamp may be formed at any point of a context's run, so a model
+// packet matches when every word agrees under the pulse records det held
+// at some cycle from the job on.
+template <class Make>
+bool match(Top &t, const ExportPacket &p, int kind, const Make &make, const char *what) {
+    size_t best = SIZE_MAX, best_same = 0;
+    std::vector<uint32_t> best_words;
+    for (size_t k = 0; k < rx.packets.size(); ++k) {
+        RxCheck::ModelPacket &m = rx.packets[k];
+        if (m.matched || m.kind != kind || m.entry != packet_entry(p)) continue;
+        if (kind == KIND_IQ && m.block.index != int(p.words[3] & 0xFFFF)) continue;
+        for (size_t v = 0; v < rx.pulses.size(); ++v) {
+            if (v + 1 < rx.pulses.size() && rx.pulses[v + 1].cycle <= m.from_cycle) continue;
+            Packet words = make(m, rx.pulses[v].state);
+            std::vector<uint32_t> body(words.begin() + 1, words.end());
+            if (body == p.words) {
+                m.matched = true;
+                return true;
+            }
+            size_t same = 0;
+            while (same < body.size() && same < p.words.size() && body[same] == p.words[same]) ++same;
+            if (best == SIZE_MAX || same > best_same) {
+                best = k;
+                best_same = same;
+                best_words = body;
+            }
+        }
+    }
+    char text[400];
+    if (best == SIZE_MAX)
+        snprintf(text, sizeof text, "%s mismatch: entry %d, first words%s, has no model packet", what,
+                 packet_entry(p), hex_words(p.words, 2, 5).c_str());
+    else
+        snprintf(text, sizeof text, "%s mismatch: entry %d word %zu: RTL%s, model%s", what, packet_entry(p),
+                 best_same, hex_words(p.words, best_same, 4).c_str(), hex_words(best_words, best_same, 4).c_str());
+    t.fail(text);
+    return false;
+}
+
+void collect(Top &t) {
+    t.poll();
+    while (!t.messages.empty()) {
+        ExportPacket p = t.messages.front();
+        t.messages.pop_front();
+        if (p.words.size() < 7) {
+            t.fail("message packet of " + std::to_string(p.words.size()) + " words");
+            continue;
+        }
+        uint32_t n = p.words[5] & 0xFFFF;
+        if (p.words.size() != 7 + (n + 31) / 32) t.fail("message packet length does not follow n");
+        rx.message_log.push_back(p);
+        bool matched = match(t, p, KIND_MESSAGE, [](const RxCheck::ModelPacket &m, const PulseState &s) {
+            return message_packet(m.report, m.entry, m.bin, stamp(s, m.report.arrival));
+        }, "message");
+        if (matched) ++rx.messages_matched;
+        if (!(p.words[2] >> 24 & 1)) continue;
+        std::vector<int> bits = message_bits(p);
+        bool known = false;
+        for (SentBurst &s : rx.sent)
+            if (s.entry == packet_entry(p) && s.bits == bits) {
+                known = true;
+                if (++s.found > 1) t.fail("burst '" + s.name + "' reported twice");
+            }
+        if (!known) t.fail("good message on entry " + std::to_string(packet_entry(p)) + " matches no burst sent");
+    }
+    while (!t.iq_packets.empty()) {
+        ExportPacket p = t.iq_packets.front();
+        t.iq_packets.pop_front();
+        if (p.words.size() < 7) {
+            t.fail("IQ packet of " + std::to_string(p.words.size()) + " words");
+            continue;
+        }
+        uint32_t m = p.words[6] & 0xFFFF;
+        if (m < 1 || m > IQ_BLOCK || p.words.size() != 7 + (6 * m + 3) / 4)
+            t.fail("IQ packet length does not follow m");
+        rx.iq_log.push_back(p);
+        bool matched = match(t, p, KIND_IQ, [](const RxCheck::ModelPacket &mp, const PulseState &s) {
+            IqBlock block = mp.block;
+            block.first = stamp(s, mp.stamp_x);
+            if (block.first.hold) block.flags |= 4;
+            return iq_packet(block);
+        }, "IQ");
+        if (matched) ++rx.iq_matched;
+    }
+}
+
+// The host's reading of an arrival: the pulse's edge plus (q + fraction)
+// pairs scaled by N_P, the pairs between that pulse's marker and the next.
+// It must lie within one stamp step (1/24 frame, 833 ns) of the flag's pin
+// time, and bursts sent to A alone and to B alone at one pin time must get
+// arrivals within one pair (9.766 ns) of each other.
+void check_arrivals(Top &t) {
+    std::vector<uint32_t> markers = t.pulse_pairs();
+    std::map<double, std::vector<double>> by_time;
+    for (const ExportPacket &p : rx.message_log) {
+        if (!(p.words[2] >> 24 & 1)) continue;
+        std::vector<int> bits = message_bits(p);
+        const SentBurst *burst = nullptr;
+        for (const SentBurst &s : rx.sent)
+            if (s.entry == packet_entry(p) && s.bits == bits) burst = &s;
+        if (!burst) continue;
+        uint32_t pulse = p.words[3];
+        double q = double(p.words[4]) + double(p.words[5] >> 24) / 256.0;
+        if (pulse < 1) {
+            t.fail("arrival of '" + burst->name + "' names pulse 0");
+            continue;
+        }
+        double n_p = double(PPS_PAIRS);
+        if (pulse < markers.size())
+            n_p = double(markers[pulse] - markers[pulse - 1]);
+        else if (markers.size() >= 2)
+            n_p = double(markers.back() - markers[markers.size() - 2]);
+        double edge = double(t.pps_first) + double(pulse - 1) * double(t.pps_period_fs);
+        double arrival = edge + q / n_p * double(t.pps_period_fs) + rx.arrival_bias_ns * 1e6;
+        int antenna = burst->antennas == 2 ? 1 : 0;
+        uint64_t sample = uint64_t(std::llround(burst->flag_s * osier::ADC_RATE));
+        const std::vector<int64_t> &rising = t.chain[antenna].adc->rising_times;
+        if (sample >= rising.size()) {
+            t.fail("arrival of '" + burst->name + "': its flag sample was never driven");
+            continue;
+        }
+        double error_ns = (arrival - double(rising[sample])) / 1e6;
+        char text[200];
+        snprintf(text, sizeof text, "arrival of '%s': pulse %u and %.3f pairs, %.1f ns from the flag's pin time",
+                 burst->name.c_str(), pulse, q, error_ns);
+        t.notes.push_back(text);
+        if (std::fabs(error_ns) > 833.3) t.fail(text);
+        by_time[burst->flag_s].push_back(arrival);
+    }
+    for (const auto &b : by_time)
+        if (b.second.size() == 2 && std::fabs(b.second[0] - b.second[1]) > 9766.0) {
+            char text[160];
+            snprintf(text, sizeof text, "arrival of the A and B bursts at %.1f us differ by %.1f ns", b.first * 1e6,
+                     std::fabs(b.second[0] - b.second[1]) / 1e6);
+            t.fail(text);
+        }
+}
+
+// STEPS
+void rx_enable(Top &t) {
+    rx.ring_bias = int(t.args.number("model_ring_bias", 0));
+    rx.message_bias = int(t.args.number("model_message_bias", 0));
+    rx.iq_bias = int(t.args.number("model_iq_bias", 0));
+    rx.arrival_bias_ns = double(t.args.number("arrival_bias_ns", 0));
+    rx.pulses.push_back({rx.det_cycles, PulseState()});
+    t.frame_hook = [&t](int antenna, const ChainCheck::FrameExpected &e) {
+        rx.frames[antenna].push_back(e);
+        store_frames(t);
+    };
+    t.dsp_edge_hook = [&t] { dsp_edge(t); };
+    t.settle_hook = [&t] {
+        bool clock = t.top->det_clk;
+        if (clock && !rx.last_det_clk) det_edge(t);
+        rx.last_det_clk = clock;
+    };
+    t.dsp_reset_hook = [] {
+        rx.rings.clear();
+        rx.frames[0].clear();
+        rx.frames[1].clear();
+        rx.rtl_words.clear();
+        rx.control_of_frame.clear();
+        rx.have_last_map = false;
+        rx.detector.reset();
+        rx.model_jobs.clear();
+        rx.rtl_jobs.clear();
+        reset_det_side();
+    };
+}
+
+void run_until_us(Top &t, double us) {
+    int64_t until = int64_t(us * double(FS_PER_US));
+    while (t.now() < until && !t.kernel->stopped()) {
+        t.run_for(std::min<int64_t>(20 * FS_PER_US, until - t.now()));
+        t.collect_stats();
+        collect(t);
+    }
+}
+
+// Runs until the last burst has ended and its report has had time to leave.
+void run_out(Top &t, double extra_us = 1500.0) {
+    double last = 0.0;
+    for (const SentBurst &s : rx.sent) last = std::max(last, s.end_s);
+    run_until_us(t, last * 1e6 + extra_us);
+}
+
+// One IQ job of the group for each burst: every entry's packets carry its
+// burst number, the same first stamp and the same sample counts.
+void expect_iq_group(Top &t, int head, int size, int bursts) {
+    collect(t);
+    std::map<uint32_t, std::map<int, std::vector<const ExportPacket *>>> by_burst;
+    for (const ExportPacket &p : rx.iq_log) {
+        int entry = packet_entry(p);
+        if (entry < head || entry >= head + size) {
+            t.fail("IQ packet for entry " + std::to_string(entry) + " outside the group at " + std::to_string(head));
+            continue;
+        }
+        by_burst[p.words[3] >> 16][entry].push_back(&p);
+    }
+    if (int(by_burst.size()) != bursts)
+        t.fail("IQ group at entry " + std::to_string(head) + ": " + std::to_string(by_burst.size()) +
+               " bursts exported, expected " + std::to_string(bursts));
+    for (const auto &b : by_burst) {
+        if (int(b.second.size()) != size)
+            t.fail("IQ burst " + std::to_string(b.first) + " does not cover the group");
+        const std::vector<const ExportPacket *> *first = nullptr;
+        for (const auto &e : b.second) {
+            const std::vector<const ExportPacket *> &list = e.second;
+            for (size_t k = 0; k < list.size(); ++k) {
+                uint32_t flags = list[k]->words[2] >> 24;
+                if ((list[k]->words[3] & 0xFFFF) != k || bool(flags & 1) != (k == 0) ||
+                    bool(flags & 2) != (k + 1 == list.size()))
+                    t.fail("IQ burst " + std::to_string(b.first) + " entry " + std::to_string(e.first) +
+                           ": packet order or first and last flags");
+            }
+            if (!first) {
+                first = &list;
+                continue;
+            }
+            bool same = list.size() == first->size() && list[0]->words[4] == (*first)[0]->words[4] &&
+                        list[0]->words[5] == (*first)[0]->words[5];
+            for (size_t k = 0; same && k < list.size(); ++k)
+                same = (list[k]->words[6] & 0xFFFF) == ((*first)[k]->words[6] & 0xFFFF);
+            if (!same)
+                t.fail("IQ burst " + std::to_string(b.first) + ": entry " + std::to_string(e.first) +
+                       " differs in start, stamp or length from the group head");
+        }
+    }
+}
+
+void expect_cut(Top &t, int entry) {
+    collect(t);
+    bool cut = false;
+    for (const ExportPacket &p : rx.iq_log)
+        if (packet_entry(p) == entry && ((p.words[2] >> 24) & 0x22) == 0x22) cut = true;
+    if (!cut) t.fail("no IQ packet of entry " + std::to_string(entry) + " ends with the cut flag");
+}
+
+// DOMAIN_RESET bit 3 alone: det must enter and leave its reset.
+void det_reset(Top &t) {
+    t.write(0x0005, 1u << 3);
+    int64_t end = t.now() + 50 * FS_PER_US;
+    while (t.now() < end && !(t.top->domain_down & 8)) t.run_for(100 * FS_PER_NS);
+    end = t.now() + 50 * FS_PER_US;
+    while (t.now() < end && (t.top->domain_down & 8)) t.run_for(100 * FS_PER_NS);
+    if (t.top->domain_down & 8) t.fail("det did not leave its reset");
+}
+
+void expect_det_registers_reset(Top &t, bool counters) {
+    uint32_t value = 0;
+    for (int e = 0; e < 16; ++e) {
+        t.read(uint16_t(0x1000 + e), value);
+        if (value != 0) t.fail("MAP entry " + std::to_string(e) + " survived the det reset");
+    }
+    t.read(0x1010, value);
+    if (value != 0x400) t.fail("ENERGY_THRESHOLD after the det reset reads " + std::to_string(value));
+    t.read(0x1012, value);
+    if (value != 0x64) t.fail("CORRELATION_THRESHOLD after the det reset reads " + std::to_string(value));
+    if (!counters) return;
+    t.read(0x1013, value);
+    if (value != 0) t.fail("JOBS after the det reset reads " + std::to_string(value));
+}
+
+// Runs while busy() holds, for at most timeout_us; true when it ended.
+bool run_while(Top &t, const std::function<bool()> &busy, double timeout_us) {
+    int64_t end = t.now() + int64_t(timeout_us * double(FS_PER_US));
+    while (busy() && t.now() < end) t.run_for(FS_PER_US);
+    return !busy();
+}
+
+uint32_t det_counter(Top &t, uint16_t addr) {
+    uint32_t value = 0;
+    t.read(addr, value);
+    return value;
+}
+
+// Every burst that must decode was reported once, and every model packet
+// made well before the end left the device.
+int finish(Top &t, const std::string &summary) {
+    run_until_us(t, double(t.now()) / double(FS_PER_US) + 200.0);
+    if (rx.check_arrivals) check_arrivals(t);
+    for (const SentBurst &s : rx.sent)
+        if (s.expect && s.found != 1)
+            t.fail("burst '" + s.name + "' decoded " + std::to_string(s.found) + " times, expected once");
+    size_t unmatched = 0;
+    for (const RxCheck::ModelPacket &m : rx.packets)
+        if (!m.matched && m.made_frame >= rx.loss_frame && m.made_frame + 200 < rx.rings.written &&
+            unmatched++ < 4)
+            t.fail(std::string(m.kind == KIND_MESSAGE ? "message" : "IQ packet") + " of entry " +
+                   std::to_string(m.entry) + " in the model never left the device");
+    if (rx.word_mismatches > 8) t.fail(std::to_string(rx.word_mismatches) + " ring word mismatches in all");
+    if (rx.job_mismatches > 6) t.fail(std::to_string(rx.job_mismatches) + " job record mismatches in all");
+    if (rx.model_jobs.size() > 1 || rx.rtl_jobs.size() > 1)
+        t.fail("job records left over: " + std::to_string(rx.model_jobs.size()) + " in the model, " +
+               std::to_string(rx.rtl_jobs.size()) + " from the RTL");
+    uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
+    if (dropped || fifo_drops)
+        t.notes.push_back("DROPPED_JOBS " + std::to_string(dropped) + ", JOB_FIFO_DROPS " + std::to_string(fifo_drops));
+    printf("receive side: %llu job records compared, %llu offered while the FIFO was full\n",
+           (unsigned long long)rx.jobs_compared, (unsigned long long)rx.rtl_jobs_dropped);
+    printf("receive side: %llu ring words checked, %zu jobs taken (%llu AIS, %llu IQ), %zu model packets, "
+           "%llu of %zu messages and %llu of %zu IQ packets matched, %llu cut and %llu without a flag in the model\n",
+           (unsigned long long)rx.words_checked, rx.jobs.size(), (unsigned long long)rx.ais_jobs,
+           (unsigned long long)rx.iq_started, rx.packets.size(), (unsigned long long)rx.messages_matched,
+           rx.message_log.size(), (unsigned long long)rx.iq_matched, rx.iq_log.size(),
+           (unsigned long long)rx.cut, (unsigned long long)rx.no_flag);
+    for (const SentBurst &s : rx.sent) printf("burst '%s': decoded %d times\n", s.name.c_str(), s.found);
+    return t.finish(summary);
+}
+
+// MAP ENTRIES
+enum EntryType { OFF = 0, AIS = 1, IQ = 2 };
+
+uint32_t map_entry(EntryType type, int group, int bin) {
+    return (uint32_t(type) << 12) | (uint32_t(group) << 10) | (uint32_t(bin) & 0x1FF);
+}
+
+double bin_hz(double b) { return 160.0e6 + 25.0e3 * b; }
+
+// SCENE
+// One scene per run, rendered for both antennas in blocks.
+struct RxScene {
+    osier::Scene scene;
+    std::shared_ptr<osier::Renderer> renderer;
+
+    // A steady carrier outside the mapped bins keeps the samples busy
+    // enough for the harness to find each captured pair among those driven.
+    RxScene() {
+        scene.seed = 501;
+        for (int a = 0; a < 2; ++a) {
+            scene.antennas[a].noisy = true;
+            scene.antennas[a].noise_db = -72.0;
+        }
+        tone(-199, -30);
+    }
+
+    // A short AIS burst that starts at start_us; its start flag follows the
+    // ramp and the training, 32 bits later. Returns its index.
+    size_t ais(Top &t, const std::string &name, int entry, double bin, double level_db, double start_us,
+               double offset_hz, unsigned antennas = 3, bool expect = true) {
+        osier::Burst b;
+        b.kind = osier::BurstKind::ais;
+        b.rf_hz = bin_hz(bin);
+        b.level_db = level_db;
+        b.offset_hz = offset_hz;
+        b.seed = 7000 + scene.bursts.size();
+        b.antennas = antennas;
+        b.phase = 0.37 * double(scene.bursts.size());
+        osier::prepare_burst(&b);
+        b.message = osier::ais_payload(b.seed, -1, SHORT_MESSAGE_BITS);
+        b.symbols = osier::ais_symbols(b.message);
+        b.length = double(b.symbols.size()) / osier::AIS_BAUD;
+        b.running.assign(1, 0);
+        for (int s : b.symbols) b.running.push_back(b.running.back() + s);
+        b.start = start_us * 1e-6;
+        scene.bursts.push_back(b);
+
+        SentBurst s;
+        s.name = name;
+        s.entry = entry;
+        s.antennas = antennas;
+        s.expect = expect;
+        s.flag_s = b.start + double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
+        osier::Bits data = osier::byte_order(b.message);
+        osier::Bits fcs = osier::fcs_bits(data);
+        s.bits.assign(data.begin(), data.end());
+        s.bits.insert(s.bits.end(), fcs.begin(), fcs.end());
+        s.end_s = b.start + b.length;
+        rx.sent.push_back(s);
+        return scene.bursts.size() - 1;
+    }
+
+    // A VDE burst of a 100 kHz channel, or any burst taken as IQ.
+    void vde(double centre_bin, double level_db, double start_us, double length_us) {
+        osier::Burst b;
+        b.kind = osier::BurstKind::vde;
+        b.rf_hz = bin_hz(centre_bin);
+        b.level_db = level_db;
+        b.start = start_us * 1e-6;
+        b.length = length_us * 1e-6;
+        b.seed = 9100 + scene.bursts.size();
+        osier::prepare_burst(&b);
+        scene.bursts.push_back(b);
+    }
+
+    // A steady tone, or a tone burst when length_us is given.
+    void tone(double bin, double level_db, double start_us = 0.0, double length_us = INFINITY) {
+        osier::Burst b;
+        b.kind = osier::BurstKind::tone;
+        b.rf_hz = bin_hz(bin);
+        b.level_db = level_db;
+        b.start = start_us * 1e-6;
+        b.length = length_us * 1e-6;
+        osier::prepare_burst(&b);
+        scene.bursts.push_back(b);
+    }
+
+    void install(Top &t) {
+        renderer = std::make_shared<osier::Renderer>(scene);
+        for (int a = 0; a < 2; ++a) {
+            auto block = std::make_shared<std::vector<int>>();
+            auto first = std::make_shared<uint64_t>(UINT64_MAX);
+            auto r = renderer;
+            t.source[a].render = [r, block, first, a](uint64_t n) {
+                const uint64_t size = 8192;
+                if (*first == UINT64_MAX || n < *first || n >= *first + size) {
+                    *first = n - n % size;
+                    r->render(a, *first, size, block.get());
+                }
+                return (*block)[n - *first];
+            };
+        }
+    }
+};
+
+// BRING-UP
+// The image comes up, answers ARP, exports everything to the host, names
+// the first pulse an even second and takes the map.
+bool bring_up(Top &t, const MapList &map, uint32_t energy_threshold = QUIET_THRESHOLD) {
+    t.pps_first = 150 * FS_PER_US;
+    t.start();
+    t.run_until(80 * FS_PER_US);
+    t.host.send_arp_request();
+    int64_t end = t.now() + 50 * FS_PER_US;
+    while (t.host.arp_replies.empty() && t.now() < end) {
+        t.run_for(2 * FS_PER_US);
+        t.poll();
+    }
+    if (t.host.arp_replies.empty()) {
+        t.fail("no ARP reply");
+        return false;
+    }
+    t.configure_host();
+    t.write(0x1108, 0x0000000F);
+    t.set_utc_even_first_pulse();
+    rx_enable(t);
+    if (energy_threshold) t.write(0x1010, energy_threshold);
+    for (const auto &m : map) t.write(uint16_t(0x1000 + m.first), m.second);
+    return true;
+}
+
+double slots_us(double slots) { return slots * 64 * FRAME_S * 1e6; }
+
+}  // namespace
+
+// SCENARIOS
+// Four bursts in four channels at offsets up to the specification's 1 kHz,
+// from 58 dB to 15 dB over the channel noise.
+int rx_single(Top &t) {
+    RxScene s;
+    s.ais(t, "bin 79 at -50 dBFS", 0, 79, -50, BURST_US, 0);
+    s.ais(t, "bin 81 at -70 dBFS, +480 Hz", 1, 81, -70, BURST_US + 250, 480);
+    s.ais(t, "bin -120 at -85 dBFS, -900 Hz", 2, -120, -85, BURST_US + 500, -900);
+    s.ais(t, "bin 160 at -93 dBFS, +1000 Hz", 3, 160, -93, BURST_US + 750, 1000);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}, {1, map_entry(AIS, 0, 81)},
+                      {2, map_entry(AIS, 0, 512 - 120)}, {3, map_entry(AIS, 0, 160)}}))
+        return t.finish("");
+    run_out(t);
+    rx.check_arrivals = true;
+    return finish(t, "single AIS bursts at four offsets and levels decoded, equal to the model");
+}
+
+// Equal bursts in one channel, a strong one over a weak one in another, and
+// two bursts in adjacent channels. Only the strong burst and the adjacent
+// pair must decode; the model decides the rest.
+int rx_collisions(Top &t) {
+    RxScene s;
+    s.ais(t, "equal pair, first", 0, 40, -70, BURST_US, 150, 3, false);
+    s.ais(t, "equal pair, second", 0, 40, -70, BURST_US + 20, -350, 3, false);
+    s.ais(t, "strong over weak, strong", 1, -60, -55, BURST_US + 100, 200);
+    s.ais(t, "strong over weak, weak", 1, -60, -80, BURST_US + 130, -300, 3, false);
+    s.ais(t, "adjacent, lower", 2, 100, -60, BURST_US + 200, 0);
+    s.ais(t, "adjacent, upper", 3, 101, -60, BURST_US + 210, 0);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 40)}, {1, map_entry(AIS, 0, 512 - 60)},
+                      {2, map_entry(AIS, 0, 100)}, {3, map_entry(AIS, 0, 101)}}))
+        return t.finish("");
+    run_out(t);
+    return finish(t, "colliding bursts in one and in adjacent channels, equal to the model");
+}
+
+// Ship X strong on A and absent on B, ship Y the reverse, in one channel
+// within 6 frames, so one job takes both.
+int rx3_two_sector(Top &t) {
+    RxScene s;
+    s.ais(t, "ship X on A", 0, 79, -60, BURST_US, 120, 1);
+    s.ais(t, "ship Y on B", 0, 79, -60, BURST_US + 50, -260, 2);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}})) return t.finish("");
+    run_out(t);
+    return finish(t, "two-sector collision: both ships decoded, equal to the model");
+}
+
+// A 100 kHz VDE burst over a four-entry group makes one IQ job.
+int dr8_vde_group(Top &t) {
+    RxScene s;
+    s.vde(41.5, -60, BURST_US, 4000);
+    s.install(t);
+    if (!bring_up(t, {{4, map_entry(IQ, 3, 40)}, {5, map_entry(OFF, 0, 41)}, {6, map_entry(OFF, 0, 42)},
+                      {7, map_entry(OFF, 0, 43)}}))
+        return t.finish("");
+    run_until_us(t, BURST_US + 6000);
+    expect_iq_group(t, 4, 4, 1);
+    return finish(t, "VDE burst over four entries: one job, one start and stamp in every bin");
+}
+
+// An ASM entry exported as IQ.
+int rx_asm_iq(Top &t) {
+    RxScene s;
+    s.ais(t, "ASM burst", 2, 78, -65, BURST_US, 300, 3, false);
+    s.install(t);
+    if (!bring_up(t, {{2, map_entry(IQ, 0, 78)}})) return t.finish("");
+    run_out(t);
+    expect_iq_group(t, 2, 1, 1);
+    return finish(t, "ASM entry exported as IQ, equal to the model");
+}
+
+// DCO A stops in mid-burst, and B decodes alone.
+int rx_lost_a(Top &t) {
+    RxScene s;
+    size_t k = s.ais(t, "burst over the loss", 0, 79, -60, BURST_US, 0);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}})) return t.finish("");
+    const osier::Burst &b = s.scene.bursts[k];
+    t.kernel->at(int64_t((b.start + 0.5 * b.length) * 1e15), [&t] { t.adc[0]->stop(); });
+    run_out(t);
+    for (const ExportPacket &p : rx.message_log)
+        if (((p.words[2] >> 24) & 0x0C) != 0x08) t.fail("message after the loss of A does not show B alone used");
+    return finish(t, "ADC A lost in mid-burst: B decodes alone, equal to the model");
+}
+
+// A rejoins after three slots down and opens no job with no burst on the air.
+int dr7_rejoin(Top &t) {
+    RxScene s;
+    s.install(t);
+    MapList map;
+    for (int e = 0; e < 8; ++e) map.push_back({e, map_entry(AIS, 0, 60 + 3 * e)});
+    for (int e = 8; e < 16; ++e) map.push_back({e, map_entry(IQ, 0, 512 - 100 + 5 * e)});
+    if (!bring_up(t, map)) return t.finish("");
+    run_until_us(t, BURST_US);
+    uint64_t jobs = rx.jobs.size();
+    t.adc[0]->stop();
+    run_until_us(t, BURST_US + slots_us(3));
+    t.adc[0]->restart();
+    run_until_us(t, BURST_US + slots_us(8));
+    if (rx.jobs.size() != jobs)
+        t.fail("A's loss and rejoin opened " + std::to_string(rx.jobs.size() - jobs) + " jobs with no burst on the air");
+    if (det_counter(t, 0x0510) || det_counter(t, 0x1011)) t.fail("jobs dropped across the rejoin");
+    return finish(t, "A down for three slots and back: no false job, no drop");
+}
+
+// det reset alone with twelve jobs in the contexts, then a burst after it.
+int dr3_job_fifo(Top &t) {
+    RxScene s;
+    MapList map;
+    for (int e = 0; e < 12; ++e) {
+        s.ais(t, "burst " + std::to_string(e), e, 30 + 4 * e, -60, BURST_US + 3 * e, 0, 3, false);
+        map.push_back({e, map_entry(AIS, 0, 30 + 4 * e)});
+    }
+    s.ais(t, "after the reset", 12, 90, -60, BURST_US + 3000, 0);
+    map.push_back({12, map_entry(AIS, 0, 90)});
+    s.install(t);
+    if (!bring_up(t, map)) return t.finish("");
+
+    // reset det as the jobs reach the job FIFO, 6 frames after the rises
+    run_until_us(t, BURST_US + 40 * FRAME_S * 1e6);
+    uint64_t taken = rx.jobs.size();
+    det_reset(t);
+    expect_det_registers_reset(t, true);
+    t.write(0x1010, QUIET_THRESHOLD);
+    for (const auto &m : map) t.write(uint16_t(0x1000 + m.first), m.second);
+    run_out(t);
+    char note[120];
+    snprintf(note, sizeof note, "%llu jobs taken before the det reset, %llu after it",
+             (unsigned long long)taken, (unsigned long long)(rx.jobs.size() - taken));
+    t.notes.push_back(note);
+    return finish(t, "det reset with jobs running: no duplicate, no stale job, the next burst decoded");
+}
+
+// A map write in mid-burst and in mid-export cuts both jobs, 200 frames
+// after the start flag.
+int rx4_map_change(Top &t) {
+    RxScene s;
+    size_t k = s.ais(t, "AIS cut by the map", 3, 79, -60, BURST_US, 0, 3, false);
+    s.ais(t, "IQ cut by the map", 5, 81, -60, BURST_US + 20, 0, 3, false);
+    s.install(t);
+    if (!bring_up(t, {{3, map_entry(AIS, 0, 79)}, {5, map_entry(IQ, 0, 81)}})) return t.finish("");
+    run_until_us(t, rx.sent[k].flag_s * 1e6 + 200 * FRAME_S * 1e6);
+    uint32_t cut_before = det_counter(t, 0x1016);
+    t.write(0x1003, map_entry(AIS, 0, 200));
+    t.write(0x1005, map_entry(IQ, 0, 200));
+    run_out(t);
+    if (det_counter(t, 0x1016) - cut_before != 2) t.fail("CUT_JOBS did not count both jobs");
+    expect_cut(t, 5);
+    for (const ExportPacket &p : rx.message_log)
+        if (((p.words[2] >> 16) & 0xFF) == 3) t.fail("a message reported for the cut entry");
+    return finish(t, "map write in mid-burst and mid-export: both jobs cut, equal to the model");
+}
+
+// After power-on and after a det reset, with only the map written, a tone
+// burst opens one IQ job that ends with it.
+int rx5_threshold_copy(Top &t) {
+    RxScene s;
+    s.tone(120, -60, BURST_US, 1500);
+    s.tone(120, -60, BURST_US + 4000, 1500);
+    s.install(t);
+    if (!bring_up(t, {{6, map_entry(IQ, 0, 120)}}, 0)) return t.finish("");
+    run_until_us(t, BURST_US + 2500);
+    expect_iq_group(t, 6, 1, 1);
+    det_reset(t);
+    expect_det_registers_reset(t, false);
+    t.write(0x1006, map_entry(IQ, 0, 120));
+    run_until_us(t, BURST_US + 7000);
+    expect_iq_group(t, 6, 1, 2);
+    return finish(t, "only the map written, after power-on and a det reset: one job per burst");
+}
+
+// eth_tx held in reset while the export queue fills: the PHY oscillator
+// stops for 5 ms, the Ethernet PLL loses lock and holds eth_tx in reset.
+// Packets being sent or written at the reset may be lost, so the bursts
+// need not all decode, but every packet that leaves must equal the model.
+int rx_export_hold(Top &t) {
+    RxScene s;
+    MapList map;
+    for (int e = 0; e < 6; ++e) {
+        s.ais(t, "burst " + std::to_string(e), e, 20 + 7 * e, -60, BURST_US + 40 * e, 0, 3, false);
+        map.push_back({e, map_entry(AIS, 0, 20 + 7 * e)});
+    }
+    s.tone(150, -60, BURST_US + 200, 3000);
+    map.push_back({8, map_entry(IQ, 0, 150)});
+    s.install(t);
+    if (!bring_up(t, map)) return t.finish("");
+    double hold_from = rx.sent[0].flag_s * 1e6 + 3000;
+    run_until_us(t, hold_from);
+    t.host.allow_sequence_gaps = true;
+    t.host.bad_fcs_allowed = 8;
+    t.clock25->running = false;
+    run_until_us(t, hold_from + 5000);
+    if (!t.top->rst_eth_tx) t.fail("eth_tx not in reset with the PHY oscillator stopped");
+    t.clock25->running = true;
+    if (!run_while(t, [&t] { return bool(t.top->rst_eth_tx); }, 2000))
+        t.fail("eth_tx did not leave its reset within 2 ms of the oscillator's return");
+    rx.loss_frame = rx.rings.written;
+    t.poll();
+    t.host.next_kind_sequence.clear();
+    t.host.export_mac.fill(0xFF);
+    t.configure_host();
+    t.write(0x1108, 0x0000000F);
+    t.collect_stats();
+    t.have_record_end = false;
+    t.records_skipped = true;
+    run_out(t, 3000);
+    return finish(t, "eth_tx held in reset while the queue fills: every packet after the release equal to the model");
+}
+
+// Arrivals just before and after a pulse and in holdover, each with one
+// burst on A alone and one on B alone at the same pin time.
+int rx2_arrival(Top &t) {
+    RxScene s;
+    const double pps_us = double(PPS_FS) / double(FS_PER_US);
+    const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
+    double edge4 = 150.0 + 4 * pps_us, edge5 = 150.0 + 5 * pps_us;
+    s.ais(t, "before a pulse, A", 0, 60, -55, edge4 - 35.0 - flag_us, 0, 1);
+    s.ais(t, "before a pulse, B", 1, 64, -55, edge4 - 35.0 - flag_us, 0, 2);
+    s.ais(t, "after a pulse, A", 2, 68, -55, edge4 + 40.0 - flag_us, 0, 1);
+    s.ais(t, "after a pulse, B", 3, 72, -55, edge4 + 40.0 - flag_us, 0, 2);
+    s.ais(t, "in holdover, A", 4, 76, -55, edge5 + 120.0 - flag_us, 0, 1);
+    s.ais(t, "in holdover, B", 5, 80, -55, edge5 + 120.0 - flag_us, 0, 2);
+    s.install(t);
+    MapList map;
+    for (int e = 0; e < 6; ++e) map.push_back({e, map_entry(AIS, 0, 60 + 4 * e)});
+    if (!bring_up(t, map)) return t.finish("");
+    run_until_us(t, edge4 + 0.3 * pps_us);
+    t.pps_running = false;
+    run_out(t);
+    rx.check_arrivals = true;
+    return finish(t, "arrivals around a pulse and in holdover, equal for both antennas");
+}
+
+// Arrivals late in a second with the board reference 20 ppm fast against
+// the 1PPS, so each second holds 196,612 pairs.
+int rx2_arrival_ppm(Top &t) {
+    t.pps_period_fs = PPS_FS + PPS_FS / 50000;
+    RxScene s;
+    const double pps_us = double(t.pps_period_fs) / double(FS_PER_US);
+    const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
+    s.ais(t, "late in a second, A", 0, 60, -55, 150.0 + 4 * pps_us - 60.0 - flag_us, 0, 1);
+    s.ais(t, "late in a second, B", 1, 64, -55, 150.0 + 4 * pps_us - 60.0 - flag_us, 0, 2);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 60)}, {1, map_entry(AIS, 0, 64)}})) return t.finish("");
+    run_out(t);
+    rx.check_arrivals = true;
+    return finish(t, "arrivals with the reference 20 ppm fast, equal for both antennas");
+}
+
+}  // namespace tb
