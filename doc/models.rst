@@ -370,12 +370,14 @@ therefore compare as sets.
 
 An engine testbench can drive one context alone. It stores ring words with
 ``Rings::store``, sets ``Rings::written`` to one past the newest frame,
-builds an ``EngineContext`` from the job (head entry, 24-bit start and the
-two ``f16`` floor codes) and calls ``advance`` until it returns true.
+builds an ``EngineContext`` from the job (``engine_job`` makes it from a job
+record and the rings, rebuilding the start as the scheduler does) and calls
+``advance`` until it returns true.
 ``acquisition()`` then holds ``K``, ``sd``, ``A``, ``tau``, ``w_p``,
 ``sz_p`` and ``S_p``, ``symbols()`` the per-symbol values of every step,
 ``path(p)`` each path's frame, and ``reports()`` the messages in report
-order. ``EngineConstants`` lets a test run other constants than the
+order, which ``context_packets`` turns into export packets against the two
+held pulse records. ``EngineConstants`` lets a test run other constants than the
 committed ones.
 
 Engine constants

@@ -541,7 +541,6 @@ private:
     std::vector<Frame> block_[2];
     uint64_t block_first_ = 0;
     uint64_t next_frame_ = 0;
-    bool failed_ = false;
 };
 
 // The first frame whose inputs all follow pair 0, so earlier frames are down.

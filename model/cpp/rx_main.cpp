@@ -7,6 +7,7 @@
 #include <cstring>
 #include <fstream>
 #include <sstream>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -113,7 +114,7 @@ void print_context(const rx::ContextRecord& c) {
 
 }  // namespace
 
-int main(int argc, char** argv) {
+int run(int argc, char** argv) {
     std::string scene_name;
     long long frames = -1, pps = -1, threads = 2;
     bool sim_short = false, words = false, trace = false, jobs = false;
@@ -265,4 +266,13 @@ int main(int argc, char** argv) {
     std::printf("run %lld frames in %.2f s, %.3f s per %llu-frame slot\n", frames, seconds,
                 seconds * double(slot_frames) / double(frames), (unsigned long long)slot_frames);
     return 0;
+}
+
+int main(int argc, char** argv) {
+    try {
+        return run(argc, argv);
+    } catch (const std::exception& error) {
+        std::fprintf(stderr, "osier_rx: %s\n", error.what());
+        return 1;
+    }
 }

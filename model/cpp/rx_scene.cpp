@@ -25,7 +25,8 @@ SceneFrames::SceneFrames(const Scene& scene, int threads) : renderer_(scene), th
 SceneFrames::~SceneFrames() = default;
 
 void SceneFrames::fill(uint64_t first, int count) {
-    auto work = [this, first, count](int a) {
+    bool failed[2] = {false, false};
+    auto work = [this, first, count, &failed](int a) {
         std::vector<int> x;
         DecSample sample;
         for (int k = 0; k < count; ++k) {
@@ -37,7 +38,7 @@ void SceneFrames::fill(uint64_t first, int count) {
                     continue;
                 if (channelizer_[a].push(sample, &block_[a][size_t(k)])) got = true;
             }
-            if (!got || block_[a][size_t(k)].f != g) failed_ = true;
+            if (!got || block_[a][size_t(k)].f != g) failed[a] = true;
         }
     };
     if (threads_ >= 2) {
@@ -48,7 +49,7 @@ void SceneFrames::fill(uint64_t first, int count) {
         work(0);
         work(1);
     }
-    if (failed_) throw std::runtime_error("channel frames out of step");
+    if (failed[0] || failed[1]) throw std::runtime_error("channel frames out of step");
 }
 
 const Frame& SceneFrames::next(int antenna) { return block_[antenna][size_t(next_frame_ - block_first_)]; }
