@@ -487,6 +487,22 @@ Observations
   ending without a good frame (27 and 21 counted in ``NO_FLAG``, 3 and 0
   reported as failed frames). With 16 AIS entries that would hold a large
   share of the 32 contexts. The self-tests run at 0x1000.
+* Full load loses bursts to a second rise at the end of a burst. We mapped
+  16 AIS entries on every second bin from 64 to 94 and sent a burst in every
+  entry in seven real slots (112 bursts at -80 +/- 3 dBFS, about 25 dB in
+  the channel, starting within 0.2 ms of the slot start). At
+  ``ENERGY_THRESHOLD`` 0x1000, 102 came out good, with 14 failed frames and
+  2 ``NO_FLAG``. At 0x2000, 111 came out good. ``DROPPED_JOBS`` and
+  ``JOB_FIFO_DROPS`` stayed 0 and no engine had more than 11 contexts busy.
+  The tail of a burst takes ``E`` down through the threshold with noise on
+  it, so the group can go low and high again (``E`` of entry 7, antenna B,
+  read 727 and then 772 against 768). That rise opens a job 40 to 60 frames
+  before the next slot's burst, its acquisition window starts ahead of the
+  training, and the burst's own events fall in the 300 frames in which that
+  job's group ignores events. A rise that needs the group to have been low
+  for some frames, or a lower threshold for the fall, would avoid it. Noise
+  alone at 0x2000 opened no job in four real slots. The run took 92 s for
+  13,406 frames.
 * The correlator template is mostly the alternating training sequence, so
   data that alternates for a few bytes also reaches the reset threshold of
   100. In the two-burst run above one burst opened a second job 349 frames
@@ -524,8 +540,8 @@ What was run
   seen to fail on a stand-in program that prints a wrong line.
 * ``rx_calibrate 8``: the figures above, in 52 s.
 
-Not run: the model against any RTL of the receive side, full load (a burst
-in every mapped channel in every slot) and the drop counters under it, the
+Not run: the model against any RTL of the receive side, full load over
+the 20 slots that the review asks for (we ran seven), the
 ``--pps`` path of ``osier_rx`` beyond the two runs by hand quoted above, and
 a dsp or det reset in the middle of a run, which ``RxChain`` does not model.
 
