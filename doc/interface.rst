@@ -674,8 +674,11 @@ Detector (det_clk)
    * - 0x1010
      - ``ENERGY_THRESHOLD``
      - RW
-     - 0x0000_0400
-     - 15:0 ratio of short power to noise floor, 8 fractional bits
+     - 0x0000_2000
+     - 15:0 ratio of short power to noise floor, 8 fractional bits; the
+       floor is the least eight-frame power of a slot, which for noise alone
+       lies at 0.1 to 0.3 of its mean, so the reset value of 32 keeps noise
+       from opening jobs
    * - 0x1011
      - ``DROPPED_JOBS``
      - RO

@@ -495,12 +495,17 @@ which it is up. Its ``H`` is frozen while it is down.
 
 Energy. For a group with entries ``G`` and antenna ``a``, ``P_a[f]`` is the
 sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
-sum of their ``H``. The group is high on antenna ``a`` when::
+sum of their ``H``. The group becomes high on antenna ``a`` in a frame in
+which::
 
    P_a[f] * 256 >= 8 * F_a * ENERGY_THRESHOLD
 
-A rise is a frame in which an enabled antenna becomes high, a fall one in
-which the group stops being high on every antenna.
+and stays high until a frame in which ``P_a[f] * 256 < 4 * F_a *
+ENERGY_THRESHOLD``. A rise is a frame in which an enabled antenna becomes
+high, a fall one in which the group stops being high on every antenna. The
+fall sits 3 dB below the rise because the tail of a burst crosses a single
+threshold several times with the noise on it, and each second rise would
+open a job just ahead of the next slot's burst.
 
 Correlation. On type 1 entries, for each antenna,
 ``c[f] = +1`` when ``Q_f * I_(f-5) - I_f * Q_(f-5) >= 0`` and ``-1``
@@ -524,8 +529,11 @@ antenna, with start frame ``f - 8`` for a rise in frame ``f`` and ``f - 209``
 for a peak at frame ``f``. An event that finds no job of its group opened in
 the last 6 frames opens one and sets its antenna bit, and an event within
 those 6 frames only sets its antenna bit. The job is written to the job
-FIFO 6 frames after it opened. On a type 1 group, events in the 300 frames
-after a job opened open no new job, because they belong to that burst. On a
+FIFO 6 frames after it opened. On a type 1 group, a rise in the 300 frames
+after a job opened opens no new job, because it belongs to that burst. A
+peak in those 300 frames opens none when its start frame lies from 16
+frames before to 64 frames after the start of that job, which is where the
+training of the burst that opened it lies, and otherwise opens its own. On a
 type 2 group a rise opens a job only when the group was not high on either
 antenna in the frame before, and the fall that follows writes an end record
 with the frame of the fall. A job written when the FIFO is full is dropped
