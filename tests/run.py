@@ -36,7 +36,7 @@ class Test:
 
 @dataclass
 class Build:
-    kind: str                  # sv (verilator --binary), cc (verilator + C++ main), icarus
+    kind: str                  # sv (verilator --binary), cc (verilator + C++ main), icarus, py (script)
     top: str
     sources: list              # project files the build reads, all must exist
     cpp: list = field(default_factory=list)
@@ -98,6 +98,10 @@ BUILDS = {
                  model=True, cores=6, timeout=1500),
     "top_icarus": Build("icarus", "tb_top_fourstate",
                         ["rtl/top/osier_top.sv", "tests/top/tb_top_fourstate.sv"], cores=1),
+    "rx_float": Build("py", "tests/model/rx_float_test.py",
+                      ["model/py/rx_float.py", "rtl/gen/rx_pkg.sv", "rtl/gen/ais_template.hex"]),
+    "sensitivity": Build("py", "model/py/sensitivity.py",
+                         ["model/py/rx_float.py", "model/cpp/rx_main.cpp", "tests/cases/sens_short.txt"]),
     # receive side
     "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
     "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
@@ -107,6 +111,10 @@ BUILDS = {
                     "rtl/gen/ais_template.hex", "tests/unit/rx_burst_dut.sv"],
                    cpp=["tests/unit/test_burst.cpp"], model=True),
     "export": Build("sv", "test_export", ["rtl/det/export_queue.sv", "tests/unit/test_export.sv"]),
+    "decode": Build("cc", "rx_decode_dut",
+                    ["rtl/det/det_decode.sv", "rtl/gen/engine_gain.hex", "tests/unit/rx_decode_dut.sv"],
+                    cpp=["tests/unit/rx_decode_main.cpp", "tests/unit/test_scheduler.cpp",
+                         "tests/unit/test_engine.cpp", "tests/unit/test_deframe.cpp"], model=True),
 }
 
 # TESTS
@@ -150,6 +158,12 @@ TESTS = [
     Test("burst_neg_expect", "unit", "burst", ["+bad_expect=1", "+cases=groups"], expect_fail="job record"),
     Test("export", "unit", "export"),
     Test("export_neg_expect", "unit", "export", ["+bad_expect=1"], expect_fail="data"),
+    Test("scheduler", "unit", "decode", ["+test=scheduler"]),
+    Test("scheduler_neg_order", "unit", "decode", ["+test=scheduler", "+bad_expect=1"], expect_fail="order"),
+    Test("engine", "unit", "decode", ["+test=engine"]),
+    Test("engine_neg_trace", "unit", "decode", ["+test=engine", "+bad_expect=1"], expect_fail="trace mismatch"),
+    Test("deframe", "unit", "decode", ["+test=deframe"]),
+    Test("deframe_neg_bits", "unit", "decode", ["+test=deframe", "+bad_expect=1"], expect_fail="deframe mismatch"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),
     Test("strong_weak", "top", "top", ["+scenario=strong_weak"], timeout=900),
     Test("eth_stalls", "top", "top", ["+scenario=eth_stalls"], timeout=900),
@@ -166,6 +180,7 @@ TESTS = [
     Test("dr6_pps_handover", "top", "top", ["+scenario=dr6_pps_handover"], timeout=900),
     Test("pps_holdover", "top", "top", ["+scenario=pps_holdover"], timeout=900),
     Test("adc_rejoin", "top", "top", ["+scenario=adc_rejoin"], timeout=900),
+    Test("slip_restarts", "top", "top", ["+scenario=slip_restarts"], timeout=900),
     Test("top_neg_channel", "top", "top", ["+scenario=tones_bursts", "+model_channel_bias=1"],
          timeout=900, expect_fail="mismatch"),
     Test("top_neg_stats", "top", "top", ["+scenario=tones_bursts", "+model_nf_bias=1"],
@@ -191,6 +206,10 @@ TESTS = [
     Test("top_neg_rx_arrival", "top", "top", ["+scenario=rx2_arrival_ppm", "+arrival_bias_ns=1000"],
          timeout=900, expect_fail="arrival of"),
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
+    Test("rx_float", "model", "rx_float", timeout=600),
+    Test("sens_short", "model", "sensitivity", ["short"], timeout=600),
+    Test("sens_short_neg_level", "model", "sensitivity", ["short", "--chains", "float", "--plant", "level"],
+         timeout=600, expect_fail="float chain at"),
 ]
 
 
@@ -326,6 +345,9 @@ class Builder:
         sources = [str(ROOT / p) for p in ordered_sources(spec)]
         incdirs = [f"-I{ROOT / 'tests/common'}"]
 
+        if spec.kind == "py":
+            return [sys.executable, ROOT / spec.top], None
+
         if spec.kind == "icarus":
             exe = folder / "sim.vvp"
             cmd = ["iverilog", "-g2012", "-o", exe, "-s", spec.top, "-Y", ".sv", "-Y", ".v",
@@ -417,7 +439,7 @@ def run_test(test, builder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("suite", choices=["unit", "top", "all"])
+    parser.add_argument("suite", choices=["unit", "top", "model", "all"])
     parser.add_argument("-k", dest="pattern", default="")
     parser.add_argument("-j", dest="jobs", type=int, default=CORES)
     args = parser.parse_args()

@@ -49,13 +49,6 @@ struct JobRecord {
     bool dropped = false;
 };
 
-inline uint64_t job_word(int entry, int kind, int antennas, uint32_t frame16, int size, bool peak, uint16_t floor_a,
-                         uint16_t floor_b) {
-    return (uint64_t(1) << 63) | (uint64_t(entry & 15) << 56) | (uint64_t(kind & 3) << 54) |
-           (uint64_t(antennas & 3) << 52) | (uint64_t(frame16 & 0xFFFF) << 36) | (uint64_t((size - 1) & 3) << 34) |
-           (uint64_t(peak) << 33) | (uint64_t(floor_b) << 16) | floor_a;
-}
-
 class BurstRef {
 public:
     static constexpr int WRITE_DELAY = 6;

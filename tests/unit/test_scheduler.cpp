@@ -1,0 +1,163 @@
+#include <algorithm>
+#include <cstdio>
+#include <string>
+#include <vector>
+
+#include "rx_decode.h"
+
+// The scheduler in det_decode: oldest job first, the engine with fewer busy
+// contexts, drops of starts that are no longer readable, and IQ records
+// passed on in order while AIS jobs wait.
+
+namespace {
+
+using rxdecode::Bench;
+using rxdecode::Job;
+
+constexpr uint64_t TAG_BASE = 0xFFF000;     // low 16 bits wrap at frame 4096, tags at 4096 too
+constexpr int IQ_LATENCY = 64;              // cycles an IQ record may take through the scheduler
+
+Job ais(int entry, uint64_t start, uint64_t offer) {
+    Job j;
+    j.entry = entry;
+    j.start = start;
+    j.kind = 1;
+    j.offer = offer;
+    j.floor[0] = 0x0123;
+    j.floor[1] = 0x0234;
+    j.antennas = 1 + (entry % 3);
+    return j;
+}
+
+Job iq(int entry, int kind, uint64_t frame, uint64_t offer) {
+    Job j;
+    j.entry = entry;
+    j.start = frame;
+    j.kind = kind;
+    j.offer = offer;
+    j.floor[0] = 0x0042;
+    j.floor[1] = 0x0043;
+    return j;
+}
+
+}  // namespace
+
+int scheduler_test(tb::Args& args) {
+    Bench bench;
+    bench.failures.shown = int(args.number("show", 30));
+    const bool bad_expect = args.number("bad_expect", 0) != 0;
+    const uint64_t frames = 2000;
+
+    // Rings of zero samples: every context ends without a start flag about
+    // 360 frames after its start, so recent starts hold their contexts while
+    // the ring advances.
+    rxdecode::FrameWords words(frames);
+    for (auto& f : words)
+        for (auto& a : f) a.fill(0);
+
+    // JOBS
+    // 36 recent AIS jobs at frame 1100 with IQ records among them, six whose
+    // start leaves the readable frames while they wait, two that are no
+    // longer readable when they arrive, and a later trickle for the engine
+    // balance.
+    std::vector<Job>& jobs = bench.jobs;
+    std::vector<bool> must_drop;
+    for (int k = 0; k < 36; ++k) {
+        jobs.push_back(ais(k % 16, 1095 - uint64_t(k), 1100));
+        must_drop.push_back(false);
+        if (k == 10) jobs.push_back(iq(3, 2, 1080, 1100)), must_drop.push_back(false);
+        if (k == 20) jobs.push_back(iq(3, 3, 1090, 1100)), must_drop.push_back(false);
+        if (k == 34) jobs.push_back(iq(12, 2, 1094, 1100)), must_drop.push_back(false);
+    }
+    for (int k = 0; k < 6; ++k) jobs.push_back(ais(k, 110 + uint64_t(k), 1110)), must_drop.push_back(true);
+    jobs.push_back(iq(12, 3, 1108, 1112)), must_drop.push_back(false);
+    for (int k = 0; k < 2; ++k) jobs.push_back(ais(9, 20 + uint64_t(k), 1120)), must_drop.push_back(true);
+    for (int k = 0; k < 12; ++k) jobs.push_back(ais(k, 1480 + 7 * uint64_t(k), 1490 + 9 * uint64_t(k))), must_drop.push_back(false);
+
+    bench.tag_base = TAG_BASE;
+    bench.frames = &words;
+    bench.frame_cycles = int(args.number("frame_cycles", 150));
+    bench.iq_ready_rate = 70;
+    bench.reset();
+    bench.run(frames, 2000000);
+
+    // ORDER AND DROPS
+    std::vector<uint64_t> want_assigned, want_iq;
+    uint32_t want_dropped = 0;
+    for (size_t k = 0; k < jobs.size(); ++k) {
+        const uint64_t w = jobs[k].word(TAG_BASE);
+        if (jobs[k].kind != 1) want_iq.push_back(w);
+        else if (must_drop[k]) ++want_dropped;
+        else want_assigned.push_back(w);
+    }
+    if (bad_expect) std::swap(want_assigned[3], want_assigned[4]);
+    std::vector<uint64_t> got;
+    for (const auto& a : bench.assignments) got.push_back(a.job);
+    for (size_t k = 0; k < std::max(got.size(), want_assigned.size()); ++k) {
+        const uint64_t g = k < got.size() ? got[k] : 0, w = k < want_assigned.size() ? want_assigned[k] : 0;
+        if (g != w) {
+            char text[160];
+            snprintf(text, sizeof text, "order: assignment %zu is job %016llx, expected %016llx", k,
+                     (unsigned long long)g, (unsigned long long)w);
+            bench.failures.add(text);
+        }
+    }
+
+    // the engine with fewer busy contexts, engine 0 on a tie
+    int most = 0, ties = 0, to_one = 0;
+    for (const auto& a : bench.assignments) {
+        const int want = a.busy[1] < a.busy[0] ? 1 : 0;
+        if (a.engine != want)
+            bench.failures.add("balance: job " + std::to_string(a.job >> 36 & 0xFFFF) + " to engine " +
+                               std::to_string(a.engine) + " with " + std::to_string(a.busy[0]) + " and " +
+                               std::to_string(a.busy[1]) + " busy");
+        ties += a.busy[0] == a.busy[1];
+        to_one += a.engine;
+        most = std::max({most, a.busy[0], a.busy[1]});
+        // the rebuilt start is the 24-bit tag of the job's start
+        const uint32_t start16 = uint32_t(a.job >> 36) & 0xFFFF;
+        if ((a.start & 0xFFFF) != start16)
+            bench.failures.add("start: rebuilt " + std::to_string(a.start) + " for low bits " + std::to_string(start16));
+    }
+    for (size_t k = 0; k < jobs.size(); ++k)
+        if (jobs[k].kind == 1 && !must_drop[k])
+            for (const auto& a : bench.assignments)
+                if (a.job == jobs[k].word(TAG_BASE) && a.start != bench.tag(jobs[k].start))
+                    bench.failures.add("start: job " + std::to_string(k) + " rebuilt as " + std::to_string(a.start) +
+                                       ", expected " + std::to_string(bench.tag(jobs[k].start)));
+
+    // IQ records in order, each out soon after it was taken
+    if (bench.iq_out != want_iq)
+        bench.failures.add("iq: " + std::to_string(bench.iq_out.size()) + " records out, not the " +
+                           std::to_string(want_iq.size()) + " taken, in order");
+    size_t out = 0;
+    for (const auto& t : bench.taken) {
+        if (((t.second >> 54) & 3) == 1) continue;
+        if (out < bench.iq_cycles.size() && bench.iq_cycles[out] > t.first + IQ_LATENCY)
+            bench.failures.add("iq: record " + std::to_string(out) + " out " + std::to_string(bench.iq_cycles[out] - t.first) +
+                               " cycles after it was taken");
+        ++out;
+    }
+
+    // counters
+    auto counter = [&](const char* name, uint32_t value, uint32_t want) {
+        if (value != want)
+            bench.failures.add(std::string("counter ") + name + " " + std::to_string(value) + ", expected " + std::to_string(want));
+    };
+    counter("DROPPED_JOBS", bench.dut->dropped_jobs, want_dropped);
+    counter("JOBS", bench.dut->jobs, uint32_t(want_assigned.size()));
+    counter("NO_FLAG", bench.dut->no_flag, uint32_t(want_assigned.size()));
+    counter("FRAMES_GOOD", bench.dut->frames_good, 0);
+    if (most != 16) bench.failures.add("contexts: at most " + std::to_string(most) + " busy in one engine, expected 16");
+    if (!bench.packets.empty()) bench.failures.add("packets: " + std::to_string(bench.packets.size()) + " sent from zero rings");
+
+    printf("scheduler: %zu assignments (%d to engine 1, %d on a tie), %u dropped, %zu IQ records, %llu cycles\n",
+           bench.assignments.size(), to_one, ties, unsigned(bench.dut->dropped_jobs), bench.iq_out.size(),
+           (unsigned long long)bench.cycle);
+    if (bench.failures.count) {
+        printf("FAIL scheduler: %ld errors\n", bench.failures.count);
+        return 1;
+    }
+    printf("PASS scheduler: oldest first, fewer busy engine first, unreadable starts dropped, IQ records in order\n");
+    return 0;
+}
