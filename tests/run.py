@@ -102,6 +102,7 @@ BUILDS = {
                       ["model/py/rx_float.py", "rtl/gen/rx_pkg.sv", "rtl/gen/ais_template.hex"]),
     "sensitivity": Build("py", "model/py/sensitivity.py",
                          ["model/py/rx_float.py", "model/cpp/rx_main.cpp", "tests/cases/sens_short.txt"]),
+    "rx_model": Build("py", "tests/model/run.py", ["model/cpp/rx.h", "tests/model/rx_test.cpp"]),
     # receive side
     "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
     "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
@@ -207,6 +208,7 @@ TESTS = [
          timeout=900, expect_fail="arrival of"),
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
     Test("rx_float", "model", "rx_float", timeout=600),
+    Test("rx_model", "model", "rx_model", ["--receive"], timeout=900),
     Test("sens_short", "model", "sensitivity", ["short"], timeout=600),
     Test("sens_short_neg_level", "model", "sensitivity", ["short", "--chains", "float", "--plant", "level"],
          timeout=600, expect_fail="float chain at"),

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -98,14 +99,34 @@ def check_osier_rx(out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "build" / "model"))
+    parser.add_argument("--out", help="build folder (default build/model, or the test build's rx_model "
+                                           "folder with --receive)")
+    parser.add_argument("--receive", action="store_true", help="run the receive-side checks only")
     args = parser.parse_args()
-    out = Path(args.out).resolve()
+    if args.out:
+        out = Path(args.out).resolve()
+    elif args.receive:
+        out = Path(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")).resolve() / "rx_model"
+    else:
+        out = ROOT / "build" / "model"
     out.mkdir(parents=True, exist_ok=True)
 
     # BUILD
-    rc, text = run(["make", "-C", ROOT / "model/cpp", "OUT=%s" % out, "-j4"])
+    rc, text = run(["make", "-C", ROOT / "model/cpp", "OUT=%s" % out, "-j2" if args.receive else "-j4"])
     record(rc == 0, "model library builds", "make OUT=%s" % out if rc == 0 else tail(text))
+    if not args.receive:
+        dsp_checks(out)
+    receive_checks(out)
+    if not args.receive:
+        tool_checks(out)
+
+    passed = sum(results)
+    failed = len(results) - passed
+    print("%d passed, %d failed" % (passed, failed))
+    return 1 if failed else 0
+
+
+def dsp_checks(out):
     test_exe = out / "model_test"
     rc, text = run(["g++", "-std=c++17", "-O2", "-Wall", "-Wextra", "-I%s" % (ROOT / "model/cpp"),
                     ROOT / "tests/model/model_test.cpp", out / "libosier_model.a", "-pthread", "-o", test_exe])
@@ -133,7 +154,8 @@ def main():
     else:
         record(False, "model self-tests", "no test program")
 
-    # RECEIVE SELF-TESTS
+
+def receive_checks(out):
     rx_exe = out / "rx_test"
     rc, text = run(["g++", "-std=c++17", "-O2", "-Wall", "-Wextra", "-I%s" % (ROOT / "model/cpp"),
                     ROOT / "tests/model/rx_test.cpp", out / "libosier_model.a", "-pthread", "-o", rx_exe])
@@ -154,14 +176,15 @@ def main():
         for plant, (group, check_name) in RX_PLANTS.items():
             rc, text = run([rx_exe, "--root", ROOT, "--only", group, "--plant", plant], timeout=600)
             caught = [l for l in text.splitlines() if l.startswith("FAIL ") and check_name in l]
-            record(rc not in (0, None) and bool(caught), "planted %s is caught" % plant,
+            record(rc not in (0, None) and bool(caught), "planted receive %s is caught" % plant,
                    caught[0][:120] if caught else "no FAIL line for '%s'" % check_name)
     else:
         record(False, "receive self-tests", "no test program")
 
-    # RECEIVE DRIVER
     check_osier_rx(out)
 
+
+def tool_checks(out):
     # GENERATED TABLES
     rc, text = run([sys.executable, ROOT / "tools/gen_tables.py", "--check"])
     record(rc == 0, "generated tables are current", tail(text))
@@ -193,11 +216,6 @@ def main():
     bad.write_text("0 1 2\n1 3\n")
     rc, text = run([ref, "--in", bad])
     record(rc not in (0, None) and "line 2" in text, "osier_ref rejects a malformed line", tail(text))
-
-    passed = sum(results)
-    failed = len(results) - passed
-    print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
 
 
 if __name__ == "__main__":
