@@ -1,4 +1,4 @@
-// Burst detector on the ring word stream: own floors, energy, training correlator and job records.
+// Burst detector with its own floors, energy test, training correlator and job records.
 module burst_detect #(
   parameter TEMPLATE_FILE = "rtl/gen/ais_template.hex"
 ) (
@@ -399,7 +399,7 @@ module burst_detect #(
   logic [31:0]      sign_write_data;
   logic [1:0]       term_valid;
   logic [1:0]       term_template;
-  logic signed [8:0] correlation [32];
+  logic [7:0]       agreements [32];     // corr = 2 * agreements - 167
 
   assign sign_address = frame_number[7:0] - 8'(TEMPLATE_POINTS - 1) + step_count;
 
@@ -426,10 +426,11 @@ module burst_detect #(
     term_valid       <= {term_valid[0], step == CORRELATE && step_count < 8'(TEMPLATE_POINTS)};
     term_template    <= {term_template[0], template_bits[step_count < 8'(TEMPLATE_POINTS) ? step_count : 8'd0]};
     if (step == IDLE) begin
-      for (int s = 0; s < 32; s++) correlation[s] <= '0;
+      for (int s = 0; s < 32; s++) agreements[s] <= '0;
     end else if (term_valid[1]) begin
       for (int s = 0; s < 32; s++)
-        correlation[s] <= correlation[s] + ((sign_held[s] == term_template[1]) ? 9'sd1 : -9'sd1);
+        if (sign_held[s] == term_template[1])
+          agreements[s] <= agreements[s] + 8'd1;
     end
   end
 
@@ -453,8 +454,10 @@ module burst_detect #(
   logic [4:0]           peak_write_address;
   logic [PEAK_BITS-1:0] peak_write_data;
 
-  function automatic logic [7:0] magnitude(input logic signed [8:0] x);
-    return x[8] ? 8'(-x) : x[7:0];
+  function automatic logic [7:0] magnitude(input logic [7:0] agree);
+    logic [8:0] twice;
+    twice = {agree, 1'b0};
+    return (twice >= 9'(TEMPLATE_POINTS)) ? 8'(twice - 9'(TEMPLATE_POINTS)) : 8'(9'(TEMPLATE_POINTS) - twice);
   endfunction
 
   assign peak_candidate = peak_state[21:14];
@@ -463,11 +466,18 @@ module burst_detect #(
   assign peak_found     = 16'(peak_candidate) >= correlation_q && peak_candidate >= peak_before
                           && peak_candidate > peak_next && peak_hold == 6'd0;
 
+  logic       peak_issue;
+  logic [4:0] issue_stream;
+  logic [7:0] chosen_agreements;
+
   always_ff @(posedge clk) begin
-    peak_stage  <= step == PEAKS && step_count < 8'd32;
-    peak_stream <= step_count[4:0];
-    peak_state  <= peak_mem[step_count[4:0]];
-    peak_next   <= magnitude(correlation[step_count[4:0]]);
+    peak_issue        <= step == PEAKS && step_count < 8'd32;
+    issue_stream      <= step_count[4:0];
+    chosen_agreements <= agreements[step_count[4:0]];
+    peak_stage  <= peak_issue;
+    peak_stream <= issue_stream;
+    peak_state  <= peak_mem[issue_stream];
+    peak_next   <= magnitude(chosen_agreements);
     if (peak_stage)
       peak_bits[peak_stream] <= peak_found;
   end
@@ -524,7 +534,10 @@ module burst_detect #(
   logic        read_head;
   logic [48:0] sum_power [2];
   logic [45:0] sum_floor [2];
-  logic [43:0] head_floor [2];
+  logic [43:0] head_floor;
+  logic [3:0]  code_valid;
+  logic [3:0]  code_antenna;
+  logic [15:0] code_out;
   logic [15:0] head_code [2];
   logic [1:0]  high;
 
@@ -542,20 +555,30 @@ module burst_detect #(
 
   assign group_read_address = {head + 4'(read_index[2:1]), read_index[0]};
 
-  f16_encode #(.WIDTH(44)) code_a (.clk (clk), .value (head_floor[0]), .code (head_code[0]));
-  f16_encode #(.WIDTH(44)) code_b (.clk (clk), .value (head_floor[1]), .code (head_code[1]));
+  // One encoder takes the head's floor of A, then of B, three cycles each.
+  f16_encode #(.WIDTH(44)) floor_code (.clk (clk), .value (head_floor), .code (code_out));
+
+  always_ff @(posedge clk) begin
+    code_valid   <= {code_valid[2:0], read_valid && read_head};
+    code_antenna <= {code_antenna[2:0], read_antenna};
+    if (code_valid[3])
+      head_code[code_antenna[3]] <= code_out;
+  end
 
   // FLOOR TIMES THRESHOLD
   // F * ENERGY_THRESHOLD is formed from three 17-bit parts of F in one
-  // multiplier, and the group is high when 32 P >= F * T with P above 0.
+  // multiplier, A's parts first, and the group is high on an antenna when
+  // 32 P >= F * T. One sum serves both antennas: B's first part reloads it
+  // in the cycle that compares A.
   logic [16:0] multiply_part;
   logic [32:0] multiply_product;
-  logic [1:0]  multiply_shift, product_shift;
-  logic        multiply_valid, product_valid;
-  logic        multiply_antenna, product_antenna;
-  logic        shifted_valid, shifted_antenna;
+  logic [1:0]  multiply_shift, product_shift, shifted_shift;
+  logic        multiply_valid, product_valid, shifted_valid;
+  logic        multiply_antenna, product_antenna, shifted_antenna;
   logic [61:0] shifted_product;
-  logic [61:0] floor_threshold [2];
+  logic [61:0] floor_threshold;
+  logic        compare_now;
+  logic [48:0] compare_power;
 
   always_ff @(posedge clk) begin
     multiply_valid <= step == MULTIPLY && step_count < 8'd6;
@@ -575,23 +598,30 @@ module burst_detect #(
 
     shifted_valid    <= product_valid;
     shifted_antenna  <= product_antenna;
+    shifted_shift    <= product_shift;
     case (product_shift)
       2'd0:    shifted_product <= 62'(multiply_product);
       2'd1:    shifted_product <= 62'(multiply_product) << 17;
       default: shifted_product <= 62'(multiply_product) << 34;
     endcase
 
-    if (step == READ) begin
-      floor_threshold[0] <= '0;
-      floor_threshold[1] <= '0;
-    end else if (shifted_valid) begin
-      floor_threshold[shifted_antenna] <= floor_threshold[shifted_antenna] + shifted_product;
-    end
+    if (shifted_valid)
+      floor_threshold <= (shifted_shift == 2'd0) ? shifted_product : floor_threshold + shifted_product;
   end
 
+  // A is compared when B's first part arrives, B three cycles later.
+  logic compare_b;
+
+  always_ff @(posedge clk) begin
+    compare_b     <= step == MULTIPLY && step_count == 8'd8;
+    compare_power <= (step == MULTIPLY && step_count == 8'd8) ? sum_power[1] : sum_power[0];
+  end
+
+  assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
+
   always_ff @(posedge clk)
-    for (int a = 0; a < 2; a++)
-      high[a] <= 62'({sum_power[a], 5'd0}) >= floor_threshold[a];
+    if (compare_now)
+      high[compare_b] <= 62'({compare_power, 5'd0}) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -609,6 +639,18 @@ module burst_detect #(
   logic [1:0]  job_kind;
   logic [63:0] job_record, end_record;
 
+  // The terms that need only the stored state are registered while the
+  // group's sums and threshold product are formed, because the state word
+  // is read many cycles before the event step.
+  logic       job_due, ais_holding;
+  logic [8:0] age_next;
+
+  always_ff @(posedge clk) begin
+    job_due     <= group_read.open && group_read.age >= 9'(JOIN_FRAMES - 1);
+    ais_holding <= group_read.ever_opened && group_read.age < 9'(AIS_HOLD);
+    age_next    <= (group_read.age == 9'd511) ? 9'd511 : group_read.age + 9'd1;
+  end
+
   always_comb begin
     group_now = group_read;
     rise      = enable & high & ~group_now.high;
@@ -617,14 +659,14 @@ module burst_detect #(
     events    = rise | peak;
     was_high  = group_now.high != 2'b00;
     fall      = was_high && high == 2'b00;
-    age_now   = (group_now.age == 9'd511) ? 9'd511 : group_now.age + 9'd1;
+    age_now   = age_next;
 
-    write_job   = group_now.open && group_now.age >= 9'(JOIN_FRAMES - 1);
+    write_job   = job_due;
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
     running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
 
     case (head_type)
-      TYPE_AIS: eligible = !(group_now.ever_opened && group_now.age < 9'(AIS_HOLD));
+      TYPE_AIS: eligible = !ais_holding;
       TYPE_IQ:  eligible = rise != 2'b00 && !was_high && !running_now;
       default:  eligible = 1'b1;
     endcase
@@ -700,7 +742,7 @@ module burst_detect #(
           end
 
         PEAKS:
-          if (step_count == 8'd33) begin
+          if (step_count == 8'd34) begin
             step       <= HEAD;
             scan_entry <= '0;
           end else begin
@@ -767,7 +809,7 @@ module burst_detect #(
       sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read);
       sum_floor[read_antenna] <= sum_floor[read_antenna] + 46'(floor_read[FLOOR_BITS-2 -: 44]);
       if (read_head)
-        head_floor[read_antenna] <= floor_read[FLOOR_BITS-2 -: 44];
+        head_floor <= floor_read[FLOOR_BITS-2 -: 44];
     end
 
   // GROUP STATE WRITES
