@@ -22,7 +22,7 @@
 // * an end record carries zero floors, as the bit-exact model writes it, and
 //   a fall seen before its job is written gives its end record right after
 //   that job;
-// * a type 1 group opens no job from events in frames open + 1 .. open + 300;
+// * the hold-off of a type 1 group covers events in frames open + 1 .. open + 300;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 
@@ -53,12 +53,14 @@ class BurstRef {
 public:
     static constexpr int WRITE_DELAY = 6;
     static constexpr int HOLD_OFF = 300;
+    static constexpr uint64_t PEAK_BEFORE = 16;
+    static constexpr uint64_t PEAK_AFTER = 64;
     static constexpr int PEAK_QUIET = 32;
     static constexpr int RISE_START = 8;
     static constexpr int PEAK_START = 209;
 
     Map map{};
-    uint32_t energy_threshold = 0x400;
+    uint32_t energy_threshold = 0x2000;
     uint32_t correlation_threshold = 0x64;
     uint64_t tag_offset = 0;      // frame tag of frame f is f + tag_offset
     std::vector<int> tmpl;
@@ -197,7 +199,10 @@ public:
                     p += stream_[k][a].e;
                     h += stream_[k][a].h;
                 }
-                high[a] = (unsigned __int128)p * 256 >= (unsigned __int128)h * 8 * energy_threshold;
+                // a group becomes high at 8 F and stays high down to 4 F
+                const unsigned __int128 power = (unsigned __int128)p * 256;
+                const unsigned __int128 floor = (unsigned __int128)h * energy_threshold;
+                high[a] = g.high[a] ? !(power < floor * 4) : power >= floor * 8;
             }
             const bool any = high[0] || high[1];
             std::vector<Event> rises;
@@ -239,7 +244,11 @@ public:
                     g.antennas |= 1 << ev.antenna;
                     continue;
                 }
-                if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF)) continue;
+                // a peak in the hold-off opens its own job unless its start
+                // lies where the training of the job's burst lies
+                if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF) &&
+                    (!ev.peak || (ev.start + PEAK_BEFORE >= g.start && ev.start <= g.start + PEAK_AFTER)))
+                    continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.pending = true;

@@ -29,7 +29,7 @@ struct Case {
     std::vector<Bins> bins[2];
     std::vector<uint8_t> up[2];
     rxref::Map map{};
-    uint32_t energy = 0x400, correlation = 0x64;
+    uint32_t energy = 0x2000, correlation = 0x64;
     std::vector<uint64_t> slots;               // first frames of the slots
     uint64_t full_from = 0, full_to = 0;       // frames whose records meet a full FIFO
     std::vector<struct Action> actions;        // register traffic in the middle of a frame
@@ -53,7 +53,7 @@ struct Action {
 
 struct Copies {
     rxref::Map map{};
-    uint32_t energy = 0x400, correlation = 0x64;
+    uint32_t energy = 0x2000, correlation = 0x64;
 
     // entries whose copy changed
     uint16_t apply(const Action& a) {
@@ -93,7 +93,7 @@ std::vector<Action> setup_actions(const Case& c) {
     std::vector<Action> out = {det_reset(0)};
     for (int e = 0; e < 16; ++e)
         if (c.map[e].pack()) out.push_back(write(0, uint16_t(0x1000 + e), c.map[e].pack()));
-    if (c.energy != 0x400) out.push_back(write(0, 0x1010, c.energy));
+    if (c.energy != Copies().energy) out.push_back(write(0, 0x1010, c.energy));
     if (c.correlation != 0x64) out.push_back(write(0, 0x1012, c.correlation));
     return out;
 }
@@ -632,8 +632,16 @@ int main(int argc, char** argv) {
         Intent in{&h.failures, &c};
         if (c.name == "ais_energy") {
             const auto j79 = in.records(0, 1), j81 = in.records(1, 1), j83 = in.records(2, 1), iq = in.records(3, 2);
-            in.require(j79.size() == 1 && antennas(j79[0]) == 3, "one AIS job on bin 79 from both antennas");
-            in.require(j81.size() == 1 && antennas(j81[0]) == 1, "one AIS job on bin 81 from antenna A alone");
+            auto starts = [](const std::vector<uint64_t>& jobs) {
+                std::string text;
+                for (uint64_t w : jobs)
+                    text += " " + std::to_string((start16(w) - (TAG_OFFSET & 0xFFFF)) & 0xFFFF) + ((w >> 33) & 1 ? " (peak)" : " (rise)");
+                return text;
+            };
+            in.require(j79.size() == 1 && antennas(j79[0]) == 3,
+                       "one AIS job on bin 79 from both antennas, burst at frame 700; jobs start at" + starts(j79));
+            in.require(j81.size() == 1 && antennas(j81[0]) == 1,
+                       "one AIS job on bin 81 from antenna A alone, burst at frame 1000; jobs start at" + starts(j81));
             in.require(j83.size() == 1, "one AIS job on bin 83 at +1 kHz");
             in.require(iq.size() == 1 && in.records(3, 3).size() == 1, "one IQ job and one end record on bin 79");
         } else if (c.name == "ais_peaks") {
