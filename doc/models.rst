@@ -502,7 +502,11 @@ Observations
   job's group ignores events. A rise that needs the group to have been low
   for some frames, or a lower threshold for the fall, would avoid it. Noise
   alone at 0x2000 opened no job in four real slots. The run took 92 s for
-  13,406 frames.
+  13,406 frames. Over 20 loaded real slots from unloaded floors (320 bursts,
+  30,748 frames, 266 s) at 0x2000, 319 came out good, the one loss being
+  the same tail rise, with 9 failed frames, 6 ``NO_FLAG``, no drop of
+  either kind and at most 9 contexts busy in each engine, so the detector's
+  own floors did not climb under the load.
 * The correlator template is mostly the alternating training sequence, so
   data that alternates for a few bytes also reaches the reset threshold of
   100. In the two-burst run above one burst opened a second job 349 frames
@@ -523,6 +527,8 @@ Observations
 What was run
 ~~~~~~~~~~~~
 
+* ``python3 tests/run.py model -k rx_model`` (the same receive checks
+  alone): 37 passed, 0 failed in 71 s.
 * ``python3 tests/model/run.py``: 80 passed, 0 failed in 72 s, of them 17
   receive checks, 15 receive planted faults and 2 checks of ``osier_rx``.
   The receive checks cover high-SNR bursts on both antennas at 0 and +/-1
@@ -540,8 +546,9 @@ What was run
   seen to fail on a stand-in program that prints a wrong line.
 * ``rx_calibrate 8``: the figures above, in 52 s.
 
-Not run: the model against any RTL of the receive side, full load over
-the 20 slots that the review asks for (we ran seven), the
+Not run: the model against any RTL of the receive side, the full load
+at the reset threshold over 20 slots (we ran seven at 0x1000 and twenty at
+0x2000), the
 ``--pps`` path of ``osier_rx`` beyond the two runs by hand quoted above, and
 a dsp or det reset in the middle of a run, which ``RxChain`` does not model.
 
