@@ -42,6 +42,13 @@ its own. The next limits were in the group state: the event logic fed the LUT RA
 (120.71 MHz), and with the write held one cycle the increment of the state's age sat ahead of the
 job and hold-off compares (131.15 MHz). Comparing the stored age against bounds one lower removed it.
 
+That image passed but sat 1,100 LUTs over the plan, so we shared one f16 encoder and one threshold sum
+between the antennas and let the correlator count agreements instead of summing signed terms. The
+32-way pick of a stream's count then limited the peak step (136.63 MHz), and after a register there the
+select of the power to compare did (127.16 MHz). Registering that select left the group state as the
+limit (133.14 MHz), and the terms that need only the stored state are now registered while the group's
+sums are formed, many cycles before the event step.
+
 | Image | clk | LUT4 | CCU2C |
 |---|---|---|---|
 | first | 68.28 MHz | 3,429 | 665 |
@@ -49,13 +56,28 @@ job and hold-off compares (131.15 MHz). Comparing the stored age against bounds 
 | part shift registered, model's event rules | 120.71 MHz | 2,425 | 636 |
 | group state written a cycle later | 131.15 MHz | 2,469 | 636 |
 | age compared before its increment | 139.24 MHz | 2,479 | 636 |
+| shared encoder and threshold sum, agreement counts | 136.63 MHz | 2,247 | 572 |
+| stream count registered | 127.16 MHz | 2,262 | 572 |
+| compared power registered | 133.14 MHz | 2,262 | 572 |
+| state terms registered ahead, 387e78b | 141.02 MHz | 2,273 | 572 |
 
 Resources of the last image: 4 DP16KD (power, mantissa and sign histories), 5 MULT18X18D (two
-squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,601 TRELLIS_COMB and
-3,108 flip-flops. The plan allows 3,500 LUTs for the unit, so it is over by about 1,100.
+squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,263 TRELLIS_COMB and
+2,948 flip-flops. The plan allows 3,500 LUTs for the unit, so it is still over by about 760.
+
+## Second seed
+
+Seed 2 of the committed units, with the same commands and `SEED=2`:
+
+| Unit | Clock | Seed 1 | Seed 2 |
+|---|---|---|---|
+| rings | dsp_clk | 168.24 MHz | 173.61 MHz |
+| rings | det_clk | 133.07 MHz | 124.25 MHz |
+| burst_detect | clk | 141.02 MHz | 142.07 MHz |
 
 ## Not checked
 
-Only seed 1 was run for each image. The margin of `burst_detect` is 2.4 %. The crossings inside
+Only seed 1 was run for the intermediate images. The margin of `burst_detect` is 3.7 % on seed 1,
+and the rows above show how much placement moves it. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
