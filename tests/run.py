@@ -211,7 +211,7 @@ TESTS = [
     Test("rx_model", "model", "rx_model", ["--receive"], timeout=900),
     Test("sens_short", "model", "sensitivity", ["short"], timeout=600),
     Test("sens_short_neg_level", "model", "sensitivity", ["short", "--chains", "float", "--plant", "level"],
-         timeout=600, expect_fail="float chain at"),
+         timeout=600, expect_fail="float chain against the reference"),
 ]
 
 
