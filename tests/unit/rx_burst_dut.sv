@@ -1,4 +1,4 @@
-// Ring writer, burst detector and dsp copies of the detector settings, joined as in the dsp domain.
+// Ring writer, burst detector, dsp copies of the detector settings and the job FIFO, joined as at the top level.
 module rx_burst_dut (
   input  logic               dsp_clk,
   input  logic               dsp_rst,
@@ -31,11 +31,16 @@ module rx_burst_dut (
 
   output logic               word_valid,
   output logic [23:0]        word_frame,
-  output logic               job_valid,
+  output logic               job_valid,           // write side of the job FIFO
   output logic [63:0]        job_data,
-  input  logic               job_full,
+  output logic               job_full,
   output logic [31:0]        fifo_drops,
-  output logic [23:0]        ring_frame
+  output logic [23:0]        ring_frame,
+
+  output logic               det_job_valid,       // read side in det_clk
+  output logic [63:0]        det_job_data,
+  input  logic               det_job_ready,
+  output logic               ring_ok
 );
 
   logic [13:0] map [16];
@@ -70,6 +75,11 @@ module rx_burst_dut (
     .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
     .map, .energy_threshold, .correlation_threshold, .slot_start,
     .job_valid, .job_data, .job_full, .fifo_drops
+  );
+
+  job_fifo u_fifo (
+    .dsp_clk, .dsp_rst, .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
+    .det_clk, .det_rst, .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready), .ring_ok
   );
 
 endmodule

@@ -31,7 +31,7 @@ struct Case {
     rxref::Map map{};
     uint32_t energy = 0x2000, correlation = 0x64;
     std::vector<uint64_t> slots;               // first frames of the slots
-    uint64_t full_from = 0, full_to = 0;       // frames whose records meet a full FIFO
+    uint64_t full_from = 0, full_to = 0;       // frames in which the job FIFO's reader stalls
     std::vector<struct Action> actions;        // register traffic in the middle of a frame
     std::vector<JobRecord> expect;
     uint64_t expect_drops = 0;
@@ -184,13 +184,22 @@ void expect_case(Case* c, const std::vector<int>& tmpl) {
             start = c->slots[slot] == f;
             ++slot;
         }
-        const bool full = f >= c->full_from && f < c->full_to;
-        ref.frame(f, word, sample, start, full, &c->expect);
+        ref.frame(f, word, sample, start, false, &c->expect);
         std::array<uint64_t, 16> fa;
         for (int e = 0; e < 16; ++e) fa[e] = ref.floor(e, 0);
         c->floors_a.push_back(fa);
     }
-    c->expect_drops = ref.drops;
+    // The reader drains the FIFO between frames except while it stalls,
+    // when the first 32 records fill it and the rest are dropped.
+    constexpr int FIFO_DEPTH = 32;
+    int held = 0;
+    c->expect_drops = 0;
+    for (JobRecord& r : c->expect) {
+        if (r.frame < c->full_from || r.frame >= c->full_to) continue;
+        r.dropped = held == FIFO_DEPTH;
+        if (r.dropped) ++c->expect_drops;
+        else ++held;
+    }
     c->peaks = ref.peaks_seen;
     c->rises = ref.rises_seen;
     c->falls = ref.falls_seen;
@@ -221,8 +230,10 @@ struct Harness {
         uint64_t frame;
         bool full;
     };
-    std::vector<Seen> seen;
+    std::vector<Seen> seen;      // records offered on the FIFO's write side
+    std::vector<Seen> read;      // records out of its read side
     int64_t processing = -1;     // stream frame of the newest ring word
+    bool stalled = false;
     int bad_expect = 0;
 
     std::deque<Action> bus;
@@ -283,7 +294,7 @@ struct Harness {
                 break;
             }
         dut->slot_start = uint32_t(shown + TAG_OFFSET);
-        dut->job_full = processing >= int64_t(c->full_from) && processing < int64_t(c->full_to);
+        stalled = processing >= int64_t(c->full_from) && processing < int64_t(c->full_to);
 
         // register traffic in the middle of its frame, after the detector has
         // finished the frame before
@@ -299,8 +310,18 @@ struct Harness {
         driver.drive(dut.get());
     }
 
+    // The word offered now moves at the next edge when ready is set now.
+    void on_det() {
+        dut->det_job_ready = !stalled;
+        if (dut->det_job_valid && dut->det_job_ready)
+            read.push_back({dut->det_job_data, uint64_t(std::max<int64_t>(processing, 0)), false});
+    }
+
     void run(Case& cs) {
         c = &cs;
+        read.clear();
+        stalled = false;
+        clocks.on_det = [this] { on_det(); };
         copies = Copies();
         seen.clear();
         processing = -1;
@@ -333,12 +354,28 @@ struct Harness {
         for (const JobRecord& r : c->expect)
             if (!r.dropped) expect.push_back(r);
         if (bad_expect && !expect.empty()) expect[expect.size() / 2].word ^= uint64_t(1) << 52;
+        // records taken by the FIFO, which must leave it in det_clk unchanged
+        // and in order
         std::vector<Seen> taken;
         long offered_full = 0;
         for (const Seen& s : seen) {
             if (s.full) ++offered_full;
             else taken.push_back(s);
         }
+        size_t first_difference = 0;
+        while (first_difference < std::min(taken.size(), read.size()) &&
+               taken[first_difference].word == read[first_difference].word)
+            ++first_difference;
+        long held = 0;
+        for (const Seen& s : taken) held += s.frame >= c->full_from && s.frame < c->full_to;
+        if (c->full_to > c->full_from && held != 32)
+            failures.add(c->name + ": job FIFO depth: " + std::to_string(held) +
+                         " records taken while the reader stalled, the FIFO holds 32");
+        if (taken.size() != read.size() || first_difference < read.size())
+            failures.add(c->name + ": job FIFO: " + std::to_string(taken.size()) + " records taken, " +
+                         std::to_string(read.size()) + " read out, the same up to record " +
+                         std::to_string(first_difference) + (first_difference < taken.size() ? ", taken at frame " +
+                         std::to_string(taken[first_difference].frame) : std::string()));
         auto by_frame = [](auto& list) {
             std::stable_sort(list.begin(), list.end(), [](const auto& x, const auto& y) {
                 return x.frame != y.frame ? x.frame < y.frame : x.word < y.word;
@@ -352,7 +389,6 @@ struct Harness {
         long shown = 0;
         for (; k < std::min(expect.size(), taken.size()); ++k) {
             const bool same = expect[k].word == taken[k].word;
-            const int64_t late = int64_t(taken[k].frame) - int64_t(expect[k].frame);
             if (!same) {
                 // look for the same record within its frame
                 bool found = false;
@@ -373,6 +409,7 @@ struct Harness {
                     continue;
                 }
             }
+            const int64_t late = int64_t(taken[k].frame) - int64_t(expect[k].frame);
             if (late < 0 || late > 1)
                 failures.add(c->name + ": job record " + describe(taken[k].word) + " written while frame " +
                              std::to_string(taken[k].frame) + " was taken, expected " + std::to_string(expect[k].frame));
@@ -533,8 +570,8 @@ int main(int argc, char** argv) {
     }
 
     if (args.selects("cases", "full_load")) {
-        // a burst in every entry in every slot, with a 60-frame gap, and a full
-        // FIFO for 400 frames
+        // a burst in every entry in every slot, with a 60-frame gap, and the
+        // FIFO's reader stalled for two slots
         Case c;
         c.name = "full_load";
         const uint64_t slot = 320, first = 40;
@@ -552,8 +589,8 @@ int main(int argc, char** argv) {
         synthesize(&c, bins, 40.0, pulses, 33);
         all_up(&c);
         slot_plan(&c, first, slot);
-        c.full_from = first + slot * 6;
-        c.full_to = c.full_from + 400;
+        c.full_from = first + slot * 6 + 100;
+        c.full_to = c.full_from + 640;
         cases.push_back(std::move(c));
     }
 
