@@ -474,11 +474,12 @@ A write of 1 to a ``DOMAIN_RESET`` bit asserts that domain's reset request
 for 16 dsp_clk cycles. A write during a running request restarts the 16
 cycles. The reply to a reset of the dsp, det or eth_rx domain is sent
 normally, because the control block and the reply path are not reset by
-it. An eth_tx reset also resets the reply queue (see Resets), so the reply
-to the command that asked for it can be lost. The host then resends the
-command and gets the stored reply with the repeat flag, and the reset is
-not repeated. Commands that were queued behind an eth_rx reset command
-are lost with the command queue.
+it. An eth_tx reset also resets the reply queue (see Resets). Replies
+queued before it are lost, and the reply to the reset command itself waits
+until the queue is out of reset. A resend of the reset command, after its
+reply was lost on the wire, is answered from the stored entry with the
+repeat flag and does not reset again. Commands that were queued behind an
+eth_rx reset command are lost with the command queue.
 
 Where the hardware sets an ``EVENTS`` bit in the same cycle as a host write
 clears it, the bit stays set.

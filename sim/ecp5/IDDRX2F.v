@@ -16,26 +16,40 @@ module IDDRX2F #(
 );
 
   // RESET ARRIVAL
-  // +IDDRX2F_RST_SKEW_PS=n adds 0 to n ps per instance, picked from a hash of
-  // the instance path, so a test can give every pair its own reset route.
+  // +IDDRX2F_RST_SKEW_PS=n delays the reset of the instance with index k in
+  // its path (pair[k]) by k * n / 6, so pair 0 sees no delay and pair 6 all
+  // of n, and the spread of the routes is exactly n.
   integer skew_ps = 0;
   integer delay_ps = 0;
   reg rst_seen = 1'b1;
 
-  function automatic integer path_hash(input string path);
-    integer h;
-    h = 17;
+  function automatic integer path_index(input string path);
+    integer index, value;
+    bit digits;
+    index = 0;
+    value = 0;
+    digits = 1'b0;
     for (int i = 0; i < path.len(); i++)
-      h = (h * 31 + integer'(path[i])) & 32'h7fff_ffff;
-    return h;
+      if (path[i] >= "0" && path[i] <= "9") begin
+        value = value * 10 + (integer'(path[i]) - 48);
+        digits = 1'b1;
+      end else begin
+        if (path[i] == "]" && digits) index = value;
+        value = 0;
+        digits = 1'b0;
+      end
+    return index;
   endfunction
 
   initial begin
     string path;
+    integer index;
     path = $sformatf("%m");
+    index = path_index(path);
+    if (index > 6) index = 6;
     delay_ps = RST_DELAY_PS;
     if ($value$plusargs("IDDRX2F_RST_SKEW_PS=%d", skew_ps))
-      delay_ps = delay_ps + (path_hash(path) % 8) * skew_ps / 7;
+      delay_ps = delay_ps + index * skew_ps / 6;
   end
 
   // Reset edges are queued and replayed after the arrival delay, so a
@@ -66,13 +80,24 @@ module IDDRX2F #(
 
   // GEARING
   // A word is two ECLK cycles. The first ECLK rising edge after the reset
-  // has arrived carries bit 0 of a word.
+  // has arrived carries bit 0 of a word. That edge must also be a rising
+  // edge of SCLK, as it is when CLKDIVF leaves reset on the same edge. A
+  // start one edge later hands every word over at the wrong edge, and the
+  // model then delivers torn words, the new upper bits with the lower bits
+  // of the word before. A release that arrives while ECLK already runs can
+  // meet either edge in silicon, so the model takes the wrong one.
+  reg edge_in_reset = 1'b0;
+
+  always @(posedge rst_seen) edge_in_reset = 1'b0;
+  always @(posedge ECLK) if (rst_seen) edge_in_reset = 1'b1;
   reg       running = 1'b0;
   reg       slot = 1'b0;
   reg       slip_request = 1'b0;
   reg       align_seen = 1'b0;
+  reg       start_late = 1'b0;
   reg [3:0] bits = 4'b0;
   reg [3:0] word = 4'b0;
+  reg [3:0] word_before = 4'b0;
   reg       word_valid = 1'b0;
 
   always @(posedge ECLK or negedge ECLK or posedge rst_seen)
@@ -84,6 +109,7 @@ module IDDRX2F #(
       if (!running) begin
         running = 1'b1;
         slot = 1'b0;
+        start_late = SCLK || edge_in_reset;    // SCLK has not yet moved on this edge
       end else if (slip_request && slot)
         slip_request = 1'b0;
       else
@@ -92,6 +118,7 @@ module IDDRX2F #(
     end else if (running) begin
       bits[{slot, 1'b1}] = D;
       if (slot) begin
+        word_before <= word;
         word <= bits;
         word_valid <= 1'b1;
       end
@@ -106,6 +133,6 @@ module IDDRX2F #(
     if (rst_seen)
       {Q3, Q2, Q1, Q0} <= 4'b0;
     else
-      {Q3, Q2, Q1, Q0} <= word_valid ? word : 4'b0;
+      {Q3, Q2, Q1, Q0} <= !word_valid ? 4'b0 : start_late ? {word[3:2], word_before[1:0]} : word;
 
 endmodule

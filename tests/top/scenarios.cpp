@@ -451,6 +451,15 @@ int reset_eth_tx(Top &t) {
     }
     if (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[1].result != 0)
         t.fail("reset command not answered ok");
+
+    // a resend, as after a reply lost on the wire, comes from the repeat
+    // store, which the reset kept, and does not reset again
+    size_t releases = t.tx_release_cycles.size();
+    t.host.send_command(cut, write);
+    Reply again;
+    if (!t.wait_reply(cut, again, 100 * FS_PER_US)) t.fail("resent reset command not answered");
+    else if (!again.repeat) t.fail("resent reset command not answered from the repeat store");
+    if (t.tx_release_cycles.size() != releases) t.fail("resent reset command reset eth_tx again");
     uint32_t value = 0;
     t.read(0x0008, value);
     if (value != 0x0000C0DE) t.fail("SCRATCH write across the eth_tx reset lost");
