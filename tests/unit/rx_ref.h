@@ -195,4 +195,49 @@ inline Bits stuffed(const Bits& bits) {
     return out;
 }
 
+// Deframer rules on the bits after the start flag: stuffed zeros removed,
+// six ones and a zero end the frame, seven ones abort it, and the frame
+// fails past 1,030 collected bits or 1,280 bits after the flag.
+struct Deframed {
+    bool ended = false;
+    bool good = false;
+    int n = 0;
+    Bits bits;
+};
+
+inline Deframed deframe(const Bits& after_flag) {
+    Deframed d;
+    Bits collected;
+    int ones = 0, passed = 0;
+    bool six = false;
+    for (int b : after_flag) {
+        ++passed;
+        if (six) {
+            d.ended = true;
+            d.n = b == 0 ? int(collected.size()) - 6 : int(collected.size());
+            if (b == 0) d.good = d.n >= 16 && crc16(Bits(collected.begin(), collected.begin() + d.n)) == 0xF0B8;
+            break;
+        }
+        if (ones == 5) {
+            if (b == 0) ones = 0;
+            else six = true;
+        } else {
+            collected.push_back(b);
+            ones = b ? ones + 1 : 0;
+            if (collected.size() > 1030) {
+                d.ended = true;
+                d.n = int(collected.size());
+                break;
+            }
+        }
+        if (passed >= 1280) {
+            d.ended = true;
+            d.n = int(collected.size());
+            break;
+        }
+    }
+    d.bits.assign(collected.begin(), collected.begin() + std::min<size_t>(collected.size(), size_t(std::max(d.n, 0))));
+    return d;
+}
+
 }  // namespace rxref

@@ -25,20 +25,31 @@ struct Frame {
     Bits data;             // in order of transmission
     int flip_fcs = -1;     // check sequence bit sent inverted
     std::string what;
+    Bits after_flag;       // bits sent after the start flag, when not a plain frame
 };
 
-// Levels of a whole burst: ramp, training, flag, stuffed data and check
-// sequence, flag, ramp, NRZI from level 1
-std::vector<int> burst_levels(const Frame& f) {
+// The bits after the start flag: stuffed data and check sequence and the end
+// flag, or the frame's own bits; the ramp-down holds the level, which reads
+// as ones.
+Bits sent_after_flag(const Frame& f) {
+    if (!f.after_flag.empty()) return f.after_flag;
     Bits body = rxref::with_fcs(f.data);
     if (f.flip_fcs >= 0) body[f.data.size() + size_t(f.flip_fcs)] ^= 1;
+    Bits bits = rxref::stuffed(body);
+    const Bits flag = {0, 1, 1, 1, 1, 1, 1, 0};
+    bits.insert(bits.end(), flag.begin(), flag.end());
+    return bits;
+}
+
+// Levels of a whole burst: ramp, training, flag, the bits after it, ramp,
+// NRZI from level 1
+std::vector<int> burst_levels(const Frame& f) {
     Bits bits;
     for (int k = 0; k < 24; ++k) bits.push_back(k & 1);
     const Bits flag = {0, 1, 1, 1, 1, 1, 1, 0};
     bits.insert(bits.end(), flag.begin(), flag.end());
-    const Bits stuffed = rxref::stuffed(body);
-    bits.insert(bits.end(), stuffed.begin(), stuffed.end());
-    bits.insert(bits.end(), flag.begin(), flag.end());
+    const Bits tail = sent_after_flag(f);
+    bits.insert(bits.end(), tail.begin(), tail.end());
     std::vector<int> levels;
     int level = 1;
     for (int b : bits) {
@@ -104,6 +115,25 @@ int deframe_test(tb::Args& args) {
     frames.push_back({3, 85, 360, random_bits(random, 168), 3, "check sequence bit 3 inverted"});
     frames.push_back({4, 87, 380, random_bits(random, 168), -1, "168 random data bits"});
     frames.push_back({5, 89, 400, random_bits(random, 440), -1, "440 data bits"});
+    {
+        // seven ones after 100 stuffed data bits abort the frame
+        Frame f{6, 91, 410, {}, -1, "seven ones abort the frame"};
+        f.after_flag = rxref::stuffed(random_bits(random, 100));
+        for (int k = 0; k < 7; ++k) f.after_flag.push_back(1);
+        const Bits more = random_bits(random, 40);
+        f.after_flag.insert(f.after_flag.end(), more.begin(), more.end());
+        frames.push_back(f);
+    }
+    {
+        Frame f{7, 93, 420, {}, -1, "more than 1,030 bits collected"};
+        f.after_flag = rxref::stuffed(random_bits(random, 1100));
+        frames.push_back(f);
+    }
+    {
+        Frame f{8, 95, 430, {}, -1, "1,280 bits after the flag with no end"};
+        f.after_flag = rxref::stuffed(Bits(1100, 1));
+        frames.push_back(f);
+    }
 
     if (frames[0].data.empty()) {
         printf("FAIL deframe: no data found for the stuffing case\n");
@@ -165,10 +195,16 @@ int deframe_test(tb::Args& args) {
     // residue deciding the status.
     int checked = 0;
     for (const Frame& f : frames) {
-        Bits want = rxref::with_fcs(f.data);
-        if (f.flip_fcs >= 0) want[f.data.size() + size_t(f.flip_fcs)] ^= 1;
-        const bool good = rxref::crc16(want) == 0xF0B8;
-        if (good == (f.flip_fcs >= 0)) bench.failures.add("deframe reference: residue of entry " + std::to_string(f.entry));
+        Bits tail = sent_after_flag(f);
+        tail.insert(tail.end(), 8, 1);
+        const rxref::Deframed d = rxref::deframe(tail);
+        Bits want = d.bits;
+        const bool good = d.good;
+        if (!d.ended) bench.failures.add("deframe reference: the frame of entry " + std::to_string(f.entry) + " never ends");
+        if (f.after_flag.empty() && good == (f.flip_fcs >= 0))
+            bench.failures.add("deframe reference: residue of entry " + std::to_string(f.entry));
+        if (f.after_flag.empty() && (size_t(d.n) != f.data.size() + 16 || d.bits != (f.flip_fcs >= 0 ? d.bits : rxref::with_fcs(f.data))))
+            bench.failures.add("deframe reference: bits of entry " + std::to_string(f.entry));
         if (bad_expect && f.entry == 2) want[40] ^= 1;
         const rxdecode::rx::Packet* found = nullptr;
         for (const auto& p : bench.packets)
@@ -184,7 +220,7 @@ int deframe_test(tb::Args& args) {
         for (int k = 0; k < n && size_t(8 + k / 32) < p.size(); ++k) got.push_back(int((p[size_t(8 + k / 32)] >> (31 - k % 32)) & 1));
         std::string diff;
         if (status_good != good) diff += std::string(" status ") + (status_good ? "good" : "failed");
-        if (size_t(n) != want.size()) diff += " n " + std::to_string(n) + " of " + std::to_string(want.size());
+        if (n != d.n) diff += " n " + std::to_string(n) + " of " + std::to_string(d.n);
         else if (got != want) {
             size_t k = 0;
             while (k < got.size() && got[k] == want[k]) ++k;

@@ -48,6 +48,9 @@ int engine_test(tb::Args& args) {
         {6, 91, -66, -66, 0.0, 360, 48, "map mark at frame 760"},
         {7, 93, -64, -300, 0.0, 370, 49, "antenna A alone"},
         {8, 95, -66, -66, 0.0, 380, 50, "antenna B down from frame 420, before the start flag"},
+        {9, 97, -80, -80, 500.0, 390, 51, "both antennas, 9 dB"},
+        {10, 99, -85, -85, 0.0, 400, 52, "both antennas, 4 dB"},
+        {11, 101, -20, -26, -500.0, 410, 53, "strong, ring shifts above 0"},
     };
     osier::Scene scene;
     scene.seed = 9;
@@ -108,7 +111,9 @@ int engine_test(tb::Args& args) {
     auto require = [&](bool ok, const std::string& what) {
         if (!ok) bench.failures.add("case intent: " + what);
     };
-    for (int e : {0, 1, 2, 3, 7}) require(!good_paths(e).empty(), "entry " + std::to_string(e) + " decodes");
+    for (int e : {0, 1, 2, 3, 7, 11}) require(!good_paths(e).empty(), "entry " + std::to_string(e) + " decodes");
+    for (const Expected& x : expected)
+        if (x.job.entry == 11) require(x.acquisition.K > 0, "entry 11 needs the extra shift K");
     const auto collision = good_paths(4);
     require(collision.size() == 2, "the two-sector collision gives two good frames (RX-3), got " +
                                        std::to_string(collision.size()));
