@@ -48,7 +48,7 @@ module det_decode #(
   // Index e of every field is engine e. Symbol records: trace_symbol_valid[e]
   // is high for one cycle per run symbol k >= 1 of a context, in symbol order
   // for each context. It carries the context number, the 24-bit start frame J
-  // of its job, k, x[k] as {I A, Q A, I B, Q B} (18 bits each, index 3 first),
+  // and map entry of its job, k, x[k] as {I A, Q A, I B, Q B} (18 bits each, index 3 first),
   // D_p[k] as {Re, Im} (19 bits each) for p = 0 (both antennas), 1 (A), 2 (B),
   // z_p[k], the four M' of each path after M'[0] is subtracted (so entry 0 is
   // always 0), and the decision bit of each path (1 for +1), meaningful from
@@ -59,6 +59,7 @@ module det_decode #(
   output logic [1:0]                  trace_symbol_valid,
   output logic [1:0][3:0]             trace_context,
   output logic [1:0][23:0]            trace_start,
+  output logic [1:0][3:0]             trace_entry,
   output logic [1:0][10:0]            trace_symbol,
   output logic [1:0][3:0][17:0]       trace_x,
   output logic [1:0][2:0][37:0]       trace_d,
@@ -68,6 +69,7 @@ module det_decode #(
   output logic [1:0]                  trace_acq_valid,
   output logic [1:0][3:0]             trace_acq_context,
   output logic [1:0][23:0]            trace_acq_start,
+  output logic [1:0][3:0]             trace_acq_entry,
   output logic [1:0][3:0]             trace_k,
   output logic [1:0][3:0]             trace_sd,
   output logic [1:0][15:0]            trace_angle,
@@ -119,11 +121,11 @@ module det_decode #(
       .count_good(good[e]), .count_failed(failed[e]), .count_no_flag(flagless[e]),
       .count_cut(cut[e]),
       .trace_symbol_valid(trace_symbol_valid[e]), .trace_context(trace_context[e]),
-      .trace_start(trace_start[e]), .trace_symbol(trace_symbol[e]), .trace_x(trace_x[e]),
+      .trace_start(trace_start[e]), .trace_entry(trace_entry[e]), .trace_symbol(trace_symbol[e]), .trace_x(trace_x[e]),
       .trace_d(trace_d[e]), .trace_z(trace_z[e]), .trace_metric(trace_metric[e]),
       .trace_decision(trace_decision[e]),
       .trace_acq_valid(trace_acq_valid[e]), .trace_acq_context(trace_acq_context[e]),
-      .trace_acq_start(trace_acq_start[e]), .trace_k(trace_k[e]), .trace_sd(trace_sd[e]),
+      .trace_acq_start(trace_acq_start[e]), .trace_acq_entry(trace_acq_entry[e]), .trace_k(trace_k[e]), .trace_sd(trace_sd[e]),
       .trace_angle(trace_angle[e]), .trace_tau(trace_tau[e]), .trace_w(trace_w[e]),
       .trace_sz(trace_sz[e]), .trace_s(trace_s[e])
     );

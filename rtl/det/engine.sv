@@ -41,6 +41,7 @@ module engine #(
   output logic              trace_symbol_valid,
   output logic [3:0]        trace_context,
   output logic [23:0]       trace_start,
+  output logic [3:0]        trace_entry,
   output logic [10:0]       trace_symbol,
   output logic [3:0][17:0]  trace_x,
   output logic [2:0][37:0]  trace_d,
@@ -50,6 +51,7 @@ module engine #(
   output logic              trace_acq_valid,
   output logic [3:0]        trace_acq_context,
   output logic [23:0]       trace_acq_start,
+  output logic [3:0]        trace_acq_entry,
   output logic [3:0]        trace_k,
   output logic [3:0]        trace_sd,
   output logic [15:0]       trace_angle,
@@ -192,28 +194,32 @@ module engine #(
     end
   end
 
-  logic [9:0]  read_first;
+  logic [23:0] read_first, read_last;
   logic [23:0] read_symbol;
   logic [2:0]  read_count;
   logic [4:0]  read_phase;
   logic        read_allowed;
   logic [23:0] newest, age_first, age_last;
 
-  assign newest    = ring_frame - 24'd1;
-  assign age_first = newest - frame_first;
-  assign age_last  = newest - frame_first - 24'(frame_count) + 24'd1;
+  assign age_first = newest - read_first;
+  assign age_last  = newest - read_last;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    newest <= ring_frame - 24'd1;
     if (cycle == 5'd1) begin
-      read_first   <= frame_first[9:0];
-      read_count   <= frame_count;
-      read_symbol  <= symbol_frame;
-      read_phase   <= symbol_phase;
-      read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
+      read_first  <= frame_first;
+      read_last   <= frame_first + 24'(frame_count) - 24'd1;
+      read_count  <= frame_count;
+      read_symbol <= symbol_frame;
+      read_phase  <= symbol_phase;
     end
+    if (cycle == 5'd2)
+      read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
+  end
 
   // Reads are answered three cycles after their grant. A step whose reads are
   // not all granted by cycle 19 is dropped and tried again in the next round.
+  // read_allowed of the previous step stays until cycle 2, when no read is asked.
   // The last four frame pairs read stay in words, oldest first.
   logic [2:0]       issued, returned;
   logic [2:0]       grant_pipe;
@@ -221,8 +227,8 @@ module engine #(
   logic             marked;
   logic             touched;
 
-  assign rd_req  = reading && read_allowed && cycle >= 5'd2 && cycle <= 5'd19 && issued < read_count;
-  assign rd_addr = {s_entry, read_first + 10'(issued)};
+  assign rd_req  = reading && read_allowed && cycle >= 5'd3 && cycle <= 5'd19 && issued < read_count;
+  assign rd_addr = {s_entry, read_first[9:0] + 10'(issued)};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -577,6 +583,7 @@ module engine #(
     if (cycle == 5'd0) begin
       trace_context  <= t5_context;
       trace_start    <= job_start[t5_context];
+      trace_entry    <= job_entry[t5_context];
       trace_symbol   <= t5_index;
       trace_x        <= t5_x;
       trace_d        <= t5_sum;
@@ -587,6 +594,7 @@ module engine #(
     if (acquired) begin
       trace_acq_context <= acquired_context;
       trace_acq_start   <= job_start[acquired_context];
+      trace_acq_entry   <= job_entry[acquired_context];
       trace_k           <= acquired_k;
       trace_sd          <= acquired_sd;
       trace_angle       <= job_angle[acquired_context];

@@ -45,23 +45,32 @@ module engine_acs (
     return (q == 2) ? rx_pkg::R_HI : ((q == 1) ? 16 : rx_pkg::R_LO);
   endfunction
 
+  // Products by the constants R and R^2 as shifts and adds
+  function automatic logic signed [23:0] times_constant(input logic signed [23:0] x, input int c);
+    logic signed [23:0] total;
+    total = 24'sd0;
+    for (int b = 0; b < 13; b++)
+      if (((c >> b) & 1) != 0) total = total + (x <<< b);
+    return total;
+  endfunction
+
   logic [1:0] metric_path;
-  logic signed [31:0] branch [2][3];
+  logic signed [21:0] branch [2][3];
 
   assign metric_path = 2'(cycle - 5'd1);
 
   always_ff @(posedge clk)
     if (cycle >= 5'd1 && cycle <= 5'd3)
-      for (int b = 0; b < 2; b++)
-        for (int q = 0; q < 3; q++) begin
-          logic signed [31:0] gain, penalty;
-          gain    = 32'($signed(in_z[metric_path])) * r_of(q);
-          penalty = (32'(in_scale[metric_path]) * (r_of(q) * r_of(q))) >>> 5;
-          branch[b][q] <= (b == 1 ? gain : -gain) - penalty;
-        end
+      for (int q = 0; q < 3; q++) begin
+        logic signed [23:0] gain, penalty;
+        gain    = times_constant(24'($signed(in_z[metric_path])), r_of(q));
+        penalty = times_constant(24'(in_scale[metric_path]), r_of(q) * r_of(q)) >>> 5;
+        branch[1][q] <= 22'(gain - penalty);
+        branch[0][q] <= 22'(-gain - penalty);
+      end
 
   // Branch metrics of all three paths are kept until their turn.
-  logic signed [31:0] branch_path [3][2][3];
+  logic signed [21:0] branch_path [3][2][3];
 
   always_ff @(posedge clk)
     if (cycle >= 5'd2 && cycle <= 5'd4)
@@ -70,41 +79,42 @@ module engine_acs (
           branch_path[2'(cycle - 5'd2)][b][q] <= branch[b][q];
 
   // ADD, COMPARE, SELECT
-  // Path p's words are complete in cycle 4p + 5, where the scores are selected,
-  // and the subtraction and decision follow in cycle 4p + 6.
+  // Path p's words are complete in cycle 4p + 5, where the scores are selected.
+  // The subtraction of M'[0] follows in cycle 4p + 6 and the decision in 4p + 7.
   logic [1:0] acs_path;
-  logic       acs_select, acs_finish;
+  logic       acs_select, acs_wrap, acs_finish;
 
   assign acs_select = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
-  assign acs_finish = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
+  assign acs_wrap   = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
+  assign acs_finish = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
   assign acs_path   = 2'(cycle[3:2] - 2'd1);
 
-  logic signed [31:0] metric [4];
+  logic signed [24:0] metric [4];
   logic [15:0]        survivor [4];
 
   always_comb begin
     logic [143:0] words;
     words = fetched;
     if (in_index == 11'd1) words = '0;
-    metric[0] = 32'sd0;
-    for (int s = 1; s < 4; s++) metric[s] = 32'($signed(words[24*(s-1) +: 24]));
+    metric[0] = 25'sd0;
+    for (int s = 1; s < 4; s++) metric[s] = 25'($signed(words[24*(s-1) +: 24]));
     for (int s = 0; s < 4; s++) survivor[s] = words[72 + 16*s +: 16];
   end
 
-  logic signed [31:0] chosen [4];
+  logic signed [24:0] chosen [4];
   logic [15:0]        chosen_survivor [4];
 
   always_ff @(posedge clk)
     if (acs_select)
       for (int next = 0; next < 4; next++) begin
         logic        bit_k, bit_next;
-        logic signed [31:0] score [2];
+        logic signed [24:0] score [2];
         bit_k    = next[1];
         bit_next = next[0];
         for (int p = 0; p < 2; p++) begin
           logic [1:0] q;
           q = 2'(p == int'(bit_k)) + 2'(bit_next == bit_k);
-          score[p] = metric[2 * p + int'(bit_k)] + branch_path[acs_path][bit_k][q];
+          score[p] = metric[2 * p + int'(bit_k)] + 25'(branch_path[acs_path][bit_k][q]);
         end
         if (score[1] > score[0]) begin
           chosen[next]          <= score[1];
@@ -121,10 +131,17 @@ module engine_acs (
 
   // The largest M' is taken among the stored 24-bit values, lowest state first.
   logic signed [23:0] wrapped [4];
+  logic [15:0]        wrapped_survivor [4];
   logic [1:0]         best;
 
+  always_ff @(posedge clk)
+    if (acs_wrap)
+      for (int s = 0; s < 4; s++) begin
+        wrapped[s]          <= 24'(chosen[s] - chosen[0]);
+        wrapped_survivor[s] <= chosen_survivor[s];
+      end
+
   always_comb begin
-    for (int s = 0; s < 4; s++) wrapped[s] = 24'(chosen[s] - chosen[0]);
     best = 2'd0;
     for (int s = 1; s < 4; s++)
       if (wrapped[s] > wrapped[best]) best = 2'(s);
@@ -132,10 +149,10 @@ module engine_acs (
 
   always_ff @(posedge clk)
     if (acs_finish) begin
-      decision[acs_path] <= chosen_survivor[best][15];
+      decision[acs_path] <= wrapped_survivor[best][15];
       for (int s = 0; s < 4; s++) begin
         normalized[acs_path][s]    <= wrapped[s];
-        survivors_new[acs_path][s] <= chosen_survivor[s];
+        survivors_new[acs_path][s] <= wrapped_survivor[s];
       end
     end
 

@@ -16,6 +16,10 @@ module engine_angle (
 
   localparam int C_T_MOD = ((rx_pkg::C_T % 125) + 125) % 125;
 
+  typedef enum logic [2:0] {IDLE, LARGER, MEASURE, SHIFT, TURN, ROTATE, FINISH} state_t;
+
+  state_t state;
+
   function automatic logic [5:0] msb36(input logic [35:0] value);
     logic [5:0] top;
     top = 6'd0;
@@ -24,41 +28,36 @@ module engine_angle (
     return top;
   endfunction
 
-  logic [4:0]         step;
-  logic               running;
   logic [3:0]         context_hold;
-  logic signed [35:0] re_hold, im_hold;
-  logic [5:0]         shift;
+  logic signed [35:0] re, im;
+  logic [5:0]         shift_left;
+  logic [3:0]         i;
   logic signed [23:0] x, y;
   logic [15:0]        a;
 
-  // FIRST SHIFT
+  // S is shifted by max(0, msb(max(|Re S|, |Im S|)) - 18), in steps of 8, 4, 2
+  // and 1, so that the whole angle takes less than a slot.
   logic [35:0] magnitude_re, magnitude_im, magnitude;
+  logic [5:0]  top;
 
-  assign magnitude_re = re_hold[35] ? 36'(-re_hold) : 36'(re_hold);
-  assign magnitude_im = im_hold[35] ? 36'(-im_hold) : 36'(im_hold);
-  assign magnitude    = (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-
-  logic signed [35:0] x_shifted, y_shifted;
-
-  assign x_shifted = re_hold >>> shift;
-  assign y_shifted = im_hold >>> shift;
+  assign magnitude_re = re[35] ? 36'(-re) : 36'(re);
+  assign magnitude_im = im[35] ? 36'(-im) : 36'(im);
+  assign top          = msb36(magnitude);
 
   // ITERATION
-  logic [3:0]         i;
   logic signed [23:0] x_step, y_step;
 
-  assign i      = 4'(step - 5'd2);
   assign x_step = x >>> i;
   assign y_step = y >>> i;
 
   // TAU
+  // 500 = 512 - 16 + 4
   logic [15:0] turn;
   logic [8:0]  scaled;
   logic [9:0]  grid;
 
   assign turn   = 16'd0 - a;
-  assign scaled = 9'((32'(turn) * 32'd500) >> 16);
+  assign scaled = 9'(((26'(turn) << 9) - (26'(turn) << 4) + (26'(turn) << 2)) >> 16);
 
   always_comb begin
     grid = 10'(scaled) + 10'(C_T_MOD);
@@ -68,52 +67,80 @@ module engine_angle (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      running <= 1'b0;
-      done    <= 1'b0;
-      step    <= '0;
+      state <= IDLE;
+      done  <= 1'b0;
     end else begin
       done <= 1'b0;
-      if (start && !running) begin
-        running      <= 1'b1;
-        step         <= 5'd0;
-        context_hold <= start_context;
-        re_hold      <= start_re;
-        im_hold      <= start_im;
-      end else if (running) begin
-        step <= step + 5'd1;
-        case (step)
-          5'd0: shift <= (msb36(magnitude) > 6'd18) ? msb36(magnitude) - 6'd18 : 6'd0;
-          5'd1: begin
-            if (x_shifted < 0) begin
-              x <= 24'(-x_shifted);
-              y <= 24'(-y_shifted);
-              a <= 16'd32768;
-            end else begin
-              x <= 24'(x_shifted);
-              y <= 24'(y_shifted);
-              a <= 16'd0;
-            end
+      case (state)
+        IDLE:
+          if (start) begin
+            context_hold <= start_context;
+            re           <= start_re;
+            im           <= start_im;
+            state        <= LARGER;
           end
-          5'd16: begin
-            running      <= 1'b0;
-            done         <= 1'b1;
-            done_context <= context_hold;
-            angle        <= a;
-            tau          <= grid[6:0];
+        LARGER: begin
+          magnitude <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+          state     <= MEASURE;
+        end
+        MEASURE: begin
+          shift_left <= (top > 6'd18) ? top - 6'd18 : 6'd0;
+          state      <= SHIFT;
+        end
+        SHIFT:
+          if (shift_left >= 6'd8) begin
+            re         <= re >>> 8;
+            im         <= im >>> 8;
+            shift_left <= shift_left - 6'd8;
+          end else if (shift_left >= 6'd4) begin
+            re         <= re >>> 4;
+            im         <= im >>> 4;
+            shift_left <= shift_left - 6'd4;
+          end else if (shift_left >= 6'd2) begin
+            re         <= re >>> 2;
+            im         <= im >>> 2;
+            shift_left <= shift_left - 6'd2;
+          end else if (shift_left == 6'd1) begin
+            re         <= re >>> 1;
+            im         <= im >>> 1;
+            shift_left <= 6'd0;
+          end else begin
+            state <= TURN;
           end
-          default: begin
-            if (y >= 0) begin
-              x <= x + y_step;
-              y <= y - x_step;
-              a <= a + rx_pkg::at_angle(int'(i));
-            end else begin
-              x <= x - y_step;
-              y <= y + x_step;
-              a <= a - rx_pkg::at_angle(int'(i));
-            end
+        TURN: begin
+          if (re < 0) begin
+            x <= 24'(-re);
+            y <= 24'(-im);
+            a <= 16'd32768;
+          end else begin
+            x <= 24'(re);
+            y <= 24'(im);
+            a <= 16'd0;
           end
-        endcase
-      end
+          i     <= 4'd0;
+          state <= ROTATE;
+        end
+        ROTATE: begin
+          if (y >= 0) begin
+            x <= x + y_step;
+            y <= y - x_step;
+            a <= a + rx_pkg::at_angle(int'(i));
+          end else begin
+            x <= x - y_step;
+            y <= y + x_step;
+            a <= a - rx_pkg::at_angle(int'(i));
+          end
+          i <= i + 4'd1;
+          if (i == 4'd13) state <= FINISH;
+        end
+        default: begin
+          done         <= 1'b1;
+          done_context <= context_hold;
+          angle        <= a;
+          tau          <= grid[6:0];
+          state        <= IDLE;
+        end
+      endcase
     end
 
 endmodule

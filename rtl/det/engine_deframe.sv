@@ -67,134 +67,148 @@ module engine_deframe (
     return (crc[0] ^ bit_in) ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
   endfunction
 
-  // ONE STEP OF EACH PATH
+  // ONE PATH A CYCLE
+  // Path p takes its step in cycle 1 + p and writes a finished word in the next.
   logic [10:0] bit_number;
-  logic [2:0]  word_write;
-  logic [2:0][5:0]  word_index;
-  logic [2:0][31:0] word_value;
+  logic [1:0]  path;
+  logic        path_on;
+  logic [RECORD_BITS-1:0] record_now, record_new;
+  logic        word_write;
+  logic [5:0]  word_index;
+  logic [31:0] word_value;
+  logic        decision;
 
   assign bit_number = in_index - 11'd14;
+  assign path_on    = cycle >= 5'd1 && cycle <= 5'd3;
+  assign path       = 2'(cycle - 5'd1);
+  assign decision   = in_decision[path];
 
   always_comb begin
-    state_next = state;
-    word_write = '0;
+    case (path)
+      2'd0:    record_now = state[0 +: RECORD_BITS];
+      2'd1:    record_now = state[RECORD_BITS +: RECORD_BITS];
+      default: record_now = state[2*RECORD_BITS +: RECORD_BITS];
+    endcase
+  end
+
+  always_comb begin
+    logic [1:0]  mode, result;
+    logic        previous, bit_now, ended;
+    logic [21:0] history;
+    logic [2:0]  ones;
+    logic [10:0] count, after, collected;
+    logic [15:0] crc;
+    logic [5:0]  kf;
+    logic [1:0]  used;
+    logic [31:0] partial;
+
+    {partial, used, kf, crc, count, ones, history, previous, result, mode} = record_now;
+    word_write = 1'b0;
     word_index = '0;
     word_value = '0;
-    for (int p = 0; p < 3; p++) begin
-      logic [1:0]  mode, result;
-      logic        previous, bit_now, ended;
-      logic [21:0] history;
-      logic [2:0]  ones;
-      logic [10:0] count, after, collected;
-      logic [15:0] crc;
-      logic [5:0]  kf;
-      logic [1:0]  used;
-      logic [31:0] partial;
+    bit_now    = (decision == previous);
+    ended      = 1'b0;
+    after      = bit_number - 11'(kf) - 11'd7;
+    collected  = count;
 
-      {partial, used, kf, crc, count, ones, history, previous, result, mode} =
-        state[RECORD_BITS*p +: RECORD_BITS];
-      bit_now = (in_decision[p] == previous);
-      ended   = 1'b0;
-      after   = bit_number - 11'(kf) - 11'd7;
-      collected = count;
-
-      if (in_index == 11'd15) begin
-        {partial, used, kf, crc, count, ones, history, result, mode} = '0;
-        previous = in_decision[p];
-      end else if (in_index > 11'd15 && mode != ENDED) begin
-        previous = in_decision[p];
-        if (mode == SEARCH) begin
-          history = {history[20:0], bit_now};
-          if (bit_number >= 11'd15 && history[7:0] == 8'b0111_1110) begin
-            mode    = FRAME;
-            kf      = 6'(bit_number - 11'd7);
-            count   = '0;
-            ones    = '0;
-            crc     = 16'hFFFF;
-            history = '0;
-            partial = '0;
-            used[0] = !(in_dropped[0] && in_drop_symbol[0] < 11'(bit_number - 11'd7));
-            used[1] = !(in_dropped[1] && in_drop_symbol[1] < 11'(bit_number - 11'd7));
-          end else if (bit_number >= 11'd47) begin
-            mode   = ENDED;
-            result = NO_FLAG;
+    if (in_index == 11'd15) begin
+      {partial, used, kf, crc, count, ones, history, result, mode} = '0;
+      previous = decision;
+    end else if (in_index > 11'd15 && mode != ENDED) begin
+      previous = decision;
+      if (mode == SEARCH) begin
+        history = {history[20:0], bit_now};
+        if (bit_number >= 11'd15 && history[7:0] == 8'b0111_1110) begin
+          // an antenna counts as used unless it was dropped by the flag's symbol
+          mode    = FRAME;
+          kf      = 6'(bit_number - 11'd7);
+          count   = '0;
+          ones    = '0;
+          crc     = 16'hFFFF;
+          history = '0;
+          partial = '0;
+          used[0] = !(in_dropped[0] && in_drop_symbol[0] <= 11'(bit_number - 11'd7));
+          used[1] = !(in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7));
+        end else if (bit_number >= 11'd47) begin
+          mode   = ENDED;
+          result = NO_FLAG;
+        end
+      end else begin
+        if (ones == 3'd5) begin
+          ones = bit_now ? 3'd6 : 3'd0;
+        end else if (ones == 3'd6) begin
+          mode  = ENDED;
+          ended = 1'b1;
+          if (bit_now) begin
+            result = FAILED;
+          end else begin
+            count  = (count >= 11'd6) ? count - 11'd6 : 11'd0;
+            result = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
           end
         end else begin
-          if (ones == 3'd5) begin
-            ones = bit_now ? 3'd6 : 3'd0;
-          end else if (ones == 3'd6) begin
-            mode      = ENDED;
-            ended     = 1'b1;
-            collected = count;
-            if (bit_now) begin
-              result = FAILED;
-            end else begin
-              count  = (count >= 11'd6) ? count - 11'd6 : 11'd0;
-              result = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
-            end
-          end else begin
-            if (count >= 11'd6) crc = crc_step(crc, history[5]);
-            partial[5'd31 - count[4:0]] = bit_now;
-            history = {history[20:0], bit_now};
-            ones    = bit_now ? ones + 3'd1 : 3'd0;
-            count   = count + 11'd1;
-            collected = count;
-            if (count[4:0] == 5'd0) begin
-              word_write[p] = 1'b1;
-              word_index[p] = 6'(count[10:5] - 6'd1);
-              word_value[p] = partial;
-              partial       = '0;
-            end
-            if (count > 11'd1030) begin
-              mode   = ENDED;
-              ended  = 1'b1;
-              result = FAILED;
-            end
+          if (count >= 11'd6) crc = crc_step(crc, history[5]);
+          partial[5'd31 - count[4:0]] = bit_now;
+          history   = {history[20:0], bit_now};
+          ones      = bit_now ? ones + 3'd1 : 3'd0;
+          count     = count + 11'd1;
+          collected = count;
+          if (count[4:0] == 5'd0) begin
+            word_write = 1'b1;
+            word_index = 6'(count[10:5] - 6'd1);
+            word_value = partial;
+            partial    = '0;
           end
-          if (!ended && after == 11'd1280) begin
+          if (count > 11'd1030) begin
             mode   = ENDED;
             ended  = 1'b1;
             result = FAILED;
           end
-          // A frame that ends leaves its last partial word in the memory.
-          if (ended && collected[4:0] != 5'd0) begin
-            word_write[p] = 1'b1;
-            word_index[p] = collected[10:5];
-            word_value[p] = partial;
-          end
+        end
+        if (!ended && after == 11'd1280) begin
+          mode   = ENDED;
+          ended  = 1'b1;
+          result = FAILED;
+        end
+        // A frame that ends leaves its last partial word in the memory.
+        if (ended && collected[4:0] != 5'd0) begin
+          word_write = 1'b1;
+          word_index = collected[10:5];
+          word_value = partial;
         end
       end
+    end
+    record_new = {partial, used, kf, crc, count, ones, history, previous, result, mode};
+  end
 
-      state_next[RECORD_BITS*p +: RECORD_BITS] =
-        {partial, used, kf, crc, count, ones, history, previous, result, mode};
+  logic [6:0] path_base;
+
+  always_comb
+    case (path)
+      2'd0:    path_base = 7'd0;
+      2'd1:    path_base = 7'd33;
+      default: path_base = 7'd66;
+    endcase
+
+  always_ff @(posedge clk) begin
+    write_enable <= in_valid && path_on && word_write;
+    write_address <= {in_context, path_base + 7'(word_index)};
+    write_data    <= word_value;
+    if (path_on) begin
+      case (path)
+        2'd0:    state_next[0 +: RECORD_BITS]             <= record_new;
+        2'd1:    state_next[RECORD_BITS +: RECORD_BITS]   <= record_new;
+        default: state_next[2*RECORD_BITS +: RECORD_BITS] <= record_new;
+      endcase
     end
   end
 
-  logic [2:0]       write_pending;
-  logic [2:0][5:0]  write_index;
-  logic [2:0][31:0] write_value;
-  logic             finished;
+  logic finished;
 
-  always_ff @(posedge clk)
-    if (cycle == 5'd1) begin
-      write_pending <= in_valid ? word_write : 3'b000;
-      write_index   <= word_index;
-      write_value   <= word_value;
-      finished      <= in_valid && in_index >= 11'd15 &&
+  assign state_write = in_valid && cycle == 5'd4;
+  assign finished    = in_valid && in_index >= 11'd15 &&
                        state_next[1:0] == ENDED &&
                        state_next[RECORD_BITS +: 2] == ENDED &&
                        state_next[2*RECORD_BITS +: 2] == ENDED;
-    end
-
-  assign state_write = in_valid && cycle == 5'd1;
-
-  // Words go out in cycles 2, 3 and 4, one path each.
-  logic [1:0] write_path;
-
-  assign write_path    = 2'(cycle - 5'd2);
-  assign write_enable  = (cycle >= 5'd2) && (cycle <= 5'd4) && write_pending[write_path];
-  assign write_address = {in_context, 7'(33 * write_path) + 7'(write_index[write_path])};
-  assign write_data    = write_value[write_path];
 
   assign done_set     = slot_end && finished;
   assign done_context = in_context;

@@ -48,17 +48,19 @@ module engine_interp (
   // Tone, j = 4f + t: disc of frame f against frame f - 1 (the stored sample
   // for f = 0) is yq yi' - yi yq' of A, then of B. Symbol, j = 0..7: y[n] (64 - F)
   // and y[n+1] F for I A, Q A, I B, Q B, with n in frame 2 of the step.
-  logic [287:0] y_flat;
-  logic [359:0] y_wide;                     // the stored sample below frame 0
-  logic [7:0]   weight;
-  logic [17:0]  operand_a, operand_b;
-  logic [35:0]  product;
-  logic [3:0]   issue, drain;
-  logic         issue_on, drain_on;
-  logic [4:0]   products;
+  logic [17:0] sample [20];                 // the stored frame, then frames 0 to 3
+  logic [7:0]  weight;
+  logic [17:0] operand_a, operand_b;
+  logic [35:0] product;
+  logic [3:0]  issue, drain;
+  logic        issue_on, drain_on;
+  logic [4:0]  products;
 
-  assign y_flat   = in_y;
-  assign y_wide   = {y_flat, previous};
+  always_comb begin
+    for (int w = 0; w < 4; w++) sample[w] = previous[18*w +: 18];
+    for (int w = 0; w < 16; w++) sample[4 + w] = in_y[w];
+  end
+
   assign weight   = rx_pkg::f_weight(int'(in_phase));
   assign products = tone ? 5'd16 : 5'd8;
   assign issue_on = (cycle >= 5'd1) && (cycle <= products);
@@ -66,24 +68,20 @@ module engine_interp (
   assign drain_on = (cycle >= 5'd3) && (cycle <= products + 5'd2);
   assign drain    = 4'(cycle - 5'd3);
 
+  // Sample word 4 (f + 1) + 2 a + q is part q of antenna a in frame f.
+  logic [4:0] now_word, before_word;
+
   always_comb begin
-    logic [1:0] frame;
-    logic       antenna;
-    frame     = issue[3:2];
-    antenna   = issue[1];
-    operand_a = '0;
-    operand_b = '0;
+    now_word    = {3'(issue[3:2]) + 3'd1, issue[1], !issue[0]};
+    before_word = {1'b0, issue[3:2], issue[1], issue[0]};
+  end
+
+  always_comb begin
     if (tone) begin
-      // y_wide word 4 (f + 1) + 2 a + iq is sample iq of antenna a in frame f
-      if (!issue[0]) begin
-        operand_a = y_wide[18 * (4 * (int'(frame) + 1) + 2 * int'(antenna) + 1) +: 18];
-        operand_b = y_wide[18 * (4 * int'(frame) + 2 * int'(antenna)) +: 18];
-      end else begin
-        operand_a = y_wide[18 * (4 * (int'(frame) + 1) + 2 * int'(antenna)) +: 18];
-        operand_b = y_wide[18 * (4 * int'(frame) + 2 * int'(antenna) + 1) +: 18];
-      end
+      operand_a = sample[now_word];
+      operand_b = sample[before_word];
     end else begin
-      operand_a = issue[0] ? y_flat[18 * (12 + int'(issue[2:1])) +: 18] : y_flat[18 * (8 + int'(issue[2:1])) +: 18];
+      operand_a = issue[0] ? sample[5'd16 + 5'(issue[2:1])] : sample[5'd12 + 5'(issue[2:1])];
       operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
     end
     if (!issue_on) begin
@@ -96,40 +94,43 @@ module engine_interp (
 
   // SUMS
   // Tone: disc = p0 - p1 + p2 - p3 for each frame. Symbol: pairs p0 + p1 and so on.
+  // Each finished sum is rounded in the two cycles after it: sat18(rnd(disc, sd)),
+  // disc itself when sd is 0, or sat18(rnd(., 6)) for a symbol.
   logic signed [37:0] total;
   logic signed [37:0] term;
-  logic [37:0]        sums [4];
+  logic               finished, rounding;
+  logic [1:0]         finished_index, rounding_index;
+  logic signed [37:0] finished_sum, rounding_sum;
+  logic [3:0]         amount;
+  logic [3:0][17:0]   rounded;
 
-  assign term = (tone && drain[0]) ? -38'($signed(product)) : 38'($signed(product));
+  assign term   = (tone && drain[0]) ? -38'($signed(product)) : 38'($signed(product));
+  assign amount = tone ? in_round : 4'd6;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
+    finished <= 1'b0;
     if (drain_on) begin
       if (tone ? (drain[1:0] == 2'd0) : !drain[0]) total <= term;
       else                                         total <= total + term;
-      if (tone ? (drain[1:0] == 2'd3) : drain[0])
-        sums[tone ? drain[3:2] : drain[2:1]] <= total + term;
+      if (tone ? (drain[1:0] == 2'd3) : drain[0]) begin
+        finished       <= 1'b1;
+        finished_index <= tone ? drain[3:2] : drain[2:1];
+        finished_sum   <= total + term;
+      end
     end
 
-  // ROUNDING
-  // Tone: sat18(rnd(disc, sd)), disc itself when sd is 0. Symbol: sat18(rnd(., 6)).
-  function automatic logic [17:0] round_saturate(input logic signed [37:0] value,
-                                                 input logic [3:0] amount);
-    logic signed [37:0] shifted;
-    if (amount == 4'd0) shifted = value;
-    else                shifted = (value + (38'sd1 <<< (amount - 4'd1))) >>> amount;
-    if (shifted > 38'sd131071)       return 18'h1FFFF;
-    else if (shifted < -38'sd131072) return 18'h20000;
-    else                             return shifted[17:0];
-  endfunction
+    rounding       <= finished;
+    rounding_index <= finished_index;
+    rounding_sum   <= (amount == 4'd0) ? finished_sum : finished_sum + (38'sd1 <<< (amount - 4'd1));
 
-  logic [1:0]       finish;
-  logic [3:0][17:0] rounded;
-
-  assign finish = 2'(cycle - 5'd19);
-
-  always_ff @(posedge clk)
-    if (cycle >= 5'd19 && cycle <= 5'd22)
-      rounded[finish] <= round_saturate(sums[finish], tone ? in_round : 4'd6);
+    if (rounding) begin
+      logic signed [37:0] shifted;
+      shifted = rounding_sum >>> amount;
+      if (shifted > 38'sd131071)       rounded[rounding_index] <= 18'h1FFFF;
+      else if (shifted < -38'sd131072) rounded[rounding_index] <= 18'h20000;
+      else                             rounded[rounding_index] <= shifted[17:0];
+    end
+  end
 
   // OUTPUT
   always_ff @(posedge clk or posedge rst)

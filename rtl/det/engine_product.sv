@@ -60,7 +60,7 @@ module engine_product (
   // Tone, j = 2f + c: dq of frame f times TC (c = 0) or TS at the frame's tone
   // index 4i + f - 1, which counts only from 0 to 124. Symbol, j = 0..7 per
   // antenna: xI pI, xQ pQ, xQ pI, xI pQ.
-  logic [71:0]  dq_flat, x_flat;
+  logic [71:0]  x_flat;
   logic [1:0]   issue_frame, drain_frame;
   logic [7:0]   issue_point, drain_point;
   logic [17:0]  operand_a, operand_b;
@@ -68,7 +68,6 @@ module engine_product (
   logic [2:0]   issue, drain;
   logic         issue_on, drain_on;
 
-  assign dq_flat     = in_dq;
   assign x_flat      = in_x;
   assign issue_on    = (cycle >= 5'd1) && (cycle <= 5'd8);
   assign issue       = 3'(cycle - 5'd1);
@@ -77,32 +76,59 @@ module engine_product (
   assign issue_frame = issue[2:1];
   assign drain_frame = drain[2:1];
   assign issue_point = 8'({in_index[5:0], issue_frame}) - 8'd1;
+
+  // TRAINING TONE TABLE
+  // {TC, TS} of point j, read a cycle ahead of the product that uses it.
+  (* ram_style = "block" *) logic [19:0] tone_rom [0:127];
+  logic [19:0] tone_word;
+  logic [1:0]  next_frame;
+  logic [6:0]  next_point;
+
+  initial
+    for (int j = 0; j < 128; j++)
+      tone_rom[j] = (j < 125) ? {rx_pkg::tc_tone(j), rx_pkg::ts_tone(j)} : 20'd0;
+
+  assign next_frame = 2'(cycle >> 1);
+  assign next_point = 7'({in_index[4:0], next_frame}) - 7'd1;
+
+  always_ff @(posedge clk)
+    tone_word <= tone_rom[next_point];
   assign drain_point = 8'({in_index[5:0], drain_frame}) - 8'd1;
 
   function automatic logic in_tone(input logic [7:0] point);
     return point <= 8'd124;                 // 255 stands for -1
   endfunction
 
+  logic [17:0] dq_word [4];
+  logic [17:0] x_now [4];
+  logic [17:0] x_before [4];
+
+  always_comb
+    for (int w = 0; w < 4; w++) begin
+      dq_word[w]  = in_dq[w];
+      x_now[w]    = in_x[w];
+      x_before[w] = last_x[18*w +: 18];
+    end
+
   always_comb begin
-    logic signed [9:0] tone_value;
-    logic [6:0]        point;
-    logic [1:0]        base;
-    point      = in_tone(issue_point) ? issue_point[6:0] : 7'd0;
-    tone_value = issue[0] ? rx_pkg::ts_tone(int'(point)) : rx_pkg::tc_tone(int'(point));
-    base       = {issue[2], 1'b0};
+    logic [9:0]        tone_value;
+    logic [1:0]        real_part, imag_part;
+    tone_value = issue[0] ? tone_word[9:0] : tone_word[19:10];
+    real_part  = {issue[2], 1'b0};
+    imag_part  = {issue[2], 1'b1};
     operand_a  = '0;
     operand_b  = '0;
     if (tone) begin
       if (in_tone(issue_point)) begin
-        operand_a = dq_flat[18 * issue_frame +: 18];
-        operand_b = 18'(tone_value);
+        operand_a = dq_word[issue_frame];
+        operand_b = {{8{tone_value[9]}}, tone_value};
       end
     end else begin
       case (issue[1:0])
-        2'd0: begin operand_a = x_flat[18 * int'(base) +: 18];       operand_b = last_x[18 * int'(base) +: 18]; end
-        2'd1: begin operand_a = x_flat[18 * (int'(base) + 1) +: 18]; operand_b = last_x[18 * (int'(base) + 1) +: 18]; end
-        2'd2: begin operand_a = x_flat[18 * (int'(base) + 1) +: 18]; operand_b = last_x[18 * int'(base) +: 18]; end
-        default: begin operand_a = x_flat[18 * int'(base) +: 18];    operand_b = last_x[18 * (int'(base) + 1) +: 18]; end
+        2'd0:    begin operand_a = x_now[real_part]; operand_b = x_before[real_part]; end
+        2'd1:    begin operand_a = x_now[imag_part]; operand_b = x_before[imag_part]; end
+        2'd2:    begin operand_a = x_now[imag_part]; operand_b = x_before[real_part]; end
+        default: begin operand_a = x_now[real_part]; operand_b = x_before[imag_part]; end
       endcase
     end
     if (!issue_on) begin
@@ -114,9 +140,13 @@ module engine_product (
   engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
 
   // SUMS
+  // Each symbol part is rounded by sd in the two cycles after its pair is summed.
   logic signed [35:0] sum_re, sum_im;
   logic signed [36:0] pair_sum;
-  logic [36:0]        pairs [4];
+  logic               finished, rounding;
+  logic [1:0]         finished_index, rounding_index;
+  logic signed [36:0] finished_sum, rounding_sum;
+  logic [3:0][17:0]   d;
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd1) begin
@@ -126,32 +156,30 @@ module engine_product (
       if (drain[0]) sum_im <= sum_im - $signed(product);
       else          sum_re <= sum_re + $signed(product);
     end
+
+    finished <= 1'b0;
     if (drain_on && !tone) begin
-      if (!drain[0]) pair_sum <= 37'($signed(product));
-      else           pairs[drain[2:1]] <= drain[1] ? pair_sum - 37'($signed(product))
-                                                   : pair_sum + 37'($signed(product));
+      if (!drain[0]) begin
+        pair_sum <= 37'($signed(product));
+      end else begin
+        finished       <= 1'b1;
+        finished_index <= drain[2:1];
+        finished_sum   <= drain[1] ? pair_sum - 37'($signed(product)) : pair_sum + 37'($signed(product));
+      end
+    end
+
+    rounding       <= finished;
+    rounding_index <= finished_index;
+    rounding_sum   <= (in_round == 4'd0) ? finished_sum : finished_sum + (37'sd1 <<< (in_round - 4'd1));
+
+    if (rounding) begin
+      logic signed [36:0] shifted;
+      shifted = rounding_sum >>> in_round;
+      if (shifted > 37'sd131071)       d[rounding_index] <= 18'h1FFFF;
+      else if (shifted < -37'sd131072) d[rounding_index] <= 18'h20000;
+      else                             d[rounding_index] <= shifted[17:0];
     end
   end
-
-  // ROUNDING BY sd
-  function automatic logic [17:0] round_saturate(input logic signed [36:0] value,
-                                                 input logic [3:0] amount);
-    logic signed [36:0] shifted;
-    if (amount == 4'd0) shifted = value;
-    else                shifted = (value + (37'sd1 <<< (amount - 4'd1))) >>> amount;
-    if (shifted > 37'sd131071)       return 18'h1FFFF;
-    else if (shifted < -37'sd131072) return 18'h20000;
-    else                             return shifted[17:0];
-  endfunction
-
-  logic [3:0][17:0] d;
-  logic [1:0]       finish;
-
-  assign finish = 2'(cycle - 5'd11);
-
-  always_ff @(posedge clk)
-    if (cycle >= 5'd11 && cycle <= 5'd14)
-      d[finish] <= round_saturate(pairs[finish], in_round);
 
   // DROPPED ANTENNAS
   // A word without a sample takes its antenna out of path 0 from that symbol on.

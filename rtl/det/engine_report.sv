@@ -164,7 +164,16 @@ module engine_report (
     endcase
   end
 
-  assign bits_address = {context_id, 7'(33 * path) + 7'(word - 16'd8)};
+  logic [6:0] path_base;
+
+  always_comb
+    case (path)
+      2'd0:    path_base = 7'd0;
+      2'd1:    path_base = 7'd33;
+      default: path_base = 7'd66;
+    endcase
+
+  assign bits_address = {context_id, path_base + 7'(word - 16'd8)};
   assign pkt_valid    = (state == SEND) && !fetch;
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
@@ -244,7 +253,8 @@ module engine_report (
             state           <= FINISH;
           end else begin
             logic [10:0] steps;
-            steps   = 11'd5 * (11'(kf[first_of(remaining[1:0])]) - 11'd1);
+            steps   = 11'(kf[first_of(remaining[1:0])]) - 11'd1;
+            steps   = (steps << 2) + steps;
             path   <= first_of(remaining[1:0]);
             frames <= start + 24'd42 + 24'(steps) - 24'(BIAS);
             rest   <= 11'(tau) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);

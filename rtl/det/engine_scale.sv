@@ -65,13 +65,14 @@ module engine_scale #(
   assign {gain_a, half_a, gain_b, half_b, peak, shift_k, round_sd} = state;
 
   // WORD FIELDS
-  logic [287:0] words_flat;
-  logic [3:0]   code [8];
-
-  assign words_flat = in_words;
+  logic [35:0] word [8];
+  logic [3:0]  code [8];
 
   always_comb
-    for (int w = 0; w < 8; w++) code[w] = words_flat[36*w + 32 +: 4];
+    for (int w = 0; w < 8; w++) begin
+      word[w] = in_words[w];
+      code[w] = word[w][35:32];
+    end
 
   // FLOOR GAIN AT INIT
   // v is the f16 floor code (mantissa at its exponent, 1 for 0). With
@@ -96,7 +97,7 @@ module engine_scale #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]        init_m;
 
-  assign init_code = (cycle < 5'd4) ? words_flat[15:0] : words_flat[36 +: 16];
+  assign init_code = (cycle < 5'd4) ? word[0][15:0] : word[1][15:0];
 
   always_comb begin
     if (init_code[9:0] == 10'd0) begin
@@ -158,7 +159,7 @@ module engine_scale #(
 
   always_comb begin
     logic [15:0] mantissa;
-    mantissa  = words_flat[36*issue[3:1] + (issue[0] ? 0 : 16) +: 16];
+    mantissa  = issue[0] ? word[issue[3:1]][15:0] : word[issue[3:1]][31:16];
     operand_a = {{2{mantissa[15]}}, mantissa};
     operand_b = {5'd0, issue[1] ? gain_b : gain_a};
     if (!issue_on) begin

@@ -23,7 +23,7 @@ module engine_soft (
   output logic [35:0]       angle_re,
   output logic [35:0]       angle_im,
 
-  output logic              out_valid,      // run symbols only
+  output logic              out_valid,      // run symbols from k = 1
   output logic [3:0]        out_context,
   output logic [10:0]       out_index,
   output logic [2:0][13:0]  out_z,
@@ -48,28 +48,26 @@ module engine_soft (
   localparam logic [2:0] KIND_RUN  = 3'd5;
 
   // CONTEXT STATE
-  // {sums (u of the third pass, A of the fourth), w, sz, S}
-  localparam int STATE_BITS = 156 + 60 + 15 + 33;
+  // {sums (u of the third pass as {Re, Im} of 26 bits, or A of the fourth
+  // as 36 bits), w, sz, S} of each path, path 0 lowest
+  localparam int PATH_BITS  = 52 + 20 + 5 + 11;
+  localparam int STATE_BITS = 3 * PATH_BITS;
 
   (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
-  logic [STATE_BITS-1:0] state, state_next;
+  logic [STATE_BITS-1:0] state;
   logic                  state_write;
 
   always_ff @(posedge clk)
     if (cycle == 5'd0) state <= state_mem[in_context];
 
-  always_ff @(posedge clk)
-    if (state_write) state_mem[in_context] <= state_next;
+  logic [51:0] sums [3];
+  logic [19:0] weight [3];
+  logic [4:0]  scale_shift [3];
+  logic [10:0] scale [3];
 
-  logic [155:0]     sums;
-  logic [2:0][19:0] weight;
-  logic [2:0][4:0]  scale_shift;
-  logic [2:0][10:0] scale;
-
-  logic [59:0]      weight_flat;
-
-  assign {sums, weight, scale_shift, scale} = state;
-  assign weight_flat = weight;
+  always_comb
+    for (int p = 0; p < 3; p++)
+      {sums[p], weight[p], scale_shift[p], scale[p]} = state[PATH_BITS*p +: PATH_BITS];
 
   // ANGLE AT THE END OF THE TONE PASS
   assign angle_start   = in_valid && in_kind == KIND_TONE && in_last && cycle == 5'd1;
@@ -95,48 +93,6 @@ module engine_soft (
     d_im[2] = b_im;
   end
 
-  // THIRD PASS: u_p = sum of D_p, then w_p = u_p >> su_p
-  logic [155:0] u_new;
-  logic [2:0][19:0] w_new;
-
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      logic signed [25:0] old_re, old_im;
-      old_re = (in_index == 11'd0) ? 26'sd0 : $signed(sums[52*p + 26 +: 26]);
-      old_im = (in_index == 11'd0) ? 26'sd0 : $signed(sums[52*p +: 26]);
-      if (in_index == 11'd0) begin
-        u_new[52*p +: 52] = '0;
-      end else begin
-        u_new[52*p + 26 +: 26] = old_re + 26'(d_re[p]);
-        u_new[52*p +: 26]      = old_im + 26'(d_im[p]);
-      end
-    end
-  end
-
-  function automatic logic [5:0] msb36(input logic [35:0] value);
-    logic [5:0] top;
-    top = 6'd0;
-    for (int b = 0; b < 36; b++)
-      if (value[b]) top = 6'(b);
-    return top;
-  endfunction
-
-  logic [155:0] u_hold;
-
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      logic signed [25:0] re, im;
-      logic [25:0]        big;
-      logic [4:0]         su;
-      re  = $signed(u_hold[52*p + 26 +: 26]);
-      im  = $signed(u_hold[52*p +: 26]);
-      big = (re < 0 ? 26'(-re) : 26'(re)) > (im < 0 ? 26'(-im) : 26'(im)) ?
-            (re < 0 ? 26'(-re) : 26'(re)) : (im < 0 ? 26'(-im) : 26'(im));
-      su  = (big >= 26'd512) ? 5'(msb36(36'(big)) - 6'd8) : 5'd0;
-      w_new[p] = {10'(re >>> su), 10'(im >>> su)};
-    end
-  end
-
   // PRODUCTS OF THE FOURTH PASS AND THE RUN
   // z_p = Im(D_p) Re(w_p) - Re(D_p) Im(w_p), with path 0 taken antenna by antenna
   // so that every operand stays within 18 bits.
@@ -144,6 +100,10 @@ module engine_soft (
   logic [35:0] product;
   logic [2:0]  issue, drain;
   logic        issue_on, drain_on;
+  logic [17:0] d_word [4];
+
+  always_comb
+    for (int w = 0; w < 4; w++) d_word[w] = in_d[w];
 
   assign issue_on = (cycle >= 5'd1) && (cycle <= 5'd8);
   assign issue    = 3'(cycle - 5'd1);
@@ -151,12 +111,12 @@ module engine_soft (
   assign drain    = 3'(cycle - 5'd3);
 
   always_comb begin
-    logic [1:0] path;
-    logic [1:0] antenna;
+    logic [1:0]  path;
+    logic [19:0] w;
     path      = (issue < 3'd4) ? 2'd0 : (issue < 3'd6 ? 2'd1 : 2'd2);
-    antenna   = {issue[1], 1'b0};
-    operand_a = issue[0] ? in_d[antenna] : in_d[antenna + 1];
-    operand_b = 18'($signed(weight_flat[20*path + (issue[0] ? 0 : 10) +: 10]));
+    w         = weight[path];
+    operand_a = issue[0] ? d_word[{issue[1], 1'b0}] : d_word[{issue[1], 1'b1}];
+    operand_b = issue[0] ? {{8{w[9]}}, w[9:0]} : {{8{w[19]}}, w[19:10]};
     if (!issue_on) begin
       operand_a = '0;
       operand_b = '0;
@@ -182,85 +142,138 @@ module engine_soft (
       end
     end
 
-  // FOURTH PASS: A_p = sum |z_p|, sz_p and S_p at its end
-  logic [155:0]     a_new;
-  logic [2:0][4:0]  sz_new;
-  logic [2:0][10:0] s_new;
+  // PATH PIPELINE
+  // Path p enters in cycle 11 + p and leaves six cycles later, a step a cycle:
+  // the running sums, magnitudes and the rounded z_p, the maximum and msb, the
+  // shifts su_p and sz_p, w_p and A_p >> sz_p, and 683 (A_p >> sz_p) >> 14.
+  function automatic logic [5:0] msb36(input logic [35:0] value);
+    logic [5:0] top;
+    top = 6'd0;
+    for (int b = 0; b < 36; b++)
+      if (value[b]) top = 6'(b);
+    return top;
+  endfunction
 
-  always_comb begin
-    a_new = '0;
-    for (int p = 0; p < 3; p++) begin
-      logic [35:0] old_a, magnitude, total;
-      logic [5:0]  top;
-      logic [4:0]  sz;
-      logic [14:0] reduced;
-      logic [25:0] times;
-      old_a     = (in_index == 11'd0) ? 36'd0 : sums[36*p +: 36];
-      magnitude = (z[p] < 0) ? 36'(-z[p]) : 36'(z[p]);
-      total     = (in_index == 11'd0) ? 36'd0 : old_a + magnitude;
-      a_new[36*p +: 36] = total;
-      top       = msb36(total);
-      sz        = (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
-      reduced   = 15'(total >> sz);
-      times     = 26'(reduced) * 26'd683;
-      sz_new[p] = sz;
-      s_new[p]  = 11'(times >> 14);
+  function automatic logic [24:0] times_683(input logic [14:0] r);
+    return (25'(r) << 9) + (25'(r) << 7) + (25'(r) << 5) + (25'(r) << 3) + (25'(r) << 1) + 25'(r);
+  endfunction
+
+  logic [1:0]  enter_path;
+  logic        enter;
+
+  assign enter      = cycle >= 5'd11 && cycle <= 5'd13;
+  assign enter_path = 2'(cycle - 5'd11);
+
+  logic [5:1]         lane_on;
+  logic [1:0]         lane_path [1:5];
+  logic signed [25:0] u_re [1:5], u_im [1:5];
+  logic [35:0]        z_magnitude;
+  logic signed [35:0] z_plus, z_shifted;
+  logic [4:0]         z_shift;
+  logic [35:0]        a_old;
+  logic [35:0]        total [2:5];
+  logic [25:0]        magnitude_re, magnitude_im, big;
+  logic [5:0]         top;
+  logic [4:0]         su, sz [4:5];
+  logic [14:0]        reduced;
+
+  logic [51:0] sums_new [3];
+  logic [19:0] weight_new [3];
+  logic [4:0]  scale_shift_new [3];
+  logic [10:0] scale_new [3];
+  logic [13:0] z_round [3];
+
+  always_ff @(posedge clk) begin
+    lane_on <= {lane_on[4:1], enter};
+    lane_path[1] <= enter_path;
+    for (int l = 2; l <= 5; l++) lane_path[l] <= lane_path[l-1];
+
+    // 1: u_p + D_p, |z_p|, z_p plus the rounding half
+    u_re[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][51:26]) + 26'(d_re[enter_path]);
+    u_im[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][25:0]) + 26'(d_im[enter_path]);
+    z_magnitude <= z[enter_path] < 0 ? 36'(-z[enter_path]) : 36'(z[enter_path]);
+    a_old       <= (in_index == 11'd0) ? 36'd0 : sums[enter_path][35:0];
+    z_shift     <= scale_shift[enter_path];
+    z_plus      <= (scale_shift[enter_path] == 5'd0) ? z[enter_path]
+                 : z[enter_path] + (36'sd1 <<< (scale_shift[enter_path] - 5'd1));
+
+    // 2: A_p, |u_p| and the shifted z_p
+    total[2]     <= (in_index == 11'd0) ? 36'd0 : a_old + z_magnitude;
+    magnitude_re <= u_re[1] < 0 ? 26'(-u_re[1]) : 26'(u_re[1]);
+    magnitude_im <= u_im[1] < 0 ? 26'(-u_im[1]) : 26'(u_im[1]);
+    z_shifted    <= z_plus >>> z_shift;
+    u_re[2] <= u_re[1];
+    u_im[2] <= u_im[1];
+
+    // 3: the larger part, msb of A_p, z_p saturated
+    big      <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
+    top      <= msb36(total[2]);
+    total[3] <= total[2];
+    u_re[3]  <= u_re[2];
+    u_im[3]  <= u_im[2];
+    if (lane_on[2]) begin
+      if (z_shifted > 36'sd8191)       z_round[lane_path[2]] <= 14'h1FFF;
+      else if (z_shifted < -36'sd8192) z_round[lane_path[2]] <= 14'h2000;
+      else                             z_round[lane_path[2]] <= z_shifted[13:0];
     end
-  end
 
-  // RUN: sat14(rnd(z_p, sz_p))
-  logic [2:0][13:0] z_round;
+    // 4: su_p and sz_p
+    su       <= (big >= 26'd512) ? 5'(msb36(36'(big)) - 6'd8) : 5'd0;
+    sz[4]    <= (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
+    total[4] <= total[3];
+    u_re[4]  <= u_re[3];
+    u_im[4]  <= u_im[3];
 
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      logic signed [35:0] shifted;
-      if (scale_shift[p] == 5'd0) shifted = z[p];
-      else shifted = (z[p] + (36'sd1 <<< (scale_shift[p] - 5'd1))) >>> scale_shift[p];
-      if (shifted > 36'sd8191)       z_round[p] = 14'h1FFF;
-      else if (shifted < -36'sd8192) z_round[p] = 14'h2000;
-      else                           z_round[p] = shifted[13:0];
+    // 5: w_p and the reduced A_p
+    reduced  <= 15'(total[4] >> sz[4]);
+    sz[5]    <= sz[4];
+    total[5] <= total[4];
+    u_re[5]  <= u_re[4];
+    u_im[5]  <= u_im[4];
+    if (lane_on[4]) weight_new[lane_path[4]] <= {10'(u_re[4] >>> su), 10'(u_im[4] >>> su)};
+
+    // 6: S_p
+    if (lane_on[5]) begin
+      scale_new[lane_path[5]]       <= 11'(times_683(reduced) >> 14);
+      scale_shift_new[lane_path[5]] <= sz[5];
+      if (in_kind == KIND_SUM) sums_new[lane_path[5]] <= {u_re[5], u_im[5]};
+      else                     sums_new[lane_path[5]] <= {16'd0, total[5]};
     end
   end
 
   // STATE UPDATE
-  always_ff @(posedge clk)
-    if (cycle == 5'd1) u_hold <= u_new;
-
-  logic [155:0]     a_hold;
-  logic [2:0][4:0]  sz_hold;
-  logic [2:0][10:0] s_hold;
-  logic [2:0][13:0] z_hold;
-
-  always_ff @(posedge clk)
-    if (cycle == 5'd11) begin
-      a_hold  <= a_new;
-      sz_hold <= sz_new;
-      s_hold  <= s_new;
-      z_hold  <= z_round;
-    end
+  logic [STATE_BITS-1:0] state_next;
 
   always_comb begin
-    state_write = 1'b0;
-    state_next  = state;
-    if (in_valid && cycle == 5'd12) begin
-      if (in_kind == KIND_SUM) begin
-        state_write = 1'b1;
-        state_next  = {u_hold, in_last ? w_new : weight, scale_shift, scale};
-      end else if (in_kind == KIND_SOFT) begin
-        state_write = 1'b1;
-        state_next  = {a_hold, weight, in_last ? sz_hold : scale_shift, in_last ? s_hold : scale};
-      end
+    state_next = state;
+    for (int p = 0; p < 3; p++) begin
+      if (in_kind == KIND_SUM)
+        state_next[PATH_BITS*p +: PATH_BITS] = {sums_new[p], in_last ? weight_new[p] : weight[p],
+                                                scale_shift[p], scale[p]};
+      else
+        state_next[PATH_BITS*p +: PATH_BITS] = {sums_new[p], weight[p],
+                                                in_last ? scale_shift_new[p] : scale_shift[p],
+                                                in_last ? scale_new[p] : scale[p]};
     end
   end
+
+  assign state_write = in_valid && cycle == 5'd20 && (in_kind == KIND_SUM || in_kind == KIND_SOFT);
+
+  always_ff @(posedge clk)
+    if (state_write) state_mem[in_context] <= state_next;
 
   // OUTPUT
   assign acquired         = slot_end && in_valid && in_kind == KIND_SOFT && in_last;
   assign acquired_context = in_context;
   assign acquired_k       = in_shift;
   assign acquired_sd      = in_round;
-  assign acquired_w       = weight;
-  assign acquired_sz      = sz_hold;
-  assign acquired_s       = s_hold;
+
+  always_comb
+    for (int p = 0; p < 3; p++) begin
+      acquired_w[p]  = weight[p];
+      acquired_sz[p] = scale_shift_new[p];
+      acquired_s[p]  = scale_new[p];
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)           out_valid <= 1'b0;
@@ -270,12 +283,14 @@ module engine_soft (
     if (slot_end) begin
       out_context     <= in_context;
       out_index       <= in_index;
-      out_z           <= z_hold;
-      out_scale       <= scale;
       out_dropped     <= in_dropped;
       out_drop_symbol <= in_drop_symbol;
       out_x           <= in_x;
-      for (int p = 0; p < 3; p++) out_sum[p] <= {d_re[p], d_im[p]};
+      for (int p = 0; p < 3; p++) begin
+        out_z[p]     <= z_round[p];
+        out_scale[p] <= scale[p];
+        out_sum[p]   <= {d_re[p], d_im[p]};
+      end
     end
 
 endmodule

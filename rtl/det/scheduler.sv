@@ -44,7 +44,10 @@ module scheduler (
   logic [15:0] behind;
   logic [23:0] start_of_job;
 
-  assign newest       = ring_frame - 24'd1;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) newest <= 24'hFFFFFF;
+    else     newest <= ring_frame - 24'd1;
+
   assign behind       = newest[15:0] - job_data[51:36];
   assign start_of_job = newest - {8'd0, behind};
 
