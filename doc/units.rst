@@ -782,7 +782,10 @@ Readings of the engine. The bit-exact model and the RTL take these:
   undefined from then on.
 * A failed frame reports the bits collected when it failed: all of them
   after an abort or 1,280 bits, 1,031 when it grew too long, and the count
-  less six when it ended with ``n < 16`` or a bad check.
+  less six when it ended with ``n < 16`` or a bad check, but at least 0 (an
+  end flag right after the start flag leaves five collected ones). Since
+  stuffing removes at most one bit in six, a frame always grows too long
+  before 1,280 bits have passed.
 * A message's antenna is used when it has not left path 0 at symbol
   ``k_f``. The context reports, and stamps, in the step where its last path
   ends, and the bin is the det map's at that time.

@@ -25,7 +25,7 @@ constexpr uint32_t TAG_MASK = 0xFFFFFF;
 constexpr int PATHS = 3;
 constexpr int CONTEXTS_PER_ENGINE = 16;
 constexpr int PENDING_JOBS = 32;
-constexpr int JOB_FIFO_DEPTH = 32;
+constexpr int JOB_FIFO_DEPTH = 31;            // the registered full flag keeps one word free
 
 constexpr int SHIFT_DOWN = 15;
 constexpr int SHIFT_MARK = 14;
@@ -194,6 +194,29 @@ struct PathFrame {
     int last_step = 0;
 };
 
+// One path's bits from its decisions to a frame: flag search, unstuffing,
+// end flag and the failure rules. push() returns true once the path has ended.
+class Deframer {
+public:
+    bool push(int bit, int number);
+    bool ended() const { return frame_.ended; }
+    bool in_frame() const { return in_frame_; }
+    const PathFrame& frame() const { return frame_; }
+    PathFrame& frame() { return frame_; }
+
+private:
+    void finish(int n);
+
+    uint32_t window_ = 0;            // last bits, newest in bit 0
+    int seen_ = 0;                   // bits seen in the search
+    bool in_frame_ = false;
+    int ones_ = 0;
+    bool six_ = false;
+    int since_flag_ = 0;
+    std::vector<uint8_t> collected_;
+    PathFrame frame_;
+};
+
 struct MessageReport {
     int path = 0;
     bool good = false;
@@ -233,7 +256,7 @@ public:
     const Acquisition& acquisition() const { return acq_; }
     bool acquired() const { return acquired_; }
     const std::vector<SymbolTrace>& symbols() const { return trace_; }
-    const PathFrame& path(int p) const { return paths_[p].frame; }
+    const PathFrame& path(int p) const { return paths_[p].deframer.frame(); }
     const std::vector<MessageReport>& reports() const { return reports_; }
     uint64_t next_frame() const { return next_frame_; }   // first frame not yet read
 
@@ -248,14 +271,7 @@ private:
         uint16_t survivor[4] = {0, 0, 0, 0};
         bool active = true;
         int previous = -1;               // last decision
-        uint32_t window = 0;             // last bits, newest in bit 0
-        int seen = 0;                    // bits seen in the search
-        bool in_frame = false;
-        int ones = 0;
-        bool six = false;
-        int since_flag = 0;
-        std::vector<uint8_t> collected;
-        PathFrame frame;
+        Deframer deframer;
     };
 
     bool read_frame(const Rings& rings, uint64_t frame);
@@ -265,8 +281,6 @@ private:
     void acquire_timing();
     void acquire_paths();
     void step(int k);
-    void push_bit(PathState& path, int bit, int number);
-    void finish_path(PathState& path, int k);
     void report();
 
     EngineJob job_;
@@ -327,7 +341,7 @@ int iq_value(const RingWord& word, int exponent, bool quadrature);
 
 struct RxSettings {
     Map map{};
-    uint32_t energy_threshold = 0x0400;
+    uint32_t energy_threshold = 0x2000;
     uint32_t correlation_threshold = 0x0064;
     EngineConstants constants;
 };
@@ -346,8 +360,8 @@ class BurstDetector {
 public:
     void reset();
     void set_thresholds(uint32_t energy, uint32_t correlation) {
-        energy_threshold_ = energy;
-        correlation_threshold_ = correlation;
+        energy_threshold_ = energy & 0xFFFF;
+        correlation_threshold_ = correlation & 0xFF;
     }
 
     // Frame g: its 32 words in order, the map in force, and whether a slot
@@ -403,7 +417,7 @@ private:
     Antenna antennas_[2];
     std::array<GroupState, ENTRIES> groups_{};
     bool started_ = false;
-    uint32_t energy_threshold_ = 0x0400;
+    uint32_t energy_threshold_ = 0x2000;
     uint32_t correlation_threshold_ = 0x0064;
 };
 

@@ -11,6 +11,8 @@ constexpr int TEMPLATE_LENGTH = 167;
 constexpr int PEAK_HOLD = 32;
 constexpr int JOIN_FRAMES = 6;
 constexpr int BURST_FRAMES = 300;
+constexpr int PEAK_BEFORE = 16;
+constexpr int PEAK_AFTER = 64;
 constexpr int RISE_LEAD = 8;
 constexpr int PEAK_LEAD = 209;
 
@@ -136,7 +138,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.size = group.size;
         gs.type = group.type;
 
-        // energy against the group's floors
+        // energy against the group's floors, falling 3 dB below the rise
         bool high[2];
         for (int a = 0; a < 2; ++a) {
             unsigned __int128 P = 0, F = 0;
@@ -144,7 +146,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 P += streams_[2 * e + a].energy;
                 F += streams_[2 * e + a].floor;
             }
-            high[a] = P * 256 >= F * 8 * energy_threshold_;
+            high[a] = P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];
@@ -173,7 +175,10 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 gs.antennas |= 1 << a;
                 return;
             }
-            if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES) return;
+            // a peak away from the training of the job that holds the group opens its own
+            if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
+                (!by_peak || (start >= int64_t(gs.start) - PEAK_BEFORE && start <= int64_t(gs.start) + PEAK_AFTER)))
+                return;
             if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
             gs.open = true;
             gs.ever_opened = true;

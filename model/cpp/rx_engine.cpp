@@ -331,72 +331,80 @@ void EngineContext::step(int k) {
 
         // bits from decisions, numbered by the decision's symbol
         const int number = k - DECISION_DELAY;
-        if (path.previous >= 0) push_bit(path, decision == path.previous ? 1 : 0, number);
+        if (path.previous >= 0) {
+            const bool searching = !path.deframer.in_frame();
+            path.active = !path.deframer.push(decision == path.previous ? 1 : 0, number);
+            PathFrame& f = path.deframer.frame();
+            if (searching && path.deframer.in_frame()) {
+                const SymbolTrace& at = trace_[size_t(f.flag_bit - 1)];
+                f.used[0] = !at.dropped[0];
+                f.used[1] = !at.dropped[1];
+            }
+            if (!path.active) f.last_step = k;
+        }
         path.previous = decision;
-        if (!path.active) path.frame.last_step = k;
     }
 }
 
-void EngineContext::push_bit(PathState& path, int bit, int number) {
-    PathFrame& f = path.frame;
-    if (!path.in_frame) {
-        path.window = ((path.window << 1) | uint32_t(bit)) & 0xFF;
-        ++path.seen;
+// DEFRAMER
+
+void Deframer::finish(int n) {
+    frame_.n = std::max(0, n);
+    frame_.bits.assign(collected_.begin(), collected_.begin() + frame_.n);
+    frame_.ended = true;
+}
+
+bool Deframer::push(int bit, int number) {
+    if (frame_.ended) return true;
+    if (!in_frame_) {
+        window_ = ((window_ << 1) | uint32_t(bit)) & 0xFF;
+        ++seen_;
         const int first = number - 7;
-        if (path.seen >= 8 && path.window == 0x7E && first >= FLAG_FIRST_LOW && first <= FLAG_FIRST_HIGH) {
-            path.in_frame = true;
-            f.flag = true;
-            f.flag_bit = first;
-            const SymbolTrace& at = trace_[size_t(first - 1)];
-            f.used[0] = !at.dropped[0];
-            f.used[1] = !at.dropped[1];
+        if (seen_ >= 8 && window_ == 0x7E && first >= FLAG_FIRST_LOW && first <= FLAG_FIRST_HIGH) {
+            in_frame_ = true;
+            frame_.flag = true;
+            frame_.flag_bit = first;
         } else if (number >= FLAG_FIRST_HIGH + 7) {
-            path.active = false;
-            f.ended = true;
+            frame_.ended = true;
         }
-        return;
+        return frame_.ended;
     }
 
-    ++path.since_flag;
-    bool done = false;
-    if (path.six) {
-        done = true;
+    ++since_flag_;
+    const int count = int(collected_.size());
+    if (six_) {
+        // a 0 ends the frame, whose last six collected bits were the flag's
         if (bit == 0) {
-            f.n = int(path.collected.size()) - 6;
-            f.bits.assign(path.collected.begin(), path.collected.begin() + f.n);
-            f.good = f.n >= 16 && crc16_bits(f.bits, f.n) == 0xF0B8;
+            finish(count - 6);
+            frame_.good = frame_.n >= 16 && crc16_bits(frame_.bits, frame_.n) == 0xF0B8;
         } else {
-            f.n = int(path.collected.size());
-            f.bits = path.collected;
+            finish(count);
         }
-    } else if (path.ones == 5) {
+        return true;
+    }
+    if (ones_ == 5) {
         if (bit == 0)
-            path.ones = 0;
+            ones_ = 0;
         else
-            path.six = true;
+            six_ = true;
     } else {
-        path.collected.push_back(uint8_t(bit));
-        path.ones = bit ? path.ones + 1 : 0;
-        if (int(path.collected.size()) > MAX_COLLECTED) {
-            done = true;
-            f.n = int(path.collected.size());
-            f.bits = path.collected;
+        collected_.push_back(uint8_t(bit));
+        ones_ = bit ? ones_ + 1 : 0;
+        if (int(collected_.size()) > MAX_COLLECTED) {
+            finish(int(collected_.size()));
+            return true;
         }
     }
-    if (!done && path.since_flag >= MAX_AFTER_FLAG) {
-        done = true;
-        f.n = int(path.collected.size());
-        f.bits = path.collected;
+    if (since_flag_ >= MAX_AFTER_FLAG) {
+        finish(int(collected_.size()));
+        return true;
     }
-    if (done) {
-        f.ended = true;
-        path.active = false;
-    }
+    return false;
 }
 
 void EngineContext::report() {
     auto add = [&](int p) {
-        const PathFrame& f = paths_[p].frame;
+        const PathFrame& f = paths_[p].deframer.frame();
         MessageReport r;
         r.path = p;
         r.good = f.good;
@@ -414,19 +422,19 @@ void EngineContext::report() {
         return v;
     };
     for (int p = 0; p < PATHS; ++p) {
-        const PathFrame& f = paths_[p].frame;
+        const PathFrame& f = paths_[p].deframer.frame();
         if (!f.good) continue;
         bool repeat = false;
         for (const MessageReport& r : reports_)
-            if (r.n == f.n && tail16(paths_[r.path].frame) == tail16(f)) repeat = true;
+            if (r.n == f.n && tail16(paths_[r.path].deframer.frame()) == tail16(f)) repeat = true;
         if (!repeat) add(p);
     }
     if (!reports_.empty()) return;
-    if (paths_[0].frame.flag) {
+    if (paths_[0].deframer.frame().flag) {
         add(0);
-    } else if (paths_[1].frame.flag) {
+    } else if (paths_[1].deframer.frame().flag) {
         add(1);
-    } else if (paths_[2].frame.flag) {
+    } else if (paths_[2].deframer.frame().flag) {
         add(2);
     }
 }

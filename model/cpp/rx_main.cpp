@@ -27,7 +27,7 @@ void usage() {
                  "  --map E:TYPE:GROUP:BIN  map entry E (type 0 off, 1 AIS, 2 IQ); repeatable.\n"
                  "                          The default map is 0:1:0:79 and 1:1:0:81.\n"
                  "  --map-write F:E:VALUE   host write of MAP[E] before frame F; repeatable\n"
-                 "  --energy-threshold V    ENERGY_THRESHOLD (default 0x400)\n"
+                 "  --energy-threshold V    ENERGY_THRESHOLD (default 0x2000)\n"
                  "  --correlation-threshold V  CORRELATION_THRESHOLD (default 0x64)\n"
                  "  --pps PAIR              1PPS markers at PAIR + k periods (default: none)\n"
                  "  --words                 print every export word after its packet line\n"
@@ -158,7 +158,7 @@ int run(int argc, char** argv) {
             settings.energy_threshold = uint32_t(v) & 0xFFFF;
         } else if (arg == "--correlation-threshold") {
             value(&v);
-            settings.correlation_threshold = uint32_t(v) & 0xFFFF;
+            settings.correlation_threshold = uint32_t(v) & 0xFF;
         } else if (arg == "--map" && k + 1 < argc) {
             if (!split_numbers(argv[++k], 4, &parts) || parts[0] < 0 || parts[0] > 15) {
                 std::fprintf(stderr, "osier_rx: --map takes E:TYPE:GROUP:BIN, not %s\n", argv[k]);

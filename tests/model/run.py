@@ -38,8 +38,10 @@ RX_PLANTS = {
     "scaling": ("units", "engine scaling"),
     "stamp": ("units", "time stamp"),
     "job": ("units", "job record"),
+    "deframer": ("units", "deframer edge cases"),
     "weak_b": ("decode", "decode on both antennas"),
     "late": ("decode", "arrival within"),
+    "low_peak": ("decode", "each burst opens one job"),
     "deaf": ("antenna", "antenna B"),
     "unstuffed": ("flag", "0x7E byte"),
     "too_long": ("long", "1,008 data bits"),
@@ -47,7 +49,7 @@ RX_PLANTS = {
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
 }
-RX_CHECKS = 17
+RX_CHECKS = 19
 
 results = []
 
@@ -87,7 +89,7 @@ def check_osier_rx(out):
     sent = "".join("%x" % int("".join(map(str, (bits + [0, 0, 0])[k:k + 4])), 2) for k in range(0, len(bits), 4))
 
     exe = out / "osier_rx"
-    rc, text = run([exe, "--scene", scene_file, "--sim-short", "--energy-threshold", "0x1000"])
+    rc, text = run([exe, "--scene", scene_file, "--sim-short"])
     good = [l for l in text.splitlines() if l.startswith("msg ") and " good 1 " in l and l.endswith(" bits " + sent)]
     timing = [l for l in text.splitlines() if l.startswith("run ") and " s per 64-frame slot" in l]
     record(rc == 0 and len(good) == 1 and bool(timing), "osier_rx decodes a generator burst",

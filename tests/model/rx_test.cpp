@@ -132,7 +132,6 @@ rx::RxSettings ais_settings() {
     rx::RxSettings s;
     s.map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
     s.map[1] = rx::MapEntry{rx::TYPE_AIS, 0, 81};
-    s.energy_threshold = 0x1000;
     return s;
 }
 
@@ -304,11 +303,70 @@ void test_units() {
           "fields of a packed record and a start rebuilt across a 16-bit wrap");
 }
 
+// Bit sequences straight into one path's deframer
+void test_deframer() {
+    auto feed = [](const Bits& bits, rx::Deframer* d) {
+        int number = 2;
+        for (int b : bits)
+            if (d->push(b, number++)) break;
+    };
+    const Bits flag = {0, 1, 1, 1, 1, 1, 1, 0};
+    auto with_flag = [&](const Bits& body) {
+        Bits bits(10, 1);
+        for (int k = 0; k < 10; ++k) bits[size_t(k)] = k & 1;
+        bits.insert(bits.end(), flag.begin(), flag.end());
+        bits.insert(bits.end(), body.begin(), body.end());
+        return bits;
+    };
+
+    // a good frame with stuffing
+    Bits data = byte_order(ais_payload(3));
+    const Bits fcs = fcs_bits(data);
+    data.insert(data.end(), fcs.begin(), fcs.end());
+    if (plant == "deframer") data[5] ^= 1;
+    Bits body = stuff(data);
+    body.insert(body.end(), flag.begin(), flag.end());
+    rx::Deframer good;
+    feed(with_flag(body), &good);
+    bool ok = good.ended() && good.frame().good && good.frame().n == 184 && good.frame().flag_bit == 12;
+
+    // an end flag right after the start flag, which shares no bits with it
+    rx::Deframer empty;
+    feed(with_flag({1, 1, 1, 1, 1, 1, 0}), &empty);
+    ok = ok && empty.ended() && !empty.frame().good && empty.frame().n == 0;
+
+    // seven ones abort, with the five collected ones reported
+    rx::Deframer abort;
+    feed(with_flag({1, 0, 1, 1, 1, 1, 1, 1, 1}), &abort);
+    ok = ok && abort.ended() && !abort.frame().good && abort.frame().n == 7;
+
+    // no flag by bit 47
+    rx::Deframer none;
+    feed(Bits(60, 1), &none);
+    ok = ok && none.ended() && !none.frame().flag;
+
+    // too long; even the most stuffed bits reach 1,031 collected before 1,280 have passed
+    rx::Deframer longest;
+    Bits ones_zero;
+    for (int k = 0; k < 1100; ++k) ones_zero.push_back(k % 3 == 0);
+    feed(with_flag(ones_zero), &longest);
+    ok = ok && longest.ended() && longest.frame().n == 1031;
+    rx::Deframer endless;
+    Bits stuffed;
+    for (int k = 0; k < 1400; ++k) stuffed.push_back(k % 6 != 5);
+    feed(with_flag(stuffed), &endless);
+    ok = ok && endless.ended() && endless.frame().n == 1031;
+    check("deframer edge cases", ok,
+          fmt("good n %.0f, empty n %.0f, abort n %.0f, too long n %.0f", good.frame().n, empty.frame().n,
+              abort.frame().n, longest.frame().n) +
+              fmt(", endless n %.0f", endless.frame().n));
+}
+
 // High-SNR bursts on both antennas at three carrier offsets, with the
 // arrival check on each.
 void test_decode() {
     double worst = 0;
-    int good = 0, paths_good = 0, runs = 0;
+    int good = 0, paths_good = 0, runs = 0, one_job = 0, jobs = 0;
     for (double offset : {0.0, 1000.0, -1000.0}) {
         Scene scene = noisy_scene();
         scene.antennas[1].gain_db = plant == "weak_b" ? -60.0 : -3.0;
@@ -318,21 +376,30 @@ void test_decode() {
         scene.bursts.push_back(b);
         rx::RxSettings settings = ais_settings();
         if (plant == "late") settings.constants.c_a -= 200;
+        if (plant == "low_peak") settings.correlation_threshold = 40;
         const Run run = run_scene(scene, settings, frames_after(b));
         ++runs;
         const std::vector<Message> list = messages(run);
         const Message* m = find_good(list, sent_bits(b), 0);
         if (m && m->used[0] && m->used[1] && m->path == 0 && m->bin == 79) ++good;
+        bool both = false;
         for (const rx::ContextRecord& c : run.contexts)
-            if (c.paths[1].good && c.paths[2].good && Bits(c.paths[1].bits.begin(), c.paths[1].bits.end()) == sent_bits(b) &&
-                Bits(c.paths[2].bits.begin(), c.paths[2].bits.end()) == sent_bits(b))
-                ++paths_good;
+            both = both || (c.paths[1].good && c.paths[2].good &&
+                            Bits(c.paths[1].bits.begin(), c.paths[1].bits.end()) == sent_bits(b) &&
+                            Bits(c.paths[2].bits.begin(), c.paths[2].bits.end()) == sent_bits(b));
+        paths_good += both;
+        int ais_jobs = 0;
+        for (uint64_t j : run.jobs) ais_jobs += rx::JobRecord::from(j).kind == rx::JOB_AIS;
+        one_job += ais_jobs == 1 && run.packets.size() == 1;
+        jobs += ais_jobs;
         if (m) worst = std::max(worst, std::fabs(arrival_pair(*m) - flag_pair(b)));
         else worst = 1e9;
     }
     check("high-SNR bursts decode on both antennas", good == runs && paths_good == runs,
           fmt("%.0f of %.0f summed paths and %.0f of %.0f A-alone and B-alone pairs right, offsets 0 and +/-1 kHz", good,
               runs, paths_good, runs));
+    check("each burst opens one job", one_job == runs,
+          fmt("%.0f of %.0f bursts gave exactly one AIS job and one message, %.0f jobs in all", one_job, runs, jobs));
     check("arrival within 1/8 symbol", worst <= SYMBOL_PAIRS / 8,
           fmt("worst error %.1f pairs against %.1f", worst, SYMBOL_PAIRS / 8));
 }
@@ -430,7 +497,6 @@ std::vector<IqPacket> iq_packets(const Run& run) {
 
 rx::RxSettings vde_settings(bool split) {
     rx::RxSettings s;
-    s.energy_threshold = 0x1000;
     s.map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
     for (int e = 0; e < 4; ++e) s.map[size_t(2 + e)] = rx::MapEntry{rx::TYPE_IQ, split || e ? 0 : 3, 400 + e};
     return s;
@@ -506,10 +572,11 @@ void test_cut() {
         const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_AIS, 0, 79}.value()
                                                      : rx::MapEntry{rx::TYPE_AIS, 0, 200}.value();
         const Run run = run_scene(scene, ais_settings(), frames_after(b), {{900, 0, value}});
-        int entry0 = 0;
+        int entry0 = 0, jobs = 0;
         for (const Message& m : messages(run)) entry0 += m.entry == 0;
-        check("map change cuts an AIS job", run.counters.cut_jobs == 1 && entry0 == 0,
-              fmt("CUT_JOBS %.0f, %.0f message packets for entry 0", run.counters.cut_jobs, entry0));
+        for (uint64_t j : run.jobs) jobs += rx::JobRecord::from(j).entry == 0;
+        check("map change cuts an AIS job", run.counters.cut_jobs >= 1 && int(run.counters.cut_jobs) == jobs && entry0 == 0,
+              fmt("CUT_JOBS %.0f of %.0f jobs, %.0f message packets for entry 0", run.counters.cut_jobs, jobs, entry0));
     }
     // VDE group with its third entry rewritten in mid-burst
     {
@@ -556,6 +623,7 @@ int main(int argc, char** argv) {
     }
     if (wanted("tables")) test_tables(root);
     if (wanted("units")) test_units();
+    if (wanted("units")) test_deframer();
     if (wanted("decode")) test_decode();
     if (wanted("antenna")) test_one_antenna();
     if (wanted("flag")) test_flag_byte();
