@@ -985,8 +985,9 @@ seven cycles after the strobe of antenna B's last bin. ``word_i`` and
 ``word_q`` carry the captured channel sample of every word, also when
 ``s`` is 14 or 15. ``burst_detect`` clears its histories in the 256 cycles
 after its reset and finishes a frame within 512 cycles of the frame's last
-word, so a testbench must leave those gaps. The job FIFO holds 31 records,
-because its registered full flag keeps one word free. A det reset alone
+word, so a testbench must leave those gaps. The job FIFO holds 32 records
+while its reader stalls, because the writer counts them against the count of
+records taken, which crosses back in Gray code. A det reset alone
 restarts the pulse record handshake, and det_clk then holds the newest
 record again with no older one. ``det_copies`` keeps bit 9 of a map entry
 at 0 and only bits 7:0 of ``CORRELATION_THRESHOLD``, as the registers do.

@@ -567,9 +567,9 @@ module burst_detect #(
 
   // FLOOR TIMES THRESHOLD
   // F * ENERGY_THRESHOLD is formed from three 17-bit parts of F in one
-  // multiplier, A's parts first, and the group is high on an antenna when
-  // 32 P >= F * T. One sum serves both antennas: B's first part reloads it
-  // in the cycle that compares A.
+  // multiplier, A's parts first. The group becomes high on an antenna when
+  // 32 P >= F * T and stays high while 64 P >= F * T. One sum serves both
+  // antennas: B's first part reloads it in the cycle that compares A.
   logic [16:0] multiply_part;
   logic [32:0] multiply_product;
   logic [1:0]  multiply_shift, product_shift, shifted_shift;
@@ -578,7 +578,7 @@ module burst_detect #(
   logic [61:0] shifted_product;
   logic [61:0] floor_threshold;
   logic        compare_now;
-  logic [48:0] compare_power;
+  logic [54:0] compare_power;
 
   always_ff @(posedge clk) begin
     multiply_valid <= step == MULTIPLY && step_count < 8'd6;
@@ -612,28 +612,32 @@ module burst_detect #(
   // A is compared when B's first part arrives, B three cycles later.
   logic compare_b;
 
+  // A group that was high stays high down to half the threshold.
   always_ff @(posedge clk) begin
-    compare_b     <= step == MULTIPLY && step_count == 8'd8;
-    compare_power <= (step == MULTIPLY && step_count == 8'd8) ? sum_power[1] : sum_power[0];
+    compare_b <= step == MULTIPLY && step_count == 8'd8;
+    if (step == MULTIPLY && step_count == 8'd8)
+      compare_power <= group_read.high[1] ? {sum_power[1], 6'd0} : {1'b0, sum_power[1], 5'd0};
+    else
+      compare_power <= group_read.high[0] ? {sum_power[0], 6'd0} : {1'b0, sum_power[0], 5'd0};
   end
 
   assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
 
   always_ff @(posedge clk)
     if (compare_now)
-      high[compare_b] <= 62'({compare_power, 5'd0}) >= floor_threshold;
+      high[compare_b] <= 62'(compare_power) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
-  // B and the peaks of A and B are taken in that order: the first opens a
-  // job and the others join it. An IQ group's fall ends its running job, or
-  // is kept when its job is not written yet.
+  // B and the peaks of A and B are taken in that order: the first that may
+  // open a job opens one and the later ones join it. An IQ group's fall ends
+  // its running job, or is kept when its job is not written yet.
   group_t      group_now;
   group_t      group_next;
   logic [1:0]  rise, peak, events;
   logic        was_high, fall;
   logic [8:0]  age_now;
-  logic        write_job, write_end, eligible, open, end_fall, end_waited;
+  logic        write_job, write_end, rise_opens, peak_opens, open, end_fall, end_waited;
   logic        running_now;
   logic [15:0] end_frame_now;
   logic [1:0]  job_kind;
@@ -642,13 +646,17 @@ module burst_detect #(
   // The terms that need only the stored state are registered while the
   // group's sums and threshold product are formed, because the state word
   // is read many cycles before the event step.
-  logic       job_due, ais_holding;
-  logic [8:0] age_next;
+  logic        job_due, ais_holding, peak_near;
+  logic [8:0]  age_next;
+  logic [15:0] peak_offset;              // peak start less the held job's start
+
+  assign peak_offset = 16'(frame_number - 24'(PEAK_LEAD)) - group_read.start;
 
   always_ff @(posedge clk) begin
     job_due     <= group_read.open && group_read.age >= 9'(JOIN_FRAMES - 1);
     ais_holding <= group_read.ever_opened && group_read.age < 9'(AIS_HOLD);
     age_next    <= (group_read.age == 9'd511) ? 9'd511 : group_read.age + 9'd1;
+    peak_near   <= $signed(peak_offset) >= -16'sd16 && $signed(peak_offset) <= 16'sd64;
   end
 
   always_comb begin
@@ -665,12 +673,17 @@ module burst_detect #(
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
     running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
 
+    // In the hold-off after an AIS job a rise opens nothing, and a peak opens
+    // its own job only away from the training of the job that holds it.
     case (head_type)
-      TYPE_AIS: eligible = !ais_holding;
-      TYPE_IQ:  eligible = rise != 2'b00 && !was_high && !running_now;
-      default:  eligible = 1'b1;
+      TYPE_AIS: rise_opens = !ais_holding;
+      TYPE_IQ:  rise_opens = !was_high && !running_now;
+      default:  rise_opens = 1'b1;
     endcase
-    open     = events != 2'b00 && !(group_now.open && !write_job) && eligible;
+    peak_opens = !ais_holding || !peak_near;
+    rise_opens = rise_opens && rise != 2'b00 && !(group_now.open && !write_job);
+    peak_opens = peak_opens && peak != 2'b00 && !(group_now.open && !write_job) && !rise_opens;
+    open       = rise_opens || peak_opens;
     end_fall = head_type == TYPE_IQ && fall && running_now;
     write_end = end_waited || end_fall;
     end_frame_now = end_waited ? group_now.end_frame : frame_number[15:0];
@@ -689,10 +702,10 @@ module burst_detect #(
       group_next.open        = 1'b1;
       group_next.ever_opened = 1'b1;
       group_next.age         = 9'd0;
-      group_next.antennas    = events;
-      group_next.peak        = rise == 2'b00;
-      group_next.start       = (rise != 2'b00) ? 16'(frame_number - 24'(RISE_LEAD))
-                                               : 16'(frame_number - 24'(PEAK_LEAD));
+      group_next.antennas    = rise_opens ? events : peak;
+      group_next.peak        = peak_opens;
+      group_next.start       = rise_opens ? 16'(frame_number - 24'(RISE_LEAD))
+                                          : 16'(frame_number - 24'(PEAK_LEAD));
     end
     if (head_type == TYPE_IQ && fall && !running_now && group_next.open) begin
       group_next.end_waiting = 1'b1;

@@ -17,7 +17,7 @@ module det_copies (
   output logic [15:0] correlation_threshold
 );
 
-  localparam logic [15:0] ENERGY_RESET      = 16'h0400;
+  localparam logic [15:0] ENERGY_RESET      = 16'h2000;
   localparam logic [15:0] CORRELATION_RESET = 16'h0064;
 
   // REQUEST HOLD

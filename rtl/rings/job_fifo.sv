@@ -37,21 +37,59 @@ module job_fifo (
   sync_bit rd_alive_sync (.clk (dsp_clk), .rst (wr_side_rst), .d (rd_alive), .q (rd_alive_seen));
   sync_bit wr_alive_sync (.clk (det_clk), .rst (rd_side_rst), .d (wr_alive), .q (wr_alive_seen));
 
+  // RECORD COUNT
+  // The writer counts its records against the reader's count of records
+  // taken, which crosses back in Gray code, so exactly 32 are held while the
+  // reader stalls. The queue's own full flag would also count the words in
+  // its read pipeline.
+  localparam int HELD = 32;
+
+  logic [5:0] written, taken, taken_gray, taken_gray_seen, taken_seen, held;
+  logic       accept, credit_full;
+  logic       queue_full, queue_empty, pop;
+
+  always_ff @(posedge det_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
+      taken      <= '0;
+      taken_gray <= '0;
+    end else begin
+      if (pop)
+        taken <= taken + 6'd1;
+      taken_gray <= taken ^ (taken >> 1);
+    end
+
+  for (genvar b = 0; b < 6; b++) begin : g_taken_sync
+    sync_bit taken_sync (.clk (dsp_clk), .rst (wr_side_rst), .d (taken_gray[b]), .q (taken_gray_seen[b]));
+  end
+
+  always_ff @(posedge dsp_clk or posedge wr_side_rst)
+    if (wr_side_rst) begin
+      written    <= '0;
+      taken_seen <= '0;
+    end else begin
+      if (accept)
+        written <= written + 6'd1;
+      for (int b = 0; b < 6; b++)
+        taken_seen[b] <= ^(taken_gray_seen >> b);
+    end
+
+  assign held        = written - taken_seen;
+  assign credit_full = held >= 6'(HELD);
+  assign wr_full     = queue_full || !rd_alive_seen || credit_full;
+  assign accept      = wr_valid && !wr_full;
+
   // QUEUE
   // Every job record is one word, so each word carries the start mark and
   // is published as soon as it is written.
-  logic        queue_full, queue_empty, pop;
   logic [64:0] head;
 
   async_fifo #(.WIDTH(65), .ADDR_BITS(5), .BLOCK_RAM(1'b0)) queue (
-    .wr_clk (dsp_clk), .wr_rst (wr_side_rst), .wr_en (wr_valid && rd_alive_seen),
+    .wr_clk (dsp_clk), .wr_rst (wr_side_rst), .wr_en (accept),
     .wr_data ({1'b1, wr_data}), .wr_commit (1'b1), .wr_abort (1'b0),
     .wr_full (queue_full), .wr_space (),
     .rd_clk (det_clk), .rd_rst (rd_side_rst), .rd_en (pop), .rd_data (head),
     .rd_empty (queue_empty)
   );
-
-  assign wr_full = queue_full || !rd_alive_seen;
 
   // READ SIDE
   // A word without the start mark belongs to a record cut by a reset and is
@@ -63,5 +101,12 @@ module job_fifo (
   assign job_data  = head[63:0];
   assign pop       = head_seen && (!head[64] || job_ready);
   assign ring_ok   = wr_alive_seen;
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge dsp_clk)
+    if (!wr_side_rst && wr_valid && rd_alive_seen && !credit_full && queue_full)
+      $error("job_fifo: the queue filled before 32 records were held");
+`endif
 
 endmodule
