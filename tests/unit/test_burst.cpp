@@ -12,6 +12,7 @@
 #include "args.h"
 #include "rx_bench.h"
 #include "rx_burst_ref.h"
+#include "rx.h"
 #include "rx_ref.h"
 #include "verilated.h"
 
@@ -214,6 +215,56 @@ std::string describe(uint64_t w) {
              unsigned((w >> 36) & 0xFFFF), int((w >> 34) & 3) + 1, int((w >> 33) & 1), unsigned((w >> 16) & 0xFFFF),
              unsigned(w & 0xFFFF));
     return text;
+}
+
+// The same case through the bit-exact model's detector. The two are written
+// apart, so a difference shows a reading of the text that they do not share.
+long model_check(const Case& c, bool bad_expect) {
+    Copies copies;
+    for (const Action& a : setup_actions(c)) copies.apply(a);
+    osier::rx::BurstDetector model;
+    model.reset();
+    std::vector<uint64_t> got;
+    size_t slot = 0, action = 0;
+    for (uint64_t f = 0; f < c.frames; ++f) {
+        uint16_t marked = 0;
+        while (action < c.actions.size() && c.actions[action].frame == f) marked |= copies.apply(c.actions[action++]);
+        model.set_thresholds(copies.energy, copies.correlation);
+        osier::rx::Map map;
+        for (int e = 0; e < 16; ++e) map[e] = osier::rx::MapEntry::from(copies.map[e].pack());
+        std::vector<osier::rx::WordOut> words;
+        for (int e = 0; e < 16; ++e)
+            for (int a = 0; a < 2; ++a) {
+                osier::rx::WordOut w;
+                w.entry = e;
+                w.antenna = a;
+                w.frame = f + TAG_OFFSET;
+                w.sample = c.bins[a][f][copies.map[e].bin];
+                w.word = osier::rx::RingWord::from(
+                    rxref::ring_word(w.sample.i, w.sample.q, c.up[a][f], (marked >> e) & 1).pack());
+                words.push_back(w);
+            }
+        bool start = false;
+        while (slot < c.slots.size() && c.slots[slot] <= f) {
+            start = c.slots[slot] == f;
+            ++slot;
+        }
+        const bool up[2] = {bool(c.up[0][f]), bool(c.up[1][f])};
+        for (uint64_t w : model.frame(f + TAG_OFFSET, words, map, start, up)) got.push_back(w);
+    }
+    long differences = 0;
+    const size_t n = std::max(got.size(), c.expect.size());
+    for (size_t k = 0; k < n; ++k) {
+        uint64_t x = k < c.expect.size() ? c.expect[k].word : 0;
+        const uint64_t y = k < got.size() ? got[k] : 0;
+        if (bad_expect && k == 0) x ^= uint64_t(1) << 40;
+        if (x != y && differences++ < 6)
+            printf("FAIL model check %s: record %zu: test reference %s, bit-exact model %s\n", c.name.c_str(), k,
+                   describe(x).c_str(), describe(y).c_str());
+    }
+    printf("model check %-10s %zu records in the test reference, %zu in the bit-exact model\n", c.name.c_str(),
+           c.expect.size(), got.size());
+    return differences;
 }
 
 // HARNESS
@@ -666,6 +717,7 @@ int main(int argc, char** argv) {
             for (const JobRecord& r : c.expect)
                 printf("%s: frame %llu%s %s\n", c.name.c_str(), (unsigned long long)r.frame, r.dropped ? " dropped" : "",
                        describe(r.word).c_str());
+        if (args.number("model_check", 0)) continue;
         Intent in{&h.failures, &c};
         if (c.name == "ais_energy") {
             const auto j79 = in.records(0, 1), j81 = in.records(1, 1), j83 = in.records(2, 1), iq = in.records(3, 2);
@@ -735,6 +787,18 @@ int main(int argc, char** argv) {
                 in.require(in.records(e, e % 2 ? 2 : 1).size() >= 17, "a job for every burst of entry " + std::to_string(e));
             in.require(c.expect_drops >= 8, "the full FIFO drops jobs");
         }
+    }
+
+    if (args.number("model_check", 0)) {
+        long differences = 0;
+        for (const Case& c : cases) differences += model_check(c, h.bad_expect != 0);
+        if (differences) {
+            printf("FAIL model check: %ld records differ between the test reference and the bit-exact model\n",
+                   differences);
+            return 1;
+        }
+        printf("PASS model check: the test reference and the bit-exact detector agree on %zu cases\n", cases.size());
+        return 0;
     }
 
     for (Case& c : cases) h.run(c);
