@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUILD  := build
 STAMP  := $(PYTHON) flow/stamp.py
 
-.PHONY: all lint unit top pincheck tables models tools synth pack pnr bitstream ooc faults test release seeds
+.PHONY: all lint unit top pincheck tables models tools synth pack pnr bitstream ooc faults test release seeds sensitivity
 .DELETE_ON_ERROR:
 
 all: test
@@ -66,6 +66,13 @@ models:
 
 tools:
 	$(PYTHON) -m unittest discover -s tests/tools -p 'test_*.py'
+
+# Packet error rate against level on both model chains, all cases, outside CI
+# (about 50 minutes on 12 free cores).
+SENS_CORES ?= 15
+
+sensitivity:
+	$(PYTHON) model/py/sensitivity.py run --cores $(SENS_CORES)
 
 faults:
 	$(PYTHON) tools/faults.py run

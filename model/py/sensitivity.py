@@ -49,9 +49,9 @@ CASES = {
     "e": {"title": "full-scale tone in another channel", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "tone_dbfs": -0.2},
     "f": {"title": "(a) at the reset ENERGY_THRESHOLD 0x0400", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
-          "energy_threshold": 0x0400},
+          "energy_threshold": 0x0400, "scenes": 16},
     "g": {"title": "(a) at ENERGY_THRESHOLD 0x1000", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
-          "energy_threshold": 0x1000},
+          "energy_threshold": 0x1000, "scenes": 16},
 }
 
 
@@ -161,13 +161,24 @@ def run_float(built, settings):
 # model/cpp provides osier_rx, which runs a scene file through the bit-exact
 # chain and prints one line per message packet.
 
-def exact_tool(out=OUT / "exact"):
-    source = ROOT / "model/cpp/rx_main.cpp"
-    if not source.exists():
+def exact_tool(out=OUT / "exact", commit=None):
+    # With a commit, the driver is built from that commit's model/cpp, so that
+    # a long run does not pick up files being edited in the checkout.
+    source = ROOT / "model/cpp"
+    if commit:
+        source = Path(out).resolve() / ("src-" + commit) / "model/cpp"
+        if not source.exists():
+            source.parent.parent.mkdir(parents=True, exist_ok=True)
+            archive = subprocess.run(["git", "-C", str(ROOT), "archive", commit, "model/cpp"], capture_output=True)
+            if archive.returncode:
+                raise RuntimeError("git archive %s: %s" % (commit, archive.stderr.decode().strip()))
+            subprocess.run(["tar", "-x", "-C", str(source.parent.parent)], input=archive.stdout, check=True)
+        out = Path(out) / commit
+    if not (source / "rx_main.cpp").exists():
         return None
     out = Path(out).resolve()
     out.mkdir(parents=True, exist_ok=True)
-    done = subprocess.run(["make", "-s", "-C", str(ROOT / "model/cpp"), "OUT=%s" % out, "-j2",
+    done = subprocess.run(["make", "-s", "-C", str(source), "OUT=%s" % out, "-j2",
                            str(out / "osier_rx")], capture_output=True, text=True)
     tool = out / "osier_rx"
     if done.returncode or not tool.exists():
@@ -187,7 +198,7 @@ def parse_exact(text):
             entry = int(values["entry"])
             good = int(values["good"])
             n = int(values["n"])
-            digits = values["bits"]
+            digits = values.get("bits", "") if n == 0 else values["bits"]
             bits = [(int(c, 16) >> (3 - b)) & 1 for c in digits for b in range(4)][:n]
         except (KeyError, ValueError):
             raise RuntimeError("osier_rx: unparsed line %r" % line)
@@ -242,15 +253,26 @@ def scene_task(task):
     return out
 
 
-def run_tasks(tasks, cores):
+def run_tasks(tasks, cores, log=None):
     results = []
-    if cores <= 1:
-        for task in tasks:
-            results.append(scene_task(task))
-        return results
-    with Pool(cores) as pool:
-        for result in pool.imap_unordered(scene_task, tasks):
+    out = open(log, "a") if log else None
+    try:
+        if cores <= 1:
+            found = map(scene_task, tasks)
+        else:
+            pool = Pool(cores)
+            found = pool.imap_unordered(scene_task, tasks)
+        for result in found:
             results.append(result)
+            if out:
+                out.write(json.dumps(result) + "\n")
+                out.flush()
+        if cores > 1:
+            pool.close()
+            pool.join()
+    finally:
+        if out:
+            out.close()
     return results
 
 
@@ -328,7 +350,10 @@ def curve(table, case):
 
 def full_run(args):
     chains = args.chains.split(",")
-    tool = exact_tool() if "exact" in chains else None
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True).stdout.strip()
+    tool = exact_tool(commit=commit) if "exact" in chains else None
+    print("bit-exact driver from model/cpp at %s" % commit, flush=True)
     if "exact" in chains and tool is None:
         raise SystemExit("sensitivity: model/cpp/rx_main.cpp is not present, so the bit-exact chain "
                          "cannot run (use --chains float)")
@@ -336,17 +361,17 @@ def full_run(args):
     OUT.mkdir(parents=True, exist_ok=True)
     log = []
 
-    # pilot: 1 dB steps, a few scenes each
-    pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 1.0)
+    # pilot: 2 dB steps, a few scenes each
+    pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 2.0)
     tasks = [(c, float(lvl), i, chains_for(c, chains), SETTINGS, tool) for c in cases for lvl in pilot_levels
              for i in range(args.pilot_scenes)]
     estimate_run(tasks, args.cores, "pilot")
     start = time.time()
-    pilot = run_tasks(tasks, args.cores)
+    pilot = run_tasks(tasks, args.cores, OUT / "pilot.jsonl")
     log.append("pilot: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
-    # main: 0.5 dB steps around the pilot's 20 % levels of both chains
+    # main: levels around the pilot's 20 % levels of both chains
     tasks = []
     grids = {}
     for c in cases:
@@ -354,24 +379,31 @@ def full_run(args):
         for chain in chains_for(c, chains):
             levels, errors, totals = curve(tally(pilot, chain), c)
             value = sensitivity(levels, errors, totals, draws=0)["level"] if any(errors) else float("nan")
-            if math.isfinite(value):
-                centres.append(value)
-        if not centres:
-            raise SystemExit("sensitivity: pilot of case %s found no 20 %% level" % c)
-        low = math.floor((min(centres) - 0.75) * 2) / 2
-        high = math.ceil((max(centres) + 0.75) * 2) / 2
-        grids[c] = [float(v) for v in np.arange(low, high + 0.01, 0.5)][:args.max_levels]
+            if not math.isfinite(value) or not levels[0] - 2 <= value <= levels[-1] + 2:
+                # no usable fit: the pilot level closest to 20 % PER
+                rates = [abs(k / n - TARGET_PER) for k, n in zip(errors, totals)]
+                value = levels[int(np.argmin(rates))]
+                log.append("pilot of case %s, %s chain: no fit, centred on %.1f dBFS" % (c, chain, value))
+                print(log[-1], flush=True)
+            centres.append(value)
+        # the curve moves about 7 % PER per dB near 20 %, so 10 to 40 % spans 4 dB
+        middle = round(float(np.mean(centres)) * 2) / 2
+        offsets = (np.arange(args.levels) - (args.levels - 1) / 2) * args.step
+        grids[c] = [round(middle + float(o), 2) for o in offsets]
+        scenes = min(args.scenes, CASES[c].get("scenes", args.scenes))
         tasks += [(c, lvl, 1000 + i, chains_for(c, chains), SETTINGS, tool) for lvl in grids[c]
-                  for i in range(args.scenes)]
+                  for i in range(scenes)]
     estimate_run(tasks, args.cores, "main", pilot)
     start = time.time()
-    main_results = run_tasks(tasks, args.cores)
+    main_results = run_tasks(tasks, args.cores, OUT / "main.jsonl")
     log.append("main: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
     summary = summarize(main_results, cases, chains)
     summary["grids"] = grids
     summary["log"] = log
+    summary["commit"] = commit
+    summary["settings"] = SETTINGS
     summary["pilot"] = {chain: {"%s %.1f" % k: v for k, v in tally(pilot, chain).items()} for chain in chains}
     (OUT / "sensitivity.json").write_text(json.dumps(summary, indent=1))
     print(table_text(summary))
@@ -560,14 +592,15 @@ def main():
     parser = argparse.ArgumentParser(description="packet error rate against level, float and bit-exact chains")
     sub = parser.add_subparsers(dest="command", required=True)
     full = sub.add_parser("run", help="full run of every case")
-    full.add_argument("--cases", default="a,b,c,d,e")
+    full.add_argument("--cases", default="a,b,c,d,e,f,g")
     full.add_argument("--chains", default="float,exact")
     full.add_argument("--cores", type=int, default=15)
     full.add_argument("--scenes", type=int, default=63, help="scenes of 16 messages per level")
-    full.add_argument("--pilot-scenes", type=int, default=4)
-    full.add_argument("--pilot-low", type=float, default=-98.0)
+    full.add_argument("--pilot-scenes", type=int, default=2)
+    full.add_argument("--pilot-low", type=float, default=-99.0)
     full.add_argument("--pilot-high", type=float, default=-89.0)
-    full.add_argument("--max-levels", type=int, default=5)
+    full.add_argument("--levels", type=int, default=4)
+    full.add_argument("--step", type=float, default=1.0, help="dB between the main run's levels")
     short = sub.add_parser("short", help="short run of case (a) against the committed reference figures")
     short.add_argument("--cores", type=int, default=2)
     short.add_argument("--reference", default=str(REFERENCE))
@@ -585,7 +618,10 @@ def main():
     if args.command == "short":
         return short_run(args)
     chains = args.chains.split(",")
-    tool = exact_tool() if "exact" in chains else None
+    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True).stdout.strip()
+    tool = exact_tool(commit=commit) if "exact" in chains else None
+    print("bit-exact driver from model/cpp at %s" % commit, flush=True)
     print(json.dumps(scene_task((args.case, args.level, args.index, chains, SETTINGS, tool)), indent=1))
     return 0
 
