@@ -11,8 +11,6 @@
 #include "ais_tx.h"
 #include "osier_model.h"
 
-// Stimulus and clocking shared by the receive-side unit tests.
-
 namespace rxbench {
 
 using Bins = std::array<osier::Cplx, osier::FFT_SIZE>;

@@ -10,22 +10,6 @@
 
 #include "rx_ref.h"
 
-// Burst detector of "Unit interfaces and arithmetic", receive side, frame by
-// frame: own floors, energy, correlator, events and job records.
-//
-// Readings taken where the text leaves a choice:
-// * after a dsp reset each antenna counts as coming back, so it opens no job
-//   before the end of its first whole slot, and the slot in which the first
-//   word arrives is not whole;
-// * a job is written in frame open + 6 before the events of that frame, and
-//   an event joins it only until then;
-// * an end record carries zero floors, as the bit-exact model writes it, and
-//   a fall seen before its job is written gives its end record right after
-//   that job;
-// * the hold-off of a type 1 group covers events in frames open + 1 .. open + 300;
-// * a peak at frame f is an event of frame f + 1, where it is decided;
-// * the floors in a job record are those at its write.
-
 namespace rxref {
 
 constexpr int TEMPLATE_POINTS = 167;
@@ -49,6 +33,18 @@ struct JobRecord {
     bool dropped = false;
 };
 
+// Where the text leaves a choice, the detector below reads it as follows:
+// * after a dsp reset each antenna counts as coming back, so it opens no job
+//   before the end of its first whole slot, and the slot in which the first
+//   word arrives is not whole;
+// * a job is written in frame open + 6 before the events of that frame, and
+//   an event joins it only until then;
+// * an end record carries zero floors, as the bit-exact model writes it, and
+//   a fall seen before its job is written gives its end record right after
+//   that job;
+// * the hold-off of a type 1 group covers events in frames open + 1 .. open + 300;
+// * a peak at frame f is an event of frame f + 1, where it is decided;
+// * the floors in a job record are those at its write.
 class BurstRef {
 public:
     static constexpr int WRITE_DELAY = 6;
@@ -63,7 +59,7 @@ public:
     uint32_t energy_threshold = 0x2000;
     uint32_t correlation_threshold = 0x64;
     uint64_t tag_offset = 0;      // frame tag of frame f is f + tag_offset
-    std::vector<int> tmpl;
+    std::vector<int> pattern;
 
     uint64_t drops = 0;
     long peaks_seen = 0, rises_seen = 0, falls_seen = 0;
@@ -166,7 +162,7 @@ public:
                 s.c[s.ck % TEMPLATE_POINTS] = c;
                 ++s.ck;
                 int corr = 0;
-                for (int k = 0; k < TEMPLATE_POINTS; ++k) corr += tmpl[k] * s.c[(s.ck + k) % TEMPLATE_POINTS];
+                for (int k = 0; k < TEMPLATE_POINTS; ++k) corr += pattern[k] * s.c[(s.ck + k) % TEMPLATE_POINTS];
                 if (keep_corr) corr_trace.back()[e][a] = corr;
                 const int now = std::abs(corr);
                 max_corr = std::max<int64_t>(max_corr, now);

@@ -21,9 +21,6 @@
 #include "rx_ref.h"
 #include "verilated.h"
 
-// det_decode with a behavioural ring, job source, IQ sink and packet port,
-// for the scheduler, engine and deframer tests.
-
 namespace rxdecode {
 
 namespace rx = osier::rx;

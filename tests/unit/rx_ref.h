@@ -6,10 +6,10 @@
 #include <cstdlib>
 #include <vector>
 
-// Receive-side arithmetic of "Unit interfaces and arithmetic", written again
-// for the unit tests so that they do not share code with the bit-exact model.
-
 namespace rxref {
+
+// The receive-side rules are written again here rather than taken from the
+// bit-exact model, so that a misreading shared by RTL and model still fails.
 
 // ARITHMETIC
 inline int64_t rnd(int64_t x, int s) { return s == 0 ? x : (x + (int64_t(1) << (s - 1))) >> s; }

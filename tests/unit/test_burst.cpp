@@ -155,25 +155,25 @@ void slot_plan(Case* c, uint64_t first, uint64_t length) {
 }
 
 // REFERENCE
-void expect_case(Case* c, const std::vector<int>& tmpl) {
+void expect_case(Case* c, const std::vector<int>& pattern) {
     Copies copies;
     for (const Action& a : setup_actions(*c)) copies.apply(a);
-    rxref::BurstRef ref;
-    ref.map = copies.map;
-    ref.energy_threshold = copies.energy;
-    ref.correlation_threshold = copies.correlation;
-    ref.tag_offset = TAG_OFFSET;
-    ref.tmpl = tmpl;
-    ref.reset();
+    rxref::BurstRef reference;
+    reference.map = copies.map;
+    reference.energy_threshold = copies.energy;
+    reference.correlation_threshold = copies.correlation;
+    reference.tag_offset = TAG_OFFSET;
+    reference.pattern = pattern;
+    reference.reset();
     std::array<std::array<uint64_t, 16>, 2> word;
     std::array<std::array<std::pair<int, int>, 16>, 2> sample;
     size_t slot = 0, action = 0;
     for (uint64_t f = 0; f < c->frames; ++f) {
         uint16_t marked = 0;
         while (action < c->actions.size() && c->actions[action].frame == f) marked |= copies.apply(c->actions[action++]);
-        ref.map = copies.map;
-        ref.energy_threshold = copies.energy;
-        ref.correlation_threshold = copies.correlation;
+        reference.map = copies.map;
+        reference.energy_threshold = copies.energy;
+        reference.correlation_threshold = copies.correlation;
         for (int a = 0; a < 2; ++a)
             for (int e = 0; e < 16; ++e) {
                 const osier::Cplx s = c->bins[a][f][copies.map[e].bin];
@@ -185,9 +185,9 @@ void expect_case(Case* c, const std::vector<int>& tmpl) {
             start = c->slots[slot] == f;
             ++slot;
         }
-        ref.frame(f, word, sample, start, false, &c->expect);
+        reference.frame(f, word, sample, start, false, &c->expect);
         std::array<uint64_t, 16> fa;
-        for (int e = 0; e < 16; ++e) fa[e] = ref.floor(e, 0);
+        for (int e = 0; e < 16; ++e) fa[e] = reference.floor(e, 0);
         c->floors_a.push_back(fa);
     }
     // The reader drains the FIFO between frames except while it stalls,
@@ -201,10 +201,10 @@ void expect_case(Case* c, const std::vector<int>& tmpl) {
         if (r.dropped) ++c->expect_drops;
         else ++held;
     }
-    c->peaks = ref.peaks_seen;
-    c->rises = ref.rises_seen;
-    c->falls = ref.falls_seen;
-    c->max_corr = ref.max_corr;
+    c->peaks = reference.peaks_seen;
+    c->rises = reference.rises_seen;
+    c->falls = reference.falls_seen;
+    c->max_corr = reference.max_corr;
 }
 
 std::string describe(uint64_t w) {
@@ -537,8 +537,8 @@ int main(int argc, char** argv) {
     h.bad_expect = int(args.number("bad_expect", 0));
     h.failures.shown = int(args.number("show", 30));
 
-    std::vector<int> tmpl;
-    if (!rxref::load_template("rtl/gen/ais_template.hex", &tmpl)) {
+    std::vector<int> pattern;
+    if (!rxref::load_template("rtl/gen/ais_template.hex", &pattern)) {
         printf("FAIL burst: rtl/gen/ais_template.hex missing or not 167 lines of 0 and 1\n");
         return 1;
     }
@@ -693,7 +693,7 @@ int main(int argc, char** argv) {
             probe.expect.clear();
             probe.floors_a.clear();
             probe.correlation = 0;
-            expect_case(&probe, tmpl);
+            expect_case(&probe, pattern);
             corr_max = int(probe.max_corr);
         }
     if (corr_max > 0 && (args.selects("cases", "corr_at") || args.text("cases").empty())) {
@@ -712,7 +712,7 @@ int main(int argc, char** argv) {
 
     const bool list = args.number("list", 0) != 0;
     for (Case& c : cases) {
-        expect_case(&c, tmpl);
+        expect_case(&c, pattern);
         if (list)
             for (const JobRecord& r : c.expect)
                 printf("%s: frame %llu%s %s\n", c.name.c_str(), (unsigned long long)r.frame, r.dropped ? " dropped" : "",

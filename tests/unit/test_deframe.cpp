@@ -6,9 +6,6 @@
 
 #include "rx_decode.h"
 
-// The deframer through the engines: strong bursts whose bits the test
-// chooses, and the reported frames against those bits.
-
 namespace {
 
 using rxdecode::Bench;

@@ -5,9 +5,6 @@
 
 #include "rx_decode.h"
 
-// The engines through det_decode's trace port against the bit-exact engine,
-// symbol by symbol, on rings filled from generator AIS bursts.
-
 namespace {
 
 using rxdecode::Bench;

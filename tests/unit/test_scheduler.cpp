@@ -5,10 +5,6 @@
 
 #include "rx_decode.h"
 
-// The scheduler in det_decode: oldest job first, the engine with fewer busy
-// contexts, drops of starts that are no longer readable, and IQ records
-// passed on in order while AIS jobs wait.
-
 namespace {
 
 using rxdecode::Bench;
