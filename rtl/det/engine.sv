@@ -131,6 +131,29 @@ module engine #(
   logic [31:0] s_floor;
   logic [6:0]  s_tau;
 
+  // The job memories have one read port, taken by stage 0 in cycle 0, the
+  // symbol trace in cycle 1, the report in cycle 13 and the acquisition trace in
+  // the last cycle.
+  logic [3:0]  job_address;
+  logic [3:0]  report_job;
+  logic [3:0]  acquired_context;
+  logic [3:0]  t5_context;
+  logic [23:0] job_start_read;
+  logic [3:0]  job_entry_read;
+  logic [6:0]  job_tau_read;
+
+  always_comb
+    case (cycle)
+      5'd0:    job_address = slot_context;
+      5'd1:    job_address = t5_context;
+      5'd13:   job_address = report_job;
+      default: job_address = acquired_context;
+    endcase
+
+  assign job_start_read = job_start[job_address];
+  assign job_entry_read = job_entry[job_address];
+  assign job_tau_read   = job_tau[job_address];
+
   always_ff @(posedge clk)
     if (cycle == 5'd0) begin
       s_busy    <= busy[slot_context];
@@ -140,10 +163,10 @@ module engine #(
       s_index   <= step_index[slot_context];
       s_frame   <= position_frame[slot_context];
       s_phase24 <= position_phase[slot_context];
-      s_start   <= job_start[slot_context];
-      s_entry   <= job_entry[slot_context];
+      s_start   <= job_start_read;
+      s_entry   <= job_entry_read;
       s_floor   <= job_floor[slot_context];
-      s_tau     <= job_tau[slot_context];
+      s_tau     <= job_tau_read;
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
@@ -158,13 +181,25 @@ module engine #(
   logic [4:0]  tau_phase;
 
   always_comb begin
-    if (s_tau >= 7'd120)     tau_frames = 3'd5;
-    else if (s_tau >= 7'd96) tau_frames = 3'd4;
-    else if (s_tau >= 7'd72) tau_frames = 3'd3;
-    else if (s_tau >= 7'd48) tau_frames = 3'd2;
-    else if (s_tau >= 7'd24) tau_frames = 3'd1;
-    else                     tau_frames = 3'd0;
-    tau_phase = 5'(s_tau - 7'd24 * 7'(tau_frames));
+    if (s_tau >= 7'd120) begin
+      tau_frames = 3'd5;
+      tau_phase  = 5'(s_tau - 7'd120);
+    end else if (s_tau >= 7'd96) begin
+      tau_frames = 3'd4;
+      tau_phase  = 5'(s_tau - 7'd96);
+    end else if (s_tau >= 7'd72) begin
+      tau_frames = 3'd3;
+      tau_phase  = 5'(s_tau - 7'd72);
+    end else if (s_tau >= 7'd48) begin
+      tau_frames = 3'd2;
+      tau_phase  = 5'(s_tau - 7'd48);
+    end else if (s_tau >= 7'd24) begin
+      tau_frames = 3'd1;
+      tau_phase  = 5'(s_tau - 7'd24);
+    end else begin
+      tau_frames = 3'd0;
+      tau_phase  = 5'(s_tau);
+    end
   end
 
   assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN;
@@ -464,7 +499,7 @@ module engine #(
   logic [2:0][37:0]  t4_sum;
 
   logic              acquired;
-  logic [3:0]        acquired_context, acquired_k, acquired_sd;
+  logic [3:0]        acquired_k, acquired_sd;
   logic [2:0][19:0]  acquired_w;
   logic [2:0][4:0]   acquired_sz;
   logic [2:0][10:0]  acquired_s;
@@ -500,7 +535,6 @@ module engine #(
 
   // STAGE 5: ADD, COMPARE, SELECT
   logic                 t5_valid;
-  logic [3:0]           t5_context;
   logic [10:0]          t5_index;
   logic [2:0]           t5_decision;
   logic [2:0][3:0][23:0] t5_metric;
@@ -545,16 +579,14 @@ module engine #(
   );
 
   // REPORT
-  logic [3:0] job_context_read;
-
   engine_report report (
     .clk(clk), .rst(rst), .cycle(cycle),
     .pending(pending), .cut(cut),
     .take(take), .take_context(take_context),
     .release_valid(release_valid), .release_context(release_context),
     .active(report_active),
-    .job_context(job_context_read), .job_start(job_start[job_context_read]),
-    .job_entry(job_entry[job_context_read]), .job_tau(job_tau[job_context_read]),
+    .job_context(report_job), .job_start(job_start_read),
+    .job_entry(job_entry_read), .job_tau(job_tau_read),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data),
     .map_bins(map_bins), .pulse_new(pulse_new), .pulse_old(pulse_old),
@@ -565,25 +597,26 @@ module engine #(
     .count_no_flag(count_no_flag), .count_cut(count_cut)
   );
 
-  assign report_context = job_context_read;
+  assign report_context = report_job;
 
   // TRACE
   // The ACS results and the stage 4 values beside them are complete after the
-  // edge that ends a slot, so the symbol record goes out in cycle 1.
+  // edge that ends a slot, and the job memories answer for them in cycle 1, so
+  // the symbol record goes out in cycle 2.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       trace_symbol_valid <= 1'b0;
       trace_acq_valid    <= 1'b0;
     end else begin
-      trace_symbol_valid <= cycle == 5'd0 && t5_valid;
+      trace_symbol_valid <= cycle == 5'd1 && t5_valid;
       trace_acq_valid    <= acquired;
     end
 
   always_ff @(posedge clk) begin
-    if (cycle == 5'd0) begin
+    if (cycle == 5'd1) begin
       trace_context  <= t5_context;
-      trace_start    <= job_start[t5_context];
-      trace_entry    <= job_entry[t5_context];
+      trace_start    <= job_start_read;
+      trace_entry    <= job_entry_read;
       trace_symbol   <= t5_index;
       trace_x        <= t5_x;
       trace_d        <= t5_sum;
@@ -593,12 +626,12 @@ module engine #(
     end
     if (acquired) begin
       trace_acq_context <= acquired_context;
-      trace_acq_start   <= job_start[acquired_context];
-      trace_acq_entry   <= job_entry[acquired_context];
+      trace_acq_start   <= job_start_read;
+      trace_acq_entry   <= job_entry_read;
       trace_k           <= acquired_k;
       trace_sd          <= acquired_sd;
       trace_angle       <= job_angle[acquired_context];
-      trace_tau         <= job_tau[acquired_context];
+      trace_tau         <= job_tau_read;
       trace_w           <= acquired_w;
       trace_sz          <= acquired_sz;
       trace_s           <= acquired_s;

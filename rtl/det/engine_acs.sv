@@ -127,7 +127,6 @@ module engine_acs (
 
   logic [2:0]  decision;
   logic [23:0] normalized [3][4];
-  logic [15:0] survivors_new [3][4];
 
   // The largest M' is taken among the stored 24-bit values, lowest state first.
   logic signed [23:0] wrapped [4];
@@ -150,36 +149,41 @@ module engine_acs (
   always_ff @(posedge clk)
     if (acs_finish) begin
       decision[acs_path] <= wrapped_survivor[best][15];
-      for (int s = 0; s < 4; s++) begin
-        normalized[acs_path][s]    <= wrapped[s];
-        survivors_new[acs_path][s] <= wrapped_survivor[s];
-      end
+      for (int s = 0; s < 4; s++) normalized[acs_path][s] <= wrapped[s];
     end
 
   // WRITE-BACK
-  // The words go back during the next slot, long before this context's next
-  // symbol reads them sixteen slots later.
-  logic [3:0]        back_context;
-  logic              back_valid;
-  logic [143:0]      back_words [3];
-  logic [143:0]      back_now;
+  // Path p's four words go back in cycles 4p + 8 to 4p + 11, while the words
+  // of the next path are still being read from other addresses.
+  logic [143:0] back_words;
+  logic [1:0]   back_word;
+  logic         back_on;
+  logic [1:0]   back_path;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)           back_valid <= 1'b0;
-    else if (slot_end) back_valid <= in_valid;
-
-  always_ff @(posedge clk)
-    if (slot_end) begin
-      back_context <= in_context;
-      for (int p = 0; p < 3; p++)
-        back_words[p] <= {8'd0, survivors_new[p][3], survivors_new[p][2], survivors_new[p][1],
-                          survivors_new[p][0], normalized[p][3], normalized[p][2], normalized[p][1]};
+    if (rst) begin
+      back_on <= 1'b0;
+    end else begin
+      if (acs_finish) begin
+        back_on   <= in_valid;
+        back_path <= acs_path;
+        back_word <= 2'd0;
+      end else if (back_on) begin
+        back_word <= back_word + 2'd1;
+        if (back_word == 2'd3) back_on <= 1'b0;
+      end
     end
 
-  assign write_enable  = back_valid && cycle <= 5'd11;
-  assign write_address = {back_context, cycle[3:2], cycle[1:0]};
-  assign back_now      = back_words[(cycle[3:2] == 2'd3) ? 2'd0 : cycle[3:2]];
-  assign write_data    = back_now[36*cycle[1:0] +: 36];
+  always_ff @(posedge clk)
+    if (acs_finish)
+      back_words <= {8'd0, wrapped_survivor[3], wrapped_survivor[2], wrapped_survivor[1],
+                     wrapped_survivor[0], wrapped[3], wrapped[2], wrapped[1]};
+    else if (back_on)
+      back_words <= {36'd0, back_words[143:36]};
+
+  assign write_enable  = back_on;
+  assign write_address = {in_context, back_path, back_word};
+  assign write_data    = back_words[35:0];
 
   // OUTPUT
   logic [2:0][3:0][23:0] metric_now;
