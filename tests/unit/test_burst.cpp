@@ -573,6 +573,32 @@ int main(int argc, char** argv) {
         cases.push_back(chain_case("ais_peaks", run, chain_frames, 0xFFFF));
     }
 
+    if (args.selects("cases", "peak_window")) {
+        // A tone opens an AIS job by energy, and a stronger AIS burst on top
+        // of it gives a training peak: at bin 85 its start lies within the
+        // window of the open job, at bin 87 beyond it and inside the hold-off.
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts.clear();
+        for (int bin : {85, 87}) {
+            osier::Burst tone;
+            tone.kind = osier::BurstKind::tone;
+            tone.rf_hz = 160.0e6 + 25.0e3 * bin;
+            tone.level_db = -70.0;
+            tone.start = rxbench::frame_time(700.0);
+            tone.length = 1.0;
+            scene.bursts.push_back(tone);
+        }
+        scene.bursts.push_back(rxbench::ais_burst(85, -52.0, rxbench::frame_time(733.0), 24));
+        scene.bursts.push_back(rxbench::ais_burst(87, -52.0, rxbench::frame_time(790.0), 25));
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 1100, &run);
+        Case c = chain_case("peak_window", run, 1100, 0x2000);
+        c.map = rxref::Map{};
+        c.map[0] = entry(1, 0, 85);
+        c.map[1] = entry(1, 0, 87);
+        cases.push_back(std::move(c));
+    }
+
     if (args.selects("cases", "groups")) {
         // a four-entry group, a one-entry IQ group with a join, and an AIS
         // entry whose second rise falls inside the hold-off
@@ -768,6 +794,10 @@ int main(int argc, char** argv) {
             const auto ais = in.records(1, 1);
             in.require(ais.size() == 1 && antennas(ais[0]) == 2,
                        "bin 120: one job, from B alone, while A waits for a whole slot");
+        } else if (c.name == "peak_window") {
+            const auto at85 = in.records(0, 1), at87 = in.records(1, 1);
+            in.require(at85.size() == 1 && !((at85[0] >> 33) & 1), "bin 85: the energy job alone");
+            in.require(at87.size() == 2 && ((at87[1] >> 33) & 1), "bin 87: the energy job and one opened by the peak");
         } else if (c.name == "copies") {
             const auto iq = in.records(0, 2), end = in.records(0, 3);
             in.require(iq.size() == 2 && end.size() == 2,
