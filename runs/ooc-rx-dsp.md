@@ -60,10 +60,14 @@ sums are formed, many cycles before the event step.
 | stream count registered | 127.16 MHz | 2,262 | 572 |
 | compared power registered | 133.14 MHz | 2,262 | 572 |
 | state terms registered ahead, 387e78b | 141.02 MHz | 2,273 | 572 |
+| fall 3 dB below the rise, peak window, 9f4fd32 | 143.60 MHz | 2,382 | 590 |
+
+The last row follows the revised detector rules, whose hysteresis picks the compare's power a cycle
+ahead and whose peak window is registered with the other state terms.
 
 Resources of the last image: 4 DP16KD (power, mantissa and sign histories), 5 MULT18X18D (two
-squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,263 TRELLIS_COMB and
-2,948 flip-flops. The plan allows 3,500 LUTs for the unit, so it is still over by about 760.
+squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,420 TRELLIS_COMB and
+2,950 flip-flops. The plan allows 3,500 LUTs for the unit, so it is still over by about 920.
 
 ## Second seed
 
@@ -73,11 +77,12 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 |---|---|---|---|
 | rings | dsp_clk | 168.24 MHz | 173.61 MHz |
 | rings | det_clk | 133.07 MHz | 124.25 MHz |
-| burst_detect | clk | 141.02 MHz | 142.07 MHz |
+| burst_detect, 387e78b | clk | 141.02 MHz | 142.07 MHz |
+| burst_detect, 9f4fd32 | clk | 143.60 MHz | 142.76 MHz |
 
 ## Not checked
 
-Only seed 1 was run for the intermediate images. The margin of `burst_detect` is 3.7 % on seed 1,
+Only seed 1 was run for the intermediate images. The margin of `burst_detect` is 5.0 % on seed 2,
 and the rows above show how much placement moves it. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
