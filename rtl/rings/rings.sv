@@ -314,8 +314,9 @@ module rings (
   end
 
   // FRAME COUNT
-  // The count only ever steps by one, so its Gray code changes one bit at a
-  // time and the det side can take each bit through its own synchronizer.
+  // The count steps by one, so its Gray code changes one bit at a time and
+  // the det side can take each bit through its own synchronizer. The first
+  // frame after a reset is the exception.
   logic [23:0] ring_count;
   logic [23:0] ring_gray;
 
@@ -330,7 +331,10 @@ module rings (
     end
 
   // FRAME COUNT IN DET_CLK
-  logic [23:0] gray_seen;
+  // A value is taken only when two samples agree, because the jump to the
+  // first frame after a dsp reset changes several bits at once and they may
+  // arrive a cycle apart.
+  logic [23:0] gray_seen, gray_last;
   logic [23:0] count_seen;
 
   for (genvar b = 0; b < 24; b++) begin : g_gray_sync
@@ -342,8 +346,14 @@ module rings (
       count_seen[b] = ^(gray_seen >> b);
 
   always_ff @(posedge det_clk or posedge det_rst)
-    if (det_rst) ring_frame <= '0;
-    else         ring_frame <= count_seen;
+    if (det_rst) begin
+      gray_last  <= '0;
+      ring_frame <= '0;
+    end else begin
+      gray_last <= gray_seen;
+      if (gray_seen == gray_last)
+        ring_frame <= count_seen;
+    end
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
