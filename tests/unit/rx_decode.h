@@ -99,6 +99,8 @@ public:
     int iq_ready_rate = 100;
     int pkt_gnt_delay = 3;
     uint64_t first_frame = 0;        // frame count written first
+    uint64_t ring_lost_frame = 0;    // ring_ok falls when this frame is written, 0 for never
+    int ring_lost_cycles = 0;
     uint64_t tag_base = 0;           // tag of frame count g is (g + tag_base) mod 2**24
     rx::PulseState pulses;
 
@@ -170,6 +172,13 @@ public:
                 next_write += frame_cycles;
             }
             dut->ring_frame = tag(written);
+            if (ring_lost_frame && written == ring_lost_frame && !ring_lost_seen_) {
+                ring_lost_seen_ = true;
+                ring_lost_until_ = cycle + uint64_t(ring_lost_cycles);
+                ring_lost_cycle = cycle;
+            }
+            dut->ring_ok = !(ring_lost_seen_ && cycle < ring_lost_until_);
+            if (ring_lost_seen_ && !busy_cleared_cycle && !dut->busy0 && !dut->busy1) busy_cleared_cycle = cycle;
 
             // jobs in order, each once ring_frame reaches its offer frame
             if (!job_pending_ && next_job < jobs.size() && written >= jobs[next_job].offer) {
@@ -194,7 +203,11 @@ public:
         }
     }
 
+    uint64_t ring_lost_cycle = 0, busy_cleared_cycle = 0;
+
 private:
+    bool ring_lost_seen_ = false;
+    uint64_t ring_lost_until_ = 0;
     std::vector<std::vector<uint64_t>> ring_;
     bool job_pending_ = false;
     std::deque<std::pair<uint64_t, uint32_t>> reads_;   // due cycle, address

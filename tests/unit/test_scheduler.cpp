@@ -42,7 +42,7 @@ int scheduler_test(tb::Args& args) {
     Bench bench;
     bench.failures.shown = int(args.number("show", 30));
     const bool bad_expect = args.number("bad_expect", 0) != 0;
-    const uint64_t frames = 2000;
+    const uint64_t frames = 2120;
 
     // Rings of zero samples: every context ends without a start flag about
     // 360 frames after its start, so recent starts hold their contexts while
@@ -70,9 +70,28 @@ int scheduler_test(tb::Args& args) {
     for (int k = 0; k < 2; ++k) jobs.push_back(ais(9, 20 + uint64_t(k), 1120)), must_drop.push_back(true);
     for (int k = 0; k < 12; ++k) jobs.push_back(ais(k, 1480 + 7 * uint64_t(k), 1490 + 9 * uint64_t(k))), must_drop.push_back(false);
 
+    // With the trickle's twelve contexts busy, 36 more jobs fill the other 20
+    // and leave 16 waiting. Then ring_ok falls, as in a dsp reset: every
+    // context is let go and every waiting job dropped. Four later jobs run.
+    std::vector<bool> released(jobs.size(), false);
+    for (size_t k = jobs.size() - 12; k < jobs.size(); ++k) released[k] = true;
+    for (int k = 0; k < 36; ++k) {
+        jobs.push_back(ais(k % 16, 1685 - uint64_t(k), 1690));
+        must_drop.push_back(k >= 20);
+        released.push_back(k < 20);
+    }
+    for (int k = 0; k < 4; ++k) {
+        jobs.push_back(ais(k, 1715 + uint64_t(k), 1720));
+        must_drop.push_back(false);
+        released.push_back(false);
+    }
+    released.resize(jobs.size(), false);
+    bench.ring_lost_frame = 1700;
+    bench.ring_lost_cycles = 300;
+
     bench.tag_base = TAG_BASE;
     bench.frames = &words;
-    bench.frame_cycles = int(args.number("frame_cycles", 150));
+    bench.frame_cycles = int(args.number("frame_cycles", 384));
     bench.iq_ready_rate = 70;
     bench.reset();
     bench.run(frames, 2000000);
@@ -142,7 +161,12 @@ int scheduler_test(tb::Args& args) {
     };
     counter("DROPPED_JOBS", bench.dut->dropped_jobs, want_dropped);
     counter("JOBS", bench.dut->jobs, uint32_t(want_assigned.size()));
-    counter("NO_FLAG", bench.dut->no_flag, uint32_t(want_assigned.size()));
+    uint32_t let_go = 0;
+    for (size_t k = 0; k < jobs.size(); ++k) let_go += released[k];
+    counter("NO_FLAG", bench.dut->no_flag, uint32_t(want_assigned.size()) - let_go);
+    if (!bench.busy_cleared_cycle || bench.busy_cleared_cycle > bench.ring_lost_cycle + 64)
+        bench.failures.add("ring_ok: contexts still busy " + std::to_string(bench.busy_cleared_cycle - bench.ring_lost_cycle) +
+                           " cycles after ring_ok fell");
     counter("FRAMES_GOOD", bench.dut->frames_good, 0);
     if (most != 16) bench.failures.add("contexts: at most " + std::to_string(most) + " busy in one engine, expected 16");
     if (!bench.packets.empty()) bench.failures.add("packets: " + std::to_string(bench.packets.size()) + " sent from zero rings");
@@ -154,6 +178,7 @@ int scheduler_test(tb::Args& args) {
         printf("FAIL scheduler: %ld errors\n", bench.failures.count);
         return 1;
     }
-    printf("PASS scheduler: oldest first, fewer busy engine first, unreadable starts dropped, IQ records in order\n");
+    printf("PASS scheduler: oldest first, fewer busy engine first, unreadable starts dropped, IQ records in order, "
+           "contexts let go without ring_ok\n");
     return 0;
 }
