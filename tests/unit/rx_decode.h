@@ -118,7 +118,7 @@ public:
     std::vector<SymbolRecord> symbols;
     std::vector<AcqRecord> acquisitions;
     std::vector<Assignment> assignments;
-    long read_requests = 0, late_reads = 0;
+    long read_requests = 0, unreadable_reads = 0;
 
     Bench() {
         context = std::make_unique<VerilatedContext>();
@@ -241,6 +241,14 @@ private:
         if (gnt) {
             reads_.push_back({cycle + 3, dut->rd_addr});
             ++read_requests;
+            // the 16 ring slots past the newest frame hold no readable frame
+            const uint32_t ahead = (uint32_t(dut->rd_addr) - tag(written - 1)) & 1023;
+            if (ahead >= 1 && ahead <= 16 && dut->ring_ok) {
+                ++unreadable_reads;
+                if (unreadable_reads <= 4)
+                    failures.add("ring read of an unreadable frame: address " + std::to_string(dut->rd_addr) +
+                                 " with ring_frame " + std::to_string(tag(written)));
+            }
         }
 
         // IQ records out
