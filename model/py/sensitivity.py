@@ -253,8 +253,24 @@ def scene_task(task):
     return out
 
 
-def run_tasks(tasks, cores, log=None):
+def run_tasks(tasks, cores, log=None, resume=False):
+    # With resume, scenes already in the log are taken from it and not run again.
     results = []
+    if resume and log and Path(log).exists():
+        wanted = {(t[0], t[1], t[2]): t for t in tasks}
+        for line in Path(log).read_text().splitlines():
+            r = json.loads(line)
+            key = (r["case"], r["level"], r["index"])
+            task = wanted.get(key)
+            if task and all(chain in r for chain in task[3]):
+                results.append(r)
+                del wanted[key]
+        tasks = [t for t in tasks if (t[0], t[1], t[2]) in wanted]
+        print("resume: %d scenes from %s, %d to run" % (len(results), log, len(tasks)), flush=True)
+    elif log and Path(log).exists():
+        Path(log).unlink()
+    if not tasks:
+        return results
     out = open(log, "a") if log else None
     try:
         if cores <= 1:
@@ -365,9 +381,10 @@ def full_run(args):
     pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 2.0)
     tasks = [(c, float(lvl), i, chains_for(c, chains), SETTINGS, tool) for c in cases for lvl in pilot_levels
              for i in range(args.pilot_scenes)]
-    estimate_run(tasks, args.cores, "pilot")
+    if not args.resume:
+        estimate_run(tasks, args.cores, "pilot")
     start = time.time()
-    pilot = run_tasks(tasks, args.cores, OUT / "pilot.jsonl")
+    pilot = run_tasks(tasks, args.cores, OUT / "pilot.jsonl", args.resume)
     log.append("pilot: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
@@ -395,7 +412,7 @@ def full_run(args):
                   for i in range(scenes)]
     estimate_run(tasks, args.cores, "main", pilot)
     start = time.time()
-    main_results = run_tasks(tasks, args.cores, OUT / "main.jsonl")
+    main_results = run_tasks(tasks, args.cores, OUT / "main.jsonl", args.resume)
     log.append("main: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
@@ -539,6 +556,8 @@ def short_run(args):
 
 def estimate_run(tasks, cores, name, sample=None):
     # seconds per scene from an earlier phase, or from one scene now
+    if not tasks:
+        return
     if sample:
         per = np.mean([r.get("float_s", 0) + r.get("exact_s", 0) for r in sample])
     else:
@@ -592,15 +611,16 @@ def main():
     parser = argparse.ArgumentParser(description="packet error rate against level, float and bit-exact chains")
     sub = parser.add_subparsers(dest="command", required=True)
     full = sub.add_parser("run", help="full run of every case")
-    full.add_argument("--cases", default="a,b,c,d,e,f,g")
+    full.add_argument("--cases", default="a,b,c,d,e")
     full.add_argument("--chains", default="float,exact")
     full.add_argument("--cores", type=int, default=15)
     full.add_argument("--scenes", type=int, default=63, help="scenes of 16 messages per level")
     full.add_argument("--pilot-scenes", type=int, default=2)
     full.add_argument("--pilot-low", type=float, default=-99.0)
     full.add_argument("--pilot-high", type=float, default=-89.0)
-    full.add_argument("--levels", type=int, default=4)
-    full.add_argument("--step", type=float, default=1.0, help="dB between the main run's levels")
+    full.add_argument("--levels", type=int, default=3)
+    full.add_argument("--resume", action="store_true", help="keep the scenes already in build/rxf/*.jsonl")
+    full.add_argument("--step", type=float, default=1.5, help="dB between the main run's levels")
     short = sub.add_parser("short", help="short run of case (a) against the committed reference figures")
     short.add_argument("--cores", type=int, default=2)
     short.add_argument("--reference", default=str(REFERENCE))
