@@ -29,9 +29,11 @@ equal for the value to fit, and pick the least fitting shift in the next. The re
 | one 1,024 x 36 memory per ring | 111.09 MHz | 117.14 MHz | 2,275 | 265 |
 | rounded candidates | 174.25 MHz | 116.00 MHz | 2,201 | 135 |
 | 2,048 x 9 ring pairs | 168.24 MHz | 133.07 MHz | 1,677 | 135 |
+| count taken on two equal samples, c98eefd | 172.47 MHz | 136.82 MHz | 1,693 | 135 |
 
-Resources of the last image: 64 DP16KD, 48 TRELLIS_DPR16X4 for the two-frame capture buffer,
-2,293 TRELLIS_COMB and 1,558 flip-flops.
+The last image takes the frame count in det_clk only when two samples agree, because the jump to the
+first frame after a dsp reset changes several Gray bits at once. Its resources: 64 DP16KD, 48
+TRELLIS_DPR16X4 for the two-frame capture buffer, 2,311 TRELLIS_COMB and 1,582 flip-flops.
 
 ## burst_detect
 
@@ -75,8 +77,8 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 
 | Unit | Clock | Seed 1 | Seed 2 |
 |---|---|---|---|
-| rings | dsp_clk | 168.24 MHz | 173.61 MHz |
-| rings | det_clk | 133.07 MHz | 124.25 MHz |
+| rings, before c98eefd | dsp_clk | 168.24 MHz | 173.61 MHz |
+| rings, before c98eefd | det_clk | 133.07 MHz | 124.25 MHz |
 | burst_detect, 387e78b | clk | 141.02 MHz | 142.07 MHz |
 | burst_detect, 9f4fd32 | clk | 143.60 MHz | 142.76 MHz |
 
