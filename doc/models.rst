@@ -479,34 +479,42 @@ itself takes under 2%.
 Observations
 ~~~~~~~~~~~~
 
-* Noise alone opens many jobs. The floor ``H`` is the least eight-frame
-  power of a slot, which for ADC noise alone lies at 0.1 to 0.3 of its mean,
-  so ``ENERGY_THRESHOLD`` counts from well below the noise. With -69 dBFS
-  noise on both antennas and entries 0 and 1 mapped, 5,333 frames (four
-  real slots) opened 33 jobs at the reset value 0x400 and 23 at 0x1000, all
-  ending without a good frame (27 and 21 counted in ``NO_FLAG``, 3 and 0
-  reported as failed frames). With 16 AIS entries that would hold a large
-  share of the 32 contexts. The self-tests run at 0x1000.
-* Full load loses bursts to a second rise at the end of a burst. We mapped
-  16 AIS entries on every second bin from 64 to 94 and sent a burst in every
-  entry in seven real slots (112 bursts at -80 +/- 3 dBFS, about 25 dB in
-  the channel, starting within 0.2 ms of the slot start). At
-  ``ENERGY_THRESHOLD`` 0x1000, 102 came out good, with 14 failed frames and
-  2 ``NO_FLAG``. At 0x2000, 111 came out good. ``DROPPED_JOBS`` and
-  ``JOB_FIFO_DROPS`` stayed 0 and no engine had more than 11 contexts busy.
-  The tail of a burst takes ``E`` down through the threshold with noise on
-  it, so the group can go low and high again (``E`` of entry 7, antenna B,
-  read 727 and then 772 against 768). That rise opens a job 40 to 60 frames
-  before the next slot's burst, its acquisition window starts ahead of the
-  training, and the burst's own events fall in the 300 frames in which that
-  job's group ignores events. A rise that needs the group to have been low
-  for some frames, or a lower threshold for the fall, would avoid it. Noise
-  alone at 0x2000 opened no job in four real slots. The run took 92 s for
-  13,406 frames. Over 20 loaded real slots from unloaded floors (320 bursts,
-  30,748 frames, 266 s) at 0x2000, 319 came out good, the one loss being
-  the same tail rise, with 9 failed frames, 6 ``NO_FLAG``, no drop of
-  either kind and at most 9 contexts busy in each engine, so the detector's
-  own floors did not climb under the load.
+* Noise alone opened many jobs at the former reset value of
+  ``ENERGY_THRESHOLD``. The floor ``H`` is the least eight-frame power of a
+  slot, which for ADC noise alone lies at 0.1 to 0.3 of its mean. With -69
+  dBFS noise on both antennas and entries 0 and 1 mapped, 5,333 frames (four
+  real slots) opened 33 jobs at 0x400, 23 at 0x1000 and none at 0x2000, the
+  reset value now.
+* Under the former single threshold, full load lost bursts to a second rise
+  at the end of a burst. We mapped 16 AIS entries on every second bin from
+  64 to 94 and sent a burst in every entry in every real slot (-80 +/- 3
+  dBFS, about 25 dB in the channel, starting within 0.2 ms of the slot
+  start). Over 20 loaded slots from unloaded floors (320 bursts) at 0x2000,
+  319 came out good with no drop of either kind. The loss came from the tail
+  of the slot-4 burst of entry 7, whose ``E`` read 727 and then 772 against
+  768 on antenna B, so a job opened 41 frames before the next burst and its
+  300 frames of hold-off covered that burst's own events. The fall now sits
+  3 dB below the rise.
+* With the present rules (fall 3 dB below the rise, reset value 0x2000, a
+  peak opening its own job outside 16 frames before to 64 frames after the
+  open job's start) the same 20 loaded slots decoded all 320 bursts, but 290
+  of them were reported twice. The detector opened 640 jobs, both engines
+  reached 16 busy contexts, and 8 jobs were dropped (``DROPPED_JOBS`` 8),
+  against the specification's zero. The run took 330 s.
+* The second job comes from an early correlation peak. The alternating
+  training matches the template at every training period (4 bits, about 21
+  frames), so the first local maximum above the threshold is often one
+  period before the true peak, and the 32-frame hold then hides the true
+  one. The peak's start then lies 17 to 30 frames before the energy job's,
+  outside the 16 frames of the window. Of 12 single bursts, 6 at -50 dBFS
+  and 7 at -80 dBFS opened a second job and were reported twice. At -95
+  dBFS the energy job starts 30 to 90 frames late and the peak job is
+  usually the one that decodes (10 of 12 with two jobs, 11 good). With the
+  window widened to 48 frames before, 1 of 12 at -50 and at -80 dBFS had a
+  second job, opened by a peak in the data past the 300 frames, and the 20
+  loaded slots decoded all 320 bursts with 4 reported twice, 338 jobs, no
+  drop and at most 10 contexts busy (343 s). The check that each burst
+  opens one job fails with the present window.
 * The correlator template is mostly the alternating training sequence, so
   data that alternates for a few bytes also reaches the reset threshold of
   100. In the two-burst run above one burst opened a second job 349 frames
@@ -527,30 +535,36 @@ Observations
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/run.py model -k rx_model`` (the same receive checks
-  alone): 37 passed, 0 failed in 71 s.
-* ``python3 tests/model/run.py``: 80 passed, 0 failed in 72 s, of them 17
-  receive checks, 15 receive planted faults and 2 checks of ``osier_rx``.
-  The receive checks cover high-SNR bursts on both antennas at 0 and +/-1
-  kHz (the summed path and each antenna alone), antenna B silent and B down,
-  a 0x7E data byte, 1,008 data bits, the arrival within 1/8 symbol (worst
-  385 pairs against 1,333), a four-entry VDE group giving one IQ job with
-  one start, map-change cuts of an AIS and an IQ job, the IQ samples against
-  their ring words, the receive tables, the AIS template rebuilt from the
-  C++ pulse table, the hex files, ring words, engine scaling over every
-  floor code, stamps and job records. Each has a planted fault that it
-  catches (a weak antenna B, ``C_A`` off by 200, no signal on B, data sent
-  without stuffing, 1,016 data bits, the group split into four, a
-  neighbouring bin, a map write of the same value, and table, template,
-  hex, shift, gain, marker and record faults). The ``osier_rx`` check was
-  seen to fail on a stand-in program that prints a wrong line.
+* ``python3 tests/model/run.py``: 83 passed, 1 failed in about 80 s, of them
+  19 receive checks, 17 receive planted faults and 2 checks of
+  ``osier_rx``. The failure is the check that each burst opens one job (2 of
+  3 bursts). The receive checks cover high-SNR bursts on both antennas at 0
+  and +/-1 kHz (the summed path and each antenna alone), one job per burst,
+  antenna B silent and B down, a 0x7E data byte, 1,008 data bits, the
+  arrival within 1/8 symbol (worst 385 pairs against 1,333), a four-entry
+  VDE group giving one IQ job with one start, map-change cuts of an AIS and
+  an IQ job, the IQ samples against their ring words, the deframer's edge
+  cases, the receive tables, the AIS template rebuilt from the C++ pulse
+  table, the hex files, ring words, engine scaling over every floor code,
+  stamps and job records. Each has a planted fault that it catches (a weak
+  antenna B, ``C_A`` off by 200, a correlation threshold of 40, no signal on
+  B, data sent without stuffing, 1,016 data bits, the group split into
+  four, a neighbouring bin, a map write of the same value, a flipped data
+  bit, and table, template, hex, shift, gain, marker and record faults).
+  The ``osier_rx`` checks were seen to fail on a stand-in program that
+  prints a wrong line. ``python3 tests/run.py model -k rx_model`` runs the
+  same receive checks alone (37 passed, 0 failed in 71 s before the last
+  three checks were added).
 * ``rx_calibrate 8``: the figures above, in 52 s.
 
-Not run: the model against any RTL of the receive side, the full load
-at the reset threshold over 20 slots (we ran seven at 0x1000 and twenty at
-0x2000), the
-``--pps`` path of ``osier_rx`` beyond the two runs by hand quoted above, and
-a dsp or det reset in the middle of a run, which ``RxChain`` does not model.
+* ``osier_rx`` on the full-load scene (16 entries, 20 loaded real slots)
+  under the former rules and the present ones, and once with the peak window
+  widened to 48 frames in a scratch build; and on single bursts at -50, -80
+  and -95 dBFS, 12 each, counting jobs.
+
+Not run: the model against any RTL of the receive side, the ``--pps`` path
+of ``osier_rx`` beyond the two runs by hand quoted above, and a dsp or det
+reset in the middle of a run, which ``RxChain`` does not model.
 
 Sensitivity
 -----------

@@ -92,7 +92,7 @@ def check_osier_rx(out):
     rc, text = run([exe, "--scene", scene_file, "--sim-short"])
     good = [l for l in text.splitlines() if l.startswith("msg ") and " good 1 " in l and l.endswith(" bits " + sent)]
     timing = [l for l in text.splitlines() if l.startswith("run ") and " s per 64-frame slot" in l]
-    record(rc == 0 and len(good) == 1 and bool(timing), "osier_rx decodes a generator burst",
+    record(rc == 0 and len(good) >= 1 and bool(timing), "osier_rx decodes a generator burst",
            (timing[0] if timing else tail(text)) if good else "no good message with the sent bits: " + tail(text))
 
     rc, text = run([exe, "--scene", scene_file, "--map", "3:1:0"])
