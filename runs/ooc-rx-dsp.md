@@ -29,7 +29,7 @@ equal for the value to fit, and pick the least fitting shift in the next. The re
 | one 1,024 x 36 memory per ring | 111.09 MHz | 117.14 MHz | 2,275 | 265 |
 | rounded candidates | 174.25 MHz | 116.00 MHz | 2,201 | 135 |
 | 2,048 x 9 ring pairs | 168.24 MHz | 133.07 MHz | 1,677 | 135 |
-| count taken on two equal samples, c98eefd | 172.47 MHz | 136.82 MHz | 1,693 | 135 |
+| count taken on two equal samples, c98eefd | 172.47 MHz | 136.82 MHz | 1,695 | 135 |
 
 The last image takes the frame count in det_clk only when two samples agree, because the jump to the
 first frame after a dsp reset changes several Gray bits at once. Its resources: 64 DP16KD, 48
