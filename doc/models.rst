@@ -552,9 +552,9 @@ What was run
   four, a neighbouring bin, a map write of the same value, a flipped data
   bit, and table, template, hex, shift, gain, marker and record faults).
   The ``osier_rx`` checks were seen to fail on a stand-in program that
-  prints a wrong line. ``python3 tests/run.py model -k rx_model`` runs the
-  same receive checks alone (37 passed, 0 failed in 71 s before the last
-  three checks were added).
+  prints a wrong line.
+* ``python3 tests/run.py model -k rx_model`` runs the same receive checks
+  alone: 40 passed, 1 failed (the same check) in 75 s.
 * ``rx_calibrate 8``: the figures above, in 52 s.
 
 * ``osier_rx`` on the full-load scene (16 entries, 20 loaded real slots)
