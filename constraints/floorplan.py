@@ -6,6 +6,14 @@ CHAINS = {
 }
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 
+# CENTRE UNITS
+# Rings, burst detection and the detectors sit between the two chains, which
+# keeps both antennas' ring writes and the engines' reads short. The export
+# queue is left to the placer, between the detectors and the host port.
+CENTRE = ("u_rings.", "u_burst.", "u_det.")
+FREE = ("u_det.queue.",)
+CENTRE_SLACK = 1.1       # sites per hard block the centre units need
+
 # HARD BLOCK COLUMNS
 columns = {kind: set() for kind in HARD_TYPES}
 max_x = 0
@@ -25,39 +33,68 @@ hard_columns = sorted(columns["DP16KD"] | columns["MULT18X18D"])
 middle = [x for x in hard_columns if max_x / 3 <= x <= 2 * max_x / 3]
 gap_width, split = max((right - left, right) for left, right in zip(middle, middle[1:]))
 
-regions = {"left": (0, split - 1), "right": (split, max_x)}
-for name, (x0, x1) in regions.items():
-    ctx.createRectangularRegion(name, x0, 0, x1, max_y)
+# HARD BLOCKS PER UNIT GROUP
+owners = dict(CHAINS, centre=CENTRE)
+used = {name: {kind: 0 for kind in HARD_TYPES} for name in owners}
+for cell_name, cell in ctx.cells:
+    if cell.type in HARD_TYPES and not cell_name.startswith(FREE):
+        for name, prefixes in owners.items():
+            if cell_name.startswith(prefixes):
+                used[name][cell.type] += 1
 
-# SITES PER HALF
-sites = {name: {kind: 0 for kind in HARD_TYPES} for name in regions}
+# REGIONS
+# The centre takes the fewest RAM columns on each side of the split, with
+# the multiplier columns between them, that hold the centre units' blocks
+# with CENTRE_SLACK to spare. Each chain keeps the part of its half outside
+# the centre, so the chains cannot crowd the rings out of it.
+ram_columns = sorted(columns["DP16KD"])
+left_all = [x for x in ram_columns if x < split]
+right_all = [x for x in ram_columns if x >= split]
+bel_columns = {kind: {} for kind in HARD_TYPES}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind in HARD_TYPES:
-        side = "left" if ctx.getBelLocation(bel).x < split else "right"
-        sites[side][kind] += 1
+        x = ctx.getBelLocation(bel).x
+        bel_columns[kind][x] = bel_columns[kind].get(x, 0) + 1
 
-# CONSTRAIN THE CHAINS
-used = {name: {kind: 0 for kind in HARD_TYPES} for name in regions}
+
+def sites_in(x0, x1):
+    return {kind: sum(n for x, n in bel_columns[kind].items() if x0 <= x <= x1) for kind in HARD_TYPES}
+
+
+for count in range(1, min(len(left_all), len(right_all)) + 1):
+    centre_left = left_all[-count]
+    centre_right = max(x for x in hard_columns if x <= right_all[count - 1] + 1)
+    room = sites_in(centre_left, centre_right)
+    if all(room[kind] >= CENTRE_SLACK * used["centre"][kind] for kind in HARD_TYPES):
+        break
+regions = {
+    "left": (0, centre_left - 1),
+    "right": (centre_right + 1, max_x),
+    "centre": (centre_left, centre_right),
+}
+for name, (x0, x1) in regions.items():
+    ctx.createRectangularRegion(name, x0, 0, x1, max_y)
+sites = {name: sites_in(x0, x1) for name, (x0, x1) in regions.items()}
+
+# CONSTRAIN THE CHAINS AND THE CENTRE
 for cell_name, cell in ctx.cells:
-    if cell.type not in HARD_TYPES:
-        continue
-    for side, prefixes in CHAINS.items():
-        if cell_name.startswith(prefixes):
-            ctx.constrainCellToRegion(cell_name, side)
-            used[side][cell.type] += 1
+    if cell.type in HARD_TYPES and not cell_name.startswith(FREE):
+        for name, prefixes in owners.items():
+            if cell_name.startswith(prefixes):
+                ctx.constrainCellToRegion(cell_name, name)
 
 print(f"floorplan: split at column {split} (gap of {gap_width} columns), device columns 0 to {max_x}")
-for side in regions:
-    print(f"floorplan: {side:5} x {regions[side][0]}..{regions[side][1]}: "
-          f"DP16KD {used[side]['DP16KD']} of {sites[side]['DP16KD']}, "
-          f"MULT18X18D {used[side]['MULT18X18D']} of {sites[side]['MULT18X18D']}")
+for name in regions:
+    print(f"floorplan: {name:6} x {regions[name][0]}..{regions[name][1]}: "
+          f"DP16KD {used[name]['DP16KD']} of {sites[name]['DP16KD']}, "
+          f"MULT18X18D {used[name]['MULT18X18D']} of {sites[name]['MULT18X18D']}")
 
-for side in regions:
-    if sum(used[side].values()) == 0:
-        raise RuntimeError(f"floorplan: no block RAM or multiplier of the {side} chain found "
-                           f"under {', '.join(CHAINS[side])}")
+for name in regions:
+    if used[name]["DP16KD"] == 0:
+        raise RuntimeError(f"floorplan: no block RAM of the {name} units found under "
+                           f"{', '.join(owners[name])}")
     for kind in HARD_TYPES:
-        if used[side][kind] > sites[side][kind]:
-            raise RuntimeError(f"floorplan: the {side} chain needs {used[side][kind]} {kind}, "
-                               f"its half holds {sites[side][kind]}")
+        if used[name][kind] > sites[name][kind]:
+            raise RuntimeError(f"floorplan: the {name} units need {used[name][kind]} {kind}, "
+                               f"the region holds {sites[name][kind]}")

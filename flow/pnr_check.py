@@ -32,29 +32,39 @@ def derived_clocks(log_text):
     return names
 
 
-SIDES = {"left": ("u_trim_a.", "u_ddc_a.", "u_chan_a."), "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b.")}
+REGION_UNITS = {
+    "left": ("u_trim_a.", "u_ddc_a.", "u_chan_a."),
+    "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b."),
+    "centre": ("u_rings.", "u_burst.", "u_det."),
+}
+FREE = ("u_det.queue.",)       # left to the placer
 
 
 def floorplan_problems(folder):
-    """Every chain's RAM and multiplier on its own side of the split the pre-place script chose."""
+    """Every RAM and multiplier of a floorplanned unit inside the columns the pre-place script gave it."""
     out_path = os.path.join(folder, "nextpnr.out")
     text = open(out_path, errors="replace").read() if os.path.isfile(out_path) else ""
     match = re.search(r"floorplan: split at column (\d+)", text)
     if not match:
         return ["floorplan: the pre-place script reported no split column"]
     split = int(match.group(1))
+    spans = {name: (int(x0), int(x1))
+             for name, x0, x1 in re.findall(r"floorplan: (\w+) +x (\d+)\.\.(\d+):", text)}
+    problems = [f"floorplan: the pre-place script reported no {name} region"
+                for name in REGION_UNITS if name not in spans]
+    if problems:
+        return problems
     routed_path = os.path.join(folder, "routed.json")
     if not os.path.isfile(routed_path):
         return ["floorplan: no routed netlist to check the placement in"]
     with open(routed_path) as handle:
         modules = json.load(handle)["modules"]
     cells = next(iter(modules.values()))["cells"]
-    problems = []
-    counts = {side: 0 for side in SIDES}
+    counts = {name: 0 for name in REGION_UNITS}
     for name, cell in cells.items():
-        if cell["type"] not in ("DP16KD", "MULT18X18D"):
+        if cell["type"] not in ("DP16KD", "MULT18X18D") or name.startswith(FREE):
             continue
-        for side, prefixes in SIDES.items():
+        for region, prefixes in REGION_UNITS.items():
             if not name.startswith(prefixes):
                 continue
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
@@ -62,11 +72,18 @@ def floorplan_problems(folder):
             if not column:
                 problems.append(f"floorplan: {name} has no placement")
                 continue
-            counts[side] += 1
-            if (int(column.group(1)) < split) != (side == "left"):
-                problems.append(f"floorplan: {name} at {bel} is off the {side} side of column {split}")
-    print(f"floorplan: split at column {split}, {counts['left']} left and {counts['right']} right "
-          f"RAM and multiplier cells of the chains checked")
+            counts[region] += 1
+            x0, x1 = spans[region]
+            x = int(column.group(1))
+            if not x0 <= x <= x1:
+                problems.append(f"floorplan: {name} at {bel} is outside the {region} columns {x0}..{x1}")
+            if region != "centre" and (x < split) != (region == "left"):
+                problems.append(f"floorplan: {name} at {bel} is off the {region} side of column {split}")
+    for region in REGION_UNITS:
+        if counts[region] == 0:
+            problems.append(f"floorplan: no RAM or multiplier of the {region} units in the routed netlist")
+    print(f"floorplan: split at column {split}, " +
+          ", ".join(f"{counts[r]} {r}" for r in REGION_UNITS) + " RAM and multiplier cells checked")
     return problems
 
 
