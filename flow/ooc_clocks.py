@@ -10,6 +10,9 @@ UNIT_CLOCKS = {
     "det_top": "clk=102.4 eth_tx_clk=166",
     "rings": "dsp_clk=136 det_clk=102.4",
     "burst_detect": "clk=136",
+    "det_copies": "clk=136",
+    "job_fifo": "dsp_clk=136 det_clk=102.4",
+    "pulse_cross": "dsp_clk=136 det_clk=102.4",
 }
 
 targets = {}
