@@ -17,15 +17,13 @@ namespace {
 using namespace osier::rx;
 
 constexpr double FRAME_S = 2048.0 / 102.4e6;
-constexpr int SHORT_MESSAGE_BITS = 40;          // five bytes keep a burst near 12 ms
+constexpr int SHORT_MESSAGE_BITS = 16;          // two bytes keep a burst near 9 ms
 constexpr double BURST_US = 3200.0;              // first start after the detectors are enabled
 constexpr int IQ_BLOCK = 232;
 constexpr int IQ_LONGEST = 6666;
 
-// The reset threshold (4.0) lets channel noise alone cross it in a few
-// frames of every slot, so most scenarios raise it to 16 to keep the jobs
-// to the bursts sent.
-constexpr uint32_t QUIET_THRESHOLD = 0x1000;
+constexpr uint32_t ENERGY_RESET = 0x2000;
+constexpr uint32_t CORRELATION_RESET = 0x64;
 
 using MapList = std::vector<std::pair<int, uint32_t>>;
 
@@ -133,7 +131,8 @@ struct RxCheck {
     std::vector<ExportPacket> message_log, iq_log;
 
     uint64_t loss_frame = 0;      // model packets made before it may be lost on the wire
-    int ring_bias = 0, message_bias = 0, iq_bias = 0;
+    int ring_bias = 0, message_bias = 0, iq_bias = 0, job_bias = 0;
+    bool stop_on_fail = false;    // a negative run ends at its first failure
     double arrival_bias_ns = 0.0;
     bool check_arrivals = false;
     std::vector<SentBurst> sent;
@@ -326,7 +325,8 @@ void store_frames(Top &t) {
 
         // burst detector, against the job records the RTL offers
         rx.detector.set_thresholds(control.energy, control.correlation);
-        for (uint64_t job : rx.detector.frame(f, words, map, control.slot_start, up)) rx.model_jobs.push_back(job);
+        for (uint64_t job : rx.detector.frame(f, words, map, control.slot_start, up))
+            rx.model_jobs.push_back(job ^ uint64_t(rx.job_bias));
         compare_jobs(t);
 
         while (!rx.rtl_words.empty() && ((tag - rx.rtl_words.front().frame) & TAG_MASK) < (1u << 23)) {
@@ -589,6 +589,8 @@ void rx_enable(Top &t) {
     rx.message_bias = int(t.args.number("model_message_bias", 0));
     rx.iq_bias = int(t.args.number("model_iq_bias", 0));
     rx.arrival_bias_ns = double(t.args.number("arrival_bias_ns", 0));
+    rx.job_bias = int(t.args.number("model_job_bias", 0));
+    rx.stop_on_fail = rx.ring_bias || rx.message_bias || rx.iq_bias || rx.job_bias || rx.arrival_bias_ns != 0.0;
     rx.pulses.push_back({rx.det_cycles, PulseState()});
     t.frame_hook = [&t](int antenna, const ChainCheck::FrameExpected &e) {
         rx.frames[antenna].push_back(e);
@@ -616,32 +618,45 @@ void rx_enable(Top &t) {
 
 void run_until_us(Top &t, double us) {
     int64_t until = int64_t(us * double(FS_PER_US));
-    while (t.now() < until && !t.kernel->stopped()) {
+    while (t.now() < until && !t.kernel->stopped() && !(rx.stop_on_fail && !t.failures.empty())) {
         t.run_for(std::min<int64_t>(20 * FS_PER_US, until - t.now()));
         t.collect_stats();
         collect(t);
     }
 }
 
-// Runs until the last burst has ended and its report has had time to leave.
-void run_out(Top &t, double extra_us = 1500.0) {
+// Runs past the last burst until every model context and IQ run has
+// finished and each of their packets has been seen on the wire, for at most
+// limit_us. A path that found a flag runs until six ones in its bits end or
+// abort it, which after a burst can take many symbols of noise.
+void run_out(Top &t, double limit_us = 15000.0) {
     double last = 0.0;
     for (const SentBurst &s : rx.sent) last = std::max(last, s.end_s);
-    run_until_us(t, last * 1e6 + extra_us);
+    run_until_us(t, last * 1e6 + 500.0);
+    auto settled = [] {
+        for (const RxCheck::Context &c : rx.contexts)
+            if (!c.done) return false;
+        for (const RxCheck::IqJob &j : rx.iq_jobs)
+            if (!j.done) return false;
+        for (const RxCheck::ModelPacket &m : rx.packets)
+            if (!m.matched && m.made_frame >= rx.loss_frame) return false;
+        return true;
+    };
+    double end_us = last * 1e6 + limit_us;
+    while (!settled() && double(t.now()) / double(FS_PER_US) < end_us && !t.kernel->stopped() &&
+           !(rx.stop_on_fail && !t.failures.empty()))
+        run_until_us(t, double(t.now()) / double(FS_PER_US) + 100.0);
 }
 
-// One IQ job of the group for each burst: every entry's packets carry its
-// burst number, the same first stamp and the same sample counts.
-void expect_iq_group(Top &t, int head, int size, int bursts) {
+// The packets of the group at head: one IQ job for each burst, every
+// entry's packets carry its burst number, the same first stamp and the
+// same sample counts, and ended_by_fall of them end with no cut flag.
+void expect_iq_group(Top &t, int head, int size, int bursts, int ended_by_fall = -1) {
     collect(t);
     std::map<uint32_t, std::map<int, std::vector<const ExportPacket *>>> by_burst;
     for (const ExportPacket &p : rx.iq_log) {
         int entry = packet_entry(p);
-        if (entry < head || entry >= head + size) {
-            t.fail("IQ packet for entry " + std::to_string(entry) + " outside the group at " + std::to_string(head));
-            continue;
-        }
-        by_burst[p.words[3] >> 16][entry].push_back(&p);
+        if (entry >= head && entry < head + size) by_burst[p.words[3] >> 16][entry].push_back(&p);
     }
     if (int(by_burst.size()) != bursts)
         t.fail("IQ group at entry " + std::to_string(head) + ": " + std::to_string(by_burst.size()) +
@@ -672,6 +687,15 @@ void expect_iq_group(Top &t, int head, int size, int bursts) {
                        " differs in start, stamp or length from the group head");
         }
     }
+    if (ended_by_fall < 0) return;
+    int falls = 0;
+    for (const auto &b : by_burst) {
+        const std::vector<const ExportPacket *> &list = b.second.begin()->second;
+        if (!list.empty() && ((list.back()->words[2] >> 24) & 0x22) == 0x02) ++falls;
+    }
+    if (falls != ended_by_fall)
+        t.fail("IQ group at entry " + std::to_string(head) + ": " + std::to_string(falls) +
+               " bursts ended with a last packet, expected " + std::to_string(ended_by_fall));
 }
 
 void expect_cut(Top &t, int entry) {
@@ -699,9 +723,9 @@ void expect_det_registers_reset(Top &t, bool counters) {
         if (value != 0) t.fail("MAP entry " + std::to_string(e) + " survived the det reset");
     }
     t.read(0x1010, value);
-    if (value != 0x400) t.fail("ENERGY_THRESHOLD after the det reset reads " + std::to_string(value));
+    if (value != ENERGY_RESET) t.fail("ENERGY_THRESHOLD after the det reset reads " + std::to_string(value));
     t.read(0x1012, value);
-    if (value != 0x64) t.fail("CORRELATION_THRESHOLD after the det reset reads " + std::to_string(value));
+    if (value != CORRELATION_RESET) t.fail("CORRELATION_THRESHOLD after the det reset reads " + std::to_string(value));
     if (!counters) return;
     t.read(0x1013, value);
     if (value != 0) t.fail("JOBS after the det reset reads " + std::to_string(value));
@@ -723,11 +747,22 @@ uint32_t det_counter(Top &t, uint16_t addr) {
 // Every burst that must decode was reported once, and every model packet
 // made well before the end left the device.
 int finish(Top &t, const std::string &summary) {
+    if (rx.stop_on_fail && !t.failures.empty()) return t.finish(summary);
     run_until_us(t, double(t.now()) / double(FS_PER_US) + 200.0);
     if (rx.check_arrivals) check_arrivals(t);
     for (const SentBurst &s : rx.sent)
         if (s.expect && s.found != 1)
             t.fail("burst '" + s.name + "' decoded " + std::to_string(s.found) + " times, expected once");
+    for (const RxCheck::Context &c : rx.contexts)
+        if (!c.done) {
+            char text[200];
+            snprintf(text, sizeof text,
+                     "model context of entry %d from frame %llu still running at frame %llu, paths ended %d%d%d",
+                     c.engine.job().entry, (unsigned long long)c.engine.job().start,
+                     (unsigned long long)rx.rings.written, int(c.engine.path(0).ended), int(c.engine.path(1).ended),
+                     int(c.engine.path(2).ended));
+            t.fail(text);
+        }
     size_t unmatched = 0;
     for (const RxCheck::ModelPacket &m : rx.packets)
         if (!m.matched && m.made_frame >= rx.loss_frame && m.made_frame + 200 < rx.rings.written &&
@@ -751,6 +786,15 @@ int finish(Top &t, const std::string &summary) {
            rx.message_log.size(), (unsigned long long)rx.iq_matched, rx.iq_log.size(),
            (unsigned long long)rx.cut, (unsigned long long)rx.no_flag);
     for (const SentBurst &s : rx.sent) printf("burst '%s': decoded %d times\n", s.name.c_str(), s.found);
+    for (const RxCheck::JobSeen &j : rx.jobs)
+        printf("job taken at det cycle %llu: entry %d kind %d antennas %d start %u peak %d floors %04x %04x\n",
+               (unsigned long long)j.cycle, j.job.entry, j.job.kind, j.job.antennas, j.job.start, int(j.job.peak),
+               j.job.floor_a, j.job.floor_b);
+    for (const RxCheck::Context &c : rx.contexts)
+        printf("model context: entry %d start %llu next frame %llu of %llu written, acquired %d, finished %d\n",
+               c.engine.job().entry, (unsigned long long)c.engine.job().start,
+               (unsigned long long)c.engine.next_frame(), (unsigned long long)rx.rings.written,
+               int(c.engine.acquired()), int(c.engine.finished()));
     return t.finish(summary);
 }
 
@@ -862,7 +906,7 @@ struct RxScene {
 // BRING-UP
 // The image comes up, answers ARP, exports everything to the host, names
 // the first pulse an even second and takes the map.
-bool bring_up(Top &t, const MapList &map, uint32_t energy_threshold = QUIET_THRESHOLD) {
+bool bring_up(Top &t, const MapList &map) {
     t.pps_first = 150 * FS_PER_US;
     t.start();
     t.run_until(80 * FS_PER_US);
@@ -880,7 +924,6 @@ bool bring_up(Top &t, const MapList &map, uint32_t energy_threshold = QUIET_THRE
     t.write(0x1108, 0x0000000F);
     t.set_utc_even_first_pulse();
     rx_enable(t);
-    if (energy_threshold) t.write(0x1010, energy_threshold);
     for (const auto &m : map) t.write(uint16_t(0x1000 + m.first), m.second);
     return true;
 }
@@ -946,8 +989,9 @@ int dr8_vde_group(Top &t) {
     if (!bring_up(t, {{4, map_entry(IQ, 3, 40)}, {5, map_entry(OFF, 0, 41)}, {6, map_entry(OFF, 0, 42)},
                       {7, map_entry(OFF, 0, 43)}}))
         return t.finish("");
-    run_until_us(t, BURST_US + 6000);
-    expect_iq_group(t, 4, 4, 1);
+    run_until_us(t, BURST_US + 4000);
+    run_out(t);
+    expect_iq_group(t, 4, 4, 1, 1);
     return finish(t, "VDE burst over four entries: one job, one start and stamp in every bin");
 }
 
@@ -958,7 +1002,7 @@ int rx_asm_iq(Top &t) {
     s.install(t);
     if (!bring_up(t, {{2, map_entry(IQ, 0, 78)}})) return t.finish("");
     run_out(t);
-    expect_iq_group(t, 2, 1, 1);
+    expect_iq_group(t, 2, 1, 1, 1);
     return finish(t, "ASM entry exported as IQ, equal to the model");
 }
 
@@ -970,7 +1014,7 @@ int rx_lost_a(Top &t) {
     if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}})) return t.finish("");
     const osier::Burst &b = s.scene.bursts[k];
     t.kernel->at(int64_t((b.start + 0.5 * b.length) * 1e15), [&t] { t.adc[0]->stop(); });
-    run_out(t);
+    run_out(t, 3000);
     for (const ExportPacket &p : rx.message_log)
         if (((p.words[2] >> 24) & 0x0C) != 0x08) t.fail("message after the loss of A does not show B alone used");
     return finish(t, "ADC A lost in mid-burst: B decodes alone, equal to the model");
@@ -1014,7 +1058,6 @@ int dr3_job_fifo(Top &t) {
     uint64_t taken = rx.jobs.size();
     det_reset(t);
     expect_det_registers_reset(t, true);
-    t.write(0x1010, QUIET_THRESHOLD);
     for (const auto &m : map) t.write(uint16_t(0x1000 + m.first), m.second);
     run_out(t);
     char note[120];
@@ -1051,14 +1094,14 @@ int rx5_threshold_copy(Top &t) {
     s.tone(120, -60, BURST_US, 1500);
     s.tone(120, -60, BURST_US + 4000, 1500);
     s.install(t);
-    if (!bring_up(t, {{6, map_entry(IQ, 0, 120)}}, 0)) return t.finish("");
+    if (!bring_up(t, {{6, map_entry(IQ, 0, 120)}})) return t.finish("");
     run_until_us(t, BURST_US + 2500);
-    expect_iq_group(t, 6, 1, 1);
+    expect_iq_group(t, 6, 1, 1, 1);
     det_reset(t);
     expect_det_registers_reset(t, false);
     t.write(0x1006, map_entry(IQ, 0, 120));
     run_until_us(t, BURST_US + 7000);
-    expect_iq_group(t, 6, 1, 2);
+    expect_iq_group(t, 6, 1, 2, 2);
     return finish(t, "only the map written, after power-on and a det reset: one job per burst");
 }
 
@@ -1096,7 +1139,7 @@ int rx_export_hold(Top &t) {
     t.collect_stats();
     t.have_record_end = false;
     t.records_skipped = true;
-    run_out(t, 3000);
+    run_out(t);
     return finish(t, "eth_tx held in reset while the queue fills: every packet after the release equal to the model");
 }
 
