@@ -298,24 +298,43 @@ def run_tasks(tasks, cores, log=None, resume=False):
 # fit, and its uncertainty from a parametric bootstrap that redraws every
 # level's error count from the binomial of its observed rate.
 
-def logistic_fit(levels, errors, totals, iterations=50):
+def logistic_fit(levels, errors, totals, iterations=100):
+    # Newton steps on the log-likelihood, halved until it rises, from a
+    # least-squares line through the empirical logits.
     x = np.asarray(levels, dtype=float)
     k = np.asarray(errors, dtype=float)
     n = np.asarray(totals, dtype=float)
-    centre = x.mean()
-    beta = np.array([0.0, -1.0])
+    centre = float(x.mean())
+    u = x - centre
+
+    def likelihood(beta):
+        eta = beta[0] + beta[1] * u
+        return float(np.sum(k * eta - n * np.logaddexp(0.0, eta)))
+
+    logits = np.log((k + 0.5) / (n - k + 0.5))
+    slope, intercept = np.polyfit(u, logits, 1) if len(set(levels)) > 1 else (0.0, float(logits.mean()))
+    beta = np.array([intercept, slope])
+    current = likelihood(beta)
     for _ in range(iterations):
-        eta = beta[0] + beta[1] * (x - centre)
-        p = 1.0 / (1.0 + np.exp(-eta))
-        w = n * p * (1 - p) + 1e-9
-        gradient = np.array([np.sum(k - n * p), np.sum((k - n * p) * (x - centre))])
-        hessian = np.array([[np.sum(w), np.sum(w * (x - centre))],
-                            [np.sum(w * (x - centre)), np.sum(w * (x - centre) ** 2)]])
+        p = 1.0 / (1.0 + np.exp(-np.clip(beta[0] + beta[1] * u, -500, 500)))
+        w = n * p * (1 - p) + 1e-12
+        gradient = np.array([np.sum(k - n * p), np.sum((k - n * p) * u)])
+        hessian = np.array([[np.sum(w), np.sum(w * u)], [np.sum(w * u), np.sum(w * u * u)]])
         step = np.linalg.solve(hessian + 1e-9 * np.eye(2), gradient)
-        beta = beta + step
-        if np.abs(step).max() < 1e-10:
+        scale = 1.0
+        while scale > 1e-6:
+            trial = beta + scale * step
+            value = likelihood(trial)
+            if value >= current:
+                break
+            scale /= 2
+        else:
             break
-    return beta[0], beta[1], centre
+        beta, improvement = trial, value - current
+        current = value
+        if improvement < 1e-12 and np.abs(scale * step).max() < 1e-9:
+            break
+    return float(beta[0]), float(beta[1]), centre
 
 
 def level_at(per, fit):
