@@ -529,11 +529,15 @@ antenna, with start frame ``f - 8`` for a rise in frame ``f`` and ``f - 209``
 for a peak at frame ``f``. An event that finds no job of its group opened in
 the last 6 frames opens one and sets its antenna bit, and an event within
 those 6 frames only sets its antenna bit. The job is written to the job
-FIFO 6 frames after it opened. On a type 1 group, a rise in the 300 frames
-after a job opened opens no new job, because it belongs to that burst. A
-peak in those 300 frames opens none when its start frame lies from 16
-frames before to 64 frames after the start of that job, which is where the
-training of the burst that opened it lies, and otherwise opens its own. On a
+FIFO 6 frames after it opened. On a type 1 group, an event in the 1,200
+frames after a job opened opens no new job, because it belongs to that
+burst. The one exception is a peak whose start frame lies more than 64
+frames after that job's start, when the group has been low on every antenna
+in some frame since the job opened, which is a new burst that the energy
+detector missed. The 1,200 frames cover a one-slot message with its ramps
+and stay below the 1,321 frames between two slot-synchronous bursts 40
+nautical miles apart. Training peaks one training period early and
+alternating data inside the message then open no second job. On a
 type 2 group a rise opens a job only when the group was not high on either
 antenna in the frame before, and the fall that follows writes an end record
 with the frame of the fall. A job written when the FIFO is full is dropped
