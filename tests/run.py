@@ -158,6 +158,7 @@ TESTS = [
     Test("burst", "unit", "burst"),
     Test("burst_neg_expect", "unit", "burst", ["+bad_expect=1", "+cases=groups"], expect_fail="job record"),
     Test("burst_reference", "unit", "burst", ["+model_check=1"]),
+    Test("burst_one_job", "unit", "burst", ["+cases=ais_energy", "+one_job=1"]),
     Test("burst_reference_neg", "unit", "burst", ["+model_check=1", "+bad_expect=1", "+cases=groups"],
          expect_fail="model check"),
     Test("export", "unit", "export"),
