@@ -91,6 +91,8 @@ struct Harness {
 
     int bad_expect = 0;
     bool checking = true;
+    bool restarted = false;        // streaming again after a dsp reset
+    uint64_t stop_frame = FRAMES;
 
     std::string where(uint64_t f, int a, int e) const {
         char text[96];
@@ -146,7 +148,7 @@ struct Harness {
                 set_entry(c.entry, c.value);
             }
             if (p == 2045) last_bin_step[0] = clocks.step;
-            if (f + 1 >= FRAMES) driver.running = false;
+            if (f + 1 >= stop_frame) driver.running = false;
         }
         driver.drive(dut.get());
     }
@@ -216,7 +218,7 @@ struct Harness {
 
     // DET SIDE
     int64_t model_frame(uint32_t tag) const {
-        const uint32_t f = (tag - TAG_OFFSET) & 0xFFFFFF;
+        const uint32_t f = (tag - driver.tag_offset) & 0xFFFFFF;
         return f < FRAMES ? int64_t(f) : -1;
     }
 
@@ -248,6 +250,10 @@ struct Harness {
         if (ring != seen_ring_frame) {
             if (ring_started && ring != ((seen_ring_frame + 1) & 0xFFFFFF))
                 failures.add("ring_frame step: " + std::to_string(seen_ring_frame) + " to " + std::to_string(ring));
+            // from 0 after a dsp reset straight to the first frame's count
+            if (!ring_started && restarted && ring != ((driver.tag(FIRST) + 1) & 0xFFFFFF))
+                failures.add("ring_frame after the restart: 0 to " + std::to_string(ring) + ", expected " +
+                             std::to_string((driver.tag(FIRST) + 1) & 0xFFFFFF));
             const int64_t newest = model_frame((ring - 1) & 0xFFFFFF);
             if (newest < 0 || stored_step[newest] == 0 || stored_step[newest] > clocks.step)
                 failures.add("ring_frame early: det sees " + std::to_string(ring) + " before frame " +
@@ -379,6 +385,25 @@ struct Harness {
         clocks.run_dsp(400);
         if (dut->ring_frame != 0)
             failures.add("ring_frame after a dsp reset: " + std::to_string(dut->ring_frame) + ", expected 0");
+
+        // the stream again at other tags, under the map as the writes left it
+        stop_frame = FIRST + 240;
+        for (uint64_t f = FIRST; f < stop_frame; ++f) {
+            frames[f].built = false;
+            frames[f].marked = 0;
+        }
+        stored_step.assign(FRAMES, 0);
+        writing = FIRST;
+        word_index = 0;
+        driver.cycle = 0;
+        driver.tag_offset = 0x5A5A00;
+        ring_started = false;
+        seen_ring_frame = 0;
+        restarted = true;
+        checking = true;
+        driver.running = true;
+        while (driver.running) clocks.run_dsp(2048);
+        clocks.run_dsp(4096);
         return true;
     }
 };
@@ -397,7 +422,7 @@ int main(int argc, char** argv) {
     h.prepare();
     h.execute();
 
-    const long expected_frames = long(FRAMES - FIRST) - 1;
+    const long expected_frames = long(FRAMES - FIRST) - 1 + 239;
     if (h.frames_complete < expected_frames)
         h.failures.add("ring word count: " + std::to_string(h.frames_complete) + " frames stored of " +
                        std::to_string(expected_frames));
