@@ -141,6 +141,17 @@ int scheduler_test(tb::Args& args) {
                     bench.failures.add("start: job " + std::to_string(k) + " rebuilt as " + std::to_string(a.start) +
                                        ", expected " + std::to_string(bench.tag(jobs[k].start)));
 
+    // At four times real time the 32 busy contexts keep up with the ring: a
+    // context without a start flag ends once bit 47 is decided, about 366
+    // frames after its start, so the four waiting jobs get contexts by then.
+    for (size_t k = 32; k < 36 && k < bench.assignments.size(); ++k) {
+        const uint64_t frame = bench.assignments[k].cycle / uint64_t(bench.frame_cycles);
+        const uint64_t due = 1095 - (k - 32) + 366 + 8;
+        if (frame > due)
+            bench.failures.add("keep-up: assignment " + std::to_string(k) + " at frame " + std::to_string(frame) +
+                               ", contexts should have freed by frame " + std::to_string(due));
+    }
+
     // IQ records in order, each out soon after it was taken
     if (bench.iq_out != want_iq)
         bench.failures.add("iq: " + std::to_string(bench.iq_out.size()) + " records out, not the " +
