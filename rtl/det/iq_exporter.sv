@@ -114,7 +114,7 @@ module iq_exporter (
 
   // FSM
   typedef enum logic [4:0] {
-    SCAN, REC_READ, REC_WRITE, EVAL_READ, EVAL_SUM, EVAL_DIST, DECIDE,
+    SCAN, REC_READ, REC_SLOT, REC_WRITE, EVAL_READ, EVAL_SUM, EVAL_DIST, DECIDE,
     MARKS, PLAN, ENTRY, PASS1, EXPONENT, REQUEST, HEADER, PASS2, FLUSH, BLOCK_END
   } state_t;
 
@@ -361,8 +361,10 @@ module iq_exporter (
 
   // RAM ADDRESSES
   assign read_head       = (state == EVAL_READ) ? scan_head : rec_head;
-  assign queue_read_slot = (state == EVAL_READ) ? {scan_head, head_read.queue_first} :
-                           {rec_head, head_read.queue_first + 2'(read_ended)};
+  // The queue is read a cycle after the head record, from its registered
+  // pointers, so the two LUT RAM reads are never chained.
+  assign queue_read_slot = (state == EVAL_SUM) ? {scan_head, work.queue_first} :
+                           {rec_head, head_first + 2'(head_ended)};
 
   assign iq_ready = state == REC_WRITE;
 
@@ -522,10 +524,14 @@ module iq_exporter (
           head_first   <= head_read.queue_first;
           head_count   <= read_count;
           head_ended   <= read_ended;
-          next_start   <= job_read[25:2];
           rec_start    <= {newest[23:16] - 8'(rec_frame > newest[15:0]), rec_frame};
           rec_readable <= ring_ok && (newest[15:0] - rec_frame) < 16'(READABLE);
-          state        <= REC_WRITE;
+          state        <= REC_SLOT;
+        end
+
+        REC_SLOT: begin
+          next_start <= job_read[25:2];
+          state      <= REC_WRITE;
         end
 
         REC_WRITE: begin
@@ -576,10 +582,6 @@ module iq_exporter (
         // BLOCK TEST
         EVAL_READ: begin
           work           <= head_read;
-          next_start     <= job_read[25:2];
-          next_size      <= job_read[1:0];
-          next_end_known <= end_read[13];
-          next_last      <= end_read[12:0];
           head_count     <= read_count;
           head_ended     <= read_ended;
           if (active[scan_head] || queued[scan_head]) begin
@@ -591,7 +593,11 @@ module iq_exporter (
         end
 
         EVAL_SUM: begin
-          block_frame <= work.start + 24'(work.block);
+          next_start     <= job_read[25:2];
+          next_size      <= job_read[1:0];
+          next_end_known <= end_read[13];
+          next_last      <= end_read[12:0];
+          block_frame    <= work.start + 24'(work.block);
           if (work.block + 13'd231 >= work.last) begin
             at_end       <= 1'b1;
             block_frames <= 9'(work.last - work.block) + 9'd1;
