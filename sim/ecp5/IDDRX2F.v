@@ -85,11 +85,11 @@ module IDDRX2F #(
   // start one edge later hands every word over at the wrong edge, and the
   // model then delivers torn words, the new upper bits with the lower bits
   // of the word before. A release that arrives while ECLK already runs can
-  // meet either edge in silicon, so the model takes the wrong one.
-  reg edge_in_reset = 1'b0;
-
-  always @(posedge rst_seen) edge_in_reset = 1'b0;
-  always @(posedge ECLK) if (rst_seen) edge_in_reset = 1'b1;
+  // meet either edge in silicon, so the model takes the wrong one. ECLK ran
+  // through the release when the start edge follows another edge by less
+  // than 20 ns, while a restart after the sequencer's stop follows a gap of
+  // more than 200 ns.
+  realtime last_rise = -1.0e9;
   reg       running = 1'b0;
   reg       slot = 1'b0;
   reg       slip_request = 1'b0;
@@ -105,16 +105,18 @@ module IDDRX2F #(
       running = 1'b0;
       slip_request = 1'b0;
       word_valid <= 1'b0;
+      if (ECLK) last_rise = $realtime;
     end else if (ECLK) begin
       if (!running) begin
         running = 1'b1;
         slot = 1'b0;
-        start_late = SCLK || edge_in_reset;    // SCLK has not yet moved on this edge
+        start_late = SCLK || ($realtime - last_rise < 20.0);    // SCLK has not yet moved on this edge
       end else if (slip_request && slot)
         slip_request = 1'b0;
       else
         slot = ~slot;
       bits[{slot, 1'b0}] = D;
+      last_rise = $realtime;
     end else if (running) begin
       bits[{slot, 1'b1}] = D;
       if (slot) begin

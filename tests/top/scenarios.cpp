@@ -475,21 +475,28 @@ int reset_eth_tx(Top &t) {
 
     // FIRST CYCLE AFTER THE RELEASE
     // Each attempt resets eth_tx and reads EXPORT_ENABLE through the bridge,
-    // in the same command and in a second one queued behind it. Local and
-    // dsp bus reads placed between the reset and the bridge reads move the
-    // bridge reads against the release, until one reaches the bridge in the
-    // first dsp_clk cycle in which the host port sees eth_tx out of reset.
+    // in the same command and in a second one queued behind it. Reads of the
+    // det domain, the control block and the dsp bus placed between the reset
+    // and the bridge reads move the bridge reads against the release, until
+    // one reaches the bridge in the first dsp_clk cycle in which the host
+    // port sees eth_tx out of reset. The reads of the second command come
+    // later, because its start waits for the first one's reply.
     bool hit = false;
     int attempts = 0;
     std::string offsets;
-    std::vector<std::pair<int, int>> paddings;     // local and dsp bus reads
-    for (int total = 0; total <= 6; ++total)
-        for (int bus = 0; bus <= total; ++bus) paddings.push_back({total - bus, bus});
+    struct Padding {
+        int det, local, bus;
+    };
+    std::vector<Padding> paddings;
+    for (int det = 1; det <= 2; ++det)
+        for (int local = 0; local <= 3; ++local)
+            for (int bus = 0; bus <= 2 && det + local + bus <= 5; ++bus) paddings.push_back({det, local, bus});
     for (size_t attempt = 0; attempt < paddings.size() && !hit; ++attempt) {
         ++attempts;
         std::vector<RegOp> first = {{true, 0x0005, 1u << 5}};
-        for (int k = 0; k < paddings[attempt].first; ++k) first.push_back({false, 0x0008, 0});
-        for (int k = 0; k < paddings[attempt].second; ++k) first.push_back({false, 0x0500, 0});
+        for (int k = 0; k < paddings[attempt].det; ++k) first.push_back({false, 0x1010, 0});
+        for (int k = 0; k < paddings[attempt].local; ++k) first.push_back({false, 0x0008, 0});
+        for (int k = 0; k < paddings[attempt].bus; ++k) first.push_back({false, 0x0500, 0});
         while (first.size() < 8) first.push_back({false, 0x1108, 0});
         std::vector<RegOp> second(8, RegOp{false, 0x1108, 0});
         size_t requests_before = t.eth_requests.size(), releases_before = t.tx_release_cycles.size();
