@@ -167,6 +167,7 @@ TESTS = [
     Test("scheduler_neg_order", "unit", "decode", ["+test=scheduler", "+bad_expect=1"], expect_fail="order"),
     Test("engine", "unit", "decode", ["+test=engine"]),
     Test("engine_neg_trace", "unit", "decode", ["+test=engine", "+bad_expect=1"], expect_fail="trace mismatch"),
+    Test("engine_stalls", "unit", "decode", ["+test=engine", "+grant_rate=40", "+packet_delay=4000"]),
     Test("deframe", "unit", "decode", ["+test=deframe"]),
     Test("deframe_neg_bits", "unit", "decode", ["+test=deframe", "+bad_expect=1"], expect_fail="deframe mismatch"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),

@@ -133,6 +133,7 @@ int engine_test(tb::Args& args) {
     // RUN
     bench.frame_cycles = int(args.number("frame_cycles", 512));
     bench.grant_rate = int(args.number("grant_rate", 85));
+    bench.pkt_gnt_delay = int(args.number("packet_delay", 3));
     bench.reset();
     bench.run(FRAMES);
     rxdecode::compare(bench, expected, bad_expect);
