@@ -599,6 +599,29 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    if (args.selects("cases", "vde")) {
+        // DR-8: a 100 kHz VDE-like burst of the generator over a four-entry
+        // group, 20 dB above the group's floor, gives one job and one end
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts.clear();
+        osier::Burst vde;
+        vde.kind = osier::BurstKind::vde;
+        vde.rf_hz = 160.0e6 + 41.5 * 25.0e3;
+        vde.level_db = -66.0;
+        vde.start = rxbench::frame_time(700.0);
+        vde.length = 0.016;
+        vde.seed = 26;
+        osier::prepare_burst(&vde);
+        scene.bursts.push_back(vde);
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 1600, &run);
+        Case c = chain_case("vde", run, 1600, 0x2000);
+        c.map = rxref::Map{};
+        c.map[4] = entry(2, 3, 40);
+        for (int e = 5; e < 8; ++e) c.map[e] = entry(0, 0, 36 + e);
+        cases.push_back(std::move(c));
+    }
+
     if (args.selects("cases", "groups")) {
         // a four-entry group, a one-entry IQ group with a join, and an AIS
         // entry whose second rise falls inside the hold-off
@@ -804,6 +827,13 @@ int main(int argc, char** argv) {
             const auto ais = in.records(1, 1);
             in.require(ais.size() == 1 && antennas(ais[0]) == 2,
                        "bin 120: one job, from B alone, while A waits for a whole slot");
+        } else if (c.name == "vde") {
+            const auto iq = in.records(4, 2), end = in.records(4, 3);
+            in.require(iq.size() == 1 && ((iq[0] >> 34) & 3) == 3 && end.size() == 1,
+                       "one job of the four-entry group and one end record");
+            bool other = false;
+            for (const JobRecord& r : c.expect) other |= ((r.word >> 56) & 15) != 4;
+            in.require(!other, "no record from another entry");
         } else if (c.name == "peak_window") {
             const auto at85 = in.records(0, 1), at87 = in.records(1, 1);
             in.require(at85.size() == 1 && !((at85[0] >> 33) & 1), "bin 85: the energy job alone");
