@@ -13,6 +13,7 @@ UNIT_CLOCKS = {
     "det_copies": "clk=136",
     "job_fifo": "dsp_clk=136 det_clk=102.4",
     "pulse_cross": "dsp_clk=136 det_clk=102.4",
+    "det_decode": "clk=102.4",
 }
 
 targets = {}
