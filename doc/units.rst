@@ -419,7 +419,9 @@ writer sets ``ring_frame = f + 1``, which crosses to det_clk as a 24-bit
 Gray count. In det_clk, frame ``g`` is readable while
 ``(ring_frame - 1 - g) mod 2**24 < 1008``. A dsp datapath reset clears
 ``ring_frame`` to 0, and the det side treats every frame as unreadable
-until the job FIFO's crossing reset has completed.
+until the job FIFO's crossing reset has completed and ``ring_frame`` has
+reached 1,008 since the reset (``ring_ok``), because until then the rule
+above would take frames written before the reset for new ones.
 
 .. list-table:: ``rings`` ports
    :header-rows: 1
@@ -474,7 +476,8 @@ each of the 32 mapped streams, and keeps its own floor ``H`` for each of
 them.
 
 Power and floor. The power of a stream in frame ``f`` is ``p = i*i + q*q``
-of the channel sample (44 bits). ``E[f]`` is the sum of ``p`` over frames
+of the channel sample (44 bits), and 0 for a word with ``s >= 14``, because
+in the frame of a map mark the sample may come from either bin. ``E[f]`` is the sum of ``p`` over frames
 ``f - 7`` to ``f`` (47 bits). Over each slot the detector keeps the least
 ``E`` of the stream. At the end of the slot, when the antenna was up for the
 whole slot, ``m = min_E >> 3`` and::
@@ -491,7 +494,10 @@ where the statistics unit's block minimum does (RX-1).
 
 Antenna enable. An antenna opens no job while it is down, and again from
 the slot in which it comes back until the end of the first whole slot in
-which it is up. Its ``H`` is frozen while it is down.
+which it is up. Its ``H`` is frozen while it is down. An antenna that is
+not enabled counts as low for the energy rules below, so that one held
+down since the reset, whose power and floor are both 0, does not keep its
+groups high.
 
 Energy. For a group with entries ``G`` and antenna ``a``, ``P_a[f]`` is the
 sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
@@ -614,8 +620,11 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
 * Within a frame the groups are taken in head order. For each group the job
   opened 6 frames earlier is written first, then the events follow in the
   order rise A, rise B, peak A, peak B. An event joins a job opened 0 to 5
-  frames before it, and on a type 1 group an event up to 300 frames after
-  the opening is otherwise ignored.
+  frames before it, and on a type 1 group an event up to 1,200 frames after
+  the opening is otherwise ignored, except the peak described above. For
+  that exception the group counts as low since the opening when it was low
+  on both antennas in a frame after the opening frame, the peak's own frame
+  included.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.
