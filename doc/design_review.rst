@@ -6,7 +6,8 @@ buffer depths, clock crossings, resources and pins) and recomputed its
 budgets. A second pass over the fixed plan gave six more cases (SR-a to
 SR-f), and working the specification's figures and the first model runs
 gave DR-12 to DR-20, and a review of the receive side as specified gave
-RX-1 to RX-5. Every row holds a fault shown by its failing case. A row stays
+RX-1 to RX-5. The first runs of the receive models and RTL gave RX-6 to
+RX-9. Every row holds a fault shown by its failing case. A row stays
 open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -392,6 +393,48 @@ open until the test or run named for it exists and passes.
        reset.
      - ``burst_detect`` unit test of the copies; top level with only the
        map written (not yet run)
+     - open
+   * - RX-6
+     - The tail of a burst takes the eight-frame power down through a single
+       threshold with noise on it (727, then 772 against 768), so the group
+       rises again 41 frames before the next slot's burst, opens a job there
+       and its hold-off hides that burst's own events. Seven loaded slots
+       lost 10 of 112 bursts in the bit-exact chain.
+     - high
+     - The group falls 3 dB below its rise.
+     - 20-slot full load in the bit-exact chain (``doc/models.rst``
+       observations); ``burst`` unit test
+     - open
+   * - RX-7
+     - The alternating training matches the template once every 4 bits, so
+       the first local maximum above the threshold often lies one training
+       period early. Its start then falls 17 to 30 frames before the energy
+       job's, outside the peak window, and 290 of 320 bursts of a loaded
+       run were decoded twice, with 8 jobs dropped.
+     - high
+     - A type 1 group's events open no job for 1,200 frames after its job,
+       except a peak more than 64 frames after that job's start once the
+       group has gone low.
+     - one-job-per-burst model check; ``burst`` unit test; full load (not
+       yet run under the final rule)
+     - open
+   * - RX-8
+     - An antenna down since the dsp reset has power 0 and floor 0, and
+       ``0 >= 0`` holds every type 2 group high, so no IQ job ever opens
+       (0 instead of 81 in the model run with antenna B down).
+     - medium
+     - An antenna that is not enabled counts as low.
+     - ``burst`` unit test with one antenna down from reset (not yet written)
+     - open
+   * - RX-9
+     - After a dsp reset ``ring_frame`` restarts at 0 and the readable rule
+       takes frames written before the reset, up to 1,008 back, for new
+       ones, so a job that starts before frame 0 reads stale samples.
+     - medium
+     - ``ring_ok`` stays low until 1,008 frames have been written since the
+       reset.
+     - ``dr3_reset_dsp`` with jobs running across the reset (not yet
+       written)
      - open
 
 Rechecked without fault, with the figures in the specification: the PLL
