@@ -42,14 +42,14 @@ struct JobRecord {
 // * an end record carries zero floors, as the bit-exact model writes it, and
 //   a fall seen before its job is written gives its end record right after
 //   that job;
-// * the hold-off of a type 1 group covers events in frames open + 1 .. open + 300;
+// * the hold-off of a type 1 group covers events in frames open + 1 .. open + 1200,
+//   and the group counts as low since the opening from a frame after it;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 class BurstRef {
 public:
     static constexpr int WRITE_DELAY = 6;
-    static constexpr int HOLD_OFF = 300;
-    static constexpr uint64_t PEAK_BEFORE = 16;
+    static constexpr int HOLD_OFF = 1200;
     static constexpr uint64_t PEAK_AFTER = 64;
     static constexpr int PEAK_QUIET = 32;
     static constexpr int RISE_START = 8;
@@ -209,6 +209,7 @@ public:
                 }
             events[e].insert(events[e].begin(), rises.begin(), rises.end());
             g.fall = g.any && !any;
+            if (g.opened && f > g.open_frame && !any) g.low_since_open = true;
             g.any_before = g.any;
             g.high[0] = high[0];
             g.high[1] = high[1];
@@ -240,13 +241,14 @@ public:
                     g.antennas |= 1 << ev.antenna;
                     continue;
                 }
-                // a peak in the hold-off opens its own job unless its start
-                // lies where the training of the job's burst lies
+                // inside the hold-off only a peak of a burst that energy
+                // missed opens a job
                 if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF) &&
-                    (!ev.peak || (ev.start + PEAK_BEFORE >= g.start && ev.start <= g.start + PEAK_AFTER)))
+                    !(ev.peak && g.low_since_open && ev.start > g.start + PEAK_AFTER))
                     continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
+                g.low_since_open = false;
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
@@ -295,6 +297,7 @@ private:
         bool high[2] = {false, false};
         bool any = false, any_before = false, fall = false;
         bool opened = false, pending = false, iq_open = false, end_waiting = false, peak = false;
+        bool low_since_open = false;     // low on both antennas in a frame after the opening
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };

@@ -574,28 +574,33 @@ int main(int argc, char** argv) {
     }
 
     if (args.selects("cases", "peak_window")) {
-        // A tone opens an AIS job by energy, and a stronger AIS burst on top
-        // of it gives a training peak: at bin 85 its start lies within the
-        // window of the open job, at bin 87 beyond it and inside the hold-off.
+        // A tone opens an AIS job by energy at frame 700, and an AIS burst
+        // gives a training peak inside the hold-off. At bin 85 the tone ends
+        // and a weak burst's start lies within 64 frames of the job's, at
+        // bin 87 it lies beyond them, and at bin 89 a strong burst rides on a
+        // tone that never ends, so the group is never low.
         osier::Scene scene = chain_scene(-200.0);
         scene.bursts.clear();
-        for (int bin : {85, 87}) {
+        for (int bin : {85, 87, 89}) {
             osier::Burst tone;
             tone.kind = osier::BurstKind::tone;
             tone.rf_hz = 160.0e6 + 25.0e3 * bin;
             tone.level_db = -70.0;
             tone.start = rxbench::frame_time(700.0);
-            tone.length = 1.0;
+            tone.length = bin == 89 ? 1.0 : 60 * 20e-6;
             scene.bursts.push_back(tone);
         }
-        scene.bursts.push_back(rxbench::ais_burst(85, -52.0, rxbench::frame_time(733.0), 24));
-        scene.bursts.push_back(rxbench::ais_burst(87, -52.0, rxbench::frame_time(790.0), 25));
+        scene.bursts.push_back(rxbench::ais_burst(85, -79.0, rxbench::frame_time(740.0), 24));
+        scene.bursts.push_back(rxbench::ais_burst(87, -79.0, rxbench::frame_time(800.0), 25));
+        scene.bursts.push_back(rxbench::ais_burst(89, -52.0, rxbench::frame_time(790.0), 27));
         rxbench::ChannelRun run;
-        rxbench::render_channels(scene, 1100, &run);
-        Case c = chain_case("peak_window", run, 1100, 0x2000);
+        rxbench::render_channels(scene, 1150, &run);
+        Case c = chain_case("peak_window", run, 1150, 0x2000);
         c.map = rxref::Map{};
         c.map[0] = entry(1, 0, 85);
         c.map[1] = entry(1, 0, 87);
+        c.map[2] = entry(1, 0, 89);
+        c.correlation = 80;
         cases.push_back(std::move(c));
     }
 
@@ -627,7 +632,7 @@ int main(int argc, char** argv) {
         // entry whose second rise falls inside the hold-off
         Case c;
         c.name = "groups";
-        c.frames = 1300;
+        c.frames = 1750;
         c.energy = 0x1000;
         for (int e = 0; e < 4; ++e) c.map[e] = entry(e == 0 ? 2 : 1, e == 0 ? 3 : 2, 300 + e);
         c.map[4] = entry(2, 0, 100);
@@ -640,7 +645,7 @@ int main(int argc, char** argv) {
                     {303, 3, 402, 700, strong}, {302, 3, 900, 1000, 20 * sigma},
                     {100, 1, 400, 500, strong}, {100, 2, 403, 500, strong}, {100, 1, 520, 600, strong},
                     {100, 1, 700, 800, strong}, {100, 2, 720, 800, strong},
-                    {120, 3, 400, 450, strong}, {120, 3, 470, 600, strong}, {120, 3, 730, 800, strong},
+                    {120, 3, 400, 450, strong}, {120, 3, 470, 600, strong}, {120, 3, 1620, 1680, strong},
                     {200, 1, 1000, 1100, strong}, {201, 2, 1000, 1100, strong}},
                    31);
         all_up(&c);
@@ -670,27 +675,26 @@ int main(int argc, char** argv) {
     }
 
     if (args.selects("cases", "full_load")) {
-        // a burst in every entry in every slot, with a 60-frame gap, and the
-        // FIFO's reader stalled for two slots
+        // a burst in every entry in every slot of 1,240 frames, 140 frames
+        // apart, and the FIFO's reader stalled for two slots
         Case c;
         c.name = "full_load";
-        const uint64_t slot = 320, first = 40;
-        const int slots = 20;
+        const uint64_t slot = 1240, first = 40;
+        const int slots = 7;
         c.frames = first + slot * slots;
-        c.energy = 0x1000;
         std::vector<int> bins;
         std::vector<Pulse> pulses;
         for (int e = 0; e < 16; ++e) {
             c.map[e] = entry(e % 2 ? 2 : 1, 0, 10 + 20 * e);
             bins.push_back(10 + 20 * e);
             for (int s = 1; s < slots; ++s)
-                pulses.push_back({10 + 20 * e, 3, first + slot * s + 20 + e, first + slot * s + 260, 400.0});
+                pulses.push_back({10 + 20 * e, 3, first + slot * s + 20 + e, first + slot * s + 1100, 400.0});
         }
         synthesize(&c, bins, 40.0, pulses, 33);
         all_up(&c);
         slot_plan(&c, first, slot);
-        c.full_from = first + slot * 6 + 100;
-        c.full_to = c.full_from + 640;
+        c.full_from = first + slot * 2 + 100;
+        c.full_to = c.full_from + 2 * slot + 100;
         cases.push_back(std::move(c));
     }
 
@@ -811,7 +815,8 @@ int main(int argc, char** argv) {
             in.require(iq.size() == 3 && antennas(iq[0]) == 3 && antennas(iq[1]) == 1 && antennas(iq[2]) == 1,
                        "bin 100: B joins within 6 frames, a new job after the fall, none for a late rise");
             in.require(in.records(4, 3).size() == 3, "bin 100: an end record for each job");
-            in.require(in.records(5, 1).size() == 2, "bin 120: the second rise is held off, the third opens a job");
+            in.require(in.records(5, 1).size() == 2,
+                       "bin 120: the second rise is held off, the third, 1,220 frames on, opens a job");
             in.require(in.records(6, 2).size() == 1 && in.records(7, 1).empty(),
                        "the two-entry group takes its second entry's burst");
         } else if (c.name == "down") {
@@ -835,9 +840,10 @@ int main(int argc, char** argv) {
             for (const JobRecord& r : c.expect) other |= ((r.word >> 56) & 15) != 4;
             in.require(!other, "no record from another entry");
         } else if (c.name == "peak_window") {
-            const auto at85 = in.records(0, 1), at87 = in.records(1, 1);
+            const auto at85 = in.records(0, 1), at87 = in.records(1, 1), at89 = in.records(2, 1);
             in.require(at85.size() == 1 && !((at85[0] >> 33) & 1), "bin 85: the energy job alone");
             in.require(at87.size() == 2 && ((at87[1] >> 33) & 1), "bin 87: the energy job and one opened by the peak");
+            in.require(at89.size() == 1 && !((at89[0] >> 33) & 1), "bin 89: the energy job alone, the group never low");
         } else if (c.name == "copies") {
             const auto iq = in.records(0, 2), end = in.records(0, 3);
             in.require(iq.size() == 2 && end.size() == 2,
@@ -851,10 +857,10 @@ int main(int argc, char** argv) {
             in.require(c.expect.empty(), "no peak at a threshold above the largest |corr|");
         } else if (c.name == "full_load") {
             // RX-1: the floors do not climb under load
-            const uint64_t early = c.floors_a[40 + 320 * 2][0], late = c.floors_a[c.frames - 1][0];
+            const uint64_t early = c.floors_a[40 + 1240 + 10][0], late = c.floors_a[c.frames - 1][0];
             in.require(early > 0 && late < 2 * early, "H of entry 0 stays within twice its unloaded value");
             for (int e = 0; e < 16; ++e)
-                in.require(in.records(e, e % 2 ? 2 : 1).size() >= 17, "a job for every burst of entry " + std::to_string(e));
+                in.require(in.records(e, e % 2 ? 2 : 1).size() == 6, "a job for every burst of entry " + std::to_string(e));
             in.require(c.expect_drops >= 8, "the full FIFO drops jobs");
         }
     }
