@@ -781,9 +781,7 @@ int main(int argc, char** argv) {
                     text += " " + std::to_string((start16(w) - (TAG_OFFSET & 0xFFFF)) & 0xFFFF) + ((w >> 33) & 1 ? " (peak)" : " (rise)");
                 return text;
             };
-            // The training peak of a burst that energy has opened lies about
-            // 36 frames before the energy job's start, outside the window of
-            // the hold-off, so this check runs as a test of its own.
+            // one job per burst, run as a test of its own
             if (one_job) {
                 in.require(j79.size() == 1 && antennas(j79[0]) == 3,
                            "one AIS job on bin 79 from both antennas, burst at frame 700; jobs start at" + starts(j79));
