@@ -881,6 +881,11 @@ packet at a time. Body words carry bytes in network order, the first byte
 in bits 31:24. A writer is granted the queue only when the queue has room
 for its whole packet.
 
+Order of writers. The decoder and the IQ exporter take turns when both
+wait for the queue, and the turn is settled before the room test, so a long
+IQ packet is never passed over by shorter messages that fit. The two share
+the ring read port in the same way, one granted request at a time.
+
 A message packet is the descriptor ``{8'd1, 8'd0, words}``, the header words
 ``pulse`` and ``pair`` of the arrival, then::
 
@@ -1059,6 +1064,12 @@ Gray code. The write side publishes its pointer only after a packet's last
 word, so the reader never sees part of a packet. A det or eth_tx reset
 resets both ends through the crossing reset, and the packet being written
 is abandoned.
+
+The read side offers a descriptor only once every word of its packet has
+crossed, so ``export_valid`` stays high to the last word at any read rate.
+A det reset while a packet is being read ends it early, like an eth_tx
+reset, and the host port then drops words up to the next last word, which
+costs the packet after it as well.
 
 Register bus
 ------------
