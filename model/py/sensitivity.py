@@ -37,7 +37,10 @@ NOISE_DBFS = -69.0
 # ENERGY_THRESHOLD 0xFFFF leaves burst detection to the correlator below about
 # 18 dB SNR. Energy-opened jobs start late in the ramp at these levels, and
 # the 300-frame blanking after them hides the correlator's better start.
-SETTINGS = {"plan": "short", "energy_threshold": 0xFFFF, "correlation_threshold": 0x64}
+# CORRELATION_THRESHOLD 0x78 rather than the reset 0x64: the training repeats
+# every 4 bits, so at 0x64 the match 4 bits early often passes first and its
+# 32-frame hold hides the true peak, and those jobs start 4 bits early.
+SETTINGS = {"plan": "short", "energy_threshold": 0xFFFF, "correlation_threshold": 0x78}
 
 CASES = {
     "a": {"title": "both antennas, equal floors", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0},
@@ -396,8 +399,8 @@ def full_run(args):
     OUT.mkdir(parents=True, exist_ok=True)
     log = []
 
-    # pilot: 2 dB steps, a few scenes each
-    pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 2.0)
+    # pilot: 1 dB steps, one scene each
+    pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 1.0)
     tasks = [(c, float(lvl), i, chains_for(c, chains), SETTINGS, tool) for c in cases for lvl in pilot_levels
              for i in range(args.pilot_scenes)]
     if not args.resume:
@@ -422,8 +425,9 @@ def full_run(args):
                 log.append("pilot of case %s, %s chain: no fit, centred on %.1f dBFS" % (c, chain, value))
                 print(log[-1], flush=True)
             centres.append(value)
-        # the curve moves about 7 % PER per dB near 20 %, so 10 to 40 % spans 4 dB
-        middle = round(float(np.mean(centres)) * 2) / 2
+        # PER rises about 30 % per dB near 20 %, so two levels 0.8 dB apart
+        # around the pilot's 20 % point bracket it inside 10 to 40 %
+        middle = round(float(np.mean(centres)) * 10) / 10
         offsets = (np.arange(args.levels) - (args.levels - 1) / 2) * args.step
         grids[c] = [round(middle + float(o), 2) for o in offsets]
         scenes = min(args.scenes, CASES[c].get("scenes", args.scenes))
@@ -634,12 +638,12 @@ def main():
     full.add_argument("--chains", default="float,exact")
     full.add_argument("--cores", type=int, default=15)
     full.add_argument("--scenes", type=int, default=63, help="scenes of 16 messages per level")
-    full.add_argument("--pilot-scenes", type=int, default=2)
-    full.add_argument("--pilot-low", type=float, default=-99.0)
-    full.add_argument("--pilot-high", type=float, default=-89.0)
-    full.add_argument("--levels", type=int, default=3)
+    full.add_argument("--pilot-scenes", type=int, default=1)
+    full.add_argument("--pilot-low", type=float, default=-100.0)
+    full.add_argument("--pilot-high", type=float, default=-92.0)
+    full.add_argument("--levels", type=int, default=2)
     full.add_argument("--resume", action="store_true", help="keep the scenes already in build/rxf/*.jsonl")
-    full.add_argument("--step", type=float, default=1.5, help="dB between the main run's levels")
+    full.add_argument("--step", type=float, default=0.8, help="dB between the main run's levels")
     short = sub.add_parser("short", help="short run of case (a) against the committed reference figures")
     short.add_argument("--cores", type=int, default=2)
     short.add_argument("--reference", default=str(REFERENCE))
