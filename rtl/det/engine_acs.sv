@@ -80,14 +80,17 @@ module engine_acs (
 
   // ADD, COMPARE, SELECT
   // Path p's words are complete in cycle 4p + 5, where the scores are selected.
-  // The subtraction of M'[0] follows in cycle 4p + 6 and the decision in 4p + 7.
-  logic [1:0] acs_path;
-  logic       acs_select, acs_wrap, acs_finish;
+  // The subtraction of M'[0] follows in cycle 4p + 6, the comparison of states 0
+  // with 1 and 2 with 3 in 4p + 7, and the decision in 4p + 8.
+  logic [1:0] acs_path, finish_path;
+  logic       acs_select, acs_wrap, acs_pair, acs_finish;
 
-  assign acs_select = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
-  assign acs_wrap   = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
-  assign acs_finish = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
-  assign acs_path   = 2'(cycle[3:2] - 2'd1);
+  assign acs_select  = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
+  assign acs_wrap    = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
+  assign acs_pair    = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
+  assign acs_finish  = (cycle == 5'd8) || (cycle == 5'd12) || (cycle == 5'd16);
+  assign acs_path    = 2'(cycle[3:2] - 2'd1);
+  assign finish_path = 2'((cycle - 5'd8) >> 2);
 
   logic signed [24:0] metric [4];
   logic [15:0]        survivor [4];
@@ -131,7 +134,6 @@ module engine_acs (
   // The largest M' is taken among the stored 24-bit values, lowest state first.
   logic signed [23:0] wrapped [4];
   logic [15:0]        wrapped_survivor [4];
-  logic [1:0]         best;
 
   always_ff @(posedge clk)
     if (acs_wrap)
@@ -140,16 +142,27 @@ module engine_acs (
         wrapped_survivor[s] <= chosen_survivor[s];
       end
 
-  always_comb begin
-    best = 2'd0;
-    for (int s = 1; s < 4; s++)
-      if (wrapped[s] > wrapped[best]) best = 2'(s);
-  end
+  logic signed [23:0] low_best, high_best;
+  logic               low_decision, high_decision;
+  logic signed [23:0] finished_metric [4];
+  logic [15:0]        finished_survivor [4];
+
+  always_ff @(posedge clk)
+    if (acs_pair) begin
+      low_best      <= (wrapped[1] > wrapped[0]) ? wrapped[1] : wrapped[0];
+      low_decision  <= (wrapped[1] > wrapped[0]) ? wrapped_survivor[1][15] : wrapped_survivor[0][15];
+      high_best     <= (wrapped[3] > wrapped[2]) ? wrapped[3] : wrapped[2];
+      high_decision <= (wrapped[3] > wrapped[2]) ? wrapped_survivor[3][15] : wrapped_survivor[2][15];
+      for (int s = 0; s < 4; s++) begin
+        finished_metric[s]   <= wrapped[s];
+        finished_survivor[s] <= wrapped_survivor[s];
+      end
+    end
 
   always_ff @(posedge clk)
     if (acs_finish) begin
-      decision[acs_path] <= wrapped_survivor[best][15];
-      for (int s = 0; s < 4; s++) normalized[acs_path][s] <= wrapped[s];
+      decision[finish_path] <= (high_best > low_best) ? high_decision : low_decision;
+      for (int s = 0; s < 4; s++) normalized[finish_path][s] <= finished_metric[s];
     end
 
   // WRITE-BACK
@@ -166,7 +179,7 @@ module engine_acs (
     end else begin
       if (acs_finish) begin
         back_on   <= in_valid;
-        back_path <= acs_path;
+        back_path <= finish_path;
         back_word <= 2'd0;
       end else if (back_on) begin
         back_word <= back_word + 2'd1;
@@ -176,8 +189,8 @@ module engine_acs (
 
   always_ff @(posedge clk)
     if (acs_finish)
-      back_words <= {8'd0, wrapped_survivor[3], wrapped_survivor[2], wrapped_survivor[1],
-                     wrapped_survivor[0], wrapped[3], wrapped[2], wrapped[1]};
+      back_words <= {8'd0, finished_survivor[3], finished_survivor[2], finished_survivor[1],
+                     finished_survivor[0], finished_metric[3], finished_metric[2], finished_metric[1]};
     else if (back_on)
       back_words <= {36'd0, back_words[143:36]};
 

@@ -16,7 +16,9 @@ module engine_angle (
 
   localparam int C_T_MOD = ((rx_pkg::C_T % 125) + 125) % 125;
 
-  typedef enum logic [2:0] {IDLE, LARGER, MEASURE, SHIFT, TURN, ROTATE, FINISH} state_t;
+  typedef enum logic [3:0] {
+    IDLE, LARGER, LEADING, MEASURE, SHIFT_COARSE, SHIFT_FINE, TURN, ROTATE, SCALE, FINISH
+  } state_t;
 
   state_t state;
 
@@ -30,19 +32,20 @@ module engine_angle (
 
   logic [3:0]         context_hold;
   logic signed [35:0] re, im;
-  logic [5:0]         shift_left;
+  logic [4:0]         shift_left;
   logic [3:0]         i;
   logic signed [23:0] x, y;
   logic [15:0]        a;
 
-  // S is shifted by max(0, msb(max(|Re S|, |Im S|)) - 18), in steps of 8, 4, 2
-  // and 1, so that the whole angle takes less than a slot.
+  // S is shifted by max(0, msb(max(|Re S|, |Im S|)) - 18), at most 17, in two
+  // steps. From start to done the angle takes 22 cycles, less than a slot, so
+  // the next context's start always finds the unit idle.
   logic [35:0] magnitude_re, magnitude_im, magnitude;
   logic [5:0]  top;
 
   assign magnitude_re = re[35] ? 36'(-re) : 36'(re);
   assign magnitude_im = im[35] ? 36'(-im) : 36'(im);
-  assign top          = msb36(magnitude);
+
 
   // ITERATION
   logic signed [23:0] x_step, y_step;
@@ -50,19 +53,48 @@ module engine_angle (
   assign x_step = x >>> i;
   assign y_step = y >>> i;
 
-  // TAU
-  // 500 = 512 - 16 + 4
-  logic [15:0] turn;
-  logic [8:0]  scaled;
-  logic [9:0]  grid;
+  // The rotation runs from its own flag, away from the state decoding.
+  logic turning, rotating;
 
-  assign turn   = 16'd0 - a;
-  assign scaled = 9'(((26'(turn) << 9) - (26'(turn) << 4) + (26'(turn) << 2)) >> 16);
+  assign turning = state == TURN;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) rotating <= 1'b0;
+    else     rotating <= turning || (rotating && i != 4'd13);
+
+  always_ff @(posedge clk)
+    if (turning) begin
+      x <= re < 0 ? 24'(-re) : 24'(re);
+      y <= re < 0 ? 24'(-im) : 24'(im);
+      a <= re < 0 ? 16'd32768 : 16'd0;
+      i <= 4'd0;
+    end else if (rotating) begin
+      if (y >= 0) begin
+        x <= x + y_step;
+        y <= y - x_step;
+        a <= a + rx_pkg::at_angle(int'(i));
+      end else begin
+        x <= x - y_step;
+        y <= y + x_step;
+        a <= a - rx_pkg::at_angle(int'(i));
+      end
+      i <= i + 4'd1;
+    end
+
+  // TAU
+  // ((65536 - A) 500 >> 16) + C_T modulo 125, with 500 = 512 - 16 + 4
+  logic [15:0] turn;
+  logic [9:0]  grid;
+  logic [6:0]  grid_mod;
+
+  assign turn = 16'd0 - a;
 
   always_comb begin
-    grid = 10'(scaled) + 10'(C_T_MOD);
-    for (int n = 0; n < 4; n++)
-      if (grid >= 10'd125) grid = grid - 10'd125;
+    if (grid >= 10'd500)      grid_mod = 7'(grid - 10'd500);
+    else if (grid >= 10'd375) grid_mod = 7'(grid - 10'd375);
+    else if (grid >= 10'd250) grid_mod = 7'(grid - 10'd250);
+    else if (grid >= 10'd125) grid_mod = 7'(grid - 10'd125);
+    else                      grid_mod = 7'(grid);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -81,63 +113,39 @@ module engine_angle (
           end
         LARGER: begin
           magnitude <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-          state     <= MEASURE;
+          state     <= LEADING;
+        end
+        LEADING: begin
+          top   <= msb36(magnitude);
+          state <= MEASURE;
         end
         MEASURE: begin
-          shift_left <= (top > 6'd18) ? top - 6'd18 : 6'd0;
-          state      <= SHIFT;
+          shift_left <= (top > 6'd18) ? 5'(top - 6'd18) : 5'd0;
+          state      <= SHIFT_COARSE;
         end
-        SHIFT:
-          if (shift_left >= 6'd8) begin
-            re         <= re >>> 8;
-            im         <= im >>> 8;
-            shift_left <= shift_left - 6'd8;
-          end else if (shift_left >= 6'd4) begin
-            re         <= re >>> 4;
-            im         <= im >>> 4;
-            shift_left <= shift_left - 6'd4;
-          end else if (shift_left >= 6'd2) begin
-            re         <= re >>> 2;
-            im         <= im >>> 2;
-            shift_left <= shift_left - 6'd2;
-          end else if (shift_left == 6'd1) begin
-            re         <= re >>> 1;
-            im         <= im >>> 1;
-            shift_left <= 6'd0;
-          end else begin
-            state <= TURN;
-          end
-        TURN: begin
-          if (re < 0) begin
-            x <= 24'(-re);
-            y <= 24'(-im);
-            a <= 16'd32768;
-          end else begin
-            x <= 24'(re);
-            y <= 24'(im);
-            a <= 16'd0;
-          end
-          i     <= 4'd0;
+        SHIFT_COARSE: begin
+          re    <= re >>> {shift_left[4:3], 3'd0};
+          im    <= im >>> {shift_left[4:3], 3'd0};
+          state <= SHIFT_FINE;
+        end
+        SHIFT_FINE: begin
+          re    <= re >>> shift_left[2:0];
+          im    <= im >>> shift_left[2:0];
+          state <= TURN;
+        end
+        TURN:
           state <= ROTATE;
-        end
-        ROTATE: begin
-          if (y >= 0) begin
-            x <= x + y_step;
-            y <= y - x_step;
-            a <= a + rx_pkg::at_angle(int'(i));
-          end else begin
-            x <= x - y_step;
-            y <= y + x_step;
-            a <= a - rx_pkg::at_angle(int'(i));
-          end
-          i <= i + 4'd1;
-          if (i == 4'd13) state <= FINISH;
+        ROTATE:
+          if (i == 4'd13) state <= SCALE;
+        SCALE: begin
+          grid  <= 10'(((26'(turn) << 9) - (26'(turn) << 4) + (26'(turn) << 2)) >> 16) + 10'(C_T_MOD);
+          state <= FINISH;
         end
         default: begin
           done         <= 1'b1;
           done_context <= context_hold;
           angle        <= a;
-          tau          <= grid[6:0];
+          tau          <= grid_mod;
           state        <= IDLE;
         end
       endcase

@@ -68,7 +68,9 @@ module engine_deframe (
   endfunction
 
   // ONE PATH A CYCLE
-  // Path p takes its step in cycle 1 + p and writes a finished word in the next.
+  // Whether 1,280 bits have passed since each path's flag is found in cycle 1.
+  // Path p then takes its step in cycle 2 + p and writes a finished word two
+  // cycles later.
   logic [10:0] bit_number;
   logic [1:0]  path;
   logic        path_on;
@@ -79,9 +81,16 @@ module engine_deframe (
   logic        decision;
 
   assign bit_number = in_index - 11'd14;
-  assign path_on    = cycle >= 5'd1 && cycle <= 5'd3;
-  assign path       = 2'(cycle - 5'd1);
+  assign path_on    = cycle >= 5'd2 && cycle <= 5'd4;
+  assign path       = 2'(cycle - 5'd2);
   assign decision   = in_decision[path];
+
+  logic [2:0] timeout;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd1)
+      for (int p = 0; p < 3; p++)
+        timeout[p] <= bit_number - 11'(state[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
 
   always_comb begin
     case (path)
@@ -96,7 +105,7 @@ module engine_deframe (
     logic        previous, bit_now, ended;
     logic [21:0] history;
     logic [2:0]  ones;
-    logic [10:0] count, after, collected;
+    logic [10:0] count, collected;
     logic [15:0] crc;
     logic [5:0]  kf;
     logic [1:0]  used;
@@ -108,7 +117,6 @@ module engine_deframe (
     word_value = '0;
     bit_now    = (decision == previous);
     ended      = 1'b0;
-    after      = bit_number - 11'(kf) - 11'd7;
     collected  = count;
 
     if (in_index == 11'd15) begin
@@ -164,7 +172,7 @@ module engine_deframe (
             result = FAILED;
           end
         end
-        if (!ended && after == 11'd1280) begin
+        if (!ended && timeout[path]) begin
           mode   = ENDED;
           ended  = 1'b1;
           result = FAILED;
@@ -180,19 +188,27 @@ module engine_deframe (
     record_new = {partial, used, kf, crc, count, ones, history, previous, result, mode};
   end
 
-  logic [6:0] path_base;
+  logic [6:0]  path_base;
+  logic        word_pending;
+  logic [1:0]  word_path;
+  logic [5:0]  word_at;
+  logic [31:0] word_bits;
 
   always_comb
-    case (path)
+    case (word_path)
       2'd0:    path_base = 7'd0;
       2'd1:    path_base = 7'd33;
       default: path_base = 7'd66;
     endcase
 
   always_ff @(posedge clk) begin
-    write_enable <= in_valid && path_on && word_write;
-    write_address <= {in_context, path_base + 7'(word_index)};
-    write_data    <= word_value;
+    word_pending  <= in_valid && path_on && word_write;
+    word_path     <= path;
+    word_at       <= word_index;
+    word_bits     <= word_value;
+    write_enable  <= word_pending;
+    write_address <= {in_context, path_base + 7'(word_at)};
+    write_data    <= word_bits;
     if (path_on) begin
       case (path)
         2'd0:    state_next[0 +: RECORD_BITS]             <= record_new;
@@ -204,7 +220,7 @@ module engine_deframe (
 
   logic finished;
 
-  assign state_write = in_valid && cycle == 5'd4;
+  assign state_write = in_valid && cycle == 5'd5;
   assign finished    = in_valid && in_index >= 11'd15 &&
                        state_next[1:0] == ENDED &&
                        state_next[RECORD_BITS +: 2] == ENDED &&

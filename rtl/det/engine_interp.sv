@@ -98,8 +98,9 @@ module engine_interp (
   // disc itself when sd is 0, or sat18(rnd(., 6)) for a symbol.
   logic signed [37:0] total;
   logic signed [37:0] term;
-  logic               finished, rounding;
-  logic [1:0]         finished_index, rounding_index;
+  logic               finished, rounding, shifting;
+  logic [1:0]         finished_index, rounding_index, shifting_index;
+  logic signed [37:0] shifted;
   logic signed [37:0] finished_sum, rounding_sum;
   logic [3:0]         amount;
   logic [3:0][17:0]   rounded;
@@ -123,12 +124,14 @@ module engine_interp (
     rounding_index <= finished_index;
     rounding_sum   <= (amount == 4'd0) ? finished_sum : finished_sum + (38'sd1 <<< (amount - 4'd1));
 
-    if (rounding) begin
-      logic signed [37:0] shifted;
-      shifted = rounding_sum >>> amount;
-      if (shifted > 38'sd131071)       rounded[rounding_index] <= 18'h1FFFF;
-      else if (shifted < -38'sd131072) rounded[rounding_index] <= 18'h20000;
-      else                             rounded[rounding_index] <= shifted[17:0];
+    shifting       <= rounding;
+    shifting_index <= rounding_index;
+    shifted        <= rounding_sum >>> amount;
+
+    if (shifting) begin
+      if (shifted > 38'sd131071)       rounded[shifting_index] <= 18'h1FFFF;
+      else if (shifted < -38'sd131072) rounded[shifting_index] <= 18'h20000;
+      else                             rounded[shifting_index] <= shifted[17:0];
     end
   end
 

@@ -143,8 +143,9 @@ module engine_product (
   // Each symbol part is rounded by sd in the two cycles after its pair is summed.
   logic signed [35:0] sum_re, sum_im;
   logic signed [36:0] pair_sum;
-  logic               finished, rounding;
-  logic [1:0]         finished_index, rounding_index;
+  logic               finished, rounding, shifting;
+  logic [1:0]         finished_index, rounding_index, shifting_index;
+  logic signed [36:0] shifted;
   logic signed [36:0] finished_sum, rounding_sum;
   logic [3:0][17:0]   d;
 
@@ -172,12 +173,14 @@ module engine_product (
     rounding_index <= finished_index;
     rounding_sum   <= (in_round == 4'd0) ? finished_sum : finished_sum + (37'sd1 <<< (in_round - 4'd1));
 
-    if (rounding) begin
-      logic signed [36:0] shifted;
-      shifted = rounding_sum >>> in_round;
-      if (shifted > 37'sd131071)       d[rounding_index] <= 18'h1FFFF;
-      else if (shifted < -37'sd131072) d[rounding_index] <= 18'h20000;
-      else                             d[rounding_index] <= shifted[17:0];
+    shifting       <= rounding;
+    shifting_index <= rounding_index;
+    shifted        <= rounding_sum >>> in_round;
+
+    if (shifting) begin
+      if (shifted > 37'sd131071)       d[shifting_index] <= 18'h1FFFF;
+      else if (shifted < -37'sd131072) d[shifting_index] <= 18'h20000;
+      else                             d[shifting_index] <= shifted[17:0];
     end
   end
 

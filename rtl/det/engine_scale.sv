@@ -173,20 +173,27 @@ module engine_scale #(
   // ROUNDING
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
   // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
+  // The shift of product j is found in cycle j + 1, its rounding half in cycle
+  // j + 2, a cycle before the product.
+  logic [2:0]        early_word;
   logic signed [8:0] shift_full;
   logic [4:0]        shift_amount;
-  logic [3:0]        drain_code;
+  logic [3:0]        early_code;
 
-  assign drain_code = code[drain[3:1]];
+  assign early_word = issue[3:1];
+  assign early_code = code[early_word];
 
   always_comb begin
-    shift_full = 9'sd12 + 9'(drain[1] ? half_b : half_a) - 9'({5'd0, drain_code});
+    shift_full = 9'sd12 + 9'(early_word[0] ? half_b : half_a) - 9'({5'd0, early_code});
     if (!scan) shift_full = shift_full + 9'({5'd0, shift_k});
     if (shift_full > 9'sd30)     shift_amount = 5'd30;
     else if (shift_full < 9'sd1) shift_amount = 5'd1;
     else                         shift_amount = shift_full[4:0];
   end
 
+  logic [4:0]         amount_early, amount_next;
+  logic [35:0]        half_next;
+  logic               sample_early, sample_next;
   logic signed [35:0] sum_hold;
   logic [4:0]         amount_hold;
   logic [3:0]         slot_hold;
@@ -194,13 +201,19 @@ module engine_scale #(
 
   // Words without a sample (codes 7 to 15) count as zero.
   always_ff @(posedge clk) begin
+    amount_early <= shift_amount;
+    sample_early <= early_code <= 4'd6;
+    amount_next  <= amount_early;
+    half_next    <= 36'd1 << (amount_early - 5'd1);
+    sample_next  <= sample_early;
+
     hold_on     <= drain_on;
     slot_hold   <= drain;
-    amount_hold <= shift_amount;
-    hold_sample <= drain_code <= 4'd6;
+    amount_hold <= amount_next;
+    hold_sample <= sample_next;
     hold_peak   <= !(in_index == LAST_FRAME_STEP && drain[3]);
     if (scan) sum_hold <= product[35] ? -$signed(product) : $signed(product);
-    else      sum_hold <= $signed(product) + (36'sd1 <<< (shift_amount - 5'd1));
+    else      sum_hold <= $signed(product) + $signed(half_next);
   end
 
   logic signed [35:0] shifted;
@@ -235,17 +248,21 @@ module engine_scale #(
     return top;
   endfunction
 
+  // The new peak, its msb, then K and sd, a cycle each from cycle 20.
   logic [27:0] peak_new;
   logic [3:0]  k_new;
-  logic [4:0]  peak_top;
+  logic [4:0]  peak_top, top_left;
   logic [3:0]  sd_new;
 
+  always_ff @(posedge clk) begin
+    peak_new <= (in_index == 11'd0 || scan_peak > peak) ? scan_peak : peak;
+    peak_top <= msb28(peak_new);
+  end
+
   always_comb begin
-    peak_new = (in_index == 11'd0 || scan_peak > peak) ? scan_peak : peak;
-    peak_top = msb28(peak_new);
     k_new    = (peak_top >= 5'd15) ? 4'(peak_top - 5'd14) : 4'd0;
-    peak_top = peak_top - 5'(k_new);
-    sd_new   = (peak_top >= 5'd8) ? 4'({peak_top, 1'b0} - 6'd14) : 4'd0;
+    top_left = peak_top - 5'(k_new);
+    sd_new   = (top_left >= 5'd8) ? 4'({top_left, 1'b0} - 6'd14) : 4'd0;
   end
 
   // STATE UPDATE
@@ -255,7 +272,7 @@ module engine_scale #(
     if (in_valid && in_kind == KIND_INIT && cycle == 5'd7) begin
       state_write = 1'b1;
       state_next  = {gain_a_new, half_a_new, rom_data[12:0], half_hold, 28'd0, 4'd0, 4'd0};
-    end else if (in_valid && scan && !in_mark && cycle == 5'd20) begin
+    end else if (in_valid && scan && !in_mark && cycle == 5'd22) begin
       state_write = 1'b1;
       state_next  = {gain_a, half_a, gain_b, half_b, peak_new,
                      in_last ? k_new : shift_k, in_last ? sd_new : round_sd};

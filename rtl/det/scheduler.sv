@@ -29,15 +29,16 @@ module scheduler (
   localparam logic [1:0] KIND_AIS = 2'd1;
 
   // READ SIDE OF THE JOB FIFO
-  // Every record counts against the one list of 32, so a full list of AIS
-  // jobs can hold back IQ records but an IQ record never waits for a context.
-  logic [5:0] held;
+  // AIS jobs wait in a list of 32. IQ jobs and end records pass to their own
+  // queue, so they never wait for a context, and a record of kind 0 is dropped.
   logic       take;
-  logic       take_ais;
+  logic       take_ais, take_iq;
+  logic [5:0] ais_count, iq_count;
 
-  assign job_ready = held < 6'(DEPTH);
-  assign take      = job_valid && job_ready;
   assign take_ais  = job_data[55:54] == KIND_AIS;
+  assign job_ready = take_ais ? ais_count < 6'(DEPTH) : iq_count < 6'(DEPTH);
+  assign take      = job_valid && job_ready;
+  assign take_iq   = take && !take_ais && job_data[55:54] != 2'd0;
 
   // The start is the frame at or before ring_frame - 1 with the job's low 16 bits.
   logic [23:0] newest;
@@ -54,7 +55,6 @@ module scheduler (
   // AIS LIST
   (* ram_style = "distributed" *) logic [87:0] ais_mem [DEPTH];
   logic [4:0] ais_write, ais_read;
-  logic [5:0] ais_count;
 
   always_ff @(posedge clk)
     if (take && take_ais) ais_mem[ais_write] <= {start_of_job, job_data};
@@ -62,24 +62,33 @@ module scheduler (
   // IQ LIST
   (* ram_style = "distributed" *) logic [63:0] iq_mem [DEPTH];
   logic [4:0] iq_write, iq_read;
-  logic [5:0] iq_count;
 
   always_ff @(posedge clk)
-    if (take && !take_ais) iq_mem[iq_write] <= job_data;
+    if (take_iq) iq_mem[iq_write] <= job_data;
 
   assign iq_valid = iq_count != 6'd0;
   assign iq_data  = iq_mem[iq_read];
 
+  logic pop_ais, pop_iq;
+
   // HEAD OF THE AIS LIST
+  // The head is judged a cycle after it comes up, so a decision waits for
+  // head_fresh after every pop.
   logic [87:0] head;
   logic [23:0] head_start;
-  logic [23:0] head_age;
-  logic        head_readable;
+  logic        head_readable, head_fresh;
 
-  assign head          = ais_mem[ais_read];
-  assign head_start    = head[87:64];
-  assign head_age      = newest - head_start;
-  assign head_readable = ring_ok && (head_age < 24'd1008);
+  assign head       = ais_mem[ais_read];
+  assign head_start = head[87:64];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_readable <= 1'b0;
+      head_fresh    <= 1'b0;
+    end else begin
+      head_readable <= ring_ok && (24'(newest - head_start) < 24'd1008);
+      head_fresh    <= !pop_ais && ais_count != 6'd0;
+    end
 
   // ENGINE CHOICE
   // Fewer busy contexts wins, engine 0 on a tie. The busy counts take a cycle
@@ -91,10 +100,9 @@ module scheduler (
 
   assign pick_one    = busy1 < busy0;
   assign room        = pick_one ? (busy1 < 5'd16) : (busy0 < 5'd16);
-  assign head_drop   = (ais_count != 6'd0) && !head_readable;
-  assign head_assign = (ais_count != 6'd0) && head_readable && room && (hold_off == 2'd0);
-
-  logic pop_ais, pop_iq;
+  assign head_drop   = head_fresh && (ais_count != 6'd0) && !(head_readable && ring_ok);
+  assign head_assign = head_fresh && (ais_count != 6'd0) && head_readable && ring_ok && room &&
+                       (hold_off == 2'd0);
 
   assign pop_ais = head_drop || head_assign;
   assign pop_iq  = iq_valid && iq_ready;
@@ -107,7 +115,6 @@ module scheduler (
       iq_write      <= '0;
       iq_read       <= '0;
       iq_count      <= '0;
-      held          <= '0;
       hold_off      <= '0;
       assign_valid  <= 1'b0;
       assign_engine <= 1'b0;
@@ -117,13 +124,12 @@ module scheduler (
       jobs          <= '0;
     end else begin
       if (take && take_ais) ais_write <= ais_write + 5'd1;
-      if (take && !take_ais) iq_write <= iq_write + 5'd1;
+      if (take_iq) iq_write <= iq_write + 5'd1;
       if (pop_ais) ais_read <= ais_read + 5'd1;
       if (pop_iq) iq_read <= iq_read + 5'd1;
 
       ais_count <= ais_count + 6'(take && take_ais) - 6'(pop_ais);
-      iq_count  <= iq_count + 6'(take && !take_ais) - 6'(pop_iq);
-      held      <= held + 6'(take) - 6'(pop_ais) - 6'(pop_iq);
+      iq_count  <= iq_count + 6'(take_iq) - 6'(pop_iq);
 
       assign_valid <= head_assign;
       if (head_assign) begin
