@@ -217,6 +217,8 @@ TESTS = [
          timeout=900, expect_fail="job record mismatch"),
     Test("top_neg_rx_iq", "top", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
          timeout=900, expect_fail="IQ mismatch"),
+    Test("top_neg_rx_trace", "top", "top", ["+scenario=rx3_two_sector", "+model_trace_bias=1"],
+         timeout=900, expect_fail="engine trace mismatch"),
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
     Test("rx_float", "model", "rx_float", timeout=600),
     Test("rx_model", "model", "rx_model", ["--receive"], timeout=900),

@@ -365,7 +365,7 @@ void Top::on_dsp_edge() {
             if (bin > 2 && bin <= record_start_cycle_) {
                 int64_t latency = int64_t(record_start_cycle_ - bin);
                 if (latency > stats_latency_max) stats_latency_max = latency;
-                if (latency > 4096)
+                if (latency > 4096 && stats_latency_checked)
                     fail("statistics record offered " + std::to_string(latency) +
                          " cycles after its last bin, limit 4096");
             }

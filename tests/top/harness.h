@@ -161,6 +161,7 @@ public:
     std::function<void()> settle_hook, dsp_edge_hook, dsp_reset_hook;
     std::function<void(int, const ChainCheck::FrameExpected &)> frame_hook;
     int64_t pps_period_fs = PPS_FS;
+    bool stats_latency_checked = true;   // off while a scenario holds the statistics export back
 
     // running
     void start();

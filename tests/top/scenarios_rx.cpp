@@ -119,6 +119,20 @@ struct RxCheck {
     uint32_t last_pulse_words[7] = {};
     bool have_pulse_view = false;
 
+    // engine trace records waiting for the model context to reach them
+    struct SymbolRecord {
+        uint32_t start;
+        int entry, k;
+        int x[2][2], d[3][2], z[3], metric[3][4], decision[3];
+    };
+    struct AcqRecord {
+        uint32_t start;
+        int entry, K, sd, angle, tau, w[3][2], sz[3], S[3];
+    };
+    std::deque<SymbolRecord> symbol_records;
+    std::deque<AcqRecord> acq_records;
+    uint64_t symbols_compared = 0, acquisitions_compared = 0, trace_mismatches = 0;
+
     struct JobSeen {
         uint64_t cycle;
         JobRecord job;
@@ -131,7 +145,7 @@ struct RxCheck {
     std::vector<ExportPacket> message_log, iq_log;
 
     uint64_t loss_frame = 0;      // model packets made before it may be lost on the wire
-    int ring_bias = 0, message_bias = 0, iq_bias = 0, job_bias = 0;
+    int ring_bias = 0, message_bias = 0, iq_bias = 0, job_bias = 0, trace_bias = 0;
     bool stop_on_fail = false;    // a negative run ends at its first failure
     double arrival_bias_ns = 0.0;
     bool check_arrivals = false;
@@ -139,6 +153,8 @@ struct RxCheck {
 };
 
 RxCheck rx;
+
+void compare_traces(Top &t);
 
 uint64_t bits_of(const uint32_t *w, int low, int bits) {
     uint64_t v = 0;
@@ -177,6 +193,8 @@ int packet_entry(const ExportPacket &p) { return int((p.words[2] >> 16) & 0xFF);
 void reset_det_side() {
     rx.loss_frame = rx.rings.written;
     rx.contexts.clear();
+    rx.symbol_records.clear();
+    rx.acq_records.clear();
     for (RxCheck::IqJob &j : rx.iq_jobs) j.done = true;
     rx.iq_bursts = 0;
 }
@@ -346,6 +364,7 @@ void store_frames(Top &t) {
             }
         }
         advance();
+        compare_traces(t);
     }
 }
 
@@ -375,6 +394,127 @@ void dsp_edge(Top &t) {
     store_frames(t);
 }
 
+// ENGINE TRACE
+int64_t signed_bits(const uint32_t *w, int low, int bits) {
+    uint64_t v = bits_of(w, low, bits);
+    return int64_t(v << (64 - bits)) >> (64 - bits);
+}
+
+// A field of a probe, whether Verilator holds it in an integer or in words
+template <std::size_t N>
+uint64_t field(const VlWide<N> &w, int low, int bits) {
+    return bits_of(w.data(), low, bits);
+}
+uint64_t field(uint64_t w, int low, int bits) { return (w >> low) & ((uint64_t(1) << bits) - 1); }
+
+RxCheck::Context *context_of(uint32_t start, int entry) {
+    for (RxCheck::Context &c : rx.contexts)
+        if (c.engine.job().entry == entry && (c.engine.job().start & TAG_MASK) == start) return &c;
+    return nullptr;
+}
+
+void trace_mismatch(Top &t, const std::string &text) {
+    if (rx.trace_mismatches++ < 6) t.fail("engine trace mismatch: " + text);
+}
+
+// Each record is compared once the model context has run that far, as
+// the decoder's unit test compares them.
+void compare_traces(Top &t) {
+    while (!rx.acq_records.empty()) {
+        const RxCheck::AcqRecord &r = rx.acq_records.front();
+        RxCheck::Context *c = context_of(r.start, r.entry);
+        if (c && !c->engine.acquired() && !c->done) return;
+        if (!c) {
+            trace_mismatch(t, "acquisition of a job the model has not, entry " + std::to_string(r.entry));
+        } else {
+            const Acquisition &m = c->engine.acquisition();
+            bool same = r.K == m.K && r.sd == m.sd && r.angle == m.angle && r.tau == m.tau;
+            for (int p = 0; p < 3; ++p)
+                same = same && r.w[p][0] == m.w_re[p] && r.w[p][1] == m.w_im[p] && r.sz[p] == m.sz[p] && r.S[p] == m.S[p];
+            if (!same)
+                trace_mismatch(t, "acquisition of entry " + std::to_string(r.entry) + " from frame " +
+                                      std::to_string(r.start) + ": RTL K " + std::to_string(r.K) + " A " +
+                                      std::to_string(r.angle) + " tau " + std::to_string(r.tau) + ", model K " +
+                                      std::to_string(m.K) + " A " + std::to_string(m.angle) + " tau " + std::to_string(m.tau));
+            ++rx.acquisitions_compared;
+        }
+        rx.acq_records.pop_front();
+    }
+    while (!rx.symbol_records.empty()) {
+        const RxCheck::SymbolRecord &r = rx.symbol_records.front();
+        RxCheck::Context *c = context_of(r.start, r.entry);
+        if (c && c->engine.symbols().size() < size_t(r.k) && !c->done) return;
+        if (!c || r.k < 1 || c->engine.symbols().size() < size_t(r.k)) {
+            trace_mismatch(t, "symbol " + std::to_string(r.k) + " of entry " + std::to_string(r.entry) +
+                                  " from frame " + std::to_string(r.start) + " beyond the model");
+            rx.symbol_records.pop_front();
+            continue;
+        }
+        const SymbolTrace &m = c->engine.symbols()[size_t(r.k - 1)];
+        std::string diff;
+        for (int a = 0; a < 2; ++a)
+            if (r.x[a][0] != m.x[a].i || r.x[a][1] != m.x[a].q) diff += " x" + std::string(a ? "B" : "A");
+        for (int p = 0; p < 3; ++p) {
+            if (r.d[p][0] != m.D[p].i || r.d[p][1] != m.D[p].q) diff += " D" + std::to_string(p);
+            if (!m.active[p]) continue;
+            if (r.z[p] != m.z[p] + (rx.trace_bias && r.k == 20 ? 1 : 0)) diff += " z" + std::to_string(p);
+            for (int q = 0; q < 4; ++q)
+                if ((r.metric[p][q] & 0xFFFFFF) != (m.metric[p][q] & 0xFFFFFF)) {
+                    diff += " M" + std::to_string(p);
+                    break;
+                }
+            if (m.decision[p] >= 0 && r.decision[p] != m.decision[p]) diff += " decision" + std::to_string(p);
+        }
+        if (!diff.empty())
+            trace_mismatch(t, "entry " + std::to_string(r.entry) + " from frame " + std::to_string(r.start) +
+                                  " symbol " + std::to_string(r.k) + ":" + diff);
+        ++rx.symbols_compared;
+        rx.symbol_records.pop_front();
+    }
+}
+
+void collect_traces(Top &t) {
+    Vtb_top *v = t.top.get();
+    for (int e = 0; e < 2; ++e) {
+        if ((v->trace_symbol_valid >> e) & 1) {
+            RxCheck::SymbolRecord r;
+            r.start = uint32_t(field(v->trace_start, 24 * e, 24));
+            r.entry = int(field(v->trace_entry, 4 * e, 4));
+            r.k = int(field(v->trace_symbol, 11 * e, 11));
+            // I of A sits at index 0, then Q of A, I of B and Q of B
+            for (int i = 0; i < 4; ++i) r.x[i / 2][i % 2] = int(signed_bits(v->trace_x.data(), 18 * (4 * e + i), 18));
+            for (int p = 0; p < 3; ++p) {
+                int low = 38 * (3 * e + p);
+                r.d[p][1] = int(signed_bits(v->trace_d.data(), low, 19));
+                r.d[p][0] = int(signed_bits(v->trace_d.data(), low + 19, 19));
+                r.z[p] = int(signed_bits(v->trace_z.data(), 14 * (3 * e + p), 14));
+                for (int q = 0; q < 4; ++q)
+                    r.metric[p][q] = int(signed_bits(v->trace_metric.data(), 24 * (4 * (3 * e + p) + q), 24));
+                r.decision[p] = int(field(v->trace_decision, 3 * e + p, 1));
+            }
+            rx.symbol_records.push_back(r);
+        }
+        if ((v->trace_acq_valid >> e) & 1) {
+            RxCheck::AcqRecord r;
+            r.start = uint32_t(field(v->trace_acq_start, 24 * e, 24));
+            r.entry = int(field(v->trace_acq_entry, 4 * e, 4));
+            r.K = int(field(v->trace_k, 4 * e, 4));
+            r.sd = int(field(v->trace_sd, 4 * e, 4));
+            r.angle = int(field(v->trace_angle, 16 * e, 16));
+            r.tau = int(field(v->trace_tau, 7 * e, 7));
+            for (int p = 0; p < 3; ++p) {
+                int low = 20 * (3 * e + p);
+                r.w[p][1] = int(signed_bits(v->trace_w.data(), low, 10));
+                r.w[p][0] = int(signed_bits(v->trace_w.data(), low + 10, 10));
+                r.sz[p] = int(field(v->trace_sz, 5 * (3 * e + p), 5));
+                r.S[p] = int(field(v->trace_s, 11 * (3 * e + p), 11));
+            }
+            rx.acq_records.push_back(r);
+        }
+    }
+    compare_traces(t);
+}
+
 // det_top's side of the job FIFO and its pulse records, at every det_clk
 // edge.
 void det_edge(Top &t) {
@@ -393,6 +533,8 @@ void det_edge(Top &t) {
         std::copy(words, words + 7, rx.last_pulse_words);
         rx.have_pulse_view = true;
     }
+
+    if (v->trace_symbol_valid || v->trace_acq_valid) collect_traces(t);
 
     if (v->rst_det) {
         if (!rx.contexts.empty() || rx.iq_bursts) reset_det_side();
@@ -590,7 +732,9 @@ void rx_enable(Top &t) {
     rx.iq_bias = int(t.args.number("model_iq_bias", 0));
     rx.arrival_bias_ns = double(t.args.number("arrival_bias_ns", 0));
     rx.job_bias = int(t.args.number("model_job_bias", 0));
-    rx.stop_on_fail = rx.ring_bias || rx.message_bias || rx.iq_bias || rx.job_bias || rx.arrival_bias_ns != 0.0;
+    rx.trace_bias = int(t.args.number("model_trace_bias", 0));
+    rx.stop_on_fail = rx.ring_bias || rx.message_bias || rx.iq_bias || rx.job_bias || rx.trace_bias ||
+                      rx.arrival_bias_ns != 0.0;
     rx.pulses.push_back({rx.det_cycles, PulseState()});
     t.frame_hook = [&t](int antenna, const ChainCheck::FrameExpected &e) {
         rx.frames[antenna].push_back(e);
@@ -642,60 +786,57 @@ void run_out(Top &t, double limit_us = 15000.0) {
             if (!m.matched && m.made_frame >= rx.loss_frame) return false;
         return true;
     };
-    double end_us = last * 1e6 + limit_us;
+    double end_us = std::max(last * 1e6, double(t.now()) / double(FS_PER_US)) + limit_us;
     while (!settled() && double(t.now()) / double(FS_PER_US) < end_us && !t.kernel->stopped() &&
            !(rx.stop_on_fail && !t.failures.empty()))
         run_until_us(t, double(t.now()) / double(FS_PER_US) + 100.0);
 }
 
-// The packets of the group at head: one IQ job for each burst, every
-// entry's packets carry its burst number, the same first stamp and the
-// same sample counts, and ended_by_fall of them end with no cut flag.
+// The packets of the group at head, split into runs at each first packet:
+// one run per burst on every entry, and the runs of one burst carry one
+// burst number, the same first stamp and the same sample counts. With
+// ended_by_fall >= 0, that many runs of the head end with a last packet
+// that is not cut.
 void expect_iq_group(Top &t, int head, int size, int bursts, int ended_by_fall = -1) {
     collect(t);
-    std::map<uint32_t, std::map<int, std::vector<const ExportPacket *>>> by_burst;
+    std::vector<std::vector<std::vector<const ExportPacket *>>> runs(size);
     for (const ExportPacket &p : rx.iq_log) {
         int entry = packet_entry(p);
-        if (entry >= head && entry < head + size) by_burst[p.words[3] >> 16][entry].push_back(&p);
+        if (entry < head || entry >= head + size) continue;
+        auto &list = runs[entry - head];
+        if ((p.words[3] & 0xFFFF) == 0 || list.empty()) list.emplace_back();
+        list.back().push_back(&p);
     }
-    if (int(by_burst.size()) != bursts)
-        t.fail("IQ group at entry " + std::to_string(head) + ": " + std::to_string(by_burst.size()) +
-               " bursts exported, expected " + std::to_string(bursts));
-    for (const auto &b : by_burst) {
-        if (int(b.second.size()) != size)
-            t.fail("IQ burst " + std::to_string(b.first) + " does not cover the group");
-        const std::vector<const ExportPacket *> *first = nullptr;
-        for (const auto &e : b.second) {
-            const std::vector<const ExportPacket *> &list = e.second;
-            for (size_t k = 0; k < list.size(); ++k) {
-                uint32_t flags = list[k]->words[2] >> 24;
-                if ((list[k]->words[3] & 0xFFFF) != k || bool(flags & 1) != (k == 0) ||
-                    bool(flags & 2) != (k + 1 == list.size()))
-                    t.fail("IQ burst " + std::to_string(b.first) + " entry " + std::to_string(e.first) +
+    for (int k = 0; k < size; ++k)
+        if (int(runs[k].size()) != bursts)
+            t.fail("IQ group at entry " + std::to_string(head) + ": entry " + std::to_string(head + k) + " has " +
+                   std::to_string(runs[k].size()) + " runs, expected " + std::to_string(bursts));
+    int falls = 0;
+    for (size_t r = 0; r < runs[0].size(); ++r) {
+        const std::vector<const ExportPacket *> &first = runs[0][r];
+        for (int k = 0; k < size; ++k) {
+            if (r >= runs[k].size()) continue;
+            const std::vector<const ExportPacket *> &list = runs[k][r];
+            for (size_t i = 0; i < list.size(); ++i) {
+                uint32_t flags = list[i]->words[2] >> 24;
+                if ((list[i]->words[3] & 0xFFFF) != i || bool(flags & 1) != (i == 0) ||
+                    bool(flags & 2) != (i + 1 == list.size()))
+                    t.fail("IQ run " + std::to_string(r) + " of entry " + std::to_string(head + k) +
                            ": packet order or first and last flags");
             }
-            if (!first) {
-                first = &list;
-                continue;
-            }
-            bool same = list.size() == first->size() && list[0]->words[4] == (*first)[0]->words[4] &&
-                        list[0]->words[5] == (*first)[0]->words[5];
-            for (size_t k = 0; same && k < list.size(); ++k)
-                same = (list[k]->words[6] & 0xFFFF) == ((*first)[k]->words[6] & 0xFFFF);
+            bool same = list.size() == first.size() && (list[0]->words[3] >> 16) == (first[0]->words[3] >> 16) &&
+                        list[0]->words[4] == first[0]->words[4] && list[0]->words[5] == first[0]->words[5];
+            for (size_t i = 0; same && i < list.size(); ++i)
+                same = (list[i]->words[6] & 0xFFFF) == (first[i]->words[6] & 0xFFFF);
             if (!same)
-                t.fail("IQ burst " + std::to_string(b.first) + ": entry " + std::to_string(e.first) +
-                       " differs in start, stamp or length from the group head");
+                t.fail("IQ run " + std::to_string(r) + ": entry " + std::to_string(head + k) +
+                       " differs in burst number, start, stamp or length from the group head");
         }
+        if (((first.back()->words[2] >> 24) & 0x22) == 0x02) ++falls;
     }
-    if (ended_by_fall < 0) return;
-    int falls = 0;
-    for (const auto &b : by_burst) {
-        const std::vector<const ExportPacket *> &list = b.second.begin()->second;
-        if (!list.empty() && ((list.back()->words[2] >> 24) & 0x22) == 0x02) ++falls;
-    }
-    if (falls != ended_by_fall)
+    if (ended_by_fall >= 0 && falls != ended_by_fall)
         t.fail("IQ group at entry " + std::to_string(head) + ": " + std::to_string(falls) +
-               " bursts ended with a last packet, expected " + std::to_string(ended_by_fall));
+               " runs ended with a last packet, expected " + std::to_string(ended_by_fall));
 }
 
 void expect_cut(Top &t, int entry) {
@@ -770,6 +911,8 @@ int finish(Top &t, const std::string &summary) {
             t.fail(std::string(m.kind == KIND_MESSAGE ? "message" : "IQ packet") + " of entry " +
                    std::to_string(m.entry) + " in the model never left the device");
     if (rx.word_mismatches > 8) t.fail(std::to_string(rx.word_mismatches) + " ring word mismatches in all");
+    compare_traces(t);
+    if (rx.trace_mismatches > 6) t.fail(std::to_string(rx.trace_mismatches) + " engine trace mismatches in all");
     if (rx.job_mismatches > 6) t.fail(std::to_string(rx.job_mismatches) + " job record mismatches in all");
     if (rx.model_jobs.size() > 1 || rx.rtl_jobs.size() > 1)
         t.fail("job records left over: " + std::to_string(rx.model_jobs.size()) + " in the model, " +
@@ -777,8 +920,10 @@ int finish(Top &t, const std::string &summary) {
     uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
     if (dropped || fifo_drops)
         t.notes.push_back("DROPPED_JOBS " + std::to_string(dropped) + ", JOB_FIFO_DROPS " + std::to_string(fifo_drops));
-    printf("receive side: %llu job records compared, %llu offered while the FIFO was full\n",
-           (unsigned long long)rx.jobs_compared, (unsigned long long)rx.rtl_jobs_dropped);
+    printf("receive side: %llu job records compared, %llu offered while the FIFO was full, %llu symbols and %llu "
+           "acquisitions of the engine trace compared\n",
+           (unsigned long long)rx.jobs_compared, (unsigned long long)rx.rtl_jobs_dropped,
+           (unsigned long long)rx.symbols_compared, (unsigned long long)rx.acquisitions_compared);
     printf("receive side: %llu ring words checked, %zu jobs taken (%llu AIS, %llu IQ), %zu model packets, "
            "%llu of %zu messages and %llu of %zu IQ packets matched, %llu cut and %llu without a flag in the model\n",
            (unsigned long long)rx.words_checked, rx.jobs.size(), (unsigned long long)rx.ais_jobs,
@@ -790,6 +935,10 @@ int finish(Top &t, const std::string &summary) {
         printf("job taken at det cycle %llu: entry %d kind %d antennas %d start %u peak %d floors %04x %04x\n",
                (unsigned long long)j.cycle, j.job.entry, j.job.kind, j.job.antennas, j.job.start, int(j.job.peak),
                j.job.floor_a, j.job.floor_b);
+    for (const RxCheck::IqJob &j : rx.iq_jobs)
+        printf("model IQ job: head %d size %d burst %d start %llu end %lld, first run at frame %llu, done %d\n", j.head,
+               j.size, j.burst, (unsigned long long)j.start, j.end == UINT64_MAX ? -1ll : (long long)j.end,
+               j.runs.empty() ? 0ull : (unsigned long long)j.runs[0].next, int(j.done));
     for (const RxCheck::Context &c : rx.contexts)
         printf("model context: entry %d start %llu next frame %llu of %llu written, acquired %d, finished %d\n",
                c.engine.job().entry, (unsigned long long)c.engine.job().start,
@@ -1095,12 +1244,14 @@ int rx5_threshold_copy(Top &t) {
     s.tone(120, -60, BURST_US + 4000, 1500);
     s.install(t);
     if (!bring_up(t, {{6, map_entry(IQ, 0, 120)}})) return t.finish("");
-    run_until_us(t, BURST_US + 2500);
+    run_until_us(t, BURST_US + 1500);
+    run_out(t, 2000);
     expect_iq_group(t, 6, 1, 1, 1);
     det_reset(t);
     expect_det_registers_reset(t, false);
     t.write(0x1006, map_entry(IQ, 0, 120));
-    run_until_us(t, BURST_US + 7000);
+    run_until_us(t, BURST_US + 5500);
+    run_out(t, 2000);
     expect_iq_group(t, 6, 1, 2, 2);
     return finish(t, "only the map written, after power-on and a det reset: one job per burst");
 }
@@ -1125,6 +1276,7 @@ int rx_export_hold(Top &t) {
     t.host.allow_sequence_gaps = true;
     t.host.bad_fcs_allowed = 8;
     t.clock25->running = false;
+    t.stats_latency_checked = false;
     run_until_us(t, hold_from + 5000);
     if (!t.top->rst_eth_tx) t.fail("eth_tx not in reset with the PHY oscillator stopped");
     t.clock25->running = true;
@@ -1139,6 +1291,8 @@ int rx_export_hold(Top &t) {
     t.collect_stats();
     t.have_record_end = false;
     t.records_skipped = true;
+    run_until_us(t, double(t.now()) / double(FS_PER_US) + 2000.0);
+    t.stats_latency_checked = true;
     run_out(t);
     return finish(t, "eth_tx held in reset while the queue fills: every packet after the release equal to the model");
 }

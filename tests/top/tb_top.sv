@@ -80,7 +80,28 @@ module tb_top (
   output logic [23:0]  det_ring_frame,
   output logic [64:0]  det_pulse_new,
   output logic [64:0]  det_pulse_old,
-  output logic         det_pulse_old_valid
+  output logic         det_pulse_old_valid,
+
+  // ENGINE TRACE, the decoder's trace port for each engine e
+  output logic [1:0]   trace_symbol_valid,
+  output logic [47:0]  trace_start,
+  output logic [7:0]   trace_entry,
+  output logic [21:0]  trace_symbol,
+  output logic [143:0] trace_x,
+  output logic [227:0] trace_d,
+  output logic [83:0]  trace_z,
+  output logic [575:0] trace_metric,
+  output logic [5:0]   trace_decision,
+  output logic [1:0]   trace_acq_valid,
+  output logic [47:0]  trace_acq_start,
+  output logic [7:0]   trace_acq_entry,
+  output logic [7:0]   trace_k,
+  output logic [7:0]   trace_sd,
+  output logic [31:0]  trace_angle,
+  output logic [13:0]  trace_tau,
+  output logic [119:0] trace_w,
+  output logic [29:0]  trace_sz,
+  output logic [65:0]  trace_s
 );
 
   wire eth_mdio;
@@ -174,6 +195,26 @@ module tb_top (
   assign det_pulse_new       = dut.det_pulse_new;
   assign det_pulse_old       = dut.det_pulse_old;
   assign det_pulse_old_valid = dut.det_pulse_old_valid;
+
+  assign trace_symbol_valid = dut.u_det.decode.trace_symbol_valid;
+  assign trace_start        = dut.u_det.decode.trace_start;
+  assign trace_entry        = dut.u_det.decode.trace_entry;
+  assign trace_symbol       = dut.u_det.decode.trace_symbol;
+  assign trace_x            = dut.u_det.decode.trace_x;
+  assign trace_d            = dut.u_det.decode.trace_d;
+  assign trace_z            = dut.u_det.decode.trace_z;
+  assign trace_metric       = dut.u_det.decode.trace_metric;
+  assign trace_decision     = dut.u_det.decode.trace_decision;
+  assign trace_acq_valid    = dut.u_det.decode.trace_acq_valid;
+  assign trace_acq_start    = dut.u_det.decode.trace_acq_start;
+  assign trace_acq_entry    = dut.u_det.decode.trace_acq_entry;
+  assign trace_k            = dut.u_det.decode.trace_k;
+  assign trace_sd           = dut.u_det.decode.trace_sd;
+  assign trace_angle        = dut.u_det.decode.trace_angle;
+  assign trace_tau          = dut.u_det.decode.trace_tau;
+  assign trace_w            = dut.u_det.decode.trace_w;
+  assign trace_sz           = dut.u_det.decode.trace_sz;
+  assign trace_s            = dut.u_det.decode.trace_s;
 
   for (genvar e = 0; e < 16; e++) begin : g_map
     assign map_copy[14*e +: 14] = dut.dsp_map[e];
