@@ -514,12 +514,6 @@ module osier_top #(
   // STATISTICS
   logic        rec_valid, rec_ready, rec_last;
   logic [31:0] rec_data;
-  // Floor tap for the burst detector, which is not built yet.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        floor_valid, floor_moved, floor_done;
-  logic [9:0]  floor_stream;
-  logic [43:0] floor_value;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   channel_stats u_stats (
     .clk          (dsp_clk),
@@ -554,11 +548,12 @@ module osier_top #(
     .rec_data     (rec_data),
     .rec_last     (rec_last),
     .drop_count   (stats_drops),
-    .floor_valid  (floor_valid),
-    .floor_stream (floor_stream),
-    .floor_value  (floor_value),
-    .floor_moved  (floor_moved),
-    .floor_done   (floor_done)
+    // The burst detector keeps floors of its own (RX-1), so the tap stays open.
+    .floor_valid  (),
+    .floor_stream (),
+    .floor_value  (),
+    .floor_moved  (),
+    .floor_done   ()
   );
 
   // DSP COPIES OF THE DETECTOR SETTINGS
