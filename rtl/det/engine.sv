@@ -431,6 +431,7 @@ module engine #(
     .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
     .in_valid(t0_valid), .in_context(t0_context), .in_kind(t0_kind), .in_index(t0_index),
     .in_last(t0_last), .in_phase(t0_phase), .in_words(t0_words), .in_mark(t0_mark),
+    .next_context(slot_context),
     .out_valid(t1_valid), .out_context(t1_context), .out_kind(t1_kind), .out_index(t1_index),
     .out_last(t1_last), .out_phase(t1_phase), .out_y(t1_y), .out_down(t1_down),
     .out_shift(t1_shift), .out_round(t1_round),

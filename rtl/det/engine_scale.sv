@@ -15,6 +15,7 @@ module engine_scale #(
   input  logic [4:0]        in_phase,       // symbol position in 1/24 frame
   input  logic [7:0][35:0]  in_words,       // frame f of the step: A in 2f, B in 2f + 1
   input  logic              in_mark,        // a word of the step carried shift code 14
+  input  logic [3:0]        next_context,   // context of the next slot's step
 
   output logic              out_valid,
   output logic [3:0]        out_context,
@@ -54,8 +55,10 @@ module engine_scale #(
   always_ff @(posedge clk)
     if (state_write) state_mem[in_context] <= state_next;
 
+  // The next step's state is read in the last cycle of the slot before it, so
+  // that the first product can enter in cycle 0.
   always_ff @(posedge clk)
-    if (cycle == 5'd0) state <= state_mem[in_context];
+    if (slot_end) state <= state_mem[next_context];
 
   logic [12:0]        gain_a, gain_b;
   logic signed [6:0]  half_a, half_b;
@@ -143,8 +146,8 @@ module engine_scale #(
 
   // PRODUCTS
   // Product j is I (j even) or Q of word j / 2, words 0 to 7 in the first two
-  // passes and words 4 to 7 for a symbol. Its operands enter in cycle j + 1 and
-  // it is read in cycle j + 3.
+  // passes and words 4 to 7 for a symbol. Its operands enter in cycle j and it
+  // is read in cycle j + 2.
   logic [17:0] operand_a, operand_b;
   logic [35:0] product;
   logic [3:0]  issue, drain;
@@ -152,10 +155,10 @@ module engine_scale #(
   logic [4:0]  products;
 
   assign products = four_frames ? 5'd16 : 5'd8;
-  assign issue_on = (cycle >= 5'd1) && (cycle <= products);
-  assign issue    = 4'(cycle - 5'd1) + (four_frames ? 4'd0 : 4'd8);
-  assign drain_on = (cycle >= 5'd3) && (cycle <= products + 5'd2);
-  assign drain    = 4'(cycle - 5'd3) + (four_frames ? 4'd0 : 4'd8);
+  assign issue_on = cycle < products;
+  assign issue    = 4'(cycle) + (four_frames ? 4'd0 : 4'd8);
+  assign drain_on = (cycle >= 5'd2) && (cycle < products + 5'd2);
+  assign drain    = 4'(cycle - 5'd2) + (four_frames ? 4'd0 : 4'd8);
 
   always_comb begin
     logic [15:0] mantissa;
@@ -173,8 +176,8 @@ module engine_scale #(
   // ROUNDING
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
   // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
-  // The shift of product j is found in cycle j + 1, its rounding half in cycle
-  // j + 2, a cycle before the product.
+  // The shift of product j is found in cycle j, its rounding half in cycle
+  // j + 1, a cycle before the product.
   logic [2:0]        early_word;
   logic signed [8:0] shift_full;
   logic [4:0]        shift_amount;
@@ -217,11 +220,20 @@ module engine_scale #(
   end
 
   logic signed [35:0] shifted;
+  logic [3:0]         shifted_slot;
+  logic               shifted_on, shifted_sample, shifted_peak;
   logic [17:0]        saturated;
 
+  always_ff @(posedge clk) begin
+    shifted        <= sum_hold >>> amount_hold;
+    shifted_slot   <= slot_hold;
+    shifted_on     <= hold_on;
+    shifted_sample <= hold_sample;
+    shifted_peak   <= hold_peak;
+  end
+
   always_comb begin
-    shifted = sum_hold >>> amount_hold;
-    if (!hold_sample)                saturated = 18'd0;
+    if (!shifted_sample)             saturated = 18'd0;
     else if (shifted > 36'sd131071)  saturated = 18'h1FFFF;
     else if (shifted < -36'sd131072) saturated = 18'h20000;
     else                             saturated = shifted[17:0];
@@ -233,9 +245,9 @@ module engine_scale #(
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd0) scan_peak <= '0;
-    if (hold_on) begin
-      y[slot_hold] <= saturated;
-      if (hold_sample && hold_peak && shifted[27:0] > scan_peak) scan_peak <= shifted[27:0];
+    if (shifted_on) begin
+      y[shifted_slot] <= saturated;
+      if (shifted_sample && shifted_peak && shifted[27:0] > scan_peak) scan_peak <= shifted[27:0];
     end
   end
 
