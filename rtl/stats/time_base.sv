@@ -506,15 +506,28 @@ module time_base #(
     end
 
   // SLOT OUTPUTS
+  // The age of the shown start is registered to keep the subtractor off the
+  // output mux. A start that has just moved is at most a frame old, so it
+  // is shown in the cycle where the registered age still belongs to the
+  // start before.
   logic [31:0] frames_since_start;
-  assign frames_since_start = frame - current_start;
+  logic        start_moved;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      frames_since_start <= '0;
+      start_moved        <= 1'b1;
+    end else begin
+      frames_since_start <= frame - current_start;
+      start_moved        <= (anchor && !anchor_late) || advance;
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
       slot_start   <= FRAME_ZERO;
       slot_number  <= '0;
       epoch_number <= '0;
-    end else if (frames_since_start < 32'(HOLD_FRAMES)) begin
+    end else if (start_moved || frames_since_start < 32'(HOLD_FRAMES)) begin
       slot_start   <= current_start;
       slot_number  <= current_slot;
       epoch_number <= current_epoch;
