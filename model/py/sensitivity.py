@@ -467,7 +467,7 @@ def chains_for(case, chains):
 # move of 1 dB, and at least 2 errors.
 
 REFERENCE = ROOT / "tests/cases/sens_short.txt"
-SHORT_LEVELS = [-93.0, -95.0, -97.0]
+SHORT_LEVELS = [-96.0, -97.0, -98.0]
 SHORT_SCENES = 3
 SHIFT_DB = 1.0
 
