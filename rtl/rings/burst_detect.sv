@@ -29,7 +29,8 @@ module burst_detect #(
   localparam int TEMPLATE_POINTS = 167;
   localparam int PEAK_HOLD       = 32;
   localparam int JOIN_FRAMES     = 6;
-  localparam int AIS_HOLD        = 300;
+  localparam int AIS_HOLD        = 1200;
+  localparam int PEAK_AFTER      = 64;
   localparam int RISE_LEAD       = 8;
   localparam int PEAK_LEAD       = 210;      // 209 before a peak decided one frame late
   localparam int TEMPLATE_START  = 29;       // |corr| of the zero history, |sum of t[k]|
@@ -115,8 +116,10 @@ module burst_detect #(
     s1_frame    <= word_frame;
     s1_mi       <= word_zero ? 16'sd0 : word_data[31:16];
     s1_mq       <= word_zero ? 16'sd0 : word_data[15:0];
-    s1_i        <= word_i;
-    s1_q        <= word_q;
+    // A marked or down word has no power, because in the frame of a map
+    // mark word_i and word_q may still come from the old bin.
+    s1_i        <= word_zero ? 22'sd0 : word_i;
+    s1_q        <= word_zero ? 22'sd0 : word_q;
   end
 
   // POWER HISTORY AND MANTISSA HISTORY
@@ -507,7 +510,8 @@ module burst_detect #(
     logic [1:0]  high;          // high on each antenna in the frame before
     logic        open;          // opened and not yet written
     logic        ever_opened;
-    logic [8:0]  age;           // frames since the last opening, saturating
+    logic        low_since_open; // low on both antennas in a frame after the opening
+    logic [10:0] age;           // frames since the last opening, saturating
     logic [15:0] start;
     logic [1:0]  antennas;
     logic        peak;
@@ -623,9 +627,11 @@ module burst_detect #(
 
   assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
 
+  // An antenna that is not enabled stays low, because one down since the
+  // reset has power and floor 0 and would otherwise hold its groups high.
   always_ff @(posedge clk)
     if (compare_now)
-      high[compare_b] <= 62'(compare_power) >= floor_threshold;
+      high[compare_b] <= enable[compare_b] && 62'(compare_power) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -636,7 +642,8 @@ module burst_detect #(
   group_t      group_next;
   logic [1:0]  rise, peak, events;
   logic        was_high, fall;
-  logic [8:0]  age_now;
+  logic [10:0] age_now;
+  logic        low_now;
   logic        write_job, write_end, rise_opens, peak_opens, open, end_fall, end_waited;
   logic        running_now;
   logic [15:0] end_frame_now;
@@ -646,17 +653,17 @@ module burst_detect #(
   // The terms that need only the stored state are registered while the
   // group's sums and threshold product are formed, because the state word
   // is read many cycles before the event step.
-  logic        job_due, ais_holding, peak_near;
-  logic [8:0]  age_next;
+  logic        job_due, ais_holding, peak_far;
+  logic [10:0] age_next;
   logic [15:0] peak_offset;              // peak start less the held job's start
 
   assign peak_offset = 16'(frame_number - 24'(PEAK_LEAD)) - group_read.start;
 
   always_ff @(posedge clk) begin
-    job_due     <= group_read.open && group_read.age >= 9'(JOIN_FRAMES - 1);
-    ais_holding <= group_read.ever_opened && group_read.age < 9'(AIS_HOLD);
-    age_next    <= (group_read.age == 9'd511) ? 9'd511 : group_read.age + 9'd1;
-    peak_near   <= $signed(peak_offset) >= -16'sd16 && $signed(peak_offset) <= 16'sd64;
+    job_due     <= group_read.open && group_read.age >= 11'(JOIN_FRAMES - 1);
+    ais_holding <= group_read.ever_opened && group_read.age < 11'(AIS_HOLD);
+    age_next    <= (group_read.age == '1) ? group_read.age : group_read.age + 11'd1;
+    peak_far    <= $signed(peak_offset) > $signed(16'(PEAK_AFTER));
   end
 
   always_comb begin
@@ -668,19 +675,21 @@ module burst_detect #(
     was_high  = group_now.high != 2'b00;
     fall      = was_high && high == 2'b00;
     age_now   = age_next;
+    low_now   = group_now.low_since_open || (group_now.ever_opened && high == 2'b00);
 
     write_job   = job_due;
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
     running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
 
-    // In the hold-off after an AIS job a rise opens nothing, and a peak opens
-    // its own job only away from the training of the job that holds it.
+    // In the hold-off after an AIS job only a peak well after the job's start
+    // opens a job, and only once the group has been low: a burst that the
+    // energy test missed.
     case (head_type)
       TYPE_AIS: rise_opens = !ais_holding;
       TYPE_IQ:  rise_opens = !was_high && !running_now;
       default:  rise_opens = 1'b1;
     endcase
-    peak_opens = !ais_holding || !peak_near;
+    peak_opens = !ais_holding || (low_now && peak_far);
     rise_opens = rise_opens && rise != 2'b00 && !(group_now.open && !write_job);
     peak_opens = peak_opens && peak != 2'b00 && !(group_now.open && !write_job) && !rise_opens;
     open       = rise_opens || peak_opens;
@@ -688,9 +697,10 @@ module burst_detect #(
     write_end = end_waited || end_fall;
     end_frame_now = end_waited ? group_now.end_frame : frame_number[15:0];
 
-    group_next      = group_now;
-    group_next.high = high;
-    group_next.age  = age_now;
+    group_next                = group_now;
+    group_next.high           = high;
+    group_next.age            = age_now;
+    group_next.low_since_open = low_now;
     if (write_job)
       group_next.open = 1'b0;
     if (end_waited)
@@ -699,13 +709,14 @@ module burst_detect #(
     if (group_now.open && !write_job)
       group_next.antennas = group_now.antennas | events;
     if (open) begin
-      group_next.open        = 1'b1;
-      group_next.ever_opened = 1'b1;
-      group_next.age         = 9'd0;
-      group_next.antennas    = rise_opens ? events : peak;
-      group_next.peak        = peak_opens;
-      group_next.start       = rise_opens ? 16'(frame_number - 24'(RISE_LEAD))
-                                          : 16'(frame_number - 24'(PEAK_LEAD));
+      group_next.open           = 1'b1;
+      group_next.ever_opened    = 1'b1;
+      group_next.low_since_open = 1'b0;
+      group_next.age            = '0;
+      group_next.antennas       = rise_opens ? events : peak;
+      group_next.peak           = peak_opens;
+      group_next.start          = rise_opens ? 16'(frame_number - 24'(RISE_LEAD))
+                                             : 16'(frame_number - 24'(PEAK_LEAD));
     end
     if (head_type == TYPE_IQ && fall && !running_now && group_next.open) begin
       group_next.end_waiting = 1'b1;
