@@ -1010,6 +1010,16 @@ restarts the pulse record handshake, and det_clk then holds the newest
 record again with no older one. ``det_copies`` keeps bit 9 of a map entry
 at 0 and only bits 7:0 of ``CORRELATION_THRESHOLD``, as the registers do.
 
+``ring_ok`` and the ring count. ``job_fifo`` also takes ``ring_frame`` from
+``rings`` (in, 24 bits, det_clk), and ``ring_ok`` is 1 once both ends have
+left the crossing reset and seen each other and ``ring_frame`` has since been
+seen at 1,008 or more. The count is taken only from four det_clk cycles after
+the writer's release has crossed, because the zero that a dsp reset leaves in
+``ring_frame`` comes through synchronizers of its own. A det reset alone
+clears the det copy of ``ring_frame`` as well, so in the 1,008 frames after a
+wrap of the 24-bit count such a reset holds ``ring_ok`` low until the count
+passes 1,008 again.
+
 .. list-table:: ``det_top`` ports
    :header-rows: 1
 

@@ -11,6 +11,7 @@ module job_fifo (
   output logic        job_valid,
   output logic [63:0] job_data,
   input  logic        job_ready,
+  input  logic [23:0] ring_frame,
   output logic        ring_ok
 );
 
@@ -100,7 +101,29 @@ module job_fifo (
   assign job_valid = head_seen && head[64];
   assign job_data  = head[63:0];
   assign pop       = head_seen && (!head[64] || job_ready);
-  assign ring_ok   = wr_alive_seen;
+
+  // RING READS
+  // After a dsp reset the rings still hold up to 1,008 frames from before it
+  // under the new frame numbers, so reads wait until ring_frame reaches 1,008.
+  // The count is sampled only a few cycles after the writer's release has
+  // been seen, because the zero that the reset leaves in ring_frame takes
+  // its own synchronizers and may trail the alive flag.
+  localparam int READABLE = 1008;
+
+  logic [3:0] alive_delay;
+  logic       ring_filled;
+
+  always_ff @(posedge det_clk or posedge rd_side_rst)
+    if (rd_side_rst) begin
+      alive_delay <= '0;
+      ring_filled <= 1'b0;
+    end else begin
+      alive_delay <= {alive_delay[2:0], wr_alive_seen};
+      if (alive_delay[3] && ring_frame >= 24'(READABLE))
+        ring_filled <= 1'b1;
+    end
+
+  assign ring_ok = wr_alive_seen && ring_filled;
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
