@@ -33,10 +33,14 @@ module engine_acs (
 
   assign read_address = {in_context, cycle[3:2], cycle[1:0]};
 
+  // The first symbol starts from zero metrics and survivors.
   logic [143:0] fetched;
+  logic         first_symbol;
 
-  always_ff @(posedge clk)
-    if (cycle >= 5'd1 && cycle <= 5'd12) fetched <= {read_data, fetched[143:36]};
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) first_symbol <= in_index == 11'd1;
+    if (cycle >= 5'd1 && cycle <= 5'd12) fetched <= {first_symbol ? 36'd0 : read_data, fetched[143:36]};
+  end
 
   // BRANCH METRICS
   // bm(b, q) = sign(a_k) R(q) z - ((S R(q)^2) >> 5), with q the number of
@@ -79,54 +83,61 @@ module engine_acs (
           branch_path[2'(cycle - 5'd2)][b][q] <= branch[b][q];
 
   // ADD, COMPARE, SELECT
-  // Path p's words are complete in cycle 4p + 5, where the scores are selected.
-  // The subtraction of M'[0] follows in cycle 4p + 6, the comparison of states 0
-  // with 1 and 2 with 3 in 4p + 7, and the decision in 4p + 8.
+  // Path p's words are complete in cycle 4p + 5, where the eight scores are
+  // added. The comparison and selection follow in cycle 4p + 6, the subtraction
+  // of M'[0] in 4p + 7, the comparison of states 0 with 1 and 2 with 3 in 4p + 8,
+  // and the decision in 4p + 9.
   logic [1:0] acs_path, finish_path;
-  logic       acs_select, acs_wrap, acs_pair, acs_finish;
+  logic       acs_score, acs_select, acs_wrap, acs_pair, acs_finish;
 
-  assign acs_select  = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
-  assign acs_wrap    = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
-  assign acs_pair    = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
-  assign acs_finish  = (cycle == 5'd8) || (cycle == 5'd12) || (cycle == 5'd16);
+  assign acs_score   = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
+  assign acs_select  = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
+  assign acs_wrap    = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
+  assign acs_pair    = (cycle == 5'd8) || (cycle == 5'd12) || (cycle == 5'd16);
+  assign acs_finish  = (cycle == 5'd9) || (cycle == 5'd13) || (cycle == 5'd17);
   assign acs_path    = 2'(cycle[3:2] - 2'd1);
-  assign finish_path = 2'((cycle - 5'd8) >> 2);
+  assign finish_path = 2'((cycle - 5'd9) >> 2);
 
   logic signed [24:0] metric [4];
   logic [15:0]        survivor [4];
 
   always_comb begin
-    logic [143:0] words;
-    words = fetched;
-    if (in_index == 11'd1) words = '0;
     metric[0] = 25'sd0;
-    for (int s = 1; s < 4; s++) metric[s] = 25'($signed(words[24*(s-1) +: 24]));
-    for (int s = 0; s < 4; s++) survivor[s] = words[72 + 16*s +: 16];
+    for (int s = 1; s < 4; s++) metric[s] = 25'($signed(fetched[24*(s-1) +: 24]));
+    for (int s = 0; s < 4; s++) survivor[s] = fetched[72 + 16*s +: 16];
   end
+
+  // Score of state next from predecessor p is scores[2 next + p].
+  logic signed [24:0] scores [8];
+  logic [15:0]        candidates [8];
+
+  always_ff @(posedge clk)
+    if (acs_score)
+      for (int next = 0; next < 4; next++) begin
+        logic bit_k, bit_next;
+        bit_k    = next[1];
+        bit_next = next[0];
+        for (int p = 0; p < 2; p++) begin
+          logic [1:0] q;
+          q = 2'(p == int'(bit_k)) + 2'(bit_next == bit_k);
+          scores[2 * next + p]     <= metric[2 * p + int'(bit_k)] + 25'(branch_path[acs_path][bit_k][q]);
+          candidates[2 * next + p] <= {survivor[2 * p + int'(bit_k)][14:0], bit_next};
+        end
+      end
 
   logic signed [24:0] chosen [4];
   logic [15:0]        chosen_survivor [4];
 
   always_ff @(posedge clk)
     if (acs_select)
-      for (int next = 0; next < 4; next++) begin
-        logic        bit_k, bit_next;
-        logic signed [24:0] score [2];
-        bit_k    = next[1];
-        bit_next = next[0];
-        for (int p = 0; p < 2; p++) begin
-          logic [1:0] q;
-          q = 2'(p == int'(bit_k)) + 2'(bit_next == bit_k);
-          score[p] = metric[2 * p + int'(bit_k)] + 25'(branch_path[acs_path][bit_k][q]);
-        end
-        if (score[1] > score[0]) begin
-          chosen[next]          <= score[1];
-          chosen_survivor[next] <= {survivor[2 + int'(bit_k)][14:0], bit_next};
+      for (int next = 0; next < 4; next++)
+        if (scores[2 * next + 1] > scores[2 * next]) begin
+          chosen[next]          <= scores[2 * next + 1];
+          chosen_survivor[next] <= candidates[2 * next + 1];
         end else begin
-          chosen[next]          <= score[0];
-          chosen_survivor[next] <= {survivor[int'(bit_k)][14:0], bit_next};
+          chosen[next]          <= scores[2 * next];
+          chosen_survivor[next] <= candidates[2 * next];
         end
-      end
 
   logic [2:0]  decision;
   logic [23:0] normalized [3][4];
