@@ -826,6 +826,14 @@ and the decision of each path, and for each context ``K``, ``sd``, ``A``,
 ``tau``, ``w_p``, ``sz_p`` and ``S_p``. The engine testbench compares them
 one for one.
 
+Report timing in the RTL. The RTL forms a context's message packets after
+its last step, one packet at a time for each engine, so a message is stamped
+and takes its bin up to one round of its engine's slots (384 det_clk cycles)
+after that step, and later again while other contexts of the same engine are
+reporting, which is about three frames when all sixteen end together. Frames,
+bits and counts are those of the model. The stamp and the bin differ from the
+model's only when a pulse record or the map changes in that time.
+
 IQ exporter
 ~~~~~~~~~~~
 
