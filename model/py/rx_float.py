@@ -22,13 +22,14 @@ FRAME_RATE = ais_tx.ADC_RATE / 16 / osier_float.FRAME_HOP     # 50 ksps
 PAIRS_PER_FRAME = osier_float.PAIRS_PER_FRAME
 FIRST_UP_FRAME = osier_float.HISTORY // osier_float.FRAME_HOP - 1   # first frame with 4,096 inputs
 
-ENERGY_THRESHOLD = 0x0400
+ENERGY_THRESHOLD = 0x2000
 CORRELATION_THRESHOLD = 0x64
 ENERGY_FRAMES = 8
 TEMPLATE_LAG = 5
 PEAK_HOLD = 32
 JOIN_FRAMES = 6
-AIS_BLANK = 300
+AIS_HOLD = 1200
+PEAK_AFTER = 64
 RISE_LEAD = 8
 PEAK_LEAD = 209
 
@@ -229,19 +230,27 @@ class Detector:
         self.floor = floor
         self.enabled = enabled
 
-        # energy per group and antenna
+        # energy per group and antenna, falling 3 dB below the rise; an
+        # antenna that is not enabled counts as low, and an unset floor as 0
         events = [[] for _ in range(frames + 2)]
         highs = {}
         for group in self.groups:
-            p = energy[:, :, group.entries].sum(axis=2)
-            f_sum = np.nan_to_num(floor[:, :, group.entries]).sum(axis=2)
-            # an unset floor counts as zero, so the group reads high until its first slot end
-            high = p * 256.0 >= 8.0 * f_sum * self.energy_threshold
-            highs[group.head] = high
+            p = energy[:, :, group.entries].sum(axis=2) * 256.0
+            f_sum = np.nan_to_num(floor[:, :, group.entries]).sum(axis=2) * self.energy_threshold
+            high = np.zeros((2, frames), dtype=bool)
             for a in range(2):
-                rise = high[a] & np.concatenate([[True], ~high[a, :-1]]) & enabled[a]
+                rise_at = p[a] >= 8.0 * f_sum[a]
+                stay_at = p[a] >= 4.0 * f_sum[a]
+                on = enabled[a]
+                state = False
+                row = high[a]
+                for f in range(frames):
+                    state = bool(on[f] and (stay_at[f] if state else rise_at[f]))
+                    row[f] = state
+                rise = high[a] & np.concatenate([[True], ~high[a, :-1]])
                 for f in np.nonzero(rise)[0]:
                     events[f].append(("rise", group, a, int(f) - RISE_LEAD))
+            highs[group.head] = high
 
         # correlation on AIS entries
         self.correlation = {}
@@ -272,19 +281,27 @@ class Detector:
         # jobs
         jobs = []
         open_jobs = {}
+        low_since = {}
         for f in range(frames):
+            for group in self.groups:
+                job = open_jobs.get(group.head)
+                if job is not None and f > job.opened and not highs[group.head][:, f].any():
+                    low_since[group.head] = True
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
                 if job is not None and f - job.opened < JOIN_FRAMES:
                     job.antennas |= 1 << a
                     continue
-                if group.kind == 1 and job is not None and f - job.opened <= AIS_BLANK:
-                    continue
+                if group.kind == 1 and job is not None and f - job.opened <= AIS_HOLD:
+                    # only a new burst that the energy detector missed
+                    if not (kind == "peak" and low_since.get(group.head) and start > job.start + PEAK_AFTER):
+                        continue
                 if group.kind == 2 and (kind != "rise" or (f > 0 and highs[group.head][:, f - 1].any())):
                     continue
                 job = Job(group.kind, group.head, start, 1 << a, f, f + JOIN_FRAMES, kind == "peak",
                           len(group.entries))
                 open_jobs[group.head] = job
+                low_since[group.head] = False
                 jobs.append(job)
             for job in jobs:
                 if job.written == f:
