@@ -136,9 +136,12 @@ open until the test or run named for it exists and passes.
      - Holds as stated: reset IDDRX2F and CLKDIVF together, release both
        with the edge clock stopped, restart it after the longest routed
        reset delay; same order at power-up.
-     - ``dr4_lost_adc``, ``reset_adc_a``; each must pass with
-       ``+IDDRX2F_RST_SKEW_PS`` inside the 78.1 ns wait and fail beyond it
-     - open
+     - ``reset_adc_a_skew`` and ``dr4_lost_adc_skew`` pass with a
+       70 ns reset skew; ``reset_adc_a_neg_skew`` and
+       ``dr4_lost_adc_neg_skew`` fail as expected at 100 ns, since the
+       IDDRX2F model hands over torn words when released on a running edge
+       clock
+     - closed
    * - SR-b
      - A ring shift chosen per slot from a quiet channel's floor stays 0, so
        a burst above -12 dBFS in that channel clips at 18 bits.
@@ -231,8 +234,8 @@ open until the test or run named for it exists and passes.
      - medium
      - The time base predicts each epoch start from the last marker and the
        measured period; slot 0 starts there when the marker is late.
-     - top scenario with a missing pulse (not yet named)
-     - open
+     - ``stats_missing_pulse`` (passes; fails on a wrong prediction)
+     - closed
    * - DR-17
      - The channelizer's frame tag has 24 bits and the slot start 32. After
        2^24 frames (5.6 minutes) a magnitude comparison never matches again
@@ -240,8 +243,8 @@ open until the test or run named for it exists and passes.
      - low
      - Frame and pair numbers are compared modulo the width of the field
        (*Unit interfaces and arithmetic*, time base).
-     - ``stats`` unit test started near the wrap (not yet written)
-     - open
+     - ``stats_wrap`` from frame ``2**24 - 200`` (passes; fails with a 32-bit compare)
+     - closed
    * - DR-18
      - The 7-tap first half-band passes part of the mixer's image of a real
        sine, so ``u1`` clips for a sine in the band above -0.12 dBFS, and
@@ -282,12 +285,12 @@ open until the test or run named for it exists and passes.
        to the nearest pair, and the 4.883 ns stated for a single stamp
        leaves this term out.
      - medium
-     - Report the pairs spanned by the last 16 markers, which cuts the term
-       to 1/16 pair (0.6 ns), or state the bound as 4.883 ns plus one pair
-       times ``q / N_P``.
-     - ``plan_figures.py`` with the pulse phase swept over one pair (not yet
-       written)
-     - open
+     - The status packet carries the pairs spanned by the last 16 markers
+       of the reference antenna, which cuts the term to 1/16 pair. The
+       stated bound for a single stamp becomes 5.49 ns.
+     - ``plan_figures.py`` with the pulse phase swept over one pair:
+       0.415 ns worst against 0.610 ns (passes; fails on a planted fault)
+     - closed
    * - DR-22
      - The specification sends ``N_P`` in the status packet of pulse
        ``P + 1``, but the status packet carries only ``STATUS``, ``EVENTS``,
@@ -298,9 +301,9 @@ open until the test or run named for it exists and passes.
      - medium
      - The status packet of every pulse carries the pairs between the last
        two markers and the antenna they were counted on.
-     - Top-level testbench, that field checked against the marker spacing
-       in every status packet (not yet written)
-     - open
+     - every status packet of every top-level scenario checked
+       against the marker spacing; ``stats_spans`` (pass)
+     - closed
    * - DR-23
      - After a dsp datapath reset the host names pulse 1 as an even second,
        and its marker arrives at frame 1,000, inside slot 0 of the predicted
@@ -314,9 +317,8 @@ open until the test or run named for it exists and passes.
        as in the first epoch after a reset, starts slot 0 at its own frame
        and ends the running slot there. The 64 frames cover the 1 ms late
        window and the drift at 100 ppm.
-     - Time base and statistics test at the full slot length with pulse 1
-       named even and its marker at frame 1,000 (not yet written)
-     - open
+     - ``stats_first_epoch`` at full slot length (passes; fails on the old rule)
+     - closed
    * - DR-24
      - When the host port takes no statistics word across two slot ends
        (eth_tx held in reset, for example), the taken record waits and the
@@ -325,11 +327,10 @@ open until the test or run named for it exists and passes.
        statistics sequence, so the count that the drop rule promises cannot
        be read by the host or checked by the testbench.
      - low
-     - A read-only register beside ``CHAIN_STATUS`` holds the count of
-       dropped records.
-     - ``stats`` unit test with ``ready`` held low over two slot ends and
-       the count read over the bus (not yet written)
-     - open
+     - ``STATS_DROPS`` at 0x0502, beside ``CHAIN_STATUS``.
+     - ``stats`` unit test, ``ready`` low over two slot ends, 2 drops
+       read over the bus (passes; fails with the register forced to 0)
+     - closed
    * - RX-1
      - With a burst in every mapped channel in every slot, every 64-frame
        block of a slot holds signal, so the statistics floor climbs and
