@@ -243,7 +243,7 @@ open until the test or run named for it exists and passes.
      - low
      - Frame and pair numbers are compared modulo the width of the field
        (*Unit interfaces and arithmetic*, time base).
-     - ``stats_wrap`` from frame ``2**24 - 200`` (passes; fails with a 32-bit compare)
+     - ``stats_wrap`` from frame ``2**24 - 300`` (passes; fails with a 32-bit compare)
      - closed
    * - DR-18
      - The 7-tap first half-band passes part of the mixer's image of a real
