@@ -650,19 +650,21 @@ module osier_top #(
   );
 
   // A reset of either domain resets both ends of the job FIFO, and ring_ok
-  // holds det off the rings until that reset has crossed.
+  // holds det off the rings until that reset has crossed and 1,008 frames
+  // have been written since the writer's reset.
   job_fifo u_job_fifo (
-    .dsp_clk   (dsp_clk),
-    .dsp_rst   (rst_dsp),
-    .wr_valid  (burst_job_valid),
-    .wr_data   (burst_job_data),
-    .wr_full   (burst_job_full),
-    .det_clk   (det_clk),
-    .det_rst   (rst_det),
-    .job_valid (det_job_valid),
-    .job_data  (det_job_data),
-    .job_ready (det_job_ready),
-    .ring_ok   (ring_ok)
+    .dsp_clk    (dsp_clk),
+    .dsp_rst    (rst_dsp),
+    .wr_valid   (burst_job_valid),
+    .wr_data    (burst_job_data),
+    .wr_full    (burst_job_full),
+    .det_clk    (det_clk),
+    .det_rst    (rst_det),
+    .job_valid  (det_job_valid),
+    .job_data   (det_job_data),
+    .job_ready  (det_job_ready),
+    .ring_frame (det_ring_frame),
+    .ring_ok    (ring_ok)
   );
 
   // PULSE RECORDS
