@@ -453,8 +453,12 @@ bit-exact decimator, channelizer and receive side, frame by frame from pair
 The chain starts from a dsp reset at pair 0. Frames 0 to 14 reach back
 before it and are down, so every antenna opens its first job only after the
 first whole slot, from frame 128 under ``SIM_SHORT`` and frame 2,667 with
-real slots. Bursts for a sensitivity run have to start after that. A
-malformed option or scene line ends the run with exit status 2.
+real slots. No frame is readable before ``ring_frame`` reaches 1,008, so a
+job that reaches the scheduler earlier is dropped and counted in
+``DROPPED_JOBS``, and an IQ job is discarded. A burst under ``SIM_SHORT``
+therefore has to start after about frame 1,000 (20.5 ms), or after frame
+800 when only the correlator opens its job. A malformed option or scene
+line ends the run with exit status 2.
 
 .. list-table:: Run time (two threads, machine shared with other runs)
    :header-rows: 1
@@ -495,31 +499,87 @@ Observations
   768 on antenna B, so a job opened 41 frames before the next burst and its
   300 frames of hold-off covered that burst's own events. The fall now sits
   3 dB below the rise.
-* With the present rules (fall 3 dB below the rise, reset value 0x2000, a
-  peak opening its own job outside 16 frames before to 64 frames after the
-  open job's start) the same 20 loaded slots decoded all 320 bursts, but 290
-  of them were reported twice. The detector opened 640 jobs, both engines
-  reached 16 busy contexts, and 8 jobs were dropped (``DROPPED_JOBS`` 8),
-  against the specification's zero. The run took 330 s.
-* The second job comes from an early correlation peak. The alternating
-  training matches the template at every training period (4 bits, about 21
-  frames), so the first local maximum above the threshold is often one
-  period before the true peak, and the 32-frame hold then hides the true
-  one. The peak's start then lies 17 to 30 frames before the energy job's,
-  outside the 16 frames of the window. Of 12 single bursts, 6 at -50 dBFS
-  and 7 at -80 dBFS opened a second job and were reported twice. At -95
-  dBFS the energy job starts 30 to 90 frames late and the peak job is
-  usually the one that decodes (10 of 12 with two jobs, 11 good). With the
-  window widened to 48 frames before, 1 of 12 at -50 and at -80 dBFS had a
-  second job, opened by a peak in the data past the 300 frames, and the 20
-  loaded slots decoded all 320 bursts with 4 reported twice, 338 jobs, no
-  drop and at most 10 contexts busy (343 s). The check that each burst
-  opens one job fails with the present window.
+* With the rules of the second revision (fall 3 dB below the rise, reset
+  value 0x2000, a peak in the 300 frames opening its own job outside 16
+  frames before to 64 frames after the held job's start) the same 20 loaded
+  slots decoded all 320 bursts, but 290 of them were reported twice. The
+  detector opened 640 jobs, both engines reached 16 busy contexts, and 8
+  jobs were dropped (``DROPPED_JOBS`` 8). The alternating training matches
+  the template at every training period (4 bits, about 21 frames), so the
+  first local maximum above the threshold is often one period before the
+  true peak, and the 32-frame hold then hides the true one. That peak's
+  start lies 17 to 30 frames before the energy job's.
+* The present rule (events held for 1,200 frames, except a peak more than
+  64 frames after the held job's start once the group has been low) removes
+  the second jobs. The 20 loaded slots decoded all 320 bursts once each,
+  with 324 jobs, 4 failed frames, no drop and at most 9 contexts busy
+  (306 s). But it loses weak bursts. From -93 dBFS down the rise comes
+  30 to 90 frames into the burst, so the energy job's acquisition window
+  starts inside or past the training and that job mostly fails. Under the
+  300-frame rules the correlation peak, whose start lies well before, opened
+  a job of its own and decoded. The table gives single bursts in bin 79
+  against -69 dBFS noise on both antennas, offsets from -800 to +800 Hz,
+  ``SIM_SHORT`` slots, 24 bursts a level, as bursts decoded and, in
+  brackets, jobs opened. The last two columns are scratch builds and not
+  committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (dBFS)
+     - 1,200 frames, present
+     - 300 frames, from 16 before
+     - 300 frames, from 32 before
+     - 300 frames, from 48 before
+   * - -50
+     - 24 (25)
+     - 24 (38)
+     - 24 (25)
+     - 24 (25)
+   * - -80
+     - 24 (25)
+     - 24 (40)
+     - 24 (25)
+     - 24 (25)
+   * - -91
+     - 22 (25)
+     - 24 (50)
+     - 24 (40)
+     - 22 (26)
+   * - -93
+     - 15 (24)
+     - 21 (48)
+     - 18 (37)
+     - 16 (27)
+   * - -95
+     - 3 (24)
+     - 21 (46)
+     - 16 (40)
+     - 9 (33)
+   * - -97
+     - 8 (24)
+     - 16 (37)
+     - 13 (34)
+     - 12 (33)
+
+* Over the 20 loaded slots the window from 48 frames before decoded all 320
+  bursts, 4 of them twice, with 338 jobs, no drop and at most 10 contexts
+  busy (343 s).
 * The correlator template is mostly the alternating training sequence, so
   data that alternates for a few bytes also reaches the reset threshold of
-  100. In the two-burst run above one burst opened a second job 349 frames
-  after its first, past the 300 frames that the detector ignores, and it
-  ended in ``NO_FLAG``.
+  100. Under the 300-frame rules one burst of the two-burst run opened a
+  second job 349 frames after its first, which ended in ``NO_FLAG``.
+* An antenna whose channel is exactly zero (no noise at all) has a floor of
+  0, and ``0 >= 0`` keeps it high from its enable on. Its groups never fall,
+  the first job holds each group for 1,200 frames, and no later peak meets
+  the exception, so a burst on the other antenna in that time opens no job.
+  The check with antenna B silent fails for this reason. Asking for
+  ``P_a > 0`` as well would avoid it.
+* Under ``SIM_SHORT`` an AIS burst spans about 20 slots, so its own floor
+  climbs by 1/64 of its power at every slot end, and at -50 to -80 dBFS the
+  group falls in mid-burst. A peak in the data then finds the group low and
+  opens a second job under the present rule (1 of 24 bursts at both levels,
+  ending in ``NO_FLAG``).
 * In noise, a path finds a flag in random bits about one time in eight, so
   a false job often reports a short failed frame.
 * Under ``SIM_SHORT`` the 1PPS period (96 frames) is far shorter than an
@@ -535,10 +595,12 @@ Observations
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/run.py``: 83 passed, 1 failed in about 80 s, of them
-  19 receive checks, 17 receive planted faults and 2 checks of
-  ``osier_rx``. The failure is the check that each burst opens one job (2 of
-  3 bursts). The receive checks cover high-SNR bursts on both antennas at 0
+* ``python3 tests/model/run.py``: 83 passed, 1 failed in about 110 s, of
+  them 19 receive checks, 17 receive planted faults and 2 checks of
+  ``osier_rx``. The failure is the check with antenna B silent (see the
+  observations). Under the second revision of the detector rules the same
+  run failed the check that each burst opens one job instead (2 of 3
+  bursts). The receive checks cover high-SNR bursts on both antennas at 0
   and +/-1 kHz (the summed path and each antenna alone), one job per burst,
   antenna B silent and B down, a 0x7E data byte, 1,008 data bits, the
   arrival within 1/8 symbol (worst 385 pairs against 1,333), a four-entry
@@ -554,13 +616,14 @@ What was run
   The ``osier_rx`` checks were seen to fail on a stand-in program that
   prints a wrong line.
 * ``python3 tests/run.py model -k rx_model`` runs the same receive checks
-  alone: 40 passed, 1 failed (the same check) in 75 s.
+  alone: 40 passed, 1 failed in 75 s, under the second revision.
 * ``rx_calibrate 8``: the figures above, in 52 s.
 
 * ``osier_rx`` on the full-load scene (16 entries, 20 loaded real slots)
-  under the former rules and the present ones, and once with the peak window
-  widened to 48 frames in a scratch build; and on single bursts at -50, -80
-  and -95 dBFS, 12 each, counting jobs.
+  under each revision of the detector rules, and once with the peak window
+  widened to 48 frames in a scratch build; and single bursts through
+  ``RxChain`` at six levels, 24 each, counting jobs and decodes, under the
+  present rule and three scratch variants.
 
 Not run: the model against any RTL of the receive side, the ``--pps`` path
 of ``osier_rx`` beyond the two runs by hand quoted above, and a dsp or det

@@ -25,7 +25,7 @@ constexpr uint32_t TAG_MASK = 0xFFFFFF;
 constexpr int PATHS = 3;
 constexpr int CONTEXTS_PER_ENGINE = 16;
 constexpr int PENDING_JOBS = 32;
-constexpr int JOB_FIFO_DEPTH = 31;            // the registered full flag keeps one word free
+constexpr int JOB_FIFO_DEPTH = 32;
 
 constexpr int SHIFT_DOWN = 15;
 constexpr int SHIFT_MARK = 14;
@@ -83,7 +83,7 @@ public:
 
     // Frames 0 .. written - 1 have been stored, so ring_frame = written mod 2^24.
     uint64_t written = 0;
-    bool ok = true;      // false until the job FIFO's crossing reset completes
+    bool ok = true;      // ring_ok: false after a reset until ring_frame has reached 1,008
     bool readable(uint64_t frame) const {
         return ok && frame < written && written - 1 - frame < uint64_t(READABLE_FRAMES);
     }
@@ -400,6 +400,7 @@ private:
         bool open = false;                   // job opened and not yet written
         uint64_t opened = 0;
         bool ever_opened = false;
+        bool low_since_open = false;         // low on both antennas in a frame after the opening
         uint64_t start = 0;
         int antennas = 0;
         bool peak = false;
@@ -458,8 +459,9 @@ struct Counters {
 };
 
 // The receive side from the channelizer streams to the export queue, one
-// frame at a time. Engines are taken to keep up with the rings, so a context
-// finishes in the frame in which its last frame becomes readable.
+// frame at a time from a dsp reset at frame 0. Engines are taken to keep up
+// with the rings, so a context finishes in the frame in which its last frame
+// becomes readable. No frame is readable before frame 1,007 is written.
 class RxChain {
 public:
     explicit RxChain(const RxSettings& settings);

@@ -65,6 +65,7 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
         mark_[size_t(e)] = false;
     }
     rings_.written = g + 1;
+    rings_.ok = rings_.written >= uint64_t(READABLE_FRAMES);
 
     // BURST DETECTOR AND JOB FIFO
     jobs_written_ = detector_.frame(g, words_, dsp_map_, slot_start, up);
@@ -181,7 +182,11 @@ void RxChain::schedule() {
 // IQ EXPORTER
 
 void RxChain::run_exporter() {
-    if (rings_.written <= uint64_t(IQ_LAG)) return;
+    // while ring_ok is 0 waiting jobs are discarded, uncounted
+    if (!rings_.ok) {
+        for (auto& queue : iq_jobs_) queue.clear();
+        return;
+    }
     const uint64_t available = rings_.written - 1 - IQ_LAG;
     for (int head = 0; head < ENTRIES; ++head) {
         auto& queue = iq_jobs_[size_t(head)];

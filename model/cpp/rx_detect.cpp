@@ -10,8 +10,7 @@ namespace {
 constexpr int TEMPLATE_LENGTH = 167;
 constexpr int PEAK_HOLD = 32;
 constexpr int JOIN_FRAMES = 6;
-constexpr int BURST_FRAMES = 300;
-constexpr int PEAK_BEFORE = 16;
+constexpr int BURST_FRAMES = 1200;
 constexpr int PEAK_AFTER = 64;
 constexpr int RISE_LEAD = 8;
 constexpr int PEAK_LEAD = 209;
@@ -104,7 +103,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
     bool peak[2 * ENTRIES] = {};
     for (const WordOut& w : words) {
         Stream& s = streams_[2 * w.entry + w.antenna];
-        s.power[g & 7] = power(w.sample);
+        s.power[g & 7] = w.word.s >= SHIFT_MARK ? 0 : power(w.sample);
         s.energy = 0;
         for (uint64_t p : s.power) s.energy += p;
         if (!s.least_set || s.energy < s.least) s.least = s.energy;
@@ -138,7 +137,8 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.size = group.size;
         gs.type = group.type;
 
-        // energy against the group's floors, falling 3 dB below the rise
+        // energy against the group's floors, falling 3 dB below the rise;
+        // an antenna that is not enabled counts as low
         bool high[2];
         for (int a = 0; a < 2; ++a) {
             unsigned __int128 P = 0, F = 0;
@@ -146,14 +146,15 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 P += streams_[2 * e + a].energy;
                 F += streams_[2 * e + a].floor;
             }
-            high[a] = P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
+            high[a] = antennas_[a].enabled && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];
         bool rise[2];
-        for (int a = 0; a < 2; ++a) rise[a] = high[a] && !gs.high[a] && antennas_[a].enabled;
+        for (int a = 0; a < 2; ++a) rise[a] = high[a] && !gs.high[a];
         gs.high[0] = high[0];
         gs.high[1] = high[1];
+        if (gs.ever_opened && g > gs.opened && !high[0] && !high[1]) gs.low_since_open = true;
 
         // write the job opened six frames ago
         if (gs.open && g - gs.opened >= JOIN_FRAMES) {
@@ -175,13 +176,14 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 gs.antennas |= 1 << a;
                 return;
             }
-            // a peak away from the training of the job that holds the group opens its own
+            // only a new burst that the energy detector missed opens a job inside the hold-off
             if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
-                (!by_peak || (start >= int64_t(gs.start) - PEAK_BEFORE && start <= int64_t(gs.start) + PEAK_AFTER)))
+                !(by_peak && gs.low_since_open && start > int64_t(gs.start) + PEAK_AFTER))
                 return;
             if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
             gs.open = true;
             gs.ever_opened = true;
+            gs.low_since_open = false;
             gs.opened = g;
             gs.start = uint64_t(start);
             gs.antennas = 1 << a;

@@ -79,7 +79,7 @@ def check_osier_rx(out):
     sys.path.insert(0, str(ROOT / "model/py"))
     import ais_tx
 
-    burst = ais_tx.Burst("ais", 161.975e6, -50.0, start=5.0e-3, offset_hz=250.0, seed=5, mmsi=211000042)
+    burst = ais_tx.Burst("ais", 161.975e6, -50.0, start=21.0e-3, offset_hz=250.0, seed=5, mmsi=211000042)
     scene = ais_tx.Scene([burst], [ais_tx.Antenna(noise_db=-69.0), ais_tx.Antenna(gain_db=-2.0, noise_db=-69.0)],
                          seed=3)
     scene_file = out / "rx_scene.txt"

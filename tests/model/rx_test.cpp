@@ -39,6 +39,7 @@ const double PI = std::acos(-1.0);
 constexpr double PAIR_RATE = 102.4e6;
 constexpr double AIS_A = 161.975e6;
 constexpr double SYMBOL_PAIRS = PAIR_RATE / AIS_BAUD;
+constexpr double FIRST_START = 21.0e-3;   // bursts start after ring_ok, frame 1,008
 
 // SCENES
 
@@ -371,7 +372,7 @@ void test_decode() {
         Scene scene = noisy_scene();
         scene.antennas[1].gain_db = plant == "weak_b" ? -60.0 : -3.0;
         scene.antennas[1].delay = 30e-9;
-        const double start = 5.0e-3 + 0.37e-3 * (offset / 1000.0 + 1);
+        const double start = FIRST_START + 0.37e-3 * (offset / 1000.0 + 1);
         const Burst b = ais_burst(AIS_A, -50.0, start, offset, 41 + uint64_t(runs), 3);
         scene.bursts.push_back(b);
         rx::RxSettings settings = ais_settings();
@@ -408,7 +409,7 @@ void test_one_antenna() {
     // B hears nothing at all
     {
         Scene scene = noisy_scene(-69.0, 0.0);
-        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, 200.0, 52, plant == "deaf" ? 0 : 1);
+        const Burst b = ais_burst(AIS_A, -50.0, FIRST_START, 200.0, 52, plant == "deaf" ? 0 : 1);
         scene.bursts.push_back(b);
         const Run run = run_scene(scene, ais_settings(), frames_after(b));
         const std::vector<Message> list = messages(run);
@@ -421,9 +422,9 @@ void test_one_antenna() {
     // B down before the burst
     {
         Scene scene = noisy_scene();
-        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, -300.0, 53, 3);
+        const Burst b = ais_burst(AIS_A, -50.0, FIRST_START, -300.0, 53, 3);
         scene.bursts.push_back(b);
-        const Run run = run_scene(scene, ais_settings(), frames_after(b), {}, plant == "deaf" ? -1 : 200);
+        const Run run = run_scene(scene, ais_settings(), frames_after(b), {}, plant == "deaf" ? -1 : 1030);
         const std::vector<Message> list = messages(run);
         const Message* m = find_good(list, sent_bits(b), 0);
         bool ok = m != nullptr && m->used[0] && !m->used[1];
@@ -438,7 +439,7 @@ void test_flag_byte() {
     // byte 9 is 0x7E, written most significant bit first as the field order
     for (int k = 0; k < 8; ++k) message[size_t(72 + k)] = (0x7E >> (7 - k)) & 1;
     Scene scene = noisy_scene();
-    const Burst b = ais_burst(AIS_A, -45.0, 5.0e-3, 400.0, 61, 3, message, plant != "unstuffed");
+    const Burst b = ais_burst(AIS_A, -45.0, FIRST_START, 400.0, 61, 3, message, plant != "unstuffed");
     scene.bursts.push_back(b);
     const Run run = run_scene(scene, ais_settings(), frames_after(b));
     const Message* m = find_good(messages(run), sent_bits(b), 0);
@@ -448,7 +449,7 @@ void test_flag_byte() {
 void test_long() {
     const int bits = plant == "too_long" ? 1016 : 1008;
     Scene scene = noisy_scene();
-    Burst b = ais_burst(AIS_A, -45.0, 5.0e-3, -700.0, 71, 3, ais_payload(71, 366000001, bits));
+    Burst b = ais_burst(AIS_A, -45.0, FIRST_START, -700.0, 71, 3, ais_payload(71, 366000001, bits));
     scene.bursts.push_back(b);
     const Run run = run_scene(scene, ais_settings(), frames_after(b));
     const Message* m = find_good(messages(run), sent_bits(b), 0);
@@ -508,13 +509,13 @@ void test_vde_group() {
     b.kind = BurstKind::vde;
     b.rf_hz = 157.2375e6;
     b.level_db = -50.0;
-    b.start = 5.0e-3;
+    b.start = FIRST_START;
     b.length = 4.0e-3;
     b.seed = 81;
     b.antennas = 3;
     prepare_burst(&b);
     scene.bursts.push_back(b);
-    const Run run = run_scene(scene, vde_settings(plant == "split_group"), 560);
+    const Run run = run_scene(scene, vde_settings(plant == "split_group"), 1360);
 
     std::vector<rx::JobRecord> iq, ends;
     for (uint64_t j : run.jobs) {
@@ -567,11 +568,11 @@ void test_cut() {
     // AIS burst on entry 0 with entry 0 moved to bin 200 in mid-burst
     {
         Scene scene = noisy_scene();
-        const Burst b = ais_burst(AIS_A, -50.0, 5.0e-3, 0.0, 91, 3);
+        const Burst b = ais_burst(AIS_A, -50.0, FIRST_START, 0.0, 91, 3);
         scene.bursts.push_back(b);
         const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_AIS, 0, 79}.value()
                                                      : rx::MapEntry{rx::TYPE_AIS, 0, 200}.value();
-        const Run run = run_scene(scene, ais_settings(), frames_after(b), {{900, 0, value}});
+        const Run run = run_scene(scene, ais_settings(), frames_after(b), {{1700, 0, value}});
         int entry0 = 0, jobs = 0;
         for (const Message& m : messages(run)) entry0 += m.entry == 0;
         for (uint64_t j : run.jobs) jobs += rx::JobRecord::from(j).entry == 0;
@@ -585,7 +586,7 @@ void test_cut() {
         b.kind = BurstKind::vde;
         b.rf_hz = 157.2375e6;
         b.level_db = -50.0;
-        b.start = 5.0e-3;
+        b.start = FIRST_START;
         b.length = 8.0e-3;
         b.seed = 82;
         b.antennas = 3;
@@ -593,7 +594,7 @@ void test_cut() {
         scene.bursts.push_back(b);
         const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_IQ, 0, 402}.value()
                                                      : rx::MapEntry{rx::TYPE_IQ, 0, 410}.value();
-        const Run run = run_scene(scene, vde_settings(false), 800, {{500, 4, value}});
+        const Run run = run_scene(scene, vde_settings(false), 1600, {{1300, 4, value}});
         const std::vector<IqPacket> packets = iq_packets(run);
         int cut = 0, after = 0;
         uint64_t first_frame = 0;
@@ -605,7 +606,7 @@ void test_cut() {
             if ((p.flags >> 5) & 1) total = std::max(total, p.index * 232 + p.m);
             if ((p.flags >> 5) & 1 && !((p.flags >> 1) & 1)) ++after;
         }
-        check("map change cuts an IQ burst", cut == 4 && after == 0 && first_frame + uint64_t(total) == 500 &&
+        check("map change cuts an IQ burst", cut == 4 && after == 0 && first_frame + uint64_t(total) == 1300 &&
                                                   run.counters.cut_jobs == 1,
               fmt("%.0f packets with the cut flag, copy ends before frame %.0f, CUT_JOBS %.0f", cut,
                   double(first_frame) + total, run.counters.cut_jobs));
