@@ -519,8 +519,9 @@ Observations
   300-frame rules the correlation peak, whose start lies well before, opened
   a job of its own and decoded. The table gives single bursts in bin 79
   against -69 dBFS noise on both antennas, offsets from -800 to +800 Hz,
-  ``SIM_SHORT`` slots, 24 bursts a level, as bursts decoded and, in
-  brackets, jobs opened. The last two columns are scratch builds and not
+  ``SIM_SHORT`` slots, 24 bursts a level starting at 5 ms (run before
+  ``ring_ok`` waited for frame 1,008), as bursts decoded and, in brackets,
+  jobs opened. The last two columns are scratch builds and not
   committed.
 
 .. list-table::
