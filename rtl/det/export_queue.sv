@@ -22,10 +22,10 @@ module export_queue #(
     return b ^ (b >> 1);
   endfunction
 
+  // Each bit is its own reduction, so the XORs form trees, not a chain.
   function automatic logic [ADDR_BITS:0] from_gray(input logic [ADDR_BITS:0] g);
     logic [ADDR_BITS:0] b;
-    b[ADDR_BITS] = g[ADDR_BITS];
-    for (int i = ADDR_BITS - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    for (int i = 0; i <= ADDR_BITS; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 
