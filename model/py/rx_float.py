@@ -423,6 +423,7 @@ def viterbi_path(z, spread, r_of_q, deframer):
 @dataclass
 class Context:
     job: Job
+    in_time: bool = True           # every path ended inside the samples
     n0: int = 0
     angle: float = 0.0
     tau: float = 0.0
@@ -503,6 +504,7 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
         decisions = viterbi_path(z, spread, r_of_q, deframer)
         result = deframer.result
         if not result.ended and finish_at_end:
+            context.in_time = False
             result.ended, result.why = True, "scene end"
             if result.flag_symbol >= 0:
                 result.bits, result.n = deframer.collected, len(deframer.collected)
@@ -534,7 +536,7 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
                 reported.append(make_frame(p, e, context.paths[p], constants, dropped_symbol, tau, n0))
                 break
     context.frames = reported
-    context.status = "reported" if reported else "no flag"
+    context.status = ("reported" if reported else "no flag") + ("" if context.in_time else " at scene end")
     return context
 
 

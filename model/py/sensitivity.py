@@ -152,12 +152,18 @@ def run_float(built, settings):
     result = rx_float.receive(samples, built["words"], down, plan=plan, constants=constants,
                               energy_threshold=settings["energy_threshold"],
                               correlation_threshold=settings["correlation_threshold"])
-    frames = [(f.entry, f.bits) for f in result["frames"] if f.good]
+    # "received" counts only contexts whose paths all ended inside the scene,
+    # as osier_rx reports them; "eventual" also takes the good frames of a
+    # context that still waits for a path at the end of the scene
+    frames = [(f.entry, f.bits) for c in result["contexts"] if c.in_time for f in c.frames if f.good]
     received, stray = score(frames, built)
+    frames = [(f.entry, f.bits) for f in result["frames"] if f.good]
+    eventual, _ = score(frames, built)
     statuses = {}
     for c in result["contexts"]:
         statuses[c.status] = statuses.get(c.status, 0) + 1
-    return {"received": received, "stray": stray, "jobs": len(result["jobs"]), "contexts": statuses}
+    return {"received": received, "stray": stray, "jobs": len(result["jobs"]), "contexts": statuses,
+            "eventual": eventual}
 
 
 # BIT-EXACT CHAIN
@@ -249,6 +255,7 @@ def scene_task(task):
     if "float" in chains:
         out["float"] = run_float(built, settings)
         out["float_s"] = time.time() - start
+        out["float_eventual"] = {"received": out["float"].pop("eventual"), "stray": 0}
     if "exact" in chains:
         start = time.time()
         out["exact"] = run_exact(built, tool, OUT / "work", settings)
@@ -403,10 +410,13 @@ def full_run(args):
     pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 1.0)
     tasks = [(c, float(lvl), i, chains_for(c, chains), SETTINGS, tool) for c in cases for lvl in pilot_levels
              for i in range(args.pilot_scenes)]
-    if not args.resume:
+    earlier = json.loads(Path(args.grids_from).read_text())["grids"] if args.grids_from else {}
+    if earlier:
+        tasks = []
+    elif not args.resume:
         estimate_run(tasks, args.cores, "pilot")
     start = time.time()
-    pilot = run_tasks(tasks, args.cores, OUT / "pilot.jsonl", args.resume)
+    pilot = run_tasks(tasks, args.cores, OUT / ("pilot%s.jsonl" % args.tag), args.resume)
     log.append("pilot: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
@@ -414,6 +424,11 @@ def full_run(args):
     tasks = []
     grids = {}
     for c in cases:
+        if c in earlier:
+            grids[c] = earlier[c]
+            tasks += [(c, lvl, 1000 + i, chains_for(c, chains), SETTINGS, tool) for lvl in grids[c]
+                      for i in range(min(args.scenes, CASES[c].get("scenes", args.scenes)))]
+            continue
         centres = []
         for chain in chains_for(c, chains):
             levels, errors, totals = curve(tally(pilot, chain), c)
@@ -435,17 +450,37 @@ def full_run(args):
                   for i in range(scenes)]
     estimate_run(tasks, args.cores, "main", pilot)
     start = time.time()
-    main_results = run_tasks(tasks, args.cores, OUT / "main.jsonl", args.resume)
+    main_results = run_tasks(tasks, args.cores, OUT / ("main%s.jsonl" % args.tag), args.resume)
     log.append("main: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
-    summary = summarize(main_results, cases, chains)
+    named = chains + (["float_eventual"] if "float" in chains else [])
+    summary = summarize(main_results, cases, named)
     summary["grids"] = grids
     summary["log"] = log
     summary["commit"] = commit
     summary["settings"] = SETTINGS
-    summary["pilot"] = {chain: {"%s %.1f" % k: v for k, v in tally(pilot, chain).items()} for chain in chains}
-    (OUT / "sensitivity.json").write_text(json.dumps(summary, indent=1))
+    summary["pilot"] = {chain: {"%s %.1f" % k: v for k, v in tally(pilot, chain).items()} for chain in named}
+    (OUT / ("sensitivity%s.json" % args.tag)).write_text(json.dumps(summary, indent=1))
+    print(table_text(summary))
+    return 0
+
+
+def merge_run(args):
+    # scenes from several logs, a later log's chains replacing an earlier one's
+    scenes = {}
+    for name in args.logs:
+        for line in Path(name).read_text().splitlines():
+            r = json.loads(line)
+            scenes.setdefault((r["case"], r["level"], r["index"]), {}).update(r)
+    grids = json.loads(Path(args.grids_from).read_text())["grids"]
+    results = [r for (c, lvl, i), r in scenes.items() if c in grids and lvl in grids[c] and i >= 1000]
+    cases = [c for c in args.cases.split(",") if c in grids]
+    summary = summarize(results, cases, ["float", "float_eventual", "exact"])
+    summary["grids"] = grids
+    summary["settings"] = SETTINGS
+    summary["logs"] = args.logs
+    Path(args.out).write_text(json.dumps(summary, indent=1))
     print(table_text(summary))
     return 0
 
@@ -643,6 +678,13 @@ def main():
     full.add_argument("--pilot-high", type=float, default=-92.0)
     full.add_argument("--levels", type=int, default=2)
     full.add_argument("--resume", action="store_true", help="keep the scenes already in build/rxf/*.jsonl")
+    full.add_argument("--tag", default="", help="suffix of the log and summary names")
+    full.add_argument("--grids-from", help="take the main levels from an earlier summary and skip the pilot")
+    merge = sub.add_parser("merge", help="one summary from the scene logs of several runs")
+    merge.add_argument("logs", nargs="+")
+    merge.add_argument("--grids-from", required=True)
+    merge.add_argument("--cases", default="a,b,c,d,e")
+    merge.add_argument("--out", default=str(OUT / "sensitivity-merged.json"))
     full.add_argument("--step", type=float, default=0.8, help="dB between the main run's levels")
     short = sub.add_parser("short", help="short run of case (a) against the committed reference figures")
     short.add_argument("--cores", type=int, default=2)
@@ -660,11 +702,12 @@ def main():
         return full_run(args)
     if args.command == "short":
         return short_run(args)
+    if args.command == "merge":
+        return merge_run(args)
     chains = args.chains.split(",")
     commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
                             text=True).stdout.strip()
     tool = exact_tool(commit=commit) if "exact" in chains else None
-    print("bit-exact driver from model/cpp at %s" % commit, flush=True)
     print(json.dumps(scene_task((args.case, args.level, args.index, chains, SETTINGS, tool)), indent=1))
     return 0
 
