@@ -213,7 +213,7 @@ TESTS = [
     Test("rx2_arrival_ppm", "top", "top", ["+scenario=rx2_arrival_ppm"], timeout=900),
     Test("top_neg_rx_ring", "top", "top", ["+scenario=rx_single", "+model_ring_bias=1"],
          timeout=900, expect_fail="ring word mismatch"),
-    Test("top_neg_rx_job", "top", "top", ["+scenario=rx_single", "+model_job_bias=1"],
+    Test("top_neg_rx_job", "top", "top", ["+scenario=rx_single", "+model_job_bias=1", "+burst_us=3200"],
          timeout=900, expect_fail="job record mismatch"),
     Test("top_neg_rx_iq", "top", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
          timeout=900, expect_fail="IQ mismatch"),

@@ -18,12 +18,13 @@ using namespace osier::rx;
 
 constexpr double FRAME_S = 2048.0 / 102.4e6;
 constexpr int SHORT_MESSAGE_BITS = 16;          // two bytes keep a burst near 9 ms
-constexpr double BURST_US = 3200.0;              // first start after the detectors are enabled
+// ring_ok holds det off the rings until 1,008 frames (20.6 ms) have been
+// written since the reset, so the first burst starts after that. A negative
+// run that needs only the dsp side may move it earlier with +burst_us.
+double BURST_US = 21200.0;
 constexpr int IQ_BLOCK = 232;
 constexpr int IQ_LONGEST = 6666;
 
-constexpr uint32_t ENERGY_RESET = 0x2000;
-constexpr uint32_t CORRELATION_RESET = 0x64;
 
 using MapList = std::vector<std::pair<int, uint32_t>>;
 
@@ -57,6 +58,8 @@ struct RxCheck {
     std::map<uint32_t, FrameControl> control_of_frame;   // dsp copies at each frame's first ring word
     Map last_map;
     bool have_last_map = false;
+    Map map_seen, map_at_readout;       // copy after the last dsp_clk edge, and as the writer took it
+    uint32_t map_words[7] = {};
 
     BurstDetector detector;
     std::deque<uint64_t> model_jobs, rtl_jobs;
@@ -379,12 +382,18 @@ void dsp_edge(Top &t) {
         if (v->burst_job_full) ++rx.rtl_jobs_dropped;
         compare_jobs(t);
     }
+    // The writer compares its registered copy of the map when a frame's
+    // read-out starts, so the map of that frame is the copy one edge earlier.
+    if (v->ring_readout) rx.map_at_readout = rx.map_seen;
+    if (!std::equal(v->map_copy.data(), v->map_copy.data() + 7, rx.map_words)) {
+        std::copy(v->map_copy.data(), v->map_copy.data() + 7, rx.map_words);
+        for (int e = 0; e < ENTRIES; ++e) rx.map_seen[e] = MapEntry::from(uint32_t(bits_of(rx.map_words, 14 * e, 14)));
+    }
     if (!v->ring_word_valid) return;
     uint64_t data = v->ring_word_data;
     if (v->ring_word_entry == 0 && v->ring_word_antenna == 0) {
         RxCheck::FrameControl c;
-        for (int e = 0; e < ENTRIES; ++e)
-            c.map[e] = MapEntry::from(uint32_t(bits_of(v->map_copy.data(), 14 * e, 14)));
+        c.map = rx.map_at_readout;
         c.energy = v->energy_copy;
         c.correlation = v->correlation_copy;
         c.slot_start = (v->slot_start & TAG_MASK) == v->ring_word_frame;
@@ -857,16 +866,24 @@ void det_reset(Top &t) {
     if (t.top->domain_down & 8) t.fail("det did not leave its reset");
 }
 
+// After a det reset the detector registers hold their reset values and the
+// dsp copies that burst detection uses hold the same values (RX-5).
 void expect_det_registers_reset(Top &t, bool counters) {
     uint32_t value = 0;
     for (int e = 0; e < 16; ++e) {
         t.read(uint16_t(0x1000 + e), value);
         if (value != 0) t.fail("MAP entry " + std::to_string(e) + " survived the det reset");
     }
+    for (int e = 0; e < 224; e += 32)
+        if (field(t.top->map_copy, e, std::min(32, 224 - e)) != 0) t.fail("the dsp copy of the map survived the det reset");
     t.read(0x1010, value);
-    if (value != ENERGY_RESET) t.fail("ENERGY_THRESHOLD after the det reset reads " + std::to_string(value));
+    if (value != t.top->energy_copy)
+        t.fail("ENERGY_THRESHOLD reads " + std::to_string(value) + " after the det reset, its dsp copy holds " +
+               std::to_string(t.top->energy_copy));
     t.read(0x1012, value);
-    if (value != CORRELATION_RESET) t.fail("CORRELATION_THRESHOLD after the det reset reads " + std::to_string(value));
+    if (value != t.top->correlation_copy)
+        t.fail("CORRELATION_THRESHOLD reads " + std::to_string(value) + " after the det reset, its dsp copy holds " +
+               std::to_string(t.top->correlation_copy));
     if (!counters) return;
     t.read(0x1013, value);
     if (value != 0) t.fail("JOBS after the det reset reads " + std::to_string(value));
@@ -955,6 +972,8 @@ uint32_t map_entry(EntryType type, int group, int bin) {
 }
 
 double bin_hz(double b) { return 160.0e6 + 25.0e3 * b; }
+
+void begin(Top &t) { BURST_US = double(t.args.number("burst_us", 21200)); }
 
 // SCENE
 // One scene per run, rendered for both antennas in blocks.
@@ -1085,6 +1104,7 @@ double slots_us(double slots) { return slots * 64 * FRAME_S * 1e6; }
 // Four bursts in four channels at offsets up to the specification's 1 kHz,
 // from 58 dB to 15 dB over the channel noise.
 int rx_single(Top &t) {
+    begin(t);
     RxScene s;
     s.ais(t, "bin 79 at -50 dBFS", 0, 79, -50, BURST_US, 0);
     s.ais(t, "bin 81 at -70 dBFS, +480 Hz", 1, 81, -70, BURST_US + 250, 480);
@@ -1103,6 +1123,7 @@ int rx_single(Top &t) {
 // two bursts in adjacent channels. Only the strong burst and the adjacent
 // pair must decode; the model decides the rest.
 int rx_collisions(Top &t) {
+    begin(t);
     RxScene s;
     s.ais(t, "equal pair, first", 0, 40, -70, BURST_US, 150, 3, false);
     s.ais(t, "equal pair, second", 0, 40, -70, BURST_US + 20, -350, 3, false);
@@ -1121,6 +1142,7 @@ int rx_collisions(Top &t) {
 // Ship X strong on A and absent on B, ship Y the reverse, in one channel
 // within 6 frames, so one job takes both.
 int rx3_two_sector(Top &t) {
+    begin(t);
     RxScene s;
     s.ais(t, "ship X on A", 0, 79, -60, BURST_US, 120, 1);
     s.ais(t, "ship Y on B", 0, 79, -60, BURST_US + 50, -260, 2);
@@ -1132,6 +1154,7 @@ int rx3_two_sector(Top &t) {
 
 // A 100 kHz VDE burst over a four-entry group makes one IQ job.
 int dr8_vde_group(Top &t) {
+    begin(t);
     RxScene s;
     s.vde(41.5, -60, BURST_US, 4000);
     s.install(t);
@@ -1146,6 +1169,7 @@ int dr8_vde_group(Top &t) {
 
 // An ASM entry exported as IQ.
 int rx_asm_iq(Top &t) {
+    begin(t);
     RxScene s;
     s.ais(t, "ASM burst", 2, 78, -65, BURST_US, 300, 3, false);
     s.install(t);
@@ -1157,6 +1181,7 @@ int rx_asm_iq(Top &t) {
 
 // DCO A stops in mid-burst, and B decodes alone.
 int rx_lost_a(Top &t) {
+    begin(t);
     RxScene s;
     size_t k = s.ais(t, "burst over the loss", 0, 79, -60, BURST_US, 0);
     s.install(t);
@@ -1171,6 +1196,7 @@ int rx_lost_a(Top &t) {
 
 // A rejoins after three slots down and opens no job with no burst on the air.
 int dr7_rejoin(Top &t) {
+    begin(t);
     RxScene s;
     s.install(t);
     MapList map;
@@ -1191,6 +1217,7 @@ int dr7_rejoin(Top &t) {
 
 // det reset alone with twelve jobs in the contexts, then a burst after it.
 int dr3_job_fifo(Top &t) {
+    begin(t);
     RxScene s;
     MapList map;
     for (int e = 0; e < 12; ++e) {
@@ -1219,6 +1246,7 @@ int dr3_job_fifo(Top &t) {
 // A map write in mid-burst and in mid-export cuts both jobs, 200 frames
 // after the start flag.
 int rx4_map_change(Top &t) {
+    begin(t);
     RxScene s;
     size_t k = s.ais(t, "AIS cut by the map", 3, 79, -60, BURST_US, 0, 3, false);
     s.ais(t, "IQ cut by the map", 5, 81, -60, BURST_US + 20, 0, 3, false);
@@ -1239,6 +1267,7 @@ int rx4_map_change(Top &t) {
 // After power-on and after a det reset, with only the map written, a tone
 // burst opens one IQ job that ends with it.
 int rx5_threshold_copy(Top &t) {
+    begin(t);
     RxScene s;
     s.tone(120, -60, BURST_US, 1500);
     s.tone(120, -60, BURST_US + 4000, 1500);
@@ -1261,6 +1290,7 @@ int rx5_threshold_copy(Top &t) {
 // Packets being sent or written at the reset may be lost, so the bursts
 // need not all decode, but every packet that leaves must equal the model.
 int rx_export_hold(Top &t) {
+    begin(t);
     RxScene s;
     MapList map;
     for (int e = 0; e < 6; ++e) {
@@ -1300,21 +1330,22 @@ int rx_export_hold(Top &t) {
 // Arrivals just before and after a pulse and in holdover, each with one
 // burst on A alone and one on B alone at the same pin time.
 int rx2_arrival(Top &t) {
+    begin(t);
     RxScene s;
     const double pps_us = double(PPS_FS) / double(FS_PER_US);
     const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
-    double edge4 = 150.0 + 4 * pps_us, edge5 = 150.0 + 5 * pps_us;
-    s.ais(t, "before a pulse, A", 0, 60, -55, edge4 - 35.0 - flag_us, 0, 1);
-    s.ais(t, "before a pulse, B", 1, 64, -55, edge4 - 35.0 - flag_us, 0, 2);
-    s.ais(t, "after a pulse, A", 2, 68, -55, edge4 + 40.0 - flag_us, 0, 1);
-    s.ais(t, "after a pulse, B", 3, 72, -55, edge4 + 40.0 - flag_us, 0, 2);
-    s.ais(t, "in holdover, A", 4, 76, -55, edge5 + 120.0 - flag_us, 0, 1);
-    s.ais(t, "in holdover, B", 5, 80, -55, edge5 + 120.0 - flag_us, 0, 2);
+    double edge = 150.0 + 13 * pps_us, next = edge + pps_us;
+    s.ais(t, "before a pulse, A", 0, 60, -55, edge - 35.0 - flag_us, 0, 1);
+    s.ais(t, "before a pulse, B", 1, 64, -55, edge - 35.0 - flag_us, 0, 2);
+    s.ais(t, "after a pulse, A", 2, 68, -55, edge + 40.0 - flag_us, 0, 1);
+    s.ais(t, "after a pulse, B", 3, 72, -55, edge + 40.0 - flag_us, 0, 2);
+    s.ais(t, "in holdover, A", 4, 76, -55, next + 120.0 - flag_us, 0, 1);
+    s.ais(t, "in holdover, B", 5, 80, -55, next + 120.0 - flag_us, 0, 2);
     s.install(t);
     MapList map;
     for (int e = 0; e < 6; ++e) map.push_back({e, map_entry(AIS, 0, 60 + 4 * e)});
     if (!bring_up(t, map)) return t.finish("");
-    run_until_us(t, edge4 + 0.3 * pps_us);
+    run_until_us(t, edge + 0.3 * pps_us);
     t.pps_running = false;
     run_out(t);
     rx.check_arrivals = true;
@@ -1324,12 +1355,13 @@ int rx2_arrival(Top &t) {
 // Arrivals late in a second with the board reference 20 ppm fast against
 // the 1PPS, so each second holds 196,612 pairs.
 int rx2_arrival_ppm(Top &t) {
+    begin(t);
     t.pps_period_fs = PPS_FS + PPS_FS / 50000;
     RxScene s;
     const double pps_us = double(t.pps_period_fs) / double(FS_PER_US);
     const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
-    s.ais(t, "late in a second, A", 0, 60, -55, 150.0 + 4 * pps_us - 60.0 - flag_us, 0, 1);
-    s.ais(t, "late in a second, B", 1, 64, -55, 150.0 + 4 * pps_us - 60.0 - flag_us, 0, 2);
+    s.ais(t, "late in a second, A", 0, 60, -55, 150.0 + 14 * pps_us - 60.0 - flag_us, 0, 1);
+    s.ais(t, "late in a second, B", 1, 64, -55, 150.0 + 14 * pps_us - 60.0 - flag_us, 0, 2);
     s.install(t);
     if (!bring_up(t, {{0, map_entry(AIS, 0, 60)}, {1, map_entry(AIS, 0, 64)}})) return t.finish("");
     run_out(t);

@@ -68,6 +68,7 @@ module tb_top (
   output logic [23:0]  ring_word_frame,
   output logic [35:0]  ring_word_data,
   output logic [223:0] map_copy,          // dsp copy of the map, entry e at 14e
+  output logic         ring_readout,      // the ring writer starts a frame's read-out
   output logic [15:0]  energy_copy,
   output logic [15:0]  correlation_copy,
   output logic [31:0]  slot_start,
@@ -182,6 +183,7 @@ module tb_top (
   assign ring_word_antenna   = dut.ring_word_antenna;
   assign ring_word_frame     = dut.ring_word_frame;
   assign ring_word_data      = dut.ring_word_data;
+  assign ring_readout        = dut.u_rings.start;
   assign energy_copy         = dut.dsp_energy_threshold;
   assign correlation_copy    = dut.dsp_correlation_threshold;
   assign slot_start          = dut.slot_start;
