@@ -563,6 +563,8 @@ Observations
      - 13 (34)
      - 12 (33)
 
+* With the bursts moved to 21 ms and the present model, 19, 13 and 7 of 24
+  decoded at -91, -93 and -95 dBFS.
 * Over the 20 loaded slots the window from 48 frames before decoded all 320
   bursts, 4 of them twice, with 338 jobs, no drop and at most 10 contexts
   busy (343 s).
