@@ -400,9 +400,10 @@ position, and with every entry exporting at once IQ jobs would otherwise
 hold 16 of the 32 contexts. With a burst in every mapped channel of both antennas in
 every slot, at most 16 jobs open per slot, and a context is held for its
 burst plus at most the 20.48 ms of ring it starts behind, so no more than
-two contexts per entry are busy at once, 32 in all. A job may wait up to
-783 frames (15.66 ms, computed) for a context before its start leaves the
-readable part of the ring.
+two contexts per entry are busy at once, 32 in all. A job may wait until
+its start is 850 frames old, that is up to 635 frames (12.7 ms) after a
+correlator job reaches the FIFO, before it is dropped, which leaves the
+acquisition 158 frames of the ring to read at four times real time.
 
 A context reads both antennas' rings from its start frame and runs faster
 than real time until it reaches the newest readable frame. With all 16
@@ -606,7 +607,7 @@ capture in reset delivers zeros with ``up = 0``.
      - contexts, scheduler, engines, the map and detector registers
      - The job FIFO and export queue reset at both ends. Jobs offered
        meanwhile are dropped and counted, and the dsp copies of the map and
-       threshold clear.
+       thresholds return to their reset values.
      - Accesses to det registers return an error.
    * - eth_rx, eth_tx
      - *Host interface*, Resets

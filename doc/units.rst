@@ -478,19 +478,25 @@ them.
 Power and floor. The power of a stream in frame ``f`` is ``p = i*i + q*q``
 of the channel sample (44 bits), and 0 for a word with ``s >= 14``, because
 in the frame of a map mark the sample may come from either bin. ``E[f]`` is the sum of ``p`` over frames
-``f - 7`` to ``f`` (47 bits). Over each slot the detector keeps the least
-``E`` of the stream. At the end of the slot, when the antenna was up for the
-whole slot, ``m = min_E >> 3`` and::
+``f - 7`` to ``f`` (47 bits). Over each floor period the detector keeps the
+least ``E`` of the stream. At the end of the period, when the antenna was up
+for the whole period, ``m = min_E >> 3`` and::
 
    d = m - H
    H = m                       if H has not been set since the dsp reset
    H = H + (d >>> 2)           if d < 0
    H = H + ((d + 63) >>> 6)    otherwise
 
-Slots end as in the statistics unit, at the first word whose frame equals
-``slot_start[23:0]``. The least eight-frame power finds the gap between
-two slot-synchronous bursts, so ``H`` does not climb under full AIS load,
-where the statistics unit's block minimum does (RX-1).
+Floor periods are 1,333 frames long, counted from frame 0 after the dsp
+reset, under real and ``SIM_SHORT`` slots alike. Every period holds the gap
+between two slot-synchronous bursts, and the least eight-frame power finds
+it, so ``H`` does not climb under full AIS load, where the statistics
+unit's block minimum does (RX-1). A period tied to the 64-frame slots of
+``SIM_SHORT`` would let a burst lift ``H`` within its own length (RX-11).
+A stream whose ``H`` has not been set counts as low in the energy rules
+below. A map change of entry ``e``, in the frame of its mark, returns both
+of its ``H`` to not set and clears its group's high, hold-off and job state
+(RX-17).
 
 Antenna enable. An antenna opens no job while it is down, and again from
 the slot in which it comes back until the end of the first whole slot in
@@ -632,17 +638,22 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
 Pulse records
 ~~~~~~~~~~~~~
 
-At every change of the pulse count the dsp domain sends to det_clk the
-record ``{P[31:0], m_P[31:0], hold}``: the new pulse count, the pair count of
-its marker on the reference time line (``pair_count - time_pair`` in the
-cycle of the change) and 1 for a virtual pulse. det_clk keeps the newest two
-records. After a dsp reset it holds ``{0, 0, 1}`` as the newest and no
-older record.
+Whenever the pulse count, its marker or the holdover flag changes, the dsp
+domain sends to det_clk the record ``{P[31:0], m_P[31:0], hold}``: the pulse
+count, the pair count of its marker on the reference time line
+(``pair_count - time_pair`` in the cycle of the change) and 1 for a virtual
+pulse. A real pulse that takes a virtual one's place therefore sends a
+record with the same ``P`` (RX-16). det_clk keeps the newest 16 records, and
+a record with the ``P`` of the newest replaces it. After a dsp reset it holds
+``{0, 0, 1}`` alone, and after a det reset alone the dsp domain sends its
+two newest records again. Sixteen records cover the ten or more pulses
+that pass under ``SIM_SHORT`` between a message's arrival and its stamp
+(RX-13).
 
 Time stamps. A time ``x = 24 F + r`` in 1/24 of a frame, with ``F`` the
 frame number modulo ``2**21`` and ``r`` in ``0..23``, is stamped from the
 newest record whose ``w = (2048 F - 14465 - m_P) mod 2**32`` is below
-``2**31``, or the older record when the newest fails that::
+``2**31``, or the oldest record kept when none passes::
 
    v        = 256 * w + floor(65536 * r / 3)     (mod 2**40)
    pulse    = P
@@ -650,8 +661,8 @@ newest record whose ``w = (2048 F - 14465 - m_P) mod 2**32`` is below
    fraction = v & 255
    hold     = hold of that record
 
-With no older record (after a dsp reset), the newest record is used even
-when it fails the test.
+With a single record (after a dsp reset), that record is used even when
+it fails the test.
 
 Scheduler
 ~~~~~~~~~
@@ -660,9 +671,13 @@ AIS jobs take contexts, IQ jobs go to the IQ exporter. The scheduler reads
 the job FIFO into a pending list of 32 jobs in arrival order, so that end
 records never wait behind a job. The 24-bit start is rebuilt as the frame
 at or before ``ring_frame - 1`` whose low 16 bits are the job's. A pending
-job whose start is no longer readable is dropped and counted in
-``DROPPED_JOBS``. When a context is free, the oldest pending AIS job takes
-it, in the engine with fewer busy contexts, engine 0 on a tie.
+job whose start is 850 or more frames old, ``(ring_frame - 1 - J) mod
+2**24 >= 850``, is dropped and counted in ``DROPPED_JOBS``, because the
+acquisition reads frames ``J + 41`` to ``J + 166`` four times and at four
+times real time that takes 126 frame periods (RX-10). An AIS job that finds
+the pending list full is dropped and counted the same way, and IQ records
+always pass. When a context is free, the oldest pending AIS job takes it,
+in the engine with fewer busy contexts, engine 0 on a tie.
 
 Readings of the scheduler. Only AIS jobs enter the pending list, and IQ
 jobs and end records pass to the IQ exporter in FIFO order. The start is
@@ -675,8 +690,10 @@ Engine
 
 Each context decodes one AIS job through three paths: the floor-weighted
 sum of both antennas (path 0), antenna A alone (path 1) and antenna B alone
-(path 2). Frames are read from the rings. A context reads frame ``g`` only
-while it is readable, and waits otherwise.
+(path 2). Frames are read from the rings. A frame ``g`` is ahead while
+``(g - ring_frame) mod 2**24 < 2**23``, and a context waits for it. A frame
+that is neither ahead nor readable has expired, and a context that needs
+one ends at once, reports nothing and counts its job in ``DROPPED_JOBS``.
 
 Sample scaling. For antenna ``a``, ``v`` is the value of the job's
 ``f16(H)`` code (the mantissa placed back at its exponent, 1 when it is 0).
@@ -697,24 +714,33 @@ context makes four passes over frames ``n0 - 1`` to ``n0 + 124``:
 1. ``M`` is the largest ``|I * G| >> (12 + e/2 - s)`` over both antennas'
    I and Q, and ``K`` the least value ``>= 0`` with ``M >> K < 2**15``.
    ``sd = max(0, 2 * msb(M >> K) - 14)``.
-2. ``disc[n] = sum_a (yq[n] * yi[n-1] - yi[n] * yq[n-1])`` over the
-   antennas that are up, ``dq[n] = sat18(rnd(disc[n], sd))`` (``disc`` when
-   ``sd = 0``), and::
+2. For each antenna ``a`` that is up, ``disc_a[n] = yq[n] * yi[n-1] -
+   yi[n] * yq[n-1]``, ``dq_a[n] = sat18(rnd(disc_a[n], sd))`` (``disc_a``
+   when ``sd = 0``), and::
 
-      S = sum_(j=0..124) dq[n0 + j] * (TC[j] - i TS[j])
+      S_a = sum_(j=0..124) dq_a[n0 + j] * (TC[j] - i TS[j])
 
    with ``TC[j] = round(511 cos(2 pi 6 j / 125))`` and ``TS`` the sine
-   likewise. ``S`` is shifted right by ``max(0, msb(max(|Re S|, |Im S|)) -
-   18)`` and its angle ``A`` (16 bits a turn) taken by the CORDIC below.
-   The symbol grid is ``tau = ((((65536 - A) mod 65536) * 500) >> 16) +
-   C_T) mod 125``, and symbol ``k`` lies at ``t_k = 24 n0 + tau + 125 k``
-   in 1/24 of a frame.
-3. Symbol products (below) for ``k = 1..24`` give ``u_p = sum D_p[k]`` for
+   likewise (0 for an antenna that is down). Path 0 takes ``S_0 = S_A +
+   S_B``, path 1 ``S_1 = S_A`` and path 2 ``S_2 = S_B``. Each ``S_p`` is
+   shifted right by ``max(0, msb(max(|Re S_p|, |Im S_p|)) - 18)`` and its
+   angle ``A_p`` (16 bits a turn) taken by the CORDIC below. Path ``p``'s
+   symbol grid is ``tau_p = ((((65536 - A_p) mod 65536) * 500) >> 16) + C_T)
+   mod 125``, and its symbol ``k`` lies at ``t_(p,k) = 24 n0 + tau_p + 125
+   k`` in 1/24 of a frame. Each path has its own grid because two ships
+   that collide from different sectors a symbol apart would otherwise share
+   a grid half a symbol off for both (RX-15).
+3. Symbol products (below) for ``k = 1..16`` give ``u_p = sum D_p[k]`` for
    each path. ``su_p`` is the least shift with ``max(|Re u_p|, |Im u_p|)
    >> su_p < 512`` and ``w_p = u_p >> su_p`` (both parts).
 4. ``z_p[k] = Im(D_p[k]) * Re(w_p) - Re(D_p[k]) * Im(w_p)`` for ``k =
-   1..24`` gives ``A_p = sum |z_p[k]|``, ``sz_p = max(0, msb(A_p) - 14)``
-   and ``S_p = ((A_p >> sz_p) * 683) >> 14``.
+   1..16`` gives ``A_p = sum |z_p[k]|``, ``sz_p = max(0, msb(A_p) - 14)``
+   and ``S_p = (A_p >> sz_p) >> 4``.
+
+   Passes 3 and 4 use the first 16 symbols rather than all 24 of the
+   training, because an energy job's window can start up to 8 bits late,
+   and the start flag's equal levels would then bias ``u_p`` by 26 to 37
+   degrees (RX-14).
 
 CORDIC. With ``(X, Y)`` the shifted ``S``: when ``X < 0``, negate both
 and start at ``A = 32768``, else at 0. Then for ``i = 0..13``, when
@@ -722,15 +748,16 @@ and start at ``A = 32768``, else at 0. Then for ``i = 0..13``, when
 ``X - (Y >>> i), Y + (X >>> i), A - AT[i]``, with ``AT[i] =
 round(65536 atan(2**-i) / (2 pi))`` and ``A`` kept modulo 65536.
 
-Symbol products. For ``t = t_k``, ``n = t div 24`` and ``r = t mod 24``,
-each antenna's sample at the symbol is::
+Symbol products. For ``t = t_(p,k)``, ``n = t div 24`` and ``r = t mod
+24``, each antenna's sample at the symbol of path ``p`` is::
 
    x[k] = sat18( y[n] + rnd( (y[n+1] - y[n]) * F[r], 6 ) ),   F[r] = round(64 r / 24)
 
 and its product ``d[k] = x[k] * conj(x[k-1])`` rounded as
 ``sat18(rnd(d, sd))`` per part. ``D_0`` is the sum over the antennas not
-dropped, ``D_1`` antenna A's and ``D_2`` antenna B's (19 bits). Each path's
-soft value is::
+dropped of their products on path 0's grid, ``D_1`` antenna A's on path 1's
+grid and ``D_2`` antenna B's on path 2's grid (19 bits). Each path's soft
+value is::
 
    z_p[k] = sat14( rnd( Im(D_p[k]) Re(w_p) - Re(D_p[k]) Im(w_p), sz_p ) )
 
@@ -766,12 +793,17 @@ or when 1,280 bits pass after the start flag with no end. An ended frame is
 good when ``n >= 16`` and the ISO/IEC 3309 check (register preset to ones)
 over its ``n`` bits leaves ``0xF0B8``.
 
-Report. When all three paths have ended, the context reports each good
-frame in path order, except one whose ``n`` and last 16 bits equal those of
-a frame it has already reported. With no good frame it reports path 0's
-failed frame, or else the first of paths 1 and 2 that found a start flag,
-and with no start flag on any path it reports nothing and counts
-``NO_FLAG``. The arrival of a frame is the time stamp of
+Report. A path that ends with a good frame reports it at once, except one
+whose ``n`` and last 16 bits equal those of a frame the context has already
+reported. Path 1 ends when antenna A leaves path 0, path 2 when antenna B
+does, and path 0 when both have. Once a good frame has been reported, every
+path still running ends 64 bits after the end flag of that frame, counted
+in symbols. When all three paths have ended without a good frame, the
+context reports path 0's failed frame, or else the first of paths 1 and 2
+that found a start flag, and with no start flag on any path it reports
+nothing and counts ``NO_FLAG``. Reporting at each path's end keeps a good
+frame within the 5 ms limit when another path runs on to 1,031 bits, as a
+path with a dead antenna does (RX-12). The arrival of a frame is the time stamp of
 ``t_(k_f) - 125 - C_A``, with ``k_f`` the number of the flag's first bit.
 A cut context reports nothing and counts ``CUT_JOBS``.
 
