@@ -7,7 +7,8 @@ budgets. A second pass over the fixed plan gave six more cases (SR-a to
 SR-f), and working the specification's figures and the first model runs
 gave DR-12 to DR-20, and a review of the receive side as specified gave
 RX-1 to RX-5. The first runs of the receive models and RTL gave RX-6 to
-RX-9. Every row holds a fault shown by its failing case. A row stays
+RX-9, and a review of the receive side's changes to the plan, by a reviewer
+who had no part in them, gave RX-10 to RX-17. Every row holds a fault shown by its failing case. A row stays
 open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -436,6 +437,92 @@ open until the test or run named for it exists and passes.
        reset.
      - ``dr3_reset_dsp`` with jobs running across the reset (not yet
        written)
+     - open
+   * - RX-10
+     - A job granted with its start 960 frames old: at four times real time
+       pass 4 of the acquisition reads ``J + 41`` 94.5 frame periods later,
+       after it has left the window, and the rule "waits otherwise" holds
+       the context for ``2**24 - 1,008`` frames (335 s).
+     - high
+     - A pending job is dropped once its start is 850 frames old, a frame
+       that is neither ahead nor readable ends the context as dropped, and
+       a full pending list drops the AIS job.
+     - scheduler unit test with every context busy and starts 960 and
+       1,000 frames old (not yet written)
+     - open
+   * - RX-11
+     - Under ``SIM_SHORT`` (64-frame slots) a 20 dB burst lifts the
+       detector's floor at every slot end inside it, from 0.25 N to 6.4 N
+       after four slots, so the group falls 260 to 320 frames into the
+       burst and the next burst never rises. Model and RTL agree, so CI
+       passes on a detector that behaves unlike the real image.
+     - medium
+     - A floor period of 1,333 frames from the dsp reset, the same at real
+       and ``SIM_SHORT`` length.
+     - ``SIM_SHORT`` top-level run with three 1,333-frame IQ bursts, each
+       export ending at its own fall (not yet written)
+     - open
+   * - RX-12
+     - ADC A lost mid-message: path 1 decides alternating levels on zero
+       soft values, finds no flag or abort and runs to 1,031 bits, so the
+       good frame of paths 0 and 2 is reported 87 ms after its end flag
+       against the 5 ms limit.
+     - medium
+     - A path ends when its antenna leaves path 0, each path reports its
+       good frame when it ends, and the others end 64 bits after a
+       reported frame's end flag.
+     - engine test and top level with DCO A stopped mid-message, good frame
+       within 5 ms (not yet written)
+     - open
+   * - RX-13
+     - Under ``SIM_SHORT`` a message is stamped at least 10 pulses (96
+       frames each) after its arrival, so both of two kept records fail the
+       test and every CI stamp is wrong in a way the model copies. After a
+       det reset alone only the newest record is held.
+     - medium
+     - det_clk keeps 16 records, and a det reset alone has the dsp side
+       send its two newest again.
+     - ``SIM_SHORT`` message spanning ten pulses, stamp checked against the
+       pin time; det reset 10 frames after a marker (not yet written)
+     - open
+   * - RX-14
+     - An energy job of a 10 dB burst starts 4 to 5 bits late, so the 24
+       symbols of the carrier estimate take in the start flag's equal
+       levels, and the estimate is off by 26 to 37 degrees.
+     - medium
+     - Carrier and level are estimated over the first 16 training symbols.
+     - bit-exact PER with energy-opened jobs at 9, 10 and 13 dB against jobs
+       started at the true ramp (not yet run)
+     - open
+   * - RX-15
+     - Ship X on antenna A and ship Y on B, Y one symbol (5.2 frames) later:
+       the tone sum of both antennas puts one symbol grid half a symbol off
+       for both, and paths 1 and 2 fail where each antenna alone decodes.
+     - medium
+     - Each path takes its symbol grid from its own tone sum.
+     - RX-3 collision with Y delayed by 0, 5.2 and 15.6 frames (not yet
+       run)
+     - open
+   * - RX-16
+     - A 1PPS edge 1.5 ms late replaces the virtual pulse under the same
+       count, so no record is sent and det stamps the rest of the second
+       against the virtual marker with holdover set.
+     - medium
+     - A record is sent whenever the count, the marker or the holdover flag
+       changes, and replaces the newest with the same count.
+     - pulse edge delayed by 1.5 ms, stamps of the next second on the real
+       marker (not yet written)
+     - open
+   * - RX-17
+     - A map change to a bin with 10 dB less noise keeps the old floor for 8
+       slots, the other way round noise holds the group high for seconds,
+       and the old job's hold-off hides the new bin's events. The resets
+       table also said the dsp copies "clear", which would bring back RX-5.
+     - low
+     - A map change returns the entry's floors to not set and clears its
+       group state; the table says the copies return to their reset values.
+     - remap between bins 10 dB apart, first burst after the next floor
+       period opens one job (not yet written)
      - open
 
 Rechecked without fault, with the figures in the specification: the PLL
