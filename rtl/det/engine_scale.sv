@@ -89,59 +89,50 @@ module engine_scale #(
     return top;
   endfunction
 
-  logic [15:0]       init_code;
-  logic [9:0]        init_mantissa;
-  logic [5:0]        init_exponent;
-  logic signed [7:0] init_l;
-  logic signed [6:0] init_half;
-  logic signed [7:0] init_move;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [17:0]       init_wide;          // m in the low nine bits
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [8:0]        init_m;
-
-  assign init_code = (cycle < 5'd4) ? word[0][15:0] : word[1][15:0];
-
-  always_comb begin
-    if (init_code[9:0] == 10'd0) begin
-      init_mantissa = 10'd1;
-      init_exponent = 6'd0;
+  function automatic logic [15:0] decode_floor(input logic [15:0] floor_code);
+    logic [9:0]        mantissa;
+    logic [5:0]        exponent;
+    logic signed [7:0] l;
+    logic signed [6:0] half;
+    logic signed [7:0] move;
+    logic [8:0]        m;
+    if (floor_code[9:0] == 10'd0) begin
+      mantissa = 10'd1;
+      exponent = 6'd0;
     end else begin
-      init_mantissa = init_code[9:0];
-      init_exponent = init_code[15:10];
+      mantissa = floor_code[9:0];
+      exponent = floor_code[15:10];
     end
-    init_l    = 8'(msb10(init_mantissa)) + 8'(init_exponent);
-    init_half = 7'((init_l - 8'sd7) >>> 1);
-    init_move = 8'(init_exponent) - 8'(2 * init_half);
-    init_wide = (init_move >= 0) ? (18'(init_mantissa) << init_move[3:0])
-                                 : (18'(init_mantissa) >> (-init_move));
-    init_m    = init_wide[8:0];
-  end
+    l    = 8'(msb10(mantissa)) + 8'(exponent);
+    half = 7'((l - 8'sd7) >>> 1);
+    move = 8'(exponent) - 8'(2 * half);
+    m    = (move >= 0) ? 9'(18'(mantissa) << move[3:0]) : 9'(18'(mantissa) >> (-move));
+    return {half, m};                         // e/2 and m
+  endfunction
+
+  // Both floors are decoded in cycle 1, and the table is read for A in cycle 3
+  // and for B in cycle 4 from a registered address.
+  logic [15:0]       floor_a, floor_b;
+  logic [8:0]        rom_address;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]       rom_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [12:0]       gain_a_new, gain_b_new;
 
   // The table's lines carry 16 bits, of which G uses 13.
   (* ram_style = "block" *) logic [15:0] gain_rom [0:383];
   initial $readmemh(GAIN_FILE, gain_rom);
 
-  logic [8:0]  rom_address;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0] rom_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [6:0] half_hold;
-  logic [12:0]       gain_a_new;
-  logic signed [6:0] half_a_new;
-
-  assign rom_address = init_m - 9'd128;
-
-  always_ff @(posedge clk)
-    rom_data <= gain_rom[rom_address];
-
   always_ff @(posedge clk) begin
-    if (cycle == 5'd1) half_hold <= init_half;
-    if (cycle == 5'd2) begin
-      gain_a_new <= rom_data[12:0];
-      half_a_new <= half_hold;
+    if (cycle == 5'd1) begin
+      floor_a <= decode_floor(word[0][15:0]);
+      floor_b <= decode_floor(word[1][15:0]);
     end
-    if (cycle == 5'd5) half_hold <= init_half;
+    if (cycle == 5'd2) rom_address <= floor_a[8:0] - 9'd128;
+    if (cycle == 5'd3) rom_address <= floor_b[8:0] - 9'd128;
+    rom_data <= gain_rom[rom_address];
+    if (cycle == 5'd4) gain_a_new <= rom_data[12:0];
+    if (cycle == 5'd5) gain_b_new <= rom_data[12:0];
   end
 
   // PRODUCTS
@@ -283,7 +274,7 @@ module engine_scale #(
     state_next  = state;
     if (in_valid && in_kind == KIND_INIT && cycle == 5'd7) begin
       state_write = 1'b1;
-      state_next  = {gain_a_new, half_a_new, rom_data[12:0], half_hold, 28'd0, 4'd0, 4'd0};
+      state_next  = {gain_a_new, 7'(floor_a[15:9]), gain_b_new, 7'(floor_b[15:9]), 28'd0, 4'd0, 4'd0};
     end else if (in_valid && scan && !in_mark && cycle == 5'd22) begin
       state_write = 1'b1;
       state_next  = {gain_a, half_a, gain_b, half_b, peak_new,
