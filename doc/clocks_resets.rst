@@ -246,11 +246,11 @@ reference has then failed and with it every clock but the Ethernet ones.
      - ``por_dsp``, ``DOMAIN_RESET`` bit 3
      - with the dsp datapath, through its own chain
    * - eth_tx
-     - ``por_dsp``, loss of Ethernet PLL lock
-     - once the Ethernet PLL is locked
+     - ``por_dsp``, loss of Ethernet PLL lock, ``DOMAIN_RESET`` bit 5
+     - once the Ethernet PLL is locked, through its own chain
    * - eth_rx
-     - ``por_dsp``, loss of Ethernet PLL lock
-     - once ``eth_rxc`` runs
+     - ``por_dsp``, loss of Ethernet PLL lock, ``DOMAIN_RESET`` bit 4
+     - once ``eth_rxc`` runs, through its own chain
    * - adc_a, adc_b
      - ``por_dsp``, a dsp datapath reset, the antenna's restart sequencer,
        ``DOMAIN_RESET`` bits 0 and 1
@@ -266,8 +266,16 @@ capture once its clock has been proven, eth_tx once the Ethernet
 PLL has locked, eth_rx once the PHY's receive clock runs, and the PHY 10 ms
 after the control block.
 
-A host reset through ``DOMAIN_RESET`` enters the same bridges. For adc_a and
-adc_b it starts the restart sequence instead.
+A host reset through ``DOMAIN_RESET`` enters the same bridges. The control
+block holds the request for 16 dsp_clk cycles, and the reset controller
+(``rtl/top/reset_ctrl.sv``) holds it 15 cycles longer before the domain's
+own chain releases it. For adc_a and adc_b the request starts the restart
+sequence instead. The control block and the reply path are not reset by an
+eth_rx or eth_tx reset, so a reset command for either domain is answered.
+An eth_rx reset also resets both ends of the command queue, an eth_tx reset
+both ends of the reply, status, statistics and export queues, and either of
+them both ends of the settings copy from eth_tx_clk to eth_rx_clk
+(*Host interface*, Resets).
 
 Capture restart
 ~~~~~~~~~~~~~~~
