@@ -654,23 +654,27 @@ module burst_detect #(
   // group's sums and threshold product are formed, because the state word
   // is read many cycles before the event step.
   logic        job_due, ais_holding, peak_far;
+  logic [1:0]  head_peak;
   logic [10:0] age_next;
+  logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
 
-  assign peak_offset = 16'(frame_number - 24'(PEAK_LEAD)) - group_read.start;
-
   always_ff @(posedge clk) begin
+    rise_start  <= 16'(frame_number - 24'(RISE_LEAD));
+    peak_start  <= 16'(frame_number - 24'(PEAK_LEAD));
     job_due     <= group_read.open && group_read.age >= 11'(JOIN_FRAMES - 1);
     ais_holding <= group_read.ever_opened && group_read.age < 11'(AIS_HOLD);
     age_next    <= (group_read.age == '1) ? group_read.age : group_read.age + 11'd1;
+    peak_offset <= peak_start - group_read.start;
     peak_far    <= $signed(peak_offset) > $signed(16'(PEAK_AFTER));
+    for (int a = 0; a < 2; a++)
+      head_peak[a] <= head_type == TYPE_AIS && enable[a] && peak_bits[{head, 1'(a)}];
   end
 
   always_comb begin
     group_now = group_read;
     rise      = enable & high & ~group_now.high;
-    peak[0]   = head_type == TYPE_AIS && enable[0] && peak_bits[{head, 1'b0}];
-    peak[1]   = head_type == TYPE_AIS && enable[1] && peak_bits[{head, 1'b1}];
+    peak      = head_peak;
     events    = rise | peak;
     was_high  = group_now.high != 2'b00;
     fall      = was_high && high == 2'b00;
@@ -715,8 +719,7 @@ module burst_detect #(
       group_next.age            = '0;
       group_next.antennas       = rise_opens ? events : peak;
       group_next.peak           = peak_opens;
-      group_next.start          = rise_opens ? 16'(frame_number - 24'(RISE_LEAD))
-                                             : 16'(frame_number - 24'(PEAK_LEAD));
+      group_next.start          = rise_opens ? rise_start : peak_start;
     end
     if (head_type == TYPE_IQ && fall && !running_now && group_next.open) begin
       group_next.end_waiting = 1'b1;
