@@ -142,12 +142,14 @@ $(BIT_DIR)/done: $(PNR_DIR)/done
 
 # OUT OF CONTEXT
 # A unit is timed alone at its clock plus a third.
-DSP_UNITS := trim ddc channelizer channel_stats time_base sample_fifo dsp_regs
+DSP_UNITS := trim ddc channelizer channel_stats time_base sample_fifo dsp_regs \
+             rings burst_detect job_fifo pulse_cross det_copies
 DET_UNITS := det_regs
 ETH_UNITS := host_core mac_tx mac_rx packet_builder udp_receiver
 UNIT      ?=
 OOC_FREQ  := $(if $(filter $(UNIT),$(DSP_UNITS)),136,$(if $(filter $(UNIT),$(DET_UNITS)),102,$(if $(filter $(UNIT),$(ETH_UNITS)),166)))
-# A unit with clocks of different targets names each of them.
+# A unit with clocks of different targets names each of them, here or in
+# flow/ooc_clocks.py.
 OOC_CLOCKS_host_core := dsp_clk=136 eth_tx_clk=166 eth_rx_clk=166
 OOC_CLOCKS := $(OOC_CLOCKS_$(UNIT))
 OOC_KEY   := $(shell $(STAMP) key ooc --set "$(YOSYS_VERSION)" --set "$(NEXTPNR_VERSION)" \
@@ -161,7 +163,7 @@ $(OOC_DIR)/done:
 	mkdir -p $(OOC_DIR)
 	yosys -q -l $(OOC_DIR)/yosys.log -p "read_slang $(CELLS_BB) $(RTL) --top $(UNIT); \
 	  synth_ecp5 $(SYNTH_FLAGS) -top $(UNIT) -json $(OOC_DIR)/$(UNIT).json; tee -q -o $(OOC_DIR)/stat.txt stat"
-	OOC_CLOCKS="$(OOC_CLOCKS)" nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_FREQ) \
+	OOC_UNIT="$(UNIT)" OOC_CLOCKS="$(OOC_CLOCKS)" nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_FREQ) \
 	  --pre-pack flow/ooc_clocks.py --placer static --seed $(SEED) \
 	  --json $(OOC_DIR)/$(UNIT).json --report $(OOC_DIR)/report.json --log $(OOC_DIR)/nextpnr.log \
 	  > /dev/null 2>&1; status=$$?; sed -n '/Routing complete/,$$p' $(OOC_DIR)/nextpnr.log | grep 'Max frequency'; test $$status -eq 0
