@@ -65,8 +65,8 @@ module engine_interp (
   assign products = tone ? 5'd16 : 5'd8;
   assign issue_on = (cycle >= 5'd1) && (cycle <= products);
   assign issue    = 4'(cycle - 5'd1);
-  assign drain_on = (cycle >= 5'd3) && (cycle <= products + 5'd2);
-  assign drain    = 4'(cycle - 5'd3);
+  assign drain_on = (cycle >= 5'd4) && (cycle <= products + 5'd3);
+  assign drain    = 4'(cycle - 5'd4);
 
   // Sample word 4 (f + 1) + 2 a + q is part q of antenna a in frame f.
   logic [4:0] now_word, before_word;

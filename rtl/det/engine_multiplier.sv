@@ -1,13 +1,21 @@
-// Signed 18 x 18 product on one MULT18X18D, ready two cycles after its operands.
+// Signed 18 x 18 product on one MULT18X18D, ready three cycles after its operands.
 module engine_multiplier (
   input  logic        clk,
   input  logic [17:0] a, b,
   output logic [35:0] product
 );
 
-  // Both operand registers and the output register sit inside the block, so
-  // the fabric routes on either side get a whole cycle. The cascade and shift
-  // ports stay open because the fabric cannot reach them.
+  // The operands are registered in the fabric as well as inside the block,
+  // because the route from the operand multiplexers to a multiplier column
+  // alone takes most of a cycle. The cascade and shift ports stay open because
+  // the fabric cannot reach them.
+  logic [17:0] a_held, b_held;
+
+  always_ff @(posedge clk) begin
+    a_held <= a;
+    b_held <= b;
+  end
+
   /* verilator lint_off PINMISSING */
   MULT18X18D #(
     .REG_INPUTA_CLK ("CLK0"),
@@ -15,12 +23,14 @@ module engine_multiplier (
     .REG_OUTPUT_CLK ("CLK0"),
     .GSR            ("DISABLED")
   ) multiplier (
-    .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]),
-    .A8(a[8]), .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]),
-    .A15(a[15]), .A16(a[16]), .A17(a[17]),
-    .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]),
-    .B8(b[8]), .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]),
-    .B15(b[15]), .B16(b[16]), .B17(b[17]),
+    .A0(a_held[0]), .A1(a_held[1]), .A2(a_held[2]), .A3(a_held[3]), .A4(a_held[4]), .A5(a_held[5]),
+    .A6(a_held[6]), .A7(a_held[7]), .A8(a_held[8]), .A9(a_held[9]), .A10(a_held[10]),
+    .A11(a_held[11]), .A12(a_held[12]), .A13(a_held[13]), .A14(a_held[14]), .A15(a_held[15]),
+    .A16(a_held[16]), .A17(a_held[17]),
+    .B0(b_held[0]), .B1(b_held[1]), .B2(b_held[2]), .B3(b_held[3]), .B4(b_held[4]), .B5(b_held[5]),
+    .B6(b_held[6]), .B7(b_held[7]), .B8(b_held[8]), .B9(b_held[9]), .B10(b_held[10]),
+    .B11(b_held[11]), .B12(b_held[12]), .B13(b_held[13]), .B14(b_held[14]), .B15(b_held[15]),
+    .B16(b_held[16]), .B17(b_held[17]),
     .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), .C6(1'b0), .C7(1'b0),
     .C8(1'b0), .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0),
     .C15(1'b0), .C16(1'b0), .C17(1'b0),

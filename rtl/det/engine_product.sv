@@ -71,8 +71,8 @@ module engine_product (
   assign x_flat      = in_x;
   assign issue_on    = (cycle >= 5'd1) && (cycle <= 5'd8);
   assign issue       = 3'(cycle - 5'd1);
-  assign drain_on    = (cycle >= 5'd3) && (cycle <= 5'd10);
-  assign drain       = 3'(cycle - 5'd3);
+  assign drain_on    = (cycle >= 5'd4) && (cycle <= 5'd11);
+  assign drain       = 3'(cycle - 5'd4);
   assign issue_frame = issue[2:1];
   assign drain_frame = drain[2:1];
   assign issue_point = 8'({in_index[5:0], issue_frame}) - 8'd1;

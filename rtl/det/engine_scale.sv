@@ -138,7 +138,7 @@ module engine_scale #(
   // PRODUCTS
   // Product j is I (j even) or Q of word j / 2, words 0 to 7 in the first two
   // passes and words 4 to 7 for a symbol. Its operands enter in cycle j and it
-  // is read in cycle j + 2.
+  // is read in cycle j + 3.
   logic [17:0] operand_a, operand_b;
   logic [35:0] product;
   logic [3:0]  issue, drain;
@@ -148,8 +148,8 @@ module engine_scale #(
   assign products = four_frames ? 5'd16 : 5'd8;
   assign issue_on = cycle < products;
   assign issue    = 4'(cycle) + (four_frames ? 4'd0 : 4'd8);
-  assign drain_on = (cycle >= 5'd2) && (cycle < products + 5'd2);
-  assign drain    = 4'(cycle - 5'd2) + (four_frames ? 4'd0 : 4'd8);
+  assign drain_on = (cycle >= 5'd3) && (cycle < products + 5'd3);
+  assign drain    = 4'(cycle - 5'd3) + (four_frames ? 4'd0 : 4'd8);
 
   always_comb begin
     logic [15:0] mantissa;
@@ -168,7 +168,7 @@ module engine_scale #(
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
   // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
   // The shift of product j is found in cycle j, its rounding half in cycle
-  // j + 1, a cycle before the product.
+  // j + 1, and both wait a cycle for the product.
   logic [2:0]        early_word;
   logic signed [8:0] shift_full;
   logic [4:0]        shift_amount;
@@ -185,9 +185,9 @@ module engine_scale #(
     else                         shift_amount = shift_full[4:0];
   end
 
-  logic [4:0]         amount_early, amount_next;
-  logic [35:0]        half_next;
-  logic               sample_early, sample_next;
+  logic [4:0]         amount_early, amount_wait, amount_next;
+  logic [35:0]        half_wait, half_next;
+  logic               sample_early, sample_wait, sample_next;
   logic signed [35:0] sum_hold;
   logic [4:0]         amount_hold;
   logic [3:0]         slot_hold;
@@ -197,9 +197,12 @@ module engine_scale #(
   always_ff @(posedge clk) begin
     amount_early <= shift_amount;
     sample_early <= early_code <= 4'd6;
-    amount_next  <= amount_early;
-    half_next    <= 36'd1 << (amount_early - 5'd1);
-    sample_next  <= sample_early;
+    amount_wait  <= amount_early;
+    half_wait    <= 36'd1 << (amount_early - 5'd1);
+    sample_wait  <= sample_early;
+    amount_next  <= amount_wait;
+    half_next    <= half_wait;
+    sample_next  <= sample_wait;
 
     hold_on     <= drain_on;
     slot_hold   <= drain;
@@ -251,7 +254,7 @@ module engine_scale #(
     return top;
   endfunction
 
-  // The new peak, its msb, then K and sd, a cycle each from cycle 20.
+  // The new peak, its msb, then K and sd, a cycle each from cycle 21.
   logic [27:0] peak_new;
   logic [3:0]  k_new;
   logic [4:0]  peak_top, top_left;
@@ -275,7 +278,7 @@ module engine_scale #(
     if (in_valid && in_kind == KIND_INIT && cycle == 5'd7) begin
       state_write = 1'b1;
       state_next  = {gain_a_new, 7'(floor_a[15:9]), gain_b_new, 7'(floor_b[15:9]), 28'd0, 4'd0, 4'd0};
-    end else if (in_valid && scan && !in_mark && cycle == 5'd22) begin
+    end else if (in_valid && scan && !in_mark && cycle == 5'd23) begin
       state_write = 1'b1;
       state_next  = {gain_a, half_a, gain_b, half_b, peak_new,
                      in_last ? k_new : shift_k, in_last ? sd_new : round_sd};

@@ -107,8 +107,8 @@ module engine_soft (
 
   assign issue_on = (cycle >= 5'd1) && (cycle <= 5'd8);
   assign issue    = 3'(cycle - 5'd1);
-  assign drain_on = (cycle >= 5'd3) && (cycle <= 5'd10);
-  assign drain    = 3'(cycle - 5'd3);
+  assign drain_on = (cycle >= 5'd4) && (cycle <= 5'd11);
+  assign drain    = 3'(cycle - 5'd4);
 
   always_comb begin
     logic [1:0]  path;
