@@ -1,11 +1,12 @@
 # Out-of-context timing of the ring writer and the burst detector
 
 Both units were synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
-`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1` through
-`make ooc UNIT=rings OOC_UNIT=rings OOC_FREQ=136` and the same for `burst_detect`. The Makefile does
-not list the two units yet, so we named the target frequency and the unit's clock entry in
-`flow/ooc_clocks.py` on the command line. `rings` is timed at 136 MHz on dsp_clk and 102.4 MHz on
-det_clk, `burst_detect` at 136 MHz.
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`. The
+rows up to c98eefd and 9f4fd32 were run as `make ooc UNIT=rings OOC_UNIT=rings OOC_FREQ=136`,
+because the Makefile did not list the units then. It now does, so `make ooc UNIT=rings` (or
+`burst_detect`, `job_fifo`, `pulse_cross`, `det_copies`) takes each clock's target from the unit's
+entry in `flow/ooc_clocks.py`. `rings` is timed at 136 MHz on dsp_clk and 102.4 MHz on det_clk,
+`burst_detect` at 136 MHz.
 
 ## rings
 
@@ -71,6 +72,49 @@ Resources of the last image: 4 DP16KD (power, mantissa and sign histories), 5 MU
 squares, two phase-step products, the threshold product), 95 TRELLIS_DPR16X4, 4,420 TRELLIS_COMB and
 2,950 flip-flops. The plan allows 3,500 LUTs for the unit, so it is still over by about 920.
 
+## Third detector revision
+
+The 1,200-frame hold-off with its late-peak exception, no power for a word with `s >= 14` and the
+low state of an antenna that is not enabled (af1b147) widen the group state's age to 11 bits and
+add one flag. The image then passed seed 1 by 0.05 MHz and failed seed 2:
+
+```
+Info: Max frequency for clock 'clk': 136.07 MHz (PASS at 136.02 MHz)
+ERROR: Max frequency for clock 'clk': 131.03 MHz (FAIL at 136.02 MHz)
+```
+
+On both seeds the path ran from `frame_number` through three carry chains in one cycle: the peak
+start `frame_number - 210`, its offset from the held job's start and the compare against 64. The
+frame number is fixed for the whole frame's work, so the two starts are now registered once per
+frame and the offset gets a register of its own before the compare. Seed 2 then passed at 138.58
+MHz, limited by the 32-way pick of the head's peak bits ahead of the event logic. The head is fixed
+from the group's read step on, so that pick is registered with the other state terms as well
+(bd64334). The event step comes at least 13 cycles after the head is chosen, and the unit test
+checks every job record of the stepped logic.
+
+| Image | Seed 1 | Seed 2 | LUT4 | CCU2C |
+|---|---|---|---|---|
+| third revision, af1b147 | 136.07 MHz | 131.03 MHz | 2,405 | 587 |
+| starts and peak offset registered | 152.00 MHz | 138.58 MHz | 2,393 | 586 |
+| head's peak bits registered, bd64334 | 152.88 MHz | 159.74 MHz | 2,388 | 586 |
+
+The limits of the last image are the phase step's 32-bit compare on seed 1 and the threshold
+product on seed 2. Its resources: 4 DP16KD, 5 MULT18X18D, 96 TRELLIS_DPR16X4, 4,420 TRELLIS_COMB
+and 3,007 flip-flops, still about 920 LUTs over the plan's 3,500.
+
+`job_fifo` now takes `ring_frame` and holds `ring_ok` low until the count has reached 1,008 after
+the reset (815fec0). `rings` itself did not change and was timed again through the new target.
+
+| Unit | Clock | Seed 1 | Seed 2 |
+|---|---|---|---|
+| rings | dsp_clk | 172.47 MHz | 176.03 MHz |
+| rings | det_clk | 136.82 MHz | 124.91 MHz |
+| job_fifo, 815fec0 | dsp_clk | 199.64 MHz | 190.73 MHz |
+| job_fifo, 815fec0 | det_clk | 221.29 MHz | 231.43 MHz |
+| pulse_cross | dsp_clk | 213.63 MHz | |
+| pulse_cross | det_clk | 339.33 MHz | |
+| det_copies | clk | 340.25 MHz | |
+
 ## Second seed
 
 Seed 2 of the committed units, with the same commands and `SEED=2`:
@@ -84,7 +128,8 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 
 ## Not checked
 
-Only seed 1 was run for the intermediate images. The margin of `burst_detect` is 5.0 % on seed 2,
-and the rows above show how much placement moves it. The crossings inside
+Only seed 1 was run for the intermediate images before the third revision, and only seed 1 of
+`pulse_cross` and `det_copies`. The margin of `burst_detect` is now 12.4 % on seed 1 and 17.4 % on
+seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
