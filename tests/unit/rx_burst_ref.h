@@ -36,7 +36,12 @@ struct JobRecord {
 // Where the text leaves a choice, the detector below reads it as follows:
 // * after a dsp reset each antenna counts as coming back, so it opens no job
 //   before the end of its first whole slot, and the slot in which the first
-//   word arrives is not whole;
+//   word arrives is not whole; floor periods end at frames 1333, 2666 and so
+//   on after the reset, and the first is whole;
+// * a group counts as low on an antenna when any of its streams there has no
+//   floor;
+// * a map change resets the group that the entry belongs to under the new
+//   map, after the floor update of the same frame;
 // * a job is written in frame open + 6 before the events of that frame, and
 //   an event joins it only until then;
 // * an end record carries zero floors, as the bit-exact model writes it, and
@@ -53,6 +58,7 @@ public:
     static constexpr uint64_t PEAK_AFTER = 64;
     static constexpr int PEAK_QUIET = 32;
     static constexpr int RISE_START = 8;
+    static constexpr uint64_t FLOOR_PERIOD = 1333;
     static constexpr int PEAK_START = 209;
 
     Map map{};
@@ -87,16 +93,14 @@ public:
     // full while its records are written. Records written go to out.
     void frame(uint64_t f, const std::array<std::array<uint64_t, 16>, 2>& word,
                const std::array<std::array<std::pair<int, int>, 16>, 2>& sample, bool slot_start, bool full,
-               std::vector<JobRecord>* out) {
+               std::vector<JobRecord>* out, uint16_t changed = 0) {
         std::array<int, 16> head, size;
         groups_of(map, &head, &size);
 
-        // SLOT END
-        if (slot_start) {
+        // FLOOR PERIOD END
+        if (f > 0 && f % FLOOR_PERIOD == 0) {
             for (int a = 0; a < 2; ++a) {
-                Antenna& ant = antenna_[a];
-                const bool whole = !first_ && ant.slot_seen && ant.slot_up;
-                if (whole) {
+                if (antenna_[a].period_up)
                     for (int e = 0; e < 16; ++e) {
                         Stream& s = stream_[e][a];
                         if (!s.min_valid) continue;
@@ -109,14 +113,31 @@ public:
                             s.h = uint64_t(int64_t(s.h) + (d < 0 ? (d >> 2) : ((d + 63) >> 6)));
                         }
                     }
-                    if (ant.whole_slots < 2) ++ant.whole_slots;
-                }
-                ant.slot_seen = true;
-                ant.slot_up = true;
+                antenna_[a].period_up = true;
                 for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
             }
         }
+
+        // SLOT END
+        if (slot_start) {
+            for (int a = 0; a < 2; ++a) {
+                Antenna& ant = antenna_[a];
+                if (!first_ && ant.slot_seen && ant.slot_up && ant.whole_slots < 2) ++ant.whole_slots;
+                ant.slot_seen = true;
+                ant.slot_up = true;
+            }
+        }
         first_ = false;
+
+        // MAP CHANGES
+        for (int e = 0; e < 16; ++e) {
+            if (!((changed >> e) & 1)) continue;
+            for (int a = 0; a < 2; ++a) {
+                stream_[e][a].h = 0;
+                stream_[e][a].h_set = false;
+            }
+            if (head[e] >= 0) group_[head[e]] = Group();
+        }
 
         // POWER
         bool up[2];
@@ -124,12 +145,14 @@ public:
             up[a] = ((word[a][0] >> 32) & 15) != 15;
             if (!up[a]) {
                 antenna_[a].slot_up = false;
+                antenna_[a].period_up = false;
                 antenna_[a].whole_slots = 0;
             }
             for (int e = 0; e < 16; ++e) {
                 Stream& s = stream_[e][a];
                 const int64_t i = sample[a][e].first, q = sample[a][e].second;
-                const uint64_t p = uint64_t(i * i) + uint64_t(q * q);
+                const bool zero = ((word[a][e] >> 32) & 15) >= 14;
+                const uint64_t p = zero ? 0 : uint64_t(i * i) + uint64_t(q * q);
                 s.e = s.e + p - s.p[s.n % 8];
                 s.p[s.n % 8] = p;
                 ++s.n;
@@ -191,9 +214,16 @@ public:
             bool high[2];
             for (int a = 0; a < 2; ++a) {
                 uint64_t p = 0, h = 0;
+                bool unset = false;
                 for (int k = e; k < e + size[e]; ++k) {
                     p += stream_[k][a].e;
                     h += stream_[k][a].h;
+                    unset |= !stream_[k][a].h_set;
+                }
+                // an antenna not enabled, or a stream without a floor, is low
+                if (!enabled[a] || unset) {
+                    high[a] = false;
+                    continue;
                 }
                 // a group becomes high at 8 F and stays high down to 4 F
                 const unsigned __int128 power = (unsigned __int128)p * 256;
@@ -291,6 +321,7 @@ private:
     struct Antenna {
         bool slot_seen = false;
         bool slot_up = true;
+        bool period_up = true;
         int whole_slots = 0;
     };
     struct Group {

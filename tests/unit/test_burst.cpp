@@ -22,7 +22,11 @@ using rxbench::Bins;
 using rxref::JobRecord;
 using rxref::MapEntry;
 
-constexpr uint32_t TAG_OFFSET = 0x12FC00;     // low 16 bits of the tags wrap at stream frame 1024
+// Tags count from a multiple of the 1,333-frame floor period, so that a
+// period counted from the reset and one counted on the tag agree; the low
+// 16 bits wrap at stream frame 3,104.
+constexpr uint32_t TAG_OFFSET = 1333 * 96;
+constexpr uint64_t LEAD = 2 * 1333;           // quiet frames before each case, two floor periods
 
 struct Case {
     std::string name;
@@ -138,6 +142,29 @@ void synthesize(Case* c, const std::vector<int>& bins, double sigma, const std::
     }
 }
 
+// Every case starts with two floor periods of quiet frames, taken in turn
+// from its frames 20 to 279. The first 16 are down, as the channelizer's
+// refill after a dsp reset leaves them, so the first period is not whole and
+// the floors are set at the end of the second, from whole eight-frame sums.
+void lead(Case* c, uint64_t n) {
+    for (int a = 0; a < 2; ++a) {
+        std::vector<Bins> front;
+        for (uint64_t k = 0; k < n; ++k) front.push_back(k < 16 ? Bins{} : c->bins[a][20 + k % 260]);
+        c->bins[a].insert(c->bins[a].begin(), front.begin(), front.end());
+        c->up[a].insert(c->up[a].begin(), n, 1);
+        std::fill(c->up[a].begin(), c->up[a].begin() + 16, 0);
+    }
+    c->frames += n;
+    const uint64_t length = c->slots[1] - c->slots[0];
+    for (uint64_t& s : c->slots) s += n;
+    while (c->slots.front() > length) c->slots.insert(c->slots.begin(), c->slots.front() - length);
+    for (Action& a : c->actions) a.frame += n;
+    if (c->full_to > c->full_from) {
+        c->full_from += n;
+        c->full_to += n;
+    }
+}
+
 void all_up(Case* c) {
     c->up[0].assign(c->frames, 1);
     c->up[1].assign(c->frames, 1);
@@ -185,7 +212,7 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
             start = c->slots[slot] == f;
             ++slot;
         }
-        reference.frame(f, word, sample, start, false, &c->expect);
+        reference.frame(f, word, sample, start, false, &c->expect, marked);
         std::array<uint64_t, 16> fa;
         for (int e = 0; e < 16; ++e) fa[e] = reference.floor(e, 0);
         c->floors_a.push_back(fa);
@@ -702,11 +729,12 @@ int main(int argc, char** argv) {
         // RX-5: the dsp copies take the reset values at power-on and at a det
         // reset, so a burst opens one job that ends with it when only the map
         // is written. Noise of constant power keeps the default threshold
-        // free of false rises, and bin 0, where a cleared entry points, carries
-        // the same noise so that the map mark moves no power.
+        // free of false rises. The map written again after the det reset
+        // clears the entry's floors, so the last burst waits for the end of
+        // the next floor period.
         Case c;
         c.name = "copies";
-        c.frames = 1150;
+        c.frames = 1600;
         c.map[0] = entry(2, 0, 100);
         std::mt19937_64 random(34);
         std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
@@ -719,7 +747,7 @@ int main(int argc, char** argv) {
                 n.q = int32_t(std::lround(200.0 * std::sin(phase)));
                 c.bins[a][f][0] = n;
                 c.bins[a][f][100] = n;
-                const bool burst = (f >= 300 && f < 400) || (f >= 600 && f < 700) || (f >= 900 && f < 1000);
+                const bool burst = (f >= 300 && f < 400) || (f >= 600 && f < 700) || (f >= 1400 && f < 1500);
                 if (burst) {
                     const double p2 = turn(random);
                     c.bins[a][f][100].i += int32_t(std::lround(2000.0 * std::cos(p2)));
@@ -733,6 +761,8 @@ int main(int argc, char** argv) {
                      write(540, 0x1012, 0x1A5), det_reset(800), write(820, 0x1000, entry(2, 0, 100).pack())};
         cases.push_back(std::move(c));
     }
+
+    for (Case& c : cases) lead(&c, LEAD);
 
     // The largest |corr| of the weaker AIS scene as the threshold, and one
     // above it: the first must give a peak and the second none, so the
@@ -778,7 +808,8 @@ int main(int argc, char** argv) {
             auto starts = [](const std::vector<uint64_t>& jobs) {
                 std::string text;
                 for (uint64_t w : jobs)
-                    text += " " + std::to_string((start16(w) - (TAG_OFFSET & 0xFFFF)) & 0xFFFF) + ((w >> 33) & 1 ? " (peak)" : " (rise)");
+                    text += " " + std::to_string(((start16(w) - TAG_OFFSET) & 0xFFFF) - LEAD) +
+                            ((w >> 33) & 1 ? " (peak)" : " (rise)");
                 return text;
             };
             // one job per burst, run as a test of its own
@@ -797,7 +828,7 @@ int main(int argc, char** argv) {
         } else if (c.name == "ais_peaks") {
             const auto j79 = in.records(0, 1), j83 = in.records(2, 1);
             in.require(!j79.empty() && ((j79[0] >> 33) & 1), "a peak opens the bin 79 job");
-            in.require(!j79.empty() && std::abs(int(start16(j79[0])) - int(tag16(700))) < 40,
+            in.require(!j79.empty() && std::abs(int(start16(j79[0])) - int(tag16(700 + LEAD))) < 40,
                        "the peak job starts within 40 frames of the burst");
             in.require(!j83.empty() && ((j83[0] >> 33) & 1), "a peak opens the +1 kHz job");
             in.require(in.records(3, 2).empty(), "no IQ job with the energy threshold at its top");
@@ -821,12 +852,14 @@ int main(int argc, char** argv) {
             const auto iq = in.records(0, 2);
             bool b_while_down = false;
             for (uint64_t w : iq) {
-                const uint32_t rise = (start16(w) - (TAG_OFFSET & 0xFFFF) + 8) & 0xFFFF;
+                const uint64_t rise = ((start16(w) - TAG_OFFSET + 8) & 0xFFFF) - LEAD;
                 if ((antennas(w) & 2) && rise >= 600 && rise < 832) b_while_down = true;
             }
             in.require(!b_while_down, "no job from B while down or before the end of its first whole slot");
-            in.require(iq.size() == 3 && antennas(iq[0]) == 2 && antennas(iq[1]) == 1 && antennas(iq[2]) == 2,
-                       "bin 100: jobs from B before it goes down, from A while B is down, and from B after");
+            in.require(iq.size() == 4 && antennas(iq[0]) == 2 && antennas(iq[1]) == 1 && antennas(iq[2]) == 2 &&
+                           antennas(iq[3]) == 2,
+                       "bin 100: jobs from B before it goes down, from A while B is down, from B as it is "
+                       "enabled in mid-burst, and from B after");
             const auto ais = in.records(1, 1);
             in.require(ais.size() == 1 && antennas(ais[0]) == 2,
                        "bin 120: one job, from B alone, while A waits for a whole slot");
@@ -855,7 +888,7 @@ int main(int argc, char** argv) {
             in.require(c.expect.empty(), "no peak at a threshold above the largest |corr|");
         } else if (c.name == "full_load") {
             // RX-1: the floors do not climb under load
-            const uint64_t early = c.floors_a[40 + 1240 + 10][0], late = c.floors_a[c.frames - 1][0];
+            const uint64_t early = c.floors_a[LEAD + 40 + 1240 + 10][0], late = c.floors_a[c.frames - 1][0];
             in.require(early > 0 && late < 2 * early, "H of entry 0 stays within twice its unloaded value");
             for (int e = 0; e < 16; ++e)
                 in.require(in.records(e, e % 2 ? 2 : 1).size() == 6, "a job for every burst of entry " + std::to_string(e));
