@@ -1,0 +1,89 @@
+# Out-of-context timing of the IQ exporter, export queue and det_top
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`, with
+`flow/ooc_clocks.py` setting det_clk (`clk`) to 102.4 MHz and eth_tx_clk to 166 MHz, each clock plus a
+third. `OOC_UNIT` picks the unit's line in that script. The Makefile's `ooc` target does not yet list
+these units or pass `OOC_UNIT`, so we ran the same two commands by hand on the det files only.
+
+## iq_exporter
+
+The first image missed on the sample path. The ring shift, the rounding add, the exponent shift, the
+saturation compare and the packer ran in one cycle from the value stage to `pkt_data`:
+
+```
+ERROR: Max frequency for clock 'clk': 87.76 MHz (FAIL at 102.41 MHz)
+```
+
+We split it into three registered stages: the value with its ring shift undone, then the rounded
+value with its two bound tests, then the 12-bit code. One pair of bound comparators serves both the
+exponent search and the saturation, and the bounds are case tables rather than shifts.
+
+The exporter was then rewritten to follow the bit-exact model (a map mark cuts the whole group,
+found by a mark pass over every entry, and jobs wait per head in a queue in LUT RAM). That image
+read the queue RAM from an address taken from the head record RAM in the same cycle, and the two
+chained LUT RAM reads became the critical path. The queue is now read a cycle later from registered
+pointers.
+
+| Image | Max frequency | Critical path |
+|---|---|---|
+| first, per-entry cut | 87.76 MHz | value stage to packer in one cycle |
+| sample path in three stages | 121.68 MHz | |
+| group cut, queue pointers in flops | 115.85 MHz | |
+| queue pointers in the head record | 113.58 MHz | |
+| stale-request withdraw added | 106.25 MHz | head RAM read feeding the queue RAM address |
+| queue read a cycle later, 8a9234f | 112.66 MHz | exponent search compare into the state |
+
+Resources of the committed unit: 65 TRELLIS_DPR16X4, 1,879 LUT4, 393 CCU2C, 1,289 flip-flops, no
+block RAM or multiplier. Moving the 16 heads' queue pointers from flops into the head record took
+synthesis from 2,281 to 1,873 LUT4. With the export queue, writer and registers this is well over
+the plan's 2,500 LUTs for framing, time stamps and IQ export, and it is left as a known issue.
+
+## export_queue
+
+The read clock missed first. The packet gate added the unread count, the words held in the read
+pipeline and the descriptor's word count in one cycle. The gate now counts the words behind the
+output register a cycle ahead and uses the count only while the descriptor has sat still for a
+cycle, so a word is never counted twice.
+
+| Image | eth_tx_clk | clk |
+|---|---|---|
+| first | 161.52 MHz (FAIL at 166) | 214.50 MHz |
+| gate registered | 198.45 MHz | 224.77 MHz |
+| next Gray read pointer registered, ad22ddf | 197.78 MHz | 235.79 MHz |
+| Gray decode as trees, b094f86 | 198.57 MHz | 228.99 MHz |
+
+Resources: 4 DP16KD, 171 LUT4, 44 CCU2C, 228 flip-flops (ad22ddf).
+
+## det_top
+
+The whole det side, with the scheduler and both engines of the working tree at the time of each run,
+was placed as one unit. The engines limit det_clk in every run, and their paths are listed for the
+record only. The read side of the export queue missed at first inside det_top although it passed
+alone, because the larger placement spread a long logic chain:
+
+```
+Info: 3.42 ns logic, 5.78 ns routing
+ERROR: Max frequency for clock 'eth_tx_clk': 108.66 MHz (FAIL at 166.00 MHz)
+```
+
+Three changes took it through. The Gray code of the next read pointer is kept in a register, the
+compares of the read pointer with the write pointer are made a cycle ahead from the values both
+will take, and the Gray decode is one XOR tree per bit instead of a serial chain of eleven LUTs.
+
+| Image | det_clk | Limit of det_clk | eth_tx_clk | Limit of eth_tx_clk |
+|---|---|---|---|---|
+| first | 36.69 MHz | engine soft-value multiply | 108.66 MHz | read pointer increment and compare |
+| next Gray pointer registered | 54.22 MHz | engine scale | 159.97 MHz | read pointer compares |
+| compares a cycle ahead | 74.76 MHz | engine interpolator | 156.13 MHz | serial Gray decode |
+| Gray decode as trees | 77.64 MHz | engine gain table address | 193.95 MHz | |
+
+det_top fails out of context on det_clk, in the engines, and passes on eth_tx_clk. Resources of the
+last image: 19,527 LUT4, 3,396 CCU2C, 16,595 flip-flops, 667 TRELLIS_DPR16X4, 18 DP16KD and 8
+MULT18X18D.
+
+## Not run
+
+- `make ooc` itself, because of the Makefile gap above.
+- Seeds other than 1.
+- Hold, which the out-of-context runs do not check.
