@@ -226,6 +226,8 @@ private:
     // One cycle: the inputs that answer the outputs of this cycle, the edge,
     // then the outputs of the next cycle.
     void step() {
+        dut->eval();
+
         // ring read: data exactly three cycles after a granted request, noise otherwise
         const bool gnt = dut->rd_req && int(random() % 100) < grant_rate;
         dut->rd_gnt = gnt;
@@ -238,6 +240,22 @@ private:
             dut->rd_data_a = random() & 0xFFFFFFFFFull;
             dut->rd_data_b = random() & 0xFFFFFFFFFull;
         }
+        dut->iq_ready = int(random() % 100) < iq_ready_rate;
+
+        // packet port: grant after a delay, then collect from the descriptor
+        // to the last word
+        const bool open = in_packet_;
+        dut->pkt_gnt = 0;
+        if (dut->pkt_req && !in_packet_ && ++gnt_wait_ >= pkt_gnt_delay) {
+            dut->pkt_gnt = 1;
+            in_packet_ = true;
+            gnt_wait_ = 0;
+            packet_.clear();
+            expected_words_ = dut->pkt_words;
+        }
+
+        // outputs as the inputs of this cycle leave them
+        dut->eval();
         if (gnt) {
             reads_.push_back({cycle + 3, dut->rd_addr});
             ++read_requests;
@@ -250,43 +268,24 @@ private:
                                  " with ring_frame " + std::to_string(tag(written)));
             }
         }
-
-        // IQ records out
-        dut->iq_ready = int(random() % 100) < iq_ready_rate;
         if (dut->iq_valid && dut->iq_ready) {
             iq_out.push_back(dut->iq_data);
             iq_cycles.push_back(cycle);
         }
-
-        // packet port: grant after a delay, then collect from the descriptor
-        // to the last word
-        dut->pkt_gnt = 0;
-        const bool word = in_packet_ && dut->pkt_valid;
+        const bool word = open && dut->pkt_valid;
         const uint32_t data = dut->pkt_data;
         const bool last = dut->pkt_last;
-        if (dut->pkt_req && !in_packet_) {
-            if (++gnt_wait_ >= pkt_gnt_delay) {
-                dut->pkt_gnt = 1;
-                in_packet_ = true;
-                gnt_wait_ = 0;
-                packet_.clear();
-                expected_words_ = dut->pkt_words;
-            }
-        }
-
-        // scheduler probe and traces
         if (dut->assign_valid)
             assignments.push_back({cycle, int(dut->assign_engine), dut->assign_job, dut->assign_start,
                                    {int(dut->busy0), int(dut->busy1)}});
         collect_traces();
-
         if (dut->job_valid && dut->job_ready) {
             job_pending_ = false;
             taken.push_back({cycle, dut->job_data});
         }
+
         edge();
         if (!job_pending_) dut->job_valid = 0;
-
         if (word) {
             packet_.push_back(data);
             if (last) {

@@ -68,6 +68,15 @@ int scheduler_test(tb::Args& args) {
     for (int k = 0; k < 6; ++k) jobs.push_back(ais(k, 110 + uint64_t(k), 1110)), must_drop.push_back(true);
     jobs.push_back(iq(12, 3, 1108, 1112)), must_drop.push_back(false);
     for (int k = 0; k < 2; ++k) jobs.push_back(ais(9, 20 + uint64_t(k), 1120)), must_drop.push_back(true);
+
+    // The list now holds 12 waiting jobs, since a start's age is checked only
+    // when its job is about to take a context. Of 22 more, the last two find
+    // it full, and an IQ record behind them still passes.
+    for (int k = 0; k < 22; ++k) {
+        jobs.push_back(ais(k % 16, 1118 + uint64_t(k % 5), 1125));
+        must_drop.push_back(k >= 20);
+        if (k == 21) jobs.push_back(iq(7, 2, 1120, 1125)), must_drop.push_back(false);
+    }
     for (int k = 0; k < 12; ++k) jobs.push_back(ais(k, 1480 + 7 * uint64_t(k), 1490 + 9 * uint64_t(k))), must_drop.push_back(false);
 
     // With the trickle's twelve contexts busy, 36 more jobs fill the other 20
@@ -85,6 +94,10 @@ int scheduler_test(tb::Args& args) {
         must_drop.push_back(false);
         released.push_back(false);
     }
+
+    // starts 849 and 850 frames old against ring_frame - 1 = 1749
+    jobs.push_back(ais(5, 900, 1750)), must_drop.push_back(false), released.push_back(false);
+    jobs.push_back(ais(6, 899, 1750)), must_drop.push_back(true), released.push_back(false);
     released.resize(jobs.size(), false);
     bench.ring_lost_frame = 1700;
     bench.ring_lost_cycles = 300;
