@@ -45,9 +45,23 @@ module udp_receiver (
   logic [10:0] payload_end;
 
   logic [10:0] at;
+  logic [45:0] near;                  // one-hot index while it is below 46
 
   assign shift_next = {shift, byte_data};
   assign at         = frame_start ? 11'd0 : index;
+
+  // BYTE POSITIONS
+  // near follows index as a one-hot shift register, so a field position is
+  // one flop and frame_start instead of an 11-bit compare. The compare chain
+  // from index into the field captures missed 166 MHz out of context.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                            near <= 46'd1;
+    else if (byte_valid && frame_start) near <= 46'd2;
+    else if (byte_valid)                near <= {near[44:0], 1'b0};
+
+  function automatic logic at_byte(input logic [5:0] position);
+    return !frame_start && near[position];
+  endfunction
 
   // The end-around carry cannot carry again, as the sum of two 16-bit
   // words with a carry out is at most 0x1FFFE
@@ -113,7 +127,7 @@ module udp_receiver (
       port_match      <= shift_next[15:0] == dev_port;
 
       if (frame_start || at == payload_end) in_payload <= 1'b0;
-      else if (is_ip && at == 11'd44)       in_payload <= 1'b1;
+      else if (is_ip && at_byte(44))        in_payload <= 1'b1;
 
       shift <= shift_next[39:0];
       if (frame_start)           late <= 1'b0;
@@ -130,48 +144,42 @@ module udp_receiver (
         index <= index + 1'b1;
       end
 
-      if (at >= 14 && at <= 33 && at[0])
+      if (at_byte(15) || at_byte(17) || at_byte(19) || at_byte(21) || at_byte(23) ||
+          at_byte(25) || at_byte(27) || at_byte(29) || at_byte(31) || at_byte(33))
         checksum <= add_ones(checksum, shift_next[15:0]);
 
-      case (at)
-        11'd6: begin
-          dst_me        <= mac_match;
-          dst_broadcast <= broadcast_match;
-        end
-        11'd11: src_mac <= shift_next;
-        11'd13: begin
-          is_arp <= shift_next[15:0] == 16'h0806 && (dst_me || dst_broadcast);
-          is_ip  <= shift_next[15:0] == 16'h0800 && dst_me;
-        end
-        default: ;
-      endcase
+      if (at_byte(6)) begin
+        dst_me        <= mac_match;
+        dst_broadcast <= broadcast_match;
+      end
+      if (at_byte(11)) src_mac <= shift_next;
+      if (at_byte(13)) begin
+        is_arp <= shift_next[15:0] == 16'h0806 && (dst_me || dst_broadcast);
+        is_ip  <= shift_next[15:0] == 16'h0800 && dst_me;
+      end
 
       if (!frame_start && check_fail) ok <= 1'b0;
 
       // ARP request for the device address
-      if (is_arp)
-        case (at)
-          11'd27: arp_mac <= shift_next;
-          11'd31: src_ip  <= shift_next[31:0];
-          11'd42: ours    <= 1'b1;
-          default: ;
-        endcase
+      if (is_arp) begin
+        if (at_byte(27)) arp_mac <= shift_next;
+        if (at_byte(31)) src_ip  <= shift_next[31:0];
+        if (at_byte(42)) ours    <= 1'b1;
+      end
 
       // IPv4 and UDP to the device port
-      if (is_ip)
-        case (at)
-          11'd17: ip_payload_length <= shift_next[15:0] - 16'd20;
-          11'd29: src_ip <= shift_next[31:0];
-          11'd35: src_port <= shift_next[15:0];
-          11'd38: if (port_match) ours <= ok;
-          11'd39: begin
-            udp_length     <= shift_next[15:0];
-            payload_length <= shift_next[15:0] - 16'd8;
-            payload_end    <= 11'(shift_next[15:0]) + 11'd33;
-          end
-          11'd45: command_length <= 16'd20 + {shift_next[12:0], 3'b000};
-          default: ;
-        endcase
+      if (is_ip) begin
+        if (at_byte(17)) ip_payload_length <= shift_next[15:0] - 16'd20;
+        if (at_byte(29)) src_ip   <= shift_next[31:0];
+        if (at_byte(35)) src_port <= shift_next[15:0];
+        if (at_byte(38) && port_match) ours <= ok;
+        if (at_byte(39)) begin
+          udp_length     <= shift_next[15:0];
+          payload_length <= shift_next[15:0] - 16'd8;
+          payload_end    <= 11'(shift_next[15:0]) + 11'd33;
+        end
+        if (at_byte(45)) command_length <= 16'd20 + {shift_next[12:0], 3'b000};
+      end
     end
 
   // FIELD CHECKS
@@ -219,24 +227,20 @@ module udp_receiver (
   logic [31:0] payload_word;
 
   always_comb begin
-    // No write falls on the first byte, so the index is decoded directly
+    // No write falls on the first byte, so the position is decoded directly
     write_now = WRITE_NONE;
     if (byte_valid && !frame_start && ok) begin
-      if (is_ip)
-        case (index)
-          11'd14:  write_now = WRITE_COMMAND;
-          11'd15:  write_now = WRITE_MAC_LOW;
-          11'd30:  write_now = WRITE_IP;
-          11'd40:  write_now = WRITE_PORT;
-          default: if (in_payload && index[1:0] == 2'd1) write_now = WRITE_PAYLOAD;
-        endcase
-      else if (is_arp)
-        case (index)
-          11'd28:  write_now = WRITE_ARP;
-          11'd29:  write_now = WRITE_ARP_MAC_LOW;
-          11'd32:  write_now = WRITE_ARP_IP;
-          default: ;
-        endcase
+      if (is_ip) begin
+        if      (near[14]) write_now = WRITE_COMMAND;
+        else if (near[15]) write_now = WRITE_MAC_LOW;
+        else if (near[30]) write_now = WRITE_IP;
+        else if (near[40]) write_now = WRITE_PORT;
+        else if (in_payload && index[1:0] == 2'd1) write_now = WRITE_PAYLOAD;
+      end else if (is_arp) begin
+        if      (near[28]) write_now = WRITE_ARP;
+        else if (near[29]) write_now = WRITE_ARP_MAC_LOW;
+        else if (near[32]) write_now = WRITE_ARP_IP;
+      end
     end
   end
 
@@ -287,7 +291,7 @@ module udp_receiver (
       if (write_sel != WRITE_NONE && !room)
         overflow <= 1'b1;
       if (byte_valid && ((is_ip && in_payload && at == payload_end) ||
-                         (is_arp && at == 11'd42)))
+                         (is_arp && at_byte(42))))
         complete <= 1'b1;
       if (frame_end) begin
         if (frame_good && ok && complete && !overflow)
