@@ -616,9 +616,15 @@ Job record. One 64-bit word, with these fields:
 Readings of the burst detector. The bit-exact model and the RTL take these:
 
 * Frames before a dsp reset count as zero power and as zero ring words, so
-  their ``c`` is +1. A floor that has not been set counts as 0 in ``F_a``.
-* A slot's floor update, and the enable it gives a returning antenna, take
-  effect at the first frame of the next slot, before that frame's words.
+  their ``c`` is +1. A group is low on an antenna while any of its streams
+  on that antenna has no floor set.
+* A floor period's update takes effect at frames 1,333, 2,666 and so on,
+  and a slot's enable of a returning antenna at the first frame of the next
+  slot, both before that frame's words. The first period holds the 15 down
+  frames after a dsp reset, so the first floors are set at frame 2,666.
+* A map change is seen in the frame of its mark, from the dsp copy's change.
+  It clears the group state kept under the entry itself and under the head
+  of its group in the new map.
 * Peaks are found on every stream whatever its type or enable. Only a type
   1 entry on an enabled antenna turns a peak at ``f`` into an event, and
   the event belongs to frame ``f + 1``, where the peak is decided. After a
@@ -681,9 +687,10 @@ in the engine with fewer busy contexts, engine 0 on a tie.
 
 Readings of the scheduler. Only AIS jobs enter the pending list, and IQ
 jobs and end records pass to the IQ exporter in FIFO order. The start is
-rebuilt when a job leaves the FIFO. Its readability is checked when the job
-is about to take a context, and a dropped job lets the next oldest try at
-once.
+rebuilt when a job leaves the FIFO. The model checks a job's age when the
+job is about to take a context, and a dropped job lets the next oldest try
+at once. The RTL drops the oldest job as soon as it is too old, which drops
+the same jobs earlier.
 
 Engine
 ~~~~~~
@@ -811,13 +818,16 @@ Readings of the engine. The bit-exact model and the RTL take these:
 
 * Shift codes 7 to 13 never occur and are read as 15.
 * Antenna ``a`` leaves path 0 from symbol ``k`` on (from symbol 1 when
-  ``k = 0``) when a word behind ``x[k]``, in frame ``n`` or ``n + 1`` of
-  ``t_k``, has ``s = 15``. Frames read only by the acquisition drop
-  nothing.
-* The context reads every frame from ``n0 - 1`` to frame ``n + 1`` of its
-  last step, and a word with ``s = 14`` in any of them cuts it, even when
-  some paths have already ended.
-* The trellis steps ``k = 1..24`` use the ``D_p[k]`` of pass 3. The model
+  ``k = 0``) when a word behind its ``x[k]`` on path 0's grid, in frame
+  ``n`` or ``n + 1`` of ``t_(0,k)``, has ``s = 15``. Frames read only by the
+  acquisition drop nothing. A path that ends because its antennas have left
+  path 0 ends before its step ``k``.
+* Every step reads the frames of all three grids, whichever paths still
+  run, so the context reads every frame from ``n0 - 1`` to the last frame
+  ``n + 1`` of its last step. A word with ``s = 14`` in any of them cuts
+  it, and a frame that has expired ends it, even when some paths have
+  already ended. Good frames reported before stand.
+* The trellis steps ``k = 1..16`` use the ``D_p[k]`` of pass 3. The model
   keeps ``M'`` modulo ``2**24`` after the subtraction, a bound that the
   metrics do not reach.
 * The decision at ``k = 15`` is bit 15 of a survivor that still holds its
@@ -831,9 +841,17 @@ Readings of the engine. The bit-exact model and the RTL take these:
   end flag right after the start flag leaves five collected ones). Since
   stuffing removes at most one bit in six, a frame always grows too long
   before 1,280 bits have passed.
+* A path stopped by its antennas or by the 64 bits after a good frame fails
+  with the bits collected so far. The 64 bits count from the bit that ended
+  the first good frame reported, and the other paths stop after the step
+  whose bit number reaches that bit plus 64.
 * A message's antenna is used when it has not left path 0 at symbol
-  ``k_f``. The context reports, and stamps, in the step where its last path
-  ends, and the bin is the det map's at that time.
+  ``k_f``. A good frame is reported, and stamped, in the step where its
+  path ends, and a failed frame in the step where the last path ends. The
+  bin is the det map's at that time.
+* The per-symbol values give ``x[k]`` of both antennas on path 0's grid and
+  of antenna A on path 1's grid and B on path 2's, and ``A_p`` and
+  ``tau_p`` of every path.
 
 Constants: ``C_T = 119``, ``C_A = 2``, ``R_HI = 17``, ``R_LO = 12``
 (``rtl/gen/rx_pkg.sv`` and ``model/cpp/gen/rx_tables.h`` carry the same

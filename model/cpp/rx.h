@@ -101,15 +101,26 @@ struct PulseRecord {
     bool hold = true;
 };
 
+constexpr int PULSE_RECORDS = 16;
+
+// The records det_clk keeps, newest first. newest, older and older_valid
+// mirror the first two for the ports that carry only those.
 struct PulseState {
     PulseRecord newest;      // {0, 0, 1} after a dsp reset
     PulseRecord older;
     bool older_valid = false;
+    std::vector<PulseRecord> records{PulseRecord()};
 
+    // A record with the newest's pulse count replaces it.
     void push(const PulseRecord& r) {
-        older = newest;
-        older_valid = true;
-        newest = r;
+        if (r.pulse == records.front().pulse)
+            records.front() = r;
+        else
+            records.insert(records.begin(), r);
+        if (records.size() > size_t(PULSE_RECORDS)) records.pop_back();
+        newest = records[0];
+        older_valid = records.size() > 1;
+        if (older_valid) older = records[1];
     }
 };
 
@@ -155,13 +166,17 @@ struct Scaling {
 
 Scaling engine_scaling(uint16_t floor_code);
 
+// Values of one context's acquisition. The grid values are per path, and
+// angle and tau repeat path 0's.
 struct Acquisition {
     int64_t peak = 0;        // M
     int K = 0;
     int sd = 0;
-    int64_t s_re = 0, s_im = 0;     // S before its shift
-    int s_shift = 0;
-    int angle = 0;           // A
+    int64_t s_re[PATHS] = {}, s_im[PATHS] = {};   // S_p before its shift
+    int s_shift[PATHS] = {};
+    int angle_p[PATHS] = {};        // A_p
+    int tau_p[PATHS] = {};
+    int angle = 0;
     int tau = 0;
     int64_t u_re[PATHS] = {}, u_im[PATHS] = {};
     int su[PATHS] = {};
@@ -174,7 +189,8 @@ struct Acquisition {
 
 struct SymbolTrace {
     int k = 0;
-    Cplx x[2];                       // per antenna
+    Cplx x[2];                       // A and B on path 0's grid
+    Cplx x_alone[2];                 // A on path 1's grid, B on path 2's
     Cplx D[PATHS];
     int z[PATHS] = {};
     int32_t metric[PATHS][4] = {};   // M' after the step
@@ -192,6 +208,7 @@ struct PathFrame {
     std::vector<uint8_t> bits;
     bool used[2] = {};       // antenna not dropped at the flag's symbol
     int last_step = 0;
+    int end_bit = 0;         // number of the bit that ended the frame
 };
 
 // One path's bits from its decisions to a frame: flag search, unstuffing,
@@ -199,6 +216,7 @@ struct PathFrame {
 class Deframer {
 public:
     bool push(int bit, int number);
+    void stop();             // end a running path, its frame failed
     bool ended() const { return frame_.ended; }
     bool in_frame() const { return in_frame_; }
     const PathFrame& frame() const { return frame_; }
@@ -213,6 +231,7 @@ private:
     int ones_ = 0;
     bool six_ = false;
     int since_flag_ = 0;
+    int number_ = 0;
     std::vector<uint8_t> collected_;
     PathFrame frame_;
 };
@@ -224,6 +243,7 @@ struct MessageReport {
     std::vector<uint8_t> bits;
     uint64_t arrival = 0;    // x of the arrival, 1/24 frame
     bool used[2] = {};
+    int step = 0;            // symbol step in which it was reported
 };
 
 struct EngineJob {
@@ -250,7 +270,8 @@ public:
     bool advance(const Rings& rings);
     bool finished() const { return finished_; }
     bool cut() const { return cut_; }
-    bool no_flag() const { return finished_ && !cut_ && reports_.empty(); }
+    bool expired() const { return expired_; }   // needed a frame no longer readable
+    bool no_flag() const;
 
     const EngineJob& job() const { return job_; }
     const Acquisition& acquisition() const { return acq_; }
@@ -274,14 +295,20 @@ private:
         Deframer deframer;
     };
 
+    enum Fetch { READY, WAIT, STOP };
+
+    Fetch fetch(const Rings& rings, uint64_t last);
     bool read_frame(const Rings& rings, uint64_t frame);
     const Sample& sample(int antenna, uint64_t frame) const { return samples_[antenna][frame - first_frame_]; }
-    Cplx symbol_sample(int antenna, int k) const;
-    void symbol_position(int k, uint64_t* n, int* r) const;
+    Cplx symbol_sample(int antenna, int path, int k) const;
+    void symbol_position(int path, int k, uint64_t* n, int* r) const;
+    uint64_t last_frame(int k) const;
     void acquire_timing();
+    void symbol_products(int k, SymbolTrace* t);
     void acquire_paths();
     void step(int k);
-    void report();
+    void add_report(int p, int k);
+    void final_report();
 
     EngineJob job_;
     EngineConstants constants_;
@@ -293,13 +320,15 @@ private:
     bool acquired_ = false;
     bool timed_ = false;
     int next_step_ = 1;
-    Cplx previous_x_[2];
+    Cplx previous_x_[PATHS][2];          // x[k-1] per grid and antenna
     bool dropped_[2] = {false, false};
     std::vector<SymbolTrace> trace_;
-    std::vector<Cplx> D_[PATHS];         // D_p[k], k = 1..24
     PathState paths_[PATHS];
+    bool good_reported_ = false;
+    int deadline_bit_ = 0;
     bool finished_ = false;
     bool cut_ = false;
+    bool expired_ = false;
     std::vector<MessageReport> reports_;
 };
 
@@ -365,9 +394,10 @@ public:
     }
 
     // Frame g: its 32 words in order, the map in force, and whether a slot
-    // starts at g. Returns the job records written in this frame.
+    // starts at g. Returns the job records written in this frame. The map
+    // marks of the frame are taken from words with s = 14 unless given.
     std::vector<uint64_t> frame(uint64_t g, const std::vector<WordOut>& words, const Map& map, bool slot_start,
-                                const bool up[2]);
+                                const bool up[2], const bool* marks = nullptr);
 
     uint64_t floor(int entry, int antenna) const { return streams_[2 * entry + antenna].floor; }
     bool floor_set(int entry, int antenna) const { return streams_[2 * entry + antenna].floor_set; }
@@ -393,6 +423,7 @@ private:
         bool enabled = false;
         bool waiting = true;                 // came back, no whole slot up yet
         bool slot_up = false;                // up on every frame of the slot so far
+        bool period_up = true;               // up on every frame of the floor period so far
     };
 
     struct GroupState {
@@ -412,6 +443,7 @@ private:
     };
 
     void close_slot();
+    void close_period();
     uint64_t job_word(int head, const GroupState& g, int kind, uint64_t frame) const;
 
     std::array<Stream, 2 * ENTRIES> streams_{};
@@ -442,6 +474,7 @@ struct ContextRecord {
     std::vector<MessageReport> reports;
     PathFrame paths[PATHS];
     bool cut = false;
+    bool expired = false;
     bool no_flag = false;
 };
 
@@ -488,6 +521,7 @@ private:
     struct Context {
         bool busy = false;
         std::unique_ptr<EngineContext> engine;
+        size_t reported = 0;          // reports already written as packets
         ContextRecord record;
     };
 
@@ -509,6 +543,7 @@ private:
 
     void run_contexts();
     void schedule();
+    void emit_reports(int engine, Context& context);
     void finish_context(int engine, Context& context);
     void run_exporter();
     uint64_t full_frame(uint32_t tag) const;

@@ -10,6 +10,7 @@ namespace {
 constexpr int IQ_BLOCK = 232;
 constexpr int IQ_LONGEST = 6666;       // E is at most J + 6666
 constexpr int IQ_LAG = 32;
+constexpr int START_AGE = 850;         // a pending job this old is dropped
 
 }  // namespace
 
@@ -43,6 +44,8 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
         }
 
     // RING WRITER
+    bool marked[ENTRIES];
+    for (int e = 0; e < ENTRIES; ++e) marked[e] = mark_[size_t(e)];
     const Cplx* bins[2] = {bins_a, bins_b};
     const bool up[2] = {up_a, up_b};
     words_.clear();
@@ -68,7 +71,7 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
     rings_.ok = rings_.written >= uint64_t(READABLE_FRAMES);
 
     // BURST DETECTOR AND JOB FIFO
-    jobs_written_ = detector_.frame(g, words_, dsp_map_, slot_start, up);
+    jobs_written_ = detector_.frame(g, words_, dsp_map_, slot_start, up, marked);
     for (uint64_t job : jobs_written_) {
         if (job_fifo_.size() >= JOB_FIFO_DEPTH)
             ++counters_.job_fifo_drops;
@@ -81,8 +84,10 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
         const JobRecord r = JobRecord::from(job_fifo_.front());
         const uint32_t start = rebuild_start(rings_.ring_frame(), r.start);
         if (r.kind == JOB_AIS) {
-            if (pending_.size() >= PENDING_JOBS) break;
-            pending_.push_back(PendingJob{r, start});
+            if (pending_.size() >= PENDING_JOBS)
+                ++counters_.dropped_jobs;
+            else
+                pending_.push_back(PendingJob{r, start});
         } else if (r.kind == JOB_IQ) {
             IqJob job;
             job.record = r;
@@ -106,10 +111,12 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
 
 // CONTEXTS
 
-void RxChain::finish_context(int engine, Context& context) {
+// Message packets of the reports made since the last call, stamped now
+void RxChain::emit_reports(int engine, Context& context) {
     EngineContext& ctx = *context.engine;
     const int entry = ctx.job().entry;
-    for (const MessageReport& r : ctx.reports()) {
+    for (; context.reported < ctx.reports().size(); ++context.reported) {
+        const MessageReport& r = ctx.reports()[context.reported];
         ExportPacket packet;
         packet.frame = frame_;
         packet.writer = engine;
@@ -117,7 +124,13 @@ void RxChain::finish_context(int engine, Context& context) {
         packets_.push_back(packet);
         ++(r.good ? counters_.frames_good : counters_.frames_failed);
     }
+}
+
+void RxChain::finish_context(int engine, Context& context) {
+    EngineContext& ctx = *context.engine;
+    emit_reports(engine, context);
     if (ctx.cut()) ++counters_.cut_jobs;
+    if (ctx.expired()) ++counters_.dropped_jobs;
     if (ctx.no_flag()) ++counters_.no_flag;
 
     if (keep_traces) {
@@ -129,6 +142,7 @@ void RxChain::finish_context(int engine, Context& context) {
         rec.reports = ctx.reports();
         for (int p = 0; p < PATHS; ++p) rec.paths[p] = ctx.path(p);
         rec.cut = ctx.cut();
+        rec.expired = ctx.expired();
         rec.no_flag = ctx.no_flag();
         finished_.push_back(rec);
     }
@@ -139,8 +153,13 @@ void RxChain::finish_context(int engine, Context& context) {
 
 void RxChain::run_contexts() {
     for (int engine = 0; engine < 2; ++engine)
-        for (Context& context : contexts_[engine])
-            if (context.busy && context.engine->advance(rings_)) finish_context(engine, context);
+        for (Context& context : contexts_[engine]) {
+            if (!context.busy) continue;
+            if (context.engine->advance(rings_))
+                finish_context(engine, context);
+            else
+                emit_reports(engine, context);
+        }
 }
 
 void RxChain::schedule() {
@@ -149,7 +168,7 @@ void RxChain::schedule() {
         const PendingJob job = pending_.front();
         pending_.pop_front();
         const uint64_t start = full_frame(job.start);
-        if (!rings_.readable(start)) {
+        if (!rings_.ok || ((rings_.written - 1 - start) & TAG_MASK) >= uint64_t(START_AGE)) {
             ++counters_.dropped_jobs;
             continue;
         }
@@ -166,6 +185,7 @@ void RxChain::schedule() {
         ej.floor_code[0] = job.record.floor_a;
         ej.floor_code[1] = job.record.floor_b;
         free->busy = true;
+        free->reported = 0;
         free->engine = std::make_unique<EngineContext>(ej, settings_.constants);
         free->record = ContextRecord();
         free->record.engine = engine;
@@ -175,7 +195,10 @@ void RxChain::schedule() {
         ++counters_.jobs;
         ++counters_.busy[engine];
         counters_.most_busy[engine] = std::max(counters_.most_busy[engine], counters_.busy[engine]);
-        if (free->engine->advance(rings_)) finish_context(engine, *free);
+        if (free->engine->advance(rings_))
+            finish_context(engine, *free);
+        else
+            emit_reports(engine, *free);
     }
 }
 

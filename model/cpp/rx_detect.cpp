@@ -11,6 +11,7 @@ constexpr int TEMPLATE_LENGTH = 167;
 constexpr int PEAK_HOLD = 32;
 constexpr int JOIN_FRAMES = 6;
 constexpr int BURST_FRAMES = 1200;
+constexpr uint64_t FLOOR_PERIOD = 1333;
 constexpr int PEAK_AFTER = 64;
 constexpr int RISE_LEAD = 8;
 constexpr int PEAK_LEAD = 209;
@@ -46,7 +47,17 @@ void BurstDetector::reset() {
 void BurstDetector::close_slot() {
     for (int a = 0; a < 2; ++a) {
         Antenna& ant = antennas_[a];
-        if (!ant.slot_up) continue;
+        if (ant.slot_up && ant.waiting) {
+            ant.waiting = false;
+            ant.enabled = true;
+        }
+    }
+}
+
+void BurstDetector::close_period() {
+    for (int a = 0; a < 2; ++a) {
+        Antenna& ant = antennas_[a];
+        if (!ant.period_up) continue;
         for (int e = 0; e < ENTRIES; ++e) {
             Stream& s = streams_[2 * e + a];
             if (!s.least_set) continue;
@@ -58,10 +69,6 @@ void BurstDetector::close_slot() {
                 const int64_t d = m - int64_t(s.floor);
                 s.floor = uint64_t(int64_t(s.floor) + (d < 0 ? (d >> 2) : ((d + 63) >> 6)));
             }
-        }
-        if (ant.waiting) {
-            ant.waiting = false;
-            ant.enabled = true;
         }
     }
 }
@@ -82,22 +89,44 @@ uint64_t BurstDetector::job_word(int head, const GroupState& g, int kind, uint64
 }
 
 std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut>& words, const Map& map,
-                                           bool slot_start, const bool up[2]) {
+                                           bool slot_start, const bool up[2], const bool* marks) {
     if (!started_) reset();
     std::vector<uint64_t> written;
 
-    // SLOT END
+    // FLOOR PERIOD AND SLOT ENDS
+    if (g > 0 && g % FLOOR_PERIOD == 0) {
+        close_period();
+        for (int a = 0; a < 2; ++a) antennas_[a].period_up = true;
+        for (Stream& s : streams_) s.least_set = false;
+    }
     if (slot_start) {
         if (g > 0) close_slot();
         for (int a = 0; a < 2; ++a) antennas_[a].slot_up = true;
-        for (Stream& s : streams_) s.least_set = false;
     }
     for (int a = 0; a < 2; ++a)
         if (!up[a]) {
             antennas_[a].enabled = false;
             antennas_[a].waiting = true;
             antennas_[a].slot_up = false;
+            antennas_[a].period_up = false;
         }
+
+    // a map change starts its entry's detector afresh
+    bool marked[ENTRIES] = {};
+    if (marks) {
+        for (int e = 0; e < ENTRIES; ++e) marked[e] = marks[e];
+    } else {
+        for (const WordOut& w : words)
+            if (w.word.s == SHIFT_MARK) marked[w.entry] = true;
+    }
+    std::array<int, ENTRIES> owner;
+    map_groups(map, &owner);
+    for (int e = 0; e < ENTRIES; ++e) {
+        if (!marked[e]) continue;
+        for (int a = 0; a < 2; ++a) streams_[2 * e + a].floor_set = false;
+        groups_[e] = GroupState();
+        if (owner[e] >= 0) groups_[map_groups(map)[size_t(owner[e])].head] = GroupState();
+    }
 
     // POWER AND CORRELATION
     bool peak[2 * ENTRIES] = {};
@@ -137,16 +166,18 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.size = group.size;
         gs.type = group.type;
 
-        // energy against the group's floors, falling 3 dB below the rise;
-        // an antenna that is not enabled counts as low
+        // energy against the group's floors, falling 3 dB below the rise; an
+        // antenna that is not enabled, or a stream with no floor yet, counts as low
         bool high[2];
         for (int a = 0; a < 2; ++a) {
             unsigned __int128 P = 0, F = 0;
+            bool floors = true;
             for (int e = group.head; e < group.head + group.size; ++e) {
                 P += streams_[2 * e + a].energy;
                 F += streams_[2 * e + a].floor;
+                floors = floors && streams_[2 * e + a].floor_set;
             }
-            high[a] = antennas_[a].enabled && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
+            high[a] = antennas_[a].enabled && floors && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];

@@ -10,7 +10,7 @@ namespace {
 
 using namespace rx_tables;
 
-constexpr int TRAINING_SYMBOLS = 24;
+constexpr int TRAINING_SYMBOLS = 16;          // symbols behind w_p and S_p
 constexpr int TONE_POINTS = 125;
 constexpr int SYMBOL_UNITS = 125;       // one symbol in 1/24 of a frame
 constexpr int FLAG_FIRST_LOW = 8;
@@ -18,6 +18,7 @@ constexpr int FLAG_FIRST_HIGH = 40;
 constexpr int MAX_COLLECTED = 1030;
 constexpr int MAX_AFTER_FLAG = 1280;
 constexpr int DECISION_DELAY = 14;
+constexpr int RUN_ON_BITS = 64;
 
 inline int64_t mag(int64_t x) { return x < 0 ? -x : x; }
 
@@ -67,16 +68,21 @@ Stamp stamp(const PulseState& pulses, uint64_t x) {
     const uint64_t F = (x / 24) & 0x1FFFFF;
     const uint64_t r = x % 24;
     const uint32_t frame_pair = uint32_t(2048 * F - 14465);
-    const uint32_t w_new = frame_pair - pulses.newest.marker;
-    const bool old = (w_new >> 31) && pulses.older_valid;
-    const PulseRecord& rec = old ? pulses.older : pulses.newest;
-    const uint32_t w = frame_pair - rec.marker;
+
+    // the newest record before the time, or the oldest kept
+    const PulseRecord* rec = &pulses.records.back();
+    for (const PulseRecord& candidate : pulses.records)
+        if (!((frame_pair - candidate.marker) >> 31)) {
+            rec = &candidate;
+            break;
+        }
+    const uint32_t w = frame_pair - rec->marker;
     const uint64_t v = ((uint64_t(w) << 8) + (65536 * r) / 3) & ((uint64_t(1) << 40) - 1);
     Stamp s;
-    s.pulse = rec.pulse;
+    s.pulse = rec->pulse;
     s.pair = uint32_t(v >> 8);
     s.fraction = int(v & 255);
-    s.hold = rec.hold;
+    s.hold = rec->hold;
     return s;
 }
 
@@ -87,6 +93,13 @@ EngineContext::EngineContext(const EngineJob& job, const EngineConstants& consta
       next_frame_(job.start + 41) {
     acq_.scaling[0] = engine_scaling(job.floor_code[0]);
     acq_.scaling[1] = engine_scaling(job.floor_code[1]);
+}
+
+bool EngineContext::no_flag() const {
+    if (!finished_ || cut_ || expired_ || !reports_.empty()) return false;
+    for (const PathState& p : paths_)
+        if (p.deframer.frame().flag) return false;
+    return true;
 }
 
 bool EngineContext::read_frame(const Rings& rings, uint64_t frame) {
@@ -103,16 +116,45 @@ bool EngineContext::read_frame(const Rings& rings, uint64_t frame) {
     return !cut_;
 }
 
-void EngineContext::symbol_position(int k, uint64_t* n, int* r) const {
-    const uint64_t t = 24 * n0_ + uint64_t(acq_.tau) + uint64_t(SYMBOL_UNITS) * uint64_t(k);
+// Reads every frame up to last: waits on a frame still ahead, and stops the
+// context on a cut or on a frame that has expired.
+EngineContext::Fetch EngineContext::fetch(const Rings& rings, uint64_t last) {
+    while (next_frame_ <= last) {
+        if (!rings.readable(next_frame_)) {
+            if (next_frame_ >= rings.written) return WAIT;
+            expired_ = true;
+            finished_ = true;
+            return STOP;
+        }
+        if (!read_frame(rings, next_frame_)) {
+            finished_ = true;
+            return STOP;
+        }
+    }
+    return READY;
+}
+
+void EngineContext::symbol_position(int path, int k, uint64_t* n, int* r) const {
+    const uint64_t t = 24 * n0_ + uint64_t(acq_.tau_p[path]) + uint64_t(SYMBOL_UNITS) * uint64_t(k);
     *n = t / 24;
     *r = int(t % 24);
 }
 
-Cplx EngineContext::symbol_sample(int antenna, int k) const {
+uint64_t EngineContext::last_frame(int k) const {
+    uint64_t last = 0;
+    for (int p = 0; p < PATHS; ++p) {
+        uint64_t n;
+        int r;
+        symbol_position(p, k, &n, &r);
+        last = std::max(last, n + 1);
+    }
+    return last;
+}
+
+Cplx EngineContext::symbol_sample(int antenna, int path, int k) const {
     uint64_t n;
     int r;
-    symbol_position(k, &n, &r);
+    symbol_position(path, k, &n, &r);
     const Scaling& sc = acq_.scaling[antenna];
     auto y = [&](const Sample& s, bool quad) -> int64_t {
         if (s.s > 6) return 0;
@@ -146,97 +188,115 @@ void EngineContext::acquire_timing() {
     while ((peak >> acq_.K) >= (int64_t(1) << 15)) ++acq_.K;
     acq_.sd = std::max(0, 2 * msb(uint64_t(peak >> acq_.K)) - 14);
 
-    // pass 2: discriminator against the training tone
+    // pass 2: each antenna's discriminator against the training tone
     auto y = [&](int a, uint64_t n, bool quad) -> int64_t {
         const Sample& s = sample(a, n);
         if (s.s > 6) return 0;
         const Scaling& sc = acq_.scaling[a];
         return sat(rnd((quad ? s.q : s.i) * sc.gain, 12 + sc.e / 2 + acq_.K - s.s), 18);
     };
-    int64_t s_re = 0, s_im = 0;
-    for (int j = 0; j < TONE_POINTS; ++j) {
-        const uint64_t n = n0_ + uint64_t(j);
-        int64_t disc = 0;
-        for (int a = 0; a < 2; ++a)
-            disc += y(a, n, true) * y(a, n - 1, false) - y(a, n, false) * y(a, n - 1, true);
-        const int64_t dq = sat(rnd0(disc, acq_.sd), 18);
-        s_re += dq * TC[j];
-        s_im -= dq * TS[j];
-    }
-    acq_.s_re = s_re;
-    acq_.s_im = s_im;
-    const int top = msb(uint64_t(std::max(mag(s_re), mag(s_im))));
-    acq_.s_shift = std::max(0, top - 18);
-
-    // CORDIC
-    int64_t X = s_re >> acq_.s_shift, Y = s_im >> acq_.s_shift;
-    int angle = 0;
-    if (X < 0) {
-        X = -X;
-        Y = -Y;
-        angle = 32768;
-    }
-    for (int i = 0; i < 14; ++i) {
-        const int64_t x = X, yv = Y;
-        if (yv >= 0) {
-            X = x + (yv >> i);
-            Y = yv - (x >> i);
-            angle += AT[i];
-        } else {
-            X = x - (yv >> i);
-            Y = yv + (x >> i);
-            angle -= AT[i];
+    int64_t s_re[2] = {0, 0}, s_im[2] = {0, 0};
+    for (int a = 0; a < 2; ++a)
+        for (int j = 0; j < TONE_POINTS; ++j) {
+            const uint64_t n = n0_ + uint64_t(j);
+            const int64_t disc = y(a, n, true) * y(a, n - 1, false) - y(a, n, false) * y(a, n - 1, true);
+            const int64_t dq = sat(rnd0(disc, acq_.sd), 18);
+            s_re[a] += dq * TC[j];
+            s_im[a] -= dq * TS[j];
         }
-        angle &= 0xFFFF;
+
+    // one grid per path
+    for (int p = 0; p < PATHS; ++p) {
+        const int64_t re = p == 0 ? s_re[0] + s_re[1] : s_re[p - 1];
+        const int64_t im = p == 0 ? s_im[0] + s_im[1] : s_im[p - 1];
+        acq_.s_re[p] = re;
+        acq_.s_im[p] = im;
+        const int top = msb(uint64_t(std::max(mag(re), mag(im))));
+        acq_.s_shift[p] = std::max(0, top - 18);
+
+        // CORDIC
+        int64_t X = re >> acq_.s_shift[p], Y = im >> acq_.s_shift[p];
+        int angle = 0;
+        if (X < 0) {
+            X = -X;
+            Y = -Y;
+            angle = 32768;
+        }
+        for (int i = 0; i < 14; ++i) {
+            const int64_t x = X, yv = Y;
+            if (yv >= 0) {
+                X = x + (yv >> i);
+                Y = yv - (x >> i);
+                angle += AT[i];
+            } else {
+                X = x - (yv >> i);
+                Y = yv + (x >> i);
+                angle -= AT[i];
+            }
+            angle &= 0xFFFF;
+        }
+        acq_.angle_p[p] = angle;
+        const int64_t turn = ((int64_t((65536 - angle) & 0xFFFF) * 500) >> 16) + constants_.c_t;
+        acq_.tau_p[p] = int(mod(turn, SYMBOL_UNITS));
     }
-    acq_.angle = angle;
-    const int64_t turn = ((int64_t((65536 - angle) & 0xFFFF) * 500) >> 16) + constants_.c_t;
-    acq_.tau = int(mod(turn, SYMBOL_UNITS));
+    acq_.angle = acq_.angle_p[0];
+    acq_.tau = acq_.tau_p[0];
     timed_ = true;
+}
+
+// x[k] on every grid, the drops from path 0's grid and the products D_p[k]
+void EngineContext::symbol_products(int k, SymbolTrace* t) {
+    t->k = k;
+    uint64_t n;
+    int r;
+    symbol_position(0, k, &n, &r);
+    for (int a = 0; a < 2; ++a)
+        if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
+
+    auto product = [&](int path, int a) {
+        const Cplx x = symbol_sample(a, path, k);
+        const Cplx& px = previous_x_[path][a];
+        const int64_t re = int64_t(x.i) * px.i + int64_t(x.q) * px.q;
+        const int64_t im = int64_t(x.q) * px.i - int64_t(x.i) * px.q;
+        Cplx d;
+        d.i = int32_t(sat(rnd0(re, acq_.sd), 18));
+        d.q = int32_t(sat(rnd0(im, acq_.sd), 18));
+        previous_x_[path][a] = x;
+        return d;
+    };
+    const Cplx d0a = product(0, 0), d0b = product(0, 1);
+    t->x[0] = previous_x_[0][0];
+    t->x[1] = previous_x_[0][1];
+    t->D[0].i = (dropped_[0] ? 0 : d0a.i) + (dropped_[1] ? 0 : d0b.i);
+    t->D[0].q = (dropped_[0] ? 0 : d0a.q) + (dropped_[1] ? 0 : d0b.q);
+    t->D[1] = product(1, 0);
+    t->D[2] = product(2, 1);
+    t->x_alone[0] = previous_x_[1][0];
+    t->x_alone[1] = previous_x_[2][1];
+    t->dropped[0] = dropped_[0];
+    t->dropped[1] = dropped_[1];
 }
 
 void EngineContext::acquire_paths() {
     // pass 3: training products give each path's carrier rotation
-    for (int a = 0; a < 2; ++a) {
-        previous_x_[a] = symbol_sample(a, 0);
-        uint64_t n;
-        int r;
-        symbol_position(0, &n, &r);
+    uint64_t n;
+    int r;
+    symbol_position(0, 0, &n, &r);
+    for (int a = 0; a < 2; ++a)
         if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
-    }
-    for (int p = 0; p < PATHS; ++p) D_[p].clear();
-    std::vector<SymbolTrace> early;
+    for (int p = 0; p < PATHS; ++p)
+        for (int a = 0; a < 2; ++a) previous_x_[p][a] = symbol_sample(a, p, 0);
+    trace_.clear();
     for (int k = 1; k <= TRAINING_SYMBOLS; ++k) {
         SymbolTrace t;
-        t.k = k;
-        uint64_t n;
-        int r;
-        symbol_position(k, &n, &r);
-        Cplx d[2];
-        for (int a = 0; a < 2; ++a) {
-            if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
-            t.x[a] = symbol_sample(a, k);
-            const Cplx& x = t.x[a];
-            const Cplx& px = previous_x_[a];
-            const int64_t re = int64_t(x.i) * px.i + int64_t(x.q) * px.q;
-            const int64_t im = int64_t(x.q) * px.i - int64_t(x.i) * px.q;
-            d[a].i = int32_t(sat(rnd0(re, acq_.sd), 18));
-            d[a].q = int32_t(sat(rnd0(im, acq_.sd), 18));
-            previous_x_[a] = x;
-            t.dropped[a] = dropped_[a];
-        }
-        t.D[0].i = (dropped_[0] ? 0 : d[0].i) + (dropped_[1] ? 0 : d[1].i);
-        t.D[0].q = (dropped_[0] ? 0 : d[0].q) + (dropped_[1] ? 0 : d[1].q);
-        t.D[1] = d[0];
-        t.D[2] = d[1];
-        for (int p = 0; p < PATHS; ++p) D_[p].push_back(t.D[p]);
-        early.push_back(t);
+        symbol_products(k, &t);
+        trace_.push_back(t);
     }
     for (int p = 0; p < PATHS; ++p) {
         int64_t ur = 0, ui = 0;
-        for (const Cplx& D : D_[p]) {
-            ur += D.i;
-            ui += D.q;
+        for (const SymbolTrace& t : trace_) {
+            ur += t.D[p].i;
+            ui += t.D[p].q;
         }
         acq_.u_re[p] = ur;
         acq_.u_im[p] = ui;
@@ -248,47 +308,52 @@ void EngineContext::acquire_paths() {
 
         // pass 4: training level
         int64_t total = 0;
-        for (const Cplx& D : D_[p])
-            total += mag(int64_t(D.q) * acq_.w_re[p] - int64_t(D.i) * acq_.w_im[p]);
+        for (const SymbolTrace& t : trace_)
+            total += mag(int64_t(t.D[p].q) * acq_.w_re[p] - int64_t(t.D[p].i) * acq_.w_im[p]);
         acq_.a_sum[p] = total;
         acq_.sz[p] = std::max(0, msb(uint64_t(total)) - 14);
-        acq_.S[p] = int(((total >> acq_.sz[p]) * 683) >> 14);
+        acq_.S[p] = int((total >> acq_.sz[p]) >> 4);
     }
-    trace_ = early;
     acquired_ = true;
 }
 
-void EngineContext::step(int k) {
-    SymbolTrace* t;
-    if (k <= TRAINING_SYMBOLS) {
-        t = &trace_[k - 1];
-    } else {
-        SymbolTrace fresh;
-        fresh.k = k;
-        uint64_t n;
-        int r;
-        symbol_position(k, &n, &r);
-        Cplx d[2];
-        for (int a = 0; a < 2; ++a) {
-            if (sample(a, n).s == SHIFT_DOWN || sample(a, n + 1).s == SHIFT_DOWN) dropped_[a] = true;
-            fresh.x[a] = symbol_sample(a, k);
-            const Cplx& x = fresh.x[a];
-            const Cplx& px = previous_x_[a];
-            const int64_t re = int64_t(x.i) * px.i + int64_t(x.q) * px.q;
-            const int64_t im = int64_t(x.q) * px.i - int64_t(x.i) * px.q;
-            d[a].i = int32_t(sat(rnd0(re, acq_.sd), 18));
-            d[a].q = int32_t(sat(rnd0(im, acq_.sd), 18));
-            previous_x_[a] = x;
-            fresh.dropped[a] = dropped_[a];
-        }
-        fresh.D[0].i = (dropped_[0] ? 0 : d[0].i) + (dropped_[1] ? 0 : d[1].i);
-        fresh.D[0].q = (dropped_[0] ? 0 : d[0].q) + (dropped_[1] ? 0 : d[1].q);
-        fresh.D[1] = d[0];
-        fresh.D[2] = d[1];
-        trace_.push_back(fresh);
-        t = &trace_.back();
-    }
+void EngineContext::add_report(int p, int k) {
+    const PathFrame& f = paths_[p].deframer.frame();
+    MessageReport r;
+    r.path = p;
+    r.good = f.good;
+    r.n = f.n;
+    r.bits = f.bits;
+    r.used[0] = f.used[0] && p != 2;
+    r.used[1] = f.used[1] && p != 1;
+    r.step = k;
+    r.arrival = 24 * n0_ + uint64_t(acq_.tau_p[p]) + uint64_t(SYMBOL_UNITS) * uint64_t(f.flag_bit) -
+                uint64_t(SYMBOL_UNITS) - uint64_t(int64_t(constants_.c_a));
+    reports_.push_back(r);
+}
 
+void EngineContext::step(int k) {
+    if (k > TRAINING_SYMBOLS) {
+        SymbolTrace fresh;
+        symbol_products(k, &fresh);
+        trace_.push_back(fresh);
+    }
+    SymbolTrace* t = &trace_[size_t(k - 1)];
+
+    // a path whose antennas have left path 0 ends before this step
+    const bool gone[PATHS] = {t->dropped[0] && t->dropped[1], t->dropped[0], t->dropped[1]};
+    for (int p = 0; p < PATHS; ++p)
+        if (paths_[p].active && gone[p]) {
+            paths_[p].deframer.stop();
+            paths_[p].active = false;
+            paths_[p].deframer.frame().last_step = k;
+        }
+
+    auto tail16 = [](const PathFrame& f) {
+        unsigned v = 0;
+        for (int i = std::max(0, f.n - 16); i < f.n; ++i) v = (v << 1) | f.bits[size_t(i)];
+        return v;
+    };
     for (int p = 0; p < PATHS; ++p) {
         PathState& path = paths_[p];
         t->active[p] = path.active;
@@ -340,9 +405,70 @@ void EngineContext::step(int k) {
                 f.used[0] = !at.dropped[0];
                 f.used[1] = !at.dropped[1];
             }
-            if (!path.active) f.last_step = k;
+            if (!path.active) {
+                f.last_step = k;
+
+                // a good frame is reported at once, unless the context already has it
+                if (f.good) {
+                    bool repeat = false;
+                    for (const MessageReport& r : reports_)
+                        if (r.good && r.n == f.n && tail16(paths_[r.path].deframer.frame()) == tail16(f)) repeat = true;
+                    if (!repeat) add_report(p, k);
+                    if (!good_reported_) {
+                        good_reported_ = true;
+                        deadline_bit_ = f.end_bit + RUN_ON_BITS;
+                    }
+                }
+            }
         }
         path.previous = decision;
+    }
+
+    // the other paths run on for 64 bits after the first good frame
+    if (good_reported_ && k - DECISION_DELAY >= deadline_bit_)
+        for (int p = 0; p < PATHS; ++p)
+            if (paths_[p].active) {
+                paths_[p].deframer.stop();
+                paths_[p].active = false;
+                paths_[p].deframer.frame().last_step = k;
+            }
+}
+
+void EngineContext::final_report() {
+    if (good_reported_) return;
+    for (int p = 0; p < PATHS; ++p)
+        if (paths_[p].deframer.frame().flag) {
+            add_report(p, next_step_ - 1);
+            return;
+        }
+}
+
+bool EngineContext::advance(const Rings& rings) {
+    if (finished_) return true;
+
+    // acquisition window
+    if (!timed_) {
+        const Fetch got = fetch(rings, n0_ + 124);
+        if (got != READY) return got == STOP;
+        acquire_timing();
+    }
+    if (!acquired_) {
+        const Fetch got = fetch(rings, last_frame(TRAINING_SYMBOLS));
+        if (got != READY) return got == STOP;
+        acquire_paths();
+    }
+
+    // symbol steps
+    for (;;) {
+        if (!paths_[0].active && !paths_[1].active && !paths_[2].active) {
+            final_report();
+            return finished_ = true;
+        }
+        const int k = next_step_;
+        const Fetch got = fetch(rings, last_frame(k));
+        if (got != READY) return got == STOP;
+        step(k);
+        ++next_step_;
     }
 }
 
@@ -352,10 +478,20 @@ void Deframer::finish(int n) {
     frame_.n = std::max(0, n);
     frame_.bits.assign(collected_.begin(), collected_.begin() + frame_.n);
     frame_.ended = true;
+    frame_.end_bit = number_;
+}
+
+void Deframer::stop() {
+    if (frame_.ended) return;
+    if (in_frame_)
+        finish(int(collected_.size()));
+    else
+        frame_.ended = true;
 }
 
 bool Deframer::push(int bit, int number) {
     if (frame_.ended) return true;
+    number_ = number;
     if (!in_frame_) {
         window_ = ((window_ << 1) | uint32_t(bit)) & 0xFF;
         ++seen_;
@@ -400,84 +536,6 @@ bool Deframer::push(int bit, int number) {
         return true;
     }
     return false;
-}
-
-void EngineContext::report() {
-    auto add = [&](int p) {
-        const PathFrame& f = paths_[p].deframer.frame();
-        MessageReport r;
-        r.path = p;
-        r.good = f.good;
-        r.n = f.n;
-        r.bits = f.bits;
-        r.used[0] = f.used[0] && p != 2;
-        r.used[1] = f.used[1] && p != 1;
-        r.arrival = 24 * n0_ + uint64_t(acq_.tau) + uint64_t(SYMBOL_UNITS) * uint64_t(f.flag_bit) -
-                    uint64_t(SYMBOL_UNITS) - uint64_t(int64_t(constants_.c_a));
-        reports_.push_back(r);
-    };
-    auto tail16 = [](const PathFrame& f) {
-        unsigned v = 0;
-        for (int i = std::max(0, f.n - 16); i < f.n; ++i) v = (v << 1) | f.bits[size_t(i)];
-        return v;
-    };
-    for (int p = 0; p < PATHS; ++p) {
-        const PathFrame& f = paths_[p].deframer.frame();
-        if (!f.good) continue;
-        bool repeat = false;
-        for (const MessageReport& r : reports_)
-            if (r.n == f.n && tail16(paths_[r.path].deframer.frame()) == tail16(f)) repeat = true;
-        if (!repeat) add(p);
-    }
-    if (!reports_.empty()) return;
-    if (paths_[0].deframer.frame().flag) {
-        add(0);
-    } else if (paths_[1].deframer.frame().flag) {
-        add(1);
-    } else if (paths_[2].deframer.frame().flag) {
-        add(2);
-    }
-}
-
-bool EngineContext::advance(const Rings& rings) {
-    if (finished_) return true;
-
-    // acquisition window
-    if (!timed_) {
-        while (next_frame_ <= n0_ + 124) {
-            if (!rings.readable(next_frame_)) return false;
-            if (!read_frame(rings, next_frame_)) return finished_ = true;
-        }
-        acquire_timing();
-    }
-    if (!acquired_) {
-        uint64_t n;
-        int r;
-        symbol_position(TRAINING_SYMBOLS, &n, &r);
-        while (next_frame_ <= n + 1) {
-            if (!rings.readable(next_frame_)) return false;
-            if (!read_frame(rings, next_frame_)) return finished_ = true;
-        }
-        acquire_paths();
-    }
-
-    // symbol steps
-    for (;;) {
-        if (!paths_[0].active && !paths_[1].active && !paths_[2].active) {
-            report();
-            return finished_ = true;
-        }
-        const int k = next_step_;
-        uint64_t n;
-        int r;
-        symbol_position(k, &n, &r);
-        while (next_frame_ <= n + 1) {
-            if (!rings.readable(next_frame_)) return false;
-            if (!read_frame(rings, next_frame_)) return finished_ = true;
-        }
-        step(k);
-        ++next_step_;
-    }
 }
 
 unsigned crc16_bits(const std::vector<uint8_t>& bits, int n) {

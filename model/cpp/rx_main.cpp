@@ -94,17 +94,20 @@ void print_packet(const rx::ExportPacket& p, bool words) {
 
 void print_context(const rx::ContextRecord& c) {
     const rx::Acquisition& a = c.acquisition;
-    std::printf("context engine %d entry %d start %llu assigned %llu finished %llu cut %d no_flag %d reports %zu\n",
+    std::printf("context engine %d entry %d start %llu assigned %llu finished %llu cut %d expired %d no_flag %d "
+                "reports %zu\n",
                 c.engine, c.job.entry, (unsigned long long)c.job.start, (unsigned long long)c.assigned,
-                (unsigned long long)c.finished, int(c.cut), int(c.no_flag), c.reports.size());
+                (unsigned long long)c.finished, int(c.cut), int(c.expired), int(c.no_flag), c.reports.size());
     if (!c.acquired) return;
-    std::printf("acquisition K %d sd %d A %d tau %d", a.K, a.sd, a.angle, a.tau);
+    std::printf("acquisition K %d sd %d", a.K, a.sd);
     for (int p = 0; p < rx::PATHS; ++p)
-        std::printf(" w%d %d %d sz%d %d S%d %d", p, a.w_re[p], a.w_im[p], p, a.sz[p], p, a.S[p]);
+        std::printf(" A%d %d tau%d %d w%d %d %d sz%d %d S%d %d", p, a.angle_p[p], p, a.tau_p[p], p, a.w_re[p],
+                    a.w_im[p], p, a.sz[p], p, a.S[p]);
     std::printf("\n");
     for (const rx::SymbolTrace& t : c.symbols) {
-        std::printf("symbol %d x %d %d %d %d D %d %d %d %d %d %d z %d %d %d", t.k, t.x[0].i, t.x[0].q, t.x[1].i,
-                    t.x[1].q, t.D[0].i, t.D[0].q, t.D[1].i, t.D[1].q, t.D[2].i, t.D[2].q, t.z[0], t.z[1], t.z[2]);
+        std::printf("symbol %d x %d %d %d %d alone %d %d %d %d D %d %d %d %d %d %d z %d %d %d", t.k, t.x[0].i,
+                    t.x[0].q, t.x[1].i, t.x[1].q, t.x_alone[0].i, t.x_alone[0].q, t.x_alone[1].i, t.x_alone[1].q,
+                    t.D[0].i, t.D[0].q, t.D[1].i, t.D[1].q, t.D[2].i, t.D[2].q, t.z[0], t.z[1], t.z[2]);
         for (int p = 0; p < rx::PATHS; ++p)
             std::printf(" M%d %d %d %d %d", p, t.metric[p][0], t.metric[p][1], t.metric[p][2], t.metric[p][3]);
         std::printf(" d %d %d %d active %d%d%d dropped %d%d\n", t.decision[0], t.decision[1], t.decision[2],

@@ -36,7 +36,7 @@ RX_PLANTS = {
     "hex": ("tables", "receive hex files"),
     "ring": ("units", "ring word shift"),
     "scaling": ("units", "engine scaling"),
-    "stamp": ("units", "time stamp"),
+    "stamp": ("units", "time stamps from"),
     "job": ("units", "job record"),
     "deframer": ("units", "deframer edge cases"),
     "weak_b": ("decode", "decode on both antennas"),

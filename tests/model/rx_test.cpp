@@ -40,6 +40,7 @@ constexpr double PAIR_RATE = 102.4e6;
 constexpr double AIS_A = 161.975e6;
 constexpr double SYMBOL_PAIRS = PAIR_RATE / AIS_BAUD;
 constexpr double FIRST_START = 21.0e-3;   // bursts start after ring_ok, frame 1,008
+constexpr double FLOOR_START = 54.0e-3;   // and after the first floors, frame 2,666
 
 // SCENES
 
@@ -277,17 +278,29 @@ void test_units() {
     check("engine scaling over every floor code", scaling, "m in 128..511 and gain within 1% of 16/sqrt(v)");
 
     // time stamps against the formula with wrapped markers
-    rx::PulseState pulses;
-    pulses.push(rx::PulseRecord{7, 4000000000u, false});
-    pulses.push(rx::PulseRecord{8, plant == "stamp" ? 3900000000u : 4100000000u, false});
     const uint64_t x = 24 * 1953125 + 13;   // frame 1953125 mod 2^21
-    const rx::Stamp s = rx::stamp(pulses, x);
-    const uint64_t F = 1953125 & 0x1FFFFF;
-    const uint32_t frame_pair = uint32_t(2048 * F - 14465);
-    const uint32_t w_old = frame_pair - 4000000000u;
-    const uint64_t v = (uint64_t(w_old) << 8) + 65536 * 13 / 3;
-    check("time stamp falls back to the older record", s.pulse == 7 && s.pair == uint32_t(v >> 8) && s.fraction == int(v & 255),
-          fmt("pulse %.0f pair %.0f fraction %.0f", s.pulse, s.pair, s.fraction));
+    const uint32_t frame_pair = uint32_t(uint64_t(2048) * (1953125 & 0x1FFFFF) - 14465);
+    auto expect = [&](const rx::Stamp& s, uint32_t pulse, uint32_t marker) {
+        const uint64_t v = (uint64_t(uint32_t(frame_pair - marker)) << 8) + 65536 * 13 / 3;
+        return s.pulse == pulse && s.pair == uint32_t(v >> 8) && s.fraction == int(v & 255);
+    };
+    rx::PulseState pulses;
+    pulses.push(rx::PulseRecord{7, 3999000000u, false});
+    pulses.push(rx::PulseRecord{8, plant == "stamp" ? 3990000000u : 4100000000u, false});
+    const rx::Stamp second = rx::stamp(pulses, x);
+    bool stamps = expect(second, 7, 3999000000u);
+
+    // a real pulse in a virtual one's place replaces it, and with no record
+    // before the time the oldest of the 16 kept is used
+    rx::PulseState many;
+    for (uint32_t P = 1; P <= 20; ++P) many.push(rx::PulseRecord{P, 4100000000u + P * 1000u, true});
+    many.push(rx::PulseRecord{20, 4100020500u, false});
+    const rx::Stamp oldest = rx::stamp(many, x);
+    stamps = stamps && many.records.size() == 16 && !many.newest.hold && many.newest.marker == 4100020500u &&
+             expect(oldest, 5, 4100005000u);
+    check("time stamps from the kept pulse records", stamps,
+          fmt("pulse %.0f pair %.0f fraction %.0f, then pulse %.0f with none before", second.pulse, second.pair,
+              second.fraction, oldest.pulse));
 
     const uint64_t record = rx::JobRecord{5, rx::JOB_IQ, 3, 0xBEEF, 3, true, 0x1234, 0x5678}.word() ^
                             (plant == "job" ? uint64_t(1) << 40 : 0);
@@ -509,13 +522,13 @@ void test_vde_group() {
     b.kind = BurstKind::vde;
     b.rf_hz = 157.2375e6;
     b.level_db = -50.0;
-    b.start = FIRST_START;
+    b.start = FLOOR_START;
     b.length = 4.0e-3;
     b.seed = 81;
     b.antennas = 3;
     prepare_burst(&b);
     scene.bursts.push_back(b);
-    const Run run = run_scene(scene, vde_settings(plant == "split_group"), 1360);
+    const Run run = run_scene(scene, vde_settings(plant == "split_group"), 3010);
 
     std::vector<rx::JobRecord> iq, ends;
     for (uint64_t j : run.jobs) {
@@ -586,7 +599,7 @@ void test_cut() {
         b.kind = BurstKind::vde;
         b.rf_hz = 157.2375e6;
         b.level_db = -50.0;
-        b.start = FIRST_START;
+        b.start = FLOOR_START;
         b.length = 8.0e-3;
         b.seed = 82;
         b.antennas = 3;
@@ -594,7 +607,7 @@ void test_cut() {
         scene.bursts.push_back(b);
         const uint32_t value = plant == "same_value" ? rx::MapEntry{rx::TYPE_IQ, 0, 402}.value()
                                                      : rx::MapEntry{rx::TYPE_IQ, 0, 410}.value();
-        const Run run = run_scene(scene, vde_settings(false), 1600, {{1300, 4, value}});
+        const Run run = run_scene(scene, vde_settings(false), 3250, {{2950, 4, value}});
         const std::vector<IqPacket> packets = iq_packets(run);
         int cut = 0, after = 0;
         uint64_t first_frame = 0;
@@ -606,7 +619,7 @@ void test_cut() {
             if ((p.flags >> 5) & 1) total = std::max(total, p.index * 232 + p.m);
             if ((p.flags >> 5) & 1 && !((p.flags >> 1) & 1)) ++after;
         }
-        check("map change cuts an IQ burst", cut == 4 && after == 0 && first_frame + uint64_t(total) == 1300 &&
+        check("map change cuts an IQ burst", cut == 4 && after == 0 && first_frame + uint64_t(total) == 2950 &&
                                                   run.counters.cut_jobs == 1,
               fmt("%.0f packets with the cut flag, copy ends before frame %.0f, CUT_JOBS %.0f", cut,
                   double(first_frame) + total, run.counters.cut_jobs));
