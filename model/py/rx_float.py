@@ -18,6 +18,7 @@ import ais_tx  # noqa: E402
 import osier_float  # noqa: E402
 
 ENTRIES = 16
+READABLE_FRAMES = 1008
 FRAME_RATE = ais_tx.ADC_RATE / 16 / osier_float.FRAME_HOP     # 50 ksps
 PAIRS_PER_FRAME = osier_float.PAIRS_PER_FRAME
 FIRST_UP_FRAME = osier_float.HISTORY // osier_float.FRAME_HOP - 1   # first frame with 4,096 inputs
@@ -556,13 +557,17 @@ def make_frame(path, entry, result, constants, dropped_symbol, tau, n0):
 
 def receive(samples, map_words, down=(False, False), plan=osier_float.SIM_SHORT, epoch_frame=0,
             constants=None, energy_threshold=ENERGY_THRESHOLD, correlation_threshold=CORRELATION_THRESHOLD,
-            designs=None, keep_trace=False):
+            designs=None, keep_trace=False, readable_after=READABLE_FRAMES):
     constants = engine_constants() if constants is None else constants
     rings = channel_rings(samples, map_words, down, designs)
     detector = Detector(rings, plan, epoch_frame, energy_threshold, correlation_threshold)
     jobs = detector.run()
-    contexts = [decode(job, rings, constants, keep_trace=keep_trace) for job in jobs if job.kind == 1]
-    return {"rings": rings, "detector": detector, "jobs": jobs, "contexts": contexts,
+    # ring_ok stays low until 1,008 frames exist after the reset, and a job
+    # taken before that has no readable start and is dropped
+    dropped = [job for job in jobs if job.kind == 1 and job.written < readable_after]
+    contexts = [decode(job, rings, constants, keep_trace=keep_trace) for job in jobs
+                if job.kind == 1 and job.written >= readable_after]
+    return {"rings": rings, "detector": detector, "jobs": jobs, "contexts": contexts, "dropped": dropped,
             "frames": [f for c in contexts for f in c.frames]}
 
 

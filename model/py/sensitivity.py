@@ -29,7 +29,7 @@ TARGET_PER = 0.2
 # whole slot and its first false jobs have left the 300-frame blanking.
 CHANNELS = 16
 BIN_FIRST, BIN_STEP, BIN_SHIFT = -180, 24, 8
-WARM_FRAMES = 430
+WARM_FRAMES = 1100                 # past the 1,008 frames before ring_ok
 SPREAD_FRAMES = 100
 TAIL_FRAMES = 150
 NOISE_DBFS = -69.0
@@ -40,7 +40,8 @@ NOISE_DBFS = -69.0
 # CORRELATION_THRESHOLD 0x78 rather than the reset 0x64: the training repeats
 # every 4 bits, so at 0x64 the match 4 bits early often passes first and its
 # 32-frame hold hides the true peak, and those jobs start 4 bits early.
-SETTINGS = {"plan": "short", "energy_threshold": 0xFFFF, "correlation_threshold": 0x78}
+SETTINGS = {"plan": "short", "energy_threshold": 0xFFFF, "correlation_threshold": 0x78, "warm": WARM_FRAMES,
+            "readable_after": rx_float.READABLE_FRAMES}
 
 CASES = {
     "a": {"title": "both antennas, equal floors", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0},
@@ -84,7 +85,7 @@ def scene_seed(case, level, index):
     return int(ais_tx.mix64(key) & 0x7FFFFFFF) | 1
 
 
-def build_scene(case, level, index):
+def build_scene(case, level, index, warm=WARM_FRAMES):
     spec = CASES[case]
     seed = scene_seed(case, level, index)
     rng = np.random.default_rng(seed)
@@ -97,7 +98,7 @@ def build_scene(case, level, index):
             offset = spec["offset"] * (1 if rng.integers(0, 2) else -1)
         else:
             offset = float(rng.uniform(-spec["offset"], spec["offset"]))
-        start = (WARM_FRAMES + float(rng.uniform(0, SPREAD_FRAMES))) / rx_float.FRAME_RATE
+        start = (warm + float(rng.uniform(0, SPREAD_FRAMES))) / rx_float.FRAME_RATE
         burst = ais_tx.Burst("ais", 160e6 + b * CHANNEL_HZ, level, start=start, offset_hz=offset,
                              phase=float(rng.uniform(0, 2 * math.pi)), seed=seed * CHANNELS + k + 1)
         bursts.append(burst)
@@ -151,7 +152,8 @@ def run_float(built, settings):
     plan = osier_float.SIM_SHORT if settings["plan"] == "short" else osier_float.REAL
     result = rx_float.receive(samples, built["words"], down, plan=plan, constants=constants,
                               energy_threshold=settings["energy_threshold"],
-                              correlation_threshold=settings["correlation_threshold"])
+                              correlation_threshold=settings["correlation_threshold"],
+                              readable_after=settings.get("readable_after", rx_float.READABLE_FRAMES))
     # "received" counts only contexts whose paths all ended inside the scene,
     # as osier_rx reports them; "eventual" also takes the good frames of a
     # context that still waits for a path at the end of the scene
@@ -249,7 +251,7 @@ def run_exact(built, tool, work, settings):
 def scene_task(task):
     case, level, index, chains, settings, tool = task
     settings = case_settings(case, settings)
-    built = build_scene(case, level, index)
+    built = build_scene(case, level, index, settings.get("warm", WARM_FRAMES))
     out = {"case": case, "level": level, "index": index}
     start = time.time()
     if "float" in chains:
@@ -403,12 +405,13 @@ def full_run(args):
         raise SystemExit("sensitivity: model/cpp/rx_main.cpp is not present, so the bit-exact chain "
                          "cannot run (use --chains float)")
     cases = args.cases.split(",")
+    settings = dict(SETTINGS, warm=args.warm, readable_after=args.readable_after)
     OUT.mkdir(parents=True, exist_ok=True)
     log = []
 
     # pilot: 1 dB steps, one scene each
     pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 1.0)
-    tasks = [(c, float(lvl), i, chains_for(c, chains), SETTINGS, tool) for c in cases for lvl in pilot_levels
+    tasks = [(c, float(lvl), i, chains_for(c, chains), settings, tool) for c in cases for lvl in pilot_levels
              for i in range(args.pilot_scenes)]
     earlier = json.loads(Path(args.grids_from).read_text())["grids"] if args.grids_from else {}
     if earlier:
@@ -426,7 +429,7 @@ def full_run(args):
     for c in cases:
         if c in earlier:
             grids[c] = earlier[c]
-            tasks += [(c, lvl, 1000 + i, chains_for(c, chains), SETTINGS, tool) for lvl in grids[c]
+            tasks += [(c, lvl, 1000 + i, chains_for(c, chains), settings, tool) for lvl in grids[c]
                       for i in range(min(args.scenes, CASES[c].get("scenes", args.scenes)))]
             continue
         centres = []
@@ -446,7 +449,7 @@ def full_run(args):
         offsets = (np.arange(args.levels) - (args.levels - 1) / 2) * args.step
         grids[c] = [round(middle + float(o), 2) for o in offsets]
         scenes = min(args.scenes, CASES[c].get("scenes", args.scenes))
-        tasks += [(c, lvl, 1000 + i, chains_for(c, chains), SETTINGS, tool) for lvl in grids[c]
+        tasks += [(c, lvl, 1000 + i, chains_for(c, chains), settings, tool) for lvl in grids[c]
                   for i in range(scenes)]
     estimate_run(tasks, args.cores, "main", pilot)
     start = time.time()
@@ -459,7 +462,7 @@ def full_run(args):
     summary["grids"] = grids
     summary["log"] = log
     summary["commit"] = commit
-    summary["settings"] = SETTINGS
+    summary["settings"] = settings
     summary["pilot"] = {chain: {"%s %.1f" % k: v for k, v in tally(pilot, chain).items()} for chain in named}
     (OUT / ("sensitivity%s.json" % args.tag)).write_text(json.dumps(summary, indent=1))
     print(table_text(summary))
@@ -679,6 +682,10 @@ def main():
     full.add_argument("--levels", type=int, default=2)
     full.add_argument("--resume", action="store_true", help="keep the scenes already in build/rxf/*.jsonl")
     full.add_argument("--tag", default="", help="suffix of the log and summary names")
+    full.add_argument("--warm", type=int, default=WARM_FRAMES, help="frames before the first burst")
+    full.add_argument("--readable-after", type=int, default=rx_float.READABLE_FRAMES,
+                      help="frames after the reset before the float rings are readable (0 for a model "
+                           "older than that rule)")
     full.add_argument("--grids-from", help="take the main levels from an earlier summary and skip the pilot")
     merge = sub.add_parser("merge", help="one summary from the scene logs of several runs")
     merge.add_argument("logs", nargs="+")

@@ -75,7 +75,7 @@ def scene_of(level, noise=-69.0, seed=7, offsets=None):
     bursts = []
     for k, b in enumerate(BINS):
         offset = offsets[k] if offsets else float(rng.uniform(-800, 800))
-        start = (430 + float(rng.uniform(0, 100))) / rx_float.FRAME_RATE
+        start = (1100 + float(rng.uniform(0, 100))) / rx_float.FRAME_RATE
         bursts.append(ais_tx.Burst("ais", 160e6 + b * 25e3, level, start=start, offset_hz=offset,
                                    phase=float(rng.uniform(0, 6.28)), seed=seed * 100 + k + 1))
     antennas = [ais_tx.Antenna(noise_db=noise), ais_tx.Antenna(noise_db=noise)]
@@ -175,9 +175,9 @@ def check_correlator():
     # training repeats every 4 bits, and the first peak above the threshold
     # may be the match 4 bits (20.8 frames) early, whose 32-frame hold then
     # hides the true one, so that start is accepted too.
-    burst = ais_tx.Burst("ais", 160e6 + 40 * 25e3, -90.0, start=600 / rx_float.FRAME_RATE, seed=5)
+    burst = ais_tx.Burst("ais", 160e6 + 40 * 25e3, -90.0, start=1200 / rx_float.FRAME_RATE, seed=5)
     scene = ais_tx.Scene([burst], [ais_tx.Antenna(noise_db=-69.0), ais_tx.Antenna(noise_db=-69.0)], seed=9)
-    frames = 2048
+    frames = 2688
     samples = render(scene, frames)
     map_words = [rx_float.map_word(1, 40)] + [0] * 15
     rings = rx_float.channel_rings(samples, map_words)
