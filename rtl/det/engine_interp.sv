@@ -63,10 +63,10 @@ module engine_interp (
 
   assign weight   = rx_pkg::f_weight(int'(in_phase));
   assign products = tone ? 5'd16 : 5'd8;
-  assign issue_on = (cycle >= 5'd1) && (cycle <= products);
-  assign issue    = 4'(cycle - 5'd1);
-  assign drain_on = (cycle >= 5'd4) && (cycle <= products + 5'd3);
-  assign drain    = 4'(cycle - 5'd4);
+  engine_sequence #(.FIRST(1)) products_in_order (
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(products),
+    .issue_on(issue_on), .issue(issue), .drain_on(drain_on), .drain(drain)
+  );
 
   // Sample word 4 (f + 1) + 2 a + q is part q of antenna a in frame f.
   logic [4:0] now_word, before_word;

@@ -69,10 +69,17 @@ module engine_product (
   logic         issue_on, drain_on;
 
   assign x_flat      = in_x;
-  assign issue_on    = (cycle >= 5'd1) && (cycle <= 5'd8);
-  assign issue       = 3'(cycle - 5'd1);
-  assign drain_on    = (cycle >= 5'd4) && (cycle <= 5'd11);
-  assign drain       = 3'(cycle - 5'd4);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] issue_count, drain_count;     // eight products use three bits
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  engine_sequence #(.FIRST(1)) products_in_order (
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd8),
+    .issue_on(issue_on), .issue(issue_count), .drain_on(drain_on), .drain(drain_count)
+  );
+
+  assign issue = issue_count[2:0];
+  assign drain = drain_count[2:0];
   assign issue_frame = issue[2:1];
   assign drain_frame = drain[2:1];
   assign issue_point = 8'({in_index[5:0], issue_frame}) - 8'd1;

@@ -141,15 +141,19 @@ module engine_scale #(
   // is read in cycle j + 3.
   logic [17:0] operand_a, operand_b;
   logic [35:0] product;
-  logic [3:0]  issue, drain;
+  logic [3:0]  issue, drain, issue_count, drain_count;
   logic        issue_on, drain_on;
   logic [4:0]  products;
 
   assign products = four_frames ? 5'd16 : 5'd8;
-  assign issue_on = cycle < products;
-  assign issue    = 4'(cycle) + (four_frames ? 4'd0 : 4'd8);
-  assign drain_on = (cycle >= 5'd3) && (cycle < products + 5'd3);
-  assign drain    = 4'(cycle - 5'd3) + (four_frames ? 4'd0 : 4'd8);
+
+  engine_sequence #(.FIRST(0)) products_in_order (
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(products),
+    .issue_on(issue_on), .issue(issue_count), .drain_on(drain_on), .drain(drain_count)
+  );
+
+  assign issue = issue_count + (four_frames ? 4'd0 : 4'd8);
+  assign drain = drain_count + (four_frames ? 4'd0 : 4'd8);
 
   always_comb begin
     logic [15:0] mantissa;

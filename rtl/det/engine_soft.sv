@@ -105,10 +105,17 @@ module engine_soft (
   always_comb
     for (int w = 0; w < 4; w++) d_word[w] = in_d[w];
 
-  assign issue_on = (cycle >= 5'd1) && (cycle <= 5'd8);
-  assign issue    = 3'(cycle - 5'd1);
-  assign drain_on = (cycle >= 5'd4) && (cycle <= 5'd11);
-  assign drain    = 3'(cycle - 5'd4);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] issue_count, drain_count;     // eight products use three bits
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  engine_sequence #(.FIRST(1)) products_in_order (
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd8),
+    .issue_on(issue_on), .issue(issue_count), .drain_on(drain_on), .drain(drain_count)
+  );
+
+  assign issue = issue_count[2:0];
+  assign drain = drain_count[2:0];
 
   always_comb begin
     logic [1:0]  path;
