@@ -34,6 +34,7 @@ module burst_detect #(
   localparam int RISE_LEAD       = 8;
   localparam int PEAK_LEAD       = 210;      // 209 before a peak decided one frame late
   localparam int TEMPLATE_START  = 29;       // |corr| of the zero history, |sum of t[k]|
+  localparam int FLOOR_PERIOD    = 1333;
 
   localparam logic [1:0] TYPE_OFF = 2'd0;
   localparam logic [1:0] TYPE_AIS = 2'd1;
@@ -80,38 +81,45 @@ module burst_detect #(
   end
 
   // WORD INPUT
-  logic               s1_valid, s1_boundary, s1_first;
+  logic               s1_valid, s1_boundary, s1_slot, s1_first, s1_mark;
   logic [4:0]         s1_stream;
   logic [23:0]        s1_frame;
   logic signed [15:0] s1_mi, s1_mq;
   logic signed [21:0] s1_i, s1_q;
-  logic               frame_boundary;
+  logic               period_boundary;
+  logic [10:0]        period_frame;        // frames since the floor period began
   logic [1:0]         frame_up;
-  logic               boundary_now;
+  logic               period_now;
   logic               word_first;
   logic               word_zero;
 
-  assign word_first   = word_entry == 4'd0 && !word_antenna;
-  assign boundary_now = word_first ? word_frame == slot_frame : frame_boundary;
-  assign word_zero    = word_data[35:33] == 3'b111;
+  assign word_first = word_entry == 4'd0 && !word_antenna;
+  assign period_now = word_first ? period_frame == 11'd0 : period_boundary;
+  assign word_zero  = word_data[35:33] == 3'b111;
 
+  // Floor periods count the frames seen since the reset, whatever their tags.
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid       <= 1'b0;
-      frame_boundary <= 1'b0;
-      frame_up       <= '0;
+      s1_valid        <= 1'b0;
+      period_boundary <= 1'b0;
+      period_frame    <= '0;
+      frame_up        <= '0;
     end else begin
       s1_valid <= word_valid;
       if (word_valid) begin
-        frame_boundary <= boundary_now;
+        period_boundary <= period_now;
+        if (word_first)
+          period_frame <= (period_frame == 11'(FLOOR_PERIOD - 1)) ? 11'd0 : period_frame + 11'd1;
         if (word_first)
           frame_up <= {1'b1, word_data[35:32] != 4'd15};
         else
           frame_up[word_antenna] <= frame_up[word_antenna] && word_data[35:32] != 4'd15;
       end
     end
-    s1_boundary <= boundary_now;
+    s1_boundary <= period_now;
+    s1_slot     <= word_frame == slot_frame;
     s1_first    <= word_first;
+    s1_mark     <= word_data[35:32] == 4'd14;
     s1_stream   <= {word_entry, word_antenna};
     s1_frame    <= word_frame;
     s1_mi       <= word_zero ? 16'sd0 : word_data[31:16];
@@ -121,6 +129,15 @@ module burst_detect #(
     s1_i        <= word_zero ? 22'sd0 : word_i;
     s1_q        <= word_zero ? 22'sd0 : word_q;
   end
+
+  // MAP MARKS
+  // An entry is marked when either of its words carries the mark. A's word
+  // reaches the floor write six cycles after B's word has been seen.
+  logic [15:0] frame_marks;
+
+  always_ff @(posedge clk)
+    if (s1_valid)
+      frame_marks <= (s1_first ? 16'd0 : frame_marks) | (16'(s1_mark) << s1_stream[4:1]);
 
   // POWER HISTORY AND MANTISSA HISTORY
   // Eight frames of p per stream for the running sum, and the mantissas of
@@ -259,8 +276,8 @@ module burst_detect #(
   end
 
   // ENERGY AND FLOOR
-  logic        slot_open;
-  logic [1:0]  up_whole;
+  logic        slot_open, period_open;
+  logic [1:0]  slot_up, period_up;
   logic [1:0]  enable;
 
   logic [43:0] power_old;
@@ -282,7 +299,7 @@ module burst_detect #(
   assign least6      = floor_read[46:0];
   assign slot_floor6 = least6[46:3];
   assign floor_diff6 = $signed({1'b0, slot_floor6}) - $signed({1'b0, h6});
-  assign update6     = p_boundary[6] && slot_open && up_whole[p_stream[6][0]];
+  assign update6     = p_boundary[6] && period_open && period_up[p_stream[6][0]];
 
   always_ff @(posedge clk) begin
     power_old   <= power_read;
@@ -309,11 +326,17 @@ module burst_detect #(
     else if (!h_set7) h_next = slot_floor7;
     else              h_next = 44'($signed({1'b0, h7}) + floor_step7);
 
+  // A map mark returns the entry's floors to not set but keeps their value,
+  // which a job record still carries.
+  logic mark7;
+
+  assign mark7 = frame_marks[p_stream[LAST][4:1]];
+
   always_comb begin
     state_write         = 1'b0;
     state_write_address = p_stream[LAST];
     energy_write_data   = energy7;
-    floor_write_data    = {h_set7 | update7, h_next, least7};
+    floor_write_data    = {(h_set7 | update7) && !mark7, h_next, least7};
     if (clearing) begin
       state_write         = 1'b1;
       state_write_address = clear_address[4:0];
@@ -340,23 +363,31 @@ module burst_detect #(
   // FRAME END
   logic        frame_end;
   logic [23:0] frame_number;
-  logic        frame_was_boundary;
+  logic        frame_was_slot, frame_was_period;
 
   assign frame_end = p_valid[LAST] && p_stream[LAST] == 5'd31;
 
   always_ff @(posedge clk)
     if (rst) begin
-      slot_open <= 1'b0;
-      up_whole  <= '0;
-      enable    <= '0;
+      slot_open   <= 1'b0;
+      slot_up     <= '0;
+      enable      <= '0;
+      period_open <= 1'b0;
+      period_up   <= '0;
     end else if (frame_end) begin
-      if (frame_was_boundary) begin
+      if (frame_was_slot) begin
         slot_open <= 1'b1;
-        up_whole  <= frame_up;
-        enable    <= {2{slot_open}} & up_whole & frame_up;
+        slot_up   <= frame_up;
+        enable    <= {2{slot_open}} & slot_up & frame_up;
       end else begin
-        up_whole <= up_whole & frame_up;
-        enable   <= enable & frame_up;
+        slot_up <= slot_up & frame_up;
+        enable  <= enable & frame_up;
+      end
+      if (frame_was_period) begin
+        period_open <= 1'b1;
+        period_up   <= frame_up;
+      end else begin
+        period_up <= period_up & frame_up;
       end
     end
 
@@ -364,8 +395,9 @@ module burst_detect #(
   // next frame's words arrive.
   always_ff @(posedge clk)
     if (s1_valid && s1_first) begin
-      frame_number       <= s1_frame;
-      frame_was_boundary <= s1_boundary;
+      frame_number     <= s1_frame;
+      frame_was_slot   <= s1_slot;
+      frame_was_period <= s1_boundary;
     end
 
   // TRAINING TEMPLATE
@@ -509,9 +541,9 @@ module burst_detect #(
   typedef struct packed {
     logic [1:0]  high;          // high on each antenna in the frame before
     logic        open;          // opened and not yet written
-    logic        ever_opened;
+    logic        recent;        // opened at most 1,200 frames before the last visit
     logic        low_since_open; // low on both antennas in a frame after the opening
-    logic [10:0] age;           // frames since the last opening, saturating
+    logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
     logic [1:0]  antennas;
     logic        peak;
@@ -536,6 +568,8 @@ module burst_detect #(
   logic        read_valid;
   logic        read_antenna;
   logic        read_head;
+  logic [1:0]  floors_set;
+  logic        group_marked;
   logic [48:0] sum_power [2];
   logic [45:0] sum_floor [2];
   logic [43:0] head_floor;
@@ -627,11 +661,11 @@ module burst_detect #(
 
   assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
 
-  // An antenna that is not enabled stays low, because one down since the
-  // reset has power and floor 0 and would otherwise hold its groups high.
+  // An antenna that is not enabled, or a group with a floor not set, stays
+  // low, because power and floor 0 would otherwise hold the group high.
   always_ff @(posedge clk)
     if (compare_now)
-      high[compare_b] <= enable[compare_b] && 62'(compare_power) >= floor_threshold;
+      high[compare_b] <= enable[compare_b] && floors_set[compare_b] && 62'(compare_power) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -642,7 +676,6 @@ module burst_detect #(
   group_t      group_next;
   logic [1:0]  rise, peak, events;
   logic        was_high, fall;
-  logic [10:0] age_now;
   logic        low_now;
   logic        write_job, write_end, rise_opens, peak_opens, open, end_fall, end_waited;
   logic        running_now;
@@ -655,16 +688,16 @@ module burst_detect #(
   // is read many cycles before the event step.
   logic        job_due, ais_holding, peak_far;
   logic [1:0]  head_peak;
-  logic [10:0] age_next;
+  logic [23:0] since_open;
   logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
 
   always_ff @(posedge clk) begin
     rise_start  <= 16'(frame_number - 24'(RISE_LEAD));
     peak_start  <= 16'(frame_number - 24'(PEAK_LEAD));
-    job_due     <= group_read.open && group_read.age >= 11'(JOIN_FRAMES - 1);
-    ais_holding <= group_read.ever_opened && group_read.age < 11'(AIS_HOLD);
-    age_next    <= (group_read.age == '1) ? group_read.age : group_read.age + 11'd1;
+    since_open  <= frame_number - group_read.opened;
+    job_due     <= group_read.open && since_open >= 24'(JOIN_FRAMES);
+    ais_holding <= group_read.recent && since_open <= 24'(AIS_HOLD);
     peak_offset <= peak_start - group_read.start;
     peak_far    <= $signed(peak_offset) > $signed(16'(PEAK_AFTER));
     for (int a = 0; a < 2; a++)
@@ -678,8 +711,7 @@ module burst_detect #(
     events    = rise | peak;
     was_high  = group_now.high != 2'b00;
     fall      = was_high && high == 2'b00;
-    age_now   = age_next;
-    low_now   = group_now.low_since_open || (group_now.ever_opened && high == 2'b00);
+    low_now   = group_now.low_since_open || (group_now.recent && high == 2'b00);
 
     write_job   = job_due;
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
@@ -703,7 +735,7 @@ module burst_detect #(
 
     group_next                = group_now;
     group_next.high           = high;
-    group_next.age            = age_now;
+    group_next.recent         = ais_holding;
     group_next.low_since_open = low_now;
     if (write_job)
       group_next.open = 1'b0;
@@ -714,9 +746,9 @@ module burst_detect #(
       group_next.antennas = group_now.antennas | events;
     if (open) begin
       group_next.open           = 1'b1;
-      group_next.ever_opened    = 1'b1;
+      group_next.recent         = 1'b1;
       group_next.low_since_open = 1'b0;
-      group_next.age            = '0;
+      group_next.opened         = frame_number;
       group_next.antennas       = rise_opens ? events : peak;
       group_next.peak           = peak_opens;
       group_next.start          = rise_opens ? rise_start : peak_start;
@@ -781,12 +813,13 @@ module burst_detect #(
             step    <= IDLE;
             phase_b <= 1'b0;
           end else if (entry_type != TYPE_OFF) begin
-            step       <= READ;
-            head       <= scan_entry[3:0];
-            head_type  <= entry_type;
-            size       <= entry_size;
-            read_index <= '0;
-            step_count <= '0;
+            step         <= READ;
+            group_marked <= ((frame_marks >> scan_entry[3:0]) & ~(16'hFFFF << entry_size)) != 16'd0;
+            head         <= scan_entry[3:0];
+            head_type    <= entry_type;
+            size         <= entry_size;
+            read_index   <= '0;
+            step_count   <= '0;
           end else begin
             scan_entry <= scan_entry + 5'd1;
           end
@@ -828,11 +861,13 @@ module burst_detect #(
   // SUMS OVER THE GROUP
   always_ff @(posedge clk)
     if (step == HEAD) begin
+      floors_set <= 2'b11;
       for (int a = 0; a < 2; a++) begin
         sum_power[a] <= '0;
         sum_floor[a] <= '0;
       end
     end else if (read_valid) begin
+      floors_set[read_antenna] <= floors_set[read_antenna] && floor_read[FLOOR_BITS-1];
       sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read);
       sum_floor[read_antenna] <= sum_floor[read_antenna] + 46'(floor_read[FLOOR_BITS-2 -: 44]);
       if (read_head)
@@ -850,6 +885,9 @@ module burst_detect #(
       group_held <= group_next;
   end
 
+  // A map mark clears the state kept under each marked entry while the
+  // peaks are taken, and the state of a head whose group holds a marked
+  // entry in the head's first read cycle, well before the event step.
   always_comb begin
     group_write         = 1'b0;
     group_write_address = head;
@@ -858,6 +896,13 @@ module burst_detect #(
       group_write         = 1'b1;
       group_write_address = clear_address[3:0];
       group_write_data    = '0;
+    end else if (step == PEAKS && step_count < 8'd16) begin
+      group_write         = frame_marks[step_count[3:0]];
+      group_write_address = step_count[3:0];
+      group_write_data    = '0;
+    end else if (step == READ && read_index == 3'd0) begin
+      group_write      = group_marked;
+      group_write_data = '0;
     end else if (step == RECORD_JOB) begin
       group_write = 1'b1;
     end
