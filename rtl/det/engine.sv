@@ -541,7 +541,7 @@ module engine #(
   logic [2:0][3:0][23:0] t5_metric;
 
   engine_acs acs (
-    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .clk(clk), .rst(rst), .slot_end(slot_end),
     .in_valid(t4_valid), .in_context(t4_context), .in_index(t4_index),
     .in_z(t4_z), .in_scale(t4_scale),
     .out_valid(t5_valid), .out_context(t5_context), .out_index(t5_index),
@@ -571,7 +571,7 @@ module engine #(
   logic [31:0]  bits_data;
 
   engine_deframe deframe (
-    .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
+    .clk(clk), .rst(rst), .slot_end(slot_end),
     .in_valid(t5_valid && t5_index >= 11'd15), .in_context(t5_context), .in_index(t5_index),
     .in_decision(t5_decision), .in_dropped(t5_dropped), .in_drop_symbol(t5_drop_symbol),
     .done_set(done_set), .done_context(done_context),

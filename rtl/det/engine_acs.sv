@@ -2,7 +2,6 @@
 module engine_acs (
   input  logic              clk,
   input  logic              rst,
-  input  logic [4:0]        cycle,
   input  logic              slot_end,
 
   input  logic              in_valid,
@@ -18,6 +17,16 @@ module engine_acs (
   output logic [2:0][3:0][23:0] out_metric  // M' after M'[0] is taken off
 );
 
+  // SLOT STEP
+  // A count of its own, which stops at 20 and so stays apart from the engine's
+  // cycle counter, keeps this stage's decoding close to it.
+  logic [4:0] step;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 step <= 5'd20;
+    else if (slot_end)       step <= 5'd0;
+    else if (step != 5'd20)  step <= step + 5'd1;
+
   // PATH MEMORY
   // Four 36-bit words per context and path: {8'd0, V3, V2, V1, V0, M3, M2, M1}.
   // M0 is always 0 after the subtraction and is not stored.
@@ -31,15 +40,15 @@ module engine_acs (
     if (write_enable) path_mem[write_address] <= write_data;
   end
 
-  assign read_address = {in_context, cycle[3:2], cycle[1:0]};
+  assign read_address = {in_context, step[3:2], step[1:0]};
 
   // The first symbol starts from zero metrics and survivors.
   logic [143:0] fetched;
   logic         first_symbol;
 
   always_ff @(posedge clk) begin
-    if (cycle == 5'd0) first_symbol <= in_index == 11'd1;
-    if (cycle >= 5'd1 && cycle <= 5'd12) fetched <= {first_symbol ? 36'd0 : read_data, fetched[143:36]};
+    if (step == 5'd0) first_symbol <= in_index == 11'd1;
+    if (step >= 5'd1 && step <= 5'd12) fetched <= {first_symbol ? 36'd0 : read_data, fetched[143:36]};
   end
 
   // BRANCH METRICS
@@ -61,10 +70,10 @@ module engine_acs (
   logic [1:0] metric_path;
   logic signed [21:0] branch [2][3];
 
-  assign metric_path = 2'(cycle - 5'd1);
+  assign metric_path = 2'(step - 5'd1);
 
   always_ff @(posedge clk)
-    if (cycle >= 5'd1 && cycle <= 5'd3)
+    if (step >= 5'd1 && step <= 5'd3)
       for (int q = 0; q < 3; q++) begin
         logic signed [23:0] gain, penalty;
         gain    = times_constant(24'($signed(in_z[metric_path])), r_of(q));
@@ -77,10 +86,10 @@ module engine_acs (
   logic signed [21:0] branch_path [3][2][3];
 
   always_ff @(posedge clk)
-    if (cycle >= 5'd2 && cycle <= 5'd4)
+    if (step >= 5'd2 && step <= 5'd4)
       for (int b = 0; b < 2; b++)
         for (int q = 0; q < 3; q++)
-          branch_path[2'(cycle - 5'd2)][b][q] <= branch[b][q];
+          branch_path[2'(step - 5'd2)][b][q] <= branch[b][q];
 
   // ADD, COMPARE, SELECT
   // Path p's words are complete in cycle 4p + 5, where the eight scores are
@@ -90,13 +99,13 @@ module engine_acs (
   logic [1:0] acs_path, finish_path;
   logic       acs_score, acs_select, acs_wrap, acs_pair, acs_finish;
 
-  assign acs_score   = (cycle == 5'd5) || (cycle == 5'd9) || (cycle == 5'd13);
-  assign acs_select  = (cycle == 5'd6) || (cycle == 5'd10) || (cycle == 5'd14);
-  assign acs_wrap    = (cycle == 5'd7) || (cycle == 5'd11) || (cycle == 5'd15);
-  assign acs_pair    = (cycle == 5'd8) || (cycle == 5'd12) || (cycle == 5'd16);
-  assign acs_finish  = (cycle == 5'd9) || (cycle == 5'd13) || (cycle == 5'd17);
-  assign acs_path    = 2'(cycle[3:2] - 2'd1);
-  assign finish_path = 2'((cycle - 5'd9) >> 2);
+  assign acs_score   = (step == 5'd5) || (step == 5'd9) || (step == 5'd13);
+  assign acs_select  = (step == 5'd6) || (step == 5'd10) || (step == 5'd14);
+  assign acs_wrap    = (step == 5'd7) || (step == 5'd11) || (step == 5'd15);
+  assign acs_pair    = (step == 5'd8) || (step == 5'd12) || (step == 5'd16);
+  assign acs_finish  = (step == 5'd9) || (step == 5'd13) || (step == 5'd17);
+  assign acs_path    = 2'(step[3:2] - 2'd1);
+  assign finish_path = 2'((step - 5'd9) >> 2);
 
   logic signed [24:0] metric [4];
   logic [15:0]        survivor [4];

@@ -2,7 +2,6 @@
 module engine_deframe (
   input  logic              clk,
   input  logic              rst,
-  input  logic [4:0]        cycle,
   input  logic              slot_end,
 
   input  logic              in_valid,
@@ -21,6 +20,16 @@ module engine_deframe (
   input  logic [10:0]       bits_address,   // {context, word of the context}
   output logic [31:0]       bits_data       // one cycle after its address
 );
+
+  // SLOT STEP
+  // A count of its own, which stops at 20 and so stays apart from the engine's
+  // cycle counter, keeps this stage's decoding close to it.
+  logic [4:0] step;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                 step <= 5'd20;
+    else if (slot_end)       step <= 5'd0;
+    else if (step != 5'd20)  step <= step + 5'd1;
 
   localparam logic [1:0] SEARCH = 2'd0;
   localparam logic [1:0] FRAME  = 2'd1;
@@ -42,11 +51,11 @@ module engine_deframe (
   // The reporter shares the read port in the cycles that the step leaves free.
   logic [3*RECORD_BITS-1:0] record_read;
 
-  assign record_read = record_mem[(cycle >= 5'd13) ? record_context : in_context];
+  assign record_read = record_mem[(step >= 5'd13) ? record_context : in_context];
   assign record      = record_read;
 
   always_ff @(posedge clk)
-    if (cycle == 5'd0) state <= record_read;
+    if (step == 5'd0) state <= record_read;
 
   always_ff @(posedge clk)
     if (state_write) record_mem[in_context] <= state_next;
@@ -69,7 +78,7 @@ module engine_deframe (
 
   // ONE PATH A CYCLE
   // Whether 1,280 bits have passed since each path's flag is found in cycle 1.
-  // Path p then takes its step in cycle 2 + p and writes a finished word two
+  // Path p then takes its cycle in cycle 2 + p and writes a finished word two
   // cycles later.
   logic [10:0] bit_number;
   logic [1:0]  path;
@@ -81,14 +90,14 @@ module engine_deframe (
   logic        decision;
 
   assign bit_number = in_index - 11'd14;
-  assign path_on    = cycle >= 5'd2 && cycle <= 5'd4;
-  assign path       = 2'(cycle - 5'd2);
+  assign path_on    = step >= 5'd2 && step <= 5'd4;
+  assign path       = 2'(step - 5'd2);
   assign decision   = in_decision[path];
 
   logic [2:0] timeout;
 
   always_ff @(posedge clk)
-    if (cycle == 5'd1)
+    if (step == 5'd1)
       for (int p = 0; p < 3; p++)
         timeout[p] <= bit_number - 11'(state[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
 
@@ -220,7 +229,7 @@ module engine_deframe (
 
   logic finished;
 
-  assign state_write = in_valid && cycle == 5'd5;
+  assign state_write = in_valid && step == 5'd5;
   assign finished    = in_valid && in_index >= 11'd15 &&
                        state_next[1:0] == ENDED &&
                        state_next[RECORD_BITS +: 2] == ENDED &&
