@@ -543,7 +543,11 @@ def short_run(args):
     tool = None
     if "exact" in args.chains.split(","):
         try:
-            tool = exact_tool(OUT / "short")
+            commit = None
+            if args.pinned:
+                commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"],
+                                        capture_output=True, text=True).stdout.strip()
+            tool = exact_tool(OUT / "short", commit)
             if tool is None:
                 record(False, "bit-exact driver builds", "model/cpp/rx_main.cpp is not present")
         except RuntimeError as error:
@@ -698,6 +702,7 @@ def main():
     short.add_argument("--reference", default=str(REFERENCE))
     short.add_argument("--write-reference", action="store_true")
     short.add_argument("--chains", default="float,exact")
+    short.add_argument("--pinned", action="store_true", help="build osier_rx from the committed model/cpp")
     short.add_argument("--plant", choices=["level"], help="a 1.5 dB loss in front of the float receiver")
     one = sub.add_parser("scene", help="one scene, for a look at its jobs")
     one.add_argument("case")
