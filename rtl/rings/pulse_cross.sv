@@ -16,26 +16,38 @@ module pulse_cross (
 
   localparam logic [64:0] NO_PULSE = {32'd0, 32'd0, 1'b1};
 
-  // NEWEST RECORD
-  logic [31:0] last_pulse;
-  logic [64:0] latest;
-  logic        pulse_changed;
+  // NEWEST TWO RECORDS
+  // A change of any field is a record. One with the newest's pulse count
+  // replaces it, as at the det end, so a real pulse that takes a virtual
+  // one's place leaves the older record alone.
+  logic [64:0] now_record, last_record;
+  logic [64:0] latest, older;
+  logic        older_valid;
+  logic        record_changed;
 
-  assign pulse_changed = time_pulse != last_pulse;
+  assign now_record     = {time_pulse, pair_count - time_pair, holdover};
+  assign record_changed = now_record != last_record;
 
   always_ff @(posedge dsp_clk)
     if (dsp_rst) begin
-      last_pulse <= time_pulse;
-      latest     <= NO_PULSE;
+      last_record <= now_record;
+      latest      <= NO_PULSE;
+      older_valid <= 1'b0;
     end else begin
-      last_pulse <= time_pulse;
-      if (pulse_changed)
-        latest <= {time_pulse, pair_count - time_pair, holdover};
+      last_record <= now_record;
+      if (record_changed) begin
+        latest <= now_record;
+        if (now_record[64:33] != latest[64:33]) begin
+          older       <= latest;
+          older_valid <= 1'b1;
+        end
+      end
     end
 
   // CROSSING RESET
   // Either reset restarts the handshake at both ends. The dsp end then sends
-  // the newest record again, so a det reset alone keeps the time line.
+  // its two newest records again, older first, so a det reset alone keeps
+  // the time line.
   logic send_rst, take_rst;
 
   crossing_reset link (
@@ -46,7 +58,8 @@ module pulse_cross (
   // SEND
   // The held record stays unchanged from its toggle until the echo, so the
   // det end samples settled data.
-  logic        request, echo_seen, fresh, busy;
+  logic        request, echo_seen, busy;
+  logic        send_older, send_latest;
   logic [64:0] held;
   logic        echo, request_seen, first_taken;
 
@@ -56,18 +69,24 @@ module pulse_cross (
 
   always_ff @(posedge dsp_clk or posedge send_rst)
     if (send_rst) begin
-      request <= 1'b0;
-      fresh   <= 1'b1;
-      held    <= NO_PULSE;
+      request     <= 1'b0;
+      send_older  <= 1'b1;
+      send_latest <= 1'b1;
+      held        <= NO_PULSE;
     end else begin
-      if (!busy && fresh) begin
-        held    <= latest;
-        request <= !request;
+      if (!busy && send_older) begin
+        send_older <= 1'b0;
+        if (older_valid) begin
+          held    <= older;
+          request <= !request;
+        end
+      end else if (!busy && send_latest) begin
+        send_latest <= 1'b0;
+        held        <= latest;
+        request     <= !request;
       end
-      if (pulse_changed && !dsp_rst)
-        fresh <= 1'b1;
-      else if (!busy)
-        fresh <= 1'b0;
+      if (record_changed && !dsp_rst)
+        send_latest <= 1'b1;
     end
 
   // TAKE
@@ -84,7 +103,7 @@ module pulse_cross (
       echo        <= request_seen;
       first_taken <= 1'b1;
       pulse_new   <= held;
-      if (first_taken) begin
+      if (first_taken && held[64:33] != pulse_new[64:33]) begin
         pulse_old       <= pulse_new;
         pulse_old_valid <= 1'b1;
       end
