@@ -1078,6 +1078,20 @@ clears the det copy of ``ring_frame`` as well, so in the 1,008 frames after a
 wrap of the 24-bit count such a reset holds ``ring_ok`` low until the count
 passes 1,008 again.
 
+Map marks and floor periods in ``burst_detect``. The detector counts floor
+periods in frames seen since its reset, whatever their tags, and sees a map
+change through the mark on the entry's words (``s = 14``). When both
+antennas are down in the frame of the mark, both words carry ``s = 15`` and
+the change is not seen, so the RTL keeps that entry's floors and group
+state where the bit-exact model, which takes the mark from the dsp copy,
+clears them.
+
+Pulse records in ``pulse_cross``. The det end keeps the newest two records
+on ``pulse_new`` and ``pulse_old``, a record with the newest's ``P``
+replaces it, and after a det reset alone both come again. The sixteen
+records of the pulse record rules are not kept in the RTL, because the
+ports of ``pulse_cross`` and ``det_top`` carry two.
+
 .. list-table:: ``det_top`` ports
    :header-rows: 1
 

@@ -688,6 +688,8 @@ module burst_detect #(
   // is read many cycles before the event step.
   logic        job_due, ais_holding, peak_far;
   logic [1:0]  head_peak;
+  logic [1:0]  rise_ahead;
+  logic        fall_ahead, low_ahead;
   logic [23:0] since_open;
   logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
@@ -704,14 +706,22 @@ module burst_detect #(
       head_peak[a] <= head_type == TYPE_AIS && enable[a] && peak_bits[{head, 1'(a)}];
   end
 
+  // The energy terms are registered in the last multiply cycle, the first in
+  // which both antennas' high is known, and taken in the event step.
+  always_ff @(posedge clk) begin
+    rise_ahead <= enable & high & ~group_read.high;
+    fall_ahead <= group_read.high != 2'b00 && high == 2'b00;
+    low_ahead  <= group_read.low_since_open || (group_read.recent && high == 2'b00);
+  end
+
   always_comb begin
     group_now = group_read;
-    rise      = enable & high & ~group_now.high;
+    rise      = rise_ahead;
     peak      = head_peak;
     events    = rise | peak;
     was_high  = group_now.high != 2'b00;
-    fall      = was_high && high == 2'b00;
-    low_now   = group_now.low_since_open || (group_now.recent && high == 2'b00);
+    fall      = fall_ahead;
+    low_now   = low_ahead;
 
     write_job   = job_due;
     end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
