@@ -98,9 +98,26 @@ checks every job record of the stepped logic.
 | starts and peak offset registered | 152.00 MHz | 138.58 MHz | 2,393 | 586 |
 | head's peak bits registered, bd64334 | 152.88 MHz | 159.74 MHz | 2,388 | 586 |
 
-The limits of the last image are the phase step's 32-bit compare on seed 1 and the threshold
-product on seed 2. Its resources: 4 DP16KD, 5 MULT18X18D, 96 TRELLIS_DPR16X4, 4,420 TRELLIS_COMB
-and 3,007 flip-flops, still about 920 LUTs over the plan's 3,500.
+The limits of that image were the phase step's 32-bit compare on seed 1 and the threshold
+product on seed 2.
+
+The review's revision followed (77ff5ca): floor periods of 1,333 frames counted in the detector, a
+group low while one of its floors is not set, and a map mark that unsets the entry's floors and
+clears the state under the entry and its group's head. The group state now keeps the 24-bit frame
+of its opening instead of an age, so the hold-off runs on while the entry heads no group, as in the
+bit-exact model. The image lost 9 MHz on seed 1 through the event logic, from the registered
+`high` through the low-since-open and rise terms into the held state. Both antennas' `high` is known
+in the last multiply cycle, so those terms are registered there and taken in the event step
+(b1a341b). The limit is then the head step's mask of marked entries on seed 1 and the event logic
+on seed 2.
+
+| Image | Seed 1 | Seed 2 | LUT4 | CCU2C |
+|---|---|---|---|---|
+| review revision, 77ff5ca | 144.07 MHz | 152.79 MHz | 2,546 | 611 |
+| energy terms registered, b1a341b | 148.30 MHz | 148.21 MHz | 2,545 | 611 |
+
+Resources of b1a341b: 4 DP16KD, 5 MULT18X18D, 99 TRELLIS_DPR16X4, 4,649 TRELLIS_COMB and 3,102
+flip-flops, about 1,150 LUTs over the plan's 3,500.
 
 `job_fifo` now takes `ring_frame` and holds `ring_ok` low until the count has reached 1,008 after
 the reset (815fec0). `rings` itself did not change and was timed again through the new target.
@@ -111,8 +128,10 @@ the reset (815fec0). `rings` itself did not change and was timed again through t
 | rings | det_clk | 136.82 MHz | 124.91 MHz |
 | job_fifo, 815fec0 | dsp_clk | 199.64 MHz | 190.73 MHz |
 | job_fifo, 815fec0 | det_clk | 221.29 MHz | 231.43 MHz |
-| pulse_cross | dsp_clk | 213.63 MHz | |
-| pulse_cross | det_clk | 339.33 MHz | |
+| pulse_cross, before 2dc0ced | dsp_clk | 213.63 MHz | |
+| pulse_cross, before 2dc0ced | det_clk | 339.33 MHz | |
+| pulse_cross, 2dc0ced | dsp_clk | 182.05 MHz | 183.45 MHz |
+| pulse_cross, 2dc0ced | det_clk | 220.60 MHz | 207.00 MHz |
 | det_copies | clk | 340.25 MHz | |
 
 ## Second seed
@@ -129,7 +148,7 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 ## Not checked
 
 Only seed 1 was run for the intermediate images before the third revision, and only seed 1 of
-`pulse_cross` and `det_copies`. The margin of `burst_detect` is now 12.4 % on seed 1 and 17.4 % on
-seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
+`det_copies`. The margin of `burst_detect` is now 9.0 % on seed 1 and 9.0 % on seed 2, and the rows
+above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
