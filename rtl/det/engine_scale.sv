@@ -171,26 +171,27 @@ module engine_scale #(
   // ROUNDING
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
   // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
-  // The shift of product j is found in cycle j, its rounding half in cycle
-  // j + 1, and both wait a cycle for the product.
-  logic [2:0]        early_word;
+  // Product j's word code is taken in cycle j, its shift in j + 1 and its
+  // rounding half in j + 2, a cycle before the product.
+  logic [3:0]        early_code;
+  logic              early_antenna;
+  logic signed [7:0] base_a, base_b;
   logic signed [8:0] shift_full;
   logic [4:0]        shift_amount;
-  logic [3:0]        early_code;
 
-  assign early_word = issue[3:1];
-  assign early_code = code[early_word];
+  // 12 + e/2 + K of each antenna, fixed for the slot
+  assign base_a = 8'sd12 + 8'(half_a) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
+  assign base_b = 8'sd12 + 8'(half_b) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
 
   always_comb begin
-    shift_full = 9'sd12 + 9'(early_word[0] ? half_b : half_a) - 9'({5'd0, early_code});
-    if (!scan) shift_full = shift_full + 9'({5'd0, shift_k});
+    shift_full = 9'(early_antenna ? base_b : base_a) - 9'({5'd0, early_code});
     if (shift_full > 9'sd30)     shift_amount = 5'd30;
     else if (shift_full < 9'sd1) shift_amount = 5'd1;
     else                         shift_amount = shift_full[4:0];
   end
 
-  logic [4:0]         amount_early, amount_wait, amount_next;
-  logic [35:0]        half_wait, half_next;
+  logic [4:0]         amount_wait, amount_next;
+  logic [35:0]        half_next;
   logic               sample_early, sample_wait, sample_next;
   logic signed [35:0] sum_hold;
   logic [4:0]         amount_hold;
@@ -199,14 +200,14 @@ module engine_scale #(
 
   // Words without a sample (codes 7 to 15) count as zero.
   always_ff @(posedge clk) begin
-    amount_early <= shift_amount;
-    sample_early <= early_code <= 4'd6;
-    amount_wait  <= amount_early;
-    half_wait    <= 36'd1 << (amount_early - 5'd1);
-    sample_wait  <= sample_early;
-    amount_next  <= amount_wait;
-    half_next    <= half_wait;
-    sample_next  <= sample_wait;
+    early_code    <= code[issue[3:1]];
+    early_antenna <= issue[1];
+    sample_early  <= code[issue[3:1]] <= 4'd6;
+    amount_wait   <= shift_amount;
+    sample_wait   <= sample_early;
+    amount_next   <= amount_wait;
+    half_next     <= 36'd1 << (amount_wait - 5'd1);
+    sample_next   <= sample_wait;
 
     hold_on     <= drain_on;
     slot_hold   <= drain;
