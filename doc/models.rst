@@ -392,7 +392,7 @@ from the least eye over 125 grid offsets, ``C_A`` from the mean arrival
 error, and ``R_HI`` and ``R_LO`` from the mean ``|z|`` of each neighbour
 pattern, then runs the bit-exact engine with the rounded values. The values
 and figures are in *Unit interfaces and arithmetic*. The bit-exact engine
-decoded 24 of the 24 clean bursts and 23 of the 24 noisy ones. The run
+decoded 24 of the 24 clean bursts and 24 of the 24 noisy ones. The run
 takes about 50 s.
 
 Command line
@@ -455,10 +455,10 @@ before it and are down, so every antenna opens its first job only after the
 first whole slot, from frame 128 under ``SIM_SHORT`` and frame 2,667 with
 real slots. No frame is readable before ``ring_frame`` reaches 1,008, so a
 job that reaches the scheduler earlier is dropped and counted in
-``DROPPED_JOBS``, and an IQ job is discarded. A burst under ``SIM_SHORT``
-therefore has to start after about frame 1,000 (20.5 ms), or after frame
-800 when only the correlator opens its job. A malformed option or scene
-line ends the run with exit status 2.
+``DROPPED_JOBS``, and an IQ job is discarded. The floors are first set at
+frame 2,666, and until then only the correlator opens jobs. A burst for a
+sensitivity run should therefore start after frame 2,666 (53 ms). A
+malformed option or scene line ends the run with exit status 2.
 
 .. list-table:: Run time (two threads, machine shared with other runs)
    :header-rows: 1
@@ -483,52 +483,70 @@ itself takes under 2%.
 Observations
 ~~~~~~~~~~~~
 
-* Noise alone opened many jobs at the former reset value of
-  ``ENERGY_THRESHOLD``. The floor ``H`` is the least eight-frame power of a
-  slot, which for ADC noise alone lies at 0.1 to 0.3 of its mean. With -69
-  dBFS noise on both antennas and entries 0 and 1 mapped, 5,333 frames (four
-  real slots) opened 33 jobs at 0x400, 23 at 0x1000 and none at 0x2000, the
-  reset value now.
-* Under the former single threshold, full load lost bursts to a second rise
-  at the end of a burst. We mapped 16 AIS entries on every second bin from
-  64 to 94 and sent a burst in every entry in every real slot (-80 +/- 3
-  dBFS, about 25 dB in the channel, starting within 0.2 ms of the slot
-  start). Over 20 loaded slots from unloaded floors (320 bursts) at 0x2000,
-  319 came out good with no drop of either kind. The loss came from the tail
-  of the slot-4 burst of entry 7, whose ``E`` read 727 and then 772 against
-  768 on antenna B, so a job opened 41 frames before the next burst and its
-  300 frames of hold-off covered that burst's own events. The fall now sits
-  3 dB below the rise.
-* With the rules of the second revision (fall 3 dB below the rise, reset
-  value 0x2000, a peak in the 300 frames opening its own job outside 16
-  frames before to 64 frames after the held job's start) the same 20 loaded
-  slots decoded all 320 bursts, but 290 of them were reported twice. The
-  detector opened 640 jobs, both engines reached 16 busy contexts, and 8
-  jobs were dropped (``DROPPED_JOBS`` 8). The alternating training matches
-  the template at every training period (4 bits, about 21 frames), so the
-  first local maximum above the threshold is often one period before the
-  true peak, and the 32-frame hold then hides the true one. That peak's
-  start lies 17 to 30 frames before the energy job's.
-* The present rule (events held for 1,200 frames, except a peak more than
-  64 frames after the held job's start once the group has been low) removes
-  the second jobs. The 20 loaded slots decoded all 320 bursts once each,
-  with 324 jobs, 4 failed frames, no drop and at most 9 contexts busy
-  (306 s). But it loses weak bursts. From -93 dBFS down the rise comes
-  30 to 90 frames into the burst, so the energy job's acquisition window
-  starts inside or past the training and that job mostly fails. Under the
-  300-frame rules the correlation peak, whose start lies well before, opened
-  a job of its own and decoded. The table gives single bursts in bin 79
-  against -69 dBFS noise on both antennas, offsets from -800 to +800 Hz,
-  ``SIM_SHORT`` slots, 24 bursts a level starting at 5 ms (run before
-  ``ring_ok`` waited for frame 1,008), as bursts decoded and, in brackets,
-  jobs opened. The last two columns are scratch builds and not
-  committed.
+The figures below come from the model as it follows the present receive
+side (floor periods of 1,333 frames, a grid per path, a 1,200-frame
+hold-off, 16 pulse records).
+
+* Full load: 16 AIS entries on every second bin from 64 to 94, a burst in
+  every entry in every real slot for 20 slots from unloaded floors (320
+  bursts at -80 +/- 3 dBFS, about 25 dB in the channel, starting within 0.2
+  ms of the slot start). All 320 were decoded once, with 324 jobs, 4 failed
+  frames, no drop of either kind and at most 9 contexts busy in each engine.
+  The run took 280 s for 30,748 frames.
+* Single bursts in bin 79 against -69 dBFS noise on both antennas, offsets
+  from -800 to +800 Hz, ``SIM_SHORT`` slots, starting at 60 ms, after the
+  first floors: 12 of 12 decoded at -80, -91, -93 and -95 dBFS, 7 of 12 at
+  -97 and 1 of 12 at -99, always with one job per burst.
+* The first floor period holds the 15 down frames after a dsp reset, so the
+  floors are first set at frame 2,666 (53 ms), and until then only the
+  correlator opens AIS jobs and no IQ job opens. Single bursts at 21 ms then
+  gave 24, 13, 13 and 12 of 24 at -80, -91, -93 and -95 dBFS. At -80 dBFS 3
+  bursts opened extra jobs and one was reported twice, because with the
+  group low every later peak more than 64 frames after the job's start
+  meets the hold-off's exception.
+* An antenna whose channel is exactly zero (no noise at all) has a floor of
+  0 once its first period ends, and ``0 >= 0`` keeps it high. Its groups
+  never fall, the first job holds each group for 1,200 frames, and no later
+  peak meets the exception. Asking for ``P_a > 0`` as well would avoid it.
+  The check with antenna B silent passes only because its burst comes before
+  the first floors.
+* With 16 records kept, a message under ``SIM_SHORT`` is stamped against its
+  own pulse. With ``--pps 50000`` bursts at 21 and 23 ms came out as pulse
+  13, pair 82,479 and pulse 14, pair 90,671, 42 pairs after their flags' pin
+  times. With two records kept they had come out against pulse 15 with a
+  negative pair count.
+* The correlator template is mostly the alternating training sequence, so
+  the first local maximum above the threshold is often one training period
+  (4 bits, about 21 frames) before the true peak, and data that alternates
+  for a few bytes also reaches the reset threshold of 100.
+* In noise, a path finds a flag in random bits about one time in eight, so
+  a false job often reports a short failed frame.
+
+Earlier revisions of the detector were measured on the way:
+
+* At the former reset values of ``ENERGY_THRESHOLD`` noise alone opened
+  many jobs. With -69 dBFS noise on both antennas and two entries, four real
+  slots opened 33 jobs at 0x400, 23 at 0x1000 and none at 0x2000, because
+  the floor, the least eight-frame power, lies at 0.1 to 0.3 of the noise's
+  mean.
+* With a single threshold the tail of a burst could take ``E`` down through
+  it and up again (727 and then 772 against 768), which opened a job 41
+  frames before the next slot's burst and hid that burst's events (319 of
+  320 at full load).
+* With a peak opening its own job outside 16 frames before to 64 frames
+  after the held job's start, the early training peak gave most bursts a
+  second job: at full load 290 of 320 were reported twice, 640 jobs were
+  opened, both engines reached 16 busy contexts and 8 jobs were dropped.
+* With the 1,200-frame hold-off and slot-long floors, weak bursts lost
+  their correlator job behind a late energy job. The table gives bursts
+  decoded and, in brackets, jobs opened, for single bursts at 5 ms and 24 a
+  level, under that rule and three variants in scratch builds.
 
 .. list-table::
    :header-rows: 1
 
    * - Level (dBFS)
-     - 1,200 frames, present
+     - 1,200 frames
      - 300 frames, from 16 before
      - 300 frames, from 32 before
      - 300 frames, from 48 before
@@ -563,74 +581,44 @@ Observations
      - 13 (34)
      - 12 (33)
 
-* With the bursts moved to 21 ms and the present model, 19, 13 and 7 of 24
-  decoded at -91, -93 and -95 dBFS.
-* Over the 20 loaded slots the window from 48 frames before decoded all 320
-  bursts, 4 of them twice, with 338 jobs, no drop and at most 10 contexts
-  busy (343 s).
-* The correlator template is mostly the alternating training sequence, so
-  data that alternates for a few bytes also reaches the reset threshold of
-  100. Under the 300-frame rules one burst of the two-burst run opened a
-  second job 349 frames after its first, which ended in ``NO_FLAG``.
-* An antenna whose channel is exactly zero (no noise at all) has a floor of
-  0, and ``0 >= 0`` keeps it high from its enable on. Its groups never fall,
-  the first job holds each group for 1,200 frames, and no later peak meets
-  the exception, so a burst on the other antenna in that time opens no job.
-  The check with antenna B silent fails for this reason. Asking for
-  ``P_a > 0`` as well would avoid it.
-* Under ``SIM_SHORT`` an AIS burst spans about 20 slots, so its own floor
-  climbs by 1/64 of its power at every slot end, and at -50 to -80 dBFS the
-  group falls in mid-burst. A peak in the data then finds the group low and
-  opens a second job under the present rule (1 of 24 bursts at both levels,
-  ending in ``NO_FLAG``).
-* In noise, a path finds a flag in random bits about one time in eight, so
-  a false job often reports a short failed frame.
-* Under ``SIM_SHORT`` the 1PPS period (96 frames) is far shorter than an
-  AIS burst (about 1,333 frames), so a message is reported several pulses
-  after its start flag. Both held records then fail the stamp test and the
-  older one is used, with a negative pair count: with ``--pps 50000`` the
-  first burst of the two-burst scene came out as pulse 15, pair
-  4,293,018,159 (-1,949,137). With real slots the same flag time gave pulse
-  1, pair 6,434,692, as it should. Stamps of messages can therefore only be
-  checked with the real 1PPS period, or under ``SIM_SHORT`` against this
-  formula.
-
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/run.py``: 83 passed, 1 failed in about 110 s, of
-  them 19 receive checks, 17 receive planted faults and 2 checks of
-  ``osier_rx``. The failure is the check with antenna B silent (see the
-  observations). Under the second revision of the detector rules the same
-  run failed the check that each burst opens one job instead (2 of 3
-  bursts). The receive checks cover high-SNR bursts on both antennas at 0
-  and +/-1 kHz (the summed path and each antenna alone), one job per burst,
-  antenna B silent and B down, a 0x7E data byte, 1,008 data bits, the
-  arrival within 1/8 symbol (worst 385 pairs against 1,333), a four-entry
-  VDE group giving one IQ job with one start, map-change cuts of an AIS and
-  an IQ job, the IQ samples against their ring words, the deframer's edge
-  cases, the receive tables, the AIS template rebuilt from the C++ pulse
-  table, the hex files, ring words, engine scaling over every floor code,
-  stamps and job records. Each has a planted fault that it catches (a weak
-  antenna B, ``C_A`` off by 200, a correlation threshold of 40, no signal on
-  B, data sent without stuffing, 1,016 data bits, the group split into
-  four, a neighbouring bin, a map write of the same value, a flipped data
-  bit, and table, template, hex, shift, gain, marker and record faults).
-  The ``osier_rx`` checks were seen to fail on a stand-in program that
-  prints a wrong line.
+* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s, of them 19 receive checks,
+  17 receive planted faults and 2 checks of ``osier_rx``. The receive
+  checks cover high-SNR bursts on both antennas at 0 and +/-1 kHz (the
+  summed path and each antenna alone), one job per burst, antenna B silent
+  and B down, a 0x7E data byte, 1,008 data bits, the arrival within 1/8
+  symbol, a four-entry VDE group giving one IQ job with one start,
+  map-change cuts of an AIS and an IQ job, the IQ samples against their
+  ring words, the deframer's edge cases, the receive tables, the AIS
+  template rebuilt from the C++ pulse table, the hex files, ring words,
+  engine scaling over every floor code, stamps from the kept pulse records
+  and job records. Each has a planted fault that it catches (a weak antenna
+  B, ``C_A`` off by 200, a correlation threshold of 40, no signal on B,
+  data sent without stuffing, 1,016 data bits, the group split into four, a
+  neighbouring bin, a map write of the same value, a flipped data bit, and
+  table, template, hex, shift, gain, marker and record faults). The
+  ``osier_rx`` checks were seen to fail on a stand-in program that prints a
+  wrong line. Under earlier revisions of the detector the one-job check
+  failed (2 of 3 bursts) and, for a while, the check with antenna B silent.
 * ``python3 tests/run.py model -k rx_model`` runs the same receive checks
-  alone: 40 passed, 1 failed in 75 s, under the second revision.
-* ``rx_calibrate 8``: the figures above, in 52 s.
-
+  alone: 1 passed, 0 failed in 97 s, before the last change of ``C_T`` and
+  ``C_A``.
+* ``rx_calibrate 8``: the figures in *Unit interfaces and arithmetic*, in
+  47 s.
 * ``osier_rx`` on the full-load scene (16 entries, 20 loaded real slots)
   under each revision of the detector rules, and once with the peak window
-  widened to 48 frames in a scratch build; and single bursts through
-  ``RxChain`` at six levels, 24 each, counting jobs and decodes, under the
-  present rule and three scratch variants.
+  widened to 48 frames in a scratch build; single bursts through
+  ``RxChain`` at up to eight levels under the rules of each revision and
+  three scratch variants, counting jobs and decodes; and ``--pps`` runs by
+  hand on the two-burst scene.
 
-Not run: the model against any RTL of the receive side, the ``--pps`` path
-of ``osier_rx`` beyond the two runs by hand quoted above, and a dsp or det
-reset in the middle of a run, which ``RxChain`` does not model.
+Not run: the model against any RTL of the receive side (the testbenches
+that do so are other units' work), the full-load and single-burst figures
+with the last ``C_T`` and ``C_A``, which move the grid by 1/125 symbol and
+the arrival by 1/24 frame, and a dsp or det reset in the middle of a run,
+which ``RxChain`` does not model.
 
 Sensitivity
 -----------

@@ -18,6 +18,7 @@ constexpr int BIN = 79;
 constexpr double RF = 161.975e6;
 constexpr double PAIR_RATE = 102.4e6;
 constexpr double LATENCY_PAIRS = 14465.0;
+constexpr int TRAINING_SYMBOLS = 16;      // symbols behind w and the training level
 
 struct Case {
     double offset_hz;
@@ -118,15 +119,15 @@ FloatRun float_engine(const Case& c, uint64_t J, double c_t, int symbols) {
         previous = now;
     }
     cd u = 0;
-    for (int k = 1; k <= 24; ++k) u += D[size_t(k)];
+    for (int k = 1; k <= TRAINING_SYMBOLS; ++k) u += D[size_t(k)];
     const cd w = u / std::abs(u);
     run.z.assign(size_t(symbols) + 1, 0.0);
     double total = 0;
     for (int k = 1; k <= symbols; ++k) {
         run.z[size_t(k)] = std::imag(D[size_t(k)] * std::conj(w));
-        if (k <= 24) total += std::fabs(run.z[size_t(k)]);
+        if (k <= TRAINING_SYMBOLS) total += std::fabs(run.z[size_t(k)]);
     }
-    run.S = total / 24.0;
+    run.S = total / TRAINING_SYMBOLS;
     return run;
 }
 

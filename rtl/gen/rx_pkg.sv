@@ -3,8 +3,8 @@
 package rx_pkg;
 
   // ENGINE CONSTANTS
-  localparam int C_T = 119;
-  localparam int C_A = 2;
+  localparam int C_T = 120;
+  localparam int C_A = 3;
   localparam int R_HI = 17;
   localparam int R_LO = 12;
 

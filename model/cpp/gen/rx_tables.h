@@ -6,8 +6,8 @@
 namespace osier {
 namespace rx_tables {
 
-inline constexpr int C_T = 119;
-inline constexpr int C_A = 2;
+inline constexpr int C_T = 120;
+inline constexpr int C_A = 3;
 inline constexpr int R_HI = 17;
 inline constexpr int R_LO = 12;
 
