@@ -584,8 +584,9 @@ Earlier revisions of the detector were measured on the way:
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s, of them 19 receive checks,
-  17 receive planted faults and 2 checks of ``osier_rx``. The receive
+* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s, of
+  them 19 receive checks, 17 receive planted faults and 2 checks of
+  ``osier_rx``. The receive
   checks cover high-SNR bursts on both antennas at 0 and +/-1 kHz (the
   summed path and each antenna alone), one job per burst, antenna B silent
   and B down, a 0x7E data byte, 1,008 data bits, the arrival within 1/8
