@@ -18,13 +18,13 @@ using namespace osier::rx;
 
 constexpr double FRAME_S = 2048.0 / 102.4e6;
 constexpr int SHORT_MESSAGE_BITS = 16;          // two bytes keep a burst near 9 ms
-// ring_ok holds det off the rings until 1,008 frames (20.6 ms) have been
-// written since the reset, so the first burst starts after that. A negative
-// run that needs only the dsp side may move it earlier with +burst_us.
-double BURST_US = 21200.0;
+// The burst detector sets its floors at the end of the first 1,333-frame
+// period in which the antennas were up throughout, which is frame 2,666
+// (54.6 ms) after a reset, and a group with no floor stays low. The first
+// burst therefore starts at 55 ms; +burst_us moves it for a negative run.
+double BURST_US = 55000.0;
 constexpr int IQ_BLOCK = 232;
 constexpr int IQ_LONGEST = 6666;
-
 
 using MapList = std::vector<std::pair<int, uint32_t>>;
 
@@ -42,11 +42,12 @@ struct SentBurst {
 
 // RECEIVE-SIDE SCOREBOARD
 // The model rings are written from the model channelizer frames, which the
-// harness has matched to the RTL, and from the dsp map copy that the RTL
-// shows at each frame's first ring word. Every job that det_top takes from
-// the job FIFO then runs through the model engine or the IQ copy rule on
-// those rings, and each packet on the wire must equal a model packet word
-// for word.
+// harness has matched to the RTL, and from the dsp map copy as the ring
+// writer takes it for each frame. The bit-exact burst detector runs on the
+// same words, and every job that det_top takes from the job FIFO runs
+// through the model engine or the IQ copy rule on those rings. Ring words,
+// job records, engine traces and every packet on the wire must equal the
+// model's word for word.
 struct RxCheck {
     Rings rings;
     std::deque<ChainCheck::FrameExpected> frames[2];
@@ -55,7 +56,7 @@ struct RxCheck {
         uint32_t energy, correlation;
         bool slot_start;
     };
-    std::map<uint32_t, FrameControl> control_of_frame;   // dsp copies at each frame's first ring word
+    std::map<uint32_t, FrameControl> control_of_frame;   // by frame tag, from its first ring word
     Map last_map;
     bool have_last_map = false;
     Map map_seen, map_at_readout;       // copy after the last dsp_clk edge, and as the writer took it
@@ -119,8 +120,8 @@ struct RxCheck {
         PulseState state;
     };
     std::vector<PulseView> pulses;
-    uint32_t last_pulse_words[7] = {};
-    bool have_pulse_view = false;
+    uint32_t last_pulse_words[3] = {};
+    bool have_pulse_view = false, last_old_valid = false;
 
     // engine trace records waiting for the model context to reach them
     struct SymbolRecord {
@@ -530,16 +531,21 @@ void det_edge(Top &t) {
     Vtb_top *v = t.top.get();
     ++rx.det_cycles;
 
-    uint32_t words[7] = {v->det_pulse_new[0], v->det_pulse_new[1], v->det_pulse_new[2] & 1u,
-                         v->det_pulse_old[0], v->det_pulse_old[1], v->det_pulse_old[2] & 1u,
-                         uint32_t(v->det_pulse_old_valid)};
-    if (!rx.have_pulse_view || !std::equal(words, words + 7, rx.last_pulse_words)) {
-        PulseState state;
-        state.newest = pulse_record(v->det_pulse_new.data());
-        state.older = pulse_record(v->det_pulse_old.data());
-        state.older_valid = v->det_pulse_old_valid;
+    // det keeps the records that arrive on pulse_new, so the model's list
+    // takes each new record in turn. A restart of the handshake leaves the
+    // newest with no older one, and the list starts again from it.
+    uint32_t words[3] = {v->det_pulse_new[0], v->det_pulse_new[1], v->det_pulse_new[2] & 1u};
+    bool restart = !v->det_pulse_old_valid && rx.last_old_valid;
+    rx.last_old_valid = v->det_pulse_old_valid;
+    if (!rx.have_pulse_view || restart || !std::equal(words, words + 3, rx.last_pulse_words)) {
+        PulseState state = restart ? PulseState() : rx.pulses.back().state;
+        PulseRecord record = pulse_record(v->det_pulse_new.data());
+        if (restart)
+            state.records.front() = record, state.newest = record;
+        else
+            state.push(record);
         rx.pulses.push_back({rx.det_cycles, state});
-        std::copy(words, words + 7, rx.last_pulse_words);
+        std::copy(words, words + 3, rx.last_pulse_words);
         rx.have_pulse_view = true;
     }
 
@@ -931,9 +937,13 @@ int finish(Top &t, const std::string &summary) {
     compare_traces(t);
     if (rx.trace_mismatches > 6) t.fail(std::to_string(rx.trace_mismatches) + " engine trace mismatches in all");
     if (rx.job_mismatches > 6) t.fail(std::to_string(rx.job_mismatches) + " job record mismatches in all");
-    if (rx.model_jobs.size() > 1 || rx.rtl_jobs.size() > 1)
+    if (rx.model_jobs.size() > 1 || rx.rtl_jobs.size() > 1) {
+        char first[64] = "";
+        const std::deque<uint64_t> &left = rx.model_jobs.empty() ? rx.rtl_jobs : rx.model_jobs;
+        snprintf(first, sizeof first, ", first 0x%016llx", (unsigned long long)left.front());
         t.fail("job records left over: " + std::to_string(rx.model_jobs.size()) + " in the model, " +
-               std::to_string(rx.rtl_jobs.size()) + " from the RTL");
+               std::to_string(rx.rtl_jobs.size()) + " from the RTL" + first);
+    }
     uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
     if (dropped || fifo_drops)
         t.notes.push_back("DROPPED_JOBS " + std::to_string(dropped) + ", JOB_FIFO_DROPS " + std::to_string(fifo_drops));
@@ -973,7 +983,7 @@ uint32_t map_entry(EntryType type, int group, int bin) {
 
 double bin_hz(double b) { return 160.0e6 + 25.0e3 * b; }
 
-void begin(Top &t) { BURST_US = double(t.args.number("burst_us", 21200)); }
+void begin(Top &t) { BURST_US = double(t.args.number("burst_us", 55000)); }
 
 // SCENE
 // One scene per run, rendered for both antennas in blocks.
@@ -1312,15 +1322,15 @@ int rx_export_hold(Top &t) {
     t.clock25->running = true;
     if (!run_while(t, [&t] { return bool(t.top->rst_eth_tx); }, 2000))
         t.fail("eth_tx did not leave its reset within 2 ms of the oscillator's return");
+    // statistics records of the hold are lost, so the model runs over them
     rx.loss_frame = rx.rings.written;
     t.poll();
+    t.have_record_end = false;
+    t.records_skipped = true;
     t.host.next_kind_sequence.clear();
     t.host.export_mac.fill(0xFF);
     t.configure_host();
     t.write(0x1108, 0x0000000F);
-    t.collect_stats();
-    t.have_record_end = false;
-    t.records_skipped = true;
     run_until_us(t, double(t.now()) / double(FS_PER_US) + 2000.0);
     t.stats_latency_checked = true;
     run_out(t);
@@ -1334,7 +1344,7 @@ int rx2_arrival(Top &t) {
     RxScene s;
     const double pps_us = double(PPS_FS) / double(FS_PER_US);
     const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
-    double edge = 150.0 + 13 * pps_us, next = edge + pps_us;
+    double edge = 150.0 + 31 * pps_us, next = edge + pps_us;
     s.ais(t, "before a pulse, A", 0, 60, -55, edge - 35.0 - flag_us, 0, 1);
     s.ais(t, "before a pulse, B", 1, 64, -55, edge - 35.0 - flag_us, 0, 2);
     s.ais(t, "after a pulse, A", 2, 68, -55, edge + 40.0 - flag_us, 0, 1);
@@ -1360,8 +1370,8 @@ int rx2_arrival_ppm(Top &t) {
     RxScene s;
     const double pps_us = double(t.pps_period_fs) / double(FS_PER_US);
     const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
-    s.ais(t, "late in a second, A", 0, 60, -55, 150.0 + 14 * pps_us - 60.0 - flag_us, 0, 1);
-    s.ais(t, "late in a second, B", 1, 64, -55, 150.0 + 14 * pps_us - 60.0 - flag_us, 0, 2);
+    s.ais(t, "late in a second, A", 0, 60, -55, 150.0 + 31 * pps_us - 60.0 - flag_us, 0, 1);
+    s.ais(t, "late in a second, B", 1, 64, -55, 150.0 + 31 * pps_us - 60.0 - flag_us, 0, 2);
     s.install(t);
     if (!bring_up(t, {{0, map_entry(AIS, 0, 60)}, {1, map_entry(AIS, 0, 64)}})) return t.finish("");
     run_out(t);
