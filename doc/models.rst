@@ -475,6 +475,9 @@ malformed option or scene line ends the run with exit status 2.
    * - two AIS bursts at -50 and -60 dBFS
      - 27 ``SIM_SHORT``
      - 0.094 (0.169 on one thread)
+   * - 16 AIS bursts in every slot (the full-load scene)
+     - 23 real
+     - 12.1
 
 The generator's burst rendering takes most of the time (the pulse table
 lookups, ``cos`` and ``pow`` for each sample of a burst). The receive side
