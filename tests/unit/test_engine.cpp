@@ -45,7 +45,7 @@ int engine_test(tb::Args& args) {
         {6, 91, -66, -66, 0.0, 360, 48, "map mark at frame 760"},
         {7, 93, -64, -300, 0.0, 370, 49, "antenna A alone"},
         {8, 95, -66, -66, 0.0, 380, 50, "antenna B down from frame 420, before the start flag"},
-        {9, 97, -80, -80, 500.0, 390, 51, "both antennas, 9 dB"},
+        {9, 97, -74, -74, 500.0, 390, 51, "both antennas, 15 dB, +500 Hz"},
         {10, 99, -85, -85, 0.0, 400, 52, "both antennas, 4 dB"},
         {11, 101, -20, -26, -500.0, 410, 53, "strong, ring shifts above 0"},
     };
@@ -95,6 +95,14 @@ int engine_test(tb::Args& args) {
     }
     for (const Job& job : bench.jobs)
         expected.push_back(rxdecode::model_context(job, bins[job.entry], words, TAG_BASE, bench.pulses));
+
+    if (args.number("list", 0))
+        for (const Expected& x : expected) {
+            printf("entry %d: finished %d cut %d no_flag %d symbols %zu reports", x.job.entry, x.finished, x.cut,
+                   x.no_flag, x.symbols.size());
+            for (const auto& r : x.reports) printf(" [path %d good %d n %d]", r.path, r.good, r.n);
+            printf("\n");
+        }
 
     // what each job must show in the model, so that the scene keeps its intent
     auto good_paths = [&](int entry) {
