@@ -109,7 +109,7 @@ module det_regs (
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       for (int e = 0; e < 16; e++) map[e] <= '0;
-      energy_threshold      <= 16'h0400;
+      energy_threshold      <= 16'h2000;
       correlation_threshold <= 8'h64;
       bus_ack               <= 1'b0;
       bus_rdata             <= '0;
