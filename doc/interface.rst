@@ -650,10 +650,11 @@ Mixer and noise floors (dsp)
      - 0
      - 11:0 bits 43:32 of the noise floor of stream ``s``
 
-A write to ``NF_LOW`` of any stream only loads a holding register. A write to
-``NF_HIGH`` of stream ``s`` sets its floor to the high bits written and the
-holding register. Reads return the floor in use. Where a preload write meets
-the slot-end update of the same stream in one cycle, the written value wins.
+A write to ``NF_LOW`` or ``NF_HIGH`` of stream ``s`` sets that half of its
+floor at once ("Unit interfaces and arithmetic", Channel statistics), and the
+other half keeps its value. Reads return the floor in use. Where a preload
+write meets the slot-end update of the same stream in one cycle, the written
+half wins and the other half takes the update.
 
 Detector (det_clk)
 ~~~~~~~~~~~~~~~~~~

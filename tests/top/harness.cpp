@@ -222,6 +222,9 @@ void Top::poll() {
 // newest markers (the newer one may have arrived while the packet was on
 // its way). A span held over a gap in the markers ends at an older one.
 void Top::check_span(const StatusPacket &s) {
+    // the markers come from the chain check, so without it there is nothing
+    // to compare the span with
+    if (!check_chains) return;
     int antenna = (s.span_info >> 16) & 1;
     uint32_t periods = s.span_info & 0x1F;
     const std::vector<uint32_t> &m = chain[antenna].marker_pairs;

@@ -1,9 +1,12 @@
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <deque>
 #include <functional>
 #include <map>
 #include <memory>
 
+#include "Vtb_top___024root.h"
 #include "ais_tx.h"
 #include "harness.h"
 
@@ -209,6 +212,627 @@ void ais_scene(Top &t) {
     }
 }
 
+// REGISTER MAP WALK
+std::string hex32(uint32_t v) {
+    char text[16];
+    snprintf(text, sizeof text, "0x%08x", v);
+    return text;
+}
+
+enum Access { RO, RW, WO, W1C };
+
+struct Register {
+    uint16_t addr;
+    std::string name;
+    Access access;
+    uint32_t reset;
+    uint32_t fields;    // defined bits, the rest reserved
+    bool live;          // a level or count, checked against the state it reports
+};
+
+std::vector<Register> register_map() {
+    std::vector<Register> m = {
+        {0x0000, "IDENTITY", RO, 0x56444553, ~0u, false},
+        {0x0001, "VERSION", RO, 0x00010001, ~0u, false},
+        {0x0002, "STATUS", RO, 0, 0x00003FFF, true},
+        {0x0003, "EVENTS", W1C, 0, 0x0000FFFF, true},
+        {0x0004, "EVENT_MASK", RW, 0x3F, 0x0000FFFF, false},
+        {0x0005, "DOMAIN_RESET", RW, 0, 0x3F, true},
+        {0x0006, "COMMANDS", RO, 0, ~0u, true},
+        {0x0007, "RX_ERRORS", RO, 0, ~0u, false},
+        {0x0008, "SCRATCH", RW, 0, ~0u, false},
+        {0x0040, "PULSE_COUNT", RO, 0, ~0u, false},
+        {0x0041, "PAIRS_A", RO, 0, ~0u, false},
+        {0x0042, "PAIRS_B", RO, 0, ~0u, false},
+        {0x0043, "MARKER_SKEW", RO, 0, ~0u, false},
+        {0x0044, "UTC_PULSE", RW, 0, ~0u, false},
+        {0x0045, "UTC_SECONDS", RW, 0, ~0u, false},
+        {0x0046, "UTC_BASE", RO, 0, ~0u, false},
+    };
+    for (int a = 0; a < 2; ++a) {
+        std::string side = a == 0 ? "_A" : "_B";
+        uint16_t capture = uint16_t(0x0100 + 0x100 * a), path = uint16_t(0x0300 + 0x100 * a);
+        for (int k = 0; k < 7; ++k)
+            m.push_back({uint16_t(capture + k), "DELAY_TAP" + std::to_string(k) + side, RW, 0, 0x7F, false});
+        m.push_back({uint16_t(capture + 7), "ALIGN" + side, RW, 0, 0x7F, false});
+        m.push_back({path, "TRIM_OFFSET" + side, RW, 0, 0xFFFF, false});
+        m.push_back({uint16_t(path + 1), "TRIM_GAIN" + side, RW, 0x8000, 0x3FFFF, false});
+        m.push_back({uint16_t(path + 2), "FIFO_STATUS" + side, RO, 0, 0xFFFF001F, true});
+        m.push_back({uint16_t(path + 3), "SEQUENCER" + side, RO, 0, 0xFFFF001F, true});
+        m.push_back({uint16_t(path + 4), "RESTART" + side, WO, 0, 0x1, false});
+    }
+    m.push_back({0x0500, "NCO_FREQ", RW, 0xC8000000, ~0u, false});
+    m.push_back({0x0501, "CHAIN_STATUS", RO, 0, 0x3, true});
+    m.push_back({0x0502, "STATS_DROPS", RO, 0, ~0u, false});
+    m.push_back({0x0510, "JOB_FIFO_DROPS", RO, 0, ~0u, false});
+    for (int e = 0; e < 16; ++e)
+        m.push_back({uint16_t(0x1000 + e), "MAP" + std::to_string(e), RW, 0, 0x3DFF, false});
+    m.push_back({0x1010, "ENERGY_THRESHOLD", RW, 0x2000, 0xFFFF, false});
+    m.push_back({0x1011, "DROPPED_JOBS", RO, 0, ~0u, false});
+    m.push_back({0x1012, "CORRELATION_THRESHOLD", RW, 0x64, 0xFF, false});
+    m.push_back({0x1013, "JOBS", RO, 0, ~0u, false});
+    m.push_back({0x1014, "FRAMES_GOOD", RO, 0, ~0u, false});
+    m.push_back({0x1015, "FRAMES_FAILED", RO, 0, ~0u, false});
+    m.push_back({0x1016, "CUT_JOBS", RO, 0, ~0u, false});
+    m.push_back({0x1017, "NO_FLAG", RO, 0, ~0u, false});
+    m.push_back({0x1018, "CONTEXTS", RO, 0, 0xFFFF1F1F, false});
+    m.push_back({0x1019, "IQ_JOBS", RO, 0, ~0u, false});
+    m.push_back({0x1100, "MAC_HIGH", RW, 0x0200, 0xFFFF, false});
+    m.push_back({0x1101, "MAC_LOW", RW, 0x00000001, ~0u, false});
+    m.push_back({0x1102, "IP", RW, 0xC0A80A02, ~0u, false});
+    m.push_back({0x1103, "PORT", RW, 0x1388, 0xFFFF, false});
+    m.push_back({0x1104, "HOST_MAC_HIGH", RW, 0xFFFF, 0xFFFF, false});
+    m.push_back({0x1105, "HOST_MAC_LOW", RW, 0xFFFFFFFF, ~0u, false});
+    m.push_back({0x1106, "HOST_IP", RW, 0xC0A80A01, ~0u, false});
+    m.push_back({0x1107, "HOST_PORT", RW, 0x1388, 0xFFFF, false});
+    m.push_back({0x1108, "EXPORT_ENABLE", RW, 0x8, 0xF, false});
+    m.push_back({0x1109, "TX_FRAMES", RO, 0, ~0u, true});
+    m.push_back({0x110A, "TX_DISCARDS", RO, 0, ~0u, false});
+    m.push_back({0x1110, "MDIO_COMMAND", RW, 0, 0x13FFFFFF, false});
+    m.push_back({0x1111, "MDIO_STATUS", RO, 0, 0x8000FFFF, false});
+    m.push_back({0x1200, "SPI_COMMAND", RW, 0, 0x019FFFFF, false});
+    m.push_back({0x1201, "SPI_STATUS", RO, 0, 0x800000FF, false});
+    m.push_back({0x1202, "SPI_DIVIDER", RW, 9, 0xFF, false});
+    return m;
+}
+
+const Register &find_register(const std::vector<Register> &map, uint16_t addr) {
+    for (const Register &r : map)
+        if (r.addr == addr) return r;
+    return map.front();
+}
+
+bool is_mapped(const std::vector<Register> &map, int addr) {
+    if (addr >= 0x0800 && addr <= 0x0FFF) return true;
+    for (const Register &r : map)
+        if (r.addr == addr) return true;
+    return false;
+}
+
+// An operation with the outcome that the interface note gives for it.
+struct Check {
+    RegOp op;
+    int result;           // 0 ok, 1 error, 2 not executed
+    uint32_t want;        // read data under mask
+    uint32_t mask;
+    std::string what;
+};
+
+Check expect_read(uint16_t addr, uint32_t want, const std::string &what, uint32_t mask = ~0u) {
+    return {{false, addr, 0}, 0, want, mask, what};
+}
+Check expect_write(uint16_t addr, uint32_t value, const std::string &what, int result = 0) {
+    return {{true, addr, value}, result, 0, ~0u, what};
+}
+Check expect_refused(bool write, uint16_t addr, const std::string &what) {
+    return {{write, addr, write ? 0xFFFFFFFFu : 0u}, 1, 0, ~0u, what};
+}
+
+// Sends the operations as commands of at most per_command operations, with up
+// to twelve commands waiting in the device, and returns each result in order.
+// An operation whose reply is missing or does not echo it gets result 0xFF.
+std::vector<OpResult> run_ops(Top &t, const std::vector<RegOp> &ops, size_t per_command = 8) {
+    std::vector<OpResult> results(ops.size());
+    std::deque<std::pair<uint32_t, size_t>> pending;
+    auto collect = [&](size_t keep) {
+        while (pending.size() > keep) {
+            uint32_t seq = pending.front().first;
+            size_t first = pending.front().second, count = std::min(per_command, ops.size() - first);
+            pending.pop_front();
+            Reply r;
+            bool ok = t.wait_reply(seq, r, 400 * FS_PER_US) && r.ops.size() == count;
+            if (!ok) t.fail("regmap: no reply to command " + std::to_string(seq));
+            for (size_t k = 0; k < count; ++k) {
+                if (!ok || r.ops[k].addr != ops[first + k].addr || r.ops[k].write != ops[first + k].write)
+                    results[first + k].result = 0xFF;
+                else
+                    results[first + k] = r.ops[k];
+            }
+        }
+    };
+    for (size_t next = 0; next < ops.size(); next += per_command) {
+        std::vector<RegOp> chunk(ops.begin() + long(next),
+                                 ops.begin() + long(std::min(next + per_command, ops.size())));
+        uint32_t seq = t.sequence++;
+        t.host.send_command(seq, chunk);
+        pending.push_back({seq, next});
+        if (pending.size() >= 12) collect(6);
+    }
+    collect(0);
+    return results;
+}
+
+// Runs the checks, each in a command of its own when alone is set, and
+// reports every operation whose result or data differs from the note.
+int run_checks(Top &t, const std::vector<Check> &checks, bool alone = false) {
+    std::vector<RegOp> ops;
+    for (const Check &c : checks) ops.push_back(c.op);
+    std::vector<OpResult> results = run_ops(t, ops, alone ? 1 : 8);
+    int misses = 0;
+    for (size_t k = 0; k < checks.size(); ++k) {
+        const Check &c = checks[k];
+        const OpResult &r = results[k];
+        bool data_ok = (c.op.write || c.result != 0) ? r.data == 0 : (r.data & c.mask) == (c.want & c.mask);
+        if (r.result == c.result && data_ok) continue;
+        ++misses;
+        std::string want = "result " + std::to_string(c.result);
+        if (c.result == 0 && !c.op.write) want += " data " + hex32(c.want & c.mask) + " under " + hex32(c.mask);
+        t.fail("regmap: " + c.what + (c.op.write ? ": write " : ": read ") + hex32(c.op.addr) + " gave result " +
+               std::to_string(r.result) + " data " + hex32(r.data) + ", expected " + want);
+    }
+    return misses;
+}
+
+// Waits until the next slot end is far enough away that a noise-floor write
+// and its read-back cannot straddle the slot-end update, which lags the frame
+// count by up to three frames.
+void clear_of_slot_end(Top &t, int frames_needed) {
+    for (int k = 0; k < 400; ++k) {
+        int32_t since = int32_t((t.top->pair_count >> 11) - t.top->slot_start);
+        if ((since < 0 && -since >= frames_needed) || since >= 6) return;
+        t.run_for(10 * FS_PER_US);
+    }
+    t.fail("regmap: no time clear of a slot end");
+}
+
+// Sends one command that changes the device address and tells the host model
+// the new address at once, since the reply already comes from it.
+void address_command(Top &t, const std::vector<Check> &checks, const std::function<void()> &apply) {
+    std::vector<RegOp> ops;
+    for (const Check &c : checks) ops.push_back(c.op);
+    uint32_t seq = t.sequence++;
+    t.host.send_command(seq, ops);
+    apply();
+    Reply r;
+    if (!t.wait_reply(seq, r, 200 * FS_PER_US) || r.ops.size() != ops.size()) {
+        t.fail("regmap: no reply from the new device address after a write of " + hex32(ops[0].addr));
+        return;
+    }
+    for (size_t k = 0; k < checks.size(); ++k) {
+        const Check &c = checks[k];
+        bool data_ok = c.op.write ? r.ops[k].data == 0 : (r.ops[k].data & c.mask) == (c.want & c.mask);
+        if (r.ops[k].result != c.result || !data_ok)
+            t.fail("regmap: " + c.what + ": " + hex32(c.op.addr) + " gave result " + std::to_string(r.ops[k].result) +
+                   " data " + hex32(r.ops[k].data));
+    }
+    // the receive side takes the new setting within 1 us
+    t.run_for(2 * FS_PER_US);
+}
+
+Mac mac_of(uint32_t high, uint32_t low) {
+    return Mac{{uint8_t(high >> 8), uint8_t(high), uint8_t(low >> 24), uint8_t(low >> 16), uint8_t(low >> 8),
+                uint8_t(low)}};
+}
+
+uint32_t map_copy_entry(Top &t, int e) {
+    const uint32_t *w = t.top->map_copy.data();
+    uint64_t pair = uint64_t(w[(14 * e) / 32]) | (uint64_t(w[std::min((14 * e) / 32 + 1, 6)]) << 32);
+    return uint32_t(pair >> ((14 * e) % 32)) & 0x3FFF;
+}
+
+// Domain reset probes as the host port sees them, cycle by cycle.
+struct DomainWatch {
+    uint64_t rise[4] = {0, 0, 0, 0}, fall[4] = {0, 0, 0, 0};
+    int rises[4] = {0, 0, 0, 0};
+    uint32_t last = 0;
+};
+
+void watch_domains(Top &t, DomainWatch &w) {
+    w.last = t.top->domain_down;
+    t.dsp_edge_hook = [&t, &w] {
+        uint32_t down = t.top->domain_down;
+        for (int d = 0; d < 4; ++d) {
+            bool was = (w.last >> d) & 1, is = (down >> d) & 1;
+            if (!was && is) {
+                w.rise[d] = t.dsp_cycles;
+                ++w.rises[d];
+            }
+            if (was && !is) w.fall[d] = t.dsp_cycles;
+        }
+        w.last = down;
+    };
+}
+
+// The control block takes a local register operation six cycles after the
+// bus request of a dsp register read just before it in the same command:
+// one cycle of request, one of acknowledge, then store, fetch, fetch data,
+// issue and the local access.
+constexpr uint64_t LOCAL_AFTER_BUS = 6;
+
+// Two requests on DOMAIN_RESET: a write during a running request restarts
+// its 16 cycles. Two writes five cycles apart hold det in reset five cycles
+// longer than one write, in one reset.
+void restart_rule(Top &t, DomainWatch &w) {
+    int lengths[2] = {0, 0};
+    for (int writes = 1; writes <= 2; ++writes) {
+        int rises = w.rises[3];
+        std::vector<RegOp> ops(size_t(writes), RegOp{true, 0x0005, 1u << 3});
+        std::vector<OpResult> r = run_ops(t, ops);
+        run_while_not(t, [&t] { return (t.top->domain_down & 8) == 0; }, 1 * FS_PER_US, 50 * FS_PER_US);
+        if (w.rises[3] != rises + 1) {
+            t.fail("regmap: " + std::to_string(writes) + " DOMAIN_RESET writes gave " +
+                   std::to_string(w.rises[3] - rises) + " det resets");
+            return;
+        }
+        lengths[writes - 1] = int(w.fall[3] - w.rise[3]);
+        for (const OpResult &o : r)
+            if (o.result != 0) t.fail("regmap: DOMAIN_RESET write refused");
+    }
+    int extra = lengths[1] - lengths[0];
+    t.notes.push_back("DOMAIN_RESET: det in reset " + std::to_string(lengths[0]) + " cycles after one write, " +
+                      std::to_string(lengths[1]) + " after two writes five cycles apart");
+    if (extra < 3 || extra > 7)
+        t.fail("regmap: a second DOMAIN_RESET write five cycles into the request lengthened the reset by " +
+               std::to_string(extra) + " cycles, expected 5");
+}
+
+// Two requests on EVENTS: where the hardware sets a bit in the cycle in which
+// a host write clears it, the bit stays set. The bit is det's in-reset bit
+// (11), set again as det leaves reset. Local and SPI reads between the reset
+// write and the clear move the clear across the release, in one command or
+// in a second one queued behind it, and the clear's cycle is known from the
+// bus request of the dsp read just before it.
+void events_rule(Top &t, DomainWatch &w) {
+    struct Padding {
+        bool split;
+        int local, spi;
+        int last;   // clear cycle less release cycle on its latest attempt
+    };
+    std::vector<Padding> paddings;
+    for (int split = 0; split <= 1; ++split)
+        for (int spi = 0; spi <= 5; ++spi)
+            for (int local = 0; local + spi <= 5; ++local) paddings.push_back({split != 0, local, spi, 1000});
+    std::map<int, std::vector<bool>> outcome;   // clear cycle less release cycle: bit 11 kept
+
+    auto attempt = [&](Padding &p) {
+        std::vector<RegOp> reset = {{true, 0x0005, 1u << 3}}, clear;
+        for (int k = 0; k < p.local; ++k) clear.push_back({false, 0x0008, 0});
+        for (int k = 0; k < p.spi; ++k) clear.push_back({false, 0x1202, 0});
+        clear.push_back({false, 0x0501, 0});
+        clear.push_back({true, 0x0003, 1u << 11});
+        size_t bus_before = t.bus_log.size();
+        uint32_t first = t.sequence, second = first;
+        t.sequence += p.split ? 2 : 1;
+        if (p.split) {
+            second = first + 1;
+            t.host.send_command(first, reset);
+            t.host.send_command(second, clear);
+        } else {
+            reset.insert(reset.end(), clear.begin(), clear.end());
+            t.host.send_command(first, reset);
+        }
+        Reply r;
+        bool answered = t.wait_reply(first, r, 100 * FS_PER_US) && (!p.split || t.wait_reply(second, r, 100 * FS_PER_US));
+        run_while_not(t, [&t] { return (t.top->domain_down & 8) == 0; }, 1 * FS_PER_US, 50 * FS_PER_US);
+        uint32_t events = 0;
+        t.read(0x0003, events);
+        uint64_t request = 0;
+        for (size_t i = bus_before; i < t.bus_log.size(); ++i)
+            if (t.bus_log[i].addr == 0x0501) request = t.bus_log[i].request_cycle;
+        t.write(0x0003, 0xFFFF);
+        if (!answered || request == 0 || w.fall[3] == 0) {
+            t.fail("regmap: EVENTS attempt not answered or not seen on the bus");
+            return;
+        }
+        p.last = int(int64_t(request + LOCAL_AFTER_BUS) - int64_t(w.fall[3]));
+        outcome[p.last].push_back((events >> 11) & 1);
+    };
+
+    // every padding once, then those that came nearest to the cycles still
+    // missing, since the det clock's phase moves the release by a cycle
+    for (Padding &p : paddings) attempt(p);
+    for (int extra = 0; extra < 40 && (!outcome.count(0) || !outcome.count(1)); ++extra) {
+        int target = outcome.count(0) ? 1 : 0;
+        std::vector<Padding *> near;
+        for (Padding &p : paddings)
+            if (std::abs(p.last - target) <= 1) near.push_back(&p);
+        if (near.empty()) break;
+        attempt(*near[size_t(extra) % near.size()]);
+    }
+
+    std::string seen;
+    for (const auto &o : outcome) {
+        int kept = int(std::count(o.second.begin(), o.second.end(), true));
+        seen += (seen.empty() ? "" : ", ") + std::to_string(o.first) + ":" + std::to_string(kept) + "/" +
+                std::to_string(o.second.size());
+        bool want = o.first <= 0;
+        for (bool k : o.second)
+            if (k != want)
+                t.fail("regmap: EVENTS bit 11 " + std::string(k ? "kept" : "cleared") + " with the host clear " +
+                       std::to_string(o.first) + " cycles after det left reset");
+    }
+    t.notes.push_back("EVENTS clear against the det release, offset:kept/tries " + seen);
+    if (!outcome.count(0)) t.fail("regmap: no EVENTS clear landed in the cycle in which det left reset");
+    if (!outcome.count(1)) t.fail("regmap: no EVENTS clear landed one cycle after det left reset");
+}
+
+// Two requests on the MDIO and SPI masters: a command write while a transfer
+// runs is refused with an error and leaves the running command in place.
+void busy_rules(Top &t) {
+    run_checks(t, {expect_write(0x1110, 0xFFFFFFFF, "MDIO_COMMAND read of PHY 31 register 31, reserved bits set"),
+                   expect_read(0x1111, 0x80000000, "MDIO_STATUS busy", 0x80000000),
+                   expect_read(0x1110, 0x13FFFFFF, "MDIO_COMMAND while busy, reserved bits read as zero"),
+                   expect_write(0x1110, 0x00000000, "MDIO_COMMAND written while busy", 1)});
+    run_checks(t, {expect_read(0x1110, 0x13FFFFFF, "MDIO_COMMAND after a refused write")});
+    uint32_t status = 0x80000000;
+    for (int k = 0; k < 40 && (status & 0x80000000); ++k) {
+        t.run_for(2 * FS_PER_US);
+        t.read(0x1111, status);
+    }
+    // nothing drives MDIO but its pull-up, so a read returns ones
+    if (status != 0x0000FFFF) t.fail("regmap: MDIO_STATUS after the read is " + hex32(status) + ", expected 0x0000ffff");
+    run_checks(t, {expect_write(0x1110, 0x0AAA5555, "MDIO_COMMAND write of PHY 21 register 10"),
+                   expect_read(0x1110, 0x0AAA5555 & 0x13FFFFFF, "MDIO_COMMAND written")});
+    status = 0x80000000;
+    for (int k = 0; k < 40 && (status & 0x80000000); ++k) {
+        t.run_for(2 * FS_PER_US);
+        t.read(0x1111, status);
+    }
+
+    size_t transfers = t.spi_log.size();
+    t.adc_registers[1][0x1FFF] = 0x96;
+    run_checks(t, {expect_write(0x1200, 0xFFFFFFFF, "SPI_COMMAND read of ADC B register 0x1fff, reserved bits set"),
+                   expect_read(0x1201, 0x80000000, "SPI_STATUS busy", 0x80000000),
+                   expect_read(0x1200, 0x019FFFFF, "SPI_COMMAND while busy, reserved bits read as zero"),
+                   expect_write(0x1200, 0x00001234, "SPI_COMMAND written while busy", 1)});
+    run_checks(t, {expect_read(0x1200, 0x019FFFFF, "SPI_COMMAND after a refused write")});
+    status = 0x80000000;
+    for (int k = 0; k < 40 && (status & 0x80000000); ++k) {
+        t.run_for(2 * FS_PER_US);
+        t.read(0x1201, status);
+    }
+    if (status != 0x96) t.fail("regmap: SPI_STATUS after the read is " + hex32(status) + ", expected 0x00000096");
+    if (t.spi_log.size() != transfers + 1 || !t.spi_log.back().read || t.spi_log.back().chip != 1 ||
+        t.spi_log.back().addr != 0x1FFF)
+        t.fail("regmap: the refused SPI write started a transfer or the first one went wrong");
+}
+
+// DOMAIN RESETS, FIRST ACCESS AFTER THE RELEASE
+// The control block decides in the fetch-data step of an operation whether
+// to refuse it, from domain_down as it stands in that cycle, and puts an
+// accepted access on the bus two cycles later. So the access in the first
+// cycle after a domain's reset ends, as the host port sees it, is the one
+// whose bus request comes two cycles after the first cycle with the
+// domain's domain_down bit low. A refused operation ends its command, so
+// each attempt has one read of the domain, placed by padding operations
+// that are never refused: local reads take 5 cycles, SPI reads 6 and an
+// Ethernet bridge read about 10. The testbench watches domain_down and the
+// bus in every dsp_clk cycle and corrects the padding from the miss it
+// measured on the attempt before.
+constexpr int64_t DECODE_TO_REQUEST = 2;
+
+struct FirstAccess {
+    int bit;
+    uint16_t addr;
+    uint32_t value;         // the register's value after the reset
+    std::string name;
+    bool need_last = true;  // also place a read in the last cycle of the reset
+    bool hit = false, last_refused = false;
+    int attempts = 0, refused = 0;
+    std::string offsets;    // read's fetch-data cycle less the release cycle, per attempt
+};
+
+// The release cycle as the testbench takes it. The negative run moves it a
+// cycle early, so the read refused in the last cycle of the reset counts as
+// a miss.
+uint64_t release_of(Top &t, const DomainWatch &w, int bit) {
+    return uint64_t(int64_t(w.fall[bit]) + t.args.number("release_shift", 0));
+}
+
+void first_access_note(Top &t, const FirstAccess &f) {
+    t.notes.push_back(f.name + ": read of " + hex32(f.addr) + " decided at these cycles from the release: " +
+                      f.offsets + (f.hit ? "; hit at attempt " + std::to_string(f.attempts) : "; no hit"));
+    if (!f.hit)
+        t.fail(f.name + ": no register access reached the domain in the first cycle after its reset, attempts " +
+               std::to_string(f.attempts));
+    if (f.refused == 0) t.fail(f.name + ": no read was refused while the domain was in reset");
+    if (f.need_last && !f.last_refused) t.fail(f.name + ": no read was decided in the last cycle of the reset");
+}
+
+// Judges the reads of one attempt against the cycle in which the first of
+// them was decided: refused with no data before the release, the register's
+// value from the release on, and no read on the bus before it.
+void judge_reads(Top &t, FirstAccess &f, const std::vector<OpResult> &reads, size_t bus_before, int64_t decode,
+                 uint64_t rise, uint64_t fall) {
+    bool in_reset = decode < int64_t(fall);
+    for (size_t k = 0; k < reads.size(); ++k) {
+        const OpResult &r = reads[k];
+        int want = k == 0 ? (in_reset ? 1 : 0) : (in_reset ? 2 : 0);
+        if (r.result != want)
+            t.fail(f.name + ": read " + std::to_string(k) + " decided " + std::to_string(decode - int64_t(fall)) +
+                   " cycles from the release gave result " + std::to_string(r.result) + ", expected " +
+                   std::to_string(want));
+        else if (r.result == 0 && r.data != f.value)
+            t.fail(f.name + ": read of " + hex32(f.addr) + " after the release returned " + hex32(r.data) +
+                   ", expected " + hex32(f.value));
+        else if (r.result != 0 && r.data != 0)
+            t.fail(f.name + ": a refused read returned data");
+    }
+    if (in_reset && reads[0].result == 1) ++f.refused;
+    if (decode + 1 == int64_t(fall) && reads[0].result == 1) f.last_refused = true;
+    for (size_t i = bus_before; i < t.bus_log.size(); ++i)
+        if (t.bus_log[i].addr == f.addr && t.bus_log[i].request_cycle >= rise &&
+            t.bus_log[i].request_cycle < fall + uint64_t(DECODE_TO_REQUEST))
+            t.fail(f.name + ": a read of " + hex32(f.addr) + " reached the bus " +
+                   std::to_string(int64_t(fall) - int64_t(t.bus_log[i].request_cycle)) + " cycles before the release");
+}
+
+// dsp and det: the reset write, an Ethernet bridge read whose request marks
+// the write's cycle, padding and the reads in one command.
+void first_access_in_command(Top &t, DomainWatch &w, FirstAccess &f, int64_t length_guess) {
+    int64_t length = length_guess, bridge = 10;   // write to release, bridge read's length
+    int64_t last_delay = -1;
+    std::map<std::pair<int, int>, int64_t> seen;   // write to decision, as measured for each padding
+    for (f.attempts = 1; f.attempts <= 24 && !(f.hit && f.last_refused); ++f.attempts) {
+        // the first cycle after the release, then the last one before it
+        int64_t aim = length - (f.hit ? 1 : 0);
+        struct Plan {
+            int local, spi;
+            int64_t delay;
+        };
+        std::vector<Plan> plans;
+        for (int spi = 0; spi <= 5; ++spi)
+            for (int local = 0; local + spi <= 5; ++local)
+                plans.push_back({local, spi, seen.count({local, spi}) ? seen[{local, spi}]
+                                                                     : 3 + bridge + 5 * local + 6 * spi});
+        // the nearest delay, another plan of it when the same delay missed
+        std::stable_sort(plans.begin(), plans.end(), [aim](const Plan &a, const Plan &b) {
+            return std::llabs(a.delay - aim) < std::llabs(b.delay - aim);
+        });
+        Plan p = plans[0];
+        if (p.delay == last_delay && plans.size() > 1) p = plans[size_t(f.attempts) % 3];
+        last_delay = p.delay;
+
+        std::vector<RegOp> ops = {{true, 0x0005, 1u << f.bit}, {false, 0x1108, 0}};
+        for (int k = 0; k < p.local; ++k) ops.push_back({false, 0x0008, 0});
+        for (int k = 0; k < p.spi; ++k) ops.push_back({false, 0x1202, 0});
+        size_t first_read = ops.size();
+        while (ops.size() < 8) ops.push_back({false, f.addr, 0});
+        size_t bus_before = t.bus_log.size(), eth_before = t.eth_requests.size();
+        int rises = w.rises[f.bit];
+        std::vector<OpResult> results = run_ops(t, ops);
+        run_while_not(t, [&t, &f] { return ((t.top->domain_down >> f.bit) & 1) == 0; }, 1 * FS_PER_US, 100 * FS_PER_US);
+        if (w.rises[f.bit] != rises + 1 || t.eth_requests.size() == eth_before) {
+            t.fail(f.name + ": the reset write gave " + std::to_string(w.rises[f.bit] - rises) +
+                   " resets or the bridge read never started");
+            continue;
+        }
+        for (size_t k = 1; k < first_read; ++k)
+            if (results[k].result != 0) t.fail(f.name + ": the control block refused a padding read during the reset");
+
+        // The bridge read's request comes five cycles after the reset write,
+        // and an accepted read's request two after its decision.
+        uint64_t fall = release_of(t, w, f.bit);
+        int64_t write = int64_t(t.eth_requests[eth_before]) - 5;
+        length = int64_t(fall) - write;
+        int64_t decode = write + p.delay;
+        for (size_t i = bus_before; i < t.bus_log.size(); ++i)
+            if (t.bus_log[i].addr == f.addr) {
+                decode = int64_t(t.bus_log[i].request_cycle) - DECODE_TO_REQUEST;
+                bridge = decode - write - 3 - 5 * p.local - 6 * p.spi;
+                break;
+            }
+        seen[{p.local, p.spi}] = decode - write;
+        std::vector<OpResult> reads(results.begin() + long(first_read), results.end());
+        judge_reads(t, f, reads, bus_before, decode, w.rise[f.bit], fall);
+        f.offsets += " " + std::to_string(decode - int64_t(fall));
+        if (decode == int64_t(fall) && reads[0].result == 0) f.hit = true;
+    }
+    --f.attempts;
+}
+
+// adc_a and adc_b: the restart outlasts the operations of one command, so
+// the reads go in a second command queued behind the reset write. Two or
+// three det reads ahead of the write hold the first command until the
+// second has arrived, and each moves the second by the two words of its
+// reply. A STATS_DROPS read after the write marks the write's cycle, and a
+// CHAIN_STATUS read at the head of the second command marks its start, so
+// the padding between that start and the read is chosen from the measured
+// distances.
+void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
+    int64_t length = 65, base = 30;   // write to release, write to the second command's start less its collection
+    int64_t last_delay = -1;
+    std::map<std::vector<int>, int64_t> seen;   // write to decision, as measured for each padding
+    f.need_last = false;
+    for (f.attempts = 1; f.attempts <= 24 && !f.hit; ++f.attempts) {
+        int64_t aim = length;
+        // The control block collects two words per operation of the second
+        // command before it starts it, so local and SPI reads there move the
+        // read by 7 and 8 cycles. An Ethernet bridge read ahead of the mark
+        // gives the steps between.
+        struct Plan {
+            int local, spi, bridge, head;
+            int64_t delay;
+        };
+        std::vector<Plan> plans;
+        for (int head = 2; head <= 3; ++head)
+            for (int bridge = 0; bridge <= 1; ++bridge)
+                for (int spi = 0; spi <= 4; ++spi)
+                    for (int local = 0; local + spi <= 4; ++local) {
+                        std::vector<int> key = {local, spi, bridge, head};
+                        int64_t guess = base + 2 * (head + 3 + local + spi + bridge) + 4 + 5 * local + 6 * spi +
+                                        12 * bridge;
+                        plans.push_back({local, spi, bridge, head, seen.count(key) ? seen[key] : guess});
+                    }
+        std::stable_sort(plans.begin(), plans.end(), [aim](const Plan &a, const Plan &b) {
+            return std::llabs(a.delay - aim) < std::llabs(b.delay - aim);
+        });
+        Plan p = plans[0];
+        if (p.delay == last_delay) p = plans[size_t(f.attempts) % 3];
+        last_delay = p.delay;
+
+        std::vector<RegOp> reset(size_t(p.head), RegOp{false, 0x1012, 0});
+        reset.push_back({true, 0x0005, 1u << f.bit});
+        reset.push_back({false, 0x0502, 0});
+        std::vector<RegOp> probe;
+        if (p.bridge) probe.push_back({false, 0x1108, 0});
+        probe.push_back({false, 0x0501, 0});
+        for (int k = 0; k < p.local; ++k) probe.push_back({false, 0x0008, 0});
+        for (int k = 0; k < p.spi; ++k) probe.push_back({false, 0x1202, 0});
+        size_t first_read = probe.size();
+        probe.push_back({false, f.addr, 0});
+        probe.push_back({false, f.addr, 0});
+        size_t bus_before = t.bus_log.size();
+        int rises = w.rises[f.bit];
+        uint32_t first = t.sequence;
+        t.sequence += 2;
+        t.host.send_command(first, reset);
+        t.host.send_command(first + 1, probe);
+        Reply r1, r2;
+        bool answered = t.wait_reply(first, r1, 200 * FS_PER_US) && t.wait_reply(first + 1, r2, 200 * FS_PER_US) &&
+                        r2.ops.size() == probe.size();
+        run_while_not(t, [&t, &f] { return ((t.top->domain_down >> f.bit) & 1) == 0; }, 1 * FS_PER_US, 1500 * FS_PER_US);
+        if (!answered || w.rises[f.bit] != rises + 1 || ((t.top->domain_down >> f.bit) & 1) != 0) {
+            t.fail(f.name + ": the reset and read commands were not answered, or the antenna did not restart once");
+            continue;
+        }
+        uint64_t mark = 0, stamp = 0;
+        for (size_t i = bus_before; i < t.bus_log.size(); ++i) {
+            if (t.bus_log[i].addr == 0x0502 && mark == 0) mark = t.bus_log[i].request_cycle;
+            if (t.bus_log[i].addr == 0x0501 && stamp == 0) stamp = t.bus_log[i].request_cycle;
+        }
+        if (mark == 0 || stamp == 0) {
+            t.fail(f.name + ": a marking read never reached the bus");
+            continue;
+        }
+        for (size_t k = 0; k < first_read; ++k)
+            if (r2.ops[k].result != 0) t.fail(f.name + ": the control block refused a padding read during the reset");
+
+        // a dsp read right after the reset write has its request five cycles later
+        uint64_t fall = release_of(t, w, f.bit);
+        int64_t write = int64_t(mark) - 5;
+        int64_t decode = int64_t(stamp) + 4 + 5 * p.local + 6 * p.spi;
+        length = int64_t(fall) - write;
+        base = int64_t(stamp) - write - 2 * int64_t(p.head + int(probe.size())) - 12 * p.bridge;
+        seen[{p.local, p.spi, p.bridge, p.head}] = decode - write;
+        std::vector<OpResult> reads(r2.ops.begin() + long(first_read), r2.ops.end());
+        judge_reads(t, f, reads, bus_before, decode, w.rise[f.bit], fall);
+        f.offsets += " " + std::to_string(decode - int64_t(fall));
+        if (decode == int64_t(fall) && reads[0].result == 0) f.hit = true;
+    }
+    --f.attempts;
+}
+
 // SCENARIOS
 int tones_bursts(Top &t) {
     ais_scene(t);
@@ -371,39 +995,100 @@ int dr3_reset_dsp(Top &t) {
     t.wait_stats_records(2, 4000 * FS_PER_US);
 
     // mid-slot, with a statistics record possibly in flight
-    t.host.bad_fcs_allowed = 1;
+    t.host.bad_fcs_allowed = 20;
     t.host.allow_sequence_gaps = true;
     reset_with_reads(t, 2, 0x0500, 0xC8000000, "dsp reset");
+
+    // NCO_FREQ read in the first cycle after the release, with the padding
+    // reads answered by the control block and the SPI master during the reset
+    DomainWatch watch;
+    watch_domains(t, watch);
+    FirstAccess f{2, 0x0500, 0xC8000000, "dsp reset"};
+    first_access_in_command(t, watch, f, 35);
+    first_access_note(t, f);
+
+    // The noise floors clear in the 1,024 cycles after the release, and the
+    // statistics unit answers a preload access meanwhile with an error.
+    size_t bus_before = t.bus_log.size();
+    std::vector<RegOp> clearing = {{true, 0x0005, 1u << 2}, {false, 0x1108, 0}};
+    for (int k = 0; k < 5; ++k) clearing.push_back({false, 0x1202, 0});
+    clearing.push_back({false, 0x0800, 0});
+    std::vector<OpResult> during = run_ops(t, clearing);
+    run_while_not(t, [&t] { return (t.top->domain_down & 4) == 0; }, 1 * FS_PER_US, 100 * FS_PER_US);
+    bool unit_error = false;
+    for (size_t i = bus_before; i < t.bus_log.size(); ++i)
+        if (t.bus_log[i].addr == 0x0800 && t.bus_log[i].err && t.bus_log[i].request_cycle > watch.fall[2] &&
+            t.bus_log[i].request_cycle < watch.fall[2] + 1024)
+            unit_error = true;
+    if (during.back().result != 1 || during.back().data != 0 || !unit_error)
+        t.fail("dsp reset: a noise-floor read during the clear after the reset was not answered with an error by "
+               "the statistics unit");
+    t.run_for(20 * FS_PER_US);
+    uint32_t floor = 1;
+    if (t.read(0x0800, floor) && floor != 0) t.fail("dsp reset: noise floor of stream 0 is " + hex32(floor) + " after the clear");
+    t.dsp_edge_hook = nullptr;
+
     int restarts = 0;
     for (const std::string &n : t.notes)
         if (n.find("pair_count restarted") == 0) ++restarts;
-    if (restarts != 1) t.fail("dsp reset restarted pair_count " + std::to_string(restarts) + " times");
+    if (restarts != f.attempts + 2)
+        t.fail("dsp resets restarted pair_count " + std::to_string(restarts) + " times, for " +
+               std::to_string(f.attempts + 2) + " reset writes");
 
     // the UTC setting is gone with the reset and is written again
     t.set_utc_even_first_pulse();
     t.host.allow_sequence_gaps = false;
     uint64_t records = t.stats_records;
     t.wait_stats_records(records + 3, 6500 * FS_PER_US);
-    return t.finish("dsp datapath reset alone: chains restart and match, control block answers");
+    return t.finish("dsp datapath reset alone: error while in reset, first access after the release answered, "
+                    "chains restart and match, control block answers");
 }
 
 int dr3_reset_det(Top &t) {
     traffic(t);
     if (!bring_up(t)) return t.finish("");
     t.write(0x1000, 0x00001051);
+    t.write(0x1010, 0x00003000);
+    t.write(0x1012, 0x00000070);
     uint32_t map = 0;
     t.read(0x1000, map);
     if (map != 0x1051) t.fail("MAP entry 0 reads back wrong");
     t.wait_stats_records(1, 3000 * FS_PER_US);
 
-    reset_with_reads(t, 3, 0x1010, 0x00000400, "det reset");
+    // the dsp copies of the map and thresholds hold their reset values while
+    // det is in reset, from the cycle after det_down rises
+    uint64_t down_cycles = 0, wrong_copies = 0;
+    DomainWatch watch;
+    watch_domains(t, watch);
+    std::function<void()> domains = t.dsp_edge_hook;
+    t.dsp_edge_hook = [&t, &down_cycles, &wrong_copies, domains] {
+        domains();
+        if (!(t.top->domain_down & 8)) return;
+        ++down_cycles;
+        bool map_clear = true;
+        for (int e = 0; e < 16; ++e) map_clear = map_clear && map_copy_entry(t, e) == 0;
+        if (!map_clear || t.top->energy_copy != 0x2000 || t.top->correlation_copy != 0x64) ++wrong_copies;
+    };
+
+    reset_with_reads(t, 3, 0x1012, 0x00000064, "det reset");
     t.read(0x1000, map);
     if (map != 0) t.fail("MAP entry survived the det reset");
+
+    // CORRELATION_THRESHOLD read in the first cycle after the release
+    FirstAccess f{3, 0x1012, 0x64, "det reset"};
+    first_access_in_command(t, watch, f, 38);
+    first_access_note(t, f);
+    t.dsp_edge_hook = nullptr;
+    t.notes.push_back("det reset: " + std::to_string(down_cycles) + " cycles in reset, dsp copies off their reset "
+                      "values in " + std::to_string(wrong_copies));
+    if (wrong_copies > 1) t.fail("det reset: dsp copies off their reset values while det was in reset");
+
     for (const std::string &n : t.notes)
         if (n.find("pair_count restarted") == 0) t.fail("det reset restarted the dsp datapath");
     uint64_t records = t.stats_records;
     t.wait_stats_records(records + 2, 3000 * FS_PER_US);
-    return t.finish("det reset alone: registers answer err then reset values, dsp side untouched");
+    return t.finish("det reset alone: error while in reset, first access after the release answered, dsp copies "
+                    "at reset values, dsp side untouched");
 }
 
 // Waits for the domain reset probe to rise and then to fall.
@@ -645,22 +1330,43 @@ int reset_eth_rx(Top &t) {
     return t.finish("eth_rx reset by register: cut frame dropped, frame in the first cycle after the release answered");
 }
 
-int reset_adc_a(Top &t) {
+int reset_adc(Top &t, int antenna) {
     traffic(t);
     if (!bring_up(t)) return t.finish("");
     t.wait_stats_records(1, 3000 * FS_PER_US);
-    reset_with_reads(t, 0, 0x0100, 0, "adc_a reset");
-    if (!wait_status(t, STATUS_UP_A, STATUS_UP_A, 1500 * FS_PER_US) || !(status_now(t) & STATUS_UP_A))
-        t.fail("antenna A did not come back after its capture reset");
-    uint32_t sequencer = 0;
-    t.read(0x0303, sequencer);
-    if ((sequencer >> 16) == 0) t.fail("restart count of antenna A did not advance");
+    const char *name = antenna == 0 ? "adc_a reset" : "adc_b reset";
+    uint16_t page = uint16_t(0x0100 + 0x100 * antenna), path = uint16_t(0x0300 + 0x100 * antenna);
+    uint32_t up_bit = antenna == 0 ? STATUS_UP_A : STATUS_UP_B;
+    reset_with_reads(t, antenna, page, 0, name);
+    if (!wait_status(t, up_bit, up_bit, 1500 * FS_PER_US) || !(status_now(t) & up_bit))
+        t.fail(std::string(name) + ": the antenna did not come back after its capture reset");
+
+    // the other antenna's capture registers answer throughout
+    DomainWatch watch;
+    watch_domains(t, watch);
+    FirstAccess f{antenna, page, uint32_t(t.args.number("first_value_bias", 0)), name};
+    uint32_t restarts_before = 0, restarts_after = 0;
+    t.read(uint16_t(path + 3), restarts_before);
+    first_access_after_restart(t, watch, f);
+    first_access_note(t, f);
+    t.read(uint16_t(path + 3), restarts_after);
+    if ((restarts_after >> 16) - (restarts_before >> 16) != uint32_t(f.attempts))
+        t.fail(std::string(name) + ": " + std::to_string((restarts_after >> 16) - (restarts_before >> 16)) +
+               " restarts for " + std::to_string(f.attempts) + " reset writes");
+    uint32_t other = 0;
+    t.read(uint16_t(0x0300 + 0x100 * (1 - antenna) + 3), other);
+    if (!(other & 0x10)) t.fail(std::string(name) + ": the other antenna went down");
+    t.dsp_edge_hook = nullptr;
     for (const std::string &n : t.notes)
-        if (n.find("pair_count restarted") == 0) t.fail("capture reset restarted the dsp datapath");
+        if (n.find("pair_count restarted") == 0) t.fail(std::string(name) + ": capture reset restarted the dsp datapath");
     uint64_t records = t.stats_records;
     t.wait_stats_records(records + 2, 3000 * FS_PER_US);
-    return t.finish("adc_a reset alone: antenna A restarts and rejoins, B and statistics equal");
+    return t.finish(std::string(name) + " alone: error while down, first access after the release answered, "
+                    "chains and statistics equal");
 }
+
+int reset_adc_a(Top &t) { return reset_adc(t, 0); }
+int reset_adc_b(Top &t) { return reset_adc(t, 1); }
 
 // The board delays every pair of antenna A but pair 2 by one sample, and
 // ALIGN slips pair 2 by one bit pair at every restart, so the capture is
@@ -817,8 +1523,8 @@ int dr4_lost_adc(Top &t) {
     t.run_for(5 * FS_PER_US);
     uint32_t value = 0;
     t.read(0x0107, value, false);
-    t.read(0x1010, value);
-    if (value != 0x400) t.fail("det read after the loss returned " + std::to_string(value));
+    t.read(0x1012, value);
+    if (value != 0x64) t.fail("det read after the loss returned " + std::to_string(value));
 
     // a status packet within 1 ms shows the clock and antenna down
     bool seen = false;
@@ -927,6 +1633,472 @@ int pps_holdover(Top &t) {
     return t.finish("1PPS lost and back: loss and holdover reported, pulses and slots kept");
 }
 
+// Cycle of the next event that the hook records, predicted from the last
+// two, or 0 before two have been seen.
+uint64_t next_of(const std::vector<uint64_t> &seen, uint64_t after) {
+    if (seen.size() < 2) return 0;
+    uint64_t period = seen.back() - seen[seen.size() - 2], next = seen.back();
+    while (next <= after) next += period;
+    return next;
+}
+
+// Sends a command so that its first operation's bus request falls in the
+// given dsp_clk cycle, with latency the cycles from sending to that request.
+// The frame meets eth_rx_clk and then dsp_clk, so the latency varies by a
+// cycle with the send time, and attempt moves the send by fractions of one.
+void send_for_cycle(Top &t, uint32_t seq, const std::vector<RegOp> &ops, uint64_t cycle, int64_t latency,
+                    int attempt) {
+    int64_t at = t.now() + (int64_t(cycle) - latency - int64_t(t.dsp_cycles)) * PAIR_FS + (attempt % 4) * PAIR_FS / 4;
+    t.kernel->at(std::max(at, t.now()), [&t, seq, ops] { t.host.send_command(seq, ops); });
+}
+
+// Two requests on the time base: a pulse counted in the cycle in which a
+// UTC_SECONDS write reaches the bus is counted first, so a write naming that
+// pulse is refused. Each attempt sends seven writes 7 cycles apart at the
+// next pulse, which the testbench sees as the time base's pulse_increment
+// (rtl/stats/time_base.sv), and judges every write by its request cycle.
+void utc_rule(Top &t) {
+    std::vector<uint64_t> pulses;
+    std::function<void()> before = t.dsp_edge_hook;
+    t.dsp_edge_hook = [&t, &pulses, before] {
+        if (before) before();
+        if (t.top->rootp->tb_top__DOT__dut__DOT__u_time_base__DOT__pulse_increment) pulses.push_back(t.dsp_cycles);
+    };
+    run_while_not(t, [&pulses] { return pulses.size() >= 2; }, 20 * FS_PER_US, 5000 * FS_PER_US);
+    int64_t latency = 150;
+    std::map<int64_t, std::vector<int>> outcome;   // request less pulse: results
+    for (int attempt = 0; attempt < 6 && !outcome.count(0); ++attempt) {
+        uint32_t count = 0;
+        t.read(0x0040, count);
+        uint64_t pulse = next_of(pulses, t.dsp_cycles + 2000);
+        std::vector<RegOp> ops = {{true, 0x0044, count + 1}};
+        for (uint32_t k = 0; k < 7; ++k) ops.push_back({true, 0x0045, 3000 + k});
+        uint32_t seq = t.sequence++;
+        size_t bus_before = t.bus_log.size();
+        uint64_t target = pulse - 6 - 21;   // the fourth UTC_SECONDS write on the pulse
+        send_for_cycle(t, seq, ops, target, latency, attempt);
+        t.run_until(t.now() + (int64_t(pulse) - int64_t(t.dsp_cycles) + 200) * PAIR_FS);
+        Reply r;
+        if (!t.wait_reply(seq, r, 100 * FS_PER_US) || r.ops.size() != ops.size()) {
+            t.fail("regmap: no reply to the UTC writes at a pulse");
+            continue;
+        }
+        if (pulses.back() < pulse - 2 || pulses.back() > pulse + 2) {
+            t.fail("regmap: the pulse came at cycle " + std::to_string(pulses.back()) + ", predicted " +
+                   std::to_string(pulse));
+            continue;
+        }
+        pulse = pulses.back();
+        std::vector<uint64_t> requests;
+        for (size_t i = bus_before; i < t.bus_log.size(); ++i)
+            if (t.bus_log[i].addr == 0x0044 || t.bus_log[i].addr == 0x0045) requests.push_back(t.bus_log[i].request_cycle);
+        if (!requests.empty()) latency += int64_t(requests[0]) - int64_t(target);
+        for (size_t k = 1; k < r.ops.size() && k < requests.size(); ++k) {
+            int64_t offset = int64_t(requests[k]) - int64_t(pulse);
+            int result = r.ops[k].result;
+            outcome[offset].push_back(result);
+            if (result != (offset < 0 ? 0 : 1))
+                t.fail("regmap: UTC_SECONDS write " + std::to_string(offset) + " cycles from a pulse gave result " +
+                       std::to_string(result) + ", expected " + std::to_string(offset < 0 ? 0 : 1));
+            if (result != 0) break;
+        }
+    }
+    std::string seen;
+    for (const auto &o : outcome)
+        for (int r : o.second) seen += (seen.empty() ? "" : ", ") + std::to_string(o.first) + ":" + std::to_string(r);
+    t.notes.push_back("UTC_SECONDS writes against a pulse, request less pulse cycle:result " + seen);
+    if (!outcome.count(0)) t.fail("regmap: no UTC_SECONDS write reached the bus in the cycle of a pulse");
+    t.dsp_edge_hook = before;
+}
+
+// Two requests on a noise floor: where a preload write meets the slot-end
+// update of its stream in one cycle, the written half wins and the other
+// takes the update. The testbench sees each stream's update where the
+// statistics pipeline writes it back (stage 8 of rtl/stats/channel_stats.sv),
+// predicts stream 300's update at the next slot end and aims an NF_HIGH
+// write at it.
+void floor_rule(Top &t) {
+    const int stream = 300;
+    std::vector<uint64_t> updates;
+    std::function<void()> before = t.dsp_edge_hook;
+    t.dsp_edge_hook = [&t, &updates, before] {
+        if (before) before();
+        auto *root = t.top->rootp;
+        uint32_t valid = root->tb_top__DOT__dut__DOT__u_stats__DOT__pipe_valid;
+        uint32_t close = root->tb_top__DOT__dut__DOT__u_stats__DOT__pipe_close;
+        const uint32_t *word = root->tb_top__DOT__dut__DOT__u_stats__DOT__pipe_stream.data();
+        uint32_t at = 70;   // stage 8 of the packed [11:1][9:0] stream tags
+        uint32_t tag = uint32_t(((uint64_t(word[at / 32 + 1]) << 32) | word[at / 32]) >> (at % 32)) & 0x3FF;
+        if (((valid >> 7) & 1) && ((close >> 7) & 1) && tag == uint32_t(stream)) updates.push_back(t.dsp_cycles);
+    };
+    run_while_not(t, [&updates] { return updates.size() >= 2; }, 50 * FS_PER_US, 6000 * FS_PER_US);
+    int64_t latency = 150;
+    std::map<int64_t, int> outcome;   // request less update: written half kept, other half updated
+    uint16_t low = uint16_t(0x0800 + 2 * stream), high = uint16_t(low + 1);
+    for (int attempt = 0; attempt < 8 && !outcome.count(0); ++attempt) {
+        uint64_t update = next_of(updates, t.dsp_cycles + 20000);
+        if (update == 0) break;
+        // the floor before, and its update by the slot's least block power,
+        // which is zero with silent antennas
+        uint32_t old_low = 0, old_high = 0;
+        t.read(low, old_low);
+        t.read(high, old_high);
+        int64_t floor = int64_t((uint64_t(old_high) << 32) | old_low);
+        uint64_t updated = uint64_t(floor + ((0 - floor) >> 2));
+        uint32_t y = 0x0AB + uint32_t(attempt);
+        std::vector<RegOp> ops = {{true, high, y}};
+        uint32_t seq = t.sequence++;
+        size_t bus_before = t.bus_log.size();
+        send_for_cycle(t, seq, ops, update, latency, attempt);
+        t.run_until(t.now() + (int64_t(update) - int64_t(t.dsp_cycles) + 200) * PAIR_FS);
+        Reply r;
+        if (!t.wait_reply(seq, r, 100 * FS_PER_US) || r.ops.size() != 1 || r.ops[0].result != 0) {
+            t.fail("regmap: the preload at a slot end was not answered ok");
+            continue;
+        }
+        uint64_t request = 0;
+        for (size_t i = bus_before; i < t.bus_log.size() && request == 0; ++i)
+            if (t.bus_log[i].addr == high) request = t.bus_log[i].request_cycle;
+        latency += int64_t(request) - int64_t(update);
+        if (updates.back() + 300 < update || request == 0) {
+            t.fail("regmap: stream " + std::to_string(stream) + " was not updated at the predicted slot end");
+            continue;
+        }
+        update = updates.back();
+        uint32_t back_low = 0, back_high = 0;
+        t.read(low, back_low);
+        t.read(high, back_high);
+        int64_t offset = int64_t(request) - int64_t(update);
+        bool kept = back_high == y && back_low == uint32_t(updated);
+        outcome[offset] = kept;
+        if (offset == 0 && !kept)
+            t.fail("regmap: an NF_HIGH write in the cycle of its stream's slot-end update leaves " + hex32(back_high) +
+                   " " + hex32(back_low) + ", expected " + hex32(y) + " " + hex32(uint32_t(updated)));
+    }
+    std::string seen;
+    for (const auto &o : outcome) seen += (seen.empty() ? "" : ", ") + std::to_string(o.first) + ":" + std::to_string(o.second);
+    t.notes.push_back("NF_HIGH preloads against the slot-end update, request less update cycle:written value kept " + seen);
+    if (!outcome.count(0)) t.fail("regmap: no preload reached the bus in the cycle of its stream's slot-end update");
+    t.dsp_edge_hook = before;
+}
+
+int regmap_walk(Top &t) {
+    const std::vector<Register> map = register_map();
+    const bool bias = t.args.number("walk_bias", 0) != 0;   // negative run: one wrong reset value expected
+
+    // Silent antennas keep every noise floor at zero and the first pulse
+    // comes late, so the reset values hold while they are read. The chains
+    // are not compared, because trim and NCO writes change them.
+    t.check_chains = false;
+    t.pps_first = 1200 * FS_PER_US;
+    t.start();
+    t.run_until(60 * FS_PER_US);
+    t.host.send_arp_request();
+    run_while_not(t, [&t] { t.poll(); return !t.host.arp_replies.empty(); }, 2 * FS_PER_US, 50 * FS_PER_US);
+    if (t.host.arp_replies.empty()) {
+        t.fail("no ARP reply");
+        return t.finish("");
+    }
+    uint32_t status = 0;
+    for (int k = 0; k < 60 && (status & 0xC) != 0xC; ++k) {
+        t.read(0x0002, status);
+        if ((status & 0xC) != 0xC) t.run_for(10 * FS_PER_US);
+    }
+    if ((status & 0xC) != 0xC) t.fail("regmap: antennas not up after power-on");
+    DomainWatch watch;
+    watch_domains(t, watch);
+
+    // RESET VALUES
+    std::vector<Check> resets;
+    for (const Register &r : map) {
+        if (r.live) continue;
+        uint32_t want = r.reset;
+        if (bias && r.addr == 0x0008) want = 1;
+        resets.push_back(expect_read(r.addr, want, r.name + " reset value"));
+    }
+    resets.push_back(expect_read(0x0002, 0x000000CF, "STATUS: clocks, antennas and PLLs up, no domain down",
+                                 ~0x30u));
+    resets.push_back(expect_read(0x0003, 0, "EVENTS reserved bits", 0xFFFF0000));
+    resets.push_back(expect_read(0x0005, 0, "DOMAIN_RESET: no domain in reset"));
+    resets.push_back(expect_read(0x0302, 0, "FIFO_STATUS_A: no slip, reserved bits", 0xFFFFFFE0));
+    resets.push_back(expect_read(0x0402, 0, "FIFO_STATUS_B: no slip, reserved bits", 0xFFFFFFE0));
+    resets.push_back(expect_read(0x0303, 0x10, "SEQUENCER_A: antenna up, sequencer idle", 0x0000FFFF));
+    resets.push_back(expect_read(0x0403, 0x10, "SEQUENCER_B: antenna up, sequencer idle", 0x0000FFFF));
+    resets.push_back(expect_read(0x0501, 0, "CHAIN_STATUS reserved bits", ~0x3u));
+    int reset_misses = run_checks(t, resets);
+
+    // counters of this run so far
+    uint32_t commands = 0, frames = 0, fifo = 0;
+    uint32_t executed = t.sequence - 1;
+    t.read(0x0006, commands);
+    if (commands != executed) t.fail("regmap: COMMANDS reads " + hex32(commands) + ", " + std::to_string(executed) +
+                                     " commands executed");
+    t.run_for(5 * FS_PER_US);
+    t.poll();
+    uint64_t frames_before = t.host.frames;
+    t.read(0x1109, frames);
+    t.poll();
+    if (frames < frames_before || frames >= t.host.frames)
+        t.fail("regmap: TX_FRAMES reads " + std::to_string(frames) + ", the host got " +
+               std::to_string(frames_before) + " frames before the read");
+    // a running sample FIFO stays inside the limits of rtl/capture/sample_fifo.sv
+    for (uint16_t a : {0x0302, 0x0402}) {
+        t.read(a, fifo);
+        if ((fifo & 0x1F) < 2 || (fifo & 0x1F) > 8)
+            t.fail("regmap: FIFO_STATUS occupancy " + std::to_string(fifo & 0x1F) + ", outside 2 to 8");
+    }
+
+    // noise floors, at zero with silent antennas
+    std::vector<Check> floors;
+    for (int w = 0x0800; w <= 0x0FFF; ++w) floors.push_back(expect_read(uint16_t(w), 0, "noise floor reset value"));
+    reset_misses += run_checks(t, floors);
+    t.notes.push_back("reset values: " + std::to_string(resets.size() + floors.size() + 2) + " reads, " +
+                      std::to_string(reset_misses) + " misses");
+
+    // READ AND WRITE
+    // Every RW register takes all ones, with its reserved bits, then an
+    // alternating pattern with the reserved bits still set, and its reset
+    // value again. The reserved bits read as zero.
+    std::vector<Check> simple;
+    for (const Register &r : map) {
+        if (r.access != RW) continue;
+        if (r.addr == 0x0005 || r.addr == 0x0044 || r.addr == 0x0045 || (r.addr >= 0x1100 && r.addr <= 0x1108) ||
+            r.addr == 0x1110 || r.addr == 0x1200)
+            continue;
+        uint32_t pattern = 0x5A5A5A5A | ~r.fields;
+        simple.push_back(expect_write(r.addr, 0xFFFFFFFF, r.name + " all ones"));
+        simple.push_back(expect_read(r.addr, r.fields, r.name + " all ones read back"));
+        simple.push_back(expect_write(r.addr, pattern, r.name + " pattern"));
+        simple.push_back(expect_read(r.addr, pattern & r.fields, r.name + " pattern read back"));
+        simple.push_back(expect_write(r.addr, r.reset, r.name + " reset value"));
+        simple.push_back(expect_read(r.addr, r.reset, r.name + " reset value read back"));
+    }
+    int rw_misses = run_checks(t, simple);
+
+    // DOMAIN_RESET: reserved bits only, which reset nothing
+    int rises = watch.rises[0] + watch.rises[1] + watch.rises[2] + watch.rises[3];
+    size_t tx_releases = t.tx_release_cycles.size(), rx_releases = t.rx_release_cycles.size();
+    rw_misses += run_checks(t, {expect_write(0x0005, 0xFFFFFFC0, "DOMAIN_RESET reserved bits"),
+                                expect_read(0x0005, 0, "DOMAIN_RESET after a write of reserved bits")});
+    t.run_for(5 * FS_PER_US);
+    if (watch.rises[0] + watch.rises[1] + watch.rises[2] + watch.rises[3] != rises ||
+        t.tx_release_cycles.size() != tx_releases || t.rx_release_cycles.size() != rx_releases)
+        t.fail("regmap: a DOMAIN_RESET write of reserved bits reset a domain");
+
+    // UTC_PULSE and UTC_SECONDS: a write is taken while the named pulse is
+    // ahead, refused once it is not, and UTC_SECONDS keeps the last one taken
+    rw_misses += run_checks(t, {
+        expect_write(0x0044, 0xFFFFFFFF, "UTC_PULSE all ones"),
+        expect_read(0x0044, 0xFFFFFFFF, "UTC_PULSE read back"),
+        expect_write(0x0045, 0xFFFFFFFF, "UTC_SECONDS for a pulse ahead"),
+        expect_read(0x0045, 0xFFFFFFFF, "UTC_SECONDS read back"),
+        expect_read(0x0046, 0xFFFFFFFF, "UTC_BASE after an accepted write"),
+        expect_write(0x0044, 0x5A5A5A5A, "UTC_PULSE pattern"),
+        expect_write(0x0045, 0xA5A5A5A5, "UTC_SECONDS pattern"),
+        expect_read(0x0045, 0xA5A5A5A5, "UTC_SECONDS pattern read back"),
+    });
+    rw_misses += run_checks(t, {
+        expect_read(0x0046, 0x5A5A5A5A, "UTC_BASE after the pattern"),
+        expect_write(0x0044, 0, "UTC_PULSE of a pulse already counted"),
+        expect_read(0x0044, 0, "UTC_PULSE read back"),
+        expect_write(0x0045, 1234, "UTC_SECONDS for a pulse already counted", 1),
+    });
+    rw_misses += run_checks(t, {expect_read(0x0045, 0xA5A5A5A5, "UTC_SECONDS after a refused write"),
+                                expect_read(0x0046, 0x5A5A5A5A, "UTC_BASE after a refused write")});
+
+    // Dsp copies of the detector settings follow each write that the bus
+    // completes without an error.
+    std::vector<Check> detector;
+    for (int e = 0; e < 16; ++e)
+        detector.push_back(expect_write(uint16_t(0x1000 + e), 0xFFFFC000u | uint32_t(0x2000 + 37 * e), "MAP entry"));
+    detector.push_back(expect_write(0x1010, 0x1234, "ENERGY_THRESHOLD"));
+    detector.push_back(expect_write(0x1012, 0x5A, "CORRELATION_THRESHOLD"));
+    rw_misses += run_checks(t, detector);
+    t.run_for(1 * FS_PER_US);
+    for (int e = 0; e < 16; ++e) {
+        uint32_t want = (0x2000 + 37 * e) & 0x3DFF;
+        if (map_copy_entry(t, e) != want)
+            t.fail("regmap: dsp copy of MAP entry " + std::to_string(e) + " holds " + hex32(map_copy_entry(t, e)) +
+                   ", register " + hex32(want));
+    }
+    if (t.top->energy_copy != 0x1234 || t.top->correlation_copy != 0x5A)
+        t.fail("regmap: dsp copies of the thresholds hold " + hex32(t.top->energy_copy) + " and " +
+               hex32(t.top->correlation_copy));
+    std::vector<Check> restore;
+    for (int e = 0; e < 16; ++e) restore.push_back(expect_write(uint16_t(0x1000 + e), 0, "MAP entry off"));
+    restore.push_back(expect_write(0x1010, 0x2000, "ENERGY_THRESHOLD reset value"));
+    restore.push_back(expect_write(0x1012, 0x64, "CORRELATION_THRESHOLD reset value"));
+    rw_misses += run_checks(t, restore);
+
+    // EXPORT_ENABLE: back within a few cycles, away from a slot end, so no
+    // statistics record leaves meanwhile
+    clear_of_slot_end(t, 4);
+    rw_misses += run_checks(t, {
+        expect_write(0x1108, 0xFFFFFFFF, "EXPORT_ENABLE all ones"),
+        expect_read(0x1108, 0xF, "EXPORT_ENABLE all ones read back"),
+        expect_write(0x1108, 0xFFFFFFF0, "EXPORT_ENABLE reserved bits only"),
+        expect_read(0x1108, 0, "EXPORT_ENABLE reserved bits read back"),
+    });
+
+    // Host address registers, with every export off so nothing is sent to them
+    std::vector<Check> host_fields;
+    for (uint16_t a = 0x1104; a <= 0x1107; ++a) {
+        const Register &r = find_register(map, a);
+        host_fields.push_back(expect_write(a, 0xFFFFFFFF, r.name + " all ones"));
+        host_fields.push_back(expect_read(a, r.fields, r.name + " all ones read back"));
+        host_fields.push_back(expect_write(a, 0x5A5A5A5A | ~r.fields, r.name + " pattern"));
+        host_fields.push_back(expect_read(a, 0x5A5A5A5A & r.fields, r.name + " pattern read back"));
+        host_fields.push_back(expect_write(a, r.reset, r.name + " reset value"));
+    }
+    host_fields.push_back(expect_write(0x1108, 0x8, "EXPORT_ENABLE reset value"));
+    host_fields.push_back(expect_read(0x1108, 0x8, "EXPORT_ENABLE reset value read back"));
+    rw_misses += run_checks(t, host_fields);
+
+    // Device address registers: the reply to each write comes from the new
+    // address, and the next command goes to it.
+    struct AddressStep {
+        uint16_t addr;
+        uint32_t value;
+    };
+    const AddressStep steps[] = {
+        {0x1100, 0xFFFF0AAB}, {0x1101, 0xFFFFFFFF}, {0x1101, 0x5A5AA5A5}, {0x1100, 0x0200},
+        {0x1101, 0x00000001}, {0x1102, 0xFFFFFFFF}, {0x1102, 0x0AFF7F01}, {0x1102, 0xC0A80A02},
+        {0x1103, 0xFFFF9C41}, {0x1103, 0x5A5A1388}, {0x1103, 0x1388},
+    };
+    uint32_t mac_high = 0x0200, mac_low = 1;
+    for (const AddressStep &s : steps) {
+        const Register &r = find_register(map, s.addr);
+        address_command(t,
+                        {expect_write(s.addr, s.value, r.name + " write"),
+                         expect_read(s.addr, s.value & r.fields, r.name + " read back from the new address")},
+                        [&t, &s, &mac_high, &mac_low] {
+                            if (s.addr == 0x1100) mac_high = s.value & 0xFFFF;
+                            if (s.addr == 0x1101) mac_low = s.value;
+                            t.host.device_mac = mac_of(mac_high, mac_low);
+                            if (s.addr == 0x1102) t.host.device_ip = s.value;
+                            if (s.addr == 0x1103) t.host.device_port = uint16_t(s.value);
+                        });
+    }
+
+    // MDIO and SPI masters, whose command writes start transfers
+    busy_rules(t);
+    rw_misses += run_checks(t, {expect_write(0x1200, 0x00A5A5A5, "SPI_COMMAND pattern"),
+                                expect_read(0x1200, 0x00A5A5A5, "SPI_COMMAND pattern read back")});
+
+    // Noise floors: a write of either half sets that half at once and leaves
+    // the other
+    clear_of_slot_end(t, 8);
+    rw_misses += run_checks(t, {
+        expect_write(0x0800 + 2 * 77, 0x13579BDF, "NF_LOW of stream 77"),
+        expect_read(0x0800 + 2 * 77, 0x13579BDF, "NF_LOW of stream 77 in use"),
+        expect_read(0x0801 + 2 * 77, 0, "NF_HIGH of stream 77 kept"),
+        expect_write(0x0801 + 2 * 77, 0xFFFFFABC, "NF_HIGH of stream 77"),
+        expect_read(0x0800 + 2 * 77, 0x13579BDF, "NF_LOW of stream 77 kept"),
+        expect_read(0x0801 + 2 * 77, 0xABC, "NF_HIGH of stream 77, reserved bits read as zero"),
+        expect_write(0x0801 + 2 * 901, 0x123, "NF_HIGH of stream 901"),
+        expect_read(0x0800 + 2 * 901, 0, "NF_LOW of stream 901 kept"),
+    });
+    for (int first = 0; first < 1024; first += 32) {
+        clear_of_slot_end(t, 8);
+        std::vector<Check> writes, reads;
+        for (int s = first; s < first + 32; ++s) {
+            uint32_t low = 0xA5000000u ^ (uint32_t(s) * 0x9E3779B9u), high = (uint32_t(s) * 7u) & 0xFFF;
+            uint16_t a = uint16_t(0x0800 + 2 * s);
+            writes.push_back(expect_write(a, low, "NF_LOW of stream " + std::to_string(s)));
+            writes.push_back(expect_write(uint16_t(a + 1), 0xFFFFF000u | high, "NF_HIGH of stream " + std::to_string(s)));
+            reads.push_back(expect_read(a, low, "NF_LOW of stream " + std::to_string(s) + " read back"));
+            reads.push_back(expect_read(uint16_t(a + 1), high, "NF_HIGH of stream " + std::to_string(s) + " read back"));
+        }
+        rw_misses += run_checks(t, writes) + run_checks(t, reads);
+    }
+    t.notes.push_back("read and write: " + std::to_string(rw_misses) + " misses");
+
+    // READ ONLY, WRITE ONLY AND WRITE ONE TO CLEAR
+    std::vector<Check> refused, after;
+    for (const Register &r : map) {
+        if (r.access != RO) continue;
+        refused.push_back(expect_refused(true, r.addr, r.name + " is read only"));
+    }
+    int other_misses = run_checks(t, refused, true);
+    for (uint16_t a : {0x0000, 0x0001, 0x0007, 0x0502, 0x0510, 0x1011, 0x1013, 0x1014, 0x1015, 0x1016, 0x1017, 0x1019}) {
+        const Register &r = find_register(map, a);
+        after.push_back(expect_read(a, r.reset, r.name + " after a refused write"));
+    }
+    after.push_back(expect_read(0x0046, 0x5A5A5A5A, "UTC_BASE after a refused write"));
+    uint32_t sequencer_a = 0, sequencer_b = 0;
+    t.read(0x0303, sequencer_a);
+    t.read(0x0403, sequencer_b);
+    after.push_back(expect_read(0x0304, 0, "RESTART_A reads 0"));
+    after.push_back(expect_read(0x0404, 0, "RESTART_B reads 0"));
+    after.push_back(expect_write(0x0304, 0xFFFFFFFE, "RESTART_A without bit 0"));
+    after.push_back(expect_write(0x0404, 0xFFFFFFFE, "RESTART_B without bit 0"));
+    other_misses += run_checks(t, after);
+    t.run_for(30 * FS_PER_US);
+    other_misses += run_checks(t, {expect_read(0x0303, sequencer_a, "SEQUENCER_A: no restart without bit 0"),
+                                   expect_read(0x0403, sequencer_b, "SEQUENCER_B: no restart without bit 0")});
+
+    uint32_t events = 0, events_after = 0;
+    t.write(0x0005, 1u << 3);   // sets EVENTS bit 11 twice over
+    run_while_not(t, [&t] { return (t.top->domain_down & 8) == 0; }, 1 * FS_PER_US, 50 * FS_PER_US);
+    t.read(0x0003, events);
+    if (!(events & (1u << 11))) t.fail("regmap: EVENTS bit 11 not set by the det reset");
+    t.write(0x0003, 0);
+    t.read(0x0003, events_after);
+    if (events_after != events) t.fail("regmap: EVENTS changed on a write of zeros");
+    t.write(0x0003, 0xFFFFFFFF);
+    t.read(0x0003, events_after);
+    if (events_after != 0) t.fail("regmap: EVENTS reads " + hex32(events_after) + " after a write of ones");
+
+    // UNMAPPED ADDRESSES
+    // Every free word address up to 0x12FF is read, the first and last of
+    // each free run are written, and each page above is tried at both ends.
+    std::vector<Check> unmapped;
+    for (int a = 0; a <= 0x12FF; ++a) {
+        if (is_mapped(map, a)) continue;
+        unmapped.push_back(expect_refused(false, uint16_t(a), "unmapped"));
+        if (is_mapped(map, a - 1) || a == 0x12FF || is_mapped(map, a + 1))
+            unmapped.push_back(expect_refused(true, uint16_t(a), "unmapped"));
+    }
+    for (int page = 0x13; page <= 0xFF; ++page)
+        for (int a : {page << 8, (page << 8) | 0xFF}) {
+            unmapped.push_back(expect_refused(false, uint16_t(a), "unmapped"));
+            unmapped.push_back(expect_refused(true, uint16_t(a), "unmapped"));
+        }
+    int unmapped_misses = run_checks(t, unmapped, true);
+    unmapped_misses += run_checks(t, {expect_refused(false, 0x0009, "unmapped"),
+                                      {{false, 0x0008, 0}, 2, 0, ~0u, "read after a failed operation"},
+                                      {{true, 0x0008, 1}, 2, 0, ~0u, "write after a failed operation"}});
+    Reply flagged, clean;
+    t.command({{false, 0x0008, 0}, {true, 0x0001, 0}}, flagged);
+    t.command({{false, 0x0008, 0}}, clean);
+    if (!flagged.error || clean.error)
+        t.fail("regmap: reply error flag " + std::to_string(flagged.error) + " after a refused write, " +
+               std::to_string(clean.error) + " after a read");
+    t.notes.push_back("unmapped: " + std::to_string(unmapped.size()) + " accesses, " +
+                      std::to_string(unmapped_misses) + " misses");
+
+    // TWO REQUESTS ON ONE REGISTER
+    restart_rule(t, watch);
+    events_rule(t, watch);
+    utc_rule(t);
+    floor_rule(t);
+
+    // a second restart request within the first one's 16 cycles starts no
+    // second restart
+    uint32_t before = 0, after_restart = 0;
+    t.read(0x0303, before);
+    run_ops(t, {{true, 0x0005, 1u << 0}, {true, 0x0005, 1u << 0}});
+    run_while_not(t, [&t] { return (t.top->domain_down & 1) == 0; }, 10 * FS_PER_US, 1500 * FS_PER_US);
+    t.read(0x0303, after_restart);
+    if ((after_restart >> 16) != (before >> 16) + 1)
+        t.fail("regmap: two restart writes of antenna A five cycles apart gave " +
+               std::to_string((after_restart >> 16) - (before >> 16)) + " restarts");
+
+    t.dsp_edge_hook = nullptr;
+    return t.finish("register map walked: reset values, read and write, refusals, unmapped addresses and the "
+                    "outcomes of two requests on one register");
+}
+
 }  // namespace
 
 int run_scenario(Top &t, const std::string &name) {
@@ -935,6 +2107,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"eth_stalls", eth_stalls},       {"dr3_reset_dsp", dr3_reset_dsp},
         {"dr3_reset_det", dr3_reset_det}, {"reset_eth_tx", reset_eth_tx},
         {"reset_eth_rx", reset_eth_rx},   {"reset_adc_a", reset_adc_a},
+        {"reset_adc_b", reset_adc_b},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
@@ -951,6 +2124,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_export_hold", rx_export_hold},
         {"rx2_arrival", rx2_arrival},
         {"rx2_arrival_ppm", rx2_arrival_ppm},
+        {"regmap_walk", regmap_walk},
     };
     auto it = scenarios.find(name);
     if (it == scenarios.end()) {
