@@ -80,6 +80,8 @@ module det_decode #(
 );
 
   // SCHEDULER
+  logic [31:0] scheduler_drops;
+  logic [31:0] expired_jobs;                // contexts ended on an expired frame
   logic        assign_valid, assign_engine;
   logic [63:0] assign_job;
   logic [23:0] assign_start;
@@ -92,7 +94,7 @@ module det_decode #(
     .busy0(busy0), .busy1(busy1),
     .assign_valid(assign_valid), .assign_engine(assign_engine),
     .assign_job(assign_job), .assign_start(assign_start),
-    .dropped_jobs(dropped_jobs), .jobs(jobs)
+    .dropped_jobs(scheduler_drops), .jobs(jobs)
   );
 
   // ENGINES
@@ -101,7 +103,7 @@ module det_decode #(
   logic [1:0]        engine_pkt_req, engine_pkt_gnt, engine_pkt_valid, engine_pkt_last;
   logic [1:0][15:0]  engine_pkt_words;
   logic [1:0][31:0]  engine_pkt_data;
-  logic [1:0]        good, failed, flagless, cut;
+  logic [1:0]        good, failed, flagless, cut, lost;
   logic [1:0][4:0]   busy;
 
   for (genvar e = 0; e < 2; e++) begin : engines
@@ -119,7 +121,7 @@ module det_decode #(
       .pkt_valid(engine_pkt_valid[e]), .pkt_data(engine_pkt_data[e]),
       .pkt_last(engine_pkt_last[e]),
       .count_good(good[e]), .count_failed(failed[e]), .count_no_flag(flagless[e]),
-      .count_cut(cut[e]),
+      .count_cut(cut[e]), .count_lost(lost[e]),
       .trace_symbol_valid(trace_symbol_valid[e]), .trace_context(trace_context[e]),
       .trace_start(trace_start[e]), .trace_entry(trace_entry[e]), .trace_symbol(trace_symbol[e]), .trace_x(trace_x[e]),
       .trace_d(trace_d[e]), .trace_z(trace_z[e]), .trace_metric(trace_metric[e]),
@@ -185,6 +187,8 @@ module det_decode #(
     if (rst) begin
       frames_good   <= '0;
       frames_failed <= '0;
+      expired_jobs  <= '0;
+      dropped_jobs  <= '0;
       cut_jobs      <= '0;
       no_flag       <= '0;
     end else begin
@@ -192,6 +196,8 @@ module det_decode #(
       frames_failed <= frames_failed + 32'(failed[0]) + 32'(failed[1]);
       cut_jobs      <= cut_jobs + 32'(cut[0]) + 32'(cut[1]);
       no_flag       <= no_flag + 32'(flagless[0]) + 32'(flagless[1]);
+      expired_jobs  <= expired_jobs + 32'(lost[0]) + 32'(lost[1]);
+      dropped_jobs  <= scheduler_drops + expired_jobs;
     end
 
 endmodule

@@ -37,6 +37,7 @@ module engine #(
   output logic              count_failed,
   output logic              count_no_flag,
   output logic              count_cut,
+  output logic              count_lost,
 
   output logic              trace_symbol_valid,
   output logic [3:0]        trace_context,
@@ -94,6 +95,7 @@ module engine #(
 
   // CONTEXT CONTROL
   logic [15:0]      busy, cut, done, pending;
+  logic [15:0]      lost;               // ended on an expired frame
   logic [2:0]       phase [16];
   logic [10:0]      step_index [16];
   logic [23:0]      position_frame [16];
@@ -233,11 +235,13 @@ module engine #(
   logic [23:0] read_symbol;
   logic [2:0]  read_count;
   logic [4:0]  read_phase;
-  logic        read_allowed;
+  logic        read_allowed, read_expired;
   logic [23:0] newest, age_first, age_last;
+  logic        behind_first;
 
-  assign age_first = newest - read_first;
-  assign age_last  = newest - read_last;
+  assign age_first  = newest - read_first;
+  assign age_last   = newest - read_last;
+  assign behind_first = 24'(read_first - ring_frame) >= 24'h800000;
 
   always_ff @(posedge clk) begin
     newest <= ring_frame - 24'd1;
@@ -248,8 +252,11 @@ module engine #(
       read_symbol <= symbol_frame;
       read_phase  <= symbol_phase;
     end
-    if (cycle == 5'd2)
+    // A frame that is neither readable nor ahead of ring_frame has expired.
+    if (cycle == 5'd2) begin
       read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
+      read_expired <= ring_ok && age_first >= 24'd1008 && behind_first;
+    end
   end
 
   // Reads are answered three cycles after their grant. A step whose reads are
@@ -293,7 +300,8 @@ module engine #(
   logic init_step, report_step, read_step;
 
   assign init_step   = s_busy && s_phase == NEW;
-  assign report_step = s_busy && (s_cut || s_done) && s_phase >= SCAN && s_phase <= RUN;
+  assign report_step = s_busy && s_phase >= SCAN && s_phase <= RUN &&
+                       (s_cut || s_done || read_expired);
   assign read_step   = reading && read_allowed && returned == read_count;
 
   // ASSIGNMENT, RELEASE AND STEP COMMIT
@@ -341,6 +349,7 @@ module engine #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy    <= '0;
+      lost    <= '0;
       cut     <= '0;
       done    <= '0;
       pending <= '0;
@@ -349,7 +358,10 @@ module engine #(
       if (commit) begin
         phase[slot_context]      <= phase_next;
         step_index[slot_context] <= index_next;
-        if (report_step) pending[slot_context] <= 1'b1;
+        if (report_step) begin
+          pending[slot_context] <= 1'b1;
+          lost[slot_context]    <= !s_cut && !s_done;
+        end
         if (read_step && symbol_pass) begin
           position_frame[slot_context] <= read_symbol;
           position_phase[slot_context] <= read_phase;
@@ -582,7 +594,7 @@ module engine #(
   // REPORT
   engine_report report (
     .clk(clk), .rst(rst), .cycle(cycle),
-    .pending(pending), .cut(cut),
+    .pending(pending), .cut(cut), .lost(lost),
     .take(take), .take_context(take_context),
     .release_valid(release_valid), .release_context(release_context),
     .active(report_active),
@@ -595,7 +607,7 @@ module engine #(
     .pkt_req(pkt_req), .pkt_words(pkt_words), .pkt_gnt(pkt_gnt), .pkt_valid(pkt_valid),
     .pkt_data(pkt_data), .pkt_last(pkt_last),
     .count_good(count_good), .count_failed(count_failed),
-    .count_no_flag(count_no_flag), .count_cut(count_cut)
+    .count_no_flag(count_no_flag), .count_cut(count_cut), .count_lost(count_lost)
   );
 
   assign report_context = report_job;

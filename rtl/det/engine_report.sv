@@ -6,6 +6,7 @@ module engine_report (
 
   input  logic [15:0]       pending,        // contexts waiting for their report
   input  logic [15:0]       cut,
+  input  logic [15:0]       lost,           // ended on an expired frame
   output logic              take,           // clears pending of take_context
   output logic [3:0]        take_context,
   output logic              release_valid,  // context free again
@@ -37,7 +38,8 @@ module engine_report (
   output logic              count_good,
   output logic              count_failed,
   output logic              count_no_flag,
-  output logic              count_cut
+  output logic              count_cut,
+  output logic              count_lost
 );
 
   localparam logic [1:0] NO_FLAG = 2'd0;
@@ -116,14 +118,33 @@ module engine_report (
 
   logic        stamp_out_valid;
   logic [31:0] stamp_pulse, stamp_pair;
-  logic [7:0]  stamp_fraction;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]  stamp_fraction;              // always 0 at r = 0
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The frame is stamped at r = 0 and the part of a pair for r is added here
+  // from a table of floor(65536 r / 3), because det_stamp divides by 3 in one
+  // cycle and that path missed 102.4 MHz. v = 256 w + step has zero low bits in
+  // its first term, so pair gains step >> 8 and fraction is step & 255.
+  function automatic logic [18:0] pair_step(input logic [4:0] r);
+    logic [18:0] value;
+    value = 19'd0;
+    for (int k = 0; k < 24; k++)
+      if (r == 5'(k)) value = 19'((k * 65536) / 3);
+    return value;
+  endfunction
+
+  logic [18:0] step;
+
+  always_ff @(posedge clk)
+    step <= pair_step(rest[4:0]);
   logic        stamp_hold;
 
   det_stamp arrival_stamp (
     .clk             (clk),
     .in_valid        (stamp_valid),
     .in_frame        (frames),
-    .in_r            (rest[4:0]),
+    .in_r            (5'd0),
     .pulse_new       (pulse_new),
     .pulse_old       (pulse_old),
     .pulse_old_valid (pulse_old_valid),
@@ -194,6 +215,7 @@ module engine_report (
       count_failed  <= 1'b0;
       count_no_flag <= 1'b0;
       count_cut     <= 1'b0;
+      count_lost    <= 1'b0;
       context_id    <= '0;
       word          <= '0;
       fetch         <= 1'b0;
@@ -205,6 +227,7 @@ module engine_report (
       count_failed  <= 1'b0;
       count_no_flag <= 1'b0;
       count_cut     <= 1'b0;
+      count_lost    <= 1'b0;
 
       case (state)
         IDLE:
@@ -216,8 +239,9 @@ module engine_report (
             context_id   <= pick;
             take         <= 1'b1;
             take_context <= pick;
-            if (cut[pick]) begin
-              count_cut       <= 1'b1;
+            if (cut[pick] || lost[pick]) begin
+              count_cut       <= cut[pick];
+              count_lost      <= !cut[pick];
               release_valid   <= 1'b1;
               release_context <= pick;
               state           <= FINISH;
@@ -273,8 +297,8 @@ module engine_report (
         STAMP:
           if (stamp_out_valid) begin
             pulse    <= stamp_pulse;
-            pair     <= stamp_pair;
-            fraction <= stamp_fraction;
+            pair     <= stamp_pair + 32'(step[18:8]);
+            fraction <= step[7:0];
             hold     <= stamp_hold;
             pkt_req  <= 1'b1;
             state    <= REQUEST;

@@ -29,15 +29,18 @@ module scheduler (
   localparam logic [1:0] KIND_AIS = 2'd1;
 
   // READ SIDE OF THE JOB FIFO
-  // AIS jobs wait in a list of 32. IQ jobs and end records pass to their own
-  // queue, so they never wait for a context, and a record of kind 0 is dropped.
+  // AIS jobs wait in a list of 32, and one that finds the list full is dropped
+  // and counted. IQ jobs and end records pass to their own queue, so they never
+  // wait for a context, and a record of kind 0 is dropped.
   logic       take;
-  logic       take_ais, take_iq;
+  logic       take_ais, take_iq, keep_ais, full_drop;
   logic [5:0] ais_count, iq_count;
 
   assign take_ais  = job_data[55:54] == KIND_AIS;
-  assign job_ready = take_ais ? ais_count < 6'(DEPTH) : iq_count < 6'(DEPTH);
+  assign job_ready = take_ais || iq_count < 6'(DEPTH);
   assign take      = job_valid && job_ready;
+  assign keep_ais  = take && take_ais && ais_count < 6'(DEPTH);
+  assign full_drop = take && take_ais && ais_count == 6'(DEPTH);
   assign take_iq   = take && !take_ais && job_data[55:54] != 2'd0;
 
   // The start is the frame at or before ring_frame - 1 with the job's low 16 bits.
@@ -57,7 +60,7 @@ module scheduler (
   logic [4:0] ais_write, ais_read;
 
   always_ff @(posedge clk)
-    if (take && take_ais) ais_mem[ais_write] <= {start_of_job, job_data};
+    if (keep_ais) ais_mem[ais_write] <= {start_of_job, job_data};
 
   // IQ LIST
   (* ram_style = "distributed" *) logic [63:0] iq_mem [DEPTH];
@@ -72,7 +75,9 @@ module scheduler (
   logic pop_ais, pop_iq;
 
   // HEAD OF THE AIS LIST
-  // The head is judged a cycle after it comes up, so a decision waits for
+  // A job whose start is 850 or more frames old is dropped, because its four
+  // acquisition passes take 126 frame periods at four times real time. The
+  // head is judged a cycle after it comes up, so a decision waits for
   // head_fresh after every pop.
   logic [87:0] head;
   logic [23:0] head_start;
@@ -86,7 +91,7 @@ module scheduler (
       head_readable <= 1'b0;
       head_fresh    <= 1'b0;
     end else begin
-      head_readable <= ring_ok && (24'(newest - head_start) < 24'd1008);
+      head_readable <= ring_ok && (24'(newest - head_start) < 24'd850);
       head_fresh    <= !pop_ais && ais_count != 6'd0;
     end
 
@@ -123,12 +128,12 @@ module scheduler (
       dropped_jobs  <= '0;
       jobs          <= '0;
     end else begin
-      if (take && take_ais) ais_write <= ais_write + 5'd1;
+      if (keep_ais) ais_write <= ais_write + 5'd1;
       if (take_iq) iq_write <= iq_write + 5'd1;
       if (pop_ais) ais_read <= ais_read + 5'd1;
       if (pop_iq) iq_read <= iq_read + 5'd1;
 
-      ais_count <= ais_count + 6'(take && take_ais) - 6'(pop_ais);
+      ais_count <= ais_count + 6'(keep_ais) - 6'(pop_ais);
       iq_count  <= iq_count + 6'(take_iq) - 6'(pop_iq);
 
       assign_valid <= head_assign;
@@ -140,7 +145,7 @@ module scheduler (
       end
       hold_off <= head_assign ? 2'd3 : (hold_off == 2'd0 ? 2'd0 : hold_off - 2'd1);
 
-      if (head_drop) dropped_jobs <= dropped_jobs + 32'd1;
+      dropped_jobs <= dropped_jobs + 32'(head_drop) + 32'(full_drop);
     end
 
 endmodule
