@@ -68,7 +68,7 @@ tools:
 	$(PYTHON) -m unittest discover -s tests/tools -p 'test_*.py'
 
 # Packet error rate against level on both model chains, all cases, outside CI
-# (about 50 minutes on 12 free cores).
+# (about an hour on 12 cores of the shared machine).
 SENS_CORES ?= 15
 
 sensitivity:

@@ -624,13 +624,296 @@ with the last ``C_T`` and ``C_A``, which move the grid by 1/125 symbol and
 the arrival by 1/24 frame, and a dsp or det reset in the middle of a run,
 which ``RxChain`` does not model.
 
-Sensitivity
------------
+Float receive model and sensitivity
+-----------------------------------
 
-Sensitivity, the input level at which packet error on 168-bit messages
-reaches 20%, needs the receive-side detector, which is not yet written. The
-generator already produces the bursts it needs. This section will hold the
-bit-exact and float figures and their difference against the 0.5 dB limit.
+``model/py/rx_float.py`` is the receive side of *Unit interfaces and
+arithmetic* in double precision. It keeps the blocks and rules of the
+bit-exact model and drops every rounding, saturation and shift, so that the
+two receive chains differ only by the fixed-point design. It runs behind the
+float chain of ``osier_float.py``, reads ``C_T``, ``C_A``, ``R_HI`` and
+``R_LO`` from ``rtl/gen/rx_pkg.sv`` (or ``model/cpp/gen/rx_tables.h``) and
+the template from ``rtl/gen/ais_template.hex``, and uses numpy alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bit-exact model
+     - Float model
+   * - Ring word
+     - shift code and 16-bit mantissas
+     - the complex channel sample, 0 in a down frame
+   * - Detector floor ``H``
+     - integer update, rising step rounded up
+     - the same update with real division
+   * - Energy, correlator, events, jobs
+     - as specified
+     - the same rules, with ``H`` itself in the job in place of ``f16(H)``
+   * - Sample scaling
+     - ``G`` from 8 or 9 bits of ``f16(H)``, extra shift ``K``
+     - ``y = 16 c / sqrt(H)``
+   * - Training tone and timing
+     - ``dq`` after ``sd``, 10-bit tone, CORDIC, ``tau`` truncated
+     - exact discriminator and tone, ``atan2``, ``tau`` not truncated
+   * - Interpolation
+     - ``F[r]`` of 6 bits
+     - ``r / 24``
+   * - Products, ``w_p``, ``S_p``
+     - 18-bit products, ``w_p`` of 10 bits, ``z`` of 14 bits
+     - exact products, ``w_p = u_p / |u_p|``, ``S_p = 683 A_p / 2^14``
+   * - Viterbi
+     - 24-bit metrics, ``(S_p R^2) >> 5``
+     - real metrics, ``S_p R^2 / 32``
+   * - Deframer and report
+     - as specified
+     - the same
+
+The model leaves out the scheduler's context limit (every AIS job gets a
+context and reads the rings without waiting), the IQ exporter, map writes,
+pulse records and resets. As ``ring_ok`` does, it drops an AIS job written
+before 1,008 frames exist. A message's arrival is given as a frame time,
+``(t_(k_f) - 125 - C_A) / 24``. A context whose paths are still running at
+the end of the samples ends them as failed and reports its good frames,
+marked as late, so that the sensitivity runner can leave them out as
+``osier_rx`` does.
+
+``rx_float.render_fast`` renders a scene for the float chain about six times
+faster than the C++ generator. It builds each AIS burst's envelope on every
+64th sample, places its spectrum at the burst's alias and returns to the ADC
+rate with one inverse FFT, and it draws the same noise. On four bursts at
+-30 dBFS it differs from the C++ generator by 1 LSB in 122 and 87 of
+5,505,024 samples per antenna, inside the agreement rule of the generator.
+
+Sensitivity runs
+~~~~~~~~~~~~~~~~
+
+``model/py/sensitivity.py`` measures packet error on 168-bit messages
+against level on both chains. A scene holds 16 AIS bursts, one in each of 16
+entries on bins 24 apart (-180 to +180 plus a random shift of up to 7), with
+random carrier phase and offset, starting 1,100 to 1,200 frames after pair
+0, past the 1,008 frames in which ``ring_ok`` is low. The detector then has
+had its first whole slot and its floors, and the scene runs 150 frames past
+the last burst. Both chains get the same scene
+file and seed. The float chain takes ``render_fast`` samples, and the
+bit-exact chain is ``osier_rx``, built from the committed ``model/cpp``. A
+message counts as received when a good frame of its own entry carries
+exactly its bits.
+
+The runs use ``SIM_SHORT`` slots, ``ENERGY_THRESHOLD`` 0xFFFF and
+``CORRELATION_THRESHOLD`` 0x78 in both chains. At 0xFFFF no energy rise
+occurs below about 18 dB SNR, so the correlator opens every job. The
+reasons for both values are under Observations.
+
+A level is given in dBFS of the carrier at the ADC input and as the SNR in
+25 kHz of antenna B, which is up in every case. The noise in 25 kHz is the
+rendered noise plus the ADC's own 1/12 LSB^2, spread over the 102.4 MHz
+zone, which puts -69 dBFS of noise at -105.1 dBFS in the channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scene
+   * - (a)
+     - both antennas, noise -69 dBFS each, offsets uniform within +/-500 Hz
+   * - (b)
+     - as (a) with every offset at +1 or -1 kHz
+   * - (c)
+     - as (a) with antenna A down from the reset (float chain only,
+       ``osier_rx`` has no way to hold an antenna down)
+   * - (d)
+     - as (a) with A's noise at -49 dBFS, 20 dB above B's
+   * - (e)
+     - as (a) with a -0.2 dBFS tone 11.7 bins from the nearest mapped bin
+
+A run starts with a pilot of one scene per case and level from -100 to
+-92 dBFS in 1 dB steps. A logistic curve in the level is fitted to each
+chain's counts by maximum likelihood, and the main run takes two levels
+0.8 dB apart around the mean of the two chains' 20 % points, with 63
+scenes (1,008 messages) per level and chain. The 20 % level comes from the
+logistic fit of the main run, and its uncertainty from a parametric
+bootstrap of 1,000 draws, each redrawing every level's error count from the
+binomial of its observed rate. ``make sensitivity`` runs every case on 15
+cores (``SENS_CORES``), and a run can resume from the scenes it has logged
+in ``build/rxf``.
+
+Results
+~~~~~~~
+
+The figures below come from ``python3 model/py/sensitivity.py run --cores
+12`` at 499d432 (bit-exact driver built from that commit) and a second pass
+of the float chain over the same scenes at 83c891e, merged with
+``sensitivity.py merge``. The scenes of that run start their bursts 430 to
+530 frames after the reset, which the bit-exact model of 499d432 accepts.
+Each level carries 1,008 messages per chain, and every case's two levels lie
+inside 10 to 40 % PER or next to it.
+
+.. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz)
+   :header-rows: 1
+
+   * - Case
+     - Float
+     - Bit-exact
+     - Bit-exact less float
+   * - (a) both antennas, equal floors
+     - -96.90 (8.14 dB)
+     - -96.77 (8.27 dB)
+     - +0.13 dB
+   * - (b) offsets of +/-1 kHz
+     - -96.28 (8.75 dB)
+     - -96.10 (8.94 dB)
+     - +0.18 dB
+   * - (c) antenna A down, B alone
+     - -94.37 (10.67 dB)
+     - not run
+     -
+   * - (d) A's floor 20 dB above B's
+     - -94.34 (10.69 dB)
+     - -94.12 (10.92 dB)
+     - +0.22 dB
+   * - (e) full-scale tone in another channel
+     - -96.76 (8.28 dB)
+     - -96.47 (8.57 dB)
+     - +0.29 dB
+
+The bootstrap sigma of every 20 % level is 0.05 to 0.11 dB, so every
+bit-exact figure lies within the 0.5 dB limit of its float figure by at
+least two combined sigma. Case (d) decodes as well as B alone (float -94.34 against -94.37
+dBFS), so the floor weighting costs nothing when one antenna is 20 dB
+noisier. The tone of case (e) costs 0.14 dB in the float chain and 0.30 dB
+in the bit-exact chain against case (a). We did not look at where the tone
+loses messages.
+
+.. list-table:: Errors per 1,008 messages
+   :header-rows: 1
+
+   * - Case
+     - Level (dBFS)
+     - Float
+     - Float, eventual
+     - Bit-exact
+   * - (a)
+     - -97.3 / -96.5
+     - 287 / 138
+     - 212 / 88
+     - 324 / 155
+   * - (b)
+     - -96.4 / -95.6
+     - 226 / 97
+     - 194 / 77
+     - 268 / 120
+   * - (c)
+     - -95.2 / -94.4
+     - 393 / 207
+     - 393 / 207
+     - not run
+   * - (d)
+     - -94.2 / -93.4
+     - 180 / 92
+     - 147 / 65
+     - 216 / 106
+   * - (e)
+     - -97.4 / -96.6
+     - 366 / 170
+     - 284 / 131
+     - 442 / 229
+
+The float count takes only contexts whose three paths ended inside the
+scene, as ``osier_rx`` reports them. The eventual count also takes the good
+frames of contexts that were still waiting for a path 150 frames after the
+last burst, and gives 20 % levels 0.16 to 0.35 dB lower (-97.25 dBFS in case
+(a)). The difference is the report rule (see Observations), not the
+demodulator.
+
+The run took 218 s for the pilot and about 48 minutes for the 630 main
+scenes on 12 cores, and the float pass about 20 minutes, on a machine that
+other runs kept at a load of 20 to 35. The float pass's eventual counts
+differ from the first pass's float counts in 117 of 10,080 messages, which
+is the detector revision that landed in between (1,200-frame hold and
+energy hysteresis).
+
+Short check
+~~~~~~~~~~~
+
+``tests/run.py model`` runs case (a) at -96, -97 and -98 dBFS with three
+scenes each through both chains (``sensitivity.py short``, about 160 s on
+two free cores) and compares each chain's errors with
+``tests/cases/sens_short.txt``. The scenes are fixed by their seeds, so an
+unchanged chain repeats its counts, and a change moves the messages near
+their own threshold all the same way. The check therefore sums the errors
+of the three levels and fails when the sum moves by more than half of what
+the reference curve predicts for a 1 dB shift, and at least 2 errors. It
+also fails when the bit-exact 20 % level lies more than 0.5 dB plus twice
+its combined bootstrap sigma from the float one. The negative test
+``sens_short_neg_level`` weakens every burst of the float chain by 1.5 dB
+and must fail.
+
+Observations
+~~~~~~~~~~~~
+
+* ``CORRELATION_THRESHOLD`` at its reset value 0x64 costs about 3 dB. The
+  training repeats every 4 bits, the first local maximum above 100 is often
+  the match 4 bits early (about 100 against 145 for the true peak), and the
+  32-frame hold hides the true peak 21 frames later. That job starts 4 bits
+  early and its acquisition window takes in four ramp bits. In float runs of
+  96 messages at -95 and -93 dBFS (300-frame rules) the errors fell from 23
+  and 12 at 0x64 to none at 0x78, and 0x6E, 0x78 and 0x82 gave the same
+  counts within one error at -97 and -99 dBFS (10 to 11 and 55 to 56 errors
+  in 64), while 0x8C missed detections (25 errors at -97 dBFS).
+* Energy-opened AIS jobs start late at these levels. The rise needs the
+  ramp to lift the eight-frame power well above the floor, so the job's
+  acquisition window starts inside the training, and the hold then ignores
+  the correlator's earlier start. Under the 300-frame rules and
+  ``CORRELATION_THRESHOLD`` 0x64, 64 float messages at -95 dBFS gave 37
+  errors at ``ENERGY_THRESHOLD`` 0x1000, 49 at 0x2000 and 18 at 0xFFFF.
+* At the former reset value 0x0400, noise alone opened about 50 rises per
+  stream in 1,000 frames under ``SIM_SHORT`` (the floor sits at a quarter of
+  the mean noise, 0.17 with real slots), and the float PER of case (a) stayed
+  near 30 % from -92 to -86 dBFS.
+* A context reports only when all three paths have ended, and a path that
+  misses its end flag runs up to 1,280 bits past its start flag (6,667
+  frames). Near the 20 % level a single-antenna path often does, so a message
+  that path 0 decoded waits up to 133 ms. In one bit-exact scene at -97 dBFS,
+  4 of 16 contexts were still waiting 150 frames after the last burst. This
+  exceeds the specification's 5 ms from end flag to packet and holds
+  contexts far longer than the context count assumes.
+* Both chains put the arrival about 1,000 pairs (12 units of 1/24 frame)
+  after the pin time of the flag's first bit, on 16 bursts at -80 dBFS
+  with -69 dBFS noise, with ``C_A`` = 2. The float model's spread there is
+  0.08 frame.
+* On bit-exact channel samples the float receive side decoded 105 of 128
+  messages at -97 dBFS and on float channel samples 104, both with the
+  eventual count, so the chain up to the channelizer costs nothing
+  measurable there.
+* The detector's integer floor sits above the float floor at ADC-level
+  noise (6 and 5 against 3.2 and 3.6 in one context), because every rising
+  step is at least 1. This only scales the engine's samples.
+
+What was run
+~~~~~~~~~~~~
+
+* ``python3 tests/model/rx_float_test.py``: 11 passed, 0 failed in 321 s
+  on the loaded machine. It checks ``render_fast``
+  against the C++ generator, the deframer's flag window, stuffing, end,
+  abort and length rules, a correlator-only job at the burst start or one
+  training period early, 16 bursts at -80 dBFS decoded on each path with
+  the arrival spread, antenna A down with B alone, and no job on 1,600
+  frames of noise. Each of the first five has a planted fault that it was
+  seen to catch (a 1 % GMSK phase error, no unstuffing, a reversed template,
+  a 0.8 % slow symbol clock, the down flag ignored).
+* ``python3 tests/run.py model``: ``rx_float``, ``sens_short`` and
+  ``sens_short_neg_level`` passed, the last by catching the planted loss
+  (sum 62 against 36 in its first form).
+* ``sensitivity.py short --write-reference --pinned``: float -97.01 dBFS,
+  bit-exact -97.00 dBFS on 144 messages a chain.
+* The parser of ``osier_rx`` lines was seen to fail on a short bit field and
+  on output without its counters line.
+
+Not run: case (c) on the bit-exact chain, real slots, real 1PPS, and the
+full run with bursts after frame 1,100 that the present bit-exact model
+needs (its short check runs there). The float model has no scheduler
+limit, IQ exporter, map writes or resets, so none of these is compared.
 
 What was run
 ------------
