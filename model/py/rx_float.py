@@ -571,10 +571,6 @@ def receive(samples, map_words, down=(False, False), plan=osier_float.SIM_SHORT,
             "frames": [f for c in contexts for f in c.frames]}
 
 
-def message_bits(message):
-    return ais_tx.byte_order(message)
-
-
 def format_frame(frame, map_words):
     status = (1 if frame.good else 0) | (frame.antennas << 2) | (frame.path << 4)
     bits = "".join(str(b) for b in frame.bits)

@@ -11,7 +11,6 @@ import numpy as np
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "model/py"))
 import ais_tx  # noqa: E402
-import osier_float  # noqa: E402
 import power_match  # noqa: E402
 import rx_float  # noqa: E402
 
