@@ -149,6 +149,25 @@ module engine_soft (
       end
     end
 
+  // |z_p| and z_p plus its rounding half follow in the cycle after z_p is
+  // complete, so that the path pipeline only selects them.
+  logic [35:0]        z_half [3];
+  logic [35:0]        z_magnitude_ready [3];
+  logic signed [35:0] z_plus_ready [3];
+  logic               z_complete;
+  logic [1:0]         z_path;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++)
+      z_half[p] <= (scale_shift[p] == 5'd0) ? 36'd0 : 36'd1 << (scale_shift[p] - 5'd1);
+    z_complete <= drain_on && drain[0] && drain[2:1] != 2'd0;
+    z_path     <= drain[2:1] - 2'd1;
+    if (z_complete) begin
+      z_magnitude_ready[z_path] <= z[z_path] < 0 ? 36'(-z[z_path]) : 36'(z[z_path]);
+      z_plus_ready[z_path]      <= z[z_path] + $signed(z_half[z_path]);
+    end
+  end
+
   // PATH PIPELINE
   // Path p enters in cycle 11 + p and leaves six cycles later, a step a cycle:
   // the running sums, magnitudes and the rounded z_p, the maximum and msb, the
@@ -198,11 +217,10 @@ module engine_soft (
     // 1: u_p + D_p, |z_p|, z_p plus the rounding half
     u_re[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][51:26]) + 26'(d_re[enter_path]);
     u_im[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][25:0]) + 26'(d_im[enter_path]);
-    z_magnitude <= z[enter_path] < 0 ? 36'(-z[enter_path]) : 36'(z[enter_path]);
+    z_magnitude <= z_magnitude_ready[enter_path];
     a_old       <= (in_index == 11'd0) ? 36'd0 : sums[enter_path][35:0];
     z_shift     <= scale_shift[enter_path];
-    z_plus      <= (scale_shift[enter_path] == 5'd0) ? z[enter_path]
-                 : z[enter_path] + (36'sd1 <<< (scale_shift[enter_path] - 5'd1));
+    z_plus      <= z_plus_ready[enter_path];
 
     // 2: A_p, |u_p| and the shifted z_p
     total[2]     <= (in_index == 11'd0) ? 36'd0 : a_old + z_magnitude;
