@@ -689,8 +689,10 @@ Detector (det_clk)
    * - 0x1012
      - ``CORRELATION_THRESHOLD``
      - RW
-     - 0x0000_0064
-     - 7:0 least ``|corr|`` of a training peak, out of 167
+     - 0x0000_0078
+     - 7:0 least ``|corr|`` of a training peak, out of 167; at 100 the
+       first peak above the threshold was often the training's match one
+       period (4 bits) early, which starts the job's window in the ramp
    * - 0x1013
      - ``JOBS``
      - RO
