@@ -1826,6 +1826,7 @@ int regmap_walk(Top &t) {
     resets.push_back(expect_read(0x0403, 0x10, "SEQUENCER_B: antenna up, sequencer idle", 0x0000FFFF));
     resets.push_back(expect_read(0x0501, 0, "CHAIN_STATUS reserved bits", ~0x3u));
     int reset_misses = run_checks(t, resets);
+    if (bias) return t.finish("");
 
     // counters of this run so far
     uint32_t commands = 0, frames = 0, fifo = 0;
