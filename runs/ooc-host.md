@@ -31,8 +31,12 @@ before, so no test changed.
 | Run | eth_rx_clk | eth_tx_clk | dsp_clk | LUT4 | Flip-flops |
 |---|---|---|---|---|---|
 | before, seed 1 | 164.58 MHz (fail) | 180.05 MHz | 162.39 MHz | 3,849 | 3,545 |
+| before, seed 2 | 178.76 MHz | 178.00 MHz | 151.75 MHz | 3,849 | 3,545 |
 | after, seed 1 | 186.50 MHz | 182.52 MHz | 157.98 MHz | 3,884 | 3,591 |
 | after, seed 2 | 192.46 MHz | 173.19 MHz | 157.88 MHz | 3,884 | 3,591 |
+
+The old filter passed on seed 2, so the miss was a placement on the edge rather than a path that could
+not close. The fix takes the compare chain out, and both seeds now clear 166 MHz by 12 % or more.
 
 The receive clock's worst path after the fix is 1.48 ns of logic and 3.89 ns of routing on seed 1, from
 the index into the room check of the record writes.
@@ -48,5 +52,5 @@ the index into the room check of the record writes.
 
 ## Not run
 
-Seed 2 was not run on the old filter, so the table has no before figure for it, and seeds 3 and 4 were
-not run. The change has not been through a full-image place and route.
+Seeds 3 and 4 were not run, and the change has not been through a full-image place and route. The
+before figure of seed 2 comes from `make ooc` in an export of 54b7b8c, the commit before the fix.
