@@ -19,6 +19,7 @@ import osier_float  # noqa: E402
 
 ENTRIES = 16
 READABLE_FRAMES = 1008
+FLOOR_PERIOD = 1333
 FRAME_RATE = ais_tx.ADC_RATE / 16 / osier_float.FRAME_HOP     # 50 ksps
 PAIRS_PER_FRAME = osier_float.PAIRS_PER_FRAME
 FIRST_UP_FRAME = osier_float.HISTORY // osier_float.FRAME_HOP - 1   # first frame with 4,096 inputs
@@ -37,7 +38,7 @@ PEAK_LEAD = 209
 ACQUIRE_OFFSET = 42
 TRAINING_POINTS = 125
 TRAINING_CYCLES = 6
-TRAINING_SYMBOLS = 24
+TRAINING_SYMBOLS = 16                # symbols of the carrier and training level
 SUBFRAMES = 24                     # time unit of the symbol grid, 1/24 frame
 SYMBOL_TIME = 125                  # one symbol in 1/24 frame
 VITERBI_DEPTH = 14
@@ -47,7 +48,7 @@ MAX_AFTER_FLAG = 1280
 FLAG = [0, 1, 1, 1, 1, 1, 1, 0]
 RESIDUE = 0xF0B8
 GAIN_SCALE = 16.0                  # y = 16 c / sqrt(H)
-SPREAD_SCALE = 683 / 2.0 ** 14     # S_p = A_p * 683 / 2^14
+SPREAD_SCALE = 1 / 16.0            # S_p = A_p / 16
 
 
 # CONSTANTS AND TABLES
@@ -203,46 +204,51 @@ class Detector:
         lower = np.maximum(np.arange(frames) - ENERGY_FRAMES + 1, 0)
         energy = cumulative[:, 1:, :] - cumulative[:, lower, :]    # E[f] over f-7 .. f
 
-        # floors and antenna enable, slot by slot
+        # antenna enable, slot by slot
         grid = self.slot_ends(frames)
-        floor = np.full((2, frames, ENTRIES), np.nan)             # H in force at each frame
         enabled = np.zeros((2, frames), dtype=bool)
-        current = np.full((2, ENTRIES), np.nan)
         whole_slot_seen = [False, False]
         for k in range(len(grid)):
             lo = grid[k]
             hi = grid[k + 1] if k + 1 < len(grid) else frames
             for a in range(2):
-                floor[a, lo:hi] = current[a]
-                down = ~up[a, lo:hi]
-                if down.any():
+                if not up[a, lo:hi].all():
                     whole_slot_seen[a] = False
                 enabled[a, lo:hi] = up[a, lo:hi] & whole_slot_seen[a]
-            if k + 1 >= len(grid) or hi > frames:
+                if k + 1 < len(grid) and hi <= frames and hi > lo and up[a, lo:hi].all():
+                    whole_slot_seen[a] = True
+
+        # floors, one update per 1,333-frame period counted from the reset
+        floor = np.full((2, frames, ENTRIES), np.nan)             # H in force at each frame
+        current = np.full((2, ENTRIES), np.nan)
+        for lo in range(0, frames, FLOOR_PERIOD):
+            hi = min(lo + FLOOR_PERIOD, frames)
+            floor[:, lo:hi] = current[:, None, :]
+            if hi - lo < FLOOR_PERIOD:
                 break
             for a in range(2):
-                if lo >= grid[0] and up[a, lo:hi].all() and hi > lo:
+                if up[a, lo:hi].all():
                     m = energy[a, lo:hi].min(axis=0) / 8.0
                     d = m - current[a]
                     step = np.where(d < 0, d / 4.0, d / 64.0)
                     current[a] = np.where(np.isnan(current[a]), m, current[a] + step)
-                    whole_slot_seen[a] = True
             self.floor_trace.append((hi, current.copy()))
         self.floor = floor
         self.enabled = enabled
 
         # energy per group and antenna, falling 3 dB below the rise; an
-        # antenna that is not enabled counts as low, and an unset floor as 0
+        # antenna that is not enabled, or a stream with no floor, counts as low
         events = [[] for _ in range(frames + 2)]
         highs = {}
         for group in self.groups:
             p = energy[:, :, group.entries].sum(axis=2) * 256.0
             f_sum = np.nan_to_num(floor[:, :, group.entries]).sum(axis=2) * self.energy_threshold
+            floors_set = ~np.isnan(floor[:, :, group.entries]).any(axis=2)
             high = np.zeros((2, frames), dtype=bool)
             for a in range(2):
                 rise_at = p[a] >= 8.0 * f_sum[a]
                 stay_at = p[a] >= 4.0 * f_sum[a]
-                on = enabled[a]
+                on = enabled[a] & floors_set[a]
                 state = False
                 row = high[a]
                 for f in range(frames):
@@ -386,14 +392,21 @@ class Deframer:
         return r.ended
 
 
-def viterbi_path(z, spread, r_of_q, deframer):
-    # Four states s = 2 b(a_(k-1)) + b(a_k); z[k] for k = 1 .. len(z) - 1.
-    metric = [0.0, 0.0, 0.0, 0.0]
-    survivor = [0, 0, 0, 0]
-    decisions = []
-    penalty = [spread * r * r / 32.0 for r in r_of_q]
-    for k in range(1, len(z)):
-        zk = z[k]
+class PathRunner:
+    # One path's trellis, four states s = 2 b(a_(k-1)) + b(a_k), stepped
+    # symbol by symbol so that the context can stop it.
+    def __init__(self, z, spread, r_of_q):
+        self.z = z
+        self.r_of_q = r_of_q
+        self.penalty = [spread * r * r / 32.0 for r in r_of_q]
+        self.metric = [0.0, 0.0, 0.0, 0.0]
+        self.survivor = [0, 0, 0, 0]
+        self.decisions = []
+        self.deframer = Deframer()
+        self.last_bit = 0                  # number of the newest bit
+
+    def step(self, k):
+        zk = self.z[k]
         new_metric = [0.0] * 4
         new_survivor = [0] * 4
         for s_new in range(4):
@@ -402,23 +415,29 @@ def viterbi_path(z, spread, r_of_q, deframer):
             best, best_p = None, 0
             for p in (0, 1):
                 q = (p == bk) + (bnext == bk)
-                score = metric[2 * p + bk] + sign * r_of_q[q] * zk - penalty[q]
+                score = self.metric[2 * p + bk] + sign * self.r_of_q[q] * zk - self.penalty[q]
                 if best is None or score > best:
                     best, best_p = score, p
             new_metric[s_new] = best
-            new_survivor[s_new] = ((survivor[2 * best_p + bk] << 1) | bnext) & 0xFFFF
+            new_survivor[s_new] = ((self.survivor[2 * best_p + bk] << 1) | bnext) & 0xFFFF
         base = new_metric[0]
-        metric = [m - base for m in new_metric]
-        survivor = new_survivor
-        if k > VITERBI_DEPTH:
-            top = max(range(4), key=lambda s: (metric[s], -s))
-            decisions.append((survivor[top] >> 15) & 1)
-            j = k - VITERBI_DEPTH            # symbol of this decision
-            if len(decisions) >= 2:
-                bit = 1 if decisions[-1] == decisions[-2] else 0
-                if deframer.feed(bit, j):
-                    return decisions
-    return decisions
+        self.metric = [m - base for m in new_metric]
+        self.survivor = new_survivor
+        if k <= VITERBI_DEPTH:
+            return False
+        top = max(range(4), key=lambda s: (self.metric[s], -s))
+        self.decisions.append((self.survivor[top] >> 15) & 1)
+        if len(self.decisions) < 2:
+            return False
+        self.last_bit = k - VITERBI_DEPTH
+        bit = 1 if self.decisions[-1] == self.decisions[-2] else 0
+        return self.deframer.feed(bit, self.last_bit)
+
+    def stop(self, why):
+        r = self.deframer.result
+        r.ended, r.why = True, why
+        if r.flag_symbol >= 0:
+            r.bits, r.n = list(self.deframer.collected), len(self.deframer.collected)
 
 
 @dataclass
@@ -426,8 +445,10 @@ class Context:
     job: Job
     in_time: bool = True           # every path ended inside the samples
     n0: int = 0
-    angle: float = 0.0
+    angle: float = 0.0                # path 0's
     tau: float = 0.0
+    angles: list = field(default_factory=list)
+    taus: list = field(default_factory=list)
     weights: list = field(default_factory=list)
     spreads: list = field(default_factory=list)
     paths: list = field(default_factory=list)
@@ -458,39 +479,55 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
     available = frames < rings.frames
     down = [~ok[a] & available for a in range(2)]
 
-    # tone over the training
+    # training tone per antenna, one grid per path
     index = np.arange(TRAINING_POINTS) + 1            # position of n0 + j in frames
-    disc = np.zeros(TRAINING_POINTS)
-    for a in range(2):
-        disc += np.imag(y[a][index] * np.conj(y[a][index - 1]))
     j = np.arange(TRAINING_POINTS)
     tone = np.exp(-2j * np.pi * TRAINING_CYCLES * j / TRAINING_POINTS)
-    s_sum = np.sum(disc * tone)
-    angle = (math.atan2(s_sum.imag, s_sum.real) / (2 * math.pi) * 65536.0) % 65536.0
-    tau = (((65536.0 - angle) % 65536.0) * 500.0 / 65536.0 + constants["C_T"]) % SYMBOL_TIME
-    context.angle, context.tau = angle, tau
+    tone_sum = [np.sum(np.imag(y[a][index] * np.conj(y[a][index - 1])) * tone) for a in range(2)]
+    path_sums = [tone_sum[0] + tone_sum[1], tone_sum[0], tone_sum[1]]
+    context.angles, context.taus = [], []
+    for total in path_sums:
+        angle = (math.atan2(total.imag, total.real) / (2 * math.pi) * 65536.0) % 65536.0
+        context.angles.append(angle)
+        context.taus.append((((65536.0 - angle) % 65536.0) * 500.0 / 65536.0 + constants["C_T"]) % SYMBOL_TIME)
+    context.angle, context.tau = context.angles[0], context.taus[0]
 
-    # symbols
+    # symbols on each grid, as far as the samples reach
     count = symbols_needed + 1
-    t = SUBFRAMES * n0 + tau + SYMBOL_TIME * np.arange(count)
-    n = np.floor(t / SUBFRAMES).astype(np.int64)
-    r = t - SUBFRAMES * n
-    position = n - (n0 - 1)
-    reach = position + 1 < len(frames)
-    inside = reach & available[np.minimum(position + 1, len(frames) - 1)]
-    usable = int(np.argmin(inside)) if not inside.all() else count
-    position = position[:usable]
-    r = r[:usable]
-    x = [y[a][position] + (y[a][position + 1] - y[a][position]) * r / SUBFRAMES for a in range(2)]
-    d = [np.concatenate([[0.0], x[a][1:] * np.conj(x[a][:-1])]) for a in range(2)]
+    grids = []
+    for tau in context.taus:
+        t = SUBFRAMES * n0 + tau + SYMBOL_TIME * np.arange(count)
+        n = np.floor(t / SUBFRAMES).astype(np.int64)
+        position = n - (n0 - 1)
+        inside = (position + 1 < len(frames)) & available[np.minimum(position + 1, len(frames) - 1)]
+        grids.append((t, position, t - SUBFRAMES * n, inside))
+    usable = min(int(np.argmin(g[3])) if not g[3].all() else count for g in grids)
 
-    # An antenna leaves path 0 from the first symbol whose two frames hold a
-    # down word, and stays out.
-    live_symbol = [~np.logical_or.accumulate(down[a][position] | down[a][position + 1]) for a in range(2)]
-    dropped_symbol = [int(np.argmin(v)) if not v.all() else None for v in live_symbol]
-    products = [d[0] * live_symbol[0] + d[1] * live_symbol[1], d[0], d[1]]
+    def samples_on(a, grid):
+        t, position, r, _ = grid
+        position, r = position[:usable], r[:usable]
+        x = y[a][position] + (y[a][position + 1] - y[a][position]) * r / SUBFRAMES
+        d = np.concatenate([[0.0], x[1:] * np.conj(x[:-1])])
+        return x, d
 
-    # carrier reference and spread per path
+    on_path0 = [samples_on(a, grids[0]) for a in range(2)]
+    x_path = [[on_path0[0][0], on_path0[1][0]], samples_on(0, grids[1])[0], samples_on(1, grids[2])[0]]
+    d_a1 = samples_on(0, grids[1])[1]
+    d_b2 = samples_on(1, grids[2])[1]
+
+    # An antenna leaves path 0 from the first symbol whose two frames on
+    # path 0's grid hold a down word (from symbol 1 when that is symbol 0).
+    position0 = grids[0][1][:usable]
+    live_symbol = [~np.logical_or.accumulate(down[a][position0] | down[a][position0 + 1]) for a in range(2)]
+    dropped_symbol = [max(1, int(np.argmin(v))) if not v.all() else None for v in live_symbol]
+    for a in range(2):
+        if dropped_symbol[a] is not None:
+            live_symbol[a][dropped_symbol[a]:] = False
+            live_symbol[a][:dropped_symbol[a]] = True
+    products = [on_path0[0][1] * live_symbol[0] + on_path0[1][1] * live_symbol[1], d_a1, d_b2]
+
+    # carrier reference and training level per path
+    runners = []
     for p in range(3):
         u = products[p][1:TRAINING_SYMBOLS + 1].sum()
         w = u / abs(u) if abs(u) > 0 else 0.0
@@ -498,46 +535,58 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
         spread = np.abs(z[1:TRAINING_SYMBOLS + 1]).sum() * SPREAD_SCALE
         context.weights.append(w)
         context.spreads.append(spread)
-        if products_only:
-            context.trace[p] = {"z": z}
-            continue
-        deframer = Deframer()
-        decisions = viterbi_path(z, spread, r_of_q, deframer)
-        result = deframer.result
-        if not result.ended and finish_at_end:
-            context.in_time = False
-            result.ended, result.why = True, "scene end"
-            if result.flag_symbol >= 0:
-                result.bits, result.n = deframer.collected, len(deframer.collected)
-        context.paths.append(result)
-        if keep_trace:
-            context.trace[p] = {"z": z, "decisions": decisions}
-    if keep_trace or products_only:
-        context.trace["x"] = x
-        context.trace["t"] = t[:usable]
+        context.trace[p] = {"z": z}
+        runners.append(PathRunner(z, spread, r_of_q))
+    context.trace["x"] = x_path
+    context.trace["t"] = [g[0][:usable] for g in grids]
     if products_only:
         return context
 
-    # report
-    if not all(p.ended for p in context.paths):
-        context.status = "running"
-        return context
+    # paths in step, each good frame reported when its path ends
     reported = []
-    for p, result in enumerate(context.paths):
-        if not result.good:
-            continue
-        key = (result.n, tuple(result.bits[-16:]))
-        if key in [(f.n, tuple(f.bits[-16:])) for f in reported]:
-            continue
-        reported.append(make_frame(p, e, result, constants, dropped_symbol, tau, n0))
-    if not reported:
+    running = [True, True, True]
+    stop_bit = None
+    for k in range(1, usable):
+        for p in range(3):
+            if not running[p]:
+                continue
+            gone = [a for a in range(2) if dropped_symbol[a] is not None and k >= dropped_symbol[a]]
+            if (p == 1 and 0 in gone) or (p == 2 and 1 in gone) or (p == 0 and len(gone) == 2):
+                runners[p].stop("antenna left")
+                running[p] = False
+                continue
+            if runners[p].step(k):
+                running[p] = False
+                result = runners[p].deframer.result
+                if result.good:
+                    key = (result.n, tuple(result.bits[-16:]))
+                    if key not in [(f.n, tuple(f.bits[-16:])) for f in reported]:
+                        reported.append(make_frame(p, e, result, constants, dropped_symbol, context.taus[p], n0))
+                    if stop_bit is None:
+                        stop_bit = runners[p].last_bit + 64
+            elif stop_bit is not None and runners[p].last_bit >= stop_bit:
+                runners[p].stop("64 bits after a good frame")
+                running[p] = False
+        if not any(running):
+            break
+    for p in range(3):
+        if running[p]:
+            context.in_time = False
+            if finish_at_end:
+                runners[p].stop("scene end")
+    context.paths = [r.deframer.result for r in runners]
+    if keep_trace:
+        for p in range(3):
+            context.trace[p]["decisions"] = runners[p].decisions
+
+    if not reported and context.in_time:
         candidates = [0, 1, 2] if context.paths[0].flag_symbol >= 0 else [1, 2]
         for p in candidates:
             if context.paths[p].flag_symbol >= 0:
-                reported.append(make_frame(p, e, context.paths[p], constants, dropped_symbol, tau, n0))
+                reported.append(make_frame(p, e, context.paths[p], constants, dropped_symbol, context.taus[p], n0))
                 break
     context.frames = reported
-    context.status = ("reported" if reported else "no flag") + ("" if context.in_time else " at scene end")
+    context.status = ("reported" if reported else "no flag") if context.in_time else "running at scene end"
     return context
 
 

@@ -49,7 +49,8 @@ CASES = {
           "edges": True},
     "c": {"title": "antenna A down, B alone", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "down": "a"},
-    "d": {"title": "A's floor 20 dB above B's", "noise": (NOISE_DBFS + 20.0, NOISE_DBFS), "offset": 500.0},
+    "d": {"title": "A's floor 20 dB above B's", "noise": (NOISE_DBFS + 20.0, NOISE_DBFS), "offset": 500.0,
+          "warm": 2700},
     "e": {"title": "full-scale tone in another channel", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "tone_dbfs": -0.2},
     "f": {"title": "(a) at the reset ENERGY_THRESHOLD 0x0400", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
@@ -60,9 +61,11 @@ CASES = {
 
 
 def case_settings(case, settings=SETTINGS):
+    # Case (d) needs the detector's floors, which are first set at frame 2,666.
     out = dict(settings)
-    if "energy_threshold" in CASES[case]:
-        out["energy_threshold"] = CASES[case]["energy_threshold"]
+    for key in ("energy_threshold", "warm"):
+        if key in CASES[case]:
+            out[key] = CASES[case][key]
     return out
 
 
@@ -154,18 +157,13 @@ def run_float(built, settings):
                               energy_threshold=settings["energy_threshold"],
                               correlation_threshold=settings["correlation_threshold"],
                               readable_after=settings.get("readable_after", rx_float.READABLE_FRAMES))
-    # "received" counts only contexts whose paths all ended inside the scene,
-    # as osier_rx reports them; "eventual" also takes the good frames of a
-    # context that still waits for a path at the end of the scene
-    frames = [(f.entry, f.bits) for c in result["contexts"] if c.in_time for f in c.frames if f.good]
-    received, stray = score(frames, built)
+    # a good frame is reported when its own path ends
     frames = [(f.entry, f.bits) for f in result["frames"] if f.good]
-    eventual, _ = score(frames, built)
+    received, stray = score(frames, built)
     statuses = {}
     for c in result["contexts"]:
         statuses[c.status] = statuses.get(c.status, 0) + 1
-    return {"received": received, "stray": stray, "jobs": len(result["jobs"]), "contexts": statuses,
-            "eventual": eventual}
+    return {"received": received, "stray": stray, "jobs": len(result["jobs"]), "contexts": statuses}
 
 
 # BIT-EXACT CHAIN
@@ -257,7 +255,6 @@ def scene_task(task):
     if "float" in chains:
         out["float"] = run_float(built, settings)
         out["float_s"] = time.time() - start
-        out["float_eventual"] = {"received": out["float"].pop("eventual"), "stray": 0}
     if "exact" in chains:
         start = time.time()
         out["exact"] = run_exact(built, tool, OUT / "work", settings)
@@ -457,7 +454,7 @@ def full_run(args):
     log.append("main: %d scenes in %.0f s" % (len(tasks), time.time() - start))
     print(log[-1], flush=True)
 
-    named = chains + (["float_eventual"] if "float" in chains else [])
+    named = list(chains)
     summary = summarize(main_results, cases, named)
     summary["grids"] = grids
     summary["log"] = log
@@ -479,7 +476,8 @@ def merge_run(args):
     grids = json.loads(Path(args.grids_from).read_text())["grids"]
     results = [r for (c, lvl, i), r in scenes.items() if c in grids and lvl in grids[c] and i >= 1000]
     cases = [c for c in args.cases.split(",") if c in grids]
-    summary = summarize(results, cases, ["float", "float_eventual", "exact"])
+    present = [c for c in ("float", "float_eventual", "exact") if any(c in r for r in results)]
+    summary = summarize(results, cases, present)
     summary["grids"] = grids
     summary["settings"] = SETTINGS
     summary["logs"] = args.logs
