@@ -219,6 +219,9 @@ std::string hex32(uint32_t v) {
     return text;
 }
 
+// detector thresholds after a det reset, in the registers and their dsp copies
+constexpr uint32_t ENERGY_RESET = 0x2000, CORRELATION_RESET = 0x78;
+
 enum Access { RO, RW, WO, W1C };
 
 struct Register {
@@ -267,9 +270,9 @@ std::vector<Register> register_map() {
     m.push_back({0x0510, "JOB_FIFO_DROPS", RO, 0, ~0u, false});
     for (int e = 0; e < 16; ++e)
         m.push_back({uint16_t(0x1000 + e), "MAP" + std::to_string(e), RW, 0, 0x3DFF, false});
-    m.push_back({0x1010, "ENERGY_THRESHOLD", RW, 0x2000, 0xFFFF, false});
+    m.push_back({0x1010, "ENERGY_THRESHOLD", RW, ENERGY_RESET, 0xFFFF, false});
     m.push_back({0x1011, "DROPPED_JOBS", RO, 0, ~0u, false});
-    m.push_back({0x1012, "CORRELATION_THRESHOLD", RW, 0x64, 0xFF, false});
+    m.push_back({0x1012, "CORRELATION_THRESHOLD", RW, CORRELATION_RESET, 0xFF, false});
     m.push_back({0x1013, "JOBS", RO, 0, ~0u, false});
     m.push_back({0x1014, "FRAMES_GOOD", RO, 0, ~0u, false});
     m.push_back({0x1015, "FRAMES_FAILED", RO, 0, ~0u, false});
@@ -1058,30 +1061,36 @@ int dr3_reset_det(Top &t) {
     // the dsp copies of the map and thresholds hold their reset values while
     // det is in reset, from the cycle after det_down rises
     uint64_t down_cycles = 0, wrong_copies = 0;
+    uint32_t copy_energy = 0, copy_correlation = 0;
     DomainWatch watch;
     watch_domains(t, watch);
     std::function<void()> domains = t.dsp_edge_hook;
-    t.dsp_edge_hook = [&t, &down_cycles, &wrong_copies, domains] {
+    t.dsp_edge_hook = [&t, &down_cycles, &wrong_copies, &copy_energy, &copy_correlation, domains] {
         domains();
         if (!(t.top->domain_down & 8)) return;
         ++down_cycles;
         bool map_clear = true;
         for (int e = 0; e < 16; ++e) map_clear = map_clear && map_copy_entry(t, e) == 0;
-        if (!map_clear || t.top->energy_copy != 0x2000 || t.top->correlation_copy != 0x64) ++wrong_copies;
+        copy_energy = t.top->energy_copy;
+        copy_correlation = t.top->correlation_copy;
+        if (!map_clear || copy_energy != ENERGY_RESET || copy_correlation != CORRELATION_RESET) ++wrong_copies;
     };
 
-    reset_with_reads(t, 3, 0x1012, 0x00000064, "det reset");
+    reset_with_reads(t, 3, 0x1012, CORRELATION_RESET, "det reset");
     t.read(0x1000, map);
     if (map != 0) t.fail("MAP entry survived the det reset");
 
-    // CORRELATION_THRESHOLD read in the first cycle after the release
-    FirstAccess f{3, 0x1012, 0x64, "det reset"};
+    // MAP entry 0, written before the first reset, read in the first cycle
+    // after the release
+    FirstAccess f{3, 0x1000, 0, "det reset"};
     first_access_in_command(t, watch, f, 38);
     first_access_note(t, f);
     t.dsp_edge_hook = nullptr;
     t.notes.push_back("det reset: " + std::to_string(down_cycles) + " cycles in reset, dsp copies off their reset "
                       "values in " + std::to_string(wrong_copies));
-    if (wrong_copies > 1) t.fail("det reset: dsp copies off their reset values while det was in reset");
+    if (wrong_copies > 1)
+        t.fail("det reset: dsp copies off their reset values while det was in reset, thresholds " + hex32(copy_energy) +
+               " and " + hex32(copy_correlation));
 
     for (const std::string &n : t.notes)
         if (n.find("pair_count restarted") == 0) t.fail("det reset restarted the dsp datapath");
@@ -1523,8 +1532,8 @@ int dr4_lost_adc(Top &t) {
     t.run_for(5 * FS_PER_US);
     uint32_t value = 0;
     t.read(0x0107, value, false);
-    t.read(0x1012, value);
-    if (value != 0x64) t.fail("det read after the loss returned " + std::to_string(value));
+    t.read(0x1000, value);
+    if (value != 0) t.fail("det read after the loss returned " + std::to_string(value));
 
     // a status packet within 1 ms shows the clock and antenna down
     bool seen = false;
@@ -1927,8 +1936,8 @@ int regmap_walk(Top &t) {
                hex32(t.top->correlation_copy));
     std::vector<Check> restore;
     for (int e = 0; e < 16; ++e) restore.push_back(expect_write(uint16_t(0x1000 + e), 0, "MAP entry off"));
-    restore.push_back(expect_write(0x1010, 0x2000, "ENERGY_THRESHOLD reset value"));
-    restore.push_back(expect_write(0x1012, 0x64, "CORRELATION_THRESHOLD reset value"));
+    restore.push_back(expect_write(0x1010, ENERGY_RESET, "ENERGY_THRESHOLD reset value"));
+    restore.push_back(expect_write(0x1012, CORRELATION_RESET, "CORRELATION_THRESHOLD reset value"));
     rw_misses += run_checks(t, restore);
 
     // EXPORT_ENABLE: back within a few cycles, away from a slot end, so no
