@@ -745,10 +745,11 @@ void first_access_in_command(Top &t, DomainWatch &w, FirstAccess &f, int64_t len
 }
 
 // adc_a and adc_b: the restart outlasts the operations of one command, so
-// the reads go in a second command queued behind the reset write. Two or
-// three det reads ahead of the write hold the first command until the
-// second has arrived, and each moves the second by the two words of its
-// reply. A STATS_DROPS read after the write marks the write's cycle, and a
+// the reads go in a second command queued behind the reset write. Three det
+// reads ahead of the write hold the first command until the second has
+// arrived. The control block collects two words for each operation of the
+// second command before it starts it, so one read fewer there moves the
+// read by two cycles. A STATS_DROPS read after the write marks the write's cycle, and a
 // CHAIN_STATUS read at the head of the second command marks its start, so
 // the padding between that start and the read is chosen from the measured
 // distances.
@@ -756,26 +757,25 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
     int64_t length = 65, base = 30;   // write to release, write to the second command's start less its collection
     int64_t last_delay = -1;
     std::map<std::vector<int>, int64_t> seen;   // write to decision, as measured for each padding
-    f.need_last = false;
-    for (f.attempts = 1; f.attempts <= 24 && !f.hit; ++f.attempts) {
-        int64_t aim = length;
+    for (f.attempts = 1; f.attempts <= 24 && !(f.hit && f.last_refused); ++f.attempts) {
+        int64_t aim = length - (f.hit ? 1 : 0);
         // The control block collects two words per operation of the second
         // command before it starts it, so local and SPI reads there move the
         // read by 7 and 8 cycles. An Ethernet bridge read ahead of the mark
         // gives the steps between.
         struct Plan {
-            int local, spi, bridge, head;
+            int local, spi, bridge, reads;
             int64_t delay;
         };
         std::vector<Plan> plans;
-        for (int head = 2; head <= 3; ++head)
+        for (int reads = 1; reads <= 2; ++reads)
             for (int bridge = 0; bridge <= 1; ++bridge)
                 for (int spi = 0; spi <= 4; ++spi)
                     for (int local = 0; local + spi <= 4; ++local) {
-                        std::vector<int> key = {local, spi, bridge, head};
-                        int64_t guess = base + 2 * (head + 3 + local + spi + bridge) + 4 + 5 * local + 6 * spi +
+                        std::vector<int> key = {local, spi, bridge, reads};
+                        int64_t guess = base + 2 * (1 + local + spi + bridge + reads) + 4 + 5 * local + 6 * spi +
                                         12 * bridge;
-                        plans.push_back({local, spi, bridge, head, seen.count(key) ? seen[key] : guess});
+                        plans.push_back({local, spi, bridge, reads, seen.count(key) ? seen[key] : guess});
                     }
         std::stable_sort(plans.begin(), plans.end(), [aim](const Plan &a, const Plan &b) {
             return std::llabs(a.delay - aim) < std::llabs(b.delay - aim);
@@ -784,7 +784,7 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
         if (p.delay == last_delay) p = plans[size_t(f.attempts) % 3];
         last_delay = p.delay;
 
-        std::vector<RegOp> reset(size_t(p.head), RegOp{false, 0x1012, 0});
+        std::vector<RegOp> reset(3, RegOp{false, 0x1012, 0});
         reset.push_back({true, 0x0005, 1u << f.bit});
         reset.push_back({false, 0x0502, 0});
         std::vector<RegOp> probe;
@@ -793,8 +793,7 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
         for (int k = 0; k < p.local; ++k) probe.push_back({false, 0x0008, 0});
         for (int k = 0; k < p.spi; ++k) probe.push_back({false, 0x1202, 0});
         size_t first_read = probe.size();
-        probe.push_back({false, f.addr, 0});
-        probe.push_back({false, f.addr, 0});
+        for (int k = 0; k < p.reads; ++k) probe.push_back({false, f.addr, 0});
         size_t bus_before = t.bus_log.size();
         int rises = w.rises[f.bit];
         uint32_t first = t.sequence;
@@ -826,8 +825,8 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
         int64_t write = int64_t(mark) - 5;
         int64_t decode = int64_t(stamp) + 4 + 5 * p.local + 6 * p.spi;
         length = int64_t(fall) - write;
-        base = int64_t(stamp) - write - 2 * int64_t(p.head + int(probe.size())) - 12 * p.bridge;
-        seen[{p.local, p.spi, p.bridge, p.head}] = decode - write;
+        base = int64_t(stamp) - write - 2 * int64_t(probe.size()) - 12 * p.bridge;
+        seen[{p.local, p.spi, p.bridge, p.reads}] = decode - write;
         std::vector<OpResult> reads(r2.ops.begin() + long(first_read), r2.ops.end());
         judge_reads(t, f, reads, bus_before, decode, w.rise[f.bit], fall);
         f.offsets += " " + std::to_string(decode - int64_t(fall));
