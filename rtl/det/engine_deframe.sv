@@ -94,12 +94,24 @@ module engine_deframe (
   assign path       = 2'(step - 5'd2);
   assign decision   = in_decision[path];
 
-  logic [2:0] timeout;
+  // The tests on the symbol number are taken in cycle 1 as well.
+  logic [2:0]  timeout;
+  logic        first_decision, later_decision, flag_allowed, search_over;
+  logic [5:0]  flag_bit;
+  logic        dropped_a, dropped_b;
 
   always_ff @(posedge clk)
-    if (step == 5'd1)
+    if (step == 5'd1) begin
       for (int p = 0; p < 3; p++)
         timeout[p] <= bit_number - 11'(state[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
+      first_decision <= in_index == 11'd15;
+      later_decision <= in_index > 11'd15;
+      flag_allowed   <= bit_number >= 11'd15;
+      search_over    <= bit_number >= 11'd47;
+      flag_bit       <= 6'(bit_number - 11'd7);
+      dropped_a      <= in_dropped[0] && in_drop_symbol[0] <= 11'(bit_number - 11'd7);
+      dropped_b      <= in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7);
+    end
 
   always_comb begin
     case (path)
@@ -128,25 +140,25 @@ module engine_deframe (
     ended      = 1'b0;
     collected  = count;
 
-    if (in_index == 11'd15) begin
+    if (first_decision) begin
       {partial, used, kf, crc, count, ones, history, result, mode} = '0;
       previous = decision;
-    end else if (in_index > 11'd15 && mode != ENDED) begin
+    end else if (later_decision && mode != ENDED) begin
       previous = decision;
       if (mode == SEARCH) begin
         history = {history[20:0], bit_now};
-        if (bit_number >= 11'd15 && history[7:0] == 8'b0111_1110) begin
+        if (flag_allowed && history[7:0] == 8'b0111_1110) begin
           // an antenna counts as used unless it was dropped by the flag's symbol
           mode    = FRAME;
-          kf      = 6'(bit_number - 11'd7);
+          kf      = flag_bit;
           count   = '0;
           ones    = '0;
           crc     = 16'hFFFF;
           history = '0;
           partial = '0;
-          used[0] = !(in_dropped[0] && in_drop_symbol[0] <= 11'(bit_number - 11'd7));
-          used[1] = !(in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7));
-        end else if (bit_number >= 11'd47) begin
+          used[0] = !dropped_a;
+          used[1] = !dropped_b;
+        end else if (search_over) begin
           mode   = ENDED;
           result = NO_FLAG;
         end
