@@ -499,7 +499,9 @@ hold-off, 16 pulse records).
 * Single bursts in bin 79 against -69 dBFS noise on both antennas, offsets
   from -800 to +800 Hz, ``SIM_SHORT`` slots, starting at 60 ms, after the
   first floors: 12 of 12 decoded at -80, -91, -93 and -95 dBFS, 7 of 12 at
-  -97 and 1 of 12 at -99, always with one job per burst.
+  -97 and 1 of 12 at -99, always with one job per burst. With
+  ``CORRELATION_THRESHOLD`` at its new reset value 0x78, -93 to -99 dBFS
+  gave 12, 12, 7 and 2 of 12, again one job each.
 * The first floor period holds the 15 down frames after a dsp reset, so the
   floors are first set at frame 2,666 (53 ms), and until then only the
   correlator opens AIS jobs and no IQ job opens. Single bursts at 21 ms then
@@ -519,9 +521,10 @@ hold-off, 16 pulse records).
   times. With two records kept they had come out against pulse 15 with a
   negative pair count.
 * The correlator template is mostly the alternating training sequence, so
-  the first local maximum above the threshold is often one training period
-  (4 bits, about 21 frames) before the true peak, and data that alternates
-  for a few bytes also reaches the reset threshold of 100.
+  at the former reset threshold of 100 the first local maximum above it was
+  often one training period (4 bits, about 21 frames) before the true peak,
+  and data that alternates for a few bytes reached it too. The figures above
+  were taken at 100, and the reset value is now 120.
 * In noise, a path finds a flag in random bits about one time in eight, so
   a false job often reports a short failed frame.
 
@@ -587,7 +590,8 @@ Earlier revisions of the detector were measured on the way:
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s, of
+* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s (last
+  run with ``CORRELATION_THRESHOLD`` 0x78), of
   them 19 receive checks, 17 receive planted faults and 2 checks of
   ``osier_rx``. The receive
   checks cover high-SNR bursts on both antennas at 0 and +/-1 kHz (the

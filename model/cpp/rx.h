@@ -371,7 +371,7 @@ int iq_value(const RingWord& word, int exponent, bool quadrature);
 struct RxSettings {
     Map map{};
     uint32_t energy_threshold = 0x2000;
-    uint32_t correlation_threshold = 0x0064;
+    uint32_t correlation_threshold = 0x0078;
     EngineConstants constants;
 };
 
@@ -451,7 +451,7 @@ private:
     std::array<GroupState, ENTRIES> groups_{};
     bool started_ = false;
     uint32_t energy_threshold_ = 0x2000;
-    uint32_t correlation_threshold_ = 0x0064;
+    uint32_t correlation_threshold_ = 0x0078;
 };
 
 // RECEIVE CHAIN

@@ -28,7 +28,7 @@ void usage() {
                  "                          The default map is 0:1:0:79 and 1:1:0:81.\n"
                  "  --map-write F:E:VALUE   host write of MAP[E] before frame F; repeatable\n"
                  "  --energy-threshold V    ENERGY_THRESHOLD (default 0x2000)\n"
-                 "  --correlation-threshold V  CORRELATION_THRESHOLD (default 0x64)\n"
+                 "  --correlation-threshold V  CORRELATION_THRESHOLD (default 0x78)\n"
                  "  --pps PAIR              1PPS markers at PAIR + k periods (default: none)\n"
                  "  --words                 print every export word after its packet line\n"
                  "  --jobs                  print every job record as the detector writes it\n"
