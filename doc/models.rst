@@ -657,19 +657,19 @@ the template from ``rtl/gen/ais_template.hex``, and uses numpy alone.
    * - Sample scaling
      - ``G`` from 8 or 9 bits of ``f16(H)``, extra shift ``K``
      - ``y = 16 c / sqrt(H)``
-   * - Training tone and timing
-     - ``dq`` after ``sd``, 10-bit tone, CORDIC, ``tau`` truncated
-     - exact discriminator and tone, ``atan2``, ``tau`` not truncated
+   * - Training tone and timing, one grid per path
+     - ``dq`` after ``sd``, 10-bit tone, CORDIC, ``tau_p`` truncated
+     - exact discriminator and tone, ``atan2``, ``tau_p`` not truncated
    * - Interpolation
      - ``F[r]`` of 6 bits
      - ``r / 24``
-   * - Products, ``w_p``, ``S_p``
+   * - Products, ``w_p``, ``S_p`` over 16 symbols
      - 18-bit products, ``w_p`` of 10 bits, ``z`` of 14 bits
-     - exact products, ``w_p = u_p / |u_p|``, ``S_p = 683 A_p / 2^14``
+     - exact products, ``w_p = u_p / |u_p|``, ``S_p = A_p / 16``
    * - Viterbi
      - 24-bit metrics, ``(S_p R^2) >> 5``
      - real metrics, ``S_p R^2 / 32``
-   * - Deframer and report
+   * - Deframer, path ends and report
      - as specified
      - the same
 
@@ -677,10 +677,9 @@ The model leaves out the scheduler's context limit (every AIS job gets a
 context and reads the rings without waiting), the IQ exporter, map writes,
 pulse records and resets. As ``ring_ok`` does, it drops an AIS job written
 before 1,008 frames exist. A message's arrival is given as a frame time,
-``(t_(k_f) - 125 - C_A) / 24``. A context whose paths are still running at
-the end of the samples ends them as failed and reports its good frames,
-marked as late, so that the sensitivity runner can leave them out as
-``osier_rx`` does.
+``(t_(k_f) - 125 - C_A) / 24`` on the reporting path's grid. A good frame
+is reported when its path ends, as in the bit-exact model, and a context
+still running at the end of the samples ends its paths there as failed.
 
 ``rx_float.render_fast`` renders a scene for the float chain about six times
 faster than the C++ generator. It builds each AIS burst's envelope on every
@@ -696,9 +695,10 @@ Sensitivity runs
 against level on both chains. A scene holds 16 AIS bursts, one in each of 16
 entries on bins 24 apart (-180 to +180 plus a random shift of up to 7), with
 random carrier phase and offset, starting 1,100 to 1,200 frames after pair
-0, past the 1,008 frames in which ``ring_ok`` is low. The detector then has
-had its first whole slot and its floors, and the scene runs 150 frames past
-the last burst. Both chains get the same scene
+0, past the 1,008 frames in which ``ring_ok`` is low. The scene runs 150
+frames past the last burst. The detector's floors are first set at frame
+2,666, so until then every job scales both antennas alike. Case (d) needs
+the floors and starts its bursts at 2,700. Both chains get the same scene
 file and seed. The float chain takes ``render_fast`` samples, and the
 bit-exact chain is ``osier_rx``, built from the committed ``model/cpp``. A
 message counts as received when a good frame of its own entry carries
@@ -748,10 +748,14 @@ Results
 The figures below come from ``python3 model/py/sensitivity.py run --cores
 12`` at 499d432 (bit-exact driver built from that commit) and a second pass
 of the float chain over the same scenes at 83c891e, merged with
-``sensitivity.py merge``. The scenes of that run start their bursts 430 to
-530 frames after the reset, which the bit-exact model of 499d432 accepts.
-Each level carries 1,008 messages per chain, and every case's two levels lie
-inside 10 to 40 % PER or next to it.
+``sensitivity.py merge``. They belong to the receive side of that commit:
+one symbol grid for all paths, carrier and training level over 24 symbols,
+a context that reports only when all its paths have ended, floors updated
+per slot and rings readable from the reset, so the bursts start 430 to 530
+frames after it. The rules have been revised since, and the float model
+follows the revised ones from 2295d65. Each level carries 1,008 messages
+per chain, and every case's two levels lie inside 10 to 40 % PER or next to
+it.
 
 .. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz)
    :header-rows: 1
@@ -875,17 +879,19 @@ Observations
   stream in 1,000 frames under ``SIM_SHORT`` (the floor sits at a quarter of
   the mean noise, 0.17 with real slots), and the float PER of case (a) stayed
   near 30 % from -92 to -86 dBFS.
-* A context reports only when all three paths have ended, and a path that
-  misses its end flag runs up to 1,280 bits past its start flag (6,667
-  frames). Near the 20 % level a single-antenna path often does, so a message
-  that path 0 decoded waits up to 133 ms. In one bit-exact scene at -97 dBFS,
-  4 of 16 contexts were still waiting 150 frames after the last burst. This
-  exceeds the specification's 5 ms from end flag to packet and holds
-  contexts far longer than the context count assumes.
-* Both chains put the arrival about 1,000 pairs (12 units of 1/24 frame)
-  after the pin time of the flag's first bit, on 16 bursts at -80 dBFS
-  with -69 dBFS noise, with ``C_A`` = 2. The float model's spread there is
-  0.08 frame.
+* Under the rules of 499d432 a context reported only when all three paths
+  had ended, and a path that misses its end flag runs up to 1,280 bits past
+  its start flag (6,667 frames). Near the 20 % level a single-antenna path
+  often does, so a message that path 0 decoded waited up to 133 ms. In one
+  bit-exact scene at -97 dBFS, 4 of 16 contexts were still waiting 150
+  frames after the last burst, past the specification's 5 ms from end flag
+  to packet. The revised report rule sends each good frame when its path
+  ends (RX-12).
+* At 499d432 both chains put the arrival about 1,000 pairs (12 units of
+  1/24 frame) after the pin time of the flag's first bit, on 16 bursts at
+  -80 dBFS with -69 dBFS noise (``C_A`` = 2). With the revised engine and
+  ``C_A`` = 3, at c67a114, the same bursts gave -146 to +204 pairs in the
+  bit-exact chain and -104 to +263 in the float chain.
 * On bit-exact channel samples the float receive side decoded 105 of 128
   messages at -97 dBFS and on float channel samples 104, both with the
   eventual count, so the chain up to the channelizer costs nothing
