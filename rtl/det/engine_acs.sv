@@ -67,29 +67,35 @@ module engine_acs (
     return total;
   endfunction
 
-  logic [1:0] metric_path;
+  // Path p's z and S are taken in cycle 1 + p, its metrics formed in 2 + p
+  // and kept from 3 + p until its turn.
+  logic [1:0]         metric_path;
+  logic signed [13:0] z_taken;
+  logic [10:0]        scale_taken;
   logic signed [21:0] branch [2][3];
 
   assign metric_path = 2'(step - 5'd1);
 
-  always_ff @(posedge clk)
-    if (step >= 5'd1 && step <= 5'd3)
+  always_ff @(posedge clk) begin
+    z_taken     <= in_z[metric_path];
+    scale_taken <= in_scale[metric_path];
+    if (step >= 5'd2 && step <= 5'd4)
       for (int q = 0; q < 3; q++) begin
         logic signed [23:0] gain, penalty;
-        gain    = times_constant(24'($signed(in_z[metric_path])), r_of(q));
-        penalty = times_constant(24'(in_scale[metric_path]), r_of(q) * r_of(q)) >>> 5;
+        gain    = times_constant(24'(z_taken), r_of(q));
+        penalty = times_constant(24'(scale_taken), r_of(q) * r_of(q)) >>> 5;
         branch[1][q] <= 22'(gain - penalty);
         branch[0][q] <= 22'(-gain - penalty);
       end
+  end
 
-  // Branch metrics of all three paths are kept until their turn.
   logic signed [21:0] branch_path [3][2][3];
 
   always_ff @(posedge clk)
-    if (step >= 5'd2 && step <= 5'd4)
+    if (step >= 5'd3 && step <= 5'd5)
       for (int b = 0; b < 2; b++)
         for (int q = 0; q < 3; q++)
-          branch_path[2'(step - 5'd2)][b][q] <= branch[b][q];
+          branch_path[2'(step - 5'd3)][b][q] <= branch[b][q];
 
   // ADD, COMPARE, SELECT
   // Path p's words are complete in cycle 4p + 5, where the eight scores are

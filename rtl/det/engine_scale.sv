@@ -179,9 +179,11 @@ module engine_scale #(
   logic signed [8:0] shift_full;
   logic [4:0]        shift_amount;
 
-  // 12 + e/2 + K of each antenna, fixed for the slot
-  assign base_a = 8'sd12 + 8'(half_a) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
-  assign base_b = 8'sd12 + 8'(half_b) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
+  // 12 + e/2 + K of each antenna, fixed for the slot and taken in cycle 0
+  always_ff @(posedge clk) begin
+    base_a <= 8'sd12 + 8'(half_a) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
+    base_b <= 8'sd12 + 8'(half_b) + (scan ? 8'sd0 : 8'($signed({1'b0, shift_k})));
+  end
 
   always_comb begin
     shift_full = 9'(early_antenna ? base_b : base_a) - 9'({5'd0, early_code});
