@@ -63,7 +63,7 @@ public:
 
     Map map{};
     uint32_t energy_threshold = 0x2000;
-    uint32_t correlation_threshold = 0x64;
+    uint32_t correlation_threshold = 0x78;
     uint64_t tag_offset = 0;      // frame tag of frame f is f + tag_offset
     std::vector<int> pattern;
 

@@ -34,7 +34,7 @@ struct Case {
     std::vector<Bins> bins[2];
     std::vector<uint8_t> up[2];
     rxref::Map map{};
-    uint32_t energy = 0x2000, correlation = 0x64;
+    uint32_t energy = 0x2000, correlation = 0x78;
     std::vector<uint64_t> slots;               // first frames of the slots
     uint64_t full_from = 0, full_to = 0;       // frames in which the job FIFO's reader stalls
     std::vector<struct Action> actions;        // register traffic in the middle of a frame
@@ -58,7 +58,7 @@ struct Action {
 
 struct Copies {
     rxref::Map map{};
-    uint32_t energy = 0x2000, correlation = 0x64;
+    uint32_t energy = 0x2000, correlation = 0x78;
 
     // entries whose copy changed
     uint16_t apply(const Action& a) {
@@ -99,7 +99,7 @@ std::vector<Action> setup_actions(const Case& c) {
     for (int e = 0; e < 16; ++e)
         if (c.map[e].pack()) out.push_back(write(0, uint16_t(0x1000 + e), c.map[e].pack()));
     if (c.energy != Copies().energy) out.push_back(write(0, 0x1010, c.energy));
-    if (c.correlation != 0x64) out.push_back(write(0, 0x1012, c.correlation));
+    if (c.correlation != Copies().correlation) out.push_back(write(0, 0x1012, c.correlation));
     return out;
 }
 
