@@ -845,8 +845,8 @@ Short check
 ~~~~~~~~~~~
 
 ``tests/run.py model`` runs case (a) at -96, -97 and -98 dBFS with three
-scenes each through both chains (``sensitivity.py short``, about 160 s on
-two free cores) and compares each chain's errors with
+scenes each through both chains (``sensitivity.py short``, about 170 s on
+two cores of the loaded machine) and compares each chain's errors with
 ``tests/cases/sens_short.txt``. The scenes are fixed by their seeds, so an
 unchanged chain repeats its counts, and a change moves the messages near
 their own threshold all the same way. The check therefore sums the errors
@@ -855,7 +855,9 @@ the reference curve predicts for a 1 dB shift, and at least 2 errors. It
 also fails when the bit-exact 20 % level lies more than 0.5 dB plus twice
 its combined bootstrap sigma from the float one. The negative test
 ``sens_short_neg_level`` weakens every burst of the float chain by 1.5 dB
-and must fail.
+and must fail. A chain changed on purpose needs new figures, written by
+``sensitivity.py short --write-reference --pinned`` from the committed
+model.
 
 Observations
 ~~~~~~~~~~~~
@@ -903,8 +905,8 @@ Observations
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/rx_float_test.py``: 11 passed, 0 failed in 321 s
-  on the loaded machine. It checks ``render_fast``
+* ``python3 tests/model/rx_float_test.py`` at 2295d65: 11 passed, 0 failed
+  in 207 s on the loaded machine. It checks ``render_fast``
   against the C++ generator, the deframer's flag window, stuffing, end,
   abort and length rules, a correlator-only job at the burst start or one
   training period early, 16 bursts at -80 dBFS decoded on each path with
@@ -912,11 +914,12 @@ What was run
   frames of noise. Each of the first five has a planted fault that it was
   seen to catch (a 1 % GMSK phase error, no unstuffing, a reversed template,
   a 0.8 % slow symbol clock, the down flag ignored).
-* ``python3 tests/run.py model``: ``rx_float``, ``sens_short`` and
-  ``sens_short_neg_level`` passed, the last by catching the planted loss
-  (sum 62 against 36 in its first form).
-* ``sensitivity.py short --write-reference --pinned``: float -97.01 dBFS,
-  bit-exact -97.00 dBFS on 144 messages a chain.
+* ``python3 tests/run.py model`` at 949ffd5: 4 passed, 0 failed, and its
+  ``sens_short`` tests again after the reference of 2295d65: 2 passed, 0
+  failed (169 s and 53 s, three jobs at once on the loaded machine). The
+  planted loss gave an error sum of 82 against 31.
+* ``sensitivity.py short --write-reference --pinned`` at 2295d65: float
+  -97.12 dBFS, bit-exact -96.88 dBFS on 144 messages a chain.
 * The parser of ``osier_rx`` lines was seen to fail on a short bit field and
   on output without its counters line.
 
