@@ -991,13 +991,17 @@ struct RxScene {
     osier::Scene scene;
     std::shared_ptr<osier::Renderer> renderer;
 
-    // A steady carrier outside the mapped bins keeps the samples busy
-    // enough for the harness to find each captured pair among those driven.
+    // The noise is the ADC's and the analog front end's together, -66 dBFS
+    // over the Nyquist zone, where a channel's least eight-frame power keeps
+    // the detector's floor above zero; at -72 dBFS many floors round to 0
+    // and hold their groups high from the first floor on. A steady carrier
+    // outside the mapped bins keeps the samples busy enough for the harness
+    // to find each captured pair among those driven.
     RxScene() {
         scene.seed = 501;
         for (int a = 0; a < 2; ++a) {
             scene.antennas[a].noisy = true;
-            scene.antennas[a].noise_db = -72.0;
+            scene.antennas[a].noise_db = -66.0;
         }
         tone(-199, -30);
     }
@@ -1112,14 +1116,14 @@ double slots_us(double slots) { return slots * 64 * FRAME_S * 1e6; }
 
 // SCENARIOS
 // Four bursts in four channels at offsets up to the specification's 1 kHz,
-// from 58 dB to 15 dB over the channel noise.
+// from 52 dB to 14 dB over the channel noise.
 int rx_single(Top &t) {
     begin(t);
     RxScene s;
     s.ais(t, "bin 79 at -50 dBFS", 0, 79, -50, BURST_US, 0);
     s.ais(t, "bin 81 at -70 dBFS, +480 Hz", 1, 81, -70, BURST_US + 250, 480);
     s.ais(t, "bin -120 at -85 dBFS, -900 Hz", 2, -120, -85, BURST_US + 500, -900);
-    s.ais(t, "bin 160 at -93 dBFS, +1000 Hz", 3, 160, -93, BURST_US + 750, 1000);
+    s.ais(t, "bin 160 at -88 dBFS, +1000 Hz", 3, 160, -88, BURST_US + 750, 1000);
     s.install(t);
     if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}, {1, map_entry(AIS, 0, 81)},
                       {2, map_entry(AIS, 0, 512 - 120)}, {3, map_entry(AIS, 0, 160)}}))
@@ -1234,7 +1238,8 @@ int dr3_job_fifo(Top &t) {
         s.ais(t, "burst " + std::to_string(e), e, 30 + 4 * e, -60, BURST_US + 3 * e, 0, 3, false);
         map.push_back({e, map_entry(AIS, 0, 30 + 4 * e)});
     }
-    s.ais(t, "after the reset", 12, 90, -60, BURST_US + 3000, 0);
+    // the map written after the reset leaves the floors unset until frame 3,999
+    s.ais(t, "after the reset", 12, 90, -60, BURST_US + 27500, 0);
     map.push_back({12, map_entry(AIS, 0, 90)});
     s.install(t);
     if (!bring_up(t, map)) return t.finish("");
@@ -1275,12 +1280,15 @@ int rx4_map_change(Top &t) {
 }
 
 // After power-on and after a det reset, with only the map written, a tone
-// burst opens one IQ job that ends with it.
+// burst opens one IQ job that ends with it. The map written after the reset
+// marks the entry, which leaves its floors unset until the end of the next
+// 1,333-frame floor period (frame 3,999, 81.9 ms), so the second burst
+// comes after that.
 int rx5_threshold_copy(Top &t) {
     begin(t);
     RxScene s;
     s.tone(120, -60, BURST_US, 1500);
-    s.tone(120, -60, BURST_US + 4000, 1500);
+    s.tone(120, -60, BURST_US + 27500, 1500);
     s.install(t);
     if (!bring_up(t, {{6, map_entry(IQ, 0, 120)}})) return t.finish("");
     run_until_us(t, BURST_US + 1500);
@@ -1289,7 +1297,7 @@ int rx5_threshold_copy(Top &t) {
     det_reset(t);
     expect_det_registers_reset(t, false);
     t.write(0x1006, map_entry(IQ, 0, 120));
-    run_until_us(t, BURST_US + 5500);
+    run_until_us(t, BURST_US + 29000);
     run_out(t, 2000);
     expect_iq_group(t, 6, 1, 2, 2);
     return finish(t, "only the map written, after power-on and a det reset: one job per burst");
