@@ -136,7 +136,7 @@ module eth_registers (
       if (do_write && select[6])  host_ip         <= wdata;
       if (do_write && select[7])  host_port       <= wdata[15:0];
       if (do_write && select[8])  export_enable   <= wdata[3:0];
-      if (do_write && select[11] && !mdio_busy) mdio_command <= wdata;
+      if (do_write && select[11] && !mdio_busy) mdio_command <= wdata & 32'h13FF_FFFF;  // reserved bits read as 0
       if (frame_sent)       tx_frames     <= tx_frames + 1'b1;
       if (frame_cut)        cut_count     <= cut_count + 1'b1;
       if (record_discarded) discard_count <= discard_count + 1'b1;
