@@ -487,8 +487,10 @@ for the whole period, ``m = min_E >> 3`` and::
    H = H + (d >>> 2)           if d < 0
    H = H + ((d + 63) >>> 6)    otherwise
 
-Floor periods are 1,333 frames long, counted from frame 0 after the dsp
-reset, under real and ``SIM_SHORT`` slots alike. Every period holds the gap
+Floor periods are 1,333 frames long, counted from the first frame after the
+dsp reset in which either antenna's words are up, under real and
+``SIM_SHORT`` slots alike, so that the down frames of the chain's start do
+not cost the first period. Every period holds the gap
 between two slot-synchronous bursts, and the least eight-frame power finds
 it, so ``H`` does not climb under full AIS load, where the statistics
 unit's block minimum does (RX-1). A period tied to the 64-frame slots of
@@ -510,7 +512,7 @@ sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
 sum of their ``H``. The group becomes high on antenna ``a`` in a frame in
 which::
 
-   P_a[f] * 256 >= 8 * F_a * ENERGY_THRESHOLD
+   P_a[f] * 256 >= 8 * F_a * ENERGY_THRESHOLD   and   P_a[f] > 0
 
 and stays high until a frame in which ``P_a[f] * 256 < 4 * F_a *
 ENERGY_THRESHOLD``. A rise is a frame in which an enabled antenna becomes
