@@ -53,7 +53,7 @@ module engine_acs (
 
   // BRANCH METRICS
   // bm(b, q) = sign(a_k) R(q) z - ((S R(q)^2) >> 5), with q the number of
-  // neighbours equal to a_k. Path p's six values are formed in cycle 1 + p.
+  // neighbours equal to a_k.
   function automatic int r_of(input int q);
     return (q == 2) ? rx_pkg::R_HI : ((q == 1) ? 16 : rx_pkg::R_LO);
   endfunction
@@ -192,8 +192,8 @@ module engine_acs (
     end
 
   // WRITE-BACK
-  // Path p's four words go back in cycles 4p + 8 to 4p + 11, while the words
-  // of the next path are still being read from other addresses.
+  // Path p's four words go back in cycles 4p + 10 to 4p + 13, after the words
+  // of every path have been read.
   logic [143:0] back_words;
   logic [1:0]   back_word;
   logic         back_on;

@@ -78,8 +78,8 @@ module engine_deframe (
 
   // ONE PATH A CYCLE
   // Whether 1,280 bits have passed since each path's flag is found in cycle 1.
-  // Path p then takes its cycle in cycle 2 + p and writes a finished word two
-  // cycles later.
+  // Path p's record is then taken in cycle 2 + p and stepped in cycle 3 + p,
+  // and a finished word is written two cycles later.
   logic [10:0] bit_number;
   logic [1:0]  path;
   logic        path_on;
@@ -89,10 +89,23 @@ module engine_deframe (
   logic [31:0] word_value;
   logic        decision;
 
+  logic       take_on;
+  logic [1:0] take_path;
+
   assign bit_number = in_index - 11'd14;
-  assign path_on    = step >= 5'd2 && step <= 5'd4;
-  assign path       = 2'(step - 5'd2);
-  assign decision   = in_decision[path];
+  assign take_on    = step >= 5'd2 && step <= 5'd4;
+  assign take_path  = 2'(step - 5'd2);
+
+  always_ff @(posedge clk) begin
+    path_on <= take_on;
+    path    <= take_path;
+    case (take_path)
+      2'd0:    record_now <= state[0 +: RECORD_BITS];
+      2'd1:    record_now <= state[RECORD_BITS +: RECORD_BITS];
+      default: record_now <= state[2*RECORD_BITS +: RECORD_BITS];
+    endcase
+    decision <= in_decision[take_path];
+  end
 
   // The tests on the symbol number are taken in cycle 1 as well.
   logic [2:0]  timeout;
@@ -113,13 +126,6 @@ module engine_deframe (
       dropped_b      <= in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7);
     end
 
-  always_comb begin
-    case (path)
-      2'd0:    record_now = state[0 +: RECORD_BITS];
-      2'd1:    record_now = state[RECORD_BITS +: RECORD_BITS];
-      default: record_now = state[2*RECORD_BITS +: RECORD_BITS];
-    endcase
-  end
 
   always_comb begin
     logic [1:0]  mode, result;
@@ -241,7 +247,7 @@ module engine_deframe (
 
   logic finished;
 
-  assign state_write = in_valid && step == 5'd5;
+  assign state_write = in_valid && step == 5'd6;
   assign finished    = in_valid && in_index >= 11'd15 &&
                        state_next[1:0] == ENDED &&
                        state_next[RECORD_BITS +: 2] == ENDED &&
