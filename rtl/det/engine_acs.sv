@@ -192,8 +192,8 @@ module engine_acs (
     end
 
   // WRITE-BACK
-  // Path p's four words go back in cycles 4p + 10 to 4p + 13, after the words
-  // of every path have been read.
+  // Path p's four words go back in cycles 4p + 10 to 4p + 13, while the last
+  // path's words may still be read from other addresses.
   logic [143:0] back_words;
   logic [1:0]   back_word;
   logic         back_on;
