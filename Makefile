@@ -186,3 +186,48 @@ seed-%:
 
 release:
 	SEED=$(SEED) bash flow/release.sh
+
+# FULL-LENGTH RUNS
+# The testbench wrapper fixes SIM_SHORT on, so these runs build from a copy
+# of it with the real slot and 1PPS period, and fail if the copy lost the
+# override.
+FULL_DIR       := $(BUILD)/full
+FULL_SCENARIOS := full_rates full_load full_mixed full_export_worst full_failover_a full_failover_b full_pps
+FULL_TIMEOUT   ?= 2400
+FULL_JOBS      ?= 8
+FULL_CPP       := tests/top/harness.cpp tests/top/scenarios.cpp tests/top/scenarios_rx.cpp tests/top/scenarios_full.cpp \
+                  tests/common/adc.cpp tests/common/host_model.cpp tests/common/eth.cpp tests/common/rgmii.cpp
+FULL_RTL_DIRS  := rtl/common rtl/capture rtl/ddc rtl/chan rtl/stats rtl/host rtl/top rtl/rings rtl/det sim/ecp5
+
+.PHONY: full full-sim $(addprefix full-run-,$(FULL_SCENARIOS))
+
+full-sim:
+	mkdir -p $(FULL_DIR)
+	sed 's/osier_top #(.SIM_SHORT(1'"'"'b1))/osier_top #(.SIM_SHORT(1'"'"'b0))/' tests/top/tb_top.sv > $(FULL_DIR)/tb_top.sv
+	grep -q "SIM_SHORT(1'b0)" $(FULL_DIR)/tb_top.sv
+	$(MAKE) --no-print-directory -C model/cpp OUT=$(abspath $(FULL_DIR))/model -j2 > $(FULL_DIR)/model.log 2>&1
+	verilator --build --Mdir $(FULL_DIR)/obj --top-module tb_top -O3 --x-assign fast --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps +libext+.sv+.v \
+	  $(addprefix -y ,$(abspath $(FULL_RTL_DIRS))) -I$(abspath tests/common) --cc --exe --timing -j 2 \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath tests/common) -I$(abspath tests/top) -I$(abspath model/cpp)" \
+	  -LDFLAGS "$(abspath $(FULL_DIR))/model/libosier_model.a" \
+	  $(abspath $(PACKAGES) rtl/top/osier_top.sv $(FULL_DIR)/tb_top.sv $(FULL_CPP)) -o sim > $(FULL_DIR)/build.log 2>&1
+
+# Each run leaves its log and figures in build/full; a time-out is a failure.
+full-run-%:
+	@mkdir -p $(FULL_DIR)
+	@git rev-parse --short HEAD > $(FULL_DIR)/$*.commit
+	@start=$$(date +%s); \
+	timeout $(FULL_TIMEOUT) $(FULL_DIR)/obj/sim +scenario=$* $(FULL_ARGS_$*) > $(FULL_DIR)/$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep '^figure ' $(FULL_DIR)/$*.log > $(FULL_DIR)/$*.figures; \
+	line=$$(grep -E '^(PASS|FAIL)' $(FULL_DIR)/$*.log | tail -n 1); \
+	if [ $$status -eq 124 ]; then echo "FAIL $* timed out after $(FULL_TIMEOUT) s"; \
+	elif [ $$status -eq 0 ] && [ "$${line:0:4}" = "PASS" ]; then echo "PASS $* $$seconds s $${line:5}"; \
+	else echo "FAIL $* exit $$status after $$seconds s: $${line:-no PASS or FAIL line}"; fi | tee $(FULL_DIR)/$*.verdict
+
+full: full-sim
+	-$(MAKE) --no-print-directory -j $(FULL_JOBS) $(addprefix full-run-,$(FULL_SCENARIOS))
+	@cat $(addsuffix .verdict,$(addprefix $(FULL_DIR)/,$(FULL_SCENARIOS))) > $(FULL_DIR)/summary.txt
+	@cat $(FULL_DIR)/summary.txt
+	@! grep -q '^FAIL' $(FULL_DIR)/summary.txt

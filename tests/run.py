@@ -36,7 +36,7 @@ class Test:
 
 @dataclass
 class Build:
-    kind: str                  # sv (verilator --binary), cc (verilator + C++ main), icarus, py (script)
+    kind: str                  # sv (verilator --binary), cc (verilator + C++ main), icarus, py (script), make (target)
     top: str
     sources: list              # project files the build reads, all must exist
     cpp: list = field(default_factory=list)
@@ -94,7 +94,7 @@ BUILDS = {
     "top": Build("cc", "tb_top",
                  ["rtl/top/osier_top.sv", "tests/top/tb_top.sv"],
                  cpp=["tests/top/harness.cpp", "tests/top/scenarios.cpp", "tests/top/scenarios_rx.cpp",
-                      "tests/common/adc.cpp", "tests/common/host_model.cpp"] + COMMON_CPP,
+                      "tests/top/scenarios_full.cpp", "tests/common/adc.cpp", "tests/common/host_model.cpp"] + COMMON_CPP,
                  model=True, cores=6, timeout=1500),
     "top_icarus": Build("icarus", "tb_top_fourstate",
                         ["rtl/top/osier_top.sv", "tests/top/tb_top_fourstate.sv"], cores=1),
@@ -103,6 +103,8 @@ BUILDS = {
     "sensitivity": Build("py", "model/py/sensitivity.py",
                          ["model/py/rx_float.py", "model/cpp/rx_main.cpp", "tests/cases/sens_short.txt"]),
     "rx_model": Build("py", "tests/model/run.py", ["model/cpp/rx.h", "tests/model/rx_test.cpp"]),
+    # real slot length, built and run by make full
+    "full": Build("make", "full", ["Makefile", "tests/top/scenarios_full.cpp", "tests/top/tb_top.sv"]),
     # receive side
     "stamp": Build("sv", "test_stamp", ["rtl/det/det_stamp.sv", "tests/unit/test_stamp.sv"]),
     "rings": Build("cc", "rx_rings_dut", ["rtl/rings/rings.sv", "tests/unit/rx_rings_dut.sv"],
@@ -232,6 +234,7 @@ TESTS = [
     Test("rx_float", "model", "rx_float", timeout=600),
     Test("rx_model", "model", "rx_model", ["--receive"], timeout=900),
     Test("sens_short", "model", "sensitivity", ["short"], timeout=600),
+    Test("full", "full", "full", timeout=4200),
     Test("sens_short_neg_level", "model", "sensitivity", ["short", "--chains", "float", "--plant", "level"],
          timeout=600, expect_fail="float chain against the reference"),
 ]
@@ -372,6 +375,9 @@ class Builder:
         if spec.kind == "py":
             return [sys.executable, ROOT / spec.top], None
 
+        if spec.kind == "make":
+            return ["make", "--no-print-directory", "-C", ROOT, spec.top], None
+
         if spec.kind == "icarus":
             exe = folder / "sim.vvp"
             cmd = ["iverilog", "-g2012", "-o", exe, "-s", spec.top, "-Y", ".sv", "-Y", ".v",
@@ -463,12 +469,12 @@ def run_test(test, builder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("suite", choices=["unit", "top", "model", "all"])
+    parser.add_argument("suite", choices=["unit", "top", "model", "full", "all"])
     parser.add_argument("-k", dest="pattern", default="")
     parser.add_argument("-j", dest="jobs", type=int, default=CORES)
     args = parser.parse_args()
 
-    selected = [t for t in TESTS if (args.suite == "all" or t.suite == args.suite)
+    selected = [t for t in TESTS if ((args.suite == "all" and t.suite != "full") or t.suite == args.suite)
                 and args.pattern in t.name]
     if not selected:
         print("no test matches")

@@ -691,6 +691,7 @@ void Top::expect_record(uint64_t first, uint32_t slot, uint32_t epoch, uint32_t 
 }
 
 void Top::check_slot_grid() {
+    if (!stats_checked) return;
     std::vector<uint32_t> pulses = pulse_pairs();
 
     // First epoch after a reset, against the predicted epoch 0 at frame 0:
@@ -774,6 +775,13 @@ void Top::collect_stats() {
         if (!have_record_end && records_skipped && first > last_record_end) {
             model_gap(last_record_end, first);
             records_skipped = false;
+        }
+        if (!stats_checked) {
+            last_record_end = uint64_t(first) + frames;
+            have_record_end = true;
+            ++stats_records;
+            rtl_records.pop_front();
+            continue;
         }
         std::vector<uint32_t> m;
         uint32_t other = 0;

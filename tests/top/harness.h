@@ -162,6 +162,7 @@ public:
     std::function<void(int, const ChainCheck::FrameExpected &)> frame_hook;
     int64_t pps_period_fs = PPS_FS;
     bool stats_latency_checked = true;   // off while a scenario holds the statistics export back
+    bool stats_checked = true;           // off at the real slot length, which the record model does not plan
 
     // running
     void start();
@@ -231,5 +232,14 @@ int rx5_threshold_copy(Top &t);
 int rx_export_hold(Top &t);
 int rx2_arrival(Top &t);
 int rx2_arrival_ppm(Top &t);
+
+// FULL-LENGTH SCENARIOS
+int full_rates(Top &t);
+int full_load(Top &t);
+int full_mixed(Top &t);
+int full_export_worst(Top &t);
+int full_failover_a(Top &t);
+int full_failover_b(Top &t);
+int full_pps(Top &t);
 
 }  // namespace tb

@@ -2133,6 +2133,13 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_export_hold", rx_export_hold},
         {"rx2_arrival", rx2_arrival},
         {"rx2_arrival_ppm", rx2_arrival_ppm},
+        {"full_rates", full_rates},
+        {"full_load", full_load},
+        {"full_mixed", full_mixed},
+        {"full_export_worst", full_export_worst},
+        {"full_failover_a", full_failover_a},
+        {"full_failover_b", full_failover_b},
+        {"full_pps", full_pps},
         {"regmap_walk", regmap_walk},
     };
     auto it = scenarios.find(name);

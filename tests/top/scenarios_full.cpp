@@ -1,0 +1,410 @@
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <map>
+#include <memory>
+#include <random>
+
+#include "ais_tx.h"
+#include "harness.h"
+#include "rx.h"
+
+// The receive-side scoreboard and scene are taken whole into a namespace of
+// their own, so these runs check ring words, job records, engine traces and
+// packets exactly as the short scenarios do, without a second definition of
+// the short scenarios at link time.
+namespace full {
+namespace tb {
+using namespace ::tb;
+using ::tb::ExportPacket;
+}
+#include "scenarios_rx.cpp"
+}  // namespace full
+
+namespace full {
+namespace tb {
+namespace {
+
+constexpr double SLOT_S = 1.0 / 37.5;
+constexpr double SPREAD_S = 40.0 * 1852.0 / 299792458.0;   // 40 nautical miles
+constexpr int LONG_MESSAGE_BITS = 168;
+constexpr int FIVE_SLOT_BITS = 1008;
+constexpr uint32_t STATUS_ADC_A = 1u << 0, STATUS_ADC_B = 1u << 1;
+
+// RATES AND WIRE COUNTERS
+// Every dsp_clk edge counts the decimator outputs and channel words of each
+// antenna, the words by bin, and every eth_txc rising edge counts the bytes
+// the MAC drives with TX_CTL high.
+struct Counters {
+    uint64_t dec[2] = {0, 0};
+    uint64_t words[2] = {0, 0};
+    std::vector<uint64_t> bins[2] = {std::vector<uint64_t>(512, 0), std::vector<uint64_t>(512, 0)};
+    uint64_t wire_bytes = 0, wire_frames = 0;
+    bool last_txc = false, last_ctl = false;
+};
+Counters counters;
+
+void count_dsp(Top &t) {
+    Vtb_top *v = t.top.get();
+    if (v->dec_a_valid) ++counters.dec[0];
+    if (v->dec_b_valid) ++counters.dec[1];
+    if (v->chan_a_valid) {
+        ++counters.words[0];
+        ++counters.bins[0][v->chan_a_bin & 511];
+    }
+    if (v->chan_b_valid) {
+        ++counters.words[1];
+        ++counters.bins[1][v->chan_b_bin & 511];
+    }
+}
+
+void count_wire(Top &t) {
+    bool txc = t.top->eth_txc, ctl = t.top->eth_tx_ctl;
+    if (txc && !counters.last_txc) {
+        if (ctl) ++counters.wire_bytes;
+        if (ctl && !counters.last_ctl) ++counters.wire_frames;
+        counters.last_ctl = ctl;
+    }
+    counters.last_txc = txc;
+}
+
+// Chains the counters behind whatever hooks the scoreboard set.
+void install_counters(Top &t) {
+    auto dsp = t.dsp_edge_hook, settle = t.settle_hook;
+    t.dsp_edge_hook = [&t, dsp] {
+        if (dsp) dsp();
+        count_dsp(t);
+    };
+    t.settle_hook = [&t, settle] {
+        if (settle) settle();
+        count_wire(t);
+    };
+}
+
+// A frame on the wire occupies its bytes from the preamble to the FCS and
+// the 12-byte gap after it.
+double wire_rate(const Counters &from, const Counters &to, double seconds) {
+    double bytes = double(to.wire_bytes - from.wire_bytes) + 12.0 * double(to.wire_frames - from.wire_frames);
+    return bytes * 8.0 / seconds;
+}
+
+void figure(Top &t, const char *name, double value, const char *unit) {
+    char text[200];
+    snprintf(text, sizeof text, "figure %s %.6g %s", name, value, unit);
+    printf("%s\n", text);
+}
+
+double now_s(Top &t) { return double(t.now()) / 1e15; }
+
+// SLOT-SYNCHRONOUS AIS
+// A burst on entry e of slot k starts at that slot's pin time plus a ship's
+// propagation delay of up to 40 nautical miles, with a carrier offset within
+// +/-1 kHz. The slot's pin time is taken from the 1PPS edge that starts the
+// epoch, since the marker and the slot grid are fixed to it.
+size_t ais_burst(Top &t, RxScene &s, const std::string &name, int entry, double bin, double level_db, double start_s,
+                 double offset_hz, int bits, bool expect = true) {
+    size_t k = s.ais(t, name, entry, bin, level_db, start_s * 1e6, offset_hz, 3, expect);
+    osier::Burst &b = s.scene.bursts[k];
+    b.message = osier::ais_payload(b.seed, -1, bits);
+    b.symbols = osier::ais_symbols(b.message);
+    b.length = double(b.symbols.size()) / osier::AIS_BAUD;
+    b.running.assign(1, 0);
+    for (int v : b.symbols) b.running.push_back(b.running.back() + v);
+    SentBurst &sent = rx.sent.back();
+    osier::Bits data = osier::byte_order(b.message);
+    osier::Bits fcs = osier::fcs_bits(data);
+    sent.bits.assign(data.begin(), data.end());
+    sent.bits.insert(sent.bits.end(), fcs.begin(), fcs.end());
+    sent.end_s = b.start + b.length;
+    return k;
+}
+
+double slot_pin_s(Top &t, int slot) { return double(t.pps_first) / 1e15 + double(slot) * SLOT_S; }
+
+int bin_of(int entry) { return -180 + 24 * entry; }
+uint32_t map_bin(int bin) { return uint32_t(bin < 0 ? 512 + bin : bin); }
+
+struct LoadPlan {
+    int first_slot = 2, slots = 4;
+    double level_db = -84.0;
+    std::vector<int> ais_entries;
+    std::vector<int> five_slot_entries;     // these send one long message from the first slot
+    std::vector<int> asm_entries;           // IQ entries that carry AIS-like ASM bursts
+    std::vector<int> vde_heads;             // four-entry VDE groups, one burst a slot
+    unsigned antennas = 3;
+};
+
+void plan_scene(Top &t, RxScene &s, const LoadPlan &plan) {
+    std::mt19937_64 random(uint64_t(t.args.number("seed", 2026)));
+    std::uniform_real_distribution<double> spread(0.0, SPREAD_S), offset(-1000.0, 1000.0);
+    for (int slot = plan.first_slot; slot < plan.first_slot + plan.slots; ++slot) {
+        double start = slot_pin_s(t, slot);
+        for (int e : plan.ais_entries) {
+            bool five = std::find(plan.five_slot_entries.begin(), plan.five_slot_entries.end(), e) !=
+                        plan.five_slot_entries.end();
+            if (five && slot != plan.first_slot) continue;
+            char name[80];
+            snprintf(name, sizeof name, "slot %d entry %d%s", slot, e, five ? " five slots" : "");
+            ais_burst(t, s, name, e, bin_of(e), plan.level_db, start + spread(random), offset(random),
+                      five ? FIVE_SLOT_BITS : LONG_MESSAGE_BITS);
+        }
+        for (int e : plan.asm_entries) {
+            char name[80];
+            snprintf(name, sizeof name, "slot %d ASM entry %d", slot, e);
+            ais_burst(t, s, name, e, bin_of(e), plan.level_db, start + spread(random), offset(random),
+                      LONG_MESSAGE_BITS, false);
+        }
+        for (int head : plan.vde_heads)
+            s.vde(bin_of(head) + 1.5, plan.level_db + 6.0, (start + spread(random)) * 1e6, 0.8 * SLOT_S * 1e6);
+    }
+}
+
+// The map and the rest of the bring-up of the short scenarios, with the
+// statistics export still on but its record checks left to the short runs,
+// which know their slot length.
+bool full_bring_up(Top &t, const LoadPlan &plan) {
+    MapList map;
+    for (int e : plan.ais_entries) map.push_back({e, map_entry(AIS, 0, int(map_bin(bin_of(e))))});
+    for (int e : plan.asm_entries) map.push_back({e, map_entry(IQ, 0, int(map_bin(bin_of(e))))});
+    for (int head : plan.vde_heads) {
+        map.push_back({head, map_entry(IQ, 3, int(map_bin(bin_of(head))))});
+        for (int k = 1; k < 4; ++k) map.push_back({head + k, map_entry(OFF, 0, int(map_bin(bin_of(head) + k)))});
+    }
+    t.stats_checked = false;
+    t.pps_period_fs = 1000000 * FS_PER_US;
+    if (!bring_up(t, map)) return false;
+    install_counters(t);
+    return true;
+}
+
+// Zero dropped bursts: every burst sent decoded once (checked by finish),
+// and both drop counters read 0 over the UDP port.
+void expect_no_drops(Top &t) {
+    uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
+    figure(t, "DROPPED_JOBS", dropped, "");
+    figure(t, "JOB_FIFO_DROPS", fifo_drops, "");
+    if (dropped) t.fail("DROPPED_JOBS reads " + std::to_string(dropped));
+    if (fifo_drops) t.fail("JOB_FIFO_DROPS reads " + std::to_string(fifo_drops));
+    int decoded = 0, expected = 0;
+    for (const SentBurst &b : rx.sent)
+        if (b.expect) {
+            ++expected;
+            if (b.found == 1) ++decoded;
+        }
+    figure(t, "messages_decoded", decoded, "");
+    figure(t, "messages_sent", expected, "");
+}
+
+// Runs to the end of the last slot planned, then lets every context end.
+void run_load(Top &t, const LoadPlan &plan, Counters &at_start, double &start_s) {
+    double first = slot_pin_s(t, plan.first_slot);
+    run_until_us(t, first * 1e6);
+    at_start = counters;
+    start_s = now_s(t);
+    run_until_us(t, slot_pin_s(t, plan.first_slot + plan.slots) * 1e6);
+    run_out(t, 30000.0);
+}
+
+void report_rate(Top &t, const Counters &from, double from_s) {
+    double seconds = now_s(t) - from_s;
+    double rate = wire_rate(from, counters, seconds);
+    figure(t, "wire_rate", rate / 1e6, "Mb/s");
+    figure(t, "wire_seconds", seconds, "s");
+    figure(t, "wire_frames", double(counters.wire_frames - from.wire_frames), "");
+    if (rate > 51.0e6) {
+        char text[120];
+        snprintf(text, sizeof text, "export at the RGMII pins %.3f Mb/s, above 51 Mb/s", rate / 1e6);
+        t.fail(text);
+    }
+}
+
+LoadPlan plan_from_args(Top &t, LoadPlan plan) {
+    plan.first_slot = int(t.args.number("first_slot", plan.first_slot));
+    plan.slots = int(t.args.number("slots", plan.slots));
+    return plan;
+}
+
+}  // namespace
+
+// SCENARIOS
+// Rates over one real slot from the first whole slot after the chains are up.
+int full_rates(Top &t) {
+    begin(t);
+    RxScene s;
+    s.install(t);
+    LoadPlan none;
+    if (!full_bring_up(t, none)) return t.finish("");
+    double from_s = slot_pin_s(t, 1);
+    run_until_us(t, from_s * 1e6);
+    Counters start = counters;
+    double begin_s = now_s(t);
+    run_until_us(t, slot_pin_s(t, 2) * 1e6);
+    double seconds = now_s(t) - begin_s;
+    for (int a = 0; a < 2; ++a) {
+        double dec = double(counters.dec[a] - start.dec[a]) / seconds;
+        double words = double(counters.words[a] - start.words[a]) / seconds;
+        char name[40];
+        snprintf(name, sizeof name, "decimator_%c", 'A' + a);
+        figure(t, name, dec / 1e6, "Msps");
+        snprintf(name, sizeof name, "channel_words_%c", 'A' + a);
+        figure(t, name, words / 1e6, "Mwords/s");
+        if (std::fabs(dec - 12.8e6) > 2.0 / seconds) {
+            char text[120];
+            snprintf(text, sizeof text, "decimator %c ran at %.6f Msps", 'A' + a, dec / 1e6);
+            t.fail(text);
+        }
+        uint64_t low = UINT64_MAX, high = 0;
+        for (int b = 0; b < 512; ++b) {
+            uint64_t n = counters.bins[a][b] - start.bins[a][b];
+            low = std::min(low, n);
+            high = std::max(high, n);
+        }
+        snprintf(name, sizeof name, "channel_rate_low_%c", 'A' + a);
+        figure(t, name, double(low) / seconds / 1e3, "ksps");
+        snprintf(name, sizeof name, "channel_rate_high_%c", 'A' + a);
+        figure(t, name, double(high) / seconds / 1e3, "ksps");
+        if (std::fabs(double(low) / seconds - 50e3) > 2.0 / seconds ||
+            std::fabs(double(high) / seconds - 50e3) > 2.0 / seconds) {
+            char text[140];
+            snprintf(text, sizeof text, "channels of antenna %c ran at %.4f to %.4f ksps", 'A' + a,
+                     double(low) / seconds / 1e3, double(high) / seconds / 1e3);
+            t.fail(text);
+        }
+    }
+    figure(t, "window", seconds * 1e3, "ms");
+    return t.finish("12.8 Msps out of each decimator and 50 ksps in all 512 channels of both antennas over a slot");
+}
+
+// Sixteen AIS entries, one 168-bit message per entry, slot and antenna pair.
+int full_load(Top &t) {
+    begin(t);
+    LoadPlan plan;
+    for (int e = 0; e < 16; ++e) plan.ais_entries.push_back(e);
+    plan = plan_from_args(t, plan);
+    RxScene s;
+    plan_scene(t, s, plan);
+    s.install(t);
+    if (!full_bring_up(t, plan)) return t.finish("");
+    Counters start;
+    double start_s = 0.0;
+    run_load(t, plan, start, start_s);
+    report_rate(t, start, start_s);
+    expect_no_drops(t);
+    return finish(t, "16 AIS entries on both antennas in every slot: every message decoded, no job dropped");
+}
+
+// AIS on entries 0 to 7 (two of them five-slot messages), a VDE group on 8
+// to 11 and ASM entries 12 to 15 exported as IQ.
+int full_mixed(Top &t) {
+    begin(t);
+    LoadPlan plan;
+    for (int e = 0; e < 8; ++e) plan.ais_entries.push_back(e);
+    plan.five_slot_entries = {2, 5};
+    plan.vde_heads = {8};
+    plan.asm_entries = {12, 13, 14, 15};
+    plan = plan_from_args(t, plan);
+    RxScene s;
+    plan_scene(t, s, plan);
+    s.install(t);
+    if (!full_bring_up(t, plan)) return t.finish("");
+    Counters start;
+    double start_s = 0.0;
+    run_load(t, plan, start, start_s);
+    report_rate(t, start, start_s);
+    expect_no_drops(t);
+    return finish(t, "AIS, a VDE group and ASM entries as IQ: every message decoded, export within 51 Mb/s");
+}
+
+// Every entry IQ on both antennas, a burst on each in every slot.
+int full_export_worst(Top &t) {
+    begin(t);
+    LoadPlan plan;
+    for (int e = 0; e < 16; e += 4) plan.vde_heads.push_back(e);
+    plan = plan_from_args(t, plan);
+    RxScene s;
+    plan_scene(t, s, plan);
+    s.install(t);
+    if (!full_bring_up(t, plan)) return t.finish("");
+    Counters start;
+    double start_s = 0.0;
+    run_load(t, plan, start, start_s);
+    report_rate(t, start, start_s);
+    expect_no_drops(t);
+    return finish(t, "every entry IQ on both antennas: export within 51 Mb/s");
+}
+
+// The ADC clock of one antenna is lost at full load in the slot after the
+// first one sent, and returns two slots later. The messages of the slots
+// while it is down must decode from the other antenna, and those from the
+// slot after its first whole valid slot from both again.
+int full_failover(Top &t, int antenna) {
+    begin(t);
+    LoadPlan plan;
+    for (int e = 0; e < 16; ++e) plan.ais_entries.push_back(e);
+    plan.slots = 7;
+    plan = plan_from_args(t, plan);
+    RxScene s;
+    plan_scene(t, s, plan);
+    s.install(t);
+    if (!full_bring_up(t, plan)) return t.finish("");
+
+    // LOSS
+    uint32_t clock_bit = antenna == 0 ? STATUS_ADC_A : STATUS_ADC_B;
+    double lost_s = slot_pin_s(t, plan.first_slot + 1) + 0.3 * SLOT_S;
+    run_until_us(t, lost_s * 1e6);
+    t.adc[antenna]->stop();
+    int64_t last_edge = t.adc[antenna]->rising_times.empty() ? t.now() : t.adc[antenna]->rising_times.back();
+    size_t seen_before = t.status_seen.size();
+    int64_t packet_at = -1, register_at = -1;
+    int64_t end = t.now() + int64_t(SLOT_S * 1e15);
+    while ((packet_at < 0 || register_at < 0) && t.now() < end) {
+        uint32_t status = 0;
+        t.read(0x0002, status);
+        if (register_at < 0 && !(status & clock_bit)) register_at = t.now();
+        collect(t);
+        for (size_t k = seen_before; k < t.status_seen.size() && packet_at < 0; ++k)
+            if (!(t.status_seen[k].second.status & clock_bit)) packet_at = t.status_seen[k].first;
+    }
+    figure(t, "loss_to_packet", packet_at < 0 ? -1.0 : double(packet_at - last_edge) / 1e9, "us");
+    figure(t, "loss_to_register", register_at < 0 ? -1.0 : double(register_at - last_edge) / 1e9, "us");
+    if (packet_at < 0) t.fail("no status packet with the clock lost within a slot");
+    if (register_at < 0) t.fail("STATUS did not show the clock lost within a slot");
+
+    // RETURN
+    double back_s = slot_pin_s(t, plan.first_slot + 3) + 0.3 * SLOT_S;
+    run_until_us(t, back_s * 1e6);
+    t.adc[antenna]->restart();
+    t.write(0x0003, 0xFFFFFFFF);
+    run_until_us(t, slot_pin_s(t, plan.first_slot + plan.slots) * 1e6);
+    run_out(t, 30000.0);
+    expect_no_drops(t);
+    return finish(t, std::string("ADC ") + char('A' + antenna) +
+                         " lost at full load: loss reported within a slot, every message decoded, the antenna rejoins");
+}
+
+int full_failover_a(Top &t) { return full_failover(t, 0); }
+int full_failover_b(Top &t) { return full_failover(t, 1); }
+
+}  // namespace tb
+}  // namespace full
+
+namespace tb {
+
+int full_rates(Top &t) { return full::tb::full_rates(t); }
+int full_load(Top &t) { return full::tb::full_load(t); }
+int full_mixed(Top &t) { return full::tb::full_mixed(t); }
+int full_export_worst(Top &t) { return full::tb::full_export_worst(t); }
+int full_failover_a(Top &t) { return full::tb::full_failover_a(t); }
+int full_failover_b(Top &t) { return full::tb::full_failover_b(t); }
+
+// The real 1PPS period is one second, 37.5 slots, which no run of this set
+// reaches within its time limit, so the scenario fails rather than pass
+// untested.
+int full_pps(Top &t) {
+    t.fail("1PPS loss at the real period needs more than a second of simulated time; not run");
+    return t.finish("");
+}
+
+}  // namespace tb
