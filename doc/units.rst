@@ -620,10 +620,15 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
 * Frames before a dsp reset count as zero power and as zero ring words, so
   their ``c`` is +1. A group is low on an antenna while any of its streams
   on that antenna has no floor set.
-* A floor period's update takes effect at frames 1,333, 2,666 and so on,
-  and a slot's enable of a returning antenna at the first frame of the next
-  slot, both before that frame's words. The first period holds the 15 down
-  frames after a dsp reset, so the first floors are set at frame 2,666.
+* A floor period's update takes effect at frames ``u + 1,333``, ``u +
+  2,666`` and so on, with ``u`` the first frame after the dsp reset in which
+  either antenna is up, and a slot's enable of a returning antenna at the
+  first frame of the next slot, both before that frame's words. The
+  channelizer's words are first up at frame 15 after a dsp reset, so the
+  first floors are set at frame 1,348.
+* A frame with ``P_a[f] = 0`` ends a high as well as allowing none to
+  start. This only matters when ``F_a`` is 0, where the falling rule alone
+  would keep the group high.
 * A map change is seen in the frame of its mark, from the dsp copy's change.
   It clears the group state kept under the entry itself and under the head
   of its group in the new map.
@@ -1085,8 +1090,9 @@ wrap of the 24-bit count such a reset holds ``ring_ok`` low until the count
 passes 1,008 again.
 
 Map marks and floor periods in ``burst_detect``. The detector counts floor
-periods in frames seen since its reset, whatever their tags, and sees a map
-change through the mark on the entry's words (``s = 14``). When both
+periods in frames seen from the first frame in which either antenna is up,
+whatever their tags, and sees a map change through the mark on the entry's
+words (``s = 14``). When both
 antennas are down in the frame of the mark, both words carry ``s = 15`` and
 the change is not seen, so the RTL keeps that entry's floors and group
 state where the bit-exact model, which takes the mark from the dsp copy,

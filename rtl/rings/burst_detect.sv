@@ -81,44 +81,34 @@ module burst_detect #(
   end
 
   // WORD INPUT
-  logic               s1_valid, s1_boundary, s1_slot, s1_first, s1_mark;
+  logic               s1_valid, s1_slot, s1_first, s1_up, s1_mark;
   logic [4:0]         s1_stream;
   logic [23:0]        s1_frame;
   logic signed [15:0] s1_mi, s1_mq;
   logic signed [21:0] s1_i, s1_q;
-  logic               period_boundary;
-  logic [10:0]        period_frame;        // frames since the floor period began
   logic [1:0]         frame_up;
-  logic               period_now;
   logic               word_first;
   logic               word_zero;
 
   assign word_first = word_entry == 4'd0 && !word_antenna;
-  assign period_now = word_first ? period_frame == 11'd0 : period_boundary;
   assign word_zero  = word_data[35:33] == 3'b111;
 
-  // Floor periods count the frames seen since the reset, whatever their tags.
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid        <= 1'b0;
-      period_boundary <= 1'b0;
-      period_frame    <= '0;
-      frame_up        <= '0;
+      s1_valid <= 1'b0;
+      frame_up <= '0;
     end else begin
       s1_valid <= word_valid;
       if (word_valid) begin
-        period_boundary <= period_now;
-        if (word_first)
-          period_frame <= (period_frame == 11'(FLOOR_PERIOD - 1)) ? 11'd0 : period_frame + 11'd1;
         if (word_first)
           frame_up <= {1'b1, word_data[35:32] != 4'd15};
         else
           frame_up[word_antenna] <= frame_up[word_antenna] && word_data[35:32] != 4'd15;
       end
     end
-    s1_boundary <= period_now;
     s1_slot     <= word_frame == slot_frame;
     s1_first    <= word_first;
+    s1_up       <= word_data[35:32] != 4'd15;
     s1_mark     <= word_data[35:32] == 4'd14;
     s1_stream   <= {word_entry, word_antenna};
     s1_frame    <= word_frame;
@@ -138,6 +128,35 @@ module burst_detect #(
   always_ff @(posedge clk)
     if (s1_valid)
       frame_marks <= (s1_first ? 16'd0 : frame_marks) | (16'(s1_mark) << s1_stream[4:1]);
+
+  // FLOOR PERIODS
+  // Periods of 1,333 frames start at the first frame in which either
+  // antenna is up. The frame's flag is formed at entry 0's B word and is
+  // settled before entry 0's A word reaches the floor step.
+  logic        period_started;
+  logic        frame_period;                // the frame starts a floor period
+  logic        first_up;
+  logic [10:0] period_frame;                // frames since the period began
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      period_started <= 1'b0;
+      frame_period   <= 1'b0;
+      period_frame   <= '0;
+    end else if (s1_valid && s1_first) begin
+      first_up <= s1_up;
+    end else if (s1_valid && s1_stream == 5'd1) begin
+      if (!period_started) begin
+        frame_period <= first_up || s1_up;
+        if (first_up || s1_up) begin
+          period_started <= 1'b1;
+          period_frame   <= 11'd1;
+        end
+      end else begin
+        frame_period <= period_frame == 11'd0;
+        period_frame <= (period_frame == 11'(FLOOR_PERIOD - 1)) ? 11'd0 : period_frame + 11'd1;
+      end
+    end
 
   // POWER HISTORY AND MANTISSA HISTORY
   // Eight frames of p per stream for the running sum, and the mantissas of
@@ -175,18 +194,15 @@ module burst_detect #(
   logic [LAST:2]       p_valid;
   logic [LAST:2][4:0]  p_stream;
   logic [LAST:2][2:0]  p_frame;
-  logic [LAST:2]       p_boundary;
 
   always_ff @(posedge clk) begin
     if (rst) p_valid <= '0;
     else     p_valid <= {p_valid[LAST-1:2], s1_valid};
     p_stream[2]   <= s1_stream;
     p_frame[2]    <= s1_frame[2:0];
-    p_boundary[2] <= s1_boundary;
     for (int s = 3; s <= LAST; s++) begin
       p_stream[s]   <= p_stream[s-1];
       p_frame[s]    <= p_frame[s-1];
-      p_boundary[s] <= p_boundary[s-1];
     end
   end
 
@@ -299,7 +315,7 @@ module burst_detect #(
   assign least6      = floor_read[46:0];
   assign slot_floor6 = least6[46:3];
   assign floor_diff6 = $signed({1'b0, slot_floor6}) - $signed({1'b0, h6});
-  assign update6     = p_boundary[6] && period_open && period_up[p_stream[6][0]];
+  assign update6     = frame_period && period_open && period_up[p_stream[6][0]];
 
   always_ff @(posedge clk) begin
     power_old   <= power_read;
@@ -309,7 +325,7 @@ module burst_detect #(
 
     energy7     <= energy6;
     slot_floor7 <= slot_floor6;
-    if (p_boundary[6] || energy6 < least6)
+    if (frame_period || energy6 < least6)
       least7 <= energy6;
     else
       least7 <= least6;
@@ -363,7 +379,7 @@ module burst_detect #(
   // FRAME END
   logic        frame_end;
   logic [23:0] frame_number;
-  logic        frame_was_slot, frame_was_period;
+  logic        frame_was_slot;
 
   assign frame_end = p_valid[LAST] && p_stream[LAST] == 5'd31;
 
@@ -383,7 +399,7 @@ module burst_detect #(
         slot_up <= slot_up & frame_up;
         enable  <= enable & frame_up;
       end
-      if (frame_was_period) begin
+      if (frame_period) begin
         period_open <= 1'b1;
         period_up   <= frame_up;
       end else begin
@@ -395,9 +411,8 @@ module burst_detect #(
   // next frame's words arrive.
   always_ff @(posedge clk)
     if (s1_valid && s1_first) begin
-      frame_number     <= s1_frame;
-      frame_was_slot   <= s1_slot;
-      frame_was_period <= s1_boundary;
+      frame_number   <= s1_frame;
+      frame_was_slot <= s1_slot;
     end
 
   // TRAINING TEMPLATE
@@ -617,6 +632,7 @@ module burst_detect #(
   logic [61:0] floor_threshold;
   logic        compare_now;
   logic [54:0] compare_power;
+  logic        power_zero;
 
   always_ff @(posedge clk) begin
     multiply_valid <= step == MULTIPLY && step_count < 8'd6;
@@ -653,19 +669,24 @@ module burst_detect #(
   // A group that was high stays high down to half the threshold.
   always_ff @(posedge clk) begin
     compare_b <= step == MULTIPLY && step_count == 8'd8;
-    if (step == MULTIPLY && step_count == 8'd8)
+    if (step == MULTIPLY && step_count == 8'd8) begin
       compare_power <= group_read.high[1] ? {sum_power[1], 6'd0} : {1'b0, sum_power[1], 5'd0};
-    else
+      power_zero    <= sum_power[1] == '0;
+    end else begin
       compare_power <= group_read.high[0] ? {sum_power[0], 6'd0} : {1'b0, sum_power[0], 5'd0};
+      power_zero    <= sum_power[0] == '0;
+    end
   end
 
   assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
 
-  // An antenna that is not enabled, or a group with a floor not set, stays
-  // low, because power and floor 0 would otherwise hold the group high.
+  // An antenna that is not enabled, a group with a floor not set and a
+  // power of 0 are low, because power and floor 0 would otherwise hold the
+  // group high.
   always_ff @(posedge clk)
     if (compare_now)
-      high[compare_b] <= enable[compare_b] && floors_set[compare_b] && 62'(compare_power) >= floor_threshold;
+      high[compare_b] <= enable[compare_b] && floors_set[compare_b] && !power_zero
+                         && 62'(compare_power) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and

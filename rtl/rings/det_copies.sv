@@ -18,7 +18,7 @@ module det_copies (
 );
 
   localparam logic [15:0] ENERGY_RESET      = 16'h2000;
-  localparam logic [15:0] CORRELATION_RESET = 16'h0064;
+  localparam logic [15:0] CORRELATION_RESET = 16'h0078;
 
   // REQUEST HOLD
   // The bus carries one request at a time, so the write is held from its
