@@ -8,7 +8,8 @@ SR-f), and working the specification's figures and the first model runs
 gave DR-12 to DR-20, and a review of the receive side as specified gave
 RX-1 to RX-5. The first runs of the receive models and RTL gave RX-6 to
 RX-9, and a review of the receive side's changes to the plan, by a reviewer
-who had no part in them, gave RX-10 to RX-17. Every row holds a fault shown by its failing case. A row stays
+who had no part in them, gave RX-10 to RX-17. Later model runs gave RX-18
+and RX-19. Every row holds a fault shown by its failing case. A row stays
 open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -524,6 +525,25 @@ open until the test or run named for it exists and passes.
      - remap between bins 10 dB apart, first burst after the next floor
        period opens one job (not yet written)
      - open
+   * - RX-18
+     - An antenna that is up but carries exactly zero (no noise reaches the
+       ADC) gets a floor of 0, and ``0 >= 0`` keeps every group of it high,
+       so each of its groups is held for 1,200 frames after any job.
+     - low
+     - A group is high only on a power above 0.
+     - ``burst`` unit test cases (pass at ec5ad29); model self-test with a
+       silent antenna
+     - closed
+   * - RX-19
+     - The first floor period ran from frame 0 and held the 15 down frames
+       of the chain's start, so it gave no update, and the first floors
+       were set only at frame 2,666 (53 ms). Until then only the correlator
+       opened jobs, and at -80 dBFS 3 of 24 bursts opened extra jobs.
+     - low
+     - The first period starts at the first frame in which either antenna
+       is up.
+     - ``burst`` unit test (pass at ec5ad29); model self-tests
+     - closed
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
