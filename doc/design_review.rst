@@ -531,9 +531,9 @@ open until the test or run named for it exists and passes.
        so each of its groups is held for 1,200 frames after any job.
      - low
      - A group is high only on a power above 0.
-     - ``burst`` unit test cases (pass at ec5ad29); model self-test with a
-       silent antenna
-     - closed
+     - model self-test and ``burst`` unit test with a silent antenna (not
+       yet shown)
+     - open
    * - RX-19
      - The first floor period ran from frame 0 and held the 15 down frames
        of the chain's start, so it gave no update, and the first floors
@@ -542,8 +542,9 @@ open until the test or run named for it exists and passes.
      - low
      - The first period starts at the first frame in which either antenna
        is up.
-     - ``burst`` unit test (pass at ec5ad29); model self-tests
-     - closed
+     - ``burst`` unit test and model self-tests with the first floors
+       checked (not yet shown)
+     - open
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
