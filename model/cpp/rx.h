@@ -404,6 +404,7 @@ public:
     bool enabled(int antenna) const { return antennas_[antenna].enabled; }
     int correlation(int entry, int antenna) const { return streams_[2 * entry + antenna].corr[0]; }
     uint64_t energy(int entry, int antenna) const { return streams_[2 * entry + antenna].energy; }
+    bool high(int head, int antenna) const { return groups_[head].high[antenna]; }
 
 private:
     struct Stream {
@@ -450,6 +451,8 @@ private:
     Antenna antennas_[2];
     std::array<GroupState, ENTRIES> groups_{};
     bool started_ = false;
+    bool anchored_ = false;                  // first up frame seen
+    uint64_t anchor_ = 0;                    // where the first floor period starts
     uint32_t energy_threshold_ = 0x2000;
     uint32_t correlation_threshold_ = 0x0078;
 };

@@ -41,6 +41,8 @@ void BurstDetector::reset() {
     }
     for (Antenna& a : antennas_) a = Antenna();
     for (GroupState& g : groups_) g = GroupState();
+    anchored_ = false;
+    anchor_ = 0;
     started_ = true;
 }
 
@@ -94,7 +96,14 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
     std::vector<uint64_t> written;
 
     // FLOOR PERIOD AND SLOT ENDS
-    if (g > 0 && g % FLOOR_PERIOD == 0) {
+    // Periods count from the first frame in which either antenna is up, so
+    // the down frames after a reset do not spoil the first one.
+    if (!anchored_ && (up[0] || up[1])) {
+        anchored_ = true;
+        anchor_ = g;
+        for (int a = 0; a < 2; ++a) antennas_[a].period_up = true;
+        for (Stream& s : streams_) s.least_set = false;
+    } else if (anchored_ && g > anchor_ && (g - anchor_) % FLOOR_PERIOD == 0) {
         close_period();
         for (int a = 0; a < 2; ++a) antennas_[a].period_up = true;
         for (Stream& s : streams_) s.least_set = false;
@@ -177,7 +186,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 F += streams_[2 * e + a].floor;
                 floors = floors && streams_[2 * e + a].floor_set;
             }
-            high[a] = antennas_[a].enabled && floors && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
+            high[a] = antennas_[a].enabled && floors && P > 0 && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];

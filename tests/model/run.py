@@ -39,6 +39,8 @@ RX_PLANTS = {
     "stamp": ("units", "time stamps from"),
     "job": ("units", "job record"),
     "deframer": ("units", "deframer edge cases"),
+    "early_up": ("floors", "first floors one period"),
+    "faint": ("floors", "silent antennas"),
     "weak_b": ("decode", "decode on both antennas"),
     "late": ("decode", "arrival within"),
     "low_peak": ("decode", "each burst opens one job"),
@@ -49,7 +51,7 @@ RX_PLANTS = {
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
 }
-RX_CHECKS = 19
+RX_CHECKS = 21
 
 results = []
 

@@ -40,7 +40,7 @@ constexpr double PAIR_RATE = 102.4e6;
 constexpr double AIS_A = 161.975e6;
 constexpr double SYMBOL_PAIRS = PAIR_RATE / AIS_BAUD;
 constexpr double FIRST_START = 21.0e-3;   // bursts start after ring_ok, frame 1,008
-constexpr double FLOOR_START = 54.0e-3;   // and after the first floors, frame 2,666
+constexpr double FLOOR_START = 54.0e-3;   // and well after the first floors, frame 1,348
 
 // SCENES
 
@@ -402,9 +402,13 @@ void test_decode() {
                             Bits(c.paths[1].bits.begin(), c.paths[1].bits.end()) == sent_bits(b) &&
                             Bits(c.paths[2].bits.begin(), c.paths[2].bits.end()) == sent_bits(b));
         paths_good += both;
-        int ais_jobs = 0;
-        for (uint64_t j : run.jobs) ais_jobs += rx::JobRecord::from(j).kind == rx::JOB_AIS;
-        one_job += ais_jobs == 1 && run.packets.size() == 1;
+        // A -50 dBFS burst leaks into bin 81, 50 kHz away, well above that
+        // entry's floor, so only jobs and messages of the burst's own entry count.
+        int ais_jobs = 0, own_messages = 0;
+        for (uint64_t j : run.jobs)
+            ais_jobs += rx::JobRecord::from(j).kind == rx::JOB_AIS && rx::JobRecord::from(j).entry == 0;
+        for (const Message& own : list) own_messages += own.entry == 0;
+        one_job += ais_jobs == 1 && own_messages == 1;
         jobs += ais_jobs;
         if (m) worst = std::max(worst, std::fabs(arrival_pair(*m) - flag_pair(b)));
         else worst = 1e9;
@@ -413,7 +417,8 @@ void test_decode() {
           fmt("%.0f of %.0f summed paths and %.0f of %.0f A-alone and B-alone pairs right, offsets 0 and +/-1 kHz", good,
               runs, paths_good, runs));
     check("each burst opens one job", one_job == runs,
-          fmt("%.0f of %.0f bursts gave exactly one AIS job and one message, %.0f jobs in all", one_job, runs, jobs));
+          fmt("%.0f of %.0f bursts gave exactly one AIS job and one message in their entry, %.0f such jobs", one_job,
+              runs, jobs));
     check("arrival within 1/8 symbol", worst <= SYMBOL_PAIRS / 8,
           fmt("worst error %.1f pairs against %.1f", worst, SYMBOL_PAIRS / 8));
 }
@@ -468,6 +473,52 @@ void test_long() {
     const Message* m = find_good(messages(run), sent_bits(b), 0);
     check("1,008 data bits", m != nullptr && m->n == 1024,
           m ? fmt("good frame, n = %.0f", m->n) : fmt("no good frame with the sent %.0f bits", bits + 16));
+}
+
+// Floor periods from the first up frame, and silent antennas
+void test_floors() {
+    const uint64_t first_up = plant == "early_up" ? 0 : rx::FIRST_UP_FRAME;
+    const uint64_t expected = rx::FIRST_UP_FRAME + 1333;
+    const uint64_t frames = expected + 1500;
+
+    // noise on both antennas: the floors are set one period after the first up frame
+    {
+        Scene scene = noisy_scene();
+        rx::SceneFrames source(scene, 2);
+        rx::RxChain chain(ais_settings());
+        rx::SlotGrid grid(EpochPlan::sim_short());
+        int64_t set_at[2] = {-1, -1};
+        for (uint64_t g = 0; g <= expected + 2; ++g, source.advance()) {
+            const bool up = g >= first_up;
+            chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
+            for (int a = 0; a < 2; ++a)
+                if (set_at[a] < 0 && chain.detector().floor_set(0, a)) set_at[a] = int64_t(g);
+        }
+        check("first floors one period after the first up frame",
+              set_at[0] == int64_t(expected) && set_at[1] == int64_t(expected),
+              fmt("set at frames %.0f and %.0f, expected %.0f", double(set_at[0]), double(set_at[1]), double(expected)));
+    }
+
+    // no signal at all: floors of 0, and P = 0 holds no group high
+    {
+        Scene scene = noisy_scene(0.0, 0.0);
+        if (plant == "faint") scene.bursts.push_back(ais_burst(AIS_A, -60.0, 40.0e-3, 0.0, 95, 1));
+        rx::SceneFrames source(scene, 2);
+        rx::RxChain chain(ais_settings());
+        rx::SlotGrid grid(EpochPlan::sim_short());
+        int jobs = 0, high = 0;
+        for (uint64_t g = 0; g < frames; ++g, source.advance()) {
+            const bool up = g >= rx::FIRST_UP_FRAME;
+            chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
+            jobs += int(chain.last_jobs().size());
+            for (int a = 0; a < 2; ++a) high += chain.detector().high(0, a) || chain.detector().high(1, a);
+        }
+        const bool floors = chain.detector().floor_set(0, 0) && chain.detector().floor_set(0, 1) &&
+                            chain.detector().floor(0, 0) == 0 && chain.detector().floor(0, 1) == 0;
+        check("silent antennas hold no group high", floors && jobs == 0 && high == 0,
+              fmt("floors set to 0: %.0f, %.0f jobs, %.0f high antenna-frames over %.0f frames", floors, jobs, high,
+                  double(frames)));
+    }
 }
 
 struct IqPacket {
@@ -638,6 +689,7 @@ int main(int argc, char** argv) {
     if (wanted("tables")) test_tables(root);
     if (wanted("units")) test_units();
     if (wanted("units")) test_deframer();
+    if (wanted("floors")) test_floors();
     if (wanted("decode")) test_decode();
     if (wanted("antenna")) test_one_antenna();
     if (wanted("flag")) test_flag_byte();
