@@ -1,5 +1,6 @@
 #include <algorithm>
 #include <array>
+#include <chrono>
 #include <cmath>
 #include <cstdio>
 #include <functional>
@@ -46,6 +47,18 @@ struct Counters {
 };
 Counters counters;
 
+// A line a millisecond of simulated time, with the wall time, so a run's
+// speed can be read while it goes.
+uint64_t progress_cycles = 0;
+std::chrono::steady_clock::time_point wall_start = std::chrono::steady_clock::now();
+
+void progress() {
+    if (++progress_cycles % 102400) return;
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    printf("progress %llu ms simulated, %.1f s\n", (unsigned long long)(progress_cycles / 102400), wall);
+    fflush(stdout);
+}
+
 void count_dsp(Top &t) {
     Vtb_top *v = t.top.get();
     if (v->dec_a_valid) ++counters.dec[0];
@@ -76,6 +89,7 @@ void install_counters(Top &t) {
     t.dsp_edge_hook = [&t, dsp] {
         if (dsp) dsp();
         count_dsp(t);
+        progress();
     };
     t.settle_hook = [&t, settle] {
         if (settle) settle();
