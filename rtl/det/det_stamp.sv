@@ -1,4 +1,4 @@
-// Time stamp of a frame time against the two newest pulse records.
+// Time stamp of a frame time against the newest sixteen pulse records.
 module det_stamp (
   input  logic        clk,
 
@@ -19,12 +19,18 @@ module det_stamp (
   output logic        out_hold
 );
 
+  localparam int RECORDS = 16;
+
   // Frame f stands for pair 2048 f - 14465 = 2048 (f - 8) + 1919.
   localparam logic [10:0] PAIR_LOW = 11'd1919;
 
   // floor(65536 r / 3) for r = 0..23
   function automatic logic [18:0] step_of(input logic [4:0] r);
-    return 19'((32'(r) * 32'd65536) / 32'd3);
+    logic [18:0] value;
+    value = 19'd0;
+    for (int k = 0; k < 24; k++)
+      if (r == 5'(k)) value = 19'((k * 65536) / 3);
+    return value;
   endfunction
 
   // The valid strobe has no reset port; it starts clear and follows
@@ -38,42 +44,104 @@ module det_stamp (
 
   assign out_valid = valid_pipe[1];
 
+  // RECORD HISTORY
+  // The history follows the two newest records on the ports. A new count
+  // whose older record is the newest kept shifts in, one with the newest's
+  // count replaces it, and any other pair starts the history again from the
+  // two, as after a reset of the crossing. Without an older record the
+  // newest is kept alone (dsp reset, or the first record after a det reset).
+  // An update waits while in_valid is high, so the history cannot move
+  // between the two stages of a stamp.
+  logic [64:0]        history [RECORDS];
+  logic [RECORDS-1:0] kept;
+
+  logic same_newest, same_count, older_is_newest, older_is_second;
+
+  assign same_newest     = pulse_new == history[0];
+  assign same_count      = pulse_new[64:33] == history[0][64:33];
+  assign older_is_newest = pulse_old == history[0];
+  assign older_is_second = kept[1] && pulse_old == history[1];
+
+  always_ff @(posedge clk)
+    if (!in_valid) begin
+      if (!pulse_old_valid) begin
+        history[0] <= pulse_new;
+        kept       <= RECORDS'(1);
+      end else if (older_is_second && (same_newest || same_count)) begin
+        history[0] <= pulse_new;
+      end else if (older_is_newest && !same_count) begin
+        history[0] <= pulse_new;
+        for (int k = 1; k < RECORDS; k++)
+          history[k] <= history[k - 1];
+        kept <= {kept[RECORDS-2:0], 1'b1};
+      end else begin
+        history[0] <= pulse_new;
+        history[1] <= pulse_old;
+        kept       <= RECORDS'(3);
+      end
+    end
+
   // DISTANCE TO EACH MARKER
-  logic [31:0] frame_pair;
-  logic [31:0] w_new, w_old;
+  logic [31:0]        frame_pair;
+  logic [31:0]        w [RECORDS];
+  logic [RECORDS-1:0] pass, newer_pass, oldest, pick;
 
   assign frame_pair = {in_frame[20:0] - 21'd8, PAIR_LOW};
 
-  logic        pick_old;
-  logic [31:0] dist_new, dist_old;
-  logic [18:0] step;
-  logic        use_old;
-  logic [31:0] pulse_pick;
-  logic        hold_pick;
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      w[k]    = frame_pair - history[k][32:1];
+      pass[k] = kept[k] && !w[k][31];
+      oldest[k] = kept[k] && (k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
+    end
+    for (int k = 0; k < RECORDS; k++) begin
+      newer_pass[k] = 1'b0;
+      for (int j = 0; j < k; j++)
+        newer_pass[k] = newer_pass[k] || pass[j];
+    end
+    pick = (pass == '0) ? oldest : (pass & ~newer_pass);
+  end
 
-  assign w_new    = frame_pair - pulse_new[32:1];
-  assign w_old    = frame_pair - pulse_old[32:1];
-  assign pick_old = w_new[31] && pulse_old_valid;
+  logic [31:0]        distance [RECORDS];
+  logic [RECORDS-1:0] chosen;
+  logic [18:0]        step;
 
   always_ff @(posedge clk) begin
-    dist_new   <= w_new;
-    dist_old   <= w_old;
-    step       <= step_of(in_r);
-    use_old    <= pick_old;
-    pulse_pick <= pick_old ? pulse_old[64:33] : pulse_new[64:33];
-    hold_pick  <= pick_old ? pulse_old[0] : pulse_new[0];
+    for (int k = 0; k < RECORDS; k++)
+      distance[k] <= w[k];
+    chosen <= pick;
+    step   <= step_of(in_r);
   end
 
   // STAMP
-  logic [39:0] stamp;
+  // One record is chosen, so the selects are plain AND-OR trees. v = 256 w
+  // + step has zero low bits in its first term.
+  logic [31:0] distance_pick, pulse_pick;
+  logic        hold_pick;
 
-  assign stamp = {use_old ? dist_old : dist_new, 8'd0} + 40'(step);
+  always_comb begin
+    distance_pick  = '0;
+    pulse_pick = '0;
+    hold_pick  = 1'b0;
+    for (int k = 0; k < RECORDS; k++) begin
+      distance_pick  = distance_pick | (distance[k] & {32{chosen[k]}});
+      pulse_pick = pulse_pick | (history[k][64:33] & {32{chosen[k]}});
+      hold_pick  = hold_pick | (history[k][0] && chosen[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     out_pulse    <= pulse_pick;
-    out_pair     <= stamp[39:8];
-    out_fraction <= stamp[7:0];
+    out_pair     <= distance_pick + 32'(step[18:8]);
+    out_fraction <= step[7:0];
     out_hold     <= hold_pick;
   end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (valid_pipe[0] && $countones(chosen) != 1)
+      $error("det_stamp: %0d records chosen", $countones(chosen));
+`endif
 
 endmodule

@@ -110,7 +110,7 @@ module det_regs (
     if (rst) begin
       for (int e = 0; e < 16; e++) map[e] <= '0;
       energy_threshold      <= 16'h2000;
-      correlation_threshold <= 8'h64;
+      correlation_threshold <= 8'h78;
       bus_ack               <= 1'b0;
       bus_rdata             <= '0;
       bus_err               <= 1'b0;
