@@ -1,0 +1,97 @@
+# Out-of-context timing of det_decode
+
+det_decode holds the scheduler and both engines. It was synthesized alone with `synth_ecp5 -nowidelut`
+and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 102.4 --placer static --seed 1`,
+with `OOC_UNIT=det_decode` picking det_clk (`clk`) at 102.4 MHz in `flow/ooc_clocks.py`, the clock
+plus a third. The Makefile's `ooc` target does not list det_decode or pass `OOC_UNIT` yet, so we ran the
+two commands by hand on `rtl/gen/rx_pkg.sv`, `rtl/det/det_stamp.sv` and our own files. Single stages
+were timed the same way with the stage as top, which takes minutes where the whole unit takes twenty.
+
+## Design as timed
+
+Each engine gives its 16 contexts one slot of 24 cycles in turn, busy or not, so a context's next step
+enters only after its previous one has left all seven stages. The add-compare-select recursion of a
+context therefore has 384 cycles, and the ACS stage takes each path through five registered steps. A
+context advances one symbol per round of 5.0 us, 20.8 times real time, and its acquisition takes 115
+rounds. Each of the four arithmetic stages has one multiplier and its own product counter. The
+arithmetic is the engine's before the review's revision of the unit notes (16 training symbols, a grid
+per path, a report at each path's end), which det_decode does not follow yet.
+
+## Runs
+
+The first image missed by a factor of 2.6. The soft stage summed A_p, found its msb, shifted by sz_p and
+multiplied by 683 in one cycle, and yosys had placed 32 of the 40 multipliers on constant products and
+on multiplied array indices:
+
+```
+ERROR: Max frequency for clock 'clk': 38.59 MHz (FAIL at 102.40 MHz)
+```
+
+We wrote the constant products as shifts and adds, replaced every multiplied index by a case or an
+unpacked array, put the training tone table in block RAM and ran the soft and deframing stages one path
+a cycle. That left 8 multipliers. The later images then showed, in turn, the long arithmetic that each
+stage still did in one cycle, and finally routing: the engine's cycle counter reaches every stage, and
+paths that decoded it spent up to 10 ns on routes. Each arithmetic stage now counts its own products,
+and the ACS and deframing stages their own slot cycles. The multiplier operands are registered in the
+fabric as well as in the block, because the route to a multiplier column took most of a cycle.
+
+| Image | LUT4 | DPR16X4 | CCU2C | MULT18X18D | DP16KD | Max frequency | Critical path |
+|---|---|---|---|---|---|---|---|
+| first, d66a36c | 28,380 | 744 | 3,674 | 40 | 12 | 38.59 MHz | soft stage: A_p sum, msb, shift and 683 product |
+| second, c15b04c | 17,283 | 678 | 2,909 | 10 | 14 | 54.55 MHz | cycle counter, product index, scaling shift, rounding add |
+| third, 8d7bbe6 | 17,147 | 628 | 2,913 | 8 | 14 | 73.64 MHz | symbol index into the ACS metrics, score add and compare |
+| fifth, ed1fc4c | 16,759 | 628 | 2,911 | 8 | 14 | 79.27 MHz | floor code decoding into the gain table address |
+| sixth, e60bef4 | 16,984 | 628 | 2,931 | 8 | 14 | 80.20 MHz | cycle counter decoding into the deframer's word path (9.5 ns of routing) |
+| seventh, b714e41 | 17,005 | 628 | 2,973 | 8 | 14 | 88.14 MHz | soft stage: z_p selected, rounding half decoded and added in one cycle |
+| eighth, 5548b5f | 17,235 | 664 | 2,965 | 8 | 14 | 82.31 MHz | ACS: path select of z and S into the branch metric adders (8.7 ns of routing) |
+| ninth, 3bb0dfc | 17,152 | 664 | 2,974 | 8 | 14 | 105.29 MHz | deframer path step: record select, count and end tests (9.5 ns) |
+| tenth, 5fd722a, seed 1 | | | | | | | |
+| tenth, 5fd722a, seed 2 | | | | | | | |
+
+The fourth image was stopped before placement when the third had shown the ACS path. The ninth met
+the target:
+
+```
+Info: 2.95 ns logic, 6.55 ns routing
+Info: Max frequency for clock 'clk': 105.29 MHz (PASS at 102.41 MHz)
+```
+
+The tenth adds a cycle in front of each deframer path step, which the engine alone had shown on its
+worst path. Single stages, timed at the commits of the middle runs:
+
+| Stage | Max frequency alone |
+|---|---|
+| engine_scale | 133.40 MHz |
+| engine_interp | 138.68 MHz |
+| engine_product | 130.38 MHz |
+| engine_soft | 113.21 MHz |
+| engine_acs | 149.32 MHz |
+| engine_deframe | 112.22 MHz |
+| engine_angle | 117.88 MHz |
+| engine_report | 101.72 MHz |
+| scheduler | 146.63 MHz |
+
+engine_report missed on a path inside det_stamp: `step_of` divides `65536 r` by 3 in one cycle, from the
+report's registered `r` to the stamp's `step` register, and the engine alone then showed it at
+97.45 MHz. The report now stamps the frame at `r = 0` and adds `floor(65536 r / 3)` from a table of its
+own, which gives the same pair and fraction because the first term of the stamp has zero low bits. The
+IQ exporter still takes the divided path through its own det_stamp. The engine alone, with its
+hierarchy kept whole, went from 82.0 MHz to between 100.3 and 102.8 MHz over the same fixes; its last
+run, at 5fd722a, gave 101.68 MHz.
+
+## Resources
+
+At 3bb0dfc nextpnr places 28,458 TRELLIS_COMB (34 % of the device), 664 TRELLIS_RAMW, 19,234
+TRELLIS_FF, 14 DP16KD and 8 MULT18X18D. The plan's estimate for both engines was about 7,000 LUTs,
+8 block RAMs and 16 multipliers, so the logic is four times the estimate and the block RAM 1.75 times.
+Per engine the block RAM is the gain table, the tone table, the ACS path memory and four blocks of frame
+bits. The logic goes to two full datapaths, double-buffered stage registers and 328 LUT RAM cells of
+context state per engine. Moving the larger stage states into block RAM, or running both engines'
+contexts through one datapath at 12 cycles a slot, are the two ways we see to bring it down, and
+neither has been tried.
+
+## Not checked
+
+Hold is not analysed, because nextpnr-ecp5 reports none. These are single runs on seed 1, and the unit
+has not been timed inside the full image.
