@@ -115,9 +115,12 @@ on seed 2.
 |---|---|---|---|---|
 | review revision, 77ff5ca | 144.07 MHz | 152.79 MHz | 2,546 | 611 |
 | energy terms registered, b1a341b | 148.30 MHz | 148.21 MHz | 2,545 | 611 |
+| periods from the first frame up, no high on zero power, ec5ad29 | 157.88 MHz | 144.80 MHz | 2,591 | 611 |
 
-Resources of b1a341b: 4 DP16KD, 5 MULT18X18D, 99 TRELLIS_DPR16X4, 4,649 TRELLIS_COMB and 3,102
-flip-flops, about 1,150 LUTs over the plan's 3,500.
+The last row starts the floor periods at the first frame in which either antenna is up and keeps
+a group low on a power of 0. Its seed 2 limit runs from the map copy through the head scan's
+group size. Resources of ec5ad29: 4 DP16KD, 5 MULT18X18D, 99 TRELLIS_DPR16X4, 4,695 TRELLIS_COMB
+and 3,099 flip-flops, about 1,200 LUTs over the plan's 3,500.
 
 `job_fifo` now takes `ring_frame` and holds `ring_ok` low until the count has reached 1,008 after
 the reset (815fec0). `rings` itself did not change and was timed again through the new target.
@@ -148,7 +151,7 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 ## Not checked
 
 Only seed 1 was run for the intermediate images before the third revision, and only seed 1 of
-`det_copies`. The margin of `burst_detect` is now 9.0 % on seed 1 and 9.0 % on seed 2, and the rows
-above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
+`det_copies`, which was not run again after its reset value changed. The margin of `burst_detect`
+is now 16.1 % on seed 1 and 6.5 % on seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
