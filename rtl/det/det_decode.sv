@@ -47,15 +47,19 @@ module det_decode #(
   // SIMULATION TRACE
   // Index e of every field is engine e. Symbol records: trace_symbol_valid[e]
   // is high for one cycle per run symbol k >= 1 of a context, in symbol order
-  // for each context. It carries the context number, the 24-bit start frame J
-  // and map entry of its job, k, x[k] as {I A, Q A, I B, Q B} (18 bits each, index 3 first),
-  // D_p[k] as {Re, Im} (19 bits each) for p = 0 (both antennas), 1 (A), 2 (B),
-  // z_p[k], the four M' of each path after M'[0] is subtracted (so entry 0 is
-  // always 0), and the decision bit of each path (1 for +1), meaningful from
-  // k = 15 on and then the decision on a_(k-14). Acquisition records:
-  // trace_acq_valid[e] is high for one cycle when a context has finished its
-  // four passes, with K, sd, the angle A, tau, w_p as {Re, Im} (10 bits each),
-  // sz_p and S_p. A cut job stops its records wherever the mark was read.
+  // for each context, with
+  //   trace_context, trace_start, trace_entry   context, start frame J, map entry
+  //   trace_symbol                               k
+  //   trace_x[e][0..3]                           x[k]: I A, Q A, I B, Q B (18 bits)
+  //   trace_d[e][p]                              D_p[k] as {Re, Im} (19 bits each)
+  //   trace_z[e][p]                              z_p[k]
+  //   trace_metric[e][p][s]                      M'[s] after M'[0] is taken off
+  //   trace_decision[e][p]                       b(a_(k-14)), from k = 15 on
+  // for p = 0 (both antennas), 1 (A) and 2 (B). The values of a path that has
+  // ended are undefined. Acquisition records: trace_acq_valid[e] is high for
+  // one cycle when a context has finished its four passes, with K, sd, A, tau,
+  // trace_w[e][p] = w_p as {Re, Im} (10 bits each), sz_p and S_p. A cut job
+  // stops its records wherever the mark was read.
   output logic [1:0]                  trace_symbol_valid,
   output logic [1:0][3:0]             trace_context,
   output logic [1:0][23:0]            trace_start,
