@@ -74,6 +74,26 @@ SENS_CORES ?= 15
 sensitivity:
 	$(PYTHON) model/py/sensitivity.py run --cores $(SENS_CORES)
 
+# Receive-side RTL against the bit-exact model at full load over one epoch,
+# outside CI. The channel samples are generated on FULLLOAD_THREADS threads
+# and the Verilator model runs on one.
+FULLLOAD_DIR     ?= $(BUILD)/fullload
+FULLLOAD_SLOTS   ?= 75
+FULLLOAD_LEVEL   ?= -80
+FULLLOAD_THREADS ?= 8
+
+.PHONY: fullload-rtl
+fullload-rtl:
+	mkdir -p $(FULLLOAD_DIR)
+	$(MAKE) -C model/cpp OUT=$(abspath $(FULLLOAD_DIR))/model -j2
+	verilator --build --Mdir $(FULLLOAD_DIR)/obj --top-module rx_full_dut -O3 --x-assign fast --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --timescale 1ns/1ps --no-timing +libext+.sv+.v \
+	  -y rtl/common -y rtl/rings -y rtl/det -y rtl/top -y rtl/stats -y sim/ecp5 --cc --exe -j 2 \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath model/cpp)" -LDFLAGS "$(abspath $(FULLLOAD_DIR))/model/libosier_model.a -pthread" \
+	  rtl/gen/rx_pkg.sv tests/full/rx_full_dut.sv tests/full/fullload.cpp -o fullload > $(FULLLOAD_DIR)/verilator.log 2>&1
+	$(FULLLOAD_DIR)/obj/fullload --slots $(FULLLOAD_SLOTS) --level $(FULLLOAD_LEVEL) --threads $(FULLLOAD_THREADS) \
+	  2> $(FULLLOAD_DIR)/progress.log | tee $(FULLLOAD_DIR)/fullload.log; test $${PIPESTATUS[0]} -eq 0
+
 faults:
 	$(PYTHON) tools/faults.py run
 
