@@ -7,12 +7,12 @@ module rx_full_dut (
 
   input  logic               a_valid,
   input  logic [8:0]         a_bin,
-  input  logic [21:0]        a_i, a_q,
+  input  logic signed [21:0] a_i, a_q,
   input  logic [23:0]        a_frame,
   input  logic               a_first, a_up,
   input  logic               b_valid,
   input  logic [8:0]         b_bin,
-  input  logic [21:0]        b_i, b_q,
+  input  logic signed [21:0] b_i, b_q,
   input  logic [23:0]        b_frame,
   input  logic               b_first, b_up,
   input  logic [31:0]        slot_start,
@@ -71,7 +71,8 @@ module rx_full_dut (
 
   burst_detect u_detect (
     .clk(dsp_clk), .rst(dsp_rst),
-    .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
+    .word_valid, .word_entry, .word_antenna, .word_frame, .word_data,
+    .word_i(signed'(word_i)), .word_q(signed'(word_q)),
     .map, .energy_threshold, .correlation_threshold, .slot_start,
     .job_valid, .job_data, .job_full, .fifo_drops
   );
