@@ -32,7 +32,7 @@ constexpr double SLOT_S = 1.0 / 37.5;
 constexpr double SPREAD_S = 40.0 * 1852.0 / 299792458.0;   // 40 nautical miles
 constexpr int LONG_MESSAGE_BITS = 168;
 constexpr int FIVE_SLOT_BITS = 1008;
-constexpr uint32_t STATUS_ADC_A = 1u << 0, STATUS_ADC_B = 1u << 1;
+constexpr uint32_t STATUS_ADC_A = 1u << 0, STATUS_ADC_B = 1u << 1, STATUS_UP_A = 1u << 2, STATUS_UP_B = 1u << 3;
 
 // RATES AND WIRE COUNTERS
 // Every dsp_clk edge counts the decimator outputs and channel words of each
@@ -350,14 +350,13 @@ int full_export_worst(Top &t) {
 }
 
 // The ADC clock of one antenna is lost at full load in the slot after the
-// first one sent, and returns two slots later. The messages of the slots
-// while it is down must decode from the other antenna, and those from the
-// slot after its first whole valid slot from both again.
+// first one sent. The messages while it is down must decode from the other
+// antenna alone.
 int full_failover(Top &t, int antenna) {
     begin(t);
     LoadPlan plan;
     for (int e = 0; e < 16; ++e) plan.ais_entries.push_back(e);
-    plan.slots = 7;
+    plan.slots = 5;
     plan = plan_from_args(t, plan);
     RxScene s;
     plan_scene(t, s, plan);
@@ -387,13 +386,45 @@ int full_failover(Top &t, int antenna) {
     if (register_at < 0) t.fail("STATUS did not show the clock lost within a slot");
 
     // RETURN
-    double back_s = slot_pin_s(t, plan.first_slot + 3) + 0.3 * SLOT_S;
+    // The clock returns 0.3 slot into the slot after the loss. The antenna
+    // rejoins at a slot boundary, its detection resumes after one whole slot
+    // of valid statistics, and every job from the slot after that must take
+    // both antennas.
+    double back_s = slot_pin_s(t, plan.first_slot + 2) + 0.3 * SLOT_S;
     run_until_us(t, back_s * 1e6);
     t.adc[antenna]->restart();
     t.write(0x0003, 0xFFFFFFFF);
+    uint32_t up_bit = antenna == 0 ? STATUS_UP_A : STATUS_UP_B;
+    int64_t up_at = -1;
+    end = t.now() + int64_t(SLOT_S * 1e15);
+    while (up_at < 0 && t.now() < end) {
+        uint32_t status = 0;
+        t.read(0x0002, status);
+        if (status & up_bit) up_at = t.now();
+        run_until_us(t, double(t.now()) / double(FS_PER_US) + 100.0);
+    }
+    figure(t, "return_to_up", up_at < 0 ? -1.0 : (double(up_at) / 1e15 - back_s) * 1e3, "ms");
+    if (up_at < 0) t.fail("the antenna was not up within a slot of its clock's return");
+    for (const std::string &n : t.notes)
+        if (n.find("pair_count restarted") == 0) t.fail("the rejoin reset the dsp datapath");
     run_until_us(t, slot_pin_s(t, plan.first_slot + plan.slots) * 1e6);
     run_out(t, 30000.0);
     expect_no_drops(t);
+
+    double both_from = slot_pin_s(t, plan.first_slot + 4);
+    int both = 0, single = 0;
+    for (const RxCheck::JobSeen &j : rx.jobs) {
+        if (double(j.cycle) / 76.8e6 < both_from) continue;
+        if (j.job.antennas == 3)
+            ++both;
+        else
+            ++single;
+    }
+    figure(t, "jobs_both_after_rejoin", both, "");
+    figure(t, "jobs_single_after_rejoin", single, "");
+    if (single || !both)
+        t.fail(std::to_string(single) + " jobs of one antenna and " + std::to_string(both) +
+               " of both from the slot after the first whole valid slot");
     return finish(t, std::string("ADC ") + char('A' + antenna) +
                          " lost at full load: loss reported within a slot, every message decoded, the antenna rejoins");
 }
