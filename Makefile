@@ -164,7 +164,7 @@ $(BIT_DIR)/done: $(PNR_DIR)/done
 # A unit is timed alone at its clock plus a third.
 DSP_UNITS := trim ddc channelizer channel_stats time_base sample_fifo dsp_regs \
              rings burst_detect job_fifo pulse_cross det_copies
-DET_UNITS := det_regs
+DET_UNITS := det_regs iq_exporter export_queue det_top
 ETH_UNITS := host_core mac_tx mac_rx packet_builder udp_receiver
 UNIT      ?=
 OOC_FREQ  := $(if $(filter $(UNIT),$(DSP_UNITS)),136,$(if $(filter $(UNIT),$(DET_UNITS)),102,$(if $(filter $(UNIT),$(ETH_UNITS)),166)))
@@ -219,7 +219,7 @@ FULL_CPP       := tests/top/harness.cpp tests/top/scenarios.cpp tests/top/scenar
                   tests/common/adc.cpp tests/common/host_model.cpp tests/common/eth.cpp tests/common/rgmii.cpp
 FULL_RTL_DIRS  := rtl/common rtl/capture rtl/ddc rtl/chan rtl/stats rtl/host rtl/top rtl/rings rtl/det sim/ecp5
 
-.PHONY: full full-sim $(addprefix full-run-,$(FULL_SCENARIOS))
+.PHONY: full full-sim $(addprefix full-run-,$(FULL_SCENARIOS)) $(addprefix full-neg-,$(FULL_NEGATIVES))
 
 full-sim:
 	mkdir -p $(FULL_DIR)
@@ -246,8 +246,33 @@ full-run-%:
 	elif [ $$status -eq 0 ] && [ "$${line:0:4}" = "PASS" ]; then echo "PASS $* $$seconds s $${line:5}"; \
 	else echo "FAIL $* exit $$status after $$seconds s: $${line:-no PASS or FAIL line}"; fi | tee $(FULL_DIR)/$*.verdict
 
+# Each negative run plants faults in the checks it names, and passes only
+# when every one of them fails with its text.
+FULL_NEGATIVES        := rate load loss
+FULL_NEG_RUN_rate     := full_rates +plant=rate
+FULL_NEG_TEXT_rate    := decimator A ran
+FULL_NEG_RUN_load     := full_load +slots=1 +plant=drops,wire
+FULL_NEG_TEXT_load    := JOB_FIFO_DROPS reads|export at the RGMII pins
+FULL_NEG_RUN_loss     := full_failover_a +plant=loss
+FULL_NEG_TEXT_loss    := no status packet with the clock lost
+
+full-neg-%:
+	@mkdir -p $(FULL_DIR)
+	@git rev-parse --short HEAD > $(FULL_DIR)/neg_$*.commit
+	@run="$(FULL_NEG_RUN_$*)"; start=$$(date +%s); \
+	timeout $(FULL_TIMEOUT) $(FULL_DIR)/obj/sim +scenario=$$run > $(FULL_DIR)/neg_$*.log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); missing=""; \
+	texts="$(FULL_NEG_TEXT_$*)"; IFS="|"; for text in $$texts; do \
+	  grep -q "^FAIL .*$$text" $(FULL_DIR)/neg_$*.log || missing="$$missing '$$text'"; done; \
+	if [ $$status -eq 124 ]; then echo "FAIL neg_$* timed out after $(FULL_TIMEOUT) s"; \
+	elif [ -z "$$missing" ]; then echo "PASS neg_$* $$seconds s, every planted check failed"; \
+	else echo "FAIL neg_$* not caught:$$missing"; fi | tee $(FULL_DIR)/neg_$*.verdict
+
+FULL_VERDICTS := $(addsuffix .verdict,$(addprefix $(FULL_DIR)/,$(FULL_SCENARIOS) $(addprefix neg_,$(FULL_NEGATIVES))))
+
 full: full-sim
-	-$(MAKE) --no-print-directory -j $(FULL_JOBS) $(addprefix full-run-,$(FULL_SCENARIOS))
-	@cat $(addsuffix .verdict,$(addprefix $(FULL_DIR)/,$(FULL_SCENARIOS))) > $(FULL_DIR)/summary.txt
+	-$(MAKE) --no-print-directory -j $(FULL_JOBS) $(addprefix full-run-,$(FULL_SCENARIOS)) \
+	  $(addprefix full-neg-,$(FULL_NEGATIVES))
+	@cat $(FULL_VERDICTS) > $(FULL_DIR)/summary.txt
 	@cat $(FULL_DIR)/summary.txt
 	@! grep -q '^FAIL' $(FULL_DIR)/summary.txt
