@@ -112,6 +112,13 @@ void figure(Top &t, const char *name, double value, const char *unit) {
 
 double now_s(Top &t) { return double(t.now()) / 1e15; }
 
+// A negative run names the checks it plants a fault in, +plant=rate,drops
+// for example, and each planted check must then fail.
+bool planted(Top &t, const std::string &name) {
+    std::string list = "," + t.args.text("plant", "") + ",";
+    return list.find("," + name + ",") != std::string::npos;
+}
+
 // SLOT-SYNCHRONOUS AIS
 // A burst on entry e of slot k starts at that slot's pin time plus a ship's
 // propagation delay of up to 40 nautical miles, with a carrier offset within
@@ -197,6 +204,7 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
 // and both drop counters read 0 over the UDP port.
 void expect_no_drops(Top &t) {
     uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
+    if (planted(t, "drops")) ++fifo_drops;
     figure(t, "DROPPED_JOBS", dropped, "");
     figure(t, "JOB_FIFO_DROPS", fifo_drops, "");
     if (dropped) t.fail("DROPPED_JOBS reads " + std::to_string(dropped));
@@ -227,9 +235,10 @@ void report_rate(Top &t, const Counters &from, double from_s) {
     figure(t, "wire_rate", rate / 1e6, "Mb/s");
     figure(t, "wire_seconds", seconds, "s");
     figure(t, "wire_frames", double(counters.wire_frames - from.wire_frames), "");
-    if (rate > 51.0e6) {
+    double limit = planted(t, "wire") ? rate * 0.999 : 51.0e6;
+    if (rate > limit) {
         char text[120];
-        snprintf(text, sizeof text, "export at the RGMII pins %.3f Mb/s, above 51 Mb/s", rate / 1e6);
+        snprintf(text, sizeof text, "export at the RGMII pins %.3f Mb/s, above %.3f Mb/s", rate / 1e6, limit / 1e6);
         t.fail(text);
     }
 }
@@ -264,7 +273,8 @@ int full_rates(Top &t) {
         figure(t, name, dec / 1e6, "Msps");
         snprintf(name, sizeof name, "channel_words_%c", 'A' + a);
         figure(t, name, words / 1e6, "Mwords/s");
-        if (std::fabs(dec - 12.8e6) > 2.0 / seconds) {
+        double expected = planted(t, "rate") ? 12.8e6 + 4.0 / seconds : 12.8e6;
+        if (std::fabs(dec - expected) > 2.0 / seconds) {
             char text[120];
             snprintf(text, sizeof text, "decimator %c ran at %.6f Msps", 'A' + a, dec / 1e6);
             t.fail(text);
@@ -372,6 +382,7 @@ int full_failover(Top &t, int antenna) {
     size_t seen_before = t.status_seen.size();
     int64_t packet_at = -1, register_at = -1;
     int64_t end = t.now() + int64_t(SLOT_S * 1e15);
+    if (planted(t, "loss")) end = t.now() + FS_PER_US;
     while ((packet_at < 0 || register_at < 0) && t.now() < end) {
         uint32_t status = 0;
         t.read(0x0002, status);
@@ -384,6 +395,7 @@ int full_failover(Top &t, int antenna) {
     figure(t, "loss_to_register", register_at < 0 ? -1.0 : double(register_at - last_edge) / 1e9, "us");
     if (packet_at < 0) t.fail("no status packet with the clock lost within a slot");
     if (register_at < 0) t.fail("STATUS did not show the clock lost within a slot");
+    if (planted(t, "loss")) return t.finish("");
 
     // RETURN
     // The clock returns 0.3 slot into the slot after the loss. The antenna
