@@ -677,6 +677,18 @@ newest record whose ``w = (2048 F - 14465 - m_P) mod 2**32`` is below
 With a single record (after a dsp reset), that record is used even when
 it fails the test.
 
+Pulse records in ``det_stamp``. Each ``det_stamp`` keeps its own list of
+the sixteen records, built from the two on its ports. A record whose
+``pulse_old`` is the newest kept is shifted in, one with the newest's ``P``
+replaces it, and with ``pulse_old_valid`` low ``pulse_new`` is kept alone.
+Any other pair starts the list again from the two, which also serves a
+testbench that sets both ports at once. The list takes a change one cycle
+after the ports show it, and never in a cycle with ``in_valid`` high, so
+that it cannot move between the two stages of a stamp. A stamp asked for
+in the cycle of a change therefore uses the list without that record.
+This replaces the reading with ``pulse_cross`` below that the RTL keeps
+two records.
+
 Scheduler
 ~~~~~~~~~
 
