@@ -151,7 +151,7 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 ## Not checked
 
 Only seed 1 was run for the intermediate images before the third revision, and only seed 1 of
-`det_copies`, which was not run again after its reset value changed. The margin of `burst_detect`
+`det_copies`, which gave 340.25 MHz again after its reset value changed (ec5ad29). The margin of `burst_detect`
 is now 16.1 % on seed 1 and 6.5 % on seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
