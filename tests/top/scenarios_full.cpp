@@ -148,7 +148,7 @@ int bin_of(int entry) { return -180 + 24 * entry; }
 uint32_t map_bin(int bin) { return uint32_t(bin < 0 ? 512 + bin : bin); }
 
 struct LoadPlan {
-    int first_slot = 2, slots = 4;
+    int first_slot = 1, slots = 4;
     double level_db = -84.0;
     std::vector<int> ais_entries;
     std::vector<int> five_slot_entries;     // these send one long message from the first slot
@@ -195,7 +195,37 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
     }
     t.stats_checked = false;
     t.pps_period_fs = 1000000 * FS_PER_US;
-    if (!bring_up(t, map)) return false;
+    t.pps_first = int64_t(t.args.number("pps_first_us", 1500)) * FS_PER_US;
+    t.start();
+    t.run_until(80 * FS_PER_US);
+
+    // The map goes in with one command before the channelizer's first up
+    // frame, so the first floor period (frames 15 to 1,347) covers every
+    // mapped stream and slot 1 is the first whole slot with floors set.
+    Reply reply;
+    std::vector<RegOp> ops;
+    for (const auto &m : map) ops.push_back({true, uint16_t(0x1000 + m.first), m.second});
+    if (!ops.empty()) {
+        t.command(ops, reply);
+        for (const OpResult &o : reply.ops)
+            if (o.result != 0) t.fail("MAP write refused");
+    }
+    figure(t, "map_written_frame", double(t.top->pair_count >> 11), "");
+
+    t.host.send_arp_request();
+    int64_t end = t.now() + 50 * FS_PER_US;
+    while (t.host.arp_replies.empty() && t.now() < end) {
+        t.run_for(2 * FS_PER_US);
+        t.poll();
+    }
+    if (t.host.arp_replies.empty()) {
+        t.fail("no ARP reply");
+        return false;
+    }
+    t.configure_host();
+    t.write(0x1108, 0x0000000F);
+    t.set_utc_even_first_pulse();
+    rx_enable(t);
     install_counters(t);
     return true;
 }
@@ -259,11 +289,10 @@ int full_rates(Top &t) {
     s.install(t);
     LoadPlan none;
     if (!full_bring_up(t, none)) return t.finish("");
-    double from_s = slot_pin_s(t, 1);
-    run_until_us(t, from_s * 1e6);
+    run_until_us(t, slot_pin_s(t, 0) * 1e6 + 2000.0);
     Counters start = counters;
     double begin_s = now_s(t);
-    run_until_us(t, slot_pin_s(t, 2) * 1e6);
+    run_until_us(t, slot_pin_s(t, 1) * 1e6 + 2000.0);
     double seconds = now_s(t) - begin_s;
     for (int a = 0; a < 2; ++a) {
         double dec = double(counters.dec[a] - start.dec[a]) / seconds;
