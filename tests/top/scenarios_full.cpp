@@ -395,7 +395,6 @@ int full_failover(Top &t, int antenna) {
     begin(t);
     LoadPlan plan;
     for (int e = 0; e < 16; ++e) plan.ais_entries.push_back(e);
-    plan.slots = 5;
     plan = plan_from_args(t, plan);
     RxScene s;
     plan_scene(t, s, plan);
@@ -427,11 +426,11 @@ int full_failover(Top &t, int antenna) {
     if (planted(t, "loss")) return t.finish("");
 
     // RETURN
-    // The clock returns 0.3 slot into the slot after the loss. The antenna
-    // rejoins at a slot boundary, its detection resumes after one whole slot
-    // of valid statistics, and every job from the slot after that must take
-    // both antennas.
-    double back_s = slot_pin_s(t, plan.first_slot + 2) + 0.3 * SLOT_S;
+    // The clock returns 0.4 slot after it was lost. The antenna rejoins at
+    // the next slot boundary, its detection resumes after that whole slot of
+    // valid statistics, and every job from the slot after it must take both
+    // antennas.
+    double back_s = slot_pin_s(t, plan.first_slot + 1) + 0.7 * SLOT_S;
     run_until_us(t, back_s * 1e6);
     t.adc[antenna]->restart();
     t.write(0x0003, 0xFFFFFFFF);
@@ -452,7 +451,7 @@ int full_failover(Top &t, int antenna) {
     run_out(t, 30000.0);
     expect_no_drops(t);
 
-    double both_from = slot_pin_s(t, plan.first_slot + 4);
+    double both_from = slot_pin_s(t, plan.first_slot + 3);
     int both = 0, single = 0;
     for (const RxCheck::JobSeen &j : rx.jobs) {
         if (double(j.cycle) / 76.8e6 < both_from) continue;
