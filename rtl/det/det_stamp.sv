@@ -84,22 +84,22 @@ module det_stamp (
   // DISTANCE TO EACH MARKER
   logic [31:0]        frame_pair;
   logic [31:0]        w [RECORDS];
-  logic [RECORDS-1:0] pass, newer_pass, oldest, pick;
+  logic [RECORDS-1:0] pass, newer_pass, oldest, pick;  // oldest kept always passes
 
   assign frame_pair = {in_frame[20:0] - 21'd8, PAIR_LOW};
 
   always_comb begin
     for (int k = 0; k < RECORDS; k++) begin
       w[k]    = frame_pair - history[k][32:1];
-      pass[k] = kept[k] && !w[k][31];
       oldest[k] = kept[k] && (k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
+      pass[k]   = (kept[k] && !w[k][31]) || oldest[k];
     end
     for (int k = 0; k < RECORDS; k++) begin
       newer_pass[k] = 1'b0;
-      for (int j = 0; j < k; j++)
-        newer_pass[k] = newer_pass[k] || pass[j];
+      for (int j = 0; j < RECORDS; j++)
+        if (j < k) newer_pass[k] = newer_pass[k] || pass[j];
     end
-    pick = (pass == '0) ? oldest : (pass & ~newer_pass);
+    pick = pass & ~newer_pass;
   end
 
   logic [31:0]        distance [RECORDS];
