@@ -159,6 +159,8 @@ TESTS = [
     Test("rings_neg_expect", "unit", "rings", ["+bad_expect=1"], expect_fail="ring word mismatch"),
     Test("burst", "unit", "burst", ["+cases=ais_energy,ais_peaks,peak_window,vde,corr_at"]),
     Test("burst_synthetic", "unit", "burst", ["+cases=groups,down,full_load,copies"]),
+    Test("burst_intent", "unit", "burst", ["+cases=ais_energy,ais_peaks,peak_window,vde,corr_at", "+intents=1"]),
+    Test("burst_synthetic_intent", "unit", "burst", ["+cases=groups,down,full_load,copies", "+intents=1"]),
     Test("burst_neg_expect", "unit", "burst", ["+bad_expect=1", "+cases=groups"], expect_fail="job record"),
     Test("burst_reference", "unit", "burst", ["+model_check=1"]),
     Test("burst_one_job", "unit", "burst", ["+cases=ais_energy", "+one_job=1"]),

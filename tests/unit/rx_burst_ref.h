@@ -36,12 +36,13 @@ struct JobRecord {
 // Where the text leaves a choice, the detector below reads it as follows:
 // * after a dsp reset each antenna counts as coming back, so it opens no job
 //   before the end of its first whole slot, and the slot in which the first
-//   word arrives is not whole; floor periods end at frames 1333, 2666 and so
-//   on after the reset, and the first is whole;
+//   word arrives is not whole; floor periods end 1333, 2666 and so on frames
+//   after the first frame in which either antenna is up, and the first is
+//   whole when the antenna stays up;
 // * a group counts as low on an antenna when any of its streams there has no
 //   floor;
-// * a map change resets the group that the entry belongs to under the new
-//   map, after the floor update of the same frame;
+// * a map change resets the group state kept under the entry and under the
+//   head of its group in the new map, after the floor update of the frame;
 // * a job is written in frame open + 6 before the events of that frame, and
 //   an event joins it only until then;
 // * an end record carries zero floors, as the bit-exact model writes it, and
@@ -81,6 +82,8 @@ public:
         for (auto& a : antenna_) a = Antenna();
         for (auto& g : group_) g = Group();
         first_ = true;
+        period_started_ = false;
+        period_first_ = 0;
         drops = 0;
         corr_trace.clear();
     }
@@ -98,7 +101,16 @@ public:
         groups_of(map, &head, &size);
 
         // FLOOR PERIOD END
-        if (f > 0 && f % FLOOR_PERIOD == 0) {
+        // Periods count from the first frame in which either antenna is up.
+        if (!period_started_ && ((((word[0][0] >> 32) & 15) != 15) || (((word[1][0] >> 32) & 15) != 15))) {
+            period_started_ = true;
+            period_first_ = f;
+            for (int a = 0; a < 2; ++a) {
+                antenna_[a].period_up = true;
+                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+            }
+        }
+        if (period_started_ && f > period_first_ && (f - period_first_) % FLOOR_PERIOD == 0) {
             for (int a = 0; a < 2; ++a) {
                 if (antenna_[a].period_up)
                     for (int e = 0; e < 16; ++e) {
@@ -136,6 +148,7 @@ public:
                 stream_[e][a].h = 0;
                 stream_[e][a].h_set = false;
             }
+            group_[e] = Group();
             if (head[e] >= 0) group_[head[e]] = Group();
         }
 
@@ -228,7 +241,7 @@ public:
                 // a group becomes high at 8 F and stays high down to 4 F
                 const unsigned __int128 power = (unsigned __int128)p * 256;
                 const unsigned __int128 floor = (unsigned __int128)h * energy_threshold;
-                high[a] = g.high[a] ? !(power < floor * 4) : power >= floor * 8;
+                high[a] = p > 0 && (g.high[a] ? !(power < floor * 4) : power >= floor * 8);
             }
             const bool any = high[0] || high[1];
             std::vector<Event> rises;
@@ -346,6 +359,8 @@ private:
     std::array<Antenna, 2> antenna_;
     std::array<Group, 16> group_;
     bool first_ = true;
+    bool period_started_ = false;
+    uint64_t period_first_ = 0;
 };
 
 }  // namespace rxref

@@ -795,13 +795,15 @@ int main(int argc, char** argv) {
 
     const bool list = args.number("list", 0) != 0;
     const bool one_job = args.number("one_job", 0) != 0;
+    // what each case must show, checked against the reference's records
+    const bool intents = one_job || args.number("intents", 0) != 0;
     for (Case& c : cases) {
         expect_case(&c, pattern);
         if (list)
             for (const JobRecord& r : c.expect)
                 printf("%s: frame %llu%s %s\n", c.name.c_str(), (unsigned long long)r.frame, r.dropped ? " dropped" : "",
                        describe(r.word).c_str());
-        if (args.number("model_check", 0)) continue;
+        if (args.number("model_check", 0) || !intents) continue;
         Intent in{&h.failures, &c};
         if (c.name == "ais_energy") {
             const auto j79 = in.records(0, 1), j81 = in.records(1, 1), j83 = in.records(2, 1), iq = in.records(3, 2);
