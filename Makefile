@@ -219,7 +219,7 @@ FULL_CPP       := tests/top/harness.cpp tests/top/scenarios.cpp tests/top/scenar
                   tests/common/adc.cpp tests/common/host_model.cpp tests/common/eth.cpp tests/common/rgmii.cpp
 FULL_RTL_DIRS  := rtl/common rtl/capture rtl/ddc rtl/chan rtl/stats rtl/host rtl/top rtl/rings rtl/det sim/ecp5
 
-.PHONY: full full-sim $(addprefix full-run-,$(FULL_SCENARIOS)) $(addprefix full-neg-,$(FULL_NEGATIVES))
+.PHONY: full full-sim
 
 full-sim:
 	mkdir -p $(FULL_DIR)
@@ -234,9 +234,11 @@ full-sim:
 	  $(abspath $(PACKAGES) rtl/top/osier_top.sv $(FULL_DIR)/tb_top.sv $(FULL_CPP)) -o sim > $(FULL_DIR)/build.log 2>&1
 
 # Each run leaves its log and figures in build/full; a time-out is a failure.
+# The run targets are patterns, which make does not search for a phony name,
+# and they name no file, so every call runs them.
 full-run-%:
 	@mkdir -p $(FULL_DIR)
-	@git rev-parse --short HEAD > $(FULL_DIR)/$*.commit
+	@git rev-parse --short HEAD > $(FULL_DIR)/$*.commit 2>/dev/null || echo "not a checkout" > $(FULL_DIR)/$*.commit
 	@start=$$(date +%s); \
 	timeout $(FULL_TIMEOUT) $(FULL_DIR)/obj/sim +scenario=$* $(FULL_ARGS_$*) > $(FULL_DIR)/$*.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
@@ -258,7 +260,7 @@ FULL_NEG_TEXT_loss    := no status packet with the clock lost
 
 full-neg-%:
 	@mkdir -p $(FULL_DIR)
-	@git rev-parse --short HEAD > $(FULL_DIR)/neg_$*.commit
+	@git rev-parse --short HEAD > $(FULL_DIR)/neg_$*.commit 2>/dev/null || echo "not a checkout" > $(FULL_DIR)/neg_$*.commit
 	@run="$(FULL_NEG_RUN_$*)"; start=$$(date +%s); \
 	timeout $(FULL_TIMEOUT) $(FULL_DIR)/obj/sim +scenario=$$run > $(FULL_DIR)/neg_$*.log 2>&1; status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); missing=""; \
