@@ -82,51 +82,48 @@ module det_stamp (
     end
 
   // DISTANCE TO EACH MARKER
-  logic [31:0]        frame_pair;
-  logic [31:0]        w [RECORDS];
-  logic [RECORDS-1:0] pass, newer_pass, oldest, pick;  // oldest kept always passes
+  logic [31:0] frame_pair;
+  logic [31:0] distance [RECORDS];
+  logic [18:0] step;
 
   assign frame_pair = {in_frame[20:0] - 21'd8, PAIR_LOW};
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < RECORDS; k++)
+      distance[k] <= frame_pair - history[k][32:1];
+    step <= step_of(in_r);
+  end
+
+  // RECORD SELECT
+  // The history holds still for this stage, so kept and the records are
+  // those the distances were taken from. The oldest kept record passes by
+  // rule, which makes the select one priority pick.
+  logic [RECORDS-1:0] pass, newer_pass, chosen;
+
   always_comb begin
-    for (int k = 0; k < RECORDS; k++) begin
-      w[k]    = frame_pair - history[k][32:1];
-      oldest[k] = kept[k] && (k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
-      pass[k]   = (kept[k] && !w[k][31]) || oldest[k];
-    end
+    for (int k = 0; k < RECORDS; k++)
+      pass[k] = kept[k] && (!distance[k][31] || k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
     for (int k = 0; k < RECORDS; k++) begin
       newer_pass[k] = 1'b0;
       for (int j = 0; j < RECORDS; j++)
         if (j < k) newer_pass[k] = newer_pass[k] || pass[j];
     end
-    pick = pass & ~newer_pass;
-  end
-
-  logic [31:0]        distance [RECORDS];
-  logic [RECORDS-1:0] chosen;
-  logic [18:0]        step;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < RECORDS; k++)
-      distance[k] <= w[k];
-    chosen <= pick;
-    step   <= step_of(in_r);
+    chosen = pass & ~newer_pass;
   end
 
   // STAMP
-  // One record is chosen, so the selects are plain AND-OR trees. v = 256 w
-  // + step has zero low bits in its first term.
+  // v = 256 w + step has zero low bits in its first term.
   logic [31:0] distance_pick, pulse_pick;
   logic        hold_pick;
 
   always_comb begin
-    distance_pick  = '0;
-    pulse_pick = '0;
-    hold_pick  = 1'b0;
+    distance_pick = '0;
+    pulse_pick    = '0;
+    hold_pick     = 1'b0;
     for (int k = 0; k < RECORDS; k++) begin
-      distance_pick  = distance_pick | (distance[k] & {32{chosen[k]}});
-      pulse_pick = pulse_pick | (history[k][64:33] & {32{chosen[k]}});
-      hold_pick  = hold_pick | (history[k][0] && chosen[k]);
+      distance_pick = distance_pick | (distance[k] & {32{chosen[k]}});
+      pulse_pick    = pulse_pick | (history[k][64:33] & {32{chosen[k]}});
+      hold_pick     = hold_pick | (history[k][0] && chosen[k]);
     end
   end
 
