@@ -255,7 +255,7 @@ FULL_NEG_RUN_rate     := full_rates +plant=rate
 FULL_NEG_TEXT_rate    := decimator A ran
 FULL_NEG_RUN_load     := full_load +slots=1 +plant=drops,wire
 FULL_NEG_TEXT_load    := JOB_FIFO_DROPS reads|export at the RGMII pins
-FULL_NEG_RUN_loss     := full_failover_a +plant=loss
+FULL_NEG_RUN_loss     := full_failover_a +first_slot=0 +plant=loss
 FULL_NEG_TEXT_loss    := no status packet with the clock lost
 
 full-neg-%:
