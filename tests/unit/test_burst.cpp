@@ -810,7 +810,7 @@ int main(int argc, char** argv) {
             auto starts = [](const std::vector<uint64_t>& jobs) {
                 std::string text;
                 for (uint64_t w : jobs)
-                    text += " " + std::to_string(((start16(w) - TAG_OFFSET) & 0xFFFF) - LEAD) +
+                    text += " " + std::to_string(int64_t((start16(w) - TAG_OFFSET) & 0xFFFF) - int64_t(LEAD)) +
                             ((w >> 33) & 1 ? " (peak)" : " (rise)");
                 return text;
             };
