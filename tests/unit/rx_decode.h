@@ -314,8 +314,7 @@ private:
                 r.start = uint32_t(field(dut->trace_start, 24 * e, 24));
                 r.entry = int(field(dut->trace_entry, 4 * e, 4));
                 r.k = int(field(dut->trace_symbol, 11 * e, 11));
-                // The comment at the port puts I of A at index 3; the RTL
-                // puts it at index 0, then Q of A, I of B and Q of B.
+                // index 0 to 3: I of A, Q of A, I of B, Q of B
                 for (int i = 0; i < 4; ++i)
                     r.x[i / 2][i % 2] = int(signed_field(field(dut->trace_x, 18 * (4 * e + i), 18), 18));
                 for (int p = 0; p < 3; ++p) {
