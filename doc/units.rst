@@ -479,7 +479,10 @@ Power and floor. The power of a stream in frame ``f`` is ``p = i*i + q*q``
 of the channel sample (44 bits), and 0 for a word with ``s >= 14``, because
 in the frame of a map mark the sample may come from either bin. ``E[f]`` is the sum of ``p`` over frames
 ``f - 7`` to ``f`` (47 bits). Over each floor period the detector keeps the
-least ``E`` of the stream. At the end of the period, when the antenna was up
+least ``E`` of the stream, taking only an ``E`` whose eight words all have
+``s < 14``, because a sum that reaches into the down frames of the chain's
+start or into a map mark holds zeros and would set a floor far below the
+noise. At the end of the period, when the antenna was up
 for the whole period, ``m = min_E >> 3`` and::
 
    d = m - H
