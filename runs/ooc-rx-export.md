@@ -3,8 +3,9 @@
 Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
 `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1`, with
 `flow/ooc_clocks.py` setting det_clk (`clk`) to 102.4 MHz and eth_tx_clk to 166 MHz, each clock plus a
-third. `OOC_UNIT` picks the unit's line in that script. The Makefile's `ooc` target does not yet list
-these units or pass `OOC_UNIT`, so we ran the same two commands by hand on the det files only.
+third. `OOC_UNIT` picks the unit's line in that script. The earlier runs below were made by hand with
+the same two commands on the det files only. The runs of the sixteen pulse records were made with
+`make ooc UNIT=iq_exporter SEED=n` and `make ooc UNIT=export_queue SEED=n`, which read every RTL file.
 
 ## iq_exporter
 
@@ -39,6 +40,36 @@ block RAM or multiplier. Moving the 16 heads' queue pointers from flops into the
 synthesis from 2,281 to 1,873 LUT4. With the export queue, writer and registers this is well over
 the plan's 2,500 LUTs for framing, time stamps and IQ export, and it is left as a known issue.
 
+## Sixteen pulse records in det_stamp
+
+det_stamp now keeps the newest sixteen pulse records itself and stamps from the newest whose `w`
+passes, or from the oldest kept. The first image took the priority pick straight after the sixteen
+32-bit subtracts and registered the one-hot choice. That passed on seed 1 at 107.46 MHz, but letting
+the oldest record pass by rule, which removed the select's last mux, moved the placement and missed:
+
+```
+ERROR: Max frequency for clock 'clk': 102.05 MHz (FAIL at 102.41 MHz)
+Info: 3.09 ns logic, 6.71 ns routing
+```
+
+Both critical paths ran from a history flop through `time_stamp.w` and `time_stamp.pick` into
+`time_stamp.chosen`. The distances are now registered and the pick is made in the second stage. The
+exporter stamps at `r = 0`, so that stage has no add and holds only the pick and the AND-OR select.
+
+| Image | Seed | Max frequency of clk | Critical path | LUT4 | Flip-flops |
+|---|---|---|---|---|---|
+| two records, 8a9234f | 1 | 112.66 MHz | exponent search compare into the state | 1,879 | 1,289 |
+| sixteen, pick after the subtracts, 5c6d4e4 | 1 | 107.46 MHz | history flop, subtract, pick | 2,953 | 2,774 |
+| oldest passes by rule, 56fab0b | 1 | 102.05 MHz (FAIL) | history flop, subtract, pick | 2,932 | 2,774 |
+| pick in the second stage, c4c4558 | 1 | 123.96 MHz | `exp_now` to `exp_try` | 3,426 | 2,758 |
+| pick in the second stage, c4c4558 | 2 | 118.23 MHz | `exp_now` to `exp_try` | 3,426 | 2,758 |
+
+The sixteen records cost 1,547 LUT4 and 1,469 flip-flops in the exporter alone. det_stamp synthesized
+alone (with `in_r` free) is 1,646 LUT4, 233 CCU2C and 1,641 flip-flops, and each engine's report stage
+holds one more copy, so the det side carries three. This puts framing, time stamps and IQ export
+further over the plan's 2,500 LUTs, and it stays a known issue. One shared list with a stamp port per
+user would hold the records once.
+
 ## export_queue
 
 The read clock missed first. The packet gate added the unread count, the words held in the read
@@ -54,6 +85,14 @@ cycle, so a word is never counted twice.
 | Gray decode as trees, b094f86 | 198.57 MHz | 228.99 MHz |
 
 Resources: 4 DP16KD, 171 LUT4, 44 CCU2C, 228 flip-flops (ad22ddf).
+
+The unit has not changed since b094f86. Through `make ooc` it gives the figures below, with 4 DP16KD,
+191 LUT4, 44 CCU2C and 242 flip-flops.
+
+| Seed | eth_tx_clk | clk |
+|---|---|---|
+| 1 | 198.57 MHz | 228.99 MHz |
+| 2 | 198.65 MHz | 237.70 MHz |
 
 ## det_top
 
@@ -84,6 +123,6 @@ MULT18X18D.
 
 ## Not run
 
-- `make ooc` itself, because of the Makefile gap above.
-- Seeds other than 1.
+- det_top through `make ooc` with the sixteen records. Its engines limit det_clk out of context.
+- Seeds other than 1 and 2, and any seed for det_top.
 - Hold, which the out-of-context runs do not check.
