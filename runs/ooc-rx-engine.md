@@ -46,8 +46,8 @@ fabric as well as in the block, because the route to a multiplier column took mo
 | seventh, b714e41 | 17,005 | 628 | 2,973 | 8 | 14 | 88.14 MHz | soft stage: z_p selected, rounding half decoded and added in one cycle |
 | eighth, 5548b5f | 17,235 | 664 | 2,965 | 8 | 14 | 82.31 MHz | ACS: path select of z and S into the branch metric adders (8.7 ns of routing) |
 | ninth, 3bb0dfc | 17,152 | 664 | 2,974 | 8 | 14 | 105.29 MHz | deframer path step: record select, count and end tests (9.5 ns) |
-| tenth, 5fd722a, seed 1 | | | | | | | |
-| tenth, 5fd722a, seed 2 | | | | | | | |
+| tenth, 5fd722a, seed 1 | 19,156 | 664 | 3,339 | 8 | 14 | 92.54 MHz | inside det_stamp (c4c4558): record pick and pair select |
+| tenth, 5fd722a, seed 2 | 19,156 | 664 | 3,339 | 8 | 14 | 97.71 MHz | the same |
 
 The fourth image was stopped before placement when the third had shown the ACS path. The ninth met
 the target:
@@ -58,7 +58,17 @@ Info: Max frequency for clock 'clk': 105.29 MHz (PASS at 102.41 MHz)
 ```
 
 The tenth adds a cycle in front of each deframer path step, which the engine alone had shown on its
-worst path. Single stages, timed at the commits of the middle runs:
+worst path, and it took in the new det_stamp, which keeps sixteen pulse records. Both engines' copies of
+it then hold the worst path, from the registered distances through the priority pick of a record to the
+stamp's pair register, and they add 2,000 LUT4 and 3,200 flip-flops:
+
+```
+Info: 3.32 ns logic, 7.48 ns routing
+ERROR: Max frequency for clock 'clk': 92.54 MHz (FAIL at 102.41 MHz)
+```
+
+det_stamp belongs to the export side. One stamp shared by both engines' reports would halve its cost,
+and a registered pick would take it off the critical path. Neither is done here. Single stages, timed at the commits of the middle runs:
 
 | Stage | Max frequency alone |
 |---|---|
@@ -93,5 +103,6 @@ neither has been tried.
 
 ## Not checked
 
-Hold is not analysed, because nextpnr-ecp5 reports none. These are single runs on seed 1, and the unit
-has not been timed inside the full image.
+Hold is not analysed, because nextpnr-ecp5 reports none. Every run but the last is on seed 1 alone, so
+the 105.29 MHz of the ninth image is one placement, and the engine alone has landed either side of the
+target between seeds of the same logic. The unit has not been timed inside the full image.
