@@ -210,6 +210,7 @@ struct Decoded {
     int repeated = 0;            // bursts reported more than once
     int other_good = 0;          // good messages matching no burst
     int failed = 0;              // failed-frame packets
+    std::vector<const Sent*> missed;
 };
 
 Decoded score(const std::vector<rx::Packet>& packets, const std::vector<Sent>& sent) {
@@ -229,7 +230,10 @@ Decoded score(const std::vector<rx::Packet>& packets, const std::vector<Sent>& s
     int matched = 0;
     for (const Sent& s : sent) {
         auto it = reported.find({s.entry, s.bits});
-        if (it == reported.end()) continue;
+        if (it == reported.end()) {
+            d.missed.push_back(&s);
+            continue;
+        }
         ++d.good;
         d.repeated += it->second > 1;
         matched += it->second;
@@ -573,6 +577,8 @@ int main(int argc, char** argv) {
                 model_packets.size(), std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count(),
                 md.good, sent.size(), md.repeated, md.other_good, md.failed, mc.jobs, mc.dropped_jobs,
                 mc.job_fifo_drops, mc.no_flag, mc.most_busy[0], mc.most_busy[1]);
+    for (size_t k = 0; k < md.missed.size() && k < 20; ++k)
+        std::printf("  model missed entry %d slot %d\n", md.missed[k]->entry, md.missed[k]->slot);
     std::fflush(stdout);
     int failures = 0;
     auto verdict = [&](bool ok, const std::string& name, const std::string& detail) {
@@ -600,6 +606,8 @@ int main(int argc, char** argv) {
                 rd.repeated, rd.other_good, rd.failed, rtl.fifo_drops);
     for (int c = 0; c < 7; ++c) std::printf(" %s %u", COUNTER_NAME[c], rtl.counters[c]);
     std::printf("\n");
+    for (size_t k = 0; k < rd.missed.size() && k < 20; ++k)
+        std::printf("  rtl missed entry %d slot %d\n", rd.missed[k]->entry, rd.missed[k]->slot);
 
     // PACKETS AS SETS
     std::map<rx::Packet, int> count;
