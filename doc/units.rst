@@ -483,12 +483,16 @@ least ``E`` of the stream, taking only an ``E`` whose eight words all have
 ``s < 14``, because a sum that reaches into the down frames of the chain's
 start or into a map mark holds zeros and would set a floor far below the
 noise. At the end of the period, when the antenna was up
-for the whole period, ``m = min_E >> 3`` and::
+for the whole period, ``m = min_E`` and::
 
    d = m - H
    H = m                       if H has not been set since the dsp reset
    H = H + (d >>> 2)           if d < 0
    H = H + ((d + 63) >>> 6)    otherwise
+
+``H`` is kept as an eight-frame sum (47 bits) rather than a power per
+frame, because a quiet channel's least sum of about 20 would round to a
+floor of 2 or 0 per frame and hold its groups high.
 
 Floor periods are 1,333 frames long, counted from the first frame after the
 dsp reset in which either antenna's words are up, under real and
@@ -515,9 +519,9 @@ sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
 sum of their ``H``. The group becomes high on antenna ``a`` in a frame in
 which::
 
-   P_a[f] * 256 >= 8 * F_a * ENERGY_THRESHOLD   and   P_a[f] > 0
+   P_a[f] * 256 >= F_a * ENERGY_THRESHOLD   and   P_a[f] > 0
 
-and stays high until a frame in which ``P_a[f] * 256 < 4 * F_a *
+and stays high until a frame in which ``P_a[f] * 512 < F_a *
 ENERGY_THRESHOLD``. A rise is a frame in which an enabled antenna becomes
 high, a fall one in which the group stops being high on every antenna. The
 fall sits 3 dB below the rise because the tail of a burst crosses a single
@@ -586,9 +590,9 @@ Job record. One 64-bit word, with these fields:
    * - 32
      - 0
    * - 31:16
-     - ``f16(H)`` of antenna B's stream of the head entry
+     - ``f16(H >> 3)`` of antenna B's stream of the head entry
    * - 15:0
-     - ``f16(H)`` of antenna A's stream of the head entry
+     - ``f16(H >> 3)`` of antenna A's stream of the head entry
 
 .. list-table:: ``burst_detect`` ports (dsp_clk)
    :header-rows: 1
@@ -725,7 +729,7 @@ that is neither ahead nor readable has expired, and a context that needs
 one ends at once, reports nothing and counts its job in ``DROPPED_JOBS``.
 
 Sample scaling. For antenna ``a``, ``v`` is the value of the job's
-``f16(H)`` code (the mantissa placed back at its exponent, 1 when it is 0).
+``f16(H >> 3)`` code (the mantissa placed back at its exponent, 1 when it is 0).
 With ``L = msb(v)``, ``e = 2 * floor((L - 7) / 2)`` and ``m = v >> e``
 (``v << -e`` when ``e < 0``), ``m`` lies in ``128..511`` and
 ``G = round(2**16 / sqrt(m))`` (``rtl/gen/engine_gain.hex``). A ring word
