@@ -218,10 +218,13 @@ class Detector:
                 if k + 1 < len(grid) and hi <= frames and hi > lo and up[a, lo:hi].all():
                     whole_slot_seen[a] = True
 
-        # floors, one update per 1,333-frame period counted from the reset
+        # floors, one update per 1,333-frame period counted from the first
+        # frame in which either antenna is up
         floor = np.full((2, frames, ENTRIES), np.nan)             # H in force at each frame
         current = np.full((2, ENTRIES), np.nan)
-        for lo in range(0, frames, FLOOR_PERIOD):
+        either = np.nonzero(up[0] | up[1])[0]
+        anchor = int(either[0]) if len(either) else frames
+        for lo in range(anchor, frames, FLOOR_PERIOD):
             hi = min(lo + FLOOR_PERIOD, frames)
             floor[:, lo:hi] = current[:, None, :]
             if hi - lo < FLOOR_PERIOD:
@@ -246,8 +249,8 @@ class Detector:
             floors_set = ~np.isnan(floor[:, :, group.entries]).any(axis=2)
             high = np.zeros((2, frames), dtype=bool)
             for a in range(2):
-                rise_at = p[a] >= 8.0 * f_sum[a]
-                stay_at = p[a] >= 4.0 * f_sum[a]
+                rise_at = (p[a] > 0) & (p[a] >= 8.0 * f_sum[a])
+                stay_at = (p[a] > 0) & (p[a] >= 4.0 * f_sum[a])
                 on = enabled[a] & floors_set[a]
                 state = False
                 row = high[a]

@@ -608,7 +608,8 @@ def short_run(args):
             fits[chain] = sensitivity(levels, errors, totals, draws=300)
         gap = fits["exact"]["level"] - fits["float"]["level"]
         sigma = math.hypot(fits["exact"]["sigma"], fits["float"]["sigma"])
-        record(math.isfinite(gap) and abs(gap) <= 0.5 + 2 * sigma, "bit-exact within 0.5 dB of float",
+        # a fit too loose to judge is a failure, not a pass
+        record(math.isfinite(gap) and sigma <= 1.0 and abs(gap) <= 0.5 + 2 * sigma, "bit-exact within 0.5 dB of float",
                "float %.2f dBFS, bit-exact %.2f dBFS, difference %+.2f dB, 1 sigma %.2f dB" % (
                    fits["float"]["level"], fits["exact"]["level"], gap, sigma))
 

@@ -74,7 +74,7 @@ def scene_of(level, noise=-69.0, seed=7, offsets=None):
     bursts = []
     for k, b in enumerate(BINS):
         offset = offsets[k] if offsets else float(rng.uniform(-800, 800))
-        start = (1100 + float(rng.uniform(0, 100))) / rx_float.FRAME_RATE
+        start = (1400 + float(rng.uniform(0, 100))) / rx_float.FRAME_RATE
         bursts.append(ais_tx.Burst("ais", 160e6 + b * 25e3, level, start=start, offset_hz=offset,
                                    phase=float(rng.uniform(0, 6.28)), seed=seed * 100 + k + 1))
     antennas = [ais_tx.Antenna(noise_db=noise), ais_tx.Antenna(noise_db=noise)]
