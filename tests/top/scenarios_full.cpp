@@ -198,20 +198,6 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
     t.pps_first = int64_t(t.args.number("pps_first_us", 1500)) * FS_PER_US;
     t.start();
     t.run_until(80 * FS_PER_US);
-
-    // The map goes in with one command before the channelizer's first up
-    // frame, so the first floor period (frames 15 to 1,347) covers every
-    // mapped stream and slot 1 is the first whole slot with floors set.
-    Reply reply;
-    std::vector<RegOp> ops;
-    for (const auto &m : map) ops.push_back({true, uint16_t(0x1000 + m.first), m.second});
-    if (!ops.empty()) {
-        t.command(ops, reply);
-        for (const OpResult &o : reply.ops)
-            if (o.result != 0) t.fail("MAP write refused");
-    }
-    figure(t, "map_written_frame", double(t.top->pair_count >> 11), "");
-
     t.host.send_arp_request();
     int64_t end = t.now() + 50 * FS_PER_US;
     while (t.host.arp_replies.empty() && t.now() < end) {
@@ -222,6 +208,19 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
         t.fail("no ARP reply");
         return false;
     }
+
+    // The map goes in with one command before the channelizer's first up
+    // frame, so the first floor period (frames 15 to 1,347) covers every
+    // mapped stream and slot 1 is the first whole slot with floors set.
+    Reply reply;
+    std::vector<RegOp> ops;
+    for (const auto &m : map) ops.push_back({true, uint16_t(0x1000 + m.first), m.second});
+    if (!ops.empty()) {
+        if (!t.command(ops, reply)) t.fail("no reply to the MAP command");
+        for (const OpResult &o : reply.ops)
+            if (o.result != 0) t.fail("MAP write refused");
+    }
+    figure(t, "map_written_frame", double(t.top->pair_count >> 11), "");
     t.configure_host();
     t.write(0x1108, 0x0000000F);
     t.set_utc_even_first_pulse();
@@ -249,13 +248,40 @@ void expect_no_drops(Top &t) {
     figure(t, "messages_sent", expected, "");
 }
 
+// Each slot's one-slot messages, 1.5 ms into the next slot, and both drop
+// counters then, so a run that is cut short still shows the slots it ran.
+void slot_figures(Top &t, int slot) {
+    std::string prefix = "slot " + std::to_string(slot) + " entry";
+    int sent = 0, decoded = 0;
+    for (const SentBurst &b : rx.sent)
+        if (b.expect && b.name.compare(0, prefix.size(), prefix) == 0 && b.name.find("five") == std::string::npos) {
+            ++sent;
+            if (b.found == 1) ++decoded;
+        }
+    char name[60];
+    snprintf(name, sizeof name, "slot_%d_decoded", slot);
+    figure(t, name, decoded, "");
+    snprintf(name, sizeof name, "slot_%d_sent", slot);
+    figure(t, name, sent, "");
+    snprintf(name, sizeof name, "slot_%d_DROPPED_JOBS", slot);
+    figure(t, name, det_counter(t, 0x1011), "");
+    snprintf(name, sizeof name, "slot_%d_JOB_FIFO_DROPS", slot);
+    figure(t, name, det_counter(t, 0x0510), "");
+    printf("receive side so far: %zu jobs taken, %llu messages matched, %zu failures\n", rx.jobs.size(),
+           (unsigned long long)rx.messages_matched, t.failures.size());
+    fflush(stdout);
+}
+
 // Runs to the end of the last slot planned, then lets every context end.
 void run_load(Top &t, const LoadPlan &plan, Counters &at_start, double &start_s) {
     double first = slot_pin_s(t, plan.first_slot);
     run_until_us(t, first * 1e6);
     at_start = counters;
     start_s = now_s(t);
-    run_until_us(t, slot_pin_s(t, plan.first_slot + plan.slots) * 1e6);
+    for (int slot = plan.first_slot; slot < plan.first_slot + plan.slots; ++slot) {
+        run_until_us(t, slot_pin_s(t, slot + 1) * 1e6 + 1500.0);
+        slot_figures(t, slot);
+    }
     run_out(t, 30000.0);
 }
 
@@ -403,6 +429,8 @@ int full_failover(Top &t, int antenna) {
 
     // LOSS
     uint32_t clock_bit = antenna == 0 ? STATUS_ADC_A : STATUS_ADC_B;
+    run_until_us(t, slot_pin_s(t, plan.first_slot + 1) * 1e6 + 1500.0);
+    slot_figures(t, plan.first_slot);
     double lost_s = slot_pin_s(t, plan.first_slot + 1) + 0.3 * SLOT_S;
     run_until_us(t, lost_s * 1e6);
     t.adc[antenna]->stop();
@@ -421,6 +449,7 @@ int full_failover(Top &t, int antenna) {
     }
     figure(t, "loss_to_packet", packet_at < 0 ? -1.0 : double(packet_at - last_edge) / 1e9, "us");
     figure(t, "loss_to_register", register_at < 0 ? -1.0 : double(register_at - last_edge) / 1e9, "us");
+    fflush(stdout);
     if (packet_at < 0) t.fail("no status packet with the clock lost within a slot");
     if (register_at < 0) t.fail("STATUS did not show the clock lost within a slot");
     if (planted(t, "loss")) return t.finish("");
@@ -447,7 +476,10 @@ int full_failover(Top &t, int antenna) {
     if (up_at < 0) t.fail("the antenna was not up within a slot of its clock's return");
     for (const std::string &n : t.notes)
         if (n.find("pair_count restarted") == 0) t.fail("the rejoin reset the dsp datapath");
-    run_until_us(t, slot_pin_s(t, plan.first_slot + plan.slots) * 1e6);
+    for (int slot = plan.first_slot + 1; slot < plan.first_slot + plan.slots; ++slot) {
+        run_until_us(t, slot_pin_s(t, slot + 1) * 1e6 + 1500.0);
+        slot_figures(t, slot);
+    }
     run_out(t, 30000.0);
     expect_no_drops(t);
 
