@@ -455,10 +455,12 @@ before it and are down, so every antenna opens its first job only after the
 first whole slot, from frame 128 under ``SIM_SHORT`` and frame 2,667 with
 real slots. No frame is readable before ``ring_frame`` reaches 1,008, so a
 job that reaches the scheduler earlier is dropped and counted in
-``DROPPED_JOBS``, and an IQ job is discarded. The floors are first set at
-frame 2,666, and until then only the correlator opens jobs. A burst for a
-sensitivity run should therefore start after frame 2,666 (53 ms). A
-malformed option or scene line ends the run with exit status 2.
+``DROPPED_JOBS``, and an IQ job is discarded. The floor periods count from
+frame 15, the first frame that is up, so the floors are first set at frame
+1,348, and until then only the correlator opens jobs. A burst for a
+sensitivity run should therefore start after frame 1,348 (27 ms), and well
+after it, because the first floors are low (see below). A malformed option
+or scene line ends the run with exit status 2.
 
 .. list-table:: Run time (two threads, machine shared with other runs)
    :header-rows: 1
@@ -486,35 +488,73 @@ itself takes under 2%.
 Observations
 ~~~~~~~~~~~~
 
-The figures below come from the model as it follows the present receive
-side (floor periods of 1,333 frames, a grid per path, a 1,200-frame
-hold-off, 16 pulse records).
+The figures below come from the model at e0cb212, which counts the floor
+periods from the first up frame and keeps a group low on a power of 0. The
+full-load scene and the single bursts come from ``tests/full``
+(``fullload --model-only``, which ``make fullload-rtl`` builds, and
+``single_bursts``, built with ``g++ -std=c++17 -O2 -Imodel/cpp`` against the
+model library and run with the levels as arguments).
 
 * Full load: 16 AIS entries on every second bin from 64 to 94, a burst in
-  every entry in every real slot for 20 slots from unloaded floors (320
-  bursts at -80 +/- 3 dBFS, about 25 dB in the channel, starting within 0.2
-  ms of the slot start). All 320 were decoded once, with 324 jobs, 4 failed
-  frames, no drop of either kind and at most 9 contexts busy in each engine.
-  The run took 280 s for 30,748 frames.
+  every entry in every real slot for 20 slots from slot 2, floors not
+  preloaded. Each burst starts within 247 us of its slot start (a spread of
+  40 nautical miles) with a carrier offset within +/-1 kHz, against -69 dBFS
+  noise on both antennas, antenna B 2 dB lower. The table gives the outcome
+  at two levels, the lower one 10 dB above the bit-exact sensitivity of
+  case (a).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level (dBFS)
+       - Decoded once
+       - Failed frames
+       - ``JOBS``
+       - ``DROPPED_JOBS``, ``JOB_FIFO_DROPS``
+       - Most busy contexts
+     * - -80
+       - 320 of 320
+       - 0
+       - 320
+       - 0, 0
+       - 8 and 8
+     * - -87
+       - 314 of 320
+       - 6
+       - 320
+       - 0, 0
+       - 8 and 8
+
+  No burst was dropped at either level. The six misses at -87 dBFS are
+  frames that failed their check, and the run did not yet list which
+  bursts they were. Each run took about 16 minutes on two threads of a
+  machine loaded by other runs.
 * Single bursts in bin 79 against -69 dBFS noise on both antennas, offsets
-  from -800 to +800 Hz, ``SIM_SHORT`` slots, starting at 60 ms, after the
-  first floors: 12 of 12 decoded at -80, -91, -93 and -95 dBFS, 7 of 12 at
-  -97 and 1 of 12 at -99, always with one job per burst. With
-  ``CORRELATION_THRESHOLD`` at its new reset value 0x78, -93 to -99 dBFS
-  gave 12, 12, 7 and 2 of 12, again one job each.
-* The first floor period holds the 15 down frames after a dsp reset, so the
-  floors are first set at frame 2,666 (53 ms), and until then only the
-  correlator opens AIS jobs and no IQ job opens. Single bursts at 21 ms then
-  gave 24, 13, 13 and 12 of 24 at -80, -91, -93 and -95 dBFS. At -80 dBFS 3
-  bursts opened extra jobs and one was reported twice, because with the
-  group low every later peak more than 64 frames after the job's start
-  meets the hold-off's exception.
-* An antenna whose channel is exactly zero (no noise at all) has a floor of
-  0 once its first period ends, and ``0 >= 0`` keeps it high. Its groups
-  never fall, the first job holds each group for 1,200 frames, and no later
-  peak meets the exception. Asking for ``P_a > 0`` as well would avoid it.
-  The check with antenna B silent passes only because its burst comes before
-  the first floors.
+  from -800 to +800 Hz, ``SIM_SHORT`` slots, starting at 60 ms, with
+  ``ENERGY_THRESHOLD`` 0x2000 and ``CORRELATION_THRESHOLD`` 0x78: 12, 12,
+  12, 11, 6 and 1 of 12 decoded at -80, -91, -93, -95, -97 and -99 dBFS.
+  Every burst opened one job of its own, and 11 of the 12 scenes also
+  opened a job on noise at frame 1,340, the same at every level.
+* That noise job comes from the first floors. The first floor period starts
+  at frame 15, and its eight-frame sums over frames 15 to 21 still hold the
+  zero power of the down frames before them, so the first floor is lower
+  than the later ones (0 against 1 and 2 in bin 79 at -69 dBFS). A floor of
+  0 makes the group high on any power above 0, and under ``SIM_SHORT`` the
+  antennas are enabled from frame 128, so the rise at frame 1,348 opens a
+  job. With real slots they are enabled only from frame 2,667, and the
+  full-load runs opened no such job. Taking the least ``E`` only from the
+  eighth up frame on would avoid it, which is a change of the unit note
+  and is not made here.
+* With the floor periods counted from frame 0, as before e0cb212, the first
+  period held the 15 down frames and the floors were first set at frame
+  2,666. Single bursts at 21 ms then gave 24, 13, 13 and 12 of 24 at -80,
+  -91, -93 and -95 dBFS, because only the correlator opened jobs.
+* An antenna whose channel is exactly zero has a floor of 0 once its first
+  period ends. Under the former rule ``0 >= 0`` kept its groups high for
+  good, and a copy of the model without ``P_a > 0`` fails the check with
+  both antennas silent (2 jobs in 2,848 frames, with both antennas high
+  in every frame from the first floors on). With ``P_a > 0`` that check
+  opens no job.
 * With 16 records kept, a message under ``SIM_SHORT`` is stamped against its
   own pulse. With ``--pps 50000`` bursts at 21 and 23 ms came out as pulse
   13, pair 82,479 and pulse 14, pair 90,671, 42 pairs after their flags' pin
@@ -590,43 +630,72 @@ Earlier revisions of the detector were measured on the way:
 What was run
 ~~~~~~~~~~~~
 
-* ``python3 tests/model/run.py``: 84 passed, 0 failed in about 130 s (last
-  run with ``CORRELATION_THRESHOLD`` 0x78), of
-  them 19 receive checks, 17 receive planted faults and 2 checks of
-  ``osier_rx``. The receive
-  checks cover high-SNR bursts on both antennas at 0 and +/-1 kHz (the
-  summed path and each antenna alone), one job per burst, antenna B silent
+* ``python3 tests/model/run.py`` at e0cb212: 88 passed, 0 failed in 624 s
+  on a machine loaded by other runs, of them 21 receive checks, 19 receive
+  planted faults and 2 checks of ``osier_rx``. The receive checks cover
+  high-SNR bursts on both antennas at 0 and +/-1 kHz (the summed path and
+  each antenna alone), one job per burst in its own entry, antenna B silent
   and B down, a 0x7E data byte, 1,008 data bits, the arrival within 1/8
   symbol, a four-entry VDE group giving one IQ job with one start,
   map-change cuts of an AIS and an IQ job, the IQ samples against their
-  ring words, the deframer's edge cases, the receive tables, the AIS
-  template rebuilt from the C++ pulse table, the hex files, ring words,
-  engine scaling over every floor code, stamps from the kept pulse records
-  and job records. Each has a planted fault that it catches (a weak antenna
-  B, ``C_A`` off by 200, a correlation threshold of 40, no signal on B,
-  data sent without stuffing, 1,016 data bits, the group split into four, a
-  neighbouring bin, a map write of the same value, a flipped data bit, and
+  ring words, the deframer's edge cases, the first floors at frame 1,348,
+  silent antennas that open no job, the receive tables, the AIS template
+  rebuilt from the C++ pulse table, the hex files, ring words, engine
+  scaling over every floor code, stamps from the kept pulse records and job
+  records. Each has a planted fault that it catches (a weak antenna B,
+  ``C_A`` off by 200, a correlation threshold of 40, no signal on B, data
+  sent without stuffing, 1,016 data bits, the group split into four, a
+  neighbouring bin, a map write of the same value, a flipped data bit,
+  antennas up from frame 0, a faint burst on the silent antennas, and
   table, template, hex, shift, gain, marker and record faults). The
   ``osier_rx`` checks were seen to fail on a stand-in program that prints a
-  wrong line. Under earlier revisions of the detector the one-job check
-  failed (2 of 3 bursts) and, for a while, the check with antenna B silent.
+  wrong line. Before the one-job check counted the burst's own entry alone,
+  it failed at e0cb212's rules on all three bursts, each of which also
+  opened a job in bin 81 once the first floors were set in mid-burst.
 * ``python3 tests/run.py model -k rx_model`` runs the same receive checks
   alone: 1 passed, 0 failed in 97 s, before the last change of ``C_T`` and
   ``C_A``.
 * ``rx_calibrate 8``: the figures in *Unit interfaces and arithmetic*, in
   47 s.
-* ``osier_rx`` on the full-load scene (16 entries, 20 loaded real slots)
-  under each revision of the detector rules, and once with the peak window
-  widened to 48 frames in a scratch build; single bursts through
-  ``RxChain`` at up to eight levels under the rules of each revision and
-  three scratch variants, counting jobs and decodes; and ``--pps`` runs by
-  hand on the two-burst scene.
+* ``fullload --model-only --slots 20`` at -80 and -87 dBFS and
+  ``single_bursts`` (``tests/full``) at e0cb212, for the figures above.
+  Before it, ``osier_rx`` ran on a full-load scene under each revision of
+  the detector rules, and single bursts through ``RxChain`` at up to eight
+  levels under the rules of each revision and three scratch variants.
+* ``make fullload-rtl``, the receive-side RTL against this model over one
+  epoch, below.
 
-Not run: the model against any RTL of the receive side (the testbenches
-that do so are other units' work), the full-load and single-burst figures
-with the last ``C_T`` and ``C_A``, which move the grid by 1/125 symbol and
-the arrival by 1/24 frame, and a dsp or det reset in the middle of a run,
-which ``RxChain`` does not model.
+Not run: a dsp or det reset in the middle of a run, which ``RxChain`` does
+not model, and the full-load scene at -87 dBFS against the RTL.
+
+Full load against the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fullload-rtl`` (outside CI) builds ``tests/full/fullload.cpp``
+around ``tests/full/rx_full_dut.sv``, which joins ``det_copies``,
+``rings``, ``burst_detect``, ``job_fifo``, ``pulse_cross`` and ``det_top``
+as the top level does, in Verilator on one thread. The harness renders the
+full-load scene above for ``FULLLOAD_SLOTS`` loaded slots (75 by default,
+one epoch) at ``FULLLOAD_LEVEL`` and passes it through the bit-exact
+decimator and channelizer in chunks of frames on ``FULLLOAD_THREADS``
+threads. Each chunk starts its chain 24 frames early and repeats the last
+two frames of the chunk before it, and the run fails unless those seams
+are equal. The bit-exact receive model and the RTL then take the same
+channel samples, and the run compares every export packet as sets, the
+detector counters and ``JOB_FIFO_DROPS``, and counts the bursts sent
+against the good messages carrying their bits.
+
+The bench differs from the top level in four ways. The channel streams
+carry the 16 mapped bins and zeros elsewhere, which the receive side never
+reads. No 1PPS arrives, so every stamp is against the reset record, as in
+the model. The export queue is read on det_clk. The map and thresholds are
+written before the first frame, while the words are still down, so the
+writes leave no mark that either side sees.
+
+``--plant seam``, ``--plant counter`` and ``--plant packet`` flip a bit of
+one stored frame, add one to the model's ``DROPPED_JOBS`` and flip a bit of
+one RTL packet, and were seen to fail the seam, drop and packet checks on
+one loaded slot. The figures of each run are in ``runs/fullload-*.md``.
 
 Float receive model and sensitivity
 -----------------------------------
@@ -785,6 +854,11 @@ it.
      - -96.47 (8.57 dB)
      - +0.29 dB
 
+At 2295d65, with the revised rules in both models, case (a) came out at
+-96.95 dBFS float and -96.81 dBFS bit-exact and case (e) at -96.78 and
+-96.43 dBFS, on 1,008 messages per level and chain (run record of that
+commit). The other cases were not run there.
+
 The bootstrap sigma of every 20 % level is 0.05 to 0.11 dB, so every
 bit-exact figure lies within the 0.5 dB limit of its float figure by at
 least two combined sigma. Case (d) decodes as well as B alone (float -94.34 against -94.37
@@ -898,6 +972,13 @@ Observations
   messages at -97 dBFS and on float channel samples 104, both with the
   eventual count, so the chain up to the channelizer costs nothing
   measurable there.
+* From c4c4558 the first floors are set at frame 1,348, and at -69 dBFS
+  noise the bit-exact floors come out at 0, 1 or 2. A group with a floor
+  of 0 is high on any power above 0, so the bursts on the air then open
+  energy jobs in mid-burst that fail and hold the correlator's job out. The
+  short check's bit-exact chain went from 39 to 97 errors over its three
+  levels, and the check fails there. The float floors of the same streams
+  lie between 1.1 and 2.9.
 * The detector's integer floor sits above the float floor at ADC-level
   noise (6 and 5 against 3.2 and 3.6 in one context), because every rising
   step is at least 1. This only scales the engine's samples.
