@@ -209,14 +209,16 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
         return false;
     }
 
-    // The map goes in with one command before the channelizer's first up
-    // frame, so the first floor period (frames 15 to 1,347) covers every
-    // mapped stream and slot 1 is the first whole slot with floors set.
-    Reply reply;
-    std::vector<RegOp> ops;
-    for (const auto &m : map) ops.push_back({true, uint16_t(0x1000 + m.first), m.second});
-    if (!ops.empty()) {
-        if (!t.command(ops, reply)) t.fail("no reply to the MAP command");
+    // The map goes in with commands of eight writes, the most a command
+    // carries, before the channelizer's first up frame, so the first floor
+    // period (frames 15 to 1,347) covers every mapped stream and slot 1 is
+    // the first whole slot with floors set.
+    for (size_t first = 0; first < map.size(); first += 8) {
+        Reply reply;
+        std::vector<RegOp> ops;
+        for (size_t k = first; k < map.size() && k < first + 8; ++k)
+            ops.push_back({true, uint16_t(0x1000 + map[k].first), map[k].second});
+        if (!t.command(ops, reply)) t.fail("no reply to a MAP command");
         for (const OpResult &o : reply.ops)
             if (o.result != 0) t.fail("MAP write refused");
     }
