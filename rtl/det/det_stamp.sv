@@ -82,37 +82,60 @@ module det_stamp (
     end
 
   // DISTANCE TO EACH MARKER
-  logic [31:0] frame_pair;
-  logic [31:0] distance [RECORDS];
-  logic [18:0] step;
+  // The oldest kept record passes by rule, which makes the select one
+  // priority pick. It is split at the register: the first record that
+  // passes in each group of four is found here, the first group later.
+  localparam int GROUPS = RECORDS / 4;
+
+  logic [31:0]        frame_pair;
+  logic [31:0]        w [RECORDS];
+  logic [RECORDS-1:0] pass, group_first;
+  logic [GROUPS-1:0]  group_pass;
 
   assign frame_pair = {in_frame[20:0] - 21'd8, PAIR_LOW};
 
+  always_comb begin
+    for (int k = 0; k < RECORDS; k++) begin
+      w[k]    = frame_pair - history[k][32:1];
+      pass[k] = kept[k] && (!w[k][31] || k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
+    end
+    for (int k = 0; k < RECORDS; k++) begin
+      group_first[k] = pass[k];
+      for (int j = 0; j < RECORDS; j++)
+        if (j / 4 == k / 4 && j < k) group_first[k] = group_first[k] && !pass[j];
+    end
+    for (int g = 0; g < GROUPS; g++)
+      group_pass[g] = pass[4 * g] || pass[4 * g + 1] || pass[4 * g + 2] || pass[4 * g + 3];
+  end
+
+  logic [31:0]        distance [RECORDS];
+  logic [RECORDS-1:0] first_in_group;
+  logic [GROUPS-1:0]  passing_group;
+  logic [18:0]        step;
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < RECORDS; k++)
-      distance[k] <= frame_pair - history[k][32:1];
-    step <= step_of(in_r);
+      distance[k] <= w[k];
+    first_in_group <= group_first;
+    passing_group  <= group_pass;
+    step           <= step_of(in_r);
   end
 
   // RECORD SELECT
-  // The history holds still for this stage, so kept and the records are
-  // those the distances were taken from. The oldest kept record passes by
-  // rule, which makes the select one priority pick.
-  logic [RECORDS-1:0] pass, newer_pass, chosen;
+  // The history holds still for this stage, so the records are those the
+  // distances were taken from.
+  logic [RECORDS-1:0] chosen;
 
-  always_comb begin
-    for (int k = 0; k < RECORDS; k++)
-      pass[k] = kept[k] && (!distance[k][31] || k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
+  always_comb
     for (int k = 0; k < RECORDS; k++) begin
-      newer_pass[k] = 1'b0;
-      for (int j = 0; j < RECORDS; j++)
-        if (j < k) newer_pass[k] = newer_pass[k] || pass[j];
+      chosen[k] = first_in_group[k];
+      for (int g = 0; g < GROUPS; g++)
+        if (g < k / 4) chosen[k] = chosen[k] && !passing_group[g];
     end
-    chosen = pass & ~newer_pass;
-  end
 
   // STAMP
-  // v = 256 w + step has zero low bits in its first term.
+  // One record is chosen, so the selects are plain AND-OR trees. v = 256 w
+  // + step has zero low bits in its first term.
   logic [31:0] distance_pick, pulse_pick;
   logic        hold_pick;
 
