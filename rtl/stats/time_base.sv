@@ -25,6 +25,7 @@ module time_base #(
   output logic [31:0] epoch_number,
   output logic [31:0] pps_period,
   output logic [31:0] pulse_count,
+  output logic [31:0] pulse_pair,      // marker pair of pulse_count on the reference time line
   output logic        pps_lost,
   output logic        holdover,
   output logic        ref_b,
@@ -219,6 +220,7 @@ module time_base #(
   logic        have_pulse;
   logic        virtual_last;
   logic [31:0] last_pair;
+  assign pulse_pair = last_pair;
   logic [31:0] last_frame;
   logic [31:0] pulse_age;
   logic        epoch_parity;     // pulses whose count has this parity are even seconds

@@ -324,6 +324,7 @@ module osier_top #(
   logic signed [15:0] trim_a_s0, trim_a_s1, trim_b_s0, trim_b_s1;
   logic               trim_a_pps, trim_a_up, trim_b_pps, trim_b_up;
   logic [31:0] pair_count, slot_start, epoch_number, pps_period, pulse_count;
+  logic [31:0] pulse_pair, time_pair;
   logic [31:0] span_pairs, span_info;
   logic [7:0]  slot_number;
   logic        pps_lost, holdover;
@@ -343,6 +344,7 @@ module osier_top #(
     .epoch_number (epoch_number),
     .pps_period   (pps_period),
     .pulse_count  (pulse_count),
+    .pulse_pair   (pulse_pair),
     .pps_lost     (pps_lost),
     .holdover     (holdover),
     .ref_b        (),
@@ -357,6 +359,9 @@ module osier_top #(
     .bus_rdata    (time_rdata),
     .bus_err      (time_err)
   );
+
+  // Pairs since the current pulse's marker, for time stamps and packet headers
+  assign time_pair = pair_count - pulse_pair;
 
   // ANTENNA A CHAIN
   logic               dec_a_valid, dec_a_up;
@@ -675,7 +680,7 @@ module osier_top #(
     .dsp_clk         (dsp_clk),
     .dsp_rst         (rst_dsp),
     .time_pulse      (pulse_count),
-    .time_pair       (pair_count),
+    .time_pair       (time_pair),
     .pair_count      (pair_count),
     .holdover        (holdover),
     .det_clk         (det_clk),
@@ -799,7 +804,7 @@ module osier_top #(
     .domain_reset (domain_reset),
     .status_in    (status_word),
     .time_pulse   (pulse_count),
-    .time_pair    (pair_count),
+    .time_pair    (time_pair),
     .time_span    (span_pairs),
     .time_span_info (span_info),
     .stats_valid  (rec_valid),
