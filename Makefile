@@ -62,7 +62,7 @@ tables:
 	$(PYTHON) tools/gen_tables.py --check
 
 models:
-	$(PYTHON) tests/model/run.py && $(PYTHON) tests/model/float_run.py
+	$(PYTHON) tests/model/run.py && $(PYTHON) tests/model/float_run.py && $(PYTHON) tests/run.py model
 
 tools:
 	$(PYTHON) -m unittest discover -s tests/tools -p 'test_*.py'

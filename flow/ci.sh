@@ -47,6 +47,7 @@ total=$(( $(date +%s) - start ))
 passed=0
 failed=0
 skipped=0
+missed=0
 for name in $SIM_LANE $IMPL_LANE $MODEL_LANE; do
   echo
   echo "==== $name"
@@ -58,13 +59,16 @@ for name in $SIM_LANE $IMPL_LANE $MODEL_LANE; do
   read -r _ seconds status < "$LOGS/$name.result"
   case $name in
     unit|top)
-      grep -E '^(PASS|FAIL|SKIP) ' "$LOGS/$name.log"
+      grep -E '^(PASS|FAIL|SKIP|MISS) ' "$LOGS/$name.log"
       summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed' "$LOGS/$name.log" | tail -n 1)
       if [ -n "$summary" ]; then
         passed=$((passed + $(echo "$summary" | sed -E 's/^([0-9]+) passed.*/\1/')))
         failed=$((failed + $(echo "$summary" | sed -E 's/^[0-9]+ passed, ([0-9]+) failed.*/\1/')))
         if [[ $summary == *skipped* ]]; then
           skipped=$((skipped + $(echo "$summary" | sed -E 's/.* ([0-9]+) skipped.*/\1/')))
+        fi
+        if [[ $summary == *"known misses"* ]]; then
+          missed=$((missed + $(echo "$summary" | sed -E 's/.* ([0-9]+) known misses.*/\1/')))
         fi
         if [ "$status" -ne 0 ] && [[ $summary == *" 0 failed"* ]]; then
           failed=$((failed + 1))
@@ -102,5 +106,6 @@ fi
 
 line="ci: $passed passed, $failed failed"
 [ "$skipped" -gt 0 ] && line="$line, $skipped skipped"
+[ "$missed" -gt 0 ] && line="$line, $missed known misses (tests/known_misses.tsv)"
 echo "$line"
 [ "$failed" -eq 0 ]

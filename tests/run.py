@@ -452,6 +452,23 @@ def verdict(test, rc, late, text):
     return True, passes[-1][5:][:160]
 
 
+def known_misses():
+    """Tests that fail for a reason listed in tests/known_misses.tsv."""
+    path = ROOT / "tests" / "known_misses.tsv"
+    misses = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[1].strip():
+            raise SystemExit(f"tests/known_misses.tsv line {number}: expected a test name and a reason")
+        misses[fields[0].strip()] = fields[1].strip()
+    unknown = sorted(set(misses) - {t.name for t in TESTS})
+    if unknown:
+        raise SystemExit(f"tests/known_misses.tsv names no such test: {', '.join(unknown)}")
+    return misses
+
+
 def run_test(test, builder):
     start = time.time()
     cmd, why = builder.get(test.build)
@@ -487,14 +504,22 @@ def main():
         return 1
     BUILD.mkdir(parents=True, exist_ok=True)
     builder = Builder(Cores(args.jobs))
-    counts = {"pass": 0, "fail": 0}
+    counts = {"pass": 0, "fail": 0, "miss": 0}
     lock = threading.Lock()
+    misses = known_misses()
 
     def work(test):
         try:
             state, detail, seconds = run_test(test, builder)
         except Exception as exc:
             state, detail, seconds = "fail", f"runner error: {exc}", 0.0
+        # A listed miss that fails is counted apart; one that passes fails
+        # the run, so that the list is brought up to date.
+        if test.name in misses:
+            if state == "fail":
+                state, detail = "miss", f"{detail}  [known miss: {misses[test.name]}]"
+            else:
+                state, detail = "fail", f"listed as a known miss but passed ({detail})"
         with lock:
             counts[state] += 1
             print(f"{state.upper():4} {test.name:24} {seconds:7.1f} s  {detail}", flush=True)
@@ -504,6 +529,8 @@ def main():
         list(pool.map(work, selected))
 
     line = f"{counts['pass']} passed, {counts['fail']} failed"
+    if counts["miss"]:
+        line += f", {counts['miss']} known misses"
     print(line)
     return 1 if counts["fail"] else 0
 
