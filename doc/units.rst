@@ -1119,9 +1119,9 @@ clears them.
 
 Pulse records in ``pulse_cross``. The det end keeps the newest two records
 on ``pulse_new`` and ``pulse_old``, a record with the newest's ``P``
-replaces it, and after a det reset alone both come again. The sixteen
-records of the pulse record rules are not kept in the RTL, because the
-ports of ``pulse_cross`` and ``det_top`` carry two.
+replaces it, and after a det reset alone both come again. ``det_stamp``
+builds the sixteen records from these two, as its own paragraph above
+states.
 
 .. list-table:: ``det_top`` ports
    :header-rows: 1
