@@ -125,8 +125,20 @@ $(PACK_DIR)/done: $(SYNTH_DIR)/done
 	mkdir -p $(PACK_DIR)
 	nextpnr-ecp5 $(DEVICE) --json $(SYNTH_DIR)/osier.json --lpf $(LPF) --pack-only \
 	  --log $(PACK_DIR)/nextpnr.log > /dev/null 2>&1
-	@grep -A 50 'Device utilisation' $(PACK_DIR)/nextpnr.log | grep -E '^Info:\s+[A-Za-z0-9_]+:\s+[1-9][0-9]*/' || true
+	@$(PACK_CHECK) $(PACK_DIR)/nextpnr.log
 	$(STAMP) done $(PACK_DIR)
+
+# The packer finishes with more cells of a kind than the device has, so the
+# image fails here above 100 % of any resource, and a log without the
+# utilisation table fails too.
+PACK_CHECK := awk '/Device utilisation:/ { table = 1; next } \
+  table && /^(Info:)?[ \t]*$$/ { table = 0 } \
+  table && match($$0, /[A-Za-z0-9_]+: +[0-9]+\/ *[0-9]+/) { \
+    split(substr($$0, RSTART, RLENGTH), cell, /[: \/]+/); rows++; \
+    if (cell[2] > 0) printf "pack: %-16s %7d / %6d  %5.1f %%\n", cell[1], cell[2], cell[3], 100 * cell[2] / cell[3]; \
+    if (cell[2] + 0 > cell[3] + 0) { over++; printf "pack: %s over the device, %d of %d\n", cell[1], cell[2], cell[3] } } \
+  END { if (!rows) { print "pack: no utilisation table in the log"; exit 1 } \
+    if (over) { printf "pack: %d resources over 100 %%\n", over; exit 1 } }'
 
 # PLACE AND ROUTE
 # Every clock takes its FREQUENCY from the LPF; nothing here eases a failure.
