@@ -53,8 +53,12 @@ Info: 3.09 ns logic, 6.71 ns routing
 ```
 
 Both critical paths ran from a history flop through `time_stamp.w` and `time_stamp.pick` into
-`time_stamp.chosen`. The distances are now registered and the pick is made in the second stage. The
-exporter stamps at `r = 0`, so that stage has no add and holds only the pick and the AND-OR select.
+`time_stamp.chosen`. The distances were then registered and the whole pick made in the second stage.
+The exporter stamps at `r = 0`, so that stage has no add and holds only the pick and the AND-OR select.
+That image passed here, but inside det_decode the same second stage limited det_clk at 92.54 MHz on
+its seed 1 (3.32 ns logic, 7.48 ns routing). The first passing record of each group of four is now
+found ahead of the register and the first passing group after it, which leaves one LUT level in
+front of the select.
 
 | Image | Seed | Max frequency of clk | Critical path | LUT4 | Flip-flops |
 |---|---|---|---|---|---|
@@ -63,9 +67,11 @@ exporter stamps at `r = 0`, so that stage has no add and holds only the pick and
 | oldest passes by rule, 56fab0b | 1 | 102.05 MHz (FAIL) | history flop, subtract, pick | 2,932 | 2,774 |
 | pick in the second stage, c4c4558 | 1 | 123.96 MHz | `exp_now` to `exp_try` | 3,426 | 2,758 |
 | pick in the second stage, c4c4558 | 2 | 118.23 MHz | `exp_now` to `exp_try` | 3,426 | 2,758 |
+| pick split by groups of four, e3ec21a | 1 | 120.31 MHz | `exp_now` to `exp_try` | 2,995 | 2,777 |
+| pick split by groups of four, e3ec21a | 2 | 111.27 MHz | `exp_now` to `exp_try` | 2,995 | 2,777 |
 
-The sixteen records cost 1,547 LUT4 and 1,469 flip-flops in the exporter alone. det_stamp synthesized
-alone (with `in_r` free) is 1,646 LUT4, 233 CCU2C and 1,641 flip-flops, and each engine's report stage
+The sixteen records cost 1,116 LUT4 and 1,488 flip-flops in the exporter alone. det_stamp synthesized
+alone (with `in_r` free) is 1,305 LUT4, 233 CCU2C and 1,660 flip-flops, and each engine's report stage
 holds one more copy, so the det side carries three. This puts framing, time stamps and IQ export
 further over the plan's 2,500 LUTs, and it stays a known issue. One shared list with a stamp port per
 user would hold the records once.
@@ -124,5 +130,6 @@ MULT18X18D.
 ## Not run
 
 - det_top through `make ooc` with the sixteen records. Its engines limit det_clk out of context.
+- det_decode with e3ec21a, so the split pick is not yet timed where it missed.
 - Seeds other than 1 and 2, and any seed for det_top.
 - Hold, which the out-of-context runs do not check.
