@@ -117,7 +117,8 @@ BUILDS = {
     "decode": Build("cc", "rx_decode_dut",
                     ["rtl/det/det_decode.sv", "rtl/gen/engine_gain.hex", "tests/unit/rx_decode_dut.sv"],
                     cpp=["tests/unit/rx_decode_main.cpp", "tests/unit/test_scheduler.cpp",
-                         "tests/unit/test_engine.cpp", "tests/unit/test_deframe.cpp"], model=True),
+                         "tests/unit/test_engine.cpp", "tests/unit/test_engine_cases.cpp",
+                         "tests/unit/test_deframe.cpp"], model=True),
 }
 
 # TESTS
@@ -173,9 +174,15 @@ TESTS = [
     Test("export_neg_expect", "unit", "export", ["+bad_expect=1"], expect_fail="data"),
     Test("scheduler", "unit", "decode", ["+test=scheduler"]),
     Test("scheduler_neg_order", "unit", "decode", ["+test=scheduler", "+bad_expect=1"], expect_fail="order"),
+    Test("scheduler_rx10", "unit", "decode", ["+test=scheduler_rx10"]),
+    Test("scheduler_rx10_neg", "unit", "decode", ["+test=scheduler_rx10", "+bad_expect=1"], expect_fail="DROPPED_JOBS"),
     Test("engine", "unit", "decode", ["+test=engine"]),
     Test("engine_neg_trace", "unit", "decode", ["+test=engine", "+bad_expect=1"], expect_fail="trace mismatch"),
     Test("engine_stalls", "unit", "decode", ["+test=engine", "+grant_rate=40", "+packet_delay=4000"]),
+    Test("engine_rx12", "unit", "decode", ["+test=engine_case", "+case=rx12"]),
+    Test("engine_rx12_neg_late", "unit", "decode", ["+test=engine_case", "+case=rx12", "+packet_delay=200000"],
+         expect_fail="limit"),
+    Test("engine_rx15", "unit", "decode", ["+test=engine_case", "+case=rx15"]),
     Test("deframe", "unit", "decode", ["+test=deframe"]),
     Test("deframe_neg_bits", "unit", "decode", ["+test=deframe", "+bad_expect=1"], expect_fail="deframe mismatch"),
     Test("tones_bursts", "top", "top", ["+scenario=tones_bursts"], timeout=900),

@@ -115,6 +115,8 @@ public:
     std::vector<std::pair<uint64_t, uint64_t>> taken;     // cycle and word of every job record taken
     std::vector<uint64_t> iq_cycles;                      // cycle of every IQ record out
     std::vector<rx::Packet> packets;
+    std::vector<uint64_t> packet_written;                 // frames written when each packet ended
+    uint64_t busy_written = 0;                            // frames written in the last cycle with a busy context
     std::vector<SymbolRecord> symbols;
     std::vector<AcqRecord> acquisitions;
     std::vector<Assignment> assignments;
@@ -189,6 +191,7 @@ public:
             }
 
             step();
+            if (dut->busy0 || dut->busy1) busy_written = written;
 
             const bool busy = dut->busy0 || dut->busy1 || job_pending_ || next_job < jobs.size() || in_packet_;
             if (written >= last_frame && !busy) {
@@ -303,6 +306,7 @@ private:
             failures.add("packet: pkt_words " + std::to_string(expected_words_) + ", descriptor " +
                          std::to_string(descriptor) + ", " + std::to_string(packet_.size()) + " words with it");
         packets.push_back(packet_);
+        packet_written.push_back(written);
     }
 
     void collect_traces() {

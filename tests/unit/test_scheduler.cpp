@@ -206,3 +206,106 @@ int scheduler_test(tb::Args& args) {
            "contexts let go without ring_ok\n");
     return 0;
 }
+
+// RX-10: starts 960 and 1,000 frames old are dropped whether the contexts
+// are free or all busy, and a context whose frames expire under a slow ring
+// port ends as dropped, each leaving every context free within a slot.
+int scheduler_rx10_test(tb::Args& args) {
+    const bool bad_input = args.number("bad_expect", 0) != 0;
+    constexpr uint64_t SLOT_FRAMES = 1334;
+    long errors = 0;
+    const uint64_t old_ages[2] = {bad_input ? 849u : 960u, bad_input ? 848u : 1000u};
+
+    // WAITING JOBS
+    {
+        Bench bench;
+        bench.failures.shown = int(args.number("show", 30));
+        const uint64_t frames = 2900;
+        rxdecode::FrameWords words(frames);
+        for (auto& f : words)
+            for (auto& a : f) a.fill(0);
+        std::vector<Job>& jobs = bench.jobs;
+        std::vector<bool> must_drop;
+
+        // contexts free: both old jobs at frame 1100
+        for (uint64_t age : old_ages) jobs.push_back(ais(3, 1100 - 1 - age, 1100)), must_drop.push_back(true);
+
+        // every context busy from frame 1300, then the old jobs and one recent job
+        for (int k = 0; k < 32; ++k) jobs.push_back(ais(k % 16, 1295 - uint64_t(k % 8), 1300)), must_drop.push_back(false);
+        for (uint64_t age : old_ages) jobs.push_back(ais(9, 1310 - 1 - age, 1310)), must_drop.push_back(true);
+        jobs.push_back(ais(10, 1306, 1310)), must_drop.push_back(false);
+
+        bench.tag_base = TAG_BASE;
+        bench.frames = &words;
+        bench.frame_cycles = int(args.number("frame_cycles", 384));
+        bench.reset();
+        bench.run(frames, 2000000);
+
+        std::vector<uint64_t> want;
+        uint32_t want_dropped = 0;
+        for (size_t k = 0; k < jobs.size(); ++k)
+            if (must_drop[k]) ++want_dropped;
+            else want.push_back(jobs[k].word(TAG_BASE));
+        std::vector<uint64_t> got;
+        for (const auto& a : bench.assignments) {
+            got.push_back(a.job);
+            const uint64_t frame = a.cycle / uint64_t(bench.frame_cycles);
+            if (frame < 1300)
+                bench.failures.add("rx10: a context taken at frame " + std::to_string(frame) + " by an old job");
+        }
+        if (got != want)
+            bench.failures.add("rx10: " + std::to_string(got.size()) + " assignments, expected the " +
+                               std::to_string(want.size()) + " recent jobs in order");
+        if (bench.dut->dropped_jobs != want_dropped)
+            bench.failures.add("rx10: counter DROPPED_JOBS " + std::to_string(bench.dut->dropped_jobs) + ", expected " +
+                               std::to_string(want_dropped));
+        if (bench.busy_written > 1310 + SLOT_FRAMES)
+            bench.failures.add("rx10: a context busy until frame " + std::to_string(bench.busy_written) +
+                               ", more than a slot after the old jobs at frame 1310");
+        printf("rx10 waiting: %zu assignments, %u dropped, last busy frame %llu\n", bench.assignments.size(),
+               unsigned(bench.dut->dropped_jobs), (unsigned long long)bench.busy_written);
+        errors += bench.failures.count;
+    }
+
+    // EXPIRED FRAMES
+    // A job 849 frames old takes a context, and with the ring port granted
+    // one request in a hundred its frames leave the ring before pass 4.
+    {
+        Bench bench;
+        bench.failures.shown = int(args.number("show", 30));
+        const uint64_t offer = 1100, frames = offer + SLOT_FRAMES + 200;
+        rxdecode::FrameWords words(frames);
+        for (auto& f : words)
+            for (auto& a : f) a.fill(0);
+        bench.jobs.push_back(ais(4, offer - 1 - 849, offer));
+        bench.tag_base = TAG_BASE;
+        bench.frames = &words;
+        bench.frame_cycles = 128;
+        bench.grant_rate = bad_input ? 100 : 1;
+        bench.reset();
+        bench.run(frames, 2000000);
+        uint64_t taken = 0;
+        for (const auto& a : bench.assignments) taken = a.cycle / 128;
+        if (bench.assignments.size() != 1)
+            bench.failures.add("rx10 expiry: " + std::to_string(bench.assignments.size()) + " assignments, expected 1");
+        if (bench.dut->dropped_jobs != 1)
+            bench.failures.add("rx10 expiry: counter DROPPED_JOBS " + std::to_string(bench.dut->dropped_jobs) +
+                               ", expected 1 for the context whose frames expired");
+        if (bench.dut->no_flag != 0 || !bench.packets.empty())
+            bench.failures.add("rx10 expiry: the expired context reported or counted NO_FLAG");
+        if (bench.busy_written > taken + SLOT_FRAMES)
+            bench.failures.add("rx10 expiry: context busy until frame " + std::to_string(bench.busy_written) +
+                               ", more than a slot after it was taken at frame " + std::to_string(taken));
+        printf("rx10 expiry: taken at frame %llu, free at frame %llu, %u dropped\n", (unsigned long long)taken,
+               (unsigned long long)bench.busy_written, unsigned(bench.dut->dropped_jobs));
+        errors += bench.failures.count;
+    }
+
+    if (errors) {
+        printf("FAIL scheduler rx10: %ld errors\n", errors);
+        return 1;
+    }
+    printf("PASS scheduler rx10: starts 960 and 1,000 frames old dropped with contexts free and busy, an expired "
+           "context dropped, every context free within a slot\n");
+    return 0;
+}
