@@ -39,6 +39,9 @@ struct JobRecord {
 //   word arrives is not whole; floor periods end 1333, 2666 and so on frames
 //   after the first frame in which either antenna is up, and the first is
 //   whole when the antenna stays up;
+// * only an eight-frame sum whose words all have s < 14 enters the least E,
+//   and the words before the dsp reset do not count among them, so the
+//   first such sum ends seven frames after the first frame up;
 // * a group counts as low on an antenna when any of its streams there has no
 //   floor;
 // * a map change resets the group state kept under the entry and under the
@@ -169,6 +172,8 @@ public:
                 s.e = s.e + p - s.p[s.n % 8];
                 s.p[s.n % 8] = p;
                 ++s.n;
+                s.clean = zero ? 0 : std::min(s.clean + 1, 8);
+                if (s.clean < 8) continue;
                 if (!s.min_valid || s.e < s.min_e) s.min_e = s.e;
                 s.min_valid = true;
             }
@@ -317,6 +322,7 @@ private:
         uint64_t e = 0;
         uint64_t min_e = 0;
         bool min_valid = false;
+        int clean = 0;            // words with s < 14 in a row, up to 8
         uint64_t h = 0;
         bool h_set = false;
         int64_t mi[6] = {0, 0, 0, 0, 0, 0}, mq[6] = {0, 0, 0, 0, 0, 0};

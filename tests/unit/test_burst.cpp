@@ -144,8 +144,8 @@ void synthesize(Case* c, const std::vector<int>& bins, double sigma, const std::
 
 // Every case starts with two floor periods of quiet frames, taken in turn
 // from its frames 20 to 279. The first 16 are down, as the channelizer's
-// refill after a dsp reset leaves them, so the first period is not whole and
-// the floors are set at the end of the second, from whole eight-frame sums.
+// refill after a dsp reset leaves them. The periods count from frame 16, and
+// the first floors come from the sums of eight up words, from frame 23 on.
 void lead(Case* c, uint64_t n) {
     for (int a = 0; a < 2; ++a) {
         std::vector<Bins> front;
