@@ -59,7 +59,7 @@ int engine_case_test(tb::Args& args) {
     if (which == "rx12") {
         ships = {{0, 79, -66, -66, 300, 61}};
         loss = 800;
-        frames = 2400;
+        frames = 3100;
     } else if (which == "rx15") {
         const double delay[3] = {0.0, 5.2, 15.6};
         for (int k = 0; k < 3; ++k) {
