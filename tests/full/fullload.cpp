@@ -519,6 +519,17 @@ int main(int argc, char** argv) {
         }
     }
 
+    // The RTL reads its tables by paths from the repository root and only
+    // warns when they are missing, so a run from elsewhere must stop here.
+    for (const char* table : {"rtl/gen/engine_gain.hex", "rtl/gen/ais_template.hex"}) {
+        std::FILE* file = std::fopen(table, "r");
+        if (!file) {
+            std::printf("FAIL tables: %s not found, run from the repository root\n", table);
+            return 1;
+        }
+        std::fclose(file);
+    }
+
     // SCENE AND SLOT GRID
     const EpochPlan plan = EpochPlan::real();
     std::vector<Sent> sent;
