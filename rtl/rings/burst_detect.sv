@@ -81,7 +81,7 @@ module burst_detect #(
   end
 
   // WORD INPUT
-  logic               s1_valid, s1_slot, s1_first, s1_up, s1_mark;
+  logic               s1_valid, s1_slot, s1_first, s1_up, s1_mark, s1_zero;
   logic [4:0]         s1_stream;
   logic [23:0]        s1_frame;
   logic signed [15:0] s1_mi, s1_mq;
@@ -110,6 +110,7 @@ module burst_detect #(
     s1_first    <= word_first;
     s1_up       <= word_data[35:32] != 4'd15;
     s1_mark     <= word_data[35:32] == 4'd14;
+    s1_zero     <= word_zero;
     s1_stream   <= {word_entry, word_antenna};
     s1_frame    <= word_frame;
     s1_mi       <= word_zero ? 16'sd0 : word_data[31:16];
@@ -192,35 +193,40 @@ module burst_detect #(
   localparam int LAST = 7;
 
   logic [LAST:2]       p_valid;
+  logic [LAST:2]       p_zero;
   logic [LAST:2][4:0]  p_stream;
   logic [LAST:2][2:0]  p_frame;
 
   always_ff @(posedge clk) begin
     if (rst) p_valid <= '0;
     else     p_valid <= {p_valid[LAST-1:2], s1_valid};
+    p_zero[2]     <= s1_zero;
     p_stream[2]   <= s1_stream;
     p_frame[2]    <= s1_frame[2:0];
     for (int s = 3; s <= LAST; s++) begin
+      p_zero[s]     <= p_zero[s-1];
       p_stream[s]   <= p_stream[s-1];
       p_frame[s]    <= p_frame[s-1];
     end
   end
 
   // STREAM STATE
-  // E of each stream, read early for the running sum, and {h_set, H, least
-  // E of the slot}, read late for the floor update.
-  localparam int FLOOR_BITS = 1 + 44 + 47;
+  // {clean run, E} of each stream, read early for the running sum, and
+  // {h_set, H, least_set, least E of the period}, read late for the floor
+  // update. The clean run counts the words with s < 14 in a row up to 7.
+  localparam int ENERGY_BITS = 3 + 47;
+  localparam int FLOOR_BITS  = 1 + 47 + 1 + 47;
 
-  logic                  phase_b;                  // frame work after the words
-  logic [4:0]            group_read_address;
-  logic [46:0]           energy_read;
-  logic [FLOOR_BITS-1:0] floor_read;
-  logic                  state_write;
-  logic [4:0]            state_write_address;
-  logic [46:0]           energy_write_data;
-  logic [FLOOR_BITS-1:0] floor_write_data;
+  logic                   phase_b;                  // frame work after the words
+  logic [4:0]             group_read_address;
+  logic [ENERGY_BITS-1:0] energy_read;
+  logic [FLOOR_BITS-1:0]  floor_read;
+  logic                   state_write;
+  logic [4:0]             state_write_address;
+  logic [ENERGY_BITS-1:0] energy_write_data;
+  logic [FLOOR_BITS-1:0]  floor_write_data;
 
-  (* ram_style = "distributed" *) logic [46:0]           energy_mem [32];
+  (* ram_style = "distributed" *) logic [ENERGY_BITS-1:0] energy_mem [32];
   (* ram_style = "distributed" *) logic [FLOOR_BITS-1:0] floor_mem [32];
 
   always_ff @(posedge clk)
@@ -299,48 +305,65 @@ module burst_detect #(
   logic [43:0] power_old;
   logic [46:0] rest4, rest5;
   logic [46:0] energy6, energy7;
+  logic [2:0]  run4, run5, run6, run7;
+  logic        clean4, clean5, clean6;   // the eight words of E have s < 14
   logic [46:0] least7;
-  logic signed [44:0] floor_step7;
+  logic        least_set7;
+  logic signed [47:0] floor_step7;
   logic        update7;
 
   logic        h_set6, h_set7;
-  logic [43:0] h6, h7;
-  logic [46:0] least6;
-  logic [43:0] slot_floor6, slot_floor7;
-  logic signed [44:0] floor_diff6;
+  logic [46:0] h6, h7;
+  logic        least_set6;
+  logic [46:0] least6, least_floor7;
+  logic signed [47:0] floor_diff6;
   logic        update6;
 
   assign h_set6      = floor_read[FLOOR_BITS-1];
-  assign h6          = floor_read[FLOOR_BITS-2 -: 44];
+  assign h6          = floor_read[FLOOR_BITS-2 -: 47];
+  assign least_set6  = floor_read[47];
   assign least6      = floor_read[46:0];
-  assign slot_floor6 = least6[46:3];
-  assign floor_diff6 = $signed({1'b0, slot_floor6}) - $signed({1'b0, h6});
-  assign update6     = frame_period && period_open && period_up[p_stream[6][0]];
+  assign floor_diff6 = $signed({1'b0, least6}) - $signed({1'b0, h6});
+  assign update6     = frame_period && period_open && period_up[p_stream[6][0]] && least_set6;
 
   always_ff @(posedge clk) begin
     power_old   <= power_read;
-    rest4       <= energy_read - 47'(power_old);
+    rest4       <= energy_read[46:0] - 47'(power_old);
     rest5       <= rest4;
     energy6     <= rest5 + 47'(power);
 
-    energy7     <= energy6;
-    slot_floor7 <= slot_floor6;
-    if (frame_period || energy6 < least6)
-      least7 <= energy6;
-    else
-      least7 <= least6;
+    clean4      <= !p_zero[3] && energy_read[49:47] == 3'd7;
+    run4        <= p_zero[3] ? 3'd0 : energy_read[49:47] + 3'(energy_read[49:47] != 3'd7);
+    clean5      <= clean4;
+    run5        <= run4;
+    clean6      <= clean5;
+    run6        <= run5;
+    run7        <= run6;
+
+    energy7      <= energy6;
+    least_floor7 <= least6;
+    if (frame_period) begin
+      least7     <= energy6;
+      least_set7 <= clean6;
+    end else if (clean6 && (!least_set6 || energy6 < least6)) begin
+      least7     <= energy6;
+      least_set7 <= 1'b1;
+    end else begin
+      least7     <= least6;
+      least_set7 <= least_set6;
+    end
     update7     <= update6;
     h_set7      <= h_set6;
     h7          <= h6;
-    floor_step7 <= floor_diff6[44] ? floor_diff6 >>> 2 : (floor_diff6 + 45'sd63) >>> 6;
+    floor_step7 <= floor_diff6[47] ? floor_diff6 >>> 2 : (floor_diff6 + 48'sd63) >>> 6;
   end
 
-  logic [43:0] h_next;
+  logic [46:0] h_next;
 
   always_comb
     if (!update7)     h_next = h7;
-    else if (!h_set7) h_next = slot_floor7;
-    else              h_next = 44'($signed({1'b0, h7}) + floor_step7);
+    else if (!h_set7) h_next = least_floor7;
+    else              h_next = 47'($signed({1'b0, h7}) + floor_step7);
 
   // A map mark returns the entry's floors to not set but keeps their value,
   // which a job record still carries.
@@ -351,8 +374,8 @@ module burst_detect #(
   always_comb begin
     state_write         = 1'b0;
     state_write_address = p_stream[LAST];
-    energy_write_data   = energy7;
-    floor_write_data    = {(h_set7 | update7) && !mark7, h_next, least7};
+    energy_write_data   = {run7, energy7};
+    floor_write_data    = {(h_set7 | update7) && !mark7, h_next, least_set7, least7};
     if (clearing) begin
       state_write         = 1'b1;
       state_write_address = clear_address[4:0];
@@ -586,7 +609,7 @@ module burst_detect #(
   logic [1:0]  floors_set;
   logic        group_marked;
   logic [48:0] sum_power [2];
-  logic [45:0] sum_floor [2];
+  logic [48:0] sum_floor [2];
   logic [43:0] head_floor;
   logic [3:0]  code_valid;
   logic [3:0]  code_antenna;
@@ -619,19 +642,19 @@ module burst_detect #(
   end
 
   // FLOOR TIMES THRESHOLD
-  // F * ENERGY_THRESHOLD is formed from three 17-bit parts of F in one
-  // multiplier, A's parts first. The group becomes high on an antenna when
-  // 32 P >= F * T and stays high while 64 P >= F * T. One sum serves both
-  // antennas: B's first part reloads it in the cycle that compares A.
+  // F * ENERGY_THRESHOLD is formed from three parts of F in one multiplier,
+  // A's parts first. The group becomes high on an antenna when 256 P >= F * T
+  // and stays high while 512 P >= F * T. One sum serves both antennas: B's
+  // first part reloads it in the cycle that compares A.
   logic [16:0] multiply_part;
   logic [32:0] multiply_product;
   logic [1:0]  multiply_shift, product_shift, shifted_shift;
   logic        multiply_valid, product_valid, shifted_valid;
   logic        multiply_antenna, product_antenna, shifted_antenna;
-  logic [61:0] shifted_product;
-  logic [61:0] floor_threshold;
+  logic [64:0] shifted_product;
+  logic [64:0] floor_threshold;
   logic        compare_now;
-  logic [54:0] compare_power;
+  logic [57:0] compare_power;
   logic        power_zero;
 
   always_ff @(posedge clk) begin
@@ -639,10 +662,10 @@ module burst_detect #(
     case (step_count[2:0])
       3'd0:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd0, sum_floor[0][16:0]};
       3'd1:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd1, sum_floor[0][33:17]};
-      3'd2:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd2, 17'(sum_floor[0][45:34])};
+      3'd2:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd2, 17'(sum_floor[0][48:34])};
       3'd3:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd0, sum_floor[1][16:0]};
       3'd4:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd1, sum_floor[1][33:17]};
-      default: {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd2, 17'(sum_floor[1][45:34])};
+      default: {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd2, 17'(sum_floor[1][48:34])};
     endcase
 
     multiply_product <= 33'(multiply_part) * 33'(energy_q);
@@ -654,9 +677,9 @@ module burst_detect #(
     shifted_antenna  <= product_antenna;
     shifted_shift    <= product_shift;
     case (product_shift)
-      2'd0:    shifted_product <= 62'(multiply_product);
-      2'd1:    shifted_product <= 62'(multiply_product) << 17;
-      default: shifted_product <= 62'(multiply_product) << 34;
+      2'd0:    shifted_product <= 65'(multiply_product);
+      2'd1:    shifted_product <= 65'(multiply_product) << 17;
+      default: shifted_product <= 65'(multiply_product) << 34;
     endcase
 
     if (shifted_valid)
@@ -670,10 +693,10 @@ module burst_detect #(
   always_ff @(posedge clk) begin
     compare_b <= step == MULTIPLY && step_count == 8'd8;
     if (step == MULTIPLY && step_count == 8'd8) begin
-      compare_power <= group_read.high[1] ? {sum_power[1], 6'd0} : {1'b0, sum_power[1], 5'd0};
+      compare_power <= group_read.high[1] ? {sum_power[1], 9'd0} : {1'b0, sum_power[1], 8'd0};
       power_zero    <= sum_power[1] == '0;
     end else begin
-      compare_power <= group_read.high[0] ? {sum_power[0], 6'd0} : {1'b0, sum_power[0], 5'd0};
+      compare_power <= group_read.high[0] ? {sum_power[0], 9'd0} : {1'b0, sum_power[0], 8'd0};
       power_zero    <= sum_power[0] == '0;
     end
   end
@@ -686,7 +709,7 @@ module burst_detect #(
   always_ff @(posedge clk)
     if (compare_now)
       high[compare_b] <= enable[compare_b] && floors_set[compare_b] && !power_zero
-                         && 62'(compare_power) >= floor_threshold;
+                         && 65'(compare_power) >= floor_threshold;
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -899,8 +922,9 @@ module burst_detect #(
       end
     end else if (read_valid) begin
       floors_set[read_antenna] <= floors_set[read_antenna] && floor_read[FLOOR_BITS-1];
-      sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read);
-      sum_floor[read_antenna] <= sum_floor[read_antenna] + 46'(floor_read[FLOOR_BITS-2 -: 44]);
+      sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read[46:0]);
+      sum_floor[read_antenna] <= sum_floor[read_antenna] + 49'(floor_read[FLOOR_BITS-2 -: 47]);
+      // The record carries the floor per frame, H >> 3.
       if (read_head)
         head_floor <= floor_read[FLOOR_BITS-2 -: 44];
     end
