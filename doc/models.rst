@@ -695,7 +695,11 @@ writes leave no mark that either side sees.
 ``--plant seam``, ``--plant counter`` and ``--plant packet`` flip a bit of
 one stored frame, add one to the model's ``DROPPED_JOBS`` and flip a bit of
 one RTL packet, and were seen to fail the seam, drop and packet checks on
-one loaded slot. The figures of each run are in ``runs/fullload-*.md``.
+one loaded slot. At ac090e9 the RTL decoded all 1,200 bursts of the
+epoch at -80 dBFS, with every counter equal to the model's and both drop
+counters at 0, but 3 of the 1,200 message packets came from the summed path
+in the RTL and from an antenna-alone path in the model (run record
+*Receive side at full load against the bit-exact model, ac090e9*).
 
 Float receive model and sensitivity
 -----------------------------------
