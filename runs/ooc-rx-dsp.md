@@ -122,6 +122,28 @@ a group low on a power of 0. Its seed 2 limit runs from the map copy through the
 group size. Resources of ec5ad29: 4 DP16KD, 5 MULT18X18D, 99 TRELLIS_DPR16X4, 4,695 TRELLIS_COMB
 and 3,099 flip-flops, about 1,200 LUTs over the plan's 3,500.
 
+The floor revision followed (23381c6). Only an eight-frame sum whose words all have `s < 14`
+enters the least `E` of a period, so each stream keeps a 3-bit run of clean words beside its `E`
+and a flag that the period's least is set. `H` is now kept as an eight-frame sum of 47 bits, the
+group's floor sum grows to 49 bits and the threshold product to 65 bits, and the rise and fall
+compare `256 P` and `512 P` against it. The three parts of the floor sum still fit the one
+multiplier (17, 17 and 15 bits). The image closes with about 15 MHz to spare on both seeds:
+
+```
+Info: Max frequency for clock 'clk': 152.30 MHz (PASS at 136.02 MHz)
+Info: Max frequency for clock 'clk': 150.31 MHz (PASS at 136.02 MHz)
+```
+
+| Image | Seed 1 | Seed 2 | LUT4 | CCU2C |
+|---|---|---|---|---|
+| periods from the first frame up, ec5ad29 | 157.88 MHz | 144.80 MHz | 2,591 | 611 |
+| clean sums, floor kept as a sum, 23381c6 | 152.30 MHz | 150.31 MHz | 2,622 | 620 |
+
+The seed 1 limit runs from the head's type through the event logic into the held group state, and
+the seed 2 limit from the sequencer's count into the group state's write enable. Neither path
+touches the wider floor arithmetic. Resources of 23381c6: 4 DP16KD, 5 MULT18X18D, 103
+TRELLIS_DPR16X4, 4,768 TRELLIS_COMB and 3,146 flip-flops, about 1,270 LUTs over the plan's 3,500.
+
 `job_fifo` now takes `ring_frame` and holds `ring_ok` low until the count has reached 1,008 after
 the reset (815fec0). `rings` itself did not change and was timed again through the new target.
 
@@ -152,6 +174,6 @@ Seed 2 of the committed units, with the same commands and `SEED=2`:
 
 Only seed 1 was run for the intermediate images before the third revision, and only seed 1 of
 `det_copies`, which gave 340.25 MHz again after its reset value changed (ec5ad29). The margin of `burst_detect`
-is now 16.1 % on seed 1 and 6.5 % on seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
+is now 12.0 % on seed 1 and 10.5 % on seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
