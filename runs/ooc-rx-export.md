@@ -58,7 +58,10 @@ The exporter stamps at `r = 0`, so that stage has no add and holds only the pick
 That image passed here, but inside det_decode the same second stage limited det_clk at 92.54 MHz on
 its seed 1 (3.32 ns logic, 7.48 ns routing). The first passing record of each group of four is now
 found ahead of the register and the first passing group after it, which leaves one LUT level in
-front of the select.
+front of the select. det_decode with e3ec21a, synthesized and placed by hand with the same two
+commands on seed 1, then reached 98.25 MHz (FAIL at 102.41 MHz, 3.03 ns logic, 7.15 ns routing, 19,370
+LUT4). Its worst path now runs from the engine report's `held` through `pkt_words` to the flop of the
+report's stamp valid, and no longer through the record pick.
 
 | Image | Seed | Max frequency of clk | Critical path | LUT4 | Flip-flops |
 |---|---|---|---|---|---|
@@ -130,6 +133,6 @@ MULT18X18D.
 ## Not run
 
 - det_top through `make ooc` with the sixteen records. Its engines limit det_clk out of context.
-- det_decode with e3ec21a, so the split pick is not yet timed where it missed.
+- det_decode on seeds other than 1 with e3ec21a.
 - Seeds other than 1 and 2, and any seed for det_top.
 - Hold, which the out-of-context runs do not check.
