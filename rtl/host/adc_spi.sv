@@ -68,7 +68,7 @@ module adc_spi (
         divider <= wdata[7:0];
 
       if (req && write && addr == 16'h1200 && !busy) begin
-        command    <= wdata & 32'h01BF_FFFF;  // reserved bits read as 0
+        command    <= wdata & 32'h019F_FFFF;  // reserved bits read as 0
         busy       <= 1'b1;
         is_read    <= wdata[23];
         shift      <= {2'b00, wdata[20:8], wdata[7:0]};
