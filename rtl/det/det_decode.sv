@@ -50,16 +50,21 @@ module det_decode #(
   // for each context, with
   //   trace_context, trace_start, trace_entry   context, start frame J, map entry
   //   trace_symbol                               k
-  //   trace_x[e][0..3]                           x[k]: I A, Q A, I B, Q B (18 bits)
+  //   trace_x[e][0..3]                           x[k] on path 0's grid: I A, Q A, I B, Q B (18 bits)
+  //   trace_x_path[e][0..3]                      x[k]: I A, Q A on path 1's grid, I B, Q B on path 2's
   //   trace_d[e][p]                              D_p[k] as {Re, Im} (19 bits each)
   //   trace_z[e][p]                              z_p[k]
   //   trace_metric[e][p][s]                      M'[s] after M'[0] is taken off
   //   trace_decision[e][p]                       b(a_(k-14)), from k = 15 on
   // for p = 0 (both antennas), 1 (A) and 2 (B). The values of a path that has
   // ended are undefined. Acquisition records: trace_acq_valid[e] is high for
-  // one cycle when a context has finished its four passes, with K, sd, A, tau,
-  // trace_w[e][p] = w_p as {Re, Im} (10 bits each), sz_p and S_p. A cut job
-  // stops its records wherever the mark was read.
+  // one cycle when a context has finished its four passes, with K, sd, A_0 and
+  // tau_0 in trace_angle and trace_tau, A_p and tau_p of every path in
+  // trace_path_angle[e][p] and trace_path_tau[e][p], trace_w[e][p] = w_p as
+  // {Re, Im} (10 bits each), sz_p and S_p. A cut job stops its records wherever
+  // the mark was read. trace_x_path, trace_path_angle and trace_path_tau are
+  // signals of this module, read by hierarchical name, because det_top names
+  // every port of it.
   output logic [1:0]                  trace_symbol_valid,
   output logic [1:0][3:0]             trace_context,
   output logic [1:0][23:0]            trace_start,
@@ -82,6 +87,12 @@ module det_decode #(
   output logic [1:0][2:0][4:0]        trace_sz,
   output logic [1:0][2:0][10:0]       trace_s
 );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][3:0][17:0] trace_x_path;
+  logic [1:0][2:0][15:0] trace_path_angle;
+  logic [1:0][2:0][6:0]  trace_path_tau;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // SCHEDULER
   logic [31:0] scheduler_drops;
@@ -132,7 +143,8 @@ module det_decode #(
       .trace_decision(trace_decision[e]),
       .trace_acq_valid(trace_acq_valid[e]), .trace_acq_context(trace_acq_context[e]),
       .trace_acq_start(trace_acq_start[e]), .trace_acq_entry(trace_acq_entry[e]), .trace_k(trace_k[e]), .trace_sd(trace_sd[e]),
-      .trace_angle(trace_angle[e]), .trace_tau(trace_tau[e]), .trace_w(trace_w[e]),
+      .trace_angle(trace_angle[e]), .trace_tau(trace_tau[e]), .trace_x_path(trace_x_path[e]),
+      .trace_path_angle(trace_path_angle[e]), .trace_path_tau(trace_path_tau[e]), .trace_w(trace_w[e]),
       .trace_sz(trace_sz[e]), .trace_s(trace_s[e])
     );
   end

@@ -57,6 +57,9 @@ module engine #(
   output logic [3:0]        trace_sd,
   output logic [15:0]       trace_angle,
   output logic [6:0]        trace_tau,
+  output logic [3:0][17:0]  trace_x_path,
+  output logic [2:0][15:0]  trace_path_angle,
+  output logic [2:0][6:0]   trace_path_tau,
   output logic [2:0][19:0]  trace_w,
   output logic [2:0][4:0]   trace_sz,
   output logic [2:0][10:0]  trace_s
@@ -99,12 +102,13 @@ module engine #(
   logic [2:0]       phase [16];
   logic [10:0]      step_index [16];
   logic [23:0]      position_frame [16];
-  logic [4:0]       position_phase [16];
+  logic [2:0][4:0] position_phase [16];   // r_p of the last symbol step
+  logic [2:0][4:0] position_delta [16];   // n_p - n_0
   logic [23:0]      job_start [16];
   logic [3:0]       job_entry [16];
   logic [31:0]      job_floor [16];     // f16 floor codes {B, A}
-  logic [6:0]       job_tau [16];
-  logic [15:0]      job_angle [16];
+  logic [2:0][6:0]  job_tau [16];
+  logic [2:0][15:0] job_angle [16];
 
   // free context and busy count
   logic [3:0] free_context;
@@ -128,10 +132,11 @@ module engine #(
   logic [2:0]  s_phase;
   logic [10:0] s_index;
   logic [23:0] s_frame, s_start;
-  logic [4:0]  s_phase24;
+  logic [4:0]  s_phase24 [3];
+  logic signed [4:0] s_delta [3];
   logic [3:0]  s_entry;
   logic [31:0] s_floor;
-  logic [6:0]  s_tau;
+  logic [6:0]  s_tau [3];
 
   // The job memories have one read port, taken by stage 0 in cycle 0, the
   // symbol trace in cycle 1, the report in cycle 13 and the acquisition trace in
@@ -142,7 +147,7 @@ module engine #(
   logic [3:0]  t5_context;
   logic [23:0] job_start_read;
   logic [3:0]  job_entry_read;
-  logic [6:0]  job_tau_read;
+  logic [2:0][6:0] job_tau_read;
 
   always_comb
     case (cycle)
@@ -164,77 +169,93 @@ module engine #(
       s_phase   <= phase[slot_context];
       s_index   <= step_index[slot_context];
       s_frame   <= position_frame[slot_context];
-      s_phase24 <= position_phase[slot_context];
+      for (int p = 0; p < 3; p++) begin
+        s_phase24[p] <= position_phase[slot_context][p];
+        s_delta[p]   <= (p == 0) ? 5'sd0 : $signed(position_delta[slot_context][p]);
+        s_tau[p]     <= job_tau_read[p];
+      end
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
       s_floor   <= job_floor[slot_context];
-      s_tau     <= job_tau_read;
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
-  // A symbol step k takes every frame after those of step k - 1 up to n + 1,
-  // with t_k = 24 n0 + tau + 125 k = 24 n + r, so that a map mark in any frame
-  // is seen in the order the frames are written.
+  // A symbol step k takes frames n_p and n_p + 1 of every path's grid, with
+  // t_(p,k) = 24 n0 + tau_p + 125 k = 24 n_p + r_p, and every frame between the
+  // last one of step k - 1 and the newest of step k, so that a map mark in any
+  // frame is seen. Frames are given as offsets from a base: n0 for k = 0 and
+  // the previous n_0 after it. Path p's frame lies delta_p frames from path 0's.
   logic        reading, symbol_pass;
-  logic [23:0] frame_first, symbol_frame;
-  logic [2:0]  frame_count;
-  logic [4:0]  symbol_phase;
-  logic [2:0]  tau_frames;
-  logic [4:0]  tau_phase;
+  logic [23:0] frame_base;
+  logic signed [4:0] offset_first, offset_last;
+  logic signed [4:0] path_offset [3];
+  logic [4:0]  path_phase_next [3];
+  logic [2:0][4:0] tau_phase;
+  logic [2:0][2:0] tau_frames;
 
-  always_comb begin
-    if (s_tau >= 7'd120) begin
-      tau_frames = 3'd5;
-      tau_phase  = 5'(s_tau - 7'd120);
-    end else if (s_tau >= 7'd96) begin
-      tau_frames = 3'd4;
-      tau_phase  = 5'(s_tau - 7'd96);
-    end else if (s_tau >= 7'd72) begin
-      tau_frames = 3'd3;
-      tau_phase  = 5'(s_tau - 7'd72);
-    end else if (s_tau >= 7'd48) begin
-      tau_frames = 3'd2;
-      tau_phase  = 5'(s_tau - 7'd48);
-    end else if (s_tau >= 7'd24) begin
-      tau_frames = 3'd1;
-      tau_phase  = 5'(s_tau - 7'd24);
-    end else begin
-      tau_frames = 3'd0;
-      tau_phase  = 5'(s_tau);
+  always_comb
+    for (int p = 0; p < 3; p++) begin
+      logic [6:0] tau;
+      tau = s_tau[p];
+      if (tau >= 7'd120)     begin tau_frames[p] = 3'd5; tau_phase[p] = 5'(tau - 7'd120); end
+      else if (tau >= 7'd96) begin tau_frames[p] = 3'd4; tau_phase[p] = 5'(tau - 7'd96);  end
+      else if (tau >= 7'd72) begin tau_frames[p] = 3'd3; tau_phase[p] = 5'(tau - 7'd72);  end
+      else if (tau >= 7'd48) begin tau_frames[p] = 3'd2; tau_phase[p] = 5'(tau - 7'd48);  end
+      else if (tau >= 7'd24) begin tau_frames[p] = 3'd1; tau_phase[p] = 5'(tau - 7'd24);  end
+      else                   begin tau_frames[p] = 3'd0; tau_phase[p] = 5'(tau);          end
     end
-  end
 
   assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN;
   assign symbol_pass = s_phase >= SUM;
 
   always_comb begin
+    logic signed [4:0] low, high, previous_last;
+    for (int p = 0; p < 3; p++) begin
+      logic [4:0] moved;
+      moved = s_phase24[p] + 5'd5;
+      if (s_index == 11'd0) begin
+        path_offset[p]     = 5'(tau_frames[p]);
+        path_phase_next[p] = tau_phase[p];
+      end else if (moved >= 5'd24) begin
+        path_offset[p]     = s_delta[p] + 5'sd6;
+        path_phase_next[p] = moved - 5'd24;
+      end else begin
+        path_offset[p]     = s_delta[p] + 5'sd5;
+        path_phase_next[p] = moved;
+      end
+    end
+    low  = path_offset[0];
+    high = path_offset[0];
+    for (int p = 1; p < 3; p++) begin
+      if (path_offset[p] < low)  low  = path_offset[p];
+      if (path_offset[p] > high) high = path_offset[p];
+    end
+    previous_last = s_delta[0];
+    for (int p = 1; p < 3; p++)
+      if (s_delta[p] > previous_last) previous_last = s_delta[p];
+    previous_last = previous_last + 5'sd1;
+
     if (!symbol_pass) begin
-      frame_first  = s_start + 24'd41 + 24'({s_index, 2'b00});
-      frame_count  = 3'd4;
-      symbol_frame = frame_first;
-      symbol_phase = 5'd0;
+      frame_base   = s_start + 24'd41 + 24'({s_index, 2'b00});
+      offset_first = 5'sd0;
+      offset_last  = 5'sd3;
     end else if (s_index == 11'd0) begin
-      frame_first  = s_start + 24'd42 + 24'(tau_frames);
-      frame_count  = 3'd2;
-      symbol_frame = frame_first;
-      symbol_phase = tau_phase;
-    end else if (s_phase24 + 5'd5 >= 5'd24) begin
-      frame_first  = s_frame + 24'd2;
-      frame_count  = 3'd6;
-      symbol_frame = s_frame + 24'd6;
-      symbol_phase = s_phase24 + 5'd5 - 5'd24;
+      frame_base   = s_start + 24'd42;
+      offset_first = low;
+      offset_last  = high + 5'sd1;
     end else begin
-      frame_first  = s_frame + 24'd2;
-      frame_count  = 3'd5;
-      symbol_frame = s_frame + 24'd5;
-      symbol_phase = s_phase24 + 5'd5;
+      frame_base   = s_frame;
+      offset_first = (previous_last + 5'sd1 < low) ? previous_last + 5'sd1 : low;
+      offset_last  = high + 5'sd1;
     end
   end
 
   logic [23:0] read_first, read_last;
   logic [23:0] read_symbol;
-  logic [2:0]  read_count;
-  logic [4:0]  read_phase;
+  logic [3:0]  read_count;
+  logic [2:0][4:0] read_phase;
+  logic [2:0][2:0] read_at;             // window index of n_p
+  logic [2:0][4:0] read_delta;
   logic        read_allowed, read_expired;
   logic [23:0] newest, age_first, age_last;
   logic        behind_first;
@@ -246,11 +267,18 @@ module engine #(
   always_ff @(posedge clk) begin
     newest <= ring_frame - 24'd1;
     if (cycle == 5'd1) begin
-      read_first  <= frame_first;
-      read_last   <= frame_first + 24'(frame_count) - 24'd1;
-      read_count  <= frame_count;
-      read_symbol <= symbol_frame;
-      read_phase  <= symbol_phase;
+      read_first  <= frame_base + 24'(offset_first);
+      read_last   <= frame_base + 24'(offset_last);
+      read_count  <= 4'(offset_last - offset_first + 5'sd1);
+      read_symbol <= frame_base + 24'(path_offset[0]);
+      for (int p = 0; p < 3; p++) begin
+        read_phase[p] <= symbol_pass ? path_phase_next[p] : 5'd0;
+        read_delta[p] <= 5'(path_offset[p] - path_offset[0]);
+      end
+      // the first passes keep frames 0 to 3 of the step in words 0 to 7
+      read_at[0] <= symbol_pass ? 3'(path_offset[0] - offset_first) : 3'd2;
+      read_at[1] <= symbol_pass ? 3'(path_offset[1] - offset_first) : 3'd0;
+      read_at[2] <= symbol_pass ? 3'(path_offset[2] - offset_first) : 3'd0;
     end
     // A frame that is neither readable nor ahead of ring_frame has expired.
     if (cycle == 5'd2) begin
@@ -262,8 +290,9 @@ module engine #(
   // Reads are answered three cycles after their grant. A step whose reads are
   // not all granted by cycle 19 is dropped and tried again in the next round.
   // read_allowed of the previous step stays until cycle 2, when no read is asked.
-  // The last four frame pairs read stay in words, oldest first.
-  logic [2:0]       issued, returned;
+  // Words 4 to 7 are A and B of n_0 and n_0 + 1, words 0 and 2 A of n_1 and
+  // n_1 + 1, words 1 and 3 B of n_2 and n_2 + 1.
+  logic [3:0]       issued, returned;
   logic [2:0]       grant_pipe;
   logic [7:0][35:0] words;
   logic             marked;
@@ -285,16 +314,23 @@ module engine #(
         returned <= '0;
         marked   <= 1'b0;
       end else begin
-        if (rd_req && rd_gnt) issued <= issued + 3'd1;
+        if (rd_req && rd_gnt) issued <= issued + 4'd1;
         if (grant_pipe[2]) begin
-          returned <= returned + 3'd1;
+          returned <= returned + 4'd1;
           if (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14) marked <= 1'b1;
         end
       end
     end
 
   always_ff @(posedge clk)
-    if (grant_pipe[2]) words <= {rd_data_b, rd_data_a, words[7:2]};
+    if (grant_pipe[2]) begin
+      if (returned == 4'(read_at[0]))         {words[5], words[4]} <= {rd_data_b, rd_data_a};
+      if (returned == 4'(read_at[0]) + 4'd1)  {words[7], words[6]} <= {rd_data_b, rd_data_a};
+      if (returned == 4'(read_at[1]))         words[0] <= rd_data_a;
+      if (returned == 4'(read_at[1]) + 4'd1)  words[2] <= rd_data_a;
+      if (returned == 4'(read_at[2]))         words[1] <= rd_data_b;
+      if (returned == 4'(read_at[2]) + 4'd1)  words[3] <= rd_data_b;
+    end
 
   // Step outcome at the end of the slot
   logic init_step, report_step, read_step;
@@ -338,7 +374,7 @@ module engine #(
     end else if ((s_phase == SCAN || s_phase == TONE) && s_index == 11'd31) begin
       phase_next = s_phase + 3'd1;
       index_next = 11'd0;
-    end else if ((s_phase == SUM || s_phase == SOFT) && s_index == 11'd24) begin
+    end else if ((s_phase == SUM || s_phase == SOFT) && s_index == 11'd16) begin
       phase_next = s_phase + 3'd1;
       index_next = 11'd0;
     end else if (s_phase == RUN && s_index == 11'd2047) begin
@@ -365,6 +401,7 @@ module engine #(
         if (read_step && symbol_pass) begin
           position_frame[slot_context] <= read_symbol;
           position_phase[slot_context] <= read_phase;
+          position_delta[slot_context] <= read_delta;
         end
       end
 
@@ -410,7 +447,7 @@ module engine #(
   logic [2:0]        t0_kind;
   logic [10:0]       t0_index;
   logic              t0_last;
-  logic [4:0]        t0_phase;
+  logic [2:0][4:0]   t0_phase;
   logic [7:0][35:0]  t0_words;
   logic              t0_mark;
 
@@ -423,7 +460,7 @@ module engine #(
       t0_context <= slot_context;
       t0_kind    <= init_step ? KIND_INIT : s_phase - 3'd1;
       t0_index   <= s_index;
-      t0_last    <= (s_phase <= TONE) ? s_index == 11'd31 : s_index == 11'd24;
+      t0_last    <= (s_phase <= TONE) ? s_index == 11'd31 : s_index == 11'd16;
       t0_phase   <= read_phase;
       t0_words   <= init_step ? {216'd0, 20'd0, s_floor[31:16], 20'd0, s_floor[15:0]} : words;
       t0_mark    <= !init_step && marked;
@@ -435,7 +472,7 @@ module engine #(
   logic [2:0]        t1_kind;
   logic [10:0]       t1_index;
   logic              t1_last;
-  logic [4:0]        t1_phase;
+  logic [2:0][4:0]   t1_phase;
   logic [15:0][17:0] t1_y;
   logic [3:0]        t1_down, t1_shift, t1_round;
 
@@ -457,8 +494,8 @@ module engine #(
   logic [10:0]       t2_index;
   logic              t2_last;
   logic [3:0]        t2_down, t2_shift, t2_round;
-  logic [3:0][17:0]  t2_dq;
-  logic [3:0][17:0]  t2_x;
+  logic [7:0][17:0]  t2_dq;
+  logic [7:0][17:0]  t2_x;
 
   engine_interp interp (
     .clk(clk), .rst(rst), .cycle(cycle), .slot_end(slot_end),
@@ -477,8 +514,8 @@ module engine #(
   logic [10:0]       t3_index;
   logic              t3_last;
   logic [3:0]        t3_shift, t3_round;
-  logic [1:0][35:0]  t3_tone;
-  logic [3:0][17:0]  t3_d, t3_x;
+  logic [3:0][35:0]  t3_tone;
+  logic [7:0][17:0]  t3_d, t3_x;
   logic [1:0]        t3_dropped;
   logic [1:0][10:0]  t3_drop_symbol;
 
@@ -495,11 +532,13 @@ module engine #(
   // STAGE 4: ACQUISITION SUMS AND SOFT VALUES
   logic              angle_start;
   logic [3:0]        angle_context;
-  logic [35:0]       angle_re, angle_im;
-  logic              angle_done;
-  logic [3:0]        angle_done_context;
-  logic [15:0]       angle_value;
-  logic [6:0]        angle_tau;
+  logic [2:0][35:0]  angle_re, angle_im;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]        angle_done;           // the three finish together
+  logic [2:0][3:0]   angle_done_context;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [2:0][15:0]  angle_value;
+  logic [2:0][6:0]   angle_tau;
 
   logic              t4_valid;
   logic [3:0]        t4_context;
@@ -508,7 +547,7 @@ module engine #(
   logic [2:0][10:0]  t4_scale;
   logic [1:0]        t4_dropped;
   logic [1:0][10:0]  t4_drop_symbol;
-  logic [3:0][17:0]  t4_x;
+  logic [7:0][17:0]  t4_x;
   logic [2:0][37:0]  t4_sum;
 
   logic              acquired;
@@ -532,18 +571,22 @@ module engine #(
     .acquired_s(acquired_s)
   );
 
-  engine_angle tone_angle (
-    .clk(clk), .rst(rst),
-    .start(angle_start), .start_context(angle_context),
-    .start_re(angle_re), .start_im(angle_im),
-    .done(angle_done), .done_context(angle_done_context),
-    .angle(angle_value), .tau(angle_tau)
-  );
+  // One CORDIC per path, because the three angles of a context must be done
+  // before the next context's tone pass ends a slot later.
+  for (genvar p = 0; p < 3; p++) begin : path_angles
+    engine_angle tone_angle (
+      .clk(clk), .rst(rst),
+      .start(angle_start), .start_context(angle_context),
+      .start_re(angle_re[p]), .start_im(angle_im[p]),
+      .done(angle_done[p]), .done_context(angle_done_context[p]),
+      .angle(angle_value[p]), .tau(angle_tau[p])
+    );
+  end
 
   always_ff @(posedge clk)
-    if (angle_done) begin
-      job_tau[angle_done_context]   <= angle_tau;
-      job_angle[angle_done_context] <= angle_value;
+    if (angle_done[0]) begin
+      job_tau[angle_done_context[0]]   <= angle_tau;
+      job_angle[angle_done_context[0]] <= angle_value;
     end
 
   // STAGE 5: ADD, COMPARE, SELECT
@@ -563,7 +606,7 @@ module engine #(
   // Stage 4 values that travel beside the ACS stage
   logic [1:0]        t5_dropped;
   logic [1:0][10:0]  t5_drop_symbol;
-  logic [3:0][17:0]  t5_x;
+  logic [7:0][17:0]  t5_x;
   logic [2:0][37:0]  t5_sum;
   logic [2:0][13:0]  t5_z;
 
@@ -578,13 +621,13 @@ module engine #(
 
   // STAGE 6: DEFRAMING
   logic [3:0]   record_context;
-  logic [290:0] record;
+  logic [323:0] record;
   logic [10:0]  bits_address;
   logic [31:0]  bits_data;
 
   engine_deframe deframe (
     .clk(clk), .rst(rst), .slot_end(slot_end),
-    .in_valid(t5_valid && t5_index >= 11'd15), .in_context(t5_context), .in_index(t5_index),
+    .in_valid(t5_valid), .in_context(t5_context), .in_index(t5_index),
     .in_decision(t5_decision), .in_dropped(t5_dropped), .in_drop_symbol(t5_drop_symbol),
     .done_set(done_set), .done_context(done_context),
     .record_context(record_context), .record(record),
@@ -631,7 +674,8 @@ module engine #(
       trace_start    <= job_start_read;
       trace_entry    <= job_entry_read;
       trace_symbol   <= t5_index;
-      trace_x        <= t5_x;
+      trace_x        <= t5_x[3:0];
+      trace_x_path   <= t5_x[7:4];
       trace_d        <= t5_sum;
       trace_z        <= t5_z;
       trace_metric   <= t5_metric;
@@ -643,8 +687,10 @@ module engine #(
       trace_acq_entry   <= job_entry_read;
       trace_k           <= acquired_k;
       trace_sd          <= acquired_sd;
-      trace_angle       <= job_angle[acquired_context];
-      trace_tau         <= job_tau_read;
+      trace_angle       <= job_angle[acquired_context][0];
+      trace_tau         <= job_tau_read[0];
+      trace_path_angle  <= job_angle[acquired_context];
+      trace_path_tau    <= job_tau_read;
       trace_w           <= acquired_w;
       trace_sz          <= acquired_sz;
       trace_s           <= acquired_s;

@@ -6,7 +6,7 @@ module engine_deframe (
 
   input  logic              in_valid,
   input  logic [3:0]        in_context,
-  input  logic [10:0]       in_index,       // symbol k; decision on a_(k-14)
+  input  logic [10:0]       in_index,       // symbol k from 1; decision on a_(k-14)
   input  logic [2:0]        in_decision,
   input  logic [1:0]        in_dropped,
   input  logic [1:0][10:0]  in_drop_symbol,
@@ -16,7 +16,7 @@ module engine_deframe (
 
   // reporter side, read in cycles 13 to 15 of a slot
   input  logic [3:0]        record_context,
-  output logic [290:0]      record,
+  output logic [323:0]      record,
   input  logic [10:0]       bits_address,   // {context, word of the context}
   output logic [31:0]       bits_data       // one cycle after its address
 );
@@ -40,19 +40,21 @@ module engine_deframe (
   localparam logic [1:0] FAILED  = 2'd2;
 
   // PATH RECORD
-  // {partial[31:0], used[1:0], kf[5:0], crc[15:0], count[10:0], ones[2:0],
-  //  history[21:0], previous, result[1:0], mode[1:0]}
-  localparam int RECORD_BITS = 97;
+  // {end step[10:0], partial[31:0], used[1:0], kf[5:0], crc[15:0], count[10:0],
+  //  ones[2:0], history[21:0], previous, result[1:0], mode[1:0]} of each path,
+  // and above them the run-on limit {set, bit[10:0]} of the context.
+  localparam int RECORD_BITS = 108;
+  localparam int STATE_BITS  = 3 * RECORD_BITS + 12;
 
-  (* ram_style = "distributed" *) logic [3*RECORD_BITS-1:0] record_mem [16];
-  logic [3*RECORD_BITS-1:0] state, state_next;
-  logic                     state_write;
+  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] record_mem [16];
+  logic [STATE_BITS-1:0] state, state_next;
+  logic                  state_write;
 
   // The reporter shares the read port in the cycles that the step leaves free.
-  logic [3*RECORD_BITS-1:0] record_read;
+  logic [STATE_BITS-1:0] record_read;
 
   assign record_read = record_mem[(step >= 5'd13) ? record_context : in_context];
-  assign record      = record_read;
+  assign record      = record_read[323:0];
 
   always_ff @(posedge clk)
     if (step == 5'd0) state <= record_read;
@@ -108,15 +110,28 @@ module engine_deframe (
   end
 
   // The tests on the symbol number are taken in cycle 1 as well.
-  logic [2:0]  timeout;
-  logic        first_decision, later_decision, flag_allowed, search_over;
+  logic [2:0]  timeout, gone;
+  logic        first_step, first_decision, later_decision, flag_allowed, search_over;
+  logic        run_out;
   logic [5:0]  flag_bit;
   logic        dropped_a, dropped_b;
+  logic        limit_set;
+  logic [10:0] limit_bit;
 
+  assign {limit_set, limit_bit} = state[3*RECORD_BITS +: 12];
+
+  // A path whose antennas have left path 0 ends before its step, and once a
+  // good frame has ended, every path still running ends with the step whose bit
+  // reaches that frame's end bit plus 64.
   always_ff @(posedge clk)
     if (step == 5'd1) begin
       for (int p = 0; p < 3; p++)
         timeout[p] <= bit_number - 11'(state[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
+      gone[0]        <= in_dropped[0] && in_dropped[1];
+      gone[1]        <= in_dropped[0];
+      gone[2]        <= in_dropped[1];
+      run_out        <= limit_set && in_index > 11'd14 && bit_number >= limit_bit;
+      first_step     <= in_index == 11'd1;
       first_decision <= in_index == 11'd15;
       later_decision <= in_index > 11'd15;
       flag_allowed   <= bit_number >= 11'd15;
@@ -126,6 +141,8 @@ module engine_deframe (
       dropped_b      <= in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7);
     end
 
+
+  logic        good_end;
 
   always_comb begin
     logic [1:0]  mode, result;
@@ -137,17 +154,27 @@ module engine_deframe (
     logic [5:0]  kf;
     logic [1:0]  used;
     logic [31:0] partial;
+    logic [10:0] end_step;
+    logic        running;
 
-    {partial, used, kf, crc, count, ones, history, previous, result, mode} = record_now;
+    {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode} = record_now;
     word_write = 1'b0;
     word_index = '0;
     word_value = '0;
-    bit_now    = (decision == previous);
     ended      = 1'b0;
-    collected  = count;
+    good_end   = 1'b0;
 
-    if (first_decision) begin
-      {partial, used, kf, crc, count, ones, history, result, mode} = '0;
+    if (first_step)
+      {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode} = '0;
+    running   = mode != ENDED;
+    collected = count;
+    bit_now   = (decision == previous);
+
+    if (running && gone[path]) begin
+      result = (mode == FRAME) ? FAILED : NO_FLAG;
+      ended  = mode == FRAME;
+      mode   = ENDED;
+    end else if (first_decision && mode != ENDED) begin
       previous = decision;
     end else if (later_decision && mode != ENDED) begin
       previous = decision;
@@ -177,8 +204,9 @@ module engine_deframe (
           if (bit_now) begin
             result = FAILED;
           end else begin
-            count  = (count >= 11'd6) ? count - 11'd6 : 11'd0;
-            result = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
+            count    = (count >= 11'd6) ? count - 11'd6 : 11'd0;
+            result   = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
+            good_end = result == GOOD;
           end
         end else begin
           if (count >= 11'd6) crc = crc_step(crc, history[5]);
@@ -204,15 +232,21 @@ module engine_deframe (
           ended  = 1'b1;
           result = FAILED;
         end
-        // A frame that ends leaves its last partial word in the memory.
-        if (ended && collected[4:0] != 5'd0) begin
-          word_write = 1'b1;
-          word_index = collected[10:5];
-          word_value = partial;
-        end
+      end
+      if (run_out && mode != ENDED) begin
+        result = (mode == FRAME) ? FAILED : NO_FLAG;
+        ended  = mode == FRAME;
+        mode   = ENDED;
       end
     end
-    record_new = {partial, used, kf, crc, count, ones, history, previous, result, mode};
+    // A frame that ends leaves its last partial word in the memory.
+    if (ended && collected[4:0] != 5'd0) begin
+      word_write = 1'b1;
+      word_index = collected[10:5];
+      word_value = partial;
+    end
+    if (running && mode == ENDED) end_step = in_index;
+    record_new = {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode};
   end
 
   logic [6:0]  path_base;
@@ -236,19 +270,24 @@ module engine_deframe (
     write_enable  <= word_pending;
     write_address <= {in_context, path_base + 7'(word_at)};
     write_data    <= word_bits;
+    if (step == 5'd2)
+      state_next[3*RECORD_BITS +: 12] <= first_step ? 12'd0 : state[3*RECORD_BITS +: 12];
     if (path_on) begin
       case (path)
         2'd0:    state_next[0 +: RECORD_BITS]             <= record_new;
         2'd1:    state_next[RECORD_BITS +: RECORD_BITS]   <= record_new;
         default: state_next[2*RECORD_BITS +: RECORD_BITS] <= record_new;
       endcase
+      // the first good frame to end sets the run-on limit
+      if (good_end && !state_next[3*RECORD_BITS + 11])
+        state_next[3*RECORD_BITS +: 12] <= {1'b1, 11'(bit_number + 11'd64)};
     end
   end
 
   logic finished;
 
   assign state_write = in_valid && step == 5'd6;
-  assign finished    = in_valid && in_index >= 11'd15 &&
+  assign finished    = in_valid &&
                        state_next[1:0] == ENDED &&
                        state_next[RECORD_BITS +: 2] == ENDED &&
                        state_next[2*RECORD_BITS +: 2] == ENDED;

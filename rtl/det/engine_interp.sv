@@ -10,7 +10,7 @@ module engine_interp (
   input  logic [2:0]        in_kind,
   input  logic [10:0]       in_index,
   input  logic              in_last,
-  input  logic [4:0]        in_phase,
+  input  logic [2:0][4:0]   in_phase,       // r_p of each path
   input  logic [15:0][17:0] in_y,           // frame f, antenna a: I in 4f + 2a, Q above it
   input  logic [3:0]        in_down,
   input  logic [3:0]        in_shift,
@@ -24,8 +24,9 @@ module engine_interp (
   output logic [3:0]        out_down,
   output logic [3:0]        out_shift,
   output logic [3:0]        out_round,
-  output logic [3:0][17:0]  out_dq,         // tone pass: dq of frames 0 to 3 of the step
-  output logic [3:0][17:0]  out_x           // symbol: I A, Q A, I B, Q B
+  output logic [7:0][17:0]  out_dq,         // tone pass: dq of frame f in 2f (A) and 2f + 1 (B)
+  output logic [7:0][17:0]  out_x           // symbol: I A, Q A, I B, Q B on path 0's grid,
+                                            // I A, Q A on path 1's, I B, Q B on path 2's
 );
 
   localparam logic [2:0] KIND_TONE = 3'd2;
@@ -46,25 +47,26 @@ module engine_interp (
 
   // PRODUCTS
   // Tone, j = 4f + t: disc of frame f against frame f - 1 (the stored sample
-  // for f = 0) is yq yi' - yi yq' of A, then of B. Symbol, j = 0..7: y[n] (64 - F)
-  // and y[n+1] F for I A, Q A, I B, Q B, with n in frame 2 of the step.
-  logic [17:0] sample [20];                 // the stored frame, then frames 0 to 3
+  // for f = 0) is yq yi' - yi yq' of A (t = 0, 1), then of B. Symbol, pair m of
+  // j = 2m, 2m + 1: y[n] (64 - F) and y[n+1] F, for I A, Q A, I B, Q B of path
+  // 0 (words 4 to 7), then I A, Q A of path 1 and I B, Q B of path 2 (words 0 to 3).
+  logic [17:0] sample [20];                 // the stored frame, then words 0 to 7
   logic [7:0]  weight;
   logic [17:0] operand_a, operand_b;
   logic [35:0] product;
   logic [3:0]  issue, drain;
   logic        issue_on, drain_on;
-  logic [4:0]  products;
+  logic [1:0]  weight_path;
 
   always_comb begin
     for (int w = 0; w < 4; w++) sample[w] = previous[18*w +: 18];
     for (int w = 0; w < 16; w++) sample[4 + w] = in_y[w];
   end
 
-  assign weight   = rx_pkg::f_weight(int'(in_phase));
-  assign products = tone ? 5'd16 : 5'd8;
+  assign weight_path = !issue[3] ? 2'd0 : (issue[2] ? 2'd2 : 2'd1);
+  assign weight      = rx_pkg::f_weight(int'(in_phase[weight_path]));
   engine_sequence #(.FIRST(1)) products_in_order (
-    .clk(clk), .rst(rst), .slot_end(slot_end), .products(products),
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
     .issue_on(issue_on), .issue(issue), .drain_on(drain_on), .drain(drain)
   );
 
@@ -80,8 +82,11 @@ module engine_interp (
     if (tone) begin
       operand_a = sample[now_word];
       operand_b = sample[before_word];
-    end else begin
+    end else if (!issue[3]) begin
       operand_a = issue[0] ? sample[5'd16 + 5'(issue[2:1])] : sample[5'd12 + 5'(issue[2:1])];
+      operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
+    end else begin
+      operand_a = issue[0] ? sample[5'd8 + 5'(issue[2:1])] : sample[5'd4 + 5'(issue[2:1])];
       operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
     end
     if (!issue_on) begin
@@ -93,17 +98,17 @@ module engine_interp (
   engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
 
   // SUMS
-  // Tone: disc = p0 - p1 + p2 - p3 for each frame. Symbol: pairs p0 + p1 and so on.
+  // Tone: disc = p0 - p1 for each frame and antenna. Symbol: pairs p0 + p1.
   // Each finished sum is rounded in the two cycles after it: sat18(rnd(disc, sd)),
   // disc itself when sd is 0, or sat18(rnd(., 6)) for a symbol.
   logic signed [37:0] total;
   logic signed [37:0] term;
   logic               finished, rounding, shifting;
-  logic [1:0]         finished_index, rounding_index, shifting_index;
+  logic [2:0]         finished_index, rounding_index, shifting_index;
   logic signed [37:0] shifted;
   logic signed [37:0] finished_sum, rounding_sum;
   logic [3:0]         amount;
-  logic [3:0][17:0]   rounded;
+  logic [7:0][17:0]   rounded;
 
   assign term   = (tone && drain[0]) ? -38'($signed(product)) : 38'($signed(product));
   assign amount = tone ? in_round : 4'd6;
@@ -111,11 +116,10 @@ module engine_interp (
   always_ff @(posedge clk) begin
     finished <= 1'b0;
     if (drain_on) begin
-      if (tone ? (drain[1:0] == 2'd0) : !drain[0]) total <= term;
-      else                                         total <= total + term;
-      if (tone ? (drain[1:0] == 2'd3) : drain[0]) begin
+      total <= term;
+      if (drain[0]) begin
         finished       <= 1'b1;
-        finished_index <= tone ? drain[3:2] : drain[2:1];
+        finished_index <= drain[3:1];
         finished_sum   <= total + term;
       end
     end

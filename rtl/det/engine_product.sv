@@ -13,8 +13,8 @@ module engine_product (
   input  logic [3:0]        in_down,
   input  logic [3:0]        in_shift,
   input  logic [3:0]        in_round,
-  input  logic [3:0][17:0]  in_dq,
-  input  logic [3:0][17:0]  in_x,
+  input  logic [7:0][17:0]  in_dq,
+  input  logic [7:0][17:0]  in_x,
 
   output logic              out_valid,
   output logic [3:0]        out_context,
@@ -23,11 +23,11 @@ module engine_product (
   output logic              out_last,
   output logic [3:0]        out_shift,
   output logic [3:0]        out_round,
-  output logic [1:0][35:0]  out_tone,       // S at the end of the tone pass: [1] Re, [0] Im
-  output logic [3:0][17:0]  out_d,          // Re A, Im A, Re B, Im B
+  output logic [3:0][35:0]  out_tone,       // S_A Re, S_A Im, S_B Re, S_B Im from [0]
+  output logic [7:0][17:0]  out_d,          // Re, Im of A and B on path 0's grid, A on 1's, B on 2's
   output logic [1:0]        out_dropped,    // antenna left out of path 0
   output logic [1:0][10:0]  out_drop_symbol,
-  output logic [3:0][17:0]  out_x
+  output logic [7:0][17:0]  out_x
 );
 
   localparam logic [2:0] KIND_TONE = 3'd2;
@@ -36,8 +36,9 @@ module engine_product (
   assign tone = in_kind == KIND_TONE;
 
   // CONTEXT STATE
-  // {S Re, S Im, x[k-1] (I A, Q A, I B, Q B), dropped, drop symbols}
-  localparam int STATE_BITS = 36 + 36 + 72 + 2 + 22;
+  // {S_A Re, S_A Im, S_B Re, S_B Im, x[k-1] in the order of in_x, dropped,
+  // drop symbols}
+  localparam int STATE_BITS = 4 * 36 + 144 + 2 + 22;
 
   (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
   logic [STATE_BITS-1:0] state, state_next;
@@ -49,39 +50,35 @@ module engine_product (
   always_ff @(posedge clk)
     if (state_write) state_mem[in_context] <= state_next;
 
-  logic signed [35:0] tone_re, tone_im;
-  logic [71:0]        last_x;
+  logic signed [35:0] tone_re_a, tone_im_a, tone_re_b, tone_im_b;
+  logic [143:0]       last_x;
   logic [1:0]         dropped;
   logic [1:0][10:0]   drop_symbol;
 
-  assign {tone_re, tone_im, last_x, dropped, drop_symbol} = state;
+  assign {tone_re_a, tone_im_a, tone_re_b, tone_im_b, last_x, dropped, drop_symbol} = state;
 
   // PRODUCTS
-  // Tone, j = 2f + c: dq of frame f times TC (c = 0) or TS at the frame's tone
-  // index 4i + f - 1, which counts only from 0 to 124. Symbol, j = 0..7 per
-  // antenna: xI pI, xQ pQ, xQ pI, xI pQ.
-  logic [71:0]  x_flat;
+  // Tone, j = 4f + 2a + c: dq of frame f and antenna a times TC (c = 0) or TS
+  // at the frame's tone index 4i + f - 1, which counts only from 0 to 124.
+  // Symbol, j = 4g + 0..3 for the pairs g of in_x (A and B of path 0, A of
+  // path 1, B of path 2): xI pI, xQ pQ, xQ pI, xI pQ.
+  logic [143:0] x_flat;
   logic [1:0]   issue_frame, drain_frame;
   logic [7:0]   issue_point, drain_point;
   logic [17:0]  operand_a, operand_b;
   logic [35:0]  product;
-  logic [2:0]   issue, drain;
+  logic [3:0]   issue, drain;
   logic         issue_on, drain_on;
 
-  assign x_flat      = in_x;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0] issue_count, drain_count;     // eight products use three bits
-  /* verilator lint_on UNUSEDSIGNAL */
+  assign x_flat = in_x;
 
   engine_sequence #(.FIRST(1)) products_in_order (
-    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd8),
-    .issue_on(issue_on), .issue(issue_count), .drain_on(drain_on), .drain(drain_count)
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
+    .issue_on(issue_on), .issue(issue), .drain_on(drain_on), .drain(drain)
   );
 
-  assign issue = issue_count[2:0];
-  assign drain = drain_count[2:0];
-  assign issue_frame = issue[2:1];
-  assign drain_frame = drain[2:1];
+  assign issue_frame = issue[3:2];
+  assign drain_frame = drain[3:2];
   assign issue_point = 8'({in_index[5:0], issue_frame}) - 8'd1;
 
   // TRAINING TONE TABLE
@@ -95,7 +92,7 @@ module engine_product (
     for (int j = 0; j < 128; j++)
       tone_rom[j] = (j < 125) ? {rx_pkg::tc_tone(j), rx_pkg::ts_tone(j)} : 20'd0;
 
-  assign next_frame = 2'(cycle >> 1);
+  assign next_frame = 2'(cycle >> 2);
   assign next_point = 7'({in_index[4:0], next_frame}) - 7'd1;
 
   always_ff @(posedge clk)
@@ -106,12 +103,12 @@ module engine_product (
     return point <= 8'd124;                 // 255 stands for -1
   endfunction
 
-  logic [17:0] dq_word [4];
-  logic [17:0] x_now [4];
-  logic [17:0] x_before [4];
+  logic [17:0] dq_word [8];
+  logic [17:0] x_now [8];
+  logic [17:0] x_before [8];
 
   always_comb
-    for (int w = 0; w < 4; w++) begin
+    for (int w = 0; w < 8; w++) begin
       dq_word[w]  = in_dq[w];
       x_now[w]    = in_x[w];
       x_before[w] = last_x[18*w +: 18];
@@ -119,15 +116,15 @@ module engine_product (
 
   always_comb begin
     logic [9:0]        tone_value;
-    logic [1:0]        real_part, imag_part;
+    logic [2:0]        real_part, imag_part;
     tone_value = issue[0] ? tone_word[9:0] : tone_word[19:10];
-    real_part  = {issue[2], 1'b0};
-    imag_part  = {issue[2], 1'b1};
+    real_part  = {issue[3:2], 1'b0};
+    imag_part  = {issue[3:2], 1'b1};
     operand_a  = '0;
     operand_b  = '0;
     if (tone) begin
       if (in_tone(issue_point)) begin
-        operand_a = dq_word[issue_frame];
+        operand_a = dq_word[issue[3:1]];
         operand_b = {{8{tone_value[9]}}, tone_value};
       end
     end else begin
@@ -148,21 +145,27 @@ module engine_product (
 
   // SUMS
   // Each symbol part is rounded by sd in the two cycles after its pair is summed.
-  logic signed [35:0] sum_re, sum_im;
+  logic signed [35:0] sum_re_a, sum_im_a, sum_re_b, sum_im_b;
   logic signed [36:0] pair_sum;
   logic               finished, rounding, shifting;
-  logic [1:0]         finished_index, rounding_index, shifting_index;
+  logic [2:0]         finished_index, rounding_index, shifting_index;
   logic signed [36:0] shifted;
   logic signed [36:0] finished_sum, rounding_sum;
-  logic [3:0][17:0]   d;
+  logic [7:0][17:0]   d;
 
   always_ff @(posedge clk) begin
     if (cycle == 5'd1) begin
-      sum_re <= (in_index == 11'd0) ? 36'sd0 : tone_re;
-      sum_im <= (in_index == 11'd0) ? 36'sd0 : tone_im;
+      sum_re_a <= (in_index == 11'd0) ? 36'sd0 : tone_re_a;
+      sum_im_a <= (in_index == 11'd0) ? 36'sd0 : tone_im_a;
+      sum_re_b <= (in_index == 11'd0) ? 36'sd0 : tone_re_b;
+      sum_im_b <= (in_index == 11'd0) ? 36'sd0 : tone_im_b;
     end else if (drain_on && tone && in_tone(drain_point)) begin
-      if (drain[0]) sum_im <= sum_im - $signed(product);
-      else          sum_re <= sum_re + $signed(product);
+      case (drain[1:0])
+        2'd0:    sum_re_a <= sum_re_a + $signed(product);
+        2'd1:    sum_im_a <= sum_im_a - $signed(product);
+        2'd2:    sum_re_b <= sum_re_b + $signed(product);
+        default: sum_im_b <= sum_im_b - $signed(product);
+      endcase
     end
 
     finished <= 1'b0;
@@ -171,7 +174,7 @@ module engine_product (
         pair_sum <= 37'($signed(product));
       end else begin
         finished       <= 1'b1;
-        finished_index <= drain[2:1];
+        finished_index <= drain[3:1];
         finished_sum   <= drain[1] ? pair_sum - 37'($signed(product)) : pair_sum + 37'($signed(product));
       end
     end
@@ -214,8 +217,8 @@ module engine_product (
   // STATE UPDATE
   always_comb begin
     state_write = in_valid && cycle == 5'd20 && in_kind >= KIND_TONE;
-    if (tone) state_next = {sum_re, sum_im, last_x, dropped, drop_symbol};
-    else      state_next = {tone_re, tone_im, x_flat, dropped_new, drop_symbol_new};
+    if (tone) state_next = {sum_re_a, sum_im_a, sum_re_b, sum_im_b, last_x, dropped, drop_symbol};
+    else      state_next = {tone_re_a, tone_im_a, tone_re_b, tone_im_b, x_flat, dropped_new, drop_symbol_new};
   end
 
   // OUTPUT
@@ -231,7 +234,7 @@ module engine_product (
       out_last        <= in_last;
       out_shift       <= in_shift;
       out_round       <= in_round;
-      out_tone        <= {sum_re, sum_im};
+      out_tone        <= {sum_im_b, sum_re_b, sum_im_a, sum_re_a};
       out_d           <= d;
       out_dropped     <= dropped_new;
       out_drop_symbol <= drop_symbol_new;

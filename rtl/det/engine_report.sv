@@ -16,10 +16,10 @@ module engine_report (
   output logic [3:0]        job_context,
   input  logic [23:0]       job_start,      // J
   input  logic [3:0]        job_entry,
-  input  logic [6:0]        job_tau,
+  input  logic [2:0][6:0]   job_tau,        // tau_p
 
   output logic [3:0]        record_context,
-  input  logic [290:0]      record,         // valid in cycles 13 to 15
+  input  logic [323:0]      record,         // path records, valid in cycles 13 to 15
   output logic [10:0]       bits_address,
   input  logic [31:0]       bits_data,
 
@@ -57,25 +57,29 @@ module engine_report (
   state_t state;
 
   // PATH RECORDS
-  logic [290:0] held;
-  logic [3:0]   context_id;
-  logic [23:0]  start;
-  logic [3:0]   entry;
-  logic [6:0]   tau;
+  localparam int RECORD_BITS = 108;
+
+  logic [3*RECORD_BITS-1:0] held;
+  logic [3:0]      context_id;
+  logic [23:0]     start;
+  logic [3:0]      entry;
+  logic [2:0][6:0] tau;
 
   logic [1:0]  result [3];
   logic [10:0] count [3];
   logic [5:0]  kf [3];
   logic [1:0]  used [3];
   logic [15:0] tail [3];                    // last 16 bits of the frame
+  logic [10:0] end_step [3];
 
   always_comb
     for (int p = 0; p < 3; p++) begin
-      result[p] = held[97*p + 2 +: 2];
-      count[p]  = held[97*p + 30 +: 11];
-      kf[p]     = held[97*p + 57 +: 6];
-      used[p]   = held[97*p + 63 +: 2];
-      tail[p]   = held[97*p + 11 +: 16];
+      result[p]   = held[RECORD_BITS*p + 2 +: 2];
+      count[p]    = held[RECORD_BITS*p + 30 +: 11];
+      kf[p]       = held[RECORD_BITS*p + 57 +: 6];
+      used[p]     = held[RECORD_BITS*p + 63 +: 2];
+      tail[p]     = held[RECORD_BITS*p + 11 +: 16];
+      end_step[p] = held[RECORD_BITS*p + 97 +: 11];
     end
 
 
@@ -84,20 +88,26 @@ module engine_report (
   assign record_context = context_id;
 
   // FRAMES TO REPORT
-  // Every good frame in path order unless an earlier reported one has the same
-  // n and last 16 bits; with none, the failed frame of path 0, or else of the
-  // first of paths 1 and 2 that found a start flag.
+  // Every good frame in the order its path ended, path order within a step,
+  // unless one that ended before it has the same n and last 16 bits; with none,
+  // the failed frame of path 0, or else of the first of paths 1 and 2 that
+  // found a start flag.
   logic [2:0] good, flagged, chosen;
+  logic       ahead [3][3];                 // path q ended ahead of path p
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       good[p]    = result[p] == GOOD;
       flagged[p] = result[p] != NO_FLAG;
     end
-    chosen[0] = good[0];
-    chosen[1] = good[1] && !(chosen[0] && count[1] == count[0] && tail[1] == tail[0]);
-    chosen[2] = good[2] && !(chosen[0] && count[2] == count[0] && tail[2] == tail[0])
-                        && !(chosen[1] && count[2] == count[1] && tail[2] == tail[1]);
+    for (int p = 0; p < 3; p++)
+      for (int q = 0; q < 3; q++)
+        ahead[p][q] = end_step[q] < end_step[p] || (end_step[q] == end_step[p] && q < p);
+    for (int p = 0; p < 3; p++) begin
+      chosen[p] = good[p];
+      for (int q = 0; q < 3; q++)
+        if (good[q] && ahead[p][q] && count[q] == count[p] && tail[q] == tail[p]) chosen[p] = 1'b0;
+    end
     if (good == 3'b000) begin
       if (flagged[0])      chosen = 3'b001;
       else if (flagged[1]) chosen = 3'b010;
@@ -105,8 +115,23 @@ module engine_report (
     end
   end
 
+
   logic [2:0] remaining;
   logic [1:0] path;
+
+  // the remaining path that ended first
+  logic [2:0] leading;
+  logic [1:0] next_path;
+
+  always_comb begin
+    next_path = 2'd0;
+    for (int p = 0; p < 3; p++) begin
+      leading[p] = remaining[p];
+      for (int q = 0; q < 3; q++)
+        if (q != p && remaining[q] && ahead[p][q]) leading[p] = 1'b0;
+      if (leading[p]) next_path = 2'(p);
+    end
+  end
 
   // ARRIVAL
   logic [23:0] frames;
@@ -199,10 +224,6 @@ module engine_report (
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
 
-  function automatic logic [1:0] first_of(input logic [1:0] set);
-    return set[0] ? 2'd0 : (set[1] ? 2'd1 : 2'd2);
-  endfunction
-
   // SEQUENCE
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -277,11 +298,11 @@ module engine_report (
             state           <= FINISH;
           end else begin
             logic [10:0] steps;
-            steps   = 11'(kf[first_of(remaining[1:0])]) - 11'd1;
+            steps   = 11'(kf[next_path]) - 11'd1;
             steps   = (steps << 2) + steps;
-            path   <= first_of(remaining[1:0]);
+            path   <= next_path;
             frames <= start + 24'd42 + 24'(steps) - 24'(BIAS);
-            rest   <= 11'(tau) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
+            rest   <= 11'(tau[next_path]) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
             state  <= DIVIDE;
           end
 

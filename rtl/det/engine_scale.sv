@@ -12,8 +12,8 @@ module engine_scale #(
   input  logic [2:0]        in_kind,
   input  logic [10:0]       in_index,
   input  logic              in_last,
-  input  logic [4:0]        in_phase,       // symbol position in 1/24 frame
-  input  logic [7:0][35:0]  in_words,       // frame f of the step: A in 2f, B in 2f + 1
+  input  logic [2:0][4:0]   in_phase,       // r_p of each path
+  input  logic [7:0][35:0]  in_words,       // frame f of the first passes: A in 2f, B in 2f + 1
   input  logic              in_mark,        // a word of the step carried shift code 14
   input  logic [3:0]        next_context,   // context of the next slot's step
 
@@ -22,7 +22,7 @@ module engine_scale #(
   output logic [2:0]        out_kind,
   output logic [10:0]       out_index,
   output logic              out_last,
-  output logic [4:0]        out_phase,
+  output logic [2:0][4:0]   out_phase,
   output logic [15:0][17:0] out_y,          // I then Q of each word
   output logic [3:0]        out_down,       // words 4 to 7 carried no sample
   output logic [3:0]        out_shift,      // K
@@ -35,13 +35,11 @@ module engine_scale #(
 
   localparam logic [2:0] KIND_INIT = 3'd0;
   localparam logic [2:0] KIND_SCAN = 3'd1;
-  localparam logic [2:0] KIND_TONE = 3'd2;
   localparam logic [10:0] LAST_FRAME_STEP = 11'd31;
 
-  logic scan, four_frames;
+  logic scan;
 
-  assign scan        = in_kind == KIND_SCAN;
-  assign four_frames = in_kind == KIND_SCAN || in_kind == KIND_TONE;
+  assign scan = in_kind == KIND_SCAN;
 
   // CONTEXT STATE
   // {gain A, half exponent A, gain B, half exponent B, peak, K, sd}
@@ -136,24 +134,17 @@ module engine_scale #(
   end
 
   // PRODUCTS
-  // Product j is I (j even) or Q of word j / 2, words 0 to 7 in the first two
-  // passes and words 4 to 7 for a symbol. Its operands enter in cycle j and it
-  // is read in cycle j + 3.
+  // Product j is I (j even) or Q of word j / 2, words 0 to 7 in every pass.
+  // Its operands enter in cycle j and it is read in cycle j + 3.
   logic [17:0] operand_a, operand_b;
   logic [35:0] product;
-  logic [3:0]  issue, drain, issue_count, drain_count;
+  logic [3:0]  issue, drain;
   logic        issue_on, drain_on;
-  logic [4:0]  products;
-
-  assign products = four_frames ? 5'd16 : 5'd8;
 
   engine_sequence #(.FIRST(0)) products_in_order (
-    .clk(clk), .rst(rst), .slot_end(slot_end), .products(products),
-    .issue_on(issue_on), .issue(issue_count), .drain_on(drain_on), .drain(drain_count)
+    .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
+    .issue_on(issue_on), .issue(issue), .drain_on(drain_on), .drain(drain)
   );
-
-  assign issue = issue_count + (four_frames ? 4'd0 : 4'd8);
-  assign drain = drain_count + (four_frames ? 4'd0 : 4'd8);
 
   always_comb begin
     logic [15:0] mantissa;

@@ -12,16 +12,16 @@ module engine_soft (
   input  logic              in_last,
   input  logic [3:0]        in_shift,
   input  logic [3:0]        in_round,
-  input  logic [1:0][35:0]  in_tone,        // Re, Im
-  input  logic [3:0][17:0]  in_d,           // Re A, Im A, Re B, Im B
+  input  logic [3:0][35:0]  in_tone,        // S_A Re, S_A Im, S_B Re, S_B Im from [0]
+  input  logic [7:0][17:0]  in_d,           // Re, Im of A and B on path 0's grid, A on 1's, B on 2's
   input  logic [1:0]        in_dropped,
   input  logic [1:0][10:0]  in_drop_symbol,
-  input  logic [3:0][17:0]  in_x,
+  input  logic [7:0][17:0]  in_x,
 
   output logic              angle_start,
   output logic [3:0]        angle_context,
-  output logic [35:0]       angle_re,
-  output logic [35:0]       angle_im,
+  output logic [2:0][35:0]  angle_re,       // S_p of each path
+  output logic [2:0][35:0]  angle_im,
 
   output logic              out_valid,      // run symbols from k = 1
   output logic [3:0]        out_context,
@@ -30,7 +30,7 @@ module engine_soft (
   output logic [2:0][10:0]  out_scale,      // S_p
   output logic [1:0]        out_dropped,
   output logic [1:0][10:0]  out_drop_symbol,
-  output logic [3:0][17:0]  out_x,
+  output logic [7:0][17:0]  out_x,
   output logic [2:0][37:0]  out_sum,        // D_p as {Re, Im}
 
   output logic              acquired,       // end of acquisition, for the trace
@@ -72,8 +72,12 @@ module engine_soft (
   // ANGLE AT THE END OF THE TONE PASS
   assign angle_start   = in_valid && in_kind == KIND_TONE && in_last && cycle == 5'd1;
   assign angle_context = in_context;
-  assign angle_re      = in_tone[1];
-  assign angle_im      = in_tone[0];
+  assign angle_re[0]   = in_tone[0] + in_tone[2];
+  assign angle_im[0]   = in_tone[1] + in_tone[3];
+  assign angle_re[1]   = in_tone[0];
+  assign angle_im[1]   = in_tone[1];
+  assign angle_re[2]   = in_tone[2];
+  assign angle_im[2]   = in_tone[3];
 
   // PATH SUMS D_p
   logic signed [18:0] d_re [3];
@@ -87,10 +91,10 @@ module engine_soft (
     b_im = 19'($signed(in_d[3]));
     d_re[0] = (in_dropped[0] ? 19'sd0 : a_re) + (in_dropped[1] ? 19'sd0 : b_re);
     d_im[0] = (in_dropped[0] ? 19'sd0 : a_im) + (in_dropped[1] ? 19'sd0 : b_im);
-    d_re[1] = a_re;
-    d_im[1] = a_im;
-    d_re[2] = b_re;
-    d_im[2] = b_im;
+    d_re[1] = 19'($signed(in_d[4]));
+    d_im[1] = 19'($signed(in_d[5]));
+    d_re[2] = 19'($signed(in_d[6]));
+    d_im[2] = 19'($signed(in_d[7]));
   end
 
   // PRODUCTS OF THE FOURTH PASS AND THE RUN
@@ -100,10 +104,10 @@ module engine_soft (
   logic [35:0] product;
   logic [2:0]  issue, drain;
   logic        issue_on, drain_on;
-  logic [17:0] d_word [4];
+  logic [17:0] d_word [8];
 
   always_comb
-    for (int w = 0; w < 4; w++) d_word[w] = in_d[w];
+    for (int w = 0; w < 8; w++) d_word[w] = in_d[w];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] issue_count, drain_count;     // eight products use three bits
@@ -122,7 +126,7 @@ module engine_soft (
     logic [19:0] w;
     path      = (issue < 3'd4) ? 2'd0 : (issue < 3'd6 ? 2'd1 : 2'd2);
     w         = weight[path];
-    operand_a = issue[0] ? d_word[{issue[1], 1'b0}] : d_word[{issue[1], 1'b1}];
+    operand_a = issue[0] ? d_word[{issue[2:1], 1'b0}] : d_word[{issue[2:1], 1'b1}];
     operand_b = issue[0] ? {{8{w[9]}}, w[9:0]} : {{8{w[19]}}, w[19:10]};
     if (!issue_on) begin
       operand_a = '0;
@@ -171,17 +175,13 @@ module engine_soft (
   // PATH PIPELINE
   // Path p enters in cycle 11 + p and leaves six cycles later, a step a cycle:
   // the running sums, magnitudes and the rounded z_p, the maximum and msb, the
-  // shifts su_p and sz_p, w_p and A_p >> sz_p, and 683 (A_p >> sz_p) >> 14.
+  // shifts su_p and sz_p, w_p and A_p >> sz_p, and S_p = (A_p >> sz_p) >> 4.
   function automatic logic [5:0] msb36(input logic [35:0] value);
     logic [5:0] top;
     top = 6'd0;
     for (int b = 0; b < 36; b++)
       if (value[b]) top = 6'(b);
     return top;
-  endfunction
-
-  function automatic logic [24:0] times_683(input logic [14:0] r);
-    return (25'(r) << 9) + (25'(r) << 7) + (25'(r) << 5) + (25'(r) << 3) + (25'(r) << 1) + 25'(r);
   endfunction
 
   logic [1:0]  enter_path;
@@ -259,7 +259,7 @@ module engine_soft (
 
     // 6: S_p
     if (lane_on[5]) begin
-      scale_new[lane_path[5]]       <= 11'(times_683(reduced) >> 14);
+      scale_new[lane_path[5]]       <= 11'(reduced >> 4);
       scale_shift_new[lane_path[5]] <= sz[5];
       if (in_kind == KIND_SUM) sums_new[lane_path[5]] <= {u_re[5], u_im[5]};
       else                     sums_new[lane_path[5]] <= {16'd0, total[5]};
