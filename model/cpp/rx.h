@@ -145,7 +145,7 @@ struct JobRecord {
     uint32_t start = 0;      // low 16 bits of the start (or fall) frame
     int size_less_one = 0;
     bool peak = false;
-    uint16_t floor_b = 0;    // f16(H) of the head entry, antenna B
+    uint16_t floor_b = 0;    // f16(H >> 3) of the head entry, antenna B
     uint16_t floor_a = 0;
 
     uint64_t word() const;
@@ -410,9 +410,10 @@ private:
     struct Stream {
         std::array<uint64_t, 8> power{};    // p of frames g-7 .. g by g mod 8
         uint64_t energy = 0;                 // E[g]
-        uint64_t least = 0;                  // least E of the slot
+        int clean = 0;                       // words with s < 14 in a row, up to 8
+        uint64_t least = 0;                  // least clean E of the floor period
         bool least_set = false;
-        uint64_t floor = 0;                  // H
+        uint64_t floor = 0;                  // H, an eight-frame sum
         bool floor_set = false;
         std::array<RingWord, 6> words{};     // frames g-5 .. g by g mod 6
         std::array<int8_t, 167> signs{};     // c of frames g-166 .. g by g mod 167

@@ -63,7 +63,7 @@ void BurstDetector::close_period() {
         for (int e = 0; e < ENTRIES; ++e) {
             Stream& s = streams_[2 * e + a];
             if (!s.least_set) continue;
-            const int64_t m = int64_t(s.least >> 3);
+            const int64_t m = int64_t(s.least);
             if (!s.floor_set) {
                 s.floor = uint64_t(m);
                 s.floor_set = true;
@@ -84,8 +84,8 @@ uint64_t BurstDetector::job_word(int head, const GroupState& g, int kind, uint64
     if (kind != JOB_END) {
         r.antennas = g.antennas;
         r.peak = g.peak;
-        r.floor_a = f16(streams_[2 * head].floor);
-        r.floor_b = f16(streams_[2 * head + 1].floor);
+        r.floor_a = f16(streams_[2 * head].floor >> 3);
+        r.floor_b = f16(streams_[2 * head + 1].floor >> 3);
     }
     return r.word();
 }
@@ -141,11 +141,17 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
     bool peak[2 * ENTRIES] = {};
     for (const WordOut& w : words) {
         Stream& s = streams_[2 * w.entry + w.antenna];
-        s.power[g & 7] = w.word.s >= SHIFT_MARK ? 0 : power(w.sample);
+        const bool zero = w.word.s >= SHIFT_MARK;
+        s.power[g & 7] = zero ? 0 : power(w.sample);
         s.energy = 0;
         for (uint64_t p : s.power) s.energy += p;
-        if (!s.least_set || s.energy < s.least) s.least = s.energy;
-        s.least_set = true;
+
+        // least E only over eight up and unmarked words
+        s.clean = zero ? 0 : std::min(s.clean + 1, 8);
+        if (s.clean == 8 && (!s.least_set || s.energy < s.least)) {
+            s.least = s.energy;
+            s.least_set = true;
+        }
 
         const RingWord& old = s.words[(g + 1) % 6];   // frame g - 5
         const int64_t turn = int64_t(mantissa(w.word, true)) * mantissa(old, false) -
@@ -186,7 +192,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 F += streams_[2 * e + a].floor;
                 floors = floors && streams_[2 * e + a].floor_set;
             }
-            high[a] = antennas_[a].enabled && floors && P > 0 && P * 256 >= F * (gs.high[a] ? 4 : 8) * energy_threshold_;
+            high[a] = antennas_[a].enabled && floors && P > 0 && P * (gs.high[a] ? 512 : 256) >= F * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];

@@ -39,7 +39,10 @@ RX_PLANTS = {
     "stamp": ("units", "time stamps from"),
     "job": ("units", "job record"),
     "deframer": ("units", "deframer edge cases"),
+    "clean_zero": ("detector", "least E over eight"),
+    "threshold": ("detector", "energy rise at"),
     "early_up": ("floors", "first floors one period"),
+    "dirty_sums": ("floors", "first floors from the least"),
     "faint": ("floors", "silent antennas"),
     "weak_b": ("decode", "decode on both antennas"),
     "late": ("decode", "arrival within"),
@@ -51,7 +54,7 @@ RX_PLANTS = {
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
 }
-RX_CHECKS = 21
+RX_CHECKS = 24
 
 results = []
 

@@ -481,22 +481,45 @@ void test_floors() {
     const uint64_t expected = rx::FIRST_UP_FRAME + 1333;
     const uint64_t frames = expected + 1500;
 
-    // noise on both antennas: the floors are set one period after the first up frame
+    // noise on both antennas: the floors are set one period after the first up
+    // frame. Seed 5 leaves the partial sums of frames 15 to 21 far below the
+    // least clean sum (1 against 19 and 22), so a floor taken from them shows.
     {
         Scene scene = noisy_scene();
+        scene.seed = 5;
         rx::SceneFrames source(scene, 2);
         rx::RxChain chain(ais_settings());
         rx::SlotGrid grid(EpochPlan::sim_short());
         int64_t set_at[2] = {-1, -1};
+        uint64_t first_floor[2] = {0, 0};
+        uint64_t powers[2][8] = {};
+        uint64_t least[2] = {~uint64_t(0), ~uint64_t(0)};
         for (uint64_t g = 0; g <= expected + 2; ++g, source.advance()) {
             const bool up = g >= first_up;
             chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
-            for (int a = 0; a < 2; ++a)
-                if (set_at[a] < 0 && chain.detector().floor_set(0, a)) set_at[a] = int64_t(g);
+            for (int a = 0; a < 2; ++a) {
+                if (set_at[a] < 0 && chain.detector().floor_set(0, a)) {
+                    set_at[a] = int64_t(g);
+                    first_floor[a] = chain.detector().floor(0, a);
+                }
+
+                // own least eight-frame sum over the first period, from the eighth up frame
+                powers[a][g & 7] = up ? power(source.next(a).bin[79]) : 0;
+                const uint64_t from = rx::FIRST_UP_FRAME + (plant == "dirty_sums" ? 0 : 7);
+                if (g >= from && g < expected) {
+                    uint64_t e = 0;
+                    for (uint64_t p : powers[a]) e += p;
+                    least[a] = std::min(least[a], e);
+                }
+            }
         }
         check("first floors one period after the first up frame",
               set_at[0] == int64_t(expected) && set_at[1] == int64_t(expected),
               fmt("set at frames %.0f and %.0f, expected %.0f", double(set_at[0]), double(set_at[1]), double(expected)));
+        check("first floors from the least clean eight-frame sum",
+              first_floor[0] == least[0] && first_floor[1] == least[1] && least[0] > 0 && least[1] > 0,
+              fmt("H %.0f and %.0f, least sums of eight up frames %.0f and %.0f", double(first_floor[0]),
+                  double(first_floor[1]), double(least[0]), double(least[1])));
     }
 
     // no signal at all: floors of 0, and P = 0 holds no group high
@@ -519,6 +542,84 @@ void test_floors() {
               fmt("floors set to 0: %.0f, %.0f jobs, %.0f high antenna-frames over %.0f frames", floors, jobs, high,
                   double(frames)));
     }
+}
+
+// Detector rules on a hand-built stream: the least E over eight clean
+// words, H kept as an eight-frame sum and the 3 dB hysteresis
+void test_detector() {
+    rx::Map map{};
+    map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
+    rx::BurstDetector detector;
+    detector.reset();
+    // H = 8 puts the rise at E >= 201 and the fall at E <= 100
+    detector.set_thresholds(plant == "threshold" ? 6433 : 6432, 0x78);
+    const bool up[2] = {true, true};
+    constexpr uint64_t FLOORS = 1333;
+
+    // one frame of entry 0 on both antennas at power p
+    auto frame = [&](uint64_t g, int p, int shift, std::vector<uint64_t>* jobs) {
+        std::vector<rx::WordOut> words;
+        for (int a = 0; a < 2; ++a) {
+            rx::WordOut w;
+            w.entry = 0;
+            w.antenna = a;
+            w.frame = g;
+            for (int i = 0; i * i <= p; ++i)
+                for (int q = 0; q <= i; ++q)
+                    if (i * i + q * q == p) w.sample = Cplx{i, q};
+            w.word = shift >= rx::SHIFT_MARK ? rx::RingWord{shift, 0, 0} : rx::ring_word(w.sample);
+            words.push_back(w);
+        }
+        bool marks[rx::ENTRIES] = {};
+        std::vector<uint64_t> written = detector.frame(g, words, map, g % 64 == 0, up, marks);
+        if (jobs) jobs->insert(jobs->end(), written.begin(), written.end());
+    };
+
+    // power 1 from frame 0, one zero word at frame 500; the partial sums of
+    // frames 0 to 6 and the eight sums over frame 500 hold less than 8
+    for (uint64_t g = 0; g < FLOORS; ++g) {
+        const bool hole = g == 500;
+        frame(g, hole ? 0 : 1, hole ? (plant == "clean_zero" ? 0 : rx::SHIFT_MARK) : 0, nullptr);
+    }
+    frame(FLOORS, 1, 0, nullptr);
+    const bool least = detector.floor_set(0, 0) && detector.floor_set(0, 1) && detector.floor(0, 0) == 8 &&
+                       detector.floor(0, 1) == 8;
+
+    // E steps across both thresholds: 7 + 193 = 200 does not rise, 7 + 194 =
+    // 201 does, 7 * 13 + 10 = 101 stays high and 7 * 13 + 9 = 100 falls
+    std::vector<uint64_t> jobs;
+    uint64_t g = FLOORS + 1;
+    auto hold = [&](int p, int frames) {
+        bool high = false;
+        for (int k = 0; k < frames; ++k, ++g) {
+            frame(g, p, 0, &jobs);
+            high = detector.high(0, 0) && detector.high(0, 1);
+        }
+        return high;
+    };
+    bool steps = !hold(1, 20);
+    steps = steps && !hold(193, 1);
+    steps = steps && !hold(1, 8);
+    steps = steps && hold(194, 1);
+    for (int k = 0; k < 8; ++k) steps = steps && hold(13, 1);
+    steps = steps && hold(10, 1);
+    for (int k = 0; k < 8; ++k) steps = steps && hold(13, 1);
+    const bool fall = !hold(9, 1) && !detector.high(0, 0) && !detector.high(0, 1);
+    hold(1, 8);
+
+    // record of the rise carries f16(H >> 3)
+    bool record = false;
+    for (uint64_t j : jobs) {
+        const rx::JobRecord r = rx::JobRecord::from(j);
+        if (r.kind == rx::JOB_AIS) record = r.floor_a == f16(1) && r.floor_b == f16(1);
+    }
+
+    check("least E over eight clean words", least,
+          fmt("H %.0f and %.0f, expected 8 on both antennas", double(detector.floor(0, 0)),
+              double(detector.floor(0, 1))));
+    check("energy rise at 256 P >= F T and fall at 512 P < F T", steps && fall && record,
+          fmt("steps to the fall as expected: %.0f, fall at E = 100: %.0f, job record with f16(H >> 3): %.0f", steps,
+              fall, record));
 }
 
 struct IqPacket {
@@ -689,6 +790,7 @@ int main(int argc, char** argv) {
     if (wanted("tables")) test_tables(root);
     if (wanted("units")) test_units();
     if (wanted("units")) test_deframer();
+    if (wanted("detector")) test_detector();
     if (wanted("floors")) test_floors();
     if (wanted("decode")) test_decode();
     if (wanted("antenna")) test_one_antenna();
