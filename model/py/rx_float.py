@@ -172,7 +172,7 @@ class Job:
     written: int = 0
     peak: bool = False
     size: int = 1
-    floors: tuple = (0.0, 0.0)     # H of the head entry, A and B, when written
+    floors: tuple = (0.0, 0.0)     # H / 8 of the head entry, A and B, when written
 
 
 class Detector:
@@ -204,6 +204,10 @@ class Detector:
         lower = np.maximum(np.arange(frames) - ENERGY_FRAMES + 1, 0)
         energy = cumulative[:, 1:, :] - cumulative[:, lower, :]    # E[f] over f-7 .. f
 
+        # only a sum of eight up words enters the least E, none reaching back before the reset
+        up_count = np.concatenate([np.zeros((2, 1)), np.cumsum(up, axis=1)], axis=1)
+        clean = (up_count[:, 1:] - up_count[:, lower] == ENERGY_FRAMES) & (np.arange(frames) >= ENERGY_FRAMES - 1)
+
         # antenna enable, slot by slot
         grid = self.slot_ends(frames)
         enabled = np.zeros((2, frames), dtype=bool)
@@ -220,7 +224,7 @@ class Detector:
 
         # floors, one update per 1,333-frame period counted from the first
         # frame in which either antenna is up
-        floor = np.full((2, frames, ENTRIES), np.nan)             # H in force at each frame
+        floor = np.full((2, frames, ENTRIES), np.nan)             # H in force at each frame, an eight-frame sum
         current = np.full((2, ENTRIES), np.nan)
         either = np.nonzero(up[0] | up[1])[0]
         anchor = int(either[0]) if len(either) else frames
@@ -230,8 +234,8 @@ class Detector:
             if hi - lo < FLOOR_PERIOD:
                 break
             for a in range(2):
-                if up[a, lo:hi].all():
-                    m = energy[a, lo:hi].min(axis=0) / 8.0
+                if up[a, lo:hi].all() and clean[a, lo:hi].any():
+                    m = energy[a, lo:hi][clean[a, lo:hi]].min(axis=0)
                     d = m - current[a]
                     step = np.where(d < 0, d / 4.0, d / 64.0)
                     current[a] = np.where(np.isnan(current[a]), m, current[a] + step)
@@ -249,8 +253,8 @@ class Detector:
             floors_set = ~np.isnan(floor[:, :, group.entries]).any(axis=2)
             high = np.zeros((2, frames), dtype=bool)
             for a in range(2):
-                rise_at = (p[a] > 0) & (p[a] >= 8.0 * f_sum[a])
-                stay_at = (p[a] > 0) & (p[a] >= 4.0 * f_sum[a])
+                rise_at = (p[a] > 0) & (p[a] >= f_sum[a])
+                stay_at = (p[a] > 0) & (2.0 * p[a] >= f_sum[a])
                 on = enabled[a] & floors_set[a]
                 state = False
                 row = high[a]
@@ -315,7 +319,7 @@ class Detector:
                 jobs.append(job)
             for job in jobs:
                 if job.written == f:
-                    job.floors = (floor[0, f, job.head], floor[1, f, job.head])
+                    job.floors = (floor[0, f, job.head] / 8.0, floor[1, f, job.head] / 8.0)
         for group in self.groups:
             if group.kind != 2:
                 continue

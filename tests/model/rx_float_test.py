@@ -27,7 +27,10 @@ PLANTS = {
     "template": "correlator finds the training",
     "symbol": "bursts decode on every path",
     "down": "antenna A down",
+    "clean_zero": "float floors from clean sums",
+    "threshold": "float energy rise and fall",
 }
+PLANTED = set()
 
 results = []
 
@@ -38,6 +41,7 @@ def record(ok, name, detail):
 
 
 def plant(name):
+    PLANTED.add(name)
     if name == "render":
         original = ais_tx.gmsk_phase
         ais_tx.gmsk_phase = lambda symbols, u: original(symbols, u) * 1.01
@@ -242,6 +246,35 @@ def check_down():
     record(not problems, PLANTS["down"], "; ".join(problems) or "16 of 16 from B alone, no frame or job uses A")
 
 
+def check_detector():
+    # One IQ entry at power 1 from the first up frame and 0 before, then E
+    # stepped across both thresholds with H = 8: 200 and 201 around the rise,
+    # 101 and 100 around the fall.
+    first_up = rx_float.FIRST_UP_FRAME
+    floors_at = first_up + rx_float.FLOOR_PERIOD
+    steps = [1] * 20 + [193] + [1] * 8 + [194] + [13] * 8 + [10] + [13] * 8 + [9] + [1] * 20
+    powers = np.array([0] * first_up + [1] * (floors_at - first_up) + steps, dtype=float)
+    if "clean_zero" in PLANTED:
+        powers[500] = 0.0
+    frames = len(powers)
+    samples = np.zeros((frames, 16), dtype=complex)
+    samples[:, 0] = np.sqrt(powers)
+    up = np.arange(frames) >= first_up
+    rings = rx_float.Rings([samples, samples.copy()], [up, up.copy()], [rx_float.map_word(2, 79)] + [0] * 15)
+    detector = rx_float.Detector(rings, energy_threshold=6433 if "threshold" in PLANTED else 6432)
+    jobs = detector.run()
+
+    hi, floor = detector.floor_trace[0] if detector.floor_trace else (None, np.full((2, 16), np.nan))
+    record(hi == floors_at and floor[0][0] == 8.0 and floor[1][0] == 8.0, PLANTS["clean_zero"],
+           "H %s and %s at frame %s, expected 8 at frame %d" % (floor[0][0], floor[1][0], hi, floors_at))
+
+    rise = floors_at + 29
+    fall = floors_at + 47
+    got = [(j.kind, j.start, j.floors) for j in jobs]
+    want = [(2, rise - rx_float.RISE_LEAD, (1.0, 1.0)), (3, fall, (0.0, 0.0))]
+    record(got == want, PLANTS["threshold"], "jobs %s, expected %s" % (got, want))
+
+
 def check_noise():
     scene, frames = scene_of(-80.0, seed=9)
     scene.bursts = []
@@ -257,7 +290,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--plant", choices=sorted(PLANTS), help="break one part and run only its check")
     parser.add_argument("--skip-plants", action="store_true")
+    parser.add_argument("--out", help="build folder, build/rxf/tests by default")
     args = parser.parse_args()
+    global OUT
+    if args.out:
+        OUT = Path(args.out).resolve()
     OUT.mkdir(parents=True, exist_ok=True)
     start = time.time()
 
@@ -273,11 +310,13 @@ def main():
         (PLANTS["template"], check_correlator),
         (PLANTS["symbol"], check_decode),
         (PLANTS["down"], check_down),
+        (PLANTS["clean_zero"], check_detector),
         ("no job on noise", check_noise),
     ]
     if args.plant:
         plant(args.plant)
-        checks = [c for c in checks if c[0] == PLANTS[args.plant]]
+        wanted = PLANTS["clean_zero"] if args.plant == "threshold" else PLANTS[args.plant]
+        checks = [c for c in checks if c[0] == wanted]
     for name, check in checks:
         if tool is None and name == PLANTS["render"]:
             record(False, name, "no scene driver")
@@ -289,8 +328,8 @@ def main():
 
     if not args.plant and not args.skip_plants:
         for name, check_name in PLANTS.items():
-            done = subprocess.run([sys.executable, __file__, "--plant", name], capture_output=True, text=True,
-                                  timeout=600)
+            done = subprocess.run([sys.executable, __file__, "--plant", name, "--out", str(OUT)],
+                                  capture_output=True, text=True, timeout=600)
             caught = [l for l in done.stdout.splitlines() if l.startswith("FAIL ") and check_name in l]
             record(done.returncode != 0 and bool(caught), "planted %s is caught" % name,
                    caught[0][:140] if caught else "no FAIL line for '%s'" % check_name)
