@@ -60,6 +60,7 @@ struct SymbolRecord {
     uint32_t start;
     int k;
     int x[2][2];          // antenna, I/Q
+    int x_path[2][2];     // A on path 1's grid, B on path 2's
     int d[3][2];          // path, Re/Im
     int z[3];
     int32_t metric[3][4];
@@ -70,6 +71,7 @@ struct AcqRecord {
     int engine, context, entry;
     uint32_t start;
     int K, sd, angle, tau;
+    int path_angle[3], path_tau[3];
     int w[3][2];
     int sz[3], S[3];
 };
@@ -129,14 +131,26 @@ public:
 
     uint32_t tag(uint64_t g) const { return uint32_t(g + tag_base) & 0xFFFFFF; }
 
-    void set_pulses() {
-        dut->pulse_new[0] = uint32_t(pulses.newest.hold) | (pulses.newest.marker << 1);
-        dut->pulse_new[1] = (pulses.newest.marker >> 31) | (pulses.newest.pulse << 1);
-        dut->pulse_new[2] = pulses.newest.pulse >> 31;
-        dut->pulse_old[0] = uint32_t(pulses.older.hold) | (pulses.older.marker << 1);
-        dut->pulse_old[1] = (pulses.older.marker >> 31) | (pulses.older.pulse << 1);
-        dut->pulse_old[2] = pulses.older.pulse >> 31;
-        dut->pulse_old_valid = pulses.older_valid;
+    void set_pulses(const rx::PulseRecord& newest, const rx::PulseRecord& older, bool older_valid) {
+        dut->pulse_new[0] = uint32_t(newest.hold) | (newest.marker << 1);
+        dut->pulse_new[1] = (newest.marker >> 31) | (newest.pulse << 1);
+        dut->pulse_new[2] = newest.pulse >> 31;
+        dut->pulse_old[0] = uint32_t(older.hold) | (older.marker << 1);
+        dut->pulse_old[1] = (older.marker >> 31) | (older.pulse << 1);
+        dut->pulse_old[2] = older.pulse >> 31;
+        dut->pulse_old_valid = older_valid;
+    }
+
+    // The records reach det_stamp one change at a time, oldest first, as the
+    // dsp side sends them, so that its list holds every record the model keeps.
+    void send_pulses() {
+        const auto& r = pulses.records;
+        set_pulses(r.back(), r.back(), false);
+        for (int k = 0; k < 2; ++k) edge();
+        for (size_t k = r.size() - 1; k-- > 0;) {
+            set_pulses(r[k], r[k + 1], true);
+            for (int n = 0; n < 2; ++n) edge();
+        }
     }
 
     void reset() {
@@ -146,7 +160,7 @@ public:
         dut->iq_ready = 1;
         dut->rd_gnt = 0;
         dut->pkt_gnt = 0;
-        set_pulses();
+        send_pulses();
         for (int e = 0; e < 16; ++e) {
             dut->bin_write = 1;
             dut->bin_entry = e;
@@ -321,6 +335,8 @@ private:
                 // index 0 to 3: I of A, Q of A, I of B, Q of B
                 for (int i = 0; i < 4; ++i)
                     r.x[i / 2][i % 2] = int(signed_field(field(dut->trace_x, 18 * (4 * e + i), 18), 18));
+                for (int i = 0; i < 4; ++i)
+                    r.x_path[i / 2][i % 2] = int(signed_field(field(dut->trace_x_path, 18 * (4 * e + i), 18), 18));
                 for (int p = 0; p < 3; ++p) {
                     const int lo = 38 * (3 * e + p);
                     r.d[p][1] = int(signed_field(field(dut->trace_d, lo, 19), 19));
@@ -343,6 +359,8 @@ private:
                 r.angle = int(field(dut->trace_angle, 16 * e, 16));
                 r.tau = int(field(dut->trace_tau, 7 * e, 7));
                 for (int p = 0; p < 3; ++p) {
+                    r.path_angle[p] = int(field(dut->trace_path_angle, 16 * (3 * e + p), 16));
+                    r.path_tau[p] = int(field(dut->trace_path_tau, 7 * (3 * e + p), 7));
                     const int lo = 20 * (3 * e + p);
                     r.w[p][1] = int(signed_field(field(dut->trace_w, lo, 10), 10));
                     r.w[p][0] = int(signed_field(field(dut->trace_w, lo + 10, 10), 10));
@@ -458,17 +476,20 @@ inline void compare(Bench& bench, const std::vector<Expected>& expected, bool ba
         const size_t i = it->second;
         const rx::Acquisition& a = expected[i].acquisition;
         ++acquired[i];
-        char text[400];
+        char text[800];
         int n = snprintf(text, sizeof text, "job %zu acquisition: K %d sd %d A %d tau %d", i, r.K, r.sd, r.angle, r.tau);
         bool same = expected[i].acquired && r.K == a.K && r.sd == a.sd && r.angle == a.angle && r.tau == a.tau;
         for (int p = 0; p < 3; ++p) {
-            same = same && r.w[p][0] == a.w_re[p] && r.w[p][1] == a.w_im[p] && r.sz[p] == a.sz[p] && r.S[p] == a.S[p];
-            n += snprintf(text + n, sizeof text - n, " w%d (%d,%d) sz %d S %d", p, r.w[p][0], r.w[p][1], r.sz[p], r.S[p]);
+            same = same && r.w[p][0] == a.w_re[p] && r.w[p][1] == a.w_im[p] && r.sz[p] == a.sz[p] && r.S[p] == a.S[p] &&
+                   r.path_angle[p] == a.angle_p[p] && r.path_tau[p] == a.tau_p[p];
+            n += snprintf(text + n, sizeof text - n, " A%d %d tau%d %d w%d (%d,%d) sz %d S %d", p, r.path_angle[p], p,
+                          r.path_tau[p], p, r.w[p][0], r.w[p][1], r.sz[p], r.S[p]);
         }
         if (!same) {
             n += snprintf(text + n, sizeof text - n, "; model K %d sd %d A %d tau %d", a.K, a.sd, a.angle, a.tau);
             for (int p = 0; p < 3; ++p)
-                n += snprintf(text + n, sizeof text - n, " w%d (%d,%d) sz %d S %d", p, a.w_re[p], a.w_im[p], a.sz[p], a.S[p]);
+                n += snprintf(text + n, sizeof text - n, " A%d %d tau%d %d w%d (%d,%d) sz %d S %d", p, a.angle_p[p], p,
+                              a.tau_p[p], p, a.w_re[p], a.w_im[p], a.sz[p], a.S[p]);
             mismatch(text);
         }
     }
@@ -496,6 +517,11 @@ inline void compare(Bench& bench, const std::vector<Expected>& expected, bool ba
             if (r.x[a][0] != expect_i || r.x[a][1] != t.x[a].q)
                 diff += " x" + std::string(a ? "B" : "A") + " (" + std::to_string(r.x[a][0]) + "," + std::to_string(r.x[a][1]) +
                         ") model (" + std::to_string(expect_i) + "," + std::to_string(t.x[a].q) + ")";
+            // an antenna alone on its own path's grid, while that path runs
+            if (t.active[1 + a] && (r.x_path[a][0] != t.x_alone[a].i || r.x_path[a][1] != t.x_alone[a].q))
+                diff += " x" + std::string(a ? "B" : "A") + " path " + std::to_string(1 + a) + " (" +
+                        std::to_string(r.x_path[a][0]) + "," + std::to_string(r.x_path[a][1]) + ") model (" +
+                        std::to_string(t.x_alone[a].i) + "," + std::to_string(t.x_alone[a].q) + ")";
         }
         for (int p = 0; p < 3; ++p) {
             if (r.d[p][0] != t.D[p].i || r.d[p][1] != t.D[p].q)

@@ -65,6 +65,9 @@ module rx_decode_dut (
   output logic [1:0][3:0]             trace_sd,
   output logic [1:0][15:0]            trace_angle,
   output logic [1:0][6:0]             trace_tau,
+  output logic [1:0][3:0][17:0]       trace_x_path,
+  output logic [1:0][2:0][15:0]       trace_path_angle,
+  output logic [1:0][2:0][6:0]        trace_path_tau,
   output logic [1:0][2:0][19:0]       trace_w,
   output logic [1:0][2:0][4:0]        trace_sz,
   output logic [1:0][2:0][10:0]       trace_s
@@ -83,5 +86,9 @@ module rx_decode_dut (
   assign assign_engine = u_decode.assign_engine;
   assign assign_job    = u_decode.assign_job;
   assign assign_start  = u_decode.assign_start;
+
+  assign trace_x_path     = u_decode.trace_x_path;
+  assign trace_path_angle = u_decode.trace_path_angle;
+  assign trace_path_tau   = u_decode.trace_path_tau;
 
 endmodule
