@@ -21,14 +21,14 @@ uncommitted file of the checkout entered the image.
 | Run | Needs (simulated) | Result |
 |---|---|---|
 | `full_rates` | 53 ms | pass in 1,139 s |
-| `full_load`, 16 AIS entries, slots 1 to 4 | 135 ms | fail, 10 of 16 messages in slot 1, cut at 64 ms |
-| `full_mixed`, 8 AIS (2 of 5 slots), a VDE group, 4 ASM entries | 143 ms | fail, 3 of 6 one-slot messages in slot 1, cut at 65 ms |
-| `full_export_worst`, 16 IQ entries | 135 ms | not finished, no failure up to 64 ms, no rate yet |
-| `full_failover_a` | 135 ms | fail, 10 of 16 messages in slot 1, cut at 68 ms before the loss figures |
-| `full_failover_b` | 135 ms | fail, 10 of 16 messages in slot 1, cut at 65 ms |
+| `full_load`, 16 AIS entries, slots 1 to 4 | 135 ms | fail, 10 of 16 messages in slot 1, cut at 76 ms |
+| `full_mixed`, 8 AIS (2 of 5 slots), a VDE group, 4 ASM entries | 143 ms | fail, 3 of 6 one-slot messages in slot 1, cut at 77 ms |
+| `full_export_worst`, 16 IQ entries | 135 ms | fail, IQ burst numbers one above the model's from 58.6 ms, no rate yet |
+| `full_failover_a` | 135 ms | fail, 10 of 16 in slot 1, no status packet 21 ms after the loss, cut at 84 ms |
+| `full_failover_b` | 135 ms | fail, 10 of 16 messages in slot 1, cut at 81 ms |
 | `full_pps` | over 1 s | fail, not run |
 | `neg_rate` (planted rate check) | 30 ms | pass, the check failed on both decimators |
-| `neg_load` (planted drop and wire checks) | 57 ms | not finished, cut at 65 ms before its planted checks |
+| `neg_load` (planted drop and wire checks) | 57 ms | not finished, cut at 78 ms before its planted checks |
 | `neg_loss` (planted loss-time check) | 36 ms | pass, the check failed |
 
 ## Rates
@@ -48,7 +48,7 @@ channels runs at 50 ksps on both antennas.
 
 ## Load runs
 
-We ended the load runs at about 15:10 UTC, 24 minutes after their start, so each ran slot 1 only. Each run
+We ended the load runs at 15:10 UTC, 26 minutes after their start, so only slot 1 of each was judged. Each run
 prints its slot figures 1.5 ms into the next slot.
 
 | Run | Messages sent in slot 1 | Decoded once, good FCS | DROPPED_JOBS | JOB_FIFO_DROPS | Jobs taken by then |
@@ -70,7 +70,15 @@ FAIL message mismatch: entry 11 word 2: RTL 0c0b0054 00000001 002f137f 00000008,
 ```
 
 The model has the good flag and 184 bits (168 and the FCS), and the RTL ends the frame failed after 183, 43 or
-8 bits. The export rate, the loss and return times of the failover runs and the rejoin check were not reached.
+8 bits. In the worst export case the IQ packets of the VDE group at entry 8 carry burst number 6
+where the model has 5, with the same stamp and length:
+
+```
+FAIL IQ mismatch: entry 8 word 3: RTL 00060000 00000001 0052e77f 000000e8, model 00050000 00000001 0052e77f 000000e8
+```
+ In `full_failover_a` STATUS showed the clock lost, but no status packet with the clock bit clear had come 21 ms
+after the loss (at 84 ms) when the run was ended. The run waits a whole slot before it fails on that, so this
+is not yet a failure. The export rate, the return time and the rejoin check were not reached.
 
 ## Findings
 
