@@ -76,8 +76,9 @@ where the model has 5, with the same stamp and length:
 ```
 FAIL IQ mismatch: entry 8 word 3: RTL 00060000 00000001 0052e77f 000000e8, model 00050000 00000001 0052e77f 000000e8
 ```
- In `full_failover_a` STATUS showed the clock lost, but no status packet with the clock bit clear had come 21 ms
-after the loss (at 84 ms) when the run was ended. The run waits a whole slot before it fails on that, so this
+ In `neg_loss` a STATUS read showed ADC A's clock lost 2.0 us after its last DCO edge, read round trip
+included. In `full_failover_a` no status packet with the clock bit clear had come 21 ms after the loss (at
+84 ms) when the run was ended. The run waits a whole slot before it fails on that, so this
 is not yet a failure. The export rate, the return time and the rejoin check were not reached.
 
 ## Findings
