@@ -91,7 +91,7 @@ public:
         corr_trace.clear();
     }
 
-    // H of entry e, antenna a (0 while unset)
+    // H of entry e, antenna a, an eight-frame sum (0 while unset)
     uint64_t floor(int e, int a) const { return stream_[e][a].h; }
 
     // One frame: the ring words and channel samples of the 16 entries of both
@@ -119,7 +119,7 @@ public:
                     for (int e = 0; e < 16; ++e) {
                         Stream& s = stream_[e][a];
                         if (!s.min_valid) continue;
-                        const uint64_t m = s.min_e >> 3;
+                        const uint64_t m = s.min_e;
                         if (!s.h_set) {
                             s.h = m;
                             s.h_set = true;
@@ -243,10 +243,10 @@ public:
                     high[a] = false;
                     continue;
                 }
-                // a group becomes high at 8 F and stays high down to 4 F
+                // H is an eight-frame sum: high from 256 P >= F T, low again at 512 P < F T
                 const unsigned __int128 power = (unsigned __int128)p * 256;
                 const unsigned __int128 floor = (unsigned __int128)h * energy_threshold;
-                high[a] = p > 0 && (g.high[a] ? !(power < floor * 4) : power >= floor * 8);
+                high[a] = p > 0 && (g.high[a] ? !(power * 2 < floor) : power >= floor);
             }
             const bool any = high[0] || high[1];
             std::vector<Event> rises;
@@ -273,7 +273,7 @@ public:
             if (g.pending && f >= g.open_frame + WRITE_DELAY) {
                 g.pending = false;
                 emit(job_word(e, type == 1 ? 1 : 2, g.antennas, uint32_t(g.start + tag_offset), size[e], g.peak,
-                              f16(stream_[e][0].h), f16(stream_[e][1].h)),
+                              f16(stream_[e][0].h >> 3), f16(stream_[e][1].h >> 3)),
                      f, full, out);
                 if (type == 2) {
                     g.iq_open = true;
