@@ -82,25 +82,21 @@ struct RxCheck {
     };
     std::vector<Context> contexts;
 
-    // One IQ job; each entry of its group runs on its own, since a map
-    // mark ends only the run of the entry that carries it.
-    struct IqRun {
-        int entry = 0, bin = 0;
-        uint64_t next = 0;                   // next frame to look at
-        std::vector<RingWord> block[2];      // frames of the block being filled
-        int index = 0;
-        bool done = false;
-    };
+    // One IQ job, in arrival order; a job waits while an older one of its
+    // head runs, and every entry of the group keeps the head's length.
     struct IqJob {
         int head = 0, size = 1;
         uint64_t start = 0, end = UINT64_MAX;
+        bool started = false;
+        uint64_t next = 0;                   // first frame of the next block
+        int index = 0;
         int burst = 0;
-        std::vector<IqRun> runs;
         bool done = false;
         uint64_t taken = 0;
     };
     std::vector<IqJob> iq_jobs;
     int iq_bursts = 0;
+    uint64_t iq_dropped = 0;
 
     struct ModelPacket {
         int kind = 0;
@@ -204,54 +200,86 @@ void reset_det_side() {
 }
 
 // MODEL PACKETS
-void iq_packet_out(RxCheck::IqJob &j, RxCheck::IqRun &r, bool last, bool cut) {
-    if (r.block[0].empty()) return;
-    RxCheck::ModelPacket m;
-    m.kind = KIND_IQ;
-    m.entry = r.entry;
-    IqBlock &block = m.block;
-    block.entry = r.entry;
-    block.bin = r.bin;
-    block.burst = j.burst;
-    block.index = r.index++;
-    bool up[2] = {true, true};
-    for (int a = 0; a < 2; ++a) {
-        block.words[a] = r.block[a];
-        for (const RingWord &w : block.words[a]) up[a] = up[a] && w.s != SHIFT_DOWN;
-        block.exponent[a] = iq_exponent(block.words[a]);
+// The packets of one block of frames first to last, one per entry of the
+// group. The bin is the map's when the packet is made, as det writes the
+// map's bin of that moment.
+void iq_block_out(RxCheck::IqJob &j, uint64_t first, uint64_t last, bool final_block, bool cut) {
+    for (int e = j.head; e < j.head + j.size && e < ENTRIES; ++e) {
+        RxCheck::ModelPacket m;
+        m.kind = KIND_IQ;
+        m.entry = e;
+        IqBlock &block = m.block;
+        block.entry = e;
+        block.bin = rx.map_seen[e].bin;
+        block.burst = j.burst;
+        block.index = j.index;
+        bool up[2] = {true, true};
+        for (int a = 0; a < 2; ++a) {
+            for (uint64_t f = first; f <= last; ++f) block.words[a].push_back(rx.rings.word(a, e, f));
+            for (const RingWord &w : block.words[a]) up[a] = up[a] && w.s != SHIFT_DOWN;
+            block.exponent[a] = iq_exponent(block.words[a]);
+        }
+        if (rx.iq_bias && block.index == 0) ++block.words[0][0].i;
+        block.flags = (block.index == 0 ? 1 : 0) | (final_block ? 2 : 0) | (up[0] ? 8 : 0) | (up[1] ? 16 : 0) |
+                      (cut ? 32 : 0);
+        m.stamp_x = 24 * first;
+        m.from_cycle = j.taken;
+        m.made_frame = rx.rings.written;
+        rx.packets.push_back(m);
     }
-    if (rx.iq_bias && block.index == 0) ++block.words[0][0].i;
-    block.flags = (block.index == 0 ? 1 : 0) | (last ? 2 : 0) | (up[0] ? 8 : 0) | (up[1] ? 16 : 0) | (cut ? 32 : 0);
-    m.stamp_x = 24 * (r.next - r.block[0].size());
-    m.from_cycle = j.taken;
-    m.made_frame = rx.rings.written;
-    rx.packets.push_back(m);
-    r.block[0].clear();
-    r.block[1].clear();
+    ++j.index;
 }
 
-// A run reads frame g once it is 32 frames older than the newest, copies
-// frames J to E and looks one frame past every full block, so that a mark
-// or the end on the next frame makes the full block the last one.
-void iq_advance(RxCheck::IqJob &j) {
-    j.done = true;
-    for (RxCheck::IqRun &r : j.runs) {
-        while (!r.done && r.next + 33 <= rx.rings.written) {
-            uint64_t g = r.next;
-            bool ended = g > j.end || g > j.start + IQ_LONGEST;
-            bool mark = !ended && (rx.rings.word(0, r.entry, g).s == SHIFT_MARK ||
-                                   rx.rings.word(1, r.entry, g).s == SHIFT_MARK);
-            if (ended || mark) {
-                if (mark) ++rx.cut;
-                iq_packet_out(j, r, true, mark);
-                r.done = true;
+// A job starts when it is the oldest of its head, and is dropped if its
+// start is no longer readable then; the burst number counts the jobs
+// started. A block goes out once its frames are 32 frames older than the
+// newest, and, unless it ends the run, the frame after it too, so that a
+// mark on that frame makes it the last block. A mark on any entry of the
+// group ends the run before the marked frame.
+void iq_advance() {
+    if (rx.rings.written < 33) return;
+    const uint64_t available = rx.rings.written - 33;
+    std::array<bool, ENTRIES> waiting{};
+    for (RxCheck::IqJob &j : rx.iq_jobs) {
+        if (j.done || waiting[j.head]) continue;
+        waiting[j.head] = true;
+        if (!j.started) {
+            if (!rx.rings.readable(j.start)) {
+                j.done = true;
+                ++rx.iq_dropped;
+                waiting[j.head] = false;
+                continue;
+            }
+            j.started = true;
+            j.next = j.start;
+            j.burst = rx.iq_bursts++ & 0xFFFF;
+        }
+        while (!j.done) {
+            uint64_t limit = std::min(j.end, j.start + IQ_LONGEST);
+            uint64_t last = std::min(j.next + IQ_BLOCK - 1, limit);
+            bool at_limit = last == limit;
+            if (last + (at_limit ? 0 : 1) > available) break;
+            if (last < j.next) {
+                j.done = true;
                 break;
             }
-            if (r.block[0].size() == size_t(IQ_BLOCK)) iq_packet_out(j, r, false, false);
-            for (int a = 0; a < 2; ++a) r.block[a].push_back(rx.rings.word(a, r.entry, g));
-            r.next = g + 1;
+            bool cut = false;
+            for (uint64_t f = j.next; f <= last + (at_limit ? 0 : 1) && !cut; ++f)
+                for (int e = j.head; e < j.head + j.size && e < ENTRIES && !cut; ++e)
+                    if (rx.rings.word(0, e, f).s == SHIFT_MARK || rx.rings.word(1, e, f).s == SHIFT_MARK) {
+                        cut = true;
+                        last = f - 1;
+                    }
+            if (cut) ++rx.cut;
+            if (cut && last + 1 == j.next) {
+                j.done = true;
+                break;
+            }
+            iq_block_out(j, j.next, last, cut || at_limit, cut);
+            j.next = last + 1;
+            j.done = cut || at_limit;
         }
-        j.done = j.done && r.done;
+        if (j.done) waiting[j.head] = false;
     }
 }
 
@@ -277,8 +305,7 @@ void advance() {
             rx.packets.push_back(m);
         }
     }
-    for (RxCheck::IqJob &j : rx.iq_jobs)
-        if (!j.done) iq_advance(j);
+    iq_advance();
 }
 
 // Job records in the order offered, model against RTL.
@@ -579,22 +606,14 @@ void det_edge(Top &t) {
         j.head = job.entry;
         j.size = job.size_less_one + 1;
         j.start = start;
-        j.burst = rx.iq_bursts++ & 0xFFFF;
         j.taken = rx.det_cycles;
-        for (int k = 0; k < j.size && j.head + k < ENTRIES; ++k) {
-            RxCheck::IqRun r;
-            r.entry = j.head + k;
-            r.bin = map[j.head + k].bin;
-            r.next = start;
-            j.runs.push_back(r);
-        }
         rx.iq_jobs.push_back(j);
         ++rx.iq_started;
     } else if (job.kind == JOB_END) {
-        // the newest job of the head with no end yet takes it
-        for (auto j = rx.iq_jobs.rbegin(); j != rx.iq_jobs.rend(); ++j)
-            if (!j->done && j->head == job.entry && j->end == UINT64_MAX) {
-                j->end = start;
+        // the oldest job of the head with no end yet takes it
+        for (RxCheck::IqJob &j : rx.iq_jobs)
+            if (!j.done && j.head == job.entry && j.end == UINT64_MAX) {
+                j.end = start;
                 break;
             }
     }
@@ -963,9 +982,9 @@ int finish(Top &t, const std::string &summary) {
                (unsigned long long)j.cycle, j.job.entry, j.job.kind, j.job.antennas, j.job.start, int(j.job.peak),
                j.job.floor_a, j.job.floor_b);
     for (const RxCheck::IqJob &j : rx.iq_jobs)
-        printf("model IQ job: head %d size %d burst %d start %llu end %lld, first run at frame %llu, done %d\n", j.head,
-               j.size, j.burst, (unsigned long long)j.start, j.end == UINT64_MAX ? -1ll : (long long)j.end,
-               j.runs.empty() ? 0ull : (unsigned long long)j.runs[0].next, int(j.done));
+        printf("model IQ job: head %d size %d burst %d start %llu end %lld, next block at frame %llu, started %d, "
+               "done %d\n", j.head, j.size, j.burst, (unsigned long long)j.start,
+               j.end == UINT64_MAX ? -1ll : (long long)j.end, (unsigned long long)j.next, int(j.started), int(j.done));
     for (const RxCheck::Context &c : rx.contexts)
         printf("model context: entry %d start %llu next frame %llu of %llu written, acquired %d, finished %d\n",
                c.engine.job().entry, (unsigned long long)c.engine.job().start,
