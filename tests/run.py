@@ -27,7 +27,7 @@ COMMON_CPP = ["tests/common/eth.cpp", "tests/common/rgmii.cpp"]
 @dataclass
 class Test:
     name: str
-    suite: str                 # unit or top
+    suite: str                 # unit, top, top_rx_long, model or full
     build: str                 # key of a shared build
     args: list = field(default_factory=list)
     timeout: int = 300
@@ -191,7 +191,7 @@ TESTS = [
     Test("dr3_reset_dsp", "top", "top", ["+scenario=dr3_reset_dsp"], timeout=900),
     Test("dr3_reset_det", "top", "top", ["+scenario=dr3_reset_det"], timeout=900),
     Test("dr3_job_fifo", "top", "top", ["+scenario=dr3_job_fifo"], timeout=1500),
-    Test("dr7_rejoin", "top", "top", ["+scenario=dr7_rejoin"], timeout=1500),
+    Test("dr7_rejoin", "top_rx_long", "top", ["+scenario=dr7_rejoin"], timeout=1500),
     Test("dr8_vde_group", "top", "top", ["+scenario=dr8_vde_group"], timeout=1500),
     Test("reset_eth_tx", "top", "top", ["+scenario=reset_eth_tx"], timeout=900),
     Test("reset_eth_rx", "top", "top", ["+scenario=reset_eth_rx"], timeout=900),
@@ -225,22 +225,22 @@ TESTS = [
     Test("top_neg_adc_pins", "top", "top", ["+scenario=tones_bursts", "+adc_swap_edges=1"],
          timeout=900, expect_fail="capture A"),
     Test("rx_single", "top", "top", ["+scenario=rx_single"], timeout=1500),
-    Test("rx_collisions", "top", "top", ["+scenario=rx_collisions"], timeout=1500),
+    Test("rx_collisions", "top_rx_long", "top", ["+scenario=rx_collisions"], timeout=1500),
     Test("rx3_two_sector", "top", "top", ["+scenario=rx3_two_sector"], timeout=1500),
     Test("rx_asm_iq", "top", "top", ["+scenario=rx_asm_iq"], timeout=1500),
     Test("rx_lost_a", "top", "top", ["+scenario=rx_lost_a"], timeout=1500),
     Test("rx4_map_change", "top", "top", ["+scenario=rx4_map_change"], timeout=1500),
     Test("rx5_threshold_copy", "top", "top", ["+scenario=rx5_threshold_copy"], timeout=1500),
-    Test("rx_export_hold", "top", "top", ["+scenario=rx_export_hold"], timeout=1500),
+    Test("rx_export_hold", "top_rx_long", "top", ["+scenario=rx_export_hold"], timeout=1500),
     Test("rx2_arrival", "top", "top", ["+scenario=rx2_arrival"], timeout=1500),
-    Test("rx2_arrival_ppm", "top", "top", ["+scenario=rx2_arrival_ppm"], timeout=1500),
+    Test("rx2_arrival_ppm", "top_rx_long", "top", ["+scenario=rx2_arrival_ppm"], timeout=1500),
     Test("top_neg_rx_ring", "top", "top", ["+scenario=rx_single", "+model_ring_bias=1"],
          timeout=900, expect_fail="ring word mismatch"),
-    Test("top_neg_rx_job", "top", "top", ["+scenario=rx_single", "+model_job_bias=1"],
+    Test("top_neg_rx_job", "top_rx_long", "top", ["+scenario=rx_single", "+model_job_bias=1"],
          timeout=1500, expect_fail="job record mismatch"),
-    Test("top_neg_rx_iq", "top", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
+    Test("top_neg_rx_iq", "top_rx_long", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
          timeout=1500, expect_fail="IQ mismatch"),
-    Test("top_neg_rx_trace", "top", "top", ["+scenario=rx3_two_sector", "+model_trace_bias=1"],
+    Test("top_neg_rx_trace", "top_rx_long", "top", ["+scenario=rx3_two_sector", "+model_trace_bias=1"],
          timeout=1500, expect_fail="engine trace mismatch"),
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
     Test("rx_float", "model", "rx_float", timeout=600),
@@ -498,13 +498,14 @@ def run_test(test, builder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("suite", choices=["unit", "top", "model", "full", "all"])
+    parser.add_argument("suite", choices=["unit", "top", "top_rx_long", "model", "full", "all"])
     parser.add_argument("-k", dest="pattern", default="")
     parser.add_argument("-j", dest="jobs", type=int, default=CORES)
     args = parser.parse_args()
 
-    selected = [t for t in TESTS if ((args.suite == "all" and t.suite != "full") or t.suite == args.suite)
-                and args.pattern in t.name]
+    # The receive scenarios that CI has no time for run with the full-length suite.
+    wanted = {"all": {t.suite for t in TESTS} - {"full"}, "full": {"full", "top_rx_long"}}.get(args.suite, {args.suite})
+    selected = [t for t in TESTS if t.suite in wanted and args.pattern in t.name]
     if not selected:
         print("no test matches")
         print("0 passed, 1 failed")
