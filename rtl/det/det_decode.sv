@@ -120,6 +120,10 @@ module det_decode #(
   logic [1:0][31:0]  engine_pkt_data;
   logic [1:0]        good, failed, flagless, cut, lost;
   logic [1:0][4:0]   busy;
+  logic [1:0]        stamp_request, stamp_done;
+  logic [1:0][23:0]  stamp_frame;
+  logic [31:0]       stamp_pulse, stamp_pair;
+  logic              stamp_hold;
 
   for (genvar e = 0; e < 2; e++) begin : engines
     engine #(.SLOT_PHASE(8 * e), .GAIN_FILE(GAIN_FILE)) decoder (
@@ -131,7 +135,9 @@ module det_decode #(
       .assign_job(assign_job), .assign_start(assign_start),
       .busy_count(busy[e]),
       .map_bins(map_bins),
-      .pulse_new(pulse_new), .pulse_old(pulse_old), .pulse_old_valid(pulse_old_valid),
+      .stamp_valid(stamp_request[e]), .stamp_frame(stamp_frame[e]),
+      .stamp_out_valid(stamp_done[e]), .stamp_pulse(stamp_pulse), .stamp_pair(stamp_pair),
+      .stamp_hold(stamp_hold),
       .pkt_req(engine_pkt_req[e]), .pkt_words(engine_pkt_words[e]), .pkt_gnt(engine_pkt_gnt[e]),
       .pkt_valid(engine_pkt_valid[e]), .pkt_data(engine_pkt_data[e]),
       .pkt_last(engine_pkt_last[e]),
@@ -151,6 +157,63 @@ module det_decode #(
 
   assign busy0 = busy[0];
   assign busy1 = busy[1];
+
+  // ARRIVAL STAMPS
+  // Both engines' reporters share one det_stamp. A request waits until the
+  // stamp before it is out, and when both wait they take turns.
+  logic [1:0]       stamp_waiting;
+  logic [1:0][23:0] stamp_waiting_frame;
+  logic             stamp_busy, stamp_owner, stamp_in_valid, stamp_out_valid;
+  logic [23:0]      stamp_in_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]       stamp_fraction;             // always 0 at r = 0
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stamp_waiting  <= '0;
+      stamp_busy     <= 1'b0;
+      stamp_owner    <= 1'b0;
+      stamp_in_valid <= 1'b0;
+    end else begin
+      stamp_in_valid <= 1'b0;
+      for (int e = 0; e < 2; e++)
+        if (stamp_request[e]) stamp_waiting[e] <= 1'b1;
+      if (!stamp_busy && stamp_waiting != 2'b00) begin
+        logic pick;
+        pick = (stamp_waiting == 2'b11) ? !stamp_owner : stamp_waiting[1];
+        stamp_owner          <= pick;
+        stamp_busy           <= 1'b1;
+        stamp_in_valid       <= 1'b1;
+        stamp_waiting[pick]  <= 1'b0;
+      end
+      if (stamp_out_valid) stamp_busy <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++)
+      if (stamp_request[e]) stamp_waiting_frame[e] <= stamp_frame[e];
+    if (!stamp_busy)
+      stamp_in_frame <= stamp_waiting_frame[(stamp_waiting == 2'b11) ? !stamp_owner : stamp_waiting[1]];
+  end
+
+  det_stamp arrival_stamp (
+    .clk             (clk),
+    .in_valid        (stamp_in_valid),
+    .in_frame        (stamp_in_frame),
+    .in_r            (5'd0),
+    .pulse_new       (pulse_new),
+    .pulse_old       (pulse_old),
+    .pulse_old_valid (pulse_old_valid),
+    .out_valid       (stamp_out_valid),
+    .out_pulse       (stamp_pulse),
+    .out_pair        (stamp_pair),
+    .out_fraction    (stamp_fraction),
+    .out_hold        (stamp_hold)
+  );
+
+  assign stamp_done[0] = stamp_out_valid && !stamp_owner;
+  assign stamp_done[1] = stamp_out_valid && stamp_owner;
 
   // RING READ PORT
   // The engines' read windows sit half a slot apart; when both ask at once the

@@ -22,9 +22,13 @@ module engine #(
   output logic [4:0]        busy_count,
 
   input  logic [8:0]        map_bins [16],
-  input  logic [64:0]       pulse_new,
-  input  logic [64:0]       pulse_old,
-  input  logic              pulse_old_valid,
+
+  output logic              stamp_valid,
+  output logic [23:0]       stamp_frame,
+  input  logic              stamp_out_valid,
+  input  logic [31:0]       stamp_pulse,
+  input  logic [31:0]       stamp_pair,
+  input  logic              stamp_hold,
 
   output logic              pkt_req,
   output logic [15:0]       pkt_words,
@@ -645,8 +649,9 @@ module engine #(
     .job_entry(job_entry_read), .job_tau(job_tau_read),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data),
-    .map_bins(map_bins), .pulse_new(pulse_new), .pulse_old(pulse_old),
-    .pulse_old_valid(pulse_old_valid),
+    .map_bins(map_bins),
+    .stamp_valid(stamp_valid), .stamp_frame(stamp_frame), .stamp_out_valid(stamp_out_valid),
+    .stamp_pulse(stamp_pulse), .stamp_pair(stamp_pair), .stamp_hold(stamp_hold),
     .pkt_req(pkt_req), .pkt_words(pkt_words), .pkt_gnt(pkt_gnt), .pkt_valid(pkt_valid),
     .pkt_data(pkt_data), .pkt_last(pkt_last),
     .count_good(count_good), .count_failed(count_failed),

@@ -24,9 +24,13 @@ module engine_report (
   input  logic [31:0]       bits_data,
 
   input  logic [8:0]        map_bins [16],
-  input  logic [64:0]       pulse_new,
-  input  logic [64:0]       pulse_old,
-  input  logic              pulse_old_valid,
+
+  output logic              stamp_valid,    // frame to stamp at r = 0, a one-cycle request
+  output logic [23:0]       stamp_frame,
+  input  logic              stamp_out_valid,
+  input  logic [31:0]       stamp_pulse,
+  input  logic [31:0]       stamp_pair,
+  input  logic              stamp_hold,
 
   output logic              pkt_req,
   output logic [15:0]       pkt_words,
@@ -139,13 +143,6 @@ module engine_report (
   logic [31:0] pulse, pair;
   logic [7:0]  fraction;
   logic        hold;
-  logic        stamp_valid;
-
-  logic        stamp_out_valid;
-  logic [31:0] stamp_pulse, stamp_pair;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]  stamp_fraction;              // always 0 at r = 0
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // The frame is stamped at r = 0 and the part of a pair for r is added here
   // from a table of floor(65536 r / 3), because det_stamp divides by 3 in one
@@ -163,22 +160,8 @@ module engine_report (
 
   always_ff @(posedge clk)
     step <= pair_step(rest[4:0]);
-  logic        stamp_hold;
 
-  det_stamp arrival_stamp (
-    .clk             (clk),
-    .in_valid        (stamp_valid),
-    .in_frame        (frames),
-    .in_r            (5'd0),
-    .pulse_new       (pulse_new),
-    .pulse_old       (pulse_old),
-    .pulse_old_valid (pulse_old_valid),
-    .out_valid       (stamp_out_valid),
-    .out_pulse       (stamp_pulse),
-    .out_pair        (stamp_pair),
-    .out_fraction    (stamp_fraction),
-    .out_hold        (stamp_hold)
-  );
+  assign stamp_frame = frames;
 
   // PACKET
   logic [10:0] n;
