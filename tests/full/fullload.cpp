@@ -32,6 +32,7 @@ struct Options {
     uint64_t seed = 7;
     bool model_only = false;
     std::string plant;           // seam, counter or packet: a deliberate fault
+    std::string channels;        // file that keeps the channel samples between runs
     long progress = 5000;        // frames between progress lines
 };
 
@@ -51,6 +52,8 @@ double frame_time(double f) { return (2048.0 * f - 14465.0) / 102.4e6; }
 struct Sent {
     int entry = 0;
     int slot = 0;
+    double start = 0;            // seconds from ADC sample 0 to the first ramp bit
+    double offset = 0;           // carrier offset, Hz
     Bits bits;
 };
 
@@ -86,6 +89,8 @@ Scene full_load_scene(const Options& o, std::vector<Sent>* sent, const EpochPlan
             Sent s;
             s.entry = e;
             s.slot = k;
+            s.start = b.start;
+            s.offset = b.offset_hz;
             Bits data = byte_order(b.message);
             const Bits fcs = fcs_bits(data);
             data.insert(data.end(), fcs.begin(), fcs.end());
@@ -188,6 +193,49 @@ bool generate(const Scene& scene, uint64_t frames, int threads, bool plant_seam,
             }
     }
     return true;
+}
+
+// The channel file holds a header of the scene's options and frame count,
+// then both antennas' samples as int32 pairs.
+struct ChannelHeader {
+    char magic[8] = {'O', 'S', 'R', 'X', 'C', 'H', '1', 0};
+    double level = 0;
+    int32_t slots = 0, first_slot = 0;
+    uint64_t seed = 0, frames = 0;
+};
+
+ChannelHeader channel_header(const Options& o, uint64_t frames) {
+    ChannelHeader h;
+    h.level = o.level;
+    h.slots = o.slots;
+    h.first_slot = o.first_slot;
+    h.seed = o.seed;
+    h.frames = frames;
+    return h;
+}
+
+bool load_channels(const std::string& path, const ChannelHeader& want, Channels* out) {
+    std::FILE* file = std::fopen(path.c_str(), "rb");
+    if (!file) return false;
+    ChannelHeader h;
+    bool ok = std::fread(&h, sizeof h, 1, file) == 1 && std::memcmp(h.magic, want.magic, 8) == 0 &&
+              h.level == want.level && h.slots == want.slots && h.first_slot == want.first_slot &&
+              h.seed == want.seed && h.frames == want.frames;
+    out->frames = want.frames;
+    for (auto& b : out->bins) {
+        b.assign(want.frames * ENTRIES, Cplx());
+        ok = ok && std::fread(b.data(), sizeof(Cplx), b.size(), file) == b.size();
+    }
+    std::fclose(file);
+    return ok;
+}
+
+bool save_channels(const std::string& path, const ChannelHeader& h, const Channels& channels) {
+    std::FILE* file = std::fopen(path.c_str(), "wb");
+    if (!file) return false;
+    bool ok = std::fwrite(&h, sizeof h, 1, file) == 1;
+    for (auto& b : channels.bins) ok = ok && std::fwrite(b.data(), sizeof(Cplx), b.size(), file) == b.size();
+    return std::fclose(file) == 0 && ok;
 }
 
 // PACKETS
@@ -479,6 +527,42 @@ private:
     std::vector<rx::Packet> packets_;
 };
 
+// A missed burst with the contexts of its entry that started near it: the
+// job, the acquisition and every path's frame against the sent bits.
+void explain_miss(const Sent& s, const std::vector<rx::ContextRecord>& contexts) {
+    const double start = (s.start * 102.4e6 + 14465.0) / 2048.0;
+    std::printf("  model missed entry %d slot %d: burst from frame %.1f, offset %+.0f Hz\n", s.entry, s.slot, start,
+                s.offset);
+    int found = 0;
+    for (const rx::ContextRecord& c : contexts) {
+        if (c.job.entry != s.entry || std::fabs(double(c.job.start) - start) > 400.0) continue;
+        ++found;
+        std::printf("    job start %llu (%+.1f), antennas %d, %s, floors 0x%04x 0x%04x, engine %d, %s%s%s\n",
+                    (unsigned long long)c.job.start, double(c.job.start) - start, c.record.antennas,
+                    c.record.peak ? "peak" : "rise", c.record.floor_a, c.record.floor_b, c.engine,
+                    c.acquired ? "acquired" : "not acquired", c.no_flag ? ", no flag" : "",
+                    c.expired ? ", expired" : (c.cut ? ", cut" : ""));
+        if (c.acquired)
+            std::printf("    K %d sd %d tau %d S %d %d %d\n", c.acquisition.K, c.acquisition.sd, c.acquisition.tau,
+                        c.acquisition.S[0], c.acquisition.S[1], c.acquisition.S[2]);
+        for (int p = 0; p < rx::PATHS; ++p) {
+            const rx::PathFrame& f = c.paths[p];
+            int errors = 0, first = -1;
+            const size_t n = std::min(f.bits.size(), s.bits.size());
+            for (size_t i = 0; i < n; ++i)
+                if (int(f.bits[i]) != s.bits[i]) {
+                    ++errors;
+                    if (first < 0) first = int(i);
+                }
+            std::printf("    path %d: flag %d at bit %d, ended %d good %d n %d, %d of %zu bits differ (first %d), "
+                        "used %d %d\n",
+                        p, int(f.flag), f.flag_bit, int(f.ended), int(f.good), f.n, errors, n, first, int(f.used[0]),
+                        int(f.used[1]));
+        }
+    }
+    if (!found) std::printf("    no context of entry %d started within 400 frames\n", s.entry);
+}
+
 bool number(const char* text, double* out) {
     char* end = nullptr;
     *out = std::strtod(text, &end);
@@ -498,13 +582,17 @@ int main(int argc, char** argv) {
             o.plant = argv[++k];
             continue;
         }
+        if (arg == "--channels" && k + 1 < argc) {
+            o.channels = argv[++k];
+            continue;
+        }
         if (k + 1 >= argc || !number(argv[k + 1], &v)) {
             if (arg == "--model-only") {
                 o.model_only = true;
                 continue;
             }
             std::fprintf(stderr, "usage: fullload [--slots N] [--level DBFS] [--threads N] [--seed N] "
-                                 "[--progress FRAMES] [--model-only] [--plant seam|counter|packet]\n");
+                                 "[--progress FRAMES] [--model-only] [--channels FILE] [--plant seam|counter|packet]\n");
             return 2;
         }
         ++k;
@@ -552,12 +640,21 @@ int main(int argc, char** argv) {
     auto t0 = std::chrono::steady_clock::now();
     Channels channels;
     std::string error;
-    if (!generate(scene, frames, o.threads, o.plant == "seam", &channels, &error)) {
-        std::printf("FAIL channel samples: %s\n", error.c_str());
-        return 1;
+    const ChannelHeader header = channel_header(o, frames);
+    if (!o.channels.empty() && o.plant != "seam" && load_channels(o.channels, header, &channels)) {
+        std::printf("channels %llu frames read from %s\n", (unsigned long long)frames, o.channels.c_str());
+    } else {
+        if (!generate(scene, frames, o.threads, o.plant == "seam", &channels, &error)) {
+            std::printf("FAIL channel samples: %s\n", error.c_str());
+            return 1;
+        }
+        std::printf("channels %llu frames on %d threads in %.1f s, chunk seams equal\n", (unsigned long long)frames,
+                    o.threads, std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count());
+        if (!o.channels.empty() && !save_channels(o.channels, header, channels)) {
+            std::printf("FAIL channel samples: cannot write %s\n", o.channels.c_str());
+            return 1;
+        }
     }
-    std::printf("channels %llu frames on %d threads in %.1f s, chunk seams equal\n", (unsigned long long)frames,
-                o.threads, std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count());
     std::fflush(stdout);
 
     // BIT-EXACT MODEL
@@ -565,9 +662,11 @@ int main(int argc, char** argv) {
     for (int e = 0; e < ENTRIES; ++e) settings.map[size_t(e)] = rx::MapEntry{rx::TYPE_AIS, 0, entry_bin(e)};
     t0 = std::chrono::steady_clock::now();
     std::vector<rx::Packet> model_packets;
+    std::vector<rx::ContextRecord> contexts;
     rx::Counters mc;
     {
         rx::RxChain chain(settings);
+        chain.keep_traces = true;
         size_t next_slot = 0;
         Cplx bins[2][FFT_SIZE];
         for (uint64_t g = 0; g < frames; ++g) {
@@ -578,6 +677,10 @@ int main(int argc, char** argv) {
             const bool up = g >= rx::FIRST_UP_FRAME;
             chain.push_frame(g, bins[0], up, bins[1], up, slot);
             for (rx::ExportPacket& p : chain.take_packets()) model_packets.push_back(p.words);
+            for (rx::ContextRecord& c : chain.take_contexts()) {
+                c.symbols.clear();
+                contexts.push_back(std::move(c));
+            }
         }
         mc = chain.counters();
     }
@@ -588,8 +691,7 @@ int main(int argc, char** argv) {
                 model_packets.size(), std::chrono::duration<double>(std::chrono::steady_clock::now() - t0).count(),
                 md.good, sent.size(), md.repeated, md.other_good, md.failed, mc.jobs, mc.dropped_jobs,
                 mc.job_fifo_drops, mc.no_flag, mc.most_busy[0], mc.most_busy[1]);
-    for (size_t k = 0; k < md.missed.size() && k < 20; ++k)
-        std::printf("  model missed entry %d slot %d\n", md.missed[k]->entry, md.missed[k]->slot);
+    for (size_t k = 0; k < md.missed.size() && k < 20; ++k) explain_miss(*md.missed[k], contexts);
     std::fflush(stdout);
     int failures = 0;
     auto verdict = [&](bool ok, const std::string& name, const std::string& detail) {
