@@ -633,6 +633,10 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
   first frame of the next slot, both before that frame's words. The
   channelizer's words are first up at frame 15 after a dsp reset, so the
   first floors are set at frame 1,348.
+* Words from before a dsp reset are not among the eight words with ``s <
+  14``, so the first ``E`` that enters the least ends seven frames after
+  the first up frame. A sum may reach back into the previous floor period.
+  A period in which no ``E`` qualifies leaves ``H`` as it was.
 * A frame with ``P_a[f] = 0`` ends a high as well as allowing none to
   start. This only matters when ``F_a`` is 0, where the falling rule alone
   would keep the group high.
