@@ -457,10 +457,11 @@ real slots. No frame is readable before ``ring_frame`` reaches 1,008, so a
 job that reaches the scheduler earlier is dropped and counted in
 ``DROPPED_JOBS``, and an IQ job is discarded. The floor periods count from
 frame 15, the first frame that is up, so the floors are first set at frame
-1,348, and until then only the correlator opens jobs. A burst for a
-sensitivity run should therefore start after frame 1,348 (27 ms), and well
-after it, because the first floors are low (see below). A malformed option
-or scene line ends the run with exit status 2.
+1,348, and until then only the correlator opens jobs. The first sum that
+enters a floor is that of frames 15 to 22, so the first floors are taken
+from up frames alone. A burst for a sensitivity run should start after
+frame 1,348 (27 ms). A malformed option or scene line ends the run with
+exit status 2.
 
 .. list-table:: Run time (two threads, machine shared with other runs)
    :header-rows: 1
@@ -488,12 +489,14 @@ itself takes under 2%.
 Observations
 ~~~~~~~~~~~~
 
-The figures below come from the model at e0cb212, which counts the floor
-periods from the first up frame and keeps a group low on a power of 0. The
-full-load scene and the single bursts come from ``tests/full``
-(``fullload --model-only``, which ``make fullload-rtl`` builds, and
-``single_bursts``, built with ``g++ -std=c++17 -O2 -Imodel/cpp`` against the
-model library and run with the levels as arguments).
+The figures below come from the model at c37cd63, which takes into a
+floor only eight-frame sums whose eight words are up and unmarked, keeps
+``H`` as an eight-frame sum and sends ``f16(H >> 3)`` in the job record
+(unit note revisions f10a2de and 9b6358d). The full-load scene and the
+single bursts come from ``tests/full`` (``fullload --model-only``, which
+``make fullload-rtl`` builds, and ``single_bursts``, built with ``g++
+-std=c++17 -O2 -Imodel/cpp`` against the model library and run with the
+levels as arguments).
 
 * Full load: 16 AIS entries on every second bin from 64 to 94, a burst in
   every entry in every real slot for 20 slots from slot 2, floors not
@@ -519,32 +522,130 @@ model library and run with the levels as arguments).
        - 0, 0
        - 8 and 8
      * - -87
-       - 314 of 320
-       - 6
+       - 320 of 320
+       - 0
        - 320
        - 0, 0
        - 8 and 8
 
-  No burst was dropped at either level. The six misses at -87 dBFS are
-  frames that failed their check, and the run did not yet list which
-  bursts they were. Each run took about 16 minutes on two threads of a
-  machine loaded by other runs.
+  No burst was dropped or failed at either level. Each run took about 9
+  minutes on one thread of a machine loaded by other runs, almost all of it
+  in the channel samples, which ``--channels`` keeps in a file for
+  further runs of the same scene.
+* At e0cb212 the same scene at -87 dBFS decoded 314 of 320 bursts. The six
+  misses are all in slot 2, the first loaded slot, in entries 0, 3, 6, 10,
+  11 and 13. Each of them had a first floor of 0 on at least one antenna,
+  taken from the sums over frames 15 to 21 that reach into the down frames.
+  A group with ``F_a = 0`` is high on any power above 0, so it rose in frame
+  2,667, the first frame in which the antennas are enabled under real
+  slots. That opened an energy job with start 2,659, 14 to 19 frames before
+  the burst, and the hold-off then kept out the correlator's later peak.
+  The acquisition window starts that much early, and every path of these
+  contexts ended with a failed check. Path 0 had 2 to 55 bit errors in its
+  184 bits. From the same channel samples, the model at c37cd63 took first
+  floors of 1 or 2 per frame (``H >> 3``), opened each of the six jobs on
+  a rise 9 to 13 frames after the burst's start and decoded all six on
+  path 0 with no bit error. The table gives the jobs of both runs, with
+  frames counted from the burst's first ramp bit (``fullload`` prints them
+  for every missed burst).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Entry
+       - Job start, e0cb212
+       - First floors A, B (``f16``), e0cb212
+       - Path 0 bit errors, e0cb212
+       - Job start, c37cd63
+       - First floors A, B (``f16``), c37cd63
+     * - 0
+       - -17.3
+       - 0, 1
+       - 2
+       - +10.7
+       - 1, 1
+     * - 3
+       - -16.9
+       - 0, 1
+       - 2
+       - +12.1
+       - 2, 1
+     * - 6
+       - -18.7
+       - 0, 0
+       - 2
+       - +13.3
+       - 2, 2
+     * - 10
+       - -14.2
+       - 0, 0
+       - 55
+       - +8.8
+       - 2, 0
+     * - 11
+       - -16.7
+       - 1, 0
+       - 4
+       - +10.3
+       - 1, 1
+     * - 13
+       - -17.7
+       - 1, 0
+       - 4
+       - +13.3
+       - 2, 1
+
 * Single bursts in bin 79 against -69 dBFS noise on both antennas, offsets
   from -800 to +800 Hz, ``SIM_SHORT`` slots, starting at 60 ms, with
-  ``ENERGY_THRESHOLD`` 0x2000 and ``CORRELATION_THRESHOLD`` 0x78: 12, 12,
-  12, 11, 6 and 1 of 12 decoded at -80, -91, -93, -95, -97 and -99 dBFS.
-  Every burst opened one job of its own, and 11 of the 12 scenes also
-  opened a job on noise at frame 1,340, the same at every level.
-* That noise job comes from the first floors. The first floor period starts
-  at frame 15, and its eight-frame sums over frames 15 to 21 still hold the
-  zero power of the down frames before them, so the first floor is lower
-  than the later ones (0 against 1 and 2 in bin 79 at -69 dBFS). A floor of
-  0 makes the group high on any power above 0, and under ``SIM_SHORT`` the
-  antennas are enabled from frame 128, so the rise at frame 1,348 opens a
-  job. With real slots they are enabled only from frame 2,667, and the
-  full-load runs opened no such job. Taking the least ``E`` only from the
-  eighth up frame on would avoid it, which is a change of the unit note
-  and is not made here.
+  ``ENERGY_THRESHOLD`` 0x2000 and ``CORRELATION_THRESHOLD`` 0x78.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Level (dBFS)
+       - Decoded, c37cd63
+       - Jobs, c37cd63
+       - Decoded, e0cb212
+       - Jobs, e0cb212
+     * - -80
+       - 12 of 12
+       - 12
+       - 12 of 12
+       - 23
+     * - -91
+       - 12 of 12
+       - 12
+       - 12 of 12
+       - 23
+     * - -93
+       - 12 of 12
+       - 12
+       - 12 of 12
+       - 23
+     * - -95
+       - 11 of 12
+       - 12
+       - 11 of 12
+       - 23
+     * - -97
+       - 8 of 12
+       - 12
+       - 6 of 12
+       - 23
+     * - -99
+       - 1 of 12
+       - 12
+       - 1 of 12
+       - 23
+
+  At c37cd63 every scene opened exactly one job. At e0cb212, 11 of the 12
+  scenes also opened a job on noise at frame 1,340, the same at every
+  level. That job came from a first floor of 0, set from the sums
+  over frames 15 to 21 that still hold the zero power of the down frames.
+  Under ``SIM_SHORT`` the antennas are enabled from frame 128, so the
+  group's rise at frame 1,348 opened a job, and with real slots the same
+  floor of 0 made the rise in frame 2,667 that cost the six full-load
+  bursts above. The run of 72 scenes took 10 minutes on two threads.
 * With the floor periods counted from frame 0, as before e0cb212, the first
   period held the 15 down frames and the floors were first set at frame
   2,666. Single bursts at 21 ms then gave 24, 13, 13 and 12 of 24 at -80,
@@ -630,6 +731,20 @@ Earlier revisions of the detector were measured on the way:
 What was run
 ~~~~~~~~~~~~
 
+* ``python3 tests/model/run.py --receive`` at c37cd63: 51 passed, 0
+  failed, of them 24 receive checks, 23 receive planted faults and 2
+  checks of ``osier_rx``. Three checks are new with the two detector
+  revisions. The least floor on a hand-built stream must be 8, with the
+  partial sums after the reset and the sums over a marked word left out,
+  and a zero word that is not marked (H 7) fails it. The energy rule must
+  not rise at ``E = 200`` and must rise at 201 with ``H = 8`` and
+  ``ENERGY_THRESHOLD`` 6,432, stay high at 101 and fall at 100, and the
+  job record must carry ``f16(H >> 3)``, and a threshold one higher fails
+  it. The first floors of a noise scene must equal the least sum of eight
+  up frames computed beside the model, and a least taken from frame 15 on
+  (1 against 19 and 22) fails it. The model of e0cb212 was seen to fail
+  all three (``H`` of 0 on the hand-built stream, and first floors of 2 and
+  1 against 19 and 15 on the noise scene with its former seed).
 * ``python3 tests/model/run.py`` at e0cb212: 88 passed, 0 failed in 624 s
   on a machine loaded by other runs, of them 21 receive checks, 19 receive
   planted faults and 2 checks of ``osier_rx``. The receive checks cover
@@ -658,7 +773,10 @@ What was run
 * ``rx_calibrate 8``: the figures in *Unit interfaces and arithmetic*, in
   47 s.
 * ``fullload --model-only --slots 20`` at -80 and -87 dBFS and
-  ``single_bursts`` (``tests/full``) at e0cb212, for the figures above.
+  ``single_bursts`` (``tests/full``) at c37cd63, for the figures above,
+  and ``fullload`` built against the model of e0cb212 on the stored
+  -87 dBFS channel samples, for its six misses. The e0cb212 figures of the
+  single bursts are from the earlier run and were not repeated.
   Before it, ``osier_rx`` ran on a full-load scene under each revision of
   the detector rules, and single bursts through ``RxChain`` at up to eight
   levels under the rules of each revision and three scratch variants.
@@ -683,7 +801,12 @@ two frames of the chunk before it, and the run fails unless those seams
 are equal. The bit-exact receive model and the RTL then take the same
 channel samples, and the run compares every export packet as sets, the
 detector counters and ``JOB_FIFO_DROPS``, and counts the bursts sent
-against the good messages carrying their bits.
+against the good messages carrying their bits. For each burst that the
+model misses it prints the contexts of that entry that started within 400
+frames of it, with the job, the acquisition and each path's bit errors.
+``--channels FILE`` writes the channel samples to a file and reads them
+back on a later run of the same slots, level and seed, which leaves only
+the receive side to run.
 
 The bench differs from the top level in four ways. The channel streams
 carry the 16 mapped bins and zeros elsewhere, which the receive side never
@@ -726,10 +849,11 @@ the template from ``rtl/gen/ais_template.hex``, and uses numpy alone.
      - the same update with real division
    * - Energy, correlator, events, jobs
      - as specified
-     - the same rules, with ``H`` itself in the job in place of ``f16(H)``
+     - the same rules, with ``H / 8`` itself in the job in place of
+       ``f16(H >> 3)``
    * - Sample scaling
-     - ``G`` from 8 or 9 bits of ``f16(H)``, extra shift ``K``
-     - ``y = 16 c / sqrt(H)``
+     - ``G`` from 8 or 9 bits of ``f16(H >> 3)``, extra shift ``K``
+     - ``y = 16 c / sqrt(H / 8)``
    * - Training tone and timing, one grid per path
      - ``dq`` after ``sd``, 10-bit tone, CORDIC, ``tau_p`` truncated
      - exact discriminator and tone, ``atan2``, ``tau_p`` not truncated
@@ -990,6 +1114,13 @@ Observations
 What was run
 ~~~~~~~~~~~~
 
+* ``python3 tests/model/rx_float_test.py`` at 75a842c: 15 passed, 0 failed
+  in 107 s. Two checks are new and run the float detector on a hand-built
+  stream of power 1 from the first up frame: the first floor must be 8,
+  and an IQ entry must open its job on the rise at ``E = 201`` and end it
+  at ``E = 100``, with ``H / 8`` in the job. A zero sample in the first
+  period (``H`` 7) and a threshold one higher (the rise a frame later) were
+  seen to fail them.
 * ``python3 tests/model/rx_float_test.py`` at 2295d65: 11 passed, 0 failed
   in 207 s on the loaded machine. It checks ``render_fast``
   against the C++ generator, the deframer's flag window, stuffing, end,
