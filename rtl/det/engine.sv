@@ -102,6 +102,7 @@ module engine #(
 
   // CONTEXT CONTROL
   logic [15:0]      busy, cut, done, pending;
+  logic [15:0]      tau_ready;          // the path grids of the job are known
   logic [15:0]      lost;               // ended on an expired frame
   logic [2:0]       phase [16];
   logic [10:0]      step_index [16];
@@ -141,6 +142,7 @@ module engine #(
   logic [3:0]  s_entry;
   logic [31:0] s_floor;
   logic [6:0]  s_tau [3];
+  logic        s_ready;
 
   // The job memories have one read port, taken by stage 0 in cycle 0, the
   // symbol trace in cycle 1, the report in cycle 13 and the acquisition trace in
@@ -178,6 +180,7 @@ module engine #(
         s_delta[p]   <= (p == 0) ? 5'sd0 : $signed(position_delta[slot_context][p]);
         s_tau[p]     <= job_tau_read[p];
       end
+      s_ready   <= tau_ready[slot_context];
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
       s_floor   <= job_floor[slot_context];
@@ -209,7 +212,8 @@ module engine #(
       else                   begin tau_frames[p] = 3'd0; tau_phase[p] = 5'(tau);          end
     end
 
-  assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN;
+  assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN &&
+                       (s_phase <= TONE || s_ready);
   assign symbol_pass = s_phase >= SUM;
 
   always_comb begin
@@ -536,13 +540,10 @@ module engine #(
   // STAGE 4: ACQUISITION SUMS AND SOFT VALUES
   logic              angle_start;
   logic [3:0]        angle_context;
-  logic [2:0][35:0]  angle_re, angle_im;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [2:0]        angle_done;           // the three finish together
-  logic [2:0][3:0]   angle_done_context;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [2:0][15:0]  angle_value;
-  logic [2:0][6:0]   angle_tau;
+  logic [2:1][35:0]  angle_re, angle_im;
+  logic              angle_done;
+  logic [15:0]       angle_value;
+  logic [6:0]        angle_tau;
 
   logic              t4_valid;
   logic [3:0]        t4_context;
@@ -575,22 +576,106 @@ module engine #(
     .acquired_s(acquired_s)
   );
 
-  // One CORDIC per path, because the three angles of a context must be done
-  // before the next context's tone pass ends a slot later.
-  for (genvar p = 0; p < 3; p++) begin : path_angles
-    engine_angle tone_angle (
-      .clk(clk), .rst(rst),
-      .start(angle_start), .start_context(angle_context),
-      .start_re(angle_re[p]), .start_im(angle_im[p]),
-      .done(angle_done[p]), .done_context(angle_done_context[p]),
-      .angle(angle_value[p]), .tau(angle_tau[p])
-    );
-  end
+  // PATH ANGLES
+  // One CORDIC takes the three paths of a context in turn, 66 cycles, so the
+  // sums of the tone pass wait in a store and a context's first step of the
+  // third pass waits for its taus (tau_ready). Tone passes that end in
+  // consecutive slots therefore cost some contexts a round or two.
+  logic [1:0][35:0] tone_store_re [16];
+  logic [1:0][35:0] tone_store_im [16];
+  logic [15:0]      angle_pending;
+  logic             angle_running, angle_go;
+  logic [3:0]       angle_owner;
+  logic [1:0]       angle_path;
+  logic [35:0]      angle_in_re, angle_in_im;
+  logic [3:0]       angle_next;
+  logic [1:0][15:0] angle_kept;         // paths 0 and 1 until path 2 is done
+  logic [1:0][6:0]  tau_kept;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]       angle_done_context;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk)
-    if (angle_done[0]) begin
-      job_tau[angle_done_context[0]]   <= angle_tau;
-      job_angle[angle_done_context[0]] <= angle_value;
+    if (angle_start) begin
+      tone_store_re[angle_context] <= {angle_re[2], angle_re[1]};
+      tone_store_im[angle_context] <= {angle_im[2], angle_im[1]};
+    end
+
+  always_comb begin
+    angle_next = 4'd0;
+    for (int c = 15; c >= 0; c--)
+      if (angle_pending[c]) angle_next = 4'(c);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      angle_pending <= '0;
+      angle_running <= 1'b0;
+      angle_go      <= 1'b0;
+      angle_path    <= 2'd0;
+      tau_ready     <= '0;
+    end else begin
+      angle_go <= 1'b0;
+      if (!angle_running && angle_pending != 16'd0) begin
+        angle_running              <= 1'b1;
+        angle_go                   <= 1'b1;
+        angle_owner                <= angle_next;
+        angle_path                 <= 2'd0;
+        angle_pending[angle_next]  <= 1'b0;
+      end else if (angle_running && angle_done) begin
+        if (angle_path == 2'd2) begin
+          angle_running          <= 1'b0;
+          tau_ready[angle_owner] <= 1'b1;
+        end else begin
+          angle_go   <= 1'b1;
+          angle_path <= angle_path + 2'd1;
+        end
+      end
+      if (assign_valid && !busy[free_context]) tau_ready[free_context] <= 1'b0;
+      if (angle_start) begin
+        angle_pending[angle_context] <= 1'b1;
+        tau_ready[angle_context]     <= 1'b0;
+      end
+    end
+
+  // S_0 = S_A + S_B, S_1 = S_A, S_2 = S_B
+  always_ff @(posedge clk) begin
+    logic [1:0] path;
+    logic [3:0] owner;
+    path  = angle_running ? angle_path + 2'(angle_done) : 2'd0;
+    owner = angle_running ? angle_owner : angle_next;
+    case (path)
+      2'd0: begin
+        angle_in_re <= tone_store_re[owner][0] + tone_store_re[owner][1];
+        angle_in_im <= tone_store_im[owner][0] + tone_store_im[owner][1];
+      end
+      2'd1: begin
+        angle_in_re <= tone_store_re[owner][0];
+        angle_in_im <= tone_store_im[owner][0];
+      end
+      default: begin
+        angle_in_re <= tone_store_re[owner][1];
+        angle_in_im <= tone_store_im[owner][1];
+      end
+    endcase
+  end
+
+  engine_angle tone_angle (
+    .clk(clk), .rst(rst),
+    .start(angle_go), .start_context(angle_owner),
+    .start_re(angle_in_re), .start_im(angle_in_im),
+    .done(angle_done), .done_context(angle_done_context),
+    .angle(angle_value), .tau(angle_tau)
+  );
+
+  always_ff @(posedge clk)
+    if (angle_running && angle_done) begin
+      angle_kept[angle_path[0]] <= angle_value;
+      tau_kept[angle_path[0]]   <= angle_tau;
+      if (angle_path == 2'd2) begin
+        job_tau[angle_owner]   <= {angle_tau, tau_kept[1], tau_kept[0]};
+        job_angle[angle_owner] <= {angle_value, angle_kept[1], angle_kept[0]};
+      end
     end
 
   // STAGE 5: ADD, COMPARE, SELECT

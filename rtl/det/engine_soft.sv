@@ -20,8 +20,8 @@ module engine_soft (
 
   output logic              angle_start,
   output logic [3:0]        angle_context,
-  output logic [2:0][35:0]  angle_re,       // S_p of each path
-  output logic [2:0][35:0]  angle_im,
+  output logic [2:1][35:0]  angle_re,       // S_A in 1, S_B in 2
+  output logic [2:1][35:0]  angle_im,
 
   output logic              out_valid,      // run symbols from k = 1
   output logic [3:0]        out_context,
@@ -72,8 +72,6 @@ module engine_soft (
   // ANGLE AT THE END OF THE TONE PASS
   assign angle_start   = in_valid && in_kind == KIND_TONE && in_last && cycle == 5'd1;
   assign angle_context = in_context;
-  assign angle_re[0]   = in_tone[0] + in_tone[2];
-  assign angle_im[0]   = in_tone[1] + in_tone[3];
   assign angle_re[1]   = in_tone[0];
   assign angle_im[1]   = in_tone[1];
   assign angle_re[2]   = in_tone[2];
