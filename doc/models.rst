@@ -784,7 +784,7 @@ What was run
   epoch, below.
 
 Not run: a dsp or det reset in the middle of a run, which ``RxChain`` does
-not model, and the full-load scene at -87 dBFS against the RTL.
+not model, and the 75-slot epoch against the RTL at the present rules.
 
 Full load against the RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,7 +822,11 @@ one loaded slot. At ac090e9 the RTL decoded all 1,200 bursts of the
 epoch at -80 dBFS, with every counter equal to the model's and both drop
 counters at 0, but 3 of the 1,200 message packets came from the summed path
 in the RTL and from an antenna-alone path in the model (run record
-*Receive side at full load against the bit-exact model, ac090e9*).
+*Receive side at full load against the bit-exact model, ac090e9*). At
+0a54eb4, with the present detector rules on both sides, 20 loaded slots at
+-87 dBFS gave 320 of 320 bursts on both sides with every packet and
+counter equal (run record *Receive side at -87 dBFS full load against the
+bit-exact model, 0a54eb4*).
 
 Float receive model and sensitivity
 -----------------------------------
