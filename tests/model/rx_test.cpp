@@ -575,8 +575,9 @@ void test_detector() {
         if (jobs) jobs->insert(jobs->end(), written.begin(), written.end());
     };
 
-    // power 1 from frame 0, one zero word at frame 500; the partial sums of
-    // frames 0 to 6 and the eight sums over frame 500 hold less than 8
+    // power 1 from frame 0 and a word with s = 14 at frame 500, passed
+    // without a mark so the floors stay; the partial sums of frames 0 to 6
+    // and the eight sums over frame 500 hold less than 8
     for (uint64_t g = 0; g < FLOORS; ++g) {
         const bool hole = g == 500;
         frame(g, hole ? 0 : 1, hole ? (plant == "clean_zero" ? 0 : rx::SHIFT_MARK) : 0, nullptr);
