@@ -40,7 +40,7 @@ module engine_product (
   // drop symbols}
   localparam int STATE_BITS = 4 * 36 + 144 + 2 + 22;
 
-  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
+  (* ram_style = "block" *) logic [STATE_BITS-1:0] state_mem [16];
   logic [STATE_BITS-1:0] state, state_next;
   logic                  state_write;
 

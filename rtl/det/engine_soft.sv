@@ -53,7 +53,7 @@ module engine_soft (
   localparam int PATH_BITS  = 52 + 20 + 5 + 11;
   localparam int STATE_BITS = 3 * PATH_BITS;
 
-  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
+  (* ram_style = "block" *) logic [STATE_BITS-1:0] state_mem [16];
   logic [STATE_BITS-1:0] state;
   logic                  state_write;
 
