@@ -1110,7 +1110,12 @@ Observations
   energy jobs in mid-burst that fail and hold the correlator's job out. The
   short check's bit-exact chain went from 39 to 97 errors over its three
   levels, and the check fails there. The float floors of the same streams
-  lie between 1.1 and 2.9.
+  lie between 1.1 and 2.9. With ``H`` kept as an eight-frame sum and the
+  least taken from clean sums alone, ``sensitivity.py short`` passes again
+  at 0a54eb4. The bit-exact chain made 46 errors against the reference's
+  39 (tolerance 11) and the float chain 34 against 31 (tolerance 9), with
+  the 20 % levels at -96.72 and -97.05 dBFS. The run took 472 s on one
+  core of the loaded machine.
 * The detector's integer floor sits above the float floor at ADC-level
   noise (6 and 5 against 3.2 and 3.6 in one context), because every rising
   step is at least 1. This only scales the engine's samples.
