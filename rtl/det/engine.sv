@@ -258,6 +258,25 @@ module engine #(
     end
   end
 
+  // The window is found in cycle 1 as offsets and added to its base in cycle 2.
+  logic [23:0]       window_base;
+  logic signed [4:0] window_first, window_last;
+  logic signed [4:0] window_offset [3];
+  logic [4:0]        window_phase [3];
+  logic              window_symbol;
+
+  always_ff @(posedge clk)
+    if (cycle == 5'd1) begin
+      window_base   <= frame_base;
+      window_first  <= offset_first;
+      window_last   <= offset_last;
+      window_symbol <= symbol_pass;
+      for (int p = 0; p < 3; p++) begin
+        window_offset[p] <= path_offset[p];
+        window_phase[p]  <= path_phase_next[p];
+      end
+    end
+
   logic [23:0] read_first, read_last;
   logic [23:0] read_symbol;
   logic [3:0]  read_count;
@@ -274,22 +293,22 @@ module engine #(
 
   always_ff @(posedge clk) begin
     newest <= ring_frame - 24'd1;
-    if (cycle == 5'd1) begin
-      read_first  <= frame_base + 24'(offset_first);
-      read_last   <= frame_base + 24'(offset_last);
-      read_count  <= 4'(offset_last - offset_first + 5'sd1);
-      read_symbol <= frame_base + 24'(path_offset[0]);
+    if (cycle == 5'd2) begin
+      read_first  <= window_base + 24'(window_first);
+      read_last   <= window_base + 24'(window_last);
+      read_count  <= 4'(window_last - window_first + 5'sd1);
+      read_symbol <= window_base + 24'(window_offset[0]);
       for (int p = 0; p < 3; p++) begin
-        read_phase[p] <= symbol_pass ? path_phase_next[p] : 5'd0;
-        read_delta[p] <= 5'(path_offset[p] - path_offset[0]);
+        read_phase[p] <= window_symbol ? window_phase[p] : 5'd0;
+        read_delta[p] <= 5'(window_offset[p] - window_offset[0]);
       end
       // the first passes keep frames 0 to 3 of the step in words 0 to 7
-      read_at[0] <= symbol_pass ? 3'(path_offset[0] - offset_first) : 3'd2;
-      read_at[1] <= symbol_pass ? 3'(path_offset[1] - offset_first) : 3'd0;
-      read_at[2] <= symbol_pass ? 3'(path_offset[2] - offset_first) : 3'd0;
+      read_at[0] <= window_symbol ? 3'(window_offset[0] - window_first) : 3'd2;
+      read_at[1] <= window_symbol ? 3'(window_offset[1] - window_first) : 3'd0;
+      read_at[2] <= window_symbol ? 3'(window_offset[2] - window_first) : 3'd0;
     end
     // A frame that is neither readable nor ahead of ring_frame has expired.
-    if (cycle == 5'd2) begin
+    if (cycle == 5'd3) begin
       read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
       read_expired <= ring_ok && age_first >= 24'd1008 && behind_first;
     end
@@ -297,7 +316,7 @@ module engine #(
 
   // Reads are answered three cycles after their grant. A step whose reads are
   // not all granted by cycle 19 is dropped and tried again in the next round.
-  // read_allowed of the previous step stays until cycle 2, when no read is asked.
+  // read_allowed of the previous step stays until cycle 3, when no read is asked.
   // Words 4 to 7 are A and B of n_0 and n_0 + 1, words 0 and 2 A of n_1 and
   // n_1 + 1, words 1 and 3 B of n_2 and n_2 + 1.
   logic [3:0]       issued, returned;
@@ -306,7 +325,7 @@ module engine #(
   logic             marked;
   logic             touched;
 
-  assign rd_req  = reading && read_allowed && cycle >= 5'd3 && cycle <= 5'd19 && issued < read_count;
+  assign rd_req  = reading && read_allowed && cycle >= 5'd4 && cycle <= 5'd19 && issued < read_count;
   assign rd_addr = {s_entry, read_first[9:0] + 10'(issued)};
 
   always_ff @(posedge clk or posedge rst)
