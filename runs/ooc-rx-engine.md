@@ -16,7 +16,7 @@ context therefore has 384 cycles, and the ACS stage takes each path through five
 context advances one symbol per round of 5.0 us, 20.8 times real time, and its acquisition takes 115
 rounds. Each of the four arithmetic stages has one multiplier and its own product counter. The
 arithmetic is the engine's before the review's revision of the unit notes (16 training symbols, a grid
-per path, a report at each path's end), which det_decode does not follow yet.
+per path, a report at each path's end), which the runs up to the tenth image predate.
 
 ## Runs
 
@@ -101,8 +101,65 @@ context state per engine. Moving the larger stage states into block RAM, or runn
 contexts through one datapath at 12 cycles a slot, are the two ways we see to bring it down, and
 neither has been tried.
 
+## Per-path revision
+
+det_decode now follows the revised engine notes: passes 3 and 4 over k = 1..16, separate S_A and S_B,
+an angle and a symbol grid per path, each path's x[k] on its own grid, paths ended by their antennas or
+64 bits after the first good frame, and good frames reported in the order their paths ended. The
+engine, RX-12, RX-15, deframe and scheduler unit tests pass on it. Every engine stage now does 16
+products a slot, and the read window of a symbol step covers all three grids, up to 8 frames.
+
+Both engines' reporters share one det_stamp, which they take in turn, instead of one copy each. The
+first version gave each path its own CORDIC, and the stage synthesis below showed each at about 1,000
+LUT4, so one CORDIC per engine now takes the three paths of a context in turn (66 cycles) from a store
+of the tone sums. A context's first third-pass step waits until its taus are in, so tone passes that
+end in consecutive slots cost some contexts a round or two. The product and soft stages' context
+state, read once a slot through a register, moved from LUT RAM into block RAM.
+
+Synthesis of det_decode alone (`synth_ecp5 -nowidelut`), before and after:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|
+| 5fd722a, one grid, two det_stamp | 19,156 | 3,339 | 664 | not recorded | 14 | 8 |
+| 4f7e8de, per-path, one det_stamp, three CORDICs per engine | 24,050 | 3,968 | 776 | 23,383 | 14 | 8 |
+| 642a9b6, one CORDIC per engine | 20,503 | 3,326 | 848 | 22,741 | 14 | 8 |
+| 557c247, product and soft state in block RAM | 20,538 | 3,328 | 560 | 21,589 | 48 | 8 |
+
+nextpnr placed 4f7e8de at 38,472 TRELLIS_COMB and 776 TRELLIS_RAMW, and missed by far on seed 1
+(seed 2 was stopped to free a core for synthesis):
+
+```
+Info: 7.31 ns logic, 10.19 ns routing
+ERROR: Max frequency for clock 'clk': 57.15 MHz (FAIL at 102.41 MHz)
+```
+
+The worst path was the new read window of a symbol step, from `s_index` through each path's next
+phase and frame offset, their least and greatest, the window's first frame and the read count, in one
+cycle. The window is now found as offsets in cycle 1 and added to its 24-bit base in cycle 2, and the
+reads start in cycle 4 instead of 3 (c18c2dd). That image has not been made, so the unit's
+next worst path after this fix is not known. The later commits were not placed.
+
+Single stages of 4f7e8de, synthesized alone:
+
+| Stage | LUT4 | CCU2C | DPR16X4 | TRELLIS_FF |
+|---|---|---|---|---|
+| engine_scale | 943 | 139 | 19 | 1,033 |
+| engine_interp | 1,297 | 73 | 18 | 613 |
+| engine_product | 1,433 | 159 | 78 | 1,300 |
+| engine_soft | 1,655 | 261 | 84 | 1,910 |
+| engine_acs | 678 | 289 | 33 | 1,888 |
+| engine_deframe | 873 | 84 | 84 | 971 |
+| engine_report | 680 | 106 | 0 | 346 |
+| engine_angle | 1,018 | 163 | 0 | 253 |
+
+One engine synthesized whole at 4f7e8de gave 11,336 LUT4 and 11,022 flip-flops. The flip-flops are as
+many as the LUTs, which points at the double-buffered stage registers (each stage holds its inputs for
+a slot and its outputs for the next) as the next place to save. The deframer's path records (336 bits
+a context) stay in LUT RAM, because the reporter reads them without a register.
+
 ## Not checked
 
 Hold is not analysed, because nextpnr-ecp5 reports none. Every run but the last is on seed 1 alone, so
 the 105.29 MHz of the ninth image is one placement, and the engine alone has landed either side of the
-target between seeds of the same logic. The unit has not been timed inside the full image.
+target between seeds of the same logic. The unit has not been timed inside the full image. The per-path
+commits 642a9b6 and 557c247 have been synthesized but not placed, and were not timed.
