@@ -31,9 +31,10 @@ open until the test or run named for it exists and passes.
      - Widths from an in-channel noise budget: 22-bit FFT and channel words,
        every stage at least 9 dB below the ADC noise (worst 12.6 dB).
      - ``model/py/budget/noise_budget.py`` (passes; fails with
-       ``--coarser fft=2``); bit-exact against floating-point sensitivity
-       with and without a full-scale tone (model test, not yet written)
-     - open
+       ``--coarser fft=2``); ``make sensitivity`` with and without a
+       full-scale tone, bit-exact within +0.13 to +0.35 dB of float
+       (``runs/sensitivity-499d432.md``, ``runs/sensitivity-2295d65.md``)
+     - closed
    * - DR-2
      - A dsp reset whose reply is lost is resent and resets again. A UTC
        write lost and resent after its pulse labels the next pulse, so every
@@ -90,16 +91,18 @@ open until the test or run named for it exists and passes.
      - medium
      - Floors and detectors of a down antenna frozen; detection resumes
        after one slot of valid statistics.
-     - ``dr7_rejoin``
-     - open
+     - ``dr7_rejoin`` (passes at 630fb0c, now in ``top_rx_long``)
+     - closed
    * - DR-8
      - A 100 kHz VDE burst over four bins opens four jobs with different
        starts, and the host gets fragments.
      - medium
      - Up to four adjacent entries form a group with one detector on their
        summed power and one job.
-     - ``dr8_vde_group`` (needs the detector units)
-     - open
+     - ``dr8_vde_group`` (passes at 630fb0c and 8c8fa6a: one job, one
+       start and stamp in every bin, 28 of 28 IQ packets equal to the
+       model)
+     - closed
    * - DR-9
      - Reading from a read-side fill of 8 puts the true occupancy near 11
        and the write side's view at 13 to 14 of 16, so phase wander trips
@@ -150,8 +153,9 @@ open until the test or run named for it exists and passes.
      - medium
      - Holds as stated: 16-bit I and Q with a 4-bit shift per sample, 36
        bits, the same 64 EBR; exact below -24 dBFS.
-     - ring and engine tests (not yet written)
-     - open
+     - ``rings`` unit test: a -1 dBFS burst in a quiet channel peaks at
+       -1.00 dBFS with shift 4, unclipped (passes at be34a52)
+     - closed
    * - SR-c
      - The plain sum of one-symbol products weights each antenna by its
        power: with B 5 dB stronger and its floor 10 dB higher, it detects
@@ -160,8 +164,10 @@ open until the test or run named for it exists and passes.
      - Holds as stated: undo the ring shifts, divide each product by the
        entry's floor before adding (1.2 dB better than A alone); the floors
        travel as ``f16`` codes in the job word.
-     - model sensitivity with unequal floors (not yet written)
-     - open
+     - ``make sensitivity`` case (d), A's noise 20 dB above B's: float
+       -94.34 dBFS against B alone -94.37, bit-exact -94.12
+       (``runs/sensitivity-499d432.md``)
+     - closed
    * - SR-d
      - A reference 20 ppm fast makes an arrival at the end of the second
        20.0 us late when pairs are scaled by the nominal rate.
@@ -216,8 +222,10 @@ open until the test or run named for it exists and passes.
      - None yet: 17 fractional bits give -113.4 dBc but need a special
        case for the unit twiddles; the full-scale-tone sensitivity test
        decides.
-     - DR-1 sensitivity test
-     - open
+     - ``make sensitivity`` case (e), a -0.2 dBFS tone in another
+       channel: bit-exact +0.29 dB (499d432) and +0.35 dB (2295d65) from
+       float, within the 0.5 dB
+     - closed
    * - DR-15
      - The map and energy threshold are det_clk registers, but the ring
        writer and burst detector use them in dsp_clk. A write of bin 200
