@@ -354,9 +354,13 @@ open until the test or run named for it exists and passes.
        (hold the statistics update after a slot with a job), which never
        lets a floor that starts at zero rise, because every slot of a
        low floor opens a job.
-     - full load for 20 real-length slots from unloaded floors, bursts sent
-       against messages reported, in the bit-exact model and at the top
-       level (not yet run)
+     - 20 loaded real slots from unloaded floors in the bit-exact model,
+       320 of 320 at -80 and -87 dBFS; ``make fullload-rtl``, the RTL fed
+       with bit-exact channel samples: 320 of 320 at -87 dBFS over 20 slots
+       with every packet equal (0a54eb4), 1,200 of 1,200 at -80 dBFS over
+       75 slots with 3 packets from another path (ac090e9), no drop; at the
+       top level through the pins ``full_load`` was stopped after slot 1
+       (10 of 16, with the engine before its revision)
      - open
    * - RX-2
      - A start flag 30,000 frames after marker ``P`` must be stamped with
@@ -369,9 +373,11 @@ open until the test or run named for it exists and passes.
        fixed in *Unit interfaces and arithmetic*. The detector sends the
        fall of a group's summed power as an end record, so no floor has to
        reach det_clk.
-     - ``det_stamp`` unit test; top-level time of arrival around a pulse,
-       in holdover and at +20 ppm; four-entry group export ending on its
-       summed power (not yet run)
+     - ``det_stamp`` unit test (passes); ``rx2_arrival`` fails: every
+       message equals the model and A and B agree within 3.8 ns around a
+       pulse, but arrivals lie 2.4 to 3.2 us from the pin time against the
+       testbench's 833 ns; ``dr8_vde_group`` ends on the group's power
+       (passes)
      - open
    * - RX-3
      - Ship X 20 dB above floor on A and at floor on B, ship Y the
@@ -382,8 +388,10 @@ open until the test or run named for it exists and passes.
      - Every context runs three paths (weighted sum, A alone, B alone),
        each with its own add-compare-select recursion, and reports every
        distinct good frame.
-     - engine unit test and top-level two-sector collision (not yet run)
-     - open
+     - ``rx3_two_sector`` (passes at 8c8fa6a, both ships decoded once,
+       equal to the model); full-load context count at most 9 busy per
+       engine in the model
+     - closed
    * - RX-4
      - A map write at frame ``F + 400`` moves entry 3 from bin 79 to bin
        200. From ``F + 401`` the ring holds bin 200, and the running
@@ -392,9 +400,9 @@ open until the test or run named for it exists and passes.
      - A map change writes shift code 14 into both rings of the entry for
        one frame. A context that reads it ends and counts the job cut, and
        an IQ burst ends with a packet flagged cut.
-     - rings unit test; top-level map write mid-burst and mid-export (not
-       yet run)
-     - open
+     - ``rx4_map_change`` (passes at 8c8fa6a, ``CUT_JOBS`` counts both
+       jobs, no packet of the new bin)
+     - closed
    * - RX-5
      - At power-on or after a det reset the dsp copy of
        ``ENERGY_THRESHOLD`` clears to 0 while the register reads 0x0400, so
@@ -413,9 +421,9 @@ open until the test or run named for it exists and passes.
        lost 10 of 112 bursts in the bit-exact chain.
      - high
      - The group falls 3 dB below its rise.
-     - 20-slot full load in the bit-exact chain (``doc/models.rst``
-       observations); ``burst`` unit test
-     - open
+     - 20-slot full load in the bit-exact model, 320 of 320; ``burst``
+       unit tests (pass at be34a52)
+     - closed
    * - RX-7
      - The alternating training matches the template once every 4 bits, so
        the first local maximum above the threshold often lies one training
@@ -426,9 +434,9 @@ open until the test or run named for it exists and passes.
      - A type 1 group's events open no job for 1,200 frames after its job,
        except a peak more than 64 frames after that job's start once the
        group has gone low.
-     - one-job-per-burst model check; ``burst`` unit test; full load (not
-       yet run under the final rule)
-     - open
+     - ``burst_one_job`` and the model's one-job check (pass at
+       be34a52 and c37cd63); full load 320 of 320, each once
+     - closed
    * - RX-8
      - An antenna down since the dsp reset has power 0 and floor 0, and
        ``0 >= 0`` holds every type 2 group high, so no IQ job ever opens
@@ -456,9 +464,10 @@ open until the test or run named for it exists and passes.
      - A pending job is dropped once its start is 850 frames old, a frame
        that is neither ahead nor readable ends the context as dropped, and
        a full pending list drops the AIS job.
-     - scheduler unit test with every context busy and starts 960 and
-       1,000 frames old (not yet written)
-     - open
+     - ``scheduler_rx10``: starts 960 and 1,000 frames old dropped, an
+       expired context free within a slot (passes at be34a52; fails with
+       starts of 849 and 848)
+     - closed
    * - RX-11
      - Under ``SIM_SHORT`` (64-frame slots) a 20 dB burst lifts the
        detector's floor at every slot end inside it, from 0.25 N to 6.4 N
@@ -480,9 +489,10 @@ open until the test or run named for it exists and passes.
      - A path ends when its antenna leaves path 0, each path reports its
        good frame when it ends, and the others end 64 bits after a
        reported frame's end flag.
-     - engine test and top level with DCO A stopped mid-message, good frame
-       within 5 ms (not yet written)
-     - open
+     - ``engine_rx12``: good frame out 73 frames after its end flag,
+       context free (passes at be34a52); ``engine_rx12_neg_late`` fails
+       beyond 5 ms as planted
+     - closed
    * - RX-13
      - Under ``SIM_SHORT`` a message is stamped at least 10 pulses (96
        frames each) after its arrival, so both of two kept records fail the
@@ -491,8 +501,9 @@ open until the test or run named for it exists and passes.
      - medium
      - det_clk keeps 16 records, and a det reset alone has the dsp side
        send its two newest again.
-     - ``SIM_SHORT`` message spanning ten pulses, stamp checked against the
-       pin time; det reset 10 frames after a marker (not yet written)
+     - ``stamp`` unit test with 16 records, replacement and the
+       oldest-kept fallback (passes at be34a52); the pin-time check of
+       ``rx2_arrival`` fails on the engine's timing estimate (RX-2)
      - open
    * - RX-14
      - An energy job of a 10 dB burst starts 4 to 5 bits late, so the 24
@@ -509,9 +520,9 @@ open until the test or run named for it exists and passes.
        for both, and paths 1 and 2 fail where each antenna alone decodes.
      - medium
      - Each path takes its symbol grid from its own tone sum.
-     - RX-3 collision with Y delayed by 0, 5.2 and 15.6 frames (not yet
-       run)
-     - open
+     - ``engine_rx15`` with Y delayed 0, 5.2 and 15.6 frames, both ships
+       decoded in the model and the RTL (passes at be34a52)
+     - closed
    * - RX-16
      - A 1PPS edge 1.5 ms late replaces the virtual pulse under the same
        count, so no record is sent and det stamps the rest of the second
@@ -539,9 +550,9 @@ open until the test or run named for it exists and passes.
        so each of its groups is held for 1,200 frames after any job.
      - low
      - A group is high only on a power above 0.
-     - model self-test and ``burst`` unit test with a silent antenna (not
-       yet shown)
-     - open
+     - model self-test "silent antennas hold no group high" (passes at
+       e0cb212; fails without the rule)
+     - closed
    * - RX-19
      - The first floor period ran from frame 0 and held the 15 down frames
        of the chain's start, so it gave no update, and the first floors
@@ -550,9 +561,9 @@ open until the test or run named for it exists and passes.
      - low
      - The first period starts at the first frame in which either antenna
        is up.
-     - ``burst`` unit test and model self-tests with the first floors
-       checked (not yet shown)
-     - open
+     - model self-test of the first floors against the least clean sum
+       (passes at c37cd63); ``burst`` unit tests (pass)
+     - closed
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
