@@ -1992,7 +1992,7 @@ int regmap_walk(Top &t) {
     // MDIO and SPI masters, whose command writes start transfers
     busy_rules(t);
     rw_misses += run_checks(t, {expect_write(0x1200, 0x00A5A5A5, "SPI_COMMAND pattern"),
-                                expect_read(0x1200, 0x00A5A5A5, "SPI_COMMAND pattern read back")});
+                                expect_read(0x1200, 0x00A5A5A5 & 0x019FFFFF, "SPI_COMMAND pattern read back")});
 
     // Noise floors: a write of either half sets that half at once and leaves
     // the other

@@ -18,11 +18,11 @@ using namespace osier::rx;
 
 constexpr double FRAME_S = 2048.0 / 102.4e6;
 constexpr int SHORT_MESSAGE_BITS = 16;          // two bytes keep a burst near 9 ms
-// The burst detector sets its floors at the end of the first 1,333-frame
-// period in which the antennas were up throughout, which is frame 2,666
-// (54.6 ms) after a reset, and a group with no floor stays low. The first
-// burst therefore starts at 55 ms; +burst_us moves it for a negative run.
-double BURST_US = 55000.0;
+// The burst detector sets its floors at the end of its first 1,333-frame
+// period, counted from the first frame that is up (about frame 15), so at
+// frame 1,348 (27.6 ms), and a group with no floor stays low. The first
+// burst therefore starts at 30 ms; +burst_us moves it for a negative run.
+double BURST_US = 30000.0;
 constexpr int IQ_BLOCK = 232;
 constexpr int IQ_LONGEST = 6666;
 
@@ -1002,7 +1002,7 @@ uint32_t map_entry(EntryType type, int group, int bin) {
 
 double bin_hz(double b) { return 160.0e6 + 25.0e3 * b; }
 
-void begin(Top &t) { BURST_US = double(t.args.number("burst_us", 55000)); }
+void begin(Top &t) { BURST_US = double(t.args.number("burst_us", 30000)); }
 
 // SCENE
 // One scene per run, rendered for both antennas in blocks.
@@ -1260,7 +1260,8 @@ int dr3_job_fifo(Top &t) {
         s.ais(t, "burst " + std::to_string(e), e, 30 + 4 * e, -60, BURST_US + 3 * e, 0, 3, false);
         map.push_back({e, map_entry(AIS, 0, 30 + 4 * e)});
     }
-    // the map written after the reset leaves the floors unset until frame 3,999
+    // the map written after the reset leaves the floors unset until the next
+    // floor period ends (frame 2,681)
     s.ais(t, "after the reset", 12, 90, -60, BURST_US + 27500, 0);
     map.push_back({12, map_entry(AIS, 0, 90)});
     s.install(t);
@@ -1304,7 +1305,7 @@ int rx4_map_change(Top &t) {
 // After power-on and after a det reset, with only the map written, a tone
 // burst opens one IQ job that ends with it. The map written after the reset
 // marks the entry, which leaves its floors unset until the end of the next
-// 1,333-frame floor period (frame 3,999, 81.9 ms), so the second burst
+// 1,333-frame floor period (frame 2,681, 54.9 ms), so the second burst
 // comes after that.
 int rx5_threshold_copy(Top &t) {
     begin(t);
