@@ -53,8 +53,9 @@ open until the test or run named for it exists and passes.
      - A reset of either end resets both ends of every crossing queue; a
        dsp reset invalidates the rings and releases every context.
      - ``fifo_reset`` and ``fifo_reset_job`` unit tests, ``dr3_reset_dsp``,
-       ``dr3_reset_det`` (pass); ``dr3_job_fifo`` skipped until the
-       detectors exist
+       ``dr3_reset_det`` (pass); ``dr3_job_fifo`` fails on a ring word of a
+       newly mapped entry after the det reset (a known miss, cause not
+       found)
      - open
    * - DR-4
      - An adc_a read is in flight when DCO A stops. No answer ever comes, the
@@ -410,9 +411,11 @@ open until the test or run named for it exists and passes.
      - medium
      - The dsp copies load the registers' reset values while det is in
        reset.
-     - ``burst_detect`` unit test of the copies; top level with only the
-       map written (not yet run)
-     - open
+     - ``rx5_threshold_copy``: after power-on and after a det reset, with
+       only the map written, each burst opens one job that ends with it
+       (passes at c419673's scenario timing); ``regmap_walk`` and
+       ``dr3_reset_det`` check the copies at their reset values (pass)
+     - closed
    * - RX-6
      - The tail of a burst takes the eight-frame power down through a single
        threshold with noise on it (727, then 772 against 768), so the group
