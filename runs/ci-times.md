@@ -37,3 +37,31 @@ rings and detectors skipped until those units exist.
 
 The top-level scenarios still missing in these runs will add time, and the full CI has not yet run with
 all of them written.
+
+## The complete image
+
+Two later runs of `.ci/run`, each in a fresh clone with an empty HOME, after the receive side joined the top
+level. The model lane now also runs the model suite of `tests/run.py`, and the top stage holds ten receive
+scenarios of 450 to 800 s each. The first ran while few other jobs shared the machine, the second with the
+machine otherwise idle.
+
+| Stage | 6082e5a | c419673 |
+|---|---|---|
+| lint | 15 | 11 |
+| unit | 132 | 142 |
+| top | 897 | 796 |
+| faults | 58 | 43 |
+| pincheck | 2 | 1 |
+| tables | 11 | 9 |
+| synth | 479 | 500 |
+| pack | 21 | 17 |
+| models | 415 | 421 |
+| tools | 29 | 27 |
+| total (s) | 1,102 | 992 |
+| closing line | 96 passed, 2 failed, 2 known misses | 97 passed, 0 failed, 3 known misses |
+
+The top stage sets the total. At 6082e5a `regmap_walk` expected SPI_COMMAND's reserved bit 21 to read back as
+written, which its own register table and the interface note do not allow, and `dr3_job_fifo` failed on a ring
+word after its det reset. c419673 fixed the first expectation, listed the second as a known miss, and moved the
+receive scenarios' first burst from 55 to 30 ms, after the detector's first floors, which took the top stage from
+897 to 796 s.
