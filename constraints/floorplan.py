@@ -43,10 +43,11 @@ for cell_name, cell in ctx.cells:
                 used[name][cell.type] += 1
 
 # REGIONS
-# The centre takes the fewest RAM columns on each side of the split, with
-# the multiplier columns between them, that hold the centre units' blocks
-# with CENTRE_SLACK to spare. Each chain keeps the part of its half outside
-# the centre, so the chains cannot crowd the rings out of it.
+# The centre takes RAM columns on each side of the split, with the
+# multiplier columns between them, that hold the centre units' blocks with
+# CENTRE_SLACK to spare. Each chain keeps the part of its half outside the
+# centre, so the chains cannot crowd the rings out of it. Of the column
+# counts that leave every group its blocks, the narrowest centre is taken.
 ram_columns = sorted(columns["DP16KD"])
 left_all = [x for x in ram_columns if x < split]
 right_all = [x for x in ram_columns if x >= split]
@@ -62,12 +63,19 @@ def sites_in(x0, x1):
     return {kind: sum(n for x, n in bel_columns[kind].items() if x0 <= x <= x1) for kind in HARD_TYPES}
 
 
-for count in range(1, min(len(left_all), len(right_all)) + 1):
-    centre_left = left_all[-count]
-    centre_right = max(x for x in hard_columns if x <= right_all[count - 1] + 1)
-    room = sites_in(centre_left, centre_right)
-    if all(room[kind] >= CENTRE_SLACK * used["centre"][kind] for kind in HARD_TYPES):
-        break
+choices = []
+for left_count in range(1, len(left_all) + 1):
+    for right_count in range(1, len(right_all) + 1):
+        x0 = left_all[-left_count]
+        x1 = max(x for x in hard_columns if x <= right_all[right_count - 1] + 1)
+        room = {"centre": sites_in(x0, x1), "left": sites_in(0, x0 - 1), "right": sites_in(x1 + 1, max_x)}
+        if all(room["centre"][kind] >= CENTRE_SLACK * used["centre"][kind] and
+               room["left"][kind] >= used["left"][kind] and room["right"][kind] >= used["right"][kind]
+               for kind in HARD_TYPES):
+            choices.append((x1 - x0, abs(left_count - right_count), x0, x1))
+if not choices:
+    raise RuntimeError("floorplan: no centre band leaves both chains and the centre units their blocks")
+_, _, centre_left, centre_right = min(choices)
 regions = {
     "left": (0, centre_left - 1),
     "right": (centre_right + 1, max_x),
