@@ -30,6 +30,8 @@ void usage() {
                  "  --energy-threshold V    ENERGY_THRESHOLD (default 0x2000)\n"
                  "  --correlation-threshold V  CORRELATION_THRESHOLD (default 0x78)\n"
                  "  --pps PAIR              1PPS markers at PAIR + k periods (default: none)\n"
+                 "  --down ANTENNA[:F]      hold antenna A or B down from frame F (default 0) to the end,\n"
+                 "                          as after a lost ADC clock; repeatable\n"
                  "  --words                 print every export word after its packet line\n"
                  "  --jobs                  print every job record as the detector writes it\n"
                  "  --trace                 print each context's acquisition and symbol values\n"
@@ -127,6 +129,7 @@ int run(int argc, char** argv) {
         long long frame, entry, value;
     };
     std::vector<MapWrite> writes;
+    long long down_from[2] = {-1, -1};
 
     // OPTIONS
     for (int k = 1; k < argc; ++k) {
@@ -180,6 +183,17 @@ int run(int argc, char** argv) {
                 return 2;
             }
             writes.push_back({parts[0], parts[1], parts[2]});
+        } else if (arg == "--down" && k + 1 < argc) {
+            const std::string text = argv[++k];
+            const size_t colon = text.find(':');
+            const std::string name = text.substr(0, colon);
+            long long from = 0;
+            const int antenna = name == "A" || name == "a" ? 0 : name == "B" || name == "b" ? 1 : -1;
+            if (antenna < 0 || (colon != std::string::npos && (!parse_number(text.substr(colon + 1), &from) || from < 0))) {
+                std::fprintf(stderr, "osier_rx: --down takes A or B and an optional :FRAME, not %s\n", text.c_str());
+                return 2;
+            }
+            down_from[antenna] = from;
         } else if (arg == "--help" || arg == "-h") {
             usage();
             return 0;
@@ -246,8 +260,12 @@ int run(int argc, char** argv) {
             chain.write_map(int(writes[next_write].entry), uint32_t(writes[next_write].value));
             ++next_write;
         }
-        const bool up = g >= rx::FIRST_UP_FRAME;
-        chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
+        // A down antenna's words carry shift code 15 whatever its channelizer gives, so the rendered
+        // samples need no zeroing while it stays down.
+        bool up[2];
+        for (int a = 0; a < 2; ++a)
+            up[a] = g >= rx::FIRST_UP_FRAME && !(down_from[a] >= 0 && g >= uint64_t(down_from[a]));
+        chain.push_frame(g, source.next(0).bin.data(), up[0], source.next(1).bin.data(), up[1], grid.starts(g));
         if (jobs)
             for (uint64_t w : chain.last_jobs()) {
                 const rx::JobRecord r = rx::JobRecord::from(w);

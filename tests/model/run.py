@@ -103,6 +103,34 @@ def check_osier_rx(out):
     rc, text = run([exe, "--scene", scene_file, "--map", "3:1:0"])
     record(rc == 2 and "E:TYPE:GROUP:BIN" in text, "osier_rx rejects a malformed map entry", tail(text))
 
+    # ANTENNA DOWN
+    rc, text = run([exe, "--scene", scene_file, "--sim-short", "--jobs", "--trace", "--down", "A"])
+    ok, detail = antenna_a_down(rc, text, sent)
+    record(ok, "osier_rx --down A decodes on B alone", detail)
+    rc, text = run([exe, "--scene", scene_file, "--sim-short", "--jobs", "--trace"])
+    ok, detail = antenna_a_down(rc, text, sent)
+    record(not ok, "antenna-down check rejects a run with A up", detail)
+    rc, text = run([exe, "--scene", scene_file, "--down", "C"])
+    record(rc == 2 and "--down takes" in text, "osier_rx rejects a malformed --down", tail(text))
+
+
+def antenna_a_down(rc, text, sent):
+    # A down from the reset: no job names A, every symbol has A's sample at 0
+    # and A off path 0, and the message is good with B alone used.
+    lines = text.splitlines()
+    jobs = [l.split() for l in lines if l.startswith("job ")]
+    symbols = [l.split() for l in lines if l.startswith("symbol ")]
+    good = [l for l in lines if l.startswith("msg ") and " good 1 " in l and l.endswith(" bits " + sent)]
+    if rc != 0 or not jobs or not symbols or not good:
+        return False, "exit %s, %d jobs, %d symbols, %d good messages" % (rc, len(jobs), len(symbols), len(good))
+    job_a = sum(int(f[f.index("antennas") + 1]) & 1 for f in jobs)
+    sample_a = sum(f[f.index("x") + 1:f.index("x") + 3] != ["0", "0"] for f in symbols)
+    path_a = sum(f[f.index("dropped") + 1][0] != "1" for f in symbols)
+    used_b = sum(" used 01 " in l for l in good)
+    detail = "%d of %d jobs with A, %d of %d symbols with a sample of A or A on path 0, %d of %d good with B alone" % (
+        job_a, len(jobs), max(sample_a, path_a), len(symbols), used_b, len(good))
+    return job_a == 0 and sample_a == 0 and path_a == 0 and used_b == len(good), detail
+
 
 def main():
     parser = argparse.ArgumentParser()
