@@ -53,17 +53,16 @@ CASES = {
           "warm": 2700},
     "e": {"title": "full-scale tone in another channel", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "tone_dbfs": -0.2},
-    "f": {"title": "(a) at the reset ENERGY_THRESHOLD 0x0400", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
-          "energy_threshold": 0x0400, "scenes": 16},
-    "g": {"title": "(a) at ENERGY_THRESHOLD 0x1000", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
-          "energy_threshold": 0x1000, "scenes": 16},
+    "f": {"title": "(a) at the reset thresholds, floors set", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
+          "energy_threshold": 0x2000, "correlation_threshold": 0x78, "warm": 2700, "pilot_high": -88.0},
 }
 
 
 def case_settings(case, settings=SETTINGS):
-    # Case (d) needs the detector's floors, which are first set at frame 2,666.
+    # Cases (d) and (f) need the detector's floors, which are first set at
+    # frame 1,348, so their bursts start at 2,700.
     out = dict(settings)
-    for key in ("energy_threshold", "warm"):
+    for key in ("energy_threshold", "correlation_threshold", "warm"):
         if key in CASES[case]:
             out[key] = CASES[case][key]
     return out
@@ -82,7 +81,7 @@ def snr_db(level_dbfs, case):
 
 
 def scene_seed(case, level, index):
-    if case in ("f", "g"):
+    if case == "f":
         case = "a"
     key = (ord(case) << 40) ^ (int(round(level * 100)) & 0xFFFFF) << 16 ^ index
     return int(ais_tx.mix64(key) & 0x7FFFFFFF) | 1
@@ -170,9 +169,10 @@ def run_float(built, settings):
 # model/cpp provides osier_rx, which runs a scene file through the bit-exact
 # chain and prints one line per message packet.
 
-def exact_tool(out=OUT / "exact", commit=None):
+def exact_tool(out=None, commit=None):
     # With a commit, the driver is built from that commit's model/cpp, so that
     # a long run does not pick up files being edited in the checkout.
+    out = out or OUT / "exact"
     source = ROOT / "model/cpp"
     if commit:
         source = Path(out).resolve() / ("src-" + commit) / "model/cpp"
@@ -221,8 +221,6 @@ def parse_exact(text):
 
 
 def run_exact(built, tool, work, settings):
-    if built["down"]:
-        raise RuntimeError("osier_rx has no option to hold an antenna down")
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     name = work / ("%d-%d.scene" % (os.getpid(), built["scene"].seed))
@@ -232,6 +230,8 @@ def run_exact(built, tool, work, settings):
                "--correlation-threshold", str(settings["correlation_threshold"])]
     if settings["plan"] == "short":
         command.append("--sim-short")
+    for antenna in built["down"]:
+        command += ["--down", antenna.upper()]
     for e, word in enumerate(built["words"]):
         command += ["--map", "%d:1:0:%d" % (e, word & 0x1FF)]
     try:
@@ -394,9 +394,14 @@ def curve(table, case):
 
 def full_run(args):
     chains = args.chains.split(",")
-    commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
-                            text=True).stdout.strip()
-    tool = exact_tool(commit=commit) if "exact" in chains else None
+    if args.commit:
+        # an exported tree of that commit, whose model/cpp is built as it is
+        commit = args.commit
+        tool = exact_tool(OUT / "exact" / commit) if "exact" in chains else None
+    else:
+        commit = subprocess.run(["git", "-C", str(ROOT), "rev-parse", "--short", "HEAD"], capture_output=True,
+                                text=True).stdout.strip()
+        tool = exact_tool(commit=commit) if "exact" in chains else None
     print("bit-exact driver from model/cpp at %s" % commit, flush=True)
     if "exact" in chains and tool is None:
         raise SystemExit("sensitivity: model/cpp/rx_main.cpp is not present, so the bit-exact chain "
@@ -407,9 +412,11 @@ def full_run(args):
     log = []
 
     # pilot: 1 dB steps, one scene each
-    pilot_levels = np.arange(args.pilot_low, args.pilot_high + 0.01, 1.0)
-    tasks = [(c, float(lvl), i, chains_for(c, chains), settings, tool) for c in cases for lvl in pilot_levels
-             for i in range(args.pilot_scenes)]
+    tasks = []
+    for c in cases:
+        high = max(args.pilot_high, CASES[c].get("pilot_high", args.pilot_high))
+        tasks += [(c, float(lvl), i, chains_for(c, chains), settings, tool)
+                  for lvl in np.arange(args.pilot_low, high + 0.01, 1.0) for i in range(args.pilot_scenes)]
     earlier = json.loads(Path(args.grids_from).read_text())["grids"] if args.grids_from else {}
     if earlier:
         tasks = []
@@ -487,9 +494,6 @@ def merge_run(args):
 
 
 def chains_for(case, chains):
-    # osier_rx cannot hold an antenna down, so case (c) runs the float chain alone
-    if CASES[case].get("down"):
-        return [c for c in chains if c != "exact"]
     return list(chains)
 
 
@@ -672,6 +676,7 @@ def table_text(summary):
 
 
 def main():
+    global OUT
     parser = argparse.ArgumentParser(description="packet error rate against level, float and bit-exact chains")
     sub = parser.add_subparsers(dest="command", required=True)
     full = sub.add_parser("run", help="full run of every case")
@@ -683,13 +688,15 @@ def main():
     full.add_argument("--pilot-low", type=float, default=-100.0)
     full.add_argument("--pilot-high", type=float, default=-92.0)
     full.add_argument("--levels", type=int, default=2)
-    full.add_argument("--resume", action="store_true", help="keep the scenes already in build/rxf/*.jsonl")
+    full.add_argument("--resume", action="store_true", help="keep the scenes already in the scene logs of --out")
     full.add_argument("--tag", default="", help="suffix of the log and summary names")
     full.add_argument("--warm", type=int, default=WARM_FRAMES, help="frames before the first burst")
     full.add_argument("--readable-after", type=int, default=rx_float.READABLE_FRAMES,
                       help="frames after the reset before the float rings are readable (0 for a model "
                            "older than that rule)")
     full.add_argument("--grids-from", help="take the main levels from an earlier summary and skip the pilot")
+    full.add_argument("--commit", help="the commit that an exported tree (git archive) holds, when it is run "
+                                       "from there")
     merge = sub.add_parser("merge", help="one summary from the scene logs of several runs")
     merge.add_argument("logs", nargs="+")
     merge.add_argument("--grids-from", required=True)
@@ -708,7 +715,12 @@ def main():
     one.add_argument("level", type=float)
     one.add_argument("--index", type=int, default=0)
     one.add_argument("--chains", default="float")
+    for command in (full, short, one):
+        command.add_argument("--out", default=str(OUT), help="folder of the scene logs, summaries and driver builds")
     args = parser.parse_args()
+    # The pool's workers take OUT from this process, so it is set before them.
+    if args.command != "merge":
+        OUT = Path(args.out).resolve()
     if args.command == "run":
         return full_run(args)
     if args.command == "short":
