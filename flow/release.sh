@@ -32,7 +32,7 @@ step seeds      make --no-print-directory seeds
 step hold       python3 tools/hold_check.py "$ROUTED"
 step crossings  python3 tools/cdc_check.py "$ROUTED/report.json" constraints/crossings.tsv \
                   --lpf constraints/osier.lpf --netlist "$ROUTED/routed.json"
-step io_budgets python3 tools/io_budget.py "$ROUTED/report.json" doc/io_budgets.rst
+step io_budgets python3 tools/io_budget.py "$ROUTED/report.json" doc/io_budgets.rst --lpf constraints/osier.lpf
 step full       python3 tests/run.py full
 step coverage   python3 tests/run.py coverage
 step gate       python3 tests/run.py gate
