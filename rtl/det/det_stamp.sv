@@ -20,6 +20,7 @@ module det_stamp (
 );
 
   localparam int RECORDS = 16;
+  localparam int GROUPS  = RECORDS / 4;
 
   // Frame f stands for pair 2048 f - 14465 = 2048 (f - 8) + 1919.
   localparam logic [10:0] PAIR_LOW = 11'd1919;
@@ -31,6 +32,12 @@ module det_stamp (
     for (int k = 0; k < 24; k++)
       if (r == 5'(k)) value = 19'((k * 65536) / 3);
     return value;
+  endfunction
+
+  // w = 2048 (f - 8) + 1919 - m_P is below 2**31 exactly when the 21-bit
+  // difference of f and this key is, with one borrow from the low 11 bits.
+  function automatic logic [20:0] key_of(input logic [31:0] marker);
+    return marker[31:11] + 21'(marker[10:0] > PAIR_LOW) + 21'd8;
   endfunction
 
   // The valid strobe has no reset port; it starts clear and follows
@@ -52,116 +59,132 @@ module det_stamp (
   // newest is kept alone (dsp reset, or the first record after a det reset).
   // An update waits while in_valid is high, so the history cannot move
   // between the two stages of a stamp.
-  logic [64:0]        history [RECORDS];
+  //
+  // The two newest records stay in flops for the port compares. Older ones
+  // go into a ring in LUT RAM, one write a shift, and only their keys are
+  // kept in flops for the sixteen tests.
+  logic [64:0]        newest, second;
+  logic [20:0]        key [RECORDS];
   logic [RECORDS-1:0] kept;
+  logic [3:0]         ring_top;          // slot of the third newest
 
-  logic same_newest, same_count, older_is_newest, older_is_second;
+  logic [64:0] ring [RECORDS];
+  logic        ring_we;
+  logic [3:0]  ring_slot;
 
-  assign same_newest     = pulse_new == history[0];
-  assign same_count      = pulse_new[64:33] == history[0][64:33];
-  assign older_is_newest = pulse_old == history[0];
-  assign older_is_second = kept[1] && pulse_old == history[1];
+  // Any start slot serves, and the initial value only keeps four-state
+  // simulation out of X.
+  initial ring_top = 4'd0;
+
+  logic same_newest, same_count, older_is_newest, older_is_second, shift_in;
+
+  assign same_newest     = pulse_new == newest;
+  assign same_count      = pulse_new[64:33] == newest[64:33];
+  assign older_is_newest = pulse_old == newest;
+  assign older_is_second = kept[1] && pulse_old == second;
+  assign shift_in        = pulse_old_valid && !(older_is_second && (same_newest || same_count)) &&
+                           older_is_newest && !same_count;
+
+  assign ring_we   = !in_valid && shift_in;
+  assign ring_slot = ring_top + 4'd1;
+
+  always_ff @(posedge clk)
+    if (ring_we) ring[ring_slot] <= second;
 
   always_ff @(posedge clk)
     if (!in_valid) begin
+      newest <= pulse_new;
+      key[0] <= key_of(pulse_new[32:1]);
       if (!pulse_old_valid) begin
-        history[0] <= pulse_new;
-        kept       <= RECORDS'(1);
+        kept <= RECORDS'(1);
       end else if (older_is_second && (same_newest || same_count)) begin
-        history[0] <= pulse_new;
-      end else if (older_is_newest && !same_count) begin
-        history[0] <= pulse_new;
+      end else if (shift_in) begin
+        second <= newest;
         for (int k = 1; k < RECORDS; k++)
-          history[k] <= history[k - 1];
-        kept <= {kept[RECORDS-2:0], 1'b1};
+          key[k] <= key[k - 1];
+        kept     <= {kept[RECORDS-2:0], 1'b1};
+        ring_top <= ring_slot;
       end else begin
-        history[0] <= pulse_new;
-        history[1] <= pulse_old;
-        kept       <= RECORDS'(3);
+        second <= pulse_old;
+        key[1] <= key_of(pulse_old[32:1]);
+        kept   <= RECORDS'(3);
       end
     end
 
   // DISTANCE TO EACH MARKER
   // The oldest kept record passes by rule, which makes the select one
   // priority pick. It is split at the register: the first record that
-  // passes in each group of four is found here, the first group later.
-  localparam int GROUPS = RECORDS / 4;
-
-  logic [31:0]        frame_pair;
-  logic [31:0]        w [RECORDS];
-  logic [RECORDS-1:0] pass, group_first;
+  // passes in each group of four is found here, with its ring slot, and
+  // the first group later.
+  logic [20:0]        difference [RECORDS];
+  logic [RECORDS-1:0] pass;
   logic [GROUPS-1:0]  group_pass;
-
-  assign frame_pair = {in_frame[20:0] - 21'd8, PAIR_LOW};
+  logic [1:0]         group_first [GROUPS];
 
   always_comb begin
     for (int k = 0; k < RECORDS; k++) begin
-      w[k]    = frame_pair - history[k][32:1];
-      pass[k] = kept[k] && (!w[k][31] || k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
+      difference[k] = in_frame[20:0] - key[k];
+      pass[k]       = kept[k] && (!difference[k][20] || k == RECORDS - 1 || !kept[(k + 1) % RECORDS]);
     end
-    for (int k = 0; k < RECORDS; k++) begin
-      group_first[k] = pass[k];
-      for (int j = 0; j < RECORDS; j++)
-        if (j / 4 == k / 4 && j < k) group_first[k] = group_first[k] && !pass[j];
+    for (int g = 0; g < GROUPS; g++) begin
+      group_pass[g]  = pass[4 * g] || pass[4 * g + 1] || pass[4 * g + 2] || pass[4 * g + 3];
+      group_first[g] = pass[4 * g] ? 2'd0 : pass[4 * g + 1] ? 2'd1 : pass[4 * g + 2] ? 2'd2 : 2'd3;
     end
-    for (int g = 0; g < GROUPS; g++)
-      group_pass[g] = pass[4 * g] || pass[4 * g + 1] || pass[4 * g + 2] || pass[4 * g + 3];
   end
 
-  logic [31:0]        distance [RECORDS];
-  logic [RECORDS-1:0] first_in_group;
-  logic [GROUPS-1:0]  passing_group;
-  logic [18:0]        step;
+  logic [GROUPS-1:0] passing_group;
+  logic [3:0]        group_slot [GROUPS];
+  logic [1:0]        first_of_newest;    // first passing record of group 0
+  logic [31:0]       base;               // pair of the frame time with the step's whole pairs
+  logic [7:0]        fraction;
+
+  logic [18:0] step;
+  assign step = step_of(in_r);
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < RECORDS; k++)
-      distance[k] <= w[k];
-    first_in_group <= group_first;
-    passing_group  <= group_pass;
-    step           <= step_of(in_r);
+    passing_group   <= group_pass;
+    first_of_newest <= group_first[0];
+    // record k lies in ring slot ring_top + 2 - k
+    for (int g = 0; g < GROUPS; g++)
+      group_slot[g] <= ring_top + 4'd2 - 4'(4 * g) - 4'(group_first[g]);
+    base     <= {in_frame[20:0] - 21'd8, PAIR_LOW} + 32'(step[18:8]);
+    fraction <= step[7:0];
   end
 
   // RECORD SELECT
   // The history holds still for this stage, so the records are those the
-  // distances were taken from.
-  logic [RECORDS-1:0] chosen;
-
-  always_comb
-    for (int k = 0; k < RECORDS; k++) begin
-      chosen[k] = first_in_group[k];
-      for (int g = 0; g < GROUPS; g++)
-        if (g < k / 4) chosen[k] = chosen[k] && !passing_group[g];
-    end
-
-  // STAMP
-  // One record is chosen, so the selects are plain AND-OR trees. v = 256 w
-  // + step has zero low bits in its first term.
-  logic [31:0] distance_pick, pulse_pick;
-  logic        hold_pick;
+  // tests were made on.
+  logic [3:0]  pick_slot;
+  logic [64:0] ring_pick, record;
 
   always_comb begin
-    distance_pick = '0;
-    pulse_pick    = '0;
-    hold_pick     = 1'b0;
-    for (int k = 0; k < RECORDS; k++) begin
-      distance_pick = distance_pick | (distance[k] & {32{chosen[k]}});
-      pulse_pick    = pulse_pick | (history[k][64:33] & {32{chosen[k]}});
-      hold_pick     = hold_pick | (history[k][0] && chosen[k]);
-    end
+    pick_slot = group_slot[3];
+    for (int g = GROUPS - 2; g >= 0; g--)
+      if (passing_group[g]) pick_slot = group_slot[g];
   end
 
-  always_ff @(posedge clk) begin
-    out_pulse    <= pulse_pick;
-    out_pair     <= distance_pick + 32'(step[18:8]);
-    out_fraction <= step[7:0];
-    out_hold     <= hold_pick;
-  end
+  assign ring_pick = ring[pick_slot];
+
+  always_comb
+    if (passing_group[0] && first_of_newest == 2'd0)      record = newest;
+    else if (passing_group[0] && first_of_newest == 2'd1) record = second;
+    else                                                  record = ring_pick;
+
+  // STAMP
+  // The outputs hold from one stamp to the next, so a user may read them late.
+  always_ff @(posedge clk)
+    if (valid_pipe[0]) begin
+      out_pulse    <= record[64:33];
+      out_pair     <= base - record[32:1];
+      out_fraction <= fraction;
+      out_hold     <= record[0];
+    end
 
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (valid_pipe[0] && $countones(chosen) != 1)
-      $error("det_stamp: %0d records chosen", $countones(chosen));
+    if (valid_pipe[0] && passing_group == '0)
+      $error("det_stamp: no record chosen");
 `endif
 
 endmodule
