@@ -148,7 +148,7 @@ int bin_of(int entry) { return -180 + 24 * entry; }
 uint32_t map_bin(int bin) { return uint32_t(bin < 0 ? 512 + bin : bin); }
 
 struct LoadPlan {
-    int first_slot = 1, slots = 4;
+    int first_slot = 1, slots = 5;
     double level_db = -84.0;
     std::vector<int> ais_entries;
     std::vector<int> five_slot_entries;     // these send one long message from the first slot
@@ -433,6 +433,10 @@ int full_failover(Top &t, int antenna) {
     uint32_t clock_bit = antenna == 0 ? STATUS_ADC_A : STATUS_ADC_B;
     run_until_us(t, slot_pin_s(t, plan.first_slot + 1) * 1e6 + 1500.0);
     slot_figures(t, plan.first_slot);
+
+    // EVENTS still holds the bits that the bring-up set, and only a bit that
+    // goes from 0 to 1 sends a status packet, so they are cleared first.
+    t.write(0x0003, 0xFFFFFFFF);
     double lost_s = slot_pin_s(t, plan.first_slot + 1) + 0.3 * SLOT_S;
     run_until_us(t, lost_s * 1e6);
     t.adc[antenna]->stop();
