@@ -95,7 +95,7 @@ module engine_interp (
     end
   end
 
-  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(), .product(product));
 
   // SUMS
   // Tone: disc = p0 - p1 for each frame and antenna. Symbol: pairs p0 + p1.

@@ -2,6 +2,7 @@
 module engine_multiplier (
   input  logic        clk,
   input  logic [17:0] a, b,
+  output logic [17:0] a_held,               // a, a cycle later
   output logic [35:0] product
 );
 
@@ -9,7 +10,7 @@ module engine_multiplier (
   // because the route from the operand multiplexers to a multiplier column
   // alone takes most of a cycle. The cascade and shift ports stay open because
   // the fabric cannot reach them.
-  logic [17:0] a_held, b_held;
+  logic [17:0] b_held;
 
   always_ff @(posedge clk) begin
     a_held <= a;

@@ -157,7 +157,7 @@ module engine_scale #(
     end
   end
 
-  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(), .product(product));
 
   // ROUNDING
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves

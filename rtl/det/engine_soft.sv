@@ -132,7 +132,7 @@ module engine_soft (
     end
   end
 
-  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .product(product));
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(), .product(product));
 
   logic signed [35:0] partial;
   logic signed [35:0] z [3];
