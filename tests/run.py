@@ -498,10 +498,21 @@ def run_test(test, builder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("suite", choices=["unit", "top", "top_rx_long", "model", "full", "all"])
+    parser.add_argument("suite", choices=["unit", "top", "top_rx_long", "model", "full", "all", "coverage", "gate"])
     parser.add_argument("-k", dest="pattern", default="")
     parser.add_argument("-j", dest="jobs", type=int, default=CORES)
+    parser.add_argument("--threshold", type=float, default=90.0, help="coverage: least share of RTL lines hit, %%")
+    parser.add_argument("--reuse", action="store_true", help="coverage: merge the data of the last run again")
     args = parser.parse_args()
+
+    # RELEASE SUITES
+    if args.suite in ("coverage", "gate"):
+        sys.path.insert(0, str(ROOT / "tests"))
+        if args.suite == "coverage":
+            from cov import coverage as suite
+        else:
+            from gate import gate as suite
+        return suite.main(sys.modules[__name__], args)
 
     # The receive scenarios that CI has no time for run with the full-length suite.
     wanted = {"all": {t.suite for t in TESTS} - {"full"}, "full": {"full", "top_rx_long"}}.get(args.suite, {args.suite})
