@@ -133,6 +133,12 @@ def score(frames, built):
     return received, stray
 
 
+def weakened(scene, loss_db):
+    return ais_tx.Scene([ais_tx.Burst(b.kind, b.rf_hz, b.level_db - loss_db, b.start, None if b.kind == "ais"
+                                      else b.length, b.offset_hz, b.phase, b.seed, b.mmsi, b.antennas)
+                         for b in scene.bursts], scene.antennas, scene.seed)
+
+
 # FLOAT CHAIN
 
 def run_float(built, settings):
@@ -141,9 +147,7 @@ def run_float(built, settings):
     scene = built["scene"]
     if settings.get("plant") == "level":
         # bursts 1.5 dB weaker in the float chain only, to show the check failing
-        scene = ais_tx.Scene([ais_tx.Burst(b.kind, b.rf_hz, b.level_db - 1.5, b.start, None if b.kind == "ais"
-                                           else b.length, b.offset_hz, b.phase, b.seed, b.mmsi, b.antennas)
-                              for b in scene.bursts], scene.antennas, scene.seed)
+        scene = weakened(scene, 1.5)
     samples = []
     for a in range(2):
         if down[a]:
@@ -224,7 +228,11 @@ def run_exact(built, tool, work, settings):
     work = Path(work)
     work.mkdir(parents=True, exist_ok=True)
     name = work / ("%d-%d.scene" % (os.getpid(), built["scene"].seed))
-    name.write_text(built["scene"].to_text())
+    scene = built["scene"]
+    if settings.get("plant") == "exact-level":
+        # bursts 1 dB weaker in the bit-exact chain only, to show the check failing
+        scene = weakened(scene, 1.0)
+    name.write_text(scene.to_text())
     command = [str(tool), "--scene", str(name), "--frames", str(built["frames"]), "--threads", "1",
                "--energy-threshold", str(settings["energy_threshold"]),
                "--correlation-threshold", str(settings["correlation_threshold"])]
@@ -709,7 +717,8 @@ def main():
     short.add_argument("--write-reference", action="store_true")
     short.add_argument("--chains", default="float,exact")
     short.add_argument("--pinned", action="store_true", help="build osier_rx from the committed model/cpp")
-    short.add_argument("--plant", choices=["level"], help="a 1.5 dB loss in front of the float receiver")
+    short.add_argument("--plant", choices=["level", "exact-level"],
+                       help="a 1.5 dB loss in front of the float receiver, or 1 dB in front of the bit-exact one")
     one = sub.add_parser("scene", help="one scene, for a look at its jobs")
     one.add_argument("case")
     one.add_argument("level", type=float)
