@@ -66,19 +66,12 @@ module burst_detect #(
     end
 
   // SETTINGS
-  logic [13:0] map_q [16];
+  // The map and thresholds come from the registers of the dsp copies and
+  // are used as they are.
   logic [23:0] slot_frame;
-  logic [15:0] energy_q;
-  logic [15:0] correlation_q;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 16; e++) begin
-      map_q[e] <= map[e];
-    end
-    slot_frame    <= slot_start[23:0];
-    energy_q      <= energy_threshold;
-    correlation_q <= correlation_threshold;
-  end
+  always_ff @(posedge clk)
+    slot_frame <= slot_start[23:0];
 
   // WORD INPUT
   logic               s1_valid, s1_slot, s1_first, s1_up, s1_mark, s1_zero;
@@ -159,36 +152,6 @@ module burst_detect #(
       end
     end
 
-  // POWER HISTORY AND MANTISSA HISTORY
-  // Eight frames of p per stream for the running sum, and the mantissas of
-  // the last eight frames for the five-frame lag.
-  (* ram_style = "block" *) logic [43:0] power_mem [256];
-  (* ram_style = "block" *) logic [31:0] mantissa_mem [256];
-
-  logic [43:0] power_read;
-  logic [31:0] mantissa_read;
-  logic        power_write;
-  logic [7:0]  power_write_address;
-  logic [43:0] power_write_data;
-  logic [2:0]  lag_frame;
-
-  assign lag_frame = s1_frame[2:0] - 3'd5;
-
-  always_ff @(posedge clk) begin
-    power_read    <= power_mem[{s1_stream, s1_frame[2:0]}];
-    mantissa_read <= mantissa_mem[{s1_stream, lag_frame}];
-  end
-
-  always_ff @(posedge clk)
-    if (clearing)
-      mantissa_mem[clear_address] <= '0;
-    else if (s1_valid)
-      mantissa_mem[{s1_stream, s1_frame[2:0]}] <= {s1_mi, s1_mq};
-
-  always_ff @(posedge clk)
-    if (power_write)
-      power_mem[power_write_address] <= power_write_data;
-
   // WORD PIPELINE CONTROL
   localparam int LAST = 7;
 
@@ -210,6 +173,36 @@ module burst_detect #(
     end
   end
 
+  // POWER HISTORY AND MANTISSA HISTORY
+  // Eight frames of p per stream for the running sum, and the mantissas of
+  // the last eight frames for the five-frame lag.
+  (* ram_style = "block" *) logic [43:0] power_mem [256];
+  (* ram_style = "block" *) logic [31:0] mantissa_mem [256];
+
+  logic [43:0] power_read;
+  logic [31:0] mantissa_read;
+  logic        power_write;
+  logic [7:0]  power_write_address;
+  logic [43:0] power_write_data;
+  logic [2:0]  lag_frame;
+
+  assign lag_frame = s1_frame[2:0] - 3'd5;
+
+  always_ff @(posedge clk) begin
+    power_read    <= power_mem[{p_stream[2], p_frame[2]}];
+    mantissa_read <= mantissa_mem[{s1_stream, lag_frame}];
+  end
+
+  always_ff @(posedge clk)
+    if (clearing)
+      mantissa_mem[clear_address] <= '0;
+    else if (s1_valid)
+      mantissa_mem[{s1_stream, s1_frame[2:0]}] <= {s1_mi, s1_mq};
+
+  always_ff @(posedge clk)
+    if (power_write)
+      power_mem[power_write_address] <= power_write_data;
+
   // STREAM STATE
   // {clean run, E} of each stream, read early for the running sum, and
   // {h_set, H, least_set, least E of the period}, read late for the floor
@@ -229,14 +222,19 @@ module burst_detect #(
   (* ram_style = "distributed" *) logic [ENERGY_BITS-1:0] energy_mem [32];
   (* ram_style = "distributed" *) logic [FLOOR_BITS-1:0] floor_mem [32];
 
-  always_ff @(posedge clk)
-    if (state_write) begin
-      energy_mem[state_write_address] <= energy_write_data;
-      floor_mem[state_write_address]  <= floor_write_data;
-    end
+  // The energy state is written at stage 6 and the floor state at stage 7.
+  logic                   energy_write;
+  logic [4:0]             energy_write_address;
 
   always_ff @(posedge clk) begin
-    energy_read <= energy_mem[phase_b ? group_read_address : p_stream[2]];
+    if (energy_write)
+      energy_mem[energy_write_address] <= energy_write_data;
+    if (state_write)
+      floor_mem[state_write_address] <= floor_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    energy_read <= energy_mem[phase_b ? group_read_address : p_stream[3]];
     floor_read  <= floor_mem[phase_b ? group_read_address : p_stream[5]];
   end
 
@@ -303,10 +301,10 @@ module burst_detect #(
   logic [1:0]  enable;
 
   logic [43:0] power_old;
-  logic [46:0] rest4, rest5;
-  logic [46:0] energy6, energy7;
-  logic [2:0]  run4, run5, run6, run7;
-  logic        clean4, clean5, clean6;   // the eight words of E have s < 14
+  logic [46:0] rest5;
+  logic [46:0] energy6;
+  logic [2:0]  run5, run6;
+  logic        clean5, clean6;           // the eight words of E have s < 14
   logic [46:0] least7;
   logic        least_set7;
   logic signed [47:0] floor_step7;
@@ -328,19 +326,14 @@ module burst_detect #(
 
   always_ff @(posedge clk) begin
     power_old   <= power_read;
-    rest4       <= energy_read[46:0] - 47'(power_old);
-    rest5       <= rest4;
+    rest5       <= energy_read[46:0] - 47'(power_old);
     energy6     <= rest5 + 47'(power);
 
-    clean4      <= !p_zero[3] && energy_read[49:47] == 3'd7;
-    run4        <= p_zero[3] ? 3'd0 : energy_read[49:47] + 3'(energy_read[49:47] != 3'd7);
-    clean5      <= clean4;
-    run5        <= run4;
+    clean5      <= !p_zero[4] && energy_read[49:47] == 3'd7;
+    run5        <= p_zero[4] ? 3'd0 : energy_read[49:47] + 3'(energy_read[49:47] != 3'd7);
     clean6      <= clean5;
     run6        <= run5;
-    run7        <= run6;
 
-    energy7      <= energy6;
     least_floor7 <= least6;
     if (frame_period) begin
       least7     <= energy6;
@@ -372,17 +365,22 @@ module burst_detect #(
   assign mark7 = frame_marks[p_stream[LAST][4:1]];
 
   always_comb begin
-    state_write         = 1'b0;
-    state_write_address = p_stream[LAST];
-    energy_write_data   = {run7, energy7};
-    floor_write_data    = {(h_set7 | update7) && !mark7, h_next, least_set7, least7};
+    state_write          = 1'b0;
+    state_write_address  = p_stream[LAST];
+    energy_write         = 1'b0;
+    energy_write_address = p_stream[6];
+    energy_write_data    = {run6, energy6};
+    floor_write_data     = {(h_set7 | update7) && !mark7, h_next, least_set7, least7};
     if (clearing) begin
-      state_write         = 1'b1;
-      state_write_address = clear_address[4:0];
-      energy_write_data   = '0;
-      floor_write_data    = '0;
-    end else if (p_valid[LAST]) begin
-      state_write = 1'b1;
+      state_write          = 1'b1;
+      state_write_address  = clear_address[4:0];
+      energy_write         = 1'b1;
+      energy_write_address = clear_address[4:0];
+      energy_write_data    = '0;
+      floor_write_data     = '0;
+    end else begin
+      state_write  = p_valid[LAST];
+      energy_write = p_valid[6];
     end
   end
 
@@ -459,20 +457,24 @@ module burst_detect #(
 
   step_t step;
   logic [7:0] step_count;
+  logic [1:0] pass;                      // correlator pass, eight streams each
 
   // CORRELATOR
-  // One word of c per frame holds all 32 streams, so the 167 terms are read
-  // once per frame and summed for every stream at the same time.
+  // One word of c per frame holds all 32 streams. The 167 terms are read
+  // once per pass and summed for eight streams at a time, and each pass is
+  // followed by the peak step of its streams, so the frame's work takes
+  // about 1,000 cycles of the 2,048 between two frames.
   (* ram_style = "block" *) logic [31:0] sign_mem [256];
 
-  logic [31:0]      sign_read, sign_held;
+  logic [31:0]      sign_read;
+  logic [7:0]       sign_held;
   logic [7:0]       sign_address;
   logic             sign_write;
   logic [7:0]       sign_write_address;
   logic [31:0]      sign_write_data;
   logic [1:0]       term_valid;
   logic [1:0]       term_template;
-  logic [7:0]       agreements [32];     // corr = 2 * agreements - 167
+  logic [7:0]       agreements [8];      // corr = 2 * agreements - 167
 
   assign sign_address = frame_number[7:0] - 8'(TEMPLATE_POINTS - 1) + step_count;
 
@@ -495,13 +497,13 @@ module burst_detect #(
 
   always_ff @(posedge clk) begin
     sign_read        <= sign_mem[sign_address];
-    sign_held        <= sign_read;
+    sign_held        <= 8'(sign_read >> {pass, 3'd0});
     term_valid       <= {term_valid[0], step == CORRELATE && step_count < 8'(TEMPLATE_POINTS)};
     term_template    <= {term_template[0], template_bits[step_count < 8'(TEMPLATE_POINTS) ? step_count : 8'd0]};
-    if (step == IDLE) begin
-      for (int s = 0; s < 32; s++) agreements[s] <= '0;
+    if (step == CORRELATE && step_count == 8'd0) begin
+      for (int s = 0; s < 8; s++) agreements[s] <= '0;
     end else if (term_valid[1]) begin
-      for (int s = 0; s < 32; s++)
+      for (int s = 0; s < 8; s++)
         if (sign_held[s] == term_template[1])
           agreements[s] <= agreements[s] + 8'd1;
     end
@@ -536,7 +538,7 @@ module burst_detect #(
   assign peak_candidate = peak_state[21:14];
   assign peak_before    = peak_state[13:6];
   assign peak_hold      = peak_state[5:0];
-  assign peak_found     = 16'(peak_candidate) >= correlation_q && peak_candidate >= peak_before
+  assign peak_found     = 16'(peak_candidate) >= correlation_threshold && peak_candidate >= peak_before
                           && peak_candidate > peak_next && peak_hold == 6'd0;
 
   logic       peak_issue;
@@ -544,9 +546,9 @@ module burst_detect #(
   logic [7:0] chosen_agreements;
 
   always_ff @(posedge clk) begin
-    peak_issue        <= step == PEAKS && step_count < 8'd32;
-    issue_stream      <= step_count[4:0];
-    chosen_agreements <= agreements[step_count[4:0]];
+    peak_issue        <= step == PEAKS && step_count < 8'd8;
+    issue_stream      <= {pass, step_count[2:0]};
+    chosen_agreements <= agreements[step_count[2:0]];
     peak_stage  <= peak_issue;
     peak_stream <= issue_stream;
     peak_state  <= peak_mem[issue_stream];
@@ -622,8 +624,8 @@ module burst_detect #(
   logic [2:0]  entry_size;
   logic [3:0]  entries_left;
 
-  assign entry_type   = map_q[scan_entry[3:0]][13:12];
-  assign entry_group  = map_q[scan_entry[3:0]][11:10];
+  assign entry_type   = map[scan_entry[3:0]][13:12];
+  assign entry_group  = map[scan_entry[3:0]][11:10];
   assign entries_left = 4'd15 - scan_entry[3:0];
   assign entry_size   = (entry_type == TYPE_IQ)
                         ? ((4'(entry_group) > entries_left) ? 3'(entries_left) : 3'(entry_group)) + 3'd1
@@ -660,7 +662,9 @@ module burst_detect #(
   always_ff @(posedge clk) begin
     multiply_valid <= step == MULTIPLY && step_count < 8'd6;
     case (step_count[2:0])
-      3'd0:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd0, sum_floor[0][16:0]};
+      // B's last read is still being added in this cycle, so A's sum has
+      // not yet rotated into index 0
+      3'd0:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd0, sum_floor[1][16:0]};
       3'd1:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd1, sum_floor[0][33:17]};
       3'd2:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd2, 17'(sum_floor[0][48:34])};
       3'd3:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd0, sum_floor[1][16:0]};
@@ -668,7 +672,7 @@ module burst_detect #(
       default: {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd2, 17'(sum_floor[1][48:34])};
     endcase
 
-    multiply_product <= 33'(multiply_part) * 33'(energy_q);
+    multiply_product <= 33'(multiply_part) * 33'(energy_threshold);
     product_valid    <= multiply_valid;
     product_antenna  <= multiply_antenna;
     product_shift    <= multiply_shift;
@@ -826,6 +830,7 @@ module burst_detect #(
     if (rst) begin
       step        <= IDLE;
       step_count  <= '0;
+      pass        <= '0;
       phase_b     <= 1'b0;
       scan_entry  <= '0;
       head        <= '0;
@@ -855,9 +860,15 @@ module burst_detect #(
           end
 
         PEAKS:
-          if (step_count == 8'd34) begin
-            step       <= HEAD;
-            scan_entry <= '0;
+          if (step_count == 8'd10) begin
+            pass       <= pass + 2'd1;
+            step_count <= '0;
+            if (pass == 2'd3) begin
+              step       <= HEAD;
+              scan_entry <= '0;
+            end else begin
+              step <= CORRELATE;
+            end
           end else begin
             step_count <= step_count + 8'd1;
           end
@@ -913,6 +924,9 @@ module burst_detect #(
     end
 
   // SUMS OVER THE GROUP
+  // The reads alternate A, B, A, B, so one adder serves both antennas: the
+  // sum of the other antenna waits in the second register, and after the
+  // last read A's sums sit in index 0 and B's in index 1.
   always_ff @(posedge clk)
     if (step == HEAD) begin
       floors_set <= 2'b11;
@@ -922,8 +936,10 @@ module burst_detect #(
       end
     end else if (read_valid) begin
       floors_set[read_antenna] <= floors_set[read_antenna] && floor_read[FLOOR_BITS-1];
-      sum_power[read_antenna] <= sum_power[read_antenna] + 49'(energy_read[46:0]);
-      sum_floor[read_antenna] <= sum_floor[read_antenna] + 49'(floor_read[FLOOR_BITS-2 -: 47]);
+      sum_power[1] <= sum_power[0] + 49'(energy_read[46:0]);
+      sum_power[0] <= sum_power[1];
+      sum_floor[1] <= sum_floor[0] + 49'(floor_read[FLOOR_BITS-2 -: 47]);
+      sum_floor[0] <= sum_floor[1];
       // The record carries the floor per frame, H >> 3.
       if (read_head)
         head_floor <= floor_read[FLOOR_BITS-2 -: 44];
@@ -940,8 +956,8 @@ module burst_detect #(
       group_held <= group_next;
   end
 
-  // A map mark clears the state kept under each marked entry while the
-  // peaks are taken, and the state of a head whose group holds a marked
+  // A map mark clears the state kept under each marked entry in the first
+  // correlator pass, and the state of a head whose group holds a marked
   // entry in the head's first read cycle, well before the event step.
   always_comb begin
     group_write         = 1'b0;
@@ -951,7 +967,7 @@ module burst_detect #(
       group_write         = 1'b1;
       group_write_address = clear_address[3:0];
       group_write_data    = '0;
-    end else if (step == PEAKS && step_count < 8'd16) begin
+    end else if (step == CORRELATE && pass == 2'd0 && step_count < 8'd16) begin
       group_write         = frame_marks[step_count[3:0]];
       group_write_address = step_count[3:0];
       group_write_data    = '0;
@@ -968,21 +984,17 @@ module burst_detect #(
       group_mem[group_write_address] <= group_write_data;
 
   // RECORDS OUT
-  logic [63:0] job_held;
-
-  always_ff @(posedge clk)
-    if (step == EVENT)
-      job_held <= job_record;
-
+  // The job record is loaded at the event step and offered a cycle later.
   always_ff @(posedge clk)
     if (rst) begin
       job_valid  <= 1'b0;
       fifo_drops <= '0;
     end else begin
       job_valid <= 1'b0;
+      if (step == EVENT && write_job)
+        job_data <= job_record;
       if (step == RECORD_JOB && job_pending) begin
         job_valid <= 1'b1;
-        job_data  <= job_held;
       end else if (step == RECORD_END && end_pending_out) begin
         job_valid <= 1'b1;
         job_data  <= end_held;
