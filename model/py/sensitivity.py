@@ -25,8 +25,8 @@ TARGET_PER = 0.2
 
 # SCENES
 # Sixteen AIS bursts per scene, one per mapped entry, on a grid of bins 24
-# apart with a random shift. Bursts start after the detector has had one
-# whole slot and its first false jobs have left the 300-frame blanking.
+# apart with a random shift. Bursts start once the rings are readable, before
+# the first floors, so that every job scales both antennas alike.
 CHANNELS = 16
 BIN_FIRST, BIN_STEP, BIN_SHIFT = -180, 24, 8
 WARM_FRAMES = 1100                 # past the 1,008 frames before ring_ok
@@ -36,10 +36,10 @@ NOISE_DBFS = -69.0
 
 # ENERGY_THRESHOLD 0xFFFF leaves burst detection to the correlator below about
 # 18 dB SNR. Energy-opened jobs start late in the ramp at these levels, and
-# the 300-frame blanking after them hides the correlator's better start.
-# CORRELATION_THRESHOLD 0x78 rather than the reset 0x64: the training repeats
-# every 4 bits, so at 0x64 the match 4 bits early often passes first and its
-# 32-frame hold hides the true peak, and those jobs start 4 bits early.
+# the 1,200-frame hold after them hides the correlator's better start.
+# CORRELATION_THRESHOLD 0x78, its reset value: the training repeats every 4
+# bits, so at 0x64 the match 4 bits early often passes first and its 32-frame
+# hold hides the true peak.
 SETTINGS = {"plan": "short", "energy_threshold": 0xFFFF, "correlation_threshold": 0x78, "warm": WARM_FRAMES,
             "readable_after": rx_float.READABLE_FRAMES}
 
@@ -50,17 +50,17 @@ CASES = {
     "c": {"title": "antenna A down, B alone", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "down": "a"},
     "d": {"title": "A's floor 20 dB above B's", "noise": (NOISE_DBFS + 20.0, NOISE_DBFS), "offset": 500.0,
-          "warm": 2700},
+          "warm": 1400},
     "e": {"title": "full-scale tone in another channel", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
           "tone_dbfs": -0.2},
     "f": {"title": "(a) at the reset thresholds, floors set", "noise": (NOISE_DBFS, NOISE_DBFS), "offset": 500.0,
-          "energy_threshold": 0x2000, "correlation_threshold": 0x78, "warm": 2700, "pilot_high": -88.0},
+          "energy_threshold": 0x2000, "correlation_threshold": 0x78, "warm": 1400, "pilot_high": -88.0},
 }
 
 
 def case_settings(case, settings=SETTINGS):
     # Cases (d) and (f) need the detector's floors, which are first set at
-    # frame 1,348, so their bursts start at 2,700.
+    # frame 1,348, so their bursts start at 1,400.
     out = dict(settings)
     for key in ("energy_threshold", "correlation_threshold", "warm"):
         if key in CASES[case]:
