@@ -34,110 +34,121 @@ module engine_interp (
   logic tone;
   assign tone = in_kind == KIND_TONE;
 
-  // LAST SAMPLE OF THE PREVIOUS TONE STEP
-  (* ram_style = "distributed" *) logic [71:0] previous_mem [16];
-  logic [71:0] previous;
-
-  always_ff @(posedge clk)
-    if (cycle == 5'd0) previous <= previous_mem[in_context];
-
-  always_ff @(posedge clk)
-    if (in_valid && tone && cycle == 5'd20)
-      previous_mem[in_context] <= {in_y[15], in_y[14], in_y[13], in_y[12]};
-
   // PRODUCTS
-  // Tone, j = 4f + t: disc of frame f against frame f - 1 (the stored sample
-  // for f = 0) is yq yi' - yi yq' of A (t = 0, 1), then of B. Symbol, pair m of
-  // j = 2m, 2m + 1: y[n] (64 - F) and y[n+1] F, for I A, Q A, I B, Q B of path
-  // 0 (words 4 to 7), then I A, Q A of path 1 and I B, Q B of path 2 (words 0 to 3).
-  logic [17:0] sample [20];                 // the stored frame, then words 0 to 7
-  logic [7:0]  weight;
+  // Tone, j = 4f + 2a + t: disc of frame f against frame f - 1 is yq yi' - yi yq'
+  // of A (t = 0, 1), then of B. Symbol, pair m of j = 2m, 2m + 1: y[n] (64 - F)
+  // and y[n+1] F, for I A, Q A, I B, Q B of path 0 (words 8 to 15), then I A,
+  // Q A of path 1 and I B, Q B of path 2 (words 0 to 7).
   logic [17:0] operand_a, operand_b;
+  logic [17:0] operand_held;
   logic [35:0] product;
   logic [3:0]  issue, drain;
   logic        issue_on, drain_on;
+  logic [3:0]  word_a;
+  logic [7:0]  weight;
   logic [1:0]  weight_path;
 
-  always_comb begin
-    for (int w = 0; w < 4; w++) sample[w] = previous[18*w +: 18];
-    for (int w = 0; w < 16; w++) sample[4 + w] = in_y[w];
-  end
-
-  assign weight_path = !issue[3] ? 2'd0 : (issue[2] ? 2'd2 : 2'd1);
-  assign weight      = rx_pkg::f_weight(int'(in_phase[weight_path]));
   engine_sequence #(.FIRST(1)) products_in_order (
     .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
     .issue_on(issue_on), .issue(issue), .drain_on(drain_on), .drain(drain)
   );
 
-  // Sample word 4 (f + 1) + 2 a + q is part q of antenna a in frame f.
-  logic [4:0] now_word, before_word;
+  assign weight_path = !issue[3] ? 2'd0 : (issue[2] ? 2'd2 : 2'd1);
+  assign weight      = rx_pkg::f_weight(int'(in_phase[weight_path]));
+  assign word_a      = tone ? {issue[3:1], !issue[0]} : {!issue[3], issue[0], issue[2:1]};
+
+  // Frame f - 1 of a tone product is the operand a of product j - 3 (j even)
+  // or j - 5, and for f = 0 the last frame of the context's previous tone step,
+  // kept one word per address and read a cycle ahead.
+  (* ram_style = "block" *) logic [17:0] previous_mem [64];
+  logic [17:0]      previous;
+  logic [5:2][17:0] operand_delay;        // operand a, 2 to 5 cycles later
+
+  always_ff @(posedge clk)
+    if (cycle < 5'd4) previous <= previous_mem[{in_context, cycle[1:0]}];
+
+  always_ff @(posedge clk)
+    if (in_valid && tone && cycle >= 5'd14 && cycle <= 5'd17)
+      previous_mem[{in_context, !cycle[1], !cycle[0]}] <= operand_held;
+
+  always_ff @(posedge clk)
+    operand_delay <= {operand_delay[4:2], operand_held};
 
   always_comb begin
-    now_word    = {3'(issue[3:2]) + 3'd1, issue[1], !issue[0]};
-    before_word = {1'b0, issue[3:2], issue[1], issue[0]};
-  end
-
-  always_comb begin
-    if (tone) begin
-      operand_a = sample[now_word];
-      operand_b = sample[before_word];
-    end else if (!issue[3]) begin
-      operand_a = issue[0] ? sample[5'd16 + 5'(issue[2:1])] : sample[5'd12 + 5'(issue[2:1])];
-      operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
-    end else begin
-      operand_a = issue[0] ? sample[5'd8 + 5'(issue[2:1])] : sample[5'd4 + 5'(issue[2:1])];
-      operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
-    end
+    operand_a = in_y[word_a];
+    if (!tone)           operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
+    else if (!issue[3] && !issue[2]) operand_b = previous;
+    else                 operand_b = issue[0] ? operand_delay[5] : operand_delay[3];
     if (!issue_on) begin
       operand_a = '0;
       operand_b = '0;
     end
   end
 
-  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(), .product(product));
+  engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(operand_held),
+                                .product(product));
 
   // SUMS
   // Tone: disc = p0 - p1 for each frame and antenna. Symbol: pairs p0 + p1.
-  // Each finished sum is rounded in the two cycles after it: sat18(rnd(disc, sd)),
-  // disc itself when sd is 0, or sat18(rnd(., 6)) for a symbol.
-  logic signed [37:0] total;
-  logic signed [37:0] term;
-  logic               finished, rounding, shifting;
-  logic [2:0]         finished_index, rounding_index, shifting_index;
-  logic signed [37:0] shifted;
-  logic signed [37:0] finished_sum, rounding_sum;
+  // A sum is shifted by sd (6 for a symbol) less one and then halved with its
+  // carry, which rounds as sat18(rnd(., sd)) does, or by 0 as disc itself.
+  logic signed [37:0] first_term;
+  logic               finished, shifting;
+  logic [2:0]         finished_index, shifting_index;
+  logic signed [37:0] finished_sum;
   logic [3:0]         amount;
+  logic [18:0]        shifted;
+  logic               shifted_fits, shifted_sign;
   logic [7:0][17:0]   rounded;
 
-  assign term   = (tone && drain[0]) ? -38'($signed(product)) : 38'($signed(product));
   assign amount = tone ? in_round : 4'd6;
 
   always_ff @(posedge clk) begin
     finished <= 1'b0;
     if (drain_on) begin
-      total <= term;
-      if (drain[0]) begin
+      if (!drain[0]) begin
+        first_term <= 38'($signed(product));
+      end else begin
         finished       <= 1'b1;
         finished_index <= drain[3:1];
-        finished_sum   <= total + term;
+        finished_sum   <= tone ? first_term - 38'($signed(product)) : first_term + 38'($signed(product));
       end
     end
-
-    rounding       <= finished;
-    rounding_index <= finished_index;
-    rounding_sum   <= (amount == 4'd0) ? finished_sum : finished_sum + (38'sd1 <<< (amount - 4'd1));
-
-    shifting       <= rounding;
-    shifting_index <= rounding_index;
-    shifted        <= rounding_sum >>> amount;
-
-    if (shifting) begin
-      if (shifted > 38'sd131071)       rounded[shifting_index] <= 18'h1FFFF;
-      else if (shifted < -38'sd131072) rounded[shifting_index] <= 18'h20000;
-      else                             rounded[shifting_index] <= shifted[17:0];
-    end
   end
+
+  // Twice the sum shifted right by sd keeps 19 bits, which hold it when every
+  // bit from 18 + sd up equals the sign.
+  function automatic logic [38:0] above_each(input logic [38:0] value);
+    logic [38:0] differs, above;
+    differs   = value ^ {39{value[38]}};
+    above[38] = 1'b0;
+    for (int b = 37; b >= 0; b--) above[b] = above[b + 1] || differs[b + 1];
+    return above;
+  endfunction
+
+  logic [38:0] doubled;
+  logic [38:0] above;
+
+  assign doubled = {finished_sum, 1'b0};
+  assign above   = above_each(doubled);
+
+  always_ff @(posedge clk) begin
+    shifting       <= finished;
+    shifting_index <= finished_index;
+    shifted        <= 19'($signed(doubled) >>> amount);
+    shifted_fits   <= !above[6'd17 + 6'(amount)];
+    shifted_sign   <= doubled[38];
+  end
+
+  logic [17:0] halved;
+  assign halved = 18'((shifted + 19'd1) >> 1);
+
+  always_ff @(posedge clk)
+    if (shifting) begin
+      if (!shifted_fits)                 rounded[shifting_index] <= shifted_sign ? 18'h20000 : 18'h1FFFF;
+      else if (shifted == 19'h3FFFF)     rounded[shifting_index] <= 18'h1FFFF;
+      else                               rounded[shifting_index] <= halved;
+    end
 
   // OUTPUT
   always_ff @(posedge clk or posedge rst)
