@@ -42,28 +42,29 @@ module engine_scale #(
   assign scan = in_kind == KIND_SCAN;
 
   // CONTEXT STATE
-  // {gain A, half exponent A, gain B, half exponent B, peak, K, sd}
-  localparam int STATE_BITS = 13 + 7 + 13 + 7 + 28 + 4 + 4;
+  // Two block RAMs read near the end of the slot before the step, whose output
+  // registers hold the state for the step: {gain A, half exponent A, gain B},
+  // written at init, and {half exponent B, peak msb, K, sd}, written at init
+  // and by the scan. The scan keeps only the msb of its peak, because K and sd
+  // depend on nothing else and the msb of a maximum is the maximum of the msbs.
+  (* ram_style = "block" *) logic [32:0] gain_mem [16];
+  (* ram_style = "block" *) logic [19:0] scan_mem [16];
+  logic [32:0] gain_state;
+  logic [19:0] scan_state;
 
-  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] state_mem [16];
-  logic [STATE_BITS-1:0] state;
-  logic                  state_write;
-  logic [STATE_BITS-1:0] state_next;
-
-  always_ff @(posedge clk)
-    if (state_write) state_mem[in_context] <= state_next;
-
-  // The next step's state is read in the last cycle of the slot before it, so
-  // that the first product can enter in cycle 0.
-  always_ff @(posedge clk)
-    if (slot_end) state <= state_mem[next_context];
+  // The gains are read a cycle early, so that -G is ready for the first product.
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd22) gain_state <= gain_mem[next_context];
+    if (slot_end)       scan_state <= scan_mem[next_context];
+  end
 
   logic [12:0]        gain_a, gain_b;
   logic signed [6:0]  half_a, half_b;
-  logic [27:0]        peak;
+  logic [4:0]         peak_top;
   logic [3:0]         shift_k, round_sd;
 
-  assign {gain_a, half_a, gain_b, half_b, peak, shift_k, round_sd} = state;
+  assign {gain_a, half_a, gain_b}              = gain_state;
+  assign {half_b, peak_top, shift_k, round_sd} = scan_state;
 
   // WORD FIELDS
   logic [35:0] word [8];
@@ -108,9 +109,10 @@ module engine_scale #(
     return {half, m};                         // e/2 and m
   endfunction
 
-  // Both floors are decoded in cycle 1, and the table is read for A in cycle 3
-  // and for B in cycle 4 from a registered address.
-  logic [15:0]       floor_a, floor_b;
+  // One decoder takes floor A in cycle 1 and floor B in cycle 2, and the table
+  // answers for A in cycle 4 and for B in cycle 5.
+  logic [15:0]       floor_decoded;
+  logic [6:0]        half_a_new, half_b_new;
   logic [8:0]        rom_address;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]       rom_data;
@@ -121,25 +123,36 @@ module engine_scale #(
   (* ram_style = "block" *) logic [15:0] gain_rom [0:383];
   initial $readmemh(GAIN_FILE, gain_rom);
 
+  assign floor_decoded = decode_floor(cycle[1] ? word[1][15:0] : word[0][15:0]);
+
+  logic [8:0] floor_mantissa;
+
   always_ff @(posedge clk) begin
-    if (cycle == 5'd1) begin
-      floor_a <= decode_floor(word[0][15:0]);
-      floor_b <= decode_floor(word[1][15:0]);
-    end
-    if (cycle == 5'd2) rom_address <= floor_a[8:0] - 9'd128;
-    if (cycle == 5'd3) rom_address <= floor_b[8:0] - 9'd128;
-    rom_data <= gain_rom[rom_address];
+    if (cycle == 5'd1) half_a_new <= floor_decoded[15:9];
+    if (cycle == 5'd2) half_b_new <= floor_decoded[15:9];
+    floor_mantissa <= floor_decoded[8:0];
+    rom_address    <= floor_mantissa - 9'd128;
+    rom_data       <= gain_rom[rom_address];
     if (cycle == 5'd4) gain_a_new <= rom_data[12:0];
     if (cycle == 5'd5) gain_b_new <= rom_data[12:0];
   end
 
   // PRODUCTS
   // Product j is I (j even) or Q of word j / 2, words 0 to 7 in every pass.
-  // Its operands enter in cycle j and it is read in cycle j + 3.
+  // Its operands enter in cycle j and it is read in cycle j + 3. The scan
+  // takes -G for a negative mantissa, so that its products are |I G|.
   logic [17:0] operand_a, operand_b;
-  logic [35:0] product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] product;                     // within 29 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  issue, drain;
   logic        issue_on, drain_on;
+  logic [17:0] negated_a, negated_b;
+
+  always_ff @(posedge clk) begin
+    negated_a <= -18'(gain_a);
+    negated_b <= -18'(gain_b);
+  end
 
   engine_sequence #(.FIRST(0)) products_in_order (
     .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
@@ -149,8 +162,9 @@ module engine_scale #(
   always_comb begin
     logic [15:0] mantissa;
     mantissa  = issue[0] ? word[issue[3:1]][15:0] : word[issue[3:1]][31:16];
-    operand_a = {{2{mantissa[15]}}, mantissa};
-    operand_b = {5'd0, issue[1] ? gain_b : gain_a};
+    operand_a = 18'($signed(mantissa));
+    if (scan && mantissa[15]) operand_b = issue[1] ? negated_b : negated_a;
+    else                      operand_b = {5'd0, issue[1] ? gain_b : gain_a};
     if (!issue_on) begin
       operand_a = '0;
       operand_b = '0;
@@ -162,8 +176,7 @@ module engine_scale #(
   // ROUNDING
   // The shift is 12 + e/2 + K - s (no K in the scan). Anything from 30 up leaves
   // a 29-bit product at 0 or -1 exactly as the full shift would, so it is capped.
-  // Product j's word code is taken in cycle j, its shift in j + 1 and its
-  // rounding half in j + 2, a cycle before the product.
+  // Product j's word code is taken in cycle j and its shift in j + 1.
   logic [3:0]        early_code;
   logic              early_antenna;
   logic signed [7:0] base_a, base_b;
@@ -183,67 +196,11 @@ module engine_scale #(
     else                         shift_amount = shift_full[4:0];
   end
 
-  logic [4:0]         amount_wait, amount_next;
-  logic [35:0]        half_next;
-  logic               sample_early, sample_wait, sample_next;
-  logic signed [35:0] sum_hold;
-  logic [4:0]         amount_hold;
-  logic [3:0]         slot_hold;
-  logic               hold_on, hold_sample, hold_peak;
-
-  // Words without a sample (codes 7 to 15) count as zero.
-  always_ff @(posedge clk) begin
-    early_code    <= code[issue[3:1]];
-    early_antenna <= issue[1];
-    sample_early  <= code[issue[3:1]] <= 4'd6;
-    amount_wait   <= shift_amount;
-    sample_wait   <= sample_early;
-    amount_next   <= amount_wait;
-    half_next     <= 36'd1 << (amount_wait - 5'd1);
-    sample_next   <= sample_wait;
-
-    hold_on     <= drain_on;
-    slot_hold   <= drain;
-    amount_hold <= amount_next;
-    hold_sample <= sample_next;
-    hold_peak   <= !(in_index == LAST_FRAME_STEP && drain[3]);
-    if (scan) sum_hold <= product[35] ? -$signed(product) : $signed(product);
-    else      sum_hold <= $signed(product) + $signed(half_next);
-  end
-
-  logic signed [35:0] shifted;
-  logic [3:0]         shifted_slot;
-  logic               shifted_on, shifted_sample, shifted_peak;
-  logic [17:0]        saturated;
-
-  always_ff @(posedge clk) begin
-    shifted        <= sum_hold >>> amount_hold;
-    shifted_slot   <= slot_hold;
-    shifted_on     <= hold_on;
-    shifted_sample <= hold_sample;
-    shifted_peak   <= hold_peak;
-  end
-
-  always_comb begin
-    if (!shifted_sample)             saturated = 18'd0;
-    else if (shifted > 36'sd131071)  saturated = 18'h1FFFF;
-    else if (shifted < -36'sd131072) saturated = 18'h20000;
-    else                             saturated = shifted[17:0];
-  end
-
-  // The scan covers n0 - 1 to n0 + 124, the first half of its last step.
-  logic [15:0][17:0] y;
-  logic [27:0]       scan_peak;
-
-  always_ff @(posedge clk) begin
-    if (cycle == 5'd0) scan_peak <= '0;
-    if (shifted_on) begin
-      y[shifted_slot] <= saturated;
-      if (shifted_sample && shifted_peak && shifted[27:0] > scan_peak) scan_peak <= shifted[27:0];
-    end
-  end
-
-  // K AND sd AT THE END OF THE SCAN
+  // Every product lies within 29 bits. Twice the product is shifted right by
+  // the amount in two steps, by 8 floor(amount / 8) and then by the rest, which
+  // keeps 19 bits and whether they hold it. Halving with the carry then rounds,
+  // and halving without it truncates the scan's magnitudes. The scan takes the
+  // msb of a shifted magnitude as msb(|I G|) less the amount.
   function automatic logic [4:0] msb28(input logic [27:0] value);
     logic [4:0] top;
     top = 5'd0;
@@ -252,35 +209,109 @@ module engine_scale #(
     return top;
   endfunction
 
-  // The new peak, its msb, then K and sd, a cycle each from cycle 21.
-  logic [27:0] peak_new;
-  logic [3:0]  k_new;
-  logic [4:0]  peak_top, top_left;
-  logic [3:0]  sd_new;
+  logic [4:0]  amount_wait, amount_next;
+  logic        sample_early, sample_wait, sample_next;
+  logic [29:0] doubled;
+
+  assign doubled = {product[28:0], 1'b0};
 
   always_ff @(posedge clk) begin
-    peak_new <= (in_index == 11'd0 || scan_peak > peak) ? scan_peak : peak;
-    peak_top <= msb28(peak_new);
+    early_code    <= code[issue[3:1]];
+    early_antenna <= issue[1];
+    sample_early  <= code[issue[3:1]] <= 4'd6;
+    amount_wait   <= shift_amount;
+    sample_wait   <= sample_early;
+    amount_next   <= amount_wait;
+    sample_next   <= sample_wait;
   end
 
+  logic [25:0] coarse;
+  logic        coarse_fits, coarse_sign;
+  logic [4:0]  coarse_amount, coarse_top;
+  logic [3:0]  coarse_slot;
+  logic        coarse_on, coarse_sample, coarse_peak;
+
+  // Words without a sample (codes 7 to 15) count as zero.
+  always_ff @(posedge clk) begin
+    coarse        <= 26'($signed(doubled) >>> {amount_next[4:3], 3'd0});
+    coarse_fits   <= amount_next[4:3] != 2'd0 || doubled[29:26] == {4{doubled[29]}};
+    coarse_sign   <= doubled[29];
+    coarse_amount <= amount_next;
+    coarse_top    <= msb28(product[27:0]);
+    coarse_on     <= drain_on;
+    coarse_slot   <= drain;
+    coarse_sample <= sample_next;
+    coarse_peak   <= !(in_index == LAST_FRAME_STEP && drain[3]);
+  end
+
+  logic [18:0] shifted;
+  logic        shifted_fits, shifted_sign;
+  logic [4:0]  shifted_top;
+  logic [3:0]  shifted_slot;
+  logic        shifted_on, shifted_sample, shifted_peak;
+
+  always_ff @(posedge clk) begin
+    logic [25:0] differs;
+    logic        spare;
+    differs = coarse ^ {26{coarse_sign}};
+    spare   = 1'b1;
+    for (int b = 18; b < 26; b++)
+      if (b >= 18 + int'(coarse_amount[2:0]) && differs[b]) spare = 1'b0;
+    shifted        <= 19'($signed(coarse) >>> coarse_amount[2:0]);
+    shifted_fits   <= coarse_fits && spare;
+    shifted_sign   <= coarse_sign;
+    shifted_top    <= (coarse_top >= coarse_amount) ? coarse_top - coarse_amount : 5'd0;
+    shifted_slot   <= coarse_slot;
+    shifted_on     <= coarse_on;
+    shifted_sample <= coarse_sample;
+    shifted_peak   <= coarse_peak;
+  end
+
+  logic [17:0] halved;
+  logic [17:0] saturated;
+
+  assign halved = 18'((shifted + 19'(!scan)) >> 1);
+
   always_comb begin
-    k_new    = (peak_top >= 5'd15) ? 4'(peak_top - 5'd14) : 4'd0;
-    top_left = peak_top - 5'(k_new);
+    if (!shifted_sample)                      saturated = 18'd0;
+    else if (!shifted_fits)                   saturated = shifted_sign ? 18'h20000 : 18'h1FFFF;
+    else if (!scan && shifted == 19'h3FFFF)   saturated = 18'h1FFFF;
+    else                                      saturated = halved;
+  end
+
+  // The scan covers n0 - 1 to n0 + 124, the first half of its last step.
+  logic [15:0][17:0] y;
+  logic [4:0]        scan_top;
+
+  always_ff @(posedge clk) begin
+    if (cycle == 5'd0) scan_top <= '0;
+    if (shifted_on) begin
+      y[shifted_slot] <= saturated;
+      if (shifted_sample && shifted_peak && shifted_top > scan_top) scan_top <= shifted_top;
+    end
+  end
+
+  // K AND sd AT THE END OF THE SCAN
+  logic [4:0] top_new, top_left;
+  logic [3:0] k_new, sd_new;
+
+  always_ff @(posedge clk)
+    top_new <= (in_index == 11'd0 || scan_top > peak_top) ? scan_top : peak_top;
+
+  always_comb begin
+    k_new    = (top_new >= 5'd15) ? 4'(top_new - 5'd14) : 4'd0;
+    top_left = top_new - 5'(k_new);
     sd_new   = (top_left >= 5'd8) ? 4'({top_left, 1'b0} - 6'd14) : 4'd0;
   end
 
   // STATE UPDATE
-  always_comb begin
-    state_write = 1'b0;
-    state_next  = state;
+  always_ff @(posedge clk) begin
     if (in_valid && in_kind == KIND_INIT && cycle == 5'd7) begin
-      state_write = 1'b1;
-      state_next  = {gain_a_new, 7'(floor_a[15:9]), gain_b_new, 7'(floor_b[15:9]), 28'd0, 4'd0, 4'd0};
-    end else if (in_valid && scan && !in_mark && cycle == 5'd23) begin
-      state_write = 1'b1;
-      state_next  = {gain_a, half_a, gain_b, half_b, peak_new,
-                     in_last ? k_new : shift_k, in_last ? sd_new : round_sd};
+      gain_mem[in_context] <= {gain_a_new, half_a_new, gain_b_new};
+      scan_mem[in_context] <= {half_b_new, 13'd0};
     end
+    if (in_valid && scan && !in_mark && cycle == 5'd23)
+      scan_mem[in_context] <= {half_b, top_new, in_last ? k_new : shift_k, in_last ? sd_new : round_sd};
   end
 
   // OUTPUT
