@@ -38,6 +38,8 @@ PEAK_LEAD = 209
 ACQUIRE_OFFSET = 42
 TRAINING_POINTS = 125
 TRAINING_CYCLES = 6
+TONE_FIRST = 9                     # Hann window of the tone sum, four periods from here
+TONE_PERIODS = 4
 TRAINING_SYMBOLS = 16                # symbols of the carrier and training level
 SUBFRAMES = 24                     # time unit of the symbol grid, 1/24 frame
 SYMBOL_TIME = 125                  # one symbol in 1/24 frame
@@ -54,9 +56,9 @@ SPREAD_SCALE = 1 / 16.0            # S_p = A_p / 16
 # CONSTANTS AND TABLES
 
 def engine_constants(root=ROOT):
-    # The four calibrated constants, from the generated package or, failing
+    # The calibrated constants, from the generated package or, failing
     # that, the model header. Both carry the same values.
-    names = ("C_T", "C_A", "R_HI", "R_LO")
+    names = ("C_T", "C_F", "C_A", "R_HI", "R_LO")
     sources = [(root / "rtl/gen/rx_pkg.sv", r"localparam\s+int\s+%s\s*=\s*(-?\d+)\s*;"),
                (root / "model/cpp/gen/rx_tables.h", r"constexpr\s+int\s+%s\s*=\s*(-?\d+)\s*;")]
     for path, pattern in sources:
@@ -489,14 +491,18 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
     # training tone per antenna, one grid per path
     index = np.arange(TRAINING_POINTS) + 1            # position of n0 + j in frames
     j = np.arange(TRAINING_POINTS)
-    tone = np.exp(-2j * np.pi * TRAINING_CYCLES * j / TRAINING_POINTS)
+    x = (j + 0.5 - TONE_FIRST) * TRAINING_CYCLES / (TONE_PERIODS * TRAINING_POINTS)
+    window = np.where((x > 0) & (x < 1), np.sin(np.pi * x) ** 2, 0.0)
+    tone = window * np.exp(-2j * np.pi * TRAINING_CYCLES * j / TRAINING_POINTS)
     tone_sum = [np.sum(np.imag(y[a][index] * np.conj(y[a][index - 1])) * tone) for a in range(2)]
     path_sums = [tone_sum[0] + tone_sum[1], tone_sum[0], tone_sum[1]]
     context.angles, context.taus = [], []
     for total in path_sums:
         angle = (math.atan2(total.imag, total.real) / (2 * math.pi) * 65536.0) % 65536.0
         context.angles.append(angle)
-        context.taus.append((((65536.0 - angle) % 65536.0) * 500.0 / 65536.0 + constants["C_T"]) % SYMBOL_TIME)
+        # the bit-exact tau adds C_F before its cut, which loses half a unit on average
+        turn = ((65536.0 - angle) % 65536.0) * 500.0 / 65536.0 + constants["C_F"] / 65536.0 - 0.5
+        context.taus.append((turn + constants["C_T"]) % SYMBOL_TIME)
     context.angle, context.tau = context.angles[0], context.taus[0]
 
     # symbols on each grid, as far as the samples reach
