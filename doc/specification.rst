@@ -296,6 +296,173 @@ the prototype), so an estimate ``phi`` frames after the sample of frame ``f``
 gives ``q = 2048 (f + phi) - 14465 - m_P`` modulo 2^32, with ``m_P`` the pair
 count of marker ``P``.
 
+We checked this delay as the phase slope of tones 1 and 2 kHz either side
+of the centres of bins 79, -120 and 160 through the bit-exact decimator and
+channelizer, and found it within 1.0 ns of ``2048f - 14465``.
+
+The engine takes the flag's first bit from the phase of the training tone in
+frames ``n0`` to ``n0 + 124``, with ``n0`` set by the job's start (*Unit
+interfaces and arithmetic*, Engine). Where that window falls on the burst
+depends on the event that opened the job. The training's first frame lies up
+to 9 frames after ``n0`` for the energy job of a strong burst, near ``n0``
+for a training peak, and 40 frames or more before ``n0`` for the energy job
+of a burst near sensitivity. A flat window over the whole tone pass took in
+the ramp before the training and the flag after it, and moved the estimate
+by -4.2 to +13.3 steps of 1/24 frame (833.3 ns) from 9 frames after ``n0``
+to 41 frames before it, so strong bursts arrived early and weak ones late. The tone sum therefore has a Hann
+window over four of the six tone periods, which holds the clean estimate
+within 0.05 step of its mean over the whole range and at carrier offsets up
+to 1 kHz. It raises the standard deviation of the noise by about 40 % (4.25
+against 3.03 steps at 14 dB).
+
+An arrival's error against the flag's pin time then has four parts:
+
+* the stamp's own 5.49 ns above;
+* the cut of the estimate to a whole step, which ``C_F`` centres on the pin
+  time, at most 416.7 ns;
+* an offset ``b = 83.3 ns``, the largest mean error of clean bursts over job
+  starts, carrier offsets and start phases (0.07 step), taken as 0.1 step;
+* noise of standard deviation ``sigma(rho)``, with ``rho`` the in-channel
+  SNR.
+
+``rho`` is the mean power of the burst's channel samples over its 24
+training bits against the mean noise power in the same bin, less one. A
+message of path 0 takes the sum of its antennas' ``rho``, because that path
+adds their tone sums. The noise of the tone sum is the product of the
+signal and the channel noise, plus that of the noise with itself, against a
+tone whose amplitude grows with the signal power, hence::
+
+   sigma(rho)^2 = (535 / rho + 500 / rho^2) steps^2
+
+   |error| <= 5.49 ns + 416.7 ns + 83.3 ns + 3.29 sigma(rho)
+
+where 3.29 ``sigma`` holds 99.9 % of a normal error. This is 0.67 us at
+52 dB, 2.5 us at 30 dB, 12 us at 15 dB and 24 us at 9 dB. Two messages
+whose flags reach the pins together share the time line, and their cuts
+differ by at most one step, so their arrivals differ by at most::
+
+   833.3 ns + 2 (5.49 ns + 83.3 ns) + 3.29 sqrt(sigma(rho_1)^2 + sigma(rho_2)^2)
+
+We fitted the two coefficients by maximum likelihood to 736 messages of the
+bit-exact receive chain (``rx_calibrate spread 6``), with the cut's
+variance of 1/12 step^2 taken out. The run has 16 AIS channels over the band
+and short messages at -50 to -94 dBFS against -66 dBFS noise, at carrier
+offsets of 0, +480, -900 and +/-1,000 Hz, on both antennas, on A alone and
+on B alone, with random phases and starts, and the burst detector opens the
+jobs. One message, at 11.1 dB, lay beyond the bound (0.14 %). Errors are in
+steps, and the model's standard deviation includes the cut.
+
+.. list-table:: Arrival error of the bit-exact chain against in-channel SNR
+   :header-rows: 1
+
+   * - SNR (dB)
+     - Messages
+     - Mean
+     - Std
+     - Largest
+     - Model std
+     - Bound at the lower SNR (us)
+
+   * - 6 to 9
+     - 39
+     - -2.62
+     - 9.10
+     - 20.82
+     - 10.62
+     - 35.82
+   * - 9 to 12
+     - 89
+     - 0.25
+     - 7.88
+     - 25.79
+     - 7.34
+     - 24.29
+   * - 12 to 15
+     - 96
+     - -0.85
+     - 5.20
+     - 13.54
+     - 5.13
+     - 16.90
+   * - 15 to 18
+     - 94
+     - 0.09
+     - 3.37
+     - 8.36
+     - 3.36
+     - 11.95
+   * - 18 to 21
+     - 34
+     - -0.31
+     - 1.93
+     - 4.66
+     - 2.36
+     - 8.55
+   * - 21 to 24
+     - 61
+     - 0.11
+     - 1.43
+     - 3.60
+     - 1.63
+     - 6.18
+   * - 24 to 27
+     - 35
+     - -0.11
+     - 0.94
+     - 2.44
+     - 1.21
+     - 4.51
+   * - 30 to 33
+     - 64
+     - -0.01
+     - 0.70
+     - 1.39
+     - 0.70
+     - 2.51
+   * - 33 to 36
+     - 32
+     - -0.02
+     - 0.51
+     - 1.01
+     - 0.53
+     - 1.93
+   * - 39 to 42
+     - 62
+     - 0.05
+     - 0.33
+     - 0.81
+     - 0.35
+     - 1.22
+   * - 42 to 45
+     - 33
+     - 0.03
+     - 0.29
+     - 0.56
+     - 0.32
+     - 1.01
+   * - 48 to 51
+     - 20
+     - 0.07
+     - 0.33
+     - 0.52
+     - 0.30
+     - 0.76
+   * - 51 to 54
+     - 45
+     - 0.06
+     - 0.31
+     - 0.52
+     - 0.30
+     - 0.68
+   * - 54 to 57
+     - 31
+     - 0.03
+     - 0.28
+     - 0.50
+     - 0.29
+     - 0.63
+
+
 ``C_pin`` is the fixed latency from ADC pin to time stamp, stated against
 the 1PPS. It is the time from the 1PPS edge at ``pps_in`` to the DCO edge at
 the ADC pins that carries the first bit of the marked pair's first sample.

@@ -46,6 +46,7 @@ RX_PLANTS = {
     "faint": ("floors", "silent antennas"),
     "weak_b": ("decode", "decode on both antennas"),
     "late": ("decode", "arrival within"),
+    "uncut": ("arrival", "arrival against the job start"),
     "low_peak": ("decode", "each burst opens one job"),
     "deaf": ("antenna", "antenna B"),
     "unstuffed": ("flag", "0x7E byte"),
@@ -54,7 +55,7 @@ RX_PLANTS = {
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
 }
-RX_CHECKS = 24
+RX_CHECKS = 25
 
 results = []
 

@@ -202,9 +202,12 @@ void test_tables(const std::string& root) {
     const double turn = plant == "tables" ? 2.002 * PI : 2 * PI;
     for (int i = 0; i < 14; ++i) ok = ok && AT[i] == std::lround(65536.0 * std::atan(std::ldexp(1.0, -i)) / turn);
     for (int r = 0; r < 24; ++r) ok = ok && F[r] == std::lround(64.0 * r / 24.0);
-    for (int j = 0; j < 125; ++j)
-        ok = ok && TC[j] == std::lround(511 * std::cos(2 * PI * 6 * j / 125.0)) &&
-             TS[j] == std::lround(511 * std::sin(2 * PI * 6 * j / 125.0));
+    for (int j = 0; j < 125; ++j) {
+        const double x = 6 * (j + 0.5 - 9) / 500.0;
+        const double h = x > 0 && x < 1 ? std::pow(std::sin(PI * x), 2) : 0.0;
+        ok = ok && TC[j] == std::lround(511 * h * std::cos(2 * PI * 6 * j / 125.0)) &&
+             TS[j] == std::lround(511 * h * std::sin(2 * PI * 6 * j / 125.0));
+    }
     for (int m = 128; m < 512; ++m) ok = ok && GAIN[m - 128] == std::lround(65536.0 / std::sqrt(double(m)));
     check("receive tables against their formulas", ok, "AT, F, TC, TS and G");
 
@@ -781,6 +784,63 @@ void test_cut() {
 
 }  // namespace
 
+// Clean bursts on A at three carrier offsets and four start phases within a
+// frame, each through the decimator and channelizer once, and the engine run
+// from job starts that put the training's first frame from 9 frames after n0
+// to 41 before it: every arrival within half a step and the specification's
+// offset of 0.1 step.
+void test_arrival() {
+    double worst = 0;
+    int runs = 0, decoded = 0;
+    for (int burst = 0; burst < 12; ++burst) {
+        const double offset = 1000.0 * (burst % 3 - 1);
+        Scene scene;
+        scene.seed = 5;
+        const double start = 4.0e-3 + 0.29e-3 * (burst % 3) + 0.27 * (burst / 3) * 2048.0 / PAIR_RATE;
+        const Burst b = ais_burst(AIS_A, -50.0, start, offset, 61 + uint64_t(burst), 1);
+        scene.bursts.push_back(b);
+        Renderer renderer(scene);
+        Ddc ddc;
+        Channelizer channelizer;
+        DecSample sample;
+        Frame frame;
+        std::vector<Cplx> channel;
+        std::vector<int> x;
+        const uint64_t frames = uint64_t((b.start + b.length) * PAIR_RATE / 2048.0) + 200;
+        for (uint64_t first = 0; first < frames * 4096; first += 65536) {
+            renderer.render(0, first, 65536, &x);
+            for (size_t k = 0; k < 65536; k += 2)
+                if (ddc.push_pair((first + k) / 2, x[k], x[k + 1], &sample) && channelizer.push(sample, &frame))
+                    channel.push_back(frame.bin[79]);
+        }
+        rx::EngineConstants constants;
+        if (plant == "uncut") constants.c_f = 0;
+        const double training = (b.start * PAIR_RATE + 14465.0) / 2048.0 + RAMP_BITS * 50000.0 / AIS_BAUD;
+        const double flag = 24.0 * (flag_pair(b) + 14465.0) / 2048.0;
+        for (int d = 9; d >= -41; d -= 5) {
+            rx::EngineJob job;
+            job.start = uint64_t(std::floor(training)) - uint64_t(42 + d);
+            job.floor_code[0] = job.floor_code[1] = f16(1);
+            rx::EngineContext context(job, constants);
+            rx::Rings rings;
+            for (size_t f = 0; f < channel.size() && !context.finished(); ++f) {
+                rings.store(0, 0, f, rx::ring_word(channel[f]));
+                rings.store(1, 0, f, rx::RingWord());
+                rings.written = f + 1;
+                context.advance(rings);
+            }
+            ++runs;
+            double error = 1e9;
+            for (const rx::MessageReport& r : context.reports())
+                if (r.good && Bits(r.bits.begin(), r.bits.end()) == sent_bits(b)) error = double(r.arrival) - flag;
+            decoded += error < 1e8;
+            worst = std::max(worst, std::fabs(error));
+        }
+    }
+    check("arrival against the job start", decoded == runs && worst <= 0.6,
+          fmt("%.0f of %.0f decoded, worst error %.2f of 0.6 steps", decoded, runs, worst));
+}
+
 int main(int argc, char** argv) {
     std::string root = ".";
     for (int k = 1; k + 1 < argc; k += 2) {
@@ -794,6 +854,7 @@ int main(int argc, char** argv) {
     if (wanted("detector")) test_detector();
     if (wanted("floors")) test_floors();
     if (wanted("decode")) test_decode();
+    if (wanted("arrival")) test_arrival();
     if (wanted("antenna")) test_one_antenna();
     if (wanted("flag")) test_flag_byte();
     if (wanted("long")) test_long();

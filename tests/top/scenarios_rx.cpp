@@ -709,12 +709,54 @@ void collect(Top &t) {
 
 // The host's reading of an arrival: the pulse's edge plus (q + fraction)
 // pairs scaled by N_P, the pairs between that pulse's marker and the next.
-// It must lie within one stamp step (1/24 frame, 833 ns) of the flag's pin
-// time, and bursts sent to A alone and to B alone at one pin time must get
-// arrivals within one pair (9.766 ns) of each other.
+// Its error against the flag's pin time must lie within the specification's
+// bound at the message's in-channel SNR, and messages whose flags reach the
+// pins together within the bound of their difference (Specification, Time of
+// arrival).
 void check_arrivals(Top &t) {
+    // BOUND
+    constexpr double STEP_NS = 2048.0 / 24.0 / 102.4e6 * 1e9;   // 833.3 ns
+    constexpr double STAMP_NS = 5.49;
+    constexpr double OFFSET_NS = STEP_NS / 10;                   // b
+    constexpr double NOISE_A = 535.0, NOISE_C = 500.0;            // sigma^2 = (a / rho + c / rho^2) steps^2
+    constexpr double COVER = 3.29;
+    auto sigma_ns = [](double rho) { return STEP_NS * std::sqrt(NOISE_A / rho + NOISE_C / (rho * rho)); };
+    auto bound_ns = [&](double rho) { return STAMP_NS + STEP_NS / 2 + OFFSET_NS + COVER * sigma_ns(rho); };
+
+    // IN-CHANNEL SNR
+    // The mean power of the burst's 24 training bits in its bin, against that
+    // of 128 frames that end 16 frames before its ramp, less one, from the
+    // pin samples through the bit-exact decimator and channelizer.
+    auto channel_snr = [&t](int antenna, int bin, double ramp_s) {
+        const double ramp_frame = (ramp_s * 102.4e6 + 14465.0) / 2048.0;
+        const int64_t first = int64_t(std::floor(ramp_frame)) - 200;
+        const int64_t train = int64_t(std::ceil(ramp_frame + osier::RAMP_BITS * 50000.0 / osier::AIS_BAUD));
+        const int64_t flag = int64_t(std::floor(ramp_frame + (osier::RAMP_BITS + osier::TRAINING_BITS) * 50000.0 /
+                                                osier::AIS_BAUD));
+        const int64_t quiet = int64_t(std::floor(ramp_frame)) - 16;
+        if (first < 0) return -1.0;
+        osier::Ddc ddc;
+        osier::Channelizer channelizer;
+        osier::DecSample sample;
+        osier::Frame frame;
+        double burst = 0, noise = 0;
+        for (uint64_t pair = 2048 * uint64_t(first); pair < 2048 * uint64_t(flag + 1); ++pair) {
+            const int x0 = t.source[antenna](2 * pair), x1 = t.source[antenna](2 * pair + 1);
+            if (!ddc.push_pair(pair, x0, x1, &sample) || !channelizer.push(sample, &frame)) continue;
+            const int64_t f = int64_t(frame.f);
+            const double p = double(osier::power(frame.bin[size_t(bin & 511)]));
+            if (f >= train && f < flag) burst += p;
+            if (f >= quiet - 128 && f < quiet) noise += p;
+        }
+        if (noise <= 0) return -1.0;
+        return std::max(1e-3, burst / double(flag - train) / (noise / 128.0) - 1.0);
+    };
+
     std::vector<uint32_t> markers = t.pulse_pairs();
-    std::map<double, std::vector<double>> by_time;
+    struct Seen {
+        double arrival, sigma;
+    };
+    std::map<double, std::vector<Seen>> by_time;
     for (const ExportPacket &p : rx.message_log) {
         if (!(p.words[2] >> 24 & 1)) continue;
         std::vector<int> bits = message_bits(p);
@@ -742,21 +784,47 @@ void check_arrivals(Top &t) {
             t.fail("arrival of '" + burst->name + "': its flag sample was never driven");
             continue;
         }
+
+        // path 0 adds the tone sums of its antennas, so their SNRs add
+        uint32_t status = p.words[2] >> 24;
+        int path = int((status >> 4) & 3);
+        int bin = int(p.words[2] & 511);
+        double ramp_s = burst->flag_s - double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
+        double rho = 0;
+        bool measured = true;
+        for (int a = 0; a < 2; ++a) {
+            if (!(path == a + 1 || (path == 0 && (status >> (2 + a) & 1)))) continue;
+            double r = channel_snr(a, bin, ramp_s);
+            measured = measured && r > 0;
+            rho += r;
+        }
+        if (!measured || rho <= 0) {
+            t.fail("arrival of '" + burst->name + "': no in-channel SNR");
+            continue;
+        }
         double error_ns = (arrival - double(rising[sample])) / 1e6;
-        char text[200];
-        snprintf(text, sizeof text, "arrival of '%s': pulse %u and %.3f pairs, %.1f ns from the flag's pin time",
-                 burst->name.c_str(), pulse, q, error_ns);
+        double bound = bound_ns(rho);
+        char text[240];
+        snprintf(text, sizeof text,
+                 "arrival of '%s': pulse %u and %.3f pairs, %.1f ns from the flag's pin time, bound %.1f ns at "
+                 "%.1f dB SNR",
+                 burst->name.c_str(), pulse, q, error_ns, bound, 10 * std::log10(rho));
         t.notes.push_back(text);
-        if (std::fabs(error_ns) > 833.3) t.fail(text);
-        by_time[burst->flag_s].push_back(arrival);
+        if (std::fabs(error_ns) > bound) t.fail(text);
+        by_time[burst->flag_s].push_back({arrival, sigma_ns(rho)});
     }
     for (const auto &b : by_time)
-        if (b.second.size() == 2 && std::fabs(b.second[0] - b.second[1]) > 9766.0) {
-            char text[160];
-            snprintf(text, sizeof text, "arrival of the A and B bursts at %.1f us differ by %.1f ns", b.first * 1e6,
-                     std::fabs(b.second[0] - b.second[1]) / 1e6);
-            t.fail(text);
-        }
+        for (size_t i = 0; i < b.second.size(); ++i)
+            for (size_t k = i + 1; k < b.second.size(); ++k) {
+                const Seen &x = b.second[i], &y = b.second[k];
+                double bound = STEP_NS + 2 * (STAMP_NS + OFFSET_NS) + COVER * std::hypot(x.sigma, y.sigma);
+                double apart = std::fabs(x.arrival - y.arrival) / 1e6;
+                if (apart <= bound) continue;
+                char text[200];
+                snprintf(text, sizeof text, "arrivals of the bursts at %.1f us differ by %.1f ns, bound %.1f ns",
+                         b.first * 1e6, apart, bound);
+                t.fail(text);
+            }
 }
 
 // STEPS
