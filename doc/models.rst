@@ -425,6 +425,13 @@ bit-exact decimator, channelizer and receive side, frame by frame from pair
      - real 1PPS markers at ``PAIR`` plus whole periods; without it no
        pulse arrives and every stamp is against the reset record
        ``{0, 0, 1}``
+   * - ``--down ANTENNA[:F]``
+     - antenna ``A`` or ``B`` down from frame ``F`` (0 by default) to the
+       end of the run, as after a lost ADC clock: its ring words carry
+       shift code 15, its floors are frozen, it opens no job and leaves
+       path 0 of every context; repeatable. It has no rejoin, because
+       the model's channelizer runs on where the RTL's starts again from
+       zeros.
    * - ``--jobs``, ``--words``, ``--trace``
      - also print every job record, every export word, and each context's
        acquisition and per-symbol values
