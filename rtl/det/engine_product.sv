@@ -89,10 +89,13 @@ module engine_product (
   always_ff @(posedge clk)
     if (previous_write) previous_mem[{in_context, previous_word}] <= operand_held;
 
+  logic [15:0][17:0] words_a;
+  assign words_a = {in_x, in_dq};
+
   always_comb begin
     logic [2:0] word_a;
     word_a    = tone ? issue[3:1] : {issue[3:2], issue[1] ^ issue[0]};
-    operand_a = tone ? in_dq[word_a] : in_x[word_a];
+    operand_a = words_a[{!tone, word_a}];
     operand_b = tone ? 18'($signed(issue[0] ? tone_word[9:0] : tone_word[19:10])) : previous;
     if (!issue_on || (tone && issue_point > 8'd124)) begin
       operand_a = '0;
@@ -129,13 +132,30 @@ module engine_product (
     ring <= {ring_base + ring_term, ring[3:1]};
 
   // SYMBOL PRODUCTS
-  // Each symbol part is rounded by sd in the two cycles after its pair is summed.
+  // Each symbol part is rounded by sd as sat18(rnd(., sd)): twice the part is
+  // shifted right by sd, which keeps 19 bits and whether they hold it, and is
+  // then halved with its carry.
+  function automatic logic [37:0] above_each(input logic [37:0] value);
+    logic [37:0] differs, above;
+    differs   = value ^ {38{value[37]}};
+    above[37] = 1'b0;
+    for (int b = 36; b >= 0; b--) above[b] = above[b + 1] || differs[b + 1];
+    return above;
+  endfunction
+
   logic signed [36:0] pair_sum;
-  logic               finished, rounding, shifting;
-  logic [2:0]         finished_index, rounding_index, shifting_index;
-  logic signed [36:0] shifted;
-  logic signed [36:0] finished_sum, rounding_sum;
+  logic               finished, shifting;
+  logic [2:0]         finished_index, shifting_index;
+  logic signed [36:0] finished_sum;
+  logic [37:0]        doubled, above;
+  logic [18:0]        shifted;
+  logic               shifted_fits, shifted_sign;
+  logic [17:0]        halved;
   logic [7:0][17:0]   d;
+
+  assign doubled = {finished_sum, 1'b0};
+  assign above   = above_each(doubled);
+  assign halved  = 18'((shifted + 19'd1) >> 1);
 
   always_ff @(posedge clk) begin
     finished <= 1'b0;
@@ -149,18 +169,16 @@ module engine_product (
       end
     end
 
-    rounding       <= finished;
-    rounding_index <= finished_index;
-    rounding_sum   <= (in_round == 4'd0) ? finished_sum : finished_sum + (37'sd1 <<< (in_round - 4'd1));
-
-    shifting       <= rounding;
-    shifting_index <= rounding_index;
-    shifted        <= rounding_sum >>> in_round;
+    shifting       <= finished;
+    shifting_index <= finished_index;
+    shifted        <= 19'($signed(doubled) >>> in_round);
+    shifted_fits   <= !above[6'd17 + 6'(in_round)];
+    shifted_sign   <= doubled[37];
 
     if (shifting) begin
-      if (shifted > 37'sd131071)       d[shifting_index] <= 18'h1FFFF;
-      else if (shifted < -37'sd131072) d[shifting_index] <= 18'h20000;
-      else                             d[shifting_index] <= shifted[17:0];
+      if (!shifted_fits)             d[shifting_index] <= shifted_sign ? 18'h20000 : 18'h1FFFF;
+      else if (shifted == 19'h3FFFF) d[shifting_index] <= 18'h1FFFF;
+      else                           d[shifting_index] <= halved;
     end
   end
 
