@@ -47,27 +47,29 @@ module engine_soft (
   localparam logic [2:0] KIND_SOFT = 3'd4;
   localparam logic [2:0] KIND_RUN  = 3'd5;
 
-  // CONTEXT STATE
-  // {sums (u of the third pass as {Re, Im} of 26 bits, or A of the fourth
-  // as 36 bits), w, sz, S} of each path, path 0 lowest
-  localparam int PATH_BITS  = 52 + 20 + 5 + 11;
-  localparam int STATE_BITS = 3 * PATH_BITS;
+  logic sum_pass, soft_pass;
 
-  (* ram_style = "block" *) logic [STATE_BITS-1:0] state_mem [16];
-  logic [STATE_BITS-1:0] state;
-  logic                  state_write;
+  assign sum_pass  = in_kind == KIND_SUM;
+  assign soft_pass = in_kind == KIND_SOFT;
+
+  // CONTEXT STATE
+  // w_p of every path and {S_p, sz_p} of every path are read in cycle 0 and
+  // held for the step. The running sums (u_p of the third pass as {Re, Im} of
+  // 26 bits, or A_p of the fourth) sit one path to an address and are read as
+  // each path enters the path pipeline.
+  (* ram_style = "block" *) logic [59:0] weight_mem [16];
+  (* ram_style = "block" *) logic [47:0] scale_mem [16];
+  (* ram_style = "block" *) logic [51:0] sums_mem [64];
+  logic [2:0][19:0] weight;
+  logic [2:0][10:0] scale;
+  logic [2:0][4:0]  scale_shift;
+  logic [51:0]      sums;
 
   always_ff @(posedge clk)
-    if (cycle == 5'd0) state <= state_mem[in_context];
-
-  logic [51:0] sums [3];
-  logic [19:0] weight [3];
-  logic [4:0]  scale_shift [3];
-  logic [10:0] scale [3];
-
-  always_comb
-    for (int p = 0; p < 3; p++)
-      {sums[p], weight[p], scale_shift[p], scale[p]} = state[PATH_BITS*p +: PATH_BITS];
+    if (cycle == 5'd0) begin
+      weight                <= weight_mem[in_context];
+      {scale, scale_shift}  <= scale_mem[in_context];
+    end
 
   // ANGLE AT THE END OF THE TONE PASS
   assign angle_start   = in_valid && in_kind == KIND_TONE && in_last && cycle == 5'd1;
@@ -99,13 +101,11 @@ module engine_soft (
   // z_p = Im(D_p) Re(w_p) - Re(D_p) Im(w_p), with path 0 taken antenna by antenna
   // so that every operand stays within 18 bits.
   logic [17:0] operand_a, operand_b;
-  logic [35:0] product;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] product;                     // within 28 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]  issue, drain;
   logic        issue_on, drain_on;
-  logic [17:0] d_word [8];
-
-  always_comb
-    for (int w = 0; w < 8; w++) d_word[w] = in_d[w];
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] issue_count, drain_count;     // eight products use three bits
@@ -124,7 +124,7 @@ module engine_soft (
     logic [19:0] w;
     path      = (issue < 3'd4) ? 2'd0 : (issue < 3'd6 ? 2'd1 : 2'd2);
     w         = weight[path];
-    operand_a = issue[0] ? d_word[{issue[2:1], 1'b0}] : d_word[{issue[2:1], 1'b1}];
+    operand_a = in_d[{issue[2:1], !issue[0]}];
     operand_b = issue[0] ? {{8{w[9]}}, w[9:0]} : {{8{w[19]}}, w[19:10]};
     if (!issue_on) begin
       operand_a = '0;
@@ -134,46 +134,33 @@ module engine_soft (
 
   engine_multiplier multiplier (.clk(clk), .a(operand_a), .b(operand_b), .a_held(), .product(product));
 
-  logic signed [35:0] partial;
-  logic signed [35:0] z [3];
+  // z_0 is complete in cycle 8, z_1 in 10 and z_2 in 12, and each is taken into
+  // z_next for the path pipeline, which wants them in cycles 11, 12 and 13. A
+  // product of an 18-bit part and a 10-bit weight lies within 28 bits, so z_p
+  // lies within 30.
+  logic signed [27:0] partial;
+  logic signed [28:0] difference;
+  logic signed [29:0] z_sum, z_next;
 
-  always_ff @(posedge clk)
-    if (drain_on) begin
-      if (!drain[0]) begin
-        partial <= $signed(product);
-      end else begin
-        case (drain[2:1])
-          2'd0: z[0] <= in_dropped[0] ? 36'sd0 : partial - $signed(product);
-          2'd1: z[0] <= z[0] + (in_dropped[1] ? 36'sd0 : partial - $signed(product));
-          2'd2: z[1] <= partial - $signed(product);
-          default: z[2] <= partial - $signed(product);
-        endcase
-      end
-    end
-
-  // |z_p| and z_p plus its rounding half follow in the cycle after z_p is
-  // complete, so that the path pipeline only selects them.
-  logic [35:0]        z_half [3];
-  logic [35:0]        z_magnitude_ready [3];
-  logic signed [35:0] z_plus_ready [3];
-  logic               z_complete;
-  logic [1:0]         z_path;
+  assign difference = 29'(partial) - 29'($signed(product[27:0]));
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++)
-      z_half[p] <= (scale_shift[p] == 5'd0) ? 36'd0 : 36'd1 << (scale_shift[p] - 5'd1);
-    z_complete <= drain_on && drain[0] && drain[2:1] != 2'd0;
-    z_path     <= drain[2:1] - 2'd1;
-    if (z_complete) begin
-      z_magnitude_ready[z_path] <= z[z_path] < 0 ? 36'(-z[z_path]) : 36'(z[z_path]);
-      z_plus_ready[z_path]      <= z[z_path] + $signed(z_half[z_path]);
+    if (drain_on) begin
+      if (!drain[0])
+        partial <= $signed(product[27:0]);
+      else
+        z_sum <= (drain[2:1] == 2'd1 ? z_sum : 30'sd0) +
+                 ((drain[2:1] == 2'd0 && in_dropped[0]) || (drain[2:1] == 2'd1 && in_dropped[1]) ?
+                  30'sd0 : 30'(difference));
     end
+    if (cycle == 5'd8 || cycle == 5'd11 || cycle == 5'd12) z_next <= z_sum;
   end
 
   // PATH PIPELINE
-  // Path p enters in cycle 11 + p and leaves six cycles later, a step a cycle:
-  // the running sums, magnitudes and the rounded z_p, the maximum and msb, the
-  // shifts su_p and sz_p, w_p and A_p >> sz_p, and S_p = (A_p >> sz_p) >> 4.
+  // Path p enters in cycle 11 + p, a step a cycle: the running sums and the
+  // shifted z_p, their store, |u_p|, the larger part and the msb of A_p, then
+  // su_p, sz_p and A_p >> sz_p, w_p from u_p read back from the store, and
+  // S_p = (A_p >> sz_p) >> 4 six cycles after the path entered.
   function automatic logic [5:0] msb36(input logic [35:0] value);
     logic [5:0] top;
     top = 6'd0;
@@ -182,121 +169,143 @@ module engine_soft (
     return top;
   endfunction
 
-  logic [1:0]  enter_path;
-  logic        enter;
+  logic       enter;
+  logic [1:0] enter_path;
+  logic [1:0] read_path;
 
   assign enter      = cycle >= 5'd11 && cycle <= 5'd13;
   assign enter_path = 2'(cycle - 5'd11);
 
+  // Sums are read a cycle ahead of their path and stored as the path leaves
+  // step 1. For w_p, u_p is read back twice from cycle 15 on and its two parts
+  // go through one shifter in turn, path p's in cycles 16 + 2p and 17 + 2p.
+  assign read_path = (cycle <= 5'd12) ? 2'(cycle - 5'd10) : 2'((cycle - 5'd15) >> 1);
+
+  always_ff @(posedge clk)
+    sums <= sums_mem[{in_context, read_path}];
+
   logic [5:1]         lane_on;
   logic [1:0]         lane_path [1:5];
-  logic signed [25:0] u_re [1:5], u_im [1:5];
-  logic [35:0]        z_magnitude;
-  logic signed [35:0] z_plus, z_shifted;
-  logic [4:0]         z_shift;
-  logic [35:0]        a_old;
-  logic [35:0]        total [2:5];
-  logic [25:0]        magnitude_re, magnitude_im, big;
+  logic signed [25:0] u_re, u_im;
+  logic [35:0]        total_first, total_second;
+  logic [25:0]        magnitude_re, magnitude_im;
+  logic [25:0]        big;                  // the msb and the 512 test need only the OR
   logic [5:0]         top;
-  logic [4:0]         su, sz [4:5];
-  logic [14:0]        reduced;
+  logic [4:0]         su;
+  logic [2:0][4:0]    su_kept;
+  logic [4:0]         sz [3:5];
+  logic [14:0]        reduced [3:5];
+  logic [9:0]         weight_re_new [3];
+  logic [9:0]         weight_im_new [3];
+  logic [2:0][4:0]    scale_shift_new;
+  logic [2:0][10:0]   scale_new;
+  logic [2:0][13:0]   z_round;
 
-  logic [51:0] sums_new [3];
-  logic [19:0] weight_new [3];
-  logic [4:0]  scale_shift_new [3];
-  logic [10:0] scale_new [3];
-  logic [13:0] z_round [3];
+  // z_p rounded by sz_p: twice z_p shifted right by sz_p keeps 15 bits, which
+  // hold it when every bit from 14 + sz_p up equals the sign, and halving with
+  // the carry rounds.
+  function automatic logic [44:0] above_each(input logic [30:0] value);
+    logic [30:0] differs;
+    logic [44:0] above;
+    differs = value ^ {31{value[30]}};
+    above   = '0;
+    for (int b = 29; b >= 0; b--) above[b] = above[b + 1] || differs[b + 1];
+    return above;
+  endfunction
+
+  logic [4:0]  z_shift;
+  logic [30:0] z_doubled;
+  logic [44:0] z_above;
+  logic [14:0] z_shifted;
+  logic        z_fits, z_sign;
+  logic [13:0] z_halved;
+
+  assign z_shift   = scale_shift[enter_path];
+  assign z_doubled = {z_next, 1'b0};
+  assign z_above   = above_each(z_doubled);
+  assign z_halved  = 14'((z_shifted + 15'd1) >> 1);
 
   always_ff @(posedge clk) begin
     lane_on <= {lane_on[4:1], enter};
     lane_path[1] <= enter_path;
     for (int l = 2; l <= 5; l++) lane_path[l] <= lane_path[l-1];
 
-    // 1: u_p + D_p, |z_p|, z_p plus the rounding half
-    u_re[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][51:26]) + 26'(d_re[enter_path]);
-    u_im[1]     <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[enter_path][25:0]) + 26'(d_im[enter_path]);
-    z_magnitude <= z_magnitude_ready[enter_path];
-    a_old       <= (in_index == 11'd0) ? 36'd0 : sums[enter_path][35:0];
-    z_shift     <= scale_shift[enter_path];
-    z_plus      <= z_plus_ready[enter_path];
+    // 1: u_p + D_p, A_p + |z_p|, z_p shifted
+    u_re        <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[51:26]) + 26'(d_re[enter_path]);
+    u_im        <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[25:0]) + 26'(d_im[enter_path]);
+    total_first <= (in_index == 11'd0) ? 36'd0 :
+                   (z_next < 0 ? sums[35:0] - 36'($signed(z_next)) : sums[35:0] + 36'($signed(z_next)));
+    z_shifted   <= 15'($signed(z_doubled) >>> z_shift);
+    z_fits      <= !z_above[6'd13 + 6'(z_shift)];
+    z_sign      <= z_next[29];
 
-    // 2: A_p, |u_p| and the shifted z_p
-    total[2]     <= (in_index == 11'd0) ? 36'd0 : a_old + z_magnitude;
-    magnitude_re <= u_re[1] < 0 ? 26'(-u_re[1]) : 26'(u_re[1]);
-    magnitude_im <= u_im[1] < 0 ? 26'(-u_im[1]) : 26'(u_im[1]);
-    z_shifted    <= z_plus >>> z_shift;
-    u_re[2] <= u_re[1];
-    u_im[2] <= u_im[1];
-
-    // 3: the larger part, msb of A_p, z_p saturated
-    big      <= (magnitude_re > magnitude_im) ? magnitude_re : magnitude_im;
-    top      <= msb36(total[2]);
-    total[3] <= total[2];
-    u_re[3]  <= u_re[2];
-    u_im[3]  <= u_im[2];
-    if (lane_on[2]) begin
-      if (z_shifted > 36'sd8191)       z_round[lane_path[2]] <= 14'h1FFF;
-      else if (z_shifted < -36'sd8192) z_round[lane_path[2]] <= 14'h2000;
-      else                             z_round[lane_path[2]] <= z_shifted[13:0];
+    // 2: |u_p|, msb of A_p, z_p saturated
+    magnitude_re <= u_re < 0 ? 26'(-u_re) : 26'(u_re);
+    magnitude_im <= u_im < 0 ? 26'(-u_im) : 26'(u_im);
+    top          <= msb36(total_first);
+    total_second <= total_first;
+    if (lane_on[1]) begin
+      if (!z_fits)                  z_round[lane_path[1]] <= z_sign ? 14'h2000 : 14'h1FFF;
+      else if (z_shifted == 15'h3FFF) z_round[lane_path[1]] <= 14'h1FFF;
+      else                          z_round[lane_path[1]] <= z_halved;
     end
 
-    // 4: su_p and sz_p
-    su       <= (big >= 26'd512) ? 5'(msb36(36'(big)) - 6'd8) : 5'd0;
-    sz[4]    <= (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
-    total[4] <= total[3];
-    u_re[4]  <= u_re[3];
-    u_im[4]  <= u_im[3];
+    // 3: the larger part, sz_p and A_p >> sz_p
+    big        <= magnitude_re | magnitude_im;
+    sz[3]      <= (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
+    reduced[3] <= 15'(total_second >> ((top > 6'd14) ? 5'(top - 6'd14) : 5'd0));
 
-    // 5: w_p and the reduced A_p
-    reduced  <= 15'(total[4] >> sz[4]);
-    sz[5]    <= sz[4];
-    total[5] <= total[4];
-    u_re[5]  <= u_re[4];
-    u_im[5]  <= u_im[4];
-    if (lane_on[4]) weight_new[lane_path[4]] <= {10'(u_re[4] >>> su), 10'(u_im[4] >>> su)};
+    // 4: su_p
+    su         <= (big >= 26'd512) ? 5'(msb36(36'(big)) - 6'd8) : 5'd0;
+    sz[4]      <= sz[3];
+    reduced[4] <= reduced[3];
+
+    // 5: su_p kept for w_p
+    sz[5]      <= sz[4];
+    reduced[5] <= reduced[4];
+    if (lane_on[4]) su_kept[lane_path[4]] <= su;
 
     // 6: S_p
     if (lane_on[5]) begin
-      scale_new[lane_path[5]]       <= 11'(reduced >> 4);
+      scale_new[lane_path[5]]       <= 11'(reduced[5] >> 4);
       scale_shift_new[lane_path[5]] <= sz[5];
-      if (in_kind == KIND_SUM) sums_new[lane_path[5]] <= {u_re[5], u_im[5]};
-      else                     sums_new[lane_path[5]] <= {16'd0, total[5]};
     end
   end
 
-  // STATE UPDATE
-  logic [STATE_BITS-1:0] state_next;
+  // w_p, one part a cycle
+  logic [1:0]         weight_path;
+  logic               weight_part;
+  logic signed [25:0] weight_in;
 
-  always_comb begin
-    state_next = state;
-    for (int p = 0; p < 3; p++) begin
-      if (in_kind == KIND_SUM)
-        state_next[PATH_BITS*p +: PATH_BITS] = {sums_new[p], in_last ? weight_new[p] : weight[p],
-                                                scale_shift[p], scale[p]};
-      else
-        state_next[PATH_BITS*p +: PATH_BITS] = {sums_new[p], weight[p],
-                                                in_last ? scale_shift_new[p] : scale_shift[p],
-                                                in_last ? scale_new[p] : scale[p]};
-    end
-  end
-
-  assign state_write = in_valid && cycle == 5'd20 && (in_kind == KIND_SUM || in_kind == KIND_SOFT);
+  assign weight_path = 2'((cycle - 5'd16) >> 1);
+  assign weight_part = cycle[0];
+  assign weight_in   = weight_part ? $signed(sums[25:0]) : $signed(sums[51:26]);
 
   always_ff @(posedge clk)
-    if (state_write) state_mem[in_context] <= state_next;
+    if (cycle >= 5'd16 && cycle <= 5'd21) begin
+      if (weight_part) weight_im_new[weight_path] <= 10'(weight_in >>> su_kept[weight_path]);
+      else             weight_re_new[weight_path] <= 10'(weight_in >>> su_kept[weight_path]);
+    end
+
+  // STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (in_valid && (sum_pass || soft_pass) && lane_on[1])
+      sums_mem[{in_context, lane_path[1]}] <= sum_pass ? {u_re, u_im} : {16'd0, total_first};
+    if (in_valid && sum_pass && in_last && cycle == 5'd22)
+      weight_mem[in_context] <= {weight_re_new[2], weight_im_new[2], weight_re_new[1], weight_im_new[1],
+                                 weight_re_new[0], weight_im_new[0]};
+    if (in_valid && soft_pass && in_last && cycle == 5'd20)
+      scale_mem[in_context] <= {scale_new, scale_shift_new};
+  end
 
   // OUTPUT
   assign acquired         = slot_end && in_valid && in_kind == KIND_SOFT && in_last;
   assign acquired_context = in_context;
   assign acquired_k       = in_shift;
   assign acquired_sd      = in_round;
-
-  always_comb
-    for (int p = 0; p < 3; p++) begin
-      acquired_w[p]  = weight[p];
-      acquired_sz[p] = scale_shift_new[p];
-      acquired_s[p]  = scale_new[p];
-    end
+  assign acquired_w       = weight;
+  assign acquired_sz      = scale_shift_new;
+  assign acquired_s       = scale_new;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)           out_valid <= 1'b0;
