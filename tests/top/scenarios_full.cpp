@@ -231,9 +231,55 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
     return true;
 }
 
+// A burst not decoded once, with the model contexts of its entry that
+// started near its flag and every message of that entry on the wire near
+// it: the job, the acquisition and each path's frame against the sent bits.
+void explain_misses(Top &t) {
+    int shown = 0;
+    for (const SentBurst &b : rx.sent) {
+        if (!b.expect || b.found == 1 || shown++ >= 20) continue;
+        double flag_frame = b.flag_s * 50e3 + 14465.0 / 2048.0;
+        printf("missed '%s': found %d, flag near frame %.1f\n", b.name.c_str(), b.found, flag_frame);
+        for (const RxCheck::Context &c : rx.contexts) {
+            const EngineJob &job = c.engine.job();
+            if (job.entry != b.entry || std::fabs(double(job.start) - flag_frame) > 400.0) continue;
+            const Acquisition &a = c.engine.acquisition();
+            printf("  model context from frame %llu (%+.1f), floors 0x%04x 0x%04x, %s, K %d sd %d tau %d%s%s%s\n",
+                   (unsigned long long)job.start, double(job.start) - flag_frame, job.floor_code[0], job.floor_code[1],
+                   c.engine.acquired() ? "acquired" : "not acquired", a.K, a.sd, a.tau,
+                   c.engine.no_flag() ? ", no flag" : "", c.engine.cut() ? ", cut" : "",
+                   c.engine.expired() ? ", expired" : "");
+            for (int p = 0; p < PATHS; ++p) {
+                const PathFrame &f = c.engine.path(p);
+                int errors = 0, first = -1;
+                size_t n = std::min(f.bits.size(), b.bits.size());
+                for (size_t i = 0; i < n; ++i)
+                    if (int(f.bits[i]) != b.bits[i]) {
+                        ++errors;
+                        if (first < 0) first = int(i);
+                    }
+                printf("    path %d: flag %d at bit %d, ended %d good %d n %d, %d of %zu bits differ (first %d), "
+                       "used %d %d\n", p, int(f.flag), f.flag_bit, int(f.ended), int(f.good), f.n, errors, n, first,
+                       int(f.used[0]), int(f.used[1]));
+            }
+        }
+        for (const RxCheck::JobSeen &j : rx.jobs)
+            if (j.job.entry == b.entry && std::fabs(double(j.job.start) - flag_frame) <= 400.0)
+                printf("  job taken at %.3f ms: kind %d antennas %d start %u peak %d floors %04x %04x\n",
+                       double(j.cycle) / 76.8e3, j.job.kind, j.job.antennas, j.job.start, int(j.job.peak),
+                       j.job.floor_a, j.job.floor_b);
+        for (const ExportPacket &p : rx.message_log) {
+            double at_s = double(p.time) / 1e15;
+            if (packet_entry(p) != b.entry || at_s < b.flag_s || at_s > b.end_s + 0.030) continue;
+            printf("  message at %.3f ms: status 0x%02x n %u\n", at_s * 1e3, p.words[2] >> 24, p.words[5] & 0xFFFF);
+        }
+    }
+}
+
 // Zero dropped bursts: every burst sent decoded once (checked by finish),
 // and both drop counters read 0 over the UDP port.
 void expect_no_drops(Top &t) {
+    explain_misses(t);
     uint32_t dropped = det_counter(t, 0x1011), fifo_drops = det_counter(t, 0x0510);
     if (planted(t, "drops")) ++fifo_drops;
     figure(t, "DROPPED_JOBS", dropped, "");
