@@ -262,6 +262,11 @@ module det_decode #(
   assign pkt_last          = packet_busy && engine_pkt_last[packet_owner];
 
   // COUNTERS
+  // events of both engines
+  function automatic logic [31:0] both(input logic [1:0] events);
+    return 32'({events[0] && events[1], events[0] != events[1]});
+  endfunction
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       frames_good   <= '0;
@@ -271,11 +276,11 @@ module det_decode #(
       cut_jobs      <= '0;
       no_flag       <= '0;
     end else begin
-      frames_good   <= frames_good + 32'(good[0]) + 32'(good[1]);
-      frames_failed <= frames_failed + 32'(failed[0]) + 32'(failed[1]);
-      cut_jobs      <= cut_jobs + 32'(cut[0]) + 32'(cut[1]);
-      no_flag       <= no_flag + 32'(flagless[0]) + 32'(flagless[1]);
-      expired_jobs  <= expired_jobs + 32'(lost[0]) + 32'(lost[1]);
+      frames_good   <= frames_good + both(good);
+      frames_failed <= frames_failed + both(failed);
+      cut_jobs      <= cut_jobs + both(cut);
+      no_flag       <= no_flag + both(flagless);
+      expired_jobs  <= expired_jobs + both(lost);
       dropped_jobs  <= scheduler_drops + expired_jobs;
     end
 

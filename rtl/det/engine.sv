@@ -91,12 +91,18 @@ module engine #(
 
   assign slot_end = cycle == SLOT_LAST;
 
+  // at_cycle[k] is high in cycle k, from a register, to keep the decoding of
+  // the counter off the paths that it enables.
+  logic [3:0] at_cycle;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cycle        <= 5'(SLOT_PHASE);
       slot_context <= '0;
+      for (int k = 0; k < 4; k++) at_cycle[k] <= SLOT_PHASE == k;
     end else begin
-      cycle <= slot_end ? 5'd0 : cycle + 5'd1;
+      cycle    <= slot_end ? 5'd0 : cycle + 5'd1;
+      at_cycle <= {at_cycle[2:0], slot_end};
       if (slot_end) slot_context <= slot_context + 4'd1;
     end
 
@@ -104,7 +110,8 @@ module engine #(
   logic [15:0]      busy, cut, done, pending;
   logic [15:0]      tau_ready;          // the path grids of the job are known
   logic [15:0]      lost;               // ended on an expired frame
-  logic [2:0]       phase [16];
+  logic [15:0]      fresh;              // assigned, first step not yet taken
+  logic [2:0]       phase [16];         // pass of a busy context that is not fresh
   logic [10:0]      step_index [16];
   logic [23:0]      position_frame [16];
   logic [2:0][4:0] position_phase [16];   // r_p of the last symbol step
@@ -113,20 +120,42 @@ module engine #(
   logic [3:0]       job_entry [16];
   logic [31:0]      job_floor [16];     // f16 floor codes {B, A}
   logic [2:0][6:0]  job_tau [16];
+  logic [2:0][7:0]  job_grid [16];      // {frames, phase} of each tau_p
   logic [2:0][15:0] job_angle [16];
 
+  // step write-back, a cycle after the slot
+  logic        index_write, position_write;
+  logic [10:0] index_kept;
+  logic [2:0]  phase_kept;
+  logic [3:0]  t0_context;
+
   // free context and busy count
-  logic [3:0] free_context;
-  logic [4:0] busy_total;
+  // The lowest free context is found from the next value of busy and kept in
+  // a register, so that an assignment only decodes it.
+  logic [15:0] busy_next;
+  logic [3:0]  free_context;
+  logic        free_any;
+  logic        taken;
+  logic [4:0]  busy_total;
+
+  assign taken = assign_valid && free_any;
 
   always_comb begin
-    free_context = 4'd0;
-    busy_total   = 5'd0;
-    for (int c = 15; c >= 0; c--)
-      if (!busy[c]) free_context = 4'(c);
+    busy_total = 5'd0;
     for (int c = 0; c < 16; c++)
       busy_total = busy_total + 5'(busy[c]);
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      free_context <= 4'd0;
+      free_any     <= 1'b1;
+    end else begin
+      free_context <= 4'd0;
+      for (int c = 15; c >= 0; c--)
+        if (!busy_next[c]) free_context <= 4'(c);
+      free_any <= busy_next != 16'hFFFF;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) busy_count <= '0;
@@ -137,11 +166,7 @@ module engine #(
   logic [2:0]  s_phase;
   logic [10:0] s_index;
   logic [23:0] s_frame, s_start;
-  logic [4:0]  s_phase24 [3];
-  logic signed [4:0] s_delta [3];
   logic [3:0]  s_entry;
-  logic [31:0] s_floor;
-  logic [6:0]  s_tau [3];
   logic        s_ready;
 
   // The job memories have one read port, taken by stage 0 in cycle 0, the
@@ -156,34 +181,37 @@ module engine #(
   logic [2:0][6:0] job_tau_read;
 
   always_comb
-    case (cycle)
-      5'd0:    job_address = slot_context;
-      5'd1:    job_address = t5_context;
-      5'd13:   job_address = report_job;
-      default: job_address = acquired_context;
-    endcase
+    if (at_cycle[0])        job_address = slot_context;
+    else if (at_cycle[1])   job_address = t5_context;
+    else if (cycle == 5'd13) job_address = report_job;
+    else                    job_address = acquired_context;
 
   assign job_start_read = job_start[job_address];
   assign job_entry_read = job_entry[job_address];
   assign job_tau_read   = job_tau[job_address];
 
+  logic [10:0]     index_read;
+  logic [2:0][4:0] phase_read, delta_read;
+  logic [2:0][7:0] grid_read;
+  logic [31:0]     floor_read;         // a busy context's floors do not change
+
+  assign index_read = step_index[slot_context];
+  assign phase_read = position_phase[slot_context];
+  assign delta_read = position_delta[slot_context];
+  assign grid_read  = job_grid[slot_context];
+  assign floor_read = job_floor[slot_context];
+
   always_ff @(posedge clk)
-    if (cycle == 5'd0) begin
+    if (at_cycle[0]) begin
       s_busy    <= busy[slot_context];
       s_cut     <= cut[slot_context];
       s_done    <= done[slot_context];
-      s_phase   <= phase[slot_context];
-      s_index   <= step_index[slot_context];
+      s_phase   <= !busy[slot_context] ? IDLE : fresh[slot_context] ? NEW : phase[slot_context];
+      s_index   <= index_read;
       s_frame   <= position_frame[slot_context];
-      for (int p = 0; p < 3; p++) begin
-        s_phase24[p] <= position_phase[slot_context][p];
-        s_delta[p]   <= (p == 0) ? 5'sd0 : $signed(position_delta[slot_context][p]);
-        s_tau[p]     <= job_tau_read[p];
-      end
       s_ready   <= tau_ready[slot_context];
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
-      s_floor   <= job_floor[slot_context];
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
@@ -192,24 +220,40 @@ module engine #(
   // last one of step k - 1 and the newest of step k, so that a map mark in any
   // frame is seen. Frames are given as offsets from a base: n0 for k = 0 and
   // the previous n_0 after it. Path p's frame lies delta_p frames from path 0's.
+  // Each path's next offset is found in cycle 0, the window in cycle 1 and its
+  // frames in cycle 2.
   logic        reading, symbol_pass;
   logic [23:0] frame_base;
   logic signed [4:0] offset_first, offset_last;
   logic signed [4:0] path_offset [3];
   logic [4:0]  path_phase_next [3];
-  logic [2:0][4:0] tau_phase;
-  logic [2:0][2:0] tau_frames;
+  logic signed [4:0] after_last;       // first frame after those of step k - 1
 
-  always_comb
-    for (int p = 0; p < 3; p++) begin
-      logic [6:0] tau;
-      tau = s_tau[p];
-      if (tau >= 7'd120)     begin tau_frames[p] = 3'd5; tau_phase[p] = 5'(tau - 7'd120); end
-      else if (tau >= 7'd96) begin tau_frames[p] = 3'd4; tau_phase[p] = 5'(tau - 7'd96);  end
-      else if (tau >= 7'd72) begin tau_frames[p] = 3'd3; tau_phase[p] = 5'(tau - 7'd72);  end
-      else if (tau >= 7'd48) begin tau_frames[p] = 3'd2; tau_phase[p] = 5'(tau - 7'd48);  end
-      else if (tau >= 7'd24) begin tau_frames[p] = 3'd1; tau_phase[p] = 5'(tau - 7'd24);  end
-      else                   begin tau_frames[p] = 3'd0; tau_phase[p] = 5'(tau);          end
+  always_ff @(posedge clk)
+    if (at_cycle[0]) begin
+      logic signed [4:0] delta [3];
+      logic signed [4:0] highest;
+      for (int p = 0; p < 3; p++) begin
+        logic [4:0] moved;
+        logic [7:0] grid;
+        delta[p] = (p == 0) ? 5'sd0 : $signed(delta_read[p]);
+        moved    = phase_read[p] + 5'd5;
+        grid     = grid_read[p];
+        if (index_read == 11'd0) begin
+          path_offset[p]     <= 5'(grid[7:5]);
+          path_phase_next[p] <= grid[4:0];
+        end else if (moved >= 5'd24) begin
+          path_offset[p]     <= delta[p] + 5'sd6;
+          path_phase_next[p] <= moved - 5'd24;
+        end else begin
+          path_offset[p]     <= delta[p] + 5'sd5;
+          path_phase_next[p] <= moved;
+        end
+      end
+      highest = delta[0];
+      for (int p = 1; p < 3; p++)
+        if (delta[p] > highest) highest = delta[p];
+      after_last <= highest + 5'sd2;
     end
 
   assign reading     = s_busy && !s_cut && !s_done && s_phase >= SCAN && s_phase <= RUN &&
@@ -217,31 +261,13 @@ module engine #(
   assign symbol_pass = s_phase >= SUM;
 
   always_comb begin
-    logic signed [4:0] low, high, previous_last;
-    for (int p = 0; p < 3; p++) begin
-      logic [4:0] moved;
-      moved = s_phase24[p] + 5'd5;
-      if (s_index == 11'd0) begin
-        path_offset[p]     = 5'(tau_frames[p]);
-        path_phase_next[p] = tau_phase[p];
-      end else if (moved >= 5'd24) begin
-        path_offset[p]     = s_delta[p] + 5'sd6;
-        path_phase_next[p] = moved - 5'd24;
-      end else begin
-        path_offset[p]     = s_delta[p] + 5'sd5;
-        path_phase_next[p] = moved;
-      end
-    end
+    logic signed [4:0] low, high;
     low  = path_offset[0];
     high = path_offset[0];
     for (int p = 1; p < 3; p++) begin
       if (path_offset[p] < low)  low  = path_offset[p];
       if (path_offset[p] > high) high = path_offset[p];
     end
-    previous_last = s_delta[0];
-    for (int p = 1; p < 3; p++)
-      if (s_delta[p] > previous_last) previous_last = s_delta[p];
-    previous_last = previous_last + 5'sd1;
 
     if (!symbol_pass) begin
       frame_base   = s_start + 24'd41 + 24'({s_index, 2'b00});
@@ -253,7 +279,7 @@ module engine #(
       offset_last  = high + 5'sd1;
     end else begin
       frame_base   = s_frame;
-      offset_first = (previous_last + 5'sd1 < low) ? previous_last + 5'sd1 : low;
+      offset_first = (after_last < low) ? after_last : low;
       offset_last  = high + 5'sd1;
     end
   end
@@ -266,7 +292,7 @@ module engine #(
   logic              window_symbol;
 
   always_ff @(posedge clk)
-    if (cycle == 5'd1) begin
+    if (at_cycle[1]) begin
       window_base   <= frame_base;
       window_first  <= offset_first;
       window_last   <= offset_last;
@@ -293,7 +319,7 @@ module engine #(
 
   always_ff @(posedge clk) begin
     newest <= ring_frame - 24'd1;
-    if (cycle == 5'd2) begin
+    if (at_cycle[2]) begin
       read_first  <= window_base + 24'(window_first);
       read_last   <= window_base + 24'(window_last);
       read_count  <= 4'(window_last - window_first + 5'sd1);
@@ -308,7 +334,7 @@ module engine #(
       read_at[2] <= window_symbol ? 3'(window_offset[2] - window_first) : 3'd0;
     end
     // A frame that is neither readable nor ahead of ring_frame has expired.
-    if (cycle == 5'd3) begin
+    if (at_cycle[3]) begin
       read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
       read_expired <= ring_ok && age_first >= 24'd1008 && behind_first;
     end
@@ -409,6 +435,15 @@ module engine #(
     end
   end
 
+  always_comb begin
+    busy_next = busy;
+    if (release_valid) busy_next[release_context] = 1'b0;
+    if (!ring_ok)
+      for (int c = 0; c < 16; c++)
+        if (!(report_active && report_context == 4'(c))) busy_next[c] = 1'b0;
+    if (taken) busy_next[free_context] = 1'b1;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy    <= '0;
@@ -416,19 +451,14 @@ module engine #(
       cut     <= '0;
       done    <= '0;
       pending <= '0;
-      for (int c = 0; c < 16; c++) phase[c] <= IDLE;
+      fresh   <= '0;
     end else begin
+      busy <= busy_next;
+
       if (commit) begin
-        phase[slot_context]      <= phase_next;
-        step_index[slot_context] <= index_next;
         if (report_step) begin
           pending[slot_context] <= 1'b1;
           lost[slot_context]    <= !s_cut && !s_done;
-        end
-        if (read_step && symbol_pass) begin
-          position_frame[slot_context] <= read_symbol;
-          position_phase[slot_context] <= read_phase;
-          position_delta[slot_context] <= read_delta;
         end
       end
 
@@ -437,24 +467,15 @@ module engine #(
       if (done_set)  done[done_context] <= 1'b1;
       if (take)      pending[take_context] <= 1'b0;
 
-      if (release_valid) begin
-        busy[release_context]  <= 1'b0;
-        phase[release_context] <= IDLE;
-      end
-
       // A dsp reset empties the rings, so every context is let go except one
       // whose packet is on its way out.
       if (!ring_ok)
         for (int c = 0; c < 16; c++)
-          if (!(report_active && report_context == 4'(c))) begin
-            busy[c]    <= 1'b0;
-            pending[c] <= 1'b0;
-            phase[c]   <= IDLE;
-          end
+          if (!(report_active && report_context == 4'(c))) pending[c] <= 1'b0;
 
-      if (assign_valid && !busy[free_context]) begin
-        busy[free_context]    <= 1'b1;
-        phase[free_context]   <= NEW;
+      if (index_write) fresh[t0_context] <= 1'b0;
+      if (taken) begin
+        fresh[free_context]   <= 1'b1;
         cut[free_context]     <= 1'b0;
         done[free_context]    <= 1'b0;
         pending[free_context] <= 1'b0;
@@ -462,7 +483,7 @@ module engine #(
     end
 
   always_ff @(posedge clk)
-    if (assign_valid && !busy[free_context]) begin
+    if (taken) begin
       job_start[free_context] <= assign_start;
       job_entry[free_context] <= assign_job[59:56];
       job_floor[free_context] <= assign_job[31:0];
@@ -470,7 +491,6 @@ module engine #(
 
   // STAGE 0 OUTPUT
   logic              t0_valid;
-  logic [3:0]        t0_context;
   logic [2:0]        t0_kind;
   logic [10:0]       t0_index;
   logic              t0_last;
@@ -482,16 +502,50 @@ module engine #(
     if (rst)           t0_valid <= 1'b0;
     else if (slot_end) t0_valid <= !touched && (init_step || read_step);
 
+  // init_step again from a register, for the wide word selection
+  logic init_kept;
+
+  always_ff @(posedge clk)
+    if (at_cycle[1]) init_kept <= s_busy && s_phase == NEW;
+
   always_ff @(posedge clk)
     if (slot_end) begin
       t0_context <= slot_context;
-      t0_kind    <= init_step ? KIND_INIT : s_phase - 3'd1;
+      t0_kind    <= init_kept ? KIND_INIT : s_phase - 3'd1;
       t0_index   <= s_index;
       t0_last    <= (s_phase <= TONE) ? s_index == 11'd31 : s_index == 11'd16;
       t0_phase   <= read_phase;
-      t0_words   <= init_step ? {216'd0, 20'd0, s_floor[31:16], 20'd0, s_floor[15:0]} : words;
-      t0_mark    <= !init_step && marked;
+      t0_words   <= init_kept ? {216'd0, 20'd0, floor_read[31:16], 20'd0, floor_read[15:0]} : words;
+      t0_mark    <= !init_kept && marked;
     end
+
+  // The step's pass, index and position go back in cycle 0 of the next slot,
+  // from registers, under the context that t0_context keeps.
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      index_write    <= 1'b0;
+      position_write <= 1'b0;
+    end else begin
+      index_write    <= commit;
+      position_write <= commit && read_step && symbol_pass;
+    end
+
+  always_ff @(posedge clk) begin
+    if (slot_end) begin
+      index_kept <= index_next;
+      phase_kept <= phase_next;
+    end
+    if (index_write) begin
+      step_index[t0_context] <= index_kept;
+      phase[t0_context]      <= phase_kept;
+    end
+    if (position_write) begin
+      position_frame[t0_context] <= read_symbol;
+      position_phase[t0_context] <= read_phase;
+      position_delta[t0_context] <= read_delta;
+    end
+  end
 
   // STAGE 1: SCALING
   logic              t1_valid;
@@ -599,7 +653,9 @@ module engine #(
   // One CORDIC takes the three paths of a context in turn, 66 cycles, so the
   // sums of the tone pass wait in a store and a context's first step of the
   // third pass waits for its taus (tau_ready). Tone passes that end in
-  // consecutive slots therefore cost some contexts a round or two.
+  // consecutive slots therefore cost some contexts a round or two. The paths
+  // go in the order 1, 0, 2, so that S_0 = S_A + S_B is formed by adding S_B
+  // to the S_A already held for path 1.
   logic [1:0][35:0] tone_store_re [16];
   logic [1:0][35:0] tone_store_im [16];
   logic [15:0]      angle_pending;
@@ -607,9 +663,12 @@ module engine #(
   logic [3:0]       angle_owner;
   logic [1:0]       angle_path;
   logic [35:0]      angle_in_re, angle_in_im;
-  logic [3:0]       angle_next;
+  logic [3:0]       angle_next;         // lowest pending context, from a register
+  logic             angle_waiting;
+  logic [15:0]      pending_next;
   logic [1:0][15:0] angle_kept;         // paths 0 and 1 until path 2 is done
   logic [1:0][6:0]  tau_kept;
+  logic [1:0][7:0]  grid_kept;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0]       angle_done_context;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -621,62 +680,62 @@ module engine #(
     end
 
   always_comb begin
-    angle_next = 4'd0;
-    for (int c = 15; c >= 0; c--)
-      if (angle_pending[c]) angle_next = 4'(c);
+    pending_next = angle_pending;
+    if (!angle_running && angle_waiting) pending_next[angle_next] = 1'b0;
+    if (angle_start) pending_next[angle_context] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       angle_pending <= '0;
+      angle_next    <= 4'd0;
+      angle_waiting <= 1'b0;
       angle_running <= 1'b0;
       angle_go      <= 1'b0;
       angle_path    <= 2'd0;
       tau_ready     <= '0;
     end else begin
+      angle_pending <= pending_next;
+      angle_next    <= 4'd0;
+      for (int c = 15; c >= 0; c--)
+        if (pending_next[c]) angle_next <= 4'(c);
+      angle_waiting <= pending_next != 16'd0;
+
       angle_go <= 1'b0;
-      if (!angle_running && angle_pending != 16'd0) begin
-        angle_running              <= 1'b1;
-        angle_go                   <= 1'b1;
-        angle_owner                <= angle_next;
-        angle_path                 <= 2'd0;
-        angle_pending[angle_next]  <= 1'b0;
+      if (!angle_running && angle_waiting) begin
+        angle_running <= 1'b1;
+        angle_go      <= 1'b1;
+        angle_owner   <= angle_next;
+        angle_path    <= 2'd1;
       end else if (angle_running && angle_done) begin
         if (angle_path == 2'd2) begin
           angle_running          <= 1'b0;
           tau_ready[angle_owner] <= 1'b1;
         end else begin
           angle_go   <= 1'b1;
-          angle_path <= angle_path + 2'd1;
+          angle_path <= (angle_path == 2'd1) ? 2'd0 : 2'd2;
         end
       end
-      if (assign_valid && !busy[free_context]) tau_ready[free_context] <= 1'b0;
-      if (angle_start) begin
-        angle_pending[angle_context] <= 1'b1;
-        tau_ready[angle_context]     <= 1'b0;
-      end
+      if (taken) tau_ready[free_context] <= 1'b0;
+      if (angle_start) tau_ready[angle_context] <= 1'b0;
     end
 
-  // S_0 = S_A + S_B, S_1 = S_A, S_2 = S_B
+  // S_1 = S_A, S_0 = S_1 + S_B, S_2 = 0 + S_B
+  logic angle_load;
+
+  assign angle_load = (!angle_running && angle_waiting) ||
+                      (angle_running && angle_done && angle_path != 2'd2);
+
   always_ff @(posedge clk) begin
-    logic [1:0] path;
     logic [3:0] owner;
-    path  = angle_running ? angle_path + 2'(angle_done) : 2'd0;
     owner = angle_running ? angle_owner : angle_next;
-    case (path)
-      2'd0: begin
-        angle_in_re <= tone_store_re[owner][0] + tone_store_re[owner][1];
-        angle_in_im <= tone_store_im[owner][0] + tone_store_im[owner][1];
-      end
-      2'd1: begin
-        angle_in_re <= tone_store_re[owner][0];
-        angle_in_im <= tone_store_im[owner][0];
-      end
-      default: begin
-        angle_in_re <= tone_store_re[owner][1];
-        angle_in_im <= tone_store_im[owner][1];
-      end
-    endcase
+    if (angle_load) begin
+      angle_in_re <= angle_in_re + (angle_running ? tone_store_re[owner][1] : tone_store_re[owner][0]);
+      angle_in_im <= angle_in_im + (angle_running ? tone_store_im[owner][1] : tone_store_im[owner][0]);
+    end else if (!(angle_running && angle_path == 2'd1)) begin
+      angle_in_re <= '0;
+      angle_in_im <= '0;
+    end
   end
 
   engine_angle tone_angle (
@@ -687,12 +746,25 @@ module engine #(
     .angle(angle_value), .tau(angle_tau)
   );
 
+  // tau_p as whole frames and the phase r within the frame
+  logic [7:0] angle_grid;
+
+  always_comb
+    if (angle_tau >= 7'd120)     angle_grid = {3'd5, 5'(angle_tau - 7'd120)};
+    else if (angle_tau >= 7'd96) angle_grid = {3'd4, 5'(angle_tau - 7'd96)};
+    else if (angle_tau >= 7'd72) angle_grid = {3'd3, 5'(angle_tau - 7'd72)};
+    else if (angle_tau >= 7'd48) angle_grid = {3'd2, 5'(angle_tau - 7'd48)};
+    else if (angle_tau >= 7'd24) angle_grid = {3'd1, 5'(angle_tau - 7'd24)};
+    else                         angle_grid = {3'd0, 5'(angle_tau)};
+
   always_ff @(posedge clk)
     if (angle_running && angle_done) begin
       angle_kept[angle_path[0]] <= angle_value;
       tau_kept[angle_path[0]]   <= angle_tau;
+      grid_kept[angle_path[0]]  <= angle_grid;
       if (angle_path == 2'd2) begin
         job_tau[angle_owner]   <= {angle_tau, tau_kept[1], tau_kept[0]};
+        job_grid[angle_owner]  <= {angle_grid, grid_kept[1], grid_kept[0]};
         job_angle[angle_owner] <= {angle_value, angle_kept[1], angle_kept[0]};
       end
     end

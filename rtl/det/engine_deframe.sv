@@ -39,53 +39,77 @@ module engine_deframe (
   localparam logic [1:0] GOOD    = 2'd1;
   localparam logic [1:0] FAILED  = 2'd2;
 
-  // PATH RECORD
-  // {end step[10:0], partial[31:0], used[1:0], kf[5:0], crc[15:0], count[10:0],
-  //  ones[2:0], history[21:0], previous, result[1:0], mode[1:0]} of each path,
-  // and above them the run-on limit {set, bit[10:0]} of the context.
+  // PATH RECORDS
+  // {end step[10:0], used[1:0], kf[5:0], crc[15:0], count[10:0], ones[2:0],
+  //  history[21:0], previous, result[1:0], mode[1:0]} of each path in a memory
+  // of its own, and the run-on limit {set, bit[10:0]} of the context. Each
+  // path's record goes back as soon as it is stepped. The reporter sees the
+  // records with 32 zero bits above used, where the partial word was once kept.
   localparam int RECORD_BITS = 108;
-  localparam int STATE_BITS  = 3 * RECORD_BITS + 12;
+  localparam int STORED_BITS = 76;
 
-  (* ram_style = "distributed" *) logic [STATE_BITS-1:0] record_mem [16];
-  logic [STATE_BITS-1:0] state, state_next;
-  logic                  state_write;
+  (* ram_style = "distributed" *) logic [STORED_BITS-1:0] path_mem_0 [16];
+  (* ram_style = "distributed" *) logic [STORED_BITS-1:0] path_mem_1 [16];
+  (* ram_style = "distributed" *) logic [STORED_BITS-1:0] path_mem_2 [16];
+  (* ram_style = "distributed" *) logic [11:0]            limit_mem [16];
+  logic [3:0]                  record_address;
+  logic [2:0][STORED_BITS-1:0] path_read;
+  logic [11:0]                 limit_read, limit_next;
+  logic [2:0]                  path_write;
+  logic                        limit_write;
 
   // The reporter shares the read port in the cycles that the step leaves free.
-  logic [STATE_BITS-1:0] record_read;
+  assign record_address = (step >= 5'd13) ? record_context : in_context;
+  assign path_read[0]   = path_mem_0[record_address];
+  assign path_read[1]   = path_mem_1[record_address];
+  assign path_read[2]   = path_mem_2[record_address];
+  assign limit_read     = limit_mem[record_address];
 
-  assign record_read = record_mem[(step >= 5'd13) ? record_context : in_context];
-  assign record      = record_read[323:0];
-
-  always_ff @(posedge clk)
-    if (step == 5'd0) state <= record_read;
-
-  always_ff @(posedge clk)
-    if (state_write) record_mem[in_context] <= state_next;
+  for (genvar p = 0; p < 3; p++) begin : records
+    assign record[RECORD_BITS*p +: RECORD_BITS] = {path_read[p][75:65], 32'd0, path_read[p][64:0]};
+  end
 
   // FRAME BITS
-  // 33 words of 32 bits per path, at {context, 33 path + word}.
-  (* ram_style = "block" *) logic [31:0] bits_mem [0:2047];
-  logic [10:0] write_address;
-  logic [31:0] write_data;
+  // 33 words of 32 bits per path, at {context, 33 path + word}. A path step
+  // reads the word that takes its bit through port A in cycle 2 + p and writes
+  // it back there in 5 + p. The reporter reads through port B, and only the
+  // words of a context whose paths have all ended, so no read meets a write on
+  // one address and the memory is built without collision logic.
+  (* ram_style = "block", no_rw_check *) logic [31:0] bits_mem [0:2047];
+  logic [10:0] word_address, take_address, write_address;
+  logic [31:0] word_read, write_data;
   logic        write_enable;
 
+  assign word_address = write_enable ? write_address : take_address;
+
   always_ff @(posedge clk) begin
-    if (write_enable) bits_mem[write_address] <= write_data;
-    bits_data <= bits_mem[bits_address];
+    if (write_enable) bits_mem[word_address] <= write_data;
+    word_read <= bits_mem[word_address];
   end
+
+  always_ff @(posedge clk)
+    bits_data <= bits_mem[bits_address];
 
   function automatic logic [15:0] crc_step(input logic [15:0] crc, input logic bit_in);
     return (crc[0] ^ bit_in) ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
   endfunction
 
+  function automatic logic [6:0] path_base(input logic [1:0] path);
+    case (path)
+      2'd0:    return 7'd0;
+      2'd1:    return 7'd33;
+      default: return 7'd66;
+    endcase
+  endfunction
+
   // ONE PATH A CYCLE
   // Whether 1,280 bits have passed since each path's flag is found in cycle 1.
-  // Path p's record is then taken in cycle 2 + p and stepped in cycle 3 + p,
-  // and a finished word is written two cycles later.
+  // Path p's record is then taken in cycle 2 + p, with the tests on its count,
+  // check sequence and history, and stepped in cycle 3 + p.
   logic [10:0] bit_number;
   logic [1:0]  path;
   logic        path_on;
-  logic [RECORD_BITS-1:0] record_now, record_new;
+  logic [STORED_BITS-1:0] record_now, record_new;
   logic        word_write;
   logic [5:0]  word_index;
   logic [31:0] word_value;
@@ -98,17 +122,6 @@ module engine_deframe (
   assign take_on    = step >= 5'd2 && step <= 5'd4;
   assign take_path  = 2'(step - 5'd2);
 
-  always_ff @(posedge clk) begin
-    path_on <= take_on;
-    path    <= take_path;
-    case (take_path)
-      2'd0:    record_now <= state[0 +: RECORD_BITS];
-      2'd1:    record_now <= state[RECORD_BITS +: RECORD_BITS];
-      default: record_now <= state[2*RECORD_BITS +: RECORD_BITS];
-    endcase
-    decision <= in_decision[take_path];
-  end
-
   // The tests on the symbol number are taken in cycle 1 as well.
   logic [2:0]  timeout, gone;
   logic        first_step, first_decision, later_decision, flag_allowed, search_over;
@@ -118,7 +131,7 @@ module engine_deframe (
   logic        limit_set;
   logic [10:0] limit_bit;
 
-  assign {limit_set, limit_bit} = state[3*RECORD_BITS +: 12];
+  assign {limit_set, limit_bit} = limit_read;
 
   // A path whose antennas have left path 0 ends before its step, and once a
   // good frame has ended, every path still running ends with the step whose bit
@@ -126,7 +139,7 @@ module engine_deframe (
   always_ff @(posedge clk)
     if (step == 5'd1) begin
       for (int p = 0; p < 3; p++)
-        timeout[p] <= bit_number - 11'(state[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
+        timeout[p] <= bit_number - 11'(record[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
       gone[0]        <= in_dropped[0] && in_dropped[1];
       gone[1]        <= in_dropped[0];
       gone[2]        <= in_dropped[1];
@@ -141,15 +154,44 @@ module engine_deframe (
       dropped_b      <= in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7);
     end
 
+  logic [STORED_BITS-1:0] record_taken;
+  logic [10:0] count_taken;
+  logic        gone_now, timeout_now;
+  logic        count_empty, count_long, count_six, frame_good, flag_ahead;
+
+  // The record of the first step is all zeros.
+  assign record_taken = path_read[take_path];
+  assign count_taken  = first_step ? 11'd0 : record_taken[30 +: 11];
+  assign take_address = {in_context, path_base(take_path) + 7'(count_taken[10:5])};
+
+  always_ff @(posedge clk) begin
+    logic [15:0] crc;
+    logic [6:0]  history;
+    crc     = record_taken[41 +: 16];
+    history = record_taken[5 +: 7];
+    path_on     <= take_on;
+    path        <= take_path;
+    record_now  <= record_taken;
+    decision    <= in_decision[take_path];
+    gone_now    <= gone[take_path];
+    timeout_now <= timeout[take_path];
+    count_empty <= count_taken[4:0] == 5'd0;
+    count_long  <= count_taken >= 11'd1030;
+    count_six   <= count_taken >= 11'd6;
+    frame_good  <= count_taken >= 11'd22 && crc == 16'hF0B8;
+    flag_ahead  <= !first_step && history[6:0] == 7'b011_1111;
+  end
 
   logic        good_end;
 
+  // The bit goes into the word read for it, which is new when the count is a
+  // multiple of 32, and every word that takes a bit is written back.
   always_comb begin
     logic [1:0]  mode, result;
     logic        previous, bit_now, ended;
     logic [21:0] history;
     logic [2:0]  ones;
-    logic [10:0] count, collected;
+    logic [10:0] count;
     logic [15:0] crc;
     logic [5:0]  kf;
     logic [1:0]  used;
@@ -157,22 +199,20 @@ module engine_deframe (
     logic [10:0] end_step;
     logic        running;
 
-    {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode} = record_now;
+    {end_step, used, kf, crc, count, ones, history, previous, result, mode} = record_now;
+    if (first_step)
+      {end_step, used, kf, crc, count, ones, history, previous, result, mode} = '0;
+    partial    = count_empty ? 32'd0 : word_read;
     word_write = 1'b0;
-    word_index = '0;
-    word_value = '0;
+    word_index = count[10:5];
     ended      = 1'b0;
     good_end   = 1'b0;
 
-    if (first_step)
-      {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode} = '0;
-    running   = mode != ENDED;
-    collected = count;
-    bit_now   = (decision == previous);
+    running = mode != ENDED;
+    bit_now = (decision == previous);
 
-    if (running && gone[path]) begin
+    if (running && gone_now) begin
       result = (mode == FRAME) ? FAILED : NO_FLAG;
-      ended  = mode == FRAME;
       mode   = ENDED;
     end else if (first_decision && mode != ENDED) begin
       previous = decision;
@@ -180,7 +220,7 @@ module engine_deframe (
       previous = decision;
       if (mode == SEARCH) begin
         history = {history[20:0], bit_now};
-        if (flag_allowed && history[7:0] == 8'b0111_1110) begin
+        if (flag_allowed && flag_ahead && !bit_now) begin
           // an antenna counts as used unless it was dropped by the flag's symbol
           mode    = FRAME;
           kf      = flag_bit;
@@ -188,7 +228,6 @@ module engine_deframe (
           ones    = '0;
           crc     = 16'hFFFF;
           history = '0;
-          partial = '0;
           used[0] = !dropped_a;
           used[1] = !dropped_b;
         end else if (search_over) begin
@@ -204,63 +243,42 @@ module engine_deframe (
           if (bit_now) begin
             result = FAILED;
           end else begin
-            count    = (count >= 11'd6) ? count - 11'd6 : 11'd0;
-            result   = (count >= 11'd16 && crc == 16'hF0B8) ? GOOD : FAILED;
-            good_end = result == GOOD;
+            count    = count_six ? count - 11'd6 : 11'd0;
+            result   = frame_good ? GOOD : FAILED;
+            good_end = frame_good;
           end
         end else begin
-          if (count >= 11'd6) crc = crc_step(crc, history[5]);
+          word_write = 1'b1;
+          if (count_six) crc = crc_step(crc, history[5]);
           partial[5'd31 - count[4:0]] = bit_now;
-          history   = {history[20:0], bit_now};
-          ones      = bit_now ? ones + 3'd1 : 3'd0;
-          count     = count + 11'd1;
-          collected = count;
-          if (count[4:0] == 5'd0) begin
-            word_write = 1'b1;
-            word_index = 6'(count[10:5] - 6'd1);
-            word_value = partial;
-            partial    = '0;
-          end
-          if (count > 11'd1030) begin
+          history = {history[20:0], bit_now};
+          ones    = bit_now ? ones + 3'd1 : 3'd0;
+          count   = count + 11'd1;
+          if (count_long) begin
             mode   = ENDED;
             ended  = 1'b1;
             result = FAILED;
           end
         end
-        if (!ended && timeout[path]) begin
+        if (!ended && timeout_now) begin
           mode   = ENDED;
-          ended  = 1'b1;
           result = FAILED;
         end
       end
       if (run_out && mode != ENDED) begin
         result = (mode == FRAME) ? FAILED : NO_FLAG;
-        ended  = mode == FRAME;
         mode   = ENDED;
       end
     end
-    // A frame that ends leaves its last partial word in the memory.
-    if (ended && collected[4:0] != 5'd0) begin
-      word_write = 1'b1;
-      word_index = collected[10:5];
-      word_value = partial;
-    end
+    word_value = partial;
     if (running && mode == ENDED) end_step = in_index;
-    record_new = {end_step, partial, used, kf, crc, count, ones, history, previous, result, mode};
+    record_new = {end_step, used, kf, crc, count, ones, history, previous, result, mode};
   end
 
-  logic [6:0]  path_base;
   logic        word_pending;
   logic [1:0]  word_path;
   logic [5:0]  word_at;
   logic [31:0] word_bits;
-
-  always_comb
-    case (word_path)
-      2'd0:    path_base = 7'd0;
-      2'd1:    path_base = 7'd33;
-      default: path_base = 7'd66;
-    endcase
 
   always_ff @(posedge clk) begin
     word_pending  <= in_valid && path_on && word_write;
@@ -268,29 +286,37 @@ module engine_deframe (
     word_at       <= word_index;
     word_bits     <= word_value;
     write_enable  <= word_pending;
-    write_address <= {in_context, path_base + 7'(word_at)};
+    write_address <= {in_context, path_base(word_path) + 7'(word_at)};
     write_data    <= word_bits;
-    if (step == 5'd2)
-      state_next[3*RECORD_BITS +: 12] <= first_step ? 12'd0 : state[3*RECORD_BITS +: 12];
+  end
+
+  // Path p goes back to its memory in cycle 3 + p and the limit in cycle 6.
+  logic [2:0][1:0] mode_next;
+
+  always_comb
+    for (int p = 0; p < 3; p++) path_write[p] = in_valid && path_on && path == 2'(p);
+
+  assign limit_write = in_valid && step == 5'd6;
+
+  always_ff @(posedge clk) begin
+    if (path_write[0]) path_mem_0[in_context] <= record_new;
+    if (path_write[1]) path_mem_1[in_context] <= record_new;
+    if (path_write[2]) path_mem_2[in_context] <= record_new;
+    if (limit_write)   limit_mem[in_context]  <= limit_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == 5'd2) limit_next <= first_step ? 12'd0 : limit_read;
     if (path_on) begin
-      case (path)
-        2'd0:    state_next[0 +: RECORD_BITS]             <= record_new;
-        2'd1:    state_next[RECORD_BITS +: RECORD_BITS]   <= record_new;
-        default: state_next[2*RECORD_BITS +: RECORD_BITS] <= record_new;
-      endcase
+      mode_next[path] <= record_new[1:0];
       // the first good frame to end sets the run-on limit
-      if (good_end && !state_next[3*RECORD_BITS + 11])
-        state_next[3*RECORD_BITS +: 12] <= {1'b1, 11'(bit_number + 11'd64)};
+      if (good_end && !limit_next[11]) limit_next <= {1'b1, 11'(bit_number + 11'd64)};
     end
   end
 
   logic finished;
 
-  assign state_write = in_valid && step == 5'd6;
-  assign finished    = in_valid &&
-                       state_next[1:0] == ENDED &&
-                       state_next[RECORD_BITS +: 2] == ENDED &&
-                       state_next[2*RECORD_BITS +: 2] == ENDED;
+  assign finished = in_valid && mode_next[0] == ENDED && mode_next[1] == ENDED && mode_next[2] == ENDED;
 
   assign done_set     = slot_end && finished;
   assign done_context = in_context;

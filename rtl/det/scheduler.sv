@@ -145,7 +145,7 @@ module scheduler (
       end
       hold_off <= head_assign ? 2'd3 : (hold_off == 2'd0 ? 2'd0 : hold_off - 2'd1);
 
-      dropped_jobs <= dropped_jobs + 32'(head_drop) + 32'(full_drop);
+      dropped_jobs <= dropped_jobs + 32'({head_drop && full_drop, head_drop != full_drop});
     end
 
 endmodule
