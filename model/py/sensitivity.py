@@ -463,7 +463,8 @@ def full_run(args):
         scenes = min(args.scenes, CASES[c].get("scenes", args.scenes))
         tasks += [(c, lvl, 1000 + i, chains_for(c, chains), settings, tool) for lvl in grids[c]
                   for i in range(scenes)]
-    estimate_run(tasks, args.cores, "main", pilot)
+    if pilot:
+        estimate_run(tasks, args.cores, "main", pilot)
     start = time.time()
     main_results = run_tasks(tasks, args.cores, OUT / ("main%s.jsonl" % args.tag), args.resume)
     log.append("main: %d scenes in %.0f s" % (len(tasks), time.time() - start))
@@ -688,7 +689,7 @@ def main():
     parser = argparse.ArgumentParser(description="packet error rate against level, float and bit-exact chains")
     sub = parser.add_subparsers(dest="command", required=True)
     full = sub.add_parser("run", help="full run of every case")
-    full.add_argument("--cases", default="a,b,c,d,e")
+    full.add_argument("--cases", default="a,b,c,d,e,f")
     full.add_argument("--chains", default="float,exact")
     full.add_argument("--cores", type=int, default=15)
     full.add_argument("--scenes", type=int, default=63, help="scenes of 16 messages per level")
@@ -708,7 +709,7 @@ def main():
     merge = sub.add_parser("merge", help="one summary from the scene logs of several runs")
     merge.add_argument("logs", nargs="+")
     merge.add_argument("--grids-from", required=True)
-    merge.add_argument("--cases", default="a,b,c,d,e")
+    merge.add_argument("--cases", default="a,b,c,d,e,f")
     merge.add_argument("--out", default=str(OUT / "sensitivity-merged.json"))
     full.add_argument("--step", type=float, default=0.8, help="dB between the main run's levels")
     short = sub.add_parser("short", help="short run of case (a) against the committed reference figures")
