@@ -905,17 +905,19 @@ entries on bins 24 apart (-180 to +180 plus a random shift of up to 7), with
 random carrier phase and offset, starting 1,100 to 1,200 frames after pair
 0, past the 1,008 frames in which ``ring_ok`` is low. The scene runs 150
 frames past the last burst. The detector's floors are first set at frame
-2,666, so until then every job scales both antennas alike. Case (d) needs
-the floors and starts its bursts at 2,700. Both chains get the same scene
-file and seed. The float chain takes ``render_fast`` samples, and the
-bit-exact chain is ``osier_rx``, built from the committed ``model/cpp``. A
-message counts as received when a good frame of its own entry carries
-exactly its bits.
+1,348, and the jobs of these bursts open before then, so every job scales
+both antennas alike. Cases (d) and (f) need the floors and start their
+bursts at 1,400. Both chains get the same scene file and seed. The float
+chain takes ``render_fast`` samples, and the bit-exact chain is
+``osier_rx``, built from the committed ``model/cpp``. A message counts as
+received when a good frame of its own entry carries exactly its bits.
 
 The runs use ``SIM_SHORT`` slots, ``ENERGY_THRESHOLD`` 0xFFFF and
 ``CORRELATION_THRESHOLD`` 0x78 in both chains. At 0xFFFF no energy rise
 occurs below about 18 dB SNR, so the correlator opens every job. The
-reasons for both values are under Observations.
+reasons for both values are under Observations. Case (f) takes both
+registers at their reset values (0x2000 and 0x78) with the floors set, which
+is the receiver as the image ships.
 
 A level is given in dBFS of the carrier at the ADC input and as the SNR in
 25 kHz of antenna B, which is up in every case. The noise in 25 kHz is the
@@ -932,23 +934,27 @@ zone, which puts -69 dBFS of noise at -105.1 dBFS in the channel.
    * - (b)
      - as (a) with every offset at +1 or -1 kHz
    * - (c)
-     - as (a) with antenna A down from the reset (float chain only,
-       ``osier_rx`` has no way to hold an antenna down)
+     - as (a) with antenna A down from the reset (``osier_rx --down A``)
    * - (d)
      - as (a) with A's noise at -49 dBFS, 20 dB above B's
    * - (e)
      - as (a) with a -0.2 dBFS tone 11.7 bins from the nearest mapped bin
+   * - (f)
+     - as (a) with the bursts from frame 1,400 and ``ENERGY_THRESHOLD``
+       0x2000
 
-A run starts with a pilot of one scene per case and level from -100 to
--92 dBFS in 1 dB steps. A logistic curve in the level is fitted to each
-chain's counts by maximum likelihood, and the main run takes two levels
-0.8 dB apart around the mean of the two chains' 20 % points, with 63
-scenes (1,008 messages) per level and chain. The 20 % level comes from the
-logistic fit of the main run, and its uncertainty from a parametric
+A run starts with a pilot of one scene per case and level from -100 to -92
+dBFS (-88 dBFS for case (f)) in 1 dB steps. A logistic curve in the level is
+fitted to each chain's counts by maximum likelihood, and the main run takes
+two levels 0.8 dB apart around the mean of the two chains' 20 % points, with
+63 scenes (1,008 messages) per level and chain. The 20 % level comes from
+the logistic fit of the main run, and its uncertainty from a parametric
 bootstrap of 1,000 draws, each redrawing every level's error count from the
 binomial of its observed rate. ``make sensitivity`` runs every case on 15
 cores (``SENS_CORES``), and a run can resume from the scenes it has logged
-in ``build/rxf``.
+in its folder (``--out``, ``build/rxf`` by default). A long run goes from a
+tree exported from one commit with ``git archive``, with ``--commit`` naming
+it, so that edits in the checkout do not enter it halfway.
 
 Results
 ~~~~~~~
@@ -1068,9 +1074,19 @@ the reference curve predicts for a 1 dB shift, and at least 2 errors. It
 also fails when the bit-exact 20 % level lies more than 0.5 dB plus twice
 its combined bootstrap sigma from the float one. The negative test
 ``sens_short_neg_level`` weakens every burst of the float chain by 1.5 dB
-and must fail. A chain changed on purpose needs new figures, written by
-``sensitivity.py short --write-reference --pinned`` from the committed
-model.
+and must fail. ``--plant exact-level`` weakens the bit-exact chain's bursts
+by 1 dB instead, and the check then failed with 70 errors against 39
+(tolerance 11). It is run by hand and is not a test of ``tests/run.py``. A
+chain changed on purpose needs new figures, written by ``sensitivity.py
+short --write-reference --pinned`` from the committed model.
+
+At caa9bfe, run from an exported tree, the check passes with the counts of
+0a54eb4: the bit-exact chain makes 46 errors against the reference's 39 and
+the float chain 34 against 31, and the 20 % levels lie at -96.72 and
+-97.05 dBFS (+0.33 dB, 1 sigma 0.27 dB). The reference figures are still
+those of 2295d65, so the bit-exact sum uses 7 of its 11 errors of
+tolerance, and a move of the bit-exact curve toward lower sensitivity by
+about a third of a dB would fail the check.
 
 Observations
 ~~~~~~~~~~~~
