@@ -1084,9 +1084,10 @@ At caa9bfe, run from an exported tree, the check passes with the counts of
 0a54eb4: the bit-exact chain makes 46 errors against the reference's 39 and
 the float chain 34 against 31, and the 20 % levels lie at -96.72 and
 -97.05 dBFS (+0.33 dB, 1 sigma 0.27 dB). The reference figures are still
-those of 2295d65, so the bit-exact sum uses 7 of its 11 errors of
-tolerance, and a move of the bit-exact curve toward lower sensitivity by
-about a third of a dB would fail the check.
+those of 2295d65, so the bit-exact sum already uses 7 of its 11 errors of
+tolerance. The reference curve moves by 23 errors per dB there, so a further
+loss of about 0.15 dB in the bit-exact chain would fail the check, while a
+gain would need about 0.8 dB.
 
 Observations
 ~~~~~~~~~~~~
