@@ -347,6 +347,9 @@ struct Harness {
             frames[f].marked |= uint16_t(1u << e);
         };
         change(600, 1024, 5, 1, 0, 81);       // new bin
+        // entry 0 holds bin 79 for entries 3, 4 and 9 and takes bin 95 after
+        // bin 79 has passed and before bin 95 arrives
+        change(700, 1960, 0, 1, 0, 95);
         change(800, 300, 12, 1, 1, 300);      // new type, same bin
         change(801, 1500, 13, 2, 0, BURST_BIN);
         change(803, 10, 13, 2, 0, 301);
