@@ -53,10 +53,12 @@ open until the test or run named for it exists and passes.
      - A reset of either end resets both ends of every crossing queue; a
        dsp reset invalidates the rings and releases every context.
      - ``fifo_reset`` and ``fifo_reset_job`` unit tests, ``dr3_reset_dsp``,
-       ``dr3_reset_det`` (pass); ``dr3_job_fifo`` fails on a ring word of a
-       newly mapped entry after the det reset (a known miss, cause not
-       found)
-     - open
+       ``dr3_reset_det`` and ``dr3_job_fifo`` (pass). ``dr3_job_fifo`` first
+       failed on the ring writer, which stored a second bin under an entry
+       moved in mid-frame and so overwrote the sample its first bin's other
+       entries read; the ``rings`` unit test now moves such an entry and
+       failed on the old writer
+     - closed
    * - DR-4
      - An adc_a read is in flight when DCO A stops. No answer ever comes, the
        bus waits for ever and the image needs a reload.
