@@ -97,6 +97,12 @@ fullload-rtl:
 faults:
 	$(PYTHON) tools/faults.py run
 
+# Murphi models of the host command protocol, each with its planted faults,
+# outside CI (about eight minutes on 2 cores). Needs the rumur package.
+.PHONY: model
+model:
+	$(PYTHON) model/murphi/run.py --build $(BUILD)/mur
+
 # SYNTHESIS
 SYNTH_FLAGS := -nowidelut
 SYNTH_KEY   := $(shell $(STAMP) key synth --set "$(YOSYS_VERSION)" --set "$(SYNTH_FLAGS)" \

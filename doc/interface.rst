@@ -350,28 +350,151 @@ Repeats
 ~~~~~~~
 
 The control block keeps one stored entry: the session, sequence and reply of
-the last executed command. It is invalid after power-on. A command is a
-repeat only when the stored entry is valid and matches both its session and
-its sequence. A repeat is not executed again. It is answered with the stored
-reply, with the repeat flag set. Every other command executes, so a new
-session always executes, and then replaces the stored entry, whatever its
-results.
+the last executed command. It is invalid after power-on. A command is a repeat
+only when the stored entry is valid and matches both its session and its
+sequence. The operations are not compared. A repeat is not executed again. It
+is answered with the stored reply, with the repeat flag set. Every other
+command executes, so a new session always executes, and then replaces the
+stored entry, whatever its results.
 
-The host keeps one command outstanding at a time and resends it unchanged
-when its reply does not arrive. A new host run starts a new session number.
-Commands are taken in order of arrival. A repeat that arrives while its
-original is still executing waits behind it in the command queue and is then
+The host keeps one command outstanding at a time and resends it unchanged when
+its reply does not arrive. It accepts a reply only when both session and
+sequence match the outstanding command, and drops every other reply, since a
+copy of an earlier reply can still arrive. A new host run takes a session
+number that no earlier run used (for example one derived from the time of
+day). A run that reused the stored session and sequence would be answered from
+the stored entry, and its command would not execute.
+
+These rules hold on a path that may lose or duplicate frames but keeps their
+order, as one Ethernet segment or a switched network does for frames of one
+priority. We rely on that order. A late copy of a command that arrives after a
+newer command of its session has executed is executed again, because the
+stored entry then holds the newer command, and its write can undo a write
+whose reply the host has already accepted. A command that an earlier run left
+outstanding can likewise land after the new run's first write. For the same
+reason only one session may have commands outstanding at a time. While two
+sessions interleave, a resend of one of them after a command of the other
+executes again.
+
+Commands are taken in order of arrival. The control block takes no word from
+the command queue from the end of a command record until the last word of its
+reply is written, and the stored entry is written when the last operation has
+ended, before the reply starts. A repeat that arrives while its original is
+still executing therefore waits behind it in the command queue and is then
 answered from the stored entry, so the host gets two identical replies except
-for the repeat flag. A command that arrives while the command queue is full
-is dropped and counted, and its resend is treated like any other command.
-The queue holds 512 words and takes a frame only when at least 24 are free,
-which is at least 21 commands of 8 operations.
+for the repeat flag. An ARP request or a status packet between the two changes
+neither the stored entry nor the second reply. A command that arrives while
+the command queue is full is dropped and counted, and its resend is treated
+like any other command. The queue holds 512 words and takes a frame only when
+at least 24 are free, so 22 commands of 8 operations can wait behind the one
+that executes.
 
-The bridges into other domains answer within 256 dsp_clk cycles. An
-operation that gets no answer on the bus within 512 cycles is ended with an
-error, which catches a dsp unit that never answers. A command of 8 operations
-is therefore answered within about 45 us of reaching the control block,
-unless the reply queue is full.
+A repeat's reply takes its length from the repeat's own operation count and
+its body, count field included, from the stored entry. A host that reused a
+stored pair with another operation count would get a reply whose length
+disagrees with its count, which the host must treat as malformed.
+
+The bridges into other domains answer within 256 dsp_clk cycles. An operation
+that gets no answer on the bus within 512 cycles is ended with an error, which
+catches a dsp unit that never answers. A unit must answer within those 512
+cycles or not at all, because the control block keeps no record of a request
+it has ended, and a later answer would complete the next bus operation. A
+command of 8 operations is therefore answered within about 45 us of reaching
+the control block, unless the reply queue is full.
+
+The control block checks the reply queue for room once, before the first word
+of a reply. An eth_tx reset that a command requests reaches the reply queue at
+least one cycle before that check, so its own reply waits for the release and
+is sent whole. A reset from elsewhere in the middle of a reply cuts it. The
+words written after the release carry no start mark and are dropped by the
+packet builder, and the host's resend is answered from the stored entry.
+
+Model check
+^^^^^^^^^^^
+
+We checked these rules with two Murphi models (``make model``, Rumur, outside
+CI). In each, a message that a state does not expect is an error. The message
+model holds the host runs, the link, the command queue, the executor with its
+stored entry and the reply path. It checks that no command executes twice for
+one session and sequence that the host sent once, that every reply the host
+accepts matches its command and the register's value, that a write stays once
+its reply is accepted, that the host can always finish its command and that no
+state is stuck. The pipeline model runs ``host_control`` cycle by cycle, with
+its command and reply buffers, stored entry, bus and reply queue handshakes
+and no stall or bypass that the RTL lacks. It compares every reply word and
+the repeat decision with the rules above, executed at once on registers of its
+own.
+
+.. list-table:: Model sizes (the smallest at which requests collide)
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time, 2 threads
+   * - messages
+     - one host, one restart (2 sessions), sequences modulo 4, 2 frames in
+       flight each way, a command queue of 2 commands, a reply queue of 1,
+       one operation a command, register values 0 and 1
+     - 1,681,317
+     - 40 s
+   * - pipeline
+     - 2 sessions, sequences modulo 2, a queue of 2 records, at most one ARP
+       request queued, commands of 1 or 2 operations from 4 kinds
+     - 1,926,568
+     - 21 s
+
+The message model lets the link lose and duplicate any frame, and keep or drop
+its order by a constant. Its frames must leave the link before their sequence
+number comes round again, which an invariant checks. It leaves out multiple
+operations, the time-outs, ARP and status packets, and resets other than the
+two queue resets. The pipeline model leaves out the eth bridge and ADC SPI
+targets, time-out lengths (a time-out may end any wait), answers later than
+the time-out, gaps in the command queue words other than before a record and
+the counters. Records reach its queue in IDLE or WAIT only, and an eth_tx
+reset starts only while a reply is being written, because other cycles give
+the same futures.
+
+Every property was seen to fail on a planted fault, and ``make model`` fails
+unless each planted fault gives its counterexample. The counterexamples that a
+host or an RTL change could meet are driven into the RTL by the
+``host_repeats`` unit test of the host port.
+
+.. list-table:: Planted faults and the tests that came from them
+   :header-rows: 1
+
+   * - Fault
+     - Counterexample
+     - Test case
+   * - repeat test removed
+     - a resend after a lost reply executes twice
+     - ``resend``
+   * - link reorders frames
+     - a late copy after a newer command executes again, and an earlier
+       run's command lands after the new run's write
+     - ``late``
+   * - two hosts at once
+     - a resend after the other session's command executes again
+     - ``sessions``
+   * - queue taken out of order, store not set at the end
+     - a repeat executes before or after its original
+     - ``behind``
+   * - session not compared, or reused by a new run
+     - the new run's command is answered from the stored entry
+     - ``reuse``
+   * - no room check before a reply
+     - a reply starts while its queue is in reset
+     - ``tx_reset``
+   * - repeat flag, reply read or reply length one word off, an operation
+       issued after a failed one
+     - a reply word or length differs from the rules
+     - ``behind``
+   * - no bus time-out
+     - a bus target that never answers stops the block
+     - ``behind`` (its third operation)
+   * - host resend removed
+     - a lost command leaves the host waiting
+     - ``resend``, ``storm``
 
 Register map
 ------------
