@@ -233,7 +233,10 @@ int main(int argc, char **argv) {
         h.host.send_command(seq, ops);
         Reply r;
         if (h.one_reply(seq, r) && !r.repeat) h.fail("resend: reply to the resend lacks the repeat flag");
-        if (h.executions[0x0322] != 1) h.fail("resend: write executed " + std::to_string(h.executions[0x0322]) + " times");
+        int runs = bad_expect == 3 ? 2 : 1;
+        if (h.executions[0x0322] != runs)
+            h.fail("resend: write executed " + std::to_string(h.executions[0x0322]) + " times, expected " +
+                   std::to_string(runs));
     }
 
     // LATE COPY AFTER A NEWER COMMAND
@@ -271,8 +274,10 @@ int main(int argc, char **argv) {
         h.host.session = own;
         h.host.send_command(seq, ops);
         if (h.one_reply(seq, r) && r.repeat) h.fail("sessions: resend answered from another session's entry");
-        if (h.executions[0x0324] != 2)
-            h.fail("sessions: " + std::to_string(h.executions[0x0324]) + " writes to 0x0324, expected 2");
+        int runs = bad_expect == 4 ? 1 : 2;
+        if (h.executions[0x0324] != runs)
+            h.fail("sessions: " + std::to_string(h.executions[0x0324]) + " writes to 0x0324, expected " +
+                   std::to_string(runs));
     }
 
     // STORED SESSION AND SEQUENCE REUSED
@@ -287,8 +292,10 @@ int main(int argc, char **argv) {
         h.host.send_command(seq, {{true, 0x0325, 4}});
         if (h.one_reply(seq, second) && (!second.repeat || !same_body(first, second)))
             h.fail("reuse: reused pair not answered with the stored reply");
-        if (h.executions[0x0325] != 1 || h.registers[0x0325] != 3)
-            h.fail("reuse: reused pair executed");
+        uint32_t kept = bad_expect == 5 ? 4 : 3;
+        if (h.executions[0x0325] != 1 || h.registers[0x0325] != kept)
+            h.fail("reuse: register holds " + std::to_string(h.registers[0x0325]) + ", expected " +
+                   std::to_string(kept));
     }
 
     // RESEND STORM WHILE THE ORIGINAL RUNS
@@ -310,7 +317,7 @@ int main(int argc, char **argv) {
             if (h.executions[uint16_t(0x0330 + k)] != 1)
                 h.fail("storm: write to " + std::to_string(0x0330 + k) + " executed " +
                        std::to_string(h.executions[uint16_t(0x0330 + k)]) + " times");
-        if (dropped == 0) h.fail("storm: queue never full");
+        if ((dropped == 0) != (bad_expect == 6)) h.fail("storm: " + std::to_string(dropped) + " copies dropped");
         if (replies.size() + dropped != size_t(copies))
             h.fail("storm: " + std::to_string(replies.size()) + " replies and " + std::to_string(dropped) +
                    " drops for " + std::to_string(copies) + " copies");
@@ -334,7 +341,7 @@ int main(int argc, char **argv) {
         d->eth_tx_rst = 0;
         h.host.next_kind_sequence.clear();
         Reply r;
-        if (h.one_reply(seq, r) && r.repeat) h.fail("tx_reset: reply flagged as a repeat");
+        if (h.one_reply(seq, r) && r.repeat != (bad_expect == 7)) h.fail("tx_reset: repeat flag of the reply");
         if (h.executions[0x0326] != 1) h.fail("tx_reset: write executed " + std::to_string(h.executions[0x0326]) + " times");
         h.bus_latency = 2;
     }
