@@ -437,12 +437,12 @@ own.
        flight each way, a command queue of 2 commands, a reply queue of 1,
        one operation a command, register values 0 and 1
      - 1,681,317
-     - 40 s
+     - 34 s
    * - pipeline
      - 2 sessions, sequences modulo 2, a queue of 2 records, at most one ARP
        request queued, commands of 1 or 2 operations from 4 kinds
      - 1,926,568
-     - 21 s
+     - 22 s
 
 The message model lets the link lose and duplicate any frame, and keep or drop
 its order by a constant. Its frames must leave the link before their sequence
@@ -495,6 +495,9 @@ host or an RTL change could meet are driven into the RTL by the
    * - host resend removed
      - a lost command leaves the host waiting
      - ``resend``, ``storm``
+   * - bus request kept after its time-out
+     - the next request is issued while the old one is pending
+     - none, a rule for the dsp units
 
 Register map
 ------------
