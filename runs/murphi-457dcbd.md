@@ -55,7 +55,8 @@ control block takes no queue word from the end of a record to the end of its rep
 waits behind its original.
 
 Three RTL points came from writing the models rather than from a counterexample. They are stated in the
-note and left to the owner of `host_control`:
+note and left to the owner of `host_control`. We confirmed the first two on the host port with a probe
+built from the `host_repeats` harness (kept out of the repository):
 
 - a repeat's reply takes its length from the repeat's own operation count and its body from the stored
   entry, so a reused pair with another count gets a malformed reply;
@@ -65,6 +66,11 @@ note and left to the owner of `host_control`:
 - the reply to a command that resets eth_tx waits for the release only because the reset reaches the
   reply queue through asynchronous resets one dsp_clk cycle before the room check. The model assumes
   that order, and no timing check covers that path.
+
+| Probe | Seen at the host |
+|---|---|
+| write 0x0342 under (s, q), then the same pair with two operations | `reply of 44 bytes for 1 operations`, not executed |
+| read 0x0340 answered after 600 cycles, then read 0x0341 answered after 100 | first ends with result 1, second returns 0x40, the first one's data |
 
 ## Tests from the counterexamples
 
