@@ -449,11 +449,12 @@ its order by a constant. Its frames must leave the link before their sequence
 number comes round again, which an invariant checks. It leaves out multiple
 operations, the time-outs, ARP and status packets, and resets other than the
 two queue resets. The pipeline model leaves out the eth bridge and ADC SPI
-targets, time-out lengths (a time-out may end any wait), answers later than
-the time-out, gaps in the command queue words other than before a record and
-the counters. Records reach its queue in IDLE or WAIT only, and an eth_tx
-reset starts only while a reply is being written, because other cycles give
-the same futures.
+targets, the length of bus waits (an answer or time-out comes in the cycle
+after the request), answers later than the time-out, gaps in the command queue
+words other than before a record and the counters. Commands reach its queue
+only in IDLE or WAIT and ARP requests only in IDLE or COLLECT, and an eth_tx
+reset starts only while a reply waits for room or is being written, because
+other cycles give the same futures.
 
 Every property was seen to fail on a planted fault, and ``make model`` fails
 unless each planted fault gives its counterexample. The counterexamples that a
