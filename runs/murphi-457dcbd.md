@@ -16,6 +16,17 @@ host_control                       pass                      1926568     21.5
 PASS every model and mutant as expected
 ```
 
+## What each model leaves out
+
+- host_messages: commands of more than one operation, bus errors and time-outs, ARP and status packets,
+  resets other than emptying the command or the reply queue, and frames older than one command (the
+  sequence numbers wrap at 4, and an invariant checks that no frame lives that long while the link keeps
+  order).
+- host_control: the eth bridge and ADC SPI targets, bus waits longer than one cycle, answers after the
+  time-out, gaps between queue words except in IDLE, commands of more than two operations, sequences
+  beyond modulo 2, the COMMANDS and RX_ERRORS counters, the time words of each reply, and the cycle at
+  which a queue write lands (one after the control block registers it).
+
 ## Cutting host_control down
 
 The first version let every environment event (a record arriving, a queue word shown or held back, a bus
