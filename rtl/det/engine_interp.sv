@@ -126,6 +126,14 @@ module engine_interp (
     return above;
   endfunction
 
+  function automatic logic [18:0] shift_right(input logic [38:0] value, input logic [3:0] distance);
+    logic [38:0] moved;
+    moved = value;
+    for (int s = 3; s >= 0; s--)
+      if (distance[s]) moved = 39'($signed(moved) >>> (1 << s));
+    return moved[18:0];
+  endfunction
+
   logic [38:0] doubled;
   logic [38:0] above;
 
@@ -135,7 +143,7 @@ module engine_interp (
   always_ff @(posedge clk) begin
     shifting       <= finished;
     shifting_index <= finished_index;
-    shifted        <= 19'($signed(doubled) >>> amount);
+    shifted        <= shift_right(doubled, amount);
     shifted_fits   <= !above[6'd17 + 6'(amount)];
     shifted_sign   <= doubled[38];
   end

@@ -143,6 +143,14 @@ module engine_product (
     return above;
   endfunction
 
+  function automatic logic [18:0] shift_right(input logic [37:0] value, input logic [3:0] distance);
+    logic [37:0] moved;
+    moved = value;
+    for (int s = 3; s >= 0; s--)
+      if (distance[s]) moved = 38'($signed(moved) >>> (1 << s));
+    return moved[18:0];
+  endfunction
+
   logic signed [36:0] pair_sum;
   logic               finished, shifting;
   logic [2:0]         finished_index, shifting_index;
@@ -171,7 +179,7 @@ module engine_product (
 
     shifting       <= finished;
     shifting_index <= finished_index;
-    shifted        <= 19'($signed(doubled) >>> in_round);
+    shifted        <= shift_right(doubled, in_round);
     shifted_fits   <= !above[6'd17 + 6'(in_round)];
     shifted_sign   <= doubled[37];
 

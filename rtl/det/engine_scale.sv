@@ -244,6 +244,14 @@ module engine_scale #(
     coarse_peak   <= !(in_index == LAST_FRAME_STEP && drain[3]);
   end
 
+  function automatic logic [18:0] shift_right(input logic [25:0] value, input logic [2:0] distance);
+    logic [25:0] moved;
+    moved = value;
+    for (int s = 2; s >= 0; s--)
+      if (distance[s]) moved = 26'($signed(moved) >>> (1 << s));
+    return moved[18:0];
+  endfunction
+
   logic [18:0] shifted;
   logic        shifted_fits, shifted_sign;
   logic [4:0]  shifted_top;
@@ -257,7 +265,7 @@ module engine_scale #(
     spare   = 1'b1;
     for (int b = 18; b < 26; b++)
       if (b >= 18 + int'(coarse_amount[2:0]) && differs[b]) spare = 1'b0;
-    shifted        <= 19'($signed(coarse) >>> coarse_amount[2:0]);
+    shifted        <= shift_right(coarse, coarse_amount[2:0]);
     shifted_fits   <= coarse_fits && spare;
     shifted_sign   <= coarse_sign;
     shifted_top    <= (coarse_top >= coarse_amount) ? coarse_top - coarse_amount : 5'd0;

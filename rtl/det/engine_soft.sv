@@ -99,7 +99,8 @@ module engine_soft (
 
   // PRODUCTS OF THE FOURTH PASS AND THE RUN
   // z_p = Im(D_p) Re(w_p) - Re(D_p) Im(w_p), with path 0 taken antenna by antenna
-  // so that every operand stays within 18 bits.
+  // so that every operand stays within 18 bits. A dropped antenna's products
+  // are 0.
   logic [17:0] operand_a, operand_b;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] product;                     // within 28 bits
@@ -126,7 +127,7 @@ module engine_soft (
     w         = weight[path];
     operand_a = in_d[{issue[2:1], !issue[0]}];
     operand_b = issue[0] ? {{8{w[9]}}, w[9:0]} : {{8{w[19]}}, w[19:10]};
-    if (!issue_on) begin
+    if (!issue_on || (issue[2] == 1'b0 && in_dropped[issue[1]])) begin
       operand_a = '0;
       operand_b = '0;
     end
@@ -149,24 +150,30 @@ module engine_soft (
       if (!drain[0])
         partial <= $signed(product[27:0]);
       else
-        z_sum <= (drain[2:1] == 2'd1 ? z_sum : 30'sd0) +
-                 ((drain[2:1] == 2'd0 && in_dropped[0]) || (drain[2:1] == 2'd1 && in_dropped[1]) ?
-                  30'sd0 : 30'(difference));
+        z_sum <= (drain[2:1] == 2'd1 ? z_sum : 30'sd0) + 30'(difference);
     end
     if (cycle == 5'd8 || cycle == 5'd11 || cycle == 5'd12) z_next <= z_sum;
   end
 
   // PATH PIPELINE
   // Path p enters in cycle 11 + p, a step a cycle: the running sums and the
-  // shifted z_p, their store, |u_p|, the larger part and the msb of A_p, then
-  // su_p, sz_p and A_p >> sz_p, w_p from u_p read back from the store, and
-  // S_p = (A_p >> sz_p) >> 4 six cycles after the path entered.
+  // shifted z_p, their store, |u_p| and the msb of A_p, then su_p, sz_p and
+  // A_p >> sz_p, and S_p = (A_p >> sz_p) >> 4 six cycles after the path
+  // entered. w_p follows from u_p read back from the store.
   function automatic logic [5:0] msb36(input logic [35:0] value);
     logic [5:0] top;
     top = 6'd0;
     for (int b = 0; b < 36; b++)
       if (value[b]) top = 6'(b);
     return top;
+  endfunction
+
+  function automatic logic [14:0] normalized(input logic [35:0] value, input logic [4:0] distance);
+    logic [35:0] moved;
+    moved = value;
+    for (int s = 4; s >= 0; s--)
+      if (distance[s]) moved = moved >> (1 << s);
+    return moved[14:0];
   endfunction
 
   logic       enter;
@@ -177,8 +184,8 @@ module engine_soft (
   assign enter_path = 2'(cycle - 5'd11);
 
   // Sums are read a cycle ahead of their path and stored as the path leaves
-  // step 1. For w_p, u_p is read back twice from cycle 15 on and its two parts
-  // go through one shifter in turn, path p's in cycles 16 + 2p and 17 + 2p.
+  // step 1. For w_p, u_p is read back twice from cycle 15 on, and its two
+  // parts are taken in cycles 16 + 2p and 17 + 2p and shifted a cycle later.
   assign read_path = (cycle <= 5'd12) ? 2'(cycle - 5'd10) : 2'((cycle - 5'd15) >> 1);
 
   always_ff @(posedge clk)
@@ -188,9 +195,11 @@ module engine_soft (
   logic [1:0]         lane_path [1:5];
   logic signed [25:0] u_re, u_im;
   logic [35:0]        total_first, total_second;
-  logic [25:0]        magnitude_re, magnitude_im;
-  logic [25:0]        big;                  // the msb and the 512 test need only the OR
+  logic [25:0]        big;                  // |Re u_p| | |Im u_p|, whose msb is that of the larger
   logic [5:0]         top;
+  logic [4:0]         sz_next;
+
+  assign sz_next = (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
   logic [4:0]         su;
   logic [2:0][4:0]    su_kept;
   logic [4:0]         sz [3:5];
@@ -213,6 +222,14 @@ module engine_soft (
     return above;
   endfunction
 
+  function automatic logic [14:0] shift_right(input logic [30:0] value, input logic [4:0] distance);
+    logic [30:0] moved;
+    moved = value;
+    for (int s = 4; s >= 0; s--)
+      if (distance[s]) moved = 31'($signed(moved) >>> (1 << s));
+    return moved[14:0];
+  endfunction
+
   logic [4:0]  z_shift;
   logic [30:0] z_doubled;
   logic [44:0] z_above;
@@ -220,7 +237,14 @@ module engine_soft (
   logic        z_fits, z_sign;
   logic [13:0] z_halved;
 
-  assign z_shift   = scale_shift[enter_path];
+  // sz_p is taken from the block RAM's output a cycle before its path enters.
+  logic [5:0] z_fits_bit;
+
+  always_ff @(posedge clk) begin
+    z_shift    <= scale_shift[2'(cycle - 5'd10)];
+    z_fits_bit <= 6'd13 + 6'(scale_shift[2'(cycle - 5'd10)]);
+  end
+
   assign z_doubled = {z_next, 1'b0};
   assign z_above   = above_each(z_doubled);
   assign z_halved  = 14'((z_shifted + 15'd1) >> 1);
@@ -235,13 +259,12 @@ module engine_soft (
     u_im        <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[25:0]) + 26'(d_im[enter_path]);
     total_first <= (in_index == 11'd0) ? 36'd0 :
                    (z_next < 0 ? sums[35:0] - 36'($signed(z_next)) : sums[35:0] + 36'($signed(z_next)));
-    z_shifted   <= 15'($signed(z_doubled) >>> z_shift);
-    z_fits      <= !z_above[6'd13 + 6'(z_shift)];
+    z_shifted   <= shift_right(z_doubled, z_shift);
+    z_fits      <= !z_above[z_fits_bit];
     z_sign      <= z_next[29];
 
-    // 2: |u_p|, msb of A_p, z_p saturated
-    magnitude_re <= u_re < 0 ? 26'(-u_re) : 26'(u_re);
-    magnitude_im <= u_im < 0 ? 26'(-u_im) : 26'(u_im);
+    // 2: |Re u_p| | |Im u_p|, msb of A_p, z_p saturated
+    big          <= (u_re < 0 ? 26'(-u_re) : 26'(u_re)) | (u_im < 0 ? 26'(-u_im) : 26'(u_im));
     top          <= msb36(total_first);
     total_second <= total_first;
     if (lane_on[1]) begin
@@ -250,20 +273,17 @@ module engine_soft (
       else                          z_round[lane_path[1]] <= z_halved;
     end
 
-    // 3: the larger part, sz_p and A_p >> sz_p
-    big        <= magnitude_re | magnitude_im;
-    sz[3]      <= (top > 6'd14) ? 5'(top - 6'd14) : 5'd0;
-    reduced[3] <= 15'(total_second >> ((top > 6'd14) ? 5'(top - 6'd14) : 5'd0));
-
-    // 4: su_p
+    // 3: su_p, sz_p and A_p >> sz_p
     su         <= (big >= 26'd512) ? 5'(msb36(36'(big)) - 6'd8) : 5'd0;
+    sz[3]      <= sz_next;
+    reduced[3] <= normalized(total_second, sz_next);
+
+    // 4 and 5: su_p kept for w_p
+    if (lane_on[3]) su_kept[lane_path[3]] <= su;
     sz[4]      <= sz[3];
     reduced[4] <= reduced[3];
-
-    // 5: su_p kept for w_p
     sz[5]      <= sz[4];
     reduced[5] <= reduced[4];
-    if (lane_on[4]) su_kept[lane_path[4]] <= su;
 
     // 6: S_p
     if (lane_on[5]) begin
@@ -276,22 +296,36 @@ module engine_soft (
   logic [1:0]         weight_path;
   logic               weight_part;
   logic signed [25:0] weight_in;
+  logic [9:0]         weight_shifted;
+  logic [4:0]         weight_distance;
 
-  assign weight_path = 2'((cycle - 5'd16) >> 1);
-  assign weight_part = cycle[0];
-  assign weight_in   = weight_part ? $signed(sums[25:0]) : $signed(sums[51:26]);
+  assign weight_path = 2'((cycle - 5'd17) >> 1);
+  assign weight_part = !cycle[0];
 
   always_ff @(posedge clk)
-    if (cycle >= 5'd16 && cycle <= 5'd21) begin
-      if (weight_part) weight_im_new[weight_path] <= 10'(weight_in >>> su_kept[weight_path]);
-      else             weight_re_new[weight_path] <= 10'(weight_in >>> su_kept[weight_path]);
+    weight_in <= cycle[0] ? $signed(sums[25:0]) : $signed(sums[51:26]);
+
+  assign weight_distance = su_kept[weight_path];
+
+  always_comb begin
+    logic [25:0] moved;
+    moved = weight_in;
+    for (int s = 4; s >= 0; s--)
+      if (weight_distance[s]) moved = 26'($signed(moved) >>> (1 << s));
+    weight_shifted = moved[9:0];
+  end
+
+  always_ff @(posedge clk)
+    if (cycle >= 5'd17 && cycle <= 5'd22) begin
+      if (weight_part) weight_im_new[weight_path] <= weight_shifted;
+      else             weight_re_new[weight_path] <= weight_shifted;
     end
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
     if (in_valid && (sum_pass || soft_pass) && lane_on[1])
       sums_mem[{in_context, lane_path[1]}] <= sum_pass ? {u_re, u_im} : {16'd0, total_first};
-    if (in_valid && sum_pass && in_last && cycle == 5'd22)
+    if (in_valid && sum_pass && in_last && cycle == 5'd23)
       weight_mem[in_context] <= {weight_re_new[2], weight_im_new[2], weight_re_new[1], weight_im_new[1],
                                  weight_re_new[0], weight_im_new[0]};
     if (in_valid && soft_pass && in_last && cycle == 5'd20)
