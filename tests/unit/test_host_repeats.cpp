@@ -346,6 +346,33 @@ int main(int argc, char **argv) {
         h.bus_latency = 2;
     }
 
+    // ETH_TX RESET IN THE MIDDLE OF A REPLY
+    // The reply is cut, its words after the release are dropped, and the
+    // resend is answered from the stored entry.
+    if (args.selects("case", "tx_cut")) {
+        ++cases;
+        uint32_t seq = sequence++;
+        std::vector<RegOp> ops;
+        for (int k = 0; k < 8; ++k) ops.push_back({true, uint16_t(0x0350 + k), uint32_t(k)});
+        h.host.send_command(seq, ops);
+        for (int i = 0; i < 2000 && h.executions[0x0357] == 0; ++i) h.run_for(10 * NS);
+        h.run_for(100 * NS);
+        d->eth_tx_rst = 1;
+        h.run_for(100 * NS);
+        d->eth_tx_rst = 0;
+        h.host.bad_fcs_allowed = 1;
+        std::vector<Reply> cut = h.collect(h.host.session, seq, 20 * US);
+        h.host.next_kind_sequence.clear();
+        if (!cut.empty()) h.fail("tx_cut: reply not cut by the reset");
+        h.host.send_command(seq, ops);
+        Reply r;
+        if (h.one_reply(seq, r) && r.repeat != (bad_expect != 8)) h.fail("tx_cut: repeat flag of the resend's reply");
+        for (int k = 0; k < 8; ++k)
+            if (h.executions[uint16_t(0x0350 + k)] != 1) h.fail("tx_cut: a write executed again");
+        printf("tx_cut: %d frames cut on the wire\n", h.host.bad_fcs_seen);
+        h.host.bad_fcs_allowed = 0;
+    }
+
     h.poll();
     if (!h.failures.empty()) {
         printf("FAIL %zu failures, first: %s\n", h.failures.size(), h.failures[0].c_str());

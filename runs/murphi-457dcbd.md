@@ -86,9 +86,12 @@ built from the `host_repeats` harness (kept out of the repository):
 ## Tests from the counterexamples
 
 `tests/run.py unit -k host_repeats` drives the host port into each case: `behind`, `resend`, `late`,
-`sessions`, `reuse`, `storm` and `tx_reset`. All pass at 5a5c9b4 (`PASS 7 repeat cases as specified`,
-storm: 23 replies and 7 of 30 copies dropped). Each case's main check was seen to fail under `+bad_expect`
-1 to 7, and cases 1 and 2 are in the suite as `host_repeats_neg_behind` and `host_repeats_neg_late`.
+`sessions`, `reuse`, `storm`, `tx_reset`, and `tx_cut`, which resets eth_tx about ten cycles into a
+25-word reply, as the pipeline model's reset does. All eight pass (`PASS 8 repeat cases as specified`,
+storm: 23 replies and 7 of 30 copies dropped, tx_cut: the reply lost in the queue, no frame cut on the
+wire, the resend answered from the stored entry). Each case's main check was seen to fail under
+`+bad_expect` 1 to 8, and cases 1 and 2 are in the suite as `host_repeats_neg_behind` and
+`host_repeats_neg_late`.
 
 ## Checks seen to fail
 
