@@ -241,7 +241,7 @@ int main(int argc, char **argv) {
 
     // LATE COPY AFTER A NEWER COMMAND
     // Only an order-keeping link avoids this case. The stored entry holds the
-    // newer command, so the copy executes again, as the interface note says.
+    // newer command, so the copy executes again.
     if (args.selects("case", "late")) {
         ++cases;
         uint32_t first = sequence++, second = sequence++;
