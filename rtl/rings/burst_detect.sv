@@ -240,10 +240,14 @@ module burst_detect #(
 
   // SQUARES
   // Each part takes one multiplier for its top 18 bits, and the low 4 bits
-  // are squared and crossed in LUTs.
+  // are squared in LUTs. I's cross term of the two comes from the threshold
+  // multiplier, which is idle while the words pass, and Q's is formed in LUTs.
   logic signed [17:0] i_high, q_high;
   logic [3:0]         i_low, q_low;
   logic signed [35:0] i_hh, q_hh;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [34:0] shared_product;      // both products fit 33 bits
+  /* verilator lint_on UNUSEDSIGNAL */
   logic signed [21:0] i_cross, q_cross;
   logic [7:0]         i_ll, q_ll;
   logic [43:0]        i_square, q_square;
@@ -254,6 +258,8 @@ module burst_detect #(
          + (low[2] ? 22'(high) <<< 2 : 22'sd0) + (low[3] ? 22'(high) <<< 3 : 22'sd0);
   endfunction
 
+  assign i_cross = shared_product[21:0];
+
   always_ff @(posedge clk) begin
     i_high   <= s1_i[21:4];
     i_low    <= s1_i[3:0];
@@ -262,7 +268,6 @@ module burst_detect #(
 
     i_hh     <= i_high * i_high;
     q_hh     <= q_high * q_high;
-    i_cross  <= cross_term(i_high, i_low);
     q_cross  <= cross_term(q_high, q_low);
     i_ll     <= square4(i_low);
     q_ll     <= square4(q_low);
@@ -308,12 +313,13 @@ module burst_detect #(
   logic [46:0] least7;
   logic        least_set7;
   logic signed [47:0] floor_step7;
+  logic        floor_round7;
   logic        update7;
 
   logic        h_set6, h_set7;
   logic [46:0] h6, h7;
   logic        least_set6;
-  logic [46:0] least6, least_floor7;
+  logic [46:0] least6;
   logic signed [47:0] floor_diff6;
   logic        update6;
 
@@ -334,7 +340,6 @@ module burst_detect #(
     clean6      <= clean5;
     run6        <= run5;
 
-    least_floor7 <= least6;
     if (frame_period) begin
       least7     <= energy6;
       least_set7 <= clean6;
@@ -348,15 +353,19 @@ module burst_detect #(
     update7     <= update6;
     h_set7      <= h_set6;
     h7          <= h6;
-    floor_step7 <= floor_diff6[47] ? floor_diff6 >>> 2 : (floor_diff6 + 48'sd63) >>> 6;
+    // H + ((d + 63) >>> 6) is formed as H + (d >>> 6) with a carry in for
+    // any low bits, and a first floor as H + d, so one adder serves all
+    if (!h_set6)             floor_step7 <= floor_diff6;
+    else if (floor_diff6[47]) floor_step7 <= floor_diff6 >>> 2;
+    else                     floor_step7 <= floor_diff6 >>> 6;
+    floor_round7 <= h_set6 && !floor_diff6[47] && floor_diff6[5:0] != 6'd0;
   end
 
   logic [46:0] h_next;
 
   always_comb
-    if (!update7)     h_next = h7;
-    else if (!h_set7) h_next = least_floor7;
-    else              h_next = 47'($signed({1'b0, h7}) + floor_step7);
+    if (!update7) h_next = h7;
+    else          h_next = 47'($signed({1'b0, h7}) + floor_step7 + 48'(floor_round7));
 
   // A map mark returns the entry's floors to not set but keeps their value,
   // which a job record still carries.
@@ -646,74 +655,86 @@ module burst_detect #(
   // FLOOR TIMES THRESHOLD
   // F * ENERGY_THRESHOLD is formed from three parts of F in one multiplier,
   // A's parts first. The group becomes high on an antenna when 256 P >= F * T
-  // and stays high while 512 P >= F * T. One sum serves both antennas: B's
-  // first part reloads it in the cycle that compares A.
-  logic [16:0] multiply_part;
-  logic [32:0] multiply_product;
-  logic [1:0]  multiply_shift, product_shift, shifted_shift;
-  logic        multiply_valid, product_valid, shifted_valid;
-  logic        multiply_antenna, product_antenna, shifted_antenna;
-  logic [64:0] shifted_product;
-  logic [64:0] floor_threshold;
-  logic        compare_now;
-  logic [57:0] compare_power;
-  logic        power_zero;
+  // and stays high while 512 P >= F * T. The compare is made a part at a
+  // time from the bottom: each product is taken from the remainder, which
+  // then drops its low 17 bits, whose value no later part can change.
+  logic [16:0]        multiply_part;
+  logic signed [17:0] shared_a;
+  logic signed [16:0] shared_b;
+  logic [32:0]        multiply_product;
+  logic               multiply_valid, product_valid, remainder_valid;
+  logic               multiply_antenna, product_antenna, remainder_antenna;
+  logic               multiply_first, product_first;
+  logic               multiply_last, product_last;
+  logic signed [58:0] remainder;           // of C - F * T, 17 bits shifted out a part
+  logic [57:0]        compare_power;       // C, 256 P or 512 P
+  logic [1:0]         power_zero;
+
+  always_comb
+    case (step_count[2:0])
+      // B's last read is still being added in this cycle, so A's sum has
+      // not yet rotated into index 0
+      3'd0:    multiply_part = sum_floor[1][16:0];
+      3'd1:    multiply_part = sum_floor[0][33:17];
+      3'd2:    multiply_part = 17'(sum_floor[0][48:34]);
+      3'd3:    multiply_part = sum_floor[1][16:0];
+      3'd4:    multiply_part = sum_floor[1][33:17];
+      default: multiply_part = 17'(sum_floor[1][48:34]);
+    endcase
+
+  always_ff @(posedge clk) begin
+    if (step == MULTIPLY) begin
+      shared_a <= 18'(multiply_part);
+      shared_b <= 17'(energy_threshold);
+    end else begin
+      shared_a <= s1_i[21:4];
+      shared_b <= 17'(s1_i[3:0]);
+    end
+    shared_product <= shared_a * shared_b;
+  end
+
+  assign multiply_product = shared_product[32:0];
 
   always_ff @(posedge clk) begin
     multiply_valid <= step == MULTIPLY && step_count < 8'd6;
     case (step_count[2:0])
-      // B's last read is still being added in this cycle, so A's sum has
-      // not yet rotated into index 0
-      3'd0:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd0, sum_floor[1][16:0]};
-      3'd1:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd1, sum_floor[0][33:17]};
-      3'd2:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b0, 2'd2, 17'(sum_floor[0][48:34])};
-      3'd3:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd0, sum_floor[1][16:0]};
-      3'd4:    {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd1, sum_floor[1][33:17]};
-      default: {multiply_antenna, multiply_shift, multiply_part} <= {1'b1, 2'd2, 17'(sum_floor[1][48:34])};
+      3'd0:    {multiply_antenna, multiply_first, multiply_last} <= 3'b010;
+      3'd1:    {multiply_antenna, multiply_first, multiply_last} <= 3'b000;
+      3'd2:    {multiply_antenna, multiply_first, multiply_last} <= 3'b001;
+      3'd3:    {multiply_antenna, multiply_first, multiply_last} <= 3'b110;
+      3'd4:    {multiply_antenna, multiply_first, multiply_last} <= 3'b100;
+      default: {multiply_antenna, multiply_first, multiply_last} <= 3'b101;
     endcase
 
-    multiply_product <= 33'(multiply_part) * 33'(energy_threshold);
     product_valid    <= multiply_valid;
     product_antenna  <= multiply_antenna;
-    product_shift    <= multiply_shift;
+    product_first    <= multiply_first;
+    product_last     <= multiply_last;
 
-    shifted_valid    <= product_valid;
-    shifted_antenna  <= product_antenna;
-    shifted_shift    <= product_shift;
-    case (product_shift)
-      2'd0:    shifted_product <= 65'(multiply_product);
-      2'd1:    shifted_product <= 65'(multiply_product) << 17;
-      default: shifted_product <= 65'(multiply_product) << 34;
-    endcase
-
-    if (shifted_valid)
-      floor_threshold <= (shifted_shift == 2'd0) ? shifted_product : floor_threshold + shifted_product;
+    if (product_valid)
+      remainder <= (product_first ? $signed({1'b0, compare_power}) : remainder >>> 17)
+                   - $signed({26'd0, multiply_product});
+    remainder_valid   <= product_valid && product_last;
+    remainder_antenna <= product_antenna;
   end
 
-  // A is compared when B's first part arrives, B three cycles later.
-  logic compare_b;
-
-  // A group that was high stays high down to half the threshold.
+  // A's power is taken while its first product is subtracted, B's three
+  // cycles later. A group that was high stays high down to half the threshold.
   always_ff @(posedge clk) begin
-    compare_b <= step == MULTIPLY && step_count == 8'd8;
-    if (step == MULTIPLY && step_count == 8'd8) begin
+    if (step == MULTIPLY && step_count == 8'd4)
       compare_power <= group_read.high[1] ? {sum_power[1], 9'd0} : {1'b0, sum_power[1], 8'd0};
-      power_zero    <= sum_power[1] == '0;
-    end else begin
+    else
       compare_power <= group_read.high[0] ? {sum_power[0], 9'd0} : {1'b0, sum_power[0], 8'd0};
-      power_zero    <= sum_power[0] == '0;
-    end
+    power_zero <= {sum_power[1] == '0, sum_power[0] == '0};
   end
-
-  assign compare_now = (shifted_valid && shifted_shift == 2'd0 && shifted_antenna) || compare_b;
 
   // An antenna that is not enabled, a group with a floor not set and a
   // power of 0 are low, because power and floor 0 would otherwise hold the
   // group high.
   always_ff @(posedge clk)
-    if (compare_now)
-      high[compare_b] <= enable[compare_b] && floors_set[compare_b] && !power_zero
-                         && 65'(compare_power) >= floor_threshold;
+    if (remainder_valid)
+      high[remainder_antenna] <= enable[remainder_antenna] && floors_set[remainder_antenna]
+                                 && !power_zero[remainder_antenna] && !remainder[58];
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -723,7 +744,7 @@ module burst_detect #(
   group_t      group_now;
   group_t      group_next;
   logic [1:0]  rise, peak, events;
-  logic        was_high, fall;
+  logic        fall;
   logic        low_now;
   logic        write_job, write_end, rise_opens, peak_opens, open, end_fall, end_waited;
   logic        running_now;
@@ -735,6 +756,8 @@ module burst_detect #(
   // group's sums and threshold product are formed, because the state word
   // is read many cycles before the event step.
   logic        job_due, ais_holding, peak_far;
+  logic        end_due, running_due, rise_allowed, open_held;
+  logic        running_soon;
   logic [1:0]  head_peak;
   logic [1:0]  rise_ahead;
   logic        fall_ahead, low_ahead;
@@ -754,6 +777,22 @@ module burst_detect #(
       head_peak[a] <= head_type == TYPE_AIS && enable[a] && peak_bits[{head, 1'(a)}];
   end
 
+  // A second row of terms follows from the first one cycle later, still
+  // well ahead of the event step.
+  assign running_soon = (group_read.iq_running || (job_due && head_type == TYPE_IQ))
+                        && !(job_due && head_type == TYPE_IQ && group_read.end_waiting);
+
+  always_ff @(posedge clk) begin
+    end_due     <= job_due && head_type == TYPE_IQ && group_read.end_waiting;
+    running_due <= running_soon;
+    open_held   <= group_read.open && !job_due;
+    case (head_type)
+      TYPE_AIS: rise_allowed <= !ais_holding;
+      TYPE_IQ:  rise_allowed <= group_read.high == 2'b00 && !running_soon;
+      default:  rise_allowed <= 1'b1;
+    endcase
+  end
+
   // The energy terms are registered in the last multiply cycle, the first in
   // which both antennas' high is known, and taken in the event step.
   always_ff @(posedge clk) begin
@@ -767,25 +806,19 @@ module burst_detect #(
     rise      = rise_ahead;
     peak      = head_peak;
     events    = rise | peak;
-    was_high  = group_now.high != 2'b00;
     fall      = fall_ahead;
     low_now   = low_ahead;
 
     write_job   = job_due;
-    end_waited  = write_job && head_type == TYPE_IQ && group_now.end_waiting;
-    running_now = (group_now.iq_running || (write_job && head_type == TYPE_IQ)) && !end_waited;
+    end_waited  = end_due;
+    running_now = running_due;
 
     // In the hold-off after an AIS job only a peak well after the job's start
     // opens a job, and only once the group has been low: a burst that the
     // energy test missed.
-    case (head_type)
-      TYPE_AIS: rise_opens = !ais_holding;
-      TYPE_IQ:  rise_opens = !was_high && !running_now;
-      default:  rise_opens = 1'b1;
-    endcase
     peak_opens = !ais_holding || (low_now && peak_far);
-    rise_opens = rise_opens && rise != 2'b00 && !(group_now.open && !write_job);
-    peak_opens = peak_opens && peak != 2'b00 && !(group_now.open && !write_job) && !rise_opens;
+    rise_opens = rise_allowed && rise != 2'b00 && !open_held;
+    peak_opens = peak_opens && peak != 2'b00 && !open_held && !rise_opens;
     open       = rise_opens || peak_opens;
     end_fall = head_type == TYPE_IQ && fall && running_now;
     write_end = end_waited || end_fall;
