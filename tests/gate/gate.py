@@ -57,6 +57,7 @@ def build(runner, name, folder, sources, cores, timeout, library):
     # set value, so the two runs start from the same state.
     cmd = ["verilator", "--build", "--Mdir", obj, "--top-module", "tb_gate", "-O3", "--x-assign", "0",
            "--x-initial", "0", "--cc", "--exe", "--timing", "-j", str(cores), "--output-split", "20000",
+           "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps",
            "+libext+.sv+.v"] + library + [f"-I{root / 'tests/common'}",
            "-CFLAGS", f"-std=c++17 -O1 -I{root / 'tests/common'}"] \
