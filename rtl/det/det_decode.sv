@@ -232,24 +232,33 @@ module det_decode #(
     else if (rd_req && rd_gnt) last_read <= read_owner;
 
   // PACKET PORT
-  // One engine holds the port from its request to its last word.
-  logic packet_busy, packet_owner, packet_sending;
+  // One engine holds the port from its request to its last word. The last
+  // word is found from a count of the words after the descriptor, taken at
+  // the grant, which ends the packet where the engine's pkt_last does and keeps
+  // the engine's word compare off these registers.
+  logic        packet_busy, packet_owner, packet_sending;
+  logic [15:0] words_left;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       packet_busy    <= 1'b0;
       packet_owner   <= 1'b0;
       packet_sending <= 1'b0;
+      words_left     <= '0;
     end else if (!packet_busy) begin
       if (engine_pkt_req != 2'b00) begin
         packet_busy  <= 1'b1;
         packet_owner <= (engine_pkt_req == 2'b11) ? !packet_owner : engine_pkt_req[1];
       end
-    end else begin
-      if (pkt_req && pkt_gnt) packet_sending <= 1'b1;
-      if (pkt_valid && pkt_last) begin
+    end else if (pkt_req && pkt_gnt) begin
+      packet_sending <= 1'b1;
+      words_left     <= pkt_words;
+    end else if (pkt_valid) begin
+      if (words_left == 16'd0) begin
         packet_busy    <= 1'b0;
         packet_sending <= 1'b0;
+      end else begin
+        words_left <= words_left - 16'd1;
       end
     end
 

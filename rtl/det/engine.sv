@@ -79,6 +79,7 @@ module engine #(
   localparam logic [2:0] REPORT = 3'd7;
 
   localparam logic [2:0] KIND_INIT = 3'd0;
+  localparam logic [2:0] KIND_TONE = 3'd2;
 
   // SLOT GRID
   // Every context owns one slot of 24 cycles in 16, busy or not, so a context's
@@ -260,14 +261,25 @@ module engine #(
                        (s_phase <= TONE || s_ready);
   assign symbol_pass = s_phase >= SUM;
 
+  // The least and greatest offsets, and whether the frame after step k - 1
+  // comes before all of them, from comparisons made side by side.
   always_comb begin
     logic signed [4:0] low, high;
-    low  = path_offset[0];
-    high = path_offset[0];
-    for (int p = 1; p < 3; p++) begin
-      if (path_offset[p] < low)  low  = path_offset[p];
-      if (path_offset[p] > high) high = path_offset[p];
-    end
+    logic              below_1, below_2, above_1, above_2, below_21, above_21, after_first;
+    below_1  = path_offset[1] < path_offset[0];
+    below_2  = path_offset[2] < path_offset[0];
+    below_21 = path_offset[2] < path_offset[1];
+    above_1  = path_offset[1] > path_offset[0];
+    above_2  = path_offset[2] > path_offset[0];
+    above_21 = path_offset[2] > path_offset[1];
+    if (below_2 && below_21)      low = path_offset[2];
+    else if (below_1)             low = path_offset[1];
+    else                          low = path_offset[0];
+    if (above_2 && above_21)      high = path_offset[2];
+    else if (above_1)             high = path_offset[1];
+    else                          high = path_offset[0];
+    after_first = after_last < path_offset[0] && after_last < path_offset[1] &&
+                  after_last < path_offset[2];
 
     if (!symbol_pass) begin
       frame_base   = s_start + 24'd41 + 24'({s_index, 2'b00});
@@ -279,7 +291,7 @@ module engine #(
       offset_last  = high + 5'sd1;
     end else begin
       frame_base   = s_frame;
-      offset_first = (after_last < low) ? after_last : low;
+      offset_first = after_first ? after_last : low;
       offset_last  = high + 5'sd1;
     end
   end
@@ -303,25 +315,23 @@ module engine #(
       end
     end
 
-  logic [23:0] read_first, read_last;
+  logic [23:0] read_first;
   logic [23:0] read_symbol;
   logic [3:0]  read_count;
   logic [2:0][4:0] read_phase;
   logic [2:0][2:0] read_at;             // window index of n_p
   logic [2:0][4:0] read_delta;
   logic        read_allowed, read_expired;
-  logic [23:0] newest, age_first, age_last;
+  logic [23:0] newest, age_first;
   logic        behind_first;
 
   assign age_first  = newest - read_first;
-  assign age_last   = newest - read_last;
   assign behind_first = 24'(read_first - ring_frame) >= 24'h800000;
 
   always_ff @(posedge clk) begin
     newest <= ring_frame - 24'd1;
     if (at_cycle[2]) begin
       read_first  <= window_base + 24'(window_first);
-      read_last   <= window_base + 24'(window_last);
       read_count  <= 4'(window_last - window_first + 5'sd1);
       read_symbol <= window_base + 24'(window_offset[0]);
       for (int p = 0; p < 3; p++) begin
@@ -335,7 +345,9 @@ module engine #(
     end
     // A frame that is neither readable nor ahead of ring_frame has expired.
     if (at_cycle[3]) begin
-      read_allowed <= ring_ok && age_first < 24'd1008 && age_last < 24'd1008;
+      // the last frame, read_count - 1 after the first, is readable as well
+      read_allowed <= ring_ok && age_first < 24'd1008 &&
+                      (age_first[23:4] != 20'd0 || age_first[3:0] >= read_count - 4'd1);
       read_expired <= ring_ok && age_first >= 24'd1008 && behind_first;
     end
   end
@@ -679,10 +691,23 @@ module engine #(
       tone_store_im[angle_context] <= {angle_im[2], angle_im[1]};
     end
 
+  // engine_soft raises angle_start in cycle 1 for the last step of a tone
+  // pass. The same step is seen here in cycle 0 from the stage 3 registers, so
+  // that the pending list does not wait for the decoding of the cycle counter.
+  logic       tone_ended;
+  logic [3:0] tone_context;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tone_ended <= 1'b0;
+    else     tone_ended <= at_cycle[0] && t3_valid && t3_kind == KIND_TONE && t3_last;
+
+  always_ff @(posedge clk)
+    if (at_cycle[0]) tone_context <= t3_context;
+
   always_comb begin
     pending_next = angle_pending;
     if (!angle_running && angle_waiting) pending_next[angle_next] = 1'b0;
-    if (angle_start) pending_next[angle_context] = 1'b1;
+    if (tone_ended) pending_next[tone_context] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -717,7 +742,7 @@ module engine #(
         end
       end
       if (taken) tau_ready[free_context] <= 1'b0;
-      if (angle_start) tau_ready[angle_context] <= 1'b0;
+      if (tone_ended) tau_ready[tone_context] <= 1'b0;
     end
 
   // S_1 = S_A, S_0 = S_1 + S_B, S_2 = 0 + S_B
@@ -877,5 +902,12 @@ module engine #(
       trace_s           <= acquired_s;
     end
   end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (tone_ended != angle_start || (angle_start && tone_context != angle_context)))
+      $error("engine: the tone pass's end seen in cycle 0 differs from angle_start");
+`endif
 
 endmodule

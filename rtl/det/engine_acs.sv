@@ -115,6 +115,13 @@ module engine_acs (
   // added. The comparison and selection follow in cycle 4p + 6, the subtraction
   // of M'[0] in 4p + 7, the comparison of states 0 with 1 and 2 with 3 in 4p + 8,
   // and the decision in 4p + 9.
+  //
+  // The metrics are added in 22 bits and kept as 24. Every state is reached
+  // from the best state of two symbols before, so the spread of the metrics
+  // stays within twice the range of a branch metric, 2 (17 * 8192 + 17 * 8192
+  // + (2047 * 289 >> 5)) = 594,028, and the scores within 751,778 of zero, both
+  // below 2**20. The 24-bit values are then exact, as the model takes them.
+  localparam int METRIC_BITS = 22;
   logic [1:0] finish_path;
   logic       acs_score, acs_select, acs_wrap, acs_pair, acs_finish;
 
@@ -125,18 +132,18 @@ module engine_acs (
   assign acs_finish  = (step == 5'd9) || (step == 5'd13) || (step == 5'd17);
   assign finish_path = 2'((step - 5'd9) >> 2);
 
-  logic signed [24:0] metric [4];
-  logic [15:0]        survivor [4];
+  logic signed [METRIC_BITS-1:0] metric [4];
+  logic [15:0]                   survivor [4];
 
   always_comb
     for (int s = 0; s < 4; s++) begin
-      metric[s]   = (s == 0) ? 25'sd0 : 25'($signed(metrics_read[24*(s-1) +: 24]));
+      metric[s]   = (s == 0) ? '0 : METRIC_BITS'($signed(metrics_read[24*(s-1) +: 24]));
       survivor[s] = read_data[72 + 16*s +: 16];
     end
 
   // Score of state next from predecessor p is scores[2 next + p], and each
   // state's candidate survivor is formed in the selection.
-  logic signed [24:0] scores [8];
+  logic signed [METRIC_BITS-1:0] scores [8];
 
   always_ff @(posedge clk)
     if (acs_score)
@@ -146,11 +153,11 @@ module engine_acs (
         for (int p = 0; p < 2; p++) begin
           logic [1:0] q;
           q = 2'(p == int'(bit_k)) + 2'(next[0] == bit_k);
-          scores[2 * next + p] <= metric[2 * p + int'(bit_k)] + 25'(branch[bit_k][q]);
+          scores[2 * next + p] <= metric[2 * p + int'(bit_k)] + METRIC_BITS'(branch[bit_k][q]);
         end
       end
 
-  logic signed [24:0] chosen [4];
+  logic signed [METRIC_BITS-1:0] chosen [4];
   logic [15:0]        chosen_survivor [4];
 
   always_ff @(posedge clk)
@@ -162,14 +169,14 @@ module engine_acs (
         chosen_survivor[next] <= {survivor[2 * int'(win) + next / 2][14:0], 1'(next % 2)};
       end
 
-  // The largest M' is taken among the stored 24-bit values, lowest state first.
-  logic signed [23:0] wrapped [4];
+  // The largest M' is taken, lowest state first.
+  logic signed [METRIC_BITS-1:0] wrapped [4];
 
   always_ff @(posedge clk)
     if (acs_wrap)
-      for (int s = 0; s < 4; s++) wrapped[s] <= 24'(chosen[s] - chosen[0]);
+      for (int s = 0; s < 4; s++) wrapped[s] <= chosen[s] - chosen[0];
 
-  logic signed [23:0] low_best, high_best;
+  logic signed [METRIC_BITS-1:0] low_best, high_best;
   logic               low_decision, high_decision;
   logic [2:0]         decision;
   logic [23:0]        normalized [3][4];
@@ -185,14 +192,14 @@ module engine_acs (
   always_ff @(posedge clk)
     if (acs_finish) begin
       decision[finish_path] <= (high_best > low_best) ? high_decision : low_decision;
-      for (int s = 0; s < 4; s++) normalized[finish_path][s] <= wrapped[s];
+      for (int s = 0; s < 4; s++) normalized[finish_path][s] <= 24'(wrapped[s]);
     end
 
   // WRITE-BACK
   assign write_enable  = in_valid && acs_pair;
   assign write_address = {in_context, 2'((step - 5'd8) >> 2)};
   assign write_data    = {8'd0, chosen_survivor[3], chosen_survivor[2], chosen_survivor[1],
-                          chosen_survivor[0], wrapped[3], wrapped[2], wrapped[1]};
+                          chosen_survivor[0], 24'(wrapped[3]), 24'(wrapped[2]), 24'(wrapped[1])};
 
   // OUTPUT
   // The metrics are read by the trace in cycle 1, before the first path's

@@ -135,11 +135,17 @@ module engine_deframe (
 
   // A path whose antennas have left path 0 ends before its step, and once a
   // good frame has ended, every path still running ends with the step whose bit
-  // reaches that frame's end bit plus 64.
+  // reaches that frame's end bit plus 64. A path times out when its kf equals
+  // the bit number less 1,287.
+  logic [10:0] timeout_kf;
+
+  always_ff @(posedge clk)
+    if (step == 5'd0) timeout_kf <= bit_number - 11'd1287;
+
   always_ff @(posedge clk)
     if (step == 5'd1) begin
       for (int p = 0; p < 3; p++)
-        timeout[p] <= bit_number - 11'(record[RECORD_BITS*p + 57 +: 6]) - 11'd7 == 11'd1280;
+        timeout[p] <= timeout_kf == 11'(record[RECORD_BITS*p + 57 +: 6]);
       gone[0]        <= in_dropped[0] && in_dropped[1];
       gone[1]        <= in_dropped[0];
       gone[2]        <= in_dropped[1];
@@ -154,32 +160,48 @@ module engine_deframe (
       dropped_b      <= in_dropped[1] && in_drop_symbol[1] <= 11'(bit_number - 11'd7);
     end
 
+  // The tests on each path's count, check sequence and history, and the
+  // address of the word that takes its bit, are found for all three paths in
+  // cycle 1 and picked with the record.
   logic [STORED_BITS-1:0] record_taken;
-  logic [10:0] count_taken;
+  logic [2:0][6:0] word_of;
+  logic [2:0]  empty_of, long_of, six_of, good_of, flag_of;
   logic        gone_now, timeout_now;
   logic        count_empty, count_long, count_six, frame_good, flag_ahead;
 
+  always_ff @(posedge clk)
+    if (step == 5'd1)
+      for (int p = 0; p < 3; p++) begin
+        logic [10:0] count;
+        logic [15:0] crc;
+        logic [6:0]  history;
+        count       = record[RECORD_BITS*p + 30 +: 11];
+        crc         = record[RECORD_BITS*p + 41 +: 16];
+        history     = record[RECORD_BITS*p + 5 +: 7];
+        word_of[p]  <= path_base(2'(p)) + ((in_index == 11'd1) ? 7'd0 : 7'(count[10:5]));
+        empty_of[p] <= count[4:0] == 5'd0;
+        long_of[p]  <= count >= 11'd1030;
+        six_of[p]   <= count >= 11'd6;
+        good_of[p]  <= count >= 11'd22 && crc == 16'hF0B8;
+        flag_of[p]  <= history == 7'b011_1111;
+      end
+
   // The record of the first step is all zeros.
   assign record_taken = path_read[take_path];
-  assign count_taken  = first_step ? 11'd0 : record_taken[30 +: 11];
-  assign take_address = {in_context, path_base(take_path) + 7'(count_taken[10:5])};
+  assign take_address = {in_context, word_of[take_path]};
 
   always_ff @(posedge clk) begin
-    logic [15:0] crc;
-    logic [6:0]  history;
-    crc     = record_taken[41 +: 16];
-    history = record_taken[5 +: 7];
     path_on     <= take_on;
     path        <= take_path;
     record_now  <= record_taken;
     decision    <= in_decision[take_path];
     gone_now    <= gone[take_path];
     timeout_now <= timeout[take_path];
-    count_empty <= count_taken[4:0] == 5'd0;
-    count_long  <= count_taken >= 11'd1030;
-    count_six   <= count_taken >= 11'd6;
-    frame_good  <= count_taken >= 11'd22 && crc == 16'hF0B8;
-    flag_ahead  <= !first_step && history[6:0] == 7'b011_1111;
+    count_empty <= first_step || empty_of[take_path];
+    count_long  <= !first_step && long_of[take_path];
+    count_six   <= !first_step && six_of[take_path];
+    frame_good  <= !first_step && good_of[take_path];
+    flag_ahead  <= !first_step && flag_of[take_path];
   end
 
   logic        good_end;

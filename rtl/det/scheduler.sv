@@ -39,8 +39,8 @@ module scheduler (
   assign take_ais  = job_data[55:54] == KIND_AIS;
   assign job_ready = take_ais || iq_count < 6'(DEPTH);
   assign take      = job_valid && job_ready;
-  assign keep_ais  = take && take_ais && ais_count < 6'(DEPTH);
-  assign full_drop = take && take_ais && ais_count == 6'(DEPTH);
+  assign keep_ais  = job_valid && take_ais && ais_count < 6'(DEPTH);
+  assign full_drop = job_valid && take_ais && ais_count == 6'(DEPTH);
   assign take_iq   = take && !take_ais && job_data[55:54] != 2'd0;
 
   // The start is the frame at or before ring_frame - 1 with the job's low 16 bits.
@@ -133,8 +133,11 @@ module scheduler (
       if (pop_ais) ais_read <= ais_read + 5'd1;
       if (pop_iq) iq_read <= iq_read + 5'd1;
 
-      ais_count <= ais_count + 6'(keep_ais) - 6'(pop_ais);
-      iq_count  <= iq_count + 6'(take_iq) - 6'(pop_iq);
+      // the counts step after the late pop, not through it
+      if (keep_ais && !pop_ais)      ais_count <= ais_count + 6'd1;
+      else if (!keep_ais && pop_ais) ais_count <= ais_count - 6'd1;
+      if (take_iq && !pop_iq)        iq_count <= iq_count + 6'd1;
+      else if (!take_iq && pop_iq)   iq_count <= iq_count - 6'd1;
 
       assign_valid <= head_assign;
       if (head_assign) begin
