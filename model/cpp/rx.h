@@ -256,7 +256,7 @@ struct EngineJob {
 // and the tests may run the engine with others.
 struct EngineConstants {
     int c_t = rx_tables::C_T;
-    int c_f = rx_tables::C_F;        // fraction of 1/24 frame in 1/65536, added before tau is cut
+    int c_f = rx_tables::C_F;        // turn added to the angle before tau is cut, 1/65536
     int c_a = rx_tables::C_A;
     int r_hi = rx_tables::R_HI;
     int r_lo = rx_tables::R_LO;

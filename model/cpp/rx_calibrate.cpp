@@ -199,7 +199,7 @@ ExactRun exact_engine(const Case& c, uint64_t J, const rx::EngineConstants& cons
         for (size_t i = 0; i < data.size(); ++i) same = same && r.bits[i] == data[i];
         if (!same) continue;
         const int angle = context.acquisition().angle_p[r.path];
-        const int64_t scaled = int64_t((65536 - angle) & 0xFFFF) * 500 + constants.c_f;
+        const int64_t scaled = int64_t((65536 - angle + constants.c_f) & 0xFFFF) * 500;
         run.decoded = true;
         run.error = double(r.arrival) - t_true;
         run.phi_error = run.error + double(scaled & 0xFFFF) / 65536.0;
@@ -405,7 +405,7 @@ int main(int argc, char** argv) {
     // C_A AND C_F
     // The bit-exact engine with C_A = C_F = 0 gives x = floor(phi); phi less the
     // pin time, averaged over the clean bursts and every job start, is the
-    // estimator's offset beta. C_A = ceil(beta - 1/2) and C_F = 65536 (1/2 + C_A - beta)
+    // estimator's offset beta. C_A = ceil(beta - 1/2) and C_F = 65536 (1/2 + C_A - beta) / 500
     // then centre the cut of tau on the pin time, so that a clean arrival lies
     // within half a step of it.
     rx::EngineConstants constants;
@@ -426,7 +426,7 @@ int main(int argc, char** argv) {
         }
     const double beta = phi_sum / std::max(1, phi_count);
     constants.c_a = int(std::ceil(beta - 0.5));
-    constants.c_f = std::min(65535, int(std::lround(65536.0 * (0.5 + constants.c_a - beta))));
+    constants.c_f = int(std::lround(65536.0 * (0.5 + constants.c_a - beta) / 500.0));
     std::printf("arrival offset beta %.3f (1/24 frame) over %d clean runs: C_A = %d, C_F = %d\n", beta, phi_count,
                 constants.c_a, constants.c_f);
 

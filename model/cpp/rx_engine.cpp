@@ -236,7 +236,7 @@ void EngineContext::acquire_timing() {
             angle &= 0xFFFF;
         }
         acq_.angle_p[p] = angle;
-        const int64_t turn = ((int64_t((65536 - angle) & 0xFFFF) * 500 + constants_.c_f) >> 16) + constants_.c_t;
+        const int64_t turn = ((int64_t((65536 - angle + constants_.c_f) & 0xFFFF) * 500) >> 16) + constants_.c_t;
         acq_.tau_p[p] = int(mod(turn, SYMBOL_UNITS));
     }
     acq_.angle = acq_.angle_p[0];

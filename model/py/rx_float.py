@@ -500,8 +500,8 @@ def decode(job, rings, constants, finish_at_end=True, keep_trace=False, products
     for total in path_sums:
         angle = (math.atan2(total.imag, total.real) / (2 * math.pi) * 65536.0) % 65536.0
         context.angles.append(angle)
-        # the bit-exact tau adds C_F before its cut, which loses half a unit on average
-        turn = ((65536.0 - angle) % 65536.0) * 500.0 / 65536.0 + constants["C_F"] / 65536.0 - 0.5
+        # the bit-exact tau turns by C_F before its cut, which loses half a unit on average
+        turn = ((65536.0 - angle + constants["C_F"]) % 65536.0) * 500.0 / 65536.0 - 0.5
         context.taus.append((turn + constants["C_T"]) % SYMBOL_TIME)
     context.angle, context.tau = context.angles[0], context.taus[0]
 

@@ -82,12 +82,12 @@ module engine_angle (
     end
 
   // TAU
-  // (((65536 - A) 500 + C_F) >> 16) + C_T modulo 125, with 500 = 512 - 16 + 4
+  // ((((C_F - A) mod 65536) 500) >> 16) + C_T modulo 125, with 500 = 512 - 16 + 4
   logic [15:0] turn;
   logic [9:0]  grid;
   logic [6:0]  grid_mod;
 
-  assign turn = 16'd0 - a;
+  assign turn = 16'(rx_pkg::C_F) - a;
 
   always_comb begin
     if (grid >= 10'd500)      grid_mod = 7'(grid - 10'd500);
@@ -138,8 +138,7 @@ module engine_angle (
         ROTATE:
           if (i == 4'd13) state <= SCALE;
         SCALE: begin
-          grid  <= 10'(((26'(turn) << 9) - (26'(turn) << 4) + (26'(turn) << 2) + 26'(rx_pkg::C_F)) >> 16) +
-                   10'(C_T_MOD);
+          grid  <= 10'(((26'(turn) << 9) - (26'(turn) << 4) + (26'(turn) << 2)) >> 16) + 10'(C_T_MOD);
           state <= FINISH;
         end
         default: begin

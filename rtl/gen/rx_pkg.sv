@@ -4,7 +4,7 @@ package rx_pkg;
 
   // ENGINE CONSTANTS
   localparam int C_T = 115;
-  localparam int C_F = 33433;
+  localparam int C_F = 67;
   localparam int C_A = 2;
   localparam int R_HI = 17;
   localparam int R_LO = 12;

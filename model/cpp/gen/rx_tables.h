@@ -7,7 +7,7 @@ namespace osier {
 namespace rx_tables {
 
 inline constexpr int C_T = 115;
-inline constexpr int C_F = 33433;
+inline constexpr int C_F = 67;
 inline constexpr int C_A = 2;
 inline constexpr int R_HI = 17;
 inline constexpr int R_LO = 12;
