@@ -1186,6 +1186,12 @@ states.
      - eth_tx
      - to the host port
 
+Frame work of ``burst_detect``. The correlator runs in four passes of eight
+streams to save logic, so a frame's work ends about 1,000 cycles after the
+frame's last word rather than within the 512 cycles given above. A
+testbench must leave 1,024 cycles after the last word of a frame, which the
+channelizer's cadence of 2,048 cycles a frame does.
+
 Export queue
 ~~~~~~~~~~~~
 
