@@ -112,6 +112,9 @@ void figure(Top &t, const char *name, double value, const char *unit) {
 
 double now_s(Top &t) { return double(t.now()) / 1e15; }
 
+// det_clk cycles are counted from the scoreboard's start
+double det_zero_s = 0.0;
+
 // A negative run names the checks it plants a fault in, +plant=rate,drops
 // for example, and each planted check must then fail.
 bool planted(Top &t, const std::string &name) {
@@ -227,6 +230,7 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
     t.write(0x1108, 0x0000000F);
     t.set_utc_even_first_pulse();
     rx_enable(t);
+    det_zero_s = now_s(t);
     install_counters(t);
     return true;
 }
@@ -509,8 +513,8 @@ int full_failover(Top &t, int antenna) {
     // RETURN
     // The clock returns 0.4 slot after it was lost. The antenna rejoins at
     // the next slot boundary, its detection resumes after that whole slot of
-    // valid statistics, and every job from the slot after it must take both
-    // antennas.
+    // valid statistics, and every message from the slot after it must use
+    // both antennas.
     double back_s = slot_pin_s(t, plan.first_slot + 1) + 0.7 * SLOT_S;
     run_until_us(t, back_s * 1e6);
     t.adc[antenna]->restart();
@@ -535,20 +539,44 @@ int full_failover(Top &t, int antenna) {
     run_out(t, 30000.0);
     expect_no_drops(t);
 
-    double both_from = slot_pin_s(t, plan.first_slot + 3);
-    int both = 0, single = 0;
+    // Jobs by the antennas that opened them, and good messages by the
+    // antennas they used (status bits 2 and 3), for each slot.
+    std::map<int, std::array<int, 4>> jobs, messages;
     for (const RxCheck::JobSeen &j : rx.jobs) {
-        if (double(j.cycle) / 76.8e6 < both_from) continue;
-        if (j.job.antennas == 3)
-            ++both;
-        else
-            ++single;
+        double at_s = det_zero_s + double(j.cycle) / 76.8e6;
+        int slot = int(std::floor((at_s - slot_pin_s(t, 0)) / SLOT_S));
+        if (j.job.kind == JOB_AIS) ++jobs[slot][j.job.antennas & 3];
     }
-    figure(t, "jobs_both_after_rejoin", both, "");
-    figure(t, "jobs_single_after_rejoin", single, "");
+    for (const ExportPacket &p : rx.message_log) {
+        if (!(p.words[2] >> 24 & 1)) continue;
+        std::vector<int> bits = message_bits(p);
+        int slot = -1;
+        for (const SentBurst &b : rx.sent)
+            if (b.entry == packet_entry(p) && b.bits == bits) sscanf(b.name.c_str(), "slot %d", &slot);
+        ++messages[slot][(p.words[2] >> 26) & 3];
+    }
+    const char *used[4] = {"none", "A", "B", "both"};
+    char name[80];
+    for (auto &m : jobs)
+        for (int u = 1; u < 4; ++u) {
+            snprintf(name, sizeof name, "slot_%d_jobs_%s", m.first, used[u]);
+            figure(t, name, m.second[u], "");
+        }
+    int both = 0, single = 0;
+    for (auto &m : messages) {
+        for (int u = 0; u < 4; ++u) {
+            snprintf(name, sizeof name, "slot_%d_messages_%s", m.first, used[u]);
+            figure(t, name, m.second[u], "");
+        }
+        if (m.first < plan.first_slot + 3) continue;
+        both += m.second[3];
+        single += m.second[0] + m.second[1] + m.second[2];
+    }
+    figure(t, "messages_both_after_rejoin", both, "");
+    figure(t, "messages_single_after_rejoin", single, "");
     if (single || !both)
-        t.fail(std::to_string(single) + " jobs of one antenna and " + std::to_string(both) +
-               " of both from the slot after the first whole valid slot");
+        t.fail(std::to_string(single) + " messages without both antennas and " + std::to_string(both) +
+               " with both from the slot after the first whole valid slot");
     return finish(t, std::string("ADC ") + char('A' + antenna) +
                          " lost at full load: loss reported within a slot, every message decoded, the antenna rejoins");
 }
