@@ -17,8 +17,19 @@ using namespace tb;
 constexpr int64_t NS = 1000000;   // fs
 constexpr int64_t US = 1000 * NS;
 
-constexpr uint16_t DEAD_FIRST = 0x0E00;   // bus addresses that never answer
+constexpr uint16_t LATE_FIRST = 0x0E00;   // answered after the bus time-out
+constexpr uint16_t LATE_LAST = 0x0E7F;
+constexpr uint16_t DEAD_FIRST = 0x0E80;   // never answered
 constexpr uint16_t DEAD_LAST = 0x0EFF;
+constexpr int LATE_CYCLES = 600;
+constexpr uint64_t NEVER = ~uint64_t(0);
+
+struct BusAccess {
+    uint64_t due;
+    uint16_t addr;
+    bool write;
+    uint32_t wdata;
+};
 
 struct Harness {
     std::unique_ptr<VerilatedContext> context;
@@ -29,14 +40,13 @@ struct Harness {
     std::vector<std::string> failures;
     bool last_txc = false, last_dsp = false;
 
-    // bus slave: a register file answering after bus_latency cycles
+    // bus slave: a register file that answers each request after its own
+    // latency, so that a late answer can meet a later request
     std::map<uint16_t, uint32_t> registers;
     std::map<uint16_t, int> executions;
+    std::vector<BusAccess> pending;
+    uint64_t dsp_cycle = 0;
     int bus_latency = 2;
-    int bus_wait = -1;
-    uint16_t bus_addr = 0;
-    bool bus_write = false;
-    uint32_t bus_wdata = 0;
 
     void fail(const std::string &text) {
         if (failures.size() < 20) printf("FAIL %s\n", text.c_str());
@@ -51,24 +61,31 @@ struct Harness {
 
     void on_dsp_edge() {
         Vhost_port *d = dut.get();
+        ++dsp_cycle;
         d->bus_ack = 0;
         d->bus_err = 0;
         d->bus_rdata = 0;
-        if (bus_wait > 0 && --bus_wait == 0) {
+        for (auto it = pending.begin(); it != pending.end();) {
+            if (it->due != dsp_cycle) {
+                ++it;
+                continue;
+            }
+            if (d->bus_ack) fail("two bus answers in one cycle");
             d->bus_ack = 1;
-            ++executions[bus_addr];
-            if (bus_write)
-                registers[bus_addr] = bus_wdata;
+            ++executions[it->addr];
+            if (it->write)
+                registers[it->addr] = it->wdata;
             else
-                d->bus_rdata = registers[bus_addr];
-            bus_wait = -1;
+                d->bus_rdata = registers[it->addr];
+            it = pending.erase(it);
         }
         if (d->bus_req) {
-            if (bus_wait > 0) fail("bus request while one is pending");
-            bus_addr = d->bus_addr;
-            bus_write = d->bus_write;
-            bus_wdata = d->bus_wdata;
-            bus_wait = (bus_addr >= DEAD_FIRST && bus_addr <= DEAD_LAST) ? -1 : bus_latency;
+            if (!pending.empty()) fail("bus request while one is pending, " + now_text());
+            uint16_t addr = d->bus_addr;
+            uint64_t due = dsp_cycle + uint64_t(bus_latency);
+            if (addr >= LATE_FIRST && addr <= LATE_LAST) due = dsp_cycle + LATE_CYCLES;
+            if (addr >= DEAD_FIRST && addr <= DEAD_LAST) due = NEVER;
+            pending.push_back({due, addr, bool(d->bus_write), d->bus_wdata});
         }
         d->eval();
     }
@@ -371,6 +388,87 @@ int main(int argc, char **argv) {
             if (h.executions[uint16_t(0x0350 + k)] != 1) h.fail("tx_cut: a write executed again");
         printf("tx_cut: %d frames cut on the wire\n", h.host.bad_fcs_seen);
         h.host.bad_fcs_allowed = 0;
+    }
+
+    // REPEAT WITH ANOTHER OPERATION COUNT
+    // Session and sequence alone make a repeat, so it gets the stored reply
+    // with the stored count and length, one way and the other.
+    if (args.selects("case", "count")) {
+        ++cases;
+        uint32_t one = sequence++, two = sequence++;
+        Reply first, second;
+        h.host.send_command(one, {{true, 0x0342, 1}});
+        h.one_reply(one, first);
+        h.host.send_command(one, {{true, 0x0342, 2}, {true, 0x0343, 3}});
+        bool flag = bad_expect != 9;
+        if (h.one_reply(one, second) && (second.repeat != flag || !same_body(first, second)))
+            h.fail("count: two operations under a stored pair of one not answered with the stored reply");
+        h.host.send_command(two, {{true, 0x0344, 4}, {true, 0x0345, 5}});
+        h.one_reply(two, first);
+        h.host.send_command(two, {{true, 0x0344, 6}});
+        if (h.one_reply(two, second) && (!second.repeat || !same_body(first, second)))
+            h.fail("count: one operation under a stored pair of two not answered with the stored reply");
+        if (h.executions[0x0342] != 1 || h.executions[0x0343] != 0 || h.executions[0x0344] != 1 ||
+            h.executions[0x0345] != 1 || h.registers[0x0342] != 1 || h.registers[0x0344] != 4)
+            h.fail("count: a repeat executed");
+    }
+
+    // BUS ANSWER AFTER THE TIME-OUT
+    // The first read ends with an error at the time-out, and the next read,
+    // queued behind it, must get its own answer and not the late one.
+    if (args.selects("case", "late_answer")) {
+        ++cases;
+        h.bus_latency = 100;
+        h.registers[0x0E40] = 0x5A5A0E40;
+        h.registers[0x0346] = 0x00000346;
+        uint32_t slow = sequence++, next = sequence++;
+        h.host.send_command(slow, {{false, 0x0E40, 0}});
+        h.host.send_command(next, {{false, 0x0346, 0}});
+        Reply first, second;
+        if (h.one_reply(slow, first, 30 * US) &&
+            (first.ops.size() != 1 || first.ops[0].result != 1 || first.ops[0].data != 0))
+            h.fail("late_answer: timed-out read did not end with an error");
+        uint32_t want = bad_expect == 10 ? 0x5A5A0E40 : 0x00000346;
+        if (h.one_reply(next, second, 30 * US) &&
+            (second.ops.size() != 1 || second.ops[0].result != 0 || second.ops[0].data != want)) {
+            char text[120];
+            snprintf(text, sizeof text, "late_answer: next read returned result %u data 0x%08X, expected 0 and 0x%08X",
+                     second.ops.empty() ? 99u : unsigned(second.ops[0].result),
+                     second.ops.empty() ? 0u : unsigned(second.ops[0].data), unsigned(want));
+            h.fail(text);
+        }
+        if (h.executions[0x0346] != 1)
+            h.fail("late_answer: " + std::to_string(h.executions[0x0346]) + " reads of 0x0346, expected 1");
+        h.bus_latency = 2;
+    }
+
+    // BUS UNIT THAT NEVER ANSWERS
+    // Bus operations after its time-out wait for the answer, end with an
+    // error without reaching the bus, and run again after a dsp reset.
+    // Local registers are not held.
+    if (args.selects("case", "dead")) {
+        ++cases;
+        uint32_t dead = sequence++, held = sequence++, after = sequence++;
+        Reply r;
+        h.host.send_command(dead, {{false, 0x0E90, 0}});
+        h.host.send_command(held, {{true, 0x0008, 0x1234}, {true, 0x0347, 7}});
+        if (h.one_reply(dead, r, 30 * US) && (r.ops.size() != 1 || r.ops[0].result != 1))
+            h.fail("dead: read of a dead unit did not end with an error");
+        int reached = bad_expect == 11 ? 1 : 0;
+        if (h.one_reply(held, r, 30 * US) &&
+            (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[1].result != 1))
+            h.fail("dead: held operation did not end with an error after a local one");
+        if (h.executions[0x0347] != reached)
+            h.fail("dead: held write reached the bus " + std::to_string(h.executions[0x0347]) + " times, expected " +
+                   std::to_string(reached));
+        d->domain_down = 0x4;
+        h.pending.clear();
+        h.run_for(1 * US);
+        d->domain_down = 0;
+        h.run_for(1 * US);
+        h.host.send_command(after, {{true, 0x0347, 8}, {false, 0x0347, 0}});
+        if (h.one_reply(after, r) && (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[1].data != 8))
+            h.fail("dead: bus not released by a dsp reset");
     }
 
     h.poll();
