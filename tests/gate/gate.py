@@ -133,8 +133,8 @@ def main(runner, args):
     failures = []
     cores = max(1, min(args.jobs, 15))
 
-    # The RTL build runs while synthesis does.
-    with ThreadPoolExecutor(max_workers=2) as pool:
+    # The RTL build runs while synthesis does, given two cores.
+    with ThreadPoolExecutor(max_workers=2 if cores > 1 else 1) as pool:
         rtl = pool.submit(rtl_build, runner, folder, 1)
         netlist, why = synthesize(runner, folder)
         rtl_exe, rtl_why = rtl.result()
@@ -144,7 +144,7 @@ def main(runner, args):
         failures.append(rtl_why)
 
     if not failures:
-        with ThreadPoolExecutor(max_workers=2) as pool:
+        with ThreadPoolExecutor(max_workers=2 if cores > 1 else 1) as pool:
             reference = pool.submit(run, runner, "rtl", rtl_exe, folder)
             gate_exe, why = netlist_build(runner, folder, netlist, max(1, cores - 1))
             rtl_lines, rtl_why = reference.result()
