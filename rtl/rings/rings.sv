@@ -69,7 +69,11 @@ module rings (
   end
 
   // BIN MATCH
+  // An entry whose map changed since the frame began is marked in it and
+  // matches nothing more, because a second bin stored under it would replace
+  // the sample that other entries already point to.
   logic [15:0]        match;
+  logic [15:0]        marked_next;          // mark_pending of the next cycle
   logic               cap_antenna;
   logic               cap_last;
   logic               cap_up;
@@ -79,7 +83,7 @@ module rings (
 
   always_ff @(posedge dsp_clk) begin
     for (int e = 0; e < 16; e++)
-      match[e] <= in_valid && map_q[e][8:0] == in_bin;
+      match[e] <= in_valid && map_q[e][8:0] == in_bin && !marked_next[e];
     if (dsp_rst) cap_last <= 1'b0;
     else         cap_last <= in_valid && in_last;
     cap_antenna <= in_antenna;
@@ -93,35 +97,28 @@ module rings (
   // CAPTURE BUFFER
   // A sample is stored once, under the lowest entry that names its bin, and
   // every matching entry records that entry as its source. The buffer holds
-  // two frames, so frame f is read out while frame f + 1 arrives. An entry
-  // whose map changed since the frame began is marked in it and captures
-  // nothing more, because a second bin stored under it would replace the
-  // sample that other entries already point to.
-  logic [15:0] marked_now;
-  logic [15:0] taken;
+  // two frames, so frame f is read out while frame f + 1 arrives.
   logic [3:0]  lowest;
   logic [3:0]  source [64];                 // {antenna, parity, entry}
   logic [44:0] capture_word;
 
   (* ram_style = "distributed" *) logic [44:0] capture_mem [64];
 
-  assign taken = match & ~marked_now;
-
   always_comb begin
     lowest = 4'd0;
     for (int e = 15; e >= 0; e--)
-      if (taken[e]) lowest = 4'(e);
+      if (match[e]) lowest = 4'(e);
   end
 
   assign capture_word = {cap_up, cap_i, cap_q};
 
   always_ff @(posedge dsp_clk)
-    if (taken != 16'd0)
+    if (match != 16'd0)
       capture_mem[{cap_parity, cap_antenna, lowest}] <= capture_word;
 
   always_ff @(posedge dsp_clk)
     for (int j = 0; j < 64; j++)
-      if (taken[j % 16] && cap_antenna == (j >= 32) && cap_parity == ((j / 16) % 2 == 1))
+      if (match[j % 16] && cap_antenna == (j >= 32) && cap_parity == ((j / 16) % 2 == 1))
         source[j] <= lowest;
 
   // MAP MARKS
@@ -139,7 +136,7 @@ module rings (
     for (int e = 0; e < 16; e++)
       changed[e] = map_q[e] != map_prev[e];
 
-  assign marked_now = mark_pending | changed;
+  assign marked_next = start ? 16'd0 : mark_pending | changed;
 
   always_ff @(posedge dsp_clk) begin
     for (int e = 0; e < 16; e++)
