@@ -114,6 +114,14 @@ def run(runner, name, exe, folder):
     return lines, None
 
 
+def side_by_side(cores, first, second):
+    if cores < 2:
+        return first(), second()
+    with ThreadPoolExecutor(max_workers=1) as pool:
+        later = pool.submit(second)
+        return first(), later.result()
+
+
 def compare(rtl_lines, gate_lines):
     for index in range(max(len(rtl_lines), len(gate_lines))):
         expected = rtl_lines[index] if index < len(rtl_lines) else "(nothing)"
@@ -134,20 +142,17 @@ def main(runner, args):
     cores = max(1, min(args.jobs, 15))
 
     # The RTL build runs while synthesis does, given two cores.
-    with ThreadPoolExecutor(max_workers=2 if cores > 1 else 1) as pool:
-        rtl = pool.submit(rtl_build, runner, folder, 1)
-        netlist, why = synthesize(runner, folder)
-        rtl_exe, rtl_why = rtl.result()
+    (netlist, why), (rtl_exe, rtl_why) = side_by_side(cores, lambda: synthesize(runner, folder),
+                                                      lambda: rtl_build(runner, folder, 1))
     if netlist is None:
         failures.append(why)
     if rtl_exe is None:
         failures.append(rtl_why)
 
     if not failures:
-        with ThreadPoolExecutor(max_workers=2 if cores > 1 else 1) as pool:
-            reference = pool.submit(run, runner, "rtl", rtl_exe, folder)
-            gate_exe, why = netlist_build(runner, folder, netlist, max(1, cores - 1))
-            rtl_lines, rtl_why = reference.result()
+        (gate_exe, why), (rtl_lines, rtl_why) = side_by_side(
+            cores, lambda: netlist_build(runner, folder, netlist, max(1, cores - 1)),
+            lambda: run(runner, "rtl", rtl_exe, folder))
         if rtl_lines is None:
             failures.append(rtl_why)
         if gate_exe is None:
