@@ -40,6 +40,7 @@ public:
     std::vector<std::string> failures;
     uint32_t sequence = 1;
     uint64_t frames = 0;
+    std::vector<int64_t> frame_ends;   // time at which the receiver completed each frame
     bool last_txc = false;
 
     void fail(const std::string &text) {
@@ -103,7 +104,11 @@ public:
         Vtb_gate *t = top.get();
         if (t->eth_txc != last_txc) {
             bool rising = t->eth_txc;
-            kernel->after(1 * FS_PER_NS, [this, rising] { host.receiver.edge(rising, top->eth_tx_ctl, top->eth_txd); });
+            kernel->after(1 * FS_PER_NS, [this, rising] {
+                size_t before = host.receiver.frames.size();
+                host.receiver.edge(rising, top->eth_tx_ctl, top->eth_txd);
+                if (host.receiver.frames.size() > before) frame_ends.push_back(kernel->now());
+            });
         }
         last_txc = t->eth_txc;
     }
@@ -122,8 +127,9 @@ public:
                 snprintf(byte, sizeof byte, "%02x", b);
                 hex += byte;
             }
-            printf("frame %llu %.3f us %zu bytes %s\n", (unsigned long long)frames++,
-                   double(kernel->now()) / double(FS_PER_US), frame.size(), hex.c_str());
+            int64_t end = frames < frame_ends.size() ? frame_ends[frames] : -1;
+            printf("frame %llu ends %.6f us %zu bytes %s\n", (unsigned long long)frames++,
+                   double(end) / double(FS_PER_US), frame.size(), hex.c_str());
         }
         host.poll("t=" + std::to_string(kernel->now() / FS_PER_US) + " us");
     }
@@ -174,10 +180,9 @@ public:
 // The smallest run that takes every clock, both ADC ports, the 1PPS pin and
 // the UDP port through the image: ARP, register reads and a write in the
 // control, det and eth domains, both antennas up with their sample FIFOs
-// filled, and the status packet of a pulse. An antenna comes up only after
-// 1 ms of clean heartbeat, so the pulse follows that.
+// running without a slip, and the status packet of a pulse.
 int smoke(Bench &b) {
-    const int64_t pps_at = b.args.number("pps_us", 1250) * FS_PER_US;
+    const int64_t pps_at = b.args.number("pps_us", 150) * FS_PER_US;
     b.start(pps_at);
     b.run_for(80 * FS_PER_US);
 
@@ -205,8 +210,9 @@ int smoke(Bench &b) {
     for (int a = 0; a < 2; ++a) {
         uint16_t base = uint16_t(0x0300 + 0x0100 * a);
         if (b.read(base + 3, value) && !(value & 0x10)) b.fail(std::string("antenna ") + char('A' + a) + " is not up");
-        if (b.read(base + 2, value) && ((value & 0x1F) < 6 || (value & 0x1F) > 10))
-            b.fail(std::string("sample FIFO ") + char('A' + a) + " occupancy " + std::to_string(value & 0x1F));
+        if (b.read(base + 2, value) && ((value & 0x1F) == 0 || (value & 0x1F) >= 16 || (value >> 16) != 0))
+            b.fail(std::string("sample FIFO ") + char('A' + a) + " status 0x" + std::to_string(value) +
+                   ", not filled or slipped");
         b.read(uint16_t(0x0100 + 0x0100 * a), value);
     }
 
