@@ -135,8 +135,8 @@ module iq_exporter (
   logic [23:0] block_frame, check_frame;
   logic        at_end, passed;
   logic [8:0]  block_frames;
-  logic [23:0] dist_block, dist_check, dist_next;
-  logic [23:0] waited;         // age of the block's first frame while a packet waits
+  logic [23:0] dist_check, dist_next;
+  logic [23:0] waited;         // age of the block's first frame
   logic [8:0]  cut_at;         // first marked frame of the group, from the block start
   logic        cut;
 
@@ -146,37 +146,30 @@ module iq_exporter (
   logic [8:0]  count;          // frames in the packet
   logic        up_a, up_b;
   logic [3:0]  exp_a, exp_b, exp_try;
-  logic [31:0] stamp_pulse, stamp_pair;
+  logic [31:0] stamp_pulse, stamp_pair;   // held by the stamp until the next block
   logic        stamp_hold;
   logic [2:0]  header_word;
   logic [15:0] words;
 
   // FRAME READER
-  // Reads one frame pair at a time, at most one in flight and one held, so
-  // a pass runs at one frame per four cycles, the rate of the value stage.
+  // Reads one frame pair at a time, at most one in flight, so a pass runs
+  // at one frame per four cycles, the rate of the value stage. A pair lands
+  // three cycles after its grant, when the value stage has taken at least
+  // three steps of the pair before, so it needs no buffer.
   logic        reading;
   logic [23:0] read_frame;
   logic [8:0]  reads_left;
   logic [2:0]  flight;
-  logic [71:0] held;
-  logic        held_valid, take;
+  logic        take;
 
-  assign rd_req  = reading && reads_left != 0 && flight == 3'd0 && (!held_valid || take);
+  assign rd_req  = reading && reads_left != 0 && flight == 3'd0;
   assign rd_addr = {entry, read_frame[9:0]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      flight     <= '0;
-      held_valid <= 1'b0;
-      held       <= '0;
+      flight <= '0;
     end else begin
       flight <= {flight[1:0], rd_req && rd_gnt};
-      if (flight[2]) begin
-        held       <= {rd_data_a, rd_data_b};
-        held_valid <= 1'b1;
-      end else if (take) begin
-        held_valid <= 1'b0;
-      end
     end
 
   // VALUE STAGE
@@ -199,9 +192,8 @@ module iq_exporter (
   assign value_now    = shift_now >= 4'd14 ? 22'sd0 :
                         22'(signed'({{6{mantissa_now[15]}}, mantissa_now}) <<< shift_now[2:0]);
 
-  assign take   = held_valid && (!pair_valid || step == 2'd3) &&
-                  (state == MARKS || state == PASS1 || state == PASS2);
-  assign marked = held[71:68] == 4'd14 || held[35:32] == 4'd14;
+  assign take   = flight[2];
+  assign marked = rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14;
 
   // EXPONENT BOUNDS
   // rnd(v, e) fits 12 bits exactly when lower(e) <= v < upper(e), with
@@ -309,7 +301,7 @@ module iq_exporter (
     end
 
   logic pipe_busy;
-  assign pipe_busy = held_valid || pair_valid || value_valid || round_valid || code_valid ||
+  assign pipe_busy = pair_valid || value_valid || round_valid || code_valid ||
                      flight != 3'd0 || reads_left != 0;
 
   // PACKER
@@ -338,10 +330,10 @@ module iq_exporter (
   assign flags = {2'b00, cut, up_b, up_a, stamp_hold, at_end || cut, work.index == 5'd0};
 
   // TIME STAMP
-  logic        stamp_go, stamp_valid, stamp_hold_out;
-  logic [31:0] stamp_pulse_out, stamp_pair_out;
+  logic        stamp_go;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  stamp_fraction;               // samples start on whole frames
+  logic        stamp_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   det_stamp time_stamp (
@@ -353,10 +345,10 @@ module iq_exporter (
     .pulse_old       (pulse_old),
     .pulse_old_valid (pulse_old_valid),
     .out_valid       (stamp_valid),
-    .out_pulse       (stamp_pulse_out),
-    .out_pair        (stamp_pair_out),
+    .out_pulse       (stamp_pulse),
+    .out_pair        (stamp_pair),
     .out_fraction    (stamp_fraction),
-    .out_hold        (stamp_hold_out)
+    .out_hold        (stamp_hold)
   );
 
   // RAM ADDRESSES
@@ -372,6 +364,91 @@ module iq_exporter (
   logic entry_used;
   assign entry_used = entry_index <= 3'(work.size) && 5'(scan_head) + 5'(entry_index) <= 5'd15;
 
+  // RECORD AND QUEUE WRITES
+  // The head record and the queue are written in the cycle of the decision.
+  // The next state is always SCAN, so no read of the same record follows in
+  // the next cycle.
+  logic rec_drop, rec_queue, rec_opens, end_running, end_queued, next_stale;
+
+  assign rec_drop    = rec_kind == 2'd2 && (!rec_readable || head_count == 3'(QUEUED));
+  assign rec_queue   = rec_kind == 2'd2 && !rec_drop && (active[rec_head] || head_count != 3'd0);
+  assign rec_opens   = rec_kind == 2'd2 && !rec_drop && !rec_queue;
+  assign end_running = rec_kind == 2'd3 && active[rec_head] && !work.end_known;
+  assign end_queued  = rec_kind == 2'd3 && !end_running && head_ended < head_count;
+  assign next_stale  = dist_next[23] || dist_next >= READABLE;
+
+  always_comb begin
+    head_we        = 1'b0;
+    write_head     = scan_head;
+    head_write     = work;
+    job_we         = 1'b0;
+    end_we         = 1'b0;
+    job_write_slot = {rec_head, head_first + 2'(head_count)};
+    end_write_slot = {rec_head, head_first + 2'(head_count)};
+    job_write      = {rec_start, rec_size};
+    end_write      = {1'b0, LIMIT};
+
+    case (state)
+      REC_WRITE: begin
+        write_head = rec_head;
+        if (rec_queue) begin
+          job_we                 = 1'b1;
+          end_we                 = 1'b1;
+          head_write.queue_count = head_count + 3'd1;
+          head_write.queue_ended = head_ended;
+          head_we                = 1'b1;
+        end
+        if (rec_opens) begin
+          head_write.start     = rec_start;
+          head_write.block     = '0;
+          head_write.index     = '0;
+          head_write.last      = LIMIT;
+          head_write.end_known = 1'b0;
+          head_write.size      = rec_size;
+          head_write.burst     = iq_jobs[15:0];
+          head_we              = 1'b1;
+        end
+        if (end_running) begin
+          head_write.last      = end_of(rec_frame, work.start[15:0]);
+          head_write.end_known = 1'b1;
+          head_we              = 1'b1;
+        end
+        if (end_queued) begin
+          end_we                 = 1'b1;
+          end_write_slot         = {rec_head, head_first + 2'(head_ended)};
+          end_write              = {1'b1, end_of(rec_frame, next_start[15:0])};
+          head_write.queue_ended = head_ended + 3'd1;
+          head_we                = 1'b1;
+        end
+      end
+
+      DECIDE:
+        if (ring_ok && !active[scan_head]) begin
+          head_write.queue_first = work.queue_first + 2'd1;
+          head_write.queue_count = head_count - 3'd1;
+          head_write.queue_ended = head_ended == 3'd0 ? 3'd0 : head_ended - 3'd1;
+          head_we                = 1'b1;
+          if (!next_stale) begin
+            head_write.start     = next_start;
+            head_write.block     = '0;
+            head_write.index     = '0;
+            head_write.last      = next_last;
+            head_write.end_known = next_end_known;
+            head_write.size      = next_size;
+            head_write.burst     = iq_jobs[15:0];
+          end
+        end
+
+      BLOCK_END: begin
+        head_write.block = work.block + BLOCK;
+        head_write.index = work.index + 5'd1;
+        head_we          = 1'b1;
+      end
+
+      default: ;
+    endcase
+  end
+
   // SEQUENCER
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -379,16 +456,7 @@ module iq_exporter (
       active         <= '0;
       queued         <= '0;
       scan_head      <= '0;
-      head_we        <= 1'b0;
-      write_head     <= '0;
-      head_write     <= '0;
       work           <= '0;
-      job_we         <= 1'b0;
-      end_we         <= 1'b0;
-      job_write_slot <= '0;
-      end_write_slot <= '0;
-      job_write      <= '0;
-      end_write      <= '0;
       rec_start      <= '0;
       rec_readable   <= 1'b0;
       head_first     <= '0;
@@ -403,7 +471,6 @@ module iq_exporter (
       at_end         <= 1'b0;
       passed         <= 1'b0;
       block_frames   <= '0;
-      dist_block     <= '0;
       dist_check     <= '0;
       dist_next      <= '0;
       waited         <= '0;
@@ -423,9 +490,6 @@ module iq_exporter (
       max_b          <= '0;
       min_b          <= '0;
       stamp_go       <= 1'b0;
-      stamp_pulse    <= '0;
-      stamp_pair     <= '0;
-      stamp_hold     <= 1'b0;
       header_word    <= '0;
       words          <= '0;
       reading        <= 1'b0;
@@ -446,20 +510,11 @@ module iq_exporter (
       cut_jobs       <= '0;
       iq_jobs        <= '0;
     end else begin
-      head_we   <= 1'b0;
-      job_we    <= 1'b0;
-      end_we    <= 1'b0;
       stamp_go  <= 1'b0;
       pkt_valid <= 1'b0;
       pkt_last  <= 1'b0;
 
       waited <= newest - block_frame;
-
-      if (stamp_valid) begin
-        stamp_pulse <= stamp_pulse_out;
-        stamp_pair  <= stamp_pair_out;
-        stamp_hold  <= stamp_hold_out;
-      end
 
       // reads taken by the reader
       if (rd_req && rd_gnt) begin
@@ -469,15 +524,15 @@ module iq_exporter (
 
       // value stage
       if (take) begin
-        pair        <= held;
+        pair        <= {rd_data_a, rd_data_b};
         pair_valid  <= state != MARKS;
         step        <= '0;
         frame_count <= frame_count + 9'd1;
         if (state == MARKS && marked && frame_count < cut_at)
           cut_at <= frame_count;
         if (state == PASS1) begin
-          if (held[71:68] == 4'd15) up_a <= 1'b0;
-          if (held[35:32] == 4'd15) up_b <= 1'b0;
+          if (rd_data_a[35:32] == 4'd15) up_a <= 1'b0;
+          if (rd_data_b[35:32] == 4'd15) up_b <= 1'b0;
         end
       end else if (pair_valid) begin
         step <= step + 2'd1;
@@ -535,47 +590,12 @@ module iq_exporter (
         end
 
         REC_WRITE: begin
-          state      <= SCAN;
-          write_head <= rec_head;
-          head_write <= work;
-          if (rec_kind == 2'd2) begin
-            if (!rec_readable || head_count == 3'(QUEUED)) begin
-              dropped_jobs <= dropped_jobs + 32'd1;
-            end else if (active[rec_head] || head_count != 3'd0) begin
-              job_we                 <= 1'b1;
-              job_write_slot         <= {rec_head, head_first + 2'(head_count)};
-              job_write              <= {rec_start, rec_size};
-              end_we                 <= 1'b1;
-              end_write_slot         <= {rec_head, head_first + 2'(head_count)};
-              end_write              <= {1'b0, LIMIT};
-              head_write.queue_count <= head_count + 3'd1;
-              head_write.queue_ended <= head_ended;
-              head_we                <= 1'b1;
-              queued[rec_head]       <= 1'b1;
-            end else begin
-              active[rec_head]      <= 1'b1;
-              head_write.start      <= rec_start;
-              head_write.block      <= '0;
-              head_write.index      <= '0;
-              head_write.last       <= LIMIT;
-              head_write.end_known  <= 1'b0;
-              head_write.size       <= rec_size;
-              head_write.burst      <= iq_jobs[15:0];
-              head_we               <= 1'b1;
-              iq_jobs               <= iq_jobs + 32'd1;
-            end
-          end else if (rec_kind == 2'd3) begin
-            if (active[rec_head] && !work.end_known) begin
-              head_write.last      <= end_of(rec_frame, work.start[15:0]);
-              head_write.end_known <= 1'b1;
-              head_we              <= 1'b1;
-            end else if (head_ended < head_count) begin
-              end_we                 <= 1'b1;
-              end_write_slot         <= {rec_head, head_first + 2'(head_ended)};
-              end_write              <= {1'b1, end_of(rec_frame, next_start[15:0])};
-              head_write.queue_ended <= head_ended + 3'd1;
-              head_we                <= 1'b1;
-            end
+          state <= SCAN;
+          if (rec_drop)  dropped_jobs     <= dropped_jobs + 32'd1;
+          if (rec_queue) queued[rec_head] <= 1'b1;
+          if (rec_opens) begin
+            active[rec_head] <= 1'b1;
+            iq_jobs          <= iq_jobs + 32'd1;
           end
         end
 
@@ -612,7 +632,6 @@ module iq_exporter (
         end
 
         EVAL_DIST: begin
-          dist_block <= newest - block_frame;
           dist_check <= newest - check_frame;
           dist_next  <= newest - next_start;
           state      <= DECIDE;
@@ -626,7 +645,7 @@ module iq_exporter (
           end else if (active[scan_head]) begin
             if (passed) begin
               active[scan_head] <= 1'b0;
-            end else if (!dist_block[23] && dist_block >= READABLE) begin
+            end else if (!waited[23] && waited >= READABLE) begin
               active[scan_head] <= 1'b0;
               dropped_jobs      <= dropped_jobs + 32'd1;
             end else if (!dist_check[23] && dist_check >= LAG) begin
@@ -637,25 +656,12 @@ module iq_exporter (
               state       <= MARKS;
             end
           end else begin
-            write_head             <= scan_head;
-            head_write             <= work;
-            head_write.queue_first <= work.queue_first + 2'd1;
-            head_write.queue_count <= head_count - 3'd1;
-            head_write.queue_ended <= head_ended == 3'd0 ? 3'd0 : head_ended - 3'd1;
-            head_we                <= 1'b1;
-            queued[scan_head]      <= head_count != 3'd1;
-            if (dist_next[23] || dist_next >= READABLE) begin
+            queued[scan_head] <= head_count != 3'd1;
+            if (next_stale) begin
               dropped_jobs <= dropped_jobs + 32'd1;
             end else begin
-              active[scan_head]    <= 1'b1;
-              head_write.start     <= next_start;
-              head_write.block     <= '0;
-              head_write.index     <= '0;
-              head_write.last      <= next_last;
-              head_write.end_known <= next_end_known;
-              head_write.size      <= next_size;
-              head_write.burst     <= iq_jobs[15:0];
-              iq_jobs              <= iq_jobs + 32'd1;
+              active[scan_head] <= 1'b1;
+              iq_jobs           <= iq_jobs + 32'd1;
             end
           end
         end
@@ -808,11 +814,6 @@ module iq_exporter (
         end
 
         BLOCK_END: begin
-          write_head       <= scan_head;
-          head_write       <= work;
-          head_write.block <= work.block + BLOCK;
-          head_write.index <= work.index + 5'd1;
-          head_we          <= 1'b1;
           if (at_end || cut) active[scan_head] <= 1'b0;
           if (cut) cut_jobs <= cut_jobs + 32'd1;
           scan_head <= scan_head + 4'd1;
@@ -822,6 +823,13 @@ module iq_exporter (
         default: state <= SCAN;
       endcase
     end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && take && pair_valid && step != 2'd3)
+      $error("iq_exporter: frame pair landed at step %0d of the one before", step);
+`endif
 
   // Offset of an end record's frame from the start, held to the limit.
   function automatic logic [12:0] end_of(input logic [15:0] frame, input logic [15:0] start);
