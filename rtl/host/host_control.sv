@@ -86,6 +86,7 @@ module host_control (
   // REPEAT STORE
   logic        stored_valid;
   logic [31:0] stored_session, stored_sequence;
+  logic [3:0]  stored_count;
   logic [31:0] command_session, command_sequence;
   logic        repeat_hit;
   logic [3:0]  op_count, op_index;
@@ -105,6 +106,8 @@ module host_control (
 
   // BUS ACCESS
   logic [9:0]  bus_timer;
+  logic        bus_pending;         // request not answered yet, also after its time-out
+  logic        bus_held;            // request waits for the pending answer
   logic        local_ack, local_err, local_err_q;
   logic [31:0] local_rdata, local_rdata_q;
   logic        done;
@@ -254,6 +257,7 @@ module host_control (
       stored_valid      <= 1'b0;
       stored_session    <= '0;
       stored_sequence   <= '0;
+      stored_count      <= '0;
       command_session   <= '0;
       command_sequence  <= '0;
       repeat_hit        <= 1'b0;
@@ -272,6 +276,7 @@ module host_control (
       eth_req           <= 1'b0;
       spi_req           <= 1'b0;
       bus_timer         <= '0;
+      bus_held          <= 1'b0;
       local_ack         <= 1'b0;
       reply_write       <= 1'b0;
       reply_write_index <= '0;
@@ -356,9 +361,13 @@ module host_control (
             emit_last <= reply_words;
             repeat_hit <= stored_valid && stored_session == command_session &&
                           stored_sequence == command_sequence;
+            // A repeat is answered with the stored reply as it stands, whatever
+            // operation count it carries itself.
             if (stored_valid && stored_session == command_session &&
                 stored_sequence == command_sequence) begin
               state        <= EMIT;
+              op_count     <= stored_count;
+              emit_last    <= 5'd9 + {stored_count, 1'b0};
               repeat_count <= repeat_count + 1'b1;
             end else begin
               state             <= FETCH_OP;
@@ -394,6 +403,7 @@ module host_control (
           local_rdata_q <= local_rdata;
           target    <= issue_target;
           bus_timer <= '0;
+          bus_held  <= 1'b0;
           state     <= WAIT;
           if (op_failed || issue_refused) begin
             local_ack <= 1'b1;
@@ -401,7 +411,9 @@ module host_control (
           end else
             case (issue_target)
               TARGET_LOCAL: local_ack <= 1'b1;
-              TARGET_BUS:   bus_req   <= 1'b1;
+              TARGET_BUS:
+                if (bus_pending) bus_held <= 1'b1;
+                else             bus_req  <= 1'b1;
               TARGET_ETH:   eth_req   <= 1'b1;
               default:      spi_req   <= 1'b1;
             endcase
@@ -409,6 +421,11 @@ module host_control (
 
         WAIT: begin
           bus_timer <= bus_timer + 1'b1;
+          if (!done && bus_held && !bus_pending) begin
+            bus_held  <= 1'b0;
+            bus_req   <= 1'b1;
+            bus_timer <= '0;
+          end
           if (done) begin
             reply_write       <= 1'b1;
             reply_write_index <= 5'd3 + {op_index, 1'b0};
@@ -438,13 +455,16 @@ module host_control (
           stored_valid      <= 1'b1;
           stored_session    <= command_session;
           stored_sequence   <= command_sequence;
+          stored_count      <= op_count;
           executed_count    <= executed_count + 1'b1;
           state             <= EMIT;
         end
 
+        // The room check waits while an eth_tx reset is requested, so the
+        // reset's asynchronous path to the reply queue has 15 cycles, not 2.
         EMIT:
           if (!emit_go) begin
-            emit_go <= out_space > {5'h0, emit_last};
+            emit_go <= out_space > {5'h0, emit_last} && !domain_reset[5];
           end else begin
             out_en     <= 1'b1;
             out_data   <= {emit_index == 5'd0, emit_word};
@@ -477,8 +497,8 @@ module host_control (
           done_rdata_raw = local_rdata_q;
         end
         TARGET_BUS: begin
-          done           = bus_ack || bus_timer == 10'(BUS_TIMEOUT - 1);
-          done_err       = !bus_ack || bus_err;
+          done           = (bus_ack && !bus_held) || bus_timer == 10'(BUS_TIMEOUT - 1);
+          done_err       = bus_held || !bus_ack || bus_err;
           done_rdata_raw = bus_rdata;
         end
         TARGET_ETH: begin
@@ -493,6 +513,14 @@ module host_control (
         end
       endcase
   end
+
+  // The bus carries no tag, so no request goes out while an earlier one may
+  // still be answered. A dsp reset ends that wait because it resets every bus
+  // unit but the det bridge, which answers within its own 256-cycle time-out.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                            bus_pending <= 1'b0;
+    else if (bus_req)                   bus_pending <= 1'b1;
+    else if (bus_ack || domain_down[2]) bus_pending <= 1'b0;
 
   logic [31:0] held_rdata;
 
