@@ -16,6 +16,7 @@ using namespace tb;
 
 constexpr int64_t NS = 1000000;   // fs
 constexpr int64_t US = 1000 * NS;
+constexpr int64_t DSP_PERIOD = 9765625;   // fs
 
 constexpr uint16_t LATE_FIRST = 0x0E00;   // answered after the bus time-out
 constexpr uint16_t LATE_LAST = 0x0E7F;
@@ -48,6 +49,15 @@ struct Harness {
     uint64_t dsp_cycle = 0;
     int bus_latency = 2;
 
+    // eth_tx reset path of the top, used by one case: the request is
+    // registered once in dsp_clk and then reaches eth_tx_rst after path_fs,
+    // which is held for 16 cycles after the request ends
+    bool follow_reset = false;
+    int64_t reset_path_fs = 0;
+    bool last_request = false;
+    int reset_tail = 0;
+    int tx_resets = 0;
+
     void fail(const std::string &text) {
         if (failures.size() < 20) printf("FAIL %s\n", text.c_str());
         failures.push_back(text);
@@ -78,6 +88,20 @@ struct Harness {
             else
                 d->bus_rdata = registers[it->addr];
             it = pending.erase(it);
+        }
+        if (follow_reset) {
+            bool request = (d->domain_reset >> 5) & 1;
+            if (request && !last_request) {
+                ++tx_resets;
+                kernel->after(DSP_PERIOD + reset_path_fs, [this] { dut->eth_tx_rst = 1; });
+            }
+            if (last_request && !request) {
+                reset_tail = 16;
+            } else if (reset_tail > 0 && --reset_tail == 0) {
+                d->eth_tx_rst = 0;
+                host.next_kind_sequence.clear();
+            }
+            last_request = request;
         }
         if (d->bus_req) {
             if (!pending.empty()) fail("bus request while one is pending, " + now_text());
@@ -469,6 +493,24 @@ int main(int argc, char **argv) {
         h.host.send_command(after, {{true, 0x0347, 8}, {false, 0x0347, 0}});
         if (h.one_reply(after, r) && (r.ops.size() != 2 || r.ops[0].result != 0 || r.ops[1].data != 8))
             h.fail("dead: bus not released by a dsp reset");
+    }
+
+    // ETH_TX RESET BY ITS OWN COMMAND
+    // The reply must wait for the release and then go out whole, with the
+    // reset reaching the reply queue tx_reset_path_ps after the request.
+    if (args.selects("case", "tx_reset_own")) {
+        ++cases;
+        h.follow_reset = true;
+        h.reset_path_fs = args.number("tx_reset_path_ps", 40000) * 1000;
+        uint32_t seq = sequence++;
+        h.host.send_command(seq, {{true, 0x0005, 0x20}});
+        Reply r;
+        bool flag = bad_expect == 12;
+        if (h.one_reply(seq, r, 30 * US) && (r.repeat != flag || r.ops.size() != 1 || r.ops[0].result != 0))
+            h.fail("tx_reset_own: reply to the reset is not the original's");
+        if (h.tx_resets != 1) h.fail("tx_reset_own: " + std::to_string(h.tx_resets) + " eth_tx resets, expected 1");
+        if (h.reset_tail != 0 || d->eth_tx_rst) h.fail("tx_reset_own: eth_tx still in reset");
+        h.follow_reset = false;
     }
 
     h.poll();
