@@ -72,6 +72,27 @@ module det_regs (
       peak1         <= read_contexts ? busy1 : peak1_now;
     end
 
+  // MAP READ-BACK
+  // A copy of the map in LUT RAM serves register reads, so the sixteen
+  // entries need no read select in flops. The RAM has no reset, so an entry
+  // reads as zero until it is written after the reset.
+  logic [12:0] map_copy [16];
+  logic [15:0] map_written;
+  logic [12:0] map_read;
+  logic        map_write;
+
+  assign map_write = bus_req && bus_write && offset <= MAP_LAST;
+
+  always_ff @(posedge clk)
+    if (map_write)
+      map_copy[offset[3:0]] <= {bus_wdata[13:10], bus_wdata[8:0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)            map_written <= '0;
+    else if (map_write) map_written[offset[3:0]] <= 1'b1;
+
+  assign map_read = map_written[offset[3:0]] ? map_copy[offset[3:0]] : 13'd0;
+
   // ACCESS
   logic        read_only, known;
   logic [31:0] read_value;
@@ -82,7 +103,7 @@ module det_regs (
     read_value = '0;
     if (offset <= MAP_LAST) begin
       read_only  = 1'b0;
-      read_value = {18'd0, map[offset[3:0]]};
+      read_value = {18'd0, map_read[12:9], 1'b0, map_read[8:0]};
     end else begin
       case (offset)
         ENERGY_THRESHOLD: begin
