@@ -389,25 +389,35 @@ like any other command. The queue holds 512 words and takes a frame only when
 at least 24 are free, so 22 commands of 8 operations can wait behind the one
 that executes.
 
-A repeat's reply takes its length from the repeat's own operation count and
-its body, count field included, from the stored entry. A host that reused a
-stored pair with another operation count would get a reply whose length
-disagrees with its count, which the host must treat as malformed.
+A command under the stored session and sequence is a repeat whatever its
+operation count. It gets the stored reply exactly, with the stored count and
+length, so the reply is well formed even when the counts differ.
 
 The bridges into other domains answer within 256 dsp_clk cycles. An operation
 that gets no answer on the bus within 512 cycles is ended with an error, which
-catches a dsp unit that never answers. A unit must answer within those 512
-cycles or not at all, because the control block keeps no record of a request
-it has ended, and a later answer would complete the next bus operation. A
-command of 8 operations is therefore answered within about 45 us of reaching
-the control block, unless the reply queue is full.
+catches a dsp unit that never answers. The bus carries no tag, so the control
+block then issues no bus request until the late answer has arrived, and drops
+that answer. A bus operation in the meantime waits for it and is then issued
+with 512 cycles of its own, or ends with an error after 512 cycles without
+reaching the bus. A dsp reset also ends the wait, because it resets every dsp
+unit on the bus, and the det bridge never answers late. Operations on the
+control block's own registers, the eth bridge and the ADC SPI port are not
+held. A late answer therefore never completes another operation, and a unit
+that never answers makes every later bus operation fail until a dsp reset.
+
+An operation that ends by time-out stops the rest of its command, so a command
+waits for a late answer at most once. A command of 8 operations is answered
+within about 46 us of reaching the control block (nine waits of 512 cycles and
+the reply), unless the reply queue is full.
 
 The control block checks the reply queue for room once, before the first word
-of a reply. An eth_tx reset that a command requests reaches the reply queue at
-least one cycle before that check, so its own reply waits for the release and
-is sent whole. A reset from elsewhere in the middle of a reply cuts it. The
-words written after the release carry no start mark and are dropped by the
-packet builder, and the host's resend is answered from the stored entry.
+of a reply, and never while an eth_tx reset is requested (16 cycles from the
+write). An eth_tx reset that a command requests thus has 15 cycles to reach the
+reply queue through the asynchronous resets, so its own reply waits for the
+release and is sent whole. A reset from elsewhere in the middle of a reply
+cuts it. The words written after the release carry no start mark and are
+dropped by the packet builder, and the host's resend is answered from the
+stored entry.
 
 Model check
 ^^^^^^^^^^^
@@ -454,7 +464,11 @@ after the request), answers later than the time-out, gaps in the command queue
 words other than before a record and the counters. Commands reach its queue
 only in IDLE or WAIT and ARP requests only in IDLE or COLLECT, and an eth_tx
 reset starts only while a reply waits for room or is being written, because
-other cycles give the same futures.
+other cycles give the same futures. Three rules above are not in the pipeline
+model: the stored count of a repeat's reply, the hold after a bus time-out and
+the room check's wait during an eth_tx reset request. The ``host_repeats``
+cases ``count``, ``late_answer``, ``dead`` and ``tx_reset_own`` test them on
+the RTL.
 
 Every property was seen to fail on a planted fault, and ``make model`` fails
 unless each planted fault gives its counterexample. The counterexamples that a
@@ -498,7 +512,7 @@ host or an RTL change could meet are driven into the RTL by the
      - ``resend``, ``storm``
    * - bus request kept after its time-out
      - the next request is issued while the old one is pending
-     - none, a rule for the dsp units
+     - ``late_answer``, ``dead``
 
 Register map
 ------------
