@@ -111,7 +111,7 @@ module engine_interp (
       end else begin
         finished       <= 1'b1;
         finished_index <= drain[3:1];
-        finished_sum   <= tone ? first_term - 38'($signed(product)) : first_term + 38'($signed(product));
+        finished_sum   <= first_term + (38'($signed(product)) ^ {38{tone}}) + 38'(tone);
       end
     end
   end

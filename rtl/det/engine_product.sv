@@ -173,7 +173,7 @@ module engine_product (
       end else begin
         finished       <= 1'b1;
         finished_index <= drain[3:1];
-        finished_sum   <= drain[1] ? pair_sum - 37'($signed(product)) : pair_sum + 37'($signed(product));
+        finished_sum   <= pair_sum + (37'($signed(product)) ^ {37{drain[1]}}) + 37'(drain[1]);
       end
     end
 

@@ -258,7 +258,7 @@ module engine_soft (
     u_re        <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[51:26]) + 26'(d_re[enter_path]);
     u_im        <= (in_index == 11'd0) ? 26'sd0 : $signed(sums[25:0]) + 26'(d_im[enter_path]);
     total_first <= (in_index == 11'd0) ? 36'd0 :
-                   (z_next < 0 ? sums[35:0] - 36'($signed(z_next)) : sums[35:0] + 36'($signed(z_next)));
+                   sums[35:0] + (36'($signed(z_next)) ^ {36{z_next[29]}}) + 36'(z_next[29]);
     z_shifted   <= shift_right(z_doubled, z_shift);
     z_fits      <= !z_above[z_fits_bit];
     z_sign      <= z_next[29];
