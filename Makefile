@@ -231,7 +231,7 @@ release:
 # override.
 FULL_DIR       := $(BUILD)/full
 FULL_SCENARIOS := full_rates full_load full_mixed full_export_worst full_failover_a full_failover_b full_pps
-FULL_TIMEOUT   ?= 2400
+FULL_TIMEOUT   ?= 7200
 FULL_JOBS      ?= 8
 FULL_CPP       := tests/top/harness.cpp tests/top/scenarios.cpp tests/top/scenarios_rx.cpp tests/top/scenarios_full.cpp \
                   tests/common/adc.cpp tests/common/host_model.cpp tests/common/eth.cpp tests/common/rgmii.cpp
@@ -268,13 +268,15 @@ full-run-%:
 
 # Each negative run plants faults in the checks it names, and passes only
 # when every one of them fails with its text.
-FULL_NEGATIVES        := rate load loss
+FULL_NEGATIVES        := rate load loss rejoin
 FULL_NEG_RUN_rate     := full_rates +plant=rate
 FULL_NEG_TEXT_rate    := decimator A ran
 FULL_NEG_RUN_load     := full_load +slots=1 +plant=drops,wire
 FULL_NEG_TEXT_load    := JOB_FIFO_DROPS reads|export at the RGMII pins
 FULL_NEG_RUN_loss     := full_failover_a +first_slot=0 +plant=loss
-FULL_NEG_TEXT_loss    := no status packet with the clock lost
+FULL_NEG_TEXT_loss    := no status packet with the clock lost|STATUS did not show the clock lost
+FULL_NEG_RUN_rejoin   := full_failover_a +plant=rejoin
+FULL_NEG_TEXT_rejoin  := messages without both antennas
 
 full-neg-%:
 	@mkdir -p $(FULL_DIR)

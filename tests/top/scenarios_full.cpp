@@ -493,8 +493,8 @@ int full_failover(Top &t, int antenna) {
     int64_t last_edge = t.adc[antenna]->rising_times.empty() ? t.now() : t.adc[antenna]->rising_times.back();
     size_t seen_before = t.status_seen.size();
     int64_t packet_at = -1, register_at = -1;
-    int64_t end = t.now() + int64_t(SLOT_S * 1e15);
-    if (planted(t, "loss")) end = t.now() + FS_PER_US;
+    int64_t limit = int64_t(SLOT_S * 1e15);
+    int64_t end = t.now() + limit;
     while ((packet_at < 0 || register_at < 0) && t.now() < end) {
         uint32_t status = 0;
         t.read(0x0002, status);
@@ -506,8 +506,22 @@ int full_failover(Top &t, int antenna) {
     figure(t, "loss_to_packet", packet_at < 0 ? -1.0 : double(packet_at - last_edge) / 1e9, "us");
     figure(t, "loss_to_register", register_at < 0 ? -1.0 : double(register_at - last_edge) / 1e9, "us");
     fflush(stdout);
-    if (packet_at < 0) t.fail("no status packet with the clock lost within a slot");
-    if (register_at < 0) t.fail("STATUS did not show the clock lost within a slot");
+
+    // A planted fault sets each limit just below the time measured.
+    int64_t packet_limit = limit, register_limit = limit;
+    if (planted(t, "loss")) {
+        packet_limit = packet_at < 0 ? limit : packet_at - last_edge - 1;
+        register_limit = register_at < 0 ? limit : register_at - last_edge - 1;
+    }
+    char text[120];
+    if (packet_at < 0 || packet_at - last_edge > packet_limit) {
+        snprintf(text, sizeof text, "no status packet with the clock lost within %.3f us", double(packet_limit) / 1e9);
+        t.fail(text);
+    }
+    if (register_at < 0 || register_at - last_edge > register_limit) {
+        snprintf(text, sizeof text, "STATUS did not show the clock lost within %.3f us", double(register_limit) / 1e9);
+        t.fail(text);
+    }
     if (planted(t, "loss")) return t.finish("");
 
     // RETURN
@@ -562,13 +576,15 @@ int full_failover(Top &t, int antenna) {
             snprintf(name, sizeof name, "slot_%d_jobs_%s", m.first, used[u]);
             figure(t, name, m.second[u], "");
         }
+    // a planted fault takes the slots of the loss as well
+    int first_both = planted(t, "rejoin") ? plan.first_slot + 1 : plan.first_slot + 3;
     int both = 0, single = 0;
     for (auto &m : messages) {
         for (int u = 0; u < 4; ++u) {
             snprintf(name, sizeof name, "slot_%d_messages_%s", m.first, used[u]);
             figure(t, name, m.second[u], "");
         }
-        if (m.first < plan.first_slot + 3) continue;
+        if (m.first < first_both) continue;
         both += m.second[3];
         single += m.second[0] + m.second[1] + m.second[2];
     }
