@@ -54,9 +54,12 @@ def build(runner, name, folder, sources, cores, timeout, library):
     if log.exists():
         log.unlink()
     # Every flop starts at zero, as the device's GSR leaves a flop without a
-    # set value, so the two runs start from the same state.
+    # set value, so the two runs start from the same state. Verilator would
+    # join the netlist's C++ into one file per job, some 450 MB on one
+    # compiler, so the files are kept apart.
     cmd = ["verilator", "--build", "--Mdir", obj, "--top-module", "tb_gate", "-O3", "--x-assign", "0",
            "--x-initial", "0", "--cc", "--exe", "--timing", "-j", str(cores), "--output-split", "20000",
+           "--output-groups", "0",
            "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_SLOW=-O0",
            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--timescale", "1ns/1ps",
            "+libext+.sv+.v"] + library + [f"-I{root / 'tests/common'}",
