@@ -526,7 +526,6 @@ module burst_detect #(
 
   (* ram_style = "distributed" *) logic [PEAK_BITS-1:0] peak_mem [32];
 
-  logic [31:0]          peak_bits;
   logic                 peak_stage;
   logic [4:0]           peak_stream;
   logic [PEAK_BITS-1:0] peak_state;
@@ -562,8 +561,21 @@ module burst_detect #(
     peak_stream <= issue_stream;
     peak_state  <= peak_mem[issue_stream];
     peak_next   <= magnitude(chosen_agreements);
-    if (peak_stage)
-      peak_bits[peak_stream] <= peak_found;
+  end
+
+  // PEAK BITS
+  // Each entry's two peak bits are kept in LUT RAM for the head step. A's
+  // bit waits a cycle for B's, which follows it in the same pass.
+  (* ram_style = "distributed" *) logic [1:0] peak_pairs [16];
+
+  logic       peak_a;
+  logic [1:0] head_pair;
+
+  always_ff @(posedge clk) begin
+    if (peak_stage && !peak_stream[0])
+      peak_a <= peak_found;
+    if (peak_stage && peak_stream[0])
+      peak_pairs[peak_stream[4:1]] <= {peak_found, peak_a};
   end
 
   always_comb begin
@@ -765,6 +777,8 @@ module burst_detect #(
   logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
 
+  assign head_pair = peak_pairs[head];
+
   always_ff @(posedge clk) begin
     rise_start  <= 16'(frame_number - 24'(RISE_LEAD));
     peak_start  <= 16'(frame_number - 24'(PEAK_LEAD));
@@ -774,7 +788,7 @@ module burst_detect #(
     peak_offset <= peak_start - group_read.start;
     peak_far    <= $signed(peak_offset) > $signed(16'(PEAK_AFTER));
     for (int a = 0; a < 2; a++)
-      head_peak[a] <= head_type == TYPE_AIS && enable[a] && peak_bits[{head, 1'(a)}];
+      head_peak[a] <= head_type == TYPE_AIS && enable[a] && head_pair[a];
   end
 
   // A second row of terms follows from the first one cycle later, still
