@@ -567,7 +567,8 @@ int full_failover(Top &t, int antenna) {
         int slot = -1;
         for (const SentBurst &b : rx.sent)
             if (b.entry == packet_entry(p) && b.bits == bits) sscanf(b.name.c_str(), "slot %d", &slot);
-        ++messages[slot][(p.words[2] >> 26) & 3];
+        // a planted fault reads every message as one without B
+        ++messages[slot][(p.words[2] >> 26) & (planted(t, "rejoin") ? 1 : 3)];
     }
     const char *used[4] = {"none", "A", "B", "both"};
     char name[80];
@@ -576,8 +577,7 @@ int full_failover(Top &t, int antenna) {
             snprintf(name, sizeof name, "slot_%d_jobs_%s", m.first, used[u]);
             figure(t, name, m.second[u], "");
         }
-    // a planted fault takes the slots of the loss as well
-    int first_both = planted(t, "rejoin") ? plan.first_slot + 1 : plan.first_slot + 3;
+    int first_both = plan.first_slot + 3;
     int both = 0, single = 0;
     for (auto &m : messages) {
         for (int u = 0; u < 4; ++u) {
