@@ -163,3 +163,83 @@ Hold is not analysed, because nextpnr-ecp5 reports none. Every run but the last 
 the 105.29 MHz of the ninth image is one placement, and the engine alone has landed either side of the
 target between seeds of the same logic. The unit has not been timed inside the full image. The per-path
 commits 642a9b6 and 557c247 have been synthesized but not placed, and were not timed.
+
+## Stage area
+
+Both engines carry the four multiplier stages, so each of their cells counts twice in the image. At
+2f84129 the four stages of one engine took 5,315 LUT4 and 4,280 flip-flops, 7,095 TRELLIS_COMB once
+packed. We cut them with every port and the cycle of every output change kept:
+
+- State that a stage uses word by word sits in block RAM, one word to an address, and is read a cycle
+  ahead of the product that needs it: x[k-1] and the tone sums of engine_product, the last tone frame
+  of engine_interp and the running sums of engine_soft. The wide state registers and the multiplexers
+  that picked a word from them are gone. engine_scale keeps its state in two block RAM output
+  registers.
+- Each field of a context's state is written under its own enable, which removes the 312-bit and
+  264-bit write multiplexers of engine_product and engine_soft.
+- engine_product turns its four tone sums through one adder. engine_interp takes frame f - 1 of a tone
+  product from operand a three or five products earlier, and selects operand a with one index.
+- Every rounding sat(rnd(v, s)) shifts 2v right by s, keeps 19 bits (15 for z_p) and whether they hold
+  the value, and halves the result with its carry. This is exact for every s, and it replaces the
+  rounding adder, the decoder of the half and the full-width shifter.
+- engine_scale keeps only the msb of the scan peak, because K and sd depend on nothing else and the msb
+  of a maximum is the maximum of the msbs. The scan takes -G for a negative mantissa, so its products
+  are |I G| without a negation behind the multiplier.
+- An add-or-subtract is one adder on the operand XOR its sign. Synthesis had built both and a
+  multiplexer.
+- Widths follow the operands where they are bounded: a scale product lies within 29 bits and z_p
+  within 30.
+
+Each stage was synthesized alone (`synth_ecp5 -nowidelut`, the stage as top, the whole RTL read) and
+placed out of context at 102 MHz with `--placer static`, seed 1:
+
+| Stage | Commit | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD | TRELLIS_COMB | Max frequency |
+|---|---|---|---|---|---|---|---|---|
+| engine_scale | 2f84129 | 943 | 139 | 1,033 | 19 | 1 | 1,421 | 152.79 MHz |
+| engine_scale | b89bf15 | 722 | 80 | 939 | 0 | 3 | 970 | 125.38 MHz |
+| engine_interp | 2f84129 | 1,297 | 73 | 613 | 18 | 0 | 1,577 | 140.92 MHz |
+| engine_interp | b89bf15 | 681 | 39 | 552 | 0 | 1 | 781 | 147.19 MHz |
+| engine_product | 2f84129 | 1,424 | 159 | 988 | 0 | 10 | 1,800 | 132.31 MHz |
+| engine_product | b89bf15 | 749 | 69 | 931 | 0 | 4 | 933 | 123.14 MHz |
+| engine_soft | 2f84129 | 1,651 | 227 | 1,646 | 18 | 8 | 2,297 | 121.24 MHz |
+| engine_soft | b89bf15 | 1,166 | 131 | 1,056 | 0 | 6 | 1,486 | 131.29 MHz |
+| four stages | 2f84129 | 5,315 | 598 | 4,280 | 55 | 19 | 7,095 | |
+| four stages | b89bf15 | 3,318 | 319 | 3,478 | 0 | 14 | 4,170 | |
+
+The packed TRELLIS_COMB are 41 % fewer, the LUT4 38 %, the CCU2C 47 % and the flip-flops 19 %, and
+each engine gives back five block RAMs. For both engines that is about 5,850 TRELLIS_COMB and 1,600
+flip-flops of the image. Most of what is left is set by the ports. Every stage takes its operands from
+a parallel input bus that holds for the slot, and the multiplexers that pick them one product at a
+time cost about 800 LUT4. The output registers and the result registers behind them hold about 2,200
+of the flip-flops.
+
+engine_soft alone first missed, at 97.34 MHz from a block RAM output (4.10 ns from clock to output)
+through the shifter of w_p, and then at 95.68 MHz from sz_p in the same block RAM through the select
+of the rounding bit. Both now pass through a register first. We placed one engine alone on the same
+tree with the stages of 2f84129 and with ours. Both miss on the read window of engine.sv, which the
+stages do not touch:
+
+| Engine alone | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Max frequency |
+|---|---|---|---|---|---|
+| stages of 2f84129 | 14,723 | 10,172 | 257 | 24 | 66.17 MHz |
+| stages of b89bf15 | 11,679 | 9,370 | 202 | 19 | 67.63 MHz |
+
+```
+Info:   clk-to-q  0.40  0.40 Source s_index_TRELLIS_FF_Q_1.Q
+Info: 6.05 ns logic, 8.74 ns routing
+ERROR: Max frequency for clock 'clk': 67.63 MHz (FAIL at 102.00 MHz)
+```
+
+engine_scale reads the state of `next_context` in cycles 22 and 23 of the slot before its step, so
+`next_context` must hold over both, as the engine's slot counter does. A scan step writes its state in
+cycle 23 to `in_context` on the edge that reads `next_context`, which the engine never makes the same
+context. The stages now store some words during the slot rather than all in cycle 20, so a det reset
+in the middle of a slot can leave that context's stored words different from what the stages of
+2f84129 would hold. Every pass clears or overwrites them before a value that the engine uses depends
+on them.
+
+Besides the unit tests, each new stage was simulated beside its 2f84129 version with every output
+compared in every cycle, in the engine, scheduler and deframing unit tests and under 200,000 slots of
+random stage inputs. The comparison caught the fault we planted in a copy of each stage. That bench
+is not part of the repository. Only seed 1 was placed, hold was not analysed, and the image with these
+stages has not been placed.
