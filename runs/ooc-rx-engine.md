@@ -243,3 +243,127 @@ compared in every cycle, in the engine, scheduler and deframing unit tests and u
 random stage inputs. The comparison caught the fault we planted in a copy of each stage. That bench
 is not part of the repository. Only seed 1 was placed, hold was not analysed, and the image with these
 stages has not been placed.
+
+## Complete-image revision
+
+The complete image packs at 94.7 % of the device's LUTs and cannot be placed, and det_decode still
+missed 102.4 MHz. This revision shortens the engine core's own paths and cuts the logic of engine.sv,
+engine_acs.sv, engine_deframe.sv, det_decode.sv and scheduler.sv. What leaves an engine or det_decode
+does not change: packets, counters and per-symbol trace values are those of 2f84129, which the unit
+tests compare with the bit-exact model. The ports to the four multiplier stages keep their values in
+every cycle. engine_angle now takes a context's paths in the order 1, 0, 2, and engine_report finds
+zeros where the deframer's records held the partial word, which it never reads.
+
+### Timing
+
+We placed and routed det_decode out of context as above, on seed 1, with `--detailed-timing-report`,
+so that the report lists the arrival at every endpoint and not only the worst path. At 2f84129 the
+worst path ran from `s_index` through the tau decoding, each path's next offset, the least and greatest
+offset and the window's first frame in one cycle, and about 500 endpoints under the names of our files
+missed the period:
+
+```
+Info: 6.28 ns logic, 9.70 ns routing
+ERROR: Max frequency for clock 'clk': 62.56 MHz (FAIL at 102.41 MHz)
+```
+
+The fixes all stay within a context's slot of 24 cycles:
+
+- Each path's next frame offset and phase are found in cycle 0 from the context memories and a new
+  memory of tau as whole frames and phase (`job_grid`, written when the CORDIC finishes). The window's
+  least and greatest offsets follow in cycle 1 from comparisons made side by side.
+- The lowest free context and the lowest context waiting for the CORDIC are found from the next value
+  of their masks and kept in registers. The end of a tone pass, which engine_soft raises in cycle 1,
+  is taken from the stage 3 registers in cycle 0, and a simulation check compares the two.
+- A step's index, pass and frame position go back to their LUT RAMs in cycle 0 of the next slot from
+  registers, rather than behind the commit decision at the end of the slot.
+- The ACS forms its branch metrics in two stages, the products by R and R² and then the sums.
+- The deframer finds the tests on each path's count, check sequence and history, and the address of
+  the word that takes its bit, for all three paths in cycle 1, and picks them with the record.
+- det_decode ends a packet on its port from its own count of the packet's words, taken at the grant,
+  which ends it where the engine's `pkt_last` does. The scheduler steps its counts after the pop.
+- Registered strobes for cycles 0 to 3 replace the decoding of the cycle counter on wide enables.
+
+| Image | Max frequency | Worst path | Failing endpoints in our files |
+|---|---|---|---|
+| 2f84129 | 62.56 MHz | engine.sv read window, 15.98 ns | about 500 |
+| 06c65dd | 76.69 MHz | engine_report `frames`, 13.04 ns | about 70, worst the angle list at 10.91 ns |
+| 271a95d | 79.79 MHz | engine_report `frames`, 12.53 ns | none, worst `free_context` at 9.06 ns |
+
+The images after 2f84129 carry the other stages as they were committed at the time. At 271a95d every
+failing endpoint lies in engine_report, engine_soft or engine_scale:
+
+| Endpoints | File | Worst arrival |
+|---|---|---|
+| `frames` (42), from `held` through the end-step comparisons, the leading path, its kf, 5 (kf - 1) and a 24-bit add | engine_report | 12.53 ns |
+| `rest` (19), the same origin | engine_report | 11.97 ns |
+| `release_context`, `remaining`, `stamp_valid` (9) | engine_report | 10.45 ns |
+| `weight_im_new`, `weight_re_new` (119), `z_fits`, `z_shifted` | engine_soft | 11.20 ns |
+| `floor_mantissa` (16) | engine_scale | 11.03 ns |
+
+### Area
+
+Each module was synthesized alone with `synth_ecp5 -nowidelut`. The multiplier stages, engine_report,
+engine_angle and det_stamp are held at 2f84129 in these runs, so that the figures show the changes of
+this revision alone. "In det_top" is the module in a
+wrapper that leaves the trace outputs open as det_top does, where yosys removes the trace registers
+that the complete image never carries.
+
+| Module | Commit | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| engine | 2f84129 | 9,612 | 1,463 | 10,172 | 257 | 24 |
+| engine | 271a95d | 9,028 | 1,434 | 8,543 | 207 | 27 |
+| engine in det_top | 2f84129 | 9,600 | 1,466 | 7,965 | 245 | 24 |
+| engine in det_top | 271a95d | 9,163 | 1,435 | 6,696 | 195 | 27 |
+| engine_acs | 2f84129 | 678 | 289 | 1,888 | 33 | 1 |
+| engine_acs | 271a95d | 538 | 265 | 1,049 | 0 | 4 |
+| engine_deframe | 2f84129 | 873 | 84 | 971 | 84 | 4 |
+| engine_deframe | 271a95d | 652 | 117 | 261 | 60 | 4 |
+| scheduler | 2f84129 | 198 | 107 | 214 | 76 | 0 |
+| scheduler | 271a95d | 199 | 113 | 214 | 76 | 0 |
+| det_decode | 2f84129 | 20,606 | 3,317 | 21,715 | 560 | 48 |
+| det_decode | 271a95d | 19,562 | 3,275 | 18,473 | 460 | 54 |
+| det_decode in det_top | 2f84129 | 20,424 | 3,325 | 18,001 | 552 | 48 |
+| det_decode in det_top | 271a95d | 19,692 | 3,280 | 15,479 | 452 | 54 |
+
+In det_top, det_decode loses 732 LUT4, 45 CCU2C, 100 DPR16X4 and 2,522 flip-flops. nextpnr packs a
+DPR16X4 into four LUT sites and a RAMW (2,240 RAM LUTs for 560 of them at 2f84129), so the cut is
+about 1,220 LUT sites. The timing fixes of 271a95d gave back about 100 LUT4 of the cut of 06c65dd,
+mostly in the deframer's tests for all three paths at once, and the 22-bit ACS took 30 CCU2C off.
+
+- The ACS keeps one word per context and path, `{V3..V0, M3, M2, M1}`, in four DP16KD, three more
+  than before. It reads the word once in cycle 4p + 3 and writes it once in 4p + 8, takes the
+  survivors from the read port and forms the candidate survivors in the selection, and gives the
+  metrics to the trace from the registers of the last step. The metrics are added in 22 bits. Every
+  state is reached from the best state of two symbols before, so their spread stays within twice the
+  range of a branch metric (594,028) and the scores within 751,778 of zero, both below 2^20, and the
+  24-bit values that are stored and traced are those of the model.
+- The deframer keeps each path's record in a memory of its own and writes it back as the path is
+  stepped, so neither a 336-bit copy of the context's records nor a 336-bit next state is held. The
+  partial word lives in the frame-bit RAM, read through port A in cycle 2 + p and written in 5 + p,
+  with port B left to the reporter, which takes 32 bits out of every record (84 to 60 DPR16X4). The
+  reporter sees those bits as zero and does not use them.
+- engine.sv keeps each context's pass in a LUT RAM with a register bit for a fresh job, where a
+  register array had four writers, and reads the floors at the end of the slot from their memory. The
+  CORDIC takes the paths in the order 1, 0, 2 and forms S_0 by adding S_B to the S_A that its input
+  register holds for path 1, which replaces a three-way select of 72 bits. The last frame's age is
+  found from the first.
+- det_decode and the scheduler use one adder a counter.
+
+Each engine now has 27 DP16KD, three more than at 2f84129.
+
+### Checks
+
+The engine (6), deframe (2) and scheduler (4) unit tests passed at both commits, and `make lint` with
+Verilator, read_slang and Icarus. The simulation check on the tone pass was seen to fail once: with
+the end taken in cycle 1 instead of 0, engine_rx15 stops with `engine: the tone pass's end seen in cycle
+0 differs from angle_start`. `tests/run.py top -k rx` at 271a95d ran 9 tests in 35 minutes on 2
+cores: 7 passed, and rx_single and rx2_arrival, which tests/known_misses.tsv lists as misses on the
+arrival time, passed as well (every message equal to the model, arrivals within the testbench's
+bound), so the run reports them as failures until their lines are removed.
+
+### Not checked
+
+Every image is on seed 1 alone, nextpnr-ecp5 reports no hold, and the unit was not timed inside the
+complete image. The ACS metric bound is argued above and not asserted in simulation. The engine was
+not placed alone, and the complete image has not been synthesized or packed with this revision.
