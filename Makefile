@@ -275,7 +275,7 @@ FULL_NEG_RUN_load     := full_load +slots=1 +plant=drops,wire
 FULL_NEG_TEXT_load    := JOB_FIFO_DROPS reads|export at the RGMII pins
 FULL_NEG_RUN_loss     := full_failover_a +first_slot=0 +plant=loss
 FULL_NEG_TEXT_loss    := no status packet with the clock lost|STATUS did not show the clock lost
-FULL_NEG_RUN_rejoin   := full_failover_a +slots=4 +plant=rejoin
+FULL_NEG_RUN_rejoin   := full_failover_a +first_slot=0 +slots=4 +plant=rejoin
 FULL_NEG_TEXT_rejoin  := messages without both antennas
 
 full-neg-%:
