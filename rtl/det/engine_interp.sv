@@ -76,9 +76,9 @@ module engine_interp (
 
   always_comb begin
     operand_a = in_y[word_a];
-    if (!tone)           operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
-    else if (!issue[3] && !issue[2]) operand_b = previous;
-    else                 operand_b = issue[0] ? operand_delay[5] : operand_delay[3];
+    if (!tone)                operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
+    else if (issue[3:2] == 0) operand_b = previous;
+    else                      operand_b = issue[0] ? operand_delay[5] : operand_delay[3];
     if (!issue_on) begin
       operand_a = '0;
       operand_b = '0;

@@ -66,6 +66,9 @@ module engine_scale #(
   assign {gain_a, half_a, gain_b}              = gain_state;
   assign {half_b, peak_top, shift_k, round_sd} = scan_state;
 
+  logic [3:0] issue, drain;
+  logic       issue_on, drain_on;
+
   // WORD FIELDS
   logic [35:0] word [8];
   logic [3:0]  code [8];
@@ -109,8 +112,9 @@ module engine_scale #(
     return {half, m};                         // e/2 and m
   endfunction
 
-  // One decoder takes floor A in cycle 1 and floor B in cycle 2, and the table
-  // answers for A in cycle 4 and for B in cycle 5.
+  // One decoder takes floor A in cycle 2 and floor B in cycle 3, and the table
+  // answers for A in cycle 5 and for B in cycle 6. The floor code is taken by
+  // the stage's own product count, away from the engine's cycle counter.
   logic [15:0]       floor_decoded;
   logic [6:0]        half_a_new, half_b_new;
   logic [8:0]        rom_address;
@@ -123,18 +127,20 @@ module engine_scale #(
   (* ram_style = "block" *) logic [15:0] gain_rom [0:383];
   initial $readmemh(GAIN_FILE, gain_rom);
 
-  assign floor_decoded = decode_floor(cycle[1] ? word[1][15:0] : word[0][15:0]);
+  logic [15:0] floor_code;
+  logic [8:0]  floor_mantissa;
 
-  logic [8:0] floor_mantissa;
+  assign floor_decoded = decode_floor(floor_code);
 
   always_ff @(posedge clk) begin
-    if (cycle == 5'd1) half_a_new <= floor_decoded[15:9];
-    if (cycle == 5'd2) half_b_new <= floor_decoded[15:9];
+    floor_code     <= issue[1] ? word[1][15:0] : word[0][15:0];
+    if (cycle == 5'd2) half_a_new <= floor_decoded[15:9];
+    if (cycle == 5'd3) half_b_new <= floor_decoded[15:9];
     floor_mantissa <= floor_decoded[8:0];
     rom_address    <= floor_mantissa - 9'd128;
     rom_data       <= gain_rom[rom_address];
-    if (cycle == 5'd4) gain_a_new <= rom_data[12:0];
-    if (cycle == 5'd5) gain_b_new <= rom_data[12:0];
+    if (cycle == 5'd5) gain_a_new <= rom_data[12:0];
+    if (cycle == 5'd6) gain_b_new <= rom_data[12:0];
   end
 
   // PRODUCTS
@@ -145,8 +151,6 @@ module engine_scale #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0] product;                     // within 29 bits
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [3:0]  issue, drain;
-  logic        issue_on, drain_on;
   logic [17:0] negated_a, negated_b;
 
   always_ff @(posedge clk) begin

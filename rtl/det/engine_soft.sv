@@ -142,6 +142,7 @@ module engine_soft (
   logic signed [27:0] partial;
   logic signed [28:0] difference;
   logic signed [29:0] z_sum, z_next;
+  logic [44:0]        z_next_above;         // bits 13 to 29 in use
 
   assign difference = 29'(partial) - 29'($signed(product[27:0]));
 
@@ -152,7 +153,10 @@ module engine_soft (
       else
         z_sum <= (drain[2:1] == 2'd1 ? z_sum : 30'sd0) + 30'(difference);
     end
-    if (cycle == 5'd8 || cycle == 5'd11 || cycle == 5'd12) z_next <= z_sum;
+    if (cycle == 5'd8 || cycle == 5'd11 || cycle == 5'd12) begin
+      z_next       <= z_sum;
+      z_next_above <= above_each({z_sum, 1'b0});
+    end
   end
 
   // PATH PIPELINE
@@ -232,7 +236,6 @@ module engine_soft (
 
   logic [4:0]  z_shift;
   logic [30:0] z_doubled;
-  logic [44:0] z_above;
   logic [14:0] z_shifted;
   logic        z_fits, z_sign;
   logic [13:0] z_halved;
@@ -246,7 +249,6 @@ module engine_soft (
   end
 
   assign z_doubled = {z_next, 1'b0};
-  assign z_above   = above_each(z_doubled);
   assign z_halved  = 14'((z_shifted + 15'd1) >> 1);
 
   always_ff @(posedge clk) begin
@@ -260,7 +262,7 @@ module engine_soft (
     total_first <= (in_index == 11'd0) ? 36'd0 :
                    sums[35:0] + (36'($signed(z_next)) ^ {36{z_next[29]}}) + 36'(z_next[29]);
     z_shifted   <= shift_right(z_doubled, z_shift);
-    z_fits      <= !z_above[z_fits_bit];
+    z_fits      <= !z_next_above[z_fits_bit];
     z_sign      <= z_next[29];
 
     // 2: |Re u_p| | |Im u_p|, msb of A_p, z_p saturated
@@ -292,20 +294,18 @@ module engine_soft (
     end
   end
 
-  // w_p, one part a cycle
-  logic [1:0]         weight_path;
-  logic               weight_part;
+  // w_p, one part a cycle, Re of path p in cycle 17 + 2p and Im in 18 + 2p,
+  // with the part and its shift taken into registers a cycle before
   logic signed [25:0] weight_in;
   logic [9:0]         weight_shifted;
   logic [4:0]         weight_distance;
+  logic [5:0]         weight_step;
 
-  assign weight_path = 2'((cycle - 5'd17) >> 1);
-  assign weight_part = !cycle[0];
-
-  always_ff @(posedge clk)
-    weight_in <= cycle[0] ? $signed(sums[25:0]) : $signed(sums[51:26]);
-
-  assign weight_distance = su_kept[weight_path];
+  always_ff @(posedge clk) begin
+    weight_in       <= cycle[0] ? $signed(sums[25:0]) : $signed(sums[51:26]);
+    weight_distance <= su_kept[2'((cycle - 5'd16) >> 1)];
+    weight_step     <= {weight_step[4:0], cycle == 5'd16};
+  end
 
   always_comb begin
     logic [25:0] moved;
@@ -316,9 +316,9 @@ module engine_soft (
   end
 
   always_ff @(posedge clk)
-    if (cycle >= 5'd17 && cycle <= 5'd22) begin
-      if (weight_part) weight_im_new[weight_path] <= weight_shifted;
-      else             weight_re_new[weight_path] <= weight_shifted;
+    for (int p = 0; p < 3; p++) begin
+      if (weight_step[2*p])     weight_re_new[p] <= weight_shifted;
+      if (weight_step[2*p + 1]) weight_im_new[p] <= weight_shifted;
     end
 
   // STATE UPDATE
