@@ -153,9 +153,8 @@ def main(runner, args):
         failures.append(rtl_why)
 
     if not failures:
-        (gate_exe, why), (rtl_lines, rtl_why) = side_by_side(
-            cores, lambda: netlist_build(runner, folder, netlist, max(1, cores - 1)),
-            lambda: run(runner, "rtl", rtl_exe, folder))
+        rtl_lines, rtl_why = run(runner, "rtl", rtl_exe, folder)
+        gate_exe, why = netlist_build(runner, folder, netlist, cores)
         if rtl_lines is None:
             failures.append(rtl_why)
         if gate_exe is None:
