@@ -232,10 +232,9 @@ module det_decode #(
     else if (rd_req && rd_gnt) last_read <= read_owner;
 
   // PACKET PORT
-  // One engine holds the port from its request to its last word. The last
-  // word is found from a count of the words after the descriptor, taken at
-  // the grant, which ends the packet where the engine's pkt_last does and keeps
-  // the engine's word compare off these registers.
+  // One engine holds the port from its request to its last word, which is
+  // found from a count of its own taken at the grant, so that the engine's
+  // word compare does not reach these registers.
   logic        packet_busy, packet_owner, packet_sending;
   logic [15:0] words_left;
 

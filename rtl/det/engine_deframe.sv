@@ -43,8 +43,8 @@ module engine_deframe (
   // {end step[10:0], used[1:0], kf[5:0], crc[15:0], count[10:0], ones[2:0],
   //  history[21:0], previous, result[1:0], mode[1:0]} of each path in a memory
   // of its own, and the run-on limit {set, bit[10:0]} of the context. Each
-  // path's record goes back as soon as it is stepped. The reporter sees the
-  // records with 32 zero bits above used, where the partial word was once kept.
+  // path's record goes back as soon as it is stepped. The records reach the
+  // reporter in its 108-bit layout, with zeros in place of the partial word.
   localparam int RECORD_BITS = 108;
   localparam int STORED_BITS = 76;
 
