@@ -250,9 +250,10 @@ The complete image packs at 94.7 % of the device's LUTs and cannot be placed, an
 missed 102.4 MHz. This revision shortens the engine core's own paths and cuts the logic of engine.sv,
 engine_acs.sv, engine_deframe.sv, det_decode.sv and scheduler.sv. What leaves an engine or det_decode
 does not change: packets, counters and per-symbol trace values are those of 2f84129, which the unit
-tests compare with the bit-exact model. The ports to the four multiplier stages keep their values in
-every cycle. engine_angle now takes a context's paths in the order 1, 0, 2, and engine_report finds
-zeros where the deframer's records held the partial word, which it never reads.
+tests compare with the bit-exact model. The ports to the four multiplier stages keep their cycles,
+and their values for every valid step. engine_angle now takes a context's paths in the order 1, 0, 2,
+and engine_report finds zeros where the deframer's records held the partial word, which it never
+reads, and records that are complete earlier in the slot than the cycle 13 in which it reads them.
 
 ### Timing
 
@@ -289,9 +290,10 @@ The fixes all stay within a context's slot of 24 cycles:
 | 2f84129 | 62.56 MHz | engine.sv read window, 15.98 ns | about 500 |
 | 06c65dd | 76.69 MHz | engine_report `frames`, 13.04 ns | about 70, worst the angle list at 10.91 ns |
 | 271a95d | 79.79 MHz | engine_report `frames`, 12.53 ns | none, worst `free_context` at 9.06 ns |
+| 271a95d, seed 2 | 78.18 MHz | engine_report `frames`, 12.79 ns | none, worst in the ACS at 8.65 ns |
 
 The images after 2f84129 carry the other stages as they were committed at the time. At 271a95d every
-failing endpoint lies in engine_report, engine_soft or engine_scale:
+failing endpoint lies in engine_report, engine_soft or engine_scale (seed 1):
 
 | Endpoints | File | Worst arrival |
 |---|---|---|
@@ -300,6 +302,9 @@ failing endpoint lies in engine_report, engine_soft or engine_scale:
 | `release_context`, `remaining`, `stamp_valid` (9) | engine_report | 10.45 ns |
 | `weight_im_new`, `weight_re_new` (119), `z_fits`, `z_shifted` | engine_soft | 11.20 ns |
 | `floor_mantissa` (16) | engine_scale | 11.03 ns |
+
+On seed 2 the same endpoints fail, and seven registers of engine_report's word counter, which yosys
+names after the frame-bit address they feed, reach 10.19 ns.
 
 ### Area
 
@@ -360,10 +365,11 @@ the end taken in cycle 1 instead of 0, engine_rx15 stops with `engine: the tone 
 0 differs from angle_start`. `tests/run.py top -k rx` at 271a95d ran 9 tests in 35 minutes on 2
 cores: 7 passed, and rx_single and rx2_arrival, which tests/known_misses.tsv lists as misses on the
 arrival time, passed as well (every message equal to the model, arrivals within the testbench's
-bound), so the run reports them as failures until their lines are removed.
+bound), so the run reports them as failures until their lines are removed. 09b9b2e changes only
+comments after that run.
 
 ### Not checked
 
-Every image is on seed 1 alone, nextpnr-ecp5 reports no hold, and the unit was not timed inside the
-complete image. The ACS metric bound is argued above and not asserted in simulation. The engine was
+Only 271a95d was placed on a second seed, nextpnr-ecp5 reports no hold, and the unit was not timed
+inside the complete image. The ACS metric bound is argued above and not asserted in simulation. The engine was
 not placed alone, and the complete image has not been synthesized or packed with this revision.
