@@ -196,18 +196,18 @@ placed out of context at 102 MHz with `--placer static`, seed 1:
 | Stage | Commit | LUT4 | CCU2C | TRELLIS_FF | DPR16X4 | DP16KD | TRELLIS_COMB | Max frequency |
 |---|---|---|---|---|---|---|---|---|
 | engine_scale | 2f84129 | 943 | 139 | 1,033 | 19 | 1 | 1,421 | 152.79 MHz |
-| engine_scale | b89bf15 | 722 | 80 | 939 | 0 | 3 | 970 | 125.38 MHz |
+| engine_scale | 4ea88b0 | 702 | 80 | 955 | 0 | 3 | 950 | 127.05 MHz |
 | engine_interp | 2f84129 | 1,297 | 73 | 613 | 18 | 0 | 1,577 | 140.92 MHz |
-| engine_interp | b89bf15 | 681 | 39 | 552 | 0 | 1 | 781 | 147.19 MHz |
+| engine_interp | 4ea88b0 | 679 | 39 | 552 | 0 | 1 | 779 | 139.18 MHz |
 | engine_product | 2f84129 | 1,424 | 159 | 988 | 0 | 10 | 1,800 | 132.31 MHz |
-| engine_product | b89bf15 | 749 | 69 | 931 | 0 | 4 | 933 | 123.14 MHz |
+| engine_product | 4ea88b0 | 749 | 69 | 931 | 0 | 4 | 933 | 123.14 MHz |
 | engine_soft | 2f84129 | 1,651 | 227 | 1,646 | 18 | 8 | 2,297 | 121.24 MHz |
-| engine_soft | b89bf15 | 1,166 | 131 | 1,056 | 0 | 6 | 1,486 | 131.29 MHz |
+| engine_soft | 4ea88b0 | 1,178 | 129 | 1,096 | 0 | 6 | 1,490 | 128.02 MHz |
 | four stages | 2f84129 | 5,315 | 598 | 4,280 | 55 | 19 | 7,095 | |
-| four stages | b89bf15 | 3,318 | 319 | 3,478 | 0 | 14 | 4,170 | |
+| four stages | 4ea88b0 | 3,308 | 317 | 3,534 | 0 | 14 | 4,152 | |
 
-The packed TRELLIS_COMB are 41 % fewer, the LUT4 38 %, the CCU2C 47 % and the flip-flops 19 %, and
-each engine gives back five block RAMs. For both engines that is about 5,850 TRELLIS_COMB and 1,600
+The packed TRELLIS_COMB are 41 % fewer, the LUT4 38 %, the CCU2C 47 % and the flip-flops 17 %, and
+each engine gives back five block RAMs. For both engines that is about 5,900 TRELLIS_COMB and 1,500
 flip-flops of the image. Most of what is left is set by the ports. Every stage takes its operands from
 a parallel input bus that holds for the slot, and the multiplexers that pick them one product at a
 time cost about 800 LUT4. The output registers and the result registers behind them hold about 2,200
@@ -215,19 +215,24 @@ of the flip-flops.
 
 engine_soft alone first missed, at 97.34 MHz from a block RAM output (4.10 ns from clock to output)
 through the shifter of w_p, and then at 95.68 MHz from sz_p in the same block RAM through the select
-of the rounding bit. Both now pass through a register first. We placed one engine alone on the same
-tree with the stages of 2f84129 and with ours. Both miss on the read window of engine.sv, which the
-stages do not touch:
+of the rounding bit. Both now pass through a register first. The det_decode image of 271a95d, in the
+next section, still showed w_p's registers and z_p's saturation bit of engine_soft at up to 11.20 ns
+and the floor decoder of engine_scale at 11.03 ns, on paths that began at the engine's cycle counter
+or ran through the whole saturation test. In 4ea88b0 engine_scale picks its floor code by its own
+product count into a register ahead of the decoder, and engine_soft sets w_p's shift and target a
+cycle early and forms the bits of the saturation test when z_p is taken. That image has not been made
+again. We placed one engine alone on the same tree with the stages of 2f84129 and with ours. Both
+miss on the read window of engine.sv, which the stages do not touch:
 
 | Engine alone | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | Max frequency |
 |---|---|---|---|---|---|
 | stages of 2f84129 | 14,723 | 10,172 | 257 | 24 | 66.17 MHz |
-| stages of b89bf15 | 11,679 | 9,370 | 202 | 19 | 67.63 MHz |
+| stages of 4ea88b0 | 11,683 | 9,426 | 202 | 19 | 71.63 MHz |
 
 ```
-Info:   clk-to-q  0.40  0.40 Source s_index_TRELLIS_FF_Q_1.Q
-Info: 6.05 ns logic, 8.74 ns routing
-ERROR: Max frequency for clock 'clk': 67.63 MHz (FAIL at 102.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source s_index_TRELLIS_FF_Q.Q
+Info: 6.10 ns logic, 7.86 ns routing
+ERROR: Max frequency for clock 'clk': 71.63 MHz (FAIL at 102.00 MHz)
 ```
 
 engine_scale reads the state of `next_context` in cycles 22 and 23 of the slot before its step, so
