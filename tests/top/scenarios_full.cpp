@@ -235,15 +235,19 @@ bool full_bring_up(Top &t, const LoadPlan &plan) {
     return true;
 }
 
-// A burst not decoded once, with the model contexts of its entry that
-// started near its flag and every message of that entry on the wire near
-// it: the job, the acquisition and each path's frame against the sent bits.
+// A burst not decoded once, and with +explain_from=k every burst from slot
+// k, with the model contexts of its entry that started near its flag and
+// every message of that entry on the wire near it: the job, the
+// acquisition and each path's frame against the sent bits.
 void explain_misses(Top &t) {
+    int from_slot = int(t.args.number("explain_from", 1000000));
     int shown = 0;
     for (const SentBurst &b : rx.sent) {
-        if (!b.expect || b.found == 1 || shown++ >= 20) continue;
+        int slot = -1;
+        sscanf(b.name.c_str(), "slot %d", &slot);
+        if (!b.expect || (b.found == 1 && slot < from_slot) || shown++ >= 40) continue;
         double flag_frame = b.flag_s * 50e3 + 14465.0 / 2048.0;
-        printf("missed '%s': found %d, flag near frame %.1f\n", b.name.c_str(), b.found, flag_frame);
+        printf("burst '%s': found %d, flag near frame %.1f\n", b.name.c_str(), b.found, flag_frame);
         for (const RxCheck::Context &c : rx.contexts) {
             const EngineJob &job = c.engine.job();
             if (job.entry != b.entry || std::fabs(double(job.start) - flag_frame) > 400.0) continue;
@@ -253,6 +257,10 @@ void explain_misses(Top &t) {
                    c.engine.acquired() ? "acquired" : "not acquired", a.K, a.sd, a.tau,
                    c.engine.no_flag() ? ", no flag" : "", c.engine.cut() ? ", cut" : "",
                    c.engine.expired() ? ", expired" : "");
+            for (int p = 0; p < PATHS; ++p)
+                printf("    path %d acquisition: S (%lld, %lld) shift %d, sz %d, w (%d, %d), A %lld, tau %d\n", p,
+                       (long long)a.s_re[p], (long long)a.s_im[p], a.s_shift[p], a.sz[p], a.w_re[p], a.w_im[p],
+                       (long long)a.a_sum[p], a.tau_p[p]);
             for (int p = 0; p < PATHS; ++p) {
                 const PathFrame &f = c.engine.path(p);
                 int errors = 0, first = -1;
@@ -263,8 +271,8 @@ void explain_misses(Top &t) {
                         if (first < 0) first = int(i);
                     }
                 printf("    path %d: flag %d at bit %d, ended %d good %d n %d, %d of %zu bits differ (first %d), "
-                       "used %d %d\n", p, int(f.flag), f.flag_bit, int(f.ended), int(f.good), f.n, errors, n, first,
-                       int(f.used[0]), int(f.used[1]));
+                       "used %d %d, last step %d\n", p, int(f.flag), f.flag_bit, int(f.ended), int(f.good), f.n, errors, n,
+                       first, int(f.used[0]), int(f.used[1]), f.last_step);
             }
         }
         for (const RxCheck::JobSeen &j : rx.jobs)
@@ -275,7 +283,8 @@ void explain_misses(Top &t) {
         for (const ExportPacket &p : rx.message_log) {
             double at_s = double(p.time) / 1e15;
             if (packet_entry(p) != b.entry || at_s < b.flag_s || at_s > b.end_s + 0.030) continue;
-            printf("  message at %.3f ms: status 0x%02x n %u\n", at_s * 1e3, p.words[2] >> 24, p.words[5] & 0xFFFF);
+            printf("  message at %.3f ms: status 0x%02x (path %u) n %u\n", at_s * 1e3, p.words[2] >> 24,
+                   (p.words[2] >> 28) & 3, p.words[5] & 0xFFFF);
         }
     }
 }
