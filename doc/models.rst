@@ -959,19 +959,15 @@ it, so that edits in the checkout do not enter it halfway.
 Results
 ~~~~~~~
 
-The figures below come from ``python3 model/py/sensitivity.py run --cores
-12`` at 499d432 (bit-exact driver built from that commit) and a second pass
-of the float chain over the same scenes at 83c891e, merged with
-``sensitivity.py merge``. They belong to the receive side of that commit:
-one symbol grid for all paths, carrier and training level over 24 symbols,
-a context that reports only when all its paths have ended, floors updated
-per slot and rings readable from the reset, so the bursts start 430 to 530
-frames after it. The rules have been revised since, and the float model
-follows the revised ones from 2295d65. Each level carries 1,008 messages
-per chain, and every case's two levels lie inside 10 to 40 % PER or next to
-it.
+The figures below come from the run at caa9bfe (run record *Sensitivity of
+both model chains at caa9bfe*), from a tree exported at that commit, on 6
+cores. They belong to the present receive rules: a symbol grid per path,
+carrier and training level over 16 symbols, each good frame reported when
+its path ends, the least clean eight-frame power as the floor and 1,333-frame
+floor periods from the first up frame. Each level carries 1,008 messages per
+chain, and every level lies inside 10 to 40 % PER.
 
-.. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz)
+.. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz), caa9bfe
    :header-rows: 1
 
    * - Case
@@ -979,86 +975,67 @@ it.
      - Bit-exact
      - Bit-exact less float
    * - (a) both antennas, equal floors
-     - -96.90 (8.14 dB)
-     - -96.77 (8.27 dB)
-     - +0.13 dB
+     - -96.87 (8.17 dB)
+     - -96.71 (8.33 dB)
+     - +0.16 dB
    * - (b) offsets of +/-1 kHz
-     - -96.28 (8.75 dB)
-     - -96.10 (8.94 dB)
-     - +0.18 dB
-   * - (c) antenna A down, B alone
-     - -94.37 (10.67 dB)
+     - not run
      - not run
      -
+   * - (c) antenna A down, B alone
+     - -94.05 (10.99 dB)
+     - -93.90 (11.14 dB)
+     - +0.15 dB
    * - (d) A's floor 20 dB above B's
-     - -94.34 (10.69 dB)
-     - -94.12 (10.92 dB)
-     - +0.22 dB
+     - -94.26 (10.78 dB)
+     - -94.19 (10.85 dB)
+     - +0.07 dB
    * - (e) full-scale tone in another channel
-     - -96.76 (8.28 dB)
-     - -96.47 (8.57 dB)
-     - +0.29 dB
+     - not run
+     - not run
+     -
+   * - (f) (a) at the reset thresholds
+     - -96.78 (8.26 dB)
+     - -96.60 (8.44 dB)
+     - +0.19 dB
 
-At 2295d65, with the revised rules in both models, case (a) came out at
--96.95 dBFS float and -96.81 dBFS bit-exact and case (e) at -96.78 and
--96.43 dBFS, on 1,008 messages per level and chain (run record of that
-commit). The other cases were not run there.
+The bootstrap sigma of every 20 % level is 0.04 to 0.08 dB, so every
+bit-exact figure lies within the 0.5 dB limit of its float figure by far
+more than two combined sigma. Case (d) is no worse than B alone in either
+chain (bit-exact -94.19 against -93.90 dBFS), so the floor weighting costs
+nothing when one antenna is 20 dB noisier. Both antennas gain 2.8 dB over B
+alone. At its reset thresholds the image reaches 20 % PER at -96.60 dBFS
+in the bit-exact chain, 0.11 dB above case (a) at ``ENERGY_THRESHOLD``
+0xFFFF.
 
-The bootstrap sigma of every 20 % level is 0.05 to 0.11 dB, so every
-bit-exact figure lies within the 0.5 dB limit of its float figure by at
-least two combined sigma. Case (d) decodes as well as B alone (float -94.34 against -94.37
-dBFS), so the floor weighting costs nothing when one antenna is 20 dB
-noisier. The tone of case (e) costs 0.14 dB in the float chain and 0.30 dB
-in the bit-exact chain against case (a). We did not look at where the tone
-loses messages.
-
-.. list-table:: Errors per 1,008 messages
+.. list-table:: Errors per 1,008 messages, caa9bfe
    :header-rows: 1
 
    * - Case
      - Level (dBFS)
      - Float
-     - Float, eventual
      - Bit-exact
    * - (a)
-     - -97.3 / -96.5
-     - 287 / 138
-     - 212 / 88
-     - 324 / 155
-   * - (b)
-     - -96.4 / -95.6
-     - 226 / 97
-     - 194 / 77
-     - 268 / 120
+     - -97.2 / -96.4
+     - 284 / 118
+     - 344 / 137
    * - (c)
-     - -95.2 / -94.4
-     - 393 / 207
-     - 393 / 207
-     - not run
+     - -94.7 / -93.9
+     - 344 / 176
+     - 375 / 202
    * - (d)
-     - -94.2 / -93.4
-     - 180 / 92
-     - 147 / 65
-     - 216 / 106
-   * - (e)
-     - -97.4 / -96.6
-     - 366 / 170
-     - 284 / 131
-     - 442 / 229
+     - -94.9 / -94.1
+     - 335 / 175
+     - 358 / 186
+   * - (f)
+     - -97.2 / -96.4
+     - 317 / 126
+     - 379 / 159
 
-The float count takes only contexts whose three paths ended inside the
-scene, as ``osier_rx`` reports them. The eventual count also takes the good
-frames of contexts that were still waiting for a path 150 frames after the
-last burst, and gives 20 % levels 0.16 to 0.35 dB lower (-97.25 dBFS in case
-(a)). The difference is the report rule (see Observations), not the
-demodulator.
-
-The run took 218 s for the pilot and about 48 minutes for the 630 main
-scenes on 12 cores, and the float pass about 20 minutes, on a machine that
-other runs kept at a load of 20 to 35. The float pass's eventual counts
-differ from the first pass's float counts in 117 of 10,080 messages, which
-is the detector revision that landed in between (1,200-frame hold and
-energy hysteresis).
+Under earlier rules, case (a) came out at -96.77 dBFS bit-exact at 499d432
+and at -96.81 dBFS at 2295d65, case (b) at -96.10 dBFS at 499d432 and case
+(e) at -96.43 dBFS at 2295d65, each within 0.5 dB of its float figure (run
+records of those commits).
 
 Short check
 ~~~~~~~~~~~
