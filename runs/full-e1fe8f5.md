@@ -1,0 +1,189 @@
+# Full-length top-level runs at e1fe8f5
+
+We ran the load and failover scenarios of `make full` in Verilator at the real slot length, through the pins of
+the image and against the bit-exact model, as the e2c5fb7 runs did. The receive scoreboard compares every ring
+word, job record, engine trace record and export packet with the model, and only the statistics record checks
+are off. Each scene has -66 dBFS of noise on both antennas and AIS bursts at -84 dBFS, 9.8 dB above the
+bit-exact case (a) sensitivity of 2295d65 (-96.81 dBFS at -69 dBFS of noise) moved by the 3 dB of extra noise, so
+the bursts are 0.2 dB weaker than the 10 dB margin asks. Every burst starts at its slot's pin time plus a delay
+drawn over 0 to 247 us (40 nautical miles) with a carrier offset drawn over +/-1 kHz. The map is written before
+the channelizer's first up frame, floors are never preloaded, and slot 1 (from 28.17 ms) is the first whole
+slot with detection enabled. Every run loaded slots 1 to 5, the first whole slot and the four after it.
+
+The image was built with `make full-sim` from a tree exported by `git archive` so that no uncommitted file of
+the checkout entered it. The load runs used the tree of e1fe8f5 with `+slots=5`. The failover runs used the RTL,
+model and harness of e1fe8f5 with `tests/top/scenarios_full.cpp` of cf97fdb and then of e6e2dbc, which change
+only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` set to end by 20:58 UTC.
+
+## Runs
+
+| Run | Tree | Needs (simulated) | Result | Wall time |
+|---|---|---|---|---|
+| `full_load`, 16 AIS entries | e1fe8f5 | 163 ms | pass, 80 of 80 messages | 3,790 s |
+| `full_mixed`, 8 AIS (2 of 5 slots), a VDE group, 4 ASM entries as IQ | e1fe8f5 | 163 ms | pass, 32 of 32 messages, 220 IQ packets | 3,767 s |
+| `full_export_worst`, 16 IQ entries in four VDE groups | e1fe8f5 | 163 ms | pass, 400 IQ packets | 3,763 s |
+| `full_failover_a`, first start | e1fe8f5 | 166 ms | stopped at 37 ms, EVENTS not cleared before the loss | 864 s |
+| `full_failover_b`, first start | e1fe8f5 | 166 ms | stopped at 37 ms, as above | 866 s |
+| `full_failover_a` | cf97fdb bench | 163 ms | fail, 80 of 80 messages, the job-antenna check | 3,534 s |
+| `full_failover_b` | cf97fdb bench | 166 ms | fail, 80 of 80 messages, the job-antenna check | 3,706 s |
+| `full_failover_a` | e6e2dbc bench | 163 ms | fail, 80 of 80 messages, none of slots 4 and 5 used A | 2,712 s |
+| `full_failover_b` | e6e2dbc bench | 166 ms | fail, 80 of 80 messages, none of slots 4 and 5 used B | 2,741 s |
+| `full_rates` | e6e2dbc bench | 30 ms | pass, 12.8 Msps and 50 ksps on both antennas | 640 s |
+| `neg_load`, drop and wire plants | e6e2dbc bench | 60 ms | pass, both planted checks failed | 1,321 s |
+| `neg_loss`, loss-time plants | 7bdb381 bench | 36 ms | NEG_LOSS_RESULT | NEG_LOSS_TIME |
+| `neg_rejoin`, rejoin plant | 974bf94 bench | 112 ms | NEG_REJOIN_RESULT | NEG_REJOIN_TIME |
+| `full_pps`, `neg_rate` | | | not run | |
+
+In every run the scoreboard found no ring word, job record, engine trace or packet that differs from the model.
+
+```
+receive side: 80 job records compared, 0 offered while the FIFO was full, 19036 symbols and 80 acquisitions of the engine trace compared
+receive side: 260961 ring words checked, 80 jobs taken (80 AIS, 0 IQ), 80 model packets, 80 of 80 messages and 0 of 0 IQ packets matched, 0 cut and 0 without a flag in the model
+PASS 16 AIS entries on both antennas in every slot: every message decoded, no job dropped
+```
+
+## Rates
+
+`full_rates` counts over one real slot from 3.5 ms (26.667 ms) and checks every channel frame of the run
+against the model, 1,507 on each antenna.
+
+| Figure | A | B |
+|---|---|---|
+| Decimator output | 12.8 Msps | 12.8 Msps |
+| Channel words | 25.6 M/s | 25.6 M/s |
+| Least and most words of one bin, as a rate | 49.9875 and 50.025 ksps | the same |
+
+## Load runs
+
+Each run prints its slot figures 1.5 ms into the next slot and reads both drop counters over the UDP port then.
+The last column counts the messages decoded by the end of the run.
+
+| Run | Slot | Sent | Decoded once, good FCS, at slot + 1.5 ms | `DROPPED_JOBS` | `JOB_FIFO_DROPS` | Decoded by the end |
+|---|---|---|---|---|---|---|
+| `full_load` | 1 | 16 | 15 | 0 | 0 | 16 |
+| | 2 to 5 | 16 each | 16 each | 0 | 0 | 16 each |
+| `full_mixed` (one-slot AIS) | 1 to 5 | 6 each | 6 each | 0 | 0 | 6 each |
+| `full_mixed` (five-slot AIS, entries 2 and 5) | 1 | 2 | | 0 | 0 | 2 |
+| `full_export_worst` | 1 to 5 | 0 | 0 | 0 | 0 | 0 |
+| `full_failover_a`, cf97fdb bench | 1 to 5 | 16 each | 15, 16, 16, 16, 16 | 0 | 0 | 16 each |
+| `full_failover_b`, cf97fdb bench | 1 to 5 | 16 each | 15, 16, 16, 16, 14 | 0 | 0 | 16 each |
+
+Every message sent was reported exactly once with a good FCS, and both counters read 0 at the end of every run.
+In slot 1 one message of the 16 had not left the device 1.5 ms into slot 2 and came later, and in the failover
+run of B two of slot 5. The target sets no latency, so these count as decoded. The mixed run exported its VDE
+group and its four ASM entries as 25 IQ jobs and 220 IQ packets, and the worst export case 20 IQ jobs and 400
+packets, each equal to the model's.
+
+| Export at the RGMII pins, 134.8 ms from slot 1 | Frames | Rate | Limit |
+|---|---|---|---|
+| `full_load` | 114 | 2.26 Mb/s | 51 Mb/s |
+| `full_mixed` | 286 | 19.68 Mb/s | 51 Mb/s |
+| `full_export_worst` | 434 | 34.44 Mb/s | 51 Mb/s |
+
+The rate counts every byte with TX_CTL high from preamble to FCS plus the 12-byte gap, so it holds the
+statistics and status packets too. The worst export case has a VDE burst of 0.8 slot on each four-entry group
+in every slot, so the export is idle for a fifth of each slot. At 0.8 of the budget's 38.4 Mb/s of continuous IQ
+with the statistics and overhead it comes to about 34 Mb/s, which the run shows.
+
+## Failover
+
+ADC A (or B) stops 0.3 slot into slot 2 and returns 0.7 slot into slot 2. The testbench reads `STATUS` in a loop
+from the stop, so the loss times resolve to one register read (about 4 us) and include its round trip.
+
+| Figure | A, cf97fdb bench | B, cf97fdb bench | A, e6e2dbc bench | B, e6e2dbc bench |
+|---|---|---|---|---|
+| Last DCO edge to status packet with the clock lost | 4.00 us | 4.00 us | 4.00 us | 4.00 us |
+| Last DCO edge to `STATUS` read with the clock lost | 4.00 us | 4.00 us | 4.00 us | 4.00 us |
+| Clock's return to `STATUS` antenna up | 1.024 ms | 1.024 ms | 1.024 ms | 1.024 ms |
+| Messages of slots 1 to 5, decoded once | 80 of 80 | 80 of 80 | 80 of 80 | 80 of 80 |
+| `DROPPED_JOBS`, `JOB_FIFO_DROPS` at the end | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Datapath restarts (pair count) | 0 | 0 | 0 | 0 |
+
+The lost antenna was reported within 4 us, every message of the slots that followed was decoded from the
+other antenna, and the antenna came back without a reload. The rejoin target is missed: no good message of
+slots 3 to 5 used the returned antenna, where every one from slot 4 must use both. Status bits 2 and 3 of the
+good messages, by the slot of their burst, from the e6e2dbc runs:
+
+| Slot | `full_failover_a`: both, B alone | `full_failover_b`: both, A alone |
+|---|---|---|
+| 1 | 15, 1 | 15, 1 |
+| 2 (loss at 0.3, return at 0.7 of the slot) | 14, 2 | 16, 0 |
+| 3 | 0, 16 | 1, 15 |
+| 4 | 0, 16 | 0, 16 |
+| 5 | 0, 16 | 0, 16 |
+
+```
+figure messages_both_after_rejoin 0
+figure messages_single_after_rejoin 32
+FAIL 32 messages without both antennas and 0 with both from the slot after the first whole valid slot (t=163012.000 us)
+```
+
+Every one of these packets equals the model's, so the model makes the same choice from the same ring words.
+The harness checks the returned antenna's channel words against its own count of 4,096 up decimator inputs
+since the restart, so the words after the return were up and equal to the model. What keeps the returned
+antenna out of the messages was not traced by the end of this record. The job records point the same way:
+no job of slots 3 to 5 carries the returned antenna's bit (below).
+
+## Causes and fixes
+
+The first failover starts would have failed on the loss report without a fault in the image. `EVENTS` still
+held the bits that the bring-up set, and only a bit that goes from 0 to 1 sends a status packet, so the loss
+could not send one and the run would have waited a whole slot. The wait also pushed the clock's return past the
+slot boundary it was planned for. We stopped both runs at 37 ms and cf97fdb clears `EVENTS` before the loss.
+The short `dr4_lost_adc` and `adc_rejoin` scenarios do not clear `EVENTS` before their loss either, and their
+1.92 ms `SIM_SHORT` 1PPS period can bring a pulse-count status packet within their 1 ms window.
+
+The runs of the cf97fdb bench then failed on the rejoin check alone. It counted the AIS jobs taken from slot 4
+by their antenna bits and found 16 of B alone (of A alone for `full_failover_b`) and none of both. The check
+was wrong in two ways. It took the scoreboard's det_clk cycles, counted from the scoreboard's start after the
+bring-up, as pin time, and because jobs open before their slot (below) it saw only those of slot 5's bursts.
+More important, a job's antenna bits only say which detectors opened it, while an engine context reads both
+antennas' rings whatever the job's bits. e6e2dbc judges the rejoin by the antennas
+that each good message used (status bits 2 and 3), and gives the jobs and messages of each slot by antenna as
+figures.
+
+The job records, equal to the model's in every run, show where jobs open under this load. From slot 2 on,
+every job opens at a rise near the end of the previous slot's burst of its entry, 40 to 65 frames before its
+own burst, and the engine then finds that burst's flag. In slot 1 all 16 groups rose in frame 1,408, the first
+frame with detection enabled, although the bursts' starts spread over 11 frames, so none of those rises was a
+burst's own. We placed the bursts against the frames with frame = (t + 0.08 ms) / 20 us, good to a few frames.
+A job therefore belongs to the slot before its burst when counted by the time it is taken:
+
+| Jobs taken in slot, by antenna bits | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| `full_failover_a`, e6e2dbc bench | 32 both | 16 B | 16 B | 16 B |
+| `full_failover_b`, e6e2dbc bench | 32 both | 16 A | 16 A | 16 A |
+
+In `full_load` 78 of the 80 jobs carry both antennas' bits and 2 carry A alone. A rejoining antenna is enabled only at a slot boundary, after a whole slot up, and its own events in the
+1,200 frames after a job opened join nothing, so it cannot join a job that the other antenna opened at the end
+of the previous slot. That covers the jobs of the first slot after it is enabled, but not those taken in slot
+4 for the bursts of slot 5, when the antenna should have been enabled for a slot. Why the groups are high on
+noise at the first floors was not traced either (both sides agree, so it lies in the shared rules or their
+floors).
+
+## Before and after
+
+| Figure | e2c5fb7 | e1fe8f5 |
+|---|---|---|
+| `full_load`, slots judged | slot 1 | slots 1 to 5 |
+| `full_load`, decoded | 10 of 16 | 80 of 80 |
+| `full_mixed`, one-slot messages decoded | 3 of 6 (slot 1) | 30 of 30, and both five-slot messages |
+| Worst export case | IQ burst numbers one above the model's | 400 of 400 IQ packets equal |
+| Export rate at the pins | not reached | 2.26, 19.68 and 34.44 Mb/s |
+| Loss to status packet | none within 21 ms | 4.00 us (A and B) |
+| `DROPPED_JOBS`, `JOB_FIFO_DROPS` | 0, 0 | 0, 0 |
+
+## Speed
+
+The machine ran other simulations and place-and-route at a load of 20 to 37 on 15 cores. A run took 16 s per
+simulated millisecond before the bursts and 21 to 33 s with them, about 63 minutes for 163 ms.
+
+## Not run or not met
+
+* `full_pps` is not run. A missing 1PPS at the real period needs over a second of simulated time, about six
+  hours at this speed. The scenario fails on purpose.
+* `neg_rate` was not run at this commit. It last failed as planted at cbdbb33 (`runs/full-e2c5fb7.md`).
+* The loss times include one register read's round trip and resolve to it.
+* The worst export case is 0.8 of a slot of IQ per group, not the continuous carrier of the export budget.
+* The AIS level is 0.2 dB below the 10 dB margin over case (a).
+* The long receive scenarios (`top_rx_long`) were not run.
