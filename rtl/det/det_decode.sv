@@ -292,4 +292,11 @@ module det_decode #(
       dropped_jobs  <= scheduler_drops + expired_jobs;
     end
 
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && pkt_valid && (words_left == 16'd0) != pkt_last)
+      $error("det_decode: the packet's own word count and pkt_last disagree");
+`endif
+
 endmodule

@@ -221,4 +221,23 @@ module engine_acs (
       out_decision <= decision;
     end
 
+  // SIMULATION CHECKS
+  // A metric or score of 2**20 or more would break the bound that the 22-bit
+  // sums rely on, before any of them could wrap.
+`ifndef SYNTHESIS
+  localparam logic signed [METRIC_BITS-1:0] METRIC_LIMIT = METRIC_BITS'(1 << 20);
+
+  always @(posedge clk)
+    if (!rst && in_valid) begin
+      if (acs_select)
+        for (int i = 0; i < 8; i++)
+          if (scores[i] >= METRIC_LIMIT || scores[i] <= -METRIC_LIMIT)
+            $error("engine_acs: score %0d beyond the 22-bit bound", scores[i]);
+      if (acs_pair)
+        for (int i = 0; i < 4; i++)
+          if (wrapped[i] >= METRIC_LIMIT || wrapped[i] <= -METRIC_LIMIT)
+            $error("engine_acs: metric %0d beyond the 22-bit bound", wrapped[i]);
+    end
+`endif
+
 endmodule
