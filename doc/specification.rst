@@ -379,8 +379,8 @@ steps, and the model's standard deviation includes the cut.
      - 24.29
    * - 12 to 15
      - 96
-     - -0.85
-     - 5.20
+     - -0.84
+     - 5.19
      - 13.54
      - 5.13
      - 16.90
