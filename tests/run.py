@@ -251,6 +251,8 @@ TESTS = [
     Test("rx2_arrival_ppm", "top_rx_long", "top", ["+scenario=rx2_arrival_ppm"], timeout=2400),
     Test("top_neg_rx_ring", "top", "top", ["+scenario=rx_single", "+model_ring_bias=1"],
          timeout=900, expect_fail="ring word mismatch"),
+    Test("top_neg_rx_arrival", "top_rx_long", "top", ["+scenario=rx_single", "+arrival_bias_ns=1000"],
+         timeout=2400, expect_fail="from the flag's pin time"),
     Test("top_neg_rx_job", "top_rx_long", "top", ["+scenario=rx_single", "+model_job_bias=1"],
          timeout=2400, expect_fail="job record mismatch"),
     Test("top_neg_rx_iq", "top_rx_long", "top", ["+scenario=dr8_vde_group", "+model_iq_bias=1"],
