@@ -388,12 +388,21 @@ Engine constants
 0 and +/-1 kHz, with starts spread over a symbol. It passes them through the
 bit-exact decimator and channelizer and runs the engine's steps in double
 precision, without rounding, against the known symbols. It picks ``C_T``
-from the least eye over 125 grid offsets, ``C_A`` from the mean arrival
-error, and ``R_HI`` and ``R_LO`` from the mean ``|z|`` of each neighbour
-pattern, then runs the bit-exact engine with the rounded values. The values
-and figures are in *Unit interfaces and arithmetic*. The bit-exact engine
-decoded 24 of the 24 clean bursts and 24 of the 24 noisy ones. The run
-takes about 50 s.
+from the least eye over 125 grid offsets, ``C_F`` from the mean clean
+grid fraction over job starts, ``C_A`` from the mean arrival error, and
+``R_HI`` and ``R_LO`` from the mean ``|z|`` of each neighbour pattern, then
+runs the bit-exact engine with the rounded values. It also prints the
+clean arrival error at nine job starts from 9 frames after the training to
+39 frames before it, the range over which the windowed tone sum holds the
+estimate. The values and figures are in *Unit interfaces and arithmetic*.
+The run takes about 50 s.
+
+``rx_calibrate spread N`` runs N scenes of 16 AIS channels through the whole
+bit-exact receive chain, burst detector included, at levels from -50 to
+-94 dBFS, several carrier offsets and on either or both antennas, and prints
+each message's arrival error against its in-channel SNR. Its 736 messages
+fix the noise term of the arrival bound (*Design specification*, Time of
+arrival).
 
 Command line
 ~~~~~~~~~~~~
