@@ -401,7 +401,7 @@ The run takes about 50 s.
 bit-exact receive chain, burst detector included, at levels from -50 to
 -94 dBFS, several carrier offsets and on either or both antennas, and prints
 each message's arrival error against its in-channel SNR. Its 736 messages
-fix the noise term of the arrival bound (*Design specification*, Time of
+fix the noise term of the arrival bound (*Specification*, Time of
 arrival).
 
 Command line
