@@ -30,8 +30,8 @@ only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` 
 | `full_failover_b` | e6e2dbc bench | 166 ms | fail, 80 of 80 messages, none of slots 4 and 5 used B | 2,741 s |
 | `full_rates` | e6e2dbc bench | 30 ms | pass, 12.8 Msps and 50 ksps on both antennas | 640 s |
 | `neg_load`, drop and wire plants | e6e2dbc bench | 60 ms | pass, both planted checks failed | 1,321 s |
-| `neg_loss`, loss-time plants | 7bdb381 bench | 36 ms | NEG_LOSS_RESULT | NEG_LOSS_TIME |
-| `neg_rejoin`, rejoin plant | 974bf94 bench | 112 ms | NEG_REJOIN_RESULT | NEG_REJOIN_TIME |
+| `neg_loss`, loss-time plants | 7bdb381 bench | 36 ms | pass, both planted checks failed | 874 s |
+| `neg_rejoin`, rejoin plant | 974bf94 bench | 110 ms | pass, the planted check failed | 1,329 s |
 | `full_pps`, `neg_rate` | | | not run | |
 
 In every run the scoreboard found no ring word, job record, engine trace or packet that differs from the model.
@@ -160,6 +160,23 @@ of the previous slot. That covers the jobs of the first slot after it is enabled
 4 for the bursts of slot 5, when the antenna should have been enabled for a slot. Why the groups are high on
 noise at the first floors was not traced either (both sides agree, so it lies in the shared rules or their
 floors).
+
+## Negative runs
+
+Each negative plants a fault in the checks it names and passes only when every one of them fails with its
+text. `neg_load` adds one to the `JOB_FIFO_DROPS` it reads and sets the rate limit just under the rate
+measured. `neg_loss` sets both loss limits one femtosecond under the times measured, because the plant of
+e2c5fb7 (a one-microsecond wait) no longer fails once `EVENTS` is cleared and the packet comes with the first
+read. `neg_rejoin` reads every message as one without antenna B, and starts at slot 0 so that it ends at 110
+ms; its slot-0 bursts, sent before detection is enabled, fail as well.
+
+```
+FAIL export at the RGMII pins 2.855 Mb/s, above 2.852 Mb/s (t=59539.333 us)
+FAIL JOB_FIFO_DROPS reads 1 (t=59545.333 us)
+FAIL no status packet with the clock lost within 4.000 us (t=36170.667 us)
+FAIL STATUS did not show the clock lost within 4.000 us (t=36170.667 us)
+FAIL 16 messages without both antennas and 0 with both from the slot after the first whole valid slot (t=109678.667 us)
+```
 
 ## Before and after
 
