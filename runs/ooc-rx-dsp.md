@@ -177,3 +177,58 @@ Only seed 1 was run for the intermediate images before the third revision, and o
 is now 12.0 % on seed 1 and 10.5 % on seed 2, and the rows above show how much placement moves it. Seeds 3 and 4 were not run. The crossings inside
 `rings` (the Gray count and the EBR read on det_clk) are not timed by nextpnr and are left to the
 project's crossing check.
+
+## Complete-image revision
+
+The complete image packed at 94.7 % of the device's LUTs, and burst_detect sat about 1,270 LUTs over
+the plan's 3,500. A frame leaves 2,048 dsp_clk cycles for 32 streams, and the detector used fewer
+than 500 of them after the words, so we traded cycles for logic in the work done once a frame and
+removed registers that only carried a value down the word pipeline. Every job record stays as the
+bit-exact model gives it.
+
+- The correlator runs in four passes of eight streams over the 167 terms, each pass followed by the
+  peak step of its streams, so eight agreement counters serve where there were 32. A frame's work
+  now ends about 1,000 cycles after its last word instead of within 512, and the unit note says so.
+- The group sums of power and floor take one adder each. The reads alternate A and B, so the sum of
+  the antenna not being read waits in the second register and the two rotate on every read.
+- The threshold test subtracts each of the three products of `F * T` from a remainder that starts
+  at `256 P` or `512 P` and drops its low 17 bits after each part, because no later part can change
+  them. The sign of the last remainder is the test. This replaced the shifted product, the 65-bit
+  sum and the 65-bit compare.
+- The threshold multiplier is idle while the words pass, so it forms I's cross term of the square.
+  Q's is still formed in LUTs.
+- The floor step `H + ((d + 63) >>> 6)` is taken as `H + (d >>> 6)` with a carry in for any low
+  bits, and a first floor as `H + d`, so one adder serves all three cases.
+- The map and thresholds come from the dsp copies' registers without a second register, the energy
+  state is written a stage before the floor state, the power history is read a stage later, and the
+  job record goes straight into `job_data`.
+- The peak bits are kept as two bits an entry in LUT RAM, and A's bit waits a cycle for B's.
+- The event step's terms that need only the stored state (the waiting end, the running IQ job, the
+  open job and whether a rise may open one) are registered a cycle after the first row of such
+  terms, still well ahead of the event step.
+
+Without that last change seed 1 failed, on a path from `head_type` through nine LUTs of the event
+logic into the held group state:
+
+```
+ERROR: Max frequency for clock 'clk': 134.54 MHz (FAIL at 136.02 MHz)
+Info: 2.30 ns logic, 5.13 ns routing
+```
+
+| Image | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| 23381c6, as at 2f84129 | 2,622 | 620 | 3,146 | 4,768 | 152.30 MHz | 150.31 MHz |
+| passes, rotating sums, 44787c9 | 2,365 | 526 | 2,677 | 4,231 | 145.60 MHz | 156.67 MHz |
+| remainder, shared multiplier, carry in | 2,220 | 456 | 2,537 | 3,934 | 134.54 MHz (FAIL) | 144.84 MHz |
+| event terms a cycle ahead, 1e993e3 | 2,220 | 456 | 2,541 | 3,934 | 148.85 MHz | 146.65 MHz |
+| peak bits in LUT RAM, bee7f8c | 2,170 | 456 | 2,514 | 3,890 | 141.72 MHz | 141.78 MHz |
+
+The unit still holds 4 DP16KD and 5 MULT18X18D, and 104 TRELLIS_DPR16X4. At 3,890 TRELLIS_COMB it
+is about 400 over the plan's 3,500. The seed 1 limit of bee7f8c runs from the sign history's block
+RAM through the pass select into `sign_held`. The burst tests, with the model check, passed after
+each step, the rings test after the first and the last, and the receive scenarios of the top-level
+testbench with 1e993e3 and again with bee7f8c.
+
+Not checked: seeds 3 and 4, hold, and the unit inside the complete image. A second multiplier for
+Q's cross term would save about 110 TRELLIS_COMB more, and we left it out to keep the unit at its
+five multipliers.

@@ -136,3 +136,77 @@ MULT18X18D.
 - det_decode on seeds other than 1 with e3ec21a.
 - Seeds other than 1 and 2, and any seed for det_top.
 - Hold, which the out-of-context runs do not check.
+
+## Complete-image revision
+
+The complete image packed at 94.7 % of the device's LUTs, which no placer legalises, and the receive
+side held about three times the plan's estimate. We cut the det-side units without changing what
+they show at their ports. Packets, counters and stamps stay the same, on the same cycles wherever a
+neighbour depends on them.
+
+- det_stamp kept all sixteen pulse records and their sixteen 32-bit distances in flip-flops and
+  picked the stamp through two 16-way AND-OR selects. Now only the two newest records stay in flops,
+  for the compares with the ports. Older records go into a ring of LUT RAM with one write a shift.
+  Each kept record leaves a 21-bit key in flops, the high 21 bits of its marker plus the borrow of
+  the low 11 bits and the 8 frames of the offset, so the test of `w` is one 21-bit subtract against
+  the frame. The first passing record of each group of four is found ahead of the register together
+  with its ring slot. The second stage reads the chosen record and forms `out_pair` from the
+  registered frame time less its marker. The outputs hold from one stamp to the next.
+- The exporter reads its stamp from those held outputs and no longer copies them.
+- The exporter writes its head records and its job queue in the cycle of the decision rather than a
+  cycle later from registered copies. The next state is always the scan, so no read of the same
+  record follows in the next cycle.
+- A frame pair lands from the ring straight in the value stage. A read is issued only with nothing
+  in flight, so the pair lands three cycles after its grant, when the value stage has taken at least
+  three steps of the pair before, and the holding register went. A simulation check reports a pair
+  that lands earlier.
+- The block's distance to the newest frame is the age that the withdraw test already keeps.
+- det_regs answers reads of the map from a copy in LUT RAM that is written with the map, so the
+  sixteen entries need no read select in flops. An entry reads as zero until it is written after the
+  reset, as the flops do.
+
+Each unit synthesized alone with `synth_ecp5 -nowidelut` (the exporter holds its own det_stamp):
+
+| Unit | Commit | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 |
+|---|---|---|---|---|---|
+| det_stamp | 2f84129 | 1,305 | 233 | 1,660 | 0 |
+| det_stamp | 65621e5 | 437 | 238 | 588 | 17 |
+| iq_exporter | 2f84129 | 2,995 | 575 | 2,777 | 65 |
+| iq_exporter | 4a8cf20 | 2,235 | 567 | 1,397 | 82 |
+| det_regs | 2f84129 | 518 | 36 | 340 | 0 |
+| det_regs | c5dbb8f | 398 | 36 | 356 | 4 |
+
+Out of context we ran the same yosys and nextpnr commands as `make ooc` by hand, with
+`OOC_CLOCKS=clk=102.4`, because det_stamp has no entry in the Makefile's list:
+
+| Unit | Commit | TRELLIS_COMB | TRELLIS_FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|
+| det_stamp | 2f84129 | 1,845 | 1,660 | 125.22 MHz | not run |
+| det_stamp | 65621e5 | 1,105 | 588 | 135.30 MHz | 129.55 MHz |
+| iq_exporter | 2f84129 | 4,775 | 2,777 | 120.31 MHz | 111.27 MHz |
+| iq_exporter | 4a8cf20 | 4,113 | 1,397 | 118.91 MHz | 126.28 MHz |
+| det_regs | 2f84129 | 608 | 340 | 252.40 MHz | not run |
+| det_regs | c5dbb8f | 512 | 356 | 233.54 MHz | not run |
+
+The exporter's seed 1 limit now runs from det_stamp's second record through the record select into
+the `out_pair` subtract. det_decode holds the other det_stamp, so the stamp's cut counts twice in
+the image, about 740 TRELLIS_COMB and 1,070 flip-flops for each copy.
+
+The stamp test, the engine, deframe and scheduler tests that hold det_stamp inside det_decode, the
+export queue test, regmap_walk and the receive scenarios of the top-level testbench (`top -k rx`)
+passed with these units, every message and IQ packet equal to the model. rx_single and rx2_arrival
+passed as well, and because both are still listed as known misses the runner counts them as
+failures.
+
+The exporter has no unit test of its own, so each of its steps was also run in a comparison
+testbench kept outside the project, against the exporter and stamp of 2f84129 on the same random
+jobs, end records, grants and ring words. The steps that keep
+every cycle were compared cycle for cycle. The pair that lands straight in the value stage changes
+when reads are made, so it was compared packet for packet for each entry and burst. Both
+comparisons failed as they should on a block length of 231, and the cycle comparison on a stamp with
+its hold bit stuck at 0. det_regs was compared cycle for cycle with the unit of 2f84129 over random
+bus traffic and resets, and that comparison failed on a copy that reads the map's RAM without
+its written bits.
+
+Not run: det_top out of context with these units, seeds 3 and 4, hold. One det_stamp shared by
+det_decode and the exporter would save another copy, but it needs stamp ports on det_decode.
