@@ -195,8 +195,8 @@ the image, about 740 TRELLIS_COMB and 1,070 flip-flops for each copy.
 The stamp test, the engine, deframe and scheduler tests that hold det_stamp inside det_decode, the
 export queue test, regmap_walk and the receive scenarios of the top-level testbench (`top -k rx`)
 passed with these units, every message and IQ packet equal to the model. rx_single and rx2_arrival
-passed as well, and because both are still listed as known misses the runner counts them as
-failures.
+passed as well. The tree we ran still listed both as known misses, which the runner counts as
+failures, and they have since left the list.
 
 The exporter has no unit test of its own, so each of its steps was also run in a comparison
 testbench kept outside the project, against the exporter and stamp of 2f84129 on the same random
