@@ -12,7 +12,7 @@ We ran it on 2 cores in a clean export of 2f40cf6 at a machine load of about 30 
 ## Scenario
 
 The harness drives the board reference, both ADCs with a tone and noise on their LVDS pins, the PHY clocks
-and RGMII receive pins, and one 1PPS edge at 150 us. The host model then sends an ARP request and eleven
+and RGMII receive pins, and one 1PPS edge at 150 us. The host model then sends an ARP request and thirteen
 register commands, and the run ends 20 us after the pulse, at 170 us.
 
 | Step | Expected |
@@ -21,7 +21,7 @@ register commands, and the run ends 20 us after the pulse, at 170 us.
 | `IDENTITY`, `VERSION` | 0x5644_4553, 0x0001_0001 |
 | `SCRATCH` write and read | 0xA5C3_0F1E back |
 | `STATUS` | both ADC clocks present, both PLLs locked |
-| a det register, an eth register, both capture settings | answered without an error |
+| `MAP` of entry 0 (det), `HOST_MAC_HIGH` (eth_tx), the first `DELAY_TAP` of each antenna | answered without an error |
 | `SEQUENCER` and `FIFO_STATUS` of both antennas | antenna up, FIFO filled, no slip |
 | 1PPS edge | a status packet with the pulse count one higher |
 
