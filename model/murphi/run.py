@@ -53,7 +53,9 @@ def check(name, source, folder, threads, limit):
 
 def first_error(text):
     for line in text.splitlines():
-        if re.search(r"failed|[Dd]eadlock|error", line) and "No error found" not in line:
+        if "error trace" in line or "No error found" in line:
+            continue
+        if re.search(r"failed|[Dd]eadlock|error", line):
             return line.strip()
     return "no error line"
 
@@ -102,6 +104,11 @@ def main():
         if status != "pass":
             print(f"FAIL {name}: {status}: {first_error(text)}")
             failures += 1
+        for cover, hits in re.findall(r'cover "([^"]*)" hit (\d+) times', text):
+            print(f"  cover {cover:60} {int(hits):10d}")
+            if status == "pass" and int(hits) == 0:
+                print(f"FAIL {name}: cover '{cover}' never reached")
+                failures += 1
 
     if not args.no_mutants:
         for name, entry in mutants().items():
