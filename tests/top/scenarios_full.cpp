@@ -328,6 +328,16 @@ void slot_figures(Top &t, int slot) {
     figure(t, name, det_counter(t, 0x1011), "");
     snprintf(name, sizeof name, "slot_%d_JOB_FIFO_DROPS", slot);
     figure(t, name, det_counter(t, 0x0510), "");
+    int used[4] = {0, 0, 0, 0};
+    for (const ExportPacket &p : rx.message_log) {
+        if (!(p.words[2] >> 24 & 1)) continue;
+        std::vector<int> bits = message_bits(p);
+        for (const SentBurst &b : rx.sent)
+            if (b.entry == packet_entry(p) && b.bits == bits && b.name.compare(0, prefix.size(), prefix) == 0)
+                ++used[(p.words[2] >> 26) & 3];
+    }
+    printf("slot %d so far: good messages with both antennas %d, A alone %d, B alone %d\n", slot, used[3], used[1],
+           used[2]);
     printf("receive side so far: %zu jobs taken, %llu messages matched, %zu failures\n", rx.jobs.size(),
            (unsigned long long)rx.messages_matched, t.failures.size());
     fflush(stdout);
@@ -540,6 +550,13 @@ int full_failover(Top &t, int antenna) {
     // both antennas.
     double back_s = slot_pin_s(t, plan.first_slot + 1) + 0.7 * SLOT_S;
     run_until_us(t, back_s * 1e6);
+
+    // The driver takes each sample by the count it has driven, so the source
+    // is moved on by the samples of the stop to keep the waveform on pin time.
+    uint64_t skipped = uint64_t(double(t.now() - last_edge) * osier::ADC_RATE / 1e15);
+    auto render = t.source[antenna].render;
+    t.source[antenna].render = [render, skipped](uint64_t n) { return render(n + skipped); };
+    figure(t, "samples_skipped", double(skipped), "");
     t.adc[antenna]->restart();
     t.write(0x0003, 0xFFFFFFFF);
     uint32_t up_bit = antenna == 0 ? STATUS_UP_A : STATUS_UP_B;
