@@ -161,6 +161,8 @@ struct LoadPlan {
 };
 
 void plan_scene(Top &t, RxScene &s, const LoadPlan &plan) {
+    // the bring-up sets the same first edge, later
+    t.pps_first = int64_t(t.args.number("pps_first_us", 1500)) * FS_PER_US;
     std::mt19937_64 random(uint64_t(t.args.number("seed", 2026)));
     std::uniform_real_distribution<double> spread(0.0, SPREAD_S), offset(-1000.0, 1000.0);
     for (int slot = plan.first_slot; slot < plan.first_slot + plan.slots; ++slot) {
