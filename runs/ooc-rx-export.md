@@ -208,5 +208,19 @@ its hold bit stuck at 0. det_regs was compared cycle for cycle with the unit of 
 bus traffic and resets, and that comparison failed on a copy that reads the map's RAM without
 its written bits.
 
-Not run: det_top out of context with these units, seeds 3 and 4, hold. One det_stamp shared by
-det_decode and the exporter would save another copy, but it needs stamp ports on det_decode.
+det_top of 70b013d, with the engines of that tree, went through `make ooc UNIT=det_top` on seed 1.
+It still fails on det_clk in the engines and passes on eth_tx_clk:
+
+```
+Info: Max frequency for clock 'eth_tx_clk': 196.23 MHz (PASS at 166.00 MHz)
+ERROR: Max frequency for clock        'clk': 76.19 MHz (FAIL at 102.41 MHz)
+```
+
+The det_clk path runs inside engine 0's report stage, from `held` to `remaining`. The unit
+synthesized to 17,325 LUT4, 3,345 CCU2C, 14,900 flip-flops, 427 TRELLIS_DPR16X4, 48 DP16KD and 8
+MULT18X18D, and packed to 28,385 TRELLIS_COMB. At 2f84129 the same unit gave 24,216 LUT4, 3,998
+CCU2C, 21,422 flip-flops, 599 TRELLIS_DPR16X4 and 52 DP16KD, but the engines changed in between
+as well, so the difference is not ours alone.
+
+Not run: seeds 3 and 4, det_top on seed 2, hold. One det_stamp shared by det_decode and the
+exporter would save another copy, but it needs stamp ports on det_decode.
