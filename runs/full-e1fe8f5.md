@@ -5,10 +5,11 @@ the image and against the bit-exact model, as the e2c5fb7 runs did. The receive 
 word, job record, engine trace record and export packet with the model, and only the statistics record checks
 are off. Each scene has -66 dBFS of noise on both antennas and AIS bursts at -84 dBFS, 9.8 dB above the
 bit-exact case (a) sensitivity of 2295d65 (-96.81 dBFS at -69 dBFS of noise) moved by the 3 dB of extra noise, so
-the bursts are 0.2 dB weaker than the 10 dB margin asks. Every burst starts at its slot's pin time plus a delay
-drawn over 0 to 247 us (40 nautical miles) with a carrier offset drawn over +/-1 kHz. The map is written before
-the channelizer's first up frame, floors are never preloaded, and slot 1 (from 28.17 ms) is the first whole
-slot with detection enabled. Every run loaded slots 1 to 5, the first whole slot and the four after it.
+the bursts are 0.2 dB weaker than the 10 dB margin asks. The bursts of one slot start within 247 us of each other (40 nautical miles)
+with carrier offsets drawn over +/-1 kHz, but in these runs each slot's bursts started 1.5 ms before the slot's
+pin time, not at it (below). The map is written before the channelizer's first up frame, floors are never
+preloaded, and slot 1 (from 28.17 ms) is the first whole slot with detection enabled. Every run loaded slots 1
+to 5, the first whole slot and the four after it.
 
 The image was built with `make full-sim` from a tree exported by `git archive` so that no uncommitted file of
 the checkout entered it. The load runs used the tree of e1fe8f5 with `+slots=5`. The failover runs used the RTL,
@@ -32,7 +33,13 @@ only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` 
 | `neg_load`, drop and wire plants | e6e2dbc bench | 60 ms | pass, both planted checks failed | 1,321 s |
 | `neg_loss`, loss-time plants | 7bdb381 bench | 36 ms | pass, both planted checks failed | 874 s |
 | `neg_rejoin`, rejoin plant | 974bf94 bench | 110 ms | pass, the planted check failed | 1,329 s |
-| `full_pps`, `neg_rate` | | | not run | |
+| `neg_rate`, rate plant | 974bf94 bench | 30 ms | pass, the planted check failed | 320 s |
+| `full_failover_a`, slots 0 to 3 | a72a199 bench | 110 ms | EARLY8_A | |
+| `full_failover_b`, slots 0 to 3 | a72a199 bench | 110 ms | EARLY8_B | |
+| `full_failover_a`, slots 1 to 5 | a72a199 bench | 166 ms | NORMAL8_A | |
+| `full_failover_a`, slots 0 to 3 | 273dc26 bench | 110 ms | EARLY9_A | |
+| `full_failover_b`, slots 0 to 3 | 273dc26 bench | 110 ms | EARLY9_B | |
+| `full_pps` | | | not run | |
 
 In every run the scoreboard found no ring word, job record, engine trace or packet that differs from the model.
 
@@ -69,6 +76,8 @@ The last column counts the messages decoded by the end of the run.
 | `full_failover_b`, cf97fdb bench | 1 to 5 | 16 each | 15, 16, 16, 16, 14 | 0 | 0 | 16 each |
 
 Every message sent was reported exactly once with a good FCS, and both counters read 0 at the end of every run.
+The bursts of these runs started 1.5 ms before their slot's pin time (see Causes and fixes), so zero dropped
+bursts is shown for slot-synchronous bursts on a grid 1.5 ms ahead of the device's, not yet on its own.
 In slot 1 one message of the 16 had not left the device 1.5 ms into slot 2 and came later, and in the failover
 run of B two of slot 5. The target sets no latency, so these count as decoded. The mixed run exported its VDE
 group and its four ASM entries as 25 IQ jobs and 220 IQ packets, and the worst export case 20 IQ jobs and 400
@@ -100,9 +109,9 @@ from the stop, so the loss times resolve to one register read (about 4 us) and i
 | Datapath restarts (pair count) | 0 | 0 | 0 | 0 |
 
 The lost antenna was reported within 4 us, every message of the slots that followed was decoded from the
-other antenna, and the antenna came back without a reload. The rejoin target is missed: no good message of
-slots 3 to 5 used the returned antenna, where every one from slot 4 must use both. Status bits 2 and 3 of the
-good messages, by the slot of their burst, from the e6e2dbc runs:
+other antenna, and the antenna came back without a reload. In these runs no good message of slots 3 to 5 used
+the returned antenna, where every one from slot 4 must. Status bits 2 and 3 of the good messages, by the slot
+of their burst, from the e6e2dbc runs:
 
 | Slot | `full_failover_a`: both, B alone | `full_failover_b`: both, A alone |
 |---|---|---|
@@ -118,12 +127,30 @@ figure messages_single_after_rejoin 32
 FAIL 32 messages without both antennas and 0 with both from the slot after the first whole valid slot (t=163012.000 us)
 ```
 
-Every one of these packets equals the model's, so the model makes the same choice from the same ring words.
-The harness checks the returned antenna's channel words against its own count of 4,096 up decimator inputs
-since the restart, so the words after the return were up and equal to the model. What keeps the returned
-antenna out of the messages was not traced by the end of this record. The job records point the same way:
-no job of slots 3 to 5 carries the returned antenna's bit (below).
+This is a testbench fault, so the rejoin target stays unmeasured at this commit rather than missed. The ADC
+driver takes each sample from the source by the count of samples it has driven, not by its edge time, so a
+stopped driver resumes the waveform where it stopped. The returned antenna's copy of every later burst reached
+the pins 10.7 ms (0.4 slot) after the other antenna's. A run with `+first_slot=0 +slots=3 +explain_from=2`
+(775a50b bench) listed each context of the first slot after the rejoin. The returned antenna's path found no
+start flag in 15 of 16 contexts and no good frame in any, its training sum was a fraction of the other
+antenna's, and its timing bore no relation to the other antenna's. Before the loss both paths agreed:
 
+| Contexts, antenna A against B | Slot 1, the loss slot, its 7 undecoded contexts | Slot 2, after the rejoin, all 16 |
+|---|---|---|
+| Acquisition tau, difference in 1/24 frame modulo a symbol | 1 to 8 | 2 to 59 |
+| Training sum, A over B | 0.48 to 4.0 | 0.06 to 1.4 |
+| A alone: flag found, good frame | 5 of 7, 0 | 1 of 16, 0 |
+| B alone: good frame | 0 of 7 | 16 of 16 |
+
+That run starts at slot 0, so its loss falls in slot 1, whose bursts began before detection was enabled. It
+decoded 7 of the 16 bursts of that slot, where the loss slot of the full runs decoded 16 of 16. We did not
+trace those nine, since the variant is not one of the planned scenes.
+
+Every packet still equals the model's, because the model takes the same ring words. a72a199 moves the source
+on by the samples of the stop before the clock returns (`samples_skipped` gives the count). The harness's own
+`AdcDriver::restart` in `tests/common/adc.cpp` keeps the fault for every other scenario that stops a clock.
+
+RERUN_TEXT
 ## Causes and fixes
 
 The first failover starts would have failed on the loss report without a fault in the image. `EVENTS` still
@@ -136,30 +163,28 @@ The short `dr4_lost_adc` and `adc_rejoin` scenarios do not clear `EVENTS` before
 The runs of the cf97fdb bench then failed on the rejoin check alone. It counted the AIS jobs taken from slot 4
 by their antenna bits and found 16 of B alone (of A alone for `full_failover_b`) and none of both. The check
 was wrong in two ways. It took the scoreboard's det_clk cycles, counted from the scoreboard's start after the
-bring-up, as pin time, and because jobs open before their slot (below) it saw only those of slot 5's bursts.
+bring-up, as pin time, and because the bursts started before their slot (below) it saw only those of slot 5's bursts.
 More important, a job's antenna bits only say which detectors opened it, while an engine context reads both
 antennas' rings whatever the job's bits. e6e2dbc judges the rejoin by the antennas
 that each good message used (status bits 2 and 3), and gives the jobs and messages of each slot by antenna as
 figures.
 
-The job records, equal to the model's in every run, show where jobs open under this load. From slot 2 on,
-every job opens at a rise near the end of the previous slot's burst of its entry, 40 to 65 frames before its
-own burst, and the engine then finds that burst's flag. In slot 1 all 16 groups rose in frame 1,408, the first
-frame with detection enabled, although the bursts' starts spread over 11 frames, so none of those rises was a
-burst's own. We placed the bursts against the frames with frame = (t + 0.08 ms) / 20 us, good to a few frames.
-A job therefore belongs to the slot before its burst when counted by the time it is taken:
+The bursts were planned from the first 1PPS edge before the bring-up had set it, so each slot's bursts started
+1.5 ms before the slot's pin time. Their job records, equal to the model's, show it: in slots 2 to 5 each job
+rose 10 to 33 frames after its burst's start, a burst's own rise, and the slot-1 bursts started at frames 1,338
+to 1,349, before the first floors (1,348) and the first enabled frame (1,408), so all 16 groups rose in frame
+1,408. The load was otherwise as planned, and the device's slot boundary, with its per-slot ring shifts, fell
+1.5 ms into every burst. 273dc26 sets the first edge before the scene is planned. For the failover runs this
+also meant that each job of a slot was opened by the other antenna before the returned one was enabled at the
+slot boundary, so no job of slots 3 to 5 carries its bit:
 
 | Jobs taken in slot, by antenna bits | 1 | 2 | 3 | 4 |
 |---|---|---|---|---|
 | `full_failover_a`, e6e2dbc bench | 32 both | 16 B | 16 B | 16 B |
 | `full_failover_b`, e6e2dbc bench | 32 both | 16 A | 16 A | 16 A |
 
-In `full_load` 78 of the 80 jobs carry both antennas' bits and 2 carry A alone. A rejoining antenna is enabled only at a slot boundary, after a whole slot up, and its own events in the
-1,200 frames after a job opened join nothing, so it cannot join a job that the other antenna opened at the end
-of the previous slot. That covers the jobs of the first slot after it is enabled, but not those taken in slot
-4 for the bursts of slot 5, when the antenna should have been enabled for a slot. Why the groups are high on
-noise at the first floors was not traced either (both sides agree, so it lies in the shared rules or their
-floors).
+Slot 1 counts the jobs of slot 2's bursts too, since those started before the slot-2 boundary. In `full_load`
+78 of the 80 jobs carry both antennas' bits and 2 carry A alone.
 
 ## Negative runs
 
@@ -189,6 +214,7 @@ FAIL 16 messages without both antennas and 0 with both from the slot after the f
 | Export rate at the pins | not reached | 2.26, 19.68 and 34.44 Mb/s |
 | Loss to status packet | none within 21 ms | 4.00 us (A and B) |
 | `DROPPED_JOBS`, `JOB_FIFO_DROPS` | 0, 0 | 0, 0 |
+| Negatives failing as planted | rate, loss | rate, load, loss, rejoin |
 
 ## Speed
 
@@ -199,7 +225,11 @@ simulated millisecond before the bursts and 21 to 33 s with them, about 63 minut
 
 * `full_pps` is not run. A missing 1PPS at the real period needs over a second of simulated time, about six
   hours at this speed. The scenario fails on purpose.
-* `neg_rate` was not run at this commit. It last failed as planted at cbdbb33 (`runs/full-e2c5fb7.md`).
+* The load and failover runs of slots 1 to 5 have not been repeated with the bursts at their slots' pin times
+  (273dc26) or with the returned antenna on pin time (a72a199); a five-slot run takes about an hour here.
+  Until then the zero-drop figures hold for bursts 1.5 ms ahead of the slot grid, and the rejoin target is
+  unmeasured.
+* The 1PPS loss at full load is not run (above), so its part of the failover target is open.
 * The loss times include one register read's round trip and resolve to it.
 * The worst export case is 0.8 of a slot of IQ per group, not the continuous carrier of the export budget.
 * The AIS level is 0.2 dB below the 10 dB margin over case (a).
