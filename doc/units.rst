@@ -1109,8 +1109,9 @@ The 32 words of frame ``f`` leave ``rings`` on consecutive cycles, the first
 seven cycles after the strobe of antenna B's last bin. ``word_i`` and
 ``word_q`` carry the captured channel sample of every word, also when
 ``s`` is 14 or 15. ``burst_detect`` clears its histories in the 256 cycles
-after its reset and finishes a frame within 512 cycles of the frame's last
-word, so a testbench must leave those gaps. The job FIFO holds 32 records
+after its reset and finishes a frame within 1,024 cycles of the frame's last
+word, because its correlator takes the 32 streams in four passes of eight,
+so a testbench must leave those gaps. The job FIFO holds 32 records
 while its reader stalls, because the writer counts them against the count of
 records taken, which crosses back in Gray code. A det reset alone
 restarts the pulse record handshake, and det_clk then holds the newest
@@ -1185,12 +1186,6 @@ states.
      - 1, 1, 32, 1
      - eth_tx
      - to the host port
-
-Frame work of ``burst_detect``. The correlator runs in four passes of eight
-streams to save logic, so a frame's work ends about 1,000 cycles after the
-frame's last word rather than within the 512 cycles given above. A
-testbench must leave 1,024 cycles after the last word of a frame, which the
-channelizer's cadence of 2,048 cycles a frame does.
 
 Export queue
 ~~~~~~~~~~~~
