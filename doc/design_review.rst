@@ -177,9 +177,10 @@ open until the test or run named for it exists and passes.
      - medium
      - Holds as stated: pairs between markers of the same antenna reported
        for each second; arrival scaled by that count (error below 0.5 ns).
-     - ``model/py/budget/plan_figures.py`` (passes); top run with an offset
-       reference (needs the detector units)
-     - open
+     - ``model/py/budget/plan_figures.py`` (passes); ``rx2_arrival_ppm``,
+       the reference 20 ppm fast and arrivals late in a second within the
+       arrival bound (passes, -222 ns, 7c152d6)
+     - closed
    * - SR-e
      - An eth_tx reset cuts a statistics record after 600 of its 1,028
        words; the writer resumes and the packer takes word 600 for a
@@ -359,12 +360,12 @@ open until the test or run named for it exists and passes.
        low floor opens a job.
      - 20 loaded real slots from unloaded floors in the bit-exact model,
        320 of 320 at -80 and -87 dBFS; ``make fullload-rtl``, the RTL fed
-       with bit-exact channel samples: 320 of 320 at -87 dBFS over 20 slots
-       with every packet equal (0a54eb4), 1,200 of 1,200 at -80 dBFS over
-       75 slots with 3 packets from another path (ac090e9), no drop; at the
-       top level through the pins ``full_load`` was stopped after slot 1
-       (10 of 16, with the engine before its revision)
-     - open
+       with bit-exact channel samples, 1,200 of 1,200 at -80 dBFS over 75
+       slots from unloaded floors, every packet and counter equal to the
+       model and no drop (e1fe8f5); ``full_load`` at the top level through
+       the pins, 80 of 80 over slots 1 to 5 with ``DROPPED_JOBS`` and
+       ``JOB_FIFO_DROPS`` 0 (e1fe8f5)
+     - closed
    * - RX-2
      - A start flag 30,000 frames after marker ``P`` must be stamped with
        ``P``, the pairs since its marker and the holdover bit, but det_clk
@@ -376,12 +377,12 @@ open until the test or run named for it exists and passes.
        fixed in *Unit interfaces and arithmetic*. The detector sends the
        fall of a group's summed power as an end record, so no floor has to
        reach det_clk.
-     - ``det_stamp`` unit test (passes); ``rx2_arrival`` fails: every
-       message equals the model and A and B agree within 3.8 ns around a
-       pulse, but arrivals lie 2.4 to 3.2 us from the pin time against the
-       testbench's 833 ns; ``dr8_vde_group`` ends on the group's power
+     - ``det_stamp`` unit test, ``rx2_arrival`` (arrivals around a pulse
+       and in holdover within the specification's arrival bound, A and B
+       equal) and ``rx2_arrival_ppm`` (pass since the windowed tone
+       estimate, 7c152d6); ``dr8_vde_group`` ends on the group's power
        (passes)
-     - open
+     - closed
    * - RX-3
      - Ship X 20 dB above floor on A and at floor on B, ship Y the
        reverse, in one slot: the two detections join one job, the weighted
@@ -508,8 +509,9 @@ open until the test or run named for it exists and passes.
        send its two newest again.
      - ``stamp`` unit test with 16 records, replacement and the
        oldest-kept fallback (passes at be34a52); the pin-time check of
-       ``rx2_arrival`` fails on the engine's timing estimate (RX-2)
-     - open
+       ``rx_single`` and ``rx2_arrival`` against the arrival bound (passes
+       since 7c152d6)
+     - closed
    * - RX-14
      - An energy job of a 10 dB burst starts 4 to 5 bits late, so the 24
        symbols of the carrier estimate take in the start flag's equal
