@@ -179,7 +179,7 @@ open until the test or run named for it exists and passes.
        for each second; arrival scaled by that count (error below 0.5 ns).
      - ``model/py/budget/plan_figures.py`` (passes); ``rx2_arrival_ppm``,
        the reference 20 ppm fast and arrivals late in a second within the
-       arrival bound (passes, -222 ns, 7c152d6)
+       arrival bound (passes, -222 ns, at 055baaf)
      - closed
    * - SR-e
      - An eth_tx reset cuts a statistics record after 600 of its 1,028
@@ -379,8 +379,8 @@ open until the test or run named for it exists and passes.
        reach det_clk.
      - ``det_stamp`` unit test, ``rx2_arrival`` (arrivals around a pulse
        and in holdover within the specification's arrival bound, A and B
-       equal) and ``rx2_arrival_ppm`` (pass since the windowed tone
-       estimate, 7c152d6); ``dr8_vde_group`` ends on the group's power
+       equal) and ``rx2_arrival_ppm`` (pass at 055baaf with the windowed tone
+       estimate); ``dr8_vde_group`` ends on the group's power
        (passes)
      - closed
    * - RX-3
@@ -509,8 +509,8 @@ open until the test or run named for it exists and passes.
        send its two newest again.
      - ``stamp`` unit test with 16 records, replacement and the
        oldest-kept fallback (passes at be34a52); the pin-time check of
-       ``rx_single`` and ``rx2_arrival`` against the arrival bound (passes
-       since 7c152d6)
+       ``rx_single`` and ``rx2_arrival`` against the arrival bound (pass at
+       055baaf)
      - closed
    * - RX-14
      - An energy job of a 10 dB burst starts 4 to 5 bits late, so the 24
