@@ -55,7 +55,7 @@ def first_error(text):
     for line in text.splitlines():
         if "error trace" in line or "No error found" in line:
             continue
-        if re.search(r"failed|[Dd]eadlock|error", line):
+        if re.search(r"failed|[Dd]eadlock|error|not hit", line):
             return line.strip()
     return "no error line"
 
@@ -104,11 +104,9 @@ def main():
         if status != "pass":
             print(f"FAIL {name}: {status}: {first_error(text)}")
             failures += 1
-        for cover, hits in re.findall(r'cover "([^"]*)" hit (\d+) times', text):
-            print(f"  cover {cover:60} {int(hits):10d}")
-            if status == "pass" and int(hits) == 0:
-                print(f"FAIL {name}: cover '{cover}' never reached")
-                failures += 1
+        # rumur itself counts a cover that is never hit as an error
+        for cover, hits in re.findall(r'cover "([^"]*)" (hit \d+ times|not hit)', text):
+            print(f"  cover {cover:44} {hits}")
 
     if not args.no_mutants:
         for name, entry in mutants().items():
