@@ -364,17 +364,20 @@ Each engine now has 27 DP16KD, three more than at 2f84129.
 
 ### Checks
 
-The engine (6), deframe (2) and scheduler (4) unit tests passed at both commits, and `make lint` with
-Verilator, read_slang and Icarus. The simulation check on the tone pass was seen to fail once: with
-the end taken in cycle 1 instead of 0, engine_rx15 stops with `engine: the tone pass's end seen in cycle
-0 differs from angle_start`. `tests/run.py top -k rx` at 271a95d ran 9 tests in 35 minutes on 2
-cores: 7 passed, and rx_single and rx2_arrival, which tests/known_misses.tsv lists as misses on the
-arrival time, passed as well (every message equal to the model, arrivals within the testbench's
-bound), so the run reports them as failures until their lines are removed. 09b9b2e changes only
-comments after that run.
+The engine (6), deframe (2) and scheduler (4) unit tests and `make lint` with Verilator, read_slang and
+Icarus passed at every commit. Three simulation checks were each seen to fail once on a planted
+fault, every time stopping engine_rx15: the tone pass's end taken in cycle 1 instead of 0 (`engine: the tone pass's
+end seen in cycle 0 differs from angle_start`), the ACS limit lowered to 2^12 (`engine_acs: score 12744
+beyond the 22-bit bound`), and det_decode's packet end taken at a count of 1 (`det_decode: the packet's
+own word count and pkt_last disagree`). `tests/run.py top -k rx` ran 9 tests on 2 cores at 271a95d
+(35 minutes) and again at 6a9146b with the checks in place (28 minutes), with the same result: 7
+passed, and rx_single and rx2_arrival, which tests/known_misses.tsv lists as misses on the arrival
+time, passed as well (every message equal to the model, arrivals within the testbench's bound), so the
+run reports them as failures until their lines are removed. No check fired.
 
 ### Not checked
 
 Only 271a95d was placed on a second seed, nextpnr-ecp5 reports no hold, and the unit was not timed
-inside the complete image. The ACS metric bound is argued above and not asserted in simulation. The engine was
-not placed alone, and the complete image has not been synthesized or packed with this revision.
+inside the complete image. The ACS metric bound is argued above and checked in simulation only on
+the scenes of the tests. The engine was not placed alone, and the complete image has not been
+synthesized or packed with this revision.
