@@ -988,9 +988,9 @@ chain, and every level lies inside 10 to 40 % PER.
      - -96.71 (8.33 dB)
      - +0.16 dB
    * - (b) offsets of +/-1 kHz
-     - not run
-     - not run
-     -
+     - -96.19 (8.85 dB)
+     - -95.99 (9.05 dB)
+     - +0.20 dB
    * - (c) antenna A down, B alone
      - -94.05 (10.99 dB)
      - -93.90 (11.14 dB)
@@ -1000,22 +1000,23 @@ chain, and every level lies inside 10 to 40 % PER.
      - -94.19 (10.85 dB)
      - +0.07 dB
    * - (e) full-scale tone in another channel
-     - not run
-     - not run
-     -
+     - -96.73 (8.31 dB)
+     - -96.38 (8.66 dB)
+     - +0.35 dB
    * - (f) (a) at the reset thresholds
      - -96.78 (8.26 dB)
      - -96.60 (8.44 dB)
      - +0.19 dB
 
 The bootstrap sigma of every 20 % level is 0.04 to 0.08 dB, so every
-bit-exact figure lies within the 0.5 dB limit of its float figure by far
-more than two combined sigma. Case (d) is no worse than B alone in either
+bit-exact figure lies within the 0.5 dB limit of its float figure by more
+than two combined sigma, case (e) by the least (0.15 dB). Case (d) is no worse than B alone in either
 chain (bit-exact -94.19 against -93.90 dBFS), so the floor weighting costs
 nothing when one antenna is 20 dB noisier. Both antennas gain 2.8 dB over B
 alone. At its reset thresholds the image reaches 20 % PER at -96.60 dBFS
-in the bit-exact chain, 0.11 dB above case (a) at ``ENERGY_THRESHOLD``
-0xFFFF.
+in the bit-exact chain, 0.11 dB worse than case (a) at
+``ENERGY_THRESHOLD`` 0xFFFF. The tone of case (e) costs 0.14 dB in the
+float chain and 0.33 dB in the bit-exact chain against case (a).
 
 .. list-table:: Errors per 1,008 messages, caa9bfe
    :header-rows: 1
@@ -1028,6 +1029,10 @@ in the bit-exact chain, 0.11 dB above case (a) at ``ENERGY_THRESHOLD``
      - -97.2 / -96.4
      - 284 / 118
      - 344 / 137
+   * - (b)
+     - -96.5 / -95.7
+     - 271 / 121
+     - 325 / 149
    * - (c)
      - -94.7 / -93.9
      - 344 / 176
@@ -1036,6 +1041,10 @@ in the bit-exact chain, 0.11 dB above case (a) at ``ENERGY_THRESHOLD``
      - -94.9 / -94.1
      - 335 / 175
      - 358 / 186
+   * - (e)
+     - -97.0 / -96.2
+     - 264 / 112
+     - 348 / 169
    * - (f)
      - -97.2 / -96.4
      - 317 / 126
@@ -1044,7 +1053,8 @@ in the bit-exact chain, 0.11 dB above case (a) at ``ENERGY_THRESHOLD``
 Under earlier rules, case (a) came out at -96.77 dBFS bit-exact at 499d432
 and at -96.81 dBFS at 2295d65, case (b) at -96.10 dBFS at 499d432 and case
 (e) at -96.43 dBFS at 2295d65, each within 0.5 dB of its float figure (run
-records of those commits).
+records of those commits). The main run took 145 minutes for 756 scenes
+on 6 cores at a machine load of 21 to 32.
 
 Short check
 ~~~~~~~~~~~
