@@ -2110,6 +2110,10 @@ int regmap_walk(Top &t) {
 
 }  // namespace
 
+int rx9_dsp_reset(Top &t);
+int rx16_late_pulse(Top &t);
+int rx17_remap_floor(Top &t);
+
 int run_scenario(Top &t, const std::string &name) {
     static const std::map<std::string, std::function<int(Top &)>> scenarios = {
         {"tones_bursts", tones_bursts},   {"strong_weak", strong_weak},
@@ -2133,6 +2137,9 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_export_hold", rx_export_hold},
         {"rx2_arrival", rx2_arrival},
         {"rx2_arrival_ppm", rx2_arrival_ppm},
+        {"rx9_dsp_reset", rx9_dsp_reset},
+        {"rx16_late_pulse", rx16_late_pulse},
+        {"rx17_remap_floor", rx17_remap_floor},
         {"full_rates", full_rates},
         {"full_load", full_load},
         {"full_mixed", full_mixed},

@@ -1478,4 +1478,244 @@ int rx2_arrival_ppm(Top &t) {
     return finish(t, "arrivals with the reference 20 ppm fast, equal for both antennas");
 }
 
+namespace {
+
+// DOMAIN_RESET bit 2 alone: the dsp datapath must enter and leave its reset.
+bool dsp_reset(Top &t) {
+    t.write(0x0005, 1u << 2);
+    int64_t end = t.now() + 50 * FS_PER_US;
+    while (t.now() < end && !(t.top->domain_down & 4)) t.run_for(100 * FS_PER_NS);
+    end = t.now() + 2000 * FS_PER_US;
+    while (t.now() < end && (t.top->domain_down & 4)) t.run_for(100 * FS_PER_NS);
+    if (t.top->domain_down & 4) t.fail("dsp did not leave its reset");
+    return !(t.top->domain_down & 4);
+}
+
+}  // namespace
+
+// RX-9: a dsp reset with an AIS context and an IQ run going. Until 1,008
+// frames have been written after it no frame is readable, so the training
+// peaks of the early bursts, some with starts before frame 0, open jobs that
+// are dropped and counted and decode nothing. A burst after that decodes.
+int rx9_dsp_reset(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    RxScene s;
+    const double reset_us = BURST_US + 5000;
+    s.ais(t, "across the reset", 0, 79, -60, BURST_US, 0, 3, false);
+    s.tone(120, -60, BURST_US + 2000, 5000);
+    MapList map = {{0, map_entry(AIS, 0, 79)}, {1, map_entry(IQ, 0, 120)}};
+
+    // Eight bursts 0.2 ms apart, so that some give their training peak
+    // within 209 frames of frame 0 whatever the restart takes.
+    const int early = 8;
+    for (int k = 0; k < early; ++k) {
+        s.ais(t, "early " + std::to_string(k), 2 + k, 90 + 4 * k, -60, reset_us + 100.0 + 200.0 * k, 0, 3, false);
+        map.push_back({2 + k, map_entry(AIS, 0, 90 + 4 * k)});
+    }
+    const int late_entry = 2 + early;
+    s.ais(t, "after ring_ok", late_entry, 60, -60, reset_us + 23000, 0);
+    map.push_back({late_entry, map_entry(AIS, 0, 60)});
+    s.install(t);
+    if (!bring_up(t, map)) return t.finish("");
+
+    // The scoreboard's rings follow ring_ok: a context taken while it is low
+    // is dropped, and packets made before the reset may be lost with their
+    // contexts.
+    uint64_t ok_cycle = 0;
+    std::function<void()> reset_hook = t.dsp_reset_hook, settle_hook = t.settle_hook;
+    t.dsp_reset_hook = [reset_hook] {
+        reset_hook();
+        rx.rings.ok = false;
+        for (RxCheck::ModelPacket &m : rx.packets)
+            if (!m.matched) m.made_frame = 0;
+        rx.loss_frame = 1;
+    };
+    t.settle_hook = [settle_hook, &ok_cycle] {
+        settle_hook();
+        if (rx.rings.ok) return;
+        if (rx.rings.written >= uint64_t(READABLE_FRAMES)) {
+            rx.rings.ok = true;
+            ok_cycle = rx.det_cycles;
+            return;
+        }
+        for (RxCheck::Context &c : rx.contexts) c.done = true;
+    };
+
+    run_until_us(t, reset_us);
+    t.host.bad_fcs_allowed = 20;
+    t.host.allow_sequence_gaps = true;
+    if (!dsp_reset(t)) return finish(t, "");
+    const double release_us = double(t.now()) / double(FS_PER_US);
+    t.set_utc_even_first_pulse();
+    run_until_us(t, release_us + 1000);
+    t.host.allow_sequence_gaps = false;
+    const uint32_t dropped_before = det_counter(t, 0x1011);
+    const size_t messages_before = rx.message_log.size(), iq_before = rx.iq_log.size();
+    const size_t jobs_before = rx.jobs.size();
+    const uint64_t counted_from = rx.det_cycles;
+
+    // past ring_ok, before the last burst's job
+    run_until_us(t, reset_us + 22000);
+    if (!ok_cycle) t.fail("fewer than 1,008 frames written 22 ms after the dsp reset");
+    const uint32_t dropped_after = det_counter(t, 0x1011);
+    run_out(t);
+
+    uint64_t low_jobs = 0, before_zero = 0;
+    for (size_t k = jobs_before; k < rx.jobs.size(); ++k) {
+        const RxCheck::JobSeen &j = rx.jobs[k];
+        if (j.job.kind != JOB_AIS || j.cycle < counted_from || (ok_cycle && j.cycle >= ok_cycle)) continue;
+        ++low_jobs;
+        if (j.job.start >= 0xFF00) ++before_zero;
+    }
+    char note[200];
+    snprintf(note, sizeof note,
+             "dsp release at %.1f us; %llu AIS jobs taken while fewer than 1,008 frames were written, %llu of them "
+             "starting before frame 0; DROPPED_JOBS %u to %u",
+             release_us, (unsigned long long)low_jobs, (unsigned long long)before_zero, dropped_before, dropped_after);
+    t.notes.push_back(note);
+    if (before_zero == 0) t.fail("no job after the dsp reset starts before frame 0");
+    if (dropped_after - dropped_before != low_jobs + (bad_expect == 1 ? 1 : 0))
+        t.fail("DROPPED_JOBS rose by " + std::to_string(dropped_after - dropped_before) + " for " +
+               std::to_string(low_jobs) + " AIS jobs taken while fewer than 1,008 frames were written");
+    for (size_t k = messages_before; k < rx.message_log.size(); ++k) {
+        const int entry = packet_entry(rx.message_log[k]);
+        if (entry != late_entry) t.fail("message of entry " + std::to_string(entry) + " after the dsp reset");
+    }
+    for (size_t k = iq_before; k < rx.iq_log.size(); ++k)
+        t.fail("IQ packet of entry " + std::to_string(packet_entry(rx.iq_log[k])) + " after the dsp reset");
+    return finish(t, "dsp reset with jobs running: no frame from before it read, jobs dropped until 1,008 frames, "
+                     "the next burst decoded");
+}
+
+// RX-16: the edge of pulse 18 comes 384 pairs late, 1.5 times the 256 pairs
+// after which the pulse monitor places a virtual pulse under SIM_SHORT. The
+// real pulse must take the virtual one's count, reach det as a record of its
+// own without holdover, and stamp the bursts of its second.
+int rx16_late_pulse(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const int delay_pairs = int(t.args.number("pulse_delay_pairs", 384));
+    const int index = 17;                       // edge 17 from 0, pulse 18, an odd second
+    const uint32_t pulse = uint32_t(index + 1) + (bad_expect == 1 ? 1 : 0);
+    const int64_t delay_fs = int64_t(delay_pairs) * PAIR_FS_NUM;
+    RxScene s;
+    const double pps_us = double(PPS_FS) / double(FS_PER_US);
+    const double flag_us = double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD * 1e6;
+    const double edge_us = 150.0 + index * pps_us + double(delay_fs) / double(FS_PER_US);
+    s.ais(t, "after the late pulse, A", 0, 60, -55, edge_us + 40.0 - flag_us, 0, 1);
+    s.ais(t, "after the late pulse, B", 1, 64, -55, edge_us + 40.0 - flag_us, 0, 2);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 60)}, {1, map_entry(AIS, 0, 64)}})) return t.finish("");
+
+    // the harness's edge is held back and driven late
+    const int64_t edge = t.pps_first + index * t.pps_period_fs;
+    t.kernel->at(edge - FS_PER_US, [&t] { t.pps_running = false; });
+    t.kernel->at(edge + delay_fs, [&t, edge, delay_fs] {
+        t.top->pps_in = 1;
+        t.pps_edges.push_back(edge + delay_fs);
+        t.pps_running = true;
+        t.kernel->after(100 * FS_PER_US, [&t] { t.top->pps_in = 0; });
+    });
+    run_out(t);
+
+    // RECORDS
+    std::vector<uint32_t> markers = t.pulse_pairs();
+    if (markers.size() <= size_t(index)) {
+        t.fail("fewer than " + std::to_string(index + 1) + " markers captured");
+        return finish(t, "");
+    }
+    const uint32_t real = markers[size_t(index)];
+    size_t virtual_view = SIZE_MAX, real_view = SIZE_MAX;
+    for (size_t v = 0; v < rx.pulses.size(); ++v) {
+        const PulseRecord &r = rx.pulses[v].state.newest;
+        if (r.pulse != pulse) continue;
+        if (r.hold && virtual_view == SIZE_MAX) virtual_view = v;
+        if (!r.hold && r.marker == real && virtual_view != SIZE_MAX && real_view == SIZE_MAX) real_view = v;
+    }
+    char text[240];
+    if (virtual_view == SIZE_MAX) {
+        snprintf(text, sizeof text, "det held no virtual pulse %u before the edge %d pairs late", pulse, delay_pairs);
+        t.fail(text);
+    } else {
+        snprintf(text, sizeof text, "virtual pulse %u at marker %u, real marker %u", pulse,
+                 rx.pulses[virtual_view].state.newest.marker, real);
+        t.notes.push_back(text);
+    }
+    if (real_view == SIZE_MAX) {
+        snprintf(text, sizeof text, "no record of pulse %u at the real marker %u without holdover reached det", pulse,
+                 real);
+        t.fail(text);
+    }
+
+    // STAMPS
+    const bool hold_expected = bad_expect == 2;
+    int stamped = 0;
+    for (const ExportPacket &p : rx.message_log) {
+        if (!(p.words[2] >> 24 & 1)) continue;
+        ++stamped;
+        const bool hold = (p.words[2] >> 25) & 1;
+        if (p.words[0] != pulse || hold != hold_expected) {
+            snprintf(text, sizeof text, "message of entry %d stamped with pulse %u, %u pairs, holdover %d", packet_entry(p),
+                     p.words[0], p.words[1], int(hold));
+            t.fail(text);
+        }
+    }
+    if (stamped != 2) t.fail(std::to_string(stamped) + " good messages after the late pulse, expected 2");
+
+    // check_arrivals takes each pulse's edge from the first one, so the late
+    // edge is given to it as the first edge moved on by the delay
+    t.pps_first += delay_fs;
+    rx.check_arrivals = true;
+    return finish(t, "1PPS edge late: the real pulse replaces the virtual one, bursts stamped on it without holdover");
+}
+
+// RX-17: entry 0 moves from a quiet bin to one with a carrier 12 dB above the
+// channel noise, entry 1 the other way. The map change returns their floors
+// to not set, so neither opens a job until the next floor period has set
+// them, and the burst on each new bin after that opens exactly one job that
+// ends with it.
+int rx17_remap_floor(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    RxScene s;
+    s.tone(140, -90);
+    s.tone(144, -90);
+    const double remap_us = 34000.0, burst_us = 57000.0, length_us = 1500.0;
+    s.tone(140, -70, burst_us, length_us);
+    s.tone(104, -84, burst_us, length_us);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(IQ, 0, 100)}, {1, map_entry(IQ, 0, 144)}})) return t.finish("");
+    run_until_us(t, remap_us);
+    const size_t jobs_before = rx.jobs.size();
+    if (jobs_before) t.fail(std::to_string(jobs_before) + " jobs before the map change");
+    t.write(0x1000, map_entry(IQ, 0, 140));
+    t.write(0x1001, map_entry(IQ, 0, 104));
+    run_until_us(t, burst_us);
+    const uint64_t burst_cycle = rx.det_cycles;
+    run_until_us(t, burst_us + 1000);
+    const uint64_t window_end = rx.det_cycles;
+    run_out(t, 3000);
+
+    // one IQ job an entry, taken within 1 ms of the burst's start
+    for (int e = 0; e < 2; ++e) {
+        int in_window = 0, outside = 0;
+        for (size_t k = jobs_before; k < rx.jobs.size(); ++k) {
+            const RxCheck::JobSeen &j = rx.jobs[k];
+            if (j.job.entry != e || j.job.kind != JOB_IQ) continue;
+            if (j.cycle >= burst_cycle && j.cycle < window_end)
+                ++in_window;
+            else
+                ++outside;
+        }
+        const int expected = bad_expect == 1 ? 2 : 1;
+        if (in_window != expected || outside)
+            t.fail("entry " + std::to_string(e) + ": " + std::to_string(in_window) + " IQ jobs at the burst and " +
+                   std::to_string(outside) + " elsewhere after the map change, expected " + std::to_string(expected) +
+                   " and 0");
+        expect_iq_group(t, e, 1, 1, 1);
+    }
+    return finish(t, "map change between bins 12 dB apart: floors set afresh, one job for the first burst");
+}
+
 }  // namespace tb
