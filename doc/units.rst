@@ -757,14 +757,19 @@ context makes four passes over frames ``n0 - 1`` to ``n0 + 124``:
 
       S_a = sum_(j=0..124) dq_a[n0 + j] * (TC[j] - i TS[j])
 
-   with ``TC[j] = round(511 cos(2 pi 6 j / 125))`` and ``TS`` the sine
-   likewise (0 for an antenna that is down). Path 0 takes ``S_0 = S_A +
-   S_B``, path 1 ``S_1 = S_A`` and path 2 ``S_2 = S_B``. Each ``S_p`` is
-   shifted right by ``max(0, msb(max(|Re S_p|, |Im S_p|)) - 18)`` and its
-   angle ``A_p`` (16 bits a turn) taken by the CORDIC below. Path ``p``'s
-   symbol grid is ``tau_p = ((((65536 - A_p) mod 65536) * 500) >> 16) + C_T)
-   mod 125``, and its symbol ``k`` lies at ``t_(p,k) = 24 n0 + tau_p + 125
-   k`` in 1/24 of a frame. Each path has its own grid because two ships
+   with ``TC[j] = round(511 h[j] cos(2 pi 6 j / 125))`` and ``TS`` likewise
+   with the sine (0 for an antenna that is down), where ``h[j] = sin^2(pi
+   x)`` with ``x = 6 (j + 0.5 - 9) / 500`` for ``x`` in ``(0, 1)`` and 0
+   elsewhere, a Hann window over four of the six tone periods (points 9 to
+   91). Path 0 takes ``S_0 = S_A + S_B``, path 1 ``S_1 = S_A`` and path 2
+   ``S_2 = S_B``. Each ``S_p`` is shifted right by ``max(0, msb(max(|Re
+   S_p|, |Im S_p|)) - 18)`` and its angle ``A_p`` (16 bits a turn) taken by
+   the CORDIC below. Path ``p``'s symbol grid is ``tau_p = (((((65536 - A_p
+   + C_F) mod 65536) * 500) >> 16) + C_T) mod 125``, and its symbol ``k``
+   lies at ``t_(p,k) = 24 n0 + tau_p + 125 k`` in 1/24 of a frame. A flat
+   window over all 125 points took in the ramp before the training and the
+   flag after it, so ``tau`` moved by up to 13/24 frame as the job's start
+   moved against the burst (*Specification*, Time of arrival). Each path has its own grid because two ships
    that collide from different sectors a symbol apart would otherwise share
    a grid half a symbol off for both (RX-15).
 3. Symbol products (below) for ``k = 1..16`` give ``u_p = sum D_p[k]`` for
@@ -908,16 +913,6 @@ the carrier and the training level taken over 16 training symbols:
 Before the tone window below, the same run gave ``C_T = 120`` and ``C_A =
 3``, with ``C_A`` taken at job starts where the flat window's error changes
 fastest with ``d``.
-
-Tone window and grid fraction. This replaces ``TC``, ``TS`` and ``tau_p`` of
-pass 2. ``TC[j] = round(511 h[j] cos(2 pi 6 j / 125))`` and ``TS`` likewise
-with the sine, where ``h[j] = sin^2(pi x)`` with ``x = 6 (j + 0.5 - 9) /
-500`` for ``x`` in ``(0, 1)`` and 0 elsewhere, a Hann window over four of
-the six tone periods (points 9 to 91). Path ``p``'s grid is ``tau_p =
-(((((65536 - A_p + C_F) mod 65536) * 500) >> 16) + C_T) mod 125``. A flat
-window over all 125 points took in the ramp before the training and the flag
-after it, so ``tau`` moved by up to 13/24 frame as the job's start moved
-against the burst (*Specification*, Time of arrival).
 
 Per-symbol values. The bit-exact model gives, for every context and
 symbol, ``x[k]`` of each antenna, ``D_p[k]``, ``z_p[k]``, the four ``M'``
