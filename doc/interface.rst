@@ -361,8 +361,10 @@ The host keeps one command outstanding at a time and resends it unchanged when
 its reply does not arrive. It accepts a reply only when both session and
 sequence match the outstanding command, and drops every other reply, since a
 copy of an earlier reply can still arrive. A new host run takes a session
-number that no earlier run used (for example one derived from the time of
-day). A run that reused the stored session and sequence would be answered from
+number that no earlier run used (for example 32 random bits, since a number
+taken from the time of day repeats within its resolution after a fast
+restart), and treats a repeat flag on the first send of a command as an
+error. A run that reused the stored session and sequence would be answered from
 the stored entry, and its command would not execute.
 
 These rules hold on a path that may lose or duplicate frames but keeps their
@@ -450,9 +452,9 @@ own.
      - 34 s
    * - pipeline
      - 2 sessions, sequences modulo 2, a queue of 2 records, at most one ARP
-       request queued, commands of 1 or 2 operations from 4 kinds
-     - 1,926,568
-     - 22 s
+       request queued, commands of 1 or 2 operations from 5 kinds
+     - 6,614,232
+     - 82 s
 
 The message model lets the link lose and duplicate any frame, and keep or drop
 its order by a constant. Its frames must leave the link before their sequence
@@ -464,11 +466,14 @@ after the request), answers later than the time-out, gaps in the command queue
 words other than before a record and the counters. Commands reach its queue
 only in IDLE or WAIT and ARP requests only in IDLE or COLLECT, and an eth_tx
 reset starts only while a reply waits for room or is being written, because
-other cycles give the same futures. Three rules above are not in the pipeline
-model: the stored count of a repeat's reply, the hold after a bus time-out and
-the room check's wait during an eth_tx reset request. The ``host_repeats``
-cases ``count``, ``late_answer``, ``dead`` and ``tx_reset_own`` test them on
-the RTL.
+other cycles give the same futures. The pipeline model keeps the stored count of a
+repeat's reply, the hold after a bus time-out and the room check's wait during
+an eth_tx reset request. Its bus target may answer after the time-out or
+never, and its host may reuse the stored pair with another count. While a late
+answer is owed it sends no status event, eth_rx reset, new host run or command
+without bus operations, and a dsp reset comes only in IDLE. The
+``host_repeats`` cases ``count``, ``late_answer``, ``dead`` and
+``tx_reset_own`` test the same three rules on the RTL.
 
 Every property was seen to fail on a planted fault, and ``make model`` fails
 unless each planted fault gives its counterexample. The counterexamples that a
