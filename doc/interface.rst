@@ -462,7 +462,7 @@ number comes round again, which an invariant checks. It leaves out multiple
 operations, the time-outs, ARP and status packets, and resets other than the
 two queue resets. The pipeline model leaves out the eth bridge and ADC SPI
 targets, the length of bus waits (an answer or time-out comes in the cycle
-after the request), answers later than the time-out, gaps in the command queue
+after the request, or after the time-out for a late answer), gaps in the command queue
 words other than before a record and the counters. Commands reach its queue
 only in IDLE or WAIT and ARP requests only in IDLE or COLLECT, and an eth_tx
 reset starts only while a reply waits for room or is being written, because
