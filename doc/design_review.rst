@@ -571,6 +571,71 @@ open until the test or run named for it exists and passes.
      - model self-test of the first floors against the least clean sum
        (passes at c37cd63); ``burst`` unit tests (pass)
      - closed
+   * - RX-20
+     - The arrival bound depends on the in-channel SNR ``rho``, summed over
+       both antennas on path 0, and no packet carries it: the level field is
+       0 in version 1 and the slot statistics mix the burst with the rest of
+       the slot. A message at 52 dB (bound 0.67 us) and one at 6 dB
+       (35.8 us) look the same to the host, so only the testbench can apply
+       the bound.
+     - medium
+     - Report an arrival quality in the message, for example ``|S_p|``
+       against its floors as an 8-bit dB code, and state the bound in that
+       code. Not done yet.
+     - ``check_arrivals`` taking ``rho`` from that field, within 1 dB of the
+       pin-measured value from 6 to 57 dB on every path (not yet written)
+     - open
+   * - RX-21
+     - The bound takes a burst in the same channel as noise. With ship X
+       30 dB above the floor on A and 16 dB on B, ship Y the reverse and one
+       symbol later (14 dB SIR), Y's training moves path 1's estimate for X
+       by a median of 2.9 to 3.2 steps and up to 6.5, against a bound of
+       2.96 steps, so about half of such messages lie outside it (a
+       floating-point check of the windowed tone sum, not the bit-exact
+       chain).
+     - medium
+     - Limit the bound to messages with no other burst in the channel during
+       the tone pass, or add a term of about ``32 sqrt(P_I / P_S)`` steps
+       for a collision. Not done yet.
+     - ``engine_rx15`` and ``rx3_two_sector`` with the arrival check, Y 1 and
+       3 symbols late at 14 and 20 dB SIR (not yet written)
+     - open
+   * - RX-22
+     - ``burst_detect`` reads the live dsp copies of the map and thresholds
+       during its frame work, which now ends about 1,006 cycles after the
+       frame's last word. An AIS entry that becomes IQ at another bin 300
+       cycles after frame ``f``'s last word, with a job due in ``f``, gets an
+       IQ job from ``f - 14`` where the model writes the AIS job, and the
+       host receives bin 79's frames under bin 200. Threshold writes split a
+       frame the same way.
+     - medium
+     - Latch the map's type and group bits and both thresholds at the
+       frame's read-out start and use that copy for the frame's work. Not
+       done yet.
+     - ``burst`` unit test and a top-level run with map and threshold writes
+       300 and 900 cycles after a frame's last word (not yet written)
+     - open
+   * - RX-23
+     - Pass 2 of the engine notes still gave the flat tone tables and a grid
+       without ``C_F``, and a later paragraph replaced both, so a check
+       written from pass 2 would put clean arrivals 0.51 step early.
+     - low
+     - Pass 2 states the windowed tables and ``C_F`` once.
+     - engine unit tests against the model, whose tables ``tools/gen_tables.py``
+       writes for both (pass)
+     - closed
+   * - RX-24
+     - The example of a fresh session number, one derived from the time of
+       day, repeats within its resolution: a run that crashes after
+       executing ``(43200, 1)`` and restarts within the second takes 43200
+       again, and its first write is answered from the stored entry and
+       never executed.
+     - low
+     - The example is 32 random bits, and the host treats a repeat flag on a
+       command's first send as an error.
+     - ``host_repeats`` case ``reuse``, a new run under the stored pair
+       answered from the stored entry (passes)
+     - closed
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
