@@ -34,11 +34,11 @@ only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` 
 | `neg_loss`, loss-time plants | 7bdb381 bench | 36 ms | pass, both planted checks failed | 874 s |
 | `neg_rejoin`, rejoin plant | 974bf94 bench | 110 ms | pass, the planted check failed | 1,329 s |
 | `neg_rate`, rate plant | 974bf94 bench | 30 ms | pass, the planted check failed | 320 s |
-| `full_failover_a`, slots 0 to 3 | a72a199 bench | 110 ms | EARLY8_A | |
-| `full_failover_b`, slots 0 to 3 | a72a199 bench | 110 ms | EARLY8_B | |
-| `full_failover_a`, slots 1 to 5 | a72a199 bench | 166 ms | NORMAL8_A | |
-| `full_failover_a`, slots 0 to 3 | 273dc26 bench | 110 ms | EARLY9_A | |
-| `full_failover_b`, slots 0 to 3 | 273dc26 bench | 110 ms | EARLY9_B | |
+| `full_failover_a`, slots 0 to 3 | a72a199 bench | 110 ms | fail, slot 0 not detected and 7 of 16 in slot 1; rejoin slot 3: 16 of 16 with both | 1,054 s |
+| `full_failover_b`, slots 0 to 3 | a72a199 bench | 110 ms | fail, slot 0 not detected and 9 of 16 in slot 1; rejoin slot 3: 16 of 16 with both | 1,062 s |
+| `full_failover_a`, slots 1 to 5 | a72a199 bench | 163 ms | fail, 80 of 80 messages, 31 of 32 of slots 4 and 5 with both | 1,446 s |
+| `full_failover_a`, slots 0 to 3 | 273dc26 bench | 110 ms | fail, slot 0 only (sent before detection is enabled); 48 of 48 in slots 1 to 3, slot 3: 16 of 16 with both | 983 s |
+| `full_failover_b`, slots 0 to 3 | 273dc26 bench | 110 ms | fail, slot 0 only; 48 of 48 in slots 1 to 3, slot 3: 16 of 16 with both | 1,014 s |
 | `full_pps` | | | not run | |
 
 In every run the scoreboard found no ring word, job record, engine trace or packet that differs from the model.
@@ -148,9 +148,31 @@ trace those nine, since the variant is not one of the planned scenes.
 
 Every packet still equals the model's, because the model takes the same ring words. a72a199 moves the source
 on by the samples of the stop before the clock returns (`samples_skipped` gives the count). The harness's own
-`AdcDriver::restart` in `tests/common/adc.cpp` keeps the fault for every other scenario that stops a clock.
+`AdcDriver::restart` in `tests/common/adc.cpp` keeps the fault for the other scenarios that restart a clock,
+and we did not check whether any of their checks depends on the waveform's pin time.
 
-RERUN_TEXT
+With the returned antenna on pin time (a72a199 bench) we ran the five-slot failover of A once more, and the
+short variant that starts at slot 0 (loss in slot 1, first whole valid slot 2, checked from slot 3) for A and
+for B, both before and after the bursts were put on their slots' pin times (273dc26 bench). All of them ended by
+20:59 UTC. Good messages by the antennas they used:
+
+| Run | Slot of loss | After the rejoin, slot by slot: both, other antenna alone | Decoded | Verdict |
+|---|---|---|---|---|
+| `full_failover_a`, slots 1 to 5, a72a199 | 2 | slot 3: 16, 0; slot 4: 15, 1; slot 5: 16, 0 | 80 of 80 | fail, 1 message of slot 4 from B alone |
+| `full_failover_a`, slots 0 to 3, a72a199 | 1 | slot 2: 16, 0; slot 3: 16, 0 | slot 1: 7 of 16 | fail on slots 0 and 1 |
+| `full_failover_b`, slots 0 to 3, a72a199 | 1 | slot 2: 16, 0; slot 3: 16, 0 | slot 1: 9 of 16 | fail on slots 0 and 1 |
+| `full_failover_a`, slots 0 to 3, 273dc26 | 1 | slot 2: 16, 0; slot 3: 16, 0 | slots 1 to 3: 48 of 48 | fail on slot 0 alone |
+| `full_failover_b`, slots 0 to 3, 273dc26 | 1 | slot 2: 16, 0; slot 3: 16, 0 | slots 1 to 3: 48 of 48 | fail on slot 0 alone |
+
+Once the antenna's waveform stays on pin time, the image uses it again in every message from the first slot
+after the rejoin, with no reload and no drop, and every packet equals the model's. The one miss of the five-slot
+run is a message of slot 4 reported from B's own path. Slot 1, with both antennas up throughout, also had one
+such message in every failover run, because a context reports the first of its paths that ends with a good
+frame. The check counts every message without both antennas from slot 4 on, so this run fails it, and the
+target as the check reads it is missed by 1 of 32 messages. The slot-0 variant sends slot-0 bursts before
+detection is enabled, so those 16 fail by design. With the bursts on pin time its jobs of slot 3 carry both
+antennas' bits (14 of 16 for A's run, 16 of 16 for B's), where the jobs of the runs 1.5 ms early carried none.
+The five-slot failover runs of A and B on the 273dc26 bench were not run.
 ## Causes and fixes
 
 The first failover starts would have failed on the loss report without a fault in the image. `EVENTS` still
@@ -225,10 +247,11 @@ simulated millisecond before the bursts and 21 to 33 s with them, about 63 minut
 
 * `full_pps` is not run. A missing 1PPS at the real period needs over a second of simulated time, about six
   hours at this speed. The scenario fails on purpose.
-* The load and failover runs of slots 1 to 5 have not been repeated with the bursts at their slots' pin times
-  (273dc26) or with the returned antenna on pin time (a72a199); a five-slot run takes about an hour here.
-  Until then the zero-drop figures hold for bursts 1.5 ms ahead of the slot grid, and the rejoin target is
-  unmeasured.
+* The load runs and the five-slot failover runs have not been repeated with the bursts at their slots' pin
+  times (273dc26); a five-slot run takes 25 to 60 minutes here. Until then the zero-drop figures hold for bursts
+  1.5 ms ahead of the slot grid, and the rejoin is shown at pin time only over slots 0 to 3.
+* The rejoin check fails on 1 of 32 messages in the five-slot run of A (a72a199 bench), a report from B's own
+  path while both antennas were up. The five-slot run of B with the driver fix was not run.
 * The 1PPS loss at full load is not run (above), so its part of the failover target is open.
 * The loss times include one register read's round trip and resolve to it.
 * The worst export case is 0.8 of a slot of IQ per group, not the continuous carrier of the export budget.
