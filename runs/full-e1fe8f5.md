@@ -5,8 +5,8 @@ the image and against the bit-exact model, as the e2c5fb7 runs did. The receive 
 word, job record, engine trace record and export packet with the model, and only the statistics record checks
 are off. Each scene has -66 dBFS of noise on both antennas and AIS bursts at -84 dBFS, 9.8 dB above the
 bit-exact case (a) sensitivity of 2295d65 (-96.81 dBFS at -69 dBFS of noise) moved by the 3 dB of extra noise, so
-the bursts are 0.2 dB weaker than the 10 dB margin asks. The bursts of one slot start within 247 us of each other (40 nautical miles)
-with carrier offsets drawn over +/-1 kHz, but in these runs each slot's bursts started 1.5 ms before the slot's
+the bursts are 0.2 dB weaker than the 10 dB margin asks. The bursts of one slot start within 247 us of each
+other (40 nautical miles) with carrier offsets drawn over +/-1 kHz, but in these runs each slot's bursts started 1.5 ms before the slot's
 pin time, not at it (below). The map is written before the channelizer's first up frame, floors are never
 preloaded, and slot 1 (from 28.17 ms) is the first whole slot with detection enabled. Every run loaded slots 1
 to 5, the first whole slot and the four after it.
@@ -14,7 +14,10 @@ to 5, the first whole slot and the four after it.
 The image was built with `make full-sim` from a tree exported by `git archive` so that no uncommitted file of
 the checkout entered it. The load runs used the tree of e1fe8f5 with `+slots=5`. The failover runs used the RTL,
 model and harness of e1fe8f5 with `tests/top/scenarios_full.cpp` of cf97fdb and then of e6e2dbc, which change
-only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` set to end by 20:58 UTC.
+only the testbench (below). The five runs went side by side with `FULL_TIMEOUT` set to end by 20:58 UTC, from a speed of 16 s per
+simulated millisecond in the first minutes. The later runs took the benches named in the table, each on the RTL,
+model and harness of e1fe8f5 with only `tests/top/scenarios_full.cpp` (and for the negatives the `Makefile`)
+of that commit, and every run ended by 20:59 UTC.
 
 ## Runs
 
@@ -127,7 +130,7 @@ figure messages_single_after_rejoin 32
 FAIL 32 messages without both antennas and 0 with both from the slot after the first whole valid slot (t=163012.000 us)
 ```
 
-This is a testbench fault, so the rejoin target stays unmeasured at this commit rather than missed. The ADC
+This was a testbench fault, not one of the image. The ADC
 driver takes each sample from the source by the count of samples it has driven, not by its edge time, so a
 stopped driver resumes the waveform where it stopped. The returned antenna's copy of every later burst reached
 the pins 10.7 ms (0.4 slot) after the other antenna's. A run with `+first_slot=0 +slots=3 +explain_from=2`
@@ -241,12 +244,13 @@ FAIL 16 messages without both antennas and 0 with both from the slot after the f
 ## Speed
 
 The machine ran other simulations and place-and-route at a load of 20 to 37 on 15 cores. A run took 16 s per
-simulated millisecond before the bursts and 21 to 33 s with them, about 63 minutes for 163 ms.
+simulated millisecond before the bursts and 21 to 33 s with them, about 63 minutes for 163 ms. Later in the
+evening the five-slot failover run of the a72a199 bench took 1,446 s (9 s per millisecond).
 
 ## Not run or not met
 
-* `full_pps` is not run. A missing 1PPS at the real period needs over a second of simulated time, about six
-  hours at this speed. The scenario fails on purpose.
+* `full_pps` is not run. A missing 1PPS at the real period needs over a second of simulated time, three to six
+  hours at these speeds. The scenario fails on purpose.
 * The load runs and the five-slot failover runs have not been repeated with the bursts at their slots' pin
   times (273dc26); a five-slot run takes 25 to 60 minutes here. Until then the zero-drop figures hold for bursts
   1.5 ms ahead of the slot grid, and the rejoin is shown at pin time only over slots 0 to 3.
