@@ -55,7 +55,7 @@ module engine_report (
   localparam int BIAS = (rx_pkg::C_A > 35) ? (rx_pkg::C_A - 35 + 23) / 24 : 0;
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, DECIDE, NEXT, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
+    IDLE, LOAD, DECIDE, ORDER, NEXT, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
   } state_t;
 
   state_t state;
@@ -73,19 +73,38 @@ module engine_report (
   logic [10:0] count [3];
   logic [5:0]  kf [3];
   logic [1:0]  used [3];
-  logic [15:0] tail [3];                    // last 16 bits of the frame
-  logic [10:0] end_step [3];
 
   always_comb
     for (int p = 0; p < 3; p++) begin
-      result[p]   = held[RECORD_BITS*p + 2 +: 2];
-      count[p]    = held[RECORD_BITS*p + 30 +: 11];
-      kf[p]       = held[RECORD_BITS*p + 57 +: 6];
-      used[p]     = held[RECORD_BITS*p + 63 +: 2];
-      tail[p]     = held[RECORD_BITS*p + 11 +: 16];
-      end_step[p] = held[RECORD_BITS*p + 97 +: 11];
+      result[p] = held[RECORD_BITS*p + 2 +: 2];
+      count[p]  = held[RECORD_BITS*p + 30 +: 11];
+      kf[p]     = held[RECORD_BITS*p + 57 +: 6];
+      used[p]   = held[RECORD_BITS*p + 63 +: 2];
     end
 
+  // Path order and repeats
+  logic ahead [3][3];                       // path q ended ahead of path p
+  logic same [3][3];                        // equal n and last 16 bits
+
+  always_ff @(posedge clk)
+    if (state == DECIDE)
+      for (int p = 0; p < 3; p++)
+        for (int q = 0; q < 3; q++) begin
+          logic [10:0] end_p, end_q;
+          logic        equal;
+          end_p = held[RECORD_BITS*p + 97 +: 11];
+          end_q = held[RECORD_BITS*q + 97 +: 11];
+          equal = held[RECORD_BITS*p + 11 +: 16] == held[RECORD_BITS*q + 11 +: 16] && count[p] == count[q];
+          if (q < p) begin
+            ahead[p][q] <= end_q <= end_p;
+            ahead[q][p] <= !(end_q <= end_p);
+            same[p][q]  <= equal;
+            same[q][p]  <= equal;
+          end else if (q == p) begin
+            ahead[p][q] <= 1'b0;
+            same[p][q]  <= 1'b1;
+          end
+        end
 
   assign job_context    = context_id;
   assign active         = state != IDLE;
@@ -97,20 +116,16 @@ module engine_report (
   // the failed frame of path 0, or else of the first of paths 1 and 2 that
   // found a start flag.
   logic [2:0] good, flagged, chosen;
-  logic       ahead [3][3];                 // path q ended ahead of path p
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       good[p]    = result[p] == GOOD;
       flagged[p] = result[p] != NO_FLAG;
     end
-    for (int p = 0; p < 3; p++)
-      for (int q = 0; q < 3; q++)
-        ahead[p][q] = end_step[q] < end_step[p] || (end_step[q] == end_step[p] && q < p);
     for (int p = 0; p < 3; p++) begin
       chosen[p] = good[p];
       for (int q = 0; q < 3; q++)
-        if (good[q] && ahead[p][q] && count[q] == count[p] && tail[q] == tail[p]) chosen[p] = 1'b0;
+        if (good[q] && ahead[p][q] && same[p][q]) chosen[p] = 1'b0;
     end
     if (good == 3'b000) begin
       if (flagged[0])      chosen = 3'b001;
@@ -158,6 +173,20 @@ module engine_report (
 
   logic [18:0] step;
 
+  // Terms of each path
+  logic [10:0] path_steps [3];              // 5 (kf - 1)
+  logic [10:0] path_rest [3];
+
+  always_ff @(posedge clk)
+    if (state == DECIDE)
+      for (int p = 0; p < 3; p++) begin
+        logic [10:0] steps;
+        steps         = 11'(kf[p]) - 11'd1;
+        steps         = (steps << 2) + steps;
+        path_steps[p] <= steps;
+        path_rest[p]  <= 11'(tau[p]) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
+      end
+
   always_ff @(posedge clk)
     step <= pair_step(rest[4:0]);
 
@@ -172,10 +201,14 @@ module engine_report (
   logic [7:0]  status;
   logic [31:0] mask;
   logic [10:0] bits_left;
+  logic [6:0]  bits_offset;                 // port B word, follows word and path
 
-  assign n         = count[path];
   assign bit_words = 6'((n + 11'd31) >> 5);
-  assign words     = 16'd7 + 16'(bit_words);
+
+  // A cycle behind n, which is set in NEXT, well before REQUEST.
+  always_ff @(posedge clk)
+    words <= 16'd7 + 16'(bit_words);
+
   assign status    = {2'b00, path, used[path][1] && path != 2'd1, used[path][0] && path != 2'd2,
                       hold, good[path]};
   assign bits_left = n - {word[5:0] - 6'd8, 5'd0};
@@ -193,16 +226,17 @@ module engine_report (
     endcase
   end
 
-  logic [6:0] path_base;
-
-  always_comb
-    case (path)
-      2'd0:    path_base = 7'd0;
-      2'd1:    path_base = 7'd33;
-      default: path_base = 7'd66;
+  function automatic logic [6:0] path_word(input logic [1:0] path_index, input logic [15:0] word_index);
+    logic [6:0] base;
+    case (path_index)
+      2'd0:    base = 7'd0;
+      2'd1:    base = 7'd33;
+      default: base = 7'd66;
     endcase
+    return base + 7'(word_index - 16'd8);
+  endfunction
 
-  assign bits_address = {context_id, path_base + 7'(word - 16'd8)};
+  assign bits_address = {context_id, bits_offset};
   assign pkt_valid    = (state == SEND) && !fetch;
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
@@ -263,16 +297,23 @@ module engine_report (
             state <= DECIDE;
           end
 
+        // Some path is chosen exactly when some path found a start flag, so
+        // the release of a flagless context does not wait for the path order.
         DECIDE:
-          if (chosen == 3'b000) begin
+          if (flagged == 3'b000) begin
             count_no_flag   <= 1'b1;
             release_valid   <= 1'b1;
             release_context <= context_id;
             state           <= FINISH;
           end else begin
-            remaining <= chosen;
-            state     <= NEXT;
+            start <= start + 24'd42 - 24'(BIAS);
+            state <= ORDER;
           end
+
+        ORDER: begin
+          remaining <= chosen;
+          state     <= NEXT;
+        end
 
         NEXT:
           if (remaining == 3'b000) begin
@@ -280,13 +321,12 @@ module engine_report (
             release_context <= context_id;
             state           <= FINISH;
           end else begin
-            logic [10:0] steps;
-            steps   = 11'(kf[next_path]) - 11'd1;
-            steps   = (steps << 2) + steps;
-            path   <= next_path;
-            frames <= start + 24'd42 + 24'(steps) - 24'(BIAS);
-            rest   <= 11'(tau[next_path]) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
-            state  <= DIVIDE;
+            path        <= next_path;
+            n           <= count[next_path];
+            bits_offset <= path_word(next_path, word);
+            frames      <= start + 24'(path_steps[next_path]);
+            rest        <= path_rest[next_path];
+            state       <= DIVIDE;
           end
 
         DIVIDE:
@@ -310,8 +350,9 @@ module engine_report (
 
         REQUEST:
           if (pkt_gnt) begin
-            pkt_req <= 1'b0;
-            word    <= 16'd0;
+            pkt_req     <= 1'b0;
+            word        <= 16'd0;
+            bits_offset <= path_word(path, 16'd0);
             fetch   <= 1'b0;
             state   <= SEND;
           end
@@ -323,8 +364,9 @@ module engine_report (
           end else if (word == words) begin
             state <= SENT;
           end else begin
-            word  <= word + 16'd1;
-            fetch <= word + 16'd1 >= 16'd8;
+            word        <= word + 16'd1;
+            bits_offset <= path_word(path, word + 16'd1);
+            fetch       <= word + 16'd1 >= 16'd8;
           end
 
         SENT: begin
