@@ -701,6 +701,22 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    if (args.selects("cases", "one_down")) {
+        // RX-8: B down from the reset, so its power and floor stay 0, and a
+        // one-entry IQ group on A with two bursts
+        Case c;
+        c.name = "one_down";
+        c.frames = 1300;
+        c.energy = 0x1000;
+        c.map[0] = entry(2, 0, 100);
+        c.map[1] = entry(1, 0, 120);
+        const double sigma = 30.0, strong = 600.0;
+        synthesize(&c, {100, 120}, sigma, {{100, 1, 400, 500, strong}, {100, 1, 800, 900, strong}}, 35);
+        all_up(&c);
+        slot_plan(&c, 64, 128);
+        cases.push_back(std::move(c));
+    }
+
     if (args.selects("cases", "full_load")) {
         // a burst in every entry in every slot of 1,240 frames, 140 frames
         // apart, and the FIFO's reader stalled for two slots
@@ -762,7 +778,10 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
-    for (Case& c : cases) lead(&c, LEAD);
+    for (Case& c : cases) {
+        lead(&c, LEAD);
+        if (c.name == "one_down") down(&c, 1, 0, c.frames);
+    }
 
     // The largest |corr| of the weaker AIS scene as the threshold, and one
     // above it: the first must give a peak and the second none, so the
@@ -865,6 +884,13 @@ int main(int argc, char** argv) {
             const auto ais = in.records(1, 1);
             in.require(ais.size() == 1 && antennas(ais[0]) == 2,
                        "bin 120: one job, from B alone, while A waits for a whole slot");
+        } else if (c.name == "one_down") {
+            const auto iq = in.records(0, 2), end = in.records(0, 3);
+            bool from_b = false;
+            for (const JobRecord& r : c.expect) from_b |= (antennas(r.word) & 2) != 0;
+            in.require(iq.size() == 2 && antennas(iq[0]) == 1 && antennas(iq[1]) == 1 && end.size() == 2,
+                       "bin 100: one job from A and one end record for each burst with B down since the reset");
+            in.require(!from_b, "no record names B");
         } else if (c.name == "vde") {
             const auto iq = in.records(4, 2), end = in.records(4, 3);
             in.require(iq.size() == 1 && ((iq[0] >> 34) & 3) == 3 && end.size() == 1,
