@@ -55,7 +55,7 @@ module engine_report (
   localparam int BIAS = (rx_pkg::C_A > 35) ? (rx_pkg::C_A - 35 + 23) / 24 : 0;
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, DECIDE, ORDER, NEXT, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
+    IDLE, LOAD, DECIDE, ORDER, NEXT, ARRIVE, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
   } state_t;
 
   state_t state;
@@ -173,20 +173,6 @@ module engine_report (
 
   logic [18:0] step;
 
-  // Terms of each path
-  logic [10:0] path_steps [3];              // 5 (kf - 1)
-  logic [10:0] path_rest [3];
-
-  always_ff @(posedge clk)
-    if (state == DECIDE)
-      for (int p = 0; p < 3; p++) begin
-        logic [10:0] steps;
-        steps         = 11'(kf[p]) - 11'd1;
-        steps         = (steps << 2) + steps;
-        path_steps[p] <= steps;
-        path_rest[p]  <= 11'(tau[p]) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
-      end
-
   always_ff @(posedge clk)
     step <= pair_step(rest[4:0]);
 
@@ -201,11 +187,11 @@ module engine_report (
   logic [7:0]  status;
   logic [31:0] mask;
   logic [10:0] bits_left;
-  logic [6:0]  bits_offset;                 // port B word, follows word and path
 
+  assign n         = count[path];
   assign bit_words = 6'((n + 11'd31) >> 5);
 
-  // A cycle behind n, which is set in NEXT, well before REQUEST.
+  // A cycle behind path, which is set in NEXT, well before REQUEST.
   always_ff @(posedge clk)
     words <= 16'd7 + 16'(bit_words);
 
@@ -226,17 +212,16 @@ module engine_report (
     endcase
   end
 
-  function automatic logic [6:0] path_word(input logic [1:0] path_index, input logic [15:0] word_index);
-    logic [6:0] base;
-    case (path_index)
-      2'd0:    base = 7'd0;
-      2'd1:    base = 7'd33;
-      default: base = 7'd66;
-    endcase
-    return base + 7'(word_index - 16'd8);
-  endfunction
+  logic [6:0] path_base;
 
-  assign bits_address = {context_id, bits_offset};
+  always_comb
+    case (path)
+      2'd0:    path_base = 7'd0;
+      2'd1:    path_base = 7'd33;
+      default: path_base = 7'd66;
+    endcase
+
+  assign bits_address = {context_id, path_base + 7'(word - 16'd8)};
   assign pkt_valid    = (state == SEND) && !fetch;
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
@@ -270,16 +255,23 @@ module engine_report (
       case (state)
         IDLE:
           if (pending != 16'd0) begin
-            logic [3:0] pick;
+            logic [3:0]  pick;
+            logic [15:0] first;
+            logic        seen;
             pick = 4'd0;
             for (int c = 15; c >= 0; c--)
               if (pending[c]) pick = 4'(c);
+            seen = 1'b0;
+            for (int c = 0; c < 16; c++) begin
+              first[c] = pending[c] && !seen;
+              seen     = seen || pending[c];
+            end
             context_id   <= pick;
             take         <= 1'b1;
             take_context <= pick;
-            if (cut[pick] || lost[pick]) begin
-              count_cut       <= cut[pick];
-              count_lost      <= !cut[pick];
+            if ((first & (cut | lost)) != 16'd0) begin
+              count_cut       <= (first & cut) != 16'd0;
+              count_lost      <= (first & cut) == 16'd0;
               release_valid   <= 1'b1;
               release_context <= pick;
               state           <= FINISH;
@@ -321,13 +313,18 @@ module engine_report (
             release_context <= context_id;
             state           <= FINISH;
           end else begin
-            path        <= next_path;
-            n           <= count[next_path];
-            bits_offset <= path_word(next_path, word);
-            frames      <= start + 24'(path_steps[next_path]);
-            rest        <= path_rest[next_path];
-            state       <= DIVIDE;
+            path  <= next_path;
+            state <= ARRIVE;
           end
+
+        ARRIVE: begin
+          logic [10:0] steps;
+          steps  = 11'(kf[path]) - 11'd1;
+          steps  = (steps << 2) + steps;
+          frames <= start + 24'(steps);
+          rest   <= 11'(tau[path]) + steps - 11'(rx_pkg::C_A) + 11'(24 * BIAS);
+          state  <= DIVIDE;
+        end
 
         DIVIDE:
           if (rest >= 11'd24) begin
@@ -350,9 +347,8 @@ module engine_report (
 
         REQUEST:
           if (pkt_gnt) begin
-            pkt_req     <= 1'b0;
-            word        <= 16'd0;
-            bits_offset <= path_word(path, 16'd0);
+            pkt_req <= 1'b0;
+            word    <= 16'd0;
             fetch   <= 1'b0;
             state   <= SEND;
           end
@@ -364,9 +360,8 @@ module engine_report (
           end else if (word == words) begin
             state <= SENT;
           end else begin
-            word        <= word + 16'd1;
-            bits_offset <= path_word(path, word + 16'd1);
-            fetch       <= word + 16'd1 >= 16'd8;
+            word  <= word + 16'd1;
+            fetch <= word + 16'd1 >= 16'd8;
           end
 
         SENT: begin
