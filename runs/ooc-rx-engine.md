@@ -381,3 +381,53 @@ Only 271a95d was placed on a second seed, nextpnr-ecp5 reports no hold, and the 
 inside the complete image. The ACS metric bound is argued above and checked in simulation only on
 the scenes of the tests. The engine was not placed alone, and the complete image has not been
 synthesized or packed with this revision.
+
+## Report stage
+
+After the fixes above, det_decode still missed 102.4 MHz only in engine_report, apart from the
+engine_soft and engine_scale paths that 4ea88b0 took off. A context's report read the three path
+records in cycle 13 and then, in one cycle each, chose the frames from the end-step comparisons and
+the repeat tests, and formed the next frame's arrival from the leading path, its kf, 5 (kf - 1) and a
+24-bit add. On seed 2 the packet's word counter also waited on the frame length picked by the path.
+
+The stage now takes those steps from registers:
+
+- The order of the paths' ends and the repeat tests (equal n and last 16 bits) are registered in
+  DECIDE from the held records, and a new ORDER state picks the frames to report from them.
+- A context without a start flag is still released in DECIDE. Some frame is chosen exactly when some
+  path found a flag, so that decision does not need the order.
+- NEXT only picks the leading path. A new ARRIVE state forms its frame and rest from the registered
+  path, with `start + 42 - BIAS` formed once in DECIDE.
+- The packet's word count is registered a cycle after the path is set.
+- The lowest pending context's cut and lost bits are tested through a mask of that context, beside
+  the search for its number.
+
+Packets and counts do not change. A stamp or bin can differ only where a pulse record or the map
+changes in the cycles gained, which the report timing of the engine already allows. Each frame's stamp request and packet request come one
+cycle later for ORDER and one more for each ARRIVE up to that frame, and a reported context is
+released as much later. Neither engine.sv nor det_decode depends on those cycles: det_decode holds a
+stamp request until det_stamp is free and grants packets in turn, and the release is taken in any
+cycle of a slot. Taking the comparisons straight from the deframer's record in cycle 13 was tried
+first and reached 100.47 MHz, failing at 9.95 ns from the deframer's step counter through the record
+address and its LUT RAMs.
+
+| Revision | Max frequency | Worst path | engine_report alone (LUT4, CCU2C, FF) |
+|---|---|---|---|
+| 271a95d | 79.79 MHz | engine_report `frames`, 12.53 ns | 684, 106, 346 |
+| 9489970, arrival terms of all three paths in DECIDE | 102.65 MHz | engine_report state from engine.sv's context masks, 9.74 ns | 777, 148, 443 |
+| d05c699 | 104.71 MHz | engine.sv `free_context`, 9.55 ns | 705, 118, 362 |
+
+All runs are on seed 1, as above. At d05c699 engine_report's worst endpoints are `context_id` at
+9.15 ns, `start` at 8.98 ns and `rest` at 8.91 ns. engine_soft and engine_scale no longer fail:
+`floor_mantissa` is at 8.59 ns and the worst of engine_soft, `u_im`, at 8.55 ns. Without the mask
+of the pending context, d05c699 reached 105.04 MHz, with its worst path at 9.52 ns into
+engine_report's state.
+
+```
+Info: Max frequency for clock 'clk': 104.71 MHz (PASS at 102.41 MHz)
+```
+
+The engine, deframe, scheduler, export, stamp, rings and burst unit tests and `make lint` passed at
+both revisions. A fault planted in the repeat test of the first version (`same` forced to zero) failed
+engine, engine_rx12, engine_rx15 and engine_stalls with a packet the model does not have. Only seed 1 was placed, and
+det_decode was not timed inside the complete image.
