@@ -254,6 +254,8 @@ TESTS = [
     Test("rx9_dsp_reset", "top_rx_long", "top", ["+scenario=rx9_dsp_reset"], timeout=2400),
     Test("rx9_dsp_reset_neg", "top_rx_long", "top", ["+scenario=rx9_dsp_reset", "+bad_expect=1"],
          expect_fail="DROPPED_JOBS", timeout=2400),
+    Test("rx9_dsp_reset_neg_iq", "top_rx_long", "top", ["+scenario=rx9_dsp_reset", "+bad_expect=2"],
+         expect_fail="IQ packet of entry 1", timeout=2400),
     Test("rx16_late_pulse", "top_rx_long", "top", ["+scenario=rx16_late_pulse"], timeout=2400),
     Test("rx16_late_pulse_neg_count", "top_rx_long", "top", ["+scenario=rx16_late_pulse", "+bad_expect=1"],
          expect_fail="pulse 19", timeout=2400),

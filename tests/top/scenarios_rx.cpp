@@ -1503,77 +1503,109 @@ int rx9_dsp_reset(Top &t) {
     RxScene s;
     const double reset_us = BURST_US + 5000;
     s.ais(t, "across the reset", 0, 79, -60, BURST_US, 0, 3, false);
-    s.tone(120, -60, BURST_US + 2000, 5000);
+    s.tone(120, -60, BURST_US + 2000, bad_expect == 2 ? INFINITY : 5000.0);
     MapList map = {{0, map_entry(AIS, 0, 79)}, {1, map_entry(IQ, 0, 120)}};
 
-    // Eight bursts 0.2 ms apart, so that some give their training peak
-    // within 209 frames of frame 0 whatever the restart takes.
+    // Eight bursts 10 frames apart, so that some give their training peak
+    // within 209 frames of frame 0 and so a job start before it.
     const int early = 8;
     for (int k = 0; k < early; ++k) {
-        s.ais(t, "early " + std::to_string(k), 2 + k, 90 + 4 * k, -60, reset_us + 100.0 + 200.0 * k, 0, 3, false);
+        s.ais(t, "early " + std::to_string(k), 2 + k, 90 + 4 * k, -60, reset_us - 1300.0 + 200.0 * k, 0, 3, false);
         map.push_back({2 + k, map_entry(AIS, 0, 90 + 4 * k)});
     }
     const int late_entry = 2 + early;
-    s.ais(t, "after ring_ok", late_entry, 60, -60, reset_us + 23000, 0);
+    // after ring_ok and after the first floors, set 1,348 frames into the restart
+    s.ais(t, "after ring_ok", late_entry, 60, -60, reset_us + 29000, 0);
     map.push_back({late_entry, map_entry(AIS, 0, 60)});
     s.install(t);
     if (!bring_up(t, map)) return t.finish("");
 
-    // The scoreboard's rings follow ring_ok: a context taken while it is low
-    // is dropped, and packets made before the reset may be lost with their
-    // contexts.
-    uint64_t ok_cycle = 0;
+    // The scoreboard's rings follow ring_ok. An AIS job that det takes while
+    // it is low is kept from the model contexts, whose frame arithmetic does
+    // not hold for a start before frame 0, and is counted here instead.
+    // Packets made before the reset may be lost with their contexts. Frames
+    // of the restarted chain are counted apart, because a frame from before
+    // the reset can still be stored after it.
+    struct LowTake {
+        uint64_t cycle;
+        JobRecord job;
+    };
+    std::vector<LowTake> low_takes;
+    uint64_t ok_cycle = 0, new_frames = 0;
+    bool restarted = false;
     std::function<void()> reset_hook = t.dsp_reset_hook, settle_hook = t.settle_hook;
-    t.dsp_reset_hook = [reset_hook] {
+    std::function<void(int, const ChainCheck::FrameExpected &)> frame_hook = t.frame_hook;
+    t.dsp_reset_hook = [reset_hook, &restarted, &new_frames] {
         reset_hook();
         rx.rings.ok = false;
+        restarted = false;
+        new_frames = 0;
         for (RxCheck::ModelPacket &m : rx.packets)
             if (!m.matched) m.made_frame = 0;
         rx.loss_frame = 1;
     };
-    t.settle_hook = [settle_hook, &ok_cycle] {
-        settle_hook();
+    t.frame_hook = [frame_hook, &restarted, &new_frames](int antenna, const ChainCheck::FrameExpected &e) {
+        if (!rx.rings.ok && e.frame.f < 64) restarted = true;
+        if (restarted && e.frame.f < 64 + new_frames) new_frames = std::max<uint64_t>(new_frames, e.frame.f + 1);
+        frame_hook(antenna, e);
+    };
+    t.settle_hook = [&t, settle_hook, &ok_cycle, &restarted, &new_frames, &low_takes] {
+        Vtb_top *v = t.top.get();
+        const bool rising = v->det_clk && !rx.last_det_clk;
+        if (!rx.rings.ok && rising && !v->rst_det && v->det_job_valid && v->det_job_ready &&
+            JobRecord::from(v->det_job_data).kind == JOB_AIS) {
+            low_takes.push_back({rx.det_cycles + 1, JobRecord::from(v->det_job_data)});
+            v->det_job_valid = 0;
+            settle_hook();
+            v->det_job_valid = 1;
+        } else {
+            settle_hook();
+        }
         if (rx.rings.ok) return;
-        if (rx.rings.written >= uint64_t(READABLE_FRAMES)) {
+        if (restarted && new_frames >= uint64_t(READABLE_FRAMES) && rx.rings.written >= uint64_t(READABLE_FRAMES)) {
             rx.rings.ok = true;
             ok_cycle = rx.det_cycles;
-            return;
+            t.notes.push_back("model ring_ok at " + std::to_string(rx.rings.written) + " frames written, det cycle " +
+                              std::to_string(ok_cycle));
         }
-        for (RxCheck::Context &c : rx.contexts) c.done = true;
     };
 
+    char text[240];
     run_until_us(t, reset_us);
     t.host.bad_fcs_allowed = 20;
     t.host.allow_sequence_gaps = true;
+    const uint32_t frame_at_reset = t.top->det_ring_frame;
     if (!dsp_reset(t)) return finish(t, "");
     const double release_us = double(t.now()) / double(FS_PER_US);
+    const uint32_t frame_at_release = t.top->det_ring_frame;
     t.set_utc_even_first_pulse();
     run_until_us(t, release_us + 1000);
+    snprintf(text, sizeof text, "det ring_frame %u before the dsp reset, %u at its release, %u 1 ms later",
+             frame_at_reset, frame_at_release, uint32_t(t.top->det_ring_frame));
+    t.notes.push_back(text);
     t.host.allow_sequence_gaps = false;
     const uint32_t dropped_before = det_counter(t, 0x1011);
     const size_t messages_before = rx.message_log.size(), iq_before = rx.iq_log.size();
-    const size_t jobs_before = rx.jobs.size();
     const uint64_t counted_from = rx.det_cycles;
 
     // past ring_ok, before the last burst's job
-    run_until_us(t, reset_us + 22000);
-    if (!ok_cycle) t.fail("fewer than 1,008 frames written 22 ms after the dsp reset");
+    run_until_us(t, reset_us + 28000);
+    if (!ok_cycle) t.fail("fewer than 1,008 frames written 28 ms after the dsp reset");
     const uint32_t dropped_after = det_counter(t, 0x1011);
     run_out(t);
 
     uint64_t low_jobs = 0, before_zero = 0;
-    for (size_t k = jobs_before; k < rx.jobs.size(); ++k) {
-        const RxCheck::JobSeen &j = rx.jobs[k];
-        if (j.job.kind != JOB_AIS || j.cycle < counted_from || (ok_cycle && j.cycle >= ok_cycle)) continue;
-        ++low_jobs;
+    for (const LowTake &j : low_takes) {
+        printf("AIS job taken while fewer than 1,008 frames were written, det cycle %llu: entry %d start %u peak %d\n",
+               (unsigned long long)j.cycle, j.job.entry, j.job.start, int(j.job.peak));
         if (j.job.start >= 0xFF00) ++before_zero;
+        if (j.cycle >= counted_from) ++low_jobs;
     }
-    char note[200];
-    snprintf(note, sizeof note,
+    snprintf(text, sizeof text,
              "dsp release at %.1f us; %llu AIS jobs taken while fewer than 1,008 frames were written, %llu of them "
              "starting before frame 0; DROPPED_JOBS %u to %u",
              release_us, (unsigned long long)low_jobs, (unsigned long long)before_zero, dropped_before, dropped_after);
-    t.notes.push_back(note);
+    t.notes.push_back(text);
     if (before_zero == 0) t.fail("no job after the dsp reset starts before frame 0");
     if (dropped_after - dropped_before != low_jobs + (bad_expect == 1 ? 1 : 0))
         t.fail("DROPPED_JOBS rose by " + std::to_string(dropped_after - dropped_before) + " for " +
