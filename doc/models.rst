@@ -968,15 +968,17 @@ it, so that edits in the checkout do not enter it halfway.
 Results
 ~~~~~~~
 
-The figures below come from the run at caa9bfe (run record *Sensitivity of
-both model chains at caa9bfe*), from a tree exported at that commit, on 6
-cores. They belong to the present receive rules: a symbol grid per path,
-carrier and training level over 16 symbols, each good frame reported when
-its path ends, the least clean eight-frame power as the floor and 1,333-frame
-floor periods from the first up frame. Each level carries 1,008 messages per
-chain, and every level lies inside 10 to 40 % PER.
+The figures below come from the run at ad385c3 (run record *Sensitivity of
+both model chains at ad385c3*), from a tree exported at that commit, on 5
+and then 10 cores. They belong to the present receive rules: the training
+tone through a Hann window and the grid fraction ``C_F``, a symbol grid per
+path, carrier and training level over 16 symbols, each good frame reported
+when its path ends, the least clean eight-frame power as the floor and
+1,333-frame floor periods from the first up frame. Each level carries 1,008
+messages per chain, and every level lies inside 10 to 40 % PER except the
+bit-exact chain of case (c) at -94.7 dBFS, at 40.3 %.
 
-.. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz), caa9bfe
+.. list-table:: PER 20 % level, dBFS at the ADC input (SNR in 25 kHz), ad385c3
    :header-rows: 1
 
    * - Case
@@ -984,41 +986,42 @@ chain, and every level lies inside 10 to 40 % PER.
      - Bit-exact
      - Bit-exact less float
    * - (a) both antennas, equal floors
-     - -96.87 (8.17 dB)
-     - -96.71 (8.33 dB)
-     - +0.16 dB
+     - -96.84 (8.20 dB)
+     - -96.63 (8.41 dB)
+     - +0.21 dB
    * - (b) offsets of +/-1 kHz
-     - -96.19 (8.85 dB)
-     - -95.99 (9.05 dB)
-     - +0.20 dB
+     - -96.15 (8.89 dB)
+     - -95.92 (9.12 dB)
+     - +0.23 dB
    * - (c) antenna A down, B alone
-     - -94.05 (10.99 dB)
-     - -93.90 (11.14 dB)
-     - +0.15 dB
+     - -93.99 (11.05 dB)
+     - -93.89 (11.15 dB)
+     - +0.10 dB
    * - (d) A's floor 20 dB above B's
-     - -94.26 (10.78 dB)
-     - -94.19 (10.85 dB)
-     - +0.07 dB
+     - -94.29 (10.75 dB)
+     - -94.14 (10.90 dB)
+     - +0.15 dB
    * - (e) full-scale tone in another channel
-     - -96.73 (8.31 dB)
-     - -96.38 (8.66 dB)
-     - +0.35 dB
+     - -96.64 (8.39 dB)
+     - -96.30 (8.73 dB)
+     - +0.34 dB
    * - (f) (a) at the reset thresholds
-     - -96.78 (8.26 dB)
-     - -96.60 (8.44 dB)
-     - +0.19 dB
+     - -96.86 (8.18 dB)
+     - -96.69 (8.35 dB)
+     - +0.17 dB
 
-The bootstrap sigma of every 20 % level is 0.04 to 0.08 dB, so every
+The bootstrap sigma of every 20 % level is 0.04 to 0.07 dB, so every
 bit-exact figure lies within the 0.5 dB limit of its float figure by more
-than two combined sigma, case (e) by the least (0.15 dB). Case (d) is no worse than B alone in either
-chain (bit-exact -94.19 against -93.90 dBFS), so the floor weighting costs
-nothing when one antenna is 20 dB noisier. Both antennas gain 2.8 dB over B
-alone. At its reset thresholds the image reaches 20 % PER at -96.60 dBFS
-in the bit-exact chain, 0.11 dB worse than case (a) at
-``ENERGY_THRESHOLD`` 0xFFFF. The tone of case (e) costs 0.14 dB in the
-float chain and 0.33 dB in the bit-exact chain against case (a).
+than two combined sigma, case (e) by the least (0.16 dB). Case (d) is no
+worse than B alone in either chain (bit-exact -94.14 against -93.89 dBFS,
+float -94.29 against -93.99 dBFS). Both antennas gain 2.7 dB over B alone.
+At its reset thresholds the image reaches 20 % PER at -96.69 dBFS in the
+bit-exact chain. The windowed tone estimate, which raises the timing noise
+by about 40 %, moved the bit-exact figures by +0.08 dB (a), +0.07 dB (b),
+-0.09 dB (f) and +0.08 dB (e) against the caa9bfe run, each within about
+1.3 combined sigma, so these runs do not resolve its cost.
 
-.. list-table:: Errors per 1,008 messages, caa9bfe
+.. list-table:: Errors per 1,008 messages, ad385c3
    :header-rows: 1
 
    * - Case
@@ -1027,34 +1030,34 @@ float chain and 0.33 dB in the bit-exact chain against case (a).
      - Bit-exact
    * - (a)
      - -97.2 / -96.4
-     - 284 / 118
-     - 344 / 137
+     - 291 / 123
+     - 359 / 154
    * - (b)
      - -96.5 / -95.7
-     - 271 / 121
-     - 325 / 149
+     - 286 / 122
+     - 332 / 163
    * - (c)
      - -94.7 / -93.9
-     - 344 / 176
-     - 375 / 202
+     - 378 / 185
+     - 406 / 203
    * - (d)
      - -94.9 / -94.1
-     - 335 / 175
-     - 358 / 186
+     - 339 / 168
+     - 388 / 194
    * - (e)
      - -97.0 / -96.2
-     - 264 / 112
-     - 348 / 169
+     - 288 / 123
+     - 371 / 182
    * - (f)
      - -97.2 / -96.4
-     - 317 / 126
-     - 379 / 159
+     - 286 / 120
+     - 336 / 145
 
-Under earlier rules, case (a) came out at -96.77 dBFS bit-exact at 499d432
-and at -96.81 dBFS at 2295d65, case (b) at -96.10 dBFS at 499d432 and case
-(e) at -96.43 dBFS at 2295d65, each within 0.5 dB of its float figure (run
-records of those commits). The main run took 145 minutes for 756 scenes
-on 6 cores at a machine load of 21 to 32.
+Before the tone window, at caa9bfe, the bit-exact figures were -96.71 (a),
+-95.99 (b), -93.90 (c), -94.19 (d), -96.38 (e) and -96.60 dBFS (f), each
+within 0.5 dB of its float figure (run record *Sensitivity of both model
+chains at caa9bfe*). Under earlier detector rules, case (a) came out at
+-96.77 dBFS bit-exact at 499d432 and at -96.81 dBFS at 2295d65.
 
 Short check
 ~~~~~~~~~~~
@@ -1076,14 +1079,11 @@ by 1 dB instead, and the check then failed with 70 errors against 39
 chain changed on purpose needs new figures, written by ``sensitivity.py
 short --write-reference --pinned`` from the committed model.
 
-At caa9bfe, run from an exported tree, the check passes with the counts of
-0a54eb4: the bit-exact chain makes 46 errors against the reference's 39 and
-the float chain 34 against 31, and the 20 % levels lie at -96.72 and
--97.05 dBFS (+0.33 dB, 1 sigma 0.27 dB). The reference figures are still
-those of 2295d65, so the bit-exact sum already uses 7 of its 11 errors of
-tolerance. The reference curve moves by 23 errors per dB there, so a further
-loss of about 0.15 dB in the bit-exact chain would fail the check, while a
-gain would need about 0.8 dB.
+The reference figures were written at ad385c3 from the committed model: the
+bit-exact chain makes 32, 10 and 4 errors at -98, -97 and -96 dBFS and the
+float chain 25, 7 and 2, and the 20 % levels lie at -96.81 and -97.15 dBFS
+(+0.34 dB, 1 sigma 0.23 dB). The tolerance is 15 errors for the bit-exact
+sum and 12 for the float sum.
 
 Observations
 ~~~~~~~~~~~~
