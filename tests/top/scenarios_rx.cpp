@@ -1503,7 +1503,8 @@ int rx9_dsp_reset(Top &t) {
     RxScene s;
     const double reset_us = BURST_US + 5000;
     s.ais(t, "across the reset", 0, 79, -60, BURST_US, 0, 3, false);
-    s.tone(120, -60, BURST_US + 2000, bad_expect == 2 ? INFINITY : 5000.0);
+    s.tone(120, -60, BURST_US + 2000, 5000);
+    if (bad_expect == 2) s.tone(120, -60, reset_us + 29000, 1500);
     MapList map = {{0, map_entry(AIS, 0, 79)}, {1, map_entry(IQ, 0, 120)}};
 
     // Eight bursts 10 frames apart, so that some give their training peak
