@@ -449,8 +449,11 @@ open until the test or run named for it exists and passes.
        (0 instead of 81 in the model run with antenna B down).
      - medium
      - An antenna that is not enabled counts as low.
-     - ``burst`` unit test with one antenna down from reset (not yet written)
-     - open
+     - ``burst_one_down``: antenna B down from the dsp reset and a one-entry
+       IQ group on A, one job from A and one end record for each burst, as
+       the bit-exact detector gives (passes; fails on a copy whose high test
+       drops the enable, floor and power terms)
+     - closed
    * - RX-9
      - After a dsp reset ``ring_frame`` restarts at 0 and the readable rule
        takes frames written before the reset, up to 1,008 back, for new
@@ -458,8 +461,11 @@ open until the test or run named for it exists and passes.
      - medium
      - ``ring_ok`` stays low until 1,008 frames have been written since the
        reset.
-     - ``dr3_reset_dsp`` with jobs running across the reset (not yet
-       written)
+     - ``rx9_dsp_reset``, jobs that start before frame 0 after a dsp reset
+       (top_rx_long): fails. det takes AIS jobs starting up to 49 frames
+       before frame 0 and the engines read frames written before the reset,
+       reporting four messages with ``DROPPED_JOBS`` unchanged. The path from
+       ``ring_ok`` to the scheduler is not yet traced (known miss)
      - open
    * - RX-10
      - A job granted with its start 960 frames old: at four times real time
@@ -537,9 +543,12 @@ open until the test or run named for it exists and passes.
      - medium
      - A record is sent whenever the count, the marker or the holdover flag
        changes, and replaces the newest with the same count.
-     - pulse edge delayed by 1.5 ms, stamps of the next second on the real
-       marker (not yet written)
-     - open
+     - ``rx16_late_pulse``: an edge 384 pairs late under ``SIM_SHORT`` (1.5
+       times the loss margin), a virtual pulse first and then the real
+       marker's record without holdover, both bursts stamped on the real
+       marker within the arrival bound (passes, with three planted faults
+       caught)
+     - closed
    * - RX-17
      - A map change to a bin with 10 dB less noise keeps the old floor for 8
        slots, the other way round noise holds the group high for seconds,
@@ -548,8 +557,11 @@ open until the test or run named for it exists and passes.
      - low
      - A map change returns the entry's floors to not set and clears its
        group state; the table says the copies return to their reset values.
-     - remap between bins 10 dB apart, first burst after the next floor
-       period opens one job (not yet written)
+     - ``rx17_remap_floor``, remap from a quiet bin to one 12 dB louder
+       (top_rx_long): fails with the RTL equal to the model. The mark keeps
+       the floor period's running least, so the entry's floors come from
+       the quiet bin, the group stays high and the burst opens no job. The
+       mark must also restart the entry's least (known miss)
      - open
    * - RX-18
      - An antenna that is up but carries exactly zero (no noise reaches the
