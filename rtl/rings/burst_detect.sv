@@ -66,12 +66,19 @@ module burst_detect #(
     end
 
   // SETTINGS
-  // The map and thresholds come from the registers of the dsp copies and
-  // are used as they are.
+  // The dsp copies sit beside the register bus, so their type, group and
+  // threshold bits are registered here before the scan selects them.
   logic [23:0] slot_frame;
+  logic [3:0]  map_kind [16];               // type and group of each entry
+  logic [15:0] energy_q, correlation_q;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     slot_frame <= slot_start[23:0];
+    for (int e = 0; e < 16; e++)
+      map_kind[e] <= map[e][13:10];
+    energy_q      <= energy_threshold;
+    correlation_q <= correlation_threshold;
+  end
 
   // WORD INPUT
   logic               s1_valid, s1_slot, s1_first, s1_up, s1_mark, s1_zero;
@@ -546,7 +553,7 @@ module burst_detect #(
   assign peak_candidate = peak_state[21:14];
   assign peak_before    = peak_state[13:6];
   assign peak_hold      = peak_state[5:0];
-  assign peak_found     = 16'(peak_candidate) >= correlation_threshold && peak_candidate >= peak_before
+  assign peak_found     = 16'(peak_candidate) >= correlation_q && peak_candidate >= peak_before
                           && peak_candidate > peak_next && peak_hold == 6'd0;
 
   logic       peak_issue;
@@ -645,8 +652,8 @@ module burst_detect #(
   logic [2:0]  entry_size;
   logic [3:0]  entries_left;
 
-  assign entry_type   = map[scan_entry[3:0]][13:12];
-  assign entry_group  = map[scan_entry[3:0]][11:10];
+  assign entry_type   = map_kind[scan_entry[3:0]][3:2];
+  assign entry_group  = map_kind[scan_entry[3:0]][1:0];
   assign entries_left = 4'd15 - scan_entry[3:0];
   assign entry_size   = (entry_type == TYPE_IQ)
                         ? ((4'(entry_group) > entries_left) ? 3'(entries_left) : 3'(entry_group)) + 3'd1
@@ -697,7 +704,7 @@ module burst_detect #(
   always_ff @(posedge clk) begin
     if (step == MULTIPLY) begin
       shared_a <= 18'(multiply_part);
-      shared_b <= 17'(energy_threshold);
+      shared_b <= 17'(energy_q);
     end else begin
       shared_a <= s1_i[21:4];
       shared_b <= 17'(s1_i[3:0]);
