@@ -33,6 +33,11 @@ floorplan: split at column 69, 51 left, 51 right, 125 centre RAM and multiplier 
 hold: 0 hold or min-time violation lines in the log
 ```
 
+![placement of seed 1](placement-1e993e3.png)
+
+The picture is `tools/placement_png.py` on seed 1's routed netlist: antenna A blue, antenna B red, statistics and
+time base green, host port orange, and the receive side among the grey of the centre band.
+
 `tools/hold_check.py` passes (no hold or min-time violation, 6 clocks). Placement took about 35 minutes (SA
 653 s) and routing 6,826 s, at a machine load of 18 to 25.
 
