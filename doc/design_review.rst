@@ -32,8 +32,8 @@ open until the test or run named for it exists and passes.
        every stage at least 9 dB below the ADC noise (worst 12.6 dB).
      - ``model/py/budget/noise_budget.py`` (passes; fails with
        ``--coarser fft=2``); ``make sensitivity`` with and without a
-       full-scale tone, bit-exact within +0.13 to +0.35 dB of float
-       (``runs/sensitivity-499d432.md``, ``runs/sensitivity-2295d65.md``)
+       full-scale tone, bit-exact within +0.10 to +0.34 dB of float in
+       every case (``runs/sensitivity-ad385c3.md``)
      - closed
    * - DR-2
      - A dsp reset whose reply is lost is resent and resets again. A UTC
@@ -167,9 +167,9 @@ open until the test or run named for it exists and passes.
      - Holds as stated: undo the ring shifts, divide each product by the
        entry's floor before adding (1.2 dB better than A alone); the floors
        travel as ``f16`` codes in the job word.
-     - ``make sensitivity`` case (d), A's noise 20 dB above B's: float
-       -94.34 dBFS against B alone -94.37, bit-exact -94.12
-       (``runs/sensitivity-499d432.md``)
+     - ``make sensitivity`` case (d), A's noise 20 dB above B's, against
+       case (c), B alone: float -94.29 against -93.99 dBFS, bit-exact
+       -94.14 against -93.89 dBFS (``runs/sensitivity-ad385c3.md``)
      - closed
    * - SR-d
      - A reference 20 ppm fast makes an arrival at the end of the second
@@ -227,8 +227,8 @@ open until the test or run named for it exists and passes.
        case for the unit twiddles; the full-scale-tone sensitivity test
        decides.
      - ``make sensitivity`` case (e), a -0.2 dBFS tone in another
-       channel: bit-exact +0.29 dB (499d432) and +0.35 dB (2295d65) from
-       float, within the 0.5 dB
+       channel: bit-exact +0.34 dB from float at ad385c3, within the
+       0.5 dB (``runs/sensitivity-ad385c3.md``)
      - closed
    * - DR-15
      - The map and energy threshold are det_clk registers, but the ring
