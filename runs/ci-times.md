@@ -65,3 +65,25 @@ written, which its own register table and the interface note do not allow, and `
 word after its det reset. c419673 fixed the first expectation, listed the second as a known miss, and moved the
 receive scenarios' first burst from 55 to 30 ms, after the detector's first floors, which took the top stage from
 897 to 796 s.
+
+Two more runs, each in a fresh clone with an empty HOME while place-and-route runs of the complete image shared
+the machine:
+
+| Stage | 72fbb5c | 5862a58 |
+|---|---|---|
+| lint | 8 | 9 |
+| unit | 86 | 82 |
+| top | 554 | 572 |
+| faults | 34 | 31 |
+| pincheck | 1 | 1 |
+| tables | 7 | 9 |
+| synth | 599 | 470 |
+| pack | 12 | 13 |
+| models | 556 | 409 |
+| tools | 21 | 23 |
+| total (s) | 683 | 694 |
+| closing line | 109 passed, 0 failed | 109 passed, 0 failed |
+
+The known-miss list names only tests of the longer receive suite now, so the CI runs count none. The top stage
+fell from 796 s because `dr3_job_fifo`, `rx_single` and `rx2_arrival` no longer run to a time-out on a miss, and
+the models lane, with the sensitivity check and the Murphi-free model tests, sets the total with the top lane.
