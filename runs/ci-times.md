@@ -85,5 +85,5 @@ the machine:
 | closing line | 109 passed, 0 failed | 109 passed, 0 failed |
 
 The known-miss list names only tests of the longer receive suite now, so the CI runs count none. The top stage
-fell from 796 s because `dr3_job_fifo`, `rx_single` and `rx2_arrival` no longer run to a time-out on a miss, and
-the models lane, with the sensitivity check and the Murphi-free model tests, sets the total with the top lane.
+took 554 and 572 s against 796 s at c419673; we did not break that change down by test. The Murphi models
+(`make model`) are not part of CI.
