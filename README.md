@@ -13,9 +13,10 @@ a gigabit UDP port that also carries the host's register traffic. The RTL is
 SystemVerilog in the subset that Yosys (read_slang), Verilator and Icarus
 accept.
 
-The image now holds every unit of the product on the board's real pinout.
-It synthesizes and packs, but the complete image has not yet been placed
-and routed: at 86 % of the device's LUTs no placement finished (see Open).
+The image holds every unit of the product on the board's real pinout. It
+packs at 83 % of the device's LUTs and has been placed and routed on one
+seed, which meets the ADC and Ethernet clocks but not det_clk or dsp_clk
+(see Open).
 
 ## Documents
 
@@ -56,7 +57,9 @@ fails, and fails the run when it passes, so the list is kept exact.
 | `make bitstream` | ecppack of the committed seed |
 | `make ooc UNIT=name` | one unit alone, out of context, at its clock plus a third |
 | `make faults` | the planted-fault table of `tests/cases/faults.tsv` |
-| `make sensitivity` | packet error rate against level on both model chains, cases (a) to (e), all cores |
+| `make sensitivity` | packet error rate against level on both model chains, cases (a) to (f), all cores |
+| `make model` | the Murphi models of the host command protocol (needs Rumur, Debian package `rumur`), outside CI |
+| `python3 tests/run.py coverage`, `gate` | RTL line coverage of the CI tests, and the smoke test on the synthesized netlist |
 | `make fullload-rtl` | the receive RTL fed with bit-exact channel samples, 75 real slots of full load |
 | `make full` | full-length top-level runs (rates, full load, mixed load, failover) and the long receive scenarios |
 | `make release` | every result from committed files, from a clean checkout |
@@ -67,32 +70,34 @@ content of its inputs changes.
 
 ## Status
 
-The figures below name the commit and run they come from. The first image
-(capture, mixer, channelizer, statistics and Ethernet) was placed and routed
-at 83a9d3f (`runs/seeds-83a9d3f.md`); the complete image has been
-synthesized and packed, not placed. CI figures come from `.ci/run` on a
-fresh clone of c419673 with an empty HOME. The review findings and
-their state are in `doc/design_review.rst`.
+The figures below name the commit and run they come from. The complete
+image was placed and routed at 1e993e3 (`runs/pnr-1e993e3.md`); the first
+image (capture, mixer, channelizer, statistics and Ethernet) met every
+clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`). CI figures come
+from `.ci/run` on a fresh clone of 5862a58 with an empty HOME. The review
+findings and their state are in `doc/design_review.rst`.
 
 ### Met
 
 | Item | Figure |
 |---|---|
-| Complete image packs on the pin plan | 47880c7: 79,302 of 83,640 LUT and carry cells (94.8 %), 66,396 flip-flops (79.4 %), 185 of 208 DP16KD (88.9 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
-| First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; 33,721 LUT and carry cells (40 %); bitstream 1,046,947 bytes |
-| Hold check | `tools/hold_check.py` passes seeds 1 to 4 of 83a9d3f and fails a shift register routed with global promotion off (`tests/tools/test_hold_check.py`), so nextpnr's hold analysis is shown to work on this device |
-| Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | 499d432: (a) both antennas -96.90 and -96.77 dBFS (+0.13 dB, 8.1 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.18 dB; (d) A's noise 20 dB above B's +0.22 dB, float no worse than B alone (-94.34 against -94.37); (e) -0.2 dBFS tone in another channel +0.29 dB. 2295d65: (a) +0.14 dB, (e) +0.35 dB. Sigma 0.05 to 0.11 dB (`runs/sensitivity-*.md`) |
-| Full load, bit-exact model | 20 loaded real slots from unloaded floors, 16 AIS entries on both antennas: 320 of 320 decoded at -80 and at -87 dBFS, no drop (c37cd63) |
-| Full load, receive RTL fed with bit-exact channel samples (`make fullload-rtl`) | 0a54eb4: 20 slots at -87 dBFS, 320 of 320 on both sides, every packet and counter equal to the model; ac090e9: 75 slots (one epoch) at -80 dBFS, 1,200 of 1,200, `DROPPED_JOBS` and `JOB_FIFO_DROPS` 0, 3 packets reported from another path than the model's (`runs/fullload-*.md`) |
-| Rates at real slot length | `full_rates` (8342765): 12.8 Msps out of each decimator and 1,333 or 1,334 words in a slot on each of the 512 channels of both antennas (50 ksps), 2,673 frames equal to the model (`runs/full-e2c5fb7.md`) |
-| Receive-side unit tests against the specification and the bit-exact model | all 29 pass at be34a52: rings, burst detector, job FIFO, dsp copies, time stamps (16 records), scheduler (RX-10), engines per symbol (RX-12, RX-15), deframer, export queue |
-| Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5) and `rx_lost_a` pass, every ring word, job record, engine trace value and packet equal to the model; `dr7_rejoin` (DR-7) passes in the longer suite (630fb0c); `rx_single` and `rx2_arrival` decode every message equal to the model and miss only on arrival time (Open) |
-| Register map through the UDP port | `regmap_walk`: every register's reset value, write and read-back, refused writes, 3,700 unmapped accesses and every rule where two requests meet |
-| Domain resets | each domain reset alone by the host (eth_rx and eth_tx included), with a register access in the first cycle after the release timed by the testbench |
-| Review rows | SR-a, DR-1, DR-7, DR-8, DR-14, DR-16, DR-17, DR-21 to DR-24, SR-b, SR-c and RX-3 to RX-7, RX-10, RX-12, RX-15, RX-18, RX-19 closed with their tests |
-| Units out of context (seed 1, seed 2) | rings 172.47/136.82 and 176.03/124.91 MHz (dsp/det against 136/102.4); burst_detect 152.30 and 150.31 (136); job_fifo, pulse_cross and det_copies above 180; iq_exporter 120.31 and 111.27 (102.4); export_queue 198.57 and 198.65 (166); host_core eth_rx_clk 186.50 and 192.46 (166) |
-| CI | `.ci/run` on a fresh clone of c419673: 97 passed, 0 failed, 3 known misses, in 992 s (unit 142, top 796, faults 43, synth 500, models 421) |
-| Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`, two drawn in the receive RTL) |
+| Complete image packs on the pin plan | 5862a58: 69,162 of 83,640 LUT and carry cells (82.7 %), 59,506 flip-flops (71.1 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
+| Complete image placed and routed | 1e993e3, seed 1 of the committed flow: adc_a_clk 325.84, adc_b_clk 304.69, eth_rxc 151.75 and eth_tx_clk 145.75 MHz against 102.4, 102.4, 125 and 125; hold check passes; each chain's RAM and multipliers in its own half (`runs/pnr-1e993e3.md`, with its placement picture) |
+| First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
+| Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
+| Time of arrival | the specification bounds the engine's estimate as 5.49 + 416.7 + 83.3 ns + 3.29 sigma(SNR), from 736 messages of the bit-exact chain; the training tone's Hann window holds the clean estimate within 0.51/24 frame over job starts where the flat window moved it by -4.2 to +13.3/24 frame; `rx_single`, `rx2_arrival` and `rx2_arrival_ppm` meet it at the pins, for example +137 ns at -50 dBFS and -1,530 ns at -88 dBFS, A and B equal in holdover (055baaf) |
+| Dropped bursts, receive RTL fed with bit-exact channel samples (`make fullload-rtl`) | e1fe8f5: 75 real slots at -80 dBFS from unloaded floors, 1,200 of 1,200 decoded, `DROPPED_JOBS` and `JOB_FIFO_DROPS` 0, every packet and counter equal to the model (`runs/fullload-e1fe8f5.md`) |
+| Dropped bursts, mixed load and export rate at the pins, full length | e1fe8f5, slots 1 to 5 with the bursts 1.5 ms before each slot's pin time (Open): `full_load` 80 of 80, no drop, 2.26 Mb/s at the RGMII pins; `full_mixed` 30 of 30 one-slot and both five-slot messages and 220 IQ packets, 19.68 Mb/s; `full_export_worst` 400 IQ packets, 34.44 Mb/s; everything equal to the model (`runs/full-e1fe8f5.md`) |
+| Rates at real slot length | `full_rates`: 12.8 Msps out of each decimator and 49.99 to 50.03 ksps on each of the 512 channels of both antennas |
+| Failover at full load | a lost ADC clock reported in the status packet and register within 4.00 us of the last edge; 80 of 80 messages decoded through the loss; the antenna up again 1.024 ms after its clock returns, with no reload; after the rejoin every message of the next slots uses both antennas in the slot-0 runs (`runs/full-e1fe8f5.md`) |
+| Host command protocol | Murphi models of the messages and of `host_control` cycle by cycle pass (1,681,317 and 6,614,232 states) and all 28 planted faults give their counterexample (`make model`, 438 s, 18d55a4); the two RTL faults they led to (a repeat of another operation count, a bus answer after the time-out) are fixed and tested by `host_repeats` |
+| Register map and domain resets | `regmap_walk` over the whole map through the UDP port; each domain reset alone by the host with an access in the first cycle after its release |
+| Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx_single`, `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `dr3_job_fifo` (DR-3), `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5), `rx2_arrival` (RX-2), `rx_lost_a`; in the longer suite `rx16_late_pulse` (RX-16), `dr7_rejoin` (DR-7) and `rx2_arrival_ppm` (SR-d) |
+| Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 145.82 (5862a58, against 136); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
+| Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
+| Release checks | line coverage 94.63 % of 5,789 RTL lines (3697206, `runs/coverage-3697206.md`); the gate-level smoke test passes on the synthesized netlist (2f40cf6, `runs/gate-2f40cf6.md`) |
+| CI | `.ci/run` on a fresh clone of 5862a58: 109 passed, 0 failed, in 694 s (top 572, synth 470, models 409; `runs/ci-times.md`) |
+| Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
 ### Open
 
@@ -100,22 +105,20 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image placed and routed | not done. At 86 % of the LUTs (8b14339) the static placer did not finish legalisation in 61 minutes and the analytic placer did not finish refinement in 55 minutes on a machine at load 22 to 37 (`runs/pnr-8b14339.md`). The image is now at 94.8 %, so no clock, hold, crossing or floorplan figure exists for it |
-| Area | the receive side is far over the plan's estimates: `det_decode` (scheduler and both engines) 20,538 LUT4 and 3,328 CCU2C at 557c247 against about 9,500 LUTs, because each engine carries a full per-path datapath with double-buffered stage registers; `burst_detect` 4,768 LUT and carry cells against 3,500; `iq_exporter` alone 2,995 LUT4 against 2,500 for framing, stamps and IQ export. Next steps: one datapath for both engines' contexts and single-buffered stages |
-| `det_decode` timing | 57.15 MHz out of context at 4f7e8de against 102.4; the read-window fix of c18c2dd and the later commits were not placed |
-| Time of arrival | arrivals from the engine's timing estimate lie up to 5.1 us from the pin time (`rx_single` -4.0 to +5.1 us, `rx2_arrival` -2.4 to -3.2 us) against the testbench's 833 ns. The RTL equals the model, and A and B agree within 3.8 ns around a pulse, but in holdover they differ by one 833 ns step. The specification gives no bound for the engine's estimate yet. Listed in `tests/known_misses.tsv` |
-| Dropped bursts at the top level through the pins | `full_load` was stopped after slot 1 (10 of 16 decoded, with the engine before its revision); not rerun at real length on the present RTL |
-| Mixed load, export rate at the RGMII pins, worst export case | `full_mixed` and `full_export_worst` stopped after slot 1; no export rate measured |
-| Failover with decoding at full load, 1PPS lost at full load | `full_failover_a`/`_b` stopped after slot 1, no status packet within 21 ms of the loss by then; `full_pps` cannot reach a missing pulse within a run (one second is 37.5 slots) |
-| Sensitivity at the present commit | the full run is from 499d432 (cases a, b, d, e) and 2295d65 (a, e); later detector rules (clean least, eight-frame floors) were not rerun beyond the short check; case (c) has no bit-exact figure because `osier_rx` cannot hold an antenna down; the runs set `ENERGY_THRESHOLD` 0xFFFF (energy detection off) and `CORRELATION_THRESHOLD` 0x78 |
-| CI time | 992 s on a fresh clone of c419673 against the 1,200 s budget, with the machine otherwise idle. Ten receive scenarios run in CI and seven more (`rx_collisions`, `rx_export_hold`, `rx2_arrival_ppm`, `dr7_rejoin` and three negatives) in the `top_rx_long` suite, which `make full` and `make release` run; that suite was not run at c419673 |
-| `dr3_job_fifo` (DR-3) | after the det reset the RTL ring of a newly mapped entry holds a signal sample where the model holds the reset map's word; the testbench's timing of the map copy or the rings are at fault, not yet found. Listed in `tests/known_misses.tsv` |
-| Review rows still open | DR-3, DR-15 (crossing check on a routed image), RX-1, RX-2, RX-8, RX-9, RX-11, RX-13, RX-14, RX-16, RX-17: tests not yet written or not passing, as the table says |
-| Clock crossings | `tools/cdc_check.py` bounds the timed arcs of the first image (34f8324) and fails on 6 untimed rows (sample-FIFO LUT RAM reads, edge-clock stop, CLKDIVF reset); the receive side's rows are in `constraints/crossings.tsv` but no routed image checks them |
-| I/O budgets | ADC and RGMII figures partly assumed; the ECP5 RGMII receive window is open; `tools/io_budget.py` does not exist |
-| Release runs | line coverage and the gate-level smoke test are not written (`make release` fails on them) |
+| Complete image timing | 1e993e3 seed 1 misses det_clk at 73.14 MHz (76.8) on engine_report's path from the held deframer records to the stamp request, and dsp_clk at 79.28 MHz (102.4) on burst_detect's select of the map type from the dsp copies, 10.96 of 12.61 ns in routes. d05c699 and 5862a58 fix both paths out of context, but no complete image with them has been placed. No bitstream of the complete image was packed |
+| Four seeds | seeds 2 to 4 of 1e993e3 placed (estimates det_clk 49 to 54, dsp_clk 55 to 68 MHz) but did not finish routing within 75 minutes: router1 spends its time in the centre band, where rings, burst detector, engines and IQ exporter share 73 columns. A run with nextpnr's router2 diverged |
+| Crossing check on the routed image (DR-15) | `tools/cdc_check.py` on 1e993e3: every listed crossing within its bound (worst 5.13 ns against 8.000), but 481 unlisted arcs, mostly ending in the engines' registered multiplier and block RAM ports and the IQ exporter's stamp, five rows not found under their names and the six known untimed rows (sample-FIFO LUT RAM reads, edge-clock stops, CLKDIVF resets). Not yet traced |
+| Area | the receive side is still about three times the plan's estimates (LUT and carry cells from 79,166 to 69,190 of the whole image this far). Next steps: one stamp shared by det_decode and the IQ exporter, one operand bus between the interpolator and the product stage, and the centre band's congestion |
+| Full-length load runs | the e1fe8f5 load, mixed and export runs had each slot's bursts 1.5 ms before the slot's pin time and -84 dBFS, 0.2 dB short of 10 dB above case (a); the testbench was corrected (273dc26) but the runs were not repeated. The five-slot runs of A's failover fail the rejoin check on 1 of 32 messages, a report from B's own path, which also happens with both antennas up; whether every message after a rejoin must come from both antennas' path is not settled. B's five-slot run with the corrected driver, and `full_pps` (over a second of simulated time, three to six hours here), were not run |
+| `rx9_dsp_reset` (RX-9) | after a dsp reset det takes AIS jobs that start before frame 0 and the engines read frames written before the reset, reporting four messages with `DROPPED_JOBS` unchanged; the path from `ring_ok` to the scheduler is not yet traced. Known miss |
+| `rx17_remap_floor` (RX-17) | a map mark keeps the floor period's running least, so an entry moved to a bin 12 dB louder keeps a quiet floor and its burst opens no job; the RTL equals the model, so the rule itself must restart the least. Known miss |
+| Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
+| Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
+| Other review rows | RX-11 and RX-14 have no test yet |
+| I/O budgets | `tools/io_budget.py` passes the ADC capture, 1PPS and RGMII transmit budgets of 83a9d3f and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open; it was not run on the complete image |
+| Coverage and gate-level test at the present commit | 94.63 % is from 3697206 and the gate smoke test from 2f40cf6; neither was rerun on the latest receive RTL |
+| Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet |
 | Map mark with both antennas down | the burst detector sees marks only through the ring words, so a mark in a frame where both antennas are down is missed |
-| Statistics block RAM, host port area | 16 DP16KD against the estimate of 6 (194 bits per stream); host port about 3,790 LUT4 against 3,000 |
+| Statistics block RAM, host port area | 16 DP16KD against the estimate of 6 (194 bits per stream); host port about 3,980 LUT4 against 3,000 |
 | Stated limits | in-band sine above -0.12 dBFS clips at `u1` (DR-18); NCO words off the 3,125 Hz grid give spurs up to -72.2 dBc (DR-13); trim gain kept at unity (DR-20) |
 | ECP5 simulation models | DELAYF step, IDDRX2F slip and reset hand-over, ECLKSYNCB stop latency and DP16KD narrow modes follow Lattice's behaviour as documented, not silicon |
-
