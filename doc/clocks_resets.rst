@@ -254,15 +254,17 @@ reference has then failed and with it every clock but the Ethernet ones.
    * - adc_a, adc_b
      - ``por_dsp``, a dsp datapath reset, the antenna's restart sequencer,
        ``DOMAIN_RESET`` bits 0 and 1
-     - by the restart sequencer, once the clock has been proven
-       (*Specification*, Lost ADC clock)
+     - by the restart sequencer as soon as the heartbeat is seen, and only
+       after 1 ms of clean heartbeat when the clock returns after a loss or
+       did not start within the start time-out (*Specification*, Lost ADC
+       clock)
    * - PHY (``eth_rst_n``)
      - control block
      - 10 ms after ``por_dsp`` releases (*assumed* PHY figure)
 
 At power-up the resets therefore release in this order: the control block
 once the core PLL has locked, then the dsp datapath and det, then each
-capture once its clock has been proven, eth_tx once the Ethernet
+capture as soon as its heartbeat is seen, eth_tx once the Ethernet
 PLL has locked, eth_rx once the PHY's receive clock runs, and the PHY 10 ms
 after the control block.
 
@@ -298,7 +300,9 @@ a loss, and on request it:
    capture stream.
 
 A slip in the sample FIFO restarts the whole sequence. A clock that is lost
-during the sequence sends it back to waiting for a clean heartbeat.
+during the sequence, or whose heartbeat is not seen within 256 dsp_clk
+cycles (2.5 us) of the edge clock restart, sends it back to waiting for 1 ms
+of clean heartbeat.
 
 IDDRX2F and CLKDIVF each keep a word phase, and both must start from the
 same edge-clock edge. With the edge clock stopped at the release, the first

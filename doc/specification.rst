@@ -808,8 +808,11 @@ When the heartbeat has been present for 1 ms without a gap, the antenna's
 restart sequencer (``rtl/capture/capture_seq.sv``) brings the capture back
 without a reload. It stops the edge clock, resets every IDDRX2F and CLKDIVF
 together, releases them while the edge clock is still stopped, and restarts
-the edge clock only after the longest routed reset delay. Power-up takes
-the same path, and *Clocks and resets* gives the steps and their timing.
+the edge clock only after the longest routed reset delay. Power-up, a dsp
+reset, a restart request and a slip take the same path but start the
+capture as soon as the heartbeat is seen. Only a clock that returns after a
+loss, or one whose heartbeat does not appear within the start time-out, is
+proven for 1 ms first. *Clocks and resets* gives the steps and their timing.
 This replaces the plan's order, which released the IDDRX2F reset after
 restarting the edge clock, because IDDRX2F and CLKDIVF keep separate word
 phases and a release on a running edge clock can start them on different
