@@ -283,8 +283,9 @@ an even-numbered pulse's marker, slot ``k`` starts at frame offset
 ``ceil(k * FRAMES_PER_EPOCH / SLOTS_PER_EPOCH)``. The real values are
 100,000 frames and 75 slots, giving slots of 1,334, 1,333 and 1,333 frames.
 The simulation-only top-level parameter ``SIM_SHORT`` sets 192 frames and 3
-slots per epoch, 64 frames per slot, and a 1PPS period of 96 frames
-(196,608 pairs).
+slots per epoch, 64 frames per slot, a 1PPS period of 96 frames
+(196,608 pairs), and a capture clock proof of 2,048 dsp_clk cycles (20 us)
+instead of 1 ms.
 
 Frame numbers. They come from a 32-bit frame counter that advances whenever
 ``pair_count[10:0]`` wraps, so ``f = pair_count >> 11`` holds modulo 2**21
