@@ -93,7 +93,10 @@ Payloads from the device continue with the rest of a 16-byte common header.
      - pairs since the 1PPS marker of that pulse
 
 A gap in the sequence of one kind means lost packets. The time stamp orders
-packets. The exact times are in the bodies. A pulse count is the number of
+packets, except at the end of holdover. A real pulse that takes a virtual
+one's place keeps its count and moves its marker, so a packet formed after
+it can carry an earlier stamp than one formed in holdover under the same
+pulse count. The exact times are in the bodies. A pulse count is the number of
 1PPS pulses (real, or generated in holdover) since the dsp domain left reset,
 and a pair is one dsp_clk cycle (1/102.4 MHz).
 
