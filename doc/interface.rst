@@ -583,8 +583,9 @@ Control block (dsp, power-on reset only)
      - ``COMMANDS``
      - RO
      - 0
-     - 31:16 repeats answered, 15:0 commands executed to the end (a read
-       in a command does not count that command)
+     - 31:16 repeats answered, 15:0 commands executed, including those that
+       a failed operation stopped (a read in a command does not count that
+       command)
    * - 0x0007
      - ``RX_ERRORS``
      - RO
