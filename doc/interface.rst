@@ -679,7 +679,7 @@ Time base (dsp)
      - ``UTC_BASE``
      - RO
      - 0
-     - pulse count of the last accepted ``UTC_SECONDS`` write
+     - ``UTC_PULSE`` of the last accepted ``UTC_SECONDS`` write
 
 A ``UTC_SECONDS`` write is refused with an error when ``UTC_PULSE`` is not
 greater than ``PULSE_COUNT``, so a late or repeated write can never label a
