@@ -527,7 +527,8 @@ Register map
 
 Addresses are 16-bit word addresses. Access types: RW read and write, RO read
 only (writes return an error), W write only (reads return 0), W1C write 1 to
-clear. Reads have no side effects.
+clear. Reads have no side effects. Bits outside a register's listed fields
+read 0 and are ignored on write, so a signed field is not sign-extended.
 
 An access returns an error, reads 0 and writes nothing when:
 
