@@ -266,17 +266,19 @@ by it.
        reference antenna, over the periods in byte 40
    * - 40
      - 4
-     - span periods: bit 16 the antenna counted on (0 A, 1 B), 4:0 the
-       number of 1PPS periods in the span, 1 to 16, or 0 before the first
+     - span periods: bit 16 the antenna whose markers the span counts (0 A,
+       1 B), 4:0 the number of 1PPS periods in the span, 1 to 16, or 0
+       before the first
 
 The device keeps the pair counts of the last 17 markers of each antenna
 that were taken as pulses, so the span covers up to 16 periods, and the
 host scales the second of pulse ``P`` by span divided by periods from the
 status packet of pulse ``P + 1`` (*Specification*, Time of arrival). An
 antenna that goes down, or a virtual pulse, starts that antenna's history
-again. Until two markers have arrived since then, the fields keep the last
-span formed. The antenna named is the reference antenna when the packet
-was formed, A while it is up.
+again. Until two markers have arrived since then, the fields keep that
+antenna's own last span, so an antenna that returns shows the span it had
+before it went down. The antenna named is the reference antenna when the
+packet was formed, A while it is up.
 
 Register command (kind 6) and reply (kind 5)
 --------------------------------------------
