@@ -384,11 +384,27 @@ AA25, AB26, AA26, AD26 and AC26 remain spare.
      - in
      - LVCMOS33
      - GNSS 1PPS
-   * - ``led[0]`` to ``led[3]``
-     - AE25, AD25, AF25, AE26
+   * - ``led[0]``
+     - AE25
      - out
      - LVCMOS33
-     - status LEDs
+     - status LED, high while antenna A is up (``STATUS`` bit 2)
+   * - ``led[1]``
+     - AD25
+     - out
+     - LVCMOS33
+     - status LED, high while antenna B is up (``STATUS`` bit 3)
+   * - ``led[2]``
+     - AF25
+     - out
+     - LVCMOS33
+     - status LED, high while the 1PPS is present (``STATUS`` bit 4)
+   * - ``led[3]``
+     - AE26
+     - out
+     - LVCMOS33
+     - status LED, high while both PLLs are locked (``STATUS``
+       bits 6 and 7)
 
 The 1PPS pin is in the bottom-right corner, nearer ADC B's capture logic
 than ADC A's. Its routed delay to each capture synchronizer is budgeted in
