@@ -955,9 +955,9 @@ RTL and the bit-exact model read it this way:
 * Jobs for a head that is busy wait in arrival order. A job whose start is
   not readable when its turn comes is dropped and counted in
   ``DROPPED_JOBS``.
-* The burst number is the count of IQ jobs started before this one, modulo
-  ``2**16``. The bin in a packet is the det map's when the packet is
-  written.
+* The burst number is the count of IQ jobs started since the det domain
+  left reset and before this one, modulo ``2**16``. The bin in a packet is
+  the det map's when the packet is written.
 * A map mark on any entry of the group ends the run of every entry before
   the marked frame, so all entries keep one length. The packets of that
   block have the cut and last flags. To see a mark on the first frame of
