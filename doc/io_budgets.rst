@@ -2,10 +2,11 @@ I/O timing budgets
 ==================
 
 nextpnr times each clock domain alone and does not time the device pins,
-so the ADC capture windows, the RGMII skew and the 1PPS paths are budgeted
-here by hand. Figures we have not measured or routed ourselves are marked
-*assumed* and name their source. Rows marked *open* still lack a figure, and
-the budget is not closed until every one of them is filled.
+so the ADC capture windows, the RGMII skew, the 1PPS paths and the ADC SPI
+and MDIO ports are budgeted here by hand. Figures we have not measured or
+routed ourselves are marked *assumed* and name their source. Rows marked
+*open* still lack a figure, and the budget is not closed until every one of
+them is filled.
 
 Routed delays serve only where the path runs through fabric routing (the
 1PPS and the clock crossings). For the dedicated clock paths, nextpnr 0.11
@@ -193,6 +194,103 @@ earlier image (commit 6941a33, seed 1, ``dsp_clk`` missed) gave 6.886,
 must be read again from the release image. The difference favours antenna
 B because the pin sits in the bottom-right corner, and it appears in the
 measured marker skew between the antennas.
+
+ADC SPI
+-------
+
+The SPI master runs in ``dsp_clk`` and makes SCLK in a register of its own,
+``d + 1`` dsp_clk periods high and as many low, with ``d`` the value of
+``SPI_DIVIDER``. The edge that lowers SCLK also changes SDIO, and the edge
+that raises SCLK takes the read data. A read bit must therefore make the
+whole round trip, from the dsp_clk edge that lowers SCLK through the ADC and
+back to the capturing flip-flop, within ``d + 1`` dsp_clk periods. The table
+closes it at ``d = 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time (ns)
+     - Source
+   * - Half SCLK period at ``d = 3``
+     - 39.063
+     - 4 dsp_clk periods
+   * - ``dsp_clk`` edge to the ``adc_sclk`` pin
+     - -9.766
+     - assumed one dsp_clk period, the bound that the crossing check sets on
+       the ``adc_sdio`` pin row; no check reads output pins, and the 1PPS
+       pin paths above route in 2.1 to 6.9 ns
+   * - Board trace, SCLK
+     - -1.000
+     - assumed, up to 150 mm of trace, until the board is routed
+   * - ADC, SCLK falling edge to read data on SDIO
+     - -10.000
+     - assumed, until the ADC is chosen; tEN_SDIO of the AD6655 data sheet,
+       Timing Specifications (SPI timing requirements), where SDIO turns to
+       an output 10 ns after SCLK falls, and the ADS4449 data sheet (14 bits,
+       250 Msps, DDR LVDS), Serial Register Readout, gives about 8 ns
+   * - Board trace, SDIO
+     - -1.000
+     - assumed, as for SCLK
+   * - ``adc_sdio`` pin to ``u_host.core.spi.read_data``
+     - -9.766
+     - bound of the crossing check's pin row, one dsp_clk period
+   * - Margin
+     - 7.531
+     -
+
+At ``d = 2`` the same terms leave -2.23 ns, so 3 is the least divider that
+the budget allows. The reset value 9 leaves 66.1 ns. The other SPI
+requirements hold from ``d = 2``. SCLK then has a period of 58.6 ns against
+the least 40 ns of the same AD6655 table, and SDIO changes half a period
+(29.3 ns) before the rising edge that the ADC samples, which leaves 19.5 ns
+after any skew between the two output paths, against 2 ns of setup and
+hold. Read data changes only after the next falling edge, so the capture
+has a whole half period of hold.
+
+MDIO
+----
+
+The MDIO master runs in ``eth_tx_clk`` and makes MDC in a register of its
+own, 25 eth_tx_clk periods high and 25 low (2.5 MHz). The edge that lowers
+MDC changes MDIO, and the edge that raises MDC takes the read data. The PHY
+sends each read bit after a rising edge of MDC, so the bit has one MDC
+period from the edge that raised MDC to the one that takes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Time (ns)
+     - Source
+   * - MDC period
+     - 400.000
+     - 50 eth_tx_clk periods
+   * - ``eth_tx_clk`` edge to the ``eth_mdc`` pin
+     - -8.000
+     - assumed one eth_tx_clk period, the bound that the crossing check sets
+       on the ``eth_mdio`` pin row
+   * - Board trace, MDC
+     - -1.000
+     - assumed, up to 150 mm of trace, until the board is routed
+   * - PHY, MDC rising edge to read data on MDIO
+     - -300.000
+     - assumed, until the PHY is chosen; the longest delay that IEEE Std
+       802.3, clause 22.3.4 (MDIO timing relationship to MDC), allows a PHY
+   * - Board trace, MDIO
+     - -1.000
+     - assumed, as for MDC
+   * - ``eth_mdio`` pin to ``u_host.core.registers.mdio_data``
+     - -8.000
+     - bound of the crossing check's pin row, one eth_tx_clk period
+   * - Margin
+     - 82.000
+     -
+
+Written bits change 200 ns before and after the rising edge of MDC, against
+the 10 ns of setup and hold in the same clause. MDC has no setting, so this
+budget derives no limit. ``tools/io_budget.py`` reads neither this budget
+nor the ADC SPI one, and their figures come from no routed image.
 
 Clock crossings
 ---------------
