@@ -1005,7 +1005,9 @@ ADC SPI (dsp, power-on reset only)
      - ``SPI_DIVIDER``
      - RW
      - 0x0000_0009
-     - 7:0 ``d``, SCLK = dsp_clk / (2 * (``d`` + 1))
+     - 7:0 ``d``, SCLK = dsp_clk / (2 * (``d`` + 1)), at least 3
+       (12.8 MHz) by *I/O timing budgets*, ADC SPI, and 5.12 MHz at reset.
+       Smaller values are taken without an error
 
 A transfer is 16 instruction bits (read flag, two zero bits, 13 address bits)
 and 8 data bits, MSB first, driven on the falling edge of SCLK and sampled
