@@ -27,7 +27,7 @@ seed, which meets the ADC and Ethernet clocks but not det_clk or dsp_clk
 | `doc/interface.rst` | UDP packet formats, command repeats and the register map |
 | `doc/clocks_resets.rst` | PLLs, clocks, crossings and the reset tree |
 | `doc/pinout.rst` | pin and bank plan by side |
-| `doc/io_budgets.rst` | ADC capture window, RGMII skew and 1PPS paths |
+| `doc/io_budgets.rst` | ADC capture window, RGMII skew, 1PPS paths, ADC SPI and MDIO |
 | `doc/filters.rst` | decimator and prototype filters with their achieved figures |
 | `doc/models.rst` | floating-point and bit-exact models, stimulus generator, power match, sensitivity |
 | `doc/design_review.rst` | review findings, their fixes and the tests that cover them |
@@ -115,7 +115,7 @@ These are the known issues of this image. Each has its reason.
 | Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
 | Other review rows | RX-11 and RX-14 have no test yet |
-| I/O budgets | `tools/io_budget.py` passes the ADC capture, 1PPS and RGMII transmit budgets of 83a9d3f and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open; it was not run on the complete image |
+| I/O budgets | `tools/io_budget.py` passes the ADC capture, 1PPS and RGMII transmit budgets of 83a9d3f and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open; it was not run on the complete image. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it |
 | Coverage and gate-level test at the present commit | 94.63 % is from 3697206 and the gate smoke test from 2f40cf6; neither was rerun on the latest receive RTL |
 | Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet |
 | Map mark with both antennas down | the burst detector sees marks only through the ring words, so a mark in a frame where both antennas are down is missed |
