@@ -225,10 +225,10 @@ closes it at ``d = 3``.
      - assumed, up to 150 mm of trace, until the board is routed
    * - ADC, SCLK falling edge to read data on SDIO
      - -10.000
-     - assumed, until the ADC is chosen; tEN_SDIO of the AD6655 data sheet,
-       Timing Specifications (SPI timing requirements), where SDIO turns to
-       an output 10 ns after SCLK falls, and the ADS4449 data sheet (14 bits,
-       250 Msps, DDR LVDS), Serial Register Readout, gives about 8 ns
+     - assumed, until the ADC is chosen; tEN_SDIO, the time SDIO takes to
+       turn to an output after SCLK falls, in the AD6655 data sheet, Timing
+       Specifications (SPI timing requirements); the ADS4449 data sheet (14
+       bits, 250 Msps, DDR LVDS), Serial Register Readout, gives about 8 ns
    * - Board trace, SDIO
      - -1.000
      - assumed, as for SCLK
