@@ -274,8 +274,8 @@ The device keeps the pair counts of the last 17 markers of each antenna
 that were taken as pulses, so the span covers up to 16 periods, and the
 host scales the second of pulse ``P`` by span divided by periods from the
 status packet of pulse ``P + 1`` (*Specification*, Time of arrival). An
-antenna that goes down, or a virtual pulse, starts that antenna's history
-again. Until two markers have arrived since then, the fields keep that
+antenna that goes down starts its own history again, and a virtual pulse
+starts both. Until two markers have arrived since then, the fields keep that
 antenna's own last span, so an antenna that returns shows the span it had
 before it went down. The antenna named is the reference antenna when the
 packet was formed, A while it is up.
