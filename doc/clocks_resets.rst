@@ -257,14 +257,16 @@ reference has then failed and with it every clock but the Ethernet ones.
      - by the restart sequencer, once the clock has been proven
        (*Specification*, Lost ADC clock)
    * - PHY (``eth_rst_n``)
-     - control block
-     - 10 ms after ``por_dsp`` releases (*assumed* PHY figure)
+     - ``por_dsp``
+     - 1,024,000 dsp_clk cycles (10 ms, *assumed* PHY figure) after
+       ``por_dsp`` releases, also under ``SIM_SHORT``
 
 At power-up the resets therefore release in this order: the control block
 once the core PLL has locked, then the dsp datapath and det, then each
 capture once its clock has been proven, eth_tx once the Ethernet
-PLL has locked, eth_rx once the PHY's receive clock runs, and the PHY 10 ms
-after the control block.
+PLL has locked, the PHY 10 ms after the control block, and eth_rx once the
+PHY's receive clock runs. The PHY is held in reset again whenever
+``por_dsp`` is asserted, and no other reset reaches it.
 
 A host reset through ``DOMAIN_RESET`` enters the same bridges. The control
 block holds the request for 16 dsp_clk cycles, and the reset controller

@@ -59,13 +59,12 @@ module osier_top #(
     .host_rst_eth_tx (domain_reset[5]),
     .host_rst_eth_rx (domain_reset[4]),
     .por_dsp         (por_dsp),
+    .phy_rst_n       (eth_rst_n),
     .rst_dsp         (rst_dsp),
     .rst_det         (rst_det),
     .rst_eth_tx      (rst_eth_tx),
     .rst_eth_rx      (rst_eth_rx)
   );
-
-  assign eth_rst_n = !por_dsp;
 
   // REGISTER BUS
   logic        bus_req, bus_write, bus_ack, bus_err;

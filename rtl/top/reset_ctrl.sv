@@ -1,7 +1,8 @@
 // Power-on and per-domain resets with asynchronous assertion and synchronous release.
 module reset_ctrl #(
   parameter int POR_CYCLES  = 1024,    // dsp_clk cycles after lock
-  parameter int HOST_CYCLES = 16       // width of a host-commanded reset
+  parameter int HOST_CYCLES = 16,      // width of a host-commanded reset
+  parameter int PHY_CYCLES  = 1024000  // 10 ms of dsp_clk, also under SIM_SHORT
 ) (
   input  logic dsp_clk,
   input  logic det_clk,
@@ -17,6 +18,7 @@ module reset_ctrl #(
   input  logic host_rst_eth_rx,
 
   output logic por_dsp,                // control block only
+  output logic phy_rst_n,              // eth_rst_n pin
   output logic rst_dsp,
   output logic rst_det,
   output logic rst_eth_tx,
@@ -47,6 +49,23 @@ module reset_ctrl #(
     else if (por_count != POR_LAST) por_count <= por_count + 1'b1;
 
   assign por_dsp = por_sync || (por_count != POR_LAST);
+
+  // PHY RESET
+  // The pin rises on the PHY_CYCLES-th edge after por_dsp releases and
+  // drops with por_dsp, so the PHY follows every power-on reset.
+  localparam int PHY_BITS = $clog2(PHY_CYCLES);
+  localparam logic [PHY_BITS-1:0] PHY_LAST = PHY_BITS'(PHY_CYCLES - 1);
+
+  logic [PHY_BITS-1:0] phy_count;
+
+  always_ff @(posedge dsp_clk or posedge por_dsp)
+    if (por_dsp) begin
+      phy_count <= '0;
+      phy_rst_n <= 1'b0;
+    end else begin
+      if (phy_count != PHY_LAST) phy_count <= phy_count + 1'b1;
+      phy_rst_n <= phy_count == PHY_LAST;
+    end
 
   // HOST RESET STRETCH
   function automatic logic [$clog2(HOST_CYCLES+1)-1:0] stretch_next(
