@@ -1021,9 +1021,10 @@ Resets
 The control block, the repeat store, the register bus and the ADC SPI master
 are cleared only by the power-on reset. A reset of eth_rx or eth_tx also
 resets both ends of every queue between that domain and the control block.
-Commands in the command queue are lost, and replies and status packets
-queued for sending are lost, but the repeat store is kept, so a resent
-command is still answered from it. A frame being sent when eth_tx is reset
+Commands in the command queue are lost, and replies, status packets and
+statistics parts queued for sending are lost, but the repeat store is kept,
+so a resent command is still answered from it. A statistics record that an
+eth_tx reset cuts is not sent whole. A frame being sent when eth_tx is reset
 stops short and fails its FCS at the host. The Ethernet registers
 (``0x1100-0x11FF``) return to their reset values and every kind's sequence
 restarts at 0. A frame being received when eth_rx is reset is dropped, and

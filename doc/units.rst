@@ -361,8 +361,11 @@ A record is written whole or not at all. When the host port cannot take a
 record before the next slot ends, that record is dropped and counted.
 
 Taking and dropping records. A record counts as taken when its first word
-is accepted, and a taken record is always sent whole. A record still offered
-but not taken when the next slot ends is withdrawn, so ``valid`` can fall
+is accepted, and a taken record is sent whole unless a dsp datapath or eth_tx
+reset cuts it (*Host interface*, Resets). The host port accepts no word
+while its statistics queue shows full, as the queue does from an eth_tx
+reset until the release has crossed to dsp_clk. A record still offered but
+not taken when the next slot ends is withdrawn, so ``valid`` can fall
 without a transfer, and it is counted as dropped. The ``frames`` field
 saturates at 2,047. The noise floors are cleared to zero in the 1,024 cycles
 after a dsp reset, and a preload access in that time is answered with

@@ -30,7 +30,9 @@ module stats_packer (
   logic        fresh;
   logic        take;
 
-  assign stats_ready = state == HEADER || state == SKIP || (state == PART_BODY && !fifo_full);
+  // No word is taken while the queue shows full, as it does through an
+  // eth_tx reset, so a record offered then stays untaken and can be withdrawn.
+  assign stats_ready = !fifo_full && (state == HEADER || state == SKIP || state == PART_BODY);
   assign take        = stats_valid && stats_ready;
 
   // QUEUE WORDS
