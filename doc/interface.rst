@@ -1008,12 +1008,39 @@ instruction and the device samples it on the rising edge.
 Export budget
 -------------
 
-Messages, IQ and statistics frames are held to the specification's export
-budget, an average of 51 Mb/s, counting every frame from preamble to gap
-(frame length plus 20 bytes), with bursts of up to 4,096 bytes. ARP replies,
-register replies and status packets share one queue that is never held back,
-but their bytes count against the same budget. That queue goes first, in its
-own order, and messages and IQ then take turns with statistics.
+Message, IQ and statistics frames are held frames, which wait for budget
+so that the export stays within the specification's average of 51 Mb/s.
+ARP replies, register replies and status packets share one queue that is
+never held back, but their bytes count against the same budget. That queue
+goes first, in its own order, and messages and IQ then take turns with
+statistics.
+
+The budget is a credit in bytes, kept to a thousandth of a byte:
+
+* it fills at 51 Mb/s, 0.051 bytes in every eth_tx_clk cycle, up to a
+  ceiling of 4,096 bytes, where it also starts after an eth_tx reset;
+* every frame the device sends takes its length (at least 64 bytes, FCS
+  included) plus 20 bytes for its preamble and gap, charged byte by byte as
+  it goes out. Each of the four parts of a statistics record is a frame of
+  its own;
+* a held frame starts only once the frame before it has been charged in
+  full and the credit is not negative, whatever its own length;
+* the credit never falls below -4,096 bytes. An unheld frame that meets
+  this floor is still sent, and the debt beyond the floor is not kept.
+
+We set the floor from three figures:
+
+* The longest frame the device sends is 1,518 bytes. Its 1,538 byte times
+  cost 1,538 bytes and earn 78, and a held frame starts at zero or above,
+  so held frames alone never take the credit below -1,460 bytes. The floor
+  is reached only by unheld frames, and every held frame is charged in
+  full.
+* From the floor the credit is back at zero after 643 us. At the worst IQ
+  load of the specification (41.21 Mb/s) the export queue takes at most
+  3,310 bytes in that time, well inside its 8,192 bytes.
+* Both limits lie inside the 24-bit signed count that holds the credit
+  (+/-8,388 bytes), and the count saturates at each of them. A run of
+  frames can therefore never wrap a debt into credit.
 
 Resets
 ------

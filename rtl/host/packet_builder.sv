@@ -1,7 +1,8 @@
 // Packet builder: queue records to ARP and UDP frames, with the export rate limit.
 module packet_builder #(
   parameter int CREDIT_RATE = 51,       // thousandths of a byte per cycle, 51 Mb/s
-  parameter int CREDIT_MAX  = 4096000   // 4,096-byte burst
+  parameter int CREDIT_MAX  = 4096000,  // 4,096-byte burst
+  parameter int CREDIT_MIN  = -4096000  // deepest debt kept
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -110,23 +111,36 @@ module packet_builder #(
   // RATE CREDIT
   // Credit is kept in thousandths of a byte time. Every byte time on the
   // wire, preamble and gap included, costs 1000, and 51 are earned per
-  // cycle, which holds the average to 51 Mb/s. The ceiling test is
-  // registered a step early to keep the adder alone on its path.
-  logic signed [23:0] credit;
-  logic               credit_ok, credit_full;
+  // cycle, which holds the average to 51 Mb/s. The credit saturates at
+  // both ends. Each limit test is registered a step early for the outcome
+  // of the cycle in between, to keep the adder alone on its path.
+  localparam int BUSY_COST = 1000 - CREDIT_RATE;
 
-  assign credit_ok = !credit[23];
+  localparam logic signed [23:0] CREDIT_TOP    = 24'(CREDIT_MAX);
+  localparam logic signed [23:0] CREDIT_BOTTOM = 24'(CREDIT_MIN);
+  localparam logic signed [23:0] FULL_LEVEL    = 24'(CREDIT_MAX - 2 * CREDIT_RATE);
+  localparam logic signed [23:0] LOW_IF_BUSY   = 24'(CREDIT_MIN + 2 * BUSY_COST);
+  localparam logic signed [23:0] LOW_IF_IDLE   = 24'(CREDIT_MIN + BUSY_COST - CREDIT_RATE);
+
+  logic signed [23:0] credit;
+  logic               credit_ok, credit_full, credit_low;
+
+  // A held frame is chosen only once the frame before has been charged in
+  // full, so it starts on the wire with the credit not negative.
+  assign credit_ok = !credit[23] && !wire_busy;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      credit      <= 24'(CREDIT_MAX);
+      credit      <= CREDIT_TOP;
       credit_full <= 1'b1;
+      credit_low  <= 1'b0;
     end else begin
-      credit_full <= !wire_busy && credit >= 24'(CREDIT_MAX - 2 * CREDIT_RATE);
+      credit_full <= !wire_busy && credit >= FULL_LEVEL;
+      credit_low  <= wire_busy ? credit < LOW_IF_BUSY : credit < LOW_IF_IDLE;
       if (wire_busy)
-        credit <= credit + 24'(CREDIT_RATE - 1000);
+        credit <= credit_low ? CREDIT_BOTTOM : credit - 24'(BUSY_COST);
       else if (credit_full)
-        credit <= 24'(CREDIT_MAX);
+        credit <= CREDIT_TOP;
       else
         credit <= credit + 24'(CREDIT_RATE);
     end

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <cstdio>
 #include <memory>
 #include <string>
@@ -15,6 +16,24 @@ using namespace tb;
 
 constexpr int64_t NS = 1000000;   // fs
 constexpr int64_t US = 1000 * NS;
+
+// EXPORT BUDGET
+// thousandths of a byte and eth_tx_clk cycles
+constexpr int64_t CREDIT_RATE = 51;
+constexpr int64_t CREDIT_MAX = 4096000;
+constexpr int64_t CREDIT_MIN = -4096000;
+constexpr int64_t FRAME_EXTRA = 20;        // preamble and gap, byte times
+constexpr int64_t START_SLACK = 64;        // choice to preamble, cycles
+
+// A frame as seen at the RGMII pins: the cycle of its first preamble byte
+// and its length from destination MAC through FCS.
+struct WireFrame {
+    uint64_t start = 0;
+    int64_t length = 0;
+    int kind = 0;         // packet kind, 0 for ARP
+};
+
+bool held_kind(int kind) { return kind >= KIND_MESSAGE && kind <= KIND_STATS; }
 
 struct Harness {
     std::unique_ptr<VerilatedContext> context;
@@ -40,6 +59,13 @@ struct Harness {
     uint64_t taken_in_reset = 0;
     uint64_t drops = 0;
     std::vector<uint32_t> waiting;   // offered once the record being read ends
+
+    // wire
+    uint64_t tx_cycle = 0;
+    bool wire_dv = false;
+    uint64_t wire_start = 0;
+    uint64_t frames_counted = 0;
+    std::vector<WireFrame> wire;
 
     void fail(const std::string &text) {
         if (failures.size() < 20) printf("FAIL %s\n", text.c_str());
@@ -90,13 +116,38 @@ struct Harness {
         reset_before = in_reset_window();
     }
 
+    // The receiver sees a byte on each rising edge and its frame ends on the
+    // first edge without data.
+    void on_tx_edge(bool rising) {
+        uint8_t ctl = dut->eth_tx_ctl, data = dut->eth_txd;
+        host.receiver.edge(rising, ctl, data);
+        if (rising) {
+            ++tx_cycle;
+            bool dv = ctl & 1;
+            if (dv && !wire_dv) wire_start = tx_cycle;
+            wire_dv = dv;
+        }
+        if (host.receiver.frames_seen != frames_counted) {
+            frames_counted = host.receiver.frames_seen;
+            WireFrame f;
+            f.start = wire_start;
+            if (!host.receiver.frames.empty()) {
+                const Bytes &bytes = host.receiver.frames.back();
+                f.length = int64_t(bytes.size());
+                bool arp = bytes.size() > 13 && bytes[12] == 0x08 && bytes[13] == 0x06;
+                f.kind = !arp && bytes.size() > 42 ? bytes[42] : 0;
+            }
+            wire.push_back(f);
+        }
+    }
+
     void settle() {
         Vhost_port *d = dut.get();
         if (d->dsp_clk && !last_dsp) on_dsp_edge();
         last_dsp = d->dsp_clk;
         if (d->eth_txc != last_txc) {
             bool rising = d->eth_txc;
-            kernel->after(1 * NS, [this, rising] { host.receiver.edge(rising, dut->eth_tx_ctl, dut->eth_txd); });
+            kernel->after(1 * NS, [this, rising] { on_tx_edge(rising); });
         }
         last_txc = d->eth_txc;
     }
@@ -162,6 +213,46 @@ struct Harness {
     }
 };
 
+// The budget is replayed over the frames seen at the pins, each charged
+// from its first preamble byte. A held frame must start with the credit not
+// negative, and the first one after the flood within START_SLACK cycles of
+// the credit reaching zero, which also pins the floor.
+void check_budget(Harness &h, int64_t credit_min, uint64_t after) {
+    int64_t credit = CREDIT_MAX;
+    uint64_t cycle = 0;
+    bool first_checked = false;
+    int held = 0;
+    for (const WireFrame &f : h.wire) {
+        uint64_t idle = f.start - cycle;
+        int64_t before = credit;
+        credit = std::min(CREDIT_MAX, credit + CREDIT_RATE * int64_t(idle));
+        if (held_kind(f.kind)) {
+            ++held;
+            if (credit < 0) {
+                char text[160];
+                snprintf(text, sizeof text, "kind %d frame started at cycle %llu with the credit at %.3f bytes",
+                         f.kind, (unsigned long long)f.start, double(credit) / 1000.0);
+                h.fail(text);
+            }
+            if (!first_checked && f.start > after) {
+                first_checked = true;
+                int64_t wait = before >= 0 ? 0 : (-before + CREDIT_RATE - 1) / CREDIT_RATE;
+                int64_t late = int64_t(idle) - wait;
+                printf("first held frame after the flood: %llu idle cycles, %lld after the credit reached zero\n",
+                       (unsigned long long)idle, (long long)late);
+                if (late > START_SLACK)
+                    h.fail("first held frame after the flood started " + std::to_string(late) +
+                           " cycles after the credit reached zero");
+            }
+        }
+        int64_t busy = f.length + FRAME_EXTRA;
+        credit = std::max(credit_min, credit + CREDIT_RATE * busy - 1000 * busy);
+        cycle = f.start + uint64_t(busy);
+    }
+    if (!first_checked) h.fail("no held frame after the flood");
+    printf("budget: %zu frames at the pins, %d held\n", h.wire.size(), held);
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -172,6 +263,7 @@ int main(int argc, char **argv) {
     h.dut = std::make_unique<Vhost_port>(h.context.get());
     h.kernel = std::make_unique<Kernel>(h.context.get());
     h.window_extra = args.number("window_extra_us", 0) * US;
+    int64_t model_floor = args.number("model_floor", CREDIT_MIN);
     Vhost_port *d = h.dut.get();
 
     // CLOCKS AND RESETS
@@ -206,6 +298,38 @@ int main(int argc, char **argv) {
     h.poll();
 
     int cases = 0;
+
+    // REPLY FLOOD
+    // Commands of eight reads at line rate keep the replies back to back for
+    // 300 us, far past the time in which they take the credit to its floor.
+    // A statistics record waits behind them.
+    if (args.selects("case", "budget")) {
+        ++cases;
+        h.access(true, 0x1108, 0x0000000C);
+        h.run_for(5 * US);
+        std::vector<RegOp> reads(8, RegOp{false, 0x0008, 0});
+        for (int k = 0; k < 264; ++k) h.host.send_command(h.sequence++, reads);
+        h.run_for(20 * US);
+        h.offer(1);
+        int64_t end = h.kernel->now() + 2500 * US;
+        while (h.kernel->now() < end && (h.host.sender.busy() || h.host.stats.size() < 4)) {
+            h.run_for(10 * US);
+            h.poll();
+            h.host.replies.clear();
+        }
+        h.run_for(5 * US);
+        h.poll();
+        uint64_t flood_end = 0;
+        for (const WireFrame &f : h.wire)
+            if (f.kind == KIND_REPLY) flood_end = f.start;
+        size_t replies = 0;
+        for (const WireFrame &f : h.wire) replies += f.kind == KIND_REPLY;
+        printf("budget: %zu replies, the last starting at cycle %llu\n", replies, (unsigned long long)flood_end);
+        if (h.host.stats.size() != 4)
+            h.fail("budget: " + std::to_string(h.host.stats.size()) + " statistics packets, expected 4");
+        check_budget(h, model_floor, flood_end);
+        h.wire.clear();
+    }
 
     // STATISTICS THROUGH AN ETH_TX RESET
     // A record offered while eth_tx is in reset is not taken and is
