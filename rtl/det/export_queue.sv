@@ -129,7 +129,7 @@ module export_queue #(
     if (ram_read) ram_data <= mem[rd_addr];
 
   // READ SIDE
-  logic [ADDR_BITS:0] rd_ptr, rd_gray_next, rd_gray_ahead, rd_gray_ahead2, wr_ptr_seen, unread;
+  logic [ADDR_BITS:0] rd_ptr, rd_gray_next, rd_gray_ahead, wr_ptr_seen, unread;
   logic               ram_ready, ram_valid, out_valid, move, take;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [35:0]        out_word;                // bits 35:34 are spare
@@ -153,34 +153,30 @@ module export_queue #(
   assign ram_read     = ram_ready && (!ram_valid || move);
   assign rd_gray_next = ram_read ? rd_gray_ahead : rd_gray_sync;
 
-  // The compares of the read pointer and the one after it with the write
-  // pointer are made a cycle ahead, from the values both will take, so only
-  // the read decision is left in the cycle. They were the longest path of
-  // the read clock. The Gray codes one and two ahead are kept in registers.
+  // Only the second flop of the write pointer feeds the compares, because
+  // the first may still be resolving. Both outcomes of the read are compared
+  // from registers, so the read decision only picks one of them.
   logic ready_if_read, ready_if_idle;
+
+  assign ready_if_read = rd_gray_ahead != wr_gray_hold;
+  assign ready_if_idle = rd_gray_sync != wr_gray_hold;
 
   always_ff @(posedge eth_tx_clk or posedge rd_rst)
     if (rd_rst) begin
-      rd_ptr         <= '0;
-      rd_gray_ahead  <= to_gray((ADDR_BITS+1)'(1));
-      rd_gray_ahead2 <= to_gray((ADDR_BITS+1)'(2));
-      rd_gray_sync   <= '0;
-      ready_if_read  <= 1'b1;
-      ready_if_idle  <= 1'b0;
-      ram_ready      <= 1'b0;
-      ram_valid      <= 1'b0;
-      out_valid      <= 1'b0;
-      out_word       <= '0;
+      rd_ptr        <= '0;
+      rd_gray_ahead <= to_gray((ADDR_BITS+1)'(1));
+      rd_gray_sync  <= '0;
+      ram_ready     <= 1'b0;
+      ram_valid     <= 1'b0;
+      out_valid     <= 1'b0;
+      out_word      <= '0;
     end else begin
-      rd_gray_sync  <= rd_gray_next;
-      ready_if_idle <= ram_read ? rd_gray_ahead != wr_gray_meta : rd_gray_sync != wr_gray_meta;
-      ready_if_read <= ram_read ? rd_gray_ahead2 != wr_gray_meta : rd_gray_ahead != wr_gray_meta;
-      ram_ready     <= ram_read ? ready_if_read : ready_if_idle;
+      rd_gray_sync <= rd_gray_next;
+      ram_ready    <= ram_read ? ready_if_read : ready_if_idle;
       if (ram_read) begin
-        rd_ptr         <= rd_ptr + 1'b1;
-        rd_gray_ahead  <= rd_gray_ahead2;
-        rd_gray_ahead2 <= to_gray(rd_ptr + (ADDR_BITS+1)'(3));
-        ram_valid      <= 1'b1;
+        rd_ptr        <= rd_ptr + 1'b1;
+        rd_gray_ahead <= to_gray(rd_ptr + (ADDR_BITS+1)'(2));
+        ram_valid     <= 1'b1;
       end else if (move) begin
         ram_valid <= 1'b0;
       end
