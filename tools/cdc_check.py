@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bound the routed delay and skew of every listed clock crossing in a nextpnr report."""
+"""Bound the routed delay and skew of every listed clock crossing, and check its synchronizer's structure."""
 
 import argparse
 import json
@@ -201,24 +201,27 @@ def read_netlist(path, add):
     try:
         design = json.load(open(path))
     except (OSError, ValueError) as error:
-        add(path, f"cannot read routed netlist ({error})")
+        add(path, f"cannot read netlist ({error})")
         return None
     modules = design.get("modules", {})
     tops = [body for body in modules.values()
             if str(body.get("attributes", {}).get("top", "0")).strip("0") != ""]
     body = tops[0] if len(tops) == 1 else (next(iter(modules.values())) if len(modules) == 1 else None)
     if body is None:
-        add(path, "cannot tell the top module of the routed netlist")
+        add(path, "cannot tell the top module of the netlist")
         return None
     return Netlist(body)
 
 
 class Netlist:
-    """Cell types of the routed netlist and, where connections are given, the clocks behind each cell."""
+    """Cell types of a netlist and, where connections are given, the clocks behind each cell."""
 
     # Ports of a LUT RAM that belong to its write side
     WRITE_PORTS = re.compile(r"^(WCK|WRE|WD\d*|WAD\d*)$")
     CLOCK_PORTS = re.compile(r"^(CLK\w*|SCLK|ECLK|WCK)$")
+
+    # Data inputs of a flip-flop, from its slice's LUT and direct
+    DATA_PORTS = ("DI", "M")
 
     # Asynchronous controls of clock cells, which nextpnr does not time
     CONTROLS = {"ECLKSYNCB": ("ECLKO", ("STOP",)),
@@ -232,23 +235,49 @@ class Netlist:
         self.cells = body.get("cells", {})
         self.types = {name: cell.get("type", "") for name, cell in self.cells.items()}
         self.connected = any("connections" in cell for cell in self.cells.values())
+        # A synthesized netlist gives a net every hierarchical name it has,
+        # so the top-level name is kept where there is one.
         self.names = {}
+        self.aliases = {}
         for name, entry in body.get("netnames", {}).items():
             for bit in entry.get("bits", []):
-                if bit not in self.names or name.startswith("$glbnet$"):
+                self.aliases.setdefault(bit, []).append(name)
+                kept = self.names.get(bit)
+                if (kept is None or name.startswith("$glbnet$")
+                        or ("." in kept and "." not in name and not kept.startswith("$glbnet$"))):
                     self.names[bit] = name
         self.drivers = {}
+        self.sinks = {}
         for name, cell in self.cells.items():
             directions = cell.get("port_directions", {})
             for port, bits in cell.get("connections", {}).items():
-                if directions.get(port) == "output":
-                    for bit in bits:
+                for bit in bits:
+                    if isinstance(bit, str):
+                        continue
+                    if directions.get(port) == "output":
                         self.drivers[bit] = (name, port)
+                    elif directions.get(port) == "input":
+                        self.sinks.setdefault(bit, []).append((name, port))
+
+        # Without I/O cells, as after synthesis, the top-level ports are the pins.
+        self.inputs, self.outputs = set(), {}
+        for name, port in body.get("ports", {}).items():
+            for bit in port.get("bits", []):
+                if port.get("direction") == "input":
+                    self.inputs.add(bit)
+                elif port.get("direction") == "output":
+                    self.outputs[bit] = name
+        self.clock_aliases = {}
         self.cache = {}
 
     def clock(self, cell, port):
         bits = [bit for bit in cell.get("connections", {}).get(port, []) if not isinstance(bit, str)]
-        return clock_name(self.names.get(bits[0], "")) if bits else None
+        if not bits:
+            return None
+        name = clock_name(self.names.get(bits[0], ""))
+        if name not in self.clock_aliases:
+            self.clock_aliases[name] = {name} | {clock_name(alias) for alias in self.aliases.get(bits[0], [])}
+        return name
 
     def launches(self, name):
         """Clocks, or 'pin', that launch the output of cell NAME through any logic before it."""
@@ -298,13 +327,48 @@ class Netlist:
         for port in inputs:
             if directions.get(port) != "input":
                 continue
-            for bit in cell["connections"][port]:
-                if isinstance(bit, str) or bit not in self.drivers:
-                    continue
+            more, reads = self.bits_cone(cell["connections"][port])
+            clocks |= more
+            rams |= reads
+        return clocks, rams
+
+    def bits_cone(self, bits):
+        clocks, rams = set(), set()
+        for bit in bits:
+            if isinstance(bit, str):
+                continue
+            if bit in self.drivers:
                 more, reads = self.cone(self.drivers[bit][0])
                 clocks |= more
                 rams |= reads
+            elif bit in self.inputs:
+                clocks.add("pin")
         return clocks, rams
+
+    def first_flops(self, pattern, source, destination):
+        """Flip-flops named by PATTERN on clock DESTINATION whose data comes from clock SOURCE."""
+        for name in sorted(self.cells):
+            cell = self.cells[name]
+            if cell.get("type") != "TRELLIS_FF" or not glob(pattern, name):
+                continue
+            own = self.clock(cell, "CLK")
+            if own is None or destination not in self.clock_aliases[own]:
+                continue
+            data = [bit for port in self.DATA_PORTS for bit in cell["connections"].get(port, [])]
+            launches = self.bits_cone(data)[0] - {own}
+            if any(source in self.clock_aliases.get(launch, {launch}) for launch in launches):
+                yield name
+
+    def fanout(self, name):
+        """Every input and top-level port that the output of flip-flop NAME drives."""
+        loads = []
+        for bit in self.cells[name]["connections"].get("Q", []):
+            if isinstance(bit, str):
+                continue
+            loads += self.sinks.get(bit, [])
+            if bit in self.outputs:
+                loads.append((None, self.outputs[bit]))
+        return loads
 
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
@@ -391,6 +455,43 @@ def check(rows, report, periods, launch, add, say, netlist=None):
                           f"net {arc['net']} to {arc['cell']}.{arc['port']}")
 
 
+def check_synchronizers(rows, netlist, add, say):
+    """Fail a gray or sync row whose first flop drives anything but the second flop."""
+    # A first flop may still be resolving when it is sampled, so only the
+    # second flop may read it. A pin row may be a timed capture rather than
+    # a synchronizer, and a reset bridge takes the crossing on its reset.
+    for row in rows:
+        if row["kind"] not in ("gray", "sync"):
+            continue
+        where = row["where"]
+        label = f"{row['source_clock']} -> {row['dest_clock']} {row['dest_cell']}"
+        try:
+            firsts = list(netlist.first_flops(row["dest_cell"], row["source_clock"], row["dest_clock"]))
+        except LookupError as error:
+            add(where, f"{label}: {error}")
+            continue
+        if not firsts:
+            add(where, f"{label}: no flip-flop of the netlist on {row['dest_clock']} matches and takes data "
+                       f"from {row['source_clock']}, so the synchronizer cannot be checked")
+            continue
+        bad = 0
+        for name in firsts:
+            clock = netlist.cells[name]["connections"].get("CLK")
+            loads = netlist.fanout(name)
+            if (len(loads) == 1 and loads[0][0] is not None
+                    and netlist.types.get(loads[0][0]) == "TRELLIS_FF" and loads[0][1] in Netlist.DATA_PORTS
+                    and netlist.cells[loads[0][0]]["connections"].get("CLK") == clock):
+                continue
+            bad += 1
+            shown = ", ".join(f"port {port}" if cell is None else f"{cell}.{port} ({netlist.types.get(cell)})"
+                              for cell, port in sorted(loads, key=str)[:3])
+            more = f" and {len(loads) - 3} more" if len(loads) > 3 else ""
+            add(where, f"{label}: first flop {name} drives {len(loads)} load(s), not only the second flop: "
+                       f"{shown or 'none'}{more}")
+        say(f"{row['kind']:9} {label}: {len(firsts)} first flop(s), "
+            + ("each driving only its second flop" if not bad else f"{bad} driving other logic"))
+
+
 LIST_FORMAT = """\
 The crossing list is tab-separated, with '#' comment lines and this header:
 
@@ -407,6 +508,12 @@ With a routed netlist, crossings that nextpnr does not time (a LUT RAM
 written on one clock and read on another, the asynchronous controls of
 clock cells) appear too, and a row that lists them fails for want of a
 delay.
+
+With any netlist, the first flop of each gray and sync row (a flip-flop
+that dest_cell names, clocked by dest_clock, with data launched by
+source_clock) must drive the data input of one flip-flop on the same
+clock and nothing else. --structure runs this rule alone on a synthesized
+netlist.
 """
 
 
@@ -432,11 +539,16 @@ def draft(report, netlist=None, add=None):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__, epilog=LIST_FORMAT,
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
+    parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report; "
+                                       "with --structure, the crossing list instead")
     parser.add_argument("crossings", nargs="?", help="crossing list (TSV)")
     parser.add_argument("--lpf", help="LPF whose FREQUENCY lines give periods missing from the report")
     parser.add_argument("--netlist", help="routed JSON netlist (nextpnr --write); crossing drivers must be registers, "
-                                          "and nets launched from several clocks are traced through it")
+                                          "the first flop of every gray and sync row must drive its second flop "
+                                          "alone, and nets launched from several clocks are traced through it")
+    parser.add_argument("--structure", action="store_true",
+                        help="check only the first flops of the gray and sync rows, in the synthesized or routed "
+                             "netlist given by --netlist, with no timing report")
     parser.add_argument("--draft", action="store_true",
                         help="print the report's crossings as list rows of kind REVIEW, which the check refuses "
                              "until each is classified")
@@ -451,6 +563,12 @@ def main(argv=None):
         report = read_report(args.report, stop)
         netlist = read_netlist(args.netlist, stop) if args.netlist else None
         return draft(report, netlist, stop)
+    if args.structure:
+        if args.crossings is not None:
+            parser.error("--structure takes the crossing list and no report")
+        if args.netlist is None:
+            parser.error("--structure needs --netlist")
+        args.report, args.crossings = None, args.report
     if args.crossings is None:
         parser.error("a crossing list is required unless --draft is given")
 
@@ -461,20 +579,29 @@ def main(argv=None):
         faults.append(f"{where}: {message}")
 
     rows = read_crossings(args.crossings, add)
-    report = read_report(args.report, add)
-    if report is not None and rows:
-        periods = clock_periods(report, args.lpf)
-        launch = args.launch if args.launch is not None else launch_delay(report)
-        if launch is None:
-            add(args.report, "no clk-to-q delay in the report's critical paths; give --launch")
-        else:
-            netlist = read_netlist(args.netlist, add) if args.netlist else None
-            if args.netlist is None:
-                notes.append("no routed netlist given, crossing drivers not checked")
-            elif netlist is not None and not netlist.connected:
-                notes.append("routed netlist has no connections, LUT RAM reads and clock controls not traced")
-            if args.netlist is None or netlist is not None:
+    netlist = read_netlist(args.netlist, add) if args.netlist else None
+    if netlist is not None and not netlist.connected:
+        add(args.netlist, "netlist has no connections, so LUT RAM reads, clock controls and synchronizer "
+                          "first flops cannot be traced")
+        netlist = None
+    if args.structure:
+        notes.append("no timing report, delays and skews not checked")
+        if netlist is not None and rows:
+            check_synchronizers(rows, netlist, add, notes.append)
+    else:
+        report = read_report(args.report, add)
+        if report is not None and rows and (args.netlist is None or netlist is not None):
+            periods = clock_periods(report, args.lpf)
+            launch = args.launch if args.launch is not None else launch_delay(report)
+            if launch is None:
+                add(args.report, "no clk-to-q delay in the report's critical paths; give --launch")
+            else:
+                if netlist is None:
+                    notes.append("no routed netlist given, crossing drivers and synchronizer first flops "
+                                 "not checked")
                 check(rows, report, periods, launch, add, notes.append, netlist)
+                if netlist is not None:
+                    check_synchronizers(rows, netlist, add, notes.append)
 
     for line in notes:
         print(f"cdc_check: {line}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import glob
+import json
 import os
 import subprocess
 import sys
@@ -11,10 +12,30 @@ CASES = os.path.join(ROOT, "tests", "cases")
 TOOL = os.path.join(ROOT, "tools", "cdc_check.py")
 GOOD_REPORT = "tests/cases/cdc_good_report.json"
 
+# Units with a synchronizer of their own, with the files each is read from
+UNITS = {
+    "export_queue": ["rtl/common/reset_sync.sv", "rtl/common/crossing_reset.sv", "rtl/det/export_queue.sv"],
+    "async_fifo": ["rtl/common/async_fifo.sv"],
+    "sample_fifo": ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/capture/sample_fifo.sv"],
+    "reg_bridge": ["rtl/common/reg_bridge.sv"],
+    "setting_cross": ["rtl/host/setting_cross.sv"],
+    "job_fifo": ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/common/crossing_reset.sv",
+                 "rtl/common/async_fifo.sv", "rtl/rings/job_fifo.sv"],
+    "pulse_cross": ["rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv", "rtl/common/crossing_reset.sv",
+                    "rtl/rings/pulse_cross.sv"],
+}
+
 
 def cdc_check(*args):
     result = subprocess.run([sys.executable, TOOL, *args], capture_output=True, text=True, cwd=ROOT)
     return result.returncode, result.stdout + result.stderr
+
+
+def synthesize(sources, top, netlist, parameters=()):
+    overrides = "".join(f" -G {item}" for item in parameters)
+    subprocess.run(["yosys", "-q", "-p", f"read_slang{overrides} {' '.join(sources)} --top {top}; "
+                                         f"synth_ecp5 -nowidelut -top {top} -json {netlist}"],
+                   cwd=ROOT, check=True, capture_output=True)
 
 
 def expectation(path):
@@ -44,6 +65,22 @@ class CrossingCheck(unittest.TestCase):
         code, output = cdc_check(GOOD_REPORT, "tests/cases/cdc_good.tsv", "--netlist", "tests/cases/cdc_good_netlist.json")
         self.assertEqual(code, 0, output)
         self.assertNotIn("drivers not checked", output)
+        self.assertIn("gray      eth_tx_clk -> det_clk gray_bits[*].u_sync.chain*: 5 first flop(s), "
+                      "each driving only its second flop", output)
+        self.assertIn("sync      eth_tx_clk -> det_clk u_toggle.chain*: 1 first flop(s)", output)
+
+    def test_netlist_without_connections(self):
+        with tempfile.TemporaryDirectory() as work:
+            with open(os.path.join(CASES, "cdc_good_netlist.json")) as handle:
+                design = json.load(handle)
+            for body in design["modules"].values():
+                body["cells"] = {name: {"type": cell["type"]} for name, cell in body["cells"].items()}
+            path = os.path.join(work, "types.json")
+            with open(path, "w") as handle:
+                json.dump(design, handle)
+            code, output = cdc_check(GOOD_REPORT, "tests/cases/cdc_good.tsv", "--netlist", path)
+        self.assertEqual(code, 1, output)
+        self.assertIn("netlist has no connections", output)
 
     def test_logic_on_crossing(self):
         code, output = cdc_check(GOOD_REPORT, "tests/cases/cdc_good.tsv",
@@ -84,6 +121,77 @@ class CrossingCheck(unittest.TestCase):
             code, checked = cdc_check(GOOD_REPORT, path)
         self.assertEqual(code, 1, checked)
         self.assertIn("unknown kind 'REVIEW'", checked)
+
+    # SYNCHRONIZER FIRST FLOPS
+    @classmethod
+    def setUpClass(cls):
+        cls.work = tempfile.TemporaryDirectory()
+        for tap in (0, 1):
+            synthesize(["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap",
+                       os.path.join(cls.work.name, f"tap{tap}.json"), [f"TAP_FIRST={tap}"])
+            subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                            "--json", os.path.join(cls.work.name, f"tap{tap}.json"),
+                            "--lpf", "tests/cases/cdc_pointer_tap.lpf", "--detailed-timing-report",
+                            "--report", os.path.join(cls.work.name, f"tap{tap}_report.json"),
+                            "--write", os.path.join(cls.work.name, f"tap{tap}_routed.json"), "-q"],
+                           cwd=ROOT, check=True, capture_output=True)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.work.cleanup()
+
+    def tap(self, name):
+        return os.path.join(self.work.name, name)
+
+    def test_second_flop_tap_passes(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.tap("tap0.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("gray_meta*: 5 first flop(s), each driving only its second flop", output)
+        self.assertIn("no timing report", output)
+        code, output = cdc_check(self.tap("tap0_report.json"), "tests/cases/cdc_pointer_tap.tsv",
+                                 "--netlist", self.tap("tap0_routed.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("gray_meta*: 5 first flop(s), each driving only its second flop", output)
+
+    def test_first_flop_tap_fails(self):
+        for args in (["--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.tap("tap1.json")],
+                     [self.tap("tap1_report.json"), "tests/cases/cdc_pointer_tap.tsv",
+                      "--netlist", self.tap("tap1_routed.json")]):
+            with self.subTest(netlist=args[-1]):
+                code, output = cdc_check(*args)
+                self.assertEqual(code, 1, output)
+                self.assertIn("gray_meta*: 5 first flop(s), 5 driving other logic", output)
+                self.assertRegex(output, r"first flop gray_meta_TRELLIS_FF_Q drives \d+ load\(s\), "
+                                         r"not only the second flop: gray_hold_TRELLIS_FF_Q\S* \(TRELLIS_FF\)")
+
+    def test_structure_row_not_found(self):
+        with tempfile.TemporaryDirectory() as work:
+            path = os.path.join(work, "moved.tsv")
+            with open(os.path.join(CASES, "cdc_pointer_tap.tsv")) as handle:
+                text = handle.read()
+            with open(path, "w") as handle:
+                handle.write(text.replace("gray_meta*", "gray_first*"))
+            code, output = cdc_check("--structure", path, "--netlist", self.tap("tap0.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("no flip-flop of the netlist on eth_tx_clk matches and takes data from det_clk", output)
+
+    def test_structure_arguments(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_pointer_tap.tsv")
+        self.assertEqual(code, 2, output)
+        self.assertIn("--structure needs --netlist", output)
+        code, output = cdc_check("--structure", GOOD_REPORT, "tests/cases/cdc_good.tsv",
+                                 "--netlist", self.tap("tap0.json"))
+        self.assertEqual(code, 2, output)
+
+    # Each unit's own list names its first flops as the image's list does.
+    def test_unit_synchronizers(self):
+        for unit, sources in UNITS.items():
+            with self.subTest(unit=unit):
+                netlist = self.tap(f"{unit}.json")
+                synthesize(sources, unit, netlist)
+                code, output = cdc_check("--structure", f"tests/cases/cdc_unit_{unit}.tsv", "--netlist", netlist)
+                self.assertEqual(code, 0, output)
+                self.assertNotIn("driving other logic", output)
 
     # CHECKS THAT CANNOT RUN
     def test_report_without_net_timings(self):
