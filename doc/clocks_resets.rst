@@ -115,6 +115,12 @@ bound against the longer period would let two changes overlap. Handshake
 data must settle within the handshake, so its bound is the request's own
 delay plus one destination period.
 
+Only the last flop of a synchronizer feeds logic. The first flop may still
+be resolving when the next edge samples it, so it drives the second flop
+and nothing else. The crossing check fails a gray or sync row whose first
+flop has any other load, in the routed netlist and, with ``--structure``,
+in the synthesized one.
+
 .. list-table::
    :header-rows: 1
 
@@ -163,7 +169,8 @@ delay plus one destination period.
      - 9.766 ns
    * - dsp_clk, det_clk
      - det_clk, dsp_clk
-     - job FIFO write and read pointers, 6 bits
+     - job FIFO write and read pointers and count of records taken, 6 bits
+       each
      - Gray pointer, two flops
      - 9.766 ns
    * - det_clk, eth_tx_clk
