@@ -48,6 +48,28 @@ def expectation(path):
 
 class CrossingCheck(unittest.TestCase):
 
+    # The pointer tap design is synthesized and routed once, with the
+    # compare on the second flop and on the first.
+    @classmethod
+    def setUpClass(cls):
+        cls.work = tempfile.TemporaryDirectory()
+        for tap in (0, 1):
+            synthesize(["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap",
+                       os.path.join(cls.work.name, f"tap{tap}.json"), [f"TAP_FIRST={tap}"])
+            subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                            "--json", os.path.join(cls.work.name, f"tap{tap}.json"),
+                            "--lpf", "tests/cases/cdc_pointer_tap.lpf", "--detailed-timing-report",
+                            "--report", os.path.join(cls.work.name, f"tap{tap}_report.json"),
+                            "--write", os.path.join(cls.work.name, f"tap{tap}_routed.json"), "-q"],
+                           cwd=ROOT, check=True, capture_output=True)
+
+    @classmethod
+    def tearDownClass(cls):
+        cls.work.cleanup()
+
+    def scratch(self, name):
+        return os.path.join(self.work.name, name)
+
     def test_good_report_passes(self):
         code, output = cdc_check(GOOD_REPORT, "tests/cases/cdc_good.tsv")
         self.assertEqual(code, 0, output)
@@ -123,40 +145,20 @@ class CrossingCheck(unittest.TestCase):
         self.assertIn("unknown kind 'REVIEW'", checked)
 
     # SYNCHRONIZER FIRST FLOPS
-    @classmethod
-    def setUpClass(cls):
-        cls.work = tempfile.TemporaryDirectory()
-        for tap in (0, 1):
-            synthesize(["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap",
-                       os.path.join(cls.work.name, f"tap{tap}.json"), [f"TAP_FIRST={tap}"])
-            subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
-                            "--json", os.path.join(cls.work.name, f"tap{tap}.json"),
-                            "--lpf", "tests/cases/cdc_pointer_tap.lpf", "--detailed-timing-report",
-                            "--report", os.path.join(cls.work.name, f"tap{tap}_report.json"),
-                            "--write", os.path.join(cls.work.name, f"tap{tap}_routed.json"), "-q"],
-                           cwd=ROOT, check=True, capture_output=True)
-
-    @classmethod
-    def tearDownClass(cls):
-        cls.work.cleanup()
-
-    def tap(self, name):
-        return os.path.join(self.work.name, name)
-
     def test_second_flop_tap_passes(self):
-        code, output = cdc_check("--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.tap("tap0.json"))
+        code, output = cdc_check("--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.scratch("tap0.json"))
         self.assertEqual(code, 0, output)
         self.assertIn("gray_meta*: 5 first flop(s), each driving only its second flop", output)
         self.assertIn("no timing report", output)
-        code, output = cdc_check(self.tap("tap0_report.json"), "tests/cases/cdc_pointer_tap.tsv",
-                                 "--netlist", self.tap("tap0_routed.json"))
+        code, output = cdc_check(self.scratch("tap0_report.json"), "tests/cases/cdc_pointer_tap.tsv",
+                                 "--netlist", self.scratch("tap0_routed.json"))
         self.assertEqual(code, 0, output)
         self.assertIn("gray_meta*: 5 first flop(s), each driving only its second flop", output)
 
     def test_first_flop_tap_fails(self):
-        for args in (["--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.tap("tap1.json")],
-                     [self.tap("tap1_report.json"), "tests/cases/cdc_pointer_tap.tsv",
-                      "--netlist", self.tap("tap1_routed.json")]):
+        for args in (["--structure", "tests/cases/cdc_pointer_tap.tsv", "--netlist", self.scratch("tap1.json")],
+                     [self.scratch("tap1_report.json"), "tests/cases/cdc_pointer_tap.tsv",
+                      "--netlist", self.scratch("tap1_routed.json")]):
             with self.subTest(netlist=args[-1]):
                 code, output = cdc_check(*args)
                 self.assertEqual(code, 1, output)
@@ -171,7 +173,7 @@ class CrossingCheck(unittest.TestCase):
                 text = handle.read()
             with open(path, "w") as handle:
                 handle.write(text.replace("gray_meta*", "gray_first*"))
-            code, output = cdc_check("--structure", path, "--netlist", self.tap("tap0.json"))
+            code, output = cdc_check("--structure", path, "--netlist", self.scratch("tap0.json"))
         self.assertEqual(code, 1, output)
         self.assertIn("no flip-flop of the netlist on eth_tx_clk matches and takes data from det_clk", output)
 
@@ -180,14 +182,14 @@ class CrossingCheck(unittest.TestCase):
         self.assertEqual(code, 2, output)
         self.assertIn("--structure needs --netlist", output)
         code, output = cdc_check("--structure", GOOD_REPORT, "tests/cases/cdc_good.tsv",
-                                 "--netlist", self.tap("tap0.json"))
+                                 "--netlist", self.scratch("tap0.json"))
         self.assertEqual(code, 2, output)
 
     # Each unit's own list names its first flops as the image's list does.
     def test_unit_synchronizers(self):
         for unit, sources in UNITS.items():
             with self.subTest(unit=unit):
-                netlist = self.tap(f"{unit}.json")
+                netlist = self.scratch(f"{unit}.json")
                 synthesize(sources, unit, netlist)
                 code, output = cdc_check("--structure", f"tests/cases/cdc_unit_{unit}.tsv", "--netlist", netlist)
                 self.assertEqual(code, 0, output)
