@@ -3,7 +3,7 @@ PYTHON ?= python3
 BUILD  := build
 STAMP  := $(PYTHON) flow/stamp.py
 
-.PHONY: all lint unit top pincheck tables models tools synth pack pnr bitstream ooc faults test release seeds sensitivity
+.PHONY: all lint unit top pincheck tables models tools synth crossings pack pnr bitstream ooc faults test release seeds sensitivity
 .DELETE_ON_ERROR:
 
 all: test
@@ -120,6 +120,12 @@ $(SYNTH_DIR)/done:
 	  synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $(SYNTH_DIR)/osier.json; \
 	  tee -q -o $(SYNTH_DIR)/stat.txt stat"
 	$(STAMP) done $(SYNTH_DIR)
+
+# SYNCHRONIZER STRUCTURE
+# The first flop of every listed Gray pointer and sync bit must feed its
+# second flop alone, which simulation cannot show.
+crossings: synth
+	$(PYTHON) tools/cdc_check.py --structure constraints/crossings.tsv --netlist $(SYNTH_DIR)/osier.json
 
 # PACKING
 PACK_KEY := $(shell $(STAMP) key pack --set "$(NEXTPNR_VERSION)" --set "$(SYNTH_KEY)" $(LPF))

@@ -13,7 +13,7 @@ start=$(date +%s)
 # The simulation lane and the implementation lane run side by side, each
 # stage in order within its lane.
 SIM_LANE="lint unit top faults"
-IMPL_LANE="pincheck tables synth pack"
+IMPL_LANE="pincheck tables synth crossings pack"
 MODEL_LANE="models tools"
 
 stage() {
