@@ -159,12 +159,12 @@ in the synthesized one.
    * - dsp_clk
      - det_clk
      - rings (EBR written on dsp_clk, read on det_clk)
-     - frames written as a 16-bit Gray count, two flops; a context reads only
+     - frames written as a 24-bit Gray count, two flops; a context reads only
        frames at least one count old
      - 9.766 ns
-   * - dsp_clk
-     - det_clk
-     - ring valid
+   * - dsp_clk, det_clk
+     - det_clk, dsp_clk
+     - job FIFO alive flags (each end out of reset)
      - level, two-flop synchronizer
      - 9.766 ns
    * - dsp_clk, det_clk
