@@ -153,6 +153,8 @@ TESTS = [
     Test("stats_wrap", "unit", "stats_wrap", ["+scenario=wrap"], timeout=600),
     Test("stats_missing_pulse", "unit", "stats", ["+scenario=missing_pulse"], timeout=600),
     Test("stats_spans", "unit", "stats", ["+scenario=spans"], timeout=600),
+    Test("stats_extra_edge", "unit", "stats", ["+scenario=extra_edge"], timeout=600),
+    Test("stats_unmarked", "unit", "stats", ["+scenario=unmarked"], timeout=600),
     Test("stats_first_epoch", "unit", "stats_full", ["+scenario=first_epoch"], timeout=900),
     Test("host", "unit", "host", timeout=600),
     Test("host_neg_fcs", "unit", "host", ["+accept_bad_fcs=1"], expect_fail="bad FCS"),

@@ -72,8 +72,17 @@ module time_base #(
     end
 
   // PIN PULSE MONITOR
+  // Only an edge that counts as a pulse restarts the loss timer, so an extra
+  // edge between pulses cannot put off the loss. Its limits come from the
+  // period in use below.
   logic        pin_level, pin_last;
+  logic        pin_seen;
+  logic        pin_counts;
+  logic        pin_unmarked;     // a counted edge that no pulse has followed yet
   logic [31:0] pin_age;
+  logic [31:0] period_half;
+  logic [31:0] virtual_limit;
+  logic        pulse_taken;
 
   sync_bit u_pps_sync (
     .clk (clk),
@@ -82,20 +91,28 @@ module time_base #(
     .q   (pin_level)
   );
 
+  assign pin_counts = pin_level && !pin_last && (!pin_seen || pin_age >= period_half);
+
   always_ff @(posedge clk)
     if (rst) begin
-      pin_last <= 1'b0;
-      pin_age  <= '0;
-      pps_lost <= 1'b0;
+      pin_last     <= 1'b0;
+      pin_seen     <= 1'b0;
+      pin_unmarked <= 1'b0;
+      pin_age      <= '0;
+      pps_lost     <= 1'b0;
     end else begin
       pin_last <= pin_level;
-      if (pin_level && !pin_last) begin
-        pin_age  <= '0;
-        pps_lost <= 1'b0;
+      if (pulse_taken)
+        pin_unmarked <= 1'b0;
+      if (pin_counts) begin
+        pin_seen     <= 1'b1;
+        pin_unmarked <= 1'b1;
+        pin_age      <= '0;
+        pps_lost     <= 1'b0;
       end else begin
         if (pin_age != 32'hFFFF_FFFF)
           pin_age <= pin_age + 32'd1;
-        if (pin_age >= 32'(PPS_PAIRS + LATE_PAIRS))
+        if (pin_age >= virtual_limit)
           pps_lost <= 1'b1;
       end
     end
@@ -197,8 +214,6 @@ module time_base #(
   logic [31:0] period_seen;
   logic [31:0] period_error;
   logic [31:0] period_used;
-  logic [31:0] period_half;
-  logic [31:0] virtual_limit;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -270,14 +285,22 @@ module time_base #(
   // the UTC setting takes effect at the pulse it names
   logic [31:0] pulse_count_plus_one;   // kept beside pulse_count to avoid an adder
   logic        virtual_ready;
+  logic        period_passed;
+  logic        virtual_entry;
   logic [1:0]  pulse_settle;           // pulse_age is stale for two cycles after a pulse
   logic [31:0] virtual_frame_step;
 
   assign count_parity_next = utc_named_due ? utc_named : epoch_parity;
   assign pulse_increment   = marker_new || virtual_due;
+  assign pulse_taken       = marker_new || marker_replace || virtual_due;
 
-  assign virtual_due = have_pulse && virtual_ready && !decided && !class_new && !class_replace
-                       && pulse_settle == 2'd0;
+  // Holdover starts when the monitor declares the loss. Markers that stop
+  // while the pin still pulses, with both antennas down, start it only once
+  // a counted edge has gone unmarked for the period plus 1 ms, so the marker
+  // timer never runs ahead of the monitor at a real loss.
+  assign virtual_entry = pps_lost ? period_passed : virtual_ready && pin_unmarked;
+  assign virtual_due   = have_pulse && (holdover ? virtual_ready : virtual_entry)
+                         && !decided && !class_new && !class_replace && pulse_settle == 2'd0;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -291,6 +314,7 @@ module time_base #(
       pulse_age            <= '0;
       pulse_settle         <= 2'd0;
       virtual_ready        <= 1'b0;
+      period_passed        <= 1'b0;
       virtual_frame_step   <= '0;
       anchor               <= 1'b0;
       anchor_frame         <= FRAME_ZERO;
@@ -298,6 +322,7 @@ module time_base #(
     end else begin
       pulse_age          <= pair_count - last_pair;
       virtual_ready      <= pulse_age >= virtual_limit;
+      period_passed      <= pulse_age >= period_used;
       virtual_frame_step <= (32'(last_pair[10:0]) + period_used) >> 11;
       anchor             <= 1'b0;
       if (pulse_settle != 2'd0)

@@ -39,6 +39,8 @@ module stats_dut #(
   output logic [31:0]        slot_start,
   output logic [31:0]        span_pairs,
   output logic [31:0]        span_info,
+  output logic               pps_lost,
+  output logic               holdover,
 
   output logic               floor_valid,
   output logic [9:0]         floor_stream,
@@ -49,7 +51,7 @@ module stats_dut #(
 
   logic [31:0] frame, epoch_number, pps_period;
   logic [7:0]  slot_number;
-  logic        pps_lost, holdover, ref_b;
+  logic        ref_b;
   logic [15:0] marker_skew;
   logic        time_ack, time_err, stats_ack, stats_err, regs_ack, regs_err;
   logic [31:0] time_rdata, stats_rdata, regs_rdata;

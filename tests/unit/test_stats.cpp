@@ -52,7 +52,9 @@ struct Plan {
     uint64_t first_marker = 20000;
     int pulses = 1000;                  // markers driven
     std::set<int> missing;              // pulses, from 1, with no marker and no pin edge
+    std::set<int> unmarked;             // pulses with a pin edge and no marker
     bool jitter = false;                // markers a few pairs off the period
+    int extra_after = 0;                // pulse followed by one more edge an eighth of a period later
     uint64_t stall_first = 490, stall_last = 620;   // frames without rec_ready
     uint64_t down_first = 361, down_last = 424;     // antenna A down
     bool preloads = true;
@@ -167,6 +169,21 @@ int main(int argc, char **argv) {
         plan.down_first = plan.down_last = UINT64_MAX;
         plan.preloads = false;
         plan.utc_first_even = true;
+    } else if (scenario == "extra_edge") {
+        // The monitor's first loss comes before pulse 1. Pulse 3 has an extra
+        // edge an eighth of a period after it, pulse 4 is missing and pulse 5
+        // returns.
+        plan.first_marker = 196608 + 256 + 3000;
+        plan.pulses = 5;
+        plan.missing = {4};
+        plan.extra_after = 3;
+        plan.last_frame = (plan.first_marker + 4 * 196608) / 2048 + 8;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
+    } else if (scenario == "unmarked") {
+        plan.unmarked = {4};
+        plan.pulses = 5;
+        plan.last_frame = (plan.first_marker + 4 * 196608) / 2048 + 8;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
     } else if (scenario == "spans") {
         plan.jitter = true;
         plan.missing = {20};
@@ -235,6 +252,13 @@ int main(int argc, char **argv) {
     std::vector<uint64_t> span_markers;            // A markers since the last gap
     uint64_t pulse_seen_cycle = 0;
     bool span_due = false;
+    struct Change {
+        uint64_t pair;
+        uint32_t pulses;
+    };
+    std::vector<Change> loss_rises, loss_falls, hold_rises, hold_falls;
+    uint64_t hold_shown_present = 0;               // pairs with holdover and the 1PPS present
+    bool lost_before = false, hold_before = false;
 
     for (uint64_t pair = 0;; ++pair) {
         uint64_t frame_rel = pair >> 11;
@@ -254,14 +278,22 @@ int main(int argc, char **argv) {
             int64_t place = int64_t(plan.first_marker + uint64_t(k - 1) * pps_pairs) + marker_jitter(plan, k);
             bool driven = k <= plan.pulses && !plan.missing.count(k);
             if (driven) {
-                d->a_pps = int64_t(pair) == place;
-                d->b_pps = int64_t(pair) == place + 1;
+                d->a_pps = int64_t(pair) == place && !plan.unmarked.count(k);
+                d->b_pps = int64_t(pair) == place + 1 && !plan.unmarked.count(k);
                 d->pps_async = int64_t(pair) + 3 >= place && int64_t(pair) + 3 < place + 1000;
             }
         }
+        bool extra_marker = false;
+        if (plan.extra_after) {
+            int64_t extra = int64_t(plan.first_marker + uint64_t(plan.extra_after - 1) * pps_pairs + pps_pairs / 8);
+            extra_marker = int64_t(pair) == extra;
+            if (extra_marker) d->a_pps = 1;
+            if (int64_t(pair) == extra + 1) d->b_pps = 1;
+            if (int64_t(pair) + 3 >= extra && int64_t(pair) + 3 < extra + 1000) d->pps_async = 1;
+        }
         if (d->a_pps) {
             h.markers.push_back(pair);
-            span_markers.push_back(pair);
+            if (!extra_marker) span_markers.push_back(pair);
         }
 
         // channel streams: frame f leaves after its last pair, A on 4j, B on 4j + 2
@@ -330,6 +362,14 @@ int main(int argc, char **argv) {
             }
         }
         h.tick();
+
+        // loss and holdover
+        bool lost = d->pps_lost, hold = d->holdover;
+        if (lost != lost_before) (lost ? loss_rises : loss_falls).push_back({pair, d->pulse_count});
+        if (hold != hold_before) (hold ? hold_rises : hold_falls).push_back({pair, d->pulse_count});
+        if (hold && !lost) ++hold_shown_present;
+        lost_before = lost;
+        hold_before = hold;
 
         // floor tap
         if (d->floor_valid) taps.push_back({d->floor_stream, d->floor_value, bool(d->floor_moved), h.cycle});
@@ -557,6 +597,67 @@ int main(int argc, char **argv) {
         // start, so slot 0 starts again at that frame.
         expect(0, 0, 0, uint32_t(pulse_frame[1]), "first epoch at full length");
         expect(pulse_frame[1], 0, 1, 1334, "first epoch at full length");
+    } else if (scenario == "extra_edge") {
+        // The loss comes a period plus 1 ms after the last counted pulse, the
+        // first before any pulse, and holdover follows it within a few pairs.
+        const uint64_t limit = pps_pairs + 256;
+        const uint64_t third = plan.first_marker + 2 * pps_pairs;
+        auto near = [](uint64_t seen, uint64_t want, uint64_t slack) { return seen + slack >= want && seen <= want + slack; };
+        if (loss_rises.size() != 2 || loss_falls.size() != 2 || hold_rises.size() != 1 || hold_falls.size() != 1) {
+            h.report("1PPS lost " + std::to_string(loss_rises.size()) + " and back " + std::to_string(loss_falls.size()) +
+                     " times, holdover entered " + std::to_string(hold_rises.size()) + " and left " +
+                     std::to_string(hold_falls.size()) + " times, expected 2, 2, 1 and 1");
+        } else {
+            char text[240];
+            if (!near(loss_rises[0].pair, limit, 4) || loss_rises[0].pulses != 0) {
+                snprintf(text, sizeof text, "first loss at pair %llu with %u pulses, expected %llu with none",
+                         (unsigned long long)loss_rises[0].pair, loss_rises[0].pulses, (unsigned long long)limit);
+                h.report(text);
+            }
+            if (!near(loss_rises[1].pair, third + limit, 8)) {
+                snprintf(text, sizeof text, "loss after pulse 3 at pair %llu, expected %llu, a period and 1 ms after it",
+                         (unsigned long long)loss_rises[1].pair, (unsigned long long)(third + limit));
+                h.report(text);
+            }
+            if (hold_rises[0].pair < loss_rises[1].pair || hold_rises[0].pair > loss_rises[1].pair + 4 ||
+                hold_rises[0].pulses != 4) {
+                snprintf(text, sizeof text, "holdover from pair %llu at pulse %u, the loss at %llu",
+                         (unsigned long long)hold_rises[0].pair, hold_rises[0].pulses,
+                         (unsigned long long)loss_rises[1].pair);
+                h.report(text);
+            }
+            if (hold_falls[0].pair < loss_falls[1].pair || hold_falls[0].pair > loss_falls[1].pair + 16 ||
+                hold_falls[0].pulses != 5) {
+                snprintf(text, sizeof text, "holdover left at pair %llu at pulse %u, the 1PPS back at %llu",
+                         (unsigned long long)hold_falls[0].pair, hold_falls[0].pulses,
+                         (unsigned long long)loss_falls[1].pair);
+                h.report(text);
+            }
+            if (hold_shown_present != hold_falls[0].pair - loss_falls[1].pair)
+                h.report("holdover shown with the 1PPS present for " + std::to_string(hold_shown_present) + " pairs");
+            printf("1PPS lost at pairs %llu and %llu, holdover from %llu to %llu, both shown for %llu pairs\n",
+                   (unsigned long long)loss_rises[0].pair, (unsigned long long)loss_rises[1].pair,
+                   (unsigned long long)hold_rises[0].pair, (unsigned long long)hold_falls[0].pair,
+                   (unsigned long long)hold_shown_present);
+        }
+        if (d->pulse_count != 5) h.report("pulse count " + std::to_string(d->pulse_count) + " at the end, expected 5");
+    } else if (scenario == "unmarked") {
+        // With the pin present and no marker, the time base holds over a
+        // period plus 1 ms after pulse 3 and the monitor declares no loss.
+        const uint64_t due = plan.first_marker + 2 * pps_pairs + pps_pairs + 256;
+        if (!loss_rises.empty() || hold_rises.size() != 1 || hold_falls.size() != 1) {
+            h.report("1PPS lost " + std::to_string(loss_rises.size()) + " times, holdover entered " +
+                     std::to_string(hold_rises.size()) + " and left " + std::to_string(hold_falls.size()) +
+                     " times, expected 0, 1 and 1");
+        } else if (hold_rises[0].pair < due || hold_rises[0].pair > due + 8 || hold_rises[0].pulses != 4 ||
+                   hold_falls[0].pulses != 5) {
+            char text[200];
+            snprintf(text, sizeof text, "holdover from pair %llu at pulse %u to pulse %u, expected from %llu at pulse 4 to 5",
+                     (unsigned long long)hold_rises[0].pair, hold_rises[0].pulses, hold_falls[0].pulses,
+                     (unsigned long long)due);
+            h.report(text);
+        }
+        if (d->pulse_count != 5) h.report("pulse count " + std::to_string(d->pulse_count) + " at the end, expected 5");
     } else if (scenario == "spans") {
         if (span_checks < 12 || span_longest != 16)
             h.report(std::to_string(span_checks) + " spans checked, the longest over " + std::to_string(span_longest) +
