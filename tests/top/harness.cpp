@@ -620,11 +620,13 @@ std::vector<uint32_t> Top::pulse_pairs() const {
         }
     }
 
-    // a pulse missing for more than half a period past its time is placed
-    // one measured period after the one before, as holdover places it
+    // A marker less than half a period after the last pulse is no pulse. A
+    // pulse missing for more than half a period past its time is placed one
+    // measured period after the one before, as holdover places it.
     std::vector<uint32_t> filled;
     uint32_t period = uint32_t(PPS_PAIRS);
     for (uint32_t p : pulses) {
+        if (!filled.empty() && p - filled.back() < period / 2) continue;
         while (!filled.empty() && p - filled.back() > period + period / 2) filled.push_back(filled.back() + period);
         if (!filled.empty() && p - filled.back() > period / 2) period = p - filled.back();
         filled.push_back(p);

@@ -1606,6 +1606,16 @@ int pps_holdover(Top &t) {
     traffic(t);
     if (!bring_up(t)) return t.finish("");
 
+    // cycles in which STATUS would show holdover with the 1PPS present
+    std::vector<uint64_t> both_shown;
+    std::function<void()> before = t.dsp_edge_hook;
+    t.dsp_edge_hook = [&t, &both_shown, before] {
+        if (before) before();
+        auto *root = t.top->rootp;
+        if (root->tb_top__DOT__dut__DOT__holdover && !root->tb_top__DOT__dut__DOT__pps_lost)
+            both_shown.push_back(t.dsp_cycles);
+    };
+
     // the 1PPS stops after its second edge and returns for the fourth
     run_past_pps(t, 1, 200 * FS_PER_US);
     t.pps_running = false;
@@ -1631,13 +1641,26 @@ int pps_holdover(Top &t) {
     if ((status & STATUS_PPS) || !(status & STATUS_HOLDOVER)) t.fail("STATUS during holdover");
 
     t.pps_running = true;
+    uint64_t returned = t.dsp_cycles;
     run_past_pps(t, 3, 100 * FS_PER_US);
     status = status_now(t);
     if (!(status & STATUS_PPS) || (status & STATUS_HOLDOVER)) t.fail("holdover did not end at the returning pulse");
     uint32_t pulses = 0;
     t.read(0x0040, pulses);
     if (pulses != 4) t.fail("pulse count " + std::to_string(pulses) + " after three real pulses and a virtual one");
+
+    // only the returning edge may show both, until its marker ends holdover
+    if (!both_shown.empty()) {
+        if (both_shown.front() < returned || both_shown.back() - both_shown.front() + 1 != both_shown.size())
+            t.fail("holdover shown with the 1PPS present in " + std::to_string(both_shown.size()) +
+                   " cycles between cycle " + std::to_string(both_shown.front()) + " and " +
+                   std::to_string(both_shown.back()) + ", not only at the returning edge");
+        else
+            t.notes.push_back("holdover shown with the 1PPS present for " + std::to_string(both_shown.size()) +
+                              " cycles at the returning edge");
+    }
     t.wait_stats_records(t.stats_records + 1, 2000 * FS_PER_US);
+    t.dsp_edge_hook = before;
     return t.finish("1PPS lost and back: loss and holdover reported, pulses and slots kept");
 }
 
