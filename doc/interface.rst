@@ -604,9 +604,15 @@ Control block (dsp, power-on reset only)
    * - 2, 3
      - antenna A, antenna B up in the datapath
    * - 4
-     - 1PPS present
+     - 1PPS present. Set from the dsp reset until the pulse monitor first
+       declares the loss, a period and 1 ms later when no pulse has come
    * - 5
-     - time base in holdover
+     - time base in holdover. It can be set with bit 4 while both antennas
+       are down (*Specification*, Pulses), and is for 17 pairs at a
+       returning 1PPS, whose marker takes that much longer through the
+       capture, the sample FIFO, trim and the marker window than the edge
+       through the monitor's synchronizer (``pps_holdover`` at ba45006). A
+       status packet formed then shows both bits
    * - 6, 7
      - dsp PLL locked, eth PLL locked
    * - 8 to 11

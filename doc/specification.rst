@@ -219,18 +219,29 @@ The reference antenna is A while it is up, otherwise B. The first marker of
 a pulse opens a window of 16 pairs for the other antenna's marker. The
 pulse is placed at the reference antenna's marker, or at the other
 antenna's marker less the measured skew when the reference has none in the
-window. A marker less than half the measured period after the previous
-pulse does not count as a new pulse. The pulse count increments at every
-pulse, real or virtual, and restarts at 0 when the dsp datapath leaves
-reset.
+window. The period in use is the measured period while it lies within 1/64
+of the nominal period, otherwise the nominal one. A marker less than half
+the period in use after the previous pulse does not count as a new pulse.
+The pulse count increments at every pulse, real or virtual, and restarts at
+0 when the dsp datapath leaves reset.
 
-When no pulse has been seen for the period plus 1 ms (102,400 pairs, or 256
-pairs under ``SIM_SHORT``), the pulse monitor declares the 1PPS lost, and
-the time base places a virtual pulse one measured period after the last
-one and enters holdover. The measured period is used only while it lies
-within 1/64 of the nominal period, otherwise the nominal one. Holdover ends
+The pulse monitor counts the rising edges of its own synchronized 1PPS in
+the same way. The first edge after reset counts, and a later one counts
+when it comes at least half the period in use after the last counted edge.
+When no edge has counted for the period in use plus 1 ms (102,400 pairs, or
+256 pairs under ``SIM_SHORT``), the monitor declares the 1PPS lost. The
+time base then enters holdover and places a virtual pulse one period after
+the last pulse. In holdover it places the next one, again one period after
+the last, whenever the last pulse is a period plus 1 ms old. Holdover ends
 at the next real pulse. A real pulse less than half a period after a
 virtual one takes the virtual one's place and count.
+
+Before the first pulse there is no virtual pulse and no holdover, and the
+pulse count stays 0, though the monitor declares the 1PPS lost a period and
+1 ms after the dsp reset. With both antennas down the 1PPS still reaches the
+monitor but no marker arrives. The time base then enters holdover without a
+declared loss when the last pulse is a period plus 1 ms old and the monitor
+has counted an edge since, so that the slot grid runs on.
 
 Slots and epochs
 ~~~~~~~~~~~~~~~~

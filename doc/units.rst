@@ -327,6 +327,14 @@ and the last span formed stays shown until the history holds two markers
 again. The time base shows the span of the reference antenna, which the
 status packet carries (*Host interface*, Status).
 
+Loss and holdover. The pulse monitor times the 1PPS from its last counted
+edge, and the time base times its pulses from the last pulse's marker pair,
+which the capture path puts some pairs later. Both use the same limit, the
+period in use plus 1 ms, so the monitor declares a loss first, and the time
+base takes its first virtual pulse in the next cycle when the last pulse is
+at least a period old. The time base's own timer starts holdover only when
+the monitor has counted an edge that no pulse has followed.
+
 Test start frame. The time base parameter ``START_FRAME`` (0 in the image)
 sets the frame number at reset, and ``pair_count`` starts at
 ``START_FRAME << 11`` modulo 2**32, so a unit test can start just below the

@@ -295,9 +295,9 @@ module time_base #(
   assign pulse_taken       = marker_new || marker_replace || virtual_due;
 
   // Holdover starts when the monitor declares the loss. Markers that stop
-  // while the pin still pulses, with both antennas down, start it only once
-  // a counted edge has gone unmarked for the period plus 1 ms, so the marker
-  // timer never runs ahead of the monitor at a real loss.
+  // while the pin still pulses, with both antennas down, start it only when
+  // the last pulse is a period plus 1 ms old and an edge has counted since,
+  // so the marker timer never runs ahead of the monitor at a real loss.
   assign virtual_entry = pps_lost ? period_passed : virtual_ready && pin_unmarked;
   assign virtual_due   = have_pulse && (holdover ? virtual_ready : virtual_entry)
                          && !decided && !class_new && !class_replace && pulse_settle == 2'd0;
