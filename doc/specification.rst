@@ -538,6 +538,11 @@ floor, because under full load every 64-frame block of a slot holds signal
 and that floor climbs to the burst level (RX-1), while the gap between two
 slot-synchronous AIS bursts still holds many quiet eight-frame windows.
 
+One AIS burst opens one job, also before the detector's first floors are
+set. A later training peak of the same group opens another job only when
+the group has since been seen below its threshold, on floors already set,
+on every enabled antenna.
+
 The correlator works on the sign of ``Im(x[n] conj(x[n - 5]))`` rather than
 on a one-sample discriminator. At the sensitivity level the one-sample sign
 agrees with the template only about 62 % of the time and the correlation

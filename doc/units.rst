@@ -502,17 +502,16 @@ between two slot-synchronous bursts, and the least eight-frame power finds
 it, so ``H`` does not climb under full AIS load, where the statistics
 unit's block minimum does (RX-1). A period tied to the 64-frame slots of
 ``SIM_SHORT`` would let a burst lift ``H`` within its own length (RX-11).
-A stream whose ``H`` has not been set counts as low in the energy rules
-below. A map change of entry ``e``, in the frame of its mark, returns both
+A group is never high on an antenna while one of its streams there has no
+``H`` set. A map change of entry ``e``, in the frame of its mark, returns both
 of its ``H`` to not set and clears its group's high, hold-off and job state
 (RX-17).
 
 Antenna enable. An antenna opens no job while it is down, and again from
 the slot in which it comes back until the end of the first whole slot in
-which it is up. Its ``H`` is frozen while it is down. An antenna that is
-not enabled counts as low for the energy rules below, so that one held
-down since the reset, whose power and floor are both 0, does not keep its
-groups high.
+which it is up. Its ``H`` is frozen while it is down. A group is never
+high on an antenna that is not enabled, so that one held down since the
+reset, whose power and floor are both 0, does not keep its groups high.
 
 Energy. For a group with entries ``G`` and antenna ``a``, ``P_a[f]`` is the
 sum of ``E[f]`` over the group's streams of antenna ``a`` and ``F_a`` the
@@ -553,9 +552,17 @@ those 6 frames only sets its antenna bit. The job is written to the job
 FIFO 6 frames after it opened. On a type 1 group, an event in the 1,200
 frames after a job opened opens no new job, because it belongs to that
 burst. The one exception is a peak whose start frame lies more than 64
-frames after that job's start, when the group has been low on every antenna
-in some frame since the job opened, which is a new burst that the energy
-detector missed. The 1,200 frames cover a one-slot message with its ramps
+frames after that job's start, when for every antenna enabled in the
+event's frame the group has been low on that antenna in some frame since
+the job opened. Such a peak is a new burst that the energy detector
+missed. The group is low on an antenna in a frame when the antenna is
+enabled, every stream of the group on it has its ``H`` set and the group
+is not high on it. A group without floors is therefore never low, and
+before the first floors or after a map change the later peaks of a burst
+open no second job. An antenna that is not enabled tells nothing about the
+burst and need not have been low. One that is enabled again within the
+1,200 frames must itself have been low, because the burst may still be on
+there. The 1,200 frames cover a one-slot message with its ramps
 and stay below the 1,321 frames between two slot-synchronous bursts 40
 nautical miles apart. Training peaks one training period early and
 alternating data inside the message then open no second job. On a
@@ -625,8 +632,7 @@ Job record. One 64-bit word, with these fields:
 Readings of the burst detector. The bit-exact model and the RTL take these:
 
 * Frames before a dsp reset count as zero power and as zero ring words, so
-  their ``c`` is +1. A group is low on an antenna while any of its streams
-  on that antenna has no floor set.
+  their ``c`` is +1.
 * A floor period's update takes effect at frames ``u + 1,333``, ``u +
   2,666`` and so on, with ``u`` the first frame after the dsp reset in which
   either antenna is up, and a slot's enable of a returning antenna at the
@@ -652,9 +658,10 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
   order rise A, rise B, peak A, peak B. An event joins a job opened 0 to 5
   frames before it, and on a type 1 group an event up to 1,200 frames after
   the opening is otherwise ignored, except the peak described above. For
-  that exception the group counts as low since the opening when it was low
-  on both antennas in a frame after the opening frame, the peak's own frame
-  included.
+  that exception an antenna has been low since the opening when the group
+  was low on it in a frame after the opening frame, the event's own frame
+  included. The antennas that must have been low are those enabled in the
+  event's frame.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.

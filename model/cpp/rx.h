@@ -434,7 +434,7 @@ private:
         bool open = false;                   // job opened and not yet written
         uint64_t opened = 0;
         bool ever_opened = false;
-        bool low_since_open = false;         // low on both antennas in a frame after the opening
+        bool low_since_open[2] = {false, false};   // low on that antenna in a frame after the opening
         uint64_t start = 0;
         int antennas = 0;
         bool peak = false;

@@ -182,8 +182,8 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.type = group.type;
 
         // energy against the group's floors, falling 3 dB below the rise; an
-        // antenna that is not enabled, or a stream with no floor yet, counts as low
-        bool high[2];
+        // antenna that is not enabled, or a stream with no floor yet, is never high
+        bool high[2], low[2];
         for (int a = 0; a < 2; ++a) {
             unsigned __int128 P = 0, F = 0;
             bool floors = true;
@@ -193,6 +193,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 floors = floors && streams_[2 * e + a].floor_set;
             }
             high[a] = antennas_[a].enabled && floors && P > 0 && P * (gs.high[a] ? 512 : 256) >= F * energy_threshold_;
+            low[a] = antennas_[a].enabled && floors && !high[a];
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];
@@ -200,7 +201,14 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         for (int a = 0; a < 2; ++a) rise[a] = high[a] && !gs.high[a];
         gs.high[0] = high[0];
         gs.high[1] = high[1];
-        if (gs.ever_opened && g > gs.opened && !high[0] && !high[1]) gs.low_since_open = true;
+
+        // low since the opening on every antenna that is enabled now; a group
+        // without floors is never low, so a burst before them opens one job
+        bool low_on_enabled = true;
+        for (int a = 0; a < 2; ++a) {
+            if (gs.ever_opened && g > gs.opened && low[a]) gs.low_since_open[a] = true;
+            low_on_enabled = low_on_enabled && (gs.low_since_open[a] || !antennas_[a].enabled);
+        }
 
         // write the job opened six frames ago
         if (gs.open && g - gs.opened >= JOIN_FRAMES) {
@@ -224,12 +232,12 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             }
             // only a new burst that the energy detector missed opens a job inside the hold-off
             if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
-                !(by_peak && gs.low_since_open && start > int64_t(gs.start) + PEAK_AFTER))
+                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER))
                 return;
             if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
             gs.open = true;
             gs.ever_opened = true;
-            gs.low_since_open = false;
+            gs.low_since_open[0] = gs.low_since_open[1] = false;
             gs.opened = g;
             gs.start = uint64_t(start);
             gs.antennas = 1 << a;

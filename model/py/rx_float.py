@@ -245,10 +245,11 @@ class Detector:
         self.floor = floor
         self.enabled = enabled
 
-        # energy per group and antenna, falling 3 dB below the rise; an
-        # antenna that is not enabled, or a stream with no floor, counts as low
+        # energy per group and antenna, falling 3 dB below the rise; a group
+        # is high or low only on an enabled antenna whose streams all have floors
         events = [[] for _ in range(frames + 2)]
         highs = {}
+        lows = {}
         for group in self.groups:
             p = energy[:, :, group.entries].sum(axis=2) * 256.0
             f_sum = np.nan_to_num(floor[:, :, group.entries]).sum(axis=2) * self.energy_threshold
@@ -267,6 +268,7 @@ class Detector:
                 for f in np.nonzero(rise)[0]:
                     events[f].append(("rise", group, a, int(f) - RISE_LEAD))
             highs[group.head] = high
+            lows[group.head] = enabled & floors_set & ~high
 
         # correlation on AIS entries
         self.correlation = {}
@@ -301,8 +303,8 @@ class Detector:
         for f in range(frames):
             for group in self.groups:
                 job = open_jobs.get(group.head)
-                if job is not None and f > job.opened and not highs[group.head][:, f].any():
-                    low_since[group.head] = True
+                if job is not None and f > job.opened:
+                    low_since[group.head] |= lows[group.head][:, f]
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
                 if job is not None and f - job.opened < JOIN_FRAMES:
@@ -310,14 +312,15 @@ class Detector:
                     continue
                 if group.kind == 1 and job is not None and f - job.opened <= AIS_HOLD:
                     # only a new burst that the energy detector missed
-                    if not (kind == "peak" and low_since.get(group.head) and start > job.start + PEAK_AFTER):
+                    low = (low_since[group.head] | ~enabled[:, f]).all()
+                    if not (kind == "peak" and low and start > job.start + PEAK_AFTER):
                         continue
                 if group.kind == 2 and (kind != "rise" or (f > 0 and highs[group.head][:, f - 1].any())):
                     continue
                 job = Job(group.kind, group.head, start, 1 << a, f, f + JOIN_FRAMES, kind == "peak",
                           len(group.entries))
                 open_jobs[group.head] = job
-                low_since[group.head] = False
+                low_since[group.head] = np.zeros(2, dtype=bool)
                 jobs.append(job)
             for job in jobs:
                 if job.written == f:

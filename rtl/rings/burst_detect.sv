@@ -610,7 +610,7 @@ module burst_detect #(
     logic [1:0]  high;          // high on each antenna in the frame before
     logic        open;          // opened and not yet written
     logic        recent;        // opened at most 1,200 frames before the last visit
-    logic        low_since_open; // low on both antennas in a frame after the opening
+    logic [1:0]  low_since_open; // low on each antenna in a frame after the opening
     logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
     logic [1:0]  antennas;
@@ -764,7 +764,8 @@ module burst_detect #(
   group_t      group_next;
   logic [1:0]  rise, peak, events;
   logic        fall;
-  logic        low_now;
+  logic [1:0]  low_now;
+  logic        low_enabled;
   logic        write_job, write_end, rise_opens, peak_opens, open, end_fall, end_waited;
   logic        running_now;
   logic [15:0] end_frame_now;
@@ -779,7 +780,9 @@ module burst_detect #(
   logic        running_soon;
   logic [1:0]  head_peak;
   logic [1:0]  rise_ahead;
-  logic        fall_ahead, low_ahead;
+  logic        fall_ahead;
+  logic [1:0]  low_ahead;
+  logic        low_enabled_ahead;
   logic [23:0] since_open;
   logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
@@ -815,11 +818,18 @@ module burst_detect #(
   end
 
   // The energy terms are registered in the last multiply cycle, the first in
-  // which both antennas' high is known, and taken in the event step.
+  // which both antennas' high is known, and taken in the event step. A group
+  // is low only on an enabled antenna whose floors are all set, so that the
+  // later peaks of a burst before the first floors open no second job.
+  logic [1:0] low_next;
+
+  assign low_next = group_read.low_since_open | ({2{group_read.recent}} & enable & floors_set & ~high);
+
   always_ff @(posedge clk) begin
-    rise_ahead <= enable & high & ~group_read.high;
-    fall_ahead <= group_read.high != 2'b00 && high == 2'b00;
-    low_ahead  <= group_read.low_since_open || (group_read.recent && high == 2'b00);
+    rise_ahead        <= enable & high & ~group_read.high;
+    fall_ahead        <= group_read.high != 2'b00 && high == 2'b00;
+    low_ahead         <= low_next;
+    low_enabled_ahead <= (low_next | ~enable) == 2'b11;
   end
 
   always_comb begin
@@ -829,15 +839,16 @@ module burst_detect #(
     events    = rise | peak;
     fall      = fall_ahead;
     low_now   = low_ahead;
+    low_enabled = low_enabled_ahead;
 
     write_job   = job_due;
     end_waited  = end_due;
     running_now = running_due;
 
     // In the hold-off after an AIS job only a peak well after the job's start
-    // opens a job, and only once the group has been low: a burst that the
-    // energy test missed.
-    peak_opens = !ais_holding || (low_now && peak_far);
+    // opens a job, and only once the group has been low on every enabled
+    // antenna: a burst that the energy test missed.
+    peak_opens = !ais_holding || (low_enabled && peak_far);
     rise_opens = rise_allowed && rise != 2'b00 && !open_held;
     peak_opens = peak_opens && peak != 2'b00 && !open_held && !rise_opens;
     open       = rise_opens || peak_opens;
@@ -859,7 +870,7 @@ module burst_detect #(
     if (open) begin
       group_next.open           = 1'b1;
       group_next.recent         = 1'b1;
-      group_next.low_since_open = 1'b0;
+      group_next.low_since_open = 2'b00;
       group_next.opened         = frame_number;
       group_next.antennas       = rise_opens ? events : peak;
       group_next.peak           = peak_opens;

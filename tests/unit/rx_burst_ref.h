@@ -42,8 +42,8 @@ struct JobRecord {
 // * only an eight-frame sum whose words all have s < 14 enters the least E,
 //   and the words before the dsp reset do not count among them, so the
 //   first such sum ends seven frames after the first frame up;
-// * a group counts as low on an antenna when any of its streams there has no
-//   floor;
+// * a group is low on an antenna only while the antenna is enabled, every
+//   stream of the group there has a floor and the group is not high there;
 // * a map change resets the group state kept under the entry and under the
 //   head of its group in the new map, after the floor update of the frame;
 // * a job is written in frame open + 6 before the events of that frame, and
@@ -52,7 +52,8 @@ struct JobRecord {
 //   a fall seen before its job is written gives its end record right after
 //   that job;
 // * the hold-off of a type 1 group covers events in frames open + 1 .. open + 1200,
-//   and the group counts as low since the opening from a frame after it;
+//   and an antenna counts as low since the opening from a frame after it;
+//   only the antennas enabled in the peak's frame must have been low;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 class BurstRef {
@@ -229,7 +230,7 @@ public:
         for (int e = 0; e < 16; ++e) {
             if (head[e] != e) continue;
             Group& g = group_[e];
-            bool high[2];
+            bool high[2], low[2];
             for (int a = 0; a < 2; ++a) {
                 uint64_t p = 0, h = 0;
                 bool unset = false;
@@ -238,15 +239,17 @@ public:
                     h += stream_[k][a].h;
                     unset |= !stream_[k][a].h_set;
                 }
-                // an antenna not enabled, or a stream without a floor, is low
+                // an antenna not enabled, or a stream without a floor, is
+                // neither high nor low
                 if (!enabled[a] || unset) {
-                    high[a] = false;
+                    high[a] = low[a] = false;
                     continue;
                 }
                 // H is an eight-frame sum: high from 256 P >= F T, low again at 512 P < F T
                 const unsigned __int128 power = (unsigned __int128)p * 256;
                 const unsigned __int128 floor = (unsigned __int128)h * energy_threshold;
                 high[a] = p > 0 && (g.high[a] ? !(power * 2 < floor) : power >= floor);
+                low[a] = !high[a];
             }
             const bool any = high[0] || high[1];
             std::vector<Event> rises;
@@ -257,7 +260,9 @@ public:
                 }
             events[e].insert(events[e].begin(), rises.begin(), rises.end());
             g.fall = g.any && !any;
-            if (g.opened && f > g.open_frame && !any) g.low_since_open = true;
+            for (int a = 0; a < 2; ++a)
+                if (g.opened && f > g.open_frame && low[a]) g.low_since[a] = true;
+            g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
             g.any_before = g.any;
             g.high[0] = high[0];
             g.high[1] = high[1];
@@ -292,11 +297,11 @@ public:
                 // inside the hold-off only a peak of a burst that energy
                 // missed opens a job
                 if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF) &&
-                    !(ev.peak && g.low_since_open && ev.start > g.start + PEAK_AFTER))
+                    !(ev.peak && g.low_enabled && ev.start > g.start + PEAK_AFTER))
                     continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
-                g.low_since_open = false;
+                g.low_since[0] = g.low_since[1] = false;
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
@@ -347,7 +352,8 @@ private:
         bool high[2] = {false, false};
         bool any = false, any_before = false, fall = false;
         bool opened = false, pending = false, iq_open = false, end_waiting = false, peak = false;
-        bool low_since_open = false;     // low on both antennas in a frame after the opening
+        bool low_since[2] = {false, false};   // low on that antenna in a frame after the opening
+        bool low_enabled = false;             // low since the opening on every enabled antenna
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };
