@@ -187,6 +187,7 @@ TESTS = [
          expect_fail="model check"),
     Test("burst_one_down", "unit", "burst", ["+cases=one_down", "+intents=1"]),
     Test("burst_one_down_neg", "unit", "burst", ["+cases=one_down", "+bad_expect=1"], expect_fail="job record"),
+    Test("burst_first_floors", "unit", "burst", ["+cases=first_floors,first_floors_up", "+intents=1"]),
     Test("export", "unit", "export"),
     Test("export_neg_expect", "unit", "export", ["+bad_expect=1"], expect_fail="data"),
     Test("scheduler", "unit", "decode", ["+test=scheduler"]),

@@ -552,6 +552,24 @@ Case chain_case(const std::string& name, const rxbench::ChannelRun& run, uint64_
     return c;
 }
 
+// An AIS burst whose data repeats the training sequence and a flag from its
+// bit 48 on, so that the correlator peaks again about 250 frames after the
+// training. Stuffing puts a zero after the copy's fifth one, so the copy
+// differs from a flag in one bit.
+osier::Burst training_in_data(int bin, double level_db, double start_s, uint64_t seed) {
+    osier::Burst b = rxbench::ais_burst(bin, level_db, start_s, seed);
+    osier::Bits sent = osier::byte_order(b.message);
+    for (int k = 0; k < 32; ++k) sent[48 + k] = k & 1;
+    const int flag[8] = {0, 1, 1, 1, 1, 1, 1, 0};
+    for (int k = 0; k < 8; ++k) sent[80 + k] = flag[k];
+    b.message = osier::byte_order(sent);
+    b.symbols = osier::ais_symbols(b.message);
+    b.length = double(b.symbols.size()) / osier::AIS_BAUD;
+    b.running.assign(1, 0);
+    for (int level : b.symbols) b.running.push_back(b.running.back() + level);
+    return b;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -628,6 +646,36 @@ int main(int argc, char** argv) {
         c.map[1] = entry(1, 0, 87);
         c.map[2] = entry(1, 0, 89);
         c.correlation = 80;
+        cases.push_back(std::move(c));
+    }
+
+    for (const bool outage : {true, false}) {
+        // Three AIS bursts before the first floors, two of them with a second
+        // training peak in their data. The floors are set in the middle of
+        // the bursts. In the first case B is down for 10 frames in the first
+        // burst, so only A's floors are set then. The chain's first 40
+        // frames are dropped, because its filters are still filling there.
+        const std::string name = outage ? "first_floors" : "first_floors_up";
+        if (!args.selects("cases", name)) continue;
+        const double skip = 40.0;
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts.clear();
+        scene.bursts.push_back(training_in_data(79, -69.0, rxbench::frame_time(skip + 300.0), 28));
+        osier::Burst only_a = rxbench::ais_burst(81, -71.0, rxbench::frame_time(skip + 450.0), 29);
+        only_a.antennas = 1;
+        scene.bursts.push_back(only_a);
+        scene.bursts.push_back(training_in_data(83, -68.0, rxbench::frame_time(skip + 600.0), 30));
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 2000 + uint64_t(skip), &run);
+        for (auto& bins : run.bins) bins.erase(bins.begin(), bins.begin() + int(skip));
+        Case c = chain_case(name, run, 2000, 0x2000);
+        c.map = rxref::Map{};
+        c.map[0] = entry(1, 0, 79);
+        c.map[1] = entry(1, 0, 81);
+        c.map[2] = entry(1, 0, 83);
+        c.slots.clear();
+        slot_plan(&c, 40, 64);
+        if (outage) down(&c, 1, 700, 710);
         cases.push_back(std::move(c));
     }
 
@@ -778,8 +826,9 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    // The first-floors cases start from the reset, with their first 16 frames down.
     for (Case& c : cases) {
-        lead(&c, LEAD);
+        lead(&c, c.name.rfind("first_floors", 0) == 0 ? 16 : LEAD);
         if (c.name == "one_down") down(&c, 1, 0, c.frames);
     }
 
@@ -907,6 +956,20 @@ int main(int argc, char** argv) {
             const auto iq = in.records(0, 2), end = in.records(0, 3);
             in.require(iq.size() == 2 && end.size() == 2,
                        "one job and one end record for the bursts after power-on and after the det reset, none at the top threshold");
+        } else if (c.name.rfind("first_floors", 0) == 0) {
+            // jobs that start within a burst, which lasts about 1,270 frames;
+            // a rise on noise after the hold-off is not counted
+            const uint64_t from[3] = {300, 450, 600};
+            const char* what[3] = {"bin 79, both antennas", "bin 81, antenna A alone", "bin 83, both antennas"};
+            for (int e = 0; e < 3; ++e) {
+                int inside = 0;
+                for (uint64_t w : in.records(e, 1)) {
+                    const int64_t start = int64_t((start16(w) - TAG_OFFSET) & 0xFFFF) - 16;
+                    inside += start >= int64_t(from[e]) - 50 && start < int64_t(from[e]) + 1280;
+                }
+                in.require(inside == 1, std::string("one AIS job for the burst on ") + what[e] + ", " +
+                                            std::to_string(inside) + " opened");
+            }
         } else if (c.name == "corr_at") {
             bool peak = false;
             for (int e = 0; e < 3; ++e)
