@@ -1641,6 +1641,140 @@ int pps_holdover(Top &t) {
     return t.finish("1PPS lost and back: loss and holdover reported, pulses and slots kept");
 }
 
+// An edge an eighth of a period after a counted pulse is no pulse, so the
+// loss falls due a period and 256 pairs after the last counted pulse. Each
+// STATUS read sits between two PULSE_COUNT reads, whose bus requests give
+// the cycle in which it was taken.
+int pps_extra_edge(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    constexpr uint64_t LATE_PAIRS = 256;        // 1 ms under SIM_SHORT
+    constexpr uint64_t SLACK_PAIRS = 64;        // synchronizer and marker window
+    traffic(t);
+
+    // The harness drives none of its edges here. Its pulse list would take
+    // the extra marker for a pulse, so its statistics model is left out.
+    t.pps_running = false;
+    t.pps_period_fs = INT64_MAX / 4;
+    t.stats_checked = false;
+    if (!bring_up(t)) return t.finish("");
+
+    // EDGES
+    const int64_t first = t.now() + 300 * FS_PER_US;
+    const int64_t edges[3] = {first, first + PPS_FS, first + PPS_FS + PPS_FS / 8};
+    uint64_t edge_cycle[3] = {0, 0, 0};
+    for (int k = 0; k < 3; ++k) {
+        t.kernel->at(edges[k], [&t, &edges, &edge_cycle, k] {
+            t.top->pps_in = 1;
+            t.pps_edges.push_back(edges[k]);
+            edge_cycle[k] = t.dsp_cycles;
+        });
+        t.kernel->at(edges[k] + 20 * FS_PER_US, [&t] { t.top->pps_in = 0; });
+    }
+
+    // READS
+    struct Reading {
+        uint64_t from = 0, to = 0;
+        uint32_t status = 0, count_from = 0, count_to = 0;
+    };
+    std::vector<Reading> readings;
+    auto sample = [&] {
+        size_t bus_before = t.bus_log.size();
+        Reply r;
+        if (!t.command({{false, 0x0040, 0}, {false, 0x0002, 0}, {false, 0x0040, 0}}, r)) return;
+        Reading reading;
+        int seen = 0;
+        for (size_t i = bus_before; i < t.bus_log.size() && seen < 2; ++i)
+            if (t.bus_log[i].addr == 0x0040) (seen++ == 0 ? reading.from : reading.to) = t.bus_log[i].request_cycle;
+        if (seen < 2 || r.ops[0].result || r.ops[1].result || r.ops[2].result) {
+            t.fail("PULSE_COUNT and STATUS reads not answered ok from the bus");
+            return;
+        }
+        reading.count_from = r.ops[0].data;
+        reading.status = r.ops[1].data;
+        reading.count_to = r.ops[2].data;
+        readings.push_back(reading);
+    };
+
+    // Sparse up to the loss, back to back across it, then sparse again past
+    // the time at which a timer restarted by the extra edge would run out.
+    const int64_t due = edges[1] + int64_t(PPS_PAIRS + LATE_PAIRS) * PAIR_FS;
+    while (t.now() < due - 20 * FS_PER_US) {
+        t.run_until(std::min(t.now() + 100 * FS_PER_US, due - 20 * FS_PER_US));
+        sample();
+    }
+
+    // EVENTS keeps the bits of the first pulse, which would hold back the
+    // status packet of the loss.
+    t.write(0x0003, 0xFFFFFFFF);
+    while (t.now() < due + 30 * FS_PER_US) sample();
+    while (t.now() < due + 1200 * FS_PER_US) {
+        t.run_for(20 * FS_PER_US);
+        sample();
+    }
+
+    // REGISTER CHECKS
+    const uint64_t declare = edge_cycle[1] + PPS_PAIRS + LATE_PAIRS;
+    const uint32_t counted = bad_expect == 1 ? 3 : 2;
+    int together = 0, early = 0, late = 0, miscounted = 0;
+    char text[240];
+    for (const Reading &r : readings) {
+        const bool present = r.status & STATUS_PPS, hold = r.status & STATUS_HOLDOVER;
+        if (present && hold && together++ == 0) {
+            snprintf(text, sizeof text, "STATUS 0x%08x reads the 1PPS present in holdover, %lld pairs after the last counted pulse",
+                     r.status, (long long)(r.from - edge_cycle[1]));
+            t.fail(text);
+        }
+        if (r.from > edge_cycle[2] + SLACK_PAIRS && r.to < declare) {
+            if ((r.count_from != counted || r.count_to != counted) && miscounted++ == 0) {
+                snprintf(text, sizeof text, "PULSE_COUNT %u after the extra edge, expected %u", r.count_to, counted);
+                t.fail(text);
+            }
+            if ((!present || hold) && early++ == 0) {
+                snprintf(text, sizeof text, "STATUS 0x%08x %lld pairs after the last counted pulse, before the loss is due",
+                         r.status, (long long)(r.to - edge_cycle[1]));
+                t.fail(text);
+            }
+        }
+        if (r.from >= declare + SLACK_PAIRS && (present || !hold || r.count_from != 3 || r.count_to != 3) &&
+            late++ == 0) {
+            snprintf(text, sizeof text,
+                     "1PPS not declared lost with a virtual pulse %lld pairs after the last counted pulse: STATUS "
+                     "0x%08x, PULSE_COUNT %u",
+                     (long long)(r.from - edge_cycle[1]), r.status, r.count_to);
+            t.fail(text);
+        }
+    }
+    snprintf(text, sizeof text, "%zu STATUS reads, %d with the 1PPS present in holdover, %d before the loss and %d after it wrong",
+             readings.size(), together, early, late);
+    t.notes.push_back(text);
+
+    // STATUS PACKETS
+    int64_t lost_at = -1;
+    int mixed = 0;
+    for (const auto &s : t.status_seen) {
+        if (s.first < edges[0]) continue;
+        const bool present = s.second.status & STATUS_PPS, hold = s.second.status & STATUS_HOLDOVER;
+        if (present && hold && mixed++ == 0) {
+            snprintf(text, sizeof text, "status packet with STATUS 0x%08x, cause 0x%x: the 1PPS present in holdover",
+                     s.second.status, s.second.cause);
+            t.fail(text);
+        }
+        if (lost_at < 0 && !present) {
+            lost_at = s.first;
+            if (!hold) t.fail("status packet with the 1PPS lost but no holdover");
+        }
+    }
+    if (lost_at < 0 || lost_at > due + int64_t(SLACK_PAIRS) * PAIR_FS + 1000 * FS_PER_US)
+        t.fail("no status packet with the 1PPS lost within 1 ms of the loss falling due");
+    else if (lost_at < due)
+        t.fail("status packet with the 1PPS lost before the loss was due");
+    else
+        t.notes.push_back("1PPS loss on the wire " + std::to_string((lost_at - due) / FS_PER_US) +
+                          " us after it fell due");
+    return t.finish("1PPS edge an eighth of a period after a pulse: not counted, loss and holdover a period and "
+                    "256 pairs after the last pulse, never with the 1PPS present");
+}
+
 // Cycle of the next event that the hook records, predicted from the last
 // two, or 0 before two have been seen.
 uint64_t next_of(const std::vector<uint64_t> &seen, uint64_t after) {
@@ -2123,6 +2257,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"reset_adc_b", reset_adc_b},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
+        {"pps_extra_edge", pps_extra_edge},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
         {"rx_single", rx_single},
         {"rx_collisions", rx_collisions},
