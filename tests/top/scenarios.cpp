@@ -1775,6 +1775,68 @@ int pps_extra_edge(Top &t) {
                     "256 pairs after the last pulse, never with the 1PPS present");
 }
 
+// eth_rst_n must be low whenever por_dsp is asserted and rise 10 ms after
+// its release, at power-up and after the core PLL regains lock. The ADC and
+// PHY receive clocks stay idle, which keeps the two 10 ms waits short.
+int phy_reset(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const int64_t hold = (bad_expect == 1 ? 11 : 10) * 1000 * FS_PER_US;
+    const int64_t slack = FS_PER_US;           // reset chain and output flop
+    t.check_chains = false;
+    t.rx_running = false;
+
+    int64_t por_fall = -1, phy_rise = -1;
+    bool por_last = true, phy_last = false;
+    int overlaps = 0;
+    t.settle_hook = [&] {
+        const bool por = t.top->por_dsp, phy = t.top->eth_rst_n;
+        if (por && phy && overlaps++ == 0) t.fail("eth_rst_n high while por_dsp is asserted");
+        if (por_last && !por) por_fall = t.now();
+        if (!phy_last && phy) phy_rise = t.now();
+        por_last = por;
+        phy_last = phy;
+    };
+    t.start();
+    for (auto &driver : t.adc) driver->stop();
+
+    auto release = [&](const char *when) {
+        if (!run_while_not(t, [&] { return por_fall >= 0; }, FS_PER_US, 200 * FS_PER_US)) {
+            t.fail(std::string("por_dsp not released ") + when);
+            return;
+        }
+        const int64_t from = por_fall;
+        run_while_not(t, [&] { return phy_rise >= from; }, 10 * FS_PER_US, from + hold + slack + 100 * FS_PER_US - t.now());
+        char text[200];
+        if (phy_rise < from) {
+            snprintf(text, sizeof text, "eth_rst_n still low %.3f ms after por_dsp released %s", double(t.now() - from) / 1e12,
+                     when);
+            t.fail(text);
+            return;
+        }
+        const int64_t delay = phy_rise - from;
+        snprintf(text, sizeof text, "eth_rst_n released %.6f ms after por_dsp %s, expected %.0f ms", double(delay) / 1e12,
+                 when, double(hold) / 1e12);
+        if (delay < hold || delay > hold + slack)
+            t.fail(text);
+        else
+            t.notes.push_back(text);
+    };
+    release("at power-up");
+
+    // LOCK LOSS
+    t.run_for(50 * FS_PER_US);
+    por_fall = -1;
+    t.ref_clock->running = false;
+    t.run_for(2 * FS_PER_US);
+    if (!t.top->por_dsp) t.fail("por_dsp not asserted with the board reference stopped");
+    if (t.top->eth_rst_n) t.fail("eth_rst_n high with the board reference stopped");
+    t.ref_clock->running = true;
+    release("after the core PLL regained lock");
+
+    t.settle_hook = nullptr;
+    return t.finish("eth_rst_n low with por_dsp and released 10 ms after it, at power-up and after a lock loss");
+}
+
 // Cycle of the next event that the hook records, predicted from the last
 // two, or 0 before two have been seen.
 uint64_t next_of(const std::vector<uint64_t> &seen, uint64_t after) {
@@ -2257,7 +2319,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"reset_adc_b", reset_adc_b},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
-        {"pps_extra_edge", pps_extra_edge},
+        {"pps_extra_edge", pps_extra_edge}, {"phy_reset", phy_reset},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
         {"rx_single", rx_single},
         {"rx_collisions", rx_collisions},

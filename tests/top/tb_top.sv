@@ -34,6 +34,7 @@ module tb_top (
   output logic        rst_det,
   output logic        rst_eth_tx,
   output logic        rst_eth_rx,
+  output logic        por_dsp,
   output logic        eth_req,
   output logic        eth_tx_down,
   output logic        eth_rx_down,
@@ -136,6 +137,7 @@ module tb_top (
   assign rst_det      = dut.rst_det;
   assign rst_eth_tx   = dut.rst_eth_tx;
   assign rst_eth_rx   = dut.rst_eth_rx;
+  assign por_dsp      = dut.por_dsp;
   assign eth_req      = dut.u_host.core.eth_req;
   assign eth_tx_down  = dut.u_host.core.tx_down;
   assign eth_rx_down  = dut.u_host.core.rx_down;
