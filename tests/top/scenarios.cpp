@@ -1837,6 +1837,175 @@ int phy_reset(Top &t) {
     return t.finish("eth_rst_n low with por_dsp and released 10 ms after it, at power-up and after a lock loss");
 }
 
+// The PHY oscillator stops from frame 100 to frame 212, so the Ethernet PLL
+// loses lock and eth_tx stays in reset across two slot ends. The record
+// offered at the first must be withdrawn at the second and counted, the next
+// one taken whole after the release, and no word taken in reset.
+int stats_tx_hold(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    constexpr uint64_t STOP_FRAME = 100, RETURN_FRAME = 212;
+    traffic(t);
+    if (!bring_up(t)) return t.finish("");
+    t.host.bad_fcs_allowed = 8;
+
+    // RECORD PROBE
+    struct Record {
+        uint32_t head = 0, first = 0;
+        uint64_t offered = 0, taken = 0, done = 0;
+        int in_reset = 0;
+    };
+    std::vector<Record> taken, withdrawn;
+    Record current, offer;
+    bool offered = false, stopped = false, restarted = false, last_reset = false;
+    int word = 0, words_in_reset = 0;
+    uint64_t release_frame = 0;
+    t.dsp_edge_hook = [&] {
+        Vtb_top *p = t.top.get();
+        const uint64_t frame = p->pair_count >> 11;
+        if (!stopped && frame >= STOP_FRAME) {
+            stopped = true;
+            t.clock25->running = false;
+            t.stats_latency_checked = false;
+        }
+        if (stopped && !restarted && frame >= RETURN_FRAME) {
+            restarted = true;
+            t.clock25->running = true;
+        }
+        const bool in_reset = p->rst_eth_tx;
+        if (restarted && last_reset && !in_reset) release_frame = frame;
+        last_reset = in_reset;
+
+        if (word == 0 && p->rec_valid && !offered) {
+            offered = true;
+            offer = Record();
+            offer.head = p->rec_data;
+            offer.offered = frame;
+        }
+        if (word == 0 && !p->rec_valid && offered) {
+            offered = false;
+            offer.done = frame;
+            withdrawn.push_back(offer);
+        }
+        if (p->rec_valid && p->rec_ready) {
+            if (word == 0) {
+                current = offer;
+                current.taken = frame;
+                offered = false;
+            }
+            if (word == 2) current.first = p->rec_data;
+            if (in_reset) {
+                ++current.in_reset;
+                ++words_in_reset;
+            }
+            if (++word == 1028) {
+                current.done = frame;
+                taken.push_back(current);
+                word = 0;
+            }
+        }
+    };
+    t.wait_stats_records(1, 3000 * FS_PER_US);
+
+    // OUTAGE
+    // Nothing is polled until the release, so that the sequences and the
+    // destination can be set back to their reset values first.
+    if (!run_while_not(t, [&] { return release_frame > 0; }, 10 * FS_PER_US, 4000 * FS_PER_US)) {
+        t.fail("eth_tx did not leave reset after the PHY oscillator returned");
+        t.dsp_edge_hook = nullptr;
+        return t.finish("");
+    }
+    t.host.next_kind_sequence.clear();
+    t.host.export_mac.fill(0xFF);
+    run_while_not(t, [&t] { return !t.top->rst_eth_rx && !t.top->eth_tx_down && !t.top->eth_rx_down; }, FS_PER_US,
+                  100 * FS_PER_US);
+
+    // slot ends inside the outage, from the last record taken before it
+    uint64_t end = 0;
+    for (const Record &r : taken)
+        if (r.taken < STOP_FRAME) end = uint64_t(r.first) + (r.head & 0x7FF);
+    const uint64_t cut = end + FRAMES_PER_SLOT, next = cut + FRAMES_PER_SLOT;
+    char text[240];
+    if (end == 0 || cut <= STOP_FRAME || next >= RETURN_FRAME) {
+        snprintf(text, sizeof text, "testbench: slot ends at frames %llu and %llu, not both inside the outage",
+                 (unsigned long long)cut, (unsigned long long)next);
+        t.fail(text);
+    }
+    auto taken_from = [&](uint64_t frame) {
+        for (const Record &r : taken)
+            if (r.first == frame) return &r;
+        return (const Record *)nullptr;
+    };
+    run_while_not(t, [&] { return taken_from(cut) != nullptr; }, 10 * FS_PER_US, 1500 * FS_PER_US);
+    t.run_for(100 * FS_PER_US);
+    t.stats_latency_checked = true;
+
+    // COUNTERS
+    Reply r;
+    if (t.command({{false, 0x0502, 0}, {false, 0x110A, 0}}, r)) {
+        const uint32_t drops_expected = bad_expect == 1 ? 2 : 1;
+        if (r.ops[0].result || r.ops[1].result) t.fail("STATS_DROPS and TX_DISCARDS reads refused");
+        if (r.ops[0].data != drops_expected) {
+            snprintf(text, sizeof text, "STATS_DROPS reads %u, expected %u for the record of the slot from frame %llu",
+                     r.ops[0].data, drops_expected, (unsigned long long)end);
+            t.fail(text);
+        }
+        // the record taken after the release meets statistics export at its
+        // reset value, off, and is read and discarded whole
+        if ((r.ops[1].data & 0xFFFF) != 1) {
+            snprintf(text, sizeof text, "TX_DISCARDS 15:0 reads %u before EXPORT_ENABLE is written back, expected 1",
+                     r.ops[1].data & 0xFFFF);
+            t.fail(text);
+        }
+    }
+
+    // EXPORT ON AGAIN
+    t.poll();
+    t.have_record_end = false;
+    t.records_skipped = true;
+    t.configure_host();
+    uint64_t records = t.stats_records;
+    t.wait_stats_records(records + 2, 3000 * FS_PER_US);
+    t.dsp_edge_hook = nullptr;
+
+    // RECORD CHECKS
+    if (words_in_reset) {
+        snprintf(text, sizeof text, "%d statistics words taken while eth_tx was in reset", words_in_reset);
+        t.fail(text);
+    }
+    if (taken_from(end)) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu taken, though eth_tx was in reset until after the "
+                 "next slot end", (unsigned long long)end);
+        t.fail(text);
+    }
+    bool withdrawn_ok = withdrawn.size() == 1 && withdrawn[0].offered >= cut && withdrawn[0].done >= next &&
+                        withdrawn[0].done < RETURN_FRAME;
+    if (!withdrawn_ok) {
+        snprintf(text, sizeof text, "%zu statistics records withdrawn, expected the one offered at frame %llu, at the slot "
+                 "end at frame %llu", withdrawn.size(), (unsigned long long)cut, (unsigned long long)next);
+        t.fail(text);
+    }
+    const Record *after = taken_from(cut);
+    if (!after) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu not taken whole after the release",
+                 (unsigned long long)cut);
+        t.fail(text);
+    } else if (after->taken < release_frame || after->in_reset || after->done >= next + FRAMES_PER_SLOT) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu taken from frame %llu to %llu, eth_tx released at "
+                 "frame %llu", (unsigned long long)cut, (unsigned long long)after->taken,
+                 (unsigned long long)after->done, (unsigned long long)release_frame);
+        t.fail(text);
+    }
+    snprintf(text, sizeof text, "outage from frame %llu to %llu, eth_tx released at frame %llu, %zu records taken, "
+             "%zu withdrawn", (unsigned long long)STOP_FRAME, (unsigned long long)RETURN_FRAME,
+             (unsigned long long)release_frame, taken.size(), withdrawn.size());
+    t.notes.push_back(text);
+
+    // The grid check would miss the withdrawn and discarded records.
+    t.stats_checked = false;
+    return t.finish("eth_tx in reset across two slot ends: one record withdrawn and counted, the next taken whole "
+                    "after the release, no word taken in reset");
+}
+
 // Cycle of the next event that the hook records, predicted from the last
 // two, or 0 before two have been seen.
 uint64_t next_of(const std::vector<uint64_t> &seen, uint64_t after) {
@@ -2319,7 +2488,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"reset_adc_b", reset_adc_b},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
-        {"pps_extra_edge", pps_extra_edge}, {"phy_reset", phy_reset},
+        {"pps_extra_edge", pps_extra_edge}, {"phy_reset", phy_reset}, {"stats_tx_hold", stats_tx_hold},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
         {"rx_single", rx_single},
         {"rx_collisions", rx_collisions},
