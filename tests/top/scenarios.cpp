@@ -1824,10 +1824,13 @@ int phy_reset(Top &t) {
     release("at power-up");
 
     // LOCK LOSS
+    // por_dsp resets eth_tx too, so every kind's sequence starts again.
     t.run_for(50 * FS_PER_US);
+    t.poll();
     por_fall = -1;
     t.ref_clock->running = false;
     t.run_for(2 * FS_PER_US);
+    t.host.next_kind_sequence.clear();
     if (!t.top->por_dsp) t.fail("por_dsp not asserted with the board reference stopped");
     if (t.top->eth_rst_n) t.fail("eth_rst_n high with the board reference stopped");
     t.ref_clock->running = true;
