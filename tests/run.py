@@ -236,6 +236,8 @@ TESTS = [
     Test("pps_extra_edge", "top", "top", ["+scenario=pps_extra_edge"], timeout=900),
     Test("pps_extra_edge_neg_count", "top", "top", ["+scenario=pps_extra_edge", "+bad_expect=1"],
          timeout=900, expect_fail="after the extra edge"),
+    Test("pps_extra_edge_neg_due", "top", "top", ["+scenario=pps_extra_edge", "+bad_expect=2"],
+         timeout=900, expect_fail="not declared lost"),
     Test("phy_reset", "top", "top", ["+scenario=phy_reset"], timeout=900),
     Test("phy_reset_neg_hold", "top", "top", ["+scenario=phy_reset", "+bad_expect=1"],
          timeout=900, expect_fail="eth_rst_n released"),

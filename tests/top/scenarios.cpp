@@ -1713,7 +1713,7 @@ int pps_extra_edge(Top &t) {
     }
 
     // REGISTER CHECKS
-    const uint64_t declare = edge_cycle[1] + PPS_PAIRS + LATE_PAIRS;
+    const uint64_t declare = edge_cycle[1] + PPS_PAIRS + LATE_PAIRS - (bad_expect == 2 ? 1024 : 0);
     const uint32_t counted = bad_expect == 1 ? 3 : 2;
     int together = 0, early = 0, late = 0, miscounted = 0;
     char text[240];
