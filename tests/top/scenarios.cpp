@@ -1664,6 +1664,374 @@ int pps_holdover(Top &t) {
     return t.finish("1PPS lost and back: loss and holdover reported, pulses and slots kept");
 }
 
+// An edge an eighth of a period after a counted pulse is no pulse, so the
+// loss falls due a period and 256 pairs after the last counted pulse. Each
+// STATUS read sits between two PULSE_COUNT reads, whose bus requests give
+// the cycle in which it was taken.
+int pps_extra_edge(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    constexpr uint64_t LATE_PAIRS = 256;        // 1 ms under SIM_SHORT
+    constexpr uint64_t SLACK_PAIRS = 64;        // synchronizer and marker window
+    traffic(t);
+
+    // The harness drives none of its edges here. Its pulse list would take
+    // the extra marker for a pulse, so its statistics model is left out.
+    t.pps_running = false;
+    t.pps_period_fs = INT64_MAX / 4;
+    t.stats_checked = false;
+    if (!bring_up(t)) return t.finish("");
+
+    // EDGES
+    const int64_t first = t.now() + 300 * FS_PER_US;
+    const int64_t edges[3] = {first, first + PPS_FS, first + PPS_FS + PPS_FS / 8};
+    uint64_t edge_cycle[3] = {0, 0, 0};
+    for (int k = 0; k < 3; ++k) {
+        t.kernel->at(edges[k], [&t, &edges, &edge_cycle, k] {
+            t.top->pps_in = 1;
+            t.pps_edges.push_back(edges[k]);
+            edge_cycle[k] = t.dsp_cycles;
+        });
+        t.kernel->at(edges[k] + 20 * FS_PER_US, [&t] { t.top->pps_in = 0; });
+    }
+
+    // READS
+    struct Reading {
+        uint64_t from = 0, to = 0;
+        uint32_t status = 0, count_from = 0, count_to = 0;
+    };
+    std::vector<Reading> readings;
+    auto sample = [&] {
+        size_t bus_before = t.bus_log.size();
+        Reply r;
+        if (!t.command({{false, 0x0040, 0}, {false, 0x0002, 0}, {false, 0x0040, 0}}, r)) return;
+        Reading reading;
+        int seen = 0;
+        for (size_t i = bus_before; i < t.bus_log.size() && seen < 2; ++i)
+            if (t.bus_log[i].addr == 0x0040) (seen++ == 0 ? reading.from : reading.to) = t.bus_log[i].request_cycle;
+        if (seen < 2 || r.ops[0].result || r.ops[1].result || r.ops[2].result) {
+            t.fail("PULSE_COUNT and STATUS reads not answered ok from the bus");
+            return;
+        }
+        reading.count_from = r.ops[0].data;
+        reading.status = r.ops[1].data;
+        reading.count_to = r.ops[2].data;
+        readings.push_back(reading);
+    };
+
+    // Sparse up to the loss, back to back across it, then sparse again past
+    // the time at which a timer restarted by the extra edge would run out.
+    const int64_t due = edges[1] + int64_t(PPS_PAIRS + LATE_PAIRS) * PAIR_FS;
+    while (t.now() < due - 20 * FS_PER_US) {
+        t.run_until(std::min(t.now() + 100 * FS_PER_US, due - 20 * FS_PER_US));
+        sample();
+    }
+
+    // EVENTS keeps the bits of the first pulse, which would hold back the
+    // status packet of the loss.
+    t.write(0x0003, 0xFFFFFFFF);
+    while (t.now() < due + 30 * FS_PER_US) sample();
+    while (t.now() < due + 1200 * FS_PER_US) {
+        t.run_for(20 * FS_PER_US);
+        sample();
+    }
+
+    // REGISTER CHECKS
+    const uint64_t declare = edge_cycle[1] + PPS_PAIRS + LATE_PAIRS - (bad_expect == 2 ? 1024 : 0);
+    const uint32_t counted = bad_expect == 1 ? 3 : 2;
+    int together = 0, early = 0, late = 0, miscounted = 0;
+    char text[240];
+    for (const Reading &r : readings) {
+        const bool present = r.status & STATUS_PPS, hold = r.status & STATUS_HOLDOVER;
+        if (present && hold && together++ == 0) {
+            snprintf(text, sizeof text, "STATUS 0x%08x reads the 1PPS present in holdover, %lld pairs after the last counted pulse",
+                     r.status, (long long)(r.from - edge_cycle[1]));
+            t.fail(text);
+        }
+        if (r.from > edge_cycle[2] + SLACK_PAIRS && r.to < declare) {
+            if ((r.count_from != counted || r.count_to != counted) && miscounted++ == 0) {
+                snprintf(text, sizeof text, "PULSE_COUNT %u after the extra edge, expected %u", r.count_to, counted);
+                t.fail(text);
+            }
+            if ((!present || hold) && early++ == 0) {
+                snprintf(text, sizeof text, "STATUS 0x%08x %lld pairs after the last counted pulse, before the loss is due",
+                         r.status, (long long)(r.to - edge_cycle[1]));
+                t.fail(text);
+            }
+        }
+        if (r.from >= declare + SLACK_PAIRS && (present || !hold || r.count_from != 3 || r.count_to != 3) &&
+            late++ == 0) {
+            snprintf(text, sizeof text,
+                     "1PPS not declared lost with a virtual pulse %lld pairs after the last counted pulse: STATUS "
+                     "0x%08x, PULSE_COUNT %u",
+                     (long long)(r.from - edge_cycle[1]), r.status, r.count_to);
+            t.fail(text);
+        }
+    }
+    snprintf(text, sizeof text, "%zu STATUS reads, %d with the 1PPS present in holdover, %d before the loss and %d after it wrong",
+             readings.size(), together, early, late);
+    t.notes.push_back(text);
+
+    // STATUS PACKETS
+    int64_t lost_at = -1;
+    int mixed = 0;
+    for (const auto &s : t.status_seen) {
+        if (s.first < edges[0]) continue;
+        const bool present = s.second.status & STATUS_PPS, hold = s.second.status & STATUS_HOLDOVER;
+        if (present && hold && mixed++ == 0) {
+            snprintf(text, sizeof text, "status packet with STATUS 0x%08x, cause 0x%x: the 1PPS present in holdover",
+                     s.second.status, s.second.cause);
+            t.fail(text);
+        }
+        if (lost_at < 0 && !present) {
+            lost_at = s.first;
+            if (!hold) t.fail("status packet with the 1PPS lost but no holdover");
+        }
+    }
+    if (lost_at < 0 || lost_at > due + int64_t(SLACK_PAIRS) * PAIR_FS + 1000 * FS_PER_US)
+        t.fail("no status packet with the 1PPS lost within 1 ms of the loss falling due");
+    else if (lost_at < due)
+        t.fail("status packet with the 1PPS lost before the loss was due");
+    else
+        t.notes.push_back("1PPS loss on the wire " + std::to_string((lost_at - due) / FS_PER_US) +
+                          " us after it fell due");
+    return t.finish("1PPS edge an eighth of a period after a pulse: not counted, loss and holdover a period and "
+                    "256 pairs after the last pulse, never with the 1PPS present");
+}
+
+// eth_rst_n must be low whenever por_dsp is asserted and rise 10 ms after
+// its release, at power-up and after the core PLL regains lock. The ADC and
+// PHY receive clocks stay idle, which keeps the two 10 ms waits short.
+int phy_reset(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const int64_t hold = (bad_expect == 1 ? 11 : 10) * 1000 * FS_PER_US;
+    const int64_t slack = FS_PER_US;           // reset chain and output flop
+    t.check_chains = false;
+    t.rx_running = false;
+
+    int64_t por_fall = -1, phy_rise = -1;
+    bool por_last = true, phy_last = false;
+    int overlaps = 0;
+    t.settle_hook = [&] {
+        const bool por = t.top->por_dsp, phy = t.top->eth_rst_n;
+        if (por && phy && overlaps++ == 0) t.fail("eth_rst_n high while por_dsp is asserted");
+        if (por_last && !por) por_fall = t.now();
+        if (!phy_last && phy) phy_rise = t.now();
+        por_last = por;
+        phy_last = phy;
+    };
+    t.start();
+    for (auto &driver : t.adc) driver->stop();
+
+    auto release = [&](const char *when) {
+        if (!run_while_not(t, [&] { return por_fall >= 0; }, FS_PER_US, 200 * FS_PER_US)) {
+            t.fail(std::string("por_dsp not released ") + when);
+            return;
+        }
+        const int64_t from = por_fall;
+        run_while_not(t, [&] { return phy_rise >= from; }, 10 * FS_PER_US, from + hold + slack + 100 * FS_PER_US - t.now());
+        char text[200];
+        if (phy_rise < from) {
+            snprintf(text, sizeof text, "eth_rst_n still low %.3f ms after por_dsp released %s", double(t.now() - from) / 1e12,
+                     when);
+            t.fail(text);
+            return;
+        }
+        const int64_t delay = phy_rise - from;
+        snprintf(text, sizeof text, "eth_rst_n released %.6f ms after por_dsp %s, expected %.0f ms", double(delay) / 1e12,
+                 when, double(hold) / 1e12);
+        if (delay < hold || delay > hold + slack)
+            t.fail(text);
+        else
+            t.notes.push_back(text);
+    };
+    release("at power-up");
+
+    // LOCK LOSS
+    // por_dsp resets eth_tx too, so every kind's sequence starts again.
+    t.run_for(50 * FS_PER_US);
+    t.poll();
+    por_fall = -1;
+    t.ref_clock->running = false;
+    t.run_for(2 * FS_PER_US);
+    t.host.next_kind_sequence.clear();
+    if (!t.top->por_dsp) t.fail("por_dsp not asserted with the board reference stopped");
+    if (t.top->eth_rst_n) t.fail("eth_rst_n high with the board reference stopped");
+    t.ref_clock->running = true;
+    release("after the core PLL regained lock");
+
+    t.settle_hook = nullptr;
+    return t.finish("eth_rst_n low with por_dsp and released 10 ms after it, at power-up and after a lock loss");
+}
+
+// The PHY oscillator stops from frame 100 to frame 212, so the Ethernet PLL
+// loses lock and eth_tx stays in reset across two slot ends. The record
+// offered at the first must be withdrawn at the second and counted, the next
+// one taken whole after the release, and no word taken in reset.
+int stats_tx_hold(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    constexpr uint64_t STOP_FRAME = 100, RETURN_FRAME = 212;
+    traffic(t);
+    if (!bring_up(t)) return t.finish("");
+    t.host.bad_fcs_allowed = 8;
+
+    // RECORD PROBE
+    struct Record {
+        uint32_t head = 0, first = 0;
+        uint64_t offered = 0, taken = 0, done = 0;
+        int in_reset = 0;
+    };
+    std::vector<Record> taken, withdrawn;
+    Record current, offer;
+    bool offered = false, stopped = false, restarted = false, last_reset = false;
+    int word = 0, words_in_reset = 0;
+    uint64_t release_frame = 0;
+    t.dsp_edge_hook = [&] {
+        Vtb_top *p = t.top.get();
+        const uint64_t frame = p->pair_count >> 11;
+        if (!stopped && frame >= STOP_FRAME) {
+            stopped = true;
+            t.clock25->running = false;
+            t.stats_latency_checked = false;
+        }
+        if (stopped && !restarted && frame >= RETURN_FRAME) {
+            restarted = true;
+            t.clock25->running = true;
+        }
+        const bool in_reset = p->rst_eth_tx;
+        if (restarted && last_reset && !in_reset) release_frame = frame;
+        last_reset = in_reset;
+
+        if (word == 0 && p->rec_valid && !offered) {
+            offered = true;
+            offer = Record();
+            offer.head = p->rec_data;
+            offer.offered = frame;
+        }
+        if (word == 0 && !p->rec_valid && offered) {
+            offered = false;
+            offer.done = frame;
+            withdrawn.push_back(offer);
+        }
+        if (p->rec_valid && p->rec_ready) {
+            if (word == 0) {
+                current = offer;
+                current.taken = frame;
+                offered = false;
+            }
+            if (word == 2) current.first = p->rec_data;
+            if (in_reset) {
+                ++current.in_reset;
+                ++words_in_reset;
+            }
+            if (++word == 1028) {
+                current.done = frame;
+                taken.push_back(current);
+                word = 0;
+            }
+        }
+    };
+    t.wait_stats_records(1, 3000 * FS_PER_US);
+
+    // OUTAGE
+    // Nothing is polled until the release, so that the sequences and the
+    // destination can be set back to their reset values first.
+    if (!run_while_not(t, [&] { return release_frame > 0; }, 10 * FS_PER_US, 4000 * FS_PER_US)) {
+        t.fail("eth_tx did not leave reset after the PHY oscillator returned");
+        t.dsp_edge_hook = nullptr;
+        return t.finish("");
+    }
+    t.host.next_kind_sequence.clear();
+    t.host.export_mac.fill(0xFF);
+    run_while_not(t, [&t] { return !t.top->rst_eth_rx && !t.top->eth_tx_down && !t.top->eth_rx_down; }, FS_PER_US,
+                  100 * FS_PER_US);
+
+    // slot ends inside the outage, from the last record taken before it
+    uint64_t end = 0;
+    for (const Record &r : taken)
+        if (r.taken < STOP_FRAME) end = uint64_t(r.first) + (r.head & 0x7FF);
+    const uint64_t cut = end + FRAMES_PER_SLOT, next = cut + FRAMES_PER_SLOT;
+    char text[240];
+    if (end == 0 || cut <= STOP_FRAME || next >= RETURN_FRAME) {
+        snprintf(text, sizeof text, "testbench: slot ends at frames %llu and %llu, not both inside the outage",
+                 (unsigned long long)cut, (unsigned long long)next);
+        t.fail(text);
+    }
+    auto taken_from = [&](uint64_t frame) {
+        for (const Record &r : taken)
+            if (r.first == frame) return &r;
+        return (const Record *)nullptr;
+    };
+    run_while_not(t, [&] { return taken_from(cut) != nullptr; }, 10 * FS_PER_US, 1500 * FS_PER_US);
+    t.run_for(100 * FS_PER_US);
+    t.stats_latency_checked = true;
+
+    // COUNTERS
+    Reply r;
+    if (t.command({{false, 0x0502, 0}, {false, 0x110A, 0}}, r)) {
+        const uint32_t drops_expected = bad_expect == 1 ? 2 : 1;
+        if (r.ops[0].result || r.ops[1].result) t.fail("STATS_DROPS and TX_DISCARDS reads refused");
+        if (r.ops[0].data != drops_expected) {
+            snprintf(text, sizeof text, "STATS_DROPS reads %u, expected %u for the record of the slot from frame %llu",
+                     r.ops[0].data, drops_expected, (unsigned long long)end);
+            t.fail(text);
+        }
+        // the record taken after the release meets statistics export at its
+        // reset value, off, and is read and discarded whole
+        if ((r.ops[1].data & 0xFFFF) != 1) {
+            snprintf(text, sizeof text, "TX_DISCARDS 15:0 reads %u before EXPORT_ENABLE is written back, expected 1",
+                     r.ops[1].data & 0xFFFF);
+            t.fail(text);
+        }
+    }
+
+    // EXPORT ON AGAIN
+    t.poll();
+    t.have_record_end = false;
+    t.records_skipped = true;
+    t.configure_host();
+    uint64_t records = t.stats_records;
+    t.wait_stats_records(records + 2, 3000 * FS_PER_US);
+    t.dsp_edge_hook = nullptr;
+
+    // RECORD CHECKS
+    if (words_in_reset) {
+        snprintf(text, sizeof text, "%d statistics words taken while eth_tx was in reset", words_in_reset);
+        t.fail(text);
+    }
+    if (taken_from(end)) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu taken, though eth_tx was in reset until after the "
+                 "next slot end", (unsigned long long)end);
+        t.fail(text);
+    }
+    bool withdrawn_ok = withdrawn.size() == 1 && withdrawn[0].offered >= cut && withdrawn[0].done >= next &&
+                        withdrawn[0].done < RETURN_FRAME;
+    if (!withdrawn_ok) {
+        snprintf(text, sizeof text, "%zu statistics records withdrawn, expected the one offered at frame %llu, at the slot "
+                 "end at frame %llu", withdrawn.size(), (unsigned long long)cut, (unsigned long long)next);
+        t.fail(text);
+    }
+    const Record *after = taken_from(cut);
+    if (!after) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu not taken whole after the release",
+                 (unsigned long long)cut);
+        t.fail(text);
+    } else if (after->taken < release_frame || after->in_reset || after->done >= next + FRAMES_PER_SLOT) {
+        snprintf(text, sizeof text, "record of the slot from frame %llu taken from frame %llu to %llu, eth_tx released at "
+                 "frame %llu", (unsigned long long)cut, (unsigned long long)after->taken,
+                 (unsigned long long)after->done, (unsigned long long)release_frame);
+        t.fail(text);
+    }
+    snprintf(text, sizeof text, "outage from frame %llu to %llu, eth_tx released at frame %llu, %zu records taken, "
+             "%zu withdrawn", (unsigned long long)STOP_FRAME, (unsigned long long)RETURN_FRAME,
+             (unsigned long long)release_frame, taken.size(), withdrawn.size());
+    t.notes.push_back(text);
+
+    // The grid check would miss the withdrawn and discarded records.
+    t.stats_checked = false;
+    return t.finish("eth_tx in reset across two slot ends: one record withdrawn and counted, the next taken whole "
+                    "after the release, no word taken in reset");
+}
+
 // Cycle of the next event that the hook records, predicted from the last
 // two, or 0 before two have been seen.
 uint64_t next_of(const std::vector<uint64_t> &seen, uint64_t after) {
@@ -2146,6 +2514,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"reset_adc_b", reset_adc_b},
         {"dr2_repeat", dr2_repeat},       {"dr4_lost_adc", dr4_lost_adc},
         {"dr6_pps_handover", dr6_pps_handover}, {"pps_holdover", pps_holdover},
+        {"pps_extra_edge", pps_extra_edge}, {"phy_reset", phy_reset}, {"stats_tx_hold", stats_tx_hold},
         {"adc_rejoin", adc_rejoin},       {"slip_restarts", slip_restarts},
         {"rx_single", rx_single},
         {"rx_collisions", rx_collisions},
