@@ -1674,11 +1674,9 @@ int pps_extra_edge(Top &t) {
     constexpr uint64_t SLACK_PAIRS = 64;        // synchronizer and marker window
     traffic(t);
 
-    // The harness drives none of its edges here. Its pulse list would take
-    // the extra marker for a pulse, so its statistics model is left out.
+    // The harness drives none of its edges here.
     t.pps_running = false;
     t.pps_period_fs = INT64_MAX / 4;
-    t.stats_checked = false;
     if (!bring_up(t)) return t.finish("");
 
     // EDGES
