@@ -448,7 +448,7 @@ open until the test or run named for it exists and passes.
        ``0 >= 0`` holds every type 2 group high, so no IQ job ever opens
        (0 instead of 81 in the model run with antenna B down).
      - medium
-     - An antenna that is not enabled counts as low.
+     - A group is never high on an antenna that is not enabled.
      - ``burst_one_down``: antenna B down from the dsp reset and a one-entry
        IQ group on A, one job from A and one end record for each burst, as
        the bit-exact detector gives (passes; fails on a copy whose high test
