@@ -159,6 +159,7 @@ TESTS = [
     Test("stats_spans", "unit", "stats", ["+scenario=spans"], timeout=600),
     Test("stats_extra_edge", "unit", "stats", ["+scenario=extra_edge"], timeout=600),
     Test("stats_unmarked", "unit", "stats", ["+scenario=unmarked"], timeout=600),
+    Test("stats_half_edge", "unit", "stats", ["+scenario=half_edge"], timeout=600),
     Test("stats_first_epoch", "unit", "stats_full", ["+scenario=first_epoch"], timeout=900),
     Test("host", "unit", "host", timeout=600),
     Test("host_neg_fcs", "unit", "host", ["+accept_bad_fcs=1"], expect_fail="bad FCS"),

@@ -74,7 +74,8 @@ module time_base #(
   // PIN PULSE MONITOR
   // Only an edge that counts as a pulse restarts the loss timer, so an extra
   // edge between pulses cannot put off the loss. Its limits come from the
-  // period in use below.
+  // period in use below. The timer restarts at 1, so at the next edge it
+  // holds the edge spacing that the marker rule judges.
   logic        pin_level, pin_last;
   logic        pin_seen;
   logic        pin_counts;
@@ -107,7 +108,7 @@ module time_base #(
       if (pin_counts) begin
         pin_seen     <= 1'b1;
         pin_unmarked <= 1'b1;
-        pin_age      <= '0;
+        pin_age      <= 32'd1;
         pps_lost     <= 1'b0;
       end else begin
         if (pin_age != 32'hFFFF_FFFF)

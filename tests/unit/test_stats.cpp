@@ -54,7 +54,8 @@ struct Plan {
     std::set<int> missing;              // pulses, from 1, with no marker and no pin edge
     std::set<int> unmarked;             // pulses with a pin edge and no marker
     bool jitter = false;                // markers a few pairs off the period
-    int extra_after = 0;                // pulse followed by one more edge an eighth of a period later
+    int extra_after = 0;                // pulse followed by one more edge
+    uint32_t extra_divisor = 8;         // that edge's distance, in parts of a period
     uint64_t stall_first = 490, stall_last = 620;   // frames without rec_ready
     uint64_t down_first = 361, down_last = 424;     // antenna A down
     bool preloads = true;
@@ -179,6 +180,14 @@ int main(int argc, char **argv) {
         plan.extra_after = 3;
         plan.last_frame = (plan.first_marker + 4 * 196608) / 2048 + 8;
         plan.stall_first = plan.stall_last = UINT64_MAX;
+    } else if (scenario == "half_edge") {
+        // An edge exactly half a period after pulse 3 is pulse 4 by the
+        // marker rule, and no edge follows it.
+        plan.pulses = 3;
+        plan.extra_after = 3;
+        plan.extra_divisor = 2;
+        plan.last_frame = (plan.first_marker + 2 * 196608 + 98304 + 196608 + 256) / 2048 + 8;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
     } else if (scenario == "unmarked") {
         plan.unmarked = {4};
         plan.pulses = 5;
@@ -285,7 +294,8 @@ int main(int argc, char **argv) {
         }
         bool extra_marker = false;
         if (plan.extra_after) {
-            int64_t extra = int64_t(plan.first_marker + uint64_t(plan.extra_after - 1) * pps_pairs + pps_pairs / 8);
+            int64_t extra = int64_t(plan.first_marker + uint64_t(plan.extra_after - 1) * pps_pairs +
+                                    pps_pairs / plan.extra_divisor);
             extra_marker = int64_t(pair) == extra;
             if (extra_marker) d->a_pps = 1;
             if (int64_t(pair) == extra + 1) d->b_pps = 1;
@@ -293,7 +303,7 @@ int main(int argc, char **argv) {
         }
         if (d->a_pps) {
             h.markers.push_back(pair);
-            if (!extra_marker) span_markers.push_back(pair);
+            if (!extra_marker || plan.extra_divisor <= 2) span_markers.push_back(pair);   // half a period counts
         }
 
         // channel streams: frame f leaves after its last pair, A on 4j, B on 4j + 2
@@ -639,6 +649,28 @@ int main(int argc, char **argv) {
                    (unsigned long long)loss_rises[0].pair, (unsigned long long)loss_rises[1].pair,
                    (unsigned long long)hold_rises[0].pair, (unsigned long long)hold_falls[0].pair,
                    (unsigned long long)hold_shown_present);
+        }
+        if (d->pulse_count != 5) h.report("pulse count " + std::to_string(d->pulse_count) + " at the end, expected 5");
+    } else if (scenario == "half_edge") {
+        // The monitor counts the edge as the marker rule does, so the loss
+        // comes a period plus 1 ms after it and holdover follows at once.
+        const uint64_t edge = plan.first_marker + 2 * pps_pairs + pps_pairs / 2;
+        const uint64_t due = edge + pps_pairs + 256;
+        if (loss_rises.size() != 1 || hold_rises.size() != 1) {
+            h.report("1PPS lost " + std::to_string(loss_rises.size()) + " times and holdover entered " +
+                     std::to_string(hold_rises.size()) + " times, expected once each");
+        } else {
+            char text[200];
+            if (loss_rises[0].pair + 4 < due || loss_rises[0].pair > due + 4) {
+                snprintf(text, sizeof text, "loss at pair %llu, expected %llu, a period and 1 ms after the half-period edge",
+                         (unsigned long long)loss_rises[0].pair, (unsigned long long)due);
+                h.report(text);
+            }
+            if (hold_rises[0].pair < loss_rises[0].pair || hold_rises[0].pair > loss_rises[0].pair + 4) {
+                snprintf(text, sizeof text, "holdover from pair %llu, the loss at %llu",
+                         (unsigned long long)hold_rises[0].pair, (unsigned long long)loss_rises[0].pair);
+                h.report(text);
+            }
         }
         if (d->pulse_count != 5) h.report("pulse count " + std::to_string(d->pulse_count) + " at the end, expected 5");
     } else if (scenario == "unmarked") {
