@@ -9,7 +9,9 @@ gave DR-12 to DR-20, and a review of the receive side as specified gave
 RX-1 to RX-5. The first runs of the receive models and RTL gave RX-6 to
 RX-9, and a review of the receive side's changes to the plan, by a reviewer
 who had no part in them, gave RX-10 to RX-17. Later model runs gave RX-18
-and RX-19. Every row holds a fault shown by its failing case. A row stays
+and RX-19. A review of the later changes to the 1PPS monitor, job rule,
+PHY reset, statistics intake, export budget and export queue, by a reviewer
+who had no part in them, gave CR-1 and CR-2. Every row holds a fault shown by its failing case. A row stays
 open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -648,6 +650,48 @@ open until the test or run named for it exists and passes.
      - ``host_repeats`` case ``reuse``, a new run under the stored pair
        answered from the stored entry (passes)
      - closed
+   * - CR-1
+     - An extra 1PPS edge exactly half a period after a pulse (98,304 pairs
+       under ``SIM_SHORT``), and no edge after it. The time base takes its
+       marker as a pulse, because the marker spacing equals ``period_half``,
+       but the monitor does not count the edge, because ``pin_age`` is one
+       less than the spacing. The monitor declares the loss a period and
+       1 ms after the pulse before, and the time base waits a period after
+       the extra one, so for 98,064 pairs (about half a second at real
+       length) STATUS shows the 1PPS lost without holdover and messages
+       carry no holdover flag. With a spacing of 98,305 both rise in
+       consecutive cycles.
+     - low
+     - Count an edge when ``pin_age + 1 >= period_half``, so that the monitor
+       judges the same spacing as the marker rule. The marker is sampled on
+       the ADC clock and can move a pair against the pin, so the time base
+       should also start holdover at the monitor's loss when the last pulse
+       is a marker the monitor did not count. Not done yet.
+     - ``time_base`` case with one extra edge 98,304 and one 98,305 pairs
+       after a pulse and no edge after it, loss and holdover in consecutive
+       cycles in both (not yet written; a separate Icarus run of
+       ``time_base`` at 71739ae shows the half-second gap)
+     - open
+   * - CR-2
+     - ``--structure`` checks only gray and sync rows. The three 1PPS
+       synchronizers (``u_time_base.u_pps_sync`` and the captures'
+       ``pps_sync``) are pin rows and are skipped, and the four
+       synchronizers in ``osier_top`` that bring ``core_locked``,
+       ``eth_locked``, ``rst_eth_rx`` and ``rst_eth_tx`` to dsp_clk are not
+       in the crossing list. A synthesized pin-fed ``sync_bit`` whose first
+       flop also drives a register passes (``cdc_check: PASS, 1
+       crossing(s)``), and such a synchronizer cannot be listed as a sync
+       row, which needs a source clock. A first-flop tap on any of these
+       seven therefore passes CI.
+     - low
+     - Apply the first-flop rule to pin rows whose cell is a synchronizer,
+       list the four ``osier_top`` synchronizers, and fail any flip-flop
+       whose output net keeps ``async_reg`` (the synthesized netlist does)
+       when no row names it. Not done yet.
+     - ``tests/tools`` cases with a pin-fed synchronizer and an unlisted
+       one, each with its first flop tapped, both failing ``--structure``
+       (not yet written)
+     - open
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
