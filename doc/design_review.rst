@@ -662,15 +662,15 @@ open until the test or run named for it exists and passes.
        carry no holdover flag. With a spacing of 98,305 both rise in
        consecutive cycles.
      - low
-     - Count an edge when ``pin_age + 1 >= period_half``, so that the monitor
-       judges the same spacing as the marker rule. The marker is sampled on
-       the ADC clock and can move a pair against the pin, so the time base
-       should also start holdover at the monitor's loss when the last pulse
-       is a marker the monitor did not count. Not done yet.
-     - ``time_base`` case with one extra edge 98,304 and one 98,305 pairs
-       after a pulse and no edge after it, loss and holdover in consecutive
-       cycles in both (not yet written; a separate Icarus run of
-       ``time_base`` at 71739ae shows the half-second gap)
+     - The monitor's timer restarts at 1 at a counted edge, so it judges the
+       same spacing as the marker rule. A marker sampled a pair after its pin
+       edge, at a spacing of exactly half a period, still counts at the time
+       base alone and leaves the same gap. Starting holdover at the
+       monitor's loss in that case is not done.
+     - ``stats_half_edge``: an edge exactly half a period after pulse 3 and
+       none after it, the loss a period and 1 ms after that edge with
+       holdover within 4 pairs (passes; failed with the loss 98,304 pairs
+       early before the fix)
      - open
    * - CR-2
      - ``--structure`` checks only gray and sync rows. The three 1PPS
