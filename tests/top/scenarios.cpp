@@ -2113,6 +2113,7 @@ int regmap_walk(Top &t) {
 int rx9_dsp_reset(Top &t);
 int rx16_late_pulse(Top &t);
 int rx17_remap_floor(Top &t);
+int rx_first_floors(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
     static const std::map<std::string, std::function<int(Top &)>> scenarios = {
@@ -2140,6 +2141,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx9_dsp_reset", rx9_dsp_reset},
         {"rx16_late_pulse", rx16_late_pulse},
         {"rx17_remap_floor", rx17_remap_floor},
+        {"rx_first_floors", rx_first_floors},
         {"full_rates", full_rates},
         {"full_load", full_load},
         {"full_mixed", full_mixed},

@@ -34,6 +34,7 @@ struct SentBurst {
     int entry = 0;
     unsigned antennas = 3;
     bool expect = true;            // must be decoded exactly once
+    bool failed_frame = false;     // sent with a wrong FCS, so reported as a failed frame
     double flag_s = 0.0;           // waveform time of the start flag's first bit
     double end_s = 0.0;
     std::vector<int> bits;         // data and FCS as the message carries them
@@ -676,15 +677,16 @@ void collect(Top &t) {
             return message_packet(m.report, m.entry, m.bin, stamp(s, m.report.arrival));
         }, "message");
         if (matched) ++rx.messages_matched;
-        if (!(p.words[2] >> 24 & 1)) continue;
+        const bool good = p.words[2] >> 24 & 1;
         std::vector<int> bits = message_bits(p);
         bool known = false;
         for (SentBurst &s : rx.sent)
-            if (s.entry == packet_entry(p) && s.bits == bits) {
+            if (s.failed_frame != good && s.entry == packet_entry(p) && s.bits == bits) {
                 known = true;
                 if (++s.found > 1) t.fail("burst '" + s.name + "' reported twice");
             }
-        if (!known) t.fail("good message on entry " + std::to_string(packet_entry(p)) + " matches no burst sent");
+        if (!known && good)
+            t.fail("good message on entry " + std::to_string(packet_entry(p)) + " matches no burst sent");
     }
     while (!t.iq_packets.empty()) {
         ExportPacket p = t.iq_packets.front();
@@ -758,11 +760,11 @@ void check_arrivals(Top &t) {
     };
     std::map<double, std::vector<Seen>> by_time;
     for (const ExportPacket &p : rx.message_log) {
-        if (!(p.words[2] >> 24 & 1)) continue;
+        const bool good = p.words[2] >> 24 & 1;
         std::vector<int> bits = message_bits(p);
         const SentBurst *burst = nullptr;
         for (const SentBurst &s : rx.sent)
-            if (s.entry == packet_entry(p) && s.bits == bits) burst = &s;
+            if (s.failed_frame != good && s.entry == packet_entry(p) && s.bits == bits) burst = &s;
         if (!burst) continue;
         uint32_t pulse = p.words[3];
         double q = double(p.words[4]) + double(p.words[5] >> 24) / 256.0;
@@ -1749,6 +1751,149 @@ int rx17_remap_floor(Top &t) {
         expect_iq_group(t, e, 1, 1, 1);
     }
     return finish(t, "map change between bins 12 dB apart: floors set afresh, one job for the first burst");
+}
+
+namespace {
+
+// The generator's message of this seed has data just after the start flag
+// that matches the training template above CORRELATION_THRESHOLD 60 to 100
+// frames after the training peak, at some sub-frame timings of the burst.
+constexpr uint64_t EARLY_MESSAGE_SEED = 691;
+
+// A fraction in [0, 1) drawn from seed
+double unit_draw(uint64_t seed, uint64_t stream, uint64_t index) {
+    return double(osier::prng_word(osier::stream_key(seed, stream), index) >> 11) / 9007199254740992.0;
+}
+
+// An AIS burst whose start flag reaches the pins with the channel sample of
+// frame flag_frame, at its own amplitude in LSB on each antenna (0 for
+// none). A burst with wrong_fcs has the last bit of its FCS inverted.
+size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, int data_bits, double flag_frame,
+                   double lsb_a, double lsb_b, bool wrong_fcs, double phase) {
+    osier::Burst b;
+    b.kind = osier::BurstKind::ais;
+    b.rf_hz = bin_hz(bin);
+    b.seed = EARLY_MESSAGE_SEED;
+    b.phase = phase;
+    b.message = osier::ais_payload(b.seed, -1, data_bits);
+
+    // training, start flag, stuffed data and FCS, end flag, then NRZI with
+    // a ramp at each end
+    static const osier::Bits flag = {0, 1, 1, 1, 1, 1, 1, 0};
+    osier::Bits data = osier::byte_order(b.message), fcs = osier::fcs_bits(data);
+    if (wrong_fcs) fcs.back() ^= 1;
+    osier::Bits sent = data;
+    sent.insert(sent.end(), fcs.begin(), fcs.end());
+    osier::Bits frame;
+    for (int k = 0; k < osier::TRAINING_BITS; ++k) frame.push_back(k & 1);
+    frame.insert(frame.end(), flag.begin(), flag.end());
+    const osier::Bits body = osier::stuff(sent);
+    frame.insert(frame.end(), body.begin(), body.end());
+    frame.insert(frame.end(), flag.begin(), flag.end());
+    const std::vector<int> levels = osier::nrzi(frame);
+    b.symbols.assign(osier::RAMP_BITS, levels.front());
+    b.symbols.insert(b.symbols.end(), levels.begin(), levels.end());
+    b.symbols.insert(b.symbols.end(), osier::RAMP_BITS, levels.back());
+    b.length = double(b.symbols.size()) / osier::AIS_BAUD;
+    b.running.assign(1, 0);
+    for (int v : b.symbols) b.running.push_back(b.running.back() + v);
+
+    // the channel sample of frame f stands for pair 2048 f - 14465
+    const double flag_s = (2048.0 * flag_frame - 14465.0) / 102.4e6;
+    b.start = flag_s - double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
+    const double lsb[2] = {lsb_a, lsb_b};
+    for (int a = 0; a < 2; ++a) {
+        if (lsb[a] <= 0) continue;
+        b.antennas = 1u << a;
+        b.level_db = 20.0 * std::log10(lsb[a] / osier::FULL_SCALE);
+        s.scene.bursts.push_back(b);
+    }
+
+    SentBurst burst;
+    burst.name = name;
+    burst.entry = entry;
+    burst.antennas = (lsb_a > 0 ? 1u : 0u) | (lsb_b > 0 ? 2u : 0u);
+    burst.failed_frame = wrong_fcs;
+    burst.flag_s = flag_s;
+    burst.end_s = b.start + b.length;
+    burst.bits = sent;
+    rx.sent.push_back(burst);
+    return rx.sent.size() - 1;
+}
+
+}  // namespace
+
+// Three AIS bursts after ring_ok (frame 1,008) and before the detector's
+// first floors (frame 1,348), while every group still counts as low, with
+// ADC B's clock stopped for 200 us from 12 bits into the first burst's
+// data. Each burst must open one job and give one message packet, good or
+// failed as it was sent, within the arrival bound. +seed draws the noise,
+// the carrier phases and each burst's timing within its flag frame.
+int rx_first_floors(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 27));
+    RxScene s;
+    s.scene.seed = 500 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+    double phase[3], timing[3];
+    for (int k = 0; k < 3; ++k) {
+        phase[k] = 2.0 * M_PI * unit_draw(seed, 40, uint64_t(k));
+        timing[k] = unit_draw(seed, 41, uint64_t(k));
+    }
+    const size_t first = early_burst(s, "entry 0, A and B", 0, 79, 16, 1030 + timing[0], 900, 700, false, phase[0]);
+    early_burst(s, "entry 1, A alone", 1, 81, 24, 1045 + timing[1], 500, 0, false, phase[1]);
+    early_burst(s, "entry 2, wrong FCS", 2, 412 - 512, 16, 1060 + timing[2], 800, 800, true, phase[2]);
+    s.install(t);
+    const MapList map = {{0, map_entry(AIS, 0, 79)}, {1, map_entry(AIS, 0, 81)}, {2, map_entry(AIS, 0, 412)},
+                         {5, map_entry(AIS, 0, 150)}};
+    if (!bring_up(t, map)) return t.finish("");
+
+    // B stops 12 bits into the data, after the 8-bit start flag, and its
+    // source moves on by the samples of the stop to stay on pin time
+    const double stop_s = rx.sent[first].flag_s + 20.0 / osier::AIS_BAUD;
+    t.kernel->at(int64_t(stop_s * 1e15), [&t] { t.adc[1]->stop(); });
+    t.kernel->at(int64_t((stop_s + 200e-6) * 1e15), [&t] {
+        const std::vector<int64_t> &edges = t.adc[1]->rising_times;
+        const int64_t last_edge = edges.empty() ? t.now() : edges.back();
+        const uint64_t skipped = uint64_t(double(t.now() - last_edge) * osier::ADC_RATE / 1e15);
+        auto render = t.source[1].render;
+        t.source[1].render = [render, skipped](uint64_t n) { return render(n + skipped); };
+        t.adc[1]->restart();
+    });
+    run_out(t);
+    rx.check_arrivals = true;
+
+    // JOBS and message packets by entry
+    const uint32_t bursts = 3, jobs = det_counter(t, 0x1013);
+    char text[200];
+    snprintf(text, sizeof text, "JOBS reads %u for %u bursts", jobs, bursts);
+    t.notes.push_back(text);
+    if (jobs != bursts) t.fail(text);
+    for (const auto &m : map) {
+        const int entry = m.first;
+        const SentBurst *burst = nullptr;
+        for (const SentBurst &b : rx.sent)
+            if (b.entry == entry) burst = &b;
+        int packets = 0, good = 0;
+        for (const ExportPacket &p : rx.message_log)
+            if (packet_entry(p) == entry) {
+                ++packets;
+                good += p.words[2] >> 24 & 1;
+            }
+        const int expected = burst || (bad_expect == 1 && entry == 5) ? 1 : 0;
+        if (packets != expected) {
+            snprintf(text, sizeof text, "entry %d (bin %u): %d message packets, expected %d", entry, m.second & 511,
+                     packets, expected);
+            t.fail(text);
+        } else if (burst && good != (burst->failed_frame ? 0 : 1)) {
+            snprintf(text, sizeof text, "entry %d (bin %u): the message packet's FCS flag is %d", entry,
+                     m.second & 511, good);
+            t.fail(text);
+        }
+    }
+    return finish(t, "three AIS bursts before the first floors: one job and one message each");
 }
 
 }  // namespace tb
