@@ -2114,6 +2114,7 @@ int rx9_dsp_reset(Top &t);
 int rx16_late_pulse(Top &t);
 int rx17_remap_floor(Top &t);
 int rx_first_floors(Top &t);
+int export_budget_flood(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
     static const std::map<std::string, std::function<int(Top &)>> scenarios = {
@@ -2142,6 +2143,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx16_late_pulse", rx16_late_pulse},
         {"rx17_remap_floor", rx17_remap_floor},
         {"rx_first_floors", rx_first_floors},
+        {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},
         {"full_load", full_load},
         {"full_mixed", full_mixed},

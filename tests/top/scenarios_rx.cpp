@@ -1896,4 +1896,287 @@ int rx_first_floors(Top &t) {
     return finish(t, "three AIS bursts before the first floors: one job and one message each");
 }
 
+namespace {
+
+// EXPORT BUDGET
+// Every frame at the RGMII transmit pins: the eth_txc cycle of its first
+// preamble byte, its byte times from preamble to gap, and its kind.
+struct WireFrame {
+    uint64_t cycle;
+    int64_t time;
+    uint32_t cost;
+    int kind;                    // payload kind, -1 for ARP
+    bool held;                   // messages, IQ and statistics
+    int64_t credit;              // the packet builder's credit at its first byte
+};
+
+struct WireMonitor {
+    std::vector<WireFrame> frames;
+    uint64_t cycle = 0;
+    bool dv = false, in_frame = false;
+    uint8_t low = 0;
+    std::vector<uint8_t> head;
+    uint32_t bytes = 0;
+    uint64_t first_cycle = 0;
+    int64_t first_time = 0, first_credit = 0;
+
+    // the packet builder's credit, once a cycle
+    int64_t credit_last = 0, credit_low = INT64_MAX, credit_high = INT64_MIN;
+    uint64_t over_ceiling = 0, fast_rises = 0;
+    std::string first_over, first_rise;
+    bool have_credit = false;
+
+    void sample(Top &t, bool rising) {
+        Vtb_top *v = t.top.get();
+        if (rising) {
+            ++cycle;
+            low = v->eth_txd & 15;
+            dv = v->eth_tx_ctl & 1;
+            credit(t);
+            return;
+        }
+        const uint8_t byte = uint8_t(low | ((v->eth_txd & 15) << 4));
+        if (dv) {
+            if (!in_frame) {
+                in_frame = true;
+                bytes = 0;
+                head.clear();
+                first_cycle = cycle;
+                first_time = t.now();
+                first_credit = credit_last;
+            }
+            ++bytes;
+            if (head.size() < 51) head.push_back(byte);
+        } else if (in_frame) {
+            // preamble and SFD, then type at bytes 20 and 21 and the payload kind at byte 50
+            in_frame = false;
+            WireFrame f{first_cycle, first_time, bytes + 12, -2, false, first_credit};
+            if (head.size() > 21 && head[20] == 0x08 && head[21] == 0x06) f.kind = -1;
+            if (head.size() == 51 && head[20] == 0x08 && head[21] == 0x00) f.kind = head[50];
+            f.held = f.kind == KIND_MESSAGE || f.kind == KIND_IQ || f.kind == KIND_STATS;
+            frames.push_back(f);
+        }
+    }
+
+    void credit(Top &t) {
+        Vtb_top *v = t.top.get();
+        if (v->rst_eth_tx) {
+            have_credit = false;
+            return;
+        }
+        const int64_t value = int32_t(v->export_credit);
+        const int64_t ceiling = int32_t(v->export_credit_max), rate = int32_t(v->export_credit_rate);
+        credit_low = std::min(credit_low, value);
+        credit_high = std::max(credit_high, value);
+        if (value > ceiling && over_ceiling++ == 0)
+            first_over = std::to_string(value) + " against its ceiling of " + std::to_string(ceiling) + " at " +
+                         t.now_text();
+        // The ceiling test is registered, so one cycle may earn twice.
+        if (have_credit && value - credit_last > 2 * rate && fast_rises++ == 0)
+            first_rise = "from " + std::to_string(credit_last) + " to " + std::to_string(value) + " at " +
+                         t.now_text();
+        credit_last = value;
+        have_credit = true;
+    }
+};
+
+// A held frame starts only on a credit of zero or more, and the credit never
+// exceeds the 4,096-byte ceiling, so the held frames before any held frame
+// cost at most the ceiling plus the 51 Mb/s earned since the first of them
+// started, whatever the replies took. The slack covers the FCS and gap of a
+// frame still on the wire when the next one is chosen, and the cycles from
+// that choice to the pins.
+void expect_held_within_budget(Top &t, const WireMonitor &wire, int64_t ceiling_bytes) {
+    constexpr double EARNED_PER_BYTE_TIME = 51.0 / 1000.0;
+    constexpr int64_t SLACK_BYTES = 32;
+    double spent = 0, lowest = 0, worst = -1e18;
+    size_t held = 0, worst_from = 0, worst_to = 0, lowest_at = 0;
+    for (size_t k = 0; k < wire.frames.size(); ++k) {
+        const WireFrame &f = wire.frames[k];
+        if (!f.held) continue;
+        const double level = spent - EARNED_PER_BYTE_TIME * double(f.cycle);
+        if (held && level - lowest > worst) {
+            worst = level - lowest;
+            worst_from = lowest_at;
+            worst_to = k;
+        }
+        if (!held || level < lowest) {
+            lowest = level;
+            lowest_at = k;
+        }
+        spent += f.cost;
+        ++held;
+    }
+    if (held < 8) {
+        t.fail("only " + std::to_string(held) + " held frames at the pins");
+        return;
+    }
+    double run = 0;
+    for (size_t k = worst_from; k < worst_to; ++k) run += wire.frames[k].held ? wire.frames[k].cost : 0;
+    char text[240];
+    snprintf(text, sizeof text,
+             "held frames from %.3f to %.3f us cost %.0f bytes before the last one started, %.0f over the 51 Mb/s "
+             "earned in between",
+             double(wire.frames[worst_from].time) / double(FS_PER_US),
+             double(wire.frames[worst_to].time) / double(FS_PER_US), run, worst);
+    t.notes.push_back(text);
+    if (worst > double(ceiling_bytes + SLACK_BYTES))
+        t.fail(std::string("held frames beyond the budget: ") + text + ", ceiling " + std::to_string(ceiling_bytes) +
+               " bytes");
+}
+
+// The budget rebuilt at the pins charges every frame, replies included, and
+// forgives debt only beyond the cost of the longest frame (1,518 bytes and
+// 20 of preamble and gap), which a held frame that starts on a credit of
+// zero or more cannot reach alone. A packet builder that keeps any floor at
+// or below that never has more credit than this, so no held frame may start
+// while it is below zero.
+void expect_held_starts_in_credit(Top &t, const WireMonitor &wire) {
+    constexpr double EARNED_PER_BYTE_TIME = 51.0 / 1000.0, CEILING_BYTES = 4096.0, FLOOR_BYTES = -1538.0;
+    constexpr double SLACK_BYTES = 32.0;
+    double credit = CEILING_BYTES, lowest = CEILING_BYTES;
+    uint64_t free_from = 0, early = 0;
+    std::string first;
+    for (const WireFrame &f : wire.frames) {
+        if (free_from && f.cycle > free_from)
+            credit = std::min(CEILING_BYTES, credit + EARNED_PER_BYTE_TIME * double(f.cycle - free_from));
+        if (f.held) {
+            lowest = std::min(lowest, credit);
+            if (credit < -SLACK_BYTES && early++ == 0) {
+                char text[160];
+                snprintf(text, sizeof text, "at %.3f us with %.0f bytes of credit", double(f.time) / double(FS_PER_US),
+                         credit);
+                first = text;
+            }
+        }
+        credit = std::max(FLOOR_BYTES, credit - (1.0 - EARNED_PER_BYTE_TIME) * double(f.cost));
+        free_from = f.cycle + f.cost;
+    }
+    char text[120];
+    snprintf(text, sizeof text, "held frames start on at least %.0f bytes of the budget rebuilt at the pins", lowest);
+    t.notes.push_back(text);
+    if (early) t.fail(std::to_string(early) + " held frames started in debt, the first " + first);
+}
+
+void expect_credit_in_range(Top &t, const WireMonitor &wire) {
+    t.notes.push_back("packet builder credit from " + std::to_string(wire.credit_low) + " to " +
+                      std::to_string(wire.credit_high));
+    if (wire.over_ceiling)
+        t.fail("export credit above its ceiling in " + std::to_string(wire.over_ceiling) + " cycles, first " +
+               wire.first_over);
+    if (wire.fast_rises)
+        t.fail("export credit rose faster than it is earned in " + std::to_string(wire.fast_rises) +
+               " cycles, first " + wire.first_rise);
+}
+
+// Statistics records that the host port takes none of before the next
+// slot end are dropped and counted, so after each step the scoreboard is
+// told to run the model over any gap before the next record.
+void run_dropping_records(Top &t, double until_us) {
+    t.stats_latency_checked = false;
+    do {
+        run_until_us(t, std::min(until_us, double(t.now()) / double(FS_PER_US) + 20.0));
+        t.have_record_end = false;
+        t.records_skipped = true;
+    } while (double(t.now()) / double(FS_PER_US) < until_us);
+}
+
+// Register commands of eight IDENTITY reads back to back at line rate for
+// flood_us. The command queue fills and stays full, so the replies leave
+// back to back and some commands are dropped.
+int64_t reply_flood(Top &t, double flood_us) {
+    const std::vector<RegOp> reads(8, RegOp{false, 0x0000, 0});
+    const double command_ns = 8.0 * double(8 + t.host.make_command(0, reads).size() + 12);
+    const uint32_t first = t.sequence;
+    const int commands = int(flood_us * 1000.0 / command_ns);
+    for (int c = 0; c < commands; ++c) t.host.send_command(t.sequence++, reads);
+    const int64_t start = t.now();
+    uint64_t replies = 0, wrong = 0;
+    auto take_replies = [&] {
+        t.poll();
+        while (!t.host.replies.empty()) {
+            const Reply &r = t.host.replies.front();
+            bool ok = r.session == t.host.session && r.sequence >= first && r.sequence < t.sequence && !r.repeat &&
+                      !r.error && r.ops.size() == 8;
+            for (const OpResult &o : r.ops) ok = ok && o.result == 0 && o.data == 0x56444553;
+            wrong += !ok;
+            ++replies;
+            t.host.replies.pop_front();
+        }
+    };
+    while (t.host.sender.busy()) {
+        run_dropping_records(t, double(t.now()) / double(FS_PER_US) + 20.0);
+        take_replies();
+    }
+    const int64_t end = t.now();
+    run_dropping_records(t, double(end) / double(FS_PER_US) + 200.0);
+    take_replies();
+    if (wrong) t.fail(std::to_string(wrong) + " replies to the flood differ from a read of IDENTITY");
+
+    char text[200];
+    snprintf(text, sizeof text, "%d commands sent in %.1f us from %.1f us, %llu replies", commands,
+             double(end - start) / double(FS_PER_US), double(start) / double(FS_PER_US), (unsigned long long)replies);
+    t.notes.push_back(text);
+    return end;
+}
+
+}  // namespace
+
+// Reply floods with the statistics export pending. +floods floods of
+// +flood_us, each +flood_step_us longer than the one before, end at
+// different points of the credit's count. The 3 ms between them refill the
+// credit. At the pins, held frames must keep to the export budget, and the
+// packet builder's credit must stay at or below its ceiling and rise no
+// faster than it is earned.
+int export_budget_flood(Top &t) {
+    begin(t);
+    const int floods = int(t.args.number("floods", 4));
+    const double flood_us = double(t.args.number("flood_us", 2000));
+    const double flood_step_us = double(t.args.number("flood_step_us", 30));
+    const int64_t ceiling_bytes = 4096 + t.args.number("budget_bias_bytes", 0);
+    RxScene s;
+    s.install(t);
+    if (!bring_up(t, {})) return t.finish("");
+
+    auto wire = std::make_shared<WireMonitor>();
+    std::function<void()> settle = t.settle_hook;
+    auto last_txc = std::make_shared<bool>(false);
+    t.settle_hook = [&t, wire, settle, last_txc] {
+        settle();
+        const bool txc = t.top->eth_txc;
+        if (txc != *last_txc) t.kernel->after(1 * FS_PER_NS, [&t, wire, txc] { wire->sample(t, txc); });
+        *last_txc = txc;
+    };
+
+    t.wait_stats_records(2, 4000 * FS_PER_US);
+    std::vector<int64_t> ends;
+    for (int k = 0; k < floods; ++k) {
+        ends.push_back(reply_flood(t, flood_us + k * flood_step_us));
+        run_dropping_records(t, double(t.now()) / double(FS_PER_US) + 3000.0);
+    }
+    t.collect_stats();
+    const uint64_t records = t.stats_records;
+    t.wait_stats_records(records + 2, 6000 * FS_PER_US);
+    t.stats_latency_checked = true;
+    t.wait_stats_records(records + 4, 6000 * FS_PER_US);
+
+    // the first held frames after each flood, with the credit they started on
+    for (size_t k = 0; k < ends.size(); ++k) {
+        std::string credits;
+        int count = 0;
+        for (const WireFrame &f : wire->frames)
+            if (f.time > ends[k] && f.held && count++ < 4) credits += " " + std::to_string(f.credit);
+        t.notes.push_back("flood " + std::to_string(k) + ": the next held frames started on credits of" + credits);
+    }
+    expect_held_within_budget(t, *wire, ceiling_bytes);
+    expect_held_starts_in_credit(t, *wire);
+    expect_credit_in_range(t, *wire);
+
+    // Every record that arrived was compared, but the ones dropped in the
+    // floods leave slots of the grid without a record.
+    t.collect_stats();
+    t.stats_checked = false;
+    return finish(t, "reply floods with statistics pending: held frames within the export budget");
+}
+
 }  // namespace tb

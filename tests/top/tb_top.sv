@@ -37,6 +37,9 @@ module tb_top (
   output logic        eth_req,
   output logic        eth_tx_down,
   output logic        eth_rx_down,
+  output logic signed [31:0] export_credit,       // packet builder's rate credit
+  output logic signed [31:0] export_credit_max,
+  output logic signed [31:0] export_credit_rate,
   output logic [3:0]  domain_down,
   output logic        rec_valid,
   output logic        rec_ready,
@@ -139,6 +142,9 @@ module tb_top (
   assign eth_req      = dut.u_host.core.eth_req;
   assign eth_tx_down  = dut.u_host.core.tx_down;
   assign eth_rx_down  = dut.u_host.core.rx_down;
+  assign export_credit      = dut.u_host.core.builder.credit;
+  assign export_credit_max  = dut.u_host.core.builder.CREDIT_MAX;
+  assign export_credit_rate = dut.u_host.core.builder.CREDIT_RATE;
   assign domain_down  = dut.domain_down;
   assign rec_valid    = dut.rec_valid;
   assign rec_ready    = dut.rec_ready;
