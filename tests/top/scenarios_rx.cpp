@@ -1824,11 +1824,11 @@ size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, i
 }  // namespace
 
 // Three AIS bursts after ring_ok (frame 1,008) and before the detector's
-// first floors (frame 1,348), while every group still counts as low, with
-// ADC B's clock stopped for 200 us from 12 bits into the first burst's
-// data. Each burst must open one job and give one message packet, good or
-// failed as it was sent, within the arrival bound. +seed draws the noise,
-// the carrier phases and each burst's timing within its flag frame.
+// first floors (frame 1,348), with ADC B's clock stopped for 200 us from 12
+// bits into the first burst's data. Each burst must open one job and give
+// one message packet, good or failed as it was sent, within the arrival
+// bound. +seed draws the noise, the carrier phases and each burst's timing
+// within its flag frame.
 int rx_first_floors(Top &t) {
     begin(t);
     const int bad_expect = int(t.args.number("bad_expect", 0));
