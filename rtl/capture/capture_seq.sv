@@ -58,6 +58,8 @@ module capture_seq #(
   logic [COUNT_WIDTH-1:0] count;
   logic        count_done;
   logic [6:0]  moves [7];
+  logic [6:0]  taps_less_one [7];
+  logic [6:0]  behind;              // moves[k] < delay_taps[k], kept a cycle ahead
   logic        moving;
 
   function automatic logic [15:0] bump(input logic [15:0] value);
@@ -74,12 +76,27 @@ module capture_seq #(
       default:   count_done = 1'b0;
     endcase
 
-  always_comb begin
-    moving = 1'b0;
-    for (int k = 0; k < 7; k++)
-      if (moves[k] < delay_taps[k])
-        moving = 1'b1;
-  end
+  // TAP COMPARE
+  // The tap settings come from the register block across the die, so each
+  // compare is registered, with the step taken in the same cycle counted
+  // against the setting less one, to avoid a cycle of lag.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      behind <= '0;
+      for (int k = 0; k < 7; k++)
+        taps_less_one[k] <= '0;
+    end else
+      for (int k = 0; k < 7; k++) begin
+        taps_less_one[k] <= delay_taps[k] - 7'd1;
+        if (state == LOADING && count_done)
+          behind[k] <= delay_taps[k] != '0;
+        else if (state == MOVING && moving && behind[k] && count[1:0] == 2'd3)
+          behind[k] <= moves[k] < taps_less_one[k];
+        else
+          behind[k] <= moves[k] < delay_taps[k];
+      end
+
+  assign moving = behind != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -150,7 +167,7 @@ module capture_seq #(
             count <= '0;
           end else
             for (int k = 0; k < 7; k++)
-              if (moves[k] < delay_taps[k]) begin
+              if (behind[k]) begin
                 delay_move[k] <= (count[1:0] < 2'd2);
                 if (count[1:0] == 2'd3)
                   moves[k] <= moves[k] + 7'd1;
