@@ -675,6 +675,11 @@ void Top::expect_record(uint64_t first, uint32_t slot, uint32_t epoch, uint32_t 
     auto it = record_heads.find(uint32_t(first));
     char text[160];
     if (it == record_heads.end()) {
+        auto excused = records_excused.find(first);
+        if (excused != records_excused.end()) {
+            notes.push_back("no record for the slot at frame " + std::to_string(first) + ", " + excused->second);
+            return;
+        }
         snprintf(text, sizeof text, "statistics: no record for slot %u of epoch %u at frame %llu", slot,
                  epoch, (unsigned long long)first);
         fail(text);

@@ -120,6 +120,7 @@ public:
     bool even_second(uint32_t count) const;
     void model_gap(uint64_t from, uint64_t to);
     bool records_skipped = false;    // records were held back on purpose
+    std::map<uint64_t, std::string> records_excused;   // first frame of a slot whose record may be lost, and why
     std::vector<uint32_t> marker_choices;
     void collect_stats();
 
