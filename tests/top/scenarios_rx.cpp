@@ -1400,7 +1400,11 @@ int rx5_threshold_copy(Top &t) {
 // stops for 5 ms, the Ethernet PLL loses lock and holds eth_tx in reset.
 // Packets being sent or written at the reset may be lost, so the bursts
 // need not all decode, but every packet that leaves must equal the model.
+// A statistics record may be missing only if the reset cut it, it was
+// withdrawn untaken at the next slot end, or it was taken after the release
+// while statistics export was still off. Every other record must arrive.
 int rx_export_hold(Top &t) {
+    const int bad_expect = int(t.args.number("bad_expect", 0));
     begin(t);
     RxScene s;
     MapList map;
@@ -1412,6 +1416,57 @@ int rx_export_hold(Top &t) {
     map.push_back({8, map_entry(IQ, 0, 150)});
     s.install(t);
     if (!bring_up(t, map)) return t.finish("");
+
+    // RECORD PROBE
+    // A record's first frame is word 2, so one withdrawn untaken follows on
+    // from the record before it.
+    struct Record {
+        uint32_t head = 0;
+        uint64_t first = 0, offered = 0, taken = 0;
+        bool withdrawn = false, reset_throughout = true;
+    };
+    std::vector<Record> records;
+    bool offered = false, last_reset = false;
+    int word = 0, words_in_reset = 0;
+    uint64_t next_first = 0, reset_cycle = 0, release_cycle = 0;
+    std::function<void()> scoreboard = t.dsp_edge_hook;
+    t.dsp_edge_hook = [&] {
+        scoreboard();
+        Vtb_top *p = t.top.get();
+        const bool in_reset = p->rst_eth_tx;
+        if (in_reset && !last_reset) reset_cycle = t.dsp_cycles;
+        if (!in_reset && last_reset) release_cycle = t.dsp_cycles;
+        last_reset = in_reset;
+
+        if (word == 0 && p->rec_valid && !offered) {
+            offered = true;
+            Record r;
+            r.head = p->rec_data;
+            r.first = next_first;
+            r.offered = t.dsp_cycles;
+            records.push_back(r);
+        }
+        if (offered && !in_reset) records.back().reset_throughout = false;
+        if (word == 0 && !p->rec_valid && offered) {
+            offered = false;
+            records.back().withdrawn = true;
+            next_first = records.back().first + (records.back().head & 0x7FF);
+        }
+        if (p->rec_valid && p->rec_ready) {
+            if (in_reset) ++words_in_reset;
+            if (word == 0) {
+                offered = false;
+                records.back().taken = t.dsp_cycles;
+            }
+            if (word == 2) records.back().first = p->rec_data;
+            if (++word == 1028) {
+                word = 0;
+                next_first = records.back().first + (records.back().head & 0x7FF);
+            }
+        }
+    };
+
+    // HOLD
     double hold_from = rx.sent[0].flag_s * 1e6 + 3000;
     run_until_us(t, hold_from);
     t.host.allow_sequence_gaps = true;
@@ -1425,17 +1480,106 @@ int rx_export_hold(Top &t) {
         t.fail("eth_tx did not leave its reset within 2 ms of the oscillator's return");
     // statistics records of the hold are lost, so the model runs over them
     rx.loss_frame = rx.rings.written;
-    t.poll();
+    t.collect_stats();
+
+    // The last record taken before the reset was cut if it is not complete
+    // at the host, and its parts that arrived are dropped.
+    const Record *before = nullptr;
+    for (const Record &r : records)
+        if (r.taken && r.taken < reset_cycle) before = &r;
+    if (before) {
+        bool whole = t.record_heads.count(uint32_t(before->first)) != 0;
+        for (const std::vector<uint32_t> &w : t.rtl_records) whole = whole || w[2] == uint32_t(before->first);
+        if (!whole) t.records_excused[before->first] = "cut by the eth_tx reset";
+    }
+    t.parts.clear();
+
+    // EXPORT ON AGAIN
     t.have_record_end = false;
     t.records_skipped = true;
     t.host.next_kind_sequence.clear();
     t.host.export_mac.fill(0xFF);
     t.configure_host();
+    const uint64_t enabled_cycle = t.dsp_cycles;
     t.write(0x1108, 0x0000000F);
     run_until_us(t, double(t.now()) / double(FS_PER_US) + 2000.0);
     t.stats_latency_checked = true;
     run_out(t);
-    return finish(t, "eth_tx held in reset while the queue fills: every packet after the release equal to the model");
+
+    // RECORD CHECKS
+    char text[240];
+    if (words_in_reset) {
+        snprintf(text, sizeof text, "%d statistics words taken while eth_tx was in reset", words_in_reset);
+        t.fail(text);
+    }
+    if (!reset_cycle || !release_cycle || !enabled_cycle) t.fail("testbench: eth_tx reset, release or export enable not seen");
+    uint32_t withdrawn = 0, discarded = 0;
+    for (const Record &r : records) {
+        if (r.withdrawn) {
+            ++withdrawn;
+            t.records_excused[r.first] = "withdrawn untaken at the next slot end";
+            if (r.offered < reset_cycle || r.offered > release_cycle) {
+                snprintf(text, sizeof text, "record of the slot from frame %llu withdrawn, though offered while eth_tx "
+                         "was out of reset", (unsigned long long)r.first);
+                t.fail(text);
+            }
+            if (t.record_heads.count(uint32_t(r.first))) {
+                snprintf(text, sizeof text, "record of the slot from frame %llu arrived, though it was withdrawn",
+                         (unsigned long long)r.first);
+                t.fail(text);
+            }
+        } else if (r.reset_throughout) {
+            snprintf(text, sizeof text, "record of the slot from frame %llu not withdrawn, though eth_tx was in reset "
+                     "from its offer to the next slot end", (unsigned long long)r.first);
+            t.fail(text);
+        }
+        if (r.taken > release_cycle && r.taken <= enabled_cycle) {
+            t.records_excused[r.first] = "taken while statistics export was off";
+            if (!t.record_heads.count(uint32_t(r.first))) ++discarded;
+        }
+    }
+    if (bad_expect == 1) {
+        uint64_t last_missing = UINT64_MAX;
+        for (const auto &excused : t.records_excused)
+            if (!t.record_heads.count(uint32_t(excused.first))) last_missing = excused.first;
+        t.records_excused.erase(last_missing);
+    }
+
+    // COUNTERS
+    Reply reply;
+    uint32_t drops_read = 0, discards_read = 0;
+    if (t.command({{false, 0x0502, 0}, {false, 0x110A, 0}}, reply)) {
+        drops_read = reply.ops[0].data;
+        discards_read = reply.ops[1].data & 0xFFFF;
+        const uint32_t drops = withdrawn + (bad_expect == 2 ? 1 : 0);
+        if (reply.ops[0].result || reply.ops[1].result) t.fail("STATS_DROPS and TX_DISCARDS reads refused");
+        if (drops_read != drops) {
+            snprintf(text, sizeof text, "STATS_DROPS reads %u, expected %u withdrawn records", drops_read, drops);
+            t.fail(text);
+        }
+        if (discards_read < discarded) {
+            snprintf(text, sizeof text, "TX_DISCARDS 15:0 reads %u, fewer than the %u records discarded after the release",
+                     discards_read, discarded);
+            t.fail(text);
+        }
+    }
+    snprintf(text, sizeof text, "eth_tx in reset from dsp cycle %llu to %llu, statistics export on by %llu, %zu records "
+             "offered, %u withdrawn, %u discarded, STATS_DROPS %u, TX_DISCARDS 15:0 %u", (unsigned long long)reset_cycle,
+             (unsigned long long)release_cycle, (unsigned long long)enabled_cycle, records.size(), withdrawn, discarded,
+             drops_read, discards_read);
+    t.notes.push_back(text);
+    for (const Record &r : records)
+        if (r.offered + 300000 > reset_cycle && r.offered < enabled_cycle + 300000) {
+            snprintf(text, sizeof text, "record of frame %llu: offered %llu, taken %llu, withdrawn %d",
+                     (unsigned long long)r.first, (unsigned long long)r.offered, (unsigned long long)r.taken,
+                     int(r.withdrawn));
+            t.notes.push_back(text);
+        }
+
+    int result = finish(t, "eth_tx held in reset while the queue fills: every packet after the release equal to the model, "
+                           "every statistics record not withdrawn, cut or taken with its export off received");
+    t.dsp_edge_hook = scoreboard;
+    return result;
 }
 
 // Arrivals just before and after a pulse and in holdover, each with one
