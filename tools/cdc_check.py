@@ -54,8 +54,11 @@ def read_crossings(path, add):
         if row["kind"] not in KINDS:
             add(where, f"unknown kind '{row['kind']}'")
             continue
-        if (row["kind"] == "pin") != (row["source_clock"] == "pin"):
-            add(where, "source_clock 'pin' goes with kind 'pin' only")
+        if row["kind"] == "pin" and row["source_clock"] != "pin":
+            add(where, "a pin row takes source_clock 'pin'")
+            continue
+        if row["source_clock"] == "pin" and row["kind"] not in ("pin", "reset"):
+            add(where, "source_clock 'pin' goes with kind 'pin' or 'reset' only")
             continue
         if row["bound_ns"] == "-":
             row["bound_ns"] = None
@@ -192,6 +195,7 @@ def crossing_arcs(report, netlist=None, add=None):
     if traced:
         try:
             yield from netlist.control_arcs()
+            yield from netlist.lock_arcs()
         except LookupError as error:
             if add is not None:
                 add("netlist", str(error))
@@ -222,6 +226,7 @@ class Netlist:
 
     # Data inputs of a flip-flop, from its slice's LUT and direct
     DATA_PORTS = ("DI", "M")
+    COMBINATIONAL = ("TRELLIS_COMB", "LUT4", "PFUMX", "L6MUX21", "CCU2C")
 
     # Asynchronous controls of clock cells, which nextpnr does not time
     CONTROLS = {"ECLKSYNCB": ("ECLKO", ("STOP",)),
@@ -239,9 +244,21 @@ class Netlist:
         # so the top-level name is kept where there is one.
         self.names = {}
         self.aliases = {}
+        self.bit_names = {}
+        self.async_bits = set()
         for name, entry in body.get("netnames", {}).items():
-            for bit in entry.get("bits", []):
+            bits = entry.get("bits", [])
+            if str(entry.get("attributes", {}).get("async_reg", "")).strip("0") not in ("", "false"):
+                self.async_bits.update(bit for bit in bits if not isinstance(bit, str))
+            # A routed net keeps one name, and the source name of a merged
+            # net survives only as its hdlname.
+            hdlname = str(entry.get("attributes", {}).get("hdlname", "")).replace(" ", ".")
+            for index, bit in enumerate(bits):
                 self.aliases.setdefault(bit, []).append(name)
+                suffix = "" if len(bits) == 1 else f"[{self.bit_index(entry, index)}]"
+                self.bit_names.setdefault(bit, []).append(name + suffix)
+                if hdlname and hdlname != name:
+                    self.bit_names[bit].append(hdlname + suffix)
                 kept = self.names.get(bit)
                 if (kept is None or name.startswith("$glbnet$")
                         or ("." in kept and "." not in name and not kept.startswith("$glbnet$"))):
@@ -269,6 +286,11 @@ class Netlist:
                     self.outputs[bit] = name
         self.clock_aliases = {}
         self.cache = {}
+
+    @staticmethod
+    def bit_index(entry, index):
+        offset = entry.get("offset", 0)
+        return offset + len(entry["bits"]) - 1 - index if entry.get("upto") else offset + index
 
     def clock(self, cell, port):
         bits = [bit for bit in cell.get("connections", {}).get(port, []) if not isinstance(bit, str)]
@@ -302,7 +324,8 @@ class Netlist:
         if "connections" not in cell:
             raise LookupError(f"routed netlist has no connections for cell {name}")
         kind = cell.get("type", "")
-        if kind == "TRELLIS_IO":
+        # A PLL's LOCK output has no clock, so it counts as a pin.
+        if kind in ("TRELLIS_IO", "EHXPLLL"):
             return {"pin"}, set()
         if kind == "TRELLIS_FF":
             clock = self.clock(cell, "CLK")
@@ -349,7 +372,11 @@ class Netlist:
         """Flip-flops named by PATTERN on clock DESTINATION whose data comes from clock SOURCE."""
         for name in sorted(self.cells):
             cell = self.cells[name]
-            if cell.get("type") != "TRELLIS_FF" or not glob(pattern, name):
+            if cell.get("type") != "TRELLIS_FF":
+                continue
+            # Synthesis names a flop after one of its output nets, so a tap
+            # can rename the first flop of a chain.
+            if not (glob(pattern, name) or any(glob(pattern, net) for net in self.output_names(name))):
                 continue
             own = self.clock(cell, "CLK")
             if own is None or destination not in self.clock_aliases[own]:
@@ -369,6 +396,43 @@ class Netlist:
             if bit in self.outputs:
                 loads.append((None, self.outputs[bit]))
         return loads
+
+    def keeps_async(self, name):
+        return any(bit in self.async_bits for bit in self.cells[name]["connections"].get("Q", [])
+                   if not isinstance(bit, str))
+
+    def output_names(self, name):
+        return [net for bit in self.cells[name]["connections"].get("Q", []) if not isinstance(bit, str)
+                for net in self.bit_names.get(bit, [])]
+
+    def on_clock(self, name, clock):
+        own = self.clock(self.cells[name], "CLK")
+        return own is not None and clock in self.clock_aliases[own]
+
+    def lock_arcs(self):
+        """Arcs from the LOCK outputs of PLLs through logic to flip-flops, with no delay."""
+        for name, cell in sorted(self.cells.items()):
+            if cell.get("type") != "EHXPLLL":
+                continue
+            pending = [bit for port in ("LOCK", "INTLOCK") for bit in cell.get("connections", {}).get(port, [])
+                       if not isinstance(bit, str)]
+            seen = set(pending)
+            while pending:
+                bit = pending.pop()
+                for sink, port in self.sinks.get(bit, []):
+                    kind = self.types.get(sink)
+                    if kind == "TRELLIS_FF" and port in self.DATA_PORTS + ("CE", "LSR"):
+                        yield dict(net=self.names.get(bit, ""), driver=self.drivers.get(bit, ("", ""))[0],
+                                   source="pin", destination=self.clock(self.cells[sink], "CLK"), cell=sink,
+                                   port=port, low=None, high=None, untimed="a PLL lock output")
+                    elif kind in self.COMBINATIONAL:
+                        connections = self.cells[sink]["connections"]
+                        directions = self.cells[sink].get("port_directions", {})
+                        for output, bits in connections.items():
+                            if directions.get(output) == "output":
+                                fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
+                                seen.update(fresh)
+                                pending += fresh
 
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
@@ -414,7 +478,7 @@ def check(rows, report, periods, launch, add, say, netlist=None):
         if not selected:
             continue
 
-        clocks = [row["dest_clock"]] if row["kind"] == "pin" else [row["source_clock"], row["dest_clock"]]
+        clocks = [row["dest_clock"]] if row["source_clock"] == "pin" else [row["source_clock"], row["dest_clock"]]
         missing = [clock for clock in clocks if clock not in periods]
         if missing:
             add(where, f"no period known for {', '.join(missing)}; constrain it or give --lpf")
@@ -434,7 +498,7 @@ def check(rows, report, periods, launch, add, say, netlist=None):
                 if kind != "TRELLIS_FF":
                     add(where, f"{label}: crossing driven by {kind or 'an unknown'} cell {driver}, not a register")
         nets = sorted({arc["net"] for arc in selected})
-        allowance = 0.0 if row["kind"] == "pin" else launch
+        allowance = 0.0 if row["source_clock"] == "pin" else launch
         worst = max(selected, key=lambda arc: arc["high"])
         for arc in selected:
             if arc["high"] + allowance > bound:
@@ -455,16 +519,30 @@ def check(rows, report, periods, launch, add, say, netlist=None):
                           f"net {arc['net']} to {arc['cell']}.{arc['port']}")
 
 
+def covers_flop(row, netlist, name):
+    """Whether ROW's dest_cell and dest_clock take in flip-flop NAME, by its cell or output net."""
+    pattern = row["dest_cell"]
+    return (netlist.on_clock(name, row["dest_clock"])
+            and (glob(pattern, name) or any(glob(pattern, net) for net in netlist.output_names(name))))
+
+
 def check_synchronizers(rows, netlist, add, say):
-    """Fail a gray or sync row whose first flop drives anything but the second flop."""
+    """Fail a synchronizer whose first flop drives anything but the second flop."""
     # A first flop may still be resolving when it is sampled, so only the
-    # second flop may read it. A pin row may be a timed capture rather than
-    # a synchronizer, and a reset bridge takes the crossing on its reset.
+    # second flop may read it. A pin row whose flops keep no async_reg is a
+    # timed capture, and a reset bridge takes the crossing on its reset.
     for row in rows:
-        if row["kind"] not in ("gray", "sync"):
+        if row["kind"] not in ("gray", "sync", "pin"):
             continue
         where = row["where"]
         label = f"{row['source_clock']} -> {row['dest_clock']} {row['dest_cell']}"
+        if row["kind"] == "pin":
+            flops = [name for name, kind in netlist.types.items()
+                     if kind == "TRELLIS_FF" and covers_flop(row, netlist, name)]
+            if not any(netlist.keeps_async(name) for name in flops):
+                say(f"pin       {label}: {len(flops)} flip-flop(s), none keeps async_reg, "
+                    "so a capture and not a synchronizer")
+                continue
         try:
             firsts = list(netlist.first_flops(row["dest_cell"], row["source_clock"], row["dest_clock"]))
         except LookupError as error:
@@ -500,20 +578,21 @@ The crossing list is tab-separated, with '#' comment lines and this header:
 source_net is a pattern on the launching register's output net and
 dest_cell one on the capturing cell. Patterns know '*' and '?' only, so
 bit indices in brackets stay literal. kind is gray, sync, handshake, reset
-(the asynchronous input of a reset bridge) or pin, and source_clock is 'pin'
-exactly on pin rows. bound_ns is '-' except on
+(the asynchronous input of a reset bridge) or pin. source_clock is 'pin'
+for a source with no clock, an input pin or a PLL's LOCK output, on every
+pin row and on reset rows fed from such a source. bound_ns is '-' except on
 handshake rows, which may give their handshake's settle time.
 
 With a routed netlist, crossings that nextpnr does not time (a LUT RAM
 written on one clock and read on another, the asynchronous controls of
-clock cells) appear too, and a row that lists them fails for want of a
-delay.
+clock cells, a PLL's LOCK output) appear too, and a row that lists them
+fails for want of a delay.
 
-With any netlist, the first flop of each gray and sync row (a flip-flop
-that dest_cell names, clocked by dest_clock, with data launched by
-source_clock) must drive the data input of one flip-flop on the same
-clock and nothing else. --structure runs this rule alone on a synthesized
-netlist.
+With any netlist, the first flop of each gray and sync row, and of each
+pin row whose flops keep async_reg (a flip-flop that dest_cell names by its
+cell or output net, clocked by dest_clock, with data launched by
+source_clock), must drive the data input of one flip-flop on the same clock
+and nothing else. --structure runs this rule alone on a synthesized netlist.
 """
 
 
@@ -544,10 +623,10 @@ def main(argv=None):
     parser.add_argument("crossings", nargs="?", help="crossing list (TSV)")
     parser.add_argument("--lpf", help="LPF whose FREQUENCY lines give periods missing from the report")
     parser.add_argument("--netlist", help="routed JSON netlist (nextpnr --write); crossing drivers must be registers, "
-                                          "the first flop of every gray and sync row must drive its second flop "
+                                          "the first flop of every synchronizer row must drive its second flop "
                                           "alone, and nets launched from several clocks are traced through it")
     parser.add_argument("--structure", action="store_true",
-                        help="check only the first flops of the gray and sync rows, in the synthesized or routed "
+                        help="check only the first flops of the synchronizer rows, in the synthesized or routed "
                              "netlist given by --netlist, with no timing report")
     parser.add_argument("--draft", action="store_true",
                         help="print the report's crossings as list rows of kind REVIEW, which the check refuses "
@@ -602,7 +681,7 @@ def main(argv=None):
                 check(rows, report, periods, launch, add, notes.append, netlist)
                 if netlist is not None:
                     check_synchronizers(rows, netlist, add, notes.append)
-
+        
     for line in notes:
         print(f"cdc_check: {line}")
     for line in faults:

@@ -31,6 +31,11 @@ def cdc_check(*args):
     return result.returncode, result.stdout + result.stderr
 
 
+def cells_bb():
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    return os.path.join(datdir, "ecp5", "cells_bb.v")
+
+
 def synthesize(sources, top, netlist, parameters=()):
     overrides = "".join(f" -G {item}" for item in parameters)
     subprocess.run(["yosys", "-q", "-p", f"read_slang{overrides} {' '.join(sources)} --top {top}; "
@@ -48,20 +53,23 @@ def expectation(path):
 
 class CrossingCheck(unittest.TestCase):
 
-    # The pointer tap design is synthesized and routed once, with the
-    # compare on the second flop and on the first.
+    # The pointer tap and pin synchronizer designs are synthesized and routed
+    # once each, with the compare on the second flop and on the first.
     @classmethod
     def setUpClass(cls):
         cls.work = tempfile.TemporaryDirectory()
-        for tap in (0, 1):
-            synthesize(["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap",
-                       os.path.join(cls.work.name, f"tap{tap}.json"), [f"TAP_FIRST={tap}"])
-            subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
-                            "--json", os.path.join(cls.work.name, f"tap{tap}.json"),
-                            "--lpf", "tests/cases/cdc_pointer_tap.lpf", "--detailed-timing-report",
-                            "--report", os.path.join(cls.work.name, f"tap{tap}_report.json"),
-                            "--write", os.path.join(cls.work.name, f"tap{tap}_routed.json"), "-q"],
-                           cwd=ROOT, check=True, capture_output=True)
+        designs = {"tap": (["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap"),
+                   "pin": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
+                            "tests/cases/cdc_pin_sync.sv"], "cdc_pin_sync")}
+        for prefix, (sources, top) in designs.items():
+            for tap in (0, 1):
+                name = os.path.join(cls.work.name, f"{prefix}{tap}")
+                synthesize(sources, top, f"{name}.json", [f"TAP_FIRST={tap}"])
+                subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                                "--json", f"{name}.json", "--lpf", f"tests/cases/{top}.lpf",
+                                "--detailed-timing-report", "--report", f"{name}_report.json",
+                                "--write", f"{name}_routed.json", "-q"],
+                               cwd=ROOT, check=True, capture_output=True)
 
     @classmethod
     def tearDownClass(cls):
@@ -184,6 +192,38 @@ class CrossingCheck(unittest.TestCase):
         code, output = cdc_check("--structure", GOOD_REPORT, "tests/cases/cdc_good.tsv",
                                  "--netlist", self.scratch("tap0.json"))
         self.assertEqual(code, 2, output)
+
+    # PIN-FED AND UNLISTED SYNCHRONIZERS
+    def routed(self, name, crossings):
+        return cdc_check(self.scratch(f"{name}_report.json"), crossings, "--lpf", "tests/cases/cdc_pin_sync.lpf",
+                         "--netlist", self.scratch(f"{name}_routed.json"))
+
+    def test_pin_synchronizer_passes(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("pin -> core_clk u_lock_sync.chain*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("data_seen*: 1 flip-flop(s), none keeps async_reg, so a capture", output)
+
+    def test_pin_synchronizer_tap_fails(self):
+        for args in (["--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", self.scratch("pin1.json")],
+                     [self.scratch("pin1_report.json"), "tests/cases/cdc_pin_sync.tsv",
+                      "--lpf", "tests/cases/cdc_pin_sync.lpf", "--netlist", self.scratch("pin1_routed.json")]):
+            with self.subTest(netlist=args[-1]):
+                code, output = cdc_check(*args)
+                self.assertEqual(code, 1, output)
+                self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), 1 driving other logic", output)
+                self.assertRegex(output, r"cdc_pin_sync.tsv:3: pin -> core_clk marker_sync\*: first flop \S+ "
+                                         r"drives 2 load\(s\), not only the second flop")
+
+    # nextpnr gives a PLL's LOCK output no timing, so its rows have no delay.
+    def test_pll_lock_is_untimed(self):
+        code, output = self.routed("pin0", "tests/cases/cdc_pin_sync.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("cdc_pin_sync.tsv:7: pin -> core_clk *: 1 arc(s) cross through a PLL lock output", output)
+        self.assertIn("cdc_pin_sync.tsv:8: pin -> core_clk *: 2 arc(s) cross through a PLL lock output", output)
+        self.assertIn("FAIL, 2 fault(s)", output)
 
     # Each unit's own list names its first flops as the image's list does.
     def test_unit_synchronizers(self):
