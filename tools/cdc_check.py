@@ -246,9 +246,11 @@ class Netlist:
         self.aliases = {}
         self.bit_names = {}
         self.async_bits = set()
+        self.async_names = set()
         for name, entry in body.get("netnames", {}).items():
             bits = entry.get("bits", [])
             if str(entry.get("attributes", {}).get("async_reg", "")).strip("0") not in ("", "false"):
+                self.async_names.add(name)
                 self.async_bits.update(bit for bit in bits if not isinstance(bit, str))
             # A routed net keeps one name, and the source name of a merged
             # net survives only as its hdlname.
@@ -405,9 +407,37 @@ class Netlist:
         return [net for bit in self.cells[name]["connections"].get("Q", []) if not isinstance(bit, str)
                 for net in self.bit_names.get(bit, [])]
 
+    def input_names(self, name):
+        connections = self.cells[name]["connections"]
+        return [net for port in self.DATA_PORTS + ("CE", "LSR") for bit in connections.get(port, [])
+                if not isinstance(bit, str) for net in self.bit_names.get(bit, [])]
+
     def on_clock(self, name, clock):
         own = self.clock(self.cells[name], "CLK")
         return own is not None and clock in self.clock_aliases[own]
+
+    def foreign(self, name):
+        """Clocks, or 'pin', other than its own that reach the data, enable or reset of flip-flop NAME."""
+        cell = self.cells[name]
+        own = self.clock(cell, "CLK")
+        if own is None:
+            raise LookupError(f"flip-flop {name} has no clock")
+        bits = [bit for port in self.DATA_PORTS + ("CE", "LSR") for bit in cell["connections"].get(port, [])]
+        return {launch for launch in self.bits_cone(bits)[0]
+                if not self.clock_aliases.get(launch, {launch}) & self.clock_aliases[own]}
+
+    def chain_head(self, name):
+        """False for a later stage, whose data comes straight from an async_reg flop on the same clock."""
+        connections = self.cells[name]["connections"]
+        bits = [bit for port in self.DATA_PORTS for bit in connections.get(port, [])]
+        for bit in bits:
+            driver = self.drivers.get(bit)
+            if driver is None or driver[1] != "Q" or self.types.get(driver[0]) != "TRELLIS_FF":
+                return True
+            earlier = self.cells[driver[0]]["connections"]
+            if not self.keeps_async(driver[0]) or earlier.get("CLK") != connections.get("CLK"):
+                return True
+        return not bits
 
     def lock_arcs(self):
         """Arcs from the LOCK outputs of PLLs through logic to flip-flops, with no delay."""
@@ -526,6 +556,15 @@ def covers_flop(row, netlist, name):
             and (glob(pattern, name) or any(glob(pattern, net) for net in netlist.output_names(name))))
 
 
+def names_flop(row, netlist, name, sources):
+    """Whether ROW lists the crossing from SOURCES into flip-flop NAME."""
+    if row["kind"] == "handshake" or not covers_flop(row, netlist, name):
+        return False
+    if not any(row["source_clock"] in netlist.clock_aliases.get(source, {source}) for source in sources):
+        return False
+    return row["source_net"] == "*" or any(glob(row["source_net"], net) for net in netlist.input_names(name))
+
+
 def check_synchronizers(rows, netlist, add, say):
     """Fail a synchronizer whose first flop drives anything but the second flop."""
     # A first flop may still be resolving when it is sampled, so only the
@@ -570,6 +609,36 @@ def check_synchronizers(rows, netlist, add, say):
             + ("each driving only its second flop" if not bad else f"{bad} driving other logic"))
 
 
+def check_unlisted(rows, netlist, add, say):
+    """Fail a synchronizer chain that keeps async_reg and takes a crossing that no row names."""
+    if not netlist.async_bits:
+        add("netlist", "no net keeps async_reg, so synchronizers missing from the list cannot be found")
+        return
+    heads = [name for name, kind in sorted(netlist.types.items())
+             if kind == "TRELLIS_FF" and netlist.keeps_async(name) and netlist.chain_head(name)]
+    crossing = 0
+    for name in heads:
+        try:
+            sources = netlist.foreign(name)
+        except LookupError as error:
+            add("netlist", str(error))
+            continue
+        # A reset bridge whose request comes from its own clock is no crossing.
+        if not sources:
+            continue
+        crossing += 1
+        if any(names_flop(row, netlist, name, sources) for row in rows):
+            continue
+        cell = netlist.cells[name]
+        nets = sorted({net for bit in cell["connections"].get("Q", []) if not isinstance(bit, str)
+                       for net in netlist.aliases.get(bit, []) if net in netlist.async_names})
+        add("netlist", f"unlisted synchronizer {name} on {netlist.clock(cell, 'CLK')} (async_reg net "
+                       f"{', '.join(nets[:2])}) takes data or reset from {', '.join(sorted(sources))}, "
+                       "and no row names it")
+    say(f"async_reg {crossing} synchronizer chain(s) take a crossing, {len(heads) - crossing} chain(s) "
+        "on their own clock need no row")
+
+
 LIST_FORMAT = """\
 The crossing list is tab-separated, with '#' comment lines and this header:
 
@@ -592,7 +661,11 @@ With any netlist, the first flop of each gray and sync row, and of each
 pin row whose flops keep async_reg (a flip-flop that dest_cell names by its
 cell or output net, clocked by dest_clock, with data launched by
 source_clock), must drive the data input of one flip-flop on the same clock
-and nothing else. --structure runs this rule alone on a synthesized netlist.
+and nothing else. The first flop of every async_reg chain that takes data,
+enable or reset from another clock or a pin must be named by a row from one
+of those sources whose source_net, unless '*', names a net at its inputs.
+A netlist that keeps no async_reg fails. --structure runs these rules alone
+on a synthesized netlist.
 """
 
 
@@ -624,10 +697,11 @@ def main(argv=None):
     parser.add_argument("--lpf", help="LPF whose FREQUENCY lines give periods missing from the report")
     parser.add_argument("--netlist", help="routed JSON netlist (nextpnr --write); crossing drivers must be registers, "
                                           "the first flop of every synchronizer row must drive its second flop "
-                                          "alone, and nets launched from several clocks are traced through it")
+                                          "alone, every async_reg synchronizer must be listed, and nets launched "
+                                          "from several clocks are traced through it")
     parser.add_argument("--structure", action="store_true",
-                        help="check only the first flops of the synchronizer rows, in the synthesized or routed "
-                             "netlist given by --netlist, with no timing report")
+                        help="check only the synchronizers, their first flops and that each is listed, in the "
+                             "synthesized or routed netlist given by --netlist, with no timing report")
     parser.add_argument("--draft", action="store_true",
                         help="print the report's crossings as list rows of kind REVIEW, which the check refuses "
                              "until each is classified")
@@ -667,6 +741,7 @@ def main(argv=None):
         notes.append("no timing report, delays and skews not checked")
         if netlist is not None and rows:
             check_synchronizers(rows, netlist, add, notes.append)
+            check_unlisted(rows, netlist, add, notes.append)
     else:
         report = read_report(args.report, add)
         if report is not None and rows and (args.netlist is None or netlist is not None):
@@ -681,7 +756,8 @@ def main(argv=None):
                 check(rows, report, periods, launch, add, notes.append, netlist)
                 if netlist is not None:
                     check_synchronizers(rows, netlist, add, notes.append)
-        
+                    check_unlisted(rows, netlist, add, notes.append)
+
     for line in notes:
         print(f"cdc_check: {line}")
     for line in faults:

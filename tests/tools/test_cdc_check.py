@@ -204,6 +204,7 @@ class CrossingCheck(unittest.TestCase):
         self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), each driving only its second flop", output)
         self.assertIn("pin -> core_clk u_lock_sync.chain*: 1 first flop(s), each driving only its second flop", output)
         self.assertIn("data_seen*: 1 flip-flop(s), none keeps async_reg, so a capture", output)
+        self.assertIn("async_reg 4 synchronizer chain(s) take a crossing", output)
 
     def test_pin_synchronizer_tap_fails(self):
         for args in (["--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", self.scratch("pin1.json")],
@@ -216,6 +217,30 @@ class CrossingCheck(unittest.TestCase):
                 self.assertRegex(output, r"cdc_pin_sync.tsv:3: pin -> core_clk marker_sync\*: first flop \S+ "
                                          r"drives 2 load\(s\), not only the second flop")
 
+    def test_unlisted_synchronizer_fails(self):
+        message = ("unlisted synchronizer u_level_sync.chain_TRELLIS_FF_Q on core_clk (async_reg net "
+                   "u_level_sync.chain) takes data or reset from other_clk, and no row names it")
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync_unlisted.tsv",
+                                 "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn(message, output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+        code, output = self.routed("pin0", "tests/cases/cdc_pin_sync_unlisted.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted synchronizer u_level_sync.chain_TRELLIS_FF_Q on core_clk", output)
+
+    def test_unlisted_lock_synchronizer_fails(self):
+        with tempfile.TemporaryDirectory() as work:
+            path = os.path.join(work, "no_lock.tsv")
+            with open(os.path.join(CASES, "cdc_pin_sync.tsv")) as handle:
+                text = handle.read()
+            with open(path, "w") as handle:
+                handle.write(text.replace("pin\t*\tcore_clk\tu_lock_sync.chain*\tpin\t-\n", ""))
+            code, output = cdc_check("--structure", path, "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted synchronizer u_lock_sync.chain_TRELLIS_FF_Q on core_clk", output)
+        self.assertIn("takes data or reset from pin", output)
+
     # nextpnr gives a PLL's LOCK output no timing, so its rows have no delay.
     def test_pll_lock_is_untimed(self):
         code, output = self.routed("pin0", "tests/cases/cdc_pin_sync.tsv")
@@ -224,6 +249,19 @@ class CrossingCheck(unittest.TestCase):
         self.assertIn("cdc_pin_sync.tsv:7: pin -> core_clk *: 1 arc(s) cross through a PLL lock output", output)
         self.assertIn("cdc_pin_sync.tsv:8: pin -> core_clk *: 2 arc(s) cross through a PLL lock output", output)
         self.assertIn("FAIL, 2 fault(s)", output)
+
+    def test_netlist_without_async_reg(self):
+        with open(self.scratch("pin0.json")) as handle:
+            design = json.load(handle)
+        for body in design["modules"].values():
+            for entry in body.get("netnames", {}).values():
+                entry.get("attributes", {}).pop("async_reg", None)
+        path = self.scratch("no_async.json")
+        with open(path, "w") as handle:
+            json.dump(design, handle)
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", path)
+        self.assertEqual(code, 1, output)
+        self.assertIn("no net keeps async_reg", output)
 
     # Each unit's own list names its first flops as the image's list does.
     def test_unit_synchronizers(self):
