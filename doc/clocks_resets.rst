@@ -117,9 +117,25 @@ delay plus one destination period.
 
 Only the last flop of a synchronizer feeds logic. The first flop may still
 be resolving when the next edge samples it, so it drives the second flop
-and nothing else. The crossing check fails a gray or sync row whose first
-flop has any other load, in the routed netlist and, with ``--structure``,
-in the synthesized one.
+and nothing else. The crossing check fails a gray, sync or pin row whose
+first flop has any other load, in the routed netlist and, with
+``--structure``, in the synthesized one. A pin row counts as a
+synchronizer when its flops keep ``async_reg``. The others are timed
+captures (the ADC SPI and MDIO read data).
+
+Every synchronizer and reset bridge declares its flops ``async_reg``, and
+synthesis keeps the attribute on their output nets. The check therefore
+also fails the first flop of any ``async_reg`` chain that takes data,
+enable or reset from another clock, a pin or a PLL's ``LOCK`` when no row
+from that source names it. A reset bridge whose request comes from its own
+clock (``u_reset_ctrl.u_dsp_sync``) takes no crossing and needs no row. In
+the synthesized netlist of 841b9ea, 178 chains take a crossing and each has
+its row.
+
+nextpnr gives the PLLs' ``LOCK`` outputs no timing. The two lock
+synchronizers and the power-on reset bridge therefore have no routed delay,
+and their rows fail the routed check, as the LUT RAM and clock control rows
+do.
 
 .. list-table::
    :header-rows: 1
@@ -205,9 +221,14 @@ in the synthesized one.
      - toggle 8.000 ns; data, handshake
    * - every domain
      - dsp_clk
-     - in-reset and lost flags, PLL lock, eth link status
+     - in-reset and lost flags, eth link status
      - level, two-flop synchronizer
      - shorter period
+   * - core and Ethernet PLL ``LOCK``
+     - dsp_clk
+     - PLL lock, and core lock as the ``por_dsp`` request
+     - level, two-flop synchronizer each, and the ``por_dsp`` reset bridge
+     - none, because nextpnr does not time ``LOCK``
    * - any reset source
      - each domain
      - resets

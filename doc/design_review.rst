@@ -684,14 +684,24 @@ open until the test or run named for it exists and passes.
        row, which needs a source clock. A first-flop tap on any of these
        seven therefore passes CI.
      - low
-     - Apply the first-flop rule to pin rows whose cell is a synchronizer,
-       list the four ``osier_top`` synchronizers, and fail any flip-flop
-       whose output net keeps ``async_reg`` (the synthesized netlist does)
-       when no row names it. Not done yet.
-     - ``tests/tools`` cases with a pin-fed synchronizer and an unlisted
-       one, each with its first flop tapped, both failing ``--structure``
-       (not yet written)
-     - open
+     - A pin row whose flops keep ``async_reg`` gets the first-flop rule.
+       The first flop of every ``async_reg`` chain that takes data, enable
+       or reset from another clock, a pin or a PLL's ``LOCK`` must be named
+       by a row from that source, and a netlist that keeps no
+       ``async_reg`` fails. ``LOCK`` has no clock, so the two lock
+       synchronizers and the ``por_dsp`` reset bridge are listed with
+       source ``pin``. The synchronizers of ``rst_eth_rx`` and
+       ``rst_eth_tx`` in ``osier_top`` feed only STATUS bits 12 and 13,
+       which the host port fills from its own alive flags, so synthesis
+       removes them and they have no row. ``make crossings`` on 841b9ea
+       passes with 178 listed chains.
+     - ``test_cdc_check`` cases ``cdc_pin_sync`` (a 1PPS-style pin
+       synchronizer, a PLL lock synchronizer and reset bridge, and a level
+       from another clock): the marker's first flop tapped fails,
+       synthesized and routed, and the list without the level row fails as
+       unlisted, where the check before the fix passed both. The good
+       netlist passes ``--structure`` (passes)
+     - closed
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,

@@ -315,7 +315,8 @@ The crossing list is a tab-separated file with these columns:
    * - Column
      - Contents
    * - ``source_clock``
-     - launching clock net (``dsp_clk``), or ``pin`` for an input pin
+     - launching clock net (``dsp_clk``), or ``pin`` for a source with no
+       clock, an input pin or a PLL's ``LOCK``
    * - ``source_net``
      - pattern on the launching register's output net, with ``*`` and
        ``?`` only, so that bit indices in brackets stay literal
