@@ -34,7 +34,7 @@ def read_crossings(path, add):
         lines = open(path).read().splitlines()
     except OSError as error:
         add(path, f"cannot read crossing list ({error.strerror})")
-        return rows
+        return None
     header_seen = False
     for number, raw in enumerate(lines, 1):
         where = f"{path}:{number}"
@@ -44,7 +44,7 @@ def read_crossings(path, add):
         if not header_seen:
             if fields != COLUMNS:
                 add(where, "first line must be the header " + "\\t".join(COLUMNS))
-                return []
+                return None
             header_seen = True
             continue
         if len(fields) != len(COLUMNS):
@@ -74,6 +74,7 @@ def read_crossings(path, add):
         rows.append(row)
     if not header_seen:
         add(path, "crossing list is empty")
+        return None
     return rows
 
 
@@ -130,6 +131,15 @@ def crossing_arcs(report, netlist=None, add=None):
         if destination is not None:
             feeds.setdefault(destination, set()).add(clock_name(path.get("from", "<async>")) or "pin")
 
+    # nextpnr times every register of a multiplier on CLK0, but a multiplier
+    # that shares its DSP block with another clock has its own on CLK1 to
+    # CLK3. Its arcs, and those of the logic after it, take their clocks
+    # from the routed netlist instead.
+    traced = netlist is not None and netlist.connected
+    misclocked = netlist.misclocked() if traced else {}
+    downstream = netlist.downstream(misclocked) if misclocked else {}
+    retimed = {}
+
     for net in report["detailed_net_timings"]:
         endpoints = net.get("endpoints", [])
         merged = {}
@@ -138,6 +148,11 @@ def crossing_arcs(report, netlist=None, add=None):
             destination = clock_name(endpoint.get("event", "<async>"))
             if destination is None:
                 continue
+            if endpoint["cell"] in misclocked:
+                own = netlist.mult_clock(endpoint["cell"], endpoint["port"])
+                if own is not None and own != destination:
+                    retimed[endpoint["cell"]] = retimed.get(endpoint["cell"], 0) + 1
+                    destination = own
             key = (endpoint["cell"], endpoint["port"], destination)
             low, high = endpoint["delay"]
             if key in merged:
@@ -153,8 +168,17 @@ def crossing_arcs(report, netlist=None, add=None):
             foreign = {source for _, _, destination in merged for source in feeds.get(destination, ())
                        if source not in (destination, "pin")}
             repeated = not known or bool(foreign)
-        traced = netlist is not None and netlist.connected
-        if repeated:
+        if net["net"] in downstream:
+            try:
+                sources = sorted(netlist.launches(net.get("driver", "")))
+            except LookupError as error:
+                if add is not None:
+                    add("report", f"net {net['net']}: {error}")
+                continue
+            if (clock_name(net.get("event", "<async>")) or "pin") not in sources:
+                multiplier = downstream[net["net"]]
+                retimed[multiplier] = retimed.get(multiplier, 0) + len(merged)
+        elif repeated:
             if not traced:
                 if add is not None:
                     add("report", f"net {net['net']} is launched from more than one clock and the report names "
@@ -199,6 +223,12 @@ def crossing_arcs(report, netlist=None, add=None):
         except LookupError as error:
             if add is not None:
                 add("netlist", str(error))
+
+    for name, count in sorted(retimed.items()):
+        if add is not None:
+            own, shared = misclocked[name]
+            add("report", f"multiplier {name} has its registers on {own} but nextpnr times them on CLK0 "
+                          f"({shared}), so {count} arc(s) through it are timed against the wrong clock")
 
 
 def read_netlist(path, add):
@@ -334,6 +364,8 @@ class Netlist:
             if clock is None:
                 raise LookupError(f"flip-flop {name} has no clock")
             return {clock}, set()
+        if kind == "MULT18X18D" and self.mult_clock(name, "P0") is not None:
+            return {self.mult_clock(name, "P0")}, set()
         clocks, rams = set(), set()
         if kind == "TRELLIS_COMB":
             # A LUT RAM's output also carries what its write clock stored.
@@ -356,6 +388,32 @@ class Netlist:
             clocks |= more
             rams |= reads
         return clocks, rams
+
+    def register_names(self, name, clock):
+        """Output net names of the flip-flops on CLOCK whose data reaches the output of cell NAME through logic."""
+        names = []
+        pending, seen = [name], {name}
+        while pending:
+            current = pending.pop()
+            cell = self.cells.get(current)
+            if cell is None or "connections" not in cell:
+                raise LookupError(f"routed netlist has no connections for cell {current or '(none)'}")
+            if cell.get("type") == "TRELLIS_FF":
+                if clock in self.clock_aliases.get(self.clock(cell, "CLK"), ()):
+                    names += [net for bit in cell["connections"].get("Q", []) for net in self.bit_names.get(bit, [])]
+                continue
+            if cell.get("type") not in self.COMBINATIONAL:
+                continue
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                if directions.get(port) != "input" or self.WRITE_PORTS.match(port):
+                    continue
+                for bit in bits:
+                    driver = self.drivers.get(bit) if not isinstance(bit, str) else None
+                    if driver is not None and driver[0] not in seen:
+                        seen.add(driver[0])
+                        pending.append(driver[0])
+        return names
 
     def bits_cone(self, bits):
         clocks, rams = set(), set()
@@ -398,6 +456,62 @@ class Netlist:
             if bit in self.outputs:
                 loads.append((None, self.outputs[bit]))
         return loads
+
+    # Register clock selects of a multiplier, by port
+    MULT_INPUTS = {"A": "REG_INPUTA_CLK", "B": "REG_INPUTB_CLK", "C": "REG_INPUTC_CLK"}
+    MULT_OUTPUTS = ("REG_OUTPUT_CLK", "REG_PIPELINE_CLK", "REG_INPUTA_CLK")
+
+    def mult_clock(self, name, port):
+        """Clock of the multiplier register behind PORT, or None where the port is not registered."""
+        cell = self.cells[name]
+        parameters = cell.get("parameters", {})
+        if port.startswith("P"):
+            selects = self.MULT_OUTPUTS
+        elif port[:1] in self.MULT_INPUTS and port[1:].isdigit():
+            selects = (self.MULT_INPUTS[port[:1]],)
+        else:
+            return None
+        for select in selects:
+            if str(parameters.get(select, "NONE")) != "NONE":
+                return self.clock(cell, str(parameters[select]))
+        return None
+
+    def misclocked(self):
+        """Multipliers with registers on a clock other than that of CLK0, by name."""
+        found = {}
+        for name, cell in sorted(self.cells.items()):
+            if cell.get("type") != "MULT18X18D" or "connections" not in cell:
+                continue
+            parameters = cell.get("parameters", {})
+            shared = self.clock(cell, "CLK0")
+            selects = sorted({str(parameters[key]) for key in parameters
+                              if key.startswith("REG_") and key.endswith("_CLK") and str(parameters[key]) != "NONE"})
+            own = {self.clock(cell, select) for select in selects} - {shared}
+            if own:
+                found[name] = (", ".join(f"{select} ({self.clock(cell, select)})" for select in selects), shared)
+        return found
+
+    def downstream(self, multipliers):
+        """Names of the nets that the outputs of MULTIPLIERS reach through logic, to the multiplier's name."""
+        reached = {}
+        for name in multipliers:
+            connections = self.cells[name]["connections"]
+            pending = [bit for port, bits in connections.items() if port.startswith("P")
+                       for bit in bits if not isinstance(bit, str)]
+            seen = set(pending)
+            while pending:
+                bit = pending.pop()
+                reached.setdefault(self.names.get(bit, ""), name)
+                for sink, _ in self.sinks.get(bit, []):
+                    if self.types.get(sink) not in self.COMBINATIONAL:
+                        continue
+                    sink_cell = self.cells[sink]
+                    for output, bits in sink_cell["connections"].items():
+                        if sink_cell.get("port_directions", {}).get(output) == "output":
+                            fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
+                            seen.update(fresh)
+                            pending += fresh
+        return reached
 
     def keeps_async(self, name):
         return any(bit in self.async_bits for bit in self.cells[name]["connections"].get("Q", [])
@@ -488,11 +602,28 @@ def check(rows, report, periods, launch, add, say, netlist=None):
             if arc["source"] == "pin" or arc["source"] != arc["destination"]]
     covered = set()
 
+    # The net at the capturing cell may be logic after the launching
+    # register, so source_net also matches that register's output net.
+    launched = {}
+
+    def from_source(pattern, arc):
+        if glob(pattern, arc["net"]):
+            return True
+        if netlist is None or not netlist.connected or arc["source"] == "pin":
+            return False
+        key = (arc["driver"], arc["source"])
+        if key not in launched:
+            try:
+                launched[key] = netlist.register_names(arc["driver"], arc["source"])
+            except LookupError:
+                launched[key] = []
+        return any(glob(pattern, name) for name in launched[key])
+
     for row in rows:
         where = row["where"]
         matched = [index for index, arc in enumerate(arcs)
                    if arc["source"] == row["source_clock"] and arc["destination"] == row["dest_clock"]
-                   and glob(row["source_net"], arc["net"]) and glob(row["dest_cell"], arc["cell"])]
+                   and glob(row["dest_cell"], arc["cell"]) and from_source(row["source_net"], arc)]
         label = f"{row['source_clock']} -> {row['dest_clock']} {row['source_net']}"
         if not matched:
             add(where, f"crossing {label} to {row['dest_cell']} not found in the report")
@@ -611,8 +742,13 @@ def check_synchronizers(rows, netlist, add, say):
 
 def check_unlisted(rows, netlist, add, say):
     """Fail a synchronizer chain that keeps async_reg and takes a crossing that no row names."""
+    # Every gray and sync row names async_reg flops, so a netlist without
+    # any has lost its attributes.
     if not netlist.async_bits:
-        add("netlist", "no net keeps async_reg, so synchronizers missing from the list cannot be found")
+        if any(row["kind"] in ("gray", "sync") for row in rows):
+            add("netlist", "no net keeps async_reg, so synchronizers missing from the list cannot be found")
+        else:
+            say("async_reg no net keeps async_reg, and the list has no gray or sync row")
         return
     heads = [name for name, kind in sorted(netlist.types.items())
              if kind == "TRELLIS_FF" and netlist.keeps_async(name) and netlist.chain_head(name)]
@@ -655,7 +791,10 @@ handshake rows, which may give their handshake's settle time.
 With a routed netlist, crossings that nextpnr does not time (a LUT RAM
 written on one clock and read on another, the asynchronous controls of
 clock cells, a PLL's LOCK output) appear too, and a row that lists them
-fails for want of a delay.
+fails for want of a delay. source_net then also matches the output nets of
+the launching registers behind logic. A multiplier whose registers sit on
+CLK1 to CLK3 takes its clocks from the netlist, and fails because nextpnr
+times it on CLK0.
 
 With any netlist, the first flop of each gray and sync row, and of each
 pin row whose flops keep async_reg (a flip-flop that dest_cell names by its
@@ -739,12 +878,12 @@ def main(argv=None):
         netlist = None
     if args.structure:
         notes.append("no timing report, delays and skews not checked")
-        if netlist is not None and rows:
+        if netlist is not None and rows is not None:
             check_synchronizers(rows, netlist, add, notes.append)
             check_unlisted(rows, netlist, add, notes.append)
     else:
         report = read_report(args.report, add)
-        if report is not None and rows and (args.netlist is None or netlist is not None):
+        if report is not None and rows is not None and (args.netlist is None or netlist is not None):
             periods = clock_periods(report, args.lpf)
             launch = args.launch if args.launch is not None else launch_delay(report)
             if launch is None:

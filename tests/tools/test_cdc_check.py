@@ -54,19 +54,26 @@ def expectation(path):
 class CrossingCheck(unittest.TestCase):
 
     # The pointer tap and pin synchronizer designs are synthesized and routed
-    # once each, with the compare on the second flop and on the first.
+    # with the compare on the second flop and on the first, the shared DSP
+    # block once.
     @classmethod
     def setUpClass(cls):
         cls.work = tempfile.TemporaryDirectory()
-        designs = {"tap": (["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap"),
+        designs = {"tap": (["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap", (0, 1)),
                    "pin": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
-                            "tests/cases/cdc_pin_sync.sv"], "cdc_pin_sync")}
-        for prefix, (sources, top) in designs.items():
-            for tap in (0, 1):
-                name = os.path.join(cls.work.name, f"{prefix}{tap}")
-                synthesize(sources, top, f"{name}.json", [f"TAP_FIRST={tap}"])
+                            "tests/cases/cdc_pin_sync.sv"], "cdc_pin_sync", (0, 1)),
+                   "dsp": ([cells_bb(), "rtl/det/engine_multiplier.sv", "tests/cases/cdc_dsp_share.sv"],
+                           "cdc_dsp_share", (None,)),
+                   "handshake": (["rtl/common/sync_bit.sv", "tests/cases/cdc_handshake_logic.sv"],
+                                 "cdc_handshake_logic", (None,))}
+        for prefix, (sources, top, taps) in designs.items():
+            for tap in taps:
+                name = os.path.join(cls.work.name, prefix + ("" if tap is None else str(tap)))
+                synthesize(sources, top, f"{name}.json", [] if tap is None else [f"TAP_FIRST={tap}"])
+                script = f"tests/cases/{top}.py"
                 subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
                                 "--json", f"{name}.json", "--lpf", f"tests/cases/{top}.lpf",
+                                *(["--pre-place", script] if os.path.exists(os.path.join(ROOT, script)) else []),
                                 "--detailed-timing-report", "--report", f"{name}_report.json",
                                 "--write", f"{name}_routed.json", "-q"],
                                cwd=ROOT, check=True, capture_output=True)
@@ -262,6 +269,30 @@ class CrossingCheck(unittest.TestCase):
         code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", path)
         self.assertEqual(code, 1, output)
         self.assertIn("no net keeps async_reg", output)
+
+    # MULTIPLIER IN A SHARED DSP BLOCK
+    def test_multiplier_on_shared_block(self):
+        with open(self.scratch("dsp_routed.json")) as handle:
+            cells = next(iter(json.load(handle)["modules"].values()))["cells"]
+        self.assertEqual(cells["u_det.multiplier"]["parameters"]["REG_INPUTA_CLK"], "CLK1",
+                         "nextpnr no longer moves the det_clk multiplier to CLK1, so the case tests nothing")
+        code, output = cdc_check(self.scratch("dsp_report.json"), "tests/cases/cdc_dsp_share.tsv",
+                                 "--netlist", self.scratch("dsp_routed.json"))
+        self.assertEqual(code, 1, output)
+        self.assertNotIn("unlisted crossing", output)
+        self.assertIn("multiplier u_det.multiplier has its registers on CLK1 (det_clk) but nextpnr times them on "
+                      "CLK0 (dsp_clk), so 37 arc(s) through it are timed against the wrong clock", output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+
+    # The capturing side's logic renames the net, so held[*] names the register.
+    def test_handshake_through_logic(self):
+        code, output = cdc_check(self.scratch("handshake_report.json"), "tests/cases/cdc_handshake_logic.tsv",
+                                 "--netlist", self.scratch("handshake_routed.json"))
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"handshake dsp_clk -> det_clk held\[\*\]: 4 net\(s\), worst \S+ ns \(held_LUT4")
+        code, output = cdc_check(self.scratch("handshake_report.json"), "tests/cases/cdc_handshake_logic.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("crossing dsp_clk -> det_clk held[*] to data_seen* not found in the report", output)
 
     # Each unit's own list names its first flops as the image's list does.
     def test_unit_synchronizers(self):
