@@ -137,6 +137,14 @@ synchronizers and the power-on reset bridge therefore have no routed delay,
 and their rows fail the routed check, as the LUT RAM and clock control rows
 do.
 
+nextpnr also times every register of a MULT18X18D on ``CLK0``. When it
+places an engine's det_clk multiplier in a DSP block whose ``CLK0`` carries
+dsp_clk, the multiplier's registers move to ``CLK1`` and the report files
+its paths as crossings between the two clocks, which nextpnr does not time.
+The check takes a multiplier's clocks from its ``REG_*_CLK`` selects in the
+routed netlist and fails such a multiplier, because its det_clk paths are
+then checked by nothing.
+
 .. list-table::
    :header-rows: 1
 
