@@ -34,7 +34,7 @@ def read_crossings(path, add):
         lines = open(path).read().splitlines()
     except OSError as error:
         add(path, f"cannot read crossing list ({error.strerror})")
-        return rows
+        return None
     header_seen = False
     for number, raw in enumerate(lines, 1):
         where = f"{path}:{number}"
@@ -44,7 +44,7 @@ def read_crossings(path, add):
         if not header_seen:
             if fields != COLUMNS:
                 add(where, "first line must be the header " + "\\t".join(COLUMNS))
-                return []
+                return None
             header_seen = True
             continue
         if len(fields) != len(COLUMNS):
@@ -54,8 +54,11 @@ def read_crossings(path, add):
         if row["kind"] not in KINDS:
             add(where, f"unknown kind '{row['kind']}'")
             continue
-        if (row["kind"] == "pin") != (row["source_clock"] == "pin"):
-            add(where, "source_clock 'pin' goes with kind 'pin' only")
+        if row["kind"] == "pin" and row["source_clock"] != "pin":
+            add(where, "a pin row takes source_clock 'pin'")
+            continue
+        if row["source_clock"] == "pin" and row["kind"] not in ("pin", "reset"):
+            add(where, "source_clock 'pin' goes with kind 'pin' or 'reset' only")
             continue
         if row["bound_ns"] == "-":
             row["bound_ns"] = None
@@ -71,6 +74,7 @@ def read_crossings(path, add):
         rows.append(row)
     if not header_seen:
         add(path, "crossing list is empty")
+        return None
     return rows
 
 
@@ -127,6 +131,15 @@ def crossing_arcs(report, netlist=None, add=None):
         if destination is not None:
             feeds.setdefault(destination, set()).add(clock_name(path.get("from", "<async>")) or "pin")
 
+    # nextpnr times every register of a multiplier on CLK0, but a multiplier
+    # that shares its DSP block with another clock has its own on CLK1 to
+    # CLK3. Its arcs, and those of the logic after it, take their clocks
+    # from the routed netlist instead.
+    traced = netlist is not None and netlist.connected
+    misclocked = netlist.misclocked() if traced else {}
+    downstream = netlist.downstream(misclocked) if misclocked else {}
+    retimed = {}
+
     for net in report["detailed_net_timings"]:
         endpoints = net.get("endpoints", [])
         merged = {}
@@ -135,6 +148,11 @@ def crossing_arcs(report, netlist=None, add=None):
             destination = clock_name(endpoint.get("event", "<async>"))
             if destination is None:
                 continue
+            if endpoint["cell"] in misclocked:
+                own = netlist.mult_clock(endpoint["cell"], endpoint["port"])
+                if own is not None and own != destination:
+                    retimed[endpoint["cell"]] = retimed.get(endpoint["cell"], 0) + 1
+                    destination = own
             key = (endpoint["cell"], endpoint["port"], destination)
             low, high = endpoint["delay"]
             if key in merged:
@@ -150,8 +168,17 @@ def crossing_arcs(report, netlist=None, add=None):
             foreign = {source for _, _, destination in merged for source in feeds.get(destination, ())
                        if source not in (destination, "pin")}
             repeated = not known or bool(foreign)
-        traced = netlist is not None and netlist.connected
-        if repeated:
+        if net["net"] in downstream:
+            try:
+                sources = sorted(netlist.launches(net.get("driver", "")))
+            except LookupError as error:
+                if add is not None:
+                    add("report", f"net {net['net']}: {error}")
+                continue
+            if (clock_name(net.get("event", "<async>")) or "pin") not in sources:
+                multiplier = downstream[net["net"]]
+                retimed[multiplier] = retimed.get(multiplier, 0) + len(merged)
+        elif repeated:
             if not traced:
                 if add is not None:
                     add("report", f"net {net['net']} is launched from more than one clock and the report names "
@@ -192,9 +219,16 @@ def crossing_arcs(report, netlist=None, add=None):
     if traced:
         try:
             yield from netlist.control_arcs()
+            yield from netlist.lock_arcs()
         except LookupError as error:
             if add is not None:
                 add("netlist", str(error))
+
+    for name, count in sorted(retimed.items()):
+        if add is not None:
+            own, shared = misclocked[name]
+            add("report", f"multiplier {name} has its registers on {own} but nextpnr times them on CLK0 "
+                          f"({shared}), so {count} arc(s) through it are timed against the wrong clock")
 
 
 def read_netlist(path, add):
@@ -222,6 +256,7 @@ class Netlist:
 
     # Data inputs of a flip-flop, from its slice's LUT and direct
     DATA_PORTS = ("DI", "M")
+    COMBINATIONAL = ("TRELLIS_COMB", "LUT4", "PFUMX", "L6MUX21", "CCU2C")
 
     # Asynchronous controls of clock cells, which nextpnr does not time
     CONTROLS = {"ECLKSYNCB": ("ECLKO", ("STOP",)),
@@ -239,9 +274,23 @@ class Netlist:
         # so the top-level name is kept where there is one.
         self.names = {}
         self.aliases = {}
+        self.bit_names = {}
+        self.async_bits = set()
+        self.async_names = set()
         for name, entry in body.get("netnames", {}).items():
-            for bit in entry.get("bits", []):
+            bits = entry.get("bits", [])
+            if str(entry.get("attributes", {}).get("async_reg", "")).strip("0") not in ("", "false"):
+                self.async_names.add(name)
+                self.async_bits.update(bit for bit in bits if not isinstance(bit, str))
+            # A routed net keeps one name, and the source name of a merged
+            # net survives only as its hdlname.
+            hdlname = str(entry.get("attributes", {}).get("hdlname", "")).replace(" ", ".")
+            for index, bit in enumerate(bits):
                 self.aliases.setdefault(bit, []).append(name)
+                suffix = "" if len(bits) == 1 else f"[{self.bit_index(entry, index)}]"
+                self.bit_names.setdefault(bit, []).append(name + suffix)
+                if hdlname and hdlname != name:
+                    self.bit_names[bit].append(hdlname + suffix)
                 kept = self.names.get(bit)
                 if (kept is None or name.startswith("$glbnet$")
                         or ("." in kept and "." not in name and not kept.startswith("$glbnet$"))):
@@ -269,6 +318,11 @@ class Netlist:
                     self.outputs[bit] = name
         self.clock_aliases = {}
         self.cache = {}
+
+    @staticmethod
+    def bit_index(entry, index):
+        offset = entry.get("offset", 0)
+        return offset + len(entry["bits"]) - 1 - index if entry.get("upto") else offset + index
 
     def clock(self, cell, port):
         bits = [bit for bit in cell.get("connections", {}).get(port, []) if not isinstance(bit, str)]
@@ -302,13 +356,16 @@ class Netlist:
         if "connections" not in cell:
             raise LookupError(f"routed netlist has no connections for cell {name}")
         kind = cell.get("type", "")
-        if kind == "TRELLIS_IO":
+        # A PLL's LOCK output has no clock, so it counts as a pin.
+        if kind in ("TRELLIS_IO", "EHXPLLL"):
             return {"pin"}, set()
         if kind == "TRELLIS_FF":
             clock = self.clock(cell, "CLK")
             if clock is None:
                 raise LookupError(f"flip-flop {name} has no clock")
             return {clock}, set()
+        if kind == "MULT18X18D" and self.mult_clock(name, "P0") is not None:
+            return {self.mult_clock(name, "P0")}, set()
         clocks, rams = set(), set()
         if kind == "TRELLIS_COMB":
             # A LUT RAM's output also carries what its write clock stored.
@@ -332,6 +389,32 @@ class Netlist:
             rams |= reads
         return clocks, rams
 
+    def register_names(self, name, clock):
+        """Output net names of the flip-flops on CLOCK whose data reaches the output of cell NAME through logic."""
+        names = []
+        pending, seen = [name], {name}
+        while pending:
+            current = pending.pop()
+            cell = self.cells.get(current)
+            if cell is None or "connections" not in cell:
+                raise LookupError(f"routed netlist has no connections for cell {current or '(none)'}")
+            if cell.get("type") == "TRELLIS_FF":
+                if clock in self.clock_aliases.get(self.clock(cell, "CLK"), ()):
+                    names += [net for bit in cell["connections"].get("Q", []) for net in self.bit_names.get(bit, [])]
+                continue
+            if cell.get("type") not in self.COMBINATIONAL:
+                continue
+            directions = cell.get("port_directions", {})
+            for port, bits in cell["connections"].items():
+                if directions.get(port) != "input" or self.WRITE_PORTS.match(port):
+                    continue
+                for bit in bits:
+                    driver = self.drivers.get(bit) if not isinstance(bit, str) else None
+                    if driver is not None and driver[0] not in seen:
+                        seen.add(driver[0])
+                        pending.append(driver[0])
+        return names
+
     def bits_cone(self, bits):
         clocks, rams = set(), set()
         for bit in bits:
@@ -349,7 +432,11 @@ class Netlist:
         """Flip-flops named by PATTERN on clock DESTINATION whose data comes from clock SOURCE."""
         for name in sorted(self.cells):
             cell = self.cells[name]
-            if cell.get("type") != "TRELLIS_FF" or not glob(pattern, name):
+            if cell.get("type") != "TRELLIS_FF":
+                continue
+            # Synthesis names a flop after one of its output nets, so a tap
+            # can rename the first flop of a chain.
+            if not (glob(pattern, name) or any(glob(pattern, net) for net in self.output_names(name))):
                 continue
             own = self.clock(cell, "CLK")
             if own is None or destination not in self.clock_aliases[own]:
@@ -369,6 +456,127 @@ class Netlist:
             if bit in self.outputs:
                 loads.append((None, self.outputs[bit]))
         return loads
+
+    # Register clock selects of a multiplier, by port
+    MULT_INPUTS = {"A": "REG_INPUTA_CLK", "B": "REG_INPUTB_CLK", "C": "REG_INPUTC_CLK"}
+    MULT_OUTPUTS = ("REG_OUTPUT_CLK", "REG_PIPELINE_CLK", "REG_INPUTA_CLK")
+
+    def mult_clock(self, name, port):
+        """Clock of the multiplier register behind PORT, or None where the port is not registered."""
+        cell = self.cells[name]
+        parameters = cell.get("parameters", {})
+        if port.startswith("P"):
+            selects = self.MULT_OUTPUTS
+        elif port[:1] in self.MULT_INPUTS and port[1:].isdigit():
+            selects = (self.MULT_INPUTS[port[:1]],)
+        else:
+            return None
+        for select in selects:
+            if str(parameters.get(select, "NONE")) != "NONE":
+                return self.clock(cell, str(parameters[select]))
+        return None
+
+    def misclocked(self):
+        """Multipliers with registers on a clock other than that of CLK0, by name."""
+        found = {}
+        for name, cell in sorted(self.cells.items()):
+            if cell.get("type") != "MULT18X18D" or "connections" not in cell:
+                continue
+            parameters = cell.get("parameters", {})
+            shared = self.clock(cell, "CLK0")
+            selects = sorted({str(parameters[key]) for key in parameters
+                              if key.startswith("REG_") and key.endswith("_CLK") and str(parameters[key]) != "NONE"})
+            own = {self.clock(cell, select) for select in selects} - {shared}
+            if own:
+                found[name] = (", ".join(f"{select} ({self.clock(cell, select)})" for select in selects), shared)
+        return found
+
+    def downstream(self, multipliers):
+        """Names of the nets that the outputs of MULTIPLIERS reach through logic, to the multiplier's name."""
+        reached = {}
+        for name in multipliers:
+            connections = self.cells[name]["connections"]
+            pending = [bit for port, bits in connections.items() if port.startswith("P")
+                       for bit in bits if not isinstance(bit, str)]
+            seen = set(pending)
+            while pending:
+                bit = pending.pop()
+                reached.setdefault(self.names.get(bit, ""), name)
+                for sink, _ in self.sinks.get(bit, []):
+                    if self.types.get(sink) not in self.COMBINATIONAL:
+                        continue
+                    sink_cell = self.cells[sink]
+                    for output, bits in sink_cell["connections"].items():
+                        if sink_cell.get("port_directions", {}).get(output) == "output":
+                            fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
+                            seen.update(fresh)
+                            pending += fresh
+        return reached
+
+    def keeps_async(self, name):
+        return any(bit in self.async_bits for bit in self.cells[name]["connections"].get("Q", [])
+                   if not isinstance(bit, str))
+
+    def output_names(self, name):
+        return [net for bit in self.cells[name]["connections"].get("Q", []) if not isinstance(bit, str)
+                for net in self.bit_names.get(bit, [])]
+
+    def input_names(self, name):
+        connections = self.cells[name]["connections"]
+        return [net for port in self.DATA_PORTS + ("CE", "LSR") for bit in connections.get(port, [])
+                if not isinstance(bit, str) for net in self.bit_names.get(bit, [])]
+
+    def on_clock(self, name, clock):
+        own = self.clock(self.cells[name], "CLK")
+        return own is not None and clock in self.clock_aliases[own]
+
+    def foreign(self, name):
+        """Clocks, or 'pin', other than its own that reach the data, enable or reset of flip-flop NAME."""
+        cell = self.cells[name]
+        own = self.clock(cell, "CLK")
+        if own is None:
+            raise LookupError(f"flip-flop {name} has no clock")
+        bits = [bit for port in self.DATA_PORTS + ("CE", "LSR") for bit in cell["connections"].get(port, [])]
+        return {launch for launch in self.bits_cone(bits)[0]
+                if not self.clock_aliases.get(launch, {launch}) & self.clock_aliases[own]}
+
+    def chain_head(self, name):
+        """False for a later stage, whose data comes straight from an async_reg flop on the same clock."""
+        connections = self.cells[name]["connections"]
+        bits = [bit for port in self.DATA_PORTS for bit in connections.get(port, [])]
+        for bit in bits:
+            driver = self.drivers.get(bit)
+            if driver is None or driver[1] != "Q" or self.types.get(driver[0]) != "TRELLIS_FF":
+                return True
+            earlier = self.cells[driver[0]]["connections"]
+            if not self.keeps_async(driver[0]) or earlier.get("CLK") != connections.get("CLK"):
+                return True
+        return not bits
+
+    def lock_arcs(self):
+        """Arcs from the LOCK outputs of PLLs through logic to flip-flops, with no delay."""
+        for name, cell in sorted(self.cells.items()):
+            if cell.get("type") != "EHXPLLL":
+                continue
+            pending = [bit for port in ("LOCK", "INTLOCK") for bit in cell.get("connections", {}).get(port, [])
+                       if not isinstance(bit, str)]
+            seen = set(pending)
+            while pending:
+                bit = pending.pop()
+                for sink, port in self.sinks.get(bit, []):
+                    kind = self.types.get(sink)
+                    if kind == "TRELLIS_FF" and port in self.DATA_PORTS + ("CE", "LSR"):
+                        yield dict(net=self.names.get(bit, ""), driver=self.drivers.get(bit, ("", ""))[0],
+                                   source="pin", destination=self.clock(self.cells[sink], "CLK"), cell=sink,
+                                   port=port, low=None, high=None, untimed="a PLL lock output")
+                    elif kind in self.COMBINATIONAL:
+                        connections = self.cells[sink]["connections"]
+                        directions = self.cells[sink].get("port_directions", {})
+                        for output, bits in connections.items():
+                            if directions.get(output) == "output":
+                                fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
+                                seen.update(fresh)
+                                pending += fresh
 
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
@@ -394,11 +602,28 @@ def check(rows, report, periods, launch, add, say, netlist=None):
             if arc["source"] == "pin" or arc["source"] != arc["destination"]]
     covered = set()
 
+    # The net at the capturing cell may be logic after the launching
+    # register, so source_net also matches that register's output net.
+    launched = {}
+
+    def from_source(pattern, arc):
+        if glob(pattern, arc["net"]):
+            return True
+        if netlist is None or not netlist.connected or arc["source"] == "pin":
+            return False
+        key = (arc["driver"], arc["source"])
+        if key not in launched:
+            try:
+                launched[key] = netlist.register_names(arc["driver"], arc["source"])
+            except LookupError:
+                launched[key] = []
+        return any(glob(pattern, name) for name in launched[key])
+
     for row in rows:
         where = row["where"]
         matched = [index for index, arc in enumerate(arcs)
                    if arc["source"] == row["source_clock"] and arc["destination"] == row["dest_clock"]
-                   and glob(row["source_net"], arc["net"]) and glob(row["dest_cell"], arc["cell"])]
+                   and glob(row["dest_cell"], arc["cell"]) and from_source(row["source_net"], arc)]
         label = f"{row['source_clock']} -> {row['dest_clock']} {row['source_net']}"
         if not matched:
             add(where, f"crossing {label} to {row['dest_cell']} not found in the report")
@@ -414,7 +639,7 @@ def check(rows, report, periods, launch, add, say, netlist=None):
         if not selected:
             continue
 
-        clocks = [row["dest_clock"]] if row["kind"] == "pin" else [row["source_clock"], row["dest_clock"]]
+        clocks = [row["dest_clock"]] if row["source_clock"] == "pin" else [row["source_clock"], row["dest_clock"]]
         missing = [clock for clock in clocks if clock not in periods]
         if missing:
             add(where, f"no period known for {', '.join(missing)}; constrain it or give --lpf")
@@ -434,7 +659,7 @@ def check(rows, report, periods, launch, add, say, netlist=None):
                 if kind != "TRELLIS_FF":
                     add(where, f"{label}: crossing driven by {kind or 'an unknown'} cell {driver}, not a register")
         nets = sorted({arc["net"] for arc in selected})
-        allowance = 0.0 if row["kind"] == "pin" else launch
+        allowance = 0.0 if row["source_clock"] == "pin" else launch
         worst = max(selected, key=lambda arc: arc["high"])
         for arc in selected:
             if arc["high"] + allowance > bound:
@@ -455,16 +680,39 @@ def check(rows, report, periods, launch, add, say, netlist=None):
                           f"net {arc['net']} to {arc['cell']}.{arc['port']}")
 
 
+def covers_flop(row, netlist, name):
+    """Whether ROW's dest_cell and dest_clock take in flip-flop NAME, by its cell or output net."""
+    pattern = row["dest_cell"]
+    return (netlist.on_clock(name, row["dest_clock"])
+            and (glob(pattern, name) or any(glob(pattern, net) for net in netlist.output_names(name))))
+
+
+def names_flop(row, netlist, name, sources):
+    """Whether ROW lists the crossing from SOURCES into flip-flop NAME."""
+    if row["kind"] == "handshake" or not covers_flop(row, netlist, name):
+        return False
+    if not any(row["source_clock"] in netlist.clock_aliases.get(source, {source}) for source in sources):
+        return False
+    return row["source_net"] == "*" or any(glob(row["source_net"], net) for net in netlist.input_names(name))
+
+
 def check_synchronizers(rows, netlist, add, say):
-    """Fail a gray or sync row whose first flop drives anything but the second flop."""
+    """Fail a synchronizer whose first flop drives anything but the second flop."""
     # A first flop may still be resolving when it is sampled, so only the
-    # second flop may read it. A pin row may be a timed capture rather than
-    # a synchronizer, and a reset bridge takes the crossing on its reset.
+    # second flop may read it. A pin row whose flops keep no async_reg is a
+    # timed capture, and a reset bridge takes the crossing on its reset.
     for row in rows:
-        if row["kind"] not in ("gray", "sync"):
+        if row["kind"] not in ("gray", "sync", "pin"):
             continue
         where = row["where"]
         label = f"{row['source_clock']} -> {row['dest_clock']} {row['dest_cell']}"
+        if row["kind"] == "pin":
+            flops = [name for name, kind in netlist.types.items()
+                     if kind == "TRELLIS_FF" and covers_flop(row, netlist, name)]
+            if not any(netlist.keeps_async(name) for name in flops):
+                say(f"pin       {label}: {len(flops)} flip-flop(s), none keeps async_reg, "
+                    "so a capture and not a synchronizer")
+                continue
         try:
             firsts = list(netlist.first_flops(row["dest_cell"], row["source_clock"], row["dest_clock"]))
         except LookupError as error:
@@ -492,6 +740,41 @@ def check_synchronizers(rows, netlist, add, say):
             + ("each driving only its second flop" if not bad else f"{bad} driving other logic"))
 
 
+def check_unlisted(rows, netlist, add, say):
+    """Fail a synchronizer chain that keeps async_reg and takes a crossing that no row names."""
+    # Every gray and sync row names async_reg flops, so a netlist without
+    # any has lost its attributes.
+    if not netlist.async_bits:
+        if any(row["kind"] in ("gray", "sync") for row in rows):
+            add("netlist", "no net keeps async_reg, so synchronizers missing from the list cannot be found")
+        else:
+            say("async_reg no net keeps async_reg, and the list has no gray or sync row")
+        return
+    heads = [name for name, kind in sorted(netlist.types.items())
+             if kind == "TRELLIS_FF" and netlist.keeps_async(name) and netlist.chain_head(name)]
+    crossing = 0
+    for name in heads:
+        try:
+            sources = netlist.foreign(name)
+        except LookupError as error:
+            add("netlist", str(error))
+            continue
+        # A reset bridge whose request comes from its own clock is no crossing.
+        if not sources:
+            continue
+        crossing += 1
+        if any(names_flop(row, netlist, name, sources) for row in rows):
+            continue
+        cell = netlist.cells[name]
+        nets = sorted({net for bit in cell["connections"].get("Q", []) if not isinstance(bit, str)
+                       for net in netlist.aliases.get(bit, []) if net in netlist.async_names})
+        add("netlist", f"unlisted synchronizer {name} on {netlist.clock(cell, 'CLK')} (async_reg net "
+                       f"{', '.join(nets[:2])}) takes data or reset from {', '.join(sorted(sources))}, "
+                       "and no row names it")
+    say(f"async_reg {crossing} synchronizer chain(s) take a crossing, {len(heads) - crossing} chain(s) "
+        "on their own clock need no row")
+
+
 LIST_FORMAT = """\
 The crossing list is tab-separated, with '#' comment lines and this header:
 
@@ -500,20 +783,28 @@ The crossing list is tab-separated, with '#' comment lines and this header:
 source_net is a pattern on the launching register's output net and
 dest_cell one on the capturing cell. Patterns know '*' and '?' only, so
 bit indices in brackets stay literal. kind is gray, sync, handshake, reset
-(the asynchronous input of a reset bridge) or pin, and source_clock is 'pin'
-exactly on pin rows. bound_ns is '-' except on
+(the asynchronous input of a reset bridge) or pin. source_clock is 'pin'
+for a source with no clock, an input pin or a PLL's LOCK output, on every
+pin row and on reset rows fed from such a source. bound_ns is '-' except on
 handshake rows, which may give their handshake's settle time.
 
 With a routed netlist, crossings that nextpnr does not time (a LUT RAM
 written on one clock and read on another, the asynchronous controls of
-clock cells) appear too, and a row that lists them fails for want of a
-delay.
+clock cells, a PLL's LOCK output) appear too, and a row that lists them
+fails for want of a delay. source_net then also matches the output nets of
+the launching registers behind logic. A multiplier whose registers sit on
+CLK1 to CLK3 takes its clocks from the netlist, and fails because nextpnr
+times it on CLK0.
 
-With any netlist, the first flop of each gray and sync row (a flip-flop
-that dest_cell names, clocked by dest_clock, with data launched by
-source_clock) must drive the data input of one flip-flop on the same
-clock and nothing else. --structure runs this rule alone on a synthesized
-netlist.
+With any netlist, the first flop of each gray and sync row, and of each
+pin row whose flops keep async_reg (a flip-flop that dest_cell names by its
+cell or output net, clocked by dest_clock, with data launched by
+source_clock), must drive the data input of one flip-flop on the same clock
+and nothing else. The first flop of every async_reg chain that takes data,
+enable or reset from another clock or a pin must be named by a row from one
+of those sources whose source_net, unless '*', names a net at its inputs.
+A netlist that keeps no async_reg fails. --structure runs these rules alone
+on a synthesized netlist.
 """
 
 
@@ -544,11 +835,12 @@ def main(argv=None):
     parser.add_argument("crossings", nargs="?", help="crossing list (TSV)")
     parser.add_argument("--lpf", help="LPF whose FREQUENCY lines give periods missing from the report")
     parser.add_argument("--netlist", help="routed JSON netlist (nextpnr --write); crossing drivers must be registers, "
-                                          "the first flop of every gray and sync row must drive its second flop "
-                                          "alone, and nets launched from several clocks are traced through it")
+                                          "the first flop of every synchronizer row must drive its second flop "
+                                          "alone, every async_reg synchronizer must be listed, and nets launched "
+                                          "from several clocks are traced through it")
     parser.add_argument("--structure", action="store_true",
-                        help="check only the first flops of the gray and sync rows, in the synthesized or routed "
-                             "netlist given by --netlist, with no timing report")
+                        help="check only the synchronizers, their first flops and that each is listed, in the "
+                             "synthesized or routed netlist given by --netlist, with no timing report")
     parser.add_argument("--draft", action="store_true",
                         help="print the report's crossings as list rows of kind REVIEW, which the check refuses "
                              "until each is classified")
@@ -586,11 +878,12 @@ def main(argv=None):
         netlist = None
     if args.structure:
         notes.append("no timing report, delays and skews not checked")
-        if netlist is not None and rows:
+        if netlist is not None and rows is not None:
             check_synchronizers(rows, netlist, add, notes.append)
+            check_unlisted(rows, netlist, add, notes.append)
     else:
         report = read_report(args.report, add)
-        if report is not None and rows and (args.netlist is None or netlist is not None):
+        if report is not None and rows is not None and (args.netlist is None or netlist is not None):
             periods = clock_periods(report, args.lpf)
             launch = args.launch if args.launch is not None else launch_delay(report)
             if launch is None:
@@ -602,6 +895,7 @@ def main(argv=None):
                 check(rows, report, periods, launch, add, notes.append, netlist)
                 if netlist is not None:
                     check_synchronizers(rows, netlist, add, notes.append)
+                    check_unlisted(rows, netlist, add, notes.append)
 
     for line in notes:
         print(f"cdc_check: {line}")

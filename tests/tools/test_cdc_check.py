@@ -31,6 +31,11 @@ def cdc_check(*args):
     return result.returncode, result.stdout + result.stderr
 
 
+def cells_bb():
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    return os.path.join(datdir, "ecp5", "cells_bb.v")
+
+
 def synthesize(sources, top, netlist, parameters=()):
     overrides = "".join(f" -G {item}" for item in parameters)
     subprocess.run(["yosys", "-q", "-p", f"read_slang{overrides} {' '.join(sources)} --top {top}; "
@@ -48,20 +53,30 @@ def expectation(path):
 
 class CrossingCheck(unittest.TestCase):
 
-    # The pointer tap design is synthesized and routed once, with the
-    # compare on the second flop and on the first.
+    # The pointer tap and pin synchronizer designs are synthesized and routed
+    # with the compare on the second flop and on the first, the shared DSP
+    # block once.
     @classmethod
     def setUpClass(cls):
         cls.work = tempfile.TemporaryDirectory()
-        for tap in (0, 1):
-            synthesize(["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap",
-                       os.path.join(cls.work.name, f"tap{tap}.json"), [f"TAP_FIRST={tap}"])
-            subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
-                            "--json", os.path.join(cls.work.name, f"tap{tap}.json"),
-                            "--lpf", "tests/cases/cdc_pointer_tap.lpf", "--detailed-timing-report",
-                            "--report", os.path.join(cls.work.name, f"tap{tap}_report.json"),
-                            "--write", os.path.join(cls.work.name, f"tap{tap}_routed.json"), "-q"],
-                           cwd=ROOT, check=True, capture_output=True)
+        designs = {"tap": (["tests/cases/cdc_pointer_tap.sv"], "cdc_pointer_tap", (0, 1)),
+                   "pin": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
+                            "tests/cases/cdc_pin_sync.sv"], "cdc_pin_sync", (0, 1)),
+                   "dsp": ([cells_bb(), "rtl/det/engine_multiplier.sv", "tests/cases/cdc_dsp_share.sv"],
+                           "cdc_dsp_share", (None,)),
+                   "handshake": (["rtl/common/sync_bit.sv", "tests/cases/cdc_handshake_logic.sv"],
+                                 "cdc_handshake_logic", (None,))}
+        for prefix, (sources, top, taps) in designs.items():
+            for tap in taps:
+                name = os.path.join(cls.work.name, prefix + ("" if tap is None else str(tap)))
+                synthesize(sources, top, f"{name}.json", [] if tap is None else [f"TAP_FIRST={tap}"])
+                script = f"tests/cases/{top}.py"
+                subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
+                                "--json", f"{name}.json", "--lpf", f"tests/cases/{top}.lpf",
+                                *(["--pre-place", script] if os.path.exists(os.path.join(ROOT, script)) else []),
+                                "--detailed-timing-report", "--report", f"{name}_report.json",
+                                "--write", f"{name}_routed.json", "-q"],
+                               cwd=ROOT, check=True, capture_output=True)
 
     @classmethod
     def tearDownClass(cls):
@@ -184,6 +199,100 @@ class CrossingCheck(unittest.TestCase):
         code, output = cdc_check("--structure", GOOD_REPORT, "tests/cases/cdc_good.tsv",
                                  "--netlist", self.scratch("tap0.json"))
         self.assertEqual(code, 2, output)
+
+    # PIN-FED AND UNLISTED SYNCHRONIZERS
+    def routed(self, name, crossings):
+        return cdc_check(self.scratch(f"{name}_report.json"), crossings, "--lpf", "tests/cases/cdc_pin_sync.lpf",
+                         "--netlist", self.scratch(f"{name}_routed.json"))
+
+    def test_pin_synchronizer_passes(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("pin -> core_clk u_lock_sync.chain*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("data_seen*: 1 flip-flop(s), none keeps async_reg, so a capture", output)
+        self.assertIn("async_reg 4 synchronizer chain(s) take a crossing", output)
+
+    def test_pin_synchronizer_tap_fails(self):
+        for args in (["--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", self.scratch("pin1.json")],
+                     [self.scratch("pin1_report.json"), "tests/cases/cdc_pin_sync.tsv",
+                      "--lpf", "tests/cases/cdc_pin_sync.lpf", "--netlist", self.scratch("pin1_routed.json")]):
+            with self.subTest(netlist=args[-1]):
+                code, output = cdc_check(*args)
+                self.assertEqual(code, 1, output)
+                self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), 1 driving other logic", output)
+                self.assertRegex(output, r"cdc_pin_sync.tsv:3: pin -> core_clk marker_sync\*: first flop \S+ "
+                                         r"drives 2 load\(s\), not only the second flop")
+
+    def test_unlisted_synchronizer_fails(self):
+        message = ("unlisted synchronizer u_level_sync.chain_TRELLIS_FF_Q on core_clk (async_reg net "
+                   "u_level_sync.chain) takes data or reset from other_clk, and no row names it")
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync_unlisted.tsv",
+                                 "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn(message, output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+        code, output = self.routed("pin0", "tests/cases/cdc_pin_sync_unlisted.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted synchronizer u_level_sync.chain_TRELLIS_FF_Q on core_clk", output)
+
+    def test_unlisted_lock_synchronizer_fails(self):
+        with tempfile.TemporaryDirectory() as work:
+            path = os.path.join(work, "no_lock.tsv")
+            with open(os.path.join(CASES, "cdc_pin_sync.tsv")) as handle:
+                text = handle.read()
+            with open(path, "w") as handle:
+                handle.write(text.replace("pin\t*\tcore_clk\tu_lock_sync.chain*\tpin\t-\n", ""))
+            code, output = cdc_check("--structure", path, "--netlist", self.scratch("pin0.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted synchronizer u_lock_sync.chain_TRELLIS_FF_Q on core_clk", output)
+        self.assertIn("takes data or reset from pin", output)
+
+    # nextpnr gives a PLL's LOCK output no timing, so its rows have no delay.
+    def test_pll_lock_is_untimed(self):
+        code, output = self.routed("pin0", "tests/cases/cdc_pin_sync.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("pin -> core_clk marker_sync*: 1 first flop(s), each driving only its second flop", output)
+        self.assertIn("cdc_pin_sync.tsv:7: pin -> core_clk *: 1 arc(s) cross through a PLL lock output", output)
+        self.assertIn("cdc_pin_sync.tsv:8: pin -> core_clk *: 2 arc(s) cross through a PLL lock output", output)
+        self.assertIn("FAIL, 2 fault(s)", output)
+
+    def test_netlist_without_async_reg(self):
+        with open(self.scratch("pin0.json")) as handle:
+            design = json.load(handle)
+        for body in design["modules"].values():
+            for entry in body.get("netnames", {}).values():
+                entry.get("attributes", {}).pop("async_reg", None)
+        path = self.scratch("no_async.json")
+        with open(path, "w") as handle:
+            json.dump(design, handle)
+        code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", path)
+        self.assertEqual(code, 1, output)
+        self.assertIn("no net keeps async_reg", output)
+
+    # MULTIPLIER IN A SHARED DSP BLOCK
+    def test_multiplier_on_shared_block(self):
+        with open(self.scratch("dsp_routed.json")) as handle:
+            cells = next(iter(json.load(handle)["modules"].values()))["cells"]
+        self.assertEqual(cells["u_det.multiplier"]["parameters"]["REG_INPUTA_CLK"], "CLK1",
+                         "nextpnr no longer moves the det_clk multiplier to CLK1, so the case tests nothing")
+        code, output = cdc_check(self.scratch("dsp_report.json"), "tests/cases/cdc_dsp_share.tsv",
+                                 "--netlist", self.scratch("dsp_routed.json"))
+        self.assertEqual(code, 1, output)
+        self.assertNotIn("unlisted crossing", output)
+        self.assertIn("multiplier u_det.multiplier has its registers on CLK1 (det_clk) but nextpnr times them on "
+                      "CLK0 (dsp_clk), so 37 arc(s) through it are timed against the wrong clock", output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+
+    # The capturing side's logic renames the net, so held[*] names the register.
+    def test_handshake_through_logic(self):
+        code, output = cdc_check(self.scratch("handshake_report.json"), "tests/cases/cdc_handshake_logic.tsv",
+                                 "--netlist", self.scratch("handshake_routed.json"))
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"handshake dsp_clk -> det_clk held\[\*\]: 4 net\(s\), worst \S+ ns \(held_LUT4")
+        code, output = cdc_check(self.scratch("handshake_report.json"), "tests/cases/cdc_handshake_logic.tsv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("crossing dsp_clk -> det_clk held[*] to data_seen* not found in the report", output)
 
     # Each unit's own list names its first flops as the image's list does.
     def test_unit_synchronizers(self):
