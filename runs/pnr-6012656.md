@@ -3,7 +3,7 @@
 We ran the committed flow (`make pnr SEED=n`: static placer, every clock from the LPF, the floorplan of
 e1fe8f5) on four netlists, each synthesized from a clean key by `make synth`, with the seeds side by side on
 one machine. The image packs at 83 % of the LUTs in every one of them, and the router, not the placer, bounds
-the run: one seed in eleven finished routing in the time we gave it.
+the run: two of the sixteen seeds finished routing in the time we gave them, both seed 2.
 
 | Netlist | What it adds | TRELLIS_COMB | TRELLIS_FF | DP16KD | MULT18X18D |
 |---|---|---|---|---|---|
@@ -55,14 +55,39 @@ The other sign-off checks on this image:
 
 The crossing faults are 279 unlisted arcs (66 into the IQ exporter's time stamp and 73 into and out of engine
 0, between dsp_clk and det_clk, 34 from eth_tx_clk into the Ethernet register bridge's held read data, and
-single bits of the pulse records and the job FIFO's read data) and the reset bridges whose routed delay
-exceeds the 8.000 ns bound of an Ethernet crossing (`u_host.core.rx_link.any_rst` 10.598 ns, the eth_rx reset
-synchronizer's input 9.892 ns, `u_host.core.tx_link.any_rst` 8.448 ns).
+single bits of the pulse records and the job FIFO's read data), five listed rows not found under their names,
+and eight reset nets whose routed delay exceeds the 8.000 ns bound of an Ethernet crossing
+(`u_host.core.rx_link.any_rst` 10.598 ns, the eth_rx reset synchronizer's input 9.892 ns, the eth_tx one's
+8.876 ns and `u_host.core.tx_link.any_rst` 8.448 ns, each both ways). The crossing tool's later fixes trace the unlisted arcs to a multiplier that nextpnr times
+on the wrong clock, to tool faults and to rows under old names, and leave 29 faults on this image and 11 on
+841b9ea's (`runs/crossings-841b9ea.md`).
 
 ![placement of 6012656 seed 2](placement-6012656.png)
 
 The picture is `tools/placement_png.py` on seed 2's routed netlist: antenna A blue, antenna B red, statistics
 and time base green, host port orange, the receive side among the grey.
+
+## 841b9ea seed 2, routed
+
+Seed 2 of 841b9ea routed after 6,723 s of router1 (placement SA 948 s). It misses both internal clocks:
+
+```
+adc_a_clk                            102.41       279.88  pass
+adc_b_clk                            102.41       325.95  pass
+det_clk                               76.80        71.40  FAIL
+dsp_clk                              102.41        71.18  FAIL
+eth_rxc                              125.00       161.79  pass
+eth_tx_clk                           125.00       131.10  pass
+hold: 0 hold or min-time violation lines in the log
+```
+
+Its dsp_clk path is the same tap compare, this time from antenna B's sequencer (tile 116,90) to antenna A's
+(tile 2,40), with a 4.49 ns route from column 68 to column 3, which bc8245c removes. Its det_clk path runs from
+`engine_report`'s held record (tile 19,77) through the report's select (tile 70,25) into `export_writer`, with
+3.37 and 3.13 ns routes; in 6012656 seed 2 det_clk met at 78.81 MHz, so this path depends on the placement.
+`tools/hold_check.py` passes, `tools/io_budget.py` fails only on the two open RGMII receive rows (1PPS 5.484,
+2.838 and 3.121 ns against 9.766), every reset net lies within its bound, `tools/cdc_check.py` of 841b9ea gives
+282 faults (271 unlisted arcs, the five rows not found), and ecppack packs 1,866,268 bytes.
 
 ## Seeds that did not finish
 
@@ -76,7 +101,6 @@ and time base green, host port orange, the receive side among the grey.
 | 6012656, 3 | | routing, 75,043 arcs left after 5,134 s |
 | 6012656, 4 | | strict legalisation for over 50 minutes |
 | 841b9ea, 1 | 62.04 / 55.41 / 129.85 | routing, 278,369 arcs left after 2,918 s |
-| 841b9ea, 2 | 59.97 / 55.16 / 111.40 | routing, 63,978 arcs left after 5,444 s |
 | 841b9ea, 3 | 63.53 / 63.55 / 132.47 | routing, 295,088 arcs left after 3,094 s |
 | 841b9ea, 4 | 59.36 / 59.36 / 85.24 | routing, 281,137 arcs left after 3,353 s |
 
@@ -95,9 +119,17 @@ its 70 % target), so the dense centre-left has no room to give.
 
 ## bc8245c
 
-(filled in below when its seeds end)
+None of bc8245c's seeds routed. Seeds 1, 2 and 4 placed in 8 to 9 minutes of SA and were ended after about
+5,900 s of router1 with 271,054 to 297,956 arcs left; seed 3 stayed in strict legalisation for 80 minutes.
+
+| Seed | Placement estimate det_clk / dsp_clk / eth_tx_clk (MHz) | State when ended |
+|---|---|---|
+| 1 | 62.72 / 59.58 / 128.11 | routing, 297,956 arcs left after 5,958 s |
+| 2 | 68.35 / 62.79 / 163.11 | routing, 292,753 arcs left after 5,916 s |
+| 3 | | strict legalisation for 80 minutes |
+| 4 | 70.16 / 58.27 / 152.04 | routing, 271,054 arcs left after 5,800 s |
 
 ## Not run
 
-The crossing check with the tool's later fixes, the I/O budget and ecppack on a bc8245c image; seeds 2 to 4 of
-6012656 to the end.
+Every check on a bc8245c image, which none of its seeds produced; seeds 1, 3 and 4 of 6012656 and 841b9ea to
+the end.
