@@ -240,7 +240,10 @@ open until the test or run named for it exists and passes.
      - medium
      - A dsp copy loaded when the bus completes the write without error,
        cleared when det enters reset.
-     - ``tools/cdc_check.py`` on the routed image; ``dr3_reset_det``
+     - ``tools/cdc_check.py`` on the routed image (on 841b9ea seed 2 no
+       unlisted arc and the register handshake rows within bound, but the
+       check fails on ten untimed rows and an engine multiplier that nextpnr
+       times on dsp_clk); ``dr3_reset_det``
      - open
    * - DR-16
      - An even pulse that is missing is declared 1 ms (50 frames) after it

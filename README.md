@@ -14,9 +14,9 @@ SystemVerilog in the subset that Yosys (read_slang), Verilator and Icarus
 accept.
 
 The image holds every unit of the product on the board's real pinout. It
-packs at 83 % of the device's LUTs and has been placed and routed on one
-seed, which meets the ADC and Ethernet clocks but not det_clk or dsp_clk
-(see Open).
+packs at 83 % of the device's LUTs. Its last routed image (6012656) meets
+every clock but dsp_clk, and the router's runtime at this utilisation is
+the main open problem (see Open).
 
 ## Documents
 
@@ -43,7 +43,8 @@ installs whatever a new machine lacks and then calls the test command:
 
 `make test` lints the RTL, checks the generated tables, runs the model and
 tool tests, the unit tests and the short top-level testbench, checks the pin
-plan, synthesizes and packs the whole image and runs the planted-fault
+plan, synthesizes and packs the whole image, checks that the first flop of
+every listed synchronizer feeds only its second, and runs the planted-fault
 check. It prints each stage's time, writes it to `build/ci_times.txt`, and
 ends with a line `ci: N passed, N failed, N known misses`. A test listed in
 `tests/known_misses.tsv` with its reason is counted as a known miss when it
@@ -52,6 +53,7 @@ fails, and fails the run when it passes, so the list is kept exact.
 | Target | What it does |
 |---|---|
 | `make synth`, `make pack` | synthesis of the whole image, packing on the LPF |
+| `make crossings` | the synchronizer structure rules of `tools/cdc_check.py` on the synthesized image |
 | `make pnr SEED=n` | full place and route with the floorplan and every clock constrained |
 | `make seeds` | seeds 1 to 4 side by side, judged by the committed-seed rule |
 | `make bitstream` | ecppack of the committed seed |
@@ -71,18 +73,19 @@ content of its inputs changes.
 ## Status
 
 The figures below name the commit and run they come from. The complete
-image was placed and routed at 1e993e3 (`runs/pnr-1e993e3.md`); the first
+image was last placed and routed at 6012656 (`runs/pnr-6012656.md`); the first
 image (capture, mixer, channelizer, statistics and Ethernet) met every
 clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`). CI figures come
-from `.ci/run` on a fresh clone of 5862a58 with an empty HOME. The review
+from `.ci/run` on a fresh clone of @CICOMMIT@ with an empty HOME. The review
 findings and their state are in `doc/design_review.rst`.
 
 ### Met
 
 | Item | Figure |
 |---|---|
-| Complete image packs on the pin plan | 5862a58: 69,162 of 83,640 LUT and carry cells (82.7 %), 59,506 flip-flops (71.1 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
-| Complete image placed and routed | 1e993e3, seed 1 of the committed flow: adc_a_clk 325.84, adc_b_clk 304.69, eth_rxc 151.75 and eth_tx_clk 145.75 MHz against 102.4, 102.4, 125 and 125; hold check passes; each chain's RAM and multipliers in its own half (`runs/pnr-1e993e3.md`, with its placement picture) |
+| Complete image packs on the pin plan | bc8245c: 69,721 of 83,640 LUT and carry cells (83.4 %), 59,633 flip-flops (71.3 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
+| Complete image placed and routed | 6012656, seed 2 of the committed flow: adc_a_clk 196.27, adc_b_clk 307.31, det_clk 78.81, eth_rxc 157.06 and eth_tx_clk 154.30 MHz against 102.4, 102.4, 76.8, 125 and 125; hold check passes; each chain's RAM and multipliers in its own half; the bitstream packs (1,871,500 bytes, not a release image) (`runs/pnr-6012656.md`, with its placement picture). Seed 2 of 841b9ea also routed, at det_clk 71.40 and dsp_clk 71.18 MHz, hold passing |
+| Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
 | Time of arrival | the specification bounds the engine's estimate as 5.49 + 416.7 + 83.3 ns + 3.29 sigma(SNR), from 736 messages of the bit-exact chain; the training tone's Hann window holds the clean estimate within 0.51/24 frame over job starts where the flat window moved it by -4.2 to +13.3/24 frame; `rx_single`, `rx2_arrival` and `rx2_arrival_ppm` meet it at the pins, for example +137 ns at -50 dBFS and -1,530 ns at -88 dBFS, A and B equal in holdover (055baaf) |
@@ -93,10 +96,10 @@ findings and their state are in `doc/design_review.rst`.
 | Host command protocol | Murphi models of the messages and of `host_control` cycle by cycle pass (1,681,317 and 6,614,232 states) and all 28 planted faults give their counterexample (`make model`, 438 s, 18d55a4); the two RTL faults they led to (a repeat of another operation count, a bus answer after the time-out) are fixed and tested by `host_repeats` |
 | Register map and domain resets | `regmap_walk` over the whole map through the UDP port; each domain reset alone by the host with an access in the first cycle after its release |
 | Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx_single`, `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `dr3_job_fifo` (DR-3), `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5), `rx2_arrival` (RX-2), `rx_lost_a`; in the longer suite `rx16_late_pulse` (RX-16), `dr7_rejoin` (DR-7) and `rx2_arrival_ppm` (SR-d) |
-| Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 145.82 (5862a58, against 136); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
+| Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 151.24 (9d56896, against 136); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
-| Release checks | line coverage 94.63 % of 5,789 RTL lines (3697206, `runs/coverage-3697206.md`); the gate-level smoke test passes on the synthesized netlist (2f40cf6, `runs/gate-2f40cf6.md`) |
-| CI | `.ci/run` on a fresh clone of 5862a58: 109 passed, 0 failed, in 694 s (top 572, synth 470, models 409; `runs/ci-times.md`) |
+| Release checks | @RELEASE@ |
+| CI | @CI@ |
 | Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
 ### Open
@@ -105,19 +108,22 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image timing | 1e993e3 seed 1 misses det_clk at 73.14 MHz (76.8) on engine_report's path from the held deframer records to the stamp request, and dsp_clk at 79.28 MHz (102.4) on burst_detect's select of the map type from the dsp copies, 10.96 of 12.61 ns in routes. d05c699 and 5862a58 fix both paths out of context, but no complete image with them has been placed. No bitstream of the complete image was packed |
-| Four seeds | seeds 2 to 4 of 1e993e3 placed (estimates det_clk 49 to 54, dsp_clk 55 to 68 MHz) but did not finish routing within 75 minutes: router1 spends its time in the centre band, where rings, burst detector, engines and IQ exporter share 73 columns. A run with nextpnr's router2 diverged |
-| Crossing check on the routed image (DR-15) | `tools/cdc_check.py` on 1e993e3: every listed crossing within its bound (worst 5.13 ns against 8.000), but 481 unlisted arcs, mostly ending in the engines' registered multiplier and block RAM ports and the IQ exporter's stamp, five rows not found under their names and the six known untimed rows (sample-FIFO LUT RAM reads, edge-clock stops, CLKDIVF resets). Not yet traced |
-| Area | the receive side is still about three times the plan's estimates (LUT and carry cells from 79,166 to 69,190 of the whole image this far). Next steps: one stamp shared by det_decode and the IQ exporter, one operand bus between the interpolator and the product stage, and the centre band's congestion |
+| Complete image timing | 6012656 seed 2 misses dsp_clk at 77.80 MHz (102.4) on the capture sequencer's tap compares, placed across the die from both the register block and the sequencer (7.14 of 12.85 ns in two routes); bc8245c registers them. @FINAL@ No release bitstream |
+| Four seeds and router runtime | of the sixteen seeds of fcb5973, 6012656, 841b9ea and bc8245c, two routed (seed 2 of 6012656 in 2,607 s of router1, seed 2 of 841b9ea in 6,723 s); the others were ended with 75,000 to 300,000 arcs left after 50 to 90 minutes of router1, and seed 4 (and bc8245c's seed 3) stayed in the static placer's strict legalisation. router2 diverges from iteration 17; its congestion map puts the overuse in antenna A's columns and the left of the centre band, with the fabric-routed resets `rst_det`, `domain_down` and `por_dsp` the most congested nets (`runs/pnr-6012656.md`). At 83 % of the LUTs the static placer has no room to spread |
+| Crossing check on the routed image (DR-15) | @CDC@ |
+| Area | the receive side is still about three times the plan's estimates (LUT and carry cells from 79,166 at 2f84129 to 69,721 at bc8245c). Next steps: one stamp shared by det_decode and the IQ exporter, one operand bus between the interpolator and the product stage, and the centre band's congestion |
 | Full-length load runs | the e1fe8f5 load, mixed and export runs had each slot's bursts 1.5 ms before the slot's pin time and -84 dBFS, 0.2 dB short of 10 dB above case (a); the testbench was corrected (273dc26) but the runs were not repeated. The five-slot runs of A's failover fail the rejoin check on 1 of 32 messages, a report from B's own path, which also happens with both antennas up; whether every message after a rejoin must come from both antennas' path is not settled. B's five-slot run with the corrected driver, and `full_pps` (over a second of simulated time, three to six hours here), were not run |
 | `rx9_dsp_reset` (RX-9) | after a dsp reset det takes AIS jobs that start before frame 0 and the engines read frames written before the reset, reporting four messages with `DROPPED_JOBS` unchanged; the path from `ring_ok` to the scheduler is not yet traced. Known miss |
 | `rx17_remap_floor` (RX-17) | a map mark keeps the floor period's running least, so an entry moved to a bin 12 dB louder keeps a quiet floor and its burst opens no job; the RTL equals the model, so the rule itself must restart the least. Known miss |
 | Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
+| 1PPS monitor and markers (CR-1) | a marker sampled a pair after its pin edge, exactly half a period after a pulse, counts at the time base and not at the monitor, which leaves the loss without holdover for half a period. With both antennas down the time base still holds over on its own timer once an edge has counted since the last pulse, so STATUS then shows 1PPS present and holdover together. Not run: whether a dsp reset taken while the 1PPS pin is high yields a false first marker |
+| Job rule limits | after the first floors a burst too weak to go high, or any burst with `ENERGY_THRESHOLD` at 0xFFFF, still reads as low, so a data peak more than 64 frames after its start can open a second job; an antenna that returns in the first floor period blocks the exception until its own floors are set |
+| Host port | during a long eth_tx outage the control block forms a status packet before the reply queue has room, so events that set while it waits leave in a second packet; `async_fifo` opens its write side on its own release rather than after seeing the far end released. The budget floor forgives reply debt beyond -4,096 bytes by design |
 | Other review rows | RX-11 and RX-14 have no test yet |
-| I/O budgets | `tools/io_budget.py` passes the ADC capture, 1PPS and RGMII transmit budgets of 83a9d3f and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open; it was not run on the complete image. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it |
-| Coverage and gate-level test at the present commit | 94.63 % is from 3697206 and the gate smoke test from 2f40cf6; neither was rerun on the latest receive RTL |
-| Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet |
+| I/O budgets | `tools/io_budget.py` on 6012656 seed 2 passes every routed row (1PPS 4.916, 3.516 and 2.701 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
+| Coverage and gate-level test | @COVOPEN@ |
+| Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet; `rx_export_hold`'s allowances for a record cut by the reset or discarded while export is off were not exercised |
 | Map mark with both antennas down | the burst detector sees marks only through the ring words, so a mark in a frame where both antennas are down is missed |
 | Statistics block RAM, host port area | 16 DP16KD against the estimate of 6 (194 bits per stream); host port about 3,980 LUT4 against 3,000 |
 | Stated limits | in-band sine above -0.12 dBFS clips at `u1` (DR-18); NCO words off the 3,125 Hz grid give spurs up to -72.2 dBc (DR-13); trim gain kept at unity (DR-20) |
