@@ -76,7 +76,7 @@ The figures below name the commit and run they come from. The complete
 image was last placed and routed at 6012656 (`runs/pnr-6012656.md`); the first
 image (capture, mixer, channelizer, statistics and Ethernet) met every
 clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`). CI figures come
-from `.ci/run` on a fresh clone of @CICOMMIT@ with an empty HOME. The review
+from `.ci/run` on a fresh clone of 36dfe1c with an empty HOME. The review
 findings and their state are in `doc/design_review.rst`.
 
 ### Met
@@ -98,8 +98,8 @@ findings and their state are in `doc/design_review.rst`.
 | Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx_single`, `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `dr3_job_fifo` (DR-3), `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5), `rx2_arrival` (RX-2), `rx_lost_a`; in the longer suite `rx16_late_pulse` (RX-16), `dr7_rejoin` (DR-7) and `rx2_arrival_ppm` (SR-d) |
 | Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 151.24 (9d56896, against 136); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
-| Release checks | @RELEASE@ |
-| CI | @CI@ |
+| Release checks | line coverage 95.15 % of 5,943 RTL lines, and the gate-level smoke test passes on the synthesized netlist (4600940, RTL of bc8245c, `runs/release-checks-4600940.md`) |
+| CI | `.ci/run` on a fresh clone of 36dfe1c: 132 passed, 0 failed, in 769 s (top 616, models 474, synth 434; `runs/ci-times.md`) |
 | Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
 ### Open
@@ -108,9 +108,9 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image timing | 6012656 seed 2 misses dsp_clk at 77.80 MHz (102.4) on the capture sequencer's tap compares, placed across the die from both the register block and the sequencer (7.14 of 12.85 ns in two routes); bc8245c registers them. @FINAL@ No release bitstream |
+| Complete image timing | 6012656 seed 2 misses dsp_clk at 77.80 MHz (102.4) on the capture sequencer's tap compares, placed across the die from both the register block and the sequencer (7.14 of 12.85 ns in two routes); bc8245c registers them, but none of its four seeds routed (three ended with 271,000 to 298,000 arcs left after about 5,900 s of router1, one in legalisation), so the fix has no routed image. 841b9ea seed 2 missed det_clk at 71.40 MHz on a path from engine_report's held record into export_writer, which met in 6012656 seed 2. No release bitstream |
 | Four seeds and router runtime | of the sixteen seeds of fcb5973, 6012656, 841b9ea and bc8245c, two routed (seed 2 of 6012656 in 2,607 s of router1, seed 2 of 841b9ea in 6,723 s); the others were ended with 75,000 to 300,000 arcs left after 50 to 90 minutes of router1, and seed 4 (and bc8245c's seed 3) stayed in the static placer's strict legalisation. router2 diverges from iteration 17; its congestion map puts the overuse in antenna A's columns and the left of the centre band, with the fabric-routed resets `rst_det`, `domain_down` and `por_dsp` the most congested nets (`runs/pnr-6012656.md`). At 83 % of the LUTs the static placer has no room to spread |
-| Crossing check on the routed image (DR-15) | @CDC@ |
+| Crossing check on the routed images (DR-15) | `tools/cdc_check.py` finds every arc of the routed images of 6012656 and 841b9ea under a listed row, and fails them on 29 and 11 faults: the ten untimed rows (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets); an engine's scale multiplier that nextpnr places in a DSP block with antenna A's dsp_clk multipliers and times on dsp_clk, so its det_clk paths are not timed (the floorplan does not yet keep the engines' multipliers apart); and on 6012656 eighteen reset-request arcs at 8.22 to 10.60 ns against 8.000 (`runs/crossings-841b9ea.md`) |
 | Area | the receive side is still about three times the plan's estimates (LUT and carry cells from 79,166 at 2f84129 to 69,721 at bc8245c). Next steps: one stamp shared by det_decode and the IQ exporter, one operand bus between the interpolator and the product stage, and the centre band's congestion |
 | Full-length load runs | the e1fe8f5 load, mixed and export runs had each slot's bursts 1.5 ms before the slot's pin time and -84 dBFS, 0.2 dB short of 10 dB above case (a); the testbench was corrected (273dc26) but the runs were not repeated. The five-slot runs of A's failover fail the rejoin check on 1 of 32 messages, a report from B's own path, which also happens with both antennas up; whether every message after a rejoin must come from both antennas' path is not settled. B's five-slot run with the corrected driver, and `full_pps` (over a second of simulated time, three to six hours here), were not run |
 | `rx9_dsp_reset` (RX-9) | after a dsp reset det takes AIS jobs that start before frame 0 and the engines read frames written before the reset, reporting four messages with `DROPPED_JOBS` unchanged; the path from `ring_ok` to the scheduler is not yet traced. Known miss |
@@ -119,10 +119,9 @@ These are the known issues of this image. Each has its reason.
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
 | 1PPS monitor and markers (CR-1) | a marker sampled a pair after its pin edge, exactly half a period after a pulse, counts at the time base and not at the monitor, which leaves the loss without holdover for half a period. With both antennas down the time base still holds over on its own timer once an edge has counted since the last pulse, so STATUS then shows 1PPS present and holdover together. Not run: whether a dsp reset taken while the 1PPS pin is high yields a false first marker |
 | Job rule limits | after the first floors a burst too weak to go high, or any burst with `ENERGY_THRESHOLD` at 0xFFFF, still reads as low, so a data peak more than 64 frames after its start can open a second job; an antenna that returns in the first floor period blocks the exception until its own floors are set |
-| Host port | during a long eth_tx outage the control block forms a status packet before the reply queue has room, so events that set while it waits leave in a second packet; `async_fifo` opens its write side on its own release rather than after seeing the far end released. The budget floor forgives reply debt beyond -4,096 bytes by design |
+| Host port | during a long eth_tx outage the control block forms a status packet before the reply queue has room, so events that set while it waits leave in a second packet; `async_fifo` opens its write side on its own release rather than after seeing the far end released; the `rst_eth_rx` and `rst_eth_tx` synchronizers into dsp_clk in `osier_top` feed STATUS bits that `host_core` replaces, so synthesis removes them. The budget floor forgives reply debt beyond -4,096 bytes by design |
 | Other review rows | RX-11 and RX-14 have no test yet |
 | I/O budgets | `tools/io_budget.py` on 6012656 seed 2 passes every routed row (1PPS 4.916, 3.516 and 2.701 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
-| Coverage and gate-level test | @COVOPEN@ |
 | Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet; `rx_export_hold`'s allowances for a record cut by the reset or discarded while export is off were not exercised |
 | Map mark with both antennas down | the burst detector sees marks only through the ring words, so a mark in a frame where both antennas are down is missed |
 | Statistics block RAM, host port area | 16 DP16KD against the estimate of 6 (194 bits per stream); host port about 3,980 LUT4 against 3,000 |

@@ -87,3 +87,28 @@ the machine:
 The known-miss list names only tests of the longer receive suite now, so the CI runs count none. The top stage
 took 554 and 572 s against 796 s at c419673; we did not break that change down by test. The Murphi models
 (`make model`) are not part of CI.
+
+## 36dfe1c
+
+`.ci/run` on a fresh clone of 36dfe1c with an empty HOME, at a machine load of about 2 at its start. A run
+of 43f0621 on the same kind of clone beside eight place-and-route runs, at a load of 17 to 21, gave 130
+passed, 0 failed in 837 s.
+
+| Stage | 36dfe1c (s) |
+|---|---|
+| lint | 10 |
+| unit | 108 |
+| top | 616 |
+| faults | 35 |
+| pincheck | 1 |
+| tables | 8 |
+| synth | 434 |
+| crossings | 30 |
+| pack | 15 |
+| models | 474 |
+| tools | 57 |
+| total (s) | 769 |
+| closing line | 132 passed, 0 failed |
+
+The new `crossings` stage checks the synchronizers of the synthesized image. The top stage gained eight
+scenarios and five negative runs against 572 s at 5862a58.
