@@ -568,10 +568,15 @@ frames after that job's start, when for every antenna enabled in the
 event's frame the group has been low on that antenna in some frame since
 the job opened. Such a peak is a new burst that the energy detector
 missed. The group is low on an antenna in a frame when the antenna is
-enabled, every stream of the group on it has its ``H`` set and the group
-is not high on it. A group without floors is therefore never low, and
-before the first floors or after a map change the later peaks of a burst
-open no second job. An antenna that is not enabled tells nothing about the
+enabled, every stream of the group on it has its ``H`` set, the group is
+not high on it, and the group has been high on either antenna in an
+earlier frame since the job opened, the frame of the opening included. A
+group without floors is therefore never low, and before the first floors
+or after a map change the later peaks of a burst open no second job. Only
+the energy detector can tell that a burst has ended, and only of a burst
+that lifted the group: a burst that never lifts it leaves the group below
+the threshold in every frame of its data, so the later peaks of that
+burst open no job within the 1,200 frames, whatever its level. An antenna that is not enabled tells nothing about the
 burst and need not have been low. One that is enabled again within the
 1,200 frames must itself have been low, because the burst may still be on
 there. The 1,200 frames cover a one-slot message with its ramps
@@ -672,8 +677,9 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
   the opening is otherwise ignored, except the peak described above. For
   that exception an antenna has been low since the opening when the group
   was low on it in a frame after the opening frame, the event's own frame
-  included. The antennas that must have been low are those enabled in the
-  event's frame.
+  included, and was high on either antenna in some frame from the opening
+  frame to the one before that low frame. The antennas that must have been
+  low are those enabled in the event's frame.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.

@@ -435,6 +435,7 @@ private:
         uint64_t opened = 0;
         bool ever_opened = false;
         bool low_since_open[2] = {false, false};   // low on that antenna in a frame after the opening
+        bool been_high = false;              // high on either antenna in a frame since the opening
         uint64_t start = 0;
         int antennas = 0;
         bool peak = false;

@@ -202,13 +202,16 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.high[0] = high[0];
         gs.high[1] = high[1];
 
-        // low since the opening on every antenna that is enabled now; a group
-        // without floors is never low, so a burst before them opens one job
+        // low since the opening on every antenna that is enabled now, counted
+        // only after the group has been high since the opening: a group without
+        // floors is never low, and a burst that never lifts the group is never
+        // seen to end, so either opens one job
         bool low_on_enabled = true;
         for (int a = 0; a < 2; ++a) {
-            if (gs.ever_opened && g > gs.opened && low[a]) gs.low_since_open[a] = true;
+            if (gs.ever_opened && g > gs.opened && gs.been_high && low[a]) gs.low_since_open[a] = true;
             low_on_enabled = low_on_enabled && (gs.low_since_open[a] || !antennas_[a].enabled);
         }
+        gs.been_high = gs.been_high || high[0] || high[1];
 
         // write the job opened six frames ago
         if (gs.open && g - gs.opened >= JOIN_FRAMES) {
@@ -238,6 +241,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             gs.open = true;
             gs.ever_opened = true;
             gs.low_since_open[0] = gs.low_since_open[1] = false;
+            gs.been_high = high[0] || high[1];
             gs.opened = g;
             gs.start = uint64_t(start);
             gs.antennas = 1 << a;

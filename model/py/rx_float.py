@@ -300,11 +300,15 @@ class Detector:
         jobs = []
         open_jobs = {}
         low_since = {}
+        been_high = {}
         for f in range(frames):
             for group in self.groups:
                 job = open_jobs.get(group.head)
                 if job is not None and f > job.opened:
-                    low_since[group.head] |= lows[group.head][:, f]
+                    # low counts only after the group has been high since the opening
+                    if been_high[group.head]:
+                        low_since[group.head] |= lows[group.head][:, f]
+                    been_high[group.head] |= bool(highs[group.head][:, f].any())
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
                 if job is not None and f - job.opened < JOIN_FRAMES:
@@ -321,6 +325,7 @@ class Detector:
                           len(group.entries))
                 open_jobs[group.head] = job
                 low_since[group.head] = np.zeros(2, dtype=bool)
+                been_high[group.head] = bool(highs[group.head][:, f].any())
                 jobs.append(job)
             for job in jobs:
                 if job.written == f:

@@ -611,6 +611,7 @@ module burst_detect #(
     logic        open;          // opened and not yet written
     logic        recent;        // opened at most 1,200 frames before the last visit
     logic [1:0]  low_since_open; // low on each antenna in a frame after the opening
+    logic        been_high;     // high on either antenna in a frame since the opening
     logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
     logic [1:0]  antennas;
@@ -819,11 +820,14 @@ module burst_detect #(
 
   // The energy terms are registered in the last multiply cycle, the first in
   // which both antennas' high is known, and taken in the event step. A group
-  // is low only on an enabled antenna whose floors are all set, so that the
-  // later peaks of a burst before the first floors open no second job.
+  // is low only on an enabled antenna whose floors are all set, and only
+  // after it has been high since the job opened: a burst that the energy
+  // test never saw is never seen to end, so the later peaks of its data, and
+  // of a burst before the first floors, open no second job.
   logic [1:0] low_next;
 
-  assign low_next = group_read.low_since_open | ({2{group_read.recent}} & enable & floors_set & ~high);
+  assign low_next = group_read.low_since_open
+                    | ({2{group_read.recent && group_read.been_high}} & enable & floors_set & ~high);
 
   always_ff @(posedge clk) begin
     rise_ahead        <= enable & high & ~group_read.high;
@@ -860,6 +864,7 @@ module burst_detect #(
     group_next.high           = high;
     group_next.recent         = ais_holding;
     group_next.low_since_open = low_now;
+    group_next.been_high      = group_now.been_high || high != 2'b00;
     if (write_job)
       group_next.open = 1'b0;
     if (end_waited)
@@ -871,6 +876,7 @@ module burst_detect #(
       group_next.open           = 1'b1;
       group_next.recent         = 1'b1;
       group_next.low_since_open = 2'b00;
+      group_next.been_high      = high != 2'b00;
       group_next.opened         = frame_number;
       group_next.antennas       = rise_opens ? events : peak;
       group_next.peak           = peak_opens;
