@@ -85,12 +85,56 @@ for name, (x0, x1) in regions.items():
     ctx.createRectangularRegion(name, x0, 0, x1, max_y)
 sites = {name: sites_in(x0, x1) for name, (x0, x1) in regions.items()}
 
+# DSP BLOCKS OF THE DETECTOR ENGINES
+# The four multipliers of a DSP block share its clock selects, and nextpnr
+# times every multiplier register of a block from CLK0, so a det_clk
+# multiplier in a block with dsp_clk ones is timed on the wrong clock. The
+# engines' multipliers get whole blocks of the centre, those nearest the
+# split, with one block to spare, and no other multiplier may use them. A
+# block's multipliers sit at z 0, 1, 4 and 5, z columns right of its first.
+DET_MULTS = ("u_det.",)
+DET_SPARE_BLOCKS = 1
+
+mult_bels = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        loc = ctx.getBelLocation(bel)
+        mult_bels.setdefault((loc.y, loc.x - loc.z), []).append((loc.x, bel))
+det_cells = [name for name, cell in ctx.cells if cell.type == "MULT18X18D" and name.startswith(DET_MULTS)]
+x0, x1 = regions["centre"]
+whole = [block for block, bels in mult_bels.items() if len(bels) == 4 and all(x0 <= x <= x1 for x, _ in bels)]
+whole.sort(key=lambda block: (abs(block[1] + 2.5 - split), abs(block[0] - max_y / 2), block))
+det_count = -(-len(det_cells) // 4) + DET_SPARE_BLOCKS
+if len(whole) < det_count:
+    raise RuntimeError(f"floorplan: the centre holds {len(whole)} whole DSP blocks, the engines need {det_count}")
+det_blocks = set(whole[:det_count])
+ctx.createRectangularRegion("det_mult", 0, 0, 0, 0)
+for block in det_blocks:
+    for _, bel in mult_bels[block]:
+        ctx.addBelToRegion("det_mult", bel)
+for name, (r0, r1) in list(regions.items()) + [("any", (0, max_x))]:
+    ctx.createRectangularRegion(f"{name}_mult", 0, 0, 0, 0)
+    for block, bels in mult_bels.items():
+        if block not in det_blocks:
+            for x, bel in bels:
+                if r0 <= x <= r1:
+                    ctx.addBelToRegion(f"{name}_mult", bel)
+
 # CONSTRAIN THE CHAINS AND THE CENTRE
+# A multiplier outside the engines that no group owns may take any block but
+# the engines'.
 for cell_name, cell in ctx.cells:
+    if cell.type == "MULT18X18D" and cell_name.startswith(DET_MULTS):
+        ctx.constrainCellToRegion(cell_name, "det_mult")
+        continue
     if cell.type in HARD_TYPES and not cell_name.startswith(FREE):
-        for name, prefixes in owners.items():
-            if cell_name.startswith(prefixes):
-                ctx.constrainCellToRegion(cell_name, name)
+        owner = next((name for name, prefixes in owners.items() if cell_name.startswith(prefixes)), None)
+        if cell.type == "MULT18X18D":
+            ctx.constrainCellToRegion(cell_name, f"{owner or 'any'}_mult")
+        elif owner:
+            ctx.constrainCellToRegion(cell_name, owner)
+    elif cell.type == "MULT18X18D":
+        ctx.constrainCellToRegion(cell_name, "any_mult")
 
 print(f"floorplan: split at column {split} (gap of {gap_width} columns), device columns 0 to {max_x}")
 for name in regions:
@@ -98,6 +142,8 @@ for name in regions:
           f"DP16KD {used[name]['DP16KD']} of {sites[name]['DP16KD']}, "
           f"MULT18X18D {used[name]['MULT18X18D']} of {sites[name]['MULT18X18D']}")
 
+print(f"floorplan: engine multipliers {len(det_cells)} in DSP blocks "
+      f"{', '.join(f'x{b[1]}/y{b[0]}' for b in sorted(det_blocks))}")
 for name in regions:
     if used[name]["DP16KD"] == 0:
         raise RuntimeError(f"floorplan: no block RAM of the {name} units found under "

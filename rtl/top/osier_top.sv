@@ -34,6 +34,7 @@ module osier_top #(
   logic dsp_clk, det_clk, eth_tx_clk, eth_rx_clk;
   logic core_locked, eth_locked;
   logic por_dsp, rst_dsp, rst_det, rst_eth_tx, rst_eth_rx;
+  logic rst_dsp_bridge, rst_det_bridge;
   logic [5:0] domain_reset;
   logic [1:0] domain_reset_q;
 
@@ -60,11 +61,17 @@ module osier_top #(
     .host_rst_eth_rx (domain_reset[4]),
     .por_dsp         (por_dsp),
     .phy_rst_n       (eth_rst_n),
-    .rst_dsp         (rst_dsp),
-    .rst_det         (rst_det),
+    .rst_dsp         (rst_dsp_bridge),
+    .rst_det         (rst_det_bridge),
     .rst_eth_tx      (rst_eth_tx),
     .rst_eth_rx      (rst_eth_rx)
   );
+
+  // rst_dsp and rst_det reach their thousands of flip-flops on two of the
+  // global networks that the six clocks leave free, not on fabric routing.
+  // A crossing takes the bridge's own output.
+  DCCA u_rst_dsp_global (.CLKI(rst_dsp_bridge), .CE(1'b1), .CLKO(rst_dsp));
+  DCCA u_rst_det_global (.CLKI(rst_det_bridge), .CE(1'b1), .CLKO(rst_det));
 
   // REGISTER BUS
   logic        bus_req, bus_write, bus_ack, bus_err;
@@ -566,7 +573,7 @@ module osier_top #(
   logic        det_down;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_det_down_sync (
-    .clk (dsp_clk), .rst (por_dsp), .d (rst_det), .q (det_down)
+    .clk (dsp_clk), .rst (por_dsp), .d (rst_det_bridge), .q (det_down)
   );
 
   det_copies u_det_copies (
