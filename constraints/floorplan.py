@@ -100,7 +100,10 @@ for bel in ctx.getBels():
     if ctx.getBelType(bel) == "MULT18X18D":
         loc = ctx.getBelLocation(bel)
         mult_bels.setdefault((loc.y, loc.x - loc.z), []).append((loc.x, bel))
-det_cells = [name for name, cell in ctx.cells if cell.type == "MULT18X18D" and name.startswith(DET_MULTS)]
+det_cells = []
+for cell_name, cell in ctx.cells:
+    if cell.type == "MULT18X18D" and cell_name.startswith(DET_MULTS):
+        det_cells.append(cell_name)
 x0, x1 = regions["centre"]
 whole = [block for block, bels in mult_bels.items() if len(bels) == 4 and all(x0 <= x <= x1 for x, _ in bels)]
 whole.sort(key=lambda block: (abs(block[1] + 2.5 - split), abs(block[0] - max_y / 2), block))
