@@ -128,9 +128,8 @@ synthesis keeps the attribute on their output nets. The check therefore
 also fails the first flop of any ``async_reg`` chain that takes data,
 enable or reset from another clock, a pin or a PLL's ``LOCK`` when no row
 from that source names it. A reset bridge whose request comes from its own
-clock (``u_reset_ctrl.u_dsp_sync``) takes no crossing and needs no row. In
-the synthesized netlist of 841b9ea, 178 chains take a crossing and each has
-its row.
+clock (``u_reset_ctrl.u_dsp_sync``) takes no crossing and needs no row.
+Every chain that takes a crossing must have its row.
 
 nextpnr gives the PLLs' ``LOCK`` outputs no timing. The two lock
 synchronizers and the power-on reset bridge therefore have no routed delay,

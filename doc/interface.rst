@@ -618,8 +618,8 @@ Control block (dsp, power-on reset only)
        are down (*Specification*, Pulses), and is for 17 pairs at a
        returning 1PPS, whose marker takes that much longer through the
        capture, the sample FIFO, trim and the marker window than the edge
-       through the monitor's synchronizer (``pps_holdover`` at ba45006). A
-       status packet formed then shows both bits
+       through the monitor's synchronizer. A status packet formed then
+       shows both bits
    * - 6, 7
      - dsp PLL locked, eth PLL locked
    * - 8 to 11

@@ -9,6 +9,9 @@ whose RTL differs from 6012656 only in `rtl/stats/time_base.sv`). Neither image 
 python3 tools/cdc_check.py report.json constraints/crossings.tsv --lpf constraints/osier.lpf --netlist routed.json
 ```
 
+On the synthesized netlist of 841b9ea, `make crossings` found 178 synchronizer chains that take a
+crossing, each with its row.
+
 ## Causes and fixes
 
 The check at 841b9ea failed the 6012656 image with 308 faults, 279 of them unlisted arcs. We traced each
