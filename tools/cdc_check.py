@@ -258,6 +258,9 @@ class Netlist:
     DATA_PORTS = ("DI", "M")
     COMBINATIONAL = ("TRELLIS_COMB", "LUT4", "PFUMX", "L6MUX21", "CCU2C")
 
+    # Cells whose output is a clock, so a DCCA fed by one buffers a clock
+    CLOCK_SOURCES = ("TRELLIS_IO", "EHXPLLL", "CLKDIVF", "ECLKSYNCB", "DCSC", "OSCG")
+
     # Asynchronous controls of clock cells, which nextpnr does not time
     CONTROLS = {"ECLKSYNCB": ("ECLKO", ("STOP",)),
                 "CLKDIVF": ("CDIVX", ("RST", "ALIGNWD")),
@@ -318,6 +321,7 @@ class Netlist:
                     self.outputs[bit] = name
         self.clock_aliases = {}
         self.cache = {}
+        self.buffers = {}
 
     @staticmethod
     def bit_index(entry, index):
@@ -374,6 +378,8 @@ class Netlist:
                 clocks.add(write)
                 rams.add(write)
             inputs = [port for port in cell["connections"] if not self.WRITE_PORTS.match(port)]
+        elif self.carries_signal(name):
+            inputs = list(cell["connections"])
         else:
             clocks = {self.clock(cell, port) for port in cell["connections"] if self.CLOCK_PORTS.match(port)}
             clocks.discard(None)
@@ -402,7 +408,7 @@ class Netlist:
                 if clock in self.clock_aliases.get(self.clock(cell, "CLK"), ()):
                     names += [net for bit in cell["connections"].get("Q", []) for net in self.bit_names.get(bit, [])]
                 continue
-            if cell.get("type") not in self.COMBINATIONAL:
+            if cell.get("type") not in self.COMBINATIONAL and not self.carries_signal(current):
                 continue
             directions = cell.get("port_directions", {})
             for port, bits in cell["connections"].items():
@@ -427,6 +433,36 @@ class Netlist:
             elif bit in self.inputs:
                 clocks.add("pin")
         return clocks, rams
+
+    def carries_signal(self, name):
+        """Whether cell NAME is a DCCA that puts a register or logic output, not a clock, on a global network."""
+        # A DCCA that nextpnr inserts on a clock, or one on a pin or a PLL
+        # output, names a clock. One on a reset bridge's output passes on
+        # the clocks that launch its input instead.
+        if self.types.get(name) != "DCCA":
+            return False
+        if name not in self.buffers:
+            self.buffers[name] = None
+            bits = [bit for bit in self.cells[name].get("connections", {}).get("CLKI", []) if not isinstance(bit, str)]
+            driver = self.drivers.get(bits[0]) if bits else None
+            if driver is None:
+                signal = False
+            else:
+                kind = self.types.get(driver[0])
+                signal = kind not in self.CLOCK_SOURCES and (kind != "DCCA" or self.carries_signal(driver[0]))
+            self.buffers[name] = signal
+        if self.buffers[name] is None:
+            raise LookupError(f"loop of DCCAs through cell {name}")
+        return self.buffers[name]
+
+    def source_cell(self, name):
+        """Cell NAME, or for a DCCA that carries a signal, the cell that drives its input."""
+        seen = set()
+        while self.carries_signal(name) and name not in seen:
+            seen.add(name)
+            bits = [bit for bit in self.cells[name]["connections"].get("CLKI", []) if not isinstance(bit, str)]
+            name = self.drivers[bits[0]][0]
+        return name
 
     def first_flops(self, pattern, source, destination):
         """Flip-flops named by PATTERN on clock DESTINATION whose data comes from clock SOURCE."""
@@ -503,7 +539,7 @@ class Netlist:
                 bit = pending.pop()
                 reached.setdefault(self.names.get(bit, ""), name)
                 for sink, _ in self.sinks.get(bit, []):
-                    if self.types.get(sink) not in self.COMBINATIONAL:
+                    if self.types.get(sink) not in self.COMBINATIONAL and not self.carries_signal(sink):
                         continue
                     sink_cell = self.cells[sink]
                     for output, bits in sink_cell["connections"].items():
@@ -522,9 +558,21 @@ class Netlist:
                 for net in self.bit_names.get(bit, [])]
 
     def input_names(self, name):
+        """Net names at the data, enable and reset of flip-flop NAME, and of the nets into DCCAs that carry them."""
         connections = self.cells[name]["connections"]
-        return [net for port in self.DATA_PORTS + ("CE", "LSR") for bit in connections.get(port, [])
-                if not isinstance(bit, str) for net in self.bit_names.get(bit, [])]
+        pending = [bit for port in self.DATA_PORTS + ("CE", "LSR") for bit in connections.get(port, [])
+                   if not isinstance(bit, str)]
+        names, seen = [], set(pending)
+        while pending:
+            bit = pending.pop(0)
+            names += self.bit_names.get(bit, [])
+            driver = self.drivers.get(bit)
+            if driver is not None and self.carries_signal(driver[0]):
+                fresh = [item for item in self.cells[driver[0]]["connections"].get("CLKI", [])
+                         if not isinstance(item, str) and item not in seen]
+                seen.update(fresh)
+                pending += fresh
+        return names
 
     def on_clock(self, name, clock):
         own = self.clock(self.cells[name], "CLK")
@@ -569,7 +617,7 @@ class Netlist:
                         yield dict(net=self.names.get(bit, ""), driver=self.drivers.get(bit, ("", ""))[0],
                                    source="pin", destination=self.clock(self.cells[sink], "CLK"), cell=sink,
                                    port=port, low=None, high=None, untimed="a PLL lock output")
-                    elif kind in self.COMBINATIONAL:
+                    elif kind in self.COMBINATIONAL or self.carries_signal(sink):
                         connections = self.cells[sink]["connections"]
                         directions = self.cells[sink].get("port_directions", {})
                         for output, bits in connections.items():
@@ -581,7 +629,7 @@ class Netlist:
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
         for name, cell in sorted(self.cells.items()):
-            if cell.get("type") not in self.CONTROLS:
+            if cell.get("type") not in self.CONTROLS or self.carries_signal(name):
                 continue
             output, ports = self.CONTROLS[cell["type"]]
             destination = self.clock(cell, output)
@@ -654,7 +702,7 @@ def check(rows, report, periods, launch, add, say, netlist=None):
         # reset bridge's input only asserts asynchronously, so logic may drive
         # either. A synchronizer or Gray input must come from a flop.
         if cell_types is not None and row["kind"] in ("gray", "sync"):
-            for driver in sorted({arc["driver"] for arc in selected}):
+            for driver in sorted({netlist.source_cell(arc["driver"]) for arc in selected}):
                 kind = cell_types.get(driver)
                 if kind != "TRELLIS_FF":
                     add(where, f"{label}: crossing driven by {kind or 'an unknown'} cell {driver}, not a register")
@@ -795,6 +843,11 @@ fails for want of a delay. source_net then also matches the output nets of
 the launching registers behind logic. A multiplier whose registers sit on
 CLK1 to CLK3 takes its clocks from the netlist, and fails because nextpnr
 times it on CLK0.
+
+A DCCA fed by a register or logic, such as a reset bridge's output on a
+global network, is no clock. Its loads take the clocks that launch its
+input, and source_net also matches the net into it. A DCCA fed by a pin,
+a PLL or a clock divider keeps naming its clock.
 
 With any netlist, the first flop of each gray and sync row, and of each
 pin row whose flops keep async_reg (a flip-flop that dest_cell names by its

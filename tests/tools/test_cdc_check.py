@@ -65,7 +65,9 @@ class CrossingCheck(unittest.TestCase):
                    "dsp": ([cells_bb(), "rtl/det/engine_multiplier.sv", "tests/cases/cdc_dsp_share.sv"],
                            "cdc_dsp_share", (None,)),
                    "handshake": (["rtl/common/sync_bit.sv", "tests/cases/cdc_handshake_logic.sv"],
-                                 "cdc_handshake_logic", (None,))}
+                                 "cdc_handshake_logic", (None,)),
+                   "global": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
+                               "tests/cases/cdc_global_reset.sv"], "cdc_global_reset", (None,))}
         for prefix, (sources, top, taps) in designs.items():
             for tap in taps:
                 name = os.path.join(cls.work.name, prefix + ("" if tap is None else str(tap)))
@@ -269,6 +271,36 @@ class CrossingCheck(unittest.TestCase):
         code, output = cdc_check("--structure", "tests/cases/cdc_pin_sync.tsv", "--netlist", path)
         self.assertEqual(code, 1, output)
         self.assertIn("no net keeps async_reg", output)
+
+    # RESET ON A GLOBAL NETWORK
+    # The DCCA on the bridge's output is no clock, so its loads on core_clk
+    # take their crossing from other_clk.
+    def test_global_reset_listed(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_global_reset.tsv",
+                                 "--netlist", self.scratch("global.json"))
+        self.assertEqual(code, 0, output)
+        self.assertIn("sync      other_clk -> core_clk u_down_sync.chain*: 1 first flop(s), "
+                      "each driving only its second flop", output)
+        self.assertIn("async_reg 3 synchronizer chain(s) take a crossing", output)
+        code, output = cdc_check(self.scratch("global_report.json"), "tests/cases/cdc_global_reset.tsv",
+                                 "--netlist", self.scratch("global_routed.json"))
+        self.assertEqual(code, 0, output)
+        self.assertRegex(output, r"reset     other_clk -> core_clk \*: 1 net\(s\), worst \S+ ns \(rst_other\)")
+        self.assertRegex(output, r"sync      other_clk -> core_clk rst_other_bridge: 1 net\(s\), worst \S+ ns "
+                                 r"\(rst_other\)")
+
+    def test_global_reset_unlisted(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_global_reset_unlisted.tsv",
+                                 "--netlist", self.scratch("global.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q_1 on core_clk (async_reg net "
+                      "u_core_follow.chain) takes data or reset from other_clk, and no row names it", output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+        code, output = cdc_check(self.scratch("global_report.json"), "tests/cases/cdc_global_reset_unlisted.tsv",
+                                 "--netlist", self.scratch("global_routed.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("unlisted crossing other_clk -> core_clk: net rst_other to u_core_follow.chain_TRELLIS_FF_Q", output)
+        self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q_1 on core_clk", output)
 
     # MULTIPLIER IN A SHARED DSP BLOCK
     def test_multiplier_on_shared_block(self):
