@@ -30,6 +30,7 @@ step checkout   clean_checkout
 step ci         make --no-print-directory test
 step seeds      make --no-print-directory seeds
 step hold       python3 tools/hold_check.py "$ROUTED"
+step globals    python3 tools/global_check.py "$ROUTED"
 step crossings  python3 tools/cdc_check.py "$ROUTED/report.json" constraints/crossings.tsv \
                   --lpf constraints/osier.lpf --netlist "$ROUTED/routed.json"
 step io_budgets python3 tools/io_budget.py "$ROUTED/report.json" doc/io_budgets.rst --lpf constraints/osier.lpf
