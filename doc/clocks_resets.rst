@@ -131,6 +131,12 @@ from that source names it. A reset bridge whose request comes from its own
 clock (``u_reset_ctrl.u_dsp_sync``) takes no crossing and needs no row.
 Every chain that takes a crossing must have its row.
 
+The dsp and det resets reach their loads through DCCAs fed by flip-flops
+(see Reset networks). The check treats such a DCCA as logic, so its loads
+take the clock that launches its input, and a row may name the bridge's
+own net. A DCCA fed by a pin, a PLL or a CLKDIVF, as nextpnr inserts on
+every clock, still names its clock.
+
 nextpnr gives the PLLs' ``LOCK`` outputs no timing. The two lock
 synchronizers and the power-on reset bridge therefore have no routed delay,
 and their rows fail the routed check, as the LUT RAM and clock control rows
@@ -315,6 +321,50 @@ An eth_rx reset also resets both ends of the command queue, an eth_tx reset
 both ends of the reply, status, statistics and export queues, and either of
 them both ends of the settings copy from eth_tx_clk to eth_rx_clk
 (*Host interface*, Resets).
+
+Reset networks
+~~~~~~~~~~~~~~
+
+The dsp datapath and det resets each reach several thousand flip-flops,
+so they are carried on two of the global networks that the six clocks
+leave free. The bridges ``u_reset_ctrl.u_dsp_sync`` and
+``u_reset_ctrl.u_det_sync`` drive ``rst_dsp_bridge`` and ``rst_det_bridge``
+into the DCCAs ``u_rst_dsp_global`` and ``u_rst_det_global``, whose outputs
+``rst_dsp`` and ``rst_det`` reach the loads. A crossing takes the bridge's
+output instead of the global network, so that its routed delay is all
+fabric and the report gives it in full. The det_down synchronizer in
+dsp_clk therefore reads ``rst_det_bridge``.
+
+nextpnr counts the DCCA and the global network as 0 ns, because the ECP5
+database has no figures for them. The release path that it times from a
+bridge to its loads is therefore only the bridge flop's clock-to-Q and its
+route to the DCCA's CLKI. We bound that sum at 2.000 ns, so that most of
+each period is left to the part that nextpnr does not model.
+``tools/global_check.py`` checks the bound on the routed image in every
+release. nextpnr reports no timing for a net that ends at a CLKI, so the
+check reads the sum as the arrival at the global network's loads, and it
+fails when the loads differ, because the global network would then have
+delays of its own.
+
+The delay of the DCC and the global network is not modeled and stays an
+open figure until it is measured. Its budget is the period less 2.000 ns
+less the LSR setup (0.287 ns in nextpnr's speed grade 8 figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Network
+     - Clock
+     - Period
+     - Budget for the DCC and global network
+   * - ``rst_dsp``
+     - dsp_clk
+     - 9.766 ns
+     - 7.479 ns
+   * - ``rst_det``
+     - det_clk
+     - 13.021 ns
+     - 10.734 ns
 
 Capture restart
 ~~~~~~~~~~~~~~~
