@@ -188,12 +188,13 @@ module engine_report (
   logic [31:0] mask;
   logic [10:0] bits_left;
 
-  assign n         = count[path];
-  assign bit_words = 6'((n + 11'd31) >> 5);
+  assign bit_words = 6'((count[path] + 11'd31) >> 5);
 
   // A cycle behind path, which is set in NEXT, well before REQUEST.
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     words <= 16'd7 + 16'(bit_words);
+    n     <= count[path];
+  end
 
   assign status    = {2'b00, path, used[path][1] && path != 2'd1, used[path][0] && path != 2'd2,
                       hold, good[path]};
@@ -214,11 +215,11 @@ module engine_report (
 
   logic [6:0] path_base;
 
-  always_comb
+  always_ff @(posedge clk)
     case (path)
-      2'd0:    path_base = 7'd0;
-      2'd1:    path_base = 7'd33;
-      default: path_base = 7'd66;
+      2'd0:    path_base <= 7'd0;
+      2'd1:    path_base <= 7'd33;
+      default: path_base <= 7'd66;
     endcase
 
   assign bits_address = {context_id, path_base + 7'(word - 16'd8)};

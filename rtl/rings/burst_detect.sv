@@ -653,8 +653,17 @@ module burst_detect #(
   logic [2:0]  entry_size;
   logic [3:0]  entries_left;
 
-  assign entry_type   = map_kind[scan_entry[3:0]][3:2];
-  assign entry_group  = map_kind[scan_entry[3:0]][1:0];
+  // The scanned entry's kind is looked up a cycle ahead, and the scan waits
+  // a cycle after each move, because the lookup feeds the enables of the
+  // whole head state and the map sits far from the sequencer.
+  logic [3:0]  scan_kind;
+  logic        scan_moved;
+
+  always_ff @(posedge clk)
+    scan_kind <= map_kind[scan_entry[3:0]];
+
+  assign entry_type   = scan_kind[3:2];
+  assign entry_group  = scan_kind[1:0];
   assign entries_left = 4'd15 - scan_entry[3:0];
   assign entry_size   = (entry_type == TYPE_IQ)
                         ? ((4'(entry_group) > entries_left) ? 3'(entries_left) : 3'(entry_group)) + 3'd1
@@ -904,6 +913,7 @@ module burst_detect #(
       pass        <= '0;
       phase_b     <= 1'b0;
       scan_entry  <= '0;
+      scan_moved  <= 1'b1;
       head        <= '0;
       head_type   <= '0;
       size        <= 3'd1;
@@ -913,6 +923,7 @@ module burst_detect #(
       end_pending_out <= 1'b0;
     end else begin
       read_valid <= 1'b0;
+      scan_moved <= 1'b0;
 
       case (step)
         IDLE:
@@ -937,6 +948,7 @@ module burst_detect #(
             if (pass == 2'd3) begin
               step       <= HEAD;
               scan_entry <= '0;
+              scan_moved <= 1'b1;
             end else begin
               step <= CORRELATE;
             end
@@ -948,6 +960,8 @@ module burst_detect #(
           if (scan_entry == 5'd16) begin
             step    <= IDLE;
             phase_b <= 1'b0;
+          end else if (scan_moved) begin
+            step <= HEAD;
           end else if (entry_type != TYPE_OFF) begin
             step         <= READ;
             group_marked <= ((frame_marks >> scan_entry[3:0]) & ~(16'hFFFF << entry_size)) != 16'd0;
@@ -958,6 +972,7 @@ module burst_detect #(
             step_count   <= '0;
           end else begin
             scan_entry <= scan_entry + 5'd1;
+            scan_moved <= 1'b1;
           end
 
         READ: begin
@@ -983,6 +998,7 @@ module burst_detect #(
           end_pending_out <= write_end;
           end_held        <= end_record;
           scan_entry      <= 5'(head) + 5'(size);
+          scan_moved      <= 1'b1;
           step            <= RECORD_JOB;
         end
 
