@@ -43,7 +43,9 @@ struct JobRecord {
 //   and the words before the dsp reset do not count among them, so the
 //   first such sum ends seven frames after the first frame up;
 // * a group is low on an antenna only while the antenna is enabled, every
-//   stream of the group there has a floor and the group is not high there;
+//   stream of the group there has a floor, the group is not high there, and
+//   the group was high on either antenna in a frame from the opening to the
+//   frame before;
 // * a map change resets the group state kept under the entry and under the
 //   head of its group in the new map, after the floor update of the frame;
 // * a job is written in frame open + 6 before the events of that frame, and
@@ -76,6 +78,13 @@ public:
     long peaks_seen = 0, rises_seen = 0, falls_seen = 0;
     int64_t max_corr = 0;
 
+    // peaks that became events, for a case to show what its streams held
+    struct PeakEvent {
+        int entry, antenna;
+        uint64_t frame, start;
+    };
+    std::vector<PeakEvent> peak_events;
+
     // corr[f] of every type 1 stream, for a probe of the correlator
     bool keep_corr = false;
     std::vector<std::array<std::array<int, 2>, 16>> corr_trace;
@@ -90,6 +99,7 @@ public:
         period_first_ = 0;
         drops = 0;
         corr_trace.clear();
+        peak_events.clear();
     }
 
     // H of entry e, antenna a, an eight-frame sum (0 while unset)
@@ -217,7 +227,10 @@ public:
                         s.peaked = true;
                         s.last_peak = pf;
                         ++peaks_seen;
-                        if (enabled[a]) events[e].push_back({a, true, pf - PEAK_START});
+                        if (enabled[a]) {
+                            events[e].push_back({a, true, pf - PEAK_START});
+                            peak_events.push_back({e, a, f, pf - PEAK_START});
+                        }
                     }
                 }
                 s.corr2 = s.corr1;
@@ -260,8 +273,11 @@ public:
                 }
             events[e].insert(events[e].begin(), rises.begin(), rises.end());
             g.fall = g.any && !any;
+            // low counts only once the group has been high since the
+            // opening, because a burst that never lifts it is never seen to end
             for (int a = 0; a < 2; ++a)
-                if (g.opened && f > g.open_frame && low[a]) g.low_since[a] = true;
+                if (g.opened && f > g.open_frame && low[a] && g.high_since) g.low_since[a] = true;
+            if (g.opened && f > g.open_frame && any) g.high_since = true;
             g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
             g.any_before = g.any;
             g.high[0] = high[0];
@@ -302,6 +318,7 @@ public:
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.low_since[0] = g.low_since[1] = false;
+                g.high_since = g.any;
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
@@ -352,6 +369,7 @@ private:
         bool high[2] = {false, false};
         bool any = false, any_before = false, fall = false;
         bool opened = false, pending = false, iq_open = false, end_waiting = false, peak = false;
+        bool high_since = false;              // high on either antenna from the opening frame on
         bool low_since[2] = {false, false};   // low on that antenna in a frame after the opening
         bool low_enabled = false;             // low since the opening on every enabled antenna
         uint64_t open_frame = 0, start = 0, end_frame = 0;

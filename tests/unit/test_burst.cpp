@@ -43,6 +43,8 @@ struct Case {
     long peaks = 0, rises = 0, falls = 0;
     int64_t max_corr = 0;
     std::vector<std::array<uint64_t, 16>> floors_a;   // H of every entry at every frame, antenna A
+    std::vector<rxref::BurstRef::PeakEvent> peak_events;
+    std::map<int, int> ais_jobs;               // AIS jobs the DUT must write, by entry
 };
 
 // REGISTER TRAFFIC
@@ -232,6 +234,7 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
     c->rises = reference.rises_seen;
     c->falls = reference.falls_seen;
     c->max_corr = reference.max_corr;
+    c->peak_events = reference.peak_events;
 }
 
 std::string describe(uint64_t w) {
@@ -431,7 +434,7 @@ struct Harness {
         std::vector<JobRecord> expect;
         for (const JobRecord& r : c->expect)
             if (!r.dropped) expect.push_back(r);
-        if (bad_expect && !expect.empty()) expect[expect.size() / 2].word ^= uint64_t(1) << 52;
+        if (bad_expect == 1 && !expect.empty()) expect[expect.size() / 2].word ^= uint64_t(1) << 52;
         // records taken by the FIFO, which must leave it in det_clk unchanged
         // and in order
         std::vector<Seen> taken;
@@ -506,6 +509,23 @@ struct Harness {
         if (dut->fifo_drops != c->expect_drops)
             failures.add(c->name + ": JOB_FIFO_DROPS " + std::to_string(dut->fifo_drops) + ", expected " +
                          std::to_string(c->expect_drops));
+
+        // AIS jobs counted on the DUT's own records, apart from the reference
+        for (const auto& [entry, wanted] : c->ais_jobs) {
+            std::vector<std::pair<uint64_t, bool>> jobs;   // frame taken, opened by a peak
+            for (const Seen& s : taken)
+                if (int((s.word >> 56) & 15) == entry && int((s.word >> 54) & 3) == 1)
+                    jobs.push_back({s.frame, bool((s.word >> 33) & 1)});
+            std::sort(jobs.begin(), jobs.end());
+            const int written = int(jobs.size());
+            std::string starts;
+            for (const auto& [frame, peak] : jobs) starts += " " + std::to_string(frame) + (peak ? " (peak)" : " (rise)");
+            const int expected = wanted + (bad_expect == 2 && entry == c->ais_jobs.begin()->first ? 1 : 0);
+            if (written != expected)
+                failures.add(c->name + ": entry " + std::to_string(entry) + ": " + std::to_string(written) +
+                             " AIS jobs written, expected " + std::to_string(expected) +
+                             (starts.empty() ? std::string() : "; written while frames" + starts + " were taken"));
+        }
         printf("case %-10s %llu frames, %zu records expected (%llu dropped), %zu taken; %ld rises, %ld falls, "
                "%ld peaks, largest |corr| %lld\n",
                c->name.c_str(), (unsigned long long)c->frames, c->expect.size(),
@@ -562,6 +582,22 @@ osier::Burst training_in_data(int bin, double level_db, double start_s, uint64_t
     for (int k = 0; k < 32; ++k) sent[48 + k] = k & 1;
     const int flag[8] = {0, 1, 1, 1, 1, 1, 1, 0};
     for (int k = 0; k < 8; ++k) sent[80 + k] = flag[k];
+    b.message = osier::byte_order(sent);
+    b.symbols = osier::ais_symbols(b.message);
+    b.length = double(b.symbols.size()) / osier::AIS_BAUD;
+    b.running.assign(1, 0);
+    for (int level : b.symbols) b.running.push_back(b.running.back() + level);
+    return b;
+}
+
+// An AIS burst of 56 data bits. With alternating set, the first 48 are 0,
+// 1, 0, 1 on the air, so that the correlator finds the training's pattern
+// again in the data, from about 250 frames after the burst's start.
+osier::Burst short_burst(int bin, double level_db, double start_s, uint64_t seed, double offset_hz, bool alternating) {
+    osier::Burst b = rxbench::ais_burst(bin, level_db, start_s, seed, offset_hz);
+    osier::Bits sent = osier::byte_order(osier::ais_payload(seed, -1, 56));
+    if (alternating)
+        for (int k = 0; k < 48; ++k) sent[k] = k & 1;
     b.message = osier::byte_order(sent);
     b.symbols = osier::ais_symbols(b.message);
     b.length = double(b.symbols.size()) / osier::AIS_BAUD;
@@ -676,6 +712,33 @@ int main(int argc, char** argv) {
         c.slots.clear();
         slot_plan(&c, 40, 64);
         if (outage) down(&c, 1, 700, 710);
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "data_peaks")) {
+        // Bursts after the first floors at ENERGY_THRESHOLD 0xFFFF. On bins
+        // 79 (both antennas) and 300 (A alone) a burst about 13 dB over the
+        // noise never lifts its group, and the peaks of its alternating data
+        // must open no second job. On bin 85 a strong burst rises and falls,
+        // and a weak one 850 frames later, inside the hold-off, is found by
+        // its training peak alone and opens its own job, whose data peaks
+        // again open none.
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts.clear();
+        scene.bursts.push_back(short_burst(79, -72.0, rxbench::frame_time(700.0), 41, 200.0, true));
+        osier::Burst only_a = short_burst(300 - 512, -71.0, rxbench::frame_time(707.0), 42, -300.0, true);
+        only_a.antennas = 1;
+        scene.bursts.push_back(only_a);
+        scene.bursts.push_back(short_burst(85, -50.0, rxbench::frame_time(320.0), 43, 0.0, false));
+        scene.bursts.push_back(short_burst(85, -72.0, rxbench::frame_time(1170.0), 44, 0.0, true));
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 2300, &run);
+        Case c = chain_case("data_peaks", run, 2300, 0xFFFF);
+        c.map = rxref::Map{};
+        c.map[0] = entry(1, 0, 79);
+        c.map[1] = entry(1, 0, 300);
+        c.map[2] = entry(1, 0, 85);
+        c.ais_jobs = {{0, 1}, {1, 1}, {2, 2}};
         cases.push_back(std::move(c));
     }
 
@@ -970,6 +1033,39 @@ int main(int argc, char** argv) {
                 in.require(inside == 1, std::string("one AIS job for the burst on ") + what[e] + ", " +
                                             std::to_string(inside) + " opened");
             }
+        } else if (c.name == "data_peaks") {
+            // a peak event more than 64 frames after a job's start, inside
+            // its hold-off, shows that the data gave the peaks the rule is for
+            auto later_peak = [&c](int e, uint64_t start, uint64_t open) {
+                for (const auto& p : c.peak_events)
+                    if (p.entry == e && p.start > start + 64 && p.frame > open && p.frame <= open + 1200) return true;
+                return false;
+            };
+            auto first_peak = [&c](int e, uint64_t from) {
+                for (const auto& p : c.peak_events)
+                    if (p.entry == e && p.frame >= from) return &p;
+                return static_cast<const rxref::BurstRef::PeakEvent*>(nullptr);
+            };
+            const char* what[2] = {"bin 79, both antennas", "bin 300, antenna A alone"};
+            for (int e = 0; e < 2; ++e) {
+                const auto jobs = in.records(e, 1);
+                const auto* first = first_peak(e, 0);
+                in.require(jobs.size() == 1 && ((jobs[0] >> 33) & 1),
+                           std::string("one AIS job, opened by a peak, for the burst on ") + what[e] + ", " +
+                               std::to_string(jobs.size()) + " opened");
+                in.require(first && later_peak(e, first->start, first->frame),
+                           std::string("a data peak more than 64 frames after the job's start on ") + what[e]);
+            }
+            const auto at85 = in.records(2, 1);
+            in.require(at85.size() == 2 && !((at85[0] >> 33) & 1) && ((at85[1] >> 33) & 1),
+                       "bin 85: a job by energy for the strong burst, and one by its training peak for the weak "
+                       "burst inside the hold-off, " + std::to_string(at85.size()) + " opened");
+            const auto* weak = first_peak(2, LEAD + 1170);
+            const uint64_t strong_open = at85.empty() ? 0 : ((start16(at85[0]) - TAG_OFFSET) & 0xFFFF) + 8;
+            in.require(weak && weak->frame <= strong_open + 1200,
+                       "bin 85: the weak burst's training peak inside the strong burst's hold-off");
+            in.require(weak && later_peak(2, weak->start, weak->frame),
+                       "bin 85: a data peak of the weak burst more than 64 frames after its job's start");
         } else if (c.name == "corr_at") {
             bool peak = false;
             for (int e = 0; e < 3; ++e)
@@ -989,7 +1085,7 @@ int main(int argc, char** argv) {
 
     if (args.number("model_check", 0)) {
         long differences = 0;
-        for (const Case& c : cases) differences += model_check(c, h.bad_expect != 0);
+        for (const Case& c : cases) differences += model_check(c, h.bad_expect == 1);
         if (differences) {
             printf("FAIL model check: %ld records differ between the test reference and the bit-exact model\n",
                    differences);
