@@ -2503,6 +2503,7 @@ int rx9_dsp_reset(Top &t);
 int rx16_late_pulse(Top &t);
 int rx17_remap_floor(Top &t);
 int rx_first_floors(Top &t);
+int rx_data_peaks(Top &t);
 int export_budget_flood(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
@@ -2533,6 +2534,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx16_late_pulse", rx16_late_pulse},
         {"rx17_remap_floor", rx17_remap_floor},
         {"rx_first_floors", rx_first_floors},
+        {"rx_data_peaks", rx_data_peaks},
         {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},
         {"full_load", full_load},

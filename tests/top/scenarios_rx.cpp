@@ -1909,17 +1909,17 @@ double unit_draw(uint64_t seed, uint64_t stream, uint64_t index) {
     return double(osier::prng_word(osier::stream_key(seed, stream), index) >> 11) / 9007199254740992.0;
 }
 
-// An AIS burst whose start flag reaches the pins with the channel sample of
-// frame flag_frame, at its own amplitude in LSB on each antenna (0 for
-// none). A burst with wrong_fcs has the last bit of its FCS inverted.
-size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, int data_bits, double flag_frame,
-                   double lsb_a, double lsb_b, bool wrong_fcs, double phase) {
+// An AIS burst of the given message whose first ramp bit starts at start_s,
+// at its own amplitude in LSB on each antenna (0 for none). A burst with
+// wrong_fcs has the last bit of its FCS inverted.
+size_t framed_burst(RxScene &s, const std::string &name, int entry, double bin, const osier::Bits &message,
+                    double start_s, double lsb_a, double lsb_b, double offset_hz, bool wrong_fcs, double phase) {
     osier::Burst b;
     b.kind = osier::BurstKind::ais;
     b.rf_hz = bin_hz(bin);
-    b.seed = EARLY_MESSAGE_SEED;
+    b.offset_hz = offset_hz;
     b.phase = phase;
-    b.message = osier::ais_payload(b.seed, -1, data_bits);
+    b.message = message;
 
     // training, start flag, stuffed data and FCS, end flag, then NRZI with
     // a ramp at each end
@@ -1942,9 +1942,7 @@ size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, i
     b.running.assign(1, 0);
     for (int v : b.symbols) b.running.push_back(b.running.back() + v);
 
-    // the channel sample of frame f stands for pair 2048 f - 14465
-    const double flag_s = (2048.0 * flag_frame - 14465.0) / 102.4e6;
-    b.start = flag_s - double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
+    b.start = start_s;
     const double lsb[2] = {lsb_a, lsb_b};
     for (int a = 0; a < 2; ++a) {
         if (lsb[a] <= 0) continue;
@@ -1958,11 +1956,26 @@ size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, i
     burst.entry = entry;
     burst.antennas = (lsb_a > 0 ? 1u : 0u) | (lsb_b > 0 ? 2u : 0u);
     burst.failed_frame = wrong_fcs;
-    burst.flag_s = flag_s;
+    burst.flag_s = start_s + double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
     burst.end_s = b.start + b.length;
     burst.bits = sent;
     rx.sent.push_back(burst);
     return rx.sent.size() - 1;
+}
+
+// Waveform time of the channel sample of frame f, which stands for pair
+// 2048 f - 14465
+double frame_s(double f) { return (2048.0 * f - 14465.0) / 102.4e6; }
+
+// An AIS burst whose start flag reaches the pins with the channel sample of
+// frame flag_frame.
+size_t early_burst(RxScene &s, const std::string &name, int entry, double bin, int data_bits, double flag_frame,
+                   double lsb_a, double lsb_b, bool wrong_fcs, double phase) {
+    const double start_s = frame_s(flag_frame) - double(osier::RAMP_BITS + osier::TRAINING_BITS) / osier::AIS_BAUD;
+    const size_t index = framed_burst(s, name, entry, bin, osier::ais_payload(EARLY_MESSAGE_SEED, -1, data_bits),
+                                      start_s, lsb_a, lsb_b, 0.0, wrong_fcs, phase);
+    rx.sent[index].flag_s = frame_s(flag_frame);
+    return index;
 }
 
 }  // namespace
@@ -2038,6 +2051,81 @@ int rx_first_floors(Top &t) {
         }
     }
     return finish(t, "three AIS bursts before the first floors: one job and one message each");
+}
+
+// Two AIS bursts just after the detector's first floors (frame 1,348) at
+// ENERGY_THRESHOLD 0xFFFF, where neither lifts its group above the
+// threshold. The first 48 data bits alternate like the training, so the
+// correlator peaks again in the data, more than 64 frames after each job's
+// start. A group that was never high has not been seen to end, so each burst
+// must open one job on one context and give its message once. +seed draws
+// the noise, the carrier phases and each burst's timing within its first
+// frame.
+int rx_data_peaks(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 1));
+    RxScene s;
+    s.scene.seed = 700 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+
+    // 56 data bits, the first 48 of them 0, 1, 0, 1 on the air
+    auto message = [](uint64_t payload_seed) {
+        osier::Bits sent = osier::byte_order(osier::ais_payload(payload_seed, -1, 56));
+        for (int k = 0; k < 48; ++k) sent[k] = k & 1;
+        return osier::byte_order(sent);
+    };
+    double phase[2], timing[2];
+    for (int k = 0; k < 2; ++k) {
+        phase[k] = 2.0 * M_PI * unit_draw(seed, 50, uint64_t(k));
+        timing[k] = unit_draw(seed, 51, uint64_t(k));
+    }
+    framed_burst(s, "entry 0, A and B", 0, 79, message(801), frame_s(1367 + timing[0]), 0.22, 0.22, 200.0, false,
+                 phase[0]);
+    framed_burst(s, "entry 1, A alone", 1, 300 - 512, message(802), frame_s(1374 + timing[1]), 0.25, 0.0, -300.0,
+                 false, phase[1]);
+    s.install(t);
+    const MapList map = {{0, map_entry(AIS, 0, 79)}, {1, map_entry(AIS, 0, 300)}};
+    if (!bring_up(t, map)) return t.finish("");
+    t.write(0x1010, 0xFFFF);
+
+    // CONTEXTS keeps its peaks since the last read
+    run_until_us(t, frame_s(1355) * 1e6);
+    const uint32_t jobs_before = det_counter(t, 0x1013);
+    det_counter(t, 0x1018);
+    run_out(t);
+
+    // COUNTERS
+    const uint32_t bursts = 2 + (bad_expect == 1 ? 1 : 0);
+    const uint32_t jobs = det_counter(t, 0x1013), no_flag = det_counter(t, 0x1017);
+    const uint32_t contexts = det_counter(t, 0x1018);
+    const uint32_t peak_engine0 = (contexts >> 16) & 0xFF, peak_engine1 = contexts >> 24;
+    char text[200];
+    snprintf(text, sizeof text, "JOBS reads %u for %u bursts (%u before them), NO_FLAG %u, CONTEXTS peaks %u and %u",
+             jobs, bursts, jobs_before, no_flag, peak_engine0, peak_engine1);
+    t.notes.push_back(text);
+    if (jobs != bursts) t.fail(text);
+    if (no_flag != 0) t.fail("NO_FLAG reads " + std::to_string(no_flag) + ", expected 0");
+    if (peak_engine0 + peak_engine1 > bursts)
+        t.fail("CONTEXTS peaks " + std::to_string(peak_engine0) + " and " + std::to_string(peak_engine1) +
+               " for " + std::to_string(bursts) + " bursts, at most one context each");
+
+    // MESSAGES
+    for (const SentBurst &b : rx.sent) {
+        int packets = 0, good = 0;
+        for (const ExportPacket &p : rx.message_log)
+            if (packet_entry(p) == b.entry) {
+                ++packets;
+                good += p.words[2] >> 24 & 1;
+            }
+        if (packets != 1 || good != 1) {
+            snprintf(text, sizeof text, "burst '%s': %d message packets, %d of them good, expected one good",
+                     b.name.c_str(), packets, good);
+            t.fail(text);
+        }
+    }
+    return finish(t, "two weak AIS bursts with training-like data: one job, one context and one message each");
 }
 
 namespace {
