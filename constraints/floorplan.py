@@ -89,55 +89,63 @@ sites = {name: sites_in(x0, x1) for name, (x0, x1) in regions.items()}
 # The four multipliers of a DSP block share its clock selects, and nextpnr
 # times every multiplier register of a block from CLK0, so a det_clk
 # multiplier in a block with dsp_clk ones is timed on the wrong clock. The
-# engines' multipliers get whole blocks of the centre, those nearest the
-# split, with one block to spare, and no other multiplier may use them. A
-# block's multipliers sit at z 0, 1, 4 and 5, z columns right of its first.
+# engines' multipliers get the column of blocks nearest the split, and the
+# other multipliers of the centre the columns left of it. A block's
+# multipliers sit at z 0, 1, 4 and 5, z columns right of its first, and it
+# spans nine columns.
 DET_MULTS = ("u_det.",)
-DET_SPARE_BLOCKS = 1
+BLOCK_COLUMNS = 9
 
-mult_bels = {}
+block_rows = {}
 for bel in ctx.getBels():
     if ctx.getBelType(bel) == "MULT18X18D":
         loc = ctx.getBelLocation(bel)
-        mult_bels.setdefault((loc.y, loc.x - loc.z), []).append((loc.x, bel))
-det_cells = []
+        block_rows.setdefault(loc.x - loc.z, set()).add(loc.y)
+det_count = 0
 for cell_name, cell in ctx.cells:
     if cell.type == "MULT18X18D" and cell_name.startswith(DET_MULTS):
-        det_cells.append(cell_name)
-x0, x1 = regions["centre"]
-whole = [block for block, bels in mult_bels.items() if len(bels) == 4 and all(x0 <= x <= x1 for x, _ in bels)]
-whole.sort(key=lambda block: (abs(block[1] + 2.5 - split), abs(block[0] - max_y / 2), block))
-det_count = -(-len(det_cells) // 4) + DET_SPARE_BLOCKS
-if len(whole) < det_count:
-    raise RuntimeError(f"floorplan: the centre holds {len(whole)} whole DSP blocks, the engines need {det_count}")
-det_blocks = set(whole[:det_count])
-ctx.createRectangularRegion("det_mult", 0, 0, 0, 0)
-for block in det_blocks:
-    for _, bel in mult_bels[block]:
-        ctx.addBelToRegion("det_mult", bel)
-for name, (r0, r1) in list(regions.items()) + [("any", (0, max_x))]:
-    ctx.createRectangularRegion(f"{name}_mult", 0, 0, 0, 0)
-    for block, bels in mult_bels.items():
-        if block not in det_blocks:
-            for x, bel in bels:
-                if r0 <= x <= r1:
-                    ctx.addBelToRegion(f"{name}_mult", bel)
+        det_count += 1
+centre_left, centre_right = regions["centre"]
+det_first = min((x for x in block_rows if centre_left < x and x + BLOCK_COLUMNS - 1 <= centre_right),
+                key=lambda x: abs(x + 2.5 - split))
+det_sites = 4 * len(block_rows[det_first])
+if det_sites < det_count:
+    raise RuntimeError(f"floorplan: the engines need {det_count} multipliers, their blocks hold {det_sites}")
+mult_regions = {
+    "left": regions["left"],
+    "right": regions["right"],
+    "centre": (centre_left, det_first - 1),
+    "det": (det_first, det_first + BLOCK_COLUMNS - 1),
+}
+for name, (x0, x1) in mult_regions.items():
+    ctx.createRectangularRegion(f"{name}_mult", x0, 0, x1, max_y)
 
 # CONSTRAIN THE CHAINS AND THE CENTRE
-# A multiplier outside the engines that no group owns may take any block but
-# the engines'.
+# A multiplier that no group owns goes with the centre's.
 for cell_name, cell in ctx.cells:
-    if cell.type == "MULT18X18D" and cell_name.startswith(DET_MULTS):
-        ctx.constrainCellToRegion(cell_name, "det_mult")
-        continue
-    if cell.type in HARD_TYPES and not cell_name.startswith(FREE):
-        owner = next((name for name, prefixes in owners.items() if cell_name.startswith(prefixes)), None)
-        if cell.type == "MULT18X18D":
-            ctx.constrainCellToRegion(cell_name, f"{owner or 'any'}_mult")
-        elif owner:
-            ctx.constrainCellToRegion(cell_name, owner)
-    elif cell.type == "MULT18X18D":
-        ctx.constrainCellToRegion(cell_name, "any_mult")
+    if cell.type == "MULT18X18D":
+        if cell_name.startswith(DET_MULTS):
+            owner = "det"
+        else:
+            owner = next((name for name, prefixes in owners.items() if cell_name.startswith(prefixes)), "centre")
+        ctx.constrainCellToRegion(cell_name, f"{owner}_mult")
+    elif cell.type in HARD_TYPES and not cell_name.startswith(FREE):
+        for name, prefixes in owners.items():
+            if cell_name.startswith(prefixes):
+                ctx.constrainCellToRegion(cell_name, name)
+
+# RESET BRIDGES AT THEIR GLOBAL BUFFERS
+# nextpnr gives the global networks no delay, so the flop that drives each
+# reset's DCCA is kept within two tiles of it (tools/global_check.py).
+BRIDGE_REACH = 2
+for buffer_name in ("u_rst_dsp_global", "u_rst_det_global"):
+    buffer = ctx.cells[buffer_name]
+    loc = ctx.getBelLocation(buffer.bel)
+    driver = buffer.ports["CLKI"].net.driver.cell
+    ctx.createRectangularRegion(f"{buffer_name}_bridge", max(loc.x - BRIDGE_REACH, 0), max(loc.y - BRIDGE_REACH, 0),
+                                min(loc.x + BRIDGE_REACH, max_x), min(loc.y + BRIDGE_REACH, max_y))
+    ctx.constrainCellToRegion(driver.name, f"{buffer_name}_bridge")
+    print(f"floorplan: {driver.name} kept by {buffer_name} at x{loc.x}/y{loc.y}")
 
 print(f"floorplan: split at column {split} (gap of {gap_width} columns), device columns 0 to {max_x}")
 for name in regions:
@@ -145,8 +153,8 @@ for name in regions:
           f"DP16KD {used[name]['DP16KD']} of {sites[name]['DP16KD']}, "
           f"MULT18X18D {used[name]['MULT18X18D']} of {sites[name]['MULT18X18D']}")
 
-print(f"floorplan: engine multipliers {len(det_cells)} in DSP blocks "
-      f"{', '.join(f'x{b[1]}/y{b[0]}' for b in sorted(det_blocks))}")
+print(f"floorplan: engine multipliers {det_count} in the DSP blocks of columns "
+      f"{mult_regions['det'][0]}..{mult_regions['det'][1]}")
 for name in regions:
     if used[name]["DP16KD"] == 0:
         raise RuntimeError(f"floorplan: no block RAM of the {name} units found under "
