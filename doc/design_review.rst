@@ -11,8 +11,11 @@ RX-9, and a review of the receive side's changes to the plan, by a reviewer
 who had no part in them, gave RX-10 to RX-17. Later model runs gave RX-18
 and RX-19. A review of the later changes to the 1PPS monitor, job rule,
 PHY reset, statistics intake, export budget and export queue, by a reviewer
-who had no part in them, gave CR-1 and CR-2. Every row holds a fault shown by its failing case. A row stays
-open until the test or run named for it exists and passes.
+who had no part in them, gave CR-1 and CR-2, and a review of the later
+changes to the job rule, the reset networks, the multiplier floorplan and
+the scan and report timing, by a reviewer who had no part in them, gave
+CR-3 to CR-7. Every row holds a fault shown by its failing case. A row
+stays open until the test or run named for it exists and passes.
 
 .. list-table::
    :header-rows: 1
@@ -705,6 +708,106 @@ open until the test or run named for it exists and passes.
        unlisted, where the check before the fix passed both. The good
        netlist passes ``--structure`` (passes)
      - closed
+   * - CR-3
+     - A job whose group never went high holds off every later burst of the
+       group for 1,200 frames, at any level, because the group then never
+       counts as low. In the ``burst`` testbench with the reset values, a
+       two-byte AIS burst at -69 dBFS from frame 316 opens a peak job (start
+       315) before the first floors are set at frame 1,349, and a one-slot
+       burst at -60 dBFS from frame 1,416 rises inside the hold-off and is
+       still high at its training peak, so it opens no job. With
+       ``ENERGY_THRESHOLD`` 0xFFFF, as in the sensitivity runs, a two-byte and
+       a one-slot burst at -76 dBFS, 500 frames apart, give one job. The RTL
+       of 496da70 opened a job for the second burst by its peak in both cases
+       (starts 1,415 and 1,199), and the RTL, the bit-exact model and the
+       float model now agree on one job. A noise or data peak on a group that
+       is not high thus hides every burst that starts within 990 frames after
+       it, such as the next slot's burst when the peak came in the last 990
+       frames of a slot.
+     - medium
+     - Let a rise inside the hold-off open a job when the group has not been
+       high since the opening, because the energy detector then sees a burst
+       that the open job did not. A burst that does not lift the group after
+       such a job stays hidden, as every burst does at 0xFFFF, and the
+       specification must state that limit with its 990 frames. Not done yet.
+     - ``burst`` cases of the first pair, with a second job starting within 8
+       frames of its burst, and of the pair at 0xFFFF against the stated limit
+       (not yet written)
+     - open
+   * - CR-4
+     - The job rule still opens a second job for a burst near the threshold,
+       although the specification now says one job whatever the burst's level.
+       The ``burst`` testbench's burst with the training and a flag repeated
+       in its data (generator seed 28) at -78 dBFS, with the reset values and
+       floors set, rises on B (job start 727), falls below the 3 dB lower
+       threshold in mid-burst, and its data peak then opens a second job on A
+       (start 1,131). The same happens from -81 to -79 dBFS. The RTL, the
+       bit-exact model and the float model agree.
+     - low
+     - Count a frame as low only after the group has stayed below the fall
+       threshold for longer than the eight-frame window, for example 32 frames
+       in a row, or state the limit and drop "whatever the burst's level". Not
+       done yet.
+     - ``burst`` case of that burst from -81 to -78 dBFS with one job each
+       (not yet written)
+     - open
+   * - CR-5
+     - The job rule changed with no test that fails on the earlier RTL, and
+       the ``burst`` testbench's own reference (``tests/unit/rx_burst_ref.h``)
+       still counts a low frame with no high before it. None of the 13 cases
+       of the ``burst`` tests tells the two rules apart, so all pass. On the
+       case the change was made for, that testbench's data-peak burst at -76
+       dBFS with ``ENERGY_THRESHOLD`` 0xFFFF after the first floors, the
+       reference expects a second job (start 1,121) that the RTL and the
+       bit-exact model do not write, so ``burst_reference`` and the RTL run
+       both fail.
+     - low
+     - The reference takes the rule of the specification, and the case joins
+       the ``burst`` tests. Not done yet.
+     - that ``burst`` case, failing on the RTL of 496da70 (not yet written)
+     - open
+   * - CR-6
+     - Reset crossings still run through the global networks, whose delay
+       nextpnr counts as 0 ns. The links of the job FIFO and pulse records
+       take ``rst_dsp`` and ``rst_det``, and the export queue's link takes
+       ``rst_det``, from the DCCAs' outputs. In the routed seed-8 image of
+       55ddd56, ``cdc_check`` gives the det_clk to eth_tx_clk release of
+       ``u_det.queue.link`` as 3.568 ns against 8.000 ns and passes it. With
+       the global network at 4.5 ns, inside the 10.734 ns that *Clocks and
+       resets*, Reset networks, allows ``rst_det``, the release arrives after
+       8.07 ns, and the dsp_clk to det_clk release of the job FIFO (3.438 ns)
+       exceeds its 9.765 ns bound once ``rst_dsp``'s network takes more than
+       6.33 ns of its 7.479 ns. ``cdc_check`` passes such an arc where it
+       fails an untimed one, and its ``cdc_global_reset`` case expects a
+       bridge fed from the global network to pass. The same section says a
+       crossing takes the bridge's output, which holds only for det_down. Its
+       budget also counts only LSR loads, while in the same image 55 LUTs take
+       ``rst_dsp``'s network and 36 take ``rst_det``'s, with some 700 and 870
+       flip-flop inputs behind them.
+     - medium
+     - Feed the crossing links from ``rst_dsp_bridge`` and ``rst_det_bridge``,
+       as det_down is fed, fail any crossing arc through a flop-fed DCCA in
+       ``cdc_check``, and give the budget of a load behind logic as the period
+       less its reported path. Not done yet.
+     - ``test_cdc_check`` with ``cdc_global_reset``'s ``u_core_follow`` fed
+       from the global network, failing, and ``cdc_check`` on a routed image
+       with no reset crossing through ``u_rst_dsp_global`` or
+       ``u_rst_det_global`` (not yet written)
+     - open
+   * - CR-7
+     - The 2.000 ns bound from a reset bridge to its DCCA is left to the
+       placer, because nothing holds the bridge's last flop beside its DCC. In
+       the routed seeds 7 and 8 of 55ddd56 both DCCAs sit at X67/Y0. Seed 7
+       placed ``rst_det_bridge``'s flop at X69/Y2 (1.444 ns), seed 8 at
+       X69/Y27, where ``global_check`` fails ``rst_det`` at 2.381 ns while
+       nextpnr meets det_clk at 78.36 MHz. A seed that meets every clock can
+       thus fail the release on this placement alone.
+     - medium
+     - Lock each bridge's last flop to a slice next to its DCCA in the
+       floorplan script, and lock the DCCA too. Not done yet.
+     - ``global_check`` on the routed images of two seeds, both passing (not
+       yet run)
+     - open
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
