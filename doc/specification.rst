@@ -550,11 +550,12 @@ and that floor climbs to the burst level (RX-1), while the gap between two
 slot-synchronous AIS bursts still holds many quiet eight-frame windows.
 
 One AIS burst opens one job, also before the detector's first floors are
-set and whatever the burst's level. A later training peak of the same
-group opens another job only when the group has since been seen above its
-threshold and then below it, on floors already set, on every enabled
-antenna. A burst that never lifts the group above its threshold is never
-seen to end, and no peak of its data opens a further job.
+set. A later training peak of the same group opens another job only when
+the group has since been seen above its threshold and then below it for
+32 frames in a row, on floors already set, on every enabled antenna. A
+burst that never lifts the group above its threshold is never seen to
+end, so no peak of its data opens a further job, and no later burst of the
+group opens one until 1,200 frames after the first job opened.
 
 The correlator works on the sign of ``Im(x[n] conj(x[n - 5]))`` rather than
 on a one-sample discriminator. At the sensitivity level the one-sample sign

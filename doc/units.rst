@@ -567,16 +567,25 @@ burst. The one exception is a peak whose start frame lies more than 64
 frames after that job's start, when for every antenna enabled in the
 event's frame the group has been low on that antenna in some frame since
 the job opened. Such a peak is a new burst that the energy detector
-missed. The group is low on an antenna in a frame when the antenna is
-enabled, every stream of the group on it has its ``H`` set, the group is
-not high on it, and the group has been high on either antenna in an
-earlier frame since the job opened, the frame of the opening included. A
-group without floors is therefore never low, and before the first floors
-or after a map change the later peaks of a burst open no second job. Only
-the energy detector can tell that a burst has ended, and only of a burst
-that lifted the group: a burst that never lifts it leaves the group below
-the threshold in every frame of its data, so the later peaks of that
-burst open no job within the 1,200 frames, whatever its level. An antenna that is not enabled tells nothing about the
+missed. The group is below the threshold on an antenna in a frame when
+the antenna is enabled, every stream of the group on it has its ``H`` set
+and the group is not high on it. It has been low on that antenna since
+the job opened once it has been below there in 32 frames in a row, each
+of them after a frame since the opening, the frame of the opening
+included, in which the group was high on either antenna. A group without
+floors is therefore never low, and before the first floors or after a map
+change the later peaks of a burst open no second job. Only the energy
+detector can tell that a burst has ended, and only of a burst that lifted
+the group. A burst that never lifts it leaves the group below the
+threshold in every frame of its data, so the later peaks of that burst
+open no job within the 1,200 frames. Nor does any later burst of the
+group in those frames, up to 990 frames after a peak that opened such a
+job, because the detector cannot tell its training peak from a data peak
+of the first burst. The 32 frames, four times the eight-frame sum, keep a
+burst near the threshold, whose sum dips below the fall threshold for a
+few frames in mid-burst, from being taken for ended, and stay well inside
+the gap of about 80 frames between two slot-synchronous bursts 40
+nautical miles apart. An antenna that is not enabled tells nothing about the
 burst and need not have been low. One that is enabled again within the
 1,200 frames must itself have been low, because the burst may still be on
 there. The 1,200 frames cover a one-slot message with its ramps
@@ -675,11 +684,11 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
   order rise A, rise B, peak A, peak B. An event joins a job opened 0 to 5
   frames before it, and on a type 1 group an event up to 1,200 frames after
   the opening is otherwise ignored, except the peak described above. For
-  that exception an antenna has been low since the opening when the group
-  was low on it in a frame after the opening frame, the event's own frame
-  included, and was high on either antenna in some frame from the opening
-  frame to the one before that low frame. The antennas that must have been
-  low are those enabled in the event's frame.
+  that exception an antenna has been low since the opening when 32 frames
+  in a row after the opening frame, the event's own frame included, were
+  below on it, and the group was high on either antenna in some frame from
+  the opening frame to the one before the first of them. The antennas that
+  must have been low are those enabled in the event's frame.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.

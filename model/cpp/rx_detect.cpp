@@ -13,6 +13,7 @@ constexpr int JOIN_FRAMES = 6;
 constexpr int BURST_FRAMES = 1200;
 constexpr uint64_t FLOOR_PERIOD = 1333;
 constexpr int PEAK_AFTER = 64;
+constexpr int LOW_FRAMES = 32;
 constexpr int RISE_LEAD = 8;
 constexpr int PEAK_LEAD = 209;
 
@@ -202,13 +203,16 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         gs.high[0] = high[0];
         gs.high[1] = high[1];
 
-        // low since the opening on every antenna that is enabled now, counted
-        // only after the group has been high since the opening: a group without
-        // floors is never low, and a burst that never lifts the group is never
-        // seen to end, so either opens one job
+        // low since the opening on every antenna that is enabled now, after 32
+        // frames in a row below that all follow a high frame since the opening:
+        // a group without floors is never low, a burst that never lifts the
+        // group is never seen to end, and a few frames below in mid-burst are
+        // not an end
         bool low_on_enabled = true;
         for (int a = 0; a < 2; ++a) {
-            if (gs.ever_opened && g > gs.opened && gs.been_high && low[a]) gs.low_since_open[a] = true;
+            const bool below = gs.ever_opened && g > gs.opened && gs.been_high && low[a];
+            gs.low_run[a] = below ? std::min(gs.low_run[a] + 1, LOW_FRAMES) : 0;
+            if (gs.low_run[a] == LOW_FRAMES) gs.low_since_open[a] = true;
             low_on_enabled = low_on_enabled && (gs.low_since_open[a] || !antennas_[a].enabled);
         }
         gs.been_high = gs.been_high || high[0] || high[1];
@@ -242,6 +246,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             gs.ever_opened = true;
             gs.low_since_open[0] = gs.low_since_open[1] = false;
             gs.been_high = high[0] || high[1];
+            gs.low_run[0] = gs.low_run[1] = 0;
             gs.opened = g;
             gs.start = uint64_t(start);
             gs.antennas = 1 << a;

@@ -32,6 +32,7 @@ PEAK_HOLD = 32
 JOIN_FRAMES = 6
 AIS_HOLD = 1200
 PEAK_AFTER = 64
+LOW_FRAMES = 32
 RISE_LEAD = 8
 PEAK_LEAD = 209
 
@@ -301,13 +302,15 @@ class Detector:
         open_jobs = {}
         low_since = {}
         been_high = {}
+        low_run = {}
         for f in range(frames):
             for group in self.groups:
                 job = open_jobs.get(group.head)
                 if job is not None and f > job.opened:
-                    # low counts only after the group has been high since the opening
-                    if been_high[group.head]:
-                        low_since[group.head] |= lows[group.head][:, f]
+                    # low after 32 frames in a row below, all after a high frame since the opening
+                    below = lows[group.head][:, f] & been_high[group.head]
+                    low_run[group.head] = np.where(below, np.minimum(low_run[group.head] + 1, LOW_FRAMES), 0)
+                    low_since[group.head] |= low_run[group.head] == LOW_FRAMES
                     been_high[group.head] |= bool(highs[group.head][:, f].any())
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
@@ -326,6 +329,7 @@ class Detector:
                 open_jobs[group.head] = job
                 low_since[group.head] = np.zeros(2, dtype=bool)
                 been_high[group.head] = bool(highs[group.head][:, f].any())
+                low_run[group.head] = np.zeros(2, dtype=int)
                 jobs.append(job)
             for job in jobs:
                 if job.written == f:

@@ -31,6 +31,7 @@ module burst_detect #(
   localparam int JOIN_FRAMES     = 6;
   localparam int AIS_HOLD        = 1200;
   localparam int PEAK_AFTER      = 64;
+  localparam int LOW_FRAMES      = 32;
   localparam int RISE_LEAD       = 8;
   localparam int PEAK_LEAD       = 210;      // 209 before a peak decided one frame late
   localparam int TEMPLATE_START  = 29;       // |corr| of the zero history, |sum of t[k]|
@@ -612,6 +613,7 @@ module burst_detect #(
     logic        recent;        // opened at most 1,200 frames before the last visit
     logic [1:0]  low_since_open; // low on each antenna in a frame after the opening
     logic        been_high;     // high on either antenna in a frame since the opening
+    logic [11:0] low_run;       // frames in a row below on B (11:6) and A (5:0) since then
     logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
     logic [1:0]  antennas;
@@ -829,20 +831,36 @@ module burst_detect #(
 
   // The energy terms are registered in the last multiply cycle, the first in
   // which both antennas' high is known, and taken in the event step. A group
-  // is low only on an enabled antenna whose floors are all set, and only
-  // after it has been high since the job opened: a burst that the energy
-  // test never saw is never seen to end, so the later peaks of its data, and
-  // of a burst before the first floors, open no second job.
-  logic [1:0] low_next;
+  // turns low on an enabled antenna whose floors are all set only after 32
+  // frames in a row below the threshold there, all after it has been high
+  // since the job opened. A burst that the energy test never saw is never
+  // seen to end, so the later peaks of its data, and of a burst before the
+  // first floors, open no second job, and a burst near the threshold that
+  // dips below it for a few frames is not taken for ended.
+  logic [1:0] below, low_next;
+  logic [5:0] run_now [2];
+  logic [5:0] run_next [2];
+  logic [11:0] run_ahead;
+
+  assign below      = {2{group_read.recent && group_read.been_high}} & enable & floors_set & ~high;
+  assign run_now[0] = group_read.low_run[5:0];
+  assign run_now[1] = group_read.low_run[11:6];
+
+  always_comb
+    for (int a = 0; a < 2; a++)
+      if (!below[a])                              run_next[a] = '0;
+      else if (run_now[a] == 6'(LOW_FRAMES))      run_next[a] = 6'(LOW_FRAMES);
+      else                                        run_next[a] = run_now[a] + 6'd1;
 
   assign low_next = group_read.low_since_open
-                    | ({2{group_read.recent && group_read.been_high}} & enable & floors_set & ~high);
+                    | {run_next[1] == 6'(LOW_FRAMES), run_next[0] == 6'(LOW_FRAMES)};
 
   always_ff @(posedge clk) begin
     rise_ahead        <= enable & high & ~group_read.high;
     fall_ahead        <= group_read.high != 2'b00 && high == 2'b00;
     low_ahead         <= low_next;
     low_enabled_ahead <= (low_next | ~enable) == 2'b11;
+    run_ahead         <= {run_next[1], run_next[0]};
   end
 
   always_comb begin
@@ -874,6 +892,7 @@ module burst_detect #(
     group_next.recent         = ais_holding;
     group_next.low_since_open = low_now;
     group_next.been_high      = group_now.been_high || high != 2'b00;
+    group_next.low_run        = run_ahead;
     if (write_job)
       group_next.open = 1'b0;
     if (end_waited)
@@ -886,6 +905,7 @@ module burst_detect #(
       group_next.recent         = 1'b1;
       group_next.low_since_open = 2'b00;
       group_next.been_high      = high != 2'b00;
+      group_next.low_run        = '0;
       group_next.opened         = frame_number;
       group_next.antennas       = rise_opens ? events : peak;
       group_next.peak           = peak_opens;
