@@ -1,17 +1,22 @@
 # CHAINS BY SIDE
 # Antenna A sits toward ADC A on the left, antenna B toward ADC B on the right.
+# Every block has a region, because nextpnr's refinement moves the cell whose
+# site a block takes into the block's old site without checking that cell's
+# region, so blocks left free pushed centre RAMs out of the centre. The
+# statistics accumulators go to the left half and the statistics export,
+# floor and host port blocks to the right, where the RGMII pins are, as the
+# free space of each half allows.
 CHAINS = {
-    "left": ("u_trim_a.", "u_ddc_a.", "u_chan_a."),
-    "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b."),
+    "left": ("u_trim_a.", "u_ddc_a.", "u_chan_a.", "u_stats.acc_mem"),
+    "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b.", "u_stats.export_mem", "u_stats.nf_", "u_host."),
 }
 HARD_TYPES = ("DP16KD", "MULT18X18D")
 
 # CENTRE UNITS
-# Rings, burst detection and the detectors sit between the two chains, which
-# keeps both antennas' ring writes and the engines' reads short. The export
-# queue is left to the placer, between the detectors and the host port.
+# Rings, burst detection and the detectors, the export queue among them, sit
+# between the two chains, which keeps both antennas' ring writes and the
+# engines' reads short.
 CENTRE = ("u_rings.", "u_burst.", "u_det.")
-FREE = ("u_det.queue.",)
 CENTRE_SLACK = 1.1       # sites per hard block the centre units need
 
 # HARD BLOCK COLUMNS
@@ -37,7 +42,7 @@ gap_width, split = max((right - left, right) for left, right in zip(middle, midd
 owners = dict(CHAINS, centre=CENTRE)
 used = {name: {kind: 0 for kind in HARD_TYPES} for name in owners}
 for cell_name, cell in ctx.cells:
-    if cell.type in HARD_TYPES and not cell_name.startswith(FREE):
+    if cell.type in HARD_TYPES:
         for name, prefixes in owners.items():
             if cell_name.startswith(prefixes):
                 used[name][cell.type] += 1
@@ -129,10 +134,11 @@ for cell_name, cell in ctx.cells:
         else:
             owner = next((name for name, prefixes in owners.items() if cell_name.startswith(prefixes)), "centre")
         ctx.constrainCellToRegion(cell_name, f"{owner}_mult")
-    elif cell.type in HARD_TYPES and not cell_name.startswith(FREE):
-        for name, prefixes in owners.items():
-            if cell_name.startswith(prefixes):
-                ctx.constrainCellToRegion(cell_name, name)
+    elif cell.type in HARD_TYPES:
+        owner = next((name for name, prefixes in owners.items() if cell_name.startswith(prefixes)), None)
+        if owner is None:
+            raise RuntimeError(f"floorplan: block RAM {cell_name} belongs to no region")
+        ctx.constrainCellToRegion(cell_name, owner)
 
 # RESET BRIDGES AT THEIR GLOBAL BUFFERS
 # nextpnr gives the global networks no delay, so the flop that drives each

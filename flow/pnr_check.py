@@ -33,11 +33,10 @@ def derived_clocks(log_text):
 
 
 REGION_UNITS = {
-    "left": ("u_trim_a.", "u_ddc_a.", "u_chan_a."),
-    "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b."),
+    "left": ("u_trim_a.", "u_ddc_a.", "u_chan_a.", "u_stats.acc_mem"),
+    "right": ("u_trim_b.", "u_ddc_b.", "u_chan_b.", "u_stats.export_mem", "u_stats.nf_", "u_host."),
     "centre": ("u_rings.", "u_burst.", "u_det."),
 }
-FREE = ("u_det.queue.",)       # left to the placer
 
 
 def floorplan_problems(folder):
@@ -62,7 +61,7 @@ def floorplan_problems(folder):
     cells = next(iter(modules.values()))["cells"]
     counts = {name: 0 for name in REGION_UNITS}
     for name, cell in cells.items():
-        if cell["type"] not in ("DP16KD", "MULT18X18D") or name.startswith(FREE):
+        if cell["type"] not in ("DP16KD", "MULT18X18D"):
             continue
         for region, prefixes in REGION_UNITS.items():
             if not name.startswith(prefixes):
