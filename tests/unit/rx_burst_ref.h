@@ -42,10 +42,11 @@ struct JobRecord {
 // * only an eight-frame sum whose words all have s < 14 enters the least E,
 //   and the words before the dsp reset do not count among them, so the
 //   first such sum ends seven frames after the first frame up;
-// * a group is low on an antenna only while the antenna is enabled, every
-//   stream of the group there has a floor, the group is not high there, and
-//   the group was high on either antenna in a frame from the opening to the
-//   frame before;
+// * a group is below on an antenna while the antenna is enabled, every
+//   stream of the group there has a floor and the group is not high there;
+//   it has been low there since the opening once it was below in 32 frames
+//   in a row after the opening frame, the first of them after a frame from
+//   the opening on in which the group was high on either antenna;
 // * a map change resets the group state kept under the entry and under the
 //   head of its group in the new map, after the floor update of the frame;
 // * a job is written in frame open + 6 before the events of that frame, and
@@ -64,6 +65,7 @@ public:
     static constexpr int HOLD_OFF = 1200;
     static constexpr uint64_t PEAK_AFTER = 64;
     static constexpr int PEAK_QUIET = 32;
+    static constexpr int LOW_FRAMES = 32;
     static constexpr int RISE_START = 8;
     static constexpr uint64_t FLOOR_PERIOD = 1333;
     static constexpr int PEAK_START = 209;
@@ -85,6 +87,24 @@ public:
     };
     std::vector<PeakEvent> peak_events;
 
+    // Peaks inside the hold-off and more than 64 frames after the job's
+    // start, whether they open a job or not. dipped marks one after the group
+    // had been below, following a high frame, on every enabled antenna since
+    // the opening, which a single frame below would count as low.
+    struct LatePeak {
+        int entry, antenna;
+        uint64_t frame, start, job_start, opened;
+        bool dipped, opens;
+    };
+    std::vector<LatePeak> late_peaks;
+
+    // rises on a group that has floors, for a case to show when it was lifted
+    struct RiseEvent {
+        int entry, antenna;
+        uint64_t frame;
+    };
+    std::vector<RiseEvent> rise_events;
+
     // corr[f] of every type 1 stream, for a probe of the correlator
     bool keep_corr = false;
     std::vector<std::array<std::array<int, 2>, 16>> corr_trace;
@@ -100,6 +120,8 @@ public:
         drops = 0;
         corr_trace.clear();
         peak_events.clear();
+        late_peaks.clear();
+        rise_events.clear();
     }
 
     // H of entry e, antenna a, an eight-frame sum (0 while unset)
@@ -270,15 +292,23 @@ public:
                 if (enabled[a] && high[a] && !g.high[a]) {
                     ++rises_seen;
                     rises.push_back({a, false, f - RISE_START});
+                    rise_events.push_back({e, a, f});
                 }
             events[e].insert(events[e].begin(), rises.begin(), rises.end());
             g.fall = g.any && !any;
-            // low counts only once the group has been high since the
-            // opening, because a burst that never lifts it is never seen to end
-            for (int a = 0; a < 2; ++a)
-                if (g.opened && f > g.open_frame && low[a] && g.high_since) g.low_since[a] = true;
+            // Below counts only once the group has been high since the
+            // opening, because a burst that never lifts it is never seen to
+            // end, and low only after 32 such frames in a row, because a
+            // burst near the threshold dips below it in mid-burst.
+            for (int a = 0; a < 2; ++a) {
+                const bool below = g.opened && f > g.open_frame && low[a] && g.high_since;
+                g.below_run[a] = below ? std::min(g.below_run[a] + 1, LOW_FRAMES) : 0;
+                if (g.below_run[a] == LOW_FRAMES) g.low_since[a] = true;
+                if (below) g.dipped[a] = true;
+            }
             if (g.opened && f > g.open_frame && any) g.high_since = true;
             g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
+            g.dipped_enabled = (g.dipped[0] || !enabled[0]) && (g.dipped[1] || !enabled[1]);
             g.any_before = g.any;
             g.high[0] = high[0];
             g.high[1] = high[1];
@@ -312,12 +342,17 @@ public:
                 }
                 // inside the hold-off only a peak of a burst that energy
                 // missed opens a job
-                if (type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF) &&
-                    !(ev.peak && g.low_enabled && ev.start > g.start + PEAK_AFTER))
-                    continue;
+                const bool holding = type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF);
+                const bool late = ev.peak && ev.start > g.start + PEAK_AFTER;
+                if (holding && late)
+                    late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
+                                          g.low_enabled});
+                if (holding && !(late && g.low_enabled)) continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.low_since[0] = g.low_since[1] = false;
+                g.below_run[0] = g.below_run[1] = 0;
+                g.dipped[0] = g.dipped[1] = false;
                 g.high_since = g.any;
                 g.pending = true;
                 g.open_frame = f;
@@ -370,8 +405,11 @@ private:
         bool any = false, any_before = false, fall = false;
         bool opened = false, pending = false, iq_open = false, end_waiting = false, peak = false;
         bool high_since = false;              // high on either antenna from the opening frame on
-        bool low_since[2] = {false, false};   // low on that antenna in a frame after the opening
+        int below_run[2] = {0, 0};            // frames in a row below on that antenna, up to 32
+        bool low_since[2] = {false, false};   // low on that antenna since the opening
         bool low_enabled = false;             // low since the opening on every enabled antenna
+        bool dipped[2] = {false, false};      // below on that antenna in some frame since the opening
+        bool dipped_enabled = false;
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };
