@@ -44,6 +44,8 @@ struct Case {
     int64_t max_corr = 0;
     std::vector<std::array<uint64_t, 16>> floors_a;   // H of every entry at every frame, antenna A
     std::vector<rxref::BurstRef::PeakEvent> peak_events;
+    std::vector<rxref::BurstRef::LatePeak> late_peaks;
+    std::vector<rxref::BurstRef::RiseEvent> rise_events;
     std::map<int, int> ais_jobs;               // AIS jobs the DUT must write, by entry
 };
 
@@ -235,6 +237,8 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
     c->falls = reference.falls_seen;
     c->max_corr = reference.max_corr;
     c->peak_events = reference.peak_events;
+    c->late_peaks = reference.late_peaks;
+    c->rise_events = reference.rise_events;
 }
 
 std::string describe(uint64_t w) {
@@ -742,6 +746,45 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    for (const int level : {-81, -80, -79, -78}) {
+        // CR-4: a burst near the threshold with the training and a flag
+        // repeated in its data rises, dips below the fall threshold in
+        // mid-burst, and must still open one job alone, floors set and the
+        // thresholds at their reset values.
+        const std::string name = "dip_" + std::to_string(-level);
+        if (!args.selects("cases", name)) continue;
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts = {training_in_data(79, double(level), rxbench::frame_time(700.0), 28)};
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 2100, &run);
+        Case c = chain_case(name, run, 2100, 0x2000);
+        c.map = rxref::Map{};
+        c.map[0] = entry(1, 0, 79);
+        c.ais_jobs = {{0, 1}};
+        cases.push_back(std::move(c));
+    }
+
+    for (const bool inside : {true, false}) {
+        // CR-3's limit at ENERGY_THRESHOLD 0xFFFF: a weak burst at frame 500
+        // never lifts the group and opens a job by its peak (opening 708). A
+        // strong burst starting 990 frames or less after that opening is
+        // taken for its data and opens none, and one starting later opens
+        // its own job by its training peak. The detected starts lie 14
+        // frames inside and 16 frames beyond the window.
+        const std::string name = inside ? "hold_inside" : "hold_outside";
+        if (!args.selects("cases", name)) continue;
+        osier::Scene scene = chain_scene(-200.0);
+        scene.bursts = {short_burst(79, -76.0, rxbench::frame_time(500.0), 45, 0.0, false),
+                        rxbench::ais_burst(79, -60.0, rxbench::frame_time(inside ? 1685.0 : 1715.0), 46)};
+        rxbench::ChannelRun run;
+        rxbench::render_channels(scene, 2900, &run);
+        Case c = chain_case(name, run, 2900, 0xFFFF);
+        c.map = rxref::Map{};
+        c.map[0] = entry(1, 0, 79);
+        c.ais_jobs = {{0, inside ? 1 : 2}};
+        cases.push_back(std::move(c));
+    }
+
     if (args.selects("cases", "vde")) {
         // DR-8: a 100 kHz VDE-like burst of the generator over a four-entry
         // group, 20 dB above the group's floor, gives one job and one end
@@ -1066,6 +1109,47 @@ int main(int argc, char** argv) {
                        "bin 85: the weak burst's training peak inside the strong burst's hold-off");
             in.require(weak && later_peak(2, weak->start, weak->frame),
                        "bin 85: a data peak of the weak burst more than 64 frames after its job's start");
+        } else if (c.name.rfind("dip_", 0) == 0) {
+            // one frame below would have let this peak open a second job
+            bool dipped = false;
+            for (const auto& p : c.late_peaks) dipped |= p.entry == 0 && p.dipped;
+            const auto jobs = in.records(0, 1);
+            in.require(!jobs.empty() && !((jobs[0] >> 33) & 1),
+                       "the burst lifts the group and opens its job by energy");
+            in.require(dipped,
+                       "a data peak inside the hold-off after the group dipped below on every enabled antenna");
+        } else if (c.name == "hold_inside" || c.name == "hold_outside") {
+            const bool inside = c.name == "hold_inside";
+            const uint64_t strong = LEAD + (inside ? 1685 : 1715);
+            const auto jobs = in.records(0, 1);
+            auto stream = [](uint64_t w) { return uint64_t((start16(w) - TAG_OFFSET) & 0xFFFF); };
+            const uint64_t opened = c.expect.empty() ? 0 : c.expect[0].frame - rxref::BurstRef::WRITE_DELAY;
+            bool early_rise = false, held_rise = false;
+            for (const auto& r : c.rise_events) {
+                if (r.entry != 0) continue;
+                early_rise |= r.frame < strong;
+                held_rise |= r.frame <= opened + 1200;
+            }
+            in.require(!jobs.empty() && ((jobs[0] >> 33) & 1) &&
+                           std::abs(int64_t(stream(jobs[0])) - int64_t(LEAD + 500)) < 20,
+                       "the weak burst opens a job by its peak");
+            in.require(!early_rise, "the group is never high before the strong burst");
+            in.require(held_rise, "the strong burst lifts the group inside the hold-off");
+            if (inside) {
+                bool held = false;
+                for (const auto& p : c.late_peaks)
+                    held |= p.entry == 0 && !p.opens && std::abs(int64_t(p.start) - int64_t(strong)) < 20 &&
+                            p.start <= opened + 990;
+                in.require(jobs.size() == 1 && held,
+                           "the strong burst's training peak, its start at most 990 frames after the opening, "
+                           "is held off");
+            } else {
+                in.require(jobs.size() == 2 && ((jobs[1] >> 33) & 1) &&
+                               std::abs(int64_t(stream(jobs[1])) - int64_t(strong)) < 20 &&
+                               stream(jobs[1]) > opened + 990,
+                           "the strong burst, starting more than 990 frames after the opening, opens a job by its "
+                           "peak");
+            }
         } else if (c.name == "corr_at") {
             bool peak = false;
             for (int e = 0; e < 3; ++e)
