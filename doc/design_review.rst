@@ -730,9 +730,14 @@ stays open until the test or run named for it exists and passes.
        that the open job did not. A burst that does not lift the group after
        such a job stays hidden, as every burst does at 0xFFFF, and the
        specification must state that limit with its 990 frames. Not done yet.
-     - ``burst`` cases of the first pair, with a second job starting within 8
-       frames of its burst, and of the pair at 0xFFFF against the stated limit
-       (not yet written)
+     - ``burst_hold`` for the stated limit at 0xFFFF: after the peak job of
+       a burst that never lifts the group (opened at frame 708), a -60 dBFS
+       burst starting 977 frames after that opening opens no job
+       (``hold_inside``), and one starting 1,007 frames after it opens its
+       own by its training peak (``hold_outside``). Passes on 8029c70, and
+       ``burst_hold_neg`` expects a second job. The case of the first pair,
+       with a job for the rise inside the hold-off, is not written, because
+       the rise rule is unchanged
      - open
    * - CR-4
      - The job rule still opens a second job for a burst near the threshold,
@@ -748,8 +753,12 @@ stays open until the test or run named for it exists and passes.
        threshold for longer than the eight-frame window, for example 32 frames
        in a row, or state the limit and drop "whatever the burst's level". Not
        done yet.
-     - ``burst`` case of that burst from -81 to -78 dBFS with one job each
-       (not yet written)
+     - ``burst_dip`` (-78 dBFS) gives one job on 8029c70 and two on
+       05f202b. ``burst_dip_weak`` (-81 to -79 dBFS) gives two jobs on both,
+       equal to the Jobs rule, because the group stays below the fall
+       threshold for more than 32 frames in a row on both antennas in
+       mid-burst (up to 273 frames on A and 137 on B at -81 dBFS), so it is
+       a known miss
      - open
    * - CR-5
      - The job rule changed with no test that fails on the earlier RTL, and
@@ -764,8 +773,11 @@ stays open until the test or run named for it exists and passes.
      - low
      - The reference takes the rule of the specification, and the case joins
        the ``burst`` tests. Not done yet.
-     - that ``burst`` case, failing on the RTL of 496da70 (not yet written)
-     - open
+     - ``burst_data_peaks`` and the top-level ``rx_data_peaks``, both
+       passing on 8029c70. On the RTL of 496da70 the first writes 4, 3 and 4
+       AIS jobs on entries 0 to 2 where 1, 1 and 2 are expected, and the
+       second, as run at 8b643f6, reads JOBS 6 for 2 bursts
+     - closed
    * - CR-6
      - Reset crossings still run through the global networks, whose delay
        nextpnr counts as 0 ns. The links of the job FIFO and pulse records
