@@ -555,7 +555,11 @@ the group has since been seen above its threshold and then below it for
 32 frames in a row, on floors already set, on every enabled antenna. A
 burst that never lifts the group above its threshold is never seen to
 end, so no peak of its data opens a further job, and no later burst of the
-group opens one until 1,200 frames after the first job opened.
+group opens one until 1,200 frames after the first job opened. A burst
+within about 3 dB above the threshold can lift the group and then stay
+below the fall threshold for more than 32 frames in mid-burst, and a data
+peak that looks like training then opens a second job. Energy alone cannot
+tell such a dip from the gap before the next burst.
 
 The correlator works on the sign of ``Im(x[n] conj(x[n - 5]))`` rather than
 on a one-sample discriminator. At the sensitivity level the one-sample sign

@@ -582,10 +582,11 @@ open no job within the 1,200 frames. Nor does any later burst of the
 group in those frames, up to 990 frames after a peak that opened such a
 job, because the detector cannot tell its training peak from a data peak
 of the first burst. The 32 frames, four times the eight-frame sum, keep a
-burst near the threshold, whose sum dips below the fall threshold for a
-few frames in mid-burst, from being taken for ended, and stay well inside
-the gap of about 80 frames between two slot-synchronous bursts 40
-nautical miles apart. An antenna that is not enabled tells nothing about the
+burst whose sum dips below the fall threshold for a few frames in
+mid-burst from being taken for ended, and stay well inside the gap of
+about 80 frames between two slot-synchronous bursts 40 nautical miles
+apart. A burst within about 3 dB above the threshold can stay below it for
+far longer, and its data peaks can then open a second job. An antenna that is not enabled tells nothing about the
 burst and need not have been low. One that is enabled again within the
 1,200 frames must itself have been low, because the burst may still be on
 there. The 1,200 frames cover a one-slot message with its ramps
