@@ -4,6 +4,7 @@ module det_top #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        link_rst,          // reset bridge output, for the export queue
 
   // JOB FIFO READ SIDE
   input  logic        job_valid,
@@ -233,7 +234,7 @@ module det_top #(
 
   export_queue queue (
     .clk          (clk),
-    .rst          (rst),
+    .link_rst     (link_rst),
     .wr_valid     (queue_valid),
     .wr_word      (queue_word),
     .wr_space     (queue_space),

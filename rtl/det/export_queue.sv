@@ -3,7 +3,7 @@ module export_queue #(
   parameter int ADDR_BITS = 11
 ) (
   input  logic                 clk,
-  input  logic                 rst,
+  input  logic                 link_rst,      // reset bridge output
   input  logic                 wr_valid,
   input  logic [35:0]          wr_word,       // {2'b0, last, descriptor, data}
   output logic [ADDR_BITS:0]   wr_space,      // free words, 0 while either end is in reset
@@ -34,7 +34,7 @@ module export_queue #(
 
   crossing_reset link (
     .a_clk     (clk),
-    .a_rst_in  (rst),
+    .a_rst_in  (link_rst),
     .b_clk     (eth_tx_clk),
     .b_rst_in  (eth_tx_rst),
     .a_rst_out (wr_rst),

@@ -1,13 +1,13 @@
 // Job record queue from dsp_clk into det_clk with start marks and a joint reset.
 module job_fifo (
   input  logic        dsp_clk,
-  input  logic        dsp_rst,
+  input  logic        dsp_link_rst,     // reset bridge output
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
   output logic        wr_full,
 
   input  logic        det_clk,
-  input  logic        det_rst,
+  input  logic        det_link_rst,     // reset bridge output
   output logic        job_valid,
   output logic [63:0] job_data,
   input  logic        job_ready,
@@ -19,7 +19,7 @@ module job_fifo (
   logic wr_side_rst, rd_side_rst;
 
   crossing_reset link (
-    .a_clk (dsp_clk), .a_rst_in (dsp_rst), .b_clk (det_clk), .b_rst_in (det_rst),
+    .a_clk (dsp_clk), .a_rst_in (dsp_link_rst), .b_clk (det_clk), .b_rst_in (det_link_rst),
     .a_rst_out (wr_side_rst), .b_rst_out (rd_side_rst)
   );
 

@@ -2,13 +2,14 @@
 module pulse_cross (
   input  logic        dsp_clk,
   input  logic        dsp_rst,
+  input  logic        dsp_link_rst,     // reset bridge output
   input  logic [31:0] time_pulse,       // pulse count
   input  logic [31:0] time_pair,        // pairs since the pulse's marker
   input  logic [31:0] pair_count,
   input  logic        holdover,
 
   input  logic        det_clk,
-  input  logic        det_rst,
+  input  logic        det_link_rst,     // reset bridge output
   output logic [64:0] pulse_new,        // {P, m_P, hold}
   output logic [64:0] pulse_old,
   output logic        pulse_old_valid
@@ -51,7 +52,7 @@ module pulse_cross (
   logic send_rst, take_rst;
 
   crossing_reset link (
-    .a_clk (dsp_clk), .a_rst_in (dsp_rst), .b_clk (det_clk), .b_rst_in (det_rst),
+    .a_clk (dsp_clk), .a_rst_in (dsp_link_rst), .b_clk (det_clk), .b_rst_in (det_link_rst),
     .a_rst_out (send_rst), .b_rst_out (take_rst)
   );
 

@@ -69,7 +69,8 @@ module osier_top #(
 
   // rst_dsp and rst_det reach their thousands of flip-flops on two of the
   // global networks that the six clocks leave free, not on fabric routing.
-  // A crossing takes the bridge's own output.
+  // Every crossing takes the bridge's own output instead, because nextpnr
+  // counts a global network as 0 ns and would leave its delay unbounded.
   DCCA u_rst_dsp_global (.CLKI(rst_dsp_bridge), .CE(1'b1), .CLKO(rst_dsp));
   DCCA u_rst_det_global (.CLKI(rst_det_bridge), .CE(1'b1), .CLKO(rst_det));
 
@@ -664,18 +665,18 @@ module osier_top #(
   // holds det off the rings until that reset has crossed and 1,008 frames
   // have been written since the writer's reset.
   job_fifo u_job_fifo (
-    .dsp_clk    (dsp_clk),
-    .dsp_rst    (rst_dsp),
-    .wr_valid   (burst_job_valid),
-    .wr_data    (burst_job_data),
-    .wr_full    (burst_job_full),
-    .det_clk    (det_clk),
-    .det_rst    (rst_det),
-    .job_valid  (det_job_valid),
-    .job_data   (det_job_data),
-    .job_ready  (det_job_ready),
-    .ring_frame (det_ring_frame),
-    .ring_ok    (ring_ok)
+    .dsp_clk      (dsp_clk),
+    .dsp_link_rst (rst_dsp_bridge),
+    .wr_valid     (burst_job_valid),
+    .wr_data      (burst_job_data),
+    .wr_full      (burst_job_full),
+    .det_clk      (det_clk),
+    .det_link_rst (rst_det_bridge),
+    .job_valid    (det_job_valid),
+    .job_data     (det_job_data),
+    .job_ready    (det_job_ready),
+    .ring_frame   (det_ring_frame),
+    .ring_ok      (ring_ok)
   );
 
   // PULSE RECORDS
@@ -685,12 +686,13 @@ module osier_top #(
   pulse_cross u_pulse_cross (
     .dsp_clk         (dsp_clk),
     .dsp_rst         (rst_dsp),
+    .dsp_link_rst    (rst_dsp_bridge),
     .time_pulse      (pulse_count),
     .time_pair       (time_pair),
     .pair_count      (pair_count),
     .holdover        (holdover),
     .det_clk         (det_clk),
-    .det_rst         (rst_det),
+    .det_link_rst    (rst_det_bridge),
     .pulse_new       (det_pulse_new),
     .pulse_old       (det_pulse_old),
     .pulse_old_valid (det_pulse_old_valid)
@@ -728,6 +730,7 @@ module osier_top #(
   det_top u_det (
     .clk             (det_clk),
     .rst             (rst_det),
+    .link_rst        (rst_det_bridge),
     .job_valid       (det_job_valid),
     .job_data        (det_job_data),
     .job_ready       (det_job_ready),

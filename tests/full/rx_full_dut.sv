@@ -84,22 +84,23 @@ module rx_full_dut (
   logic        pulse_old_valid;
 
   job_fifo u_fifo (
-    .dsp_clk, .dsp_rst, .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
-    .det_clk, .det_rst, .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
-    .ring_frame, .ring_ok
+    .dsp_clk, .dsp_link_rst(dsp_rst), .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
+    .det_clk, .det_link_rst(det_rst), .job_valid(det_job_valid), .job_data(det_job_data),
+    .job_ready(det_job_ready), .ring_frame, .ring_ok
   );
 
   // No 1PPS reaches the run, so det keeps the reset record {0, 0, 1}.
   pulse_cross u_pulse (
-    .dsp_clk, .dsp_rst, .time_pulse(32'd0), .time_pair(32'd0), .pair_count(32'd0), .holdover(1'b1),
-    .det_clk, .det_rst, .pulse_new, .pulse_old, .pulse_old_valid
+    .dsp_clk, .dsp_rst, .dsp_link_rst(dsp_rst),
+    .time_pulse(32'd0), .time_pair(32'd0), .pair_count(32'd0), .holdover(1'b1),
+    .det_clk, .det_link_rst(det_rst), .pulse_new, .pulse_old, .pulse_old_valid
   );
 
   // DETECTOR DOMAIN
   // The export queue is read on det_clk, which leaves its crossing
   // untimed here but changes no packet.
   det_top u_det (
-    .clk(det_clk), .rst(det_rst),
+    .clk(det_clk), .rst(det_rst), .link_rst(det_rst),
     .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
     .rd_addr_a, .rd_addr_b, .rd_data_a, .rd_data_b, .ring_frame, .ring_ok,
     .pulse_new, .pulse_old, .pulse_old_valid,

@@ -78,8 +78,9 @@ module rx_burst_dut (
   );
 
   job_fifo u_fifo (
-    .dsp_clk, .dsp_rst, .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
-    .det_clk, .det_rst, .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready), .ring_ok
+    .dsp_clk, .dsp_link_rst(dsp_rst), .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
+    .det_clk, .det_link_rst(det_rst), .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
+    .ring_ok
   );
 
 endmodule

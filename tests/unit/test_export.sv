@@ -14,7 +14,7 @@ module test_export;
   always #4.0 eth_tx_clk = ~eth_tx_clk;
 
   export_queue u_dut (
-    .clk, .rst, .wr_valid, .wr_word, .wr_space,
+    .clk, .link_rst(rst), .wr_valid, .wr_word, .wr_space,
     .eth_tx_clk, .eth_tx_rst, .export_valid, .export_ready, .export_data, .export_last
   );
 
