@@ -626,6 +626,35 @@ class Netlist:
                                 seen.update(fresh)
                                 pending += fresh
 
+    def global_crossings(self):
+        """Flip-flops that another clock or a pin reaches through a DCCA carrying a signal, by DCCA and clock."""
+        found = {}
+        for name in sorted(self.cells):
+            if not self.carries_signal(name):
+                continue
+            sources = self.launches(name)
+            pending = [bit for bit in self.cells[name]["connections"].get("CLKO", []) if not isinstance(bit, str)]
+            seen = set(pending)
+            while pending:
+                bit = pending.pop()
+                for sink, port in self.sinks.get(bit, []):
+                    kind = self.types.get(sink)
+                    if kind == "TRELLIS_FF" and port in self.DATA_PORTS + ("CE", "LSR"):
+                        own = self.clock(self.cells[sink], "CLK")
+                        aliases = self.clock_aliases.get(own, {own})
+                        foreign = sorted(source for source in sources
+                                         if not self.clock_aliases.get(source, {source}) & aliases)
+                        if foreign:
+                            found.setdefault((name, own, ", ".join(foreign)), []).append(f"{sink}.{port}")
+                    elif kind in self.COMBINATIONAL:
+                        sink_cell = self.cells[sink]
+                        for output, bits in sink_cell["connections"].items():
+                            if sink_cell.get("port_directions", {}).get(output) == "output":
+                                fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
+                                seen.update(fresh)
+                                pending += fresh
+        return found
+
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
         for name, cell in sorted(self.cells.items()):
@@ -726,6 +755,29 @@ def check(rows, report, periods, launch, add, say, netlist=None):
         if index not in covered and arc["source"] != "pin":
             add("report", f"unlisted crossing {arc['source']} -> {arc['destination']}: "
                           f"net {arc['net']} to {arc['cell']}.{arc['port']}")
+
+
+def check_globals(netlist, add, say):
+    """Fail every crossing that runs through a DCCA fed by a register or logic."""
+    # nextpnr counts a global network as 0 ns, so such a crossing has no
+    # delay to bound. The DCCA's own input net must feed the crossing.
+    buffers = [name for name in sorted(netlist.cells) if netlist.carries_signal(name)]
+    try:
+        found = netlist.global_crossings()
+    except LookupError as error:
+        add("netlist", str(error))
+        return
+    for (name, destination, sources), loads in sorted(found.items()):
+        bits = [bit for bit in netlist.cells[name]["connections"].get("CLKI", []) if not isinstance(bit, str)]
+        feed = netlist.source_cell(name)
+        before = netlist.names.get(bits[0], "?") if bits else "?"
+        more = f" and {len(loads) - 2} more" if len(loads) > 2 else ""
+        add("netlist", f"crossing {sources} -> {destination} through DCCA {name}, fed by "
+                       f"{netlist.types.get(feed)} {feed}, into {len(loads)} input(s) "
+                       f"({', '.join(sorted(loads)[:2])}{more}) has no bound, because nextpnr counts the global "
+                       f"network as 0 ns; take net {before} instead")
+    say(f"global    {len(buffers)} DCCA(s) carry a register or logic output, "
+        + (f"{len(found)} crossing group(s) run through them" if found else "no crossing runs through them"))
 
 
 def covers_flop(row, netlist, name):
@@ -847,7 +899,10 @@ times it on CLK0.
 A DCCA fed by a register or logic, such as a reset bridge's output on a
 global network, is no clock. Its loads take the clocks that launch its
 input, and source_net also matches the net into it. A DCCA fed by a pin,
-a PLL or a clock divider keeps naming its clock.
+a PLL or a clock divider keeps naming its clock. nextpnr counts the global
+network behind such a DCCA as 0 ns, so with any netlist a flip-flop that
+takes data, enable or reset through it from another clock or a pin fails,
+and the crossing must take the net into the DCCA instead.
 
 With any netlist, the first flop of each gray and sync row, and of each
 pin row whose flops keep async_reg (a flip-flop that dest_cell names by its
@@ -934,6 +989,7 @@ def main(argv=None):
         if netlist is not None and rows is not None:
             check_synchronizers(rows, netlist, add, notes.append)
             check_unlisted(rows, netlist, add, notes.append)
+            check_globals(netlist, add, notes.append)
     else:
         report = read_report(args.report, add)
         if report is not None and rows is not None and (args.netlist is None or netlist is not None):
@@ -943,12 +999,13 @@ def main(argv=None):
                 add(args.report, "no clk-to-q delay in the report's critical paths; give --launch")
             else:
                 if netlist is None:
-                    notes.append("no routed netlist given, crossing drivers and synchronizer first flops "
-                                 "not checked")
+                    notes.append("no routed netlist given, crossing drivers, synchronizer first flops and "
+                                 "crossings through global networks not checked")
                 check(rows, report, periods, launch, add, notes.append, netlist)
                 if netlist is not None:
                     check_synchronizers(rows, netlist, add, notes.append)
                     check_unlisted(rows, netlist, add, notes.append)
+                    check_globals(netlist, add, notes.append)
 
     for line in notes:
         print(f"cdc_check: {line}")

@@ -18,7 +18,9 @@ IOBUF PORT "reset_in" IO_TYPE=LVCMOS33;
 # OUTPUTS
 LOCATE COMP "count_top" SITE "AA23";
 LOCATE COMP "core_rst" SITE "AE25";
+LOCATE COMP "core_link_rst" SITE "AD25";
 LOCATE COMP "other_down" SITE "AF25";
 IOBUF PORT "count_top" IO_TYPE=LVCMOS33;
 IOBUF PORT "core_rst" IO_TYPE=LVCMOS33;
+IOBUF PORT "core_link_rst" IO_TYPE=LVCMOS33;
 IOBUF PORT "other_down" IO_TYPE=LVCMOS33;

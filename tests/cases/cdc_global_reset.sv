@@ -1,10 +1,11 @@
-// Reset bridge on a global network, taken by a bridge and a synchronizer on another clock.
+// Reset bridge on a global network, taken by bridges and a synchronizer on another clock.
 module cdc_global_reset (
   input  logic clk25,
   input  logic other_clk,
   input  logic reset_in,
   output logic count_top,
   output logic core_rst,
+  output logic core_link_rst,
   output logic other_down
 );
 
@@ -53,7 +54,10 @@ module cdc_global_reset (
   assign count_top = count[15];
 
   // CORE_CLK FOLLOWERS
+  // u_core_follow takes the global network, whose delay nextpnr counts as
+  // 0 ns, and must fail. The others take the bridge's own output.
   reset_sync u_core_follow (.clk(core_clk), .rst_in(rst_other), .rst_out(core_rst));
-  sync_bit u_down_sync (.clk(core_clk), .rst(1'b0), .d(rst_other), .q(other_down));
+  reset_sync u_core_link (.clk(core_clk), .rst_in(rst_other_bridge), .rst_out(core_link_rst));
+  sync_bit u_down_sync (.clk(core_clk), .rst(1'b0), .d(rst_other_bridge), .q(other_down));
 
 endmodule

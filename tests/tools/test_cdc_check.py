@@ -274,33 +274,66 @@ class CrossingCheck(unittest.TestCase):
 
     # RESET ON A GLOBAL NETWORK
     # The DCCA on the bridge's output is no clock, so its loads on core_clk
-    # take their crossing from other_clk.
+    # take their crossing from other_clk. nextpnr counts its network as
+    # 0 ns, so u_core_follow, which takes it, fails, while u_core_link and
+    # u_down_sync take the bridge's own output and pass.
+    GLOBAL_FAULT = ("crossing other_clk -> core_clk through DCCA u_rst_other_global, fed by TRELLIS_FF "
+                    "rst_other_bridge_TRELLIS_FF_Q, into 3 input(s) (core_rst_TRELLIS_FF_Q.LSR, "
+                    "u_core_follow.chain_TRELLIS_FF_Q.LSR and 1 more) has no bound, because nextpnr counts the "
+                    "global network as 0 ns; take net rst_other_bridge instead")
+
     def test_global_reset_listed(self):
         code, output = cdc_check("--structure", "tests/cases/cdc_global_reset.tsv",
                                  "--netlist", self.scratch("global.json"))
-        self.assertEqual(code, 0, output)
+        self.assertEqual(code, 1, output)
         self.assertIn("sync      other_clk -> core_clk u_down_sync.chain*: 1 first flop(s), "
                       "each driving only its second flop", output)
-        self.assertIn("async_reg 3 synchronizer chain(s) take a crossing", output)
+        self.assertIn("async_reg 4 synchronizer chain(s) take a crossing", output)
+        self.assertIn(self.GLOBAL_FAULT, output)
+        self.assertIn("FAIL, 1 fault(s)", output)
         code, output = cdc_check(self.scratch("global_report.json"), "tests/cases/cdc_global_reset.tsv",
                                  "--netlist", self.scratch("global_routed.json"))
-        self.assertEqual(code, 0, output)
+        self.assertEqual(code, 1, output)
         self.assertRegex(output, r"reset     other_clk -> core_clk \*: 1 net\(s\), worst \S+ ns \(rst_other\)")
+        self.assertRegex(output, r"reset     other_clk -> core_clk rst_other_bridge: 1 net\(s\), worst \S+ ns "
+                                 r"\(rst_other_bridge\)")
         self.assertRegex(output, r"sync      other_clk -> core_clk rst_other_bridge: 1 net\(s\), worst \S+ ns "
-                                 r"\(rst_other\)")
+                                 r"\(rst_other_bridge\)")
+        self.assertIn("global    1 DCCA(s) carry a register or logic output, 1 crossing group(s) run through them",
+                      output)
+        self.assertIn(self.GLOBAL_FAULT, output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+
+    # With u_core_follow moved to the bridge's output, nothing crosses through the DCCA.
+    def test_global_reset_from_bridge(self):
+        with open(self.scratch("global_routed.json")) as handle:
+            design = json.load(handle)
+        body = next(iter(design["modules"].values()))
+        bridge = body["cells"]["u_rst_other_global"]["connections"]["CLKI"]
+        for name, cell in body["cells"].items():
+            if name.startswith(("u_core_follow.", "core_rst_")) and cell["type"] == "TRELLIS_FF":
+                cell["connections"]["LSR"] = bridge
+        path = self.scratch("global_bridge_routed.json")
+        with open(path, "w") as handle:
+            json.dump(design, handle)
+        code, output = cdc_check(self.scratch("global_report.json"), "tests/cases/cdc_global_reset.tsv",
+                                 "--netlist", path)
+        self.assertIn("global    1 DCCA(s) carry a register or logic output, no crossing runs through them", output)
+        self.assertEqual(code, 0, output)
 
     def test_global_reset_unlisted(self):
         code, output = cdc_check("--structure", "tests/cases/cdc_global_reset_unlisted.tsv",
                                  "--netlist", self.scratch("global.json"))
         self.assertEqual(code, 1, output)
-        self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q_1 on core_clk (async_reg net "
-                      "u_core_follow.chain) takes data or reset from other_clk, and no row names it", output)
-        self.assertIn("FAIL, 1 fault(s)", output)
+        self.assertRegex(output, r"unlisted synchronizer u_core_follow\.chain_TRELLIS_FF_Q\S* on core_clk \(async_reg "
+                                 r"net u_core_follow\.chain\S*\) takes data or reset from other_clk, and no row names it")
+        self.assertIn(self.GLOBAL_FAULT, output)
+        self.assertIn("FAIL, 2 fault(s)", output)
         code, output = cdc_check(self.scratch("global_report.json"), "tests/cases/cdc_global_reset_unlisted.tsv",
                                  "--netlist", self.scratch("global_routed.json"))
         self.assertEqual(code, 1, output)
         self.assertIn("unlisted crossing other_clk -> core_clk: net rst_other to u_core_follow.chain_TRELLIS_FF_Q", output)
-        self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q_1 on core_clk", output)
+        self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q", output)
 
     # MULTIPLIER IN A SHARED DSP BLOCK
     def test_multiplier_on_shared_block(self):
