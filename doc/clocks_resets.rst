@@ -135,7 +135,12 @@ The dsp and det resets reach their loads through DCCAs fed by flip-flops
 (see Reset networks). The check treats such a DCCA as logic, so its loads
 take the clock that launches its input, and a row may name the bridge's
 own net. A DCCA fed by a pin, a PLL or a CLKDIVF, as nextpnr inserts on
-every clock, still names its clock.
+every clock, still names its clock. nextpnr counts the global network
+behind a DCCA as 0 ns, so a crossing through one would pass with a delay
+that means nothing. The check therefore fails every flip-flop that takes
+data, enable or reset from another clock or a pin through a DCCA fed by a
+register or logic, in the routed and the synthesized netlist alike, and
+names the DCCA and the net before it.
 
 nextpnr gives the PLLs' ``LOCK`` outputs no timing. The two lock
 synchronizers and the power-on reset bridge therefore have no routed delay,
@@ -330,10 +335,13 @@ so they are carried on two of the global networks that the six clocks
 leave free. The bridges ``u_reset_ctrl.u_dsp_sync`` and
 ``u_reset_ctrl.u_det_sync`` drive ``rst_dsp_bridge`` and ``rst_det_bridge``
 into the DCCAs ``u_rst_dsp_global`` and ``u_rst_det_global``, whose outputs
-``rst_dsp`` and ``rst_det`` reach the loads. A crossing takes the bridge's
-output instead of the global network, so that its routed delay is all
-fabric and the report gives it in full. The det_down synchronizer in
-dsp_clk therefore reads ``rst_det_bridge``.
+``rst_dsp`` and ``rst_det`` reach the loads in their own domains. Every
+crossing takes the bridge's output instead of the global network, so that
+its routed delay is all fabric and the report gives it in full. The
+det_down synchronizer in dsp_clk and the reset links of the job FIFO, the
+pulse records and the export queue therefore read ``rst_dsp_bridge`` and
+``rst_det_bridge`` (the ``dsp_link_rst``, ``det_link_rst`` and
+``link_rst`` inputs of their units).
 
 nextpnr counts the DCCA and the global network as 0 ns, because the ECP5
 database has no figures for them. The release path that it times from a
