@@ -797,14 +797,15 @@ stays open until the test or run named for it exists and passes.
        ``rst_dsp``'s network and 36 take ``rst_det``'s, with some 700 and 870
        flip-flop inputs behind them.
      - medium
-     - Feed the crossing links from ``rst_dsp_bridge`` and ``rst_det_bridge``,
-       as det_down is fed, fail any crossing arc through a flop-fed DCCA in
-       ``cdc_check``, and give the budget of a load behind logic as the period
-       less its reported path. Not done yet.
-     - ``test_cdc_check`` with ``cdc_global_reset``'s ``u_core_follow`` fed
-       from the global network, failing, and ``cdc_check`` on a routed image
-       with no reset crossing through ``u_rst_dsp_global`` or
-       ``u_rst_det_global`` (not yet written)
+     - The links of the job FIFO, the pulse records and the export queue
+       take ``rst_dsp_bridge`` and ``rst_det_bridge``, as det_down does, and
+       ``cdc_check`` fails any crossing through a DCCA fed by a register or
+       logic, in the synthesized and the routed netlist. Not done yet: the
+       budget of a load behind logic, the period less its reported path.
+     - ``test_cdc_check`` with ``cdc_global_reset`` (``u_core_follow`` on the
+       global network fails, ``u_core_link`` on the bridge output passes);
+       ``make crossings`` passes on the present netlist and fails on that of
+       05f202b with three crossings through the DCCAs
      - open
    * - CR-7
      - The 2.000 ns bound from a reset bridge to its DCCA is left to the
