@@ -142,16 +142,29 @@ for cell_name, cell in ctx.cells:
 
 # RESET BRIDGES AT THEIR GLOBAL BUFFERS
 # nextpnr gives the global networks no delay, so the flop that drives each
-# reset's DCCA is kept within two tiles of it (tools/global_check.py).
-BRIDGE_REACH = 2
+# reset's DCCA is placed in the logic tile nearest the buffer that nextpnr
+# placed during packing (tools/global_check.py). The bridges run on different
+# clocks and so take a tile each. A small region instead of a fixed site left
+# the static placer's legaliser searching for hours.
+BRIDGE_REACH = 4
+taken_tiles = set()
 for buffer_name in ("u_rst_dsp_global", "u_rst_det_global"):
     buffer = ctx.cells[buffer_name]
     loc = ctx.getBelLocation(buffer.bel)
     driver = buffer.ports["CLKI"].net.driver.cell
-    ctx.createRectangularRegion(f"{buffer_name}_bridge", max(loc.x - BRIDGE_REACH, 0), max(loc.y - BRIDGE_REACH, 0),
-                                min(loc.x + BRIDGE_REACH, max_x), min(loc.y + BRIDGE_REACH, max_y))
-    ctx.constrainCellToRegion(driver.name, f"{buffer_name}_bridge")
-    print(f"floorplan: {driver.name} kept by {buffer_name} at x{loc.x}/y{loc.y}")
+    candidates = []
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            site = ctx.getBelLocation(bel)
+            if abs(site.x - loc.x) <= BRIDGE_REACH and abs(site.y - loc.y) <= BRIDGE_REACH:
+                candidates.append((abs(site.x - loc.x) + abs(site.y - loc.y), site.y, site.x, site.z, str(bel)))
+    free = [site for site in sorted(candidates) if (site[2], site[1]) not in taken_tiles]
+    if not free:
+        raise RuntimeError(f"floorplan: no logic tile within {BRIDGE_REACH} of {buffer_name}")
+    _, y, x, _, bel = free[0]
+    taken_tiles.add((x, y))
+    driver.setAttr("BEL", bel)
+    print(f"floorplan: {driver.name} at {bel}, beside {buffer_name} at x{loc.x}/y{loc.y}")
 
 print(f"floorplan: split at column {split} (gap of {gap_width} columns), device columns 0 to {max_x}")
 for name in regions:
