@@ -85,7 +85,7 @@ findings and their state are in `doc/design_review.rst`.
 |---|---|
 | Complete image packs on the pin plan | bc8245c: 69,721 of 83,640 LUT and carry cells (83.4 %), 59,633 flip-flops (71.3 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
 | Complete image placed and routed | 6012656, seed 2 of the committed flow: adc_a_clk 196.27, adc_b_clk 307.31, det_clk 78.81, eth_rxc 157.06 and eth_tx_clk 154.30 MHz against 102.4, 102.4, 76.8, 125 and 125; hold check passes; each chain's RAM and multipliers in its own half; the bitstream packs (1,871,500 bytes, not a release image) (`runs/pnr-6012656.md`, with its placement picture). Seed 2 of 841b9ea also routed, at det_clk 71.40 and dsp_clk 71.18 MHz, hold passing |
-| Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
+| Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
 | Time of arrival | the specification bounds the engine's estimate as 5.49 + 416.7 + 83.3 ns + 3.29 sigma(SNR), from 736 messages of the bit-exact chain; the training tone's Hann window holds the clean estimate within 0.51/24 frame over job starts where the flat window moved it by -4.2 to +13.3/24 frame; `rx_single`, `rx2_arrival` and `rx2_arrival_ppm` meet it at the pins, for example +137 ns at -50 dBFS and -1,530 ns at -88 dBFS, A and B equal in holdover (055baaf) |
@@ -118,7 +118,7 @@ These are the known issues of this image. Each has its reason.
 | Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
 | 1PPS monitor and markers (CR-1) | a marker sampled a pair after its pin edge, exactly half a period after a pulse, counts at the time base and not at the monitor, which leaves the loss without holdover for half a period. With both antennas down the time base still holds over on its own timer once an edge has counted since the last pulse, so STATUS then shows 1PPS present and holdover together. Not run: whether a dsp reset taken while the 1PPS pin is high yields a false first marker |
-| Job rule limits | after the first floors a burst too weak to go high, or any burst with `ENERGY_THRESHOLD` at 0xFFFF, still reads as low, so a data peak more than 64 frames after its start can open a second job; an antenna that returns in the first floor period blocks the exception until its own floors are set |
+| Job rule limits (CR-3, CR-4) | only the energy detector can see a burst end, so after a job that a peak opened on a group that never went high, no later burst of the group opens a job within the 1,200 frames, whatever its level (`burst_hold`, up to 990 frames after the opening; the specification states it); a burst within about 3 dB above the threshold can stay below the fall threshold for more than the 32 frames in mid-burst, and a training-like data peak then opens a second job (`burst_dip_weak`, a known miss at -81 to -79 dBFS; `burst_dip` passes at -78 dBFS); an antenna that returns in the first floor period blocks the exception until its own floors are set |
 | Host port | during a long eth_tx outage the control block forms a status packet before the reply queue has room, so events that set while it waits leave in a second packet; `async_fifo` opens its write side on its own release rather than after seeing the far end released; the `rst_eth_rx` and `rst_eth_tx` synchronizers into dsp_clk in `osier_top` feed STATUS bits that `host_core` replaces, so synthesis removes them. The budget floor forgives reply debt beyond -4,096 bytes by design |
 | Other review rows | RX-11 and RX-14 have no test yet |
 | I/O budgets | `tools/io_budget.py` on 6012656 seed 2 passes every routed row (1PPS 4.916, 3.516 and 2.701 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
