@@ -14,7 +14,9 @@ PHY reset, statistics intake, export budget and export queue, by a reviewer
 who had no part in them, gave CR-1 and CR-2, and a review of the later
 changes to the job rule, the reset networks, the multiplier floorplan and
 the scan and report timing, by a reviewer who had no part in them, gave
-CR-3 to CR-7. Every row holds a fault shown by its failing case. A row
+CR-3 to CR-7, and a review of the later mends of the job rule, the reset
+crossings and the floorplan, by a reviewer who had no part in them, gave
+CR-8 to CR-10. Every row holds a fault shown by its failing case. A row
 stays open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -820,6 +822,70 @@ stays open until the test or run named for it exists and passes.
        floorplan script, and lock the DCCA too. Not done yet.
      - ``global_check`` on the routed images of two seeds, both passing (not
        yet run)
+     - open
+   * - CR-8
+     - ``cdc_check`` follows the output of a DCCA fed by a register only into
+       flip-flops and through LUT logic, so a crossing into any other cell
+       passes. In ``cdc_global_reset`` with ``u_core_follow`` replaced by a
+       16 x 4 LUT RAM on core_clk that is written only while ``rst_other`` is
+       low, synthesis puts ``rst_other`` through a LUT into the ``WRE`` input
+       of ``TRELLIS_DPR16X4`` ``table_mem.0.0``, and ``cdc_check
+       --structure`` reports "no crossing runs through them" and "PASS, 4
+       crossing(s)". Block RAM, multiplier and I/O register ports are
+       skipped the same way. In the synthesized netlist of the RTL of
+       35d7fa1 the only such loads of either global reset are the nine
+       ``WRE`` inputs of ``u_stats.queue``, on dsp_clk, so the present
+       design has no such crossing.
+     - low
+     - Judge every cell input that a clock samples by that cell's clock
+       (LUT RAM write ports in the synthesized and the routed netlist, block
+       RAM, multiplier and I/O register ports), or fail any load of such a
+       DCCA that is neither a flip-flop nor LUT logic. Not done yet.
+     - ``test_cdc_check`` with the LUT RAM case, failing synthesized and
+       routed (not yet written)
+     - open
+   * - CR-9
+     - ``pnr_check`` checks each block RAM and multiplier only against the
+       column span of its RAM group, while the floorplan gives the
+       multipliers four regions. The engines' column of DSP blocks (69 to
+       77 in the present seeds) and the centre columns left of it are not
+       told apart, and a multiplier that no group names, such as
+       ``u_stats.product_high``, which the floorplan puts with the centre's,
+       is not checked at all. A routed netlist with ``u_burst``'s dsp_clk
+       multiplier in ``X69/Y10/MULT18_1`` beside an engine multiplier in
+       ``MULT18_0`` of the same block, an engine multiplier at ``X40/Y58``
+       and ``u_stats.product_high`` at ``X110/Y58`` gives no floorplan
+       problem. The shared block is then timed on one clock for both, the
+       case that the engines' region was made for, and the refinement that
+       moved RAMs out of their regions can do the same to multipliers.
+     - medium
+     - ``pnr_check`` takes the multiplier regions that the floorplan prints
+       and its rule for a multiplier no group names, and fails a block that
+       holds multipliers of both clocks. Not done yet.
+     - ``pnr_check`` on a routed netlist edited to place ``u_burst``'s
+       multiplier in an engine block, failing, and on the present seeds,
+       passing (not yet written)
+     - open
+   * - CR-10
+     - Two figures of the Jobs rule do not follow from the burst. A one-slot
+       burst with its ramps is 240 bits and up to the four stuffing bits of
+       the slot's buffer, 1,250 to 1,271 frames. With the next burst 1,321
+       frames after its start, 40 nautical miles nearer, the gap is 71 to 50
+       frames, not about 80, and the eight-frame sum of a strong burst stays
+       above the fall threshold for up to seven of them. The margin over the
+       32 frames is then about 11 frames rather than about 48. Likewise the
+       1,200 frames do not cover a one-slot message with its ramps. The
+       hold-off of a job opened in the ramp-up ends some 40 to 70 frames
+       before the burst does, so a rise on an antenna near its threshold in
+       the end flag or the ramp-down can open a second job, whose hold-off
+       then reaches over the next slot's burst.
+     - low
+     - State the gap and the hold-off's end from the burst format in the
+       Jobs rule, and decide whether the hold-off must reach the end of the
+       longest one-slot burst. Not done yet.
+     - ``burst`` case of a one-slot burst with four stuffing bits, strong on
+       A and near the threshold on B, and the next burst 1,321 frames after
+       it, one job for each (not yet written)
      - open
 
 Rechecked without fault, with the figures in the specification: the PLL
