@@ -859,12 +859,13 @@ stays open until the test or run named for it exists and passes.
        case that the engines' region was made for, and the refinement that
        moved RAMs out of their regions can do the same to multipliers.
      - medium
-     - ``pnr_check`` takes the multiplier regions that the floorplan prints
-       and its rule for a multiplier no group names, and fails a block that
-       holds multipliers of both clocks. Not done yet.
-     - ``pnr_check`` on a routed netlist edited to place ``u_burst``'s
-       multiplier in an engine block, failing, and on the present seeds,
-       passing (not yet written)
+     - A block that holds registered multipliers of two clocks is failed by
+       ``cdc_check``'s multiplier rule on the routed image, because one of
+       them must take its registers from ``CLK1`` to ``CLK3``. Not done yet:
+       ``pnr_check`` does not check the multiplier regions themselves.
+     - ``test_cdc_check`` case ``cdc_dsp_share`` (fails a shared block);
+       ``pnr_check`` on a routed netlist edited to place ``u_burst``'s
+       multiplier in an engine block (not yet written)
      - open
    * - CR-10
      - Two figures of the Jobs rule do not follow from the burst. A one-slot
@@ -880,9 +881,9 @@ stays open until the test or run named for it exists and passes.
        the end flag or the ramp-down can open a second job, whose hold-off
        then reaches over the next slot's burst.
      - low
-     - State the gap and the hold-off's end from the burst format in the
-       Jobs rule, and decide whether the hold-off must reach the end of the
-       longest one-slot burst. Not done yet.
+     - The Jobs rule states the gap and the hold-off's end from the burst
+       format. Not done yet: whether the hold-off must reach the end of the
+       longest one-slot burst.
      - ``burst`` case of a one-slot burst with four stuffing bits, strong on
        A and near the threshold on B, and the next burst 1,321 frames after
        it, one job for each (not yet written)

@@ -583,15 +583,19 @@ group in those frames, up to 990 frames after a peak that opened such a
 job, because the detector cannot tell its training peak from a data peak
 of the first burst. The 32 frames, four times the eight-frame sum, keep a
 burst whose sum dips below the fall threshold for a few frames in
-mid-burst from being taken for ended, and stay well inside the gap of
-about 80 frames between two slot-synchronous bursts 40 nautical miles
-apart. A burst within about 3 dB above the threshold can stay below it for
+mid-burst from being taken for ended. They fit the gap of 50 to 71 frames
+between a one-slot burst and the next one 1,321 frames after its start,
+of which the eight-frame sum of a strong burst still holds up to seven. A
+burst within about 3 dB above the threshold can stay below it for
 far longer, and its data peaks can then open a second job. An antenna that is not enabled tells nothing about the
 burst and need not have been low. One that is enabled again within the
 1,200 frames must itself have been low, because the burst may still be on
-there. The 1,200 frames cover a one-slot message with its ramps
-and stay below the 1,321 frames between two slot-synchronous bursts 40
-nautical miles apart. Training peaks one training period early and
+there. The 1,200 frames stay below the 1,321 frames between two
+slot-synchronous bursts 40 nautical miles apart. A one-slot burst with
+its ramps and the slot's four stuffing bits is 1,250 to 1,271 frames long,
+so the hold-off covers it when a peak opened the job, but that of a job
+opened by a rise in the ramp-up ends 40 to 70 frames before the burst
+does. Training peaks one training period early and
 alternating data inside the message then open no second job. On a
 type 2 group a rise opens a job only when the group was not high on either
 antenna in the frame before, and the fall that follows writes an end record
