@@ -626,9 +626,68 @@ class Netlist:
                                 seen.update(fresh)
                                 pending += fresh
 
+    # Inputs of block RAMs by the clock port that samples them
+    RAM_PORTS = {"DP16KD": ((re.compile(r"^((AD|DI|CS)A\d+|CEA|OCEA|WEA|RSTA)$"), "CLKA"),
+                            (re.compile(r"^((AD|DI|CS)B\d+|CEB|OCEB|WEB|RSTB)$"), "CLKB")),
+                 "PDPW16KD": ((re.compile(r"^(DI\d+|ADW\d+|BE\d+|CSW\d+|CEW)$"), "CLKW"),
+                              (re.compile(r"^(ADR\d+|CSR\d+|CER|OCER|RST)$"), "CLKR"))}
+
+    # I/O registers, whose every input but the clocks is sampled by the first clock named
+    IO_REGISTERS = {"IOLOGIC": ("CLK", "ECLK"), "SIOLOGIC": ("CLK",), "IDDRX1F": ("SCLK",),
+                    "ODDRX1F": ("SCLK",), "IDDRX2F": ("SCLK", "ECLK"), "ODDRX2F": ("SCLK", "ECLK"),
+                    "IDDR71B": ("SCLK", "ECLK"), "ODDR71B": ("SCLK", "ECLK"), "OSHX2A": ("SCLK", "ECLK")}
+
+    def sampling(self, name, port):
+        """How input PORT of cell NAME takes its value: a list of the clock ports that sample it, 'through'
+        where it passes on through logic, 'pin' where it leaves the device, or None where the check cannot tell."""
+        cell = self.cells[name]
+        kind = cell.get("type", "")
+        parameters = cell.get("parameters", {})
+        if kind == "TRELLIS_FF":
+            return ["CLK"] if port in self.DATA_PORTS + ("CE", "LSR") else None
+        if kind == "TRELLIS_COMB" and parameters.get("MODE") == "DPRAM" and self.WRITE_PORTS.match(port):
+            return ["WCK"] if port != "WCK" else None
+        if kind == "TRELLIS_DPR16X4":
+            return ["WCK"] if port in ("DI", "WAD", "WRE") else ("through" if port == "RAD" else None)
+        if kind in self.COMBINATIONAL or kind == "TRELLIS_RAMW" or self.carries_signal(name):
+            return "through"
+        if kind in self.RAM_PORTS:
+            return next(([clock] for pattern, clock in self.RAM_PORTS[kind] if pattern.match(port)), None)
+        if kind == "MULT18X18D":
+            return self.mult_sampling(parameters, port)
+        if kind in self.IO_REGISTERS:
+            clocks = self.IO_REGISTERS[kind]
+            return [clocks[0]] if port not in clocks else None
+        if kind == "TRELLIS_IO":
+            return "pin" if port in ("I", "T") else None
+        if kind in self.CONTROLS and port in self.CONTROLS[kind][1]:
+            return [self.CONTROLS[kind][0]]
+        return None
+
+    @staticmethod
+    def mult_sampling(parameters, port):
+        """The register clock selects of a multiplier that sample input PORT, or 'through' for none."""
+        def select(key):
+            return str(parameters.get(key, "NONE"))
+
+        side = re.fullmatch(r"([ABC])\d+|(?:SIGNED|SOURCE)([AB])", port)
+        if side:
+            register = select(f"REG_INPUT{side.group(1) or side.group(2)}_CLK")
+            later = [select(key) for key in ("REG_PIPELINE_CLK", "REG_OUTPUT_CLK") if select(key) != "NONE"]
+            if register != "NONE":
+                return [register]
+            return later[:1] or "through"
+        if re.fullmatch(r"(CE|RST)\d", port):
+            # A clock enable or reset reaches every register that selects it.
+            registers = {key.rsplit("_", 1)[0] for key in parameters
+                         if key.startswith("REG_") and key.endswith(("_CE", "_RST")) and select(key) == port}
+            return sorted({select(f"{register}_CLK") for register in registers} - {"NONE"})
+        return None
+
     def global_crossings(self):
-        """Flip-flops that another clock or a pin reaches through a DCCA carrying a signal, by DCCA and clock."""
-        found = {}
+        """Inputs that another clock or a pin reaches through a DCCA carrying a signal, by DCCA and clock,
+        and the loads of such a DCCA whose sampling clock the check cannot tell, by DCCA."""
+        found, unknown = {}, {}
         for name in sorted(self.cells):
             if not self.carries_signal(name):
                 continue
@@ -638,22 +697,29 @@ class Netlist:
             while pending:
                 bit = pending.pop()
                 for sink, port in self.sinks.get(bit, []):
-                    kind = self.types.get(sink)
-                    if kind == "TRELLIS_FF" and port in self.DATA_PORTS + ("CE", "LSR"):
-                        own = self.clock(self.cells[sink], "CLK")
-                        aliases = self.clock_aliases.get(own, {own})
-                        foreign = sorted(source for source in sources
-                                         if not self.clock_aliases.get(source, {source}) & aliases)
-                        if foreign:
-                            found.setdefault((name, own, ", ".join(foreign)), []).append(f"{sink}.{port}")
-                    elif kind in self.COMBINATIONAL:
-                        sink_cell = self.cells[sink]
+                    sink_cell = self.cells[sink]
+                    how = self.sampling(sink, port)
+                    if how is None:
+                        unknown.setdefault(name, []).append(f"{sink}.{port} ({sink_cell.get('type')})")
+                    elif how == "through":
                         for output, bits in sink_cell["connections"].items():
                             if sink_cell.get("port_directions", {}).get(output) == "output":
                                 fresh = [item for item in bits if not isinstance(item, str) and item not in seen]
                                 seen.update(fresh)
                                 pending += fresh
-        return found
+                    elif how != "pin":
+                        for clock_port in how:
+                            own = self.clock(sink_cell, clock_port)
+                            if own is None:
+                                unknown.setdefault(name, []).append(
+                                    f"{sink}.{port} ({sink_cell.get('type')}, {clock_port} unconnected)")
+                                continue
+                            aliases = self.clock_aliases.get(own, {own})
+                            foreign = sorted(source for source in sources
+                                             if not self.clock_aliases.get(source, {source}) & aliases)
+                            if foreign:
+                                found.setdefault((name, own, ", ".join(foreign)), []).append(f"{sink}.{port}")
+        return found, unknown
 
     def control_arcs(self):
         """Arcs into the asynchronous controls of clock cells, with no delay."""
@@ -763,19 +829,30 @@ def check_globals(netlist, add, say):
     # delay to bound. The DCCA's own input net must feed the crossing.
     buffers = [name for name in sorted(netlist.cells) if netlist.carries_signal(name)]
     try:
-        found = netlist.global_crossings()
+        found, unknown = netlist.global_crossings()
     except LookupError as error:
         add("netlist", str(error))
         return
-    for (name, destination, sources), loads in sorted(found.items()):
+
+    def feeding(name):
         bits = [bit for bit in netlist.cells[name]["connections"].get("CLKI", []) if not isinstance(bit, str)]
         feed = netlist.source_cell(name)
-        before = netlist.names.get(bits[0], "?") if bits else "?"
+        return f"{netlist.types.get(feed)} {feed}", netlist.names.get(bits[0], "?") if bits else "?"
+
+    def shown(loads):
         more = f" and {len(loads) - 2} more" if len(loads) > 2 else ""
-        add("netlist", f"crossing {sources} -> {destination} through DCCA {name}, fed by "
-                       f"{netlist.types.get(feed)} {feed}, into {len(loads)} input(s) "
-                       f"({', '.join(sorted(loads)[:2])}{more}) has no bound, because nextpnr counts the global "
+        return f"{', '.join(sorted(loads)[:2])}{more}"
+
+    for (name, destination, sources), loads in sorted(found.items()):
+        feed, before = feeding(name)
+        add("netlist", f"crossing {sources} -> {destination} through DCCA {name}, fed by {feed}, into "
+                       f"{len(loads)} input(s) ({shown(loads)}) has no bound, because nextpnr counts the global "
                        f"network as 0 ns; take net {before} instead")
+    for name, loads in sorted(unknown.items()):
+        feed, before = feeding(name)
+        add("netlist", f"DCCA {name}, fed by {feed}, drives {len(loads)} input(s) whose sampling clock the check "
+                       f"cannot tell ({shown(loads)}), so a crossing through them cannot be ruled out; take net "
+                       f"{before} there instead")
     say(f"global    {len(buffers)} DCCA(s) carry a register or logic output, "
         + (f"{len(found)} crossing group(s) run through them" if found else "no crossing runs through them"))
 
@@ -900,9 +977,13 @@ A DCCA fed by a register or logic, such as a reset bridge's output on a
 global network, is no clock. Its loads take the clocks that launch its
 input, and source_net also matches the net into it. A DCCA fed by a pin,
 a PLL or a clock divider keeps naming its clock. nextpnr counts the global
-network behind such a DCCA as 0 ns, so with any netlist a flip-flop that
-takes data, enable or reset through it from another clock or a pin fails,
-and the crossing must take the net into the DCCA instead.
+network behind such a DCCA as 0 ns, so with any netlist an input that
+another clock or a pin reaches through it fails, judged by the clock of
+the cell that samples it: a flip-flop's data, enable or reset, a LUT RAM's
+write port, a block RAM port, a multiplier register's input, enable or
+reset, an I/O register's input and a clock cell's control. Such a crossing
+must take the net into the DCCA instead. A load of the DCCA whose sampling
+clock the check cannot tell fails too.
 
 With any netlist, the first flop of each gray and sync row, and of each
 pin row whose flops keep async_reg (a flip-flop that dest_cell names by its

@@ -67,14 +67,17 @@ class CrossingCheck(unittest.TestCase):
                    "handshake": (["rtl/common/sync_bit.sv", "tests/cases/cdc_handshake_logic.sv"],
                                  "cdc_handshake_logic", (None,)),
                    "global": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
-                               "tests/cases/cdc_global_reset.sv"], "cdc_global_reset", (None,))}
-        for prefix, (sources, top, taps) in designs.items():
+                               "tests/cases/cdc_global_reset.sv"], "cdc_global_reset", (None,)),
+                   "lut_ram": ([cells_bb(), "rtl/common/sync_bit.sv", "rtl/common/reset_sync.sv",
+                                "tests/cases/cdc_global_lut_ram.sv"], "cdc_global_lut_ram", (None,),
+                               "cdc_global_reset")}
+        for prefix, (sources, top, taps, *board) in designs.items():
             for tap in taps:
                 name = os.path.join(cls.work.name, prefix + ("" if tap is None else str(tap)))
                 synthesize(sources, top, f"{name}.json", [] if tap is None else [f"TAP_FIRST={tap}"])
                 script = f"tests/cases/{top}.py"
                 subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8", "--seed", "1",
-                                "--json", f"{name}.json", "--lpf", f"tests/cases/{top}.lpf",
+                                "--json", f"{name}.json", "--lpf", f"tests/cases/{board[0] if board else top}.lpf",
                                 *(["--pre-place", script] if os.path.exists(os.path.join(ROOT, script)) else []),
                                 "--detailed-timing-report", "--report", f"{name}_report.json",
                                 "--write", f"{name}_routed.json", "-q"],
@@ -334,6 +337,76 @@ class CrossingCheck(unittest.TestCase):
         self.assertEqual(code, 1, output)
         self.assertIn("unlisted crossing other_clk -> core_clk: net rst_other to u_core_follow.chain_TRELLIS_FF_Q", output)
         self.assertIn("unlisted synchronizer u_core_follow.chain_TRELLIS_FF_Q", output)
+
+    # A LUT RAM on core_clk whose write enable takes the global network
+    # samples it with no bound, like a flip-flop.
+    def test_global_reset_into_lut_ram(self):
+        code, output = cdc_check("--structure", "tests/cases/cdc_global_lut_ram.tsv",
+                                 "--netlist", self.scratch("lut_ram.json"))
+        self.assertEqual(code, 1, output)
+        self.assertIn("crossing other_clk -> core_clk through DCCA u_rst_other_global, fed by TRELLIS_FF "
+                      "rst_other_bridge_TRELLIS_FF_Q, into 1 input(s) (table_mem.0.0.WRE) has no bound", output)
+        self.assertIn("FAIL, 1 fault(s)", output)
+        code, output = cdc_check(self.scratch("lut_ram_report.json"), "tests/cases/cdc_global_lut_ram.tsv",
+                                 "--netlist", self.scratch("lut_ram_routed.json"))
+        self.assertEqual(code, 1, output)
+        self.assertRegex(output, r"reset     other_clk -> core_clk \*: 1 net\(s\), worst \S+ ns \(table_mem")
+        self.assertRegex(output, r"crossing other_clk -> core_clk through DCCA u_rst_other_global, fed by "
+                                 r"TRELLIS_FF rst_other_bridge_TRELLIS_FF_Q, into 4 input\(s\) "
+                                 r"\(table_mem\.0\.0\$DPRAM_COMB0\.WRE, table_mem\.0\.0\$DPRAM_COMB1\.WRE and 2 more\)")
+        self.assertIn("FAIL, 1 fault(s)", output)
+
+    # The table cell stands in for each kind of sampling cell, its write
+    # enable renamed to the input under test and its write clock to the
+    # clock that samples it. Each fails on core_clk and passes on other_clk.
+    SAMPLING_CELLS = [
+        ("TRELLIS_DPR16X4", {}, {}),
+        ("DP16KD", {"WRE": "WEA", "WCK": "CLKA"}, {}),
+        ("PDPW16KD", {"WRE": "CER", "WCK": "CLKR"}, {}),
+        ("MULT18X18D", {"WRE": "CE1", "WCK": "CLK2"},
+         {"REG_INPUTA_CLK": "NONE", "REG_OUTPUT_CLK": "CLK2", "REG_OUTPUT_CE": "CE1"}),
+        ("MULT18X18D", {"WRE": "RST3", "WCK": "CLK1"},
+         {"REG_INPUTA_CLK": "CLK1", "REG_INPUTA_RST": "RST3", "REG_OUTPUT_CLK": "NONE"}),
+        ("MULT18X18D", {"WRE": "A4", "WCK": "CLK0"}, {"REG_INPUTA_CLK": "NONE", "REG_PIPELINE_CLK": "CLK0"}),
+        ("ODDRX1F", {"WRE": "RST", "WCK": "SCLK"}, {}),
+        ("IOLOGIC", {"WRE": "LSR", "WCK": "CLK"}, {}),
+    ]
+
+    def retyped(self, kind, ports, parameters, clock):
+        with open(self.scratch("lut_ram.json")) as handle:
+            design = json.load(handle)
+        body = design["modules"]["cdc_global_lut_ram"]
+        cell = body["cells"]["table_mem.0.0"]
+        cell["type"] = kind
+        cell["parameters"] = dict(parameters)
+        if clock is not None:
+            cell["connections"]["WCK"] = body["netnames"][clock]["bits"]
+        for old, new in ports.items():
+            cell["connections"][new] = cell["connections"].pop(old)
+            cell["port_directions"][new] = cell["port_directions"].pop(old)
+        path = self.scratch(f"retyped_{kind}_{'_'.join(ports.values())}_{clock}.json")
+        with open(path, "w") as handle:
+            json.dump(design, handle)
+        return cdc_check("--structure", "tests/cases/cdc_global_lut_ram.tsv", "--netlist", path)
+
+    def test_global_reset_into_sampling_cells(self):
+        for kind, ports, parameters in self.SAMPLING_CELLS:
+            with self.subTest(cell=kind, ports=ports):
+                code, output = self.retyped(kind, ports, parameters, None)
+                self.assertEqual(code, 1, output)
+                self.assertIn(f"into 1 input(s) (table_mem.0.0.{ports.get('WRE', 'WRE')}) has no bound", output)
+                code, output = self.retyped(kind, ports, parameters, "other_clk")
+                self.assertEqual(code, 0, output)
+                self.assertIn("global    1 DCCA(s) carry a register or logic output, no crossing runs through them",
+                              output)
+
+    def test_global_reset_into_unknown_cell(self):
+        code, output = self.retyped("DELAYF", {"WRE": "LOADN"}, {}, None)
+        self.assertEqual(code, 1, output)
+        self.assertIn("DCCA u_rst_other_global, fed by TRELLIS_FF rst_other_bridge_TRELLIS_FF_Q, drives 1 input(s) "
+                      "whose sampling clock the check cannot tell (table_mem.0.0.LOADN (DELAYF)), so a crossing "
+                      "through them cannot be ruled out", output)
+        self.assertIn("FAIL, 1 fault(s)", output)
 
     # MULTIPLIER IN A SHARED DSP BLOCK
     def test_multiplier_on_shared_block(self):
