@@ -137,10 +137,13 @@ take the clock that launches its input, and a row may name the bridge's
 own net. A DCCA fed by a pin, a PLL or a CLKDIVF, as nextpnr inserts on
 every clock, still names its clock. nextpnr counts the global network
 behind a DCCA as 0 ns, so a crossing through one would pass with a delay
-that means nothing. The check therefore fails every flip-flop that takes
-data, enable or reset from another clock or a pin through a DCCA fed by a
-register or logic, in the routed and the synthesized netlist alike, and
-names the DCCA and the net before it.
+that means nothing. The check therefore fails every input that another
+clock or a pin reaches through a DCCA fed by a register or logic, judged
+by the clock of the cell that samples it, in the routed and the
+synthesized netlist alike, and names the DCCA and the net before it. The
+sampled inputs are those of flip-flops, LUT RAM write ports, block RAM
+ports, multiplier registers, I/O registers and clock cell controls. A
+load of such a DCCA whose sampling clock the check cannot tell fails too.
 
 nextpnr gives the PLLs' ``LOCK`` outputs no timing. The two lock
 synchronizers and the power-on reset bridge therefore have no routed delay,
