@@ -837,13 +837,18 @@ stays open until the test or run named for it exists and passes.
        ``WRE`` inputs of ``u_stats.queue``, on dsp_clk, so the present
        design has no such crossing.
      - low
-     - Judge every cell input that a clock samples by that cell's clock
-       (LUT RAM write ports in the synthesized and the routed netlist, block
-       RAM, multiplier and I/O register ports), or fail any load of such a
-       DCCA that is neither a flip-flop nor LUT logic. Not done yet.
-     - ``test_cdc_check`` with the LUT RAM case, failing synthesized and
-       routed (not yet written)
-     - open
+     - Every load of such a DCCA is judged by the clock of the cell that
+       samples it: flip-flops, LUT RAM write ports in the synthesized and
+       the routed netlist, DP16KD and PDPW16KD ports, multiplier register
+       inputs, enables and resets, I/O registers and clock cell controls. A
+       load whose sampling clock the check cannot tell fails.
+     - ``test_cdc_check``: ``test_global_reset_into_lut_ram`` on
+       ``cdc_global_lut_ram`` fails synthesized and routed, the retyped
+       block RAM, multiplier and I/O register loads fail and pass on their
+       own clock, an unknown load fails (67c4ad5, passing). ``make
+       crossings`` on the RTL of 3624e9b passes, with the nine ``WRE``
+       loads judged on dsp_clk.
+     - closed
    * - CR-9
      - ``pnr_check`` checks each block RAM and multiplier only against the
        column span of its RAM group, while the floorplan gives the
