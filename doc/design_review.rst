@@ -248,7 +248,8 @@ stays open until the test or run named for it exists and passes.
      - ``tools/cdc_check.py`` on the routed image (on 841b9ea seed 2 no
        unlisted arc and the register handshake rows within bound, but the
        check fails on ten untimed rows and an engine multiplier that nextpnr
-       times on dsp_clk); ``dr3_reset_det``
+       times on dsp_clk; on b181488 seed 5 no unlisted arc and no multiplier
+       fault, and the ten untimed rows still fail); ``dr3_reset_det``
      - open
    * - DR-16
      - An even pulse that is missing is declared 1 ms (50 frames) after it
@@ -818,11 +819,11 @@ stays open until the test or run named for it exists and passes.
        nextpnr meets det_clk at 78.36 MHz. A seed that meets every clock can
        thus fail the release on this placement alone.
      - medium
-     - Lock each bridge's last flop to a slice next to its DCCA in the
-       floorplan script, and lock the DCCA too. Not done yet.
-     - ``global_check`` on the routed images of two seeds, both passing (not
-       yet run)
-     - open
+     - The floorplan fixes each bridge's last flop in the logic tile nearest
+       the DCCA that nextpnr placed, a tile each.
+     - ``global_check`` on the ten routed seeds of b181488, all passing
+       (1.449 and 1.583 ns on seed 5, ``runs/pnr-b181488.md``)
+     - closed
    * - CR-8
      - ``cdc_check`` follows the output of a DCCA fed by a register only into
        flip-flops and through LUT logic, so a crossing into any other cell
