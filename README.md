@@ -14,9 +14,9 @@ SystemVerilog in the subset that Yosys (read_slang), Verilator and Icarus
 accept.
 
 The image holds every unit of the product on the board's real pinout. It
-packs at 83 % of the device's LUTs. Its last routed image (6012656) meets
-every clock but dsp_clk, and the router's runtime at this utilisation is
-the main open problem (see Open).
+packs at 83 % of the device's LUTs, and all ten seeds of b181488 routed in
+15 to 29 minutes of router1. Its best routed image (seed 5) meets every
+clock but dsp_clk, at 90.55 MHz against 102.4 (see Open).
 
 ## Documents
 
@@ -73,7 +73,7 @@ content of its inputs changes.
 ## Status
 
 The figures below name the commit and run they come from. The complete
-image was last placed and routed at 6012656 (`runs/pnr-6012656.md`); the first
+image was last placed and routed at b181488 (`runs/pnr-b181488.md`); the first
 image (capture, mixer, channelizer, statistics and Ethernet) met every
 clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`). CI figures come
 from `.ci/run` on a fresh clone of 36dfe1c with an empty HOME. The review
@@ -83,8 +83,8 @@ findings and their state are in `doc/design_review.rst`.
 
 | Item | Figure |
 |---|---|
-| Complete image packs on the pin plan | bc8245c: 69,721 of 83,640 LUT and carry cells (83.4 %), 59,633 flip-flops (71.3 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 42 I/O; `make pack` fails above 100 % of any resource |
-| Complete image placed and routed | 6012656, seed 2 of the committed flow: adc_a_clk 196.27, adc_b_clk 307.31, det_clk 78.81, eth_rxc 157.06 and eth_tx_clk 154.30 MHz against 102.4, 102.4, 76.8, 125 and 125; hold check passes; each chain's RAM and multipliers in its own half; the bitstream packs (1,871,500 bytes, not a release image) (`runs/pnr-6012656.md`, with its placement picture). Seed 2 of 841b9ea also routed, at det_clk 71.40 and dsp_clk 71.18 MHz, hold passing |
+| Complete image packs on the pin plan | b181488: 69,928 of 83,640 LUT and carry cells (83.6 %), 59,698 flip-flops (71.4 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 8 DCCA; `make pack` fails above 100 % of any resource |
+| Complete image placed and routed | b181488, seed 5 of the committed flow: adc_a_clk 368.19, adc_b_clk 289.35, det_clk 83.74, eth_rxc 166.36 and eth_tx_clk 166.00 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 90.55 (Open); above the 73.14 and 79.28 MHz stated for 1e993e3 on both internal clocks; hold check passes; `global_check` passes (1.449 and 1.583 ns against 2.000); every block in its region; the bitstream packs (1,869,317 bytes, not a release image). Ten of ten seeds routed, router1 917 to 1,746 s, det_clk met on nine (`runs/pnr-b181488.md`, with its placement picture) |
 | Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
@@ -98,7 +98,7 @@ findings and their state are in `doc/design_review.rst`.
 | Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx_single`, `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `dr3_job_fifo` (DR-3), `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5), `rx2_arrival` (RX-2), `rx_lost_a`; in the longer suite `rx16_late_pulse` (RX-16), `dr7_rejoin` (DR-7) and `rx2_arrival_ppm` (SR-d) |
 | Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 151.24 (9d56896, against 136); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
-| Release checks | line coverage 95.15 % of 5,943 RTL lines, and the gate-level smoke test passes on the synthesized netlist (4600940, RTL of bc8245c, `runs/release-checks-4600940.md`) |
+| Release checks | line coverage 95.17 % of 5,963 RTL lines, and the gate-level smoke test passes on the synthesized netlist (f2dafae, RTL of 42253a3) |
 | CI | `.ci/run` on a fresh clone of 36dfe1c: 132 passed, 0 failed, in 769 s (top 616, models 474, synth 434; `runs/ci-times.md`) |
 | Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
@@ -108,9 +108,12 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image timing | 6012656 seed 2 misses dsp_clk at 77.80 MHz (102.4) on the capture sequencer's tap compares, placed across the die from both the register block and the sequencer (7.14 of 12.85 ns in two routes); bc8245c registers them, but none of its four seeds routed (three ended with 271,000 to 298,000 arcs left after about 5,900 s of router1, one in legalisation), so the fix has no routed image. 841b9ea seed 2 missed det_clk at 71.40 MHz on a path from engine_report's held record into export_writer, which met in 6012656 seed 2. No release bitstream |
-| Four seeds and router runtime | of the sixteen seeds of fcb5973, 6012656, 841b9ea and bc8245c, two routed (seed 2 of 6012656 in 2,607 s of router1, seed 2 of 841b9ea in 6,723 s); the others were ended with 75,000 to 300,000 arcs left after 50 to 90 minutes of router1, and seed 4 (and bc8245c's seed 3) stayed in the static placer's strict legalisation. router2 diverges from iteration 17; its congestion map puts the overuse in antenna A's columns and the left of the centre band, with the fabric-routed resets `rst_det`, `domain_down` and `por_dsp` the most congested nets (`runs/pnr-6012656.md`). At 83 % of the LUTs the static placer has no room to spread |
-| Crossing check on the routed images (DR-15) | `tools/cdc_check.py` finds every arc of the routed images of 6012656 and 841b9ea under a listed row, and fails them on 29 and 11 faults: the ten untimed rows (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets); an engine's scale multiplier that nextpnr places in a DSP block with antenna A's dsp_clk multipliers and times on dsp_clk, so its det_clk paths are not timed (the floorplan does not yet keep the engines' multipliers apart); and on 6012656 eighteen reset-request arcs at 8.22 to 10.60 ns against 8.000 (`runs/crossings-841b9ea.md`) |
+| Complete image timing | no seed of b181488 meets dsp_clk (71.89 to 90.55 MHz against 102.4), so `pnr_check` fails every seed and there is no release bitstream. On seed 5 the path runs from the statistics unit's bus error through the detector register bridge into `det_copies`' map enables (11.04 ns, two routes of 2.6 and 2.4 ns across the die); det_clk is limited by the IQ job memory into the IQ exporter's head write (11.94 ns), which also limits det_top out of context (95.00 MHz against 102.4) |
+| Four seeds and placer | with rst_dsp and rst_det on global networks router1 no longer bounds the run. The static placer's logic legalisation stayed for 20 to 60 minutes on most seeds while the reset bridges' flops were held in a small region; fixed sites cleared it on all ten seeds of b181488, but the cause inside the legaliser was not traced. `make seeds` needs every clock met and was not run |
+| Crossing check on the routed images (DR-15) | `tools/cdc_check.py` on b181488 seed 5 finds every arc under a listed row, no multiplier fault and no crossing through a global network, and fails on the ten untimed rows (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets), which nextpnr does not time (`runs/pnr-b181488.md`) |
+| Global network delay | nextpnr and the ECP5 database give the global networks no delay, so the reset paths of rst_dsp and rst_det are reported without it. `global_check` holds each bridge within 2.000 ns of its DCCA and leaves 7.478 ns of dsp_clk and 10.733 ns of det_clk to the network, an open figure until it is measured; loads behind logic have no budget of their own (CR-6) |
+| Job rule hold-off (CR-10) | the hold-off of a job opened by a rise in a burst's ramp-up ends 40 to 70 frames before a one-slot burst with four stuffing bits ends; whether it must reach the end is not settled |
+| Floorplan check of multipliers (CR-9) | `pnr_check` checks multipliers against the RAM groups' columns only; a DSP block shared by two clocks is caught by `cdc_check`'s multiplier rule instead |
 | Area | the receive side is still about three times the plan's estimates (LUT and carry cells from 79,166 at 2f84129 to 69,721 at bc8245c). Next steps: one stamp shared by det_decode and the IQ exporter, one operand bus between the interpolator and the product stage, and the centre band's congestion |
 | Full-length load runs | the e1fe8f5 load, mixed and export runs had each slot's bursts 1.5 ms before the slot's pin time and -84 dBFS, 0.2 dB short of 10 dB above case (a); the testbench was corrected (273dc26) but the runs were not repeated. The five-slot runs of A's failover fail the rejoin check on 1 of 32 messages, a report from B's own path, which also happens with both antennas up; whether every message after a rejoin must come from both antennas' path is not settled. B's five-slot run with the corrected driver, and `full_pps` (over a second of simulated time, three to six hours here), were not run |
 | `rx9_dsp_reset` (RX-9) | after a dsp reset det takes AIS jobs that start before frame 0 and the engines read frames written before the reset, reporting four messages with `DROPPED_JOBS` unchanged; the path from `ring_ok` to the scheduler is not yet traced. Known miss |
