@@ -76,7 +76,7 @@ The figures below name the commit and run they come from. The complete
 image was last placed and routed at b181488 (`runs/pnr-b181488.md`); the first
 image (capture, mixer, channelizer, statistics and Ethernet) met every
 clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`). CI figures come
-from `.ci/run` on a fresh clone of 36dfe1c with an empty HOME. The review
+from `.ci/run` on a fresh clone of ad0786e with an empty HOME. The review
 findings and their state are in `doc/design_review.rst`.
 
 ### Met
@@ -99,7 +99,7 @@ findings and their state are in `doc/design_review.rst`.
 | Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 151.24 (9d56896, against 136); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `iq_exporter` 118.91 and 126.28, `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
 | Release checks | line coverage 95.17 % of 5,963 RTL lines, and the gate-level smoke test passes on the synthesized netlist (f2dafae, RTL of 42253a3) |
-| CI | `.ci/run` on a fresh clone of 36dfe1c: 132 passed, 0 failed, in 769 s (top 616, models 474, synth 434; `runs/ci-times.md`) |
+| CI | `.ci/run` on a fresh clone of ad0786e with an empty HOME: 139 passed, 0 failed, 1 known miss, in 812 s (top 669, models 486, synth 421; `runs/ci-times.md`) |
 | Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
 ### Open

@@ -112,3 +112,21 @@ passed, 0 failed in 837 s.
 
 The new `crossings` stage checks the synchronizers of the synthesized image. The top stage gained eight
 scenarios and five negative runs against 572 s at 5862a58.
+
+## ad0786e
+
+`.ci/run` on a fresh clone of ad0786e with an empty HOME, on an otherwise idle machine:
+
+| Stage | Seconds |
+|---|---|
+| unit | 103 |
+| top | 669 |
+| models | 486 |
+| synth | 421 |
+| tools | 66 |
+| crossings | 34 |
+| faults | 30 |
+| total (s) | 812 |
+| closing line | 139 passed, 0 failed, 1 known miss |
+
+The top stage gained `rx_data_peaks` (about 280 s of simulation); the known miss is `burst_dip_weak`.
