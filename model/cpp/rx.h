@@ -412,8 +412,8 @@ private:
         std::array<uint64_t, 8> power{};    // p of frames g-7 .. g by g mod 8
         uint64_t energy = 0;                 // E[g]
         int clean = 0;                       // words with s < 14 in a row, up to 8
-        uint64_t least = 0;                  // least clean E of the floor period
-        bool least_set = false;
+        uint64_t least[2] = {0, 0};          // least clean E of the period, frames 7 and 15 mod 16
+        bool least_set[2] = {false, false};
         uint64_t floor = 0;                  // H, an eight-frame sum
         bool floor_set = false;
         std::array<RingWord, 6> words{};     // frames g-5 .. g by g mod 6
@@ -436,6 +436,7 @@ private:
         bool ever_opened = false;
         bool low_since_open[2] = {false, false};   // low on that antenna in a frame after the opening
         bool been_high = false;              // high on either antenna in a frame since the opening
+        bool been_below = false;             // below on either antenna in a frame since the opening
         int low_run[2] = {0, 0};             // frames in a row below on that antenna since then
         uint64_t start = 0;
         int antennas = 0;

@@ -63,8 +63,8 @@ void BurstDetector::close_period() {
         if (!ant.period_up) continue;
         for (int e = 0; e < ENTRIES; ++e) {
             Stream& s = streams_[2 * e + a];
-            if (!s.least_set) continue;
-            const int64_t m = int64_t(s.least);
+            if (!s.least_set[0] || !s.least_set[1]) continue;
+            const int64_t m = int64_t(std::max(s.least[0], s.least[1]));
             if (!s.floor_set) {
                 s.floor = uint64_t(m);
                 s.floor_set = true;
@@ -103,11 +103,11 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         anchored_ = true;
         anchor_ = g;
         for (int a = 0; a < 2; ++a) antennas_[a].period_up = true;
-        for (Stream& s : streams_) s.least_set = false;
+        for (Stream& s : streams_) s.least_set[0] = s.least_set[1] = false;
     } else if (anchored_ && g > anchor_ && (g - anchor_) % FLOOR_PERIOD == 0) {
         close_period();
         for (int a = 0; a < 2; ++a) antennas_[a].period_up = true;
-        for (Stream& s : streams_) s.least_set = false;
+        for (Stream& s : streams_) s.least_set[0] = s.least_set[1] = false;
     }
     if (slot_start) {
         if (g > 0) close_slot();
@@ -147,11 +147,13 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         s.energy = 0;
         for (uint64_t p : s.power) s.energy += p;
 
-        // least E only over eight up and unmarked words
+        // least E of the aligned blocks, frames 7 and 15 mod 16 apart, only
+        // over eight up and unmarked words
         s.clean = zero ? 0 : std::min(s.clean + 1, 8);
-        if (s.clean == 8 && (!s.least_set || s.energy < s.least)) {
-            s.least = s.energy;
-            s.least_set = true;
+        const int block = int(g >> 3 & 1);
+        if ((g & 7) == 7 && s.clean == 8 && (!s.least_set[block] || s.energy < s.least[block])) {
+            s.least[block] = s.energy;
+            s.least_set[block] = true;
         }
 
         const RingWord& old = s.words[(g + 1) % 6];   // frame g - 5
@@ -208,6 +210,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         // a group without floors is never low, a burst that never lifts the
         // group is never seen to end, and a few frames below in mid-burst are
         // not an end
+        const bool quiet_job = !gs.been_high && gs.been_below;
         bool low_on_enabled = true;
         for (int a = 0; a < 2; ++a) {
             const bool below = gs.ever_opened && g > gs.opened && gs.been_high && low[a];
@@ -216,6 +219,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             low_on_enabled = low_on_enabled && (gs.low_since_open[a] || !antennas_[a].enabled);
         }
         gs.been_high = gs.been_high || high[0] || high[1];
+        gs.been_below = gs.been_below || low[0] || low[1];
 
         // write the job opened six frames ago
         if (gs.open && g - gs.opened >= JOIN_FRAMES) {
@@ -237,15 +241,18 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 gs.antennas |= 1 << a;
                 return;
             }
-            // only a new burst that the energy detector missed opens a job inside the hold-off
+            // inside the hold-off only a new burst opens a job: a peak that the
+            // energy detector missed, or a rise after a job whose burst never
+            // lifted the group
             if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
-                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER))
+                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER) && !(!by_peak && quiet_job))
                 return;
             if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
             gs.open = true;
             gs.ever_opened = true;
             gs.low_since_open[0] = gs.low_since_open[1] = false;
             gs.been_high = high[0] || high[1];
+            gs.been_below = low[0] || low[1];
             gs.low_run[0] = gs.low_run[1] = 0;
             gs.opened = g;
             gs.start = uint64_t(start);

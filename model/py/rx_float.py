@@ -236,9 +236,14 @@ class Detector:
             floor[:, lo:hi] = current[:, None, :]
             if hi - lo < FLOOR_PERIOD:
                 break
+            # the larger of the leasts of the aligned blocks that end in frames
+            # 7 and 15 mod 16
+            frame = np.arange(lo, hi)
+            blocks = [(frame % 16) == 7, (frame % 16) == 15]
             for a in range(2):
-                if up[a, lo:hi].all() and clean[a, lo:hi].any():
-                    m = energy[a, lo:hi][clean[a, lo:hi]].min(axis=0)
+                kept = [clean[a, lo:hi] & block for block in blocks]
+                if up[a, lo:hi].all() and all(k.any() for k in kept):
+                    m = np.maximum(*[energy[a, lo:hi][k].min(axis=0) for k in kept])
                     d = m - current[a]
                     step = np.where(d < 0, d / 4.0, d / 64.0)
                     current[a] = np.where(np.isnan(current[a]), m, current[a] + step)
@@ -302,6 +307,8 @@ class Detector:
         open_jobs = {}
         low_since = {}
         been_high = {}
+        been_below = {}
+        quiet_job = {}
         low_run = {}
         for f in range(frames):
             for group in self.groups:
@@ -311,16 +318,20 @@ class Detector:
                     below = lows[group.head][:, f] & been_high[group.head]
                     low_run[group.head] = np.where(below, np.minimum(low_run[group.head] + 1, LOW_FRAMES), 0)
                     low_since[group.head] |= low_run[group.head] == LOW_FRAMES
+                    quiet_job[group.head] = not been_high[group.head] and been_below[group.head]
                     been_high[group.head] |= bool(highs[group.head][:, f].any())
+                    been_below[group.head] |= bool(lows[group.head][:, f].any())
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
                 if job is not None and f - job.opened < JOIN_FRAMES:
                     job.antennas |= 1 << a
                     continue
                 if group.kind == 1 and job is not None and f - job.opened <= AIS_HOLD:
-                    # only a new burst that the energy detector missed
+                    # only a new burst: a peak that the energy detector missed, or
+                    # a rise after a job whose burst never lifted the group
                     low = (low_since[group.head] | ~enabled[:, f]).all()
-                    if not (kind == "peak" and low and start > job.start + PEAK_AFTER):
+                    if not (kind == "peak" and low and start > job.start + PEAK_AFTER) and \
+                            not (kind == "rise" and quiet_job.get(group.head, False)):
                         continue
                 if group.kind == 2 and (kind != "rise" or (f > 0 and highs[group.head][:, f - 1].any())):
                     continue
@@ -329,6 +340,8 @@ class Detector:
                 open_jobs[group.head] = job
                 low_since[group.head] = np.zeros(2, dtype=bool)
                 been_high[group.head] = bool(highs[group.head][:, f].any())
+                been_below[group.head] = bool(lows[group.head][:, f].any())
+                quiet_job[group.head] = False
                 low_run[group.head] = np.zeros(2, dtype=int)
                 jobs.append(job)
             for job in jobs:

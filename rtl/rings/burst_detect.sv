@@ -166,14 +166,14 @@ module burst_detect #(
   logic [LAST:2]       p_valid;
   logic [LAST:2]       p_zero;
   logic [LAST:2][4:0]  p_stream;
-  logic [LAST:2][2:0]  p_frame;
+  logic [LAST:2][3:0]  p_frame;
 
   always_ff @(posedge clk) begin
     if (rst) p_valid <= '0;
     else     p_valid <= {p_valid[LAST-1:2], s1_valid};
     p_zero[2]     <= s1_zero;
     p_stream[2]   <= s1_stream;
-    p_frame[2]    <= s1_frame[2:0];
+    p_frame[2]    <= s1_frame[3:0];
     for (int s = 3; s <= LAST; s++) begin
       p_zero[s]     <= p_zero[s-1];
       p_stream[s]   <= p_stream[s-1];
@@ -197,7 +197,7 @@ module burst_detect #(
   assign lag_frame = s1_frame[2:0] - 3'd5;
 
   always_ff @(posedge clk) begin
-    power_read    <= power_mem[{p_stream[2], p_frame[2]}];
+    power_read    <= power_mem[{p_stream[2], p_frame[2][2:0]}];
     mantissa_read <= mantissa_mem[{s1_stream, lag_frame}];
   end
 
@@ -213,10 +213,11 @@ module burst_detect #(
 
   // STREAM STATE
   // {clean run, E} of each stream, read early for the running sum, and
-  // {h_set, H, least_set, least E of the period}, read late for the floor
-  // update. The clean run counts the words with s < 14 in a row up to 7.
+  // {h_set, H, B larger, B set, least B, A set, least A}, read late for the
+  // floor update. A and B are the aligned blocks that end in frames 7 and 15
+  // mod 16. The clean run counts the words with s < 14 in a row up to 7.
   localparam int ENERGY_BITS = 3 + 47;
-  localparam int FLOOR_BITS  = 1 + 47 + 1 + 47;
+  localparam int FLOOR_BITS  = 1 + 47 + 1 + 2 * (1 + 47);
 
   logic                   phase_b;                  // frame work after the words
   logic [4:0]             group_read_address;
@@ -318,25 +319,36 @@ module burst_detect #(
   logic [46:0] energy6;
   logic [2:0]  run5, run6;
   logic        clean5, clean6;           // the eight words of E have s < 14
-  logic [46:0] least7;
-  logic        least_set7;
+  logic [1:0][46:0] least7;
+  logic [1:0]  least_set7;
+  logic        b_larger7;
   logic signed [47:0] floor_step7;
   logic        floor_round7;
   logic        update7;
 
   logic        h_set6, h_set7;
   logic [46:0] h6, h7;
-  logic        least_set6;
-  logic [46:0] least6;
+  logic [1:0]  least_set6;
+  logic [1:0][46:0] least6;
+  logic        b_larger6;
+  logic [46:0] larger6;
   logic signed [47:0] floor_diff6;
   logic        update6;
+  logic        block_end6, block6;
+  logic [1:0]  below_least6;
 
-  assign h_set6      = floor_read[FLOOR_BITS-1];
-  assign h6          = floor_read[FLOOR_BITS-2 -: 47];
-  assign least_set6  = floor_read[47];
-  assign least6      = floor_read[46:0];
-  assign floor_diff6 = $signed({1'b0, least6}) - $signed({1'b0, h6});
-  assign update6     = frame_period && period_open && period_up[p_stream[6][0]] && least_set6;
+  assign h_set6        = floor_read[FLOOR_BITS-1];
+  assign h6            = floor_read[FLOOR_BITS-2 -: 47];
+  assign b_larger6     = floor_read[96];
+  assign least_set6[1] = floor_read[95];
+  assign least6[1]     = floor_read[94:48];
+  assign least_set6[0] = floor_read[47];
+  assign least6[0]     = floor_read[46:0];
+  assign larger6       = b_larger6 ? least6[1] : least6[0];
+  assign floor_diff6   = $signed({1'b0, larger6}) - $signed({1'b0, h6});
+  assign update6       = frame_period && period_open && period_up[p_stream[6][0]] && least_set6 == 2'b11;
+  assign block_end6    = p_frame[6][2:0] == 3'd7;
+  assign block6        = p_frame[6][3];
 
   always_ff @(posedge clk) begin
     power_old   <= power_read;
@@ -347,16 +359,27 @@ module burst_detect #(
     run5        <= p_zero[4] ? 3'd0 : energy_read[49:47] + 3'(energy_read[49:47] != 3'd7);
     clean6      <= clean5;
     run6        <= run5;
+  end
 
+  // Only the sum of an aligned block enters its least, so one low window
+  // cannot set a floor alone. The larger least is tracked as the leasts
+  // change, which keeps a compare off the floor update's path.
+  always_comb
+    for (int b = 0; b < 2; b++)
+      below_least6[b] = energy6 < least6[b];
+
+  always_ff @(posedge clk) begin
+    least7     <= least6;
+    least_set7 <= least_set6;
+    b_larger7  <= b_larger6;
     if (frame_period) begin
-      least7     <= energy6;
-      least_set7 <= clean6;
-    end else if (clean6 && (!least_set6 || energy6 < least6)) begin
-      least7     <= energy6;
-      least_set7 <= 1'b1;
-    end else begin
-      least7     <= least6;
-      least_set7 <= least_set6;
+      least7     <= {energy6, energy6};
+      least_set7 <= {2{clean6 && block_end6}} & {block6, !block6};
+      b_larger7  <= block6;
+    end else if (clean6 && block_end6 && (!least_set6[block6] || below_least6[block6])) begin
+      least7[block6]     <= energy6;
+      least_set7[block6] <= 1'b1;
+      b_larger7          <= block6 ? !below_least6[0] : below_least6[1];
     end
     update7     <= update6;
     h_set7      <= h_set6;
@@ -387,7 +410,8 @@ module burst_detect #(
     energy_write         = 1'b0;
     energy_write_address = p_stream[6];
     energy_write_data    = {run6, energy6};
-    floor_write_data     = {(h_set7 | update7) && !mark7, h_next, least_set7, least7};
+    floor_write_data     = {(h_set7 | update7) && !mark7, h_next, b_larger7, least_set7[1], least7[1],
+                            least_set7[0], least7[0]};
     if (clearing) begin
       state_write          = 1'b1;
       state_write_address  = clear_address[4:0];
@@ -403,7 +427,7 @@ module burst_detect #(
 
   always_comb begin
     power_write         = 1'b0;
-    power_write_address = {p_stream[5], p_frame[5]};
+    power_write_address = {p_stream[5], p_frame[5][2:0]};
     power_write_data    = power;
     if (clearing) begin
       power_write         = 1'b1;
@@ -613,6 +637,7 @@ module burst_detect #(
     logic        recent;        // opened at most 1,200 frames before the last visit
     logic [1:0]  low_since_open; // low on each antenna in a frame after the opening
     logic        been_high;     // high on either antenna in a frame since the opening
+    logic        been_below;    // below on either antenna in a frame since the opening
     logic [11:0] low_run;       // frames in a row below on B (11:6) and A (5:0) since then
     logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
@@ -823,7 +848,7 @@ module burst_detect #(
     running_due <= running_soon;
     open_held   <= group_read.open && !job_due;
     case (head_type)
-      TYPE_AIS: rise_allowed <= !ais_holding;
+      TYPE_AIS: rise_allowed <= !ais_holding || (!group_read.been_high && group_read.been_below);
       TYPE_IQ:  rise_allowed <= group_read.high == 2'b00 && !running_soon;
       default:  rise_allowed <= 1'b1;
     endcase
@@ -838,6 +863,7 @@ module burst_detect #(
   // first floors, open no second job, and a burst near the threshold that
   // dips below it for a few frames is not taken for ended.
   logic [1:0] below, low_next;
+  logic       quiet_ahead;
   logic [5:0] run_now [2];
   logic [5:0] run_next [2];
   logic [11:0] run_ahead;
@@ -859,6 +885,7 @@ module burst_detect #(
     rise_ahead        <= enable & high & ~group_read.high;
     fall_ahead        <= group_read.high != 2'b00 && high == 2'b00;
     low_ahead         <= low_next;
+    quiet_ahead       <= (enable & floors_set & ~high) != 2'b00;
     low_enabled_ahead <= (low_next | ~enable) == 2'b11;
     run_ahead         <= {run_next[1], run_next[0]};
   end
@@ -892,6 +919,7 @@ module burst_detect #(
     group_next.recent         = ais_holding;
     group_next.low_since_open = low_now;
     group_next.been_high      = group_now.been_high || high != 2'b00;
+    group_next.been_below     = group_now.been_below || quiet_ahead;
     group_next.low_run        = run_ahead;
     if (write_job)
       group_next.open = 1'b0;
@@ -905,6 +933,7 @@ module burst_detect #(
       group_next.recent         = 1'b1;
       group_next.low_since_open = 2'b00;
       group_next.been_high      = high != 2'b00;
+      group_next.been_below     = quiet_ahead;
       group_next.low_run        = '0;
       group_next.opened         = frame_number;
       group_next.antennas       = rise_opens ? events : peak;
