@@ -837,8 +837,10 @@ Detector (det_clk)
      - RW
      - 0x0000_2000
      - 15:0 ratio of short power to noise floor, 8 fractional bits; the
-       floor is the least eight-frame power of a slot, which for noise alone
-       lies at 0.1 to 0.3 of its mean, so the reset value of 32 keeps noise
+       floor is the larger of the least eight-frame powers of two
+       interleaved sets of aligned blocks in a slot, which for noise alone
+       lay at 0.25 to 0.42 of its mean in a 40,000-frame run of the
+       bit-exact model at 0d3ef9a, so the reset value of 32 keeps noise
        from opening jobs
    * - 0x1011
      - ``DROPPED_JOBS``

@@ -543,19 +543,22 @@ registers, so the dsp side keeps a copy of each that it loads when the bus
 completes a write to them without error, and returns to their reset values
 while the det domain is in reset (RX-5).
 
-The detector keeps its own floor for each mapped stream, taken from the
-least eight-frame power of each slot. This replaces the statistics unit's
-floor, because under full load every 64-frame block of a slot holds signal
-and that floor climbs to the burst level (RX-1), while the gap between two
-slot-synchronous AIS bursts still holds many quiet eight-frame windows.
+The detector keeps its own floor for each mapped stream, taken once a slot
+from the least eight-frame powers of two interleaved sets of aligned
+blocks, the larger of the two, so that one low window does not set a
+floor. This replaces the statistics unit's floor, because under full load
+every 64-frame block of a slot holds signal and that floor climbs to the
+burst level (RX-1), while the gap between two slot-synchronous AIS bursts
+still holds quiet blocks of both sets.
 
 One AIS burst opens one job, also before the detector's first floors are
 set. A later training peak of the same group opens another job only when
 the group has since been seen above its threshold and then below it for
 32 frames in a row, on floors already set, on every enabled antenna. A
 burst that never lifts the group above its threshold is never seen to
-end, so no peak of its data opens a further job, and no later burst of the
-group opens one until 1,200 frames after the first job opened. A burst
+end, so no peak of its data opens a further job. A later burst that lifts
+the group opens its own job at its rise, but one that does not lift it
+opens none until 1,200 frames after the first job opened. A burst
 within about 3 dB above the threshold can lift the group and then stay
 below the fall threshold for more than 32 frames in mid-burst, and a data
 peak that looks like training then opens a second job. Energy alone cannot

@@ -490,12 +490,16 @@ them.
 Power and floor. The power of a stream in frame ``f`` is ``p = i*i + q*q``
 of the channel sample (44 bits), and 0 for a word with ``s >= 14``, because
 in the frame of a map mark the sample may come from either bin. ``E[f]`` is the sum of ``p`` over frames
-``f - 7`` to ``f`` (47 bits). Over each floor period the detector keeps the
-least ``E`` of the stream, taking only an ``E`` whose eight words all have
-``s < 14``, because a sum that reaches into the down frames of the chain's
-start or into a map mark holds zeros and would set a floor far below the
-noise. At the end of the period, when the antenna was up
-for the whole period, ``m = min_E`` and::
+``f - 7`` to ``f`` (47 bits). Over each floor period the detector keeps two
+leasts of the stream, ``L0``, the least ``E`` of the frames with
+``f mod 16 = 7``, and ``L1``, that of the frames with ``f mod 16 = 15``,
+where ``f`` is the frame number whose low 16 bits are a job's start. These
+are the sums of disjoint, aligned eight-frame blocks. Only an ``E`` whose
+eight words all have ``s < 14`` is taken, because a sum that reaches into
+the down frames of the chain's start or into a map mark holds zeros and
+would set a floor far below the noise. At the end of the period, when the
+antenna was up for the whole period and both leasts are set,
+``m = max(L0, L1)`` and::
 
    d = m - H
    H = m                       if H has not been set since the dsp reset
@@ -506,13 +510,25 @@ for the whole period, ``m = min_E`` and::
 frame, because a quiet channel's least sum of about 20 would round to a
 floor of 2 or 0 per frame and hold its groups high.
 
+The larger of two leasts is taken because one low window must not set a
+floor. At 2 LSB rms of noise the channel samples are small integers and the
+eight-frame sum has a long lower tail. In a noise run of 40,000 frames on
+the 16 streams of eight entries, the least of all sums of a period fell to
+0.04 to 0.12 of the noise's mean in some period of every stream, and the
+floors that followed left noise within 0.3 dB of the reset threshold. With
+both interleaved blocks required to be low, the bit-exact model at 0d3ef9a
+kept the floors of the same run at 0.25 to 0.42 of the mean, and noise
+peaked 3.5 dB below the threshold.
+
 Floor periods are 1,333 frames long, counted from the first frame after the
 dsp reset in which either antenna's words are up, under real and
 ``SIM_SHORT`` slots alike, so that the down frames of the chain's start do
 not cost the first period. Every period holds the gap
 between two slot-synchronous bursts, and the least eight-frame power finds
 it, so ``H`` does not climb under full AIS load, where the statistics
-unit's block minimum does (RX-1). A period tied to the 64-frame slots of
+unit's block minimum does (RX-1). The gap keeps at least 43 quiet frames
+after the tail of the eight-frame sum, which hold two aligned blocks of
+each kind. A period tied to the 64-frame slots of
 ``SIM_SHORT`` would let a burst lift ``H`` within its own length (RX-11).
 A group is never high on an antenna while one of its streams there has no
 ``H`` set. A map change of entry ``e``, in the frame of its mark, returns both
@@ -563,41 +579,56 @@ the last 6 frames opens one and sets its antenna bit, and an event within
 those 6 frames only sets its antenna bit. The job is written to the job
 FIFO 6 frames after it opened. On a type 1 group, an event in the 1,200
 frames after a job opened opens no new job, because it belongs to that
-burst. The one exception is a peak whose start frame lies more than 64
-frames after that job's start, when for every antenna enabled in the
-event's frame the group has been low on that antenna in some frame since
-the job opened. Such a peak is a new burst that the energy detector
-missed. The group is below the threshold on an antenna in a frame when
-the antenna is enabled, every stream of the group on it has its ``H`` set
-and the group is not high on it. It has been low on that antenna since
-the job opened once it has been below there in 32 frames in a row, each
-of them after a frame since the opening, the frame of the opening
-included, in which the group was high on either antenna. A group without
-floors is therefore never low, and before the first floors or after a map
-change the later peaks of a burst open no second job. Only the energy
-detector can tell that a burst has ended, and only of a burst that lifted
-the group. A burst that never lifts it leaves the group below the
-threshold in every frame of its data, so the later peaks of that burst
-open no job within the 1,200 frames. Nor does any later burst of the
-group in those frames, up to 990 frames after a peak that opened such a
-job, because the detector cannot tell its training peak from a data peak
-of the first burst. The 32 frames, four times the eight-frame sum, keep a
-burst whose sum dips below the fall threshold for a few frames in
-mid-burst from being taken for ended. They fit the gap of 50 to 71 frames
-between a one-slot burst and the next one 1,321 frames after its start,
-of which the eight-frame sum of a strong burst still holds up to seven. A
-burst within about 3 dB above the threshold can stay below it for
-far longer, and its data peaks can then open a second job. An antenna that is not enabled tells nothing about the
+burst. There are two exceptions, both of them a new burst:
+
+* a peak whose start frame lies more than 64 frames after that job's start,
+  when for every antenna enabled in the event's frame the group has been
+  low on that antenna in some frame since the job opened, is a burst that
+  the energy detector missed;
+* a rise, when in the frames from the opening to the frame before the rise
+  the group was high on neither antenna in any frame and below the
+  threshold on either antenna in some frame, is a burst after a job whose
+  own burst never lifted the group.
+
+The group is below the threshold on an antenna in a frame when the
+antenna is enabled, every stream of the group on it has its ``H`` set and
+the group is not high on it. It has been low on that antenna since the job
+opened once it has been below there in 32 frames in a row, each of them
+after a frame since the opening, the frame of the opening included, in
+which the group was high on either antenna. A group without floors is
+therefore never low, and before the first floors or after a map change the
+later peaks of a burst open no second job. Nor does its rise when the
+first floors are set in mid-burst, because the group was never below
+before it turned high.
+
+Only the energy detector can tell that a burst has ended, and only of a
+burst that lifted the group. A burst that never lifts it leaves the group
+below the threshold in every frame of its data, so the later peaks of that
+burst open no job within the 1,200 frames. A later burst that lifts the
+group opens its own job at its rise. A later burst that does not lift it
+opens none up to 990 frames after a peak that opened such a job, because
+the detector cannot tell its training peak from a data peak of the first
+burst. A burst near the threshold whose training peak opened its job and
+that lifts the group only later opens a second job at that rise.
+
+The 32 frames, four times the eight-frame sum, keep a burst whose sum dips
+below the fall threshold for a few frames in mid-burst from being taken for
+ended. They fit the gap of 50 to 71 frames between a one-slot burst and the
+next one 1,321 frames after its start, of which the eight-frame sum of a
+strong burst still holds up to seven. A burst within about 3 dB above the
+threshold can stay below it for far longer, and its data peaks can then
+open a second job. An antenna that is not enabled tells nothing about the
 burst and need not have been low. One that is enabled again within the
 1,200 frames must itself have been low, because the burst may still be on
 there. The 1,200 frames stay below the 1,321 frames between two
-slot-synchronous bursts 40 nautical miles apart. A one-slot burst with
-its ramps and the slot's four stuffing bits is 1,250 to 1,271 frames long,
-so the hold-off covers it when a peak opened the job, but that of a job
-opened by a rise in the ramp-up ends 40 to 70 frames before the burst
-does. Training peaks one training period early and
-alternating data inside the message then open no second job. On a
-type 2 group a rise opens a job only when the group was not high on either
+slot-synchronous bursts 40 nautical miles apart. A one-slot burst with its
+ramps and the slot's four stuffing bits is 1,250 to 1,271 frames long, so
+the hold-off covers it when a peak opened the job, but that of a job opened
+by a rise in the ramp-up ends 40 to 70 frames before the burst does.
+Training peaks one training period early and alternating data inside the
+message then open no second job.
+
+On a type 2 group a rise opens a job only when the group was not high on either
 antenna in the frame before, and the fall that follows writes an end record
 with the frame of the fall. A job written when the FIFO is full is dropped
 and counted in ``JOB_FIFO_DROPS``.
