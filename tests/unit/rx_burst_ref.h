@@ -39,9 +39,12 @@ struct JobRecord {
 //   word arrives is not whole; floor periods end 1333, 2666 and so on frames
 //   after the first frame in which either antenna is up, and the first is
 //   whole when the antenna stays up;
-// * only an eight-frame sum whose words all have s < 14 enters the least E,
+// * only an eight-frame sum whose words all have s < 14 enters a least E,
 //   and the words before the dsp reset do not count among them, so the
 //   first such sum ends seven frames after the first frame up;
+// * the two leasts of a stream take the sums that end in frames 7 and 15
+//   mod 16 of the frame tag, and both restart at every period end whether
+//   the antenna was up or not;
 // * a group is below on an antenna while the antenna is enabled, every
 //   stream of the group there has a floor and the group is not high there;
 //   it has been low there since the opening once it was below in 32 frames
@@ -57,6 +60,9 @@ struct JobRecord {
 // * the hold-off of a type 1 group covers events in frames open + 1 .. open + 1200,
 //   and an antenna counts as low since the opening from a frame after it;
 //   only the antennas enabled in the peak's frame must have been low;
+// * a rise inside the hold-off looks at the frames from the opening to the
+//   one before its own, where the group must never have been high and must
+//   have been below on either antenna in at least one;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 class BurstRef {
@@ -105,6 +111,14 @@ public:
     };
     std::vector<RiseEvent> rise_events;
 
+    // Rises inside the hold-off, whether they open a job or not
+    struct HeldRise {
+        int entry, antenna;
+        uint64_t frame, opened;
+        bool opens;
+    };
+    std::vector<HeldRise> held_rises;
+
     // corr[f] of every type 1 stream, for a probe of the correlator
     bool keep_corr = false;
     std::vector<std::array<std::array<int, 2>, 16>> corr_trace;
@@ -122,6 +136,7 @@ public:
         peak_events.clear();
         late_peaks.clear();
         rise_events.clear();
+        held_rises.clear();
     }
 
     // H of entry e, antenna a, an eight-frame sum (0 while unset)
@@ -143,7 +158,7 @@ public:
             period_first_ = f;
             for (int a = 0; a < 2; ++a) {
                 antenna_[a].period_up = true;
-                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+                for (int e = 0; e < 16; ++e) stream_[e][a].clear_leasts();
             }
         }
         if (period_started_ && f > period_first_ && (f - period_first_) % FLOOR_PERIOD == 0) {
@@ -151,8 +166,8 @@ public:
                 if (antenna_[a].period_up)
                     for (int e = 0; e < 16; ++e) {
                         Stream& s = stream_[e][a];
-                        if (!s.min_valid) continue;
-                        const uint64_t m = s.min_e;
+                        if (!s.min_valid[0] || !s.min_valid[1]) continue;
+                        const uint64_t m = std::max(s.min_e[0], s.min_e[1]);
                         if (!s.h_set) {
                             s.h = m;
                             s.h_set = true;
@@ -162,7 +177,7 @@ public:
                         }
                     }
                 antenna_[a].period_up = true;
-                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+                for (int e = 0; e < 16; ++e) stream_[e][a].clear_leasts();
             }
         }
 
@@ -189,6 +204,9 @@ public:
         }
 
         // POWER
+        // Block 0 ends in frame 7 mod 16 and block 1 in frame 15.
+        const uint64_t phase = (f + tag_offset) % 16;
+        const int block = phase == 7 ? 0 : phase == 15 ? 1 : -1;
         bool up[2];
         for (int a = 0; a < 2; ++a) {
             up[a] = ((word[a][0] >> 32) & 15) != 15;
@@ -206,9 +224,9 @@ public:
                 s.p[s.n % 8] = p;
                 ++s.n;
                 s.clean = zero ? 0 : std::min(s.clean + 1, 8);
-                if (s.clean < 8) continue;
-                if (!s.min_valid || s.e < s.min_e) s.min_e = s.e;
-                s.min_valid = true;
+                if (s.clean < 8 || block < 0) continue;
+                if (!s.min_valid[block] || s.e < s.min_e[block]) s.min_e[block] = s.e;
+                s.min_valid[block] = true;
             }
         }
         bool enabled[2];
@@ -310,6 +328,7 @@ public:
             g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
             g.dipped_enabled = (g.dipped[0] || !enabled[0]) && (g.dipped[1] || !enabled[1]);
             g.any_before = g.any;
+            g.below_now = low[0] || low[1];
             g.high[0] = high[0];
             g.high[1] = high[1];
             g.any = any;
@@ -341,24 +360,34 @@ public:
                     continue;
                 }
                 // inside the hold-off only a peak of a burst that energy
-                // missed opens a job
+                // missed, or a rise after a job that never lifted the group,
+                // opens a job
                 const bool holding = type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF);
                 const bool late = ev.peak && ev.start > g.start + PEAK_AFTER;
+                const bool unlifted = !ev.peak && !g.lifted && g.below_seen;
                 if (holding && late)
                     late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
                                           g.low_enabled});
-                if (holding && !(late && g.low_enabled)) continue;
+                if (holding && !ev.peak) held_rises.push_back({e, ev.antenna, f, g.open_frame, unlifted});
+                if (holding && !(late && g.low_enabled) && !unlifted) continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.low_since[0] = g.low_since[1] = false;
                 g.below_run[0] = g.below_run[1] = 0;
                 g.dipped[0] = g.dipped[1] = false;
                 g.high_since = g.any;
+                g.lifted = false;
+                g.below_seen = false;
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
                 g.start = ev.start;
                 g.peak = ev.peak;
+            }
+            // the rise exception reads the frames before the event's own
+            if (g.opened) {
+                g.lifted |= g.any;
+                g.below_seen |= g.below_now;
             }
             if (type == 2 && g.fall) {
                 if (g.iq_open) {
@@ -377,8 +406,8 @@ private:
         uint64_t p[8] = {0, 0, 0, 0, 0, 0, 0, 0};
         uint64_t n = 0;
         uint64_t e = 0;
-        uint64_t min_e = 0;
-        bool min_valid = false;
+        uint64_t min_e[2] = {0, 0};           // least E of the blocks ending in frames 7 and 15 mod 16
+        bool min_valid[2] = {false, false};
         int clean = 0;            // words with s < 14 in a row, up to 8
         uint64_t h = 0;
         bool h_set = false;
@@ -393,6 +422,7 @@ private:
         Stream() {
             for (int& v : c) v = 1;
         }
+        void clear_leasts() { min_valid[0] = min_valid[1] = false; }
     };
     struct Antenna {
         bool slot_seen = false;
@@ -410,6 +440,9 @@ private:
         bool low_enabled = false;             // low since the opening on every enabled antenna
         bool dipped[2] = {false, false};      // below on that antenna in some frame since the opening
         bool dipped_enabled = false;
+        bool below_now = false;               // below on either antenna in this frame
+        bool lifted = false;                  // high on either antenna from the opening to the last frame
+        bool below_seen = false;              // below on either antenna from the opening to the last frame
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };
