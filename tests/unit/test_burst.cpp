@@ -746,15 +746,20 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
-    for (const int level : {-81, -80, -79, -78}) {
+    for (const int tenths : {-780, -770, -760, -758}) {
         // CR-4: a burst near the threshold with the training and a flag
         // repeated in its data rises, dips below the fall threshold in
         // mid-burst, and must still open one job alone, floors set and the
-        // thresholds at their reset values.
-        const std::string name = "dip_" + std::to_string(-level);
+        // thresholds at their reset values. Levels are in tenths of a dB.
+        // The burst dips for fewer than 32 frames in a row only from about
+        // -75.9 to -75.8 dBFS on the present floors, so that level follows
+        // any change of the floor rule.
+        char label[16];
+        snprintf(label, sizeof label, "dip_%g", -0.1 * tenths);
+        const std::string name = label;
         if (!args.selects("cases", name)) continue;
         osier::Scene scene = chain_scene(-200.0);
-        scene.bursts = {training_in_data(79, double(level), rxbench::frame_time(700.0), 28)};
+        scene.bursts = {training_in_data(79, 0.1 * tenths, rxbench::frame_time(700.0), 28)};
         rxbench::ChannelRun run;
         rxbench::render_channels(scene, 2100, &run);
         Case c = chain_case(name, run, 2100, 0x2000);
