@@ -772,15 +772,17 @@ int main(int argc, char** argv) {
     for (const bool inside : {true, false}) {
         // CR-3's limit at ENERGY_THRESHOLD 0xFFFF: a weak burst at frame 500
         // never lifts the group and opens a job by its peak (opening 708). A
-        // strong burst starting 990 frames or less after that opening is
-        // taken for its data and opens none, and one starting later opens
-        // its own job by its training peak. The detected starts lie 14
-        // frames inside and 16 frames beyond the window.
+        // second burst that does not lift the group either, starting 990
+        // frames or less after that opening, is taken for its data and opens
+        // none, and one starting later opens its own job by its training
+        // peak. The detected starts lie 14 frames inside and 16 frames beyond
+        // the window. The second burst at -70 dBFS stays 3 to 4 dB below the
+        // level that lifts the group, where its rise would open a job.
         const std::string name = inside ? "hold_inside" : "hold_outside";
         if (!args.selects("cases", name)) continue;
         osier::Scene scene = chain_scene(-200.0);
         scene.bursts = {short_burst(79, -76.0, rxbench::frame_time(500.0), 45, 0.0, false),
-                        rxbench::ais_burst(79, -60.0, rxbench::frame_time(inside ? 1685.0 : 1715.0), 46)};
+                        rxbench::ais_burst(79, -70.0, rxbench::frame_time(inside ? 1685.0 : 1715.0), 46)};
         rxbench::ChannelRun run;
         rxbench::render_channels(scene, 2900, &run);
         Case c = chain_case(name, run, 2900, 0xFFFF);
@@ -1125,34 +1127,29 @@ int main(int argc, char** argv) {
                        "a data peak inside the hold-off after the group dipped below on every enabled antenna");
         } else if (c.name == "hold_inside" || c.name == "hold_outside") {
             const bool inside = c.name == "hold_inside";
-            const uint64_t strong = LEAD + (inside ? 1685 : 1715);
+            const uint64_t second = LEAD + (inside ? 1685 : 1715);
             const auto jobs = in.records(0, 1);
             auto stream = [](uint64_t w) { return uint64_t((start16(w) - TAG_OFFSET) & 0xFFFF); };
             const uint64_t opened = c.expect.empty() ? 0 : c.expect[0].frame - rxref::BurstRef::WRITE_DELAY;
-            bool early_rise = false, held_rise = false;
-            for (const auto& r : c.rise_events) {
-                if (r.entry != 0) continue;
-                early_rise |= r.frame < strong;
-                held_rise |= r.frame <= opened + 1200;
-            }
+            bool rise = false;
+            for (const auto& r : c.rise_events) rise |= r.entry == 0;
             in.require(!jobs.empty() && ((jobs[0] >> 33) & 1) &&
                            std::abs(int64_t(stream(jobs[0])) - int64_t(LEAD + 500)) < 20,
                        "the weak burst opens a job by its peak");
-            in.require(!early_rise, "the group is never high before the strong burst");
-            in.require(held_rise, "the strong burst lifts the group inside the hold-off");
+            in.require(!rise, "neither burst lifts the group");
             if (inside) {
                 bool held = false;
                 for (const auto& p : c.late_peaks)
-                    held |= p.entry == 0 && !p.opens && std::abs(int64_t(p.start) - int64_t(strong)) < 20 &&
+                    held |= p.entry == 0 && !p.opens && std::abs(int64_t(p.start) - int64_t(second)) < 20 &&
                             p.start <= opened + 990;
                 in.require(jobs.size() == 1 && held,
-                           "the strong burst's training peak, its start at most 990 frames after the opening, "
+                           "the second burst's training peak, its start at most 990 frames after the opening, "
                            "is held off");
             } else {
                 in.require(jobs.size() == 2 && ((jobs[1] >> 33) & 1) &&
-                               std::abs(int64_t(stream(jobs[1])) - int64_t(strong)) < 20 &&
+                               std::abs(int64_t(stream(jobs[1])) - int64_t(second)) < 20 &&
                                stream(jobs[1]) > opened + 990,
-                           "the strong burst, starting more than 990 frames after the opening, opens a job by its "
+                           "the second burst, starting more than 990 frames after the opening, opens a job by its "
                            "peak");
             }
         } else if (c.name == "corr_at") {
