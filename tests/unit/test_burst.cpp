@@ -1063,7 +1063,8 @@ int main(int argc, char** argv) {
         } else if (c.name == "peak_window") {
             const auto at85 = in.records(0, 1), at87 = in.records(1, 1), at89 = in.records(2, 1);
             in.require(at85.size() == 1 && !((at85[0] >> 33) & 1), "bin 85: the energy job alone");
-            in.require(at87.size() == 2 && ((at87[1] >> 33) & 1), "bin 87: the energy job and one opened by the peak");
+            in.require(at87.size() == 2 && ((at87[1] >> 33) & 1),
+                       "bin 87: the energy job and one opened by the peak, " + std::to_string(at87.size()) + " opened");
             in.require(at89.size() == 1 && !((at89[0] >> 33) & 1), "bin 89: the energy job alone, the group never low");
         } else if (c.name == "copies") {
             const auto iq = in.records(0, 2), end = in.records(0, 3);
