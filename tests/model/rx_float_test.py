@@ -254,8 +254,9 @@ def check_detector():
     floors_at = first_up + rx_float.FLOOR_PERIOD
     steps = [1] * 20 + [193] + [1] * 8 + [194] + [13] * 8 + [10] + [13] * 8 + [9] + [1] * 20
     powers = np.array([0] * first_up + [1] * (floors_at - first_up) + steps, dtype=float)
+    # a zero in a sum of each block, ending in frames 503 and 511
     if "clean_zero" in PLANTED:
-        powers[500] = 0.0
+        powers[[500, 508]] = 0.0
     frames = len(powers)
     samples = np.zeros((frames, 16), dtype=complex)
     samples[:, 0] = np.sqrt(powers)
