@@ -16,7 +16,9 @@ changes to the job rule, the reset networks, the multiplier floorplan and
 the scan and report timing, by a reviewer who had no part in them, gave
 CR-3 to CR-7, and a review of the later mends of the job rule, the reset
 crossings and the floorplan, by a reviewer who had no part in them, gave
-CR-8 to CR-10. Every row holds a fault shown by its failing case. A row
+CR-8 to CR-10, and a review of the later changes to the detector's floors
+and job rule, by a reviewer who had no part in them, gave CR-11 to CR-14.
+Every row holds a fault shown by its failing case. A row
 stays open until the test or run named for it exists and passes.
 
 .. list-table::
@@ -893,6 +895,100 @@ stays open until the test or run named for it exists and passes.
      - ``burst`` case of a one-slot burst with four stuffing bits, strong on
        A and near the threshold on B, and the next burst 1,321 frames after
        it, one job for each (not yet written)
+     - open
+   * - CR-11
+     - The rise in the hold-off opens a second job for a burst near the
+       threshold whose training peak opened the first, although the
+       specification says one job for one AIS burst. In the ``burst_intent``
+       case ``peak_window`` the weak -79 dBFS burst on bin 87 opens its job
+       by its training peak, and the group then turns high on B in its data
+       and opens a third AIS job (start 1,013), so the case's intent "the
+       energy job and one opened by the peak" fails. In the same chain scene
+       (noise -50 dBFS on both antennas, reset thresholds, floors set) an
+       ordinary one-slot burst on bin 79 from frame 700, generator seeds 51
+       to 54, opens a peak job (start 698 or 699) and, in 6 of the 16 runs
+       at -83 to -80 dBFS, a second job when the group first turns high in
+       its data: seed 54 at -83 dBFS with start
+       1,036, seed 51 at -81 dBFS 727 frames after the opening with start
+       1,628. The RTL of 0d3ef9a writes the same records as the bit-exact
+       model. With the floors of 0d3ef9a and the rise exception taken out
+       of the model, none of the 24 runs at -84 to -79 dBFS gives two jobs,
+       and ``peak_window`` gives two on bin 87. Such a job starts in
+       mid-message, so it holds a context for nothing, and its own hold-off
+       reaches over the next slot's burst.
+     - medium
+     - Suggestion (open): let the rise open a job in the hold-off only when
+       its start lies more than the longest one-slot burst (1,271 frames)
+       after the held job's start. The next slot-synchronous burst, 1,321
+       frames or more after it, still opens its own job, and a burst's own
+       late rise does not.
+     - ``burst_intent`` (``peak_window``) on the RTL of 0d3ef9a (fails), and
+       ``burst`` cases of the ordinary burst at -83, -81 and -80 dBFS
+       (seeds 54, 51, 51), one AIS job each (not yet written)
+     - open
+   * - CR-12
+     - The rise exception lets a frame below on one antenna admit a rise on
+       the other, so an antenna whose floors or enable arrive in
+       mid-burst opens a second job for the same burst. In the ``burst``
+       testbench from the reset, with A down at frames 116 to 125 of the
+       first floor period, B's floors are set at frame 1,349 and A's only
+       at 2,682. A -60 dBFS burst on A alone (bin 81, seed 61) from frame
+       2,350 opens a job by its training peak (start 2,349) while B is
+       below, and A's first floors at 2,682 lift the group and open a
+       second job (start 2,674). Likewise, in a case with two quiet floor
+       periods ahead and slots of 600 frames, with B down at frames 700 to
+       709, a burst from frame 1,000 at -80 dBFS on A and -60 dBFS on B
+       opens a job by A's peak (start 999) and a second one when B is
+       enabled at frame 1,850 (start 1,842). The units note's
+       "nor does its rise when the first floors are set in mid-burst" does
+       not hold for the first case. The RTL equals the bit-exact model in
+       both, and neither opens a second job under the rule of b8ce4c4.
+     - low
+     - Suggestion (open): keep the "been below" bit per antenna and let a
+       rise on antenna ``a`` open a job only when the group was below on
+       ``a`` itself since the opening.
+     - ``burst`` cases of both runs above, one AIS job each (not yet
+       written)
+     - open
+   * - CR-13
+     - The new floors lie about 2.5 dB higher against the noise, which moves
+       the CR-4 band up with the threshold, and ``burst_dip`` now fails. In
+       its scene the head's ``f16(H >> 3)`` goes from 0x0090 and 0x00AA
+       (B, A) at b8ce4c4 to 0x0106 and 0x0124. The -78 dBFS burst with the
+       training repeated in its data (seed 28) rises only in mid-burst (job
+       start 815, where b8ce4c4 gave one job at 727), falls below the fall
+       threshold for 32 frames and its data peak opens a second job (start
+       1,131). The RTL of 0d3ef9a writes both jobs, equal to the bit-exact
+       model, so ``burst_dip`` fails on its count of AIS jobs whatever its
+       reference, and the README's "``burst_dip`` passes at -78 dBFS" is no
+       longer true. The bursts of ``burst_dip_weak`` (-81 to -79 dBFS) now
+       give one job each, opened by the training peak without a rise.
+     - low
+     - Suggestion (open): keep ``burst_dip`` and list it in the known misses
+       with this reason, and state the CR-4 band against the floor rather
+       than in dBFS.
+     - ``burst_dip`` on the RTL of 0d3ef9a (fails)
+     - open
+   * - CR-14
+     - The noise-run figures in the documents cannot be made again and do
+       not agree with the commit that gives them. The commit message of
+       0d3ef9a says floors at 0.24 to 0.35 of the mean and a least of
+       0.037, while the units note and the ``ENERGY_THRESHOLD`` row say
+       0.25 to 0.42 and 0.04 to 0.12 for the same run. No script or run
+       record in the repository makes either. A 40,000-frame noise run of
+       the bit-exact detector at 2 LSB rms on each part (eight entries,
+       both antennas, reset thresholds, three seeds) gives ``H`` at 0.27 to
+       0.49 of the mean and noise peaks 4.3 to 5.4 dB below the threshold,
+       not 3.5 dB. The detector's readings still say that only the peak is
+       an exception in the hold-off, and that only a period with no
+       qualifying ``E`` leaves ``H``, where a period with either least not
+       set now does.
+     - low
+     - Suggestion (open): a script that makes the noise run with its
+       settings and seed, its record in ``runs/``, and the figures taken
+       from it once. Add the rise exception and the two leasts to the
+       readings.
+     - The noise run and its record (not yet written)
      - open
 
 Rechecked without fault, with the figures in the specification: the PLL
