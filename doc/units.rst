@@ -585,21 +585,26 @@ burst. There are two exceptions, both of them a new burst:
   when for every antenna enabled in the event's frame the group has been
   low on that antenna in some frame since the job opened, is a burst that
   the energy detector missed;
-* a rise, when in the frames from the opening to the frame before the rise
-  the group was high on neither antenna in any frame and below the
-  threshold on either antenna in some frame, is a burst after a job whose
-  own burst never lifted the group.
+* a rise on an antenna, when in the frames from the opening to the frame
+  before the rise the group was high on neither antenna and that antenna
+  has been quiet, is a burst after a job whose own burst never lifted the
+  group.
 
 The group is below the threshold on an antenna in a frame when the
 antenna is enabled, every stream of the group on it has its ``H`` set and
 the group is not high on it. It has been low on that antenna since the job
 opened once it has been below there in 32 frames in a row, each of them
 after a frame since the opening, the frame of the opening included, in
-which the group was high on either antenna. A group without floors is
-therefore never low, and before the first floors or after a map change the
-later peaks of a burst open no second job. Nor does its rise when the
-first floors are set in mid-burst, because the group was never below
-before it turned high.
+which the group was high on either antenna. While the group has not been
+high since the opening, the same count runs instead on the frames after
+the opening in which the antenna is enabled, every stream of the group on
+it has its ``H`` set and ``P_a[f] * 512 < F_a * ENERGY_THRESHOLD``, and the
+antenna has been quiet once the count reaches 32. A group without floors
+is therefore never low or quiet, and before the first floors or after a
+map change the later peaks of a burst open no second job. Nor does its
+rise when the first floors are set in mid-burst, or on an antenna that is
+enabled again in mid-burst, because that antenna was never quiet before it
+turned high.
 
 Only the energy detector can tell that a burst has ended, and only of a
 burst that lifted the group. A burst that never lifts it leaves the group
@@ -608,8 +613,11 @@ burst open no job within the 1,200 frames. A later burst that lifts the
 group opens its own job at its rise. A later burst that does not lift it
 opens none up to 990 frames after a peak that opened such a job, because
 the detector cannot tell its training peak from a data peak of the first
-burst. A burst near the threshold whose training peak opened its job and
-that lifts the group only later opens a second job at that rise.
+burst. The quiet count uses the fall threshold, 3 dB below the rise,
+because a burst whose training peak opened its job and whose sum lies
+just under the rise threshold can cross it later in the burst. Such a
+burst stays above the fall threshold, so its late rise opens no second
+job.
 
 The 32 frames, four times the eight-frame sum, keep a burst whose sum dips
 below the fall threshold for a few frames in mid-burst from being taken for
@@ -719,12 +727,20 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
   opened 6 frames earlier is written first, then the events follow in the
   order rise A, rise B, peak A, peak B. An event joins a job opened 0 to 5
   frames before it, and on a type 1 group an event up to 1,200 frames after
-  the opening is otherwise ignored, except the peak described above. For
-  that exception an antenna has been low since the opening when 32 frames
-  in a row after the opening frame, the event's own frame included, were
-  below on it, and the group was high on either antenna in some frame from
-  the opening frame to the one before the first of them. The antennas that
-  must have been low are those enabled in the event's frame.
+  the opening is otherwise ignored, except the peak and the rise described
+  above. For the peak an antenna has been low since the opening when 32
+  frames in a row after the opening frame, the event's own frame included,
+  were below on it, and the group was high on either antenna in some frame
+  from the opening frame to the one before the first of them. The antennas
+  that must have been low are those enabled in the event's frame. For the
+  rise the antenna has been quiet when 32 frames in a row after the opening
+  frame, before the rise's own frame, were below the fall threshold on it,
+  and the group was high on neither antenna from the opening frame to the
+  frame before the rise. A rise of A that this rule ignores does not join
+  a job that a rise of B opens in the same frame.
+* Over a floor period each stream keeps the least ``E`` of the frames with
+  ``f mod 16 = 7`` and that of the frames with ``f mod 16 = 15``. A period
+  in which either of them was not taken leaves ``H`` as it was.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.

@@ -436,7 +436,7 @@ private:
         bool ever_opened = false;
         bool low_since_open[2] = {false, false};   // low on that antenna in a frame after the opening
         bool been_high = false;              // high on either antenna in a frame since the opening
-        bool been_below = false;             // below on either antenna in a frame since the opening
+        bool been_quiet[2] = {false, false}; // 32 frames in a row below the fall threshold, never high
         int low_run[2] = {0, 0};             // frames in a row below on that antenna since then
         uint64_t start = 0;
         int antennas = 0;

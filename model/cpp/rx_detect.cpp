@@ -186,7 +186,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
 
         // energy against the group's floors, falling 3 dB below the rise; an
         // antenna that is not enabled, or a stream with no floor yet, is never high
-        bool high[2], low[2];
+        bool high[2], low[2], under_fall[2];
         for (int a = 0; a < 2; ++a) {
             unsigned __int128 P = 0, F = 0;
             bool floors = true;
@@ -197,6 +197,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             }
             high[a] = antennas_[a].enabled && floors && P > 0 && P * (gs.high[a] ? 512 : 256) >= F * energy_threshold_;
             low[a] = antennas_[a].enabled && floors && !high[a];
+            under_fall[a] = antennas_[a].enabled && floors && P * 512 < F * energy_threshold_;
         }
         const bool was_high = gs.high[0] || gs.high[1];
         const bool fall = was_high && !high[0] && !high[1];
@@ -209,17 +210,21 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
         // frames in a row below that all follow a high frame since the opening:
         // a group without floors is never low, a burst that never lifts the
         // group is never seen to end, and a few frames below in mid-burst are
-        // not an end
-        const bool quiet_job = !gs.been_high && gs.been_below;
+        // not an end. While the group has not been high, 32 frames in a row
+        // below the fall threshold make an antenna quiet instead.
+        bool quiet_rise[2];
         bool low_on_enabled = true;
         for (int a = 0; a < 2; ++a) {
-            const bool below = gs.ever_opened && g > gs.opened && gs.been_high && low[a];
+            quiet_rise[a] = !gs.been_high && gs.been_quiet[a];
+            const bool below = gs.ever_opened && g > gs.opened && (gs.been_high ? low[a] : under_fall[a]);
             gs.low_run[a] = below ? std::min(gs.low_run[a] + 1, LOW_FRAMES) : 0;
-            if (gs.low_run[a] == LOW_FRAMES) gs.low_since_open[a] = true;
+            if (gs.low_run[a] == LOW_FRAMES) {
+                if (gs.been_high) gs.low_since_open[a] = true;
+                else gs.been_quiet[a] = true;
+            }
             low_on_enabled = low_on_enabled && (gs.low_since_open[a] || !antennas_[a].enabled);
         }
         gs.been_high = gs.been_high || high[0] || high[1];
-        gs.been_below = gs.been_below || low[0] || low[1];
 
         // write the job opened six frames ago
         if (gs.open && g - gs.opened >= JOIN_FRAMES) {
@@ -242,17 +247,17 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
                 return;
             }
             // inside the hold-off only a new burst opens a job: a peak that the
-            // energy detector missed, or a rise after a job whose burst never
-            // lifted the group
+            // energy detector missed, or a rise on a quiet antenna after a job
+            // whose burst never lifted the group
             if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
-                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER) && !(!by_peak && quiet_job))
+                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER) && !(!by_peak && quiet_rise[a]))
                 return;
             if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
             gs.open = true;
             gs.ever_opened = true;
             gs.low_since_open[0] = gs.low_since_open[1] = false;
             gs.been_high = high[0] || high[1];
-            gs.been_below = low[0] || low[1];
+            gs.been_quiet[0] = gs.been_quiet[1] = false;
             gs.low_run[0] = gs.low_run[1] = 0;
             gs.opened = g;
             gs.start = uint64_t(start);

@@ -256,6 +256,7 @@ class Detector:
         events = [[] for _ in range(frames + 2)]
         highs = {}
         lows = {}
+        quiets = {}
         for group in self.groups:
             p = energy[:, :, group.entries].sum(axis=2) * 256.0
             f_sum = np.nan_to_num(floor[:, :, group.entries]).sum(axis=2) * self.energy_threshold
@@ -275,6 +276,7 @@ class Detector:
                     events[f].append(("rise", group, a, int(f) - RISE_LEAD))
             highs[group.head] = high
             lows[group.head] = enabled & floors_set & ~high
+            quiets[group.head] = enabled & floors_set & (2.0 * p < f_sum)
 
         # correlation on AIS entries
         self.correlation = {}
@@ -307,20 +309,27 @@ class Detector:
         open_jobs = {}
         low_since = {}
         been_high = {}
-        been_below = {}
-        quiet_job = {}
+        been_quiet = {}
+        quiet_rise = {}
         low_run = {}
         for f in range(frames):
             for group in self.groups:
                 job = open_jobs.get(group.head)
                 if job is not None and f > job.opened:
-                    # low after 32 frames in a row below, all after a high frame since the opening
-                    below = lows[group.head][:, f] & been_high[group.head]
+                    # low after 32 frames in a row below, all after a high frame since
+                    # the opening; while the group has not been high, 32 frames in a
+                    # row below the fall threshold make an antenna quiet instead
+                    quiet_rise[group.head] = been_quiet[group.head] & (not been_high[group.head])
+                    if been_high[group.head]:
+                        below = lows[group.head][:, f]
+                    else:
+                        below = quiets[group.head][:, f]
                     low_run[group.head] = np.where(below, np.minimum(low_run[group.head] + 1, LOW_FRAMES), 0)
-                    low_since[group.head] |= low_run[group.head] == LOW_FRAMES
-                    quiet_job[group.head] = not been_high[group.head] and been_below[group.head]
+                    if been_high[group.head]:
+                        low_since[group.head] |= low_run[group.head] == LOW_FRAMES
+                    else:
+                        been_quiet[group.head] |= low_run[group.head] == LOW_FRAMES
                     been_high[group.head] |= bool(highs[group.head][:, f].any())
-                    been_below[group.head] |= bool(lows[group.head][:, f].any())
             for kind, group, a, start in events[f]:
                 job = open_jobs.get(group.head)
                 if job is not None and f - job.opened < JOIN_FRAMES:
@@ -328,10 +337,11 @@ class Detector:
                     continue
                 if group.kind == 1 and job is not None and f - job.opened <= AIS_HOLD:
                     # only a new burst: a peak that the energy detector missed, or
-                    # a rise after a job whose burst never lifted the group
+                    # a rise on a quiet antenna after a job whose burst never lifted
+                    # the group
                     low = (low_since[group.head] | ~enabled[:, f]).all()
                     if not (kind == "peak" and low and start > job.start + PEAK_AFTER) and \
-                            not (kind == "rise" and quiet_job.get(group.head, False)):
+                            not (kind == "rise" and quiet_rise[group.head][a]):
                         continue
                 if group.kind == 2 and (kind != "rise" or (f > 0 and highs[group.head][:, f - 1].any())):
                     continue
@@ -340,8 +350,8 @@ class Detector:
                 open_jobs[group.head] = job
                 low_since[group.head] = np.zeros(2, dtype=bool)
                 been_high[group.head] = bool(highs[group.head][:, f].any())
-                been_below[group.head] = bool(lows[group.head][:, f].any())
-                quiet_job[group.head] = False
+                been_quiet[group.head] = np.zeros(2, dtype=bool)
+                quiet_rise[group.head] = np.zeros(2, dtype=bool)
                 low_run[group.head] = np.zeros(2, dtype=int)
                 jobs.append(job)
             for job in jobs:

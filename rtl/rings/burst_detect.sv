@@ -637,8 +637,8 @@ module burst_detect #(
     logic        recent;        // opened at most 1,200 frames before the last visit
     logic [1:0]  low_since_open; // low on each antenna in a frame after the opening
     logic        been_high;     // high on either antenna in a frame since the opening
-    logic        been_below;    // below on either antenna in a frame since the opening
-    logic [11:0] low_run;       // frames in a row below on B (11:6) and A (5:0) since then
+    logic [1:0]  been_quiet;    // 32 frames in a row below the fall threshold, never high
+    logic [11:0] low_run;       // frames in a row below (quiet while never high) on B (11:6) and A (5:0)
     logic [23:0] opened;        // frame of the last opening
     logic [15:0] start;
     logic [1:0]  antennas;
@@ -674,6 +674,7 @@ module burst_detect #(
   logic [15:0] code_out;
   logic [15:0] head_code [2];
   logic [1:0]  high;
+  logic [1:0]  under_fall;                 // 512 P < F * T on an enabled antenna with floors
 
   logic [1:0]  entry_type;
   logic [1:0]  entry_group;
@@ -723,7 +724,9 @@ module burst_detect #(
   logic               multiply_first, product_first;
   logic               multiply_last, product_last;
   logic signed [58:0] remainder;           // of C - F * T, 17 bits shifted out a part
+  logic signed [58:0] remainder_fall;      // of 512 P - F * T
   logic [57:0]        compare_power;       // C, 256 P or 512 P
+  logic [57:0]        fall_power;          // 512 P
   logic [1:0]         power_zero;
 
   always_comb
@@ -767,9 +770,12 @@ module burst_detect #(
     product_first    <= multiply_first;
     product_last     <= multiply_last;
 
-    if (product_valid)
-      remainder <= (product_first ? $signed({1'b0, compare_power}) : remainder >>> 17)
-                   - $signed({26'd0, multiply_product});
+    if (product_valid) begin
+      remainder      <= (product_first ? $signed({1'b0, compare_power}) : remainder >>> 17)
+                        - $signed({26'd0, multiply_product});
+      remainder_fall <= (product_first ? $signed({1'b0, fall_power}) : remainder_fall >>> 17)
+                        - $signed({26'd0, multiply_product});
+    end
     remainder_valid   <= product_valid && product_last;
     remainder_antenna <= product_antenna;
   end
@@ -777,10 +783,13 @@ module burst_detect #(
   // A's power is taken while its first product is subtracted, B's three
   // cycles later. A group that was high stays high down to half the threshold.
   always_ff @(posedge clk) begin
-    if (step == MULTIPLY && step_count == 8'd4)
+    if (step == MULTIPLY && step_count == 8'd4) begin
       compare_power <= group_read.high[1] ? {sum_power[1], 9'd0} : {1'b0, sum_power[1], 8'd0};
-    else
+      fall_power    <= {sum_power[1], 9'd0};
+    end else begin
       compare_power <= group_read.high[0] ? {sum_power[0], 9'd0} : {1'b0, sum_power[0], 8'd0};
+      fall_power    <= {sum_power[0], 9'd0};
+    end
     power_zero <= {sum_power[1] == '0, sum_power[0] == '0};
   end
 
@@ -788,9 +797,12 @@ module burst_detect #(
   // power of 0 are low, because power and floor 0 would otherwise hold the
   // group high.
   always_ff @(posedge clk)
-    if (remainder_valid)
-      high[remainder_antenna] <= enable[remainder_antenna] && floors_set[remainder_antenna]
-                                 && !power_zero[remainder_antenna] && !remainder[58];
+    if (remainder_valid) begin
+      high[remainder_antenna]      <= enable[remainder_antenna] && floors_set[remainder_antenna]
+                                      && !power_zero[remainder_antenna] && !remainder[58];
+      under_fall[remainder_antenna] <= enable[remainder_antenna] && floors_set[remainder_antenna]
+                                      && remainder_fall[58];
+    end
 
   // EVENTS
   // The job opened six frames ago is written first, then the rises of A and
@@ -813,7 +825,8 @@ module burst_detect #(
   // group's sums and threshold product are formed, because the state word
   // is read many cycles before the event step.
   logic        job_due, ais_holding, peak_far;
-  logic        end_due, running_due, rise_allowed, open_held;
+  logic        end_due, running_due, open_held;
+  logic [1:0]  rise_allowed;
   logic        running_soon;
   logic [1:0]  head_peak;
   logic [1:0]  rise_ahead;
@@ -848,9 +861,9 @@ module burst_detect #(
     running_due <= running_soon;
     open_held   <= group_read.open && !job_due;
     case (head_type)
-      TYPE_AIS: rise_allowed <= !ais_holding || (!group_read.been_high && group_read.been_below);
-      TYPE_IQ:  rise_allowed <= group_read.high == 2'b00 && !running_soon;
-      default:  rise_allowed <= 1'b1;
+      TYPE_AIS: rise_allowed <= {2{!ais_holding}} | ({2{!group_read.been_high}} & group_read.been_quiet);
+      TYPE_IQ:  rise_allowed <= {2{group_read.high == 2'b00 && !running_soon}};
+      default:  rise_allowed <= 2'b11;
     endcase
   end
 
@@ -861,31 +874,38 @@ module burst_detect #(
   // since the job opened. A burst that the energy test never saw is never
   // seen to end, so the later peaks of its data, and of a burst before the
   // first floors, open no second job, and a burst near the threshold that
-  // dips below it for a few frames is not taken for ended.
-  logic [1:0] below, low_next;
-  logic       quiet_ahead;
+  // dips below it for a few frames is not taken for ended. While the group
+  // has not been high the same count runs on frames below the fall
+  // threshold, and 32 of them make the antenna quiet, so that a rise there
+  // is a new burst and not the late rise of a burst near the threshold.
+  logic [1:0] below, low_next, quiet_next;
+  logic [1:0] quiet_ahead;
   logic [5:0] run_now [2];
   logic [5:0] run_next [2];
+  logic [1:0] run_full;
   logic [11:0] run_ahead;
 
-  assign below      = {2{group_read.recent && group_read.been_high}} & enable & floors_set & ~high;
+  assign below      = {2{group_read.recent}} & enable & floors_set
+                      & (group_read.been_high ? ~high : under_fall);
   assign run_now[0] = group_read.low_run[5:0];
   assign run_now[1] = group_read.low_run[11:6];
 
   always_comb
-    for (int a = 0; a < 2; a++)
+    for (int a = 0; a < 2; a++) begin
       if (!below[a])                              run_next[a] = '0;
       else if (run_now[a] == 6'(LOW_FRAMES))      run_next[a] = 6'(LOW_FRAMES);
       else                                        run_next[a] = run_now[a] + 6'd1;
+      run_full[a] = run_next[a] == 6'(LOW_FRAMES);
+    end
 
-  assign low_next = group_read.low_since_open
-                    | {run_next[1] == 6'(LOW_FRAMES), run_next[0] == 6'(LOW_FRAMES)};
+  assign low_next   = group_read.low_since_open | ({2{group_read.been_high}} & run_full);
+  assign quiet_next = group_read.been_quiet | ({2{!group_read.been_high}} & run_full);
 
   always_ff @(posedge clk) begin
     rise_ahead        <= enable & high & ~group_read.high;
     fall_ahead        <= group_read.high != 2'b00 && high == 2'b00;
     low_ahead         <= low_next;
-    quiet_ahead       <= (enable & floors_set & ~high) != 2'b00;
+    quiet_ahead       <= quiet_next;
     low_enabled_ahead <= (low_next | ~enable) == 2'b11;
     run_ahead         <= {run_next[1], run_next[0]};
   end
@@ -905,9 +925,10 @@ module burst_detect #(
 
     // In the hold-off after an AIS job only a peak well after the job's start
     // opens a job, and only once the group has been low on every enabled
-    // antenna: a burst that the energy test missed.
+    // antenna: a burst that the energy test missed. A rise opens one there
+    // only on a quiet antenna of a group that has not been high.
     peak_opens = !ais_holding || (low_enabled && peak_far);
-    rise_opens = rise_allowed && rise != 2'b00 && !open_held;
+    rise_opens = (rise & rise_allowed) != 2'b00 && !open_held;
     peak_opens = peak_opens && peak != 2'b00 && !open_held && !rise_opens;
     open       = rise_opens || peak_opens;
     end_fall = head_type == TYPE_IQ && fall && running_now;
@@ -919,7 +940,7 @@ module burst_detect #(
     group_next.recent         = ais_holding;
     group_next.low_since_open = low_now;
     group_next.been_high      = group_now.been_high || high != 2'b00;
-    group_next.been_below     = group_now.been_below || quiet_ahead;
+    group_next.been_quiet     = quiet_ahead;
     group_next.low_run        = run_ahead;
     if (write_job)
       group_next.open = 1'b0;
@@ -933,10 +954,13 @@ module burst_detect #(
       group_next.recent         = 1'b1;
       group_next.low_since_open = 2'b00;
       group_next.been_high      = high != 2'b00;
-      group_next.been_below     = quiet_ahead;
+      group_next.been_quiet     = 2'b00;
       group_next.low_run        = '0;
       group_next.opened         = frame_number;
-      group_next.antennas       = rise_opens ? events : peak;
+      // a rise of A that may not open a job does not join the one B opens
+      group_next.antennas       = !rise_opens                    ? peak
+                                : (rise[0] && rise_allowed[0]) ? events
+                                :                                {events[1], peak[0]};
       group_next.peak           = peak_opens;
       group_next.start          = rise_opens ? rise_start : peak_start;
     end
