@@ -61,8 +61,13 @@ struct JobRecord {
 //   and an antenna counts as low since the opening from a frame after it;
 //   only the antennas enabled in the peak's frame must have been low;
 // * a rise inside the hold-off looks at the frames from the opening to the
-//   one before its own, where the group must never have been high and must
-//   have been below on either antenna in at least one;
+//   one before its own, where the group must never have been high on either
+//   antenna, and its own antenna must have been quiet: below the fall
+//   threshold, enabled and with every floor set, in 32 frames in a row after
+//   the opening frame; once quiet, the antenna stays so until the next
+//   opening;
+// * the low count for a peak starts afresh with the first frame after a high
+//   one, whatever the quiet count held;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 class BurstRef {
@@ -283,7 +288,7 @@ public:
         for (int e = 0; e < 16; ++e) {
             if (head[e] != e) continue;
             Group& g = group_[e];
-            bool high[2], low[2];
+            bool high[2], low[2], quiet[2];
             for (int a = 0; a < 2; ++a) {
                 uint64_t p = 0, h = 0;
                 bool unset = false;
@@ -295,7 +300,7 @@ public:
                 // an antenna not enabled, or a stream without a floor, is
                 // neither high nor low
                 if (!enabled[a] || unset) {
-                    high[a] = low[a] = false;
+                    high[a] = low[a] = quiet[a] = false;
                     continue;
                 }
                 // H is an eight-frame sum: high from 256 P >= F T, low again at 512 P < F T
@@ -303,7 +308,9 @@ public:
                 const unsigned __int128 floor = (unsigned __int128)h * energy_threshold;
                 high[a] = p > 0 && (g.high[a] ? !(power * 2 < floor) : power >= floor);
                 low[a] = !high[a];
+                quiet[a] = power * 2 < floor;
             }
+            for (int a = 0; a < 2; ++a) g.quiet_now[a] = quiet[a];
             const bool any = high[0] || high[1];
             std::vector<Event> rises;
             for (int a = 0; a < 2; ++a)
@@ -328,7 +335,6 @@ public:
             g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
             g.dipped_enabled = (g.dipped[0] || !enabled[0]) && (g.dipped[1] || !enabled[1]);
             g.any_before = g.any;
-            g.below_now = low[0] || low[1];
             g.high[0] = high[0];
             g.high[1] = high[1];
             g.any = any;
@@ -364,7 +370,7 @@ public:
                 // opens a job
                 const bool holding = type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF);
                 const bool late = ev.peak && ev.start > g.start + PEAK_AFTER;
-                const bool unlifted = !ev.peak && !g.lifted && g.below_seen;
+                const bool unlifted = !ev.peak && !g.lifted && g.quiet[ev.antenna];
                 if (holding && late)
                     late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
                                           g.low_enabled});
@@ -377,7 +383,8 @@ public:
                 g.dipped[0] = g.dipped[1] = false;
                 g.high_since = g.any;
                 g.lifted = false;
-                g.below_seen = false;
+                g.quiet_run[0] = g.quiet_run[1] = 0;
+                g.quiet[0] = g.quiet[1] = false;
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
@@ -386,8 +393,12 @@ public:
             }
             // the rise exception reads the frames before the event's own
             if (g.opened) {
+                if (f > g.open_frame && !g.lifted)
+                    for (int a = 0; a < 2; ++a) {
+                        g.quiet_run[a] = g.quiet_now[a] ? std::min(g.quiet_run[a] + 1, LOW_FRAMES) : 0;
+                        if (g.quiet_run[a] == LOW_FRAMES) g.quiet[a] = true;
+                    }
                 g.lifted |= g.any;
-                g.below_seen |= g.below_now;
             }
             if (type == 2 && g.fall) {
                 if (g.iq_open) {
@@ -440,9 +451,10 @@ private:
         bool low_enabled = false;             // low since the opening on every enabled antenna
         bool dipped[2] = {false, false};      // below on that antenna in some frame since the opening
         bool dipped_enabled = false;
-        bool below_now = false;               // below on either antenna in this frame
         bool lifted = false;                  // high on either antenna from the opening to the last frame
-        bool below_seen = false;              // below on either antenna from the opening to the last frame
+        bool quiet_now[2] = {false, false};   // below the fall threshold on that antenna in this frame
+        int quiet_run[2] = {0, 0};            // such frames in a row after the opening, up to 32
+        bool quiet[2] = {false, false};       // quiet on that antenna from the opening to the last frame
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };
