@@ -116,11 +116,13 @@ public:
     };
     std::vector<RiseEvent> rise_events;
 
-    // Rises inside the hold-off, whether they open a job or not
+    // Rises inside the hold-off, whether they open a job or not, with the
+    // antennas quiet since the opening (bit 0 A, bit 1 B)
     struct HeldRise {
         int entry, antenna;
         uint64_t frame, opened;
         bool opens;
+        int quiet;
     };
     std::vector<HeldRise> held_rises;
 
@@ -374,7 +376,7 @@ public:
                 if (holding && late)
                     late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
                                           g.low_enabled});
-                if (holding && !ev.peak) held_rises.push_back({e, ev.antenna, f, g.open_frame, unlifted});
+                if (holding && !ev.peak) held_rises.push_back({e, ev.antenna, f, g.open_frame, unlifted, int(g.quiet[0]) | int(g.quiet[1]) << 1});
                 if (holding && !(late && g.low_enabled) && !unlifted) continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;

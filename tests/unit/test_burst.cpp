@@ -46,6 +46,7 @@ struct Case {
     std::vector<rxref::BurstRef::PeakEvent> peak_events;
     std::vector<rxref::BurstRef::LatePeak> late_peaks;
     std::vector<rxref::BurstRef::RiseEvent> rise_events;
+    std::vector<rxref::BurstRef::HeldRise> held_rises;
     std::map<int, int> ais_jobs;               // AIS jobs the DUT must write, by entry
 };
 
@@ -239,6 +240,7 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
     c->peak_events = reference.peak_events;
     c->late_peaks = reference.late_peaks;
     c->rise_events = reference.rise_events;
+    c->held_rises = reference.held_rises;
 }
 
 std::string describe(uint64_t w) {
@@ -524,7 +526,8 @@ struct Harness {
             const int written = int(jobs.size());
             std::string starts;
             for (const auto& [frame, peak] : jobs) starts += " " + std::to_string(frame) + (peak ? " (peak)" : " (rise)");
-            const int expected = wanted + (bad_expect == 2 && entry == c->ais_jobs.begin()->first ? 1 : 0);
+            const bool first = entry == c->ais_jobs.begin()->first;
+            const int expected = wanted + (bad_expect == 2 && first ? 1 : 0) - (bad_expect == 3 && first ? 1 : 0);
             if (written != expected)
                 failures.add(c->name + ": entry " + std::to_string(entry) + ": " + std::to_string(written) +
                              " AIS jobs written, expected " + std::to_string(expected) +
@@ -608,6 +611,27 @@ osier::Burst short_burst(int bin, double level_db, double start_s, uint64_t seed
     b.running.assign(1, 0);
     for (int level : b.symbols) b.running.push_back(b.running.back() + level);
     return b;
+}
+
+// A constant-envelope pulse whose phase turns by a quarter cycle over
+// every five frames, in the direction of the template's sign, so that the
+// correlator reaches 167 at frame from + 166. Data of random phase follows,
+// and from frame step on the amplitude is louder.
+void add_trained(Case* c, int a, int bin, uint64_t from, uint64_t to, double amplitude, uint64_t step, double louder,
+                 const std::vector<int>& pattern, uint64_t seed) {
+    std::mt19937_64 random(seed);
+    std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
+    std::vector<double> phase;
+    for (uint64_t f = from - 5; f < to; ++f) {
+        const int64_t k = int64_t(f) - int64_t(from);
+        if (k >= 0 && k < rxref::TEMPLATE_POINTS)
+            phase.push_back(phase[phase.size() - 5] + pattern[k] * M_PI / 2);
+        else
+            phase.push_back(turn(random));
+        const double level = f < step ? amplitude : louder;
+        c->bins[a][f][bin].i += int32_t(std::lround(level * std::cos(phase.back())));
+        c->bins[a][f][bin].q += int32_t(std::lround(level * std::sin(phase.back())));
+    }
 }
 
 }  // namespace
@@ -789,6 +813,47 @@ int main(int argc, char** argv) {
         c.map = rxref::Map{};
         c.map[0] = entry(1, 0, 79);
         c.ais_jobs = {{0, inside ? 1 : 2}};
+        cases.push_back(std::move(c));
+    }
+
+    for (const std::string name : {"quiet_reached", "quiet_never", "quiet_late_a"}) {
+        // A rise inside the hold-off of a job that a training peak opened on
+        // a group that never went high opens a job only on an antenna that
+        // was quiet, below the fall threshold for 32 frames in a row after
+        // the opening. The peak of the weak pulse from frame 300 opens the
+        // job in frame 467.
+        //  * quiet_reached: the weak pulse sits far below the fall
+        //    threshold, and a strong pulse 300 frames after the opening
+        //    rises on both antennas and opens a second job;
+        //  * quiet_never: the weak pulse sits between the fall and rise
+        //    thresholds and crosses the rise threshold 100 frames after the
+        //    opening, which opens no second job;
+        //  * quiet_late_a: the weak pulse on B alone sits far below, and A
+        //    is down until frame 700 under a strong pulse, so it rises as it
+        //    is enabled at frame 832 and opens no second job.
+        if (!args.selects("cases", name)) continue;
+        Case c;
+        c.name = name;
+        c.frames = 1300;
+        c.map[0] = entry(1, 0, 120);
+        // The floors of this noise are near 3,170, so at ENERGY_THRESHOLD
+        // 0xFFFF the fall threshold lies at an amplitude of 221 and the rise
+        // at 316, where the eight-frame sum of the middle level varies by 8%.
+        const double sigma = 30.0, strong = 600.0, weak = 120.0, middle = 265.0;
+        c.energy = 0xFFFF;
+        std::vector<Pulse> pulses;
+        if (name == "quiet_reached") pulses.push_back({120, 3, 767, 900, strong});
+        if (name == "quiet_late_a") pulses.push_back({120, 1, 300, 1100, strong});
+        synthesize(&c, {120}, sigma, pulses, 36);
+        if (name == "quiet_reached")
+            for (int a = 0; a < 2; ++a) add_trained(&c, a, 120, 300, 1000, weak, 1000, 0, pattern, 37 + a);
+        if (name == "quiet_never")
+            for (int a = 0; a < 2; ++a) add_trained(&c, a, 120, 300, 1100, middle, 567, 400.0, pattern, 39 + a);
+        if (name == "quiet_late_a") add_trained(&c, 1, 120, 300, 1100, weak, 1100, 0, pattern, 41);
+        all_up(&c);
+        if (name == "quiet_late_a") down(&c, 0, 290, 700);
+        slot_plan(&c, 64, 128);
+        c.ais_jobs = {{0, name == "quiet_reached" ? 2 : 1}};
         cases.push_back(std::move(c));
     }
 
@@ -1152,6 +1217,37 @@ int main(int argc, char** argv) {
                                stream(jobs[1]) > opened + 990,
                            "the second burst, starting more than 990 frames after the opening, opens a job by its "
                            "peak");
+            }
+        } else if (c.name.rfind("quiet_", 0) == 0) {
+            const auto jobs = in.records(0, 1);
+            std::vector<uint64_t> opened;
+            for (const JobRecord& r : c.expect)
+                if (((r.word >> 54) & 3) == 1) opened.push_back(r.frame - rxref::BurstRef::WRITE_DELAY - LEAD);
+            const int64_t start = jobs.empty() ? -1 : int64_t((start16(jobs[0]) - TAG_OFFSET) & 0xFFFF) - int64_t(LEAD);
+            in.require(!jobs.empty() && ((jobs[0] >> 33) & 1) && std::abs(start - 257) <= 4 && opened[0] == 467,
+                       "the weak pulse's training peak opens the first job in frame 467");
+            const uint64_t lifted = c.name == "quiet_reached" ? 767 : c.name == "quiet_never" ? 567 : 832;
+            uint64_t first_rise = 0;
+            for (const auto& r : c.rise_events)
+                if (r.entry == 0 && r.frame >= LEAD + 467 && !first_rise) first_rise = r.frame - LEAD;
+            in.require(first_rise >= lifted && first_rise <= lifted + 8,
+                       "the group first rises after the opening at frame " + std::to_string(first_rise) +
+                           ", expected " + std::to_string(lifted) + " to " + std::to_string(lifted + 8));
+            const rxref::BurstRef::HeldRise* held = nullptr;
+            for (const auto& r : c.held_rises)
+                if (r.entry == 0 && r.frame - LEAD == first_rise && !held) held = &r;
+            in.require(held != nullptr, "that rise is inside the hold-off of the first job");
+            if (c.name == "quiet_reached") {
+                in.require(held && held->opens && held->quiet == 3, "both antennas quiet at the rise, which opens a job");
+                in.require(jobs.size() == 2 && !((jobs[1] >> 33) & 1) && antennas(jobs[1]) == 3,
+                           "a second job, opened by the rise on both antennas");
+            } else if (c.name == "quiet_never") {
+                in.require(held && !held->opens && held->quiet == 0, "neither antenna quiet at the rise");
+                in.require(jobs.size() == 1, "no second job");
+            } else {
+                in.require(held && held->antenna == 0 && !held->opens && held->quiet == 2,
+                           "the rise is on A, never quiet, with B quiet");
+                in.require(jobs.size() == 1 && antennas(jobs[0]) == 2, "one job, from B alone");
             }
         } else if (c.name == "corr_at") {
             bool peak = false;
