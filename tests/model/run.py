@@ -2,6 +2,7 @@
 import argparse
 import math
 import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -56,7 +57,16 @@ RX_PLANTS = {
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
 }
-RX_CHECKS = 25
+RX_CHECKS = 26
+
+# Copies of the bit-exact model with one rule changed, each text replaced
+# exactly once, and the receive check that must fail on the copy
+MODEL_PLANTS = {
+    "single_least": ("rx_detect.cpp",
+                  [("if ((g & 7) == 7 && s.clean == 8 &&", "if (s.clean == 8 &&"),
+                   ("std::max(s.least[0], s.least[1])", "std::min(s.least[0], s.least[1])")],
+                  "noise", "noise opens no job"),
+}
 
 results = []
 
@@ -137,20 +147,28 @@ def antenna_a_down(rc, text, sent):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", help="build folder (default build/model, or the test build's rx_model "
-                                           "folder with --receive)")
+                                           "folder with --receive and rx_noise with --noise-floors)")
     parser.add_argument("--receive", action="store_true", help="run the receive-side checks only")
+    parser.add_argument("--noise-floors", action="store_true", help="run the noise floor check only")
     args = parser.parse_args()
     if args.out:
         out = Path(args.out).resolve()
-    elif args.receive:
-        out = Path(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")).resolve() / "rx_model"
+    elif args.receive or args.noise_floors:
+        out = Path(os.environ.get("TEST_BUILD", ROOT / "build" / "tests")).resolve() / (
+            "rx_noise" if args.noise_floors else "rx_model")
     else:
         out = ROOT / "build" / "model"
     out.mkdir(parents=True, exist_ok=True)
 
     # BUILD
-    rc, text = run(["make", "-C", ROOT / "model/cpp", "OUT=%s" % out, "-j2" if args.receive else "-j4"])
+    jobs = "-j2" if args.receive or args.noise_floors else "-j4"
+    rc, text = run(["make", "-C", ROOT / "model/cpp", "OUT=%s" % out, jobs])
     record(rc == 0, "model library builds", "make OUT=%s" % out if rc == 0 else tail(text))
+    if args.noise_floors:
+        noise_floors(out)
+        passed = sum(results)
+        print("%d passed, %d failed" % (passed, len(results) - passed))
+        return 1 if len(results) > passed else 0
     if not args.receive:
         dsp_checks(out)
     receive_checks(out)
@@ -218,7 +236,51 @@ def receive_checks(out):
     else:
         record(False, "receive self-tests", "no test program")
 
+    for plant, (source, edits, group, check_name) in MODEL_PLANTS.items():
+        ok, detail = planted_model(out, plant, source, edits, group, check_name)
+        record(ok, "planted model %s is caught" % plant, detail)
+
     check_osier_rx(out)
+
+
+def planted_model(out, plant, source, edits, group, check_name):
+    copy = out / ("plant_" + plant)
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(ROOT / "model/cpp", copy / "src")
+    path = copy / "src" / source
+    text = path.read_text()
+    for original, mutated in edits:
+        if text.count(original) != 1:
+            return False, "'%s' found %d times in %s, expected once" % (original, text.count(original), source)
+        text = text.replace(original, mutated)
+    path.write_text(text)
+    rc, log = run(["make", "-C", copy / "src", "OUT=%s" % (copy / "build"), "-j2"])
+    if rc != 0:
+        return False, "planted model does not build: " + tail(log)
+    exe = copy / "rx_test"
+    rc, log = run(["g++", "-std=c++17", "-O2", "-I%s" % (copy / "src"), ROOT / "tests/model/rx_test.cpp",
+                   copy / "build" / "libosier_model.a", "-pthread", "-o", exe])
+    if rc != 0:
+        return False, "receive self-test program does not build on the planted model: " + tail(log)
+    rc, log = run([exe, "--root", ROOT, "--only", group], timeout=600)
+    caught = [l for l in log.splitlines() if l.startswith("FAIL ") and check_name in l]
+    return rc not in (0, None) and bool(caught), caught[0][:240] if caught else "no FAIL line for '%s'" % check_name
+
+
+def noise_floors(out):
+    rx_exe = out / "rx_test"
+    rc, text = run(["g++", "-std=c++17", "-O2", "-Wall", "-Wextra", "-I%s" % (ROOT / "model/cpp"),
+                    ROOT / "tests/model/rx_test.cpp", out / "libosier_model.a", "-pthread", "-o", rx_exe])
+    record(rc == 0, "receive self-test program builds", tail(text) if rc else "g++ -std=c++17 -O2")
+    if rc != 0:
+        return
+    rc, text = run([rx_exe, "--root", ROOT, "--only", "noise_floors"], timeout=600)
+    checks = [l for l in text.splitlines() if l.startswith("PASS ") or l.startswith("FAIL ")]
+    for line in checks:
+        results.append(line.startswith("PASS "))
+        print(line, flush=True)
+    record(len(checks) == 1 and (rc == 0) == checks[0].startswith("PASS "), "noise floor run completes", tail(text))
 
 
 def tool_checks(out):

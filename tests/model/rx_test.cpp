@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <chrono>
 #include <cmath>
 #include <complex>
 #include <cstdio>
@@ -556,6 +557,82 @@ void test_floors() {
     }
 }
 
+// Noise alone at 2 LSB rms per ADC on eight AIS entries, thresholds at
+// their reset values: no job may open, and the largest eight-frame sum must
+// stay 2 dB below the rise. The floors against each stream's mean sum are
+// checked in a run of their own, so that a miss there hides no other check.
+void test_noise_floors(bool floors) {
+    const auto begin = std::chrono::steady_clock::now();
+    const uint64_t frames = 40000;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / FULL_SCALE);
+    Scene scene = noisy_scene(noise_db, noise_db);
+    rx::RxSettings settings;
+    const int entries[8] = {0, 1, 2, 3, 4, 5, 6, 9};
+    const int bins[8] = {79, 140, 412, 100, 30, 180, 460, 230};
+    for (int k = 0; k < 8; ++k) settings.map[entries[k]] = rx::MapEntry{rx::TYPE_AIS, 0, bins[k]};
+
+    rx::SceneFrames source(scene, 2);
+    rx::RxChain chain(settings);
+    rx::SlotGrid grid(EpochPlan::sim_short());
+    uint64_t jobs = 0;
+    double sum[8][2] = {}, counted[8][2] = {};
+    uint64_t least_floor[8][2], largest_floor[8][2] = {};
+    double largest = 0.0;
+    int largest_entry = 0, largest_antenna = 0;
+    uint64_t largest_frame = 0;
+    for (auto& row : least_floor) row[0] = row[1] = ~uint64_t(0);
+    for (uint64_t g = 0; g < frames; ++g, source.advance()) {
+        const bool up = g >= rx::FIRST_UP_FRAME;
+        chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
+        jobs += chain.last_jobs().size();
+        for (int k = 0; k < 8; ++k)
+            for (int a = 0; a < 2; ++a) {
+                const rx::BurstDetector& detector = chain.detector();
+                if (!detector.floor_set(entries[k], a)) continue;
+                const uint64_t h = detector.floor(entries[k], a), e = detector.energy(entries[k], a);
+                sum[k][a] += double(e);
+                counted[k][a] += 1.0;
+                least_floor[k][a] = std::min(least_floor[k][a], h);
+                largest_floor[k][a] = std::max(largest_floor[k][a], h);
+
+                // a one-entry group rises at 256 E >= H T
+                const double rise = h ? 256.0 * double(e) / (double(h) * settings.energy_threshold) : 1e9;
+                if (rise > largest) {
+                    largest = rise;
+                    largest_entry = entries[k];
+                    largest_antenna = a;
+                    largest_frame = g;
+                }
+            }
+    }
+
+    // FLOORS AGAINST THE MEAN
+    double least_ratio = 1e9, largest_ratio = 0.0;
+    bool all_set = true;
+    for (int k = 0; k < 8; ++k)
+        for (int a = 0; a < 2; ++a) {
+            if (counted[k][a] == 0.0) {
+                all_set = false;
+                continue;
+            }
+            const double mean = sum[k][a] / counted[k][a];
+            least_ratio = std::min(least_ratio, double(least_floor[k][a]) / mean);
+            largest_ratio = std::max(largest_ratio, double(largest_floor[k][a]) / mean);
+        }
+    const double largest_db = 10.0 * std::log10(largest);
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - begin).count();
+    const std::string detail =
+        fmt("%.0f jobs in %.0f frames, H against the mean E %.3f to %.3f (bound 0.2)", double(jobs), double(frames),
+            all_set ? least_ratio : 0.0, all_set ? largest_ratio : 0.0) +
+        fmt(", largest E / (32 H) %.2f dB (bound -2) on entry %.0f antenna %.0f at frame %.0f", largest_db,
+            largest_entry, largest_antenna, double(largest_frame)) +
+        fmt(", %.1f s", seconds);
+    if (floors)
+        check("noise floors at least 0.2 of the mean", all_set && least_ratio >= 0.2, detail);
+    else
+        check("noise opens no job at the reset threshold", all_set && jobs == 0 && largest_db <= -2.0, detail);
+}
+
 // Detector rules on a hand-built stream: the least E over eight clean
 // words, H kept as an eight-frame sum and the 3 dB hysteresis
 void test_detector() {
@@ -862,6 +939,8 @@ int main(int argc, char** argv) {
     if (wanted("units")) test_deframer();
     if (wanted("detector")) test_detector();
     if (wanted("floors")) test_floors();
+    if (wanted("noise")) test_noise_floors(false);
+    if (only == "noise_floors") test_noise_floors(true);
     if (wanted("decode")) test_decode();
     if (wanted("arrival")) test_arrival();
     if (wanted("antenna")) test_one_antenna();
