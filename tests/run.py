@@ -111,6 +111,7 @@ BUILDS = {
     "sensitivity": Build("py", "model/py/sensitivity.py",
                          ["model/py/rx_float.py", "model/cpp/rx_main.cpp", "tests/cases/sens_short.txt"]),
     "rx_model": Build("py", "tests/model/run.py", ["model/cpp/rx.h", "tests/model/rx_test.cpp"]),
+    "rx_noise": Build("py", "tests/model/run.py", ["model/cpp/rx.h", "tests/model/rx_test.cpp"]),
     # real slot length, built and run by make full
     "full": Build("make", "full", ["Makefile", "tests/top/scenarios_full.cpp", "tests/top/tb_top.sv"]),
     # receive side
@@ -342,6 +343,7 @@ TESTS = [
     Test("fourstate_smoke", "top", "top_icarus", timeout=900),
     Test("rx_float", "model", "rx_float", timeout=600),
     Test("rx_model", "model", "rx_model", ["--receive"], timeout=900),
+    Test("rx_noise_floors", "model", "rx_noise", ["--noise-floors"], timeout=600),
     Test("sens_short", "model", "sensitivity", ["short"], timeout=600),
     Test("full", "full", "full", timeout=4200),
     Test("sens_short_neg_level", "model", "sensitivity", ["short", "--chains", "float", "--plant", "level"],

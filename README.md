@@ -118,6 +118,7 @@ These are the known issues of this image. Each has its reason.
 | Full-length load runs | the e1fe8f5 load, mixed and export runs had each slot's bursts 1.5 ms before the slot's pin time and -84 dBFS, 0.2 dB short of 10 dB above case (a); the testbench was corrected (273dc26) but the runs were not repeated. The five-slot runs of A's failover fail the rejoin check on 1 of 32 messages, a report from B's own path, which also happens with both antennas up; whether every message after a rejoin must come from both antennas' path is not settled. B's five-slot run with the corrected driver, and `full_pps` (over a second of simulated time, three to six hours here), were not run |
 | `rx9_dsp_reset` (RX-9) | after a dsp reset det takes AIS jobs that start before frame 0 and the engines read frames written before the reset, reporting four messages with `DROPPED_JOBS` unchanged; the path from `ring_ok` to the scheduler is not yet traced. Known miss |
 | `rx17_remap_floor` (RX-17) | a map mark keeps the floor period's running least, so an entry moved to a bin 12 dB louder keeps a quiet floor and its burst opens no job; the RTL equals the model, so the rule itself must restart the least. Known miss |
+| `rx_noise_floors` | on 2 LSB rms of noise per ADC over eight AIS entries and 40,000 frames (bit-exact model of cc722a3), one floor period of entry 4 on antenna A (bin 30) sets `H` at 0.186 of the stream's mean eight-frame sum, against a bound of 0.2. The larger of two block leasts can still fall that low, and the noise then comes within 2.56 dB of the reset threshold, where the bound of 2 dB is met and no job opens. Known miss |
 | Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
 | 1PPS monitor and markers (CR-1) | a marker sampled a pair after its pin edge, exactly half a period after a pulse, counts at the time base and not at the monitor, which leaves the loss without holdover for half a period. With both antennas down the time base still holds over on its own timer once an edge has counted since the last pulse, so STATUS then shows 1PPS present and holdover together. Not run: whether a dsp reset taken while the 1PPS pin is high yields a false first marker |
