@@ -512,13 +512,12 @@ floor of 2 or 0 per frame and hold its groups high.
 
 The larger of two leasts is taken because one low window must not set a
 floor. At 2 LSB rms of noise the channel samples are small integers and the
-eight-frame sum has a long lower tail. In a noise run of 40,000 frames on
-the 16 streams of eight entries, the least of all sums of a period fell to
-0.04 to 0.12 of the noise's mean in some period of every stream, and the
-floors that followed left noise within 0.3 dB of the reset threshold. With
-both interleaved blocks required to be low, the bit-exact model at 0d3ef9a
-kept the floors of the same run at 0.25 to 0.42 of the mean, and noise
-peaked 3.5 dB below the threshold.
+eight-frame sum has a long lower tail. The receive self-test's noise check
+(``rx_model``) runs the bit-exact model for 40,000 frames of that noise on
+eight AIS entries. At cc722a3 no job opened, the floors lay at 0.19 to 0.38
+of each stream's mean sum and noise peaked 2.6 dB below the rise threshold.
+Its plant with one least over every sum of the period opened a job, with
+floors down to 0.10 of the mean and noise 0.2 dB above the threshold.
 
 Floor periods are 1,333 frames long, counted from the first frame after the
 dsp reset in which either antenna's words are up, under real and
