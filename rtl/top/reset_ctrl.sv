@@ -39,6 +39,7 @@ module reset_ctrl #(
   // rising edge of the lock-loss reset at configuration.
   logic por_sync;
   logic [POR_BITS-1:0] por_count;
+  logic por_next;                      // por_dsp of the next cycle
 
   initial por_count = '0;
 
@@ -48,7 +49,16 @@ module reset_ctrl #(
     if (por_sync)                    por_count <= '0;
     else if (por_count != POR_LAST) por_count <= por_count + 1'b1;
 
-  assign por_dsp = por_sync || (por_count != POR_LAST);
+  // por_dsp and the dsp and det bridge inputs come straight from flops that
+  // load their next value, so they change in the same cycles as the gates
+  // they replace and a long route to a bridge carries no logic behind it.
+  assign por_next = por_count != POR_LAST && por_count != POR_LAST - 1'b1;
+
+  initial por_dsp = 1'b1;
+
+  always_ff @(posedge dsp_clk or posedge por_sync)
+    if (por_sync) por_dsp <= 1'b1;
+    else          por_dsp <= por_next;
 
   // PHY RESET
   // The pin rises on the PHY_CYCLES-th edge after por_dsp releases and
@@ -76,7 +86,7 @@ module reset_ctrl #(
   endfunction
 
   logic [$clog2(HOST_CYCLES+1)-1:0] dsp_count, det_count, tx_count, rx_count;
-  logic dsp_hold, det_hold, tx_hold, rx_hold;
+  logic tx_hold, rx_hold;
 
   always_ff @(posedge dsp_clk or posedge por_dsp)
     if (por_dsp) begin
@@ -84,8 +94,6 @@ module reset_ctrl #(
       det_count <= '0;
       tx_count  <= '0;
       rx_count  <= '0;
-      dsp_hold  <= 1'b0;
-      det_hold  <= 1'b0;
       tx_hold   <= 1'b0;
       rx_hold   <= 1'b0;
     end else begin
@@ -93,15 +101,29 @@ module reset_ctrl #(
       det_count <= stretch_next(det_count, host_rst_det);
       tx_count  <= stretch_next(tx_count,  host_rst_eth_tx);
       rx_count  <= stretch_next(rx_count,  host_rst_eth_rx);
-      dsp_hold  <= host_rst_dsp    || dsp_count > 1;
-      det_hold  <= host_rst_det    || det_count > 1;
       tx_hold   <= host_rst_eth_tx || tx_count > 1;
       rx_hold   <= host_rst_eth_rx || rx_count > 1;
     end
 
   // DOMAIN BRIDGES
-  reset_sync u_dsp_sync    (.clk(dsp_clk),    .rst_in(por_dsp || dsp_hold),           .rst_out(rst_dsp));
-  reset_sync u_det_sync    (.clk(det_clk),    .rst_in(por_dsp || det_hold),           .rst_out(rst_det));
+  logic dsp_request, det_request;
+
+  initial begin
+    dsp_request = 1'b1;
+    det_request = 1'b1;
+  end
+
+  always_ff @(posedge dsp_clk or posedge por_sync)
+    if (por_sync) begin
+      dsp_request <= 1'b1;
+      det_request <= 1'b1;
+    end else begin
+      dsp_request <= por_next || host_rst_dsp || dsp_count > 1;
+      det_request <= por_next || host_rst_det || det_count > 1;
+    end
+
+  reset_sync u_dsp_sync    (.clk(dsp_clk),    .rst_in(dsp_request),                   .rst_out(rst_dsp));
+  reset_sync u_det_sync    (.clk(det_clk),    .rst_in(det_request),                   .rst_out(rst_det));
   reset_sync u_eth_tx_sync (.clk(eth_tx_clk), .rst_in(por_dsp || eth_down || tx_hold), .rst_out(rst_eth_tx));
   reset_sync u_eth_rx_sync (.clk(eth_rx_clk), .rst_in(por_dsp || eth_down || rx_hold), .rst_out(rst_eth_rx));
 
