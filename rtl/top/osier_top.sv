@@ -164,7 +164,6 @@ module osier_top #(
     .fill      (fifo_a_fill)
   );
 
-  assign restart_a = restart_reg_a || (domain_reset[0] && !domain_reset_q[0]);
 
   capture_seq #(.STABLE_CYCLES(STABLE_CYCLES)) u_seq_a (
     .clk             (dsp_clk),
@@ -247,7 +246,6 @@ module osier_top #(
     .fill      (fifo_b_fill)
   );
 
-  assign restart_b = restart_reg_b || (domain_reset[1] && !domain_reset_q[1]);
 
   capture_seq #(.STABLE_CYCLES(STABLE_CYCLES)) u_seq_b (
     .clk             (dsp_clk),
@@ -278,9 +276,18 @@ module osier_top #(
     .out_up          (seq_b_up)
   );
 
+  // The restart strobes are registered beside the sequencers, because the
+  // host's reset request comes from the control block across the die.
   always_ff @(posedge dsp_clk or posedge por_dsp)
-    if (por_dsp) domain_reset_q <= '0;
-    else         domain_reset_q <= domain_reset[1:0];
+    if (por_dsp) begin
+      domain_reset_q <= '0;
+      restart_a      <= 1'b0;
+      restart_b      <= 1'b0;
+    end else begin
+      domain_reset_q <= domain_reset[1:0];
+      restart_a      <= restart_reg_a || (domain_reset[0] && !domain_reset_q[0]);
+      restart_b      <= restart_reg_b || (domain_reset[1] && !domain_reset_q[1]);
+    end
 
   // SETTINGS
   logic signed [15:0] trim_offset_a, trim_offset_b;
