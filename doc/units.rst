@@ -1131,7 +1131,7 @@ for the dsp copies of the map and thresholds. The other ports are these:
      - in
      - 1, 16, 1, 32, 1, 1
      - dsp
-     - the register bus at the control block
+     - the register bus after its request register, and its registered answer
    * - ``det_copies``
      - ``map``, ``energy_threshold``, ``correlation_threshold``
      - out
@@ -1276,6 +1276,17 @@ A unit in the dsp domain acknowledges within 8 cycles. A unit in another
 domain is reached through a request/acknowledge bridge that times out
 after 256 dsp_clk cycles with ``err``, and aborts at once with ``err`` when
 its domain is lost or in reset. Every request receives exactly one ``ack``.
+
+The bus is registered once on each side of the top-level decoder, because
+the control block and its targets lie across the die from each other.
+Each target (time base, capture and trim settings, statistics, det bridge
+and the dsp copies of the detector settings) has its own request register,
+loaded only by its own requests, and the merged answer is registered once
+before the control block. A request thus reaches its unit one cycle after
+the control block issues it, and the answer reaches the control block one
+cycle after the unit gives it. A dsp unit in reset is answered with
+``err`` in place of the unit, from the cycle in which the unit would have
+seen the request.
 
 .. list-table:: Address map
    :header-rows: 1

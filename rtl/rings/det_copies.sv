@@ -41,21 +41,34 @@ module det_copies (
     end
 
   // COPIES
-  logic load;
+  // The write enables are registered, one per copy, so the completion on
+  // the bus reaches the 256 copy flops through no logic of its own.
+  logic [15:0] load_map;
+  logic        load_energy, load_correlation;
 
-  assign load = bus_ack && !bus_err;
+  always_ff @(posedge clk)
+    if (det_in_reset) begin
+      load_map         <= '0;
+      load_energy      <= 1'b0;
+      load_correlation <= 1'b0;
+    end else begin
+      for (int e = 0; e < 16; e++)
+        load_map[e] <= bus_ack && !bus_err && held_map && held_entry == 4'(e);
+      load_energy      <= bus_ack && !bus_err && held_energy;
+      load_correlation <= bus_ack && !bus_err && held_correlation;
+    end
 
   always_ff @(posedge clk)
     if (det_in_reset) begin
       for (int e = 0; e < 16; e++) map[e] <= '0;
       energy_threshold      <= ENERGY_RESET;
       correlation_threshold <= CORRELATION_RESET;
-    end else if (load) begin
-      if (held_map)
-        map[held_entry] <= {held_data[13:10], 1'b0, held_data[8:0]};
-      if (held_energy)
+    end else begin
+      for (int e = 0; e < 16; e++)
+        if (load_map[e]) map[e] <= {held_data[13:10], 1'b0, held_data[8:0]};
+      if (load_energy)
         energy_threshold <= held_data[15:0];
-      if (held_correlation)
+      if (load_correlation)
         correlation_threshold <= {8'd0, held_data[7:0]};
     end
 

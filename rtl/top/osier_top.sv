@@ -75,15 +75,13 @@ module osier_top #(
   DCCA u_rst_det_global (.CLKI(rst_det_bridge), .CE(1'b1), .CLKO(rst_det));
 
   // REGISTER BUS
+  // The bus is registered once on the way out, in one copy per target that
+  // loads only on that target's requests, so each copy is placed beside its
+  // target. The answer is registered once on the way back, before the
+  // control block and the dsp copies of the detector settings.
   logic        bus_req, bus_write, bus_ack, bus_err;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
-
-  logic        time_req, regs_req, stats_req, det_req;
-  logic        time_ack, regs_ack, stats_ack, det_ack;
-  logic        time_err, regs_err, stats_err, det_err;
-  logic [31:0] time_rdata, regs_rdata, stats_rdata, det_rdata;
-  logic        miss_ack;
 
   logic hit_time, hit_regs, hit_stats, hit_det;
 
@@ -92,25 +90,70 @@ module osier_top #(
   assign hit_stats = bus_addr[15:11] == 5'b00001;
   assign hit_det   = bus_addr[15:8] == 8'h10;
 
-  assign time_req  = bus_req && hit_time;
-  assign regs_req  = bus_req && hit_regs;
-  assign stats_req = bus_req && hit_stats;
-  assign det_req   = bus_req && hit_det;
+  typedef struct packed {
+    logic        write;
+    logic [15:0] addr;
+    logic [31:0] wdata;
+  } bus_request_t;
 
-  // Datapath units in reset still answer, with an error, so the bus never waits.
+  bus_request_t bus_request;
+  logic         time_req, regs_req, stats_req, det_req, copies_req, miss_req;
+  bus_request_t time_bus, regs_bus, stats_bus, det_bus, copies_bus;
+
+  assign bus_request = {bus_write, bus_addr, bus_wdata};
+
+  always_ff @(posedge dsp_clk or posedge por_dsp)
+    if (por_dsp) begin
+      time_req   <= 1'b0;
+      regs_req   <= 1'b0;
+      stats_req  <= 1'b0;
+      det_req    <= 1'b0;
+      copies_req <= 1'b0;
+      miss_req   <= 1'b0;
+    end else begin
+      time_req   <= bus_req && hit_time;
+      regs_req   <= bus_req && hit_regs;
+      stats_req  <= bus_req && hit_stats;
+      det_req    <= bus_req && hit_det;
+      copies_req <= bus_req;
+      miss_req   <= bus_req && !(hit_time || hit_regs || hit_stats || hit_det);
+    end
+
+  // The copies have the same input and differ only in their enables, which
+  // synthesis would otherwise merge into one set of flops.
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_time)  time_bus   <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_regs)  regs_bus   <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_stats) stats_bus  <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_det)   det_bus    <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req)              copies_bus <= bus_request;
+
+  // ANSWER
+  logic        time_ack, regs_ack, stats_ack, det_ack;
+  logic        time_err, regs_err, stats_err, det_err;
+  logic [31:0] time_rdata, regs_rdata, stats_rdata, det_rdata;
+  logic        miss_ack;
+
+  // Datapath units in reset still answer, with an error, so the bus never
+  // waits. The test is made in the cycle in which the unit sees the request.
   always_ff @(posedge dsp_clk or posedge por_dsp)
     if (por_dsp) miss_ack <= 1'b0;
-    else         miss_ack <= bus_req && (!(hit_time || hit_regs || hit_stats || hit_det) ||
-                                         (rst_dsp && !hit_det));
+    else         miss_ack <= miss_req || (rst_dsp && (time_req || regs_req || stats_req));
 
-  assign bus_ack   = (time_ack || regs_ack || stats_ack || det_ack || miss_ack);
-  assign bus_err   = miss_ack || (time_ack && time_err) || (regs_ack && regs_err) ||
-                     (stats_ack && stats_err) || (det_ack && det_err);
-  assign bus_rdata = miss_ack  ? 32'd0 :
-                     time_ack  ? time_rdata :
-                     regs_ack  ? regs_rdata :
-                     stats_ack ? stats_rdata :
-                     det_ack   ? det_rdata : 32'd0;
+  always_ff @(posedge dsp_clk or posedge por_dsp)
+    if (por_dsp) begin
+      bus_ack   <= 1'b0;
+      bus_err   <= 1'b0;
+      bus_rdata <= '0;
+    end else begin
+      bus_ack   <= time_ack || regs_ack || stats_ack || det_ack || miss_ack;
+      bus_err   <= miss_ack || (time_ack && time_err) || (regs_ack && regs_err) ||
+                   (stats_ack && stats_err) || (det_ack && det_err);
+      bus_rdata <= miss_ack  ? 32'd0 :
+                   time_ack  ? time_rdata :
+                   regs_ack  ? regs_rdata :
+                   stats_ack ? stats_rdata :
+                   det_ack   ? det_rdata : 32'd0;
+    end
 
   // ANTENNA A CAPTURE
   logic        adc_a_clk;
@@ -301,9 +344,9 @@ module osier_top #(
     .clk           (dsp_clk),
     .rst           (rst_dsp),
     .bus_req       (regs_req),
-    .bus_addr      (bus_addr),
-    .bus_write     (bus_write),
-    .bus_wdata     (bus_wdata),
+    .bus_addr      (regs_bus.addr),
+    .bus_write     (regs_bus.write),
+    .bus_wdata     (regs_bus.wdata),
     .bus_ack       (regs_ack),
     .bus_rdata     (regs_rdata),
     .bus_err       (regs_err),
@@ -366,9 +409,9 @@ module osier_top #(
     .span_pairs   (span_pairs),
     .span_info    (span_info),
     .bus_req      (time_req),
-    .bus_addr     (bus_addr),
-    .bus_write    (bus_write),
-    .bus_wdata    (bus_wdata),
+    .bus_addr     (time_bus.addr),
+    .bus_write    (time_bus.write),
+    .bus_wdata    (time_bus.wdata),
     .bus_ack      (time_ack),
     .bus_rdata    (time_rdata),
     .bus_err      (time_err)
@@ -556,9 +599,9 @@ module osier_top #(
     .epoch_number (epoch_number),
     .pps_period   (pps_period),
     .bus_req      (stats_req),
-    .bus_addr     (bus_addr),
-    .bus_write    (bus_write),
-    .bus_wdata    (bus_wdata),
+    .bus_addr     (stats_bus.addr),
+    .bus_write    (stats_bus.write),
+    .bus_wdata    (stats_bus.wdata),
     .bus_ack      (stats_ack),
     .bus_rdata    (stats_rdata),
     .bus_err      (stats_err),
@@ -587,10 +630,10 @@ module osier_top #(
   det_copies u_det_copies (
     .clk                   (dsp_clk),
     .det_in_reset          (det_down),
-    .bus_req               (bus_req),
-    .bus_addr              (bus_addr),
-    .bus_write             (bus_write),
-    .bus_wdata             (bus_wdata),
+    .bus_req               (copies_req),
+    .bus_addr              (copies_bus.addr),
+    .bus_write             (copies_bus.write),
+    .bus_wdata             (copies_bus.wdata),
     .bus_ack               (bus_ack),
     .bus_err               (bus_err),
     .map                   (dsp_map),
@@ -716,9 +759,9 @@ module osier_top #(
     .m_clk    (dsp_clk),
     .m_rst    (por_dsp),
     .m_req    (det_req),
-    .m_addr   (bus_addr),
-    .m_write  (bus_write),
-    .m_wdata  (bus_wdata),
+    .m_addr   (det_bus.addr),
+    .m_write  (det_bus.write),
+    .m_wdata  (det_bus.wdata),
     .m_ack    (det_ack),
     .m_rdata  (det_rdata),
     .m_err    (det_err),
