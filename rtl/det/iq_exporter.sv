@@ -99,15 +99,13 @@ module iq_exporter (
   assign end_read = queue_ends[queue_read_slot];
 
   // RECORD FIELDS
+  // The record is taken into flops in SCAN, so the scheduler's LUT RAM read
+  // ends there and never reaches the head record's write port.
   logic [3:0]  rec_head;
   logic [1:0]  rec_kind;
   logic [15:0] rec_frame;
   logic [1:0]  rec_size;
-
-  assign rec_head  = iq_data[59:56];
-  assign rec_kind  = iq_data[55:54];
-  assign rec_frame = iq_data[51:36];
-  assign rec_size  = iq_data[35:34];
+  logic [12:0] running_end, queued_end;      // end offsets, formed in REC_SLOT
 
   logic [23:0] newest;
   assign newest = ring_frame - 24'd1;
@@ -409,14 +407,14 @@ module iq_exporter (
           head_we              = 1'b1;
         end
         if (end_running) begin
-          head_write.last      = end_of(rec_frame, work.start[15:0]);
+          head_write.last      = running_end;
           head_write.end_known = 1'b1;
           head_we              = 1'b1;
         end
         if (end_queued) begin
           end_we                 = 1'b1;
           end_write_slot         = {rec_head, head_first + 2'(head_ended)};
-          end_write              = {1'b1, end_of(rec_frame, next_start[15:0])};
+          end_write              = {1'b1, queued_end};
           head_write.queue_ended = head_ended + 3'd1;
           head_we                = 1'b1;
         end
@@ -457,6 +455,12 @@ module iq_exporter (
       queued         <= '0;
       scan_head      <= '0;
       work           <= '0;
+      rec_head       <= '0;
+      rec_kind       <= '0;
+      rec_frame      <= '0;
+      rec_size       <= '0;
+      running_end    <= '0;
+      queued_end     <= '0;
       rec_start      <= '0;
       rec_readable   <= 1'b0;
       head_first     <= '0;
@@ -567,7 +571,11 @@ module iq_exporter (
             active <= '0;
             queued <= '0;
           end else if (iq_valid) begin
-            state <= REC_READ;
+            rec_head  <= iq_data[59:56];
+            rec_kind  <= iq_data[55:54];
+            rec_frame <= iq_data[51:36];
+            rec_size  <= iq_data[35:34];
+            state     <= REC_READ;
           end else begin
             state <= EVAL_READ;
           end
@@ -585,8 +593,10 @@ module iq_exporter (
         end
 
         REC_SLOT: begin
-          next_start <= job_read[25:2];
-          state      <= REC_WRITE;
+          next_start  <= job_read[25:2];
+          running_end <= end_of(rec_frame, work.start[15:0]);
+          queued_end  <= end_of(rec_frame, job_read[17:2]);
+          state       <= REC_WRITE;
         end
 
         REC_WRITE: begin
