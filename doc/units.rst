@@ -732,10 +732,14 @@ the sixteen records, built from the two on its ports. A record whose
 ``pulse_old`` is the newest kept is shifted in, one with the newest's ``P``
 replaces it, and with ``pulse_old_valid`` low ``pulse_new`` is kept alone.
 Any other pair starts the list again from the two, which also serves a
-testbench that sets both ports at once. The list takes a change one cycle
-after the ports show it, and never in a cycle with ``in_valid`` high, so
-that it cannot move between the two stages of a stamp. A stamp asked for
-in the cycle of a change therefore uses the list without that record.
+testbench that sets both ports at once. The list moves only on every
+second det_clk edge, counted from configuration. It samples the ports on
+those edges and moves on the next one from that sample and from compares
+registered in the cycle between, and never in a cycle with ``in_valid``
+high, so that it cannot move between the two stages of a stamp. A change
+therefore reaches the list two to four cycles after the ports show it, and
+a stamp asked for in those cycles uses the list without that record. The
+pulse records change once a pulse, so the delay is of no consequence.
 This replaces the reading with ``pulse_cross`` below that the RTL keeps
 two records.
 

@@ -76,26 +76,53 @@ module det_stamp (
   // simulation out of X.
   initial ring_top = 4'd0;
 
+  // The history moves every second cycle. The records on the ports are
+  // taken into flops of this stamp in one cycle, compared with the history
+  // in the next, and the history moves at the end of the one after, from
+  // the registered compares and the records they were made on. The ports
+  // change only at a new pulse, so the two cycles cost nothing, and the
+  // 65-bit compares and the route from the ports each get a cycle of their own.
+  logic        phase;                    // high in the compare cycle
+  logic [64:0] record_new, record_old;
+  logic        record_old_valid;
+
+  initial phase = 1'b0;
+
+  always_ff @(posedge clk)
+    phase <= !phase;
+
+  // A copy in each stamp, which synthesis would otherwise share between them.
+  (* keep *) always_ff @(posedge clk)
+    if (!phase) begin
+      record_new       <= pulse_new;
+      record_old       <= pulse_old;
+      record_old_valid <= pulse_old_valid;
+    end
+
   logic same_newest, same_count, older_is_newest, older_is_second, shift_in;
 
-  assign same_newest     = pulse_new == newest;
-  assign same_count      = pulse_new[64:33] == newest[64:33];
-  assign older_is_newest = pulse_old == newest;
-  assign older_is_second = kept[1] && pulse_old == second;
-  assign shift_in        = pulse_old_valid && !(older_is_second && (same_newest || same_count)) &&
-                           older_is_newest && !same_count;
+  always_ff @(posedge clk)
+    if (phase) begin
+      same_newest     <= record_new == newest;
+      same_count      <= record_new[64:33] == newest[64:33];
+      older_is_newest <= record_old == newest;
+      older_is_second <= kept[1] && record_old == second;
+    end
 
-  assign ring_we   = !in_valid && shift_in;
+  assign shift_in  = record_old_valid && !(older_is_second && (same_newest || same_count)) &&
+                     older_is_newest && !same_count;
+
+  assign ring_we   = !phase && !in_valid && shift_in;
   assign ring_slot = ring_top + 4'd1;
 
   always_ff @(posedge clk)
     if (ring_we) ring[ring_slot] <= second;
 
   always_ff @(posedge clk)
-    if (!in_valid) begin
-      newest <= pulse_new;
-      key[0] <= key_of(pulse_new[32:1]);
-      if (!pulse_old_valid) begin
+    if (!phase && !in_valid) begin
+      newest <= record_new;
+      key[0] <= key_of(record_new[32:1]);
+      if (!record_old_valid) begin
         kept <= RECORDS'(1);
       end else if (older_is_second && (same_newest || same_count)) begin
       end else if (shift_in) begin
@@ -105,8 +132,8 @@ module det_stamp (
         kept     <= {kept[RECORDS-2:0], 1'b1};
         ring_top <= ring_slot;
       end else begin
-        second <= pulse_old;
-        key[1] <= key_of(pulse_old[32:1]);
+        second <= record_old;
+        key[1] <= key_of(record_old[32:1]);
         kept   <= RECORDS'(3);
       end
     end

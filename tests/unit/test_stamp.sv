@@ -38,20 +38,32 @@ module test_stamp;
     return base - 32'd14465 - marker;
   endfunction
 
-  // The list takes the ports at every edge without in_valid. A pair that
-  // repeats the list's two newest changes nothing.
+  // The list moves on every second edge, counted from the first, without
+  // in_valid. The ports are sampled on those same edges, and the list moves
+  // from the sample of the one before. A pair that repeats the list's two
+  // newest changes nothing.
+  bit          even_edge = 1;
+  logic [64:0] sampled_new = 0, sampled_old = 0;
+  logic        sampled_old_valid = 0;
+
   task automatic take_ports();
-    if (!pulse_old_valid) begin
-      kept = '{pulse_new};
-    end else if (bad_expect != 3 && kept.size() > 0 && pulse_new[64:33] == kept[0][64:33] &&
-                 (kept.size() > 1 ? pulse_old == kept[1] : 1'b0)) begin
-      kept[0] = pulse_new;
-    end else if (kept.size() > 0 && pulse_old == kept[0]) begin
-      kept.push_front(pulse_new);
+    if (!sampled_old_valid) begin
+      kept = '{sampled_new};
+    end else if (bad_expect != 3 && kept.size() > 0 && sampled_new[64:33] == kept[0][64:33] &&
+                 (kept.size() > 1 ? sampled_old == kept[1] : 1'b0)) begin
+      kept[0] = sampled_new;
+    end else if (kept.size() > 0 && sampled_old == kept[0]) begin
+      kept.push_front(sampled_new);
       if (kept.size() > ref_records) void'(kept.pop_back());
     end else begin
-      kept = '{pulse_new, pulse_old};
+      kept = '{sampled_new, sampled_old};
     end
+  endtask
+
+  task automatic sample_ports();
+    sampled_new       = pulse_new;
+    sampled_old       = pulse_old;
+    sampled_old_valid = pulse_old_valid;
   endtask
 
   function automatic stamp_t reference(logic [23:0] frame, logic [4:0] r, output int index);
@@ -113,10 +125,12 @@ module test_stamp;
       p.failed = distance[31];
       queue.push_back(p);
       if (ports_moved) change_cycle_stamps++;
-      if (bad_expect == 4) take_ports();
-    end else begin
+      if (bad_expect == 4 && even_edge) take_ports();
+    end else if (even_edge) begin
       take_ports();
     end
+    if (even_edge) sample_ports();
+    even_edge = !even_edge;
 
     if (out_valid) begin
       if (queue.size() == 0 || queue[0].cycle + 2 != cycle) begin
