@@ -45,8 +45,8 @@ module engine_interp (
   logic [3:0]  issue, drain;
   logic        issue_on, drain_on;
   logic [3:0]  word_a;
-  logic [7:0]  weight;
   logic [1:0]  weight_path;
+  logic [2:0][7:0] weight, weight_rest;    // F and 64 - F of each path
 
   engine_sequence #(.FIRST(1)) products_in_order (
     .clk(clk), .rst(rst), .slot_end(slot_end), .products(5'd16),
@@ -54,8 +54,15 @@ module engine_interp (
   );
 
   assign weight_path = !issue[3] ? 2'd0 : (issue[2] ? 2'd2 : 2'd1);
-  assign weight      = rx_pkg::f_weight(int'(in_phase[weight_path]));
   assign word_a      = tone ? {issue[3:1], !issue[0]} : {!issue[3], issue[0], issue[2:1]};
+
+  // The weights are formed from r_p a cycle ahead. r_p changes at the slot
+  // end, and product 0 enters two cycles later.
+  always_ff @(posedge clk)
+    for (int p = 0; p < 3; p++) begin
+      weight[p]      <= rx_pkg::f_weight(int'(in_phase[p]));
+      weight_rest[p] <= 8'd64 - rx_pkg::f_weight(int'(in_phase[p]));
+    end
 
   // Frame f - 1 of a tone product is the operand a of product j - 3 (j even)
   // or j - 5, and for f = 0 the last frame of the context's previous tone step,
@@ -76,7 +83,7 @@ module engine_interp (
 
   always_comb begin
     operand_a = in_y[word_a];
-    if (!tone)                operand_b = issue[0] ? {10'd0, weight} : {10'd0, 8'd64 - weight};
+    if (!tone)                operand_b = {10'd0, issue[0] ? weight[weight_path] : weight_rest[weight_path]};
     else if (issue[3:2] == 0) operand_b = previous;
     else                      operand_b = issue[0] ? operand_delay[5] : operand_delay[3];
     if (!issue_on) begin
@@ -175,5 +182,18 @@ module engine_interp (
       out_dq      <= rounded;
       out_x       <= rounded;
     end
+
+  // SIMULATION CHECKS
+  // The registered weights hold only if r_p is steady from the cycle before
+  // the first product to the last one.
+`ifndef SYNTHESIS
+  logic [2:0][4:0] phase_before;
+
+  always @(posedge clk) begin
+    if (!rst && issue_on && in_phase != phase_before)
+      $error("engine_interp: r_p changed less than a cycle before a product");
+    phase_before <= in_phase;
+  end
+`endif
 
 endmodule
