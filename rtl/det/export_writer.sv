@@ -57,10 +57,14 @@ module export_writer #(
   logic       dec_waits, iq_waits, iq_turn;
 
   // The turn is settled before room is judged, so a long IQ packet is not
-  // starved by short messages that always fit.
+  // starved by short messages that always fit. The turn takes the decoder's
+  // request of the cycle before, so the decoder's request logic does not
+  // reach the exporter's grant. The two differ only when the decoder drops
+  // a request that was not granted, and then neither side is granted for
+  // that one cycle.
   assign dec_waits = dec_req && dec_held;
   assign iq_waits  = iq_req && iq_held;
-  assign iq_turn   = iq_waits && !(dec_waits && iq_last_won);
+  assign iq_turn   = iq_waits && !(dec_held && iq_last_won);
   assign dec_gnt   = state == IDLE && dec_waits && !iq_turn && dec_room;
   assign iq_gnt    = state == IDLE && iq_turn && iq_room;
 
