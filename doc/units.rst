@@ -778,10 +778,14 @@ the sixteen records, built from the two on its ports. A record whose
 ``pulse_old`` is the newest kept is shifted in, one with the newest's ``P``
 replaces it, and with ``pulse_old_valid`` low ``pulse_new`` is kept alone.
 Any other pair starts the list again from the two, which also serves a
-testbench that sets both ports at once. The list takes a change one cycle
-after the ports show it, and never in a cycle with ``in_valid`` high, so
-that it cannot move between the two stages of a stamp. A stamp asked for
-in the cycle of a change therefore uses the list without that record.
+testbench that sets both ports at once. The list moves only on every
+second det_clk edge, counted from configuration. It samples the ports on
+those edges and moves on the next one from that sample and from compares
+registered in the cycle between, and never in a cycle with ``in_valid``
+high, so that it cannot move between the two stages of a stamp. A change
+therefore reaches the list two to four cycles after the ports show it, and
+a stamp asked for in those cycles uses the list without that record. The
+pulse records change once a pulse, so the delay is of no consequence.
 This replaces the reading with ``pulse_cross`` below that the RTL keeps
 two records.
 
@@ -1177,7 +1181,7 @@ for the dsp copies of the map and thresholds. The other ports are these:
      - in
      - 1, 16, 1, 32, 1, 1
      - dsp
-     - the register bus at the control block
+     - the register bus after its request register, and its registered answer
    * - ``det_copies``
      - ``map``, ``energy_threshold``, ``correlation_threshold``
      - out
@@ -1322,6 +1326,17 @@ A unit in the dsp domain acknowledges within 8 cycles. A unit in another
 domain is reached through a request/acknowledge bridge that times out
 after 256 dsp_clk cycles with ``err``, and aborts at once with ``err`` when
 its domain is lost or in reset. Every request receives exactly one ``ack``.
+
+The bus is registered once on each side of the top-level decoder, because
+the control block and its targets lie across the die from each other.
+Each target (time base, capture and trim settings, statistics, det bridge
+and the dsp copies of the detector settings) has its own request register,
+loaded only by its own requests, and the merged answer is registered once
+before the control block. A request thus reaches its unit one cycle after
+the control block issues it, and the answer reaches the control block one
+cycle after the unit gives it. A dsp unit in reset is answered with
+``err`` in place of the unit, from the cycle in which the unit would have
+seen the request.
 
 .. list-table:: Address map
    :header-rows: 1
