@@ -39,9 +39,11 @@ struct JobRecord {
 //   word arrives is not whole; floor periods end 1333, 2666 and so on frames
 //   after the first frame in which either antenna is up, and the first is
 //   whole when the antenna stays up;
-// * only an eight-frame sum whose words all have s < 14 enters the least E,
+// * only an eight-frame sum whose words all have s < 14 enters a least E,
 //   and the words before the dsp reset do not count among them, so the
 //   first such sum ends seven frames after the first frame up;
+// * the two leasts take the sums that end at frame tags 7 and 15 modulo 16,
+//   and a period's update needs both, its m being the larger;
 // * a group is below on an antenna while the antenna is enabled, every
 //   stream of the group there has a floor and the group is not high there;
 //   it has been low there since the opening once it was below in 32 frames
@@ -57,6 +59,9 @@ struct JobRecord {
 // * the hold-off of a type 1 group covers events in frames open + 1 .. open + 1200,
 //   and an antenna counts as low since the opening from a frame after it;
 //   only the antennas enabled in the peak's frame must have been low;
+// * a rise in the hold-off opens a job when, from the opening frame to the
+//   frame before the rise, the group was high on neither antenna in any
+//   frame and below on some antenna in some frame;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
 // * the floors in a job record are those at its write.
 class BurstRef {
@@ -143,7 +148,7 @@ public:
             period_first_ = f;
             for (int a = 0; a < 2; ++a) {
                 antenna_[a].period_up = true;
-                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+                for (int e = 0; e < 16; ++e) stream_[e][a].least_valid[0] = stream_[e][a].least_valid[1] = false;
             }
         }
         if (period_started_ && f > period_first_ && (f - period_first_) % FLOOR_PERIOD == 0) {
@@ -151,8 +156,8 @@ public:
                 if (antenna_[a].period_up)
                     for (int e = 0; e < 16; ++e) {
                         Stream& s = stream_[e][a];
-                        if (!s.min_valid) continue;
-                        const uint64_t m = s.min_e;
+                        if (!s.least_valid[0] || !s.least_valid[1]) continue;
+                        const uint64_t m = std::max(s.least[0], s.least[1]);
                         if (!s.h_set) {
                             s.h = m;
                             s.h_set = true;
@@ -162,7 +167,7 @@ public:
                         }
                     }
                 antenna_[a].period_up = true;
-                for (int e = 0; e < 16; ++e) stream_[e][a].min_valid = false;
+                for (int e = 0; e < 16; ++e) stream_[e][a].least_valid[0] = stream_[e][a].least_valid[1] = false;
             }
         }
 
@@ -206,9 +211,12 @@ public:
                 s.p[s.n % 8] = p;
                 ++s.n;
                 s.clean = zero ? 0 : std::min(s.clean + 1, 8);
-                if (s.clean < 8) continue;
-                if (!s.min_valid || s.e < s.min_e) s.min_e = s.e;
-                s.min_valid = true;
+                // disjoint eight-frame blocks, ending at tags 7 and 15 modulo 16
+                const uint64_t tag = f + tag_offset;
+                if (s.clean < 8 || tag % 8 != 7) continue;
+                const int k = tag % 16 == 15;
+                if (!s.least_valid[k] || s.e < s.least[k]) s.least[k] = s.e;
+                s.least_valid[k] = true;
             }
         }
         bool enabled[2];
@@ -307,6 +315,15 @@ public:
                 if (below) g.dipped[a] = true;
             }
             if (g.opened && f > g.open_frame && any) g.high_since = true;
+            // A burst that never lifted the group is not seen to end, so a
+            // rise after the group has been below and never high is a new burst.
+            g.quiet = g.opened && g.never_high && g.below_seen;
+            if (g.opened && f > g.open_frame) {
+                g.never_high = g.never_high && !any;
+                g.below_seen = g.below_seen || low[0] || low[1];
+            }
+            g.low_now[0] = low[0];
+            g.low_now[1] = low[1];
             g.low_enabled = (g.low_since[0] || !enabled[0]) && (g.low_since[1] || !enabled[1]);
             g.dipped_enabled = (g.dipped[0] || !enabled[0]) && (g.dipped[1] || !enabled[1]);
             g.any_before = g.any;
@@ -347,13 +364,15 @@ public:
                 if (holding && late)
                     late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
                                           g.low_enabled});
-                if (holding && !(late && g.low_enabled)) continue;
+                if (holding && !(late && g.low_enabled) && !(!ev.peak && g.quiet)) continue;
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
                 g.opened = true;
                 g.low_since[0] = g.low_since[1] = false;
                 g.below_run[0] = g.below_run[1] = 0;
                 g.dipped[0] = g.dipped[1] = false;
                 g.high_since = g.any;
+                g.never_high = !g.any;
+                g.below_seen = g.low_now[0] || g.low_now[1];
                 g.pending = true;
                 g.open_frame = f;
                 g.antennas = 1 << ev.antenna;
@@ -377,8 +396,8 @@ private:
         uint64_t p[8] = {0, 0, 0, 0, 0, 0, 0, 0};
         uint64_t n = 0;
         uint64_t e = 0;
-        uint64_t min_e = 0;
-        bool min_valid = false;
+        uint64_t least[2] = {0, 0};           // least E of the blocks ending at tags 7 and 15 modulo 16
+        bool least_valid[2] = {false, false};
         int clean = 0;            // words with s < 14 in a row, up to 8
         uint64_t h = 0;
         bool h_set = false;
@@ -410,6 +429,10 @@ private:
         bool low_enabled = false;             // low since the opening on every enabled antenna
         bool dipped[2] = {false, false};      // below on that antenna in some frame since the opening
         bool dipped_enabled = false;
+        bool never_high = true;               // high on neither antenna from the opening frame on
+        bool below_seen = false;              // below on either antenna in some frame from the opening frame on
+        bool quiet = false;                   // both, up to the frame before this one
+        bool low_now[2] = {false, false};
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
     };

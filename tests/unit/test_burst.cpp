@@ -47,6 +47,8 @@ struct Case {
     std::vector<rxref::BurstRef::LatePeak> late_peaks;
     std::vector<rxref::BurstRef::RiseEvent> rise_events;
     std::map<int, int> ais_jobs;               // AIS jobs the DUT must write, by entry
+    std::map<int, std::array<uint16_t, 2>> job_floors;   // floor codes of the DUT's first job, by entry
+    bool from_reset = false;                   // starts 16 down frames after the reset, not two floor periods on
 };
 
 // REGISTER TRAFFIC
@@ -144,6 +146,55 @@ void synthesize(Case* c, const std::vector<int>& bins, double sigma, const std::
             }
         }
     }
+}
+
+// A carrier of constant envelope on one bin of both antennas, whose phase
+// jumps at random every frame, so that its power is flat and its c signs are
+// random. From each frame in training, for 167 frames, the phase instead
+// turns by a quarter turn either way against the frame five before, as the
+// template's signs say, so that corr reaches 167 at the last of them.
+struct Stretch {
+    uint64_t from, to;     // frames from .. to - 1
+    double amplitude;
+};
+
+void carrier(Case* c, int bin, double amplitude, const std::vector<Stretch>& louder,
+             const std::vector<uint64_t>& training, const std::vector<int>& pattern, uint64_t seed) {
+    std::mt19937_64 random(seed);
+    std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
+    for (int a = 0; a < 2; ++a) {
+        c->bins[a].resize(c->frames, Bins{});
+        std::vector<double> phase(c->frames, 0.0);
+        for (uint64_t f = 0; f < c->frames; ++f) {
+            phase[f] = turn(random);
+            for (uint64_t first : training)
+                if (f >= first && f < first + pattern.size() && f >= 5)
+                    phase[f] = phase[f - 5] + 0.5 * M_PI * pattern[f - first];
+            double level = amplitude;
+            for (const Stretch& s : louder)
+                if (f >= s.from && f < s.to) level = s.amplitude;
+            c->bins[a][f][bin].i = int32_t(std::lround(level * std::cos(phase[f])));
+            c->bins[a][f][bin].q = int32_t(std::lround(level * std::sin(phase[f])));
+        }
+    }
+}
+
+// The first floor of one stream as the text gives it: the larger of the
+// least clean eight-frame sums ending at tags 7 and 15 modulo 16 over the
+// period from the first up frame, as f16(H >> 3).
+uint16_t first_floor_code(const Case& c, int a, int bin, uint64_t first_up) {
+    uint64_t least[2] = {UINT64_MAX, UINT64_MAX};
+    for (uint64_t f = first_up + 7; f < first_up + 1333; ++f) {
+        if ((f + TAG_OFFSET) % 8 != 7) continue;
+        uint64_t e = 0;
+        for (uint64_t k = f - 7; k <= f; ++k) {
+            const int64_t i = c.bins[a][k][bin].i, q = c.bins[a][k][bin].q;
+            e += uint64_t(i * i + q * q);
+        }
+        uint64_t& m = least[(f + TAG_OFFSET) % 16 == 15];
+        m = std::min(m, e);
+    }
+    return rxref::f16(std::max(least[0], least[1]) >> 3);
 }
 
 // Every case starts with two floor periods of quiet frames, taken in turn
@@ -530,6 +581,27 @@ struct Harness {
                              " AIS jobs written, expected " + std::to_string(expected) +
                              (starts.empty() ? std::string() : "; written while frames" + starts + " were taken"));
         }
+        // floors of the first job of an entry, against the case's own figures
+        for (const auto& [entry, codes] : c->job_floors) {
+            const Seen* first = nullptr;
+            for (const Seen& s : taken)
+                if (int((s.word >> 56) & 15) == entry && !first) first = &s;
+            uint16_t wanted[2] = {codes[0], codes[1]};
+            if (bad_expect == 3) ++wanted[0];
+            if (!first) {
+                failures.add(c->name + ": entry " + std::to_string(entry) + ": no job record to carry the floor codes");
+                continue;
+            }
+            const uint16_t got[2] = {uint16_t(first->word & 0xFFFF), uint16_t((first->word >> 16) & 0xFFFF)};
+            for (int a = 0; a < 2; ++a)
+                if (got[a] != wanted[a]) {
+                    char text[200];
+                    snprintf(text, sizeof text,
+                             "entry %d: floor code of antenna %c in its first job record 0x%04x, expected 0x%04x",
+                             entry, 'A' + a, got[a], wanted[a]);
+                    failures.add(c->name + ": " + text);
+                }
+        }
         printf("case %-10s %llu frames, %zu records expected (%llu dropped), %zu taken; %ld rises, %ld falls, "
                "%ld peaks, largest |corr| %lld\n",
                c->name.c_str(), (unsigned long long)c->frames, c->expect.size(),
@@ -765,12 +837,13 @@ int main(int argc, char** argv) {
     }
 
     for (const bool inside : {true, false}) {
-        // CR-3's limit at ENERGY_THRESHOLD 0xFFFF: a weak burst at frame 500
-        // never lifts the group and opens a job by its peak (opening 708). A
-        // strong burst starting 990 frames or less after that opening is
-        // taken for its data and opens none, and one starting later opens
-        // its own job by its training peak. The detected starts lie 14
-        // frames inside and 16 frames beyond the window.
+        // At ENERGY_THRESHOLD 0xFFFF a weak burst at frame 500 never lifts
+        // the group and opens a job by its peak (opening 708). A strong burst
+        // starting 977 or 1,007 frames after that opening lifts the group
+        // inside the hold-off. The group has been below and never high since
+        // the opening, so the rise is a new burst and opens its own job,
+        // whether the training peak that follows lies within 990 frames of
+        // the opening or beyond.
         const std::string name = inside ? "hold_inside" : "hold_outside";
         if (!args.selects("cases", name)) continue;
         osier::Scene scene = chain_scene(-200.0);
@@ -781,7 +854,64 @@ int main(int argc, char** argv) {
         Case c = chain_case(name, run, 2900, 0xFFFF);
         c.map = rxref::Map{};
         c.map[0] = entry(1, 0, 79);
-        c.ais_jobs = {{0, inside ? 1 : 2}};
+        c.ais_jobs = {{0, 2}};
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "below_rise")) {
+        // A carrier of flat power gives the floors, and at frame 300 its
+        // phase follows the training template, so a peak opens a job while
+        // the group stays below. A pulse 18 dB above the carrier from frame
+        // 767, 300 frames after that opening, lifts the group inside the
+        // hold-off, and its rise must open a second job.
+        Case c;
+        c.name = "below_rise";
+        c.frames = 1100;
+        c.map[0] = entry(1, 0, 100);
+        carrier(&c, 100, 40.0, {{767, 867, 320.0}}, {300}, pattern, 36);
+        all_up(&c);
+        slot_plan(&c, 64, 128);
+        c.ais_jobs = {{0, 2}};
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "rise_at_floors")) {
+        // A burst 18 dB above the carrier from frame 1,100, before the first
+        // floors, opens its job by its training peak and lifts the group at
+        // the first floors (frame 1,333). The group was never below, so that
+        // rise opens no second job.
+        Case c;
+        c.name = "rise_at_floors";
+        c.frames = 1700;
+        c.from_reset = true;
+        c.map[0] = entry(1, 0, 100);
+        carrier(&c, 100, 40.0, {{1100, 1500, 320.0}}, {1100}, pattern, 37);
+        all_up(&c);
+        slot_plan(&c, 40, 64);
+        c.ais_jobs = {{0, 1}};
+        cases.push_back(std::move(c));
+    }
+
+    if (args.selects("cases", "floor_blocks")) {
+        // Noise whose frames 400 to 407 on A are 26 dB weaker, a block that
+        // ends at a tag of 7 modulo 16, in the first floor period. The first
+        // floor on A must be the larger of the two interleaved leasts, not
+        // that block, so the noise opens no job, and a pulse at frame 1,500
+        // opens one whose record carries both floors.
+        Case c;
+        c.name = "floor_blocks";
+        c.frames = 1700;
+        c.from_reset = true;
+        c.map[0] = entry(1, 0, 100);
+        const double sigma = 30.0;
+        synthesize(&c, {100}, sigma, {{100, 3, 1500, 1600, 20 * sigma}}, 38);
+        for (uint64_t f = 400; f < 408; ++f) {
+            c.bins[0][f][100].i /= 20;
+            c.bins[0][f][100].q /= 20;
+        }
+        all_up(&c);
+        slot_plan(&c, 40, 64);
+        c.ais_jobs = {{0, 1}};
         cases.push_back(std::move(c));
     }
 
@@ -932,10 +1062,12 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
-    // The first-floors cases start from the reset, with their first 16 frames down.
+    // The first-floors cases and those marked from_reset start from the reset,
+    // with their first 16 frames down.
     for (Case& c : cases) {
-        lead(&c, c.name.rfind("first_floors", 0) == 0 ? 16 : LEAD);
+        lead(&c, c.from_reset || c.name.rfind("first_floors", 0) == 0 ? 16 : LEAD);
         if (c.name == "one_down") down(&c, 1, 0, c.frames);
+        if (c.name == "floor_blocks") c.job_floors[0] = {first_floor_code(c, 0, 100, 16), first_floor_code(c, 1, 100, 16)};
     }
 
     // The largest |corr| of the weaker AIS scene as the threshold, and one
@@ -1119,8 +1251,7 @@ int main(int argc, char** argv) {
             in.require(dipped,
                        "a data peak inside the hold-off after the group dipped below on every enabled antenna");
         } else if (c.name == "hold_inside" || c.name == "hold_outside") {
-            const bool inside = c.name == "hold_inside";
-            const uint64_t strong = LEAD + (inside ? 1685 : 1715);
+            const uint64_t strong = LEAD + (c.name == "hold_inside" ? 1685 : 1715);
             const auto jobs = in.records(0, 1);
             auto stream = [](uint64_t w) { return uint64_t((start16(w) - TAG_OFFSET) & 0xFFFF); };
             const uint64_t opened = c.expect.empty() ? 0 : c.expect[0].frame - rxref::BurstRef::WRITE_DELAY;
@@ -1135,21 +1266,58 @@ int main(int argc, char** argv) {
                        "the weak burst opens a job by its peak");
             in.require(!early_rise, "the group is never high before the strong burst");
             in.require(held_rise, "the strong burst lifts the group inside the hold-off");
-            if (inside) {
-                bool held = false;
-                for (const auto& p : c.late_peaks)
-                    held |= p.entry == 0 && !p.opens && std::abs(int64_t(p.start) - int64_t(strong)) < 20 &&
-                            p.start <= opened + 990;
-                in.require(jobs.size() == 1 && held,
-                           "the strong burst's training peak, its start at most 990 frames after the opening, "
-                           "is held off");
-            } else {
-                in.require(jobs.size() == 2 && ((jobs[1] >> 33) & 1) &&
-                               std::abs(int64_t(stream(jobs[1])) - int64_t(strong)) < 20 &&
-                               stream(jobs[1]) > opened + 990,
-                           "the strong burst, starting more than 990 frames after the opening, opens a job by its "
-                           "peak");
+            in.require(jobs.size() == 2 && !((jobs[1] >> 33) & 1) &&
+                           std::abs(int64_t(stream(jobs[1])) - int64_t(strong)) < 20,
+                       "the strong burst opens its own job by its rise");
+        } else if (c.name == "below_rise") {
+            const auto jobs = in.records(0, 1);
+            auto stream = [](uint64_t w) { return uint64_t((start16(w) - TAG_OFFSET) & 0xFFFF); };
+            bool early_rise = false;
+            for (const auto& r : c.rise_events) early_rise |= r.entry == 0 && r.frame < LEAD + 767;
+            in.require(!jobs.empty() && ((jobs[0] >> 33) & 1) &&
+                           std::abs(int64_t(stream(jobs[0])) - int64_t(LEAD + 257)) < 20,
+                       "the training phases open a job by their peak");
+            in.require(!early_rise, "the group is never high before the pulse");
+            const uint64_t opened = c.expect.empty() ? 0 : c.expect[0].frame - rxref::BurstRef::WRITE_DELAY;
+            const uint64_t second = c.expect.size() < 2 ? 0 : c.expect[1].frame - rxref::BurstRef::WRITE_DELAY;
+            in.require(jobs.size() == 2 && !((jobs[1] >> 33) & 1) &&
+                           std::abs(int64_t(stream(jobs[1])) - int64_t(LEAD + 762)) < 20 && second > opened &&
+                           second <= opened + 1200,
+                       "the pulse opens a second job by its rise, inside the first job's hold-off");
+        } else if (c.name == "rise_at_floors") {
+            const uint64_t floors = 16 + 1333;
+            const auto jobs = in.records(0, 1);
+            const uint64_t opened = c.expect.empty() ? 0 : c.expect[0].frame - rxref::BurstRef::WRITE_DELAY;
+            bool early_rise = false, rise_at_floors = false;
+            for (const auto& r : c.rise_events) {
+                if (r.entry != 0) continue;
+                early_rise |= r.frame < floors;
+                rise_at_floors |= r.frame == floors && r.frame <= opened + 1200;
             }
+            in.require(jobs.size() == 1 && ((jobs[0] >> 33) & 1) && opened < floors,
+                       "one job, opened by the burst's peak before the first floors");
+            in.require(!early_rise && rise_at_floors,
+                       "the group rises first at the first floors, inside the hold-off");
+        } else if (c.name == "floor_blocks") {
+            // the least of every clean sliding sum, which the block sets
+            uint64_t sliding = UINT64_MAX;
+            for (uint64_t f = 16 + 7; f < 16 + 1333; ++f) {
+                uint64_t e = 0;
+                for (uint64_t k = f - 7; k <= f; ++k) {
+                    const int64_t i = c.bins[0][k][100].i, q = c.bins[0][k][100].q;
+                    e += uint64_t(i * i + q * q);
+                }
+                sliding = std::min(sliding, e);
+            }
+            const uint64_t h = c.floors_a[16 + 1333][0];
+            const auto floors = c.job_floors.find(0);
+            in.require(floors != c.job_floors.end() && rxref::f16(h >> 3) == floors->second[0],
+                       "H of A in the reference is the larger of the two interleaved leasts");
+            in.require(4 * sliding < h, "the low block's sum lies far below that floor");
+            const auto jobs = in.records(0, 1);
+            in.require(jobs.size() == 1 && !((jobs[0] >> 33) & 1) &&
+                           std::abs(int64_t((start16(jobs[0]) - TAG_OFFSET) & 0xFFFF) - int64_t(16 + 1500)) < 20,
+                       "one job, opened by the pulse's rise");
         } else if (c.name == "corr_at") {
             bool peak = false;
             for (int e = 0; e < 3; ++e)
