@@ -255,7 +255,9 @@ def check_detector():
     steps = [1] * 20 + [193] + [1] * 8 + [194] + [13] * 8 + [10] + [13] * 8 + [9] + [1] * 20
     powers = np.array([0] * first_up + [1] * (floors_at - first_up) + steps, dtype=float)
     if "clean_zero" in PLANTED:
+        # one zero in each of the two interleaved sets of eight-frame blocks
         powers[500] = 0.0
+        powers[508] = 0.0
     frames = len(powers)
     samples = np.zeros((frames, 16), dtype=complex)
     samples[:, 0] = np.sqrt(powers)

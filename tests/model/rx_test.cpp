@@ -485,8 +485,10 @@ void test_floors() {
     const uint64_t frames = expected + 1500;
 
     // noise on both antennas: the floors are set one period after the first up
-    // frame. Seed 5 leaves the partial sums of frames 15 to 21 far below the
-    // least clean sum (1 against 19 and 22), so a floor taken from them shows.
+    // frame, each the larger of the least clean sums ending at frames 7 and 15
+    // modulo 16. Seed 5 leaves the partial sum of frame 15, where the second
+    // set begins, far below the least clean sums, so a floor taken from it
+    // shows.
     {
         Scene scene = noisy_scene();
         scene.seed = 5;
@@ -496,7 +498,7 @@ void test_floors() {
         int64_t set_at[2] = {-1, -1};
         uint64_t first_floor[2] = {0, 0};
         uint64_t powers[2][8] = {};
-        uint64_t least[2] = {~uint64_t(0), ~uint64_t(0)};
+        uint64_t least[2][2] = {{~uint64_t(0), ~uint64_t(0)}, {~uint64_t(0), ~uint64_t(0)}};   // by antenna, then set
         for (uint64_t g = 0; g <= expected + 2; ++g, source.advance()) {
             const bool up = g >= first_up;
             chain.push_frame(g, source.next(0).bin.data(), up, source.next(1).bin.data(), up, grid.starts(g));
@@ -506,23 +508,26 @@ void test_floors() {
                     first_floor[a] = chain.detector().floor(0, a);
                 }
 
-                // own least eight-frame sum over the first period, from the eighth up frame
+                // own least eight-frame sums over the first period, from the eighth up frame
                 powers[a][g & 7] = up ? power(source.next(a).bin[79]) : 0;
                 const uint64_t from = rx::FIRST_UP_FRAME + (plant == "dirty_sums" ? 0 : 7);
-                if (g >= from && g < expected) {
+                if (g >= from && g < expected && g % 8 == 7) {
                     uint64_t e = 0;
                     for (uint64_t p : powers[a]) e += p;
-                    least[a] = std::min(least[a], e);
+                    uint64_t& m = least[a][g % 16 == 15];
+                    m = std::min(m, e);
                 }
             }
         }
         check("first floors one period after the first up frame",
               set_at[0] == int64_t(expected) && set_at[1] == int64_t(expected),
               fmt("set at frames %.0f and %.0f, expected %.0f", double(set_at[0]), double(set_at[1]), double(expected)));
-        check("first floors from the least clean eight-frame sum",
-              first_floor[0] == least[0] && first_floor[1] == least[1] && least[0] > 0 && least[1] > 0,
-              fmt("H %.0f and %.0f, least sums of eight up frames %.0f and %.0f", double(first_floor[0]),
-                  double(first_floor[1]), double(least[0]), double(least[1])));
+        const uint64_t m[2] = {std::max(least[0][0], least[0][1]), std::max(least[1][0], least[1][1])};
+        check("first floors from the least clean eight-frame sums",
+              first_floor[0] == m[0] && first_floor[1] == m[1] && least[0][0] > 0 && least[0][1] > 0 &&
+                  least[1][0] > 0 && least[1][1] > 0,
+              fmt("H %.0f and %.0f, larger of the least sums of eight up frames ending at 7 and 15 modulo 16 %.0f and "
+                  "%.0f", double(first_floor[0]), double(first_floor[1]), double(m[0]), double(m[1])));
     }
 
     // no signal at all: floors of 0, and P = 0 holds no group high
@@ -578,11 +583,12 @@ void test_detector() {
         if (jobs) jobs->insert(jobs->end(), written.begin(), written.end());
     };
 
-    // power 1 from frame 0 and a word with s = 14 at frame 500, passed
-    // without a mark so the floors stay; the partial sums of frames 0 to 6
-    // and the eight sums over frame 500 hold less than 8
+    // power 1 from frame 0 and words with s = 14 at frames 500 and 508,
+    // passed without a mark so the floors stay; the partial sums of frames 0
+    // to 6 and the sums over either hole, one of each set of blocks, hold
+    // less than 8
     for (uint64_t g = 0; g < FLOORS; ++g) {
-        const bool hole = g == 500;
+        const bool hole = g == 500 || g == 508;
         frame(g, hole ? 0 : 1, hole ? (plant == "clean_zero" ? 0 : rx::SHIFT_MARK) : 0, nullptr);
     }
     frame(FLOORS, 1, 0, nullptr);
