@@ -2504,6 +2504,8 @@ int rx16_late_pulse(Top &t);
 int rx17_remap_floor(Top &t);
 int rx_first_floors(Top &t);
 int rx_data_peaks(Top &t);
+int rx_rise_after_weak(Top &t);
+int rx_floor_blocks(Top &t);
 int export_budget_flood(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
@@ -2535,6 +2537,8 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx17_remap_floor", rx17_remap_floor},
         {"rx_first_floors", rx_first_floors},
         {"rx_data_peaks", rx_data_peaks},
+        {"rx_rise_after_weak", rx_rise_after_weak},
+        {"rx_floor_blocks", rx_floor_blocks},
         {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},
         {"full_load", full_load},

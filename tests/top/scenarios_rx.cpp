@@ -2128,6 +2128,172 @@ int rx_data_peaks(Top &t) {
     return finish(t, "two weak AIS bursts with training-like data: one job, one context and one message each");
 }
 
+// A weak burst W at ENERGY_THRESHOLD 0xFFFF never lifts its group and opens
+// a job by its training peak. A strong burst S starts 428 frames later,
+// after W has left the air, and lifts the group inside that job's hold-off.
+// The group has been below and never high since W's job opened, so S's rise
+// is a new burst and must open a job of its own. +seed draws the noise, the
+// carrier phases and each burst's timing within its first frame.
+int rx_rise_after_weak(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 1));
+    RxScene s;
+    s.scene.seed = 900 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+    double phase[2], timing[2];
+    for (int k = 0; k < 2; ++k) {
+        phase[k] = 2.0 * M_PI * unit_draw(seed, 60, uint64_t(k));
+        timing[k] = unit_draw(seed, 61, uint64_t(k));
+    }
+    const double weak_frame = 1352, strong_frame = 1780;
+    framed_burst(s, "W, 0.22 LSB", 0, 79, osier::ais_payload(811, -1, 8), frame_s(weak_frame + timing[0]), 0.22, 0.22,
+                 200.0, false, phase[0]);
+    framed_burst(s, "S, 20 LSB", 0, 79, osier::ais_payload(812, -1, 8), frame_s(strong_frame + timing[1]), 20.0, 20.0,
+                 -150.0, false, phase[1]);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}})) return t.finish("");
+    t.write(0x1010, 0xFFFF);
+
+    // W's job before S starts
+    run_until_us(t, frame_s(strong_frame - 2) * 1e6);
+    const uint32_t jobs_before = det_counter(t, 0x1013);
+    run_out(t);
+
+    // COUNTERS
+    const uint32_t bursts = 2 + (bad_expect == 1 ? 1 : 0);
+    const uint32_t jobs = det_counter(t, 0x1013);
+    std::string starts;
+    bool strong_job = false;
+    for (const RxCheck::JobSeen &j : rx.jobs) {
+        if (j.job.kind != JOB_AIS || j.job.entry != 0) continue;
+        starts += " " + std::to_string(j.job.start) + (j.job.peak ? " (peak)" : " (rise)");
+        strong_job |= j.job.start + 16 >= strong_frame && j.job.start <= strong_frame + 60;
+    }
+    char text[240];
+    snprintf(text, sizeof text, "JOBS reads %u for %u bursts (%u before S), AIS jobs start at%s", jobs, bursts,
+             jobs_before, starts.c_str());
+    t.notes.push_back(text);
+    if (jobs != bursts) t.fail(text);
+    if (jobs_before != 1) t.fail("JOBS reads " + std::to_string(jobs_before) + " before S, expected W's job alone");
+    if (!strong_job) {
+        snprintf(text, sizeof text, "no AIS job starts within 16 frames before and 60 after S's first frame %.0f",
+                 strong_frame);
+        t.fail(text);
+    }
+
+    // MESSAGES
+    for (const SentBurst &b : rx.sent) {
+        int good = 0;
+        for (const ExportPacket &p : rx.message_log)
+            if (packet_entry(p) == b.entry && (p.words[2] >> 24 & 1) && message_bits(p) == b.bits) ++good;
+        if (good != 1) t.fail("burst '" + b.name + "': " + std::to_string(good) + " good message packets, expected one");
+    }
+    return finish(t, "a strong burst inside the hold-off of a weak burst's peak job opens its own job");
+}
+
+// Noise alone until frame 1,362 with every threshold at its reset value, the
+// map written before the first floor period begins. Each first floor must
+// hold both interleaved eight-frame leasts, so that one low block of noise
+// cannot set it and open a job on noise. Then one AIS burst on each mapped
+// bin from frame 1,362 on, entries 2 and 3 on one bin, each decoded once
+// from its own job, the first one within the arrival bound. +seed draws the
+// noise, the carrier phases and each burst's timing within its first frame.
+// The default seed's noise on entry 0 of B holds an eight-frame sum of 2
+// against a mean near 80, which a floor from the least of all sums would
+// take, where the larger interleaved least is 26.
+int rx_floor_blocks(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 332));
+    RxScene s;
+    s.scene.seed = 1000 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+
+    // entry, bin, first frame, level on A and B in LSB, carrier offset, data bits
+    struct Plan {
+        int entry, bin;
+        double frame, lsb_a, lsb_b, offset_hz;
+        int bits;
+    };
+    const Plan plans[] = {{0, 79, 1362, 900, 700, 1000, 40},  {1, 140, 1364, 600, 600, -400, 24},
+                          {2, 412, 1365, 500, 800, 300, 32},  {4, 30, 1367, 700, 400, -800, 24},
+                          {5, 180, 1368, 800, 800, 600, 16},  {6, 460, 1370, 400, 700, -200, 40},
+                          {9, 230, 1371, 600, 500, 900, 32}};
+    MapList map;
+    std::map<int, double> first_frame;
+    for (size_t k = 0; k < sizeof plans / sizeof plans[0]; ++k) {
+        const Plan &p = plans[k];
+        first_frame[p.entry] = p.frame;
+        const double phase = 2.0 * M_PI * unit_draw(seed, 70, k), timing = unit_draw(seed, 71, k);
+        const double bin = p.bin > 255 ? p.bin - 512 : p.bin;
+        const size_t index = framed_burst(s, "entry " + std::to_string(p.entry) + ", bin " + std::to_string(p.bin),
+                                          p.entry, bin, osier::ais_payload(920 + k, -1, p.bits),
+                                          frame_s(p.frame + timing), p.lsb_a, p.lsb_b, p.offset_hz, false, phase);
+        map.push_back({p.entry, map_entry(AIS, 0, p.bin)});
+        if (p.entry == 2) {
+            // entry 3 takes the same bin, so it opens its own job for this burst
+            SentBurst twin = rx.sent[index];
+            twin.name = "entry 3, bin 412";
+            twin.entry = 3;
+            rx.sent.push_back(twin);
+            map.push_back({3, map_entry(AIS, 0, p.bin)});
+            first_frame[3] = p.frame;
+        }
+    }
+    s.install(t);
+    if (!bring_up(t, map)) return t.finish("");
+
+    // Noise alone until frame 1,360 is stored. A job opened by frame 1,354
+    // has been written by then, and the first burst reaches the rings later.
+    const uint64_t quiet_frame = 1360;
+    while (rx.rings.written <= quiet_frame && !t.kernel->stopped())
+        run_until_us(t, double(t.now()) / double(FS_PER_US) + 20.0);
+    const uint32_t jobs_before = det_counter(t, 0x1013), expected_before = bad_expect == 1 ? 2 : 0;
+    char text[200];
+    snprintf(text, sizeof text, "JOBS reads %u once frame %llu is stored, on noise alone, expected %u", jobs_before,
+             (unsigned long long)quiet_frame, expected_before);
+    t.notes.push_back(text);
+    if (jobs_before != expected_before) t.fail(text);
+    run_out(t);
+    rx.check_arrivals = true;
+
+    // one good message on every mapped entry
+    for (const auto &m : map) {
+        int packets = 0, good = 0;
+        for (const ExportPacket &p : rx.message_log)
+            if (packet_entry(p) == m.first) {
+                ++packets;
+                good += p.words[2] >> 24 & 1;
+            }
+        if (packets != 1 || good != 1) {
+            snprintf(text, sizeof text, "entry %d (bin %u): %d message packets, %d of them good, expected one good",
+                     m.first, m.second & 511, packets, good);
+            t.fail(text);
+        }
+    }
+
+    // one job on every mapped entry, opened by its own burst
+    for (const auto &m : map) {
+        std::string starts;
+        int jobs = 0, own = 0;
+        for (const RxCheck::JobSeen &j : rx.jobs) {
+            if (j.job.kind != JOB_AIS || int(j.job.entry) != m.first) continue;
+            ++jobs;
+            own += j.job.start + 16 >= first_frame[m.first] && j.job.start <= first_frame[m.first] + 30;
+            starts += " " + std::to_string(j.job.start);
+        }
+        if (jobs != 1 || own != 1) {
+            snprintf(text, sizeof text, "entry %d: AIS jobs start at%s, expected one within 16 frames before and 30 "
+                     "after its burst's first frame %.0f", m.first, starts.c_str(), first_frame[m.first]);
+            t.fail(text);
+        }
+    }
+    return finish(t, "noise alone at the reset thresholds opens no job, and each burst after it decodes once");
+}
+
 namespace {
 
 // EXPORT BUDGET
