@@ -69,8 +69,24 @@ module iq_exporter (
   logic [15:0] active;
   logic [15:0] queued;         // jobs wait, so the queue fields hold
 
+  // The write is taken into flops in the decision cycle and made in the
+  // SCAN cycle that always follows, before any read of a head record, so the
+  // decision logic does not reach the LUT RAM in one cycle.
+  head_t       head_write_q;
+  logic [3:0]  write_head_q;
+  logic        head_we_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) head_we_q <= 1'b0;
+    else     head_we_q <= head_we;
+
+  always_ff @(posedge clk) begin
+    head_write_q <= head_write;
+    write_head_q <= write_head;
+  end
+
   always_ff @(posedge clk)
-    if (head_we) heads[write_head] <= head_write;
+    if (head_we_q) heads[write_head_q] <= head_write_q;
 
   assign head_read = heads[read_head];
 
@@ -363,9 +379,8 @@ module iq_exporter (
   assign entry_used = entry_index <= 3'(work.size) && 5'(scan_head) + 5'(entry_index) <= 5'd15;
 
   // RECORD AND QUEUE WRITES
-  // The head record and the queue are written in the cycle of the decision.
-  // The next state is always SCAN, so no read of the same record follows in
-  // the next cycle.
+  // The queue is written in the cycle of the decision and the head record in
+  // the next. The next state is always SCAN, which reads neither.
   logic rec_drop, rec_queue, rec_opens, end_running, end_queued, next_stale;
 
   assign rec_drop    = rec_kind == 2'd2 && (!rec_readable || head_count == 3'(QUEUED));
@@ -839,6 +854,10 @@ module iq_exporter (
   always @(posedge clk)
     if (!rst && take && pair_valid && step != 2'd3)
       $error("iq_exporter: frame pair landed at step %0d of the one before", step);
+
+  always @(posedge clk)
+    if (!rst && head_we_q && state != SCAN)
+      $error("iq_exporter: head record write pending outside SCAN, state %0d", state);
 `endif
 
   // Offset of an end record's frame from the start, held to the limit.
