@@ -819,7 +819,10 @@ module osier_top #(
   sync_bit #(.RESET_VALUE(1'b1)) u_rx_rst_sync (.clk(dsp_clk), .rst(por_dsp), .d(rst_eth_rx), .q(rst_eth_rx_dsp));
   sync_bit #(.RESET_VALUE(1'b1)) u_tx_rst_sync (.clk(dsp_clk), .rst(por_dsp), .d(rst_eth_tx), .q(rst_eth_tx_dsp));
 
-  assign domain_down = {det_down, rst_dsp, !up_b || restarting_b, !up_a || restarting_a};
+  // A restart strobe in flight counts as restarting, so an antenna reads as
+  // down from the same cycle as when the strobe went straight to its sequencer.
+  assign domain_down = {det_down, rst_dsp, !up_b || restarting_b || restart_b,
+                        !up_a || restarting_a || restart_a};
 
   assign status_word = {18'd0,
                         rst_eth_tx_dsp, rst_eth_rx_dsp,
