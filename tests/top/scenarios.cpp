@@ -456,11 +456,11 @@ void watch_domains(Top &t, DomainWatch &w) {
     };
 }
 
-// The control block takes a local register operation six cycles after the
+// The control block takes a local register operation eight cycles after the
 // bus request of a dsp register read just before it in the same command:
-// one cycle of request, one of acknowledge, then store, fetch, fetch data,
-// issue and the local access.
-constexpr uint64_t LOCAL_AFTER_BUS = 6;
+// the request register, the unit's acknowledge and the answer register,
+// then store, fetch, fetch data, issue and the local access.
+constexpr uint64_t LOCAL_AFTER_BUS = 8;
 
 // Two requests on DOMAIN_RESET: a write during a running request restarts
 // its 16 cycles. Two writes five cycles apart hold det in reset five cycles
@@ -753,6 +753,11 @@ void first_access_in_command(Top &t, DomainWatch &w, FirstAccess &f, int64_t len
 // CHAIN_STATUS read at the head of the second command marks its start, so
 // the padding between that start and the read is chosen from the measured
 // distances.
+// The operation after a dsp register read is decided six cycles after the
+// read's bus request: the request register, the unit's acknowledge, the
+// answer register, store, fetch and fetch data.
+constexpr int64_t DSP_READ_TO_DECISION = 6;
+
 void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
     int64_t length = 65, base = 30;   // write to release, write to the second command's start less its collection
     int64_t last_delay = -1;
@@ -768,12 +773,15 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
             int64_t delay;
         };
         std::vector<Plan> plans;
-        for (int reads = 1; reads <= 2; ++reads)
+        // As many reads as the eight operations of a command leave room for,
+        // so that the delays leave no gap in the range the restart needs.
+        for (int reads = 1; reads <= 6; ++reads)
             for (int bridge = 0; bridge <= 1; ++bridge)
                 for (int spi = 0; spi <= 4; ++spi)
-                    for (int local = 0; local + spi <= 4; ++local) {
+                    for (int local = 0; local + spi <= 4 && 1 + bridge + local + spi + reads <= 8; ++local) {
                         std::vector<int> key = {local, spi, bridge, reads};
-                        int64_t guess = base + 2 * (1 + local + spi + bridge + reads) + 4 + 5 * local + 6 * spi +
+                        int64_t guess = base + 2 * (1 + local + spi + bridge + reads) + DSP_READ_TO_DECISION +
+                                        5 * local + 6 * spi +
                                         12 * bridge;
                         plans.push_back({local, spi, bridge, reads, seen.count(key) ? seen[key] : guess});
                     }
@@ -823,7 +831,7 @@ void first_access_after_restart(Top &t, DomainWatch &w, FirstAccess &f) {
         // a dsp read right after the reset write has its request five cycles later
         uint64_t fall = release_of(t, w, f.bit);
         int64_t write = int64_t(mark) - 5;
-        int64_t decode = int64_t(stamp) + 4 + 5 * p.local + 6 * p.spi;
+        int64_t decode = int64_t(stamp) + DSP_READ_TO_DECISION + 5 * p.local + 6 * p.spi;
         length = int64_t(fall) - write;
         base = int64_t(stamp) - write - 2 * int64_t(probe.size()) - 12 * p.bridge;
         seen[{p.local, p.spi, p.bridge, p.reads}] = decode - write;
@@ -2050,10 +2058,13 @@ void send_for_cycle(Top &t, uint32_t seq, const std::vector<RegOp> &ops, uint64_
 }
 
 // Two requests on the time base: a pulse counted in the cycle in which a
-// UTC_SECONDS write reaches the bus is counted first, so a write naming that
-// pulse is refused. Each attempt sends seven writes 7 cycles apart at the
+// UTC_SECONDS write reaches the time base is counted first, so a write naming
+// that pulse is refused. Each attempt sends seven writes 9 cycles apart at the
 // next pulse, which the testbench sees as the time base's pulse_increment
-// (rtl/stats/time_base.sv), and judges every write by its request cycle.
+// (rtl/stats/time_base.sv), and judges every write by the cycle in which its
+// request leaves the bus's request register, one after the control block's.
+constexpr int64_t REQUEST_REGISTER = 1;
+
 void utc_rule(Top &t) {
     std::vector<uint64_t> pulses;
     std::function<void()> before = t.dsp_edge_hook;
@@ -2072,7 +2083,7 @@ void utc_rule(Top &t) {
         for (uint32_t k = 0; k < 7; ++k) ops.push_back({true, 0x0045, 3000 + k});
         uint32_t seq = t.sequence++;
         size_t bus_before = t.bus_log.size();
-        uint64_t target = pulse - 6 - 21;   // the fourth UTC_SECONDS write on the pulse
+        uint64_t target = pulse - 9 - 27;   // the fourth UTC_SECONDS write on the pulse
         send_for_cycle(t, seq, ops, target, latency, attempt);
         t.run_until(t.now() + (int64_t(pulse) - int64_t(t.dsp_cycles) + 200) * PAIR_FS);
         Reply r;
@@ -2091,7 +2102,7 @@ void utc_rule(Top &t) {
             if (t.bus_log[i].addr == 0x0044 || t.bus_log[i].addr == 0x0045) requests.push_back(t.bus_log[i].request_cycle);
         if (!requests.empty()) latency += int64_t(requests[0]) - int64_t(target);
         for (size_t k = 1; k < r.ops.size() && k < requests.size(); ++k) {
-            int64_t offset = int64_t(requests[k]) - int64_t(pulse);
+            int64_t offset = int64_t(requests[k]) + REQUEST_REGISTER - int64_t(pulse);
             int result = r.ops[k].result;
             outcome[offset].push_back(result);
             if (result != (offset < 0 ? 0 : 1))
