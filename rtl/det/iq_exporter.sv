@@ -520,8 +520,11 @@ module iq_exporter (
 
       waited <= newest - block_frame;
 
-      // reads taken by the reader
-      if (rd_req && rd_gnt) begin
+      // Reads are counted a cycle after their grant, from flight[0], so the
+      // grant, which comes from the engines' requests, loads one flop only.
+      // The next request waits for flight to empty, and a pass ended early
+      // has cleared reads_left, which the count then leaves at zero.
+      if (flight[0] && reads_left != 0) begin
         read_frame <= read_frame + 24'd1;
         reads_left <= reads_left - 9'd1;
       end
