@@ -17,9 +17,12 @@ the scan and report timing, by a reviewer who had no part in them, gave
 CR-3 to CR-7, and a review of the later mends of the job rule, the reset
 crossings and the floorplan, by a reviewer who had no part in them, gave
 CR-8 to CR-10, and a review of the later changes to the detector's floors
-and job rule, by a reviewer who had no part in them, gave CR-11 to CR-14.
-Every row holds a fault shown by its failing case. A row
-stays open until the test or run named for it exists and passes.
+and job rule, by a reviewer who had no part in them, gave CR-11 to CR-14,
+and a review of the later timing changes to the reset and restart paths,
+the register bus, the IQ exporter, the arrival stamp and the engine, by a
+reviewer who had no part in them, found no fault. Every row holds a fault
+shown by its failing case. A row stays open until the test or run named
+for it exists and passes.
 
 .. list-table::
    :header-rows: 1
