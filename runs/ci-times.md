@@ -130,3 +130,26 @@ scenarios and five negative runs against 572 s at 5862a58.
 | closing line | 139 passed, 0 failed, 1 known miss |
 
 The top stage gained `rx_data_peaks` (about 280 s of simulation); the known miss is `burst_dip_weak`.
+
+## 1a7b911
+
+`.ci/run` on a fresh clone of 1a7b911 with an empty HOME, while ten place-and-route runs of the same netlist
+shared the machine:
+
+| Stage | Seconds |
+|---|---|
+| unit | 149 |
+| top | 916 |
+| models | 932 |
+| synth | 954 |
+| tools | 142 |
+| crossings | 76 |
+| faults | 39 |
+| total (s) | 1,115 |
+| closing line | 150 passed, 0 failed, 1 known miss |
+
+The top stage gained `rx_rise_after_weak` and `rx_floor_blocks` (about 310 and 420 s of simulation), and the
+model stage the noise check of `rx_model`. Ten place-and-route runs shared the machine, so this total does
+not compare with the idle run of ad0786e, and the figure of an idle machine is still open. The known miss
+counted is `burst_dip_weak`. The models stage counts as one pass in the closing line, and its own known miss,
+`rx_noise_floors`, shows only in its log.
