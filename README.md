@@ -14,7 +14,7 @@ SystemVerilog in the subset that Yosys (read_slang), Verilator and Icarus
 accept.
 
 The image holds every unit of the product on the board's real pinout. It
-packs at 85 % of the device's LUTs. Five of ten seeds of 1a7b911 routed, and
+packs at 85 % of the device's LUTs. Six of ten seeds of 1a7b911 routed, and
 the image described here (seed 7) meets every clock but dsp_clk, at
 78.24 MHz against 102.4, below the 90.55 MHz of the b181488 image before it
 (see Open).
@@ -87,7 +87,7 @@ findings and their state are in `doc/design_review.rst`.
 | Item | Figure |
 |---|---|
 | Complete image packs on the pin plan | 1a7b911: 70,914 of 83,640 LUT and carry cells (84.8 %), 60,693 flip-flops (72.6 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 8 DCCA; `make pack` fails above 100 % of any resource |
-| Complete image placed and routed | 1a7b911, seed 7 of the committed flow: adc_a_clk 257.60, adc_b_clk 378.79, det_clk 90.93, eth_rxc 159.49 and eth_tx_clk 137.99 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 78.24 (Open); hold check passes; `global_check` passes (1.455 and 1.451 ns against 2.000); every block in its region; the bitstream packs (1,903,748 bytes, not a release image). Five of ten seeds routed, router1 1,416 to 2,879 s, det_clk met on four (`runs/pnr-1a7b911.md`, with its placement picture) |
+| Complete image placed and routed | 1a7b911, seed 7 of the committed flow: adc_a_clk 257.60, adc_b_clk 378.79, det_clk 90.93, eth_rxc 159.49 and eth_tx_clk 137.99 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 78.24 (Open); hold check passes; `global_check` passes (1.455 and 1.451 ns against 2.000); every block in its region; the bitstream packs (1,903,748 bytes, not a release image). Six of ten seeds routed, router1 1,416 to 3,937 s, det_clk met on five (`runs/pnr-1a7b911.md`, with its placement picture) |
 | Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); a burst that lifts its group inside the hold-off of a job that a weak burst's training peak opened now opens its own job, on an antenna that has been below the fall threshold for 32 frames in a row since that opening (`rx_rise_after_weak`, `burst_below_rise`, `burst_quiet`, `burst_peak_window`); a floor is the larger of the leasts of two interleaved sets of aligned eight-frame blocks, so one low window no longer sets it and noise alone opens no job at the reset threshold (`rx_floor_blocks`, `burst_floor_blocks`, and the noise check of `rx_model`: no job in 40,000 frames on eight entries, noise 2.56 dB below the threshold, where the former rule opened one); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
@@ -111,8 +111,8 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image timing | no seed of 1a7b911 meets dsp_clk (61.61 to 79.43 MHz against 102.4), so `pnr_check` fails every seed and there is no release bitstream, and no seed reaches the 83.74 and 90.55 MHz of the b181488 image before it on both internal clocks (seed 7: det_clk 90.93, dsp_clk 78.24). The dsp_clk paths run from a per-target request register of the register bus through the statistics unit's read select, which gathers both antennas' settings, into its `bus_ack` (seeds 2, 7, 9), or inside the time base into `utc_pending` (seeds 3, 4), each with routes of 2 to 6 ns across the split; the next fix is a request and answer register on each side of the split and the UTC compare a cycle ahead. det_clk is limited by the IQ exporter's exponent search into `pkt_req` (11.0 ns on seed 7), and det_top out of context reaches 96.13 MHz against 102.4 (a35f2e5 with the head write of 07713a6, seed 1). The registered control paths alone, without the burst detector's changes, reached det_clk 86.73 and dsp_clk 94.47 MHz on one seed (96551c5, seed 5) |
-| Router and placer | router1 took 2,790 to 2,880 s on four seeds of 1a7b911 and left 20,000 to 53,000 arcs on three more after 3,200 to 3,500 s, with tests sharing the machine; seeds 5 and 8 stayed in the static placer's strict legalisation for 52 minutes and were stopped. The legaliser's cause was not traced. `make seeds` needs every clock met and was not run |
+| Complete image timing | no seed of 1a7b911 meets dsp_clk (61.61 to 83.79 MHz against 102.4), so `pnr_check` fails every seed and there is no release bitstream, and no seed reaches the 83.74 and 90.55 MHz of the b181488 image before it on both internal clocks (seed 7: det_clk 90.93, dsp_clk 78.24; seed 10: 77.02 and 83.79). The dsp_clk paths run from a per-target request register of the register bus through the statistics unit's read select, which gathers both antennas' settings, into its `bus_ack` (seeds 2, 7, 9, 10), or inside the time base into `utc_pending` (seeds 3, 4), each with routes of 2 to 6 ns across the split; the next fix is a request and answer register on each side of the split and the UTC compare a cycle ahead. det_clk is limited by the IQ exporter's exponent search into `pkt_req` (11.0 ns on seed 7), and det_top out of context reaches 96.13 MHz against 102.4 (a35f2e5 with the head write of 07713a6, seed 1). The registered control paths alone, without the burst detector's changes, reached det_clk 86.73 and dsp_clk 94.47 MHz on one seed (96551c5, seed 5) |
+| Router and placer | router1 took 2,790 to 3,940 s on five seeds of 1a7b911 and left 20,000 to 53,000 arcs on two more after 3,800 to 4,050 s, with tests sharing the machine; seeds 5 and 8 stayed in the static placer's strict legalisation for 52 minutes and were stopped. The legaliser's cause was not traced. `make seeds` needs every clock met and was not run |
 | Crossing check on the routed images (DR-15) | `tools/cdc_check.py` on 1a7b911 seed 7 fails on the ten untimed rows only (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets), which nextpnr does not time, as on b181488 seed 5 (`runs/pnr-1a7b911.md`) |
 | Global network delay | nextpnr and the ECP5 database give the global networks no delay, so the reset paths of rst_dsp and rst_det are reported without it. `global_check` holds each bridge within 2.000 ns of its DCCA and leaves 7.478 ns of dsp_clk and 10.733 ns of det_clk to the network, an open figure until it is measured; loads behind logic have no budget of their own (CR-6) |
 | Job rule hold-off (CR-10) | the hold-off of a job opened by a rise in a burst's ramp-up ends 40 to 70 frames before a one-slot burst with four stuffing bits ends; whether it must reach the end is not settled |

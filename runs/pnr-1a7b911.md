@@ -8,27 +8,27 @@ write (07713a6). The image packs to 70,914 TRELLIS_COMB (84 %), 60,693 TRELLIS_F
 
 | Seed | det_clk MHz | dsp_clk MHz | eth_tx_clk MHz | router1 s |
 |---|---|---|---|---|
-| 1 | not routed | | | stopped after 3,306 s, 20,555 arcs left |
+| 1 | not routed | | | stopped after 4,042 s, 20,198 arcs left |
 | 2 | 83.07 | 79.43 | 143.33 | 2,791 |
 | 3 | 73.07 | 61.61 | 148.04 | 1,416 |
 | 4 | 90.60 | 72.70 | 146.93 | 2,879 |
 | 5 | not placed | | | stopped in strict legalisation after 52 min |
-| 6 | not routed | | | stopped after 3,168 s, 52,862 arcs left |
+| 6 | not routed | | | stopped after 3,818 s, 53,173 arcs left |
 | 7 | 90.93 | 78.24 | 137.99 | 2,802 |
 | 8 | not placed | | | stopped in strict legalisation after 52 min |
 | 9 | 78.99 | 73.70 | 135.34 | 2,812 |
-| 10 | not routed | | | stopped after 3,512 s, 25,632 arcs left |
+| 10 | 77.02 | 83.79 | 152.74 | 3,937 |
 
 Targets are 76.8 MHz for det_clk, 102.4 for dsp_clk and 125 for eth_tx_clk. No seed meets dsp_clk, and no
 seed reaches the figures of the b181488 image of record (det_clk 83.74 and dsp_clk 90.55 MHz on seed 5).
-Seed 7 has the best det_clk and a dsp_clk 1.2 MHz below the best, and is the image the checks below were
-run on (`build/pnr/170b7d88ac553301`).
+Seed 7 has the best det_clk, and is the image the checks below were run on (`build/pnr/170b7d88ac553301`).
+Seed 10, the last to finish, has the best dsp_clk (83.79 MHz) with det_clk 77.02, and was not checked.
 
 ## Causes
 
-- dsp_clk. On seeds 2, 7 and 9 the path starts at one of the new per-target request registers of the
+- dsp_clk. On seeds 2, 7, 9 and 10 the path starts at one of the new per-target request registers of the
   register bus (`regs_bus`) and runs through the read select of the statistics unit, which gathers the
-  trim and channelizer settings of both antennas, into `u_stats.bus_ack` (12.6 to 13.6 ns, routes of 2.1 to
+  trim and channelizer settings of both antennas, into `u_stats.bus_ack` (11.9 to 13.6 ns, routes of 2.1 to
   4.6 ns). The request register sits by the control block, and its loads lie on both sides of the split, so
   the path crosses the die twice. On seeds 3 and 4 it runs inside `u_time_base`, from `virtual_last` through
   the pulse decision into `utc_pending` (13.8 to 16.2 ns), with two routes of 4 to 6 ns because the time
@@ -37,8 +37,8 @@ run on (`build/pnr/170b7d88ac553301`).
   a cycle ahead.
 - det_clk. The IQ exporter's head write no longer appears. Seeds 7 and 9 are limited by the exporter's
   exponent search into the `pkt_req` enable (11.0 to 12.7 ns), seed 2 by engine 1's deframer.
-- Router. Router1 took 2,790 to 2,880 s on four seeds and left 20,000 to 53,000 arcs on three more after
-  3,200 to 3,500 s, against 917 to 1,746 s for b181488. The registered paths add about 1,000 flops, and the
+- Router. Router1 took 2,790 to 3,940 s on five seeds and left 20,000 to 53,000 arcs on two more after
+  3,800 to 4,050 s, against 917 to 1,746 s for b181488. The registered paths add about 1,000 flops, and the
   ten runs shared the machine with the tests, so the share of each cause was not separated. Seeds 5 and 8
   stayed in the static placer's strict legalisation, as seven of ten seeds of 55ddd56 did.
 
