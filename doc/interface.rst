@@ -838,10 +838,8 @@ Detector (det_clk)
      - 0x0000_2000
      - 15:0 ratio of short power to noise floor, 8 fractional bits; the
        floor is the larger of the least eight-frame powers of two
-       interleaved sets of aligned blocks in a slot, which for noise alone
-       lay at 0.19 to 0.38 of its mean in the 40,000-frame noise check of
-       the bit-exact model at cc722a3, where the reset value of 32 kept
-       noise 2.6 dB below the threshold
+       interleaved sets of aligned blocks in a slot, and at the reset value
+       noise alone opens no job
    * - 0x1011
      - ``DROPPED_JOBS``
      - RO

@@ -552,17 +552,25 @@ burst level (RX-1), while the gap between two slot-synchronous AIS bursts
 still holds quiet blocks of both sets.
 
 One AIS burst opens one job, also before the detector's first floors are
-set. A later training peak of the same group opens another job only when
-the group has since been seen above its threshold and then below it for
-32 frames in a row, on floors already set, on every enabled antenna. A
-burst that never lifts the group above its threshold is never seen to
-end, so no peak of its data opens a further job. A later burst that lifts
-the group opens its own job at its rise, but one that does not lift it
-opens none until 1,200 frames after the first job opened. A burst
-within about 3 dB above the threshold can lift the group and then stay
-below the fall threshold for more than 32 frames in mid-burst, and a data
-peak that looks like training then opens a second job. Energy alone cannot
-tell such a dip from the gap before the next burst.
+set. A later training peak of the same group opens another job when the
+group has since been seen above its threshold and then below it for 32
+frames in a row, on floors already set, on every enabled antenna, or when
+it starts after the end of the first job's message. A later burst that
+lifts the group opens its own job at its rise.
+
+The end of a message is known only to the engine that decodes it, so the
+engine returns one end notice for each AIS job to the detector, with the
+last frame it read for that job's first good frame, or for the whole job
+when it has none. A burst that never lifts the group above its threshold
+is never seen to end by energy, and at the sensitivity level with
+``ENERGY_THRESHOLD`` 0xFFFF no burst lifts it. Its data peaks come before its end
+flag and open no further job, while the training peak of the next burst
+comes after it and opens one. Energy alone cannot tell a data peak from
+that training peak, nor a dip in mid-burst from the gap before the next
+burst. A burst within about 3 dB above the threshold can lift the group
+and then stay below the fall threshold for more than 32 frames in
+mid-burst, and a data peak that looks like training then opens a second
+job.
 
 The correlator works on the sign of ``Im(x[n] conj(x[n - 5]))`` rather than
 on a one-sample discriminator. At the sensitivity level the one-sample sign

@@ -512,12 +512,10 @@ floor of 2 or 0 per frame and hold its groups high.
 
 The larger of two leasts is taken because one low window must not set a
 floor. At 2 LSB rms of noise the channel samples are small integers and the
-eight-frame sum has a long lower tail. The receive self-test's noise check
-(``rx_model``) runs the bit-exact model for 40,000 frames of that noise on
-eight AIS entries. At cc722a3 no job opened, the floors lay at 0.19 to 0.38
-of each stream's mean sum and noise peaked 2.6 dB below the rise threshold.
-Its plant with one least over every sum of the period opened a job, with
-floors down to 0.10 of the mean and noise 0.2 dB above the threshold.
+eight-frame sum has a long lower tail. The noise check of the receive
+self-test (``rx_model``) runs the bit-exact model on that noise for 40,000
+frames on eight AIS entries and fails when a job opens. Its figures are in
+the run record *Noise floors of the detector*.
 
 Floor periods are 1,333 frames long, counted from the first frame after the
 dsp reset in which either antenna's words are up, under real and
@@ -578,7 +576,7 @@ the last 6 frames opens one and sets its antenna bit, and an event within
 those 6 frames only sets its antenna bit. The job is written to the job
 FIFO 6 frames after it opened. On a type 1 group, an event in the 1,200
 frames after a job opened opens no new job, because it belongs to that
-burst. There are two exceptions, both of them a new burst:
+burst. There are three exceptions, each of them a new burst:
 
 * a peak whose start frame lies more than 64 frames after that job's start,
   when for every antenna enabled in the event's frame the group has been
@@ -587,7 +585,10 @@ burst. There are two exceptions, both of them a new burst:
 * a rise on an antenna, when in the frames from the opening to the frame
   before the rise the group was high on neither antenna and that antenna
   has been quiet, is a burst after a job whose own burst never lifted the
-  group.
+  group;
+* a peak whose start frame lies after the end frame ``X`` that the
+  detector holds for that job (end notices, below) starts after the end of
+  that job's message.
 
 The group is below the threshold on an antenna in a frame when the
 antenna is enabled, every stream of the group on it has its ``H`` set and
@@ -605,18 +606,50 @@ rise when the first floors are set in mid-burst, or on an antenna that is
 enabled again in mid-burst, because that antenna was never quiet before it
 turned high.
 
-Only the energy detector can tell that a burst has ended, and only of a
-burst that lifted the group. A burst that never lifts it leaves the group
-below the threshold in every frame of its data, so the later peaks of that
-burst open no job within the 1,200 frames. A later burst that lifts the
-group opens its own job at its rise. A later burst that does not lift it
-opens none up to 990 frames after a peak that opened such a job, because
-the detector cannot tell its training peak from a data peak of the first
-burst. The quiet count uses the fall threshold, 3 dB below the rise,
-because a burst whose training peak opened its job and whose sum lies
-just under the rise threshold can cross it later in the burst. Such a
-burst stays above the fall threshold, so its late rise opens no second
-job.
+End notices. The detector engines return one end notice for each AIS job
+taken from the job FIFO, with the job's head entry, its start frame and an
+end frame ``X``, each of them the low 16 bits:
+
+* a context that reports a good frame gives as ``X`` the last frame read
+  by the step in which it reports the first of them;
+* a context released without a good frame, cut or expired ones included,
+  gives the last frame that it read, or its start frame when it read none;
+* a job that the scheduler drops gives its start frame.
+
+The notices cross into dsp_clk through a queue of 32 beside the job FIFO.
+det_clk writes at most one notice a cycle and dsp_clk takes one a cycle,
+so the queue does not fill. The detector keeps the latest notice of each
+head entry, and a notice replaces the one kept for its head unless the kept
+one's start frame is later (a 16-bit difference above 0). In the group's
+step of a frame the detector takes the kept notice when the group is type
+1, its head is the notice's, and its latest job has been written with the
+notice's start frame. It then holds ``X`` until the group's next job opens.
+A kept notice of any other job is discarded in that step. A peak with start
+frame ``s`` lies after ``X`` when ``s - X``, as a 16-bit two's complement
+difference, is above 0.
+
+The detector also keeps, for each type 1 group, the latest peak that the
+hold-off kept from opening a job, with its start frame and antenna bits,
+until the group's next job opens. When the detector takes a notice and the
+kept peak lies after its ``X``, the kept peak opens its job in that step,
+with its own start frame and antennas, as a peak-opened job. A notice comes
+within a few frames of the end flag while the context runs in real time,
+but under full load a job may start 850 frames behind, and the next burst's
+training peak can then come before the notice. A map change clears the
+held ``X`` and the kept peak with the rest of the group's state (RX-17).
+
+A burst that never lifts the group leaves it below the threshold in every
+frame of its data, and only the end notice tells its end. Its data peaks
+come before its end flag, so they open no job, while the training peak of
+the next burst starts after it. A job that a data peak or a noise peak
+opened usually finds no start flag and is released some 47 bits after its
+start, so a later data peak of the same burst can open a job of its own,
+which ends the same way and counts in ``NO_FLAG``. A later burst that lifts
+the group opens its own job at its rise. The quiet count uses the fall
+threshold, 3 dB below the rise, because a burst whose training peak opened
+its job and whose sum lies just under the rise threshold can cross it later
+in the burst. Such a burst stays above the fall threshold, so its late rise
+opens no second job.
 
 The 32 frames, four times the eight-frame sum, keep a burst whose sum dips
 below the fall threshold for a few frames in mid-burst from being taken for
@@ -697,6 +730,10 @@ Job record. One 64-bit word, with these fields:
      - out
      - 32
      - ``JOB_FIFO_DROPS``
+   * - ``notice_valid``, ``notice_data``
+     - in
+     - 1, 36
+     - end notice from the notice queue, ``{head[3:0], start[15:0], X[15:0]}``
 
 Readings of the burst detector. The bit-exact model and the RTL take these:
 
@@ -740,6 +777,13 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
 * Over a floor period each stream keeps the least ``E`` of the frames with
   ``f mod 16 = 7`` and that of the frames with ``f mod 16 = 15``. A period
   in which either of them was not taken leaves ``H`` as it was.
+* A notice taken in a group's step of frame ``f`` acts in that step, before
+  its events. The peak that the notice's kept peak opens is written 6
+  frames later like any other job, and a peak of the same step joins it.
+  The bit-exact model takes each notice in the frame after the one in
+  which its context reported or was released, and the RTL some frames
+  later. The two open the same jobs when no peak of the group falls
+  between them.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.
@@ -1009,13 +1053,18 @@ and the decision of each path, and for each context ``K``, ``sd``, ``A``,
 ``tau``, ``w_p``, ``sz_p`` and ``S_p``. The engine testbench compares them
 one for one.
 
-Report timing in the RTL. The RTL forms a context's message packets after
-its last step, one packet at a time for each engine, so a message is stamped
-and takes its bin up to one round of its engine's slots (384 det_clk cycles)
-after that step, and later again while other contexts of the same engine are
-reporting, which is about three frames when all sixteen end together. Frames,
-bits and counts are those of the model. The stamp and the bin differ from the
-model's only when a pulse record or the map changes in that time.
+Report timing in the RTL. The RTL forms a message packet after the step
+in which the context reports it: a good frame after the step in which its
+path ends, whatever the other paths still do, and the failed frame of a
+context without a good one after its last step. It forms one packet at a
+time for each engine, so a message is stamped and takes its bin up to one
+round of its engine's slots (384 det_clk cycles) after that step, and later
+again while other contexts of the same engine are reporting, which is about
+three frames when all sixteen report together. Frames, bits, steps and
+counts are those of the model. The stamp and the bin differ from the
+model's only when a pulse record or the map changes in that time. The end
+notice of a context leaves with its first good frame's packet, or with its
+release when it has none.
 
 IQ exporter
 ~~~~~~~~~~~
@@ -1123,7 +1172,8 @@ The dsp-side blocks sit in ``rtl/rings`` and the det-side blocks in
      - floors, energy, correlator, events, job records
    * - ``job_fifo``
      - dsp, det
-     - 32 x 65 crossing FIFO with start marks and the crossing reset
+     - 32 x 65 crossing FIFO with start marks and the crossing reset, and
+       the 32 x 36 notice queue back into dsp_clk under the same reset
    * - ``pulse_cross``
      - dsp, det
      - pulse records into det_clk
@@ -1158,6 +1208,18 @@ for the dsp copies of the map and thresholds. The other ports are these:
      - 1, 64, 1, 1
      - det
      - start-marked records to ``det_top``; ``ring_ok`` is 1 once both ends have left the crossing reset and seen each other
+   * - ``job_fifo``
+     - ``notice_in_valid``, ``notice_in_data``
+     - in
+     - 1, 36
+     - det
+     - end notices from ``det_top``; a notice written while the det side is in its crossing reset is dropped
+   * - ``job_fifo``
+     - ``notice_out_valid``, ``notice_out_data``
+     - out
+     - 1, 36
+     - dsp
+     - to ``burst_detect``, one notice a cycle, with no back pressure
    * - ``pulse_cross``
      - ``time_pulse``, ``time_pair``, ``pair_count``, ``holdover``
      - in
@@ -1270,6 +1332,11 @@ states.
      - 1, 1, 32, 1
      - eth_tx
      - to the host port
+   * - ``notice_valid``, ``notice_data``
+     - out
+     - 1, 36
+     - det
+     - end notices ``{head[3:0], start[15:0], X[15:0]}`` to the notice queue
 
 Export queue
 ~~~~~~~~~~~~
