@@ -386,9 +386,19 @@ struct WordOut {
 };
 
 // Streams are s = 2 * entry + antenna, in the writer's order.
+// End notice of an AIS job, low 16 bits of its frames
+struct EndNotice {
+    int head = 0;
+    uint16_t start = 0;
+    uint16_t end = 0;
+};
+
 class BurstDetector {
 public:
     void reset();
+
+    // Keeps a notice for its head until the group's step of the next frame.
+    void notice(const EndNotice& n);
     void set_thresholds(uint32_t energy, uint32_t correlation) {
         energy_threshold_ = energy & 0xFFFF;
         correlation_threshold_ = correlation & 0xFF;

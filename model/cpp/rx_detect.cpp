@@ -47,6 +47,8 @@ void BurstDetector::reset() {
     started_ = true;
 }
 
+void BurstDetector::notice(const EndNotice&) {}
+
 void BurstDetector::close_slot() {
     for (int a = 0; a < 2; ++a) {
         Antenna& ant = antennas_[a];
