@@ -456,6 +456,11 @@ private:
         bool iq_running = false;             // type 2 job written, no end yet
         bool end_waiting = false;            // fall seen before its job was written
         uint64_t end_frame = 0;
+        bool ended = false;                  // end frame X of the latest job held
+        uint16_t end_mark = 0;               // X
+        bool kept = false;                   // a peak kept from opening a job by the hold-off
+        int64_t kept_start = 0;
+        int kept_antennas = 0;
     };
 
     void close_slot();
@@ -465,6 +470,8 @@ private:
     std::array<Stream, 2 * ENTRIES> streams_{};
     Antenna antennas_[2];
     std::array<GroupState, ENTRIES> groups_{};
+    std::array<EndNotice, ENTRIES> notices_{};
+    std::array<bool, ENTRIES> notice_kept_{};
     bool started_ = false;
     bool anchored_ = false;                  // first up frame seen
     uint64_t anchor_ = 0;                    // where the first floor period starts

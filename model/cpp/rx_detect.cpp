@@ -30,6 +30,9 @@ int mantissa(const RingWord& w, bool quadrature) {
 
 int64_t magnitude(int v) { return v < 0 ? -int64_t(v) : int64_t(v); }
 
+// s lies after x in 16-bit frame numbers
+bool after(int64_t s, uint16_t x) { return int16_t(uint16_t(uint64_t(s) - x)) > 0; }
+
 }  // namespace
 
 void BurstDetector::reset() {
@@ -42,12 +45,19 @@ void BurstDetector::reset() {
     }
     for (Antenna& a : antennas_) a = Antenna();
     for (GroupState& g : groups_) g = GroupState();
+    notice_kept_.fill(false);
     anchored_ = false;
     anchor_ = 0;
     started_ = true;
 }
 
-void BurstDetector::notice(const EndNotice&) {}
+void BurstDetector::notice(const EndNotice& n) {
+    if (!started_) reset();
+    const size_t head = size_t(n.head & (ENTRIES - 1));
+    if (notice_kept_[head] && int16_t(uint16_t(notices_[head].start - n.start)) > 0) return;
+    notices_[head] = n;
+    notice_kept_[head] = true;
+}
 
 void BurstDetector::close_slot() {
     for (int a = 0; a < 2; ++a) {
@@ -242,19 +252,7 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             }
         }
 
-        // events: rises, then peaks, antenna A first
-        auto event = [&](int a, int64_t start, bool by_peak) {
-            if (gs.open) {
-                gs.antennas |= 1 << a;
-                return;
-            }
-            // inside the hold-off only a new burst opens a job: a peak that the
-            // energy detector missed, or a rise on a quiet antenna after a job
-            // whose burst never lifted the group
-            if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
-                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER) && !(!by_peak && quiet_rise[a]))
-                return;
-            if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
+        auto open = [&](int antennas, int64_t start, bool by_peak) {
             gs.open = true;
             gs.ever_opened = true;
             gs.low_since_open[0] = gs.low_since_open[1] = false;
@@ -263,8 +261,51 @@ std::vector<uint64_t> BurstDetector::frame(uint64_t g, const std::vector<WordOut
             gs.low_run[0] = gs.low_run[1] = 0;
             gs.opened = g;
             gs.start = uint64_t(start);
-            gs.antennas = 1 << a;
+            gs.antennas = antennas;
             gs.peak = by_peak;
+            gs.ended = false;
+            gs.kept = false;
+        };
+
+        // end notice of the latest job, taken once that job is written
+        if (notice_kept_[size_t(group.head)]) {
+            const EndNotice& n = notices_[size_t(group.head)];
+            notice_kept_[size_t(group.head)] = false;
+            if (gs.type == TYPE_AIS && gs.ever_opened && !gs.open && uint16_t(gs.start) == n.start) {
+                gs.ended = true;
+                gs.end_mark = n.end;
+                if (gs.kept && after(gs.kept_start, n.end)) open(gs.kept_antennas, gs.kept_start, true);
+            }
+        }
+
+        // events: rises, then peaks, antenna A first
+        auto event = [&](int a, int64_t start, bool by_peak) {
+            if (gs.open) {
+                gs.antennas |= 1 << a;
+                return;
+            }
+            // inside the hold-off only a new burst opens a job: a peak that the
+            // energy detector missed or that starts after the job's end, or a
+            // rise on a quiet antenna after a job whose burst never lifted the
+            // group
+            if (gs.type == TYPE_AIS && gs.ever_opened && g - gs.opened <= BURST_FRAMES &&
+                !(by_peak && low_on_enabled && start > int64_t(gs.start) + PEAK_AFTER) &&
+                !(by_peak && gs.ended && after(start, gs.end_mark)) && !(!by_peak && quiet_rise[a])) {
+                // A peak of the other antenna within the join frames joins the
+                // kept one, as it would join the job that one opened.
+                if (by_peak) {
+                    if (gs.kept && uint16_t(uint64_t(start - gs.kept_start)) < JOIN_FRAMES) {
+                        gs.kept_antennas |= 1 << a;
+                    } else {
+                        gs.kept = true;
+                        gs.kept_start = start;
+                        gs.kept_antennas = 1 << a;
+                    }
+                }
+                return;
+            }
+            if (gs.type == TYPE_IQ && (by_peak || was_high || gs.iq_running)) return;
+            open(1 << a, start, by_peak);
         };
         for (int a = 0; a < 2; ++a)
             if (rise[a]) event(a, int64_t(g) - RISE_LEAD, false);
