@@ -23,7 +23,10 @@ module burst_detect #(
   output logic               job_valid,
   output logic [63:0]        job_data,
   input  logic               job_full,
-  output logic [31:0]        fifo_drops
+  output logic [31:0]        fifo_drops,
+
+  input  logic               notice_valid,
+  input  logic [35:0]        notice_data      // {head, start, X}
 );
 
   localparam int TEMPLATE_POINTS = 167;
@@ -646,6 +649,12 @@ module burst_detect #(
     logic        iq_running;    // IQ job written and not yet ended
     logic        end_waiting;   // fall seen before its job was written
     logic [15:0] end_frame;
+    logic        opened_once;   // a job opened since the reset or map change
+    logic        ended;         // end frame of the latest job held
+    logic [15:0] end_mark;      // that end frame, X
+    logic        kept;          // a peak kept from opening a job by the hold-off
+    logic [15:0] kept_start;
+    logic [1:0]  kept_antennas;
   } group_t;
 
   (* ram_style = "distributed" *) group_t group_mem [16];
@@ -707,6 +716,56 @@ module burst_detect #(
     code_antenna <= {code_antenna[2:0], read_antenna};
     if (code_valid[3])
       head_code[code_antenna[3]] <= code_out;
+  end
+
+  // END NOTICES
+  // The latest notice of each head is kept in flops until the head's group
+  // step, where it is moved into the taken registers. A notice that meets
+  // that move for its own head replaces it whatever its start.
+  logic        notice_in_valid;
+  logic [3:0]  notice_head;
+  logic [15:0] notice_start, notice_end;
+  logic [15:0] notice_kept;
+  logic [15:0] notice_kept_start [16];
+  logic [15:0] notice_kept_end [16];
+  logic [15:0] notice_difference;
+  logic        notice_older, notice_store, notice_take_now;
+  logic        taken_valid;
+  logic [15:0] taken_start, taken_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) notice_in_valid <= 1'b0;
+    else     notice_in_valid <= notice_valid;
+    {notice_head, notice_start, notice_end} <= notice_data;
+  end
+
+  assign notice_take_now   = step == READ && read_index == 3'd0;
+  assign notice_difference = notice_kept_start[notice_head] - notice_start;
+  assign notice_older      = notice_kept[notice_head] && !notice_difference[15] && notice_difference != 16'd0;
+  assign notice_store      = notice_in_valid && (!notice_older || (notice_take_now && head == notice_head));
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      notice_kept <= '0;
+      taken_valid <= 1'b0;
+    end else begin
+      if (notice_take_now) begin
+        notice_kept[head] <= 1'b0;
+        taken_valid       <= notice_kept[head];
+      end
+      if (notice_store)
+        notice_kept[notice_head] <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (notice_take_now) begin
+      taken_start <= notice_kept_start[head];
+      taken_end   <= notice_kept_end[head];
+    end
+    if (notice_store) begin
+      notice_kept_start[notice_head] <= notice_start;
+      notice_kept_end[notice_head]   <= notice_end;
+    end
   end
 
   // FLOOR TIMES THRESHOLD
@@ -836,6 +895,10 @@ module burst_detect #(
   logic [23:0] since_open;
   logic [15:0] rise_start, peak_start;
   logic [15:0] peak_offset;              // peak start less the held job's start
+  logic [15:0] kept_offset, end_offset, taken_offset, kept_end_offset;
+  logic        notice_job, notice_match, notice_take;
+  logic        kept_after, kept_opens, kept_join;
+  logic        peak_after_taken, peak_after_held, peak_after_end;
 
   assign head_pair = peak_pairs[head];
 
@@ -847,6 +910,18 @@ module burst_detect #(
     ais_holding <= group_read.recent && since_open <= 24'(AIS_HOLD);
     peak_offset <= peak_start - group_read.start;
     peak_far    <= $signed(peak_offset) > $signed(16'(PEAK_AFTER));
+
+    // end notice terms, offsets first
+    kept_offset      <= peak_start - group_read.kept_start;
+    end_offset       <= peak_start - group_read.end_mark;
+    taken_offset     <= peak_start - taken_end;
+    kept_end_offset  <= group_read.kept_start - taken_end;
+    notice_job       <= taken_valid && head_type == TYPE_AIS && group_read.opened_once;
+    notice_match     <= taken_start == group_read.start;
+    kept_join        <= group_read.kept && kept_offset < 16'(JOIN_FRAMES);
+    kept_after       <= group_read.kept && $signed(kept_end_offset) > 0;
+    peak_after_taken <= $signed(taken_offset) > 0;
+    peak_after_held  <= group_read.ended && $signed(end_offset) > 0;
     for (int a = 0; a < 2; a++)
       head_peak[a] <= head_type == TYPE_AIS && enable[a] && head_pair[a];
   end
@@ -855,6 +930,13 @@ module burst_detect #(
   // well ahead of the event step.
   assign running_soon = (group_read.iq_running || (job_due && head_type == TYPE_IQ))
                         && !(job_due && head_type == TYPE_IQ && group_read.end_waiting);
+
+  // A notice is taken only for the latest job, once that job is written.
+  always_ff @(posedge clk) begin
+    notice_take    <= notice_job && notice_match && (!group_read.open || job_due);
+    kept_opens     <= notice_job && notice_match && (!group_read.open || job_due) && kept_after;
+    peak_after_end <= (notice_job && notice_match) ? peak_after_taken : peak_after_held;
+  end
 
   always_ff @(posedge clk) begin
     end_due     <= job_due && head_type == TYPE_IQ && group_read.end_waiting;
@@ -923,14 +1005,16 @@ module burst_detect #(
     end_waited  = end_due;
     running_now = running_due;
 
-    // In the hold-off after an AIS job only a peak well after the job's start
-    // opens a job, and only once the group has been low on every enabled
-    // antenna: a burst that the energy test missed. A rise opens one there
-    // only on a quiet antenna of a group that has not been high.
-    peak_opens = !ais_holding || (low_enabled && peak_far);
-    rise_opens = (rise & rise_allowed) != 2'b00 && !open_held;
-    peak_opens = peak_opens && peak != 2'b00 && !open_held && !rise_opens;
-    open       = rise_opens || peak_opens;
+    // In the hold-off after an AIS job a peak opens a job when it starts
+    // after the job's end notice, or well after the job's start once the
+    // group has been low on every enabled antenna: a burst that the energy
+    // test missed. A rise opens one there only on a quiet antenna of a group
+    // that has not been high. The peak kept by the hold-off opens its job
+    // when the notice shows that it came after the end.
+    peak_opens = !ais_holding || (low_enabled && peak_far) || peak_after_end;
+    rise_opens = (rise & rise_allowed) != 2'b00 && !open_held && !kept_opens;
+    peak_opens = peak_opens && peak != 2'b00 && !open_held && !rise_opens && !kept_opens;
+    open       = kept_opens || rise_opens || peak_opens;
     end_fall = head_type == TYPE_IQ && fall && running_now;
     write_end = end_waited || end_fall;
     end_frame_now = end_waited ? group_now.end_frame : frame_number[15:0];
@@ -949,6 +1033,19 @@ module burst_detect #(
     group_next.iq_running = running_now && !end_fall;
     if (group_now.open && !write_job)
       group_next.antennas = group_now.antennas | events;
+    if (notice_take) begin
+      group_next.ended    = 1'b1;
+      group_next.end_mark = taken_end;
+    end
+    if (peak != 2'b00 && !open_held && !open) begin
+      group_next.kept = 1'b1;
+      if (kept_join) begin
+        group_next.kept_antennas = group_now.kept_antennas | peak;
+      end else begin
+        group_next.kept_start    = peak_start;
+        group_next.kept_antennas = peak;
+      end
+    end
     if (open) begin
       group_next.open           = 1'b1;
       group_next.recent         = 1'b1;
@@ -957,12 +1054,16 @@ module burst_detect #(
       group_next.been_quiet     = 2'b00;
       group_next.low_run        = '0;
       group_next.opened         = frame_number;
+      group_next.opened_once    = 1'b1;
+      group_next.ended          = 1'b0;
+      group_next.kept           = 1'b0;
       // a rise of A that may not open a job does not join the one B opens
-      group_next.antennas       = !rise_opens                    ? peak
+      group_next.antennas       = kept_opens                     ? group_now.kept_antennas | events
+                                : !rise_opens                    ? peak
                                 : (rise[0] && rise_allowed[0]) ? events
                                 :                                {events[1], peak[0]};
-      group_next.peak           = peak_opens;
-      group_next.start          = rise_opens ? rise_start : peak_start;
+      group_next.peak           = !rise_opens;
+      group_next.start          = kept_opens ? group_now.kept_start : rise_opens ? rise_start : peak_start;
     end
     if (head_type == TYPE_IQ && fall && !running_now && group_next.open) begin
       group_next.end_waiting = 1'b1;
