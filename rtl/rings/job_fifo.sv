@@ -1,10 +1,12 @@
-// Job record queue from dsp_clk into det_clk with start marks and a joint reset.
+// Job record queue into det_clk and end notice queue back into dsp_clk, under one joint reset.
 module job_fifo (
   input  logic        dsp_clk,
   input  logic        dsp_link_rst,     // reset bridge output
   input  logic        wr_valid,
   input  logic [63:0] wr_data,
   output logic        wr_full,
+  output logic        notice_out_valid,
+  output logic [35:0] notice_out_data,
 
   input  logic        det_clk,
   input  logic        det_link_rst,     // reset bridge output
@@ -12,7 +14,9 @@ module job_fifo (
   output logic [63:0] job_data,
   input  logic        job_ready,
   input  logic [23:0] ring_frame,
-  output logic        ring_ok
+  output logic        ring_ok,
+  input  logic        notice_in_valid,
+  input  logic [35:0] notice_in_data
 );
 
   // CROSSING RESET
@@ -125,11 +129,32 @@ module job_fifo (
 
   assign ring_ok = wr_alive_seen && ring_filled;
 
+  // END NOTICES
+  // The dsp side takes a notice every cycle, so at most one notice a
+  // det_clk cycle cannot fill the queue. Each side waits for the far end's
+  // alive flag, so a notice is neither written nor read across a reset.
+  logic notice_full, notice_empty, notice_pop;
+
+  async_fifo #(.WIDTH(36), .ADDR_BITS(5), .BLOCK_RAM(1'b0)) notices (
+    .wr_clk (det_clk), .wr_rst (rd_side_rst), .wr_en (notice_in_valid && wr_alive_seen),
+    .wr_data (notice_in_data), .wr_commit (1'b1), .wr_abort (1'b0),
+    .wr_full (notice_full), .wr_space (),
+    .rd_clk (dsp_clk), .rd_rst (wr_side_rst), .rd_en (notice_pop), .rd_data (notice_out_data),
+    .rd_empty (notice_empty)
+  );
+
+  assign notice_pop       = !notice_empty && rd_alive_seen;
+  assign notice_out_valid = notice_pop;
+
   // SIMULATION CHECKS
 `ifndef SYNTHESIS
   always @(posedge dsp_clk)
     if (!wr_side_rst && wr_valid && rd_alive_seen && !credit_full && queue_full)
       $error("job_fifo: the queue filled before 32 records were held");
+
+  always @(posedge det_clk)
+    if (!rd_side_rst && notice_in_valid && wr_alive_seen && notice_full)
+      $error("job_fifo: end notice dropped on a full notice queue");
 `endif
 
 endmodule
