@@ -10,6 +10,8 @@ module det_top #(
   input  logic        job_valid,
   input  logic [63:0] job_data,
   output logic        job_ready,
+  output logic        notice_valid,
+  output logic [35:0] notice_data,
 
   // RINGS
   output logic [13:0] rd_addr_a,
@@ -245,5 +247,8 @@ module det_top #(
     .export_data  (export_data),
     .export_last  (export_last)
   );
+
+  assign notice_valid = 1'b0;
+  assign notice_data = '0;
 
 endmodule

@@ -690,6 +690,8 @@ module osier_top #(
   logic [63:0] burst_job_data;
   logic        det_job_valid, det_job_ready, ring_ok;
   logic [63:0] det_job_data;
+  logic        det_notice_valid, burst_notice_valid;
+  logic [35:0] det_notice_data, burst_notice_data;
 
   burst_detect u_burst (
     .clk                   (dsp_clk),
@@ -708,7 +710,9 @@ module osier_top #(
     .job_valid             (burst_job_valid),
     .job_data              (burst_job_data),
     .job_full              (burst_job_full),
-    .fifo_drops            (job_fifo_drops)
+    .fifo_drops            (job_fifo_drops),
+    .notice_valid          (burst_notice_valid),
+    .notice_data           (burst_notice_data)
   );
 
   // A reset of either domain resets both ends of the job FIFO, and ring_ok
@@ -720,13 +724,17 @@ module osier_top #(
     .wr_valid     (burst_job_valid),
     .wr_data      (burst_job_data),
     .wr_full      (burst_job_full),
+    .notice_out_valid (burst_notice_valid),
+    .notice_out_data  (burst_notice_data),
     .det_clk      (det_clk),
     .det_link_rst (rst_det_bridge),
     .job_valid    (det_job_valid),
     .job_data     (det_job_data),
     .job_ready    (det_job_ready),
     .ring_frame   (det_ring_frame),
-    .ring_ok      (ring_ok)
+    .ring_ok      (ring_ok),
+    .notice_in_valid (det_notice_valid),
+    .notice_in_data  (det_notice_data)
   );
 
   // PULSE RECORDS
@@ -784,6 +792,8 @@ module osier_top #(
     .job_valid       (det_job_valid),
     .job_data        (det_job_data),
     .job_ready       (det_job_ready),
+    .notice_valid    (det_notice_valid),
+    .notice_data     (det_notice_data),
     .rd_addr_a       (ring_addr_a),
     .rd_addr_b       (ring_addr_b),
     .rd_data_a       (ring_data_a),

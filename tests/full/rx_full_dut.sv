@@ -59,6 +59,8 @@ module rx_full_dut (
   logic [35:0] rd_data_a, rd_data_b;
   logic        job_valid, job_full;
   logic [63:0] job_data;
+  logic        notice_valid, det_notice_valid;
+  logic [35:0] notice_data, det_notice_data;
 
   rings u_rings (
     .dsp_clk, .dsp_rst, .det_clk, .det_rst,
@@ -74,7 +76,7 @@ module rx_full_dut (
     .word_valid, .word_entry, .word_antenna, .word_frame, .word_data,
     .word_i(signed'(word_i)), .word_q(signed'(word_q)),
     .map, .energy_threshold, .correlation_threshold, .slot_start,
-    .job_valid, .job_data, .job_full, .fifo_drops
+    .job_valid, .job_data, .job_full, .fifo_drops, .notice_valid, .notice_data
   );
 
   // CROSSINGS
@@ -86,7 +88,9 @@ module rx_full_dut (
   job_fifo u_fifo (
     .dsp_clk, .dsp_link_rst(dsp_rst), .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
     .det_clk, .det_link_rst(det_rst), .job_valid(det_job_valid), .job_data(det_job_data),
-    .job_ready(det_job_ready), .ring_frame, .ring_ok
+    .job_ready(det_job_ready), .ring_frame, .ring_ok,
+    .notice_out_valid(notice_valid), .notice_out_data(notice_data),
+    .notice_in_valid(det_notice_valid), .notice_in_data(det_notice_data)
   );
 
   // No 1PPS reaches the run, so det keeps the reset record {0, 0, 1}.
@@ -102,6 +106,7 @@ module rx_full_dut (
   det_top u_det (
     .clk(det_clk), .rst(det_rst), .link_rst(det_rst),
     .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
+    .notice_valid(det_notice_valid), .notice_data(det_notice_data),
     .rd_addr_a, .rd_addr_b, .rd_data_a, .rd_data_b, .ring_frame, .ring_ok,
     .pulse_new, .pulse_old, .pulse_old_valid,
     .bus_req, .bus_addr, .bus_write, .bus_wdata, .bus_ack, .bus_rdata, .bus_err,

@@ -40,11 +40,15 @@ module rx_burst_dut (
   output logic               det_job_valid,       // read side in det_clk
   output logic [63:0]        det_job_data,
   input  logic               det_job_ready,
-  output logic               ring_ok
+  output logic               ring_ok,
+  input  logic               det_notice_valid,    // end notices in det_clk
+  input  logic [35:0]        det_notice_data
 );
 
   logic [13:0] map [16];
   logic [15:0] energy_threshold, correlation_threshold;
+  logic        notice_valid;
+  logic [35:0] notice_data;
 
   det_copies u_copies (
     .clk(dsp_clk), .det_in_reset, .bus_req, .bus_addr, .bus_write, .bus_wdata, .bus_ack, .bus_err,
@@ -74,13 +78,13 @@ module rx_burst_dut (
     .clk(dsp_clk), .rst(dsp_rst),
     .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
     .map, .energy_threshold, .correlation_threshold, .slot_start,
-    .job_valid, .job_data, .job_full, .fifo_drops
+    .job_valid, .job_data, .job_full, .fifo_drops, .notice_valid, .notice_data
   );
 
   job_fifo u_fifo (
     .dsp_clk, .dsp_link_rst(dsp_rst), .wr_valid(job_valid), .wr_data(job_data), .wr_full(job_full),
-    .det_clk, .det_link_rst(det_rst), .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
-    .ring_ok
+    .notice_out_valid(notice_valid), .notice_out_data(notice_data), .det_clk, .det_link_rst(det_rst), .job_valid(det_job_valid), .job_data(det_job_data), .job_ready(det_job_ready),
+    .ring_ok, .notice_in_valid(det_notice_valid), .notice_in_data(det_notice_data)
   );
 
 endmodule

@@ -473,6 +473,8 @@ struct Harness {
         };
         dut->dsp_rst = 1;
         dut->det_rst = 1;
+        dut->det_notice_valid = 0;
+        dut->det_notice_data = 0;
         for (const Action& a : setup_actions(cs)) bus.push_back(a);
         while (!bus.empty()) clocks.run_dsp(1);
         clocks.run_dsp(20);
