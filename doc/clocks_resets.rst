@@ -206,8 +206,8 @@ then checked by nothing.
      - 9.766 ns
    * - dsp_clk, det_clk
      - det_clk, dsp_clk
-     - job FIFO write and read pointers and count of records taken, 6 bits
-       each
+     - job FIFO and notice queue write and read pointers, and the job
+       FIFO's count of records taken, 6 bits each
      - Gray pointer, two flops
      - 9.766 ns
    * - det_clk, eth_tx_clk

@@ -737,6 +737,12 @@ Buffers
      - dsp_clk to det_clk
      - 32 x 65, LUT RAM
      - A full FIFO drops the job and counts it in ``JOB_FIFO_DROPS``.
+   * - Notice queue
+     - det_clk to dsp_clk
+     - 32 x 36, LUT RAM
+     - The dsp side takes a notice every cycle, so the queue does not fill.
+       Notices in the queue at a reset of either end are lost, and their
+       jobs keep the hold-off without an end frame.
    * - Pulse records
      - dsp_clk to det_clk
      - 65 bits, request and acknowledge toggles

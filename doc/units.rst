@@ -777,13 +777,22 @@ Readings of the burst detector. The bit-exact model and the RTL take these:
 * Over a floor period each stream keeps the least ``E`` of the frames with
   ``f mod 16 = 7`` and that of the frames with ``f mod 16 = 15``. A period
   in which either of them was not taken leaves ``H`` as it was.
-* A notice taken in a group's step of frame ``f`` acts in that step, before
-  its events. The peak that the notice's kept peak opens is written 6
-  frames later like any other job, and a peak of the same step joins it.
-  The bit-exact model takes each notice in the frame after the one in
-  which its context reported or was released, and the RTL some frames
-  later. The two open the same jobs when no peak of the group falls
-  between them.
+* A notice taken in a group's step of frame ``f`` acts in that step, after
+  the job opened 6 frames earlier is written and before its events, so a
+  notice can be taken in the step that writes its job. The peak that the
+  notice's kept peak opens is written 6 frames later like any other job,
+  and a peak of the same step joins it. The bit-exact model takes each
+  notice in the frame after the one in which its context reported or was
+  released, and the RTL some frames later. The two open the same jobs when
+  no peak of the group falls between them.
+* A peak that the hold-off keeps from opening a job joins the kept peak,
+  adding its antenna bit, when its start frame lies 0 to 5 frames after
+  the kept one's (a 16-bit difference), as it would join a job that the
+  kept peak had opened. Any other such peak replaces the kept peak.
+* A notice stays under its head entry until the step of a group with that
+  head. An entry that is off or inside a larger group keeps its notice
+  until it heads a group again, where the notice is taken or discarded
+  like any other.
 * An end record carries the head, kind 3, the frame of the fall and the
   group size, and zeros elsewhere. A fall that comes before its job has
   been written is written right after the job, in the same frame.
@@ -1213,7 +1222,7 @@ for the dsp copies of the map and thresholds. The other ports are these:
      - in
      - 1, 36
      - det
-     - end notices from ``det_top``; a notice written while the det side is in its crossing reset is dropped
+     - end notices from ``det_top``; a notice written while either side is in the crossing reset, or before the det side has seen the dsp side's release, is dropped
    * - ``job_fifo``
      - ``notice_out_valid``, ``notice_out_data``
      - out
