@@ -232,3 +232,41 @@ testbench with 1e993e3 and again with bee7f8c.
 Not checked: seeds 3 and 4, hold, and the unit inside the complete image. A second multiplier for
 Q's cross term would save about 110 TRELLIS_COMB more, and we left it out to keep the unit at its
 five multipliers.
+
+## End notices
+
+The end notices (9182947) add the kept notice of each head, the taken notice, and the held `X`
+and kept peak of each group, which widen the group state by 37 bits. The notice store compares the
+arriving start against the kept one in one cycle, and that path became the seed 1 limit, from
+`notice_head` through the LUT RAM read of the kept start and the 16-bit difference into the kept
+flags:
+
+```
+Info: Max frequency for clock 'clk': 143.82 MHz (PASS at 136.02 MHz)
+Info: 2.16 ns logic, 4.80 ns routing
+```
+
+The seed 2 limit stayed in the floor step, from `energy6` into `least7`. The image before the
+notices gave the same 143.82 MHz on seed 1, through the sign history's block RAM, and 147.58 MHz
+on seed 2.
+
+We tried three ways of reading the kept start a cycle early, with that cycle's store and take
+forwarded, and kept none of them. With the kept starts in LUT RAM, yosys folded the new register
+into the read port and moved it onto the address, which brought the read back into the compare
+and added the forwarding mux (122.62 MHz). `ram_style = "logic"` was folded the same way (90.33
+MHz). Plain flops kept the register, but the forwarding select and the compare still took six
+LUT levels and more routing (130.17 MHz).
+
+| Image | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| before the notices, 20cb208 | 2,541 | 515 | 2,863 | 4,575 | 143.82 MHz | 147.58 MHz |
+| end notices, 9182947 | 2,742 | 562 | 3,095 | 5,020 | 143.82 MHz | 137.49 MHz |
+| kept start read early, LUT RAM | 2,740 | 562 | | 5,018 | 122.62 MHz (FAIL) | |
+| the same, `ram_style = "logic"` | 3,159 | 562 | | 5,389 | 90.33 MHz (FAIL) | |
+| the same, flops | 3,182 | 562 | 3,368 | 5,412 | 130.17 MHz (FAIL) | |
+
+The notices cost 445 TRELLIS_COMB and 232 flip-flops, and 21 more TRELLIS_DPR16X4 (155). The
+notice queue in `job_fifo` gave 192.31 MHz on dsp_clk and 224.22 MHz on det_clk (seed 1).
+
+Not checked: seeds 3 and 4, hold, and the unit inside the complete image. The three failed rows
+were run on seed 1 only.
