@@ -719,9 +719,9 @@ module burst_detect #(
   end
 
   // END NOTICES
-  // The latest notice of each head is kept in flops until the head's group
-  // step, where it is moved into the taken registers. A notice that meets
-  // that move for its own head replaces it whatever its start.
+  // The latest notice of each head is kept until the head's group step,
+  // where it is moved into the taken registers. A notice that meets that
+  // move for its own head replaces it whatever its start.
   logic        notice_in_valid;
   logic [3:0]  notice_head;
   logic [15:0] notice_start, notice_end;
