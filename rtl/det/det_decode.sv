@@ -35,6 +35,9 @@ module det_decode #(
   output logic [31:0] pkt_data,
   output logic        pkt_last,
 
+  output logic        notice_valid,      // end notices, at most one a cycle
+  output logic [35:0] notice_data,
+
   output logic [31:0] dropped_jobs,
   output logic [31:0] jobs,
   output logic [31:0] frames_good,
@@ -100,6 +103,8 @@ module det_decode #(
   logic        assign_valid, assign_engine;
   logic [63:0] assign_job;
   logic [23:0] assign_start;
+  logic [2:0]        source_valid, source_taken;    // engines 0 and 1, then the scheduler
+  logic [2:0][35:0]  source_data;
 
   scheduler pending_jobs (
     .clk(clk), .rst(rst),
@@ -109,6 +114,7 @@ module det_decode #(
     .busy0(busy0), .busy1(busy1),
     .assign_valid(assign_valid), .assign_engine(assign_engine),
     .assign_job(assign_job), .assign_start(assign_start),
+    .notice_valid(source_valid[2]), .notice_data(source_data[2]), .notice_taken(source_taken[2]),
     .dropped_jobs(scheduler_drops), .jobs(jobs)
   );
 
@@ -141,6 +147,7 @@ module det_decode #(
       .pkt_req(engine_pkt_req[e]), .pkt_words(engine_pkt_words[e]), .pkt_gnt(engine_pkt_gnt[e]),
       .pkt_valid(engine_pkt_valid[e]), .pkt_data(engine_pkt_data[e]),
       .pkt_last(engine_pkt_last[e]),
+      .notice_valid(source_valid[e]), .notice_data(source_data[e]), .notice_taken(source_taken[e]),
       .count_good(good[e]), .count_failed(failed[e]), .count_no_flag(flagless[e]),
       .count_cut(cut[e]), .count_lost(lost[e]),
       .trace_symbol_valid(trace_symbol_valid[e]), .trace_context(trace_context[e]),
@@ -269,6 +276,40 @@ module det_decode #(
   assign pkt_data          = engine_pkt_data[packet_owner];
   assign pkt_last          = packet_busy && engine_pkt_last[packet_owner];
 
+  // END NOTICES
+  // Each source holds its notice until it is taken here, one a cycle in turn
+  // after the source taken last.
+  logic [1:0] notice_last;
+  logic [1:0] notice_pick;
+  logic       notice_any;
+
+  always_comb begin
+    logic [2:0][1:0] order;
+    case (notice_last)
+      2'd0:    order = {2'd0, 2'd2, 2'd1};
+      2'd1:    order = {2'd1, 2'd0, 2'd2};
+      default: order = {2'd2, 2'd1, 2'd0};
+    endcase
+    notice_pick = order[0];
+    notice_any  = source_valid != 3'b000;
+    for (int k = 2; k >= 0; k--)
+      if (source_valid[order[k]]) notice_pick = order[k];
+    source_taken = '0;
+    source_taken[notice_pick] = notice_any;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      notice_valid <= 1'b0;
+      notice_last  <= 2'd2;
+    end else begin
+      notice_valid <= notice_any;
+      if (notice_any) notice_last <= notice_pick;
+    end
+
+  always_ff @(posedge clk)
+    if (notice_any) notice_data <= source_data[notice_pick];
+
   // COUNTERS
   // events of both engines
   function automatic logic [31:0] both(input logic [1:0] events);
@@ -297,6 +338,26 @@ module det_decode #(
   always @(posedge clk)
     if (!rst && pkt_valid && (words_left == 16'd0) != pkt_last)
       $error("det_decode: the packet's own word count and pkt_last disagree");
+
+  // Every notice made is held by its source, in the output register, or gone out.
+  longint notices_made, notices_out;
+  int     notices_new;
+
+  always_comb
+    notices_new = int'(engines[0].decoder.report.notice_issue) + int'(engines[1].decoder.report.notice_issue) +
+                  int'(pending_jobs.head_drop) + int'(pending_jobs.full_drop);
+
+  always @(posedge clk)
+    if (rst) begin
+      notices_made <= 0;
+      notices_out  <= 0;
+    end else begin
+      if (notices_made != notices_out + longint'($countones(source_valid)) + longint'(notice_valid))
+        $error("det_decode: %0d end notices made, %0d out and %0d held", notices_made, notices_out,
+               $countones(source_valid) + int'(notice_valid));
+      notices_made <= notices_made + longint'(notices_new);
+      notices_out  <= notices_out + longint'(notice_valid);
+    end
 `endif
 
 endmodule

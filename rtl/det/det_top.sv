@@ -11,6 +11,10 @@ module det_top #(
   input  logic [63:0] job_data,
   output logic        job_ready,
 
+  // END NOTICES
+  output logic        notice_valid,
+  output logic [35:0] notice_data,       // {head, start, X}
+
   // RINGS
   output logic [13:0] rd_addr_a,
   output logic [13:0] rd_addr_b,
@@ -119,6 +123,8 @@ module det_top #(
     .pkt_valid          (dec_pkt_valid),
     .pkt_data           (dec_pkt_data),
     .pkt_last           (dec_pkt_last),
+    .notice_valid       (notice_valid),
+    .notice_data        (notice_data),
     .dropped_jobs       (dec_dropped),
     .jobs               (dec_jobs),
     .frames_good        (dec_good),

@@ -37,6 +37,10 @@ module engine #(
   output logic [31:0]       pkt_data,
   output logic              pkt_last,
 
+  output logic              notice_valid,
+  output logic [35:0]       notice_data,
+  input  logic              notice_taken,
+
   output logic              count_good,
   output logic              count_failed,
   output logic              count_no_flag,
@@ -109,6 +113,10 @@ module engine #(
 
   // CONTEXT CONTROL
   logic [15:0]      busy, cut, done, pending;
+  logic [15:0]      early;              // a good frame ended, not yet reported
+  logic [15:0]      frozen;             // last_read kept for the end notice
+  logic [15:0]      read_any;           // last_read holds a frame of this job
+  logic [15:0]      last_read [16];     // low bits of the newest frame read
   logic [15:0]      tau_ready;          // the path grids of the job are known
   logic [15:0]      lost;               // ended on an expired frame
   logic [15:0]      fresh;              // assigned, first step not yet taken
@@ -169,6 +177,8 @@ module engine #(
   logic [23:0] s_frame, s_start;
   logic [3:0]  s_entry;
   logic        s_ready;
+  logic [15:0] s_last;
+  logic        s_read_any;
 
   // The job memories have one read port, taken by stage 0 in cycle 0, the
   // symbol trace in cycle 1, the report in cycle 13 and the acquisition trace in
@@ -190,6 +200,14 @@ module engine #(
   assign job_start_read = job_start[job_address];
   assign job_entry_read = job_entry[job_address];
   assign job_tau_read   = job_tau[job_address];
+
+  logic [15:0] last_read_read;
+  logic        read_any_read;
+  logic [15:0] job_end_read;
+
+  assign last_read_read = last_read[job_address];
+  assign read_any_read  = read_any[job_address];
+  assign job_end_read   = read_any_read ? last_read_read : job_start_read[15:0];
 
   logic [10:0]     index_read;
   logic [2:0][4:0] phase_read, delta_read;
@@ -213,6 +231,8 @@ module engine #(
       s_ready   <= tau_ready[slot_context];
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
+      s_last    <= last_read_read;
+      s_read_any <= read_any_read;
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
@@ -299,6 +319,7 @@ module engine #(
   // The window is found in cycle 1 as offsets and added to its base in cycle 2.
   logic [23:0]       window_base;
   logic signed [4:0] window_first, window_last;
+  logic signed [4:0] window_final;      // last frame that counts as read
   logic signed [4:0] window_offset [3];
   logic [4:0]        window_phase [3];
   logic              window_symbol;
@@ -309,6 +330,9 @@ module engine #(
       window_first  <= offset_first;
       window_last   <= offset_last;
       window_symbol <= symbol_pass;
+      // The acquisition reads to n0 + 126, but the context counts frames to
+      // n0 + 124 as read, like the model's four passes.
+      window_final  <= (!symbol_pass && s_index == 11'd31) ? 5'sd1 : offset_last;
       for (int p = 0; p < 3; p++) begin
         window_offset[p] <= path_offset[p];
         window_phase[p]  <= path_phase_next[p];
@@ -317,6 +341,7 @@ module engine #(
 
   logic [23:0] read_first;
   logic [23:0] read_symbol;
+  logic [15:0] read_final;
   logic [3:0]  read_count;
   logic [2:0][4:0] read_phase;
   logic [2:0][2:0] read_at;             // window index of n_p
@@ -332,6 +357,7 @@ module engine #(
     newest <= ring_frame - 24'd1;
     if (at_cycle[2]) begin
       read_first  <= window_base + 24'(window_first);
+      read_final  <= 16'(window_base + 24'(window_final));
       read_count  <= 4'(window_last - window_first + 5'sd1);
       read_symbol <= window_base + 24'(window_offset[0]);
       for (int p = 0; p < 3; p++) begin
@@ -361,6 +387,7 @@ module engine #(
   logic [2:0]       grant_pipe;
   logic [7:0][35:0] words;
   logic             marked;
+  logic [3:0]       mark_index;         // window index of the first marked frame
   logic             touched;
 
   assign rd_req  = reading && read_allowed && cycle >= 5'd4 && cycle <= 5'd19 && issued < read_count;
@@ -383,6 +410,7 @@ module engine #(
         if (grant_pipe[2]) begin
           returned <= returned + 4'd1;
           if (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14) marked <= 1'b1;
+          if (!marked) mark_index <= returned;
         end
       end
     end
@@ -412,8 +440,9 @@ module engine #(
   logic [3:0] take_context;
   logic       report_active;
   logic [3:0] report_context;
-  logic       cut_set, cut_clear, done_set;
+  logic       cut_set, cut_clear, done_set, good_set;
   logic [3:0] cut_context, done_context;
+  logic       take_final;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) touched <= 1'b0;
@@ -477,7 +506,7 @@ module engine #(
       if (cut_set)   cut[cut_context]   <= 1'b1;
       if (cut_clear) cut[cut_context]   <= 1'b0;
       if (done_set)  done[done_context] <= 1'b1;
-      if (take)      pending[take_context] <= 1'b0;
+      if (take && take_final) pending[take_context] <= 1'b0;
 
       // A dsp reset empties the rings, so every context is let go except one
       // whose packet is on its way out.
@@ -492,6 +521,64 @@ module engine #(
         done[free_context]    <= 1'b0;
         pending[free_context] <= 1'b0;
       end
+    end
+
+  // EARLY REPORTS
+  // A step that ends a path with a good frame asks for a report at once, and
+  // a later step's request stands over the take of an earlier one.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      early  <= '0;
+      frozen <= '0;
+    end else begin
+      if (take) early[take_context] <= 1'b0;
+      if (!ring_ok)
+        for (int c = 0; c < 16; c++)
+          if (!(report_active && report_context == 4'(c))) early[c] <= 1'b0;
+      if (good_set) begin
+        early[done_context]  <= 1'b1;
+        frozen[done_context] <= 1'b1;
+      end
+      if (taken) begin
+        early[free_context]  <= 1'b0;
+        frozen[free_context] <= 1'b0;
+      end
+    end
+
+  // LAST FRAME READ
+  // The end notice names the newest frame that a context has read, or the one
+  // that its first good frame's step read, which stays once frozen is set. A
+  // cut step names its first marked frame, the frame at which the model stops.
+  // The step's value is written two cycles into the next slot.
+  logic [15:0] tail_frame, tail_prior, tail_step;
+  logic        tail_commit, tail_any, tail_write;
+
+  assign tail_step = tail_frame - tail_prior;
+
+  always_ff @(posedge clk)
+    if (slot_end) begin
+      tail_frame <= marked ? read_first[15:0] + 16'(mark_index) : read_final;
+      tail_prior <= s_last;
+      tail_any   <= s_read_any;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      tail_commit <= 1'b0;
+      tail_write  <= 1'b0;
+    end else begin
+      tail_commit <= commit && read_step;
+      tail_write  <= tail_commit && (!tail_any || (tail_step != 16'd0 && !tail_step[15]));
+    end
+
+  always_ff @(posedge clk)
+    if (tail_write && !frozen[t0_context]) last_read[t0_context] <= tail_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) read_any <= '0;
+    else begin
+      if (tail_write && !frozen[t0_context]) read_any[t0_context] <= 1'b1;
+      if (taken) read_any[free_context] <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -834,7 +921,7 @@ module engine #(
     .clk(clk), .rst(rst), .slot_end(slot_end),
     .in_valid(t5_valid), .in_context(t5_context), .in_index(t5_index),
     .in_decision(t5_decision), .in_dropped(t5_dropped), .in_drop_symbol(t5_drop_symbol),
-    .done_set(done_set), .done_context(done_context),
+    .done_set(done_set), .good_set(good_set), .done_context(done_context),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data)
   );
@@ -842,12 +929,13 @@ module engine #(
   // REPORT
   engine_report report (
     .clk(clk), .rst(rst), .cycle(cycle),
-    .pending(pending), .cut(cut), .lost(lost),
-    .take(take), .take_context(take_context),
+    .ring_ok(ring_ok), .pending(pending), .early(early), .cut(cut), .lost(lost),
+    .take(take), .take_final(take_final), .take_context(take_context),
     .release_valid(release_valid), .release_context(release_context),
     .active(report_active),
+    .assigned(taken), .assigned_context(free_context),
     .job_context(report_job), .job_start(job_start_read),
-    .job_entry(job_entry_read), .job_tau(job_tau_read),
+    .job_entry(job_entry_read), .job_tau(job_tau_read), .job_end(job_end_read),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data),
     .map_bins(map_bins),
@@ -855,6 +943,7 @@ module engine #(
     .stamp_pulse(stamp_pulse), .stamp_pair(stamp_pair), .stamp_hold(stamp_hold),
     .pkt_req(pkt_req), .pkt_words(pkt_words), .pkt_gnt(pkt_gnt), .pkt_valid(pkt_valid),
     .pkt_data(pkt_data), .pkt_last(pkt_last),
+    .notice_valid(notice_valid), .notice_data(notice_data), .notice_taken(notice_taken),
     .count_good(count_good), .count_failed(count_failed),
     .count_no_flag(count_no_flag), .count_cut(count_cut), .count_lost(count_lost)
   );

@@ -12,6 +12,7 @@ module engine_deframe (
   input  logic [1:0][10:0]  in_drop_symbol,
 
   output logic              done_set,       // every path has ended
+  output logic              good_set,       // a path ended with a good frame
   output logic [3:0]        done_context,
 
   // reporter side, read in cycles 13 to 15 of a slot
@@ -73,8 +74,8 @@ module engine_deframe (
   // 33 words of 32 bits per path, at {context, 33 path + word}. A path step
   // reads the word that takes its bit through port A in cycle 2 + p and writes
   // it back there in 5 + p. The reporter reads through port B, and only the
-  // words of a context whose paths have all ended, so no read meets a write on
-  // one address and the memory is built without collision logic.
+  // words of a path that has ended, so no read meets a write on one address
+  // and the memory is built without collision logic.
   (* ram_style = "block", no_rw_check *) logic [31:0] bits_mem [0:2047];
   logic [10:0] word_address, take_address, write_address;
   logic [31:0] word_read, write_data;
@@ -337,10 +338,16 @@ module engine_deframe (
   end
 
   logic finished;
+  logic good_ended;
 
   assign finished = in_valid && mode_next[0] == ENDED && mode_next[1] == ENDED && mode_next[2] == ENDED;
 
+  always_ff @(posedge clk)
+    if (step == 5'd0)             good_ended <= 1'b0;
+    else if (path_on && good_end) good_ended <= 1'b1;
+
   assign done_set     = slot_end && finished;
+  assign good_set     = slot_end && in_valid && good_ended;
   assign done_context = in_context;
 
   logic unused;

@@ -1,22 +1,28 @@
-// Report of an ended context: message packets of its frames, or the count of a cut or flagless job.
+// Reports of a context: message packets of its frames as their paths end, its counts and its end notice.
 module engine_report (
   input  logic              clk,
   input  logic              rst,
   input  logic [4:0]        cycle,
 
-  input  logic [15:0]       pending,        // contexts waiting for their report
+  input  logic              ring_ok,
+  input  logic [15:0]       pending,        // contexts waiting for their last report
+  input  logic [15:0]       early,          // contexts with a good frame ended since their last report
   input  logic [15:0]       cut,
   input  logic [15:0]       lost,           // ended on an expired frame
-  output logic              take,           // clears pending of take_context
+  output logic              take,           // clears early of take_context
+  output logic              take_final,     // and pending as well
   output logic [3:0]        take_context,
   output logic              release_valid,  // context free again
   output logic [3:0]        release_context,
   output logic              active,         // a context is held for its report
+  input  logic              assigned,       // a job took assigned_context
+  input  logic [3:0]        assigned_context,
 
   output logic [3:0]        job_context,
   input  logic [23:0]       job_start,      // J
   input  logic [3:0]        job_entry,
   input  logic [2:0][6:0]   job_tau,        // tau_p
+  input  logic [15:0]       job_end,        // X of the end notice
 
   output logic [3:0]        record_context,
   input  logic [323:0]      record,         // path records, valid in cycles 13 to 15
@@ -39,6 +45,10 @@ module engine_report (
   output logic [31:0]       pkt_data,
   output logic              pkt_last,
 
+  output logic              notice_valid,   // held until notice_taken
+  output logic [35:0]       notice_data,
+  input  logic              notice_taken,
+
   output logic              count_good,
   output logic              count_failed,
   output logic              count_no_flag,
@@ -55,7 +65,7 @@ module engine_report (
   localparam int BIAS = (rx_pkg::C_A > 35) ? (rx_pkg::C_A - 35 + 23) / 24 : 0;
 
   typedef enum logic [3:0] {
-    IDLE, LOAD, DECIDE, ORDER, NEXT, ARRIVE, DIVIDE, STAMP, REQUEST, SEND, SENT, FINISH
+    IDLE, LOAD, DECIDE, ORDER, NEXT, ARRIVE, DIVIDE, STAMP, REQUEST, SEND, SENT, CLOSE, FINISH
   } state_t;
 
   state_t state;
@@ -65,9 +75,15 @@ module engine_report (
 
   logic [3*RECORD_BITS-1:0] held;
   logic [3:0]      context_id;
+  logic            last;                    // the context's last report
+  logic            short;                   // cut or expired, so only good frames go out
+  logic            cut_kept;
   logic [23:0]     start;
   logic [3:0]      entry;
   logic [2:0][6:0] tau;
+  logic [15:0]     start_kept;
+  logic [15:0]     end_kept;
+  logic            dismissed;               // let go by ring_ok during the report
 
   logic [1:0]  result [3];
   logic [10:0] count [3];
@@ -112,10 +128,13 @@ module engine_report (
 
   // FRAMES TO REPORT
   // Every good frame in the order its path ended, path order within a step,
-  // unless one that ended before it has the same n and last 16 bits; with none,
-  // the failed frame of path 0, or else of the first of paths 1 and 2 that
-  // found a start flag.
+  // unless one that ended before it has the same n and last 16 bits; in the
+  // last report of a context with none, the failed frame of path 0, or else of
+  // the first of paths 1 and 2 that found a start flag. A path still running
+  // holds no result, and frames already sent are left out in ORDER.
   logic [2:0] good, flagged, chosen;
+  logic [15:0][2:0] sent;
+  logic [15:0]      noticed;
 
   always_comb begin
     for (int p = 0; p < 3; p++) begin
@@ -127,7 +146,7 @@ module engine_report (
       for (int q = 0; q < 3; q++)
         if (good[q] && ahead[p][q] && same[p][q]) chosen[p] = 1'b0;
     end
-    if (good == 3'b000) begin
+    if (good == 3'b000 && last && !short) begin
       if (flagged[0])      chosen = 3'b001;
       else if (flagged[1]) chosen = 3'b010;
       else if (flagged[2]) chosen = 3'b100;
@@ -223,6 +242,36 @@ module engine_report (
     endcase
 
   assign bits_address = {context_id, path_base + 7'(word - 16'd8)};
+
+  // END NOTICE
+  // A context gives one notice, with its first good frame or else with its
+  // release. IDLE starts no report while the notice of the last one waits,
+  // so a notice never meets a full register.
+  logic notice_issue;
+
+  assign notice_issue = !noticed[context_id] &&
+                        ((state == SENT && good[path]) || (state == CLOSE && last));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)               notice_valid <= 1'b0;
+    else if (notice_issue) notice_valid <= 1'b1;
+    else if (notice_taken) notice_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (notice_issue) notice_data <= {entry, start_kept, end_kept};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      sent     <= '0;
+      noticed  <= '0;
+    end else begin
+      if (state == SENT) sent[context_id][path] <= 1'b1;
+      if (notice_issue)  noticed[context_id]    <= 1'b1;
+      if (assigned) begin
+        sent[assigned_context]    <= 3'b000;
+        noticed[assigned_context] <= 1'b0;
+      end
+    end
   assign pkt_valid    = (state == SEND) && !fetch;
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
@@ -243,8 +292,12 @@ module engine_report (
       context_id    <= '0;
       word          <= '0;
       fetch         <= 1'b0;
+      take_final    <= 1'b0;
+      last          <= 1'b0;
+      dismissed     <= 1'b0;
     end else begin
       take          <= 1'b0;
+      take_final    <= 1'b0;
       release_valid <= 1'b0;
       stamp_valid   <= 1'b0;
       count_good    <= 1'b0;
@@ -253,66 +306,67 @@ module engine_report (
       count_cut     <= 1'b0;
       count_lost    <= 1'b0;
 
-      case (state)
-        IDLE:
-          if (pending != 16'd0) begin
-            logic [3:0]  pick;
-            logic [15:0] first;
-            logic        seen;
-            pick = 4'd0;
-            for (int c = 15; c >= 0; c--)
-              if (pending[c]) pick = 4'(c);
-            seen = 1'b0;
-            for (int c = 0; c < 16; c++) begin
-              first[c] = pending[c] && !seen;
-              seen     = seen || pending[c];
-            end
-            context_id   <= pick;
-            take         <= 1'b1;
-            take_context <= pick;
-            if ((first & (cut | lost)) != 16'd0) begin
-              count_cut       <= (first & cut) != 16'd0;
-              count_lost      <= (first & cut) == 16'd0;
-              release_valid   <= 1'b1;
-              release_context <= pick;
-              state           <= FINISH;
-            end else begin
-              state <= LOAD;
-            end
-          end
+      if (active && !ring_ok) dismissed <= 1'b1;
 
+      case (state)
+        IDLE: begin
+          logic [15:0] waiting, first;
+          logic [3:0]  pick;
+          logic        seen;
+          waiting = pending | early;
+          pick = 4'd0;
+          for (int c = 15; c >= 0; c--)
+            if (waiting[c]) pick = 4'(c);
+          seen = 1'b0;
+          for (int c = 0; c < 16; c++) begin
+            first[c] = waiting[c] && !seen;
+            seen     = seen || waiting[c];
+          end
+          dismissed <= 1'b0;
+          if (waiting != 16'd0 && ring_ok && !notice_valid) begin
+            context_id   <= pick;
+            last         <= (first & pending) != 16'd0;
+            take         <= 1'b1;
+            take_final   <= (first & pending) != 16'd0;
+            take_context <= pick;
+            state        <= LOAD;
+          end
+        end
+
+        // A cut or expired context goes through the records as well, because
+        // good frames that ended before the cut still go out.
         LOAD:
           if (cycle == 5'd13) begin
-            held  <= record;
-            start <= job_start;
-            entry <= job_entry;
-            tau   <= job_tau;
-            state <= DECIDE;
+            held       <= record;
+            start      <= job_start;
+            entry      <= job_entry;
+            tau        <= job_tau;
+            start_kept <= job_start[15:0];
+            end_kept   <= job_end;
+            cut_kept   <= cut[context_id];
+            short      <= cut[context_id] || lost[context_id];
+            state      <= DECIDE;
           end
 
         // Some path is chosen exactly when some path found a start flag, so
         // the release of a flagless context does not wait for the path order.
         DECIDE:
-          if (flagged == 3'b000) begin
-            count_no_flag   <= 1'b1;
-            release_valid   <= 1'b1;
-            release_context <= context_id;
-            state           <= FINISH;
+          if (last && !short && flagged == 3'b000) begin
+            count_no_flag <= 1'b1;
+            state         <= CLOSE;
           end else begin
             start <= start + 24'd42 - 24'(BIAS);
             state <= ORDER;
           end
 
         ORDER: begin
-          remaining <= chosen;
+          remaining <= chosen & ~sent[context_id];
           state     <= NEXT;
         end
 
         NEXT:
           if (remaining == 3'b000) begin
-            release_valid   <= 1'b1;
-            release_context <= context_id;
-            state           <= FINISH;
+            state <= CLOSE;
           end else begin
             path  <= next_path;
             state <= ARRIVE;
@@ -372,8 +426,29 @@ module engine_report (
           state        <= NEXT;
         end
 
+        // A context let go by ring_ok while it was held here is released
+        // after an early report too, because nothing else frees it.
+        CLOSE: begin
+          if (last || dismissed) begin
+            release_valid   <= 1'b1;
+            release_context <= context_id;
+          end
+          if (last) begin
+            count_cut  <= short && cut_kept;
+            count_lost <= short && !cut_kept;
+          end
+          state <= FINISH;
+        end
+
         default: state <= IDLE;
       endcase
     end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && notice_issue && notice_valid && !notice_taken)
+      $error("engine_report: end notice of context %0d lost, the last one still waits", context_id);
+`endif
 
 endmodule

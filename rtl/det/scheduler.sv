@@ -21,6 +21,10 @@ module scheduler (
   output logic [63:0] assign_job,
   output logic [23:0] assign_start,
 
+  output logic        notice_valid,     // end notice of a dropped job, held until taken
+  output logic [35:0] notice_data,
+  input  logic        notice_taken,
+
   output logic [31:0] dropped_jobs,
   output logic [31:0] jobs
 );
@@ -31,16 +35,18 @@ module scheduler (
   // READ SIDE OF THE JOB FIFO
   // AIS jobs wait in a list of 32, and one that finds the list full is dropped
   // and counted. IQ jobs and end records pass to their own queue, so they never
-  // wait for a context, and a record of kind 0 is dropped.
+  // wait for a context, and a record of kind 0 is dropped. A dropped job gives
+  // an end notice, so a drop waits while the notice register is taken.
   logic       take;
   logic       take_ais, take_iq, keep_ais, full_drop;
   logic [5:0] ais_count, iq_count;
+  logic       notice_free, head_drop;
 
   assign take_ais  = job_data[55:54] == KIND_AIS;
-  assign job_ready = take_ais || iq_count < 6'(DEPTH);
+  assign job_ready = take_ais ? (ais_count < 6'(DEPTH) || notice_free) : iq_count < 6'(DEPTH);
   assign take      = job_valid && job_ready;
   assign keep_ais  = job_valid && take_ais && ais_count < 6'(DEPTH);
-  assign full_drop = job_valid && take_ais && ais_count == 6'(DEPTH);
+  assign full_drop = job_valid && take_ais && ais_count == 6'(DEPTH) && notice_free;
   assign take_iq   = take && !take_ais && job_data[55:54] != 2'd0;
 
   // The start is the frame at or before ring_frame - 1 with the job's low 16 bits.
@@ -101,11 +107,11 @@ module scheduler (
   logic       pick_one;
   logic       room;
   logic [1:0] hold_off;
-  logic       head_drop, head_assign;
+  logic       head_assign;
 
   assign pick_one    = busy1 < busy0;
   assign room        = pick_one ? (busy1 < 5'd16) : (busy0 < 5'd16);
-  assign head_drop   = head_fresh && (ais_count != 6'd0) && !(head_readable && ring_ok);
+  assign head_drop   = head_fresh && (ais_count != 6'd0) && !(head_readable && ring_ok) && !notice_valid;
   assign head_assign = head_fresh && (ais_count != 6'd0) && head_readable && ring_ok && room &&
                        (hold_off == 2'd0);
 
@@ -150,5 +156,25 @@ module scheduler (
 
       dropped_jobs <= dropped_jobs + 32'({head_drop && full_drop, head_drop != full_drop});
     end
+
+  // END NOTICES OF DROPPED JOBS
+  // {head, start, start}, the head's drop first when both come in one cycle
+  assign notice_free = !notice_valid && !head_drop;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                           notice_valid <= 1'b0;
+    else if (head_drop || full_drop)   notice_valid <= 1'b1;
+    else if (notice_taken)             notice_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (head_drop)      notice_data <= {head[59:56], head[51:36], head[51:36]};
+    else if (full_drop) notice_data <= {job_data[59:56], job_data[51:36], job_data[51:36]};
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && (head_drop || full_drop) && notice_valid && !notice_taken)
+      $error("scheduler: end notice of a dropped job lost, the last one still waits");
+`endif
 
 endmodule
