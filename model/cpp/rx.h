@@ -282,6 +282,12 @@ public:
     const std::vector<MessageReport>& reports() const { return reports_; }
     uint64_t next_frame() const { return next_frame_; }   // first frame not yet read
 
+    // Newest frame read, or J before the first read
+    uint64_t last_read() const { return next_frame_ > first_frame_ ? next_frame_ - 1 : job_.start; }
+    // X of the end notice: the last frame of the step of the first good
+    // report, or else the newest frame read
+    uint64_t notice_end() const { return good_reported_ ? good_read_ : last_read(); }
+
 private:
     struct Sample {
         int64_t i = 0, q = 0;
@@ -326,6 +332,7 @@ private:
     std::vector<SymbolTrace> trace_;
     PathState paths_[PATHS];
     bool good_reported_ = false;
+    uint64_t good_read_ = 0;
     int deadline_bit_ = 0;
     bool finished_ = false;
     bool cut_ = false;
@@ -529,6 +536,7 @@ public:
     std::vector<ContextRecord> take_contexts();
     const std::vector<WordOut>& last_words() const { return words_; }
     const std::vector<uint64_t>& last_jobs() const { return jobs_written_; }
+    const std::vector<EndNotice>& last_notices() const { return notices_taken_; }   // handed to the detector in this frame
     const Counters& counters() const { return counters_; }
     const BurstDetector& detector() const { return detector_; }
     const Map& map() const { return dsp_map_; }
@@ -540,6 +548,7 @@ private:
         bool busy = false;
         std::unique_ptr<EngineContext> engine;
         size_t reported = 0;          // reports already written as packets
+        bool noticed = false;         // end notice given
         ContextRecord record;
     };
 
@@ -563,6 +572,7 @@ private:
     void schedule();
     void emit_reports(int engine, Context& context);
     void finish_context(int engine, Context& context);
+    void notice(int head, uint32_t start, uint64_t end);
     void run_exporter();
     uint64_t full_frame(uint32_t tag) const;
 
@@ -580,6 +590,8 @@ private:
     Counters counters_;
     std::vector<WordOut> words_;
     std::vector<uint64_t> jobs_written_;
+    std::vector<EndNotice> notices_;          // made in this frame
+    std::vector<EndNotice> notices_taken_;
     std::vector<ExportPacket> packets_;
     std::vector<ContextRecord> finished_;
     uint64_t frame_ = 0;

@@ -71,6 +71,10 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
     rings_.ok = rings_.written >= uint64_t(READABLE_FRAMES);
 
     // BURST DETECTOR AND JOB FIFO
+    // End notices of the frame before reach the detector ahead of this frame.
+    notices_taken_.swap(notices_);
+    notices_.clear();
+    for (const EndNotice& n : notices_taken_) detector_.notice(n);
     jobs_written_ = detector_.frame(g, words_, dsp_map_, slot_start, up, marked);
     for (uint64_t job : jobs_written_) {
         if (job_fifo_.size() >= JOB_FIFO_DEPTH)
@@ -84,9 +88,10 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
         const JobRecord r = JobRecord::from(job_fifo_.front());
         const uint32_t start = rebuild_start(rings_.ring_frame(), r.start);
         if (r.kind == JOB_AIS) {
-            if (pending_.size() >= PENDING_JOBS)
+            if (pending_.size() >= PENDING_JOBS) {
                 ++counters_.dropped_jobs;
-            else
+                notice(r.entry, r.start, r.start);
+            } else
                 pending_.push_back(PendingJob{r, start});
         } else if (r.kind == JOB_IQ) {
             IqJob job;
@@ -111,7 +116,16 @@ void RxChain::push_frame(uint64_t g, const Cplx* bins_a, bool up_a, const Cplx* 
 
 // CONTEXTS
 
-// Message packets of the reports made since the last call, stamped now
+void RxChain::notice(int head, uint32_t start, uint64_t end) {
+    EndNotice n;
+    n.head = head;
+    n.start = uint16_t(start);
+    n.end = uint16_t(end);
+    notices_.push_back(n);
+}
+
+// Message packets of the reports made since the last call, stamped now. The
+// first good one carries the context's end notice.
 void RxChain::emit_reports(int engine, Context& context) {
     EngineContext& ctx = *context.engine;
     const int entry = ctx.job().entry;
@@ -123,12 +137,17 @@ void RxChain::emit_reports(int engine, Context& context) {
         packet.words = message_packet(r, entry, det_map_[size_t(entry)].bin, stamp(pulses_, r.arrival));
         packets_.push_back(packet);
         ++(r.good ? counters_.frames_good : counters_.frames_failed);
+        if (r.good && !context.noticed) {
+            notice(entry, uint32_t(ctx.job().start), ctx.notice_end());
+            context.noticed = true;
+        }
     }
 }
 
 void RxChain::finish_context(int engine, Context& context) {
     EngineContext& ctx = *context.engine;
     emit_reports(engine, context);
+    if (!context.noticed) notice(ctx.job().entry, uint32_t(ctx.job().start), ctx.notice_end());
     if (ctx.cut()) ++counters_.cut_jobs;
     if (ctx.expired()) ++counters_.dropped_jobs;
     if (ctx.no_flag()) ++counters_.no_flag;
@@ -170,6 +189,7 @@ void RxChain::schedule() {
         const uint64_t start = full_frame(job.start);
         if (!rings_.ok || ((rings_.written - 1 - start) & TAG_MASK) >= uint64_t(START_AGE)) {
             ++counters_.dropped_jobs;
+            notice(job.record.entry, job.record.start, job.record.start);
             continue;
         }
         const int engine = counters_.busy[0] <= counters_.busy[1] ? 0 : 1;
@@ -186,6 +206,7 @@ void RxChain::schedule() {
         ej.floor_code[1] = job.record.floor_b;
         free->busy = true;
         free->reported = 0;
+        free->noticed = false;
         free->engine = std::make_unique<EngineContext>(ej, settings_.constants);
         free->record = ContextRecord();
         free->record.engine = engine;

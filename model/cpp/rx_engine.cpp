@@ -416,6 +416,7 @@ void EngineContext::step(int k) {
                     if (!repeat) add_report(p, k);
                     if (!good_reported_) {
                         good_reported_ = true;
+                        good_read_ = last_frame(k);
                         deadline_bit_ = f.end_bit + RUN_ON_BITS;
                     }
                 }

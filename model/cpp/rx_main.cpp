@@ -33,7 +33,8 @@ void usage() {
                  "  --down ANTENNA[:F]      hold antenna A or B down from frame F (default 0) to the end,\n"
                  "                          as after a lost ADC clock; repeatable\n"
                  "  --words                 print every export word after its packet line\n"
-                 "  --jobs                  print every job record as the detector writes it\n"
+                 "  --jobs                  print every job record as the detector writes it, and every\n"
+                 "                          end notice in the frame the detector takes it\n"
                  "  --trace                 print each context's acquisition and symbol values\n"
                  "  --threads N             1, or 2 to run each antenna's chain on its own thread (default 2)\n");
 }
@@ -266,6 +267,9 @@ int run(int argc, char** argv) {
         for (int a = 0; a < 2; ++a)
             up[a] = g >= rx::FIRST_UP_FRAME && !(down_from[a] >= 0 && g >= uint64_t(down_from[a]));
         chain.push_frame(g, source.next(0).bin.data(), up[0], source.next(1).bin.data(), up[1], grid.starts(g));
+        if (jobs)
+            for (const rx::EndNotice& n : chain.last_notices())
+                std::printf("notice frame %llu head %d start %u end %u\n", (unsigned long long)g, n.head, n.start, n.end);
         if (jobs)
             for (uint64_t w : chain.last_jobs()) {
                 const rx::JobRecord r = rx::JobRecord::from(w);
