@@ -76,6 +76,13 @@ struct AcqRecord {
     int sz[3], S[3];
 };
 
+struct Notice {
+    uint64_t cycle;
+    uint64_t written;    // frames written in that cycle
+    int head;
+    uint32_t start, end;
+};
+
 struct Assignment {
     uint64_t cycle;
     int engine;
@@ -122,6 +129,7 @@ public:
     std::vector<SymbolRecord> symbols;
     std::vector<AcqRecord> acquisitions;
     std::vector<Assignment> assignments;
+    std::vector<Notice> notices;
     long read_requests = 0, unreadable_reads = 0;
 
     Bench() {
@@ -292,6 +300,9 @@ private:
         const bool word = open && dut->pkt_valid;
         const uint32_t data = dut->pkt_data;
         const bool last = dut->pkt_last;
+        if (dut->notice_valid)
+            notices.push_back({cycle, written, int(dut->notice_data >> 32), uint32_t(dut->notice_data >> 16) & 0xFFFF,
+                               uint32_t(dut->notice_data) & 0xFFFF});
         if (dut->assign_valid)
             assignments.push_back({cycle, int(dut->assign_engine), dut->assign_job, dut->assign_start,
                                    {int(dut->busy0), int(dut->busy1)}});
@@ -414,6 +425,7 @@ struct Expected {
     std::vector<rx::MessageReport> reports;
     std::vector<rx::Packet> packets;
     bool cut = false, no_flag = false, finished = false;
+    uint64_t notice_end = 0;     // X of the end notice, full count
 };
 
 inline Expected model_context(const Job& job, int bin, const FrameWords& frames, uint64_t tag_base,
@@ -444,6 +456,7 @@ inline Expected model_context(const Job& job, int bin, const FrameWords& frames,
     x.reports = context.reports();
     x.cut = context.cut();
     x.no_flag = context.no_flag();
+    x.notice_end = context.notice_end();
     for (const rx::MessageReport& r : x.reports)
         x.packets.push_back(rx::message_packet(r, job.entry, bin, rx::stamp(pulses, r.arrival)));
     return x;
@@ -552,6 +565,26 @@ inline void compare(Bench& bench, const std::vector<Expected>& expected, bool ba
                      std::to_string(next_k[i] - 1) + " symbols traced, the model ran " + std::to_string(x.symbols.size()));
     }
 
+    // one end notice per finished context, as a set
+    std::multiset<std::array<uint32_t, 3>> notices_wanted, notices_got;
+    for (const Expected& x : expected)
+        if (x.finished)
+            notices_wanted.insert({uint32_t(x.job.entry), bench.tag(x.job.start) & 0xFFFF,
+                                   uint32_t(x.notice_end) & 0xFFFF});
+    for (const Notice& n : bench.notices) notices_got.insert({uint32_t(n.head), n.start, n.end});
+    for (const auto& n : notices_wanted) {
+        auto it = notices_got.find(n);
+        if (it != notices_got.end()) {
+            notices_got.erase(it);
+            continue;
+        }
+        failures.add("notice mismatch: model notice head " + std::to_string(n[0]) + " start " + std::to_string(n[1]) +
+                     " end " + std::to_string(n[2]) + " not sent");
+    }
+    for (const auto& n : notices_got)
+        failures.add("notice mismatch: notice head " + std::to_string(n[0]) + " start " + std::to_string(n[1]) + " end " +
+                     std::to_string(n[2]) + " not in the model");
+
     // packets compared as sets: the order of contexts finishing is free
     std::multiset<rx::Packet> want, got(bench.packets.begin(), bench.packets.end());
     for (const Expected& x : expected)
@@ -573,8 +606,8 @@ inline void compare(Bench& bench, const std::vector<Expected>& expected, bool ba
                  p.size(), p.empty() ? 0 : p[0], p.size() > 3 ? p[3] : 0);
         failures.add(text);
     }
-    printf("decode: %zu contexts, %ld symbols compared, %zu acquisitions, %zu packets\n", expected.size(), compared,
-           bench.acquisitions.size(), bench.packets.size());
+    printf("decode: %zu contexts, %ld symbols compared, %zu acquisitions, %zu packets, %zu end notices\n",
+           expected.size(), compared, bench.acquisitions.size(), bench.packets.size(), bench.notices.size());
 }
 
 }  // namespace rxdecode

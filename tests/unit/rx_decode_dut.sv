@@ -33,6 +33,9 @@ module rx_decode_dut (
   output logic [31:0] pkt_data,
   output logic        pkt_last,
 
+  output logic        notice_valid,
+  output logic [35:0] notice_data,
+
   output logic [31:0] dropped_jobs,
   output logic [31:0] jobs,
   output logic [31:0] frames_good,
