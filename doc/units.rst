@@ -1289,6 +1289,33 @@ replaces it, and after a det reset alone both come again. ``det_stamp``
 builds the sixteen records from these two, as its own paragraph above
 states.
 
+End notices in ``det_top``. Each engine's reporter and the scheduler hold
+a notice in a register of their own until ``det_decode`` takes it. It takes
+one a cycle, in turn from the source after the one it served last, into the
+register behind ``notice_valid``. A source with a notice waiting makes no
+new one: the reporter starts no report, and the scheduler neither drops the
+head of its list nor reads an AIS job that would find the list full. A
+waiting notice is taken within three cycles, so these stalls cost a few
+cycles at most. The simulation checks in ``engine_report``, ``scheduler``
+and ``det_decode`` fail when a notice would be written over, or when the
+notices made differ from those passed on and those still held.
+
+The RTL takes the last frame read as follows, which gives the model's
+``X`` for every context that does not expire:
+
+* the acquisition reads frames to ``n0 + 126`` in steps of four, but counts
+  only those to ``n0 + 124`` as read;
+* a step that meets a map mark names the first marked frame, where the
+  model stops reading;
+* a context that meets an expired frame names the last frame of its last
+  step whose reads were all answered, which may lie up to three frames
+  before the model's, because the model reads each frame as it is written.
+
+A context let go when ``ring_ok`` falls gives no notice, since the notice
+queue drops what det writes in the crossing reset that lowers ``ring_ok``.
+A context whose report is under way then is released when that report
+ends.
+
 .. list-table:: ``det_top`` ports
    :header-rows: 1
 
