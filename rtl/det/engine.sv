@@ -525,7 +525,8 @@ module engine #(
 
   // EARLY REPORTS
   // A step that ends a path with a good frame asks for a report at once, and
-  // a later step's request stands over the take of an earlier one.
+  // a later step's request stands over the take of an earlier one. Steps
+  // still in the stages when ring_ok lets their context go ask for nothing.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       early  <= '0;
@@ -535,7 +536,7 @@ module engine #(
       if (!ring_ok)
         for (int c = 0; c < 16; c++)
           if (!(report_active && report_context == 4'(c))) early[c] <= 1'b0;
-      if (good_set) begin
+      if (good_set && ring_ok && busy[done_context]) begin
         early[done_context]  <= 1'b1;
         frozen[done_context] <= 1'b1;
       end

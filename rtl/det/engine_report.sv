@@ -272,6 +272,7 @@ module engine_report (
         noticed[assigned_context] <= 1'b0;
       end
     end
+
   assign pkt_valid    = (state == SEND) && !fetch;
   assign pkt_last     = pkt_valid && word == words;
   assign pkt_words    = words;
