@@ -550,26 +550,34 @@ module engine #(
   // The end notice names the newest frame that a context has read, or the one
   // that its first good frame's step read, which stays once frozen is set. A
   // cut step names its first marked frame, the frame at which the model stops.
-  // The step's value is written two cycles into the next slot.
+  // The step's values are taken in cycle 0 of the next slot, before stage 0
+  // moves on, and written in cycle 2, which keeps them off the slot_end net.
   logic [15:0] tail_frame, tail_prior, tail_step;
-  logic        tail_commit, tail_any, tail_write;
+  logic        tail_commit, tail_pending, tail_any, tail_write, tail_marked;
 
   assign tail_step = tail_frame - tail_prior;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) tail_marked <= 1'b0;
+    else if (at_cycle[1]) tail_marked <= 1'b0;
+    else if (grant_pipe[2] && (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14)) tail_marked <= 1'b1;
+
   always_ff @(posedge clk)
-    if (slot_end) begin
-      tail_frame <= marked ? read_first[15:0] + 16'(mark_index) : read_final;
+    if (at_cycle[0]) begin
+      tail_frame <= tail_marked ? read_first[15:0] + 16'(mark_index) : read_final;
       tail_prior <= s_last;
       tail_any   <= s_read_any;
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      tail_commit <= 1'b0;
-      tail_write  <= 1'b0;
+      tail_commit  <= 1'b0;
+      tail_pending <= 1'b0;
+      tail_write   <= 1'b0;
     end else begin
-      tail_commit <= commit && read_step;
-      tail_write  <= tail_commit && (!tail_any || (tail_step != 16'd0 && !tail_step[15]));
+      tail_commit  <= commit && read_step;
+      tail_pending <= tail_commit;
+      tail_write   <= tail_pending && (!tail_any || (tail_step != 16'd0 && !tail_step[15]));
     end
 
   always_ff @(posedge clk)

@@ -12,7 +12,7 @@ module engine_deframe (
   input  logic [1:0][10:0]  in_drop_symbol,
 
   output logic              done_set,       // every path has ended
-  output logic              good_set,       // a path ended with a good frame
+  output logic              good_set,       // a path ended with a good frame, in cycle 7
   output logic [3:0]        done_context,
 
   // reporter side, read in cycles 13 to 15 of a slot
@@ -346,8 +346,10 @@ module engine_deframe (
     if (step == 5'd0)             good_ended <= 1'b0;
     else if (path_on && good_end) good_ended <= 1'b1;
 
+  // The good end is raised from the stage's own count, which keeps it off the
+  // wide slot_end net. It comes in cycle 7, long before the context's next step.
   assign done_set     = slot_end && finished;
-  assign good_set     = slot_end && in_valid && good_ended;
+  assign good_set     = step == 5'd7 && in_valid && good_ended;
   assign done_context = in_context;
 
   logic unused;
