@@ -2516,6 +2516,7 @@ int rx17_remap_floor(Top &t);
 int rx_first_floors(Top &t);
 int rx_data_peaks(Top &t);
 int rx_rise_after_weak(Top &t);
+int rx_weak_after_peak(Top &t);
 int rx_floor_blocks(Top &t);
 int export_budget_flood(Top &t);
 
@@ -2549,6 +2550,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_first_floors", rx_first_floors},
         {"rx_data_peaks", rx_data_peaks},
         {"rx_rise_after_weak", rx_rise_after_weak},
+        {"rx_weak_after_peak", rx_weak_after_peak},
         {"rx_floor_blocks", rx_floor_blocks},
         {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},

@@ -2163,7 +2163,7 @@ int rx_rise_after_weak(Top &t) {
 
     // COUNTERS
     const uint32_t bursts = 2 + (bad_expect == 1 ? 1 : 0);
-    const uint32_t jobs = det_counter(t, 0x1013);
+    const uint32_t jobs = det_counter(t, 0x1013), no_flag = det_counter(t, 0x1017);
     std::string starts;
     bool strong_job = false;
     for (const RxCheck::JobSeen &j : rx.jobs) {
@@ -2172,10 +2172,11 @@ int rx_rise_after_weak(Top &t) {
         strong_job |= j.job.start + 16 >= strong_frame && j.job.start <= strong_frame + 60;
     }
     char text[240];
-    snprintf(text, sizeof text, "JOBS reads %u for %u bursts (%u before S), AIS jobs start at%s", jobs, bursts,
-             jobs_before, starts.c_str());
+    snprintf(text, sizeof text, "JOBS reads %u for %u bursts (%u before S), NO_FLAG %u, AIS jobs start at%s", jobs,
+             bursts, jobs_before, no_flag, starts.c_str());
     t.notes.push_back(text);
     if (jobs != bursts) t.fail(text);
+    if (no_flag != 0) t.fail("NO_FLAG reads " + std::to_string(no_flag) + ", expected 0");
     if (jobs_before != 1) t.fail("JOBS reads " + std::to_string(jobs_before) + " before S, expected W's job alone");
     if (!strong_job) {
         snprintf(text, sizeof text, "no AIS job starts within 16 frames before and 60 after S's first frame %.0f",
@@ -2191,6 +2192,85 @@ int rx_rise_after_weak(Top &t) {
         if (good != 1) t.fail("burst '" + b.name + "': " + std::to_string(good) + " good message packets, expected one");
     }
     return finish(t, "a strong burst inside the hold-off of a weak burst's peak job opens its own job");
+}
+
+// Two weak AIS bursts on one entry at ENERGY_THRESHOLD 0xFFFF, neither of
+// which lifts the group. W's training peak opens a job, and S starts 428
+// frames after W, once W's end flag has passed, so S's training peak falls
+// inside the hold-off of W's job. The end notice of W's job holds W's end
+// frame, and S's peak, which starts after it, must open a job of its own.
+// +seed draws the noise, the carrier phases and each burst's timing within
+// its first frame.
+int rx_weak_after_peak(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 1));
+    RxScene s;
+    s.scene.seed = 900 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+    double phase[2], timing[2];
+    for (int k = 0; k < 2; ++k) {
+        phase[k] = 2.0 * M_PI * unit_draw(seed, 60, uint64_t(k));
+        timing[k] = unit_draw(seed, 61, uint64_t(k));
+    }
+    const double weak_frame = 1352, second_frame = 1780;
+    framed_burst(s, "W, 0.22 LSB", 0, 79, osier::ais_payload(811, -1, 8), frame_s(weak_frame + timing[0]), 0.22, 0.22,
+                 200.0, false, phase[0]);
+    framed_burst(s, "S, 0.22 LSB", 0, 79, osier::ais_payload(812, -1, 8), frame_s(second_frame + timing[1]), 0.22,
+                 0.22, -150.0, false, phase[1]);
+    s.install(t);
+    if (!bring_up(t, {{0, map_entry(AIS, 0, 79)}})) return t.finish("");
+    t.write(0x1010, 0xFFFF);
+
+    // W's job before S starts
+    run_until_us(t, frame_s(second_frame - 2) * 1e6);
+    const uint32_t jobs_before = det_counter(t, 0x1013);
+    run_out(t);
+
+    // COUNTERS
+    const uint32_t bursts = 2 + (bad_expect == 1 ? 1 : 0);
+    const uint32_t jobs = det_counter(t, 0x1013), no_flag = det_counter(t, 0x1017);
+    std::string starts;
+    std::vector<JobRecord> ais;
+    for (const RxCheck::JobSeen &j : rx.jobs) {
+        if (j.job.kind != JOB_AIS || j.job.entry != 0) continue;
+        starts += " " + std::to_string(j.job.start) + (j.job.peak ? " (peak)" : " (rise)");
+        ais.push_back(j.job);
+    }
+    char text[240];
+    snprintf(text, sizeof text, "JOBS reads %u for %u bursts (%u before S), NO_FLAG %u, AIS jobs start at%s", jobs,
+             bursts, jobs_before, no_flag, starts.c_str());
+    t.notes.push_back(text);
+    if (jobs != bursts) t.fail(text);
+    if (jobs_before != 1) t.fail("JOBS reads " + std::to_string(jobs_before) + " before S, expected W's job alone");
+
+    // S's job
+    // S's training peak lies about 40 bits after its first ramp bit, so a
+    // job that it opens starts within a few frames of that bit. The start
+    // against the peak itself is checked by the job records against the
+    // model.
+    const bool want_rise = bad_expect == 2;
+    bool second_job = false;
+    for (size_t k = 1; k < ais.size(); ++k)
+        second_job |= ais[k].peak != want_rise && ais[k].start + 40 >= second_frame && ais[k].start <= second_frame + 16;
+    if (!second_job) {
+        snprintf(text, sizeof text,
+                 "no AIS job after W's opened by %s with its start within 40 frames before and 16 after S's first "
+                 "frame %.0f",
+                 want_rise ? "a rise" : "S's training peak", second_frame);
+        t.fail(text);
+    }
+
+    // MESSAGES
+    for (const SentBurst &b : rx.sent) {
+        int good = 0;
+        for (const ExportPacket &p : rx.message_log)
+            if (packet_entry(p) == b.entry && (p.words[2] >> 24 & 1) && message_bits(p) == b.bits) ++good;
+        if (good != 1) t.fail("burst '" + b.name + "': " + std::to_string(good) + " good message packets, expected one");
+    }
+    return finish(t, "a weak burst inside the hold-off of a weak burst's peak job, after its end notice, opens its own "
+                     "job");
 }
 
 // Noise alone until frame 1,362 with every threshold at its reset value, the
