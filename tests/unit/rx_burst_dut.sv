@@ -28,6 +28,8 @@ module rx_burst_dut (
   output logic [15:0]        copy_energy,
   output logic [15:0]        copy_correlation,
   input  logic [31:0]        slot_start,
+  input  logic               notice_valid,
+  input  logic [35:0]        notice_data,
 
   output logic               word_valid,
   output logic [23:0]        word_frame,
@@ -74,7 +76,8 @@ module rx_burst_dut (
     .clk(dsp_clk), .rst(dsp_rst),
     .word_valid, .word_entry, .word_antenna, .word_frame, .word_data, .word_i, .word_q,
     .map, .energy_threshold, .correlation_threshold, .slot_start,
-    .job_valid, .job_data, .job_full, .fifo_drops
+    .job_valid, .job_data, .job_full, .fifo_drops,
+    .notice_valid, .notice_data
   );
 
   job_fifo u_fifo (

@@ -69,7 +69,14 @@ struct JobRecord {
 // * the low count for a peak starts afresh with the first frame after a high
 //   one, whatever the quiet count held;
 // * a peak at frame f is an event of frame f + 1, where it is decided;
-// * the floors in a job record are those at its write.
+// * the floors in a job record are those at its write;
+// * a notice that arrives before the detector's work on frame f is taken in
+//   the group's step of frame f, after the write of the job opened six
+//   frames before and before the events; the latest job has been written
+//   once the group has a job open and none pending, and a notice kept under
+//   an entry that heads no group stays kept;
+// * a peak that the hold-off keeps replaces the kept peak, and one of the
+//   same step with the same start adds its antenna to it.
 class BurstRef {
 public:
     static constexpr int WRITE_DELAY = 6;
@@ -130,7 +137,28 @@ public:
     bool keep_corr = false;
     std::vector<std::array<std::array<int, 2>, 16>> corr_trace;
 
+    // An end notice as the queue gives it, low 16 bits of the frame tags
+    void notice(int head, uint16_t start, uint16_t end) {
+        Kept& k = kept_[head & 15];
+        if (k.valid && int16_t(uint16_t(k.start - start)) > 0) return;
+        k.valid = true;
+        k.start = start;
+        k.end = end;
+    }
+
+    // Notices taken, matched or discarded, for a case to show what happened
+    struct NoticeTaken {
+        int head;
+        uint64_t frame;
+        uint16_t start, end;
+        bool matched;
+        bool opened;      // the kept peak opened a job
+    };
+    std::vector<NoticeTaken> notices_taken;
+
     void reset() {
+        for (auto& k : kept_) k = Kept();
+        notices_taken.clear();
         for (auto& pair : stream_)
             for (auto& s : pair) s = Stream();
         for (auto& a : antenna_) a = Antenna();
@@ -362,6 +390,24 @@ public:
                     }
                 }
             }
+            // END NOTICE
+            if (kept_[e].valid) {
+                const Kept k = kept_[e];
+                kept_[e] = Kept();
+                const bool written = g.opened && !g.pending;
+                const bool matched = type == 1 && written && uint16_t(g.start + tag_offset) == k.start;
+                bool opened = false;
+                if (matched) {
+                    g.x_held = true;
+                    g.x = k.end;
+                    if (g.kept_peak && after(g.kept_start, k.end)) {
+                        open(&g, f, g.kept_start, g.kept_antennas, true);
+                        opened = true;
+                    }
+                }
+                notices_taken.push_back({e, f, k.start, k.end, matched, opened});
+            }
+
             for (const Event& ev : events[e]) {
                 if (g.pending) {
                     g.antennas |= 1 << ev.antenna;
@@ -373,25 +419,26 @@ public:
                 const bool holding = type == 1 && g.opened && f - g.open_frame <= uint64_t(HOLD_OFF);
                 const bool late = ev.peak && ev.start > g.start + PEAK_AFTER;
                 const bool unlifted = !ev.peak && !g.lifted && g.quiet[ev.antenna];
+                const bool ended = ev.peak && g.x_held && after(ev.start, g.x);
                 if (holding && late)
                     late_peaks.push_back({e, ev.antenna, f, ev.start, g.start, g.open_frame, g.dipped_enabled,
                                           g.low_enabled});
                 if (holding && !ev.peak) held_rises.push_back({e, ev.antenna, f, g.open_frame, unlifted, int(g.quiet[0]) | int(g.quiet[1]) << 1});
-                if (holding && !(late && g.low_enabled) && !unlifted) continue;
+                if (holding && !(late && g.low_enabled) && !unlifted && !ended) {
+                    if (ev.peak) {
+                        if (g.kept_peak && g.kept_frame == f && g.kept_start == ev.start) {
+                            g.kept_antennas |= 1 << ev.antenna;
+                        } else {
+                            g.kept_peak = true;
+                            g.kept_frame = f;
+                            g.kept_start = ev.start;
+                            g.kept_antennas = 1 << ev.antenna;
+                        }
+                    }
+                    continue;
+                }
                 if (type == 2 && (g.any_before || g.iq_open)) continue;
-                g.opened = true;
-                g.low_since[0] = g.low_since[1] = false;
-                g.below_run[0] = g.below_run[1] = 0;
-                g.dipped[0] = g.dipped[1] = false;
-                g.high_since = g.any;
-                g.lifted = false;
-                g.quiet_run[0] = g.quiet_run[1] = 0;
-                g.quiet[0] = g.quiet[1] = false;
-                g.pending = true;
-                g.open_frame = f;
-                g.antennas = 1 << ev.antenna;
-                g.start = ev.start;
-                g.peak = ev.peak;
+                open(&g, f, ev.start, 1 << ev.antenna, ev.peak);
             }
             // the rise exception reads the frames before the event's own
             if (g.opened) {
@@ -415,6 +462,9 @@ public:
     }
 
 private:
+    // s after x as a 16-bit two's complement difference of the tags
+    bool after(uint64_t s, uint16_t x) const { return int16_t(uint16_t(uint16_t(s + tag_offset) - x)) > 0; }
+
     struct Stream {
         uint64_t p[8] = {0, 0, 0, 0, 0, 0, 0, 0};
         uint64_t n = 0;
@@ -459,7 +509,35 @@ private:
         bool quiet[2] = {false, false};       // quiet on that antenna from the opening to the last frame
         uint64_t open_frame = 0, start = 0, end_frame = 0;
         int antennas = 0;
+        bool x_held = false;                  // end frame of the latest job from its notice
+        uint16_t x = 0;
+        bool kept_peak = false;               // latest peak the hold-off kept from opening a job
+        uint64_t kept_start = 0, kept_frame = 0;
+        int kept_antennas = 0;
     };
+
+    struct Kept {
+        bool valid = false;
+        uint16_t start = 0, end = 0;
+    };
+
+    void open(Group* g, uint64_t f, uint64_t start, int antennas, bool peak) {
+        g->opened = true;
+        g->low_since[0] = g->low_since[1] = false;
+        g->below_run[0] = g->below_run[1] = 0;
+        g->dipped[0] = g->dipped[1] = false;
+        g->high_since = g->any;
+        g->lifted = false;
+        g->quiet_run[0] = g->quiet_run[1] = 0;
+        g->quiet[0] = g->quiet[1] = false;
+        g->pending = true;
+        g->open_frame = f;
+        g->antennas = antennas;
+        g->start = start;
+        g->peak = peak;
+        g->x_held = false;
+        g->kept_peak = false;
+    }
 
     void emit(uint64_t word, uint64_t f, bool full, std::vector<JobRecord>* out) {
         JobRecord r;
@@ -473,6 +551,7 @@ private:
     std::array<std::array<Stream, 2>, 16> stream_;
     std::array<Antenna, 2> antenna_;
     std::array<Group, 16> group_;
+    std::array<Kept, 16> kept_;
     bool first_ = true;
     bool period_started_ = false;
     uint64_t period_first_ = 0;

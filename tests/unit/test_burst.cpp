@@ -50,7 +50,30 @@ struct Case {
     std::map<int, int> ais_jobs;               // AIS jobs the DUT must write, by entry
     std::map<int, std::array<uint16_t, 2>> job_floors;   // floor codes of the DUT's first job, by entry
     bool from_reset = false;                   // starts 16 down frames after the reset, not two floor periods on
+    std::vector<struct NoticeIn> notices;      // end notices, in order
+    std::vector<rxref::BurstRef::NoticeTaken> notices_taken;
+    std::map<int, std::vector<struct Intended>> intended;   // AIS jobs a notice case must give, by entry
 };
+
+// END NOTICES
+// A notice reaches the detector between its work on frame - 1 and on frame,
+// so the group takes it in its step of frame. Frames are stream frames, and
+// start and end go out as the low 16 bits of their tags.
+struct NoticeIn {
+    uint64_t frame;
+    int head;
+    uint64_t start, end;
+    int outcome = 1;       // what the case means to happen: taken 1, discarded 0, never taken -1
+};
+
+// A job that a notice case must give, opened by a peak
+struct Intended {
+    uint64_t start;
+    int antennas;
+    int64_t opened = -1;   // frame of the opening, when the case fixes it
+};
+
+uint16_t notice_tag(uint64_t f) { return uint16_t((f + TAG_OFFSET) & 0xFFFF); }
 
 // REGISTER TRAFFIC
 // A completed write (or one answered with err) and a det reset, as the dsp
@@ -215,6 +238,11 @@ void lead(Case* c, uint64_t n) {
     for (uint64_t& s : c->slots) s += n;
     while (c->slots.front() > length) c->slots.insert(c->slots.begin(), c->slots.front() - length);
     for (Action& a : c->actions) a.frame += n;
+    for (NoticeIn& k : c->notices) {
+        k.frame += n;
+        k.start += n;
+        k.end += n;
+    }
     if (c->full_to > c->full_from) {
         c->full_from += n;
         c->full_to += n;
@@ -250,10 +278,14 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
     reference.reset();
     std::array<std::array<uint64_t, 16>, 2> word;
     std::array<std::array<std::pair<int, int>, 16>, 2> sample;
-    size_t slot = 0, action = 0;
+    size_t slot = 0, action = 0, notice = 0;
     for (uint64_t f = 0; f < c->frames; ++f) {
         uint16_t marked = 0;
         while (action < c->actions.size() && c->actions[action].frame == f) marked |= copies.apply(c->actions[action++]);
+        for (; notice < c->notices.size() && c->notices[notice].frame == f; ++notice) {
+            const NoticeIn& k = c->notices[notice];
+            reference.notice(k.head, notice_tag(k.start), notice_tag(k.end));
+        }
         reference.map = copies.map;
         reference.energy_threshold = copies.energy;
         reference.correlation_threshold = copies.correlation;
@@ -292,6 +324,7 @@ void expect_case(Case* c, const std::vector<int>& pattern) {
     c->late_peaks = reference.late_peaks;
     c->rise_events = reference.rise_events;
     c->held_rises = reference.held_rises;
+    c->notices_taken = reference.notices_taken;
 }
 
 std::string describe(uint64_t w) {
@@ -312,10 +345,18 @@ long model_check(const Case& c, bool bad_expect) {
     osier::rx::BurstDetector model;
     model.reset();
     std::vector<uint64_t> got;
-    size_t slot = 0, action = 0;
+    size_t slot = 0, action = 0, notice = 0;
     for (uint64_t f = 0; f < c.frames; ++f) {
         uint16_t marked = 0;
         while (action < c.actions.size() && c.actions[action].frame == f) marked |= copies.apply(c.actions[action++]);
+        for (; notice < c.notices.size() && c.notices[notice].frame == f; ++notice) {
+            const NoticeIn& k = c.notices[notice];
+            osier::rx::EndNotice n;
+            n.head = k.head;
+            n.start = notice_tag(k.start);
+            n.end = notice_tag(k.end);
+            model.notice(n);
+        }
         model.set_thresholds(copies.energy, copies.correlation);
         osier::rx::Map map;
         for (int e = 0; e < 16; ++e) map[e] = osier::rx::MapEntry::from(copies.map[e].pack());
@@ -377,6 +418,8 @@ struct Harness {
     std::deque<Action> bus;
     int bus_step = 0;
     size_t next_action = 0;
+    std::deque<uint64_t> notice_queue;   // {head, start, end}, one a cycle
+    size_t next_notice = 0;
     Copies copies;               // what the dsp copies must hold once the bus is idle
 
     void drive_bus() {
@@ -444,6 +487,19 @@ struct Harness {
         }
         drive_bus();
 
+        // notices at the same point of their frame, one a cycle
+        if (driver.running && driver.phase() == 1024)
+            for (; next_notice < c->notices.size() && c->notices[next_notice].frame == driver.frame(); ++next_notice) {
+                const NoticeIn& k = c->notices[next_notice];
+                notice_queue.push_back(uint64_t(k.head & 15) << 32 | uint64_t(notice_tag(k.start)) << 16 |
+                                       notice_tag(k.end));
+            }
+        dut->notice_valid = !notice_queue.empty();
+        if (!notice_queue.empty()) {
+            dut->notice_data = notice_queue.front();
+            notice_queue.pop_front();
+        }
+
         if (driver.running && driver.frame() >= c->frames) driver.running = false;
         driver.drive(dut.get());
     }
@@ -464,6 +520,8 @@ struct Harness {
         seen.clear();
         processing = -1;
         next_action = 0;
+        next_notice = 0;
+        notice_queue.clear();
         clocks.on_dsp = [this] { on_dsp(); };
         driver = rxbench::ChannelDriver();
         driver.tag_offset = TAG_OFFSET;
@@ -704,6 +762,41 @@ void add_trained(Case* c, int a, int bin, uint64_t from, uint64_t to, double amp
         c->bins[a][f][bin].i += int32_t(std::lround(level * std::cos(phase.back())));
         c->bins[a][f][bin].q += int32_t(std::lround(level * std::sin(phase.back())));
     }
+}
+
+// A carrier of flat power as in carrier(), whose training stretches are
+// each sent on their own antennas, so that a peak can come on A or B alone.
+// A training stretch from frame T gives a peak at T + 166, an event of frame
+// T + 167 and a start of T - 43.
+struct Training {
+    uint64_t first;
+    unsigned antennas;
+};
+
+void trained_carrier(Case* c, int bin, double amplitude, const std::vector<Training>& training,
+                     const std::vector<Stretch>& louder, const std::vector<int>& pattern, uint64_t seed) {
+    std::mt19937_64 random(seed);
+    std::uniform_real_distribution<double> turn(0.0, 2.0 * M_PI);
+    for (int a = 0; a < 2; ++a) {
+        c->bins[a].resize(c->frames, Bins{});
+        std::vector<double> phase(c->frames, 0.0);
+        for (uint64_t f = 0; f < c->frames; ++f) {
+            phase[f] = turn(random);
+            for (const Training& t : training)
+                if (((t.antennas >> a) & 1) && f >= t.first && f < t.first + pattern.size() && f >= 5)
+                    phase[f] = phase[f - 5] + 0.5 * M_PI * pattern[f - t.first];
+            double level = amplitude;
+            for (const Stretch& s : louder)
+                if (f >= s.from && f < s.to) level = s.amplitude;
+            c->bins[a][f][bin].i = int32_t(std::lround(level * std::cos(phase[f])));
+            c->bins[a][f][bin].q = int32_t(std::lround(level * std::sin(phase[f])));
+        }
+    }
+}
+
+// The case is run only when +cases names it.
+bool named(const tb::Args& args, const std::string& name) {
+    return !args.text("cases").empty() && args.selects("cases", name);
 }
 
 }  // namespace
@@ -1133,12 +1226,170 @@ int main(int argc, char** argv) {
         cases.push_back(std::move(c));
     }
 
+    // END NOTICES
+    // A carrier of flat power on entry 0 (bin 100) keeps the group below its
+    // threshold, so that only a notice ends the hold-off of a job. The
+    // training at frame 300 opens that job in frame 467 with start 257, and
+    // the hold-off runs to frame 1,667. These cases run only when named.
+    // CORRELATION_THRESHOLD is 140 because the template's sidelobe 21
+    // frames before the peak reaches 118 and, with the carrier's random
+    // signs in front of the training, passes 120 often enough to take the
+    // peak's place.
+    auto notice_case = [&](const std::string& name, uint64_t frames, const std::vector<Training>& training) {
+        Case c;
+        c.name = name;
+        c.frames = frames;
+        c.correlation = 140;
+        c.map[0] = entry(1, 0, 100);
+        trained_carrier(&c, 100, 40.0, training, {}, pattern, 50);
+        all_up(&c);
+        slot_plan(&c, 64, 128);
+        return c;
+    };
+    for (const bool at_x : {false, true}) {
+        // A notice taken in frame 700 holds X, and the training peak at
+        // frame 967 (start 757) lies after it by one frame, so it opens a job
+        // inside the hold-off. With X at 757 it does not lie after X.
+        const std::string name = at_x ? "notice_at_x" : "notice_after";
+        if (!named(args, name)) continue;
+        Case c = notice_case(name, 1300, {{300, 3}, {800, 3}});
+        c.notices = {{700, 0, 257, at_x ? 757u : 756u}};
+        c.intended[0] = {{257, 3, 467}};
+        if (!at_x) c.intended[0].push_back({757, 3, 967});
+        cases.push_back(std::move(c));
+    }
+    if (named(args, "notice_data_peak")) {
+        // X at 900 from a notice in frame 500: the peak with start 657
+        // lies before it and opens nothing, and the one with start 1,107
+        // opens a job.
+        Case c = notice_case("notice_data_peak", 1500, {{300, 3}, {700, 3}, {1150, 3}});
+        c.notices = {{500, 0, 257, 900}};
+        c.intended[0] = {{257, 3, 467}, {1107, 3, 1317}};
+        cases.push_back(std::move(c));
+    }
+    for (const std::string name : {"notice_kept", "notice_kept_late", "notice_kept_latest", "notice_kept_join"}) {
+        // The hold-off keeps the peak of A alone at frame 867 (start
+        // 657). A notice in frame 900 with X at 656 opens the job in that
+        // step, with the kept peak's start and antenna; with X at 657 it opens
+        // none. In notice_kept_latest a later peak of B alone (frame 1,167,
+        // start 957) replaces the kept one before a notice in frame 1,250
+        // with X at 700, which the first kept peak would not pass. In
+        // notice_kept_join the notice comes in frame 1,000 with X at 600,
+        // where a peak of B alone is decided, and that peak joins the job
+        // that the kept peak opens.
+        if (!named(args, name)) continue;
+        std::vector<Training> training = {{300, 3}, {700, 1}};
+        if (name == "notice_kept_latest") training.push_back({1000, 2});
+        if (name == "notice_kept_join") training.push_back({833, 2});
+        Case c = notice_case(name, 1300, training);
+        c.intended[0] = {{257, 3, 467}};
+        if (name == "notice_kept") {
+            c.notices = {{900, 0, 257, 656}};
+            c.intended[0].push_back({657, 1, 900});
+        } else if (name == "notice_kept_late") {
+            c.notices = {{900, 0, 257, 657}};
+        } else if (name == "notice_kept_latest") {
+            c.notices = {{1250, 0, 257, 700}};
+            c.intended[0].push_back({957, 2, 1250});
+        } else {
+            c.notices = {{1000, 0, 257, 600}};
+            c.intended[0].push_back({657, 3, 1000});
+        }
+        cases.push_back(std::move(c));
+    }
+    if (named(args, "notice_other")) {
+        // A notice whose start (258) is not the job's is discarded, so
+        // the peak with start 657 stays held off although it lies after that
+        // notice's X. The job's own notice in frame 900 holds X at 800, and
+        // the peak with start 957 opens a job.
+        Case c = notice_case("notice_other", 1300, {{300, 3}, {700, 3}, {1000, 3}});
+        c.notices = {{500, 0, 258, 400, 0}, {900, 0, 257, 800}};
+        c.intended[0] = {{257, 3, 467}, {957, 3, 1167}};
+        cases.push_back(std::move(c));
+    }
+    if (named(args, "notice_older")) {
+        // The training at frame 1,600 opens a second job after the first
+        // job's hold-off (start 1,557, opened in frame 1,767). The first
+        // job's notice, late in frame 1,800, is discarded, so the peak with
+        // start 1,957 is held off. The second job's notice holds X at 2,100,
+        // and the peak with start 2,357 opens a job.
+        Case c = notice_case("notice_older", 2700, {{300, 3}, {1600, 3}, {2000, 3}, {2400, 3}});
+        c.notices = {{1800, 0, 257, 1700, 0}, {2300, 0, 1557, 2100}};
+        c.intended[0] = {{257, 3, 467}, {1557, 3, 1767}, {2357, 3, 2567}};
+        cases.push_back(std::move(c));
+    }
+    for (const bool later_first : {false, true}) {
+        // Two notices for head 0 in one frame, the first job's (start
+        // 257) and the second job's (start 1,557), in either order. The later
+        // start is kept, so X is 1,700 and the peak with start 1,957 opens a
+        // job.
+        const std::string name = later_first ? "notice_order_down" : "notice_order_up";
+        if (!named(args, name)) continue;
+        Case c = notice_case(name, 2300, {{300, 3}, {1600, 3}, {2000, 3}});
+        const NoticeIn first = {1800, 0, 257, 1300, -1}, second = {1800, 0, 1557, 1700};
+        c.notices = later_first ? std::vector<NoticeIn>{second, first} : std::vector<NoticeIn>{first, second};
+        c.intended[0] = {{257, 3, 467}, {1557, 3, 1767}, {1957, 3, 2167}};
+        cases.push_back(std::move(c));
+    }
+    if (named(args, "notice_map")) {
+        // Entry 0 has a kept peak (start 657, A alone) when the map
+        // moves it to bin 101 in frame 880. The change clears its job and
+        // the kept peak, so its notice in frame 900 with X at 600 opens
+        // nothing. Entry 1 (bin 110) holds X at 756 from frame 700, and the
+        // change of entry 5 in frame 750 leaves it, so its peak with start
+        // 757 opens a job.
+        Case c = notice_case("notice_map", 1300, {{300, 3}, {700, 1}});
+        c.map[1] = entry(1, 0, 110);
+        c.map[5] = entry(1, 0, 200);
+        trained_carrier(&c, 101, 40.0, {}, {}, pattern, 51);
+        trained_carrier(&c, 110, 40.0, {{300, 3}, {800, 3}}, {}, pattern, 52);
+        trained_carrier(&c, 200, 40.0, {}, {}, pattern, 53);
+        trained_carrier(&c, 201, 40.0, {}, {}, pattern, 54);
+        c.actions = {write(750, 0x1005, entry(1, 0, 201).pack()), write(880, 0x1000, entry(1, 0, 101).pack())};
+        c.notices = {{700, 1, 257, 756}, {900, 0, 257, 600, 0}};
+        c.intended[0] = {{257, 3, 467}};
+        c.intended[1] = {{257, 3, 467}, {757, 3, 967}};
+        c.intended[5] = {};
+        cases.push_back(std::move(c));
+    }
+    if (named(args, "notice_iq")) {
+        // Entry 0 as in notice_after. Entries 4 and 5 form an IQ group
+        // on bins 130 and 131, with pulses 20 dB over the carrier on bin 130
+        // from frames 300 and 600 and training under the second. Notices
+        // naming head 4 and entry 5 with the start of the group's jobs, and
+        // one naming an AIS entry's start on head 4, change none of its
+        // records.
+        Case c = notice_case("notice_iq", 1300, {{300, 3}, {800, 3}});
+        c.map[4] = entry(2, 1, 130);
+        trained_carrier(&c, 130, 40.0, {{600, 3}}, {{300, 500, 400.0}, {600, 800, 400.0}}, pattern, 55);
+        trained_carrier(&c, 131, 40.0, {}, {}, pattern, 56);
+        c.notices = {{700, 0, 257, 756}};
+        c.intended[0] = {{257, 3, 467}, {757, 3, 967}};
+        cases.push_back(std::move(c));
+    }
+
     // The first-floors cases and those marked from_reset start from the reset,
     // with their first 16 frames down.
     for (Case& c : cases) {
         lead(&c, c.from_reset || c.name.rfind("first_floors", 0) == 0 ? 16 : LEAD);
         if (c.name == "one_down") down(&c, 1, 0, c.frames);
         if (c.name == "floor_blocks") c.job_floors[0] = {first_floor_code(c, 0, 100, 16), first_floor_code(c, 1, 100, 16)};
+        for (const auto& [e, jobs] : c.intended) c.ais_jobs[e] = int(jobs.size());
+        if (c.name == "notice_iq") {
+            // notices with the IQ group's own starts, 20 frames after each
+            // job is written, to its head and to its second entry
+            Case probe = c;
+            expect_case(&probe, pattern);
+            for (const JobRecord& r : probe.expect)
+                if (((r.word >> 56) & 15) == 4 && ((r.word >> 54) & 3) == 2) {
+                    const uint64_t start = ((r.word >> 36) - TAG_OFFSET) & 0xFFFF;
+                    c.notices.push_back({r.frame + 20, 4, start, start + 10, 0});
+                    c.notices.push_back({r.frame + 20, 5, start, start + 10, -1});
+                }
+            c.notices.push_back({LEAD + 760, 4, LEAD + 257, LEAD + 300, 0});
+            std::stable_sort(c.notices.begin(), c.notices.end(),
+                             [](const NoticeIn& x, const NoticeIn& y) { return x.frame < y.frame; });
+        }
     }
 
     // The largest |corr| of the weaker AIS scene as the threshold, and one
@@ -1182,6 +1433,47 @@ int main(int argc, char** argv) {
                        describe(r.word).c_str());
         if (args.number("model_check", 0) || !intents) continue;
         Intent in{&h.failures, &c};
+        if (!c.intended.empty()) {
+            // NOTICE CASES
+            // the AIS jobs of each entry as the case means them, all opened
+            // by a peak, and what became of each notice
+            for (const auto& [e, jobs] : c.intended) {
+                std::vector<const JobRecord*> got;
+                for (const JobRecord& r : c.expect)
+                    if (int((r.word >> 56) & 15) == e && int((r.word >> 54) & 3) == 1) got.push_back(&r);
+                std::string list;
+                for (const JobRecord* r : got)
+                    list += " " + std::to_string(((r->word >> 36) - TAG_OFFSET - LEAD) & 0xFFFF) + "/" +
+                            std::to_string(antennas(r->word)) + " at " + std::to_string(r->frame - LEAD);
+                in.require(got.size() == jobs.size(), "entry " + std::to_string(e) + ": " + std::to_string(jobs.size()) +
+                                                          " AIS jobs, the reference writes" + list);
+                for (size_t k = 0; k < std::min(got.size(), jobs.size()); ++k) {
+                    const uint64_t w = got[k]->word;
+                    const bool frame_ok = jobs[k].opened < 0 ||
+                                          got[k]->frame == uint64_t(jobs[k].opened) + LEAD + rxref::BurstRef::WRITE_DELAY;
+                    in.require(start16(w) == tag16(jobs[k].start + LEAD) && antennas(w) == jobs[k].antennas &&
+                                   ((w >> 33) & 1) && frame_ok,
+                               "entry " + std::to_string(e) + ": job " + std::to_string(k) + " starts at " +
+                                   std::to_string(jobs[k].start) + " with antennas " + std::to_string(jobs[k].antennas) +
+                                   ", opened by a peak" +
+                                   (jobs[k].opened < 0 ? std::string() : " in frame " + std::to_string(jobs[k].opened)) +
+                                   "; the reference writes" + list);
+                }
+            }
+            for (const NoticeIn& k : c.notices) {
+                int outcome = -1;
+                for (const auto& t : c.notices_taken)
+                    if (t.head == k.head && t.frame == k.frame && t.start == notice_tag(k.start)) outcome = t.matched;
+                in.require(outcome == k.outcome, "notice of head " + std::to_string(k.head) + " in frame " +
+                                                     std::to_string(k.frame - LEAD) + " " +
+                                                     (outcome > 0 ? "taken" : outcome == 0 ? "discarded" : "never taken") +
+                                                     ", expected " +
+                                                     (k.outcome > 0 ? "taken" : k.outcome == 0 ? "discarded" : "never taken"));
+            }
+            if (c.name == "notice_iq")
+                in.require(in.records(4, 2).size() == 2 && in.records(4, 3).size() == 2,
+                           "entry 4: an IQ job and an end record for each pulse");
+        }
         if (c.name == "ais_energy") {
             const auto j79 = in.records(0, 1), j81 = in.records(1, 1), j83 = in.records(2, 1), iq = in.records(3, 2);
             auto starts = [](const std::vector<uint64_t>& jobs) {
