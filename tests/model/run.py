@@ -56,8 +56,9 @@ RX_PLANTS = {
     "split_group": ("vde", "one IQ job"),
     "samples": ("vde", "IQ samples rebuild"),
     "same_value": ("cut", "map change cuts"),
+    "early_second": ("weak", "weak burst after"),
 }
-RX_CHECKS = 26
+RX_CHECKS = 27
 
 # Copies of the bit-exact model with one rule changed, each text replaced
 # exactly once, and the receive check that must fail on the copy

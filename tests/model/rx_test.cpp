@@ -927,6 +927,41 @@ void test_arrival() {
           fmt("%.0f of %.0f decoded, worst error %.2f of 0.6 steps", decoded, runs, worst));
 }
 
+// Two bursts 13 dB over 2 LSB rms of noise on one entry at ENERGY_THRESHOLD
+// 0xFFFF, neither of which lifts the group. W's training peak opens a job,
+// and S starts 428 frames after W, once W's end flag has passed, so its
+// training peak falls inside the hold-off of W's job. W's end notice must let
+// S's peak open a job of its own.
+void test_weak_after_peak() {
+    const double noise = 20.0 * std::log10(2.0 * std::sqrt(2.0) / FULL_SCALE);
+    const double level = 20.0 * std::log10(0.22 / FULL_SCALE);
+    auto frame_s = [](double f) { return (2048.0 * f - 14465.0) / PAIR_RATE; };
+    Scene scene = noisy_scene(noise, noise);
+    const double second = plant == "early_second" ? 1700.5 : 1780.5;
+    const Burst w = ais_burst(AIS_A, level, frame_s(1352.5), 200.0, 811, 3, ais_payload(811, -1, 8));
+    const Burst s = ais_burst(AIS_A, level, frame_s(second), -150.0, 812, 3, ais_payload(812, -1, 8));
+    scene.bursts = {w, s};
+    rx::RxSettings settings;
+    settings.map[0] = rx::MapEntry{rx::TYPE_AIS, 0, 79};
+    settings.energy_threshold = 0xFFFF;
+    const Run run = run_scene(scene, settings, frames_after(s));
+    int jobs = 0, peaks = 0;
+    for (uint64_t j : run.jobs) {
+        const rx::JobRecord r = rx::JobRecord::from(j);
+        if (r.kind != rx::JOB_AIS || r.entry != 0) continue;
+        ++jobs;
+        peaks += r.peak;
+    }
+    int good_w = 0, good_s = 0;
+    for (const Message& m : messages(run)) {
+        good_w += m.good && m.entry == 0 && m.bits == sent_bits(w);
+        good_s += m.good && m.entry == 0 && m.bits == sent_bits(s);
+    }
+    check("weak burst after a peak job's end opens its own job", jobs == 2 && peaks == 2 && good_w == 1 && good_s == 1,
+          fmt("%.0f AIS jobs (%.0f by a peak), good messages W %.0f and S %.0f, expected 2, 2, 1 and 1", jobs, peaks,
+              good_w, good_s));
+}
+
 int main(int argc, char** argv) {
     std::string root = ".";
     for (int k = 1; k + 1 < argc; k += 2) {
@@ -948,6 +983,7 @@ int main(int argc, char** argv) {
     if (wanted("long")) test_long();
     if (wanted("vde")) test_vde_group();
     if (wanted("cut")) test_cut();
+    if (wanted("weak")) test_weak_after_peak();
     std::printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;
 }
