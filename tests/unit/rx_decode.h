@@ -65,6 +65,7 @@ struct SymbolRecord {
     int z[3];
     int32_t metric[3][4];
     int decision[3];
+    uint64_t cycle;
 };
 
 struct AcqRecord {
@@ -118,6 +119,7 @@ public:
     std::vector<uint64_t> iq_cycles;                      // cycle of every IQ record out
     std::vector<rx::Packet> packets;
     std::vector<uint64_t> packet_written;                 // frames written when each packet ended
+    std::vector<uint64_t> packet_cycle;                   // cycle in which each packet was granted
     uint64_t busy_written = 0;                            // frames written in the last cycle with a busy context
     std::vector<SymbolRecord> symbols;
     std::vector<AcqRecord> acquisitions;
@@ -230,6 +232,7 @@ private:
     std::deque<std::pair<uint64_t, uint32_t>> reads_;   // due cycle, address
     bool in_packet_ = false, granted_ = false;
     int gnt_wait_ = 0;
+    uint64_t gnt_cycle_ = 0;
     rx::Packet packet_;
 
     void edge() {
@@ -267,6 +270,7 @@ private:
             dut->pkt_gnt = 1;
             in_packet_ = true;
             gnt_wait_ = 0;
+            gnt_cycle_ = cycle;
             packet_.clear();
             expected_words_ = dut->pkt_words;
         }
@@ -321,6 +325,7 @@ private:
                          std::to_string(descriptor) + ", " + std::to_string(packet_.size()) + " words with it");
         packets.push_back(packet_);
         packet_written.push_back(written);
+        packet_cycle.push_back(gnt_cycle_);
     }
 
     void collect_traces() {
@@ -328,6 +333,7 @@ private:
             if ((dut->trace_symbol_valid >> e) & 1) {
                 SymbolRecord r;
                 r.engine = e;
+                r.cycle = cycle;
                 r.context = int(field(dut->trace_context, 4 * e, 4));
                 r.start = uint32_t(field(dut->trace_start, 24 * e, 24));
                 r.entry = int(field(dut->trace_entry, 4 * e, 4));
@@ -413,6 +419,8 @@ struct Expected {
     std::vector<rx::SymbolTrace> symbols;
     std::vector<rx::MessageReport> reports;
     std::vector<rx::Packet> packets;
+    int last_step[3] = {0, 0, 0};     // step in which each path ended
+    bool path_flag[3] = {};           // path found a start flag
     bool cut = false, no_flag = false, finished = false;
 };
 
@@ -444,6 +452,10 @@ inline Expected model_context(const Job& job, int bin, const FrameWords& frames,
     x.reports = context.reports();
     x.cut = context.cut();
     x.no_flag = context.no_flag();
+    for (int p = 0; p < 3; ++p) {
+        x.last_step[p] = context.path(p).last_step;
+        x.path_flag[p] = context.path(p).flag;
+    }
     for (const rx::MessageReport& r : x.reports)
         x.packets.push_back(rx::message_packet(r, job.entry, bin, rx::stamp(pulses, r.arrival)));
     return x;
