@@ -80,6 +80,7 @@ struct RxCheck {
         int bin;
         uint64_t taken;            // det cycle of the job
         bool done;
+        size_t reported = 0;       // reports made into model packets
     };
     std::vector<Context> contexts;
 
@@ -284,27 +285,30 @@ void iq_advance() {
     }
 }
 
-// Runs every model context and IQ copy over the frames stored so far.
+// Runs every model context and IQ copy over the frames stored so far. A
+// report becomes a model packet in the step that makes it, because a good
+// frame is published when its path ends, and it stands when the context is
+// cut later.
 void advance() {
     for (RxCheck::Context &c : rx.contexts) {
-        if (c.done || !c.engine.advance(rx.rings)) continue;
-        c.done = true;
-        if (c.engine.cut()) {
-            ++rx.cut;
-            continue;
-        }
-        if (c.engine.no_flag()) ++rx.no_flag;
-        for (const MessageReport &r : c.engine.reports()) {
+        if (c.done) continue;
+        c.done = c.engine.advance(rx.rings);
+        for (; c.reported < c.engine.reports().size(); ++c.reported) {
             RxCheck::ModelPacket m;
             m.kind = KIND_MESSAGE;
             m.entry = c.engine.job().entry;
             m.bin = c.bin;
-            m.report = r;
+            m.report = c.engine.reports()[c.reported];
             if (rx.message_bias && !m.report.bits.empty()) m.report.bits[0] ^= 1;
             m.from_cycle = c.taken;
             m.made_frame = rx.rings.written;
             rx.packets.push_back(m);
         }
+        if (!c.done) continue;
+        if (c.engine.cut())
+            ++rx.cut;
+        else if (c.engine.no_flag())
+            ++rx.no_flag;
     }
     iq_advance();
 }
