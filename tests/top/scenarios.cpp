@@ -2517,6 +2517,7 @@ int rx_first_floors(Top &t);
 int rx_data_peaks(Top &t);
 int rx_rise_after_weak(Top &t);
 int rx_floor_blocks(Top &t);
+int rx_collision_latency(Top &t);
 int export_budget_flood(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
@@ -2550,6 +2551,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_data_peaks", rx_data_peaks},
         {"rx_rise_after_weak", rx_rise_after_weak},
         {"rx_floor_blocks", rx_floor_blocks},
+        {"rx_collision_latency", rx_collision_latency},
         {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},
         {"full_load", full_load},

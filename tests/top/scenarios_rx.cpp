@@ -2581,4 +2581,156 @@ int export_budget_flood(Top &t) {
     return finish(t, "reply floods with statistics pending: held frames within the export budget");
 }
 
+namespace {
+
+// CHANNELIZER TIMES
+// The time at which each frame had left the channelizer on both antennas
+void record_frame_times(Top &t, const std::shared_ptr<std::map<uint64_t, int64_t>> &frame_out) {
+    auto scoreboard = t.frame_hook;
+    t.frame_hook = [&t, frame_out, scoreboard](int antenna, const ChainCheck::FrameExpected &e) {
+        scoreboard(antenna, e);
+        int64_t &out = (*frame_out)[e.frame.f];
+        out = std::max(out, t.now());
+    };
+}
+
+// First frame whose channel sample stands for a pin time after the last bit
+// of the burst's end flag, which the ramp follows
+uint64_t end_flag_frame(const SentBurst &b) {
+    const double end_s = b.end_s - double(osier::RAMP_BITS) / osier::AIS_BAUD;
+    return uint64_t(std::ceil((end_s * 102.4e6 + 14465.0) / 2048.0));
+}
+
+const SentBurst *burst_of(const ExportPacket &p) {
+    const bool good = p.words[2] >> 24 & 1;
+    const std::vector<int> bits = message_bits(p);
+    for (const SentBurst &s : rx.sent)
+        if (s.failed_frame != good && s.entry == packet_entry(p) && s.bits == bits) return &s;
+    return nullptr;
+}
+
+// Each message of a sent burst against the limit, from its end flag at the
+// channelizer output to the host port. The harness takes a packet from the
+// wire when it polls, so the figure also holds the packet's wait in the host
+// port, its time on the wire and up to one poll, and can only overstate the
+// time to the export queue.
+void check_latency(Top &t, const std::map<uint64_t, int64_t> &frame_out, double limit_ms) {
+    collect(t);
+    for (const ExportPacket &p : rx.message_log) {
+        const SentBurst *burst = burst_of(p);
+        if (!burst) continue;
+        const uint64_t frame = end_flag_frame(*burst);
+        auto out = frame_out.find(frame);
+        if (out == frame_out.end()) {
+            t.fail("latency: '" + burst->name + "' has no channelizer time for frame " + std::to_string(frame));
+            continue;
+        }
+        const double ms = double(p.time - out->second) / 1e12;
+        char text[300];
+        snprintf(text, sizeof text,
+                 "latency: '%s' on path %u, end flag out of the channelizer at %.3f ms (frame %llu), message at "
+                 "the host at %.3f ms, %.3f ms after the end flag, limit %.1f ms",
+                 burst->name.c_str(), (p.words[2] >> 28) & 3, double(out->second) / 1e12, (unsigned long long)frame,
+                 double(p.time) / 1e12, ms, limit_ms);
+        t.notes.push_back(text);
+        if (ms > limit_ms) t.fail(text);
+    }
+}
+
+}  // namespace
+
+// Ship X on antenna A alone and ship Y on B alone, one bit apart, collide on
+// entry 4 among single bursts on the other entries, after the detector's
+// first floors. Paths 1 and 2 end with X and Y while path 0 may run on for
+// 64 bits more, and every message must be published within 5 ms of its end
+// flag leaving the channelizer. +seed draws the noise, the carrier phases
+// and each burst's timing within its first frame.
+int rx_collision_latency(Top &t) {
+    begin(t);
+    const int bad_expect = int(t.args.number("bad_expect", 0));
+    const uint64_t seed = uint64_t(t.args.number("seed", 1));
+    RxScene s;
+    s.scene.seed = 1100 + seed;
+    const double noise_db = 20.0 * std::log10(2.0 * std::sqrt(2.0) / osier::FULL_SCALE);   // 2 LSB rms
+    for (int a = 0; a < 2; ++a) s.scene.antennas[a].noise_db = noise_db;
+
+    // entry, bin, first frame, level on A and B in LSB, carrier offset, data bits
+    struct Plan {
+        int entry, bin;
+        double frame, lsb_a, lsb_b, offset_hz;
+        int bits;
+    };
+    const Plan plans[] = {{0, 79, 1362, 900, 700, 1000, 40}, {1, 140, 1364, 600, 600, -400, 24},
+                          {2, 412, 1365, 500, 800, 300, 32}, {4, 30, 1363, 800, 0, 300, 40},
+                          {5, 180, 1368, 800, 800, 600, 16}, {6, 460, 1370, 400, 700, -200, 40}};
+    MapList map;
+    size_t ship_x = 0;
+    for (size_t k = 0; k < sizeof plans / sizeof plans[0]; ++k) {
+        const Plan &p = plans[k];
+        const double phase = 2.0 * M_PI * unit_draw(seed, 80, k), timing = unit_draw(seed, 81, k);
+        const double bin = p.bin > 255 ? p.bin - 512 : p.bin;
+        const std::string name = p.entry == 4 ? "ship X, entry 4 on A" : "entry " + std::to_string(p.entry);
+        const size_t index = framed_burst(s, name, p.entry, bin, osier::ais_payload(1120 + k, -1, p.bits),
+                                          frame_s(p.frame + timing), p.lsb_a, p.lsb_b, p.offset_hz, false, phase);
+        map.push_back({p.entry, map_entry(AIS, 0, p.bin)});
+        if (p.entry == 2) {
+            SentBurst twin = rx.sent[index];
+            twin.name = "entry 3";
+            twin.entry = 3;
+            rx.sent.push_back(twin);
+            map.push_back({3, map_entry(AIS, 0, p.bin)});
+        }
+        if (p.entry == 4) {
+            ship_x = index;
+            const double y_start = frame_s(p.frame + timing) + 1.0 / osier::AIS_BAUD;
+            framed_burst(s, "ship Y, entry 4 on B", 4, bin, osier::ais_payload(1140, -1, 40), y_start, 0, 800, -200.0,
+                         false, 2.0 * M_PI * unit_draw(seed, 82, 0));
+        }
+    }
+    map.push_back({9, map_entry(AIS, 0, 230)});
+    s.install(t);
+    if (!bring_up(t, map)) return t.finish("");
+    auto frame_out = std::make_shared<std::map<uint64_t, int64_t>>();
+    record_frame_times(t, frame_out);
+    run_out(t);
+    rx.check_arrivals = true;
+
+    // SCENE INTENT
+    // The model's context of entry 4 reports X on path 1 and Y on path 2 and
+    // reads on past the limit, so a report at its last step would be late.
+    const SentBurst &x = rx.sent[ship_x], &y = rx.sent[ship_x + 1];
+    bool collision = false;
+    char text[300];
+    for (const RxCheck::Context &c : rx.contexts) {
+        if (c.engine.job().entry != 4 || !c.done) continue;
+        int x_path = -1, y_path = -1;
+        for (const MessageReport &r : c.engine.reports()) {
+            const std::vector<int> bits(r.bits.begin(), r.bits.end());
+            if (r.good && bits == x.bits) x_path = r.path;
+            if (r.good && bits == y.bits) y_path = r.path;
+        }
+        const uint64_t last = c.engine.next_frame(), end = end_flag_frame(x);
+        snprintf(text, sizeof text,
+                 "entry 4: model context from frame %llu reports X on path %d and Y on path %d, reads to frame %llu, "
+                 "X's end flag leaves the channelizer in frame %llu",
+                 (unsigned long long)c.engine.job().start, x_path, y_path, (unsigned long long)last,
+                 (unsigned long long)end);
+        t.notes.push_back(text);
+        collision |= x_path == 1 && y_path == 2 && last > end + 250;
+    }
+    if (!collision)
+        t.fail("scene intent: no model context of entry 4 reports X on path 1 and Y on path 2 and reads on beyond 5 ms "
+               "after X's end flag");
+
+    // PATHS AND LATENCY
+    for (const ExportPacket &p : rx.message_log) {
+        const SentBurst *burst = burst_of(p);
+        const int path = int((p.words[2] >> 28) & 3);
+        if (burst == &x && path != 1) t.fail("ship X reported on path " + std::to_string(path) + ", expected 1");
+        if (burst == &y && path != 2) t.fail("ship Y reported on path " + std::to_string(path) + ", expected 2");
+    }
+    check_latency(t, *frame_out, bad_expect == 1 ? 1.0 : 5.0);
+    return finish(t, "two-sector collision among single bursts: every message out within 5 ms of its end flag");
+}
+
 }  // namespace tb
