@@ -2518,6 +2518,7 @@ int rx_data_peaks(Top &t);
 int rx_rise_after_weak(Top &t);
 int rx_weak_after_peak(Top &t);
 int rx_floor_blocks(Top &t);
+int rx_collision_latency(Top &t);
 int export_budget_flood(Top &t);
 
 int run_scenario(Top &t, const std::string &name) {
@@ -2552,6 +2553,7 @@ int run_scenario(Top &t, const std::string &name) {
         {"rx_rise_after_weak", rx_rise_after_weak},
         {"rx_weak_after_peak", rx_weak_after_peak},
         {"rx_floor_blocks", rx_floor_blocks},
+        {"rx_collision_latency", rx_collision_latency},
         {"export_budget_flood", export_budget_flood},
         {"full_rates", full_rates},
         {"full_load", full_load},
