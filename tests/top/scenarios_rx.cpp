@@ -80,6 +80,7 @@ struct RxCheck {
         int bin;
         uint64_t taken;            // det cycle of the job
         bool done;
+        size_t reported = 0;       // reports already made into model packets
     };
     std::vector<Context> contexts;
 
@@ -286,15 +287,13 @@ void iq_advance() {
 
 // Runs every model context and IQ copy over the frames stored so far.
 void advance() {
+    // A good frame is reported in the step in which its path ends, and one
+    // reported before a cut stands.
     for (RxCheck::Context &c : rx.contexts) {
-        if (c.done || !c.engine.advance(rx.rings)) continue;
-        c.done = true;
-        if (c.engine.cut()) {
-            ++rx.cut;
-            continue;
-        }
-        if (c.engine.no_flag()) ++rx.no_flag;
-        for (const MessageReport &r : c.engine.reports()) {
+        if (c.done) continue;
+        const bool finished = c.engine.advance(rx.rings);
+        for (; c.reported < c.engine.reports().size(); ++c.reported) {
+            const MessageReport &r = c.engine.reports()[c.reported];
             RxCheck::ModelPacket m;
             m.kind = KIND_MESSAGE;
             m.entry = c.engine.job().entry;
@@ -305,6 +304,10 @@ void advance() {
             m.made_frame = rx.rings.written;
             rx.packets.push_back(m);
         }
+        if (!finished) continue;
+        c.done = true;
+        if (c.engine.cut()) ++rx.cut;
+        if (c.engine.no_flag()) ++rx.no_flag;
     }
     iq_advance();
 }
