@@ -80,7 +80,7 @@ struct RxCheck {
         int bin;
         uint64_t taken;            // det cycle of the job
         bool done;
-        size_t reported = 0;       // reports made into model packets
+        size_t reported = 0;       // reports already made into model packets
     };
     std::vector<Context> contexts;
 
@@ -285,14 +285,13 @@ void iq_advance() {
     }
 }
 
-// Runs every model context and IQ copy over the frames stored so far. A
-// report becomes a model packet in the step that makes it, because a good
-// frame is published when its path ends, and it stands when the context is
-// cut later.
+// Runs every model context and IQ copy over the frames stored so far.
 void advance() {
+    // A good frame is reported in the step in which its path ends, and one
+    // reported before a cut stands.
     for (RxCheck::Context &c : rx.contexts) {
         if (c.done) continue;
-        c.done = c.engine.advance(rx.rings);
+        const bool finished = c.engine.advance(rx.rings);
         for (; c.reported < c.engine.reports().size(); ++c.reported) {
             RxCheck::ModelPacket m;
             m.kind = KIND_MESSAGE;
@@ -304,11 +303,10 @@ void advance() {
             m.made_frame = rx.rings.written;
             rx.packets.push_back(m);
         }
-        if (!c.done) continue;
-        if (c.engine.cut())
-            ++rx.cut;
-        else if (c.engine.no_flag())
-            ++rx.no_flag;
+        if (!finished) continue;
+        c.done = true;
+        if (c.engine.cut()) ++rx.cut;
+        if (c.engine.no_flag()) ++rx.no_flag;
     }
     iq_advance();
 }
