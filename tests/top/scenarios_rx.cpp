@@ -81,7 +81,9 @@ struct RxCheck {
         uint64_t taken;            // det cycle of the job
         bool done;
         size_t reported = 0;       // reports already made into model packets
+        bool noticed = false;      // end notice given
     };
+    std::vector<EndNotice> notices;  // end notices for the detector's next frame
     std::vector<Context> contexts;
 
     // One IQ job, in arrival order; a job waits while an older one of its
@@ -195,6 +197,7 @@ int packet_entry(const ExportPacket &p) { return int((p.words[2] >> 16) & 0xFF);
 void reset_det_side() {
     rx.loss_frame = rx.rings.written;
     rx.contexts.clear();
+    rx.notices.clear();
     rx.symbol_records.clear();
     rx.acq_records.clear();
     for (RxCheck::IqJob &j : rx.iq_jobs) j.done = true;
@@ -285,6 +288,16 @@ void iq_advance() {
     }
 }
 
+// A context's end notice goes with its first good frame, or else with its end.
+void give_notice(RxCheck::Context &c) {
+    EndNotice n;
+    n.head = c.engine.job().entry;
+    n.start = uint16_t(c.engine.job().start);
+    n.end = uint16_t(c.engine.notice_end());
+    rx.notices.push_back(n);
+    c.noticed = true;
+}
+
 // Runs every model context and IQ copy over the frames stored so far.
 void advance() {
     // A good frame is reported in the step in which its path ends, and one
@@ -302,9 +315,11 @@ void advance() {
             m.from_cycle = c.taken;
             m.made_frame = rx.rings.written;
             rx.packets.push_back(m);
+            if (m.report.good && !c.noticed) give_notice(c);
         }
         if (!finished) continue;
         c.done = true;
+        if (!c.noticed) give_notice(c);
         if (c.engine.cut()) ++rx.cut;
         if (c.engine.no_flag()) ++rx.no_flag;
     }
@@ -375,7 +390,10 @@ void store_frames(Top &t) {
         rx.frames[0].pop_front();
         rx.frames[1].pop_front();
 
-        // burst detector, against the job records the RTL offers
+        // burst detector, against the job records the RTL offers, with the
+        // end notices of the model contexts made since the frame before
+        for (const EndNotice &n : rx.notices) rx.detector.notice(n);
+        rx.notices.clear();
         rx.detector.set_thresholds(control.energy, control.correlation);
         for (uint64_t job : rx.detector.frame(f, words, map, control.slot_start, up))
             rx.model_jobs.push_back(job ^ uint64_t(rx.job_bias));
