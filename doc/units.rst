@@ -1399,9 +1399,14 @@ the control block and its targets lie across the die from each other.
 Each target (time base, capture and trim settings, statistics, det bridge
 and the dsp copies of the detector settings) has its own request register,
 loaded only by its own requests, and the merged answer is registered once
-before the control block. A request thus reaches its unit one cycle after
-the control block issues it, and the answer reaches the control block one
-cycle after the unit gives it. A dsp unit in reset is answered with
+before the control block. The capture and trim settings have two such
+targets, because each antenna's settings are placed beside its own chain
+on its own side of the die. Pages ``0x01`` and ``0x03`` take one request
+register and answer register, and pages ``0x02``, ``0x04`` and ``0x05``
+take the other, so that no bus path between two registers has to cross
+the die more than once. A request thus reaches its unit one cycle after the control block
+issues it, and the answer reaches the control block one cycle after the
+unit gives it. A dsp unit in reset is answered with
 ``err`` in place of the unit, from the cycle in which the unit would have
 seen the request.
 

@@ -3,13 +3,25 @@ module dsp_regs (
   input  logic               clk,
   input  logic               rst,
 
-  input  logic               bus_req,
-  input  logic [15:0]        bus_addr,
-  input  logic               bus_write,
-  input  logic [31:0]        bus_wdata,
-  output logic               bus_ack,
-  output logic [31:0]        bus_rdata,
-  output logic               bus_err,
+  // pages 0x01 and 0x03, beside antenna A's chain
+  input  logic               a_req,
+  input  logic [15:0]        a_addr,
+  input  logic               a_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]        a_wdata,          // fields end at bit 17
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic               a_ack,
+  output logic [31:0]        a_rdata,
+  output logic               a_err,
+
+  // pages 0x02, 0x04 and 0x05, beside antenna B's chain and the host port
+  input  logic               b_req,
+  input  logic [15:0]        b_addr,
+  input  logic               b_write,
+  input  logic [31:0]        b_wdata,
+  output logic               b_ack,
+  output logic [31:0]        b_rdata,
+  output logic               b_err,
 
   // settings
   output logic [6:0]         delay_taps_a [7],
@@ -41,128 +53,155 @@ module dsp_regs (
   input  logic [31:0]        job_fifo_drops
 );
 
-  // DECODE
-  logic [7:0] page;
-  logic [7:0] offset;
-  logic       side_b;
+  // Each antenna's settings are written, read and answered from its own
+  // request port, so no path from a request register to an answer register
+  // reaches the far antenna's side of the die. The shared page goes with B.
 
-  assign page   = bus_addr[15:8];
-  assign offset = bus_addr[7:0];
-  assign side_b = page == 8'h02 || page == 8'h04;
+  // ANTENNA A WRITES
+  logic [7:0] a_page, a_offset;
 
-  // WRITES
+  assign a_page   = a_addr[15:8];
+  assign a_offset = a_addr[7:0];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      for (int k = 0; k < 7; k++) begin
+      for (int k = 0; k < 7; k++)
         delay_taps_a[k] <= '0;
-        delay_taps_b[k] <= '0;
-      end
       align_pairs_a <= '0;
-      align_pairs_b <= '0;
       trim_offset_a <= '0;
-      trim_offset_b <= '0;
       trim_gain_a   <= 18'sh08000;
-      trim_gain_b   <= 18'sh08000;
-      nco_fw        <= 32'hC800_0000;
       restart_a     <= 1'b0;
-      restart_b     <= 1'b0;
     end else begin
       restart_a <= 1'b0;
-      restart_b <= 1'b0;
-
-      if (bus_req && bus_write) begin
-        case (page)
-          8'h01, 8'h02:
-            if (offset < 8'd7) begin
-              if (side_b) delay_taps_b[offset[2:0]] <= bus_wdata[6:0];
-              else        delay_taps_a[offset[2:0]] <= bus_wdata[6:0];
-            end else if (offset == 8'd7) begin
-              if (side_b) align_pairs_b <= bus_wdata[6:0];
-              else        align_pairs_a <= bus_wdata[6:0];
-            end
-          8'h03, 8'h04:
-            case (offset)
-              8'h00: if (side_b) trim_offset_b <= bus_wdata[15:0];
-                     else        trim_offset_a <= bus_wdata[15:0];
-              8'h01: if (side_b) trim_gain_b <= bus_wdata[17:0];
-                     else        trim_gain_a <= bus_wdata[17:0];
-              8'h04: if (side_b) restart_b <= bus_wdata[0];
-                     else        restart_a <= bus_wdata[0];
-              default: ;
-            endcase
-          8'h05:
-            if (offset == 8'h00) nco_fw <= bus_wdata;
-          default: ;
-        endcase
+      if (a_req && a_write) begin
+        if (a_page == 8'h01) begin
+          if (a_offset < 8'd7)       delay_taps_a[a_offset[2:0]] <= a_wdata[6:0];
+          else if (a_offset == 8'd7) align_pairs_a               <= a_wdata[6:0];
+        end
+        if (a_page == 8'h03)
+          case (a_offset)
+            8'h00:   trim_offset_a <= a_wdata[15:0];
+            8'h01:   trim_gain_a   <= a_wdata[17:0];
+            8'h04:   restart_a     <= a_wdata[0];
+            default: ;
+          endcase
       end
     end
 
-  // READS
-  logic        hit;
-  logic        writable;
-  logic [31:0] read_value;
+  // ANTENNA B AND SHARED WRITES
+  logic [7:0] b_page, b_offset;
 
-  always_comb begin
-    hit        = 1'b0;
-    writable   = 1'b0;
-    read_value = '0;
-    case (page)
-      8'h01, 8'h02:
-        if (offset < 8'd7) begin
-          hit        = 1'b1;
-          writable   = 1'b1;
-          read_value = {25'd0, side_b ? delay_taps_b[offset[2:0]] : delay_taps_a[offset[2:0]]};
-        end else if (offset == 8'd7) begin
-          hit        = 1'b1;
-          writable   = 1'b1;
-          read_value = {25'd0, side_b ? align_pairs_b : align_pairs_a};
-        end
-      8'h03, 8'h04:
-        case (offset)
-          8'h00: begin
-            hit = 1'b1; writable = 1'b1;
-            read_value = {{16{1'b0}}, side_b ? trim_offset_b : trim_offset_a};
-          end
-          8'h01: begin
-            hit = 1'b1; writable = 1'b1;
-            read_value = {14'd0, side_b ? trim_gain_b : trim_gain_a};
-          end
-          8'h02: begin
-            hit = 1'b1;
-            read_value = side_b ? {slips_b, 11'd0, fill_b} : {slips_a, 11'd0, fill_a};
-          end
-          8'h03: begin
-            hit = 1'b1;
-            read_value = side_b ? {restarts_b, 11'd0, up_b, seq_state_b}
-                                : {restarts_a, 11'd0, up_a, seq_state_a};
-          end
-          8'h04: begin
-            hit = 1'b1; writable = 1'b1;
-          end
-          default: ;
-        endcase
-      8'h05:
-        case (offset)
-          8'h00: begin hit = 1'b1; writable = 1'b1; read_value = nco_fw; end
-          8'h01: begin hit = 1'b1; read_value = {30'd0, chain_up_b, chain_up_a}; end
-          8'h02: begin hit = 1'b1; read_value = stats_drops; end
-          8'h10: begin hit = 1'b1; read_value = job_fifo_drops; end
-          default: ;
-        endcase
-      default: ;
-    endcase
-  end
+  assign b_page   = b_addr[15:8];
+  assign b_offset = b_addr[7:0];
 
-  // ANSWER
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      bus_ack   <= 1'b0;
-      bus_rdata <= '0;
-      bus_err   <= 1'b0;
+      for (int k = 0; k < 7; k++)
+        delay_taps_b[k] <= '0;
+      align_pairs_b <= '0;
+      trim_offset_b <= '0;
+      trim_gain_b   <= 18'sh08000;
+      nco_fw        <= 32'hC800_0000;
+      restart_b     <= 1'b0;
     end else begin
-      bus_ack   <= bus_req;
-      bus_err   <= bus_req && (!hit || (bus_write && !writable));
-      bus_rdata <= (bus_req && hit && !bus_write) ? read_value : '0;
+      restart_b <= 1'b0;
+      if (b_req && b_write) begin
+        if (b_page == 8'h02) begin
+          if (b_offset < 8'd7)       delay_taps_b[b_offset[2:0]] <= b_wdata[6:0];
+          else if (b_offset == 8'd7) align_pairs_b               <= b_wdata[6:0];
+        end
+        if (b_page == 8'h04)
+          case (b_offset)
+            8'h00:   trim_offset_b <= b_wdata[15:0];
+            8'h01:   trim_gain_b   <= b_wdata[17:0];
+            8'h04:   restart_b     <= b_wdata[0];
+            default: ;
+          endcase
+        if (b_page == 8'h05 && b_offset == 8'h00)
+          nco_fw <= b_wdata;
+      end
+    end
+
+  // ANTENNA A READS
+  logic        a_hit, a_writable;
+  logic [31:0] a_value;
+
+  always_comb begin
+    a_hit      = 1'b0;
+    a_writable = 1'b0;
+    a_value    = '0;
+    if (a_page == 8'h01) begin
+      if (a_offset < 8'd7) begin
+        a_hit = 1'b1; a_writable = 1'b1;
+        a_value = {25'd0, delay_taps_a[a_offset[2:0]]};
+      end else if (a_offset == 8'd7) begin
+        a_hit = 1'b1; a_writable = 1'b1;
+        a_value = {25'd0, align_pairs_a};
+      end
+    end
+    if (a_page == 8'h03)
+      case (a_offset)
+        8'h00: begin a_hit = 1'b1; a_writable = 1'b1; a_value = {16'd0, trim_offset_a}; end
+        8'h01: begin a_hit = 1'b1; a_writable = 1'b1; a_value = {14'd0, trim_gain_a}; end
+        8'h02: begin a_hit = 1'b1; a_value = {slips_a, 11'd0, fill_a}; end
+        8'h03: begin a_hit = 1'b1; a_value = {restarts_a, 11'd0, up_a, seq_state_a}; end
+        8'h04: begin a_hit = 1'b1; a_writable = 1'b1; end
+        default: ;
+      endcase
+  end
+
+  // ANTENNA B AND SHARED READS
+  logic        b_hit, b_writable;
+  logic [31:0] b_value;
+
+  always_comb begin
+    b_hit      = 1'b0;
+    b_writable = 1'b0;
+    b_value    = '0;
+    if (b_page == 8'h02) begin
+      if (b_offset < 8'd7) begin
+        b_hit = 1'b1; b_writable = 1'b1;
+        b_value = {25'd0, delay_taps_b[b_offset[2:0]]};
+      end else if (b_offset == 8'd7) begin
+        b_hit = 1'b1; b_writable = 1'b1;
+        b_value = {25'd0, align_pairs_b};
+      end
+    end
+    if (b_page == 8'h04)
+      case (b_offset)
+        8'h00: begin b_hit = 1'b1; b_writable = 1'b1; b_value = {16'd0, trim_offset_b}; end
+        8'h01: begin b_hit = 1'b1; b_writable = 1'b1; b_value = {14'd0, trim_gain_b}; end
+        8'h02: begin b_hit = 1'b1; b_value = {slips_b, 11'd0, fill_b}; end
+        8'h03: begin b_hit = 1'b1; b_value = {restarts_b, 11'd0, up_b, seq_state_b}; end
+        8'h04: begin b_hit = 1'b1; b_writable = 1'b1; end
+        default: ;
+      endcase
+    if (b_page == 8'h05)
+      case (b_offset)
+        8'h00: begin b_hit = 1'b1; b_writable = 1'b1; b_value = nco_fw; end
+        8'h01: begin b_hit = 1'b1; b_value = {30'd0, chain_up_b, chain_up_a}; end
+        8'h02: begin b_hit = 1'b1; b_value = stats_drops; end
+        8'h10: begin b_hit = 1'b1; b_value = job_fifo_drops; end
+        default: ;
+      endcase
+  end
+
+  // ANSWERS
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      a_ack   <= 1'b0;
+      a_rdata <= '0;
+      a_err   <= 1'b0;
+      b_ack   <= 1'b0;
+      b_rdata <= '0;
+      b_err   <= 1'b0;
+    end else begin
+      a_ack   <= a_req;
+      a_err   <= a_req && (!a_hit || (a_write && !a_writable));
+      a_rdata <= (a_req && a_hit && !a_write) ? a_value : '0;
+      b_ack   <= b_req;
+      b_err   <= b_req && (!b_hit || (b_write && !b_writable));
+      b_rdata <= (b_req && b_hit && !b_write) ? b_value : '0;
     end
 
 endmodule

@@ -77,18 +77,21 @@ module osier_top #(
   // REGISTER BUS
   // The bus is registered once on the way out, in one copy per target that
   // loads only on that target's requests, so each copy is placed beside its
-  // target. The answer is registered once on the way back, before the
-  // control block and the dsp copies of the detector settings.
+  // target. The dsp registers take one copy for each antenna's pages, which
+  // lie on opposite sides of the die. The answer is registered once on the
+  // way back, before the control block and the dsp copies of the detector
+  // settings.
   logic        bus_req, bus_write, bus_ack, bus_err;
   logic [15:0] bus_addr;
   logic [31:0] bus_wdata, bus_rdata;
 
-  logic hit_time, hit_regs, hit_stats, hit_det;
+  logic hit_time, hit_regs_a, hit_regs_b, hit_stats, hit_det;
 
-  assign hit_time  = bus_addr[15:4] == 12'h004;
-  assign hit_regs  = bus_addr[15:8] >= 8'h01 && bus_addr[15:8] <= 8'h05;
-  assign hit_stats = bus_addr[15:11] == 5'b00001;
-  assign hit_det   = bus_addr[15:8] == 8'h10;
+  assign hit_time   = bus_addr[15:4] == 12'h004;
+  assign hit_regs_a = bus_addr[15:8] == 8'h01 || bus_addr[15:8] == 8'h03;
+  assign hit_regs_b = bus_addr[15:8] == 8'h02 || bus_addr[15:8] == 8'h04 || bus_addr[15:8] == 8'h05;
+  assign hit_stats  = bus_addr[15:11] == 5'b00001;
+  assign hit_det    = bus_addr[15:8] == 8'h10;
 
   typedef struct packed {
     logic        write;
@@ -97,47 +100,50 @@ module osier_top #(
   } bus_request_t;
 
   bus_request_t bus_request;
-  logic         time_req, regs_req, stats_req, det_req, copies_req, miss_req;
-  bus_request_t time_bus, regs_bus, stats_bus, det_bus, copies_bus;
+  logic         time_req, regs_a_req, regs_b_req, stats_req, det_req, copies_req, miss_req;
+  bus_request_t time_bus, regs_a_bus, regs_b_bus, stats_bus, det_bus, copies_bus;
 
   assign bus_request = {bus_write, bus_addr, bus_wdata};
 
   always_ff @(posedge dsp_clk or posedge por_dsp)
     if (por_dsp) begin
       time_req   <= 1'b0;
-      regs_req   <= 1'b0;
+      regs_a_req <= 1'b0;
+      regs_b_req <= 1'b0;
       stats_req  <= 1'b0;
       det_req    <= 1'b0;
       copies_req <= 1'b0;
       miss_req   <= 1'b0;
     end else begin
       time_req   <= bus_req && hit_time;
-      regs_req   <= bus_req && hit_regs;
+      regs_a_req <= bus_req && hit_regs_a;
+      regs_b_req <= bus_req && hit_regs_b;
       stats_req  <= bus_req && hit_stats;
       det_req    <= bus_req && hit_det;
       copies_req <= bus_req;
-      miss_req   <= bus_req && !(hit_time || hit_regs || hit_stats || hit_det);
+      miss_req   <= bus_req && !(hit_time || hit_regs_a || hit_regs_b || hit_stats || hit_det);
     end
 
   // The copies have the same input and differ only in their enables, which
   // synthesis would otherwise merge into one set of flops.
-  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_time)  time_bus   <= bus_request;
-  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_regs)  regs_bus   <= bus_request;
-  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_stats) stats_bus  <= bus_request;
-  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_det)   det_bus    <= bus_request;
-  (* keep *) always_ff @(posedge dsp_clk) if (bus_req)              copies_bus <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_time)   time_bus   <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_regs_a) regs_a_bus <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_regs_b) regs_b_bus <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_stats)  stats_bus  <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req && hit_det)    det_bus    <= bus_request;
+  (* keep *) always_ff @(posedge dsp_clk) if (bus_req)               copies_bus <= bus_request;
 
   // ANSWER
-  logic        time_ack, regs_ack, stats_ack, det_ack;
-  logic        time_err, regs_err, stats_err, det_err;
-  logic [31:0] time_rdata, regs_rdata, stats_rdata, det_rdata;
+  logic        time_ack, regs_a_ack, regs_b_ack, stats_ack, det_ack;
+  logic        time_err, regs_a_err, regs_b_err, stats_err, det_err;
+  logic [31:0] time_rdata, regs_a_rdata, regs_b_rdata, stats_rdata, det_rdata;
   logic        miss_ack;
 
   // Datapath units in reset still answer, with an error, so the bus never
   // waits. The test is made in the cycle in which the unit sees the request.
   always_ff @(posedge dsp_clk or posedge por_dsp)
     if (por_dsp) miss_ack <= 1'b0;
-    else         miss_ack <= miss_req || (rst_dsp && (time_req || regs_req || stats_req));
+    else         miss_ack <= miss_req || (rst_dsp && (time_req || regs_a_req || regs_b_req || stats_req));
 
   always_ff @(posedge dsp_clk or posedge por_dsp)
     if (por_dsp) begin
@@ -145,14 +151,15 @@ module osier_top #(
       bus_err   <= 1'b0;
       bus_rdata <= '0;
     end else begin
-      bus_ack   <= time_ack || regs_ack || stats_ack || det_ack || miss_ack;
-      bus_err   <= miss_ack || (time_ack && time_err) || (regs_ack && regs_err) ||
-                   (stats_ack && stats_err) || (det_ack && det_err);
-      bus_rdata <= miss_ack  ? 32'd0 :
-                   time_ack  ? time_rdata :
-                   regs_ack  ? regs_rdata :
-                   stats_ack ? stats_rdata :
-                   det_ack   ? det_rdata : 32'd0;
+      bus_ack   <= time_ack || regs_a_ack || regs_b_ack || stats_ack || det_ack || miss_ack;
+      bus_err   <= miss_ack || (time_ack && time_err) || (regs_a_ack && regs_a_err) ||
+                   (regs_b_ack && regs_b_err) || (stats_ack && stats_err) || (det_ack && det_err);
+      bus_rdata <= miss_ack   ? 32'd0 :
+                   time_ack   ? time_rdata :
+                   regs_a_ack ? regs_a_rdata :
+                   regs_b_ack ? regs_b_rdata :
+                   stats_ack  ? stats_rdata :
+                   det_ack    ? det_rdata : 32'd0;
     end
 
   // ANTENNA A CAPTURE
@@ -343,13 +350,20 @@ module osier_top #(
   dsp_regs u_dsp_regs (
     .clk           (dsp_clk),
     .rst           (rst_dsp),
-    .bus_req       (regs_req),
-    .bus_addr      (regs_bus.addr),
-    .bus_write     (regs_bus.write),
-    .bus_wdata     (regs_bus.wdata),
-    .bus_ack       (regs_ack),
-    .bus_rdata     (regs_rdata),
-    .bus_err       (regs_err),
+    .a_req         (regs_a_req),
+    .a_addr        (regs_a_bus.addr),
+    .a_write       (regs_a_bus.write),
+    .a_wdata       (regs_a_bus.wdata),
+    .a_ack         (regs_a_ack),
+    .a_rdata       (regs_a_rdata),
+    .a_err         (regs_a_err),
+    .b_req         (regs_b_req),
+    .b_addr        (regs_b_bus.addr),
+    .b_write       (regs_b_bus.write),
+    .b_wdata       (regs_b_bus.wdata),
+    .b_ack         (regs_b_ack),
+    .b_rdata       (regs_b_rdata),
+    .b_err         (regs_b_err),
     .delay_taps_a  (delay_taps_a),
     .delay_taps_b  (delay_taps_b),
     .align_pairs_a (align_pairs_a),

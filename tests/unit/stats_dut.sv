@@ -85,8 +85,9 @@ module stats_dut #(
 
   dsp_regs u_dsp_regs (
     .clk, .rst,
-    .bus_req (regs_req), .bus_addr, .bus_write, .bus_wdata,
-    .bus_ack (regs_ack), .bus_rdata (regs_rdata), .bus_err (regs_err),
+    .a_req (1'b0), .a_addr ('0), .a_write (1'b0), .a_wdata ('0), .a_ack (), .a_rdata (), .a_err (),
+    .b_req (regs_req), .b_addr (bus_addr), .b_write (bus_write), .b_wdata (bus_wdata),
+    .b_ack (regs_ack), .b_rdata (regs_rdata), .b_err (regs_err),
     .delay_taps_a (unused_taps_a), .delay_taps_b (unused_taps_b),
     .align_pairs_a (), .align_pairs_b (), .trim_offset_a (), .trim_offset_b (),
     .trim_gain_a (), .trim_gain_b (), .nco_fw (), .restart_a (), .restart_b (),
