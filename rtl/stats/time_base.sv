@@ -285,6 +285,7 @@ module time_base #(
 
   // the UTC setting takes effect at the pulse it names
   logic [31:0] pulse_count_plus_one;   // kept beside pulse_count to avoid an adder
+  logic [31:0] pulse_count_plus_two;   // for the UTC compares of the cycle after a pulse
   logic        virtual_ready;
   logic        period_passed;
   logic        virtual_entry;
@@ -312,6 +313,7 @@ module time_base #(
       last_frame           <= FRAME_ZERO;
       pulse_count          <= '0;
       pulse_count_plus_one <= 32'd1;
+      pulse_count_plus_two <= 32'd2;
       pulse_age            <= '0;
       pulse_settle         <= 2'd0;
       virtual_ready        <= 1'b0;
@@ -339,7 +341,8 @@ module time_base #(
         anchor_frame  <= class_frame;
         if (marker_new) begin
           pulse_count          <= pulse_count_plus_one;
-          pulse_count_plus_one <= pulse_count_plus_one + 32'd1;
+          pulse_count_plus_one <= pulse_count_plus_two;
+          pulse_count_plus_two <= pulse_count_plus_two + 32'd1;
           anchor_count         <= pulse_count_plus_one;
           anchor               <= ((pulse_count[0] ^ 1'b1) == count_parity_next);
         end else begin
@@ -353,7 +356,8 @@ module time_base #(
         last_pair            <= last_pair + period_used;
         last_frame           <= last_frame + virtual_frame_step;
         pulse_count          <= pulse_count_plus_one;
-        pulse_count_plus_one <= pulse_count_plus_one + 32'd1;
+        pulse_count_plus_one <= pulse_count_plus_two;
+        pulse_count_plus_two <= pulse_count_plus_two + 32'd1;
         pulse_settle         <= 2'd3;
       end
     end
@@ -575,12 +579,37 @@ module time_base #(
   logic        utc_accept;
   logic        utc_now;
   logic [3:0]  register_index;
+  logic        pulse_ahead;     // utc_pulse > pulse_count
+  logic        pulse_named;     // utc_pulse == pulse_count_plus_one
+  logic        base_named;      // utc_base == pulse_count_plus_one
 
   assign register_index = bus_addr[3:0];
-  assign utc_accept     = utc_write && utc_pulse > pulse_count;
-  assign utc_now        = utc_accept && utc_pulse == pulse_count_plus_one;
+  assign utc_accept     = utc_write && pulse_ahead;
+  assign utc_now        = utc_accept && pulse_named;
   assign utc_named      = utc_now ? utc_pulse[0] ^ utc_write_data[0] : utc_parity;
-  assign utc_named_due  = utc_now || (utc_pending && utc_base == pulse_count_plus_one);
+  assign utc_named_due  = utc_now || (utc_pending && base_named);
+
+  // The 32-bit compares against the pulse count are registered, so the pulse
+  // decision reaches utc_pending through none of them. Each is formed for
+  // the operands of the next cycle, with a pulse in this cycle and a write
+  // accepted in this cycle picked by late selects, so base_named is exact in
+  // every cycle. pulse_ahead and pulse_named lag a UTC_PULSE write by one
+  // cycle, but they are used only with utc_write set, which follows a
+  // UTC_SECONDS request, and the bus carries one request a cycle, so
+  // utc_pulse never changes in the cycle before that.
+  always_ff @(posedge clk)
+    if (rst) begin
+      pulse_ahead <= 1'b0;
+      pulse_named <= 1'b0;
+      base_named  <= 1'b0;
+    end else begin
+      pulse_ahead <= pulse_increment ? utc_pulse > pulse_count_plus_one : utc_pulse > pulse_count;
+      pulse_named <= pulse_increment ? utc_pulse == pulse_count_plus_two : utc_pulse == pulse_count_plus_one;
+      if (utc_accept)
+        base_named <= pulse_increment ? utc_pulse == pulse_count_plus_two : utc_pulse == pulse_count_plus_one;
+      else
+        base_named <= pulse_increment ? utc_base == pulse_count_plus_two : utc_base == pulse_count_plus_one;
+    end
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -641,5 +670,16 @@ module time_base #(
         end
       end
     end
+
+  // SIMULATION CHECKS
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst) begin
+      if (base_named != (utc_base == pulse_count_plus_one))
+        $error("time_base: stale UTC base compare, base %0d, next pulse %0d", utc_base, pulse_count_plus_one);
+      if (utc_write && (pulse_ahead != (utc_pulse > pulse_count) || pulse_named != (utc_pulse == pulse_count_plus_one)))
+        $error("time_base: stale UTC_PULSE compare, UTC_PULSE %0d, pulse %0d", utc_pulse, pulse_count);
+    end
+`endif
 
 endmodule
