@@ -121,7 +121,8 @@ module iq_exporter (
   logic [1:0]  rec_kind;
   logic [15:0] rec_frame;
   logic [1:0]  rec_size;
-  logic [12:0] running_end, queued_end;      // end offsets, formed in REC_SLOT
+  logic [15:0] running_offset, queued_offset;   // end frames from the start, formed in REC_SLOT
+  logic [12:0] running_end, queued_end;
 
   logic [23:0] newest;
   assign newest = ring_frame - 24'd1;
@@ -160,6 +161,8 @@ module iq_exporter (
   logic [8:0]  count;          // frames in the packet
   logic        up_a, up_b;
   logic [3:0]  exp_a, exp_b, exp_try;
+  logic        fit, fit_valid;   // the try of the cycle before, and whether there was one
+  logic [3:0]  fit_exp;
   logic [31:0] stamp_pulse, stamp_pair;   // held by the stamp until the next block
   logic        stamp_hold;
   logic [2:0]  header_word;
@@ -390,6 +393,11 @@ module iq_exporter (
   assign end_queued  = rec_kind == 2'd3 && !end_running && head_ended < head_count;
   assign next_stale  = dist_next[23] || dist_next >= READABLE;
 
+  // The end offsets are held to the limit in REC_WRITE, so the queue's LUT
+  // RAM read in REC_SLOT feeds only the subtractor.
+  assign running_end = held_to_limit(running_offset);
+  assign queued_end  = held_to_limit(queued_offset);
+
   always_comb begin
     head_we        = 1'b0;
     write_head     = scan_head;
@@ -474,8 +482,8 @@ module iq_exporter (
       rec_kind       <= '0;
       rec_frame      <= '0;
       rec_size       <= '0;
-      running_end    <= '0;
-      queued_end     <= '0;
+      running_offset <= '0;
+      queued_offset  <= '0;
       rec_start      <= '0;
       rec_readable   <= 1'b0;
       head_first     <= '0;
@@ -503,6 +511,9 @@ module iq_exporter (
       exp_a          <= '0;
       exp_b          <= '0;
       exp_try        <= '0;
+      fit            <= 1'b0;
+      fit_valid      <= 1'b0;
+      fit_exp        <= '0;
       exp_antenna    <= 1'b0;
       max_a          <= '0;
       min_a          <= '0;
@@ -611,10 +622,10 @@ module iq_exporter (
         end
 
         REC_SLOT: begin
-          next_start  <= job_read[25:2];
-          running_end <= end_of(rec_frame, work.start[15:0]);
-          queued_end  <= end_of(rec_frame, job_read[17:2]);
-          state       <= REC_WRITE;
+          next_start     <= job_read[25:2];
+          running_offset <= rec_frame - work.start[15:0];
+          queued_offset  <= rec_frame - job_read[17:2];
+          state          <= REC_WRITE;
         end
 
         REC_WRITE: begin
@@ -757,19 +768,26 @@ module iq_exporter (
           end else if (!pipe_busy) begin
             reading     <= 1'b0;
             exp_try     <= '0;
+            fit_valid   <= 1'b0;
             exp_antenna <= 1'b0;
             state       <= EXPONENT;
           end
         end
 
+        // Each try's result is registered and used a cycle later, so the
+        // bound compare does not reach the packet request. The try made in
+        // that cycle is dropped. e = 11 always fits, so exp_try stops at 12.
         EXPONENT: begin
-          // e = 11 always fits, so each search ends by then
-          exp_try <= exp_try + 4'd1;
-          if ((below_upper && above_lower) || exp_try == 4'd11) begin
+          exp_try   <= exp_try + 4'd1;
+          fit       <= (below_upper && above_lower) || exp_try == 4'd11;
+          fit_exp   <= exp_try;
+          fit_valid <= 1'b1;
+          if (fit_valid && fit) begin
             exp_try     <= '0;
+            fit_valid   <= 1'b0;
             exp_antenna <= 1'b1;
-            if (exp_antenna) exp_b <= exp_try;
-            else             exp_a <= exp_try;
+            if (exp_antenna) exp_b <= fit_exp;
+            else             exp_a <= fit_exp;
             if (exp_antenna) begin
               pkt_req   <= 1'b1;
               pkt_words <= 16'd7 + (((16'(count) << 2) + (16'(count) << 1) + 16'd3) >> 2);
@@ -863,10 +881,7 @@ module iq_exporter (
       $error("iq_exporter: head record write pending outside SCAN, state %0d", state);
 `endif
 
-  // Offset of an end record's frame from the start, held to the limit.
-  function automatic logic [12:0] end_of(input logic [15:0] frame, input logic [15:0] start);
-    logic [15:0] offset;
-    offset = frame - start;
+  function automatic logic [12:0] held_to_limit(input logic [15:0] offset);
     return offset > 16'(LIMIT) ? LIMIT : offset[12:0];
   endfunction
 
