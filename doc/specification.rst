@@ -560,8 +560,8 @@ lifts the group opens its own job at its rise.
 
 The end of a message is known only to the engine that decodes it, so the
 engine returns one end notice for each AIS job to the detector, with the
-last frame it read for that job's first good frame, or for the whole job
-when it has none. A burst that never lifts the group above its threshold
+frame of the bit that ended that job's first good frame, or of its last
+decided bit when it has none. A burst that never lifts the group above its threshold
 is never seen to end by energy, and at the sensitivity level with
 ``ENERGY_THRESHOLD`` 0xFFFF no burst lifts it. Its data peaks come before its end
 flag and open no further job, while the training peak of the next burst

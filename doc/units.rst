@@ -610,11 +610,18 @@ End notices. The detector engines return one end notice for each AIS job
 taken from the job FIFO, with the job's head entry, its start frame and an
 end frame ``X``, each of them the low 16 bits:
 
-* a context that reports a good frame gives as ``X`` the last frame read
-  by the step in which it reports the first of them;
+* a context that reports a good frame gives as ``X`` the frame ``n`` of
+  ``t_(0,k-14)``, with ``k`` the step in which it reports the first of
+  them;
 * a context released without a good frame, cut or expired ones included,
-  gives the last frame that it read, or its start frame when it read none;
+  gives the same of its last step ``k``, or its start frame when it made no
+  step with ``k >= 14``;
 * a job that the scheduler drops gives its start frame.
+
+Step ``k`` decides the bit numbered ``k - 14``, so ``X`` is the frame of the
+bit that ended the frame on path 0's grid rather than the newest frame
+read, which lies some 73 frames later. The next slot's burst can start
+within those 73 frames of an end flag.
 
 The notices cross into dsp_clk through a queue of 32 beside the job FIFO.
 det_clk writes at most one notice a cycle and dsp_clk takes one a cycle,
