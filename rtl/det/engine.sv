@@ -201,13 +201,11 @@ module engine #(
   assign job_entry_read = job_entry[job_address];
   assign job_tau_read   = job_tau[job_address];
 
+  // read_any is read with registered addresses only, to keep its select off
+  // the job memory address.
   logic [15:0] last_read_read;
-  logic        read_any_read;
-  logic [15:0] job_end_read;
 
   assign last_read_read = last_read[job_address];
-  assign read_any_read  = read_any[job_address];
-  assign job_end_read   = read_any_read ? last_read_read : job_start_read[15:0];
 
   logic [10:0]     index_read;
   logic [2:0][4:0] phase_read, delta_read;
@@ -232,7 +230,7 @@ module engine #(
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
       s_last    <= last_read_read;
-      s_read_any <= read_any_read;
+      s_read_any <= read_any[slot_context];
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
@@ -944,7 +942,8 @@ module engine #(
     .active(report_active),
     .assigned(taken), .assigned_context(free_context),
     .job_context(report_job), .job_start(job_start_read),
-    .job_entry(job_entry_read), .job_tau(job_tau_read), .job_end(job_end_read),
+    .job_entry(job_entry_read), .job_tau(job_tau_read),
+    .job_last(last_read_read), .job_read_any(read_any[report_job]),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data),
     .map_bins(map_bins),
