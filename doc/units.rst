@@ -1307,8 +1307,8 @@ The RTL takes the last frame read as follows, which gives the model's
   only those to ``n0 + 124`` as read;
 * a step that meets a map mark names the first marked frame, where the
   model stops reading;
-* a context that meets an expired frame names the last frame of its last
-  step whose reads were all answered, which may lie up to three frames
+* a context that meets an expired frame names the newest frame of the
+  steps whose reads were all answered, which may lie up to three frames
   before the model's, because the model reads each frame as it is written.
 
 A context let go when ``ring_ok`` falls gives no notice, since the notice

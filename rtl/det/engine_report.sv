@@ -136,7 +136,7 @@ module engine_report (
   // the first of paths 1 and 2 that found a start flag. A path still running
   // holds no result, and frames already sent are left out in ORDER.
   logic [2:0] good, flagged, chosen;
-  logic [15:0][2:0] sent;
+  logic [2:0]       sent [16];
   logic [15:0]      noticed;
 
   always_comb begin
@@ -265,10 +265,10 @@ module engine_report (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      sent     <= '0;
-      noticed  <= '0;
+      for (int c = 0; c < 16; c++) sent[c] <= 3'b000;
+      noticed <= '0;
     end else begin
-      if (state == SENT) sent[context_id][path] <= 1'b1;
+      if (state == SENT) sent[context_id] <= sent[context_id] | (3'b001 << path);
       if (notice_issue)  noticed[context_id]    <= 1'b1;
       if (assigned) begin
         sent[assigned_context]    <= 3'b000;
