@@ -735,18 +735,21 @@ for it exists and passes.
      - medium
      - Let a rise inside the hold-off open a job when the group has not been
        high since the opening, because the energy detector then sees a burst
-       that the open job did not. A burst that does not lift the group after
-       such a job stays hidden, as every burst does at 0xFFFF, and the
-       specification must state that limit with its 990 frames. Not done yet.
-     - ``burst_hold`` for the stated limit at 0xFFFF: after the peak job of
-       a burst that never lifts the group (opened at frame 708), a -60 dBFS
-       burst starting 977 frames after that opening opens no job
-       (``hold_inside``), and one starting 1,007 frames after it opens its
-       own by its training peak (``hold_outside``). Passes on 8029c70, and
-       ``burst_hold_neg`` expects a second job. The case of the first pair,
-       with a job for the rise inside the hold-off, is not written, because
-       the rise rule is unchanged
-     - open
+       that the open job did not (mended at cc722a3). A burst that does not
+       lift the group is now told from the first burst by the engine's end
+       notice: each AIS job returns the frame of the bit that ended its
+       first good frame, or of its last decided bit, and a training peak
+       that starts after that frame opens a job inside the hold-off. The
+       latest peak that the hold-off ignored opens its job when the notice
+       comes after it.
+     - ``rx_weak_after_peak``: two 0.22 LSB bursts with 8 data bits on
+       one entry at ``ENERGY_THRESHOLD`` 0xFFFF, from frames 1,352 and
+       1,780, give two jobs and both messages (``_neg`` and
+       ``_neg_rise`` expect a third job and a rise). ``burst_notice_*``
+       drive notices into the detector alone, the kept peak included, and
+       the receive self-test of the model checks the same scene.
+       ``burst_hold`` keeps the detector's behaviour without notices
+     - open until the listed tests pass on the routed RTL
    * - CR-4
      - The job rule still opens a second job for a burst near the threshold,
        although the specification now says one job whatever the burst's level.
