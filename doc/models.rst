@@ -892,7 +892,9 @@ the template from ``rtl/gen/ais_template.hex``, and uses numpy alone.
 
 The model leaves out the scheduler's context limit (every AIS job gets a
 context and reads the rings without waiting), the IQ exporter, map writes,
-pulse records and resets. As ``ring_ok`` does, it drops an AIS job written
+pulse records and resets. Its detector runs over the whole scene before
+the contexts, so it takes no end notices, and inside the hold-off only the
+low and quiet rules open a job. As ``ring_ok`` does, it drops an AIS job written
 before 1,008 frames exist. A message's arrival is given as a frame time,
 ``(t_(k_f) - 125 - C_A) / 24`` on the reporting path's grid. A good frame
 is reported when its path ends, as in the bit-exact model, and a context
