@@ -282,11 +282,9 @@ public:
     const std::vector<MessageReport>& reports() const { return reports_; }
     uint64_t next_frame() const { return next_frame_; }   // first frame not yet read
 
-    // Newest frame read, or J before the first read
-    uint64_t last_read() const { return next_frame_ > first_frame_ ? next_frame_ - 1 : job_.start; }
-    // X of the end notice: the last frame of the step of the first good
-    // report, or else the newest frame read
-    uint64_t notice_end() const { return good_reported_ ? good_read_ : last_read(); }
+    // X of the end notice: the frame of t_(0,k-14) for the step k of the
+    // first good report, or else for the last step, or J before step 14
+    uint64_t notice_end() const;
 
 private:
     struct Sample {
@@ -310,6 +308,7 @@ private:
     Cplx symbol_sample(int antenna, int path, int k) const;
     void symbol_position(int path, int k, uint64_t* n, int* r) const;
     uint64_t last_frame(int k) const;
+    uint64_t decided_frame(int k) const;
     void acquire_timing();
     void symbol_products(int k, SymbolTrace* t);
     void acquire_paths();
@@ -332,7 +331,8 @@ private:
     std::vector<SymbolTrace> trace_;
     PathState paths_[PATHS];
     bool good_reported_ = false;
-    uint64_t good_read_ = 0;
+    uint64_t good_end_ = 0;              // decided_frame of the first good report's step
+    int last_step_ = 0;                  // highest k for which step(k) ran
     int deadline_bit_ = 0;
     bool finished_ = false;
     bool cut_ = false;

@@ -151,6 +151,19 @@ uint64_t EngineContext::last_frame(int k) const {
     return last;
 }
 
+// Frame of the bit that step k decides
+uint64_t EngineContext::decided_frame(int k) const {
+    uint64_t n;
+    int r;
+    symbol_position(0, k - DECISION_DELAY, &n, &r);
+    return n;
+}
+
+uint64_t EngineContext::notice_end() const {
+    if (good_reported_) return good_end_;
+    return last_step_ >= DECISION_DELAY ? decided_frame(last_step_) : job_.start;
+}
+
 Cplx EngineContext::symbol_sample(int antenna, int path, int k) const {
     uint64_t n;
     int r;
@@ -416,7 +429,7 @@ void EngineContext::step(int k) {
                     if (!repeat) add_report(p, k);
                     if (!good_reported_) {
                         good_reported_ = true;
-                        good_read_ = last_frame(k);
+                        good_end_ = decided_frame(k);
                         deadline_bit_ = f.end_bit + RUN_ON_BITS;
                     }
                 }
@@ -469,6 +482,7 @@ bool EngineContext::advance(const Rings& rings) {
         const Fetch got = fetch(rings, last_frame(k));
         if (got != READY) return got == STOP;
         step(k);
+        last_step_ = k;
         ++next_step_;
     }
 }

@@ -114,9 +114,9 @@ module engine #(
   // CONTEXT CONTROL
   logic [15:0]      busy, cut, done, pending;
   logic [15:0]      early;              // a good frame ended, not yet reported
-  logic [15:0]      frozen;             // last_read kept for the end notice
-  logic [15:0]      read_any;           // last_read holds a frame of this job
-  logic [15:0]      last_read [16];     // low bits of the newest frame read
+  logic [15:0]      frozen;             // end_frame kept for the end notice
+  logic [15:0]      decided;            // a step with k >= 14 has run
+  logic [15:0]      end_frame [16];     // low bits of the frame of t_(0,k-14)
   logic [15:0]      tau_ready;          // the path grids of the job are known
   logic [15:0]      lost;               // ended on an expired frame
   logic [15:0]      fresh;              // assigned, first step not yet taken
@@ -177,8 +177,6 @@ module engine #(
   logic [23:0] s_frame, s_start;
   logic [3:0]  s_entry;
   logic        s_ready;
-  logic [15:0] s_last;
-  logic        s_read_any;
 
   // The job memories have one read port, taken by stage 0 in cycle 0, the
   // symbol trace in cycle 1, the report in cycle 13 and the acquisition trace in
@@ -201,11 +199,11 @@ module engine #(
   assign job_entry_read = job_entry[job_address];
   assign job_tau_read   = job_tau[job_address];
 
-  // read_any is read with registered addresses only, to keep its select off
+  // decided is read with registered addresses only, to keep its select off
   // the job memory address.
-  logic [15:0] last_read_read;
+  logic [15:0] end_frame_read;
 
-  assign last_read_read = last_read[job_address];
+  assign end_frame_read = end_frame[job_address];
 
   logic [10:0]     index_read;
   logic [2:0][4:0] phase_read, delta_read;
@@ -229,8 +227,6 @@ module engine #(
       s_ready   <= tau_ready[slot_context];
       s_start   <= job_start_read;
       s_entry   <= job_entry_read;
-      s_last    <= last_read_read;
-      s_read_any <= read_any[slot_context];
     end
 
   // Frames of the step. The first two passes take n0 - 1 + 4i to n0 + 2 + 4i.
@@ -317,7 +313,6 @@ module engine #(
   // The window is found in cycle 1 as offsets and added to its base in cycle 2.
   logic [23:0]       window_base;
   logic signed [4:0] window_first, window_last;
-  logic signed [4:0] window_final;      // last frame that counts as read
   logic signed [4:0] window_offset [3];
   logic [4:0]        window_phase [3];
   logic              window_symbol;
@@ -328,9 +323,6 @@ module engine #(
       window_first  <= offset_first;
       window_last   <= offset_last;
       window_symbol <= symbol_pass;
-      // The acquisition reads to n0 + 126, but the context counts frames to
-      // n0 + 124 as read, like the model's four passes.
-      window_final  <= (!symbol_pass && s_index == 11'd31) ? 5'sd1 : offset_last;
       for (int p = 0; p < 3; p++) begin
         window_offset[p] <= path_offset[p];
         window_phase[p]  <= path_phase_next[p];
@@ -339,7 +331,6 @@ module engine #(
 
   logic [23:0] read_first;
   logic [23:0] read_symbol;
-  logic [15:0] read_final;
   logic [3:0]  read_count;
   logic [2:0][4:0] read_phase;
   logic [2:0][2:0] read_at;             // window index of n_p
@@ -355,7 +346,6 @@ module engine #(
     newest <= ring_frame - 24'd1;
     if (at_cycle[2]) begin
       read_first  <= window_base + 24'(window_first);
-      read_final  <= 16'(window_base + 24'(window_final));
       read_count  <= 4'(window_last - window_first + 5'sd1);
       read_symbol <= window_base + 24'(window_offset[0]);
       for (int p = 0; p < 3; p++) begin
@@ -385,7 +375,6 @@ module engine #(
   logic [2:0]       grant_pipe;
   logic [7:0][35:0] words;
   logic             marked;
-  logic [3:0]       mark_index;         // window index of the first marked frame
   logic             touched;
 
   assign rd_req  = reading && read_allowed && cycle >= 5'd4 && cycle <= 5'd19 && issued < read_count;
@@ -408,7 +397,6 @@ module engine #(
         if (grant_pipe[2]) begin
           returned <= returned + 4'd1;
           if (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14) marked <= 1'b1;
-          if (!marked) mark_index <= returned;
         end
       end
     end
@@ -544,48 +532,34 @@ module engine #(
       end
     end
 
-  // LAST FRAME READ
-  // The end notice names the newest frame that a context has read, or the one
-  // that its first good frame's step read, which stays once frozen is set. A
-  // cut step names its first marked frame, the frame at which the model stops.
-  // The step's values are taken in cycle 0 of the next slot, before stage 0
-  // moves on, and written in cycle 2, which keeps them off the slot_end net.
-  logic [15:0] tail_frame, tail_prior, tail_step;
-  logic        tail_commit, tail_pending, tail_any, tail_write, tail_marked;
+  // DECIDED FRAME
+  // The end notice names the frame of t_(0,k-14), the bit that step k
+  // decides, for the step of the first good frame, which stays once frozen is
+  // set, or else for the last RUN step with k >= 14. With t_(0,k) = 24 n + r
+  // that frame is n - 73, or n - 72 when r >= 22. A marked step is not run,
+  // so it leaves the value alone. The value is formed from the step's own
+  // position registers while the slot runs and written in cycle 0 of the
+  // next slot, beside position_frame.
+  logic [15:0] end_value;
+  logic        end_step, end_write;
 
-  assign tail_step = tail_frame - tail_prior;
+  always_ff @(posedge clk) begin
+    end_value <= read_symbol[15:0] - ((read_phase[0] >= 5'd22) ? 16'd72 : 16'd73);
+    end_step  <= s_phase == RUN && s_index >= 11'd14;
+  end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) tail_marked <= 1'b0;
-    else if (at_cycle[1]) tail_marked <= 1'b0;
-    else if (grant_pipe[2] && (rd_data_a[35:32] == 4'd14 || rd_data_b[35:32] == 4'd14)) tail_marked <= 1'b1;
+    if (rst) end_write <= 1'b0;
+    else     end_write <= commit && read_step && end_step && !marked;
 
   always_ff @(posedge clk)
-    if (at_cycle[0]) begin
-      tail_frame <= tail_marked ? read_first[15:0] + 16'(mark_index) : read_final;
-      tail_prior <= s_last;
-      tail_any   <= s_read_any;
-    end
+    if (end_write && !frozen[t0_context]) end_frame[t0_context] <= end_value;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      tail_commit  <= 1'b0;
-      tail_pending <= 1'b0;
-      tail_write   <= 1'b0;
-    end else begin
-      tail_commit  <= commit && read_step;
-      tail_pending <= tail_commit;
-      tail_write   <= tail_pending && (!tail_any || (tail_step != 16'd0 && !tail_step[15]));
-    end
-
-  always_ff @(posedge clk)
-    if (tail_write && !frozen[t0_context]) last_read[t0_context] <= tail_frame;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) read_any <= '0;
+    if (rst) decided <= '0;
     else begin
-      if (tail_write && !frozen[t0_context]) read_any[t0_context] <= 1'b1;
-      if (taken) read_any[free_context] <= 1'b0;
+      if (end_write) decided[t0_context] <= 1'b1;
+      if (taken) decided[free_context] <= 1'b0;
     end
 
   always_ff @(posedge clk)
@@ -943,7 +917,7 @@ module engine #(
     .assigned(taken), .assigned_context(free_context),
     .job_context(report_job), .job_start(job_start_read),
     .job_entry(job_entry_read), .job_tau(job_tau_read),
-    .job_last(last_read_read), .job_read_any(read_any[report_job]),
+    .job_end(end_frame_read), .job_decided(decided[report_job]),
     .record_context(record_context), .record(record),
     .bits_address(bits_address), .bits_data(bits_data),
     .map_bins(map_bins),

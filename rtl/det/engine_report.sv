@@ -22,8 +22,8 @@ module engine_report (
   input  logic [23:0]       job_start,      // J
   input  logic [3:0]        job_entry,
   input  logic [2:0][6:0]   job_tau,        // tau_p
-  input  logic [15:0]       job_last,       // newest frame read, valid in cycle 13
-  input  logic              job_read_any,   // job_last holds a frame of this job
+  input  logic [15:0]       job_end,        // frame of the last decided bit, valid in cycle 13
+  input  logic              job_decided,    // job_end holds a frame of this job
 
   output logic [3:0]        record_context,
   input  logic [323:0]      record,         // path records, valid in cycles 13 to 15
@@ -83,8 +83,8 @@ module engine_report (
   logic [3:0]      entry;
   logic [2:0][6:0] tau;
   logic [15:0]     start_kept;
-  logic [15:0]     last_kept;
-  logic            read_kept;
+  logic [15:0]     decided_end;
+  logic            decided_kept;
   logic [15:0]     end_kept;                // X, from DECIDE on
   logic            dismissed;               // let go by ring_ok during the report
 
@@ -346,8 +346,8 @@ module engine_report (
             entry      <= job_entry;
             tau        <= job_tau;
             start_kept <= job_start[15:0];
-            last_kept  <= job_last;
-            read_kept  <= job_read_any;
+            decided_end  <= job_end;
+            decided_kept <= job_decided;
             cut_kept   <= cut[context_id];
             short      <= cut[context_id] || lost[context_id];
             state      <= DECIDE;
@@ -356,7 +356,7 @@ module engine_report (
         // Some path is chosen exactly when some path found a start flag, so
         // the release of a flagless context does not wait for the path order.
         DECIDE: begin
-          end_kept <= read_kept ? last_kept : start_kept;
+          end_kept <= decided_kept ? decided_end : start_kept;
           if (last && !short && flagged == 3'b000) begin
             count_no_flag <= 1'b1;
             state         <= CLOSE;
