@@ -1316,16 +1316,16 @@ cycles at most. The simulation checks in ``engine_report``, ``scheduler``
 and ``det_decode`` fail when a notice would be written over, or when the
 notices made differ from those passed on and those still held.
 
-The RTL takes the last frame read as follows, which gives the model's
-``X`` for every context that does not expire:
-
-* the acquisition reads frames to ``n0 + 126`` in steps of four, but counts
-  only those to ``n0 + 124`` as read;
-* a step that meets a map mark names the first marked frame, where the
-  model stops reading;
-* a context that meets an expired frame names the newest frame of the
-  steps whose reads were all answered, which may lie up to three frames
-  before the model's, because the model reads each frame as it is written.
+The RTL forms ``X`` from the position that a RUN step keeps for path 0.
+With ``t_(0,k) = 24 n + r``, the frame of ``t_(0,k-14)`` is ``n - 73``, or
+``n - 72`` when ``r >= 22``. The engine computes this from the step's read
+registers while the slot runs and writes it, with a flag that a step with
+``k >= 14`` has run, in cycle 0 of the next slot, beside ``position_frame``.
+A step that meets a map mark is not run and leaves the value alone, and the
+first good frame's step freezes it. The reporter takes the value, or the
+start frame when the flag is clear, with the job's other fields in cycle 13.
+For a context that meets an expired frame, the RTL's last step can come
+before the model's, because the model reads each frame as it is written.
 
 A context let go when ``ring_ok`` falls gives no notice, since the notice
 queue drops what det writes in the crossing reset that lowers ``ring_ok``.
