@@ -241,6 +241,7 @@ TESTS = [
     Test("burst_notice_kept", "unit", "burst",
          ["+cases=notice_kept,notice_kept_late,notice_kept_latest,notice_kept_join", "+intents=1"]),
     Test("burst_notice_kept_neg", "unit", "burst", ["+cases=notice_kept", "+bad_expect=1"], expect_fail="job record"),
+    Test("burst_notice_kept_training", "unit", "burst", ["+cases=notice_kept_training", "+intents=1"]),
     Test("burst_notice_other", "unit", "burst", ["+cases=notice_other,notice_older", "+intents=1"]),
     Test("burst_notice_other_neg", "unit", "burst", ["+cases=notice_other", "+bad_expect=2"],
          expect_fail="AIS jobs written"),

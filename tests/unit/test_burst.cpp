@@ -1297,6 +1297,15 @@ int main(int argc, char** argv) {
         }
         cases.push_back(std::move(c));
     }
+    if (named(args, "notice_kept_training")) {
+        // The training peak of A alone (start 657) and a later peak of B
+        // alone (start 957) both lie after the notice's X at 600, which comes
+        // in frame 1,250. The training peak's job is the one the burst needs.
+        Case c = notice_case("notice_kept_training", 1300, {{300, 3}, {700, 1}, {1000, 2}});
+        c.notices = {{1250, 0, 257, 600}};
+        c.intended[0] = {{257, 3, 467}, {657, 1, 1250}};
+        cases.push_back(std::move(c));
+    }
     if (named(args, "notice_other")) {
         // A notice whose start (258) is not the job's is discarded, so
         // the peak with start 657 stays held off although it lies after that
