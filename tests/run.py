@@ -272,6 +272,7 @@ TESTS = [
     Test("engine_rx12_neg_late", "unit", "decode", ["+test=engine_case", "+case=rx12", "+packet_delay=200000"],
          expect_fail="limit"),
     Test("engine_rx15", "unit", "decode", ["+test=engine_case", "+case=rx15"]),
+    Test("engine_runon", "unit", "decode", ["+test=engine_case", "+case=runon"]),
     Test("engine_report", "unit", "decode", ["+test=engine_case", "+case=report"]),
     Test("engine_report_neg_late", "unit", "decode", ["+test=engine_case", "+case=report", "+packet_delay=1000"],
          expect_fail="report timing"),

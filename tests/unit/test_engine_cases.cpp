@@ -84,6 +84,10 @@ int engine_case_test(tb::Args& args) {
             ships.push_back({1 + k, 81 + 2 * k, -62, -88, 300.0 + 10 * k, 70 + uint64_t(k)});
             ships.push_back({1 + k, 81 + 2 * k, -88, -62, 300.0 + 10 * k + delay[k], 80 + uint64_t(k)});
         }
+    } else if (which == "runon") {
+        // ship X strong on A with 72 data bits and ship Y strong on B with
+        // 168, in one slot, so that Y's end flag comes 96 bits after X's
+        ships = {{4, 30, -62, -88, 300.0, 91, 0.0, 72}, {4, 30, -88, -62, 300.0, 92, 0.0, 168}};
     } else if (which == "report") {
         const double bit = 50e3 / osier::AIS_BAUD;
         const double start = 300.0 + double(args.number("timing", 40)) / 100.0;
@@ -91,7 +95,7 @@ int engine_case_test(tb::Args& args) {
                  {4, 30, -300, -20.2, start + bit, uint64_t(args.number("ship_seed", 107)) + 1, -200.0, 40}};
         frames = 1500;
     } else {
-        printf("FAIL engine case: +case= must name rx12, rx15 or report, not '%s'\n", which.c_str());
+        printf("FAIL engine case: +case= must name rx12, rx15, runon or report, not '%s'\n", which.c_str());
         return 1;
     }
     osier::Scene scene;
@@ -170,11 +174,11 @@ int engine_case_test(tb::Args& args) {
                         std::to_string(end_frame));
             const uint64_t last = x.job.start + 42 + (125 * uint64_t(x.symbols.size())) / 24;
             require(last <= end_frame + SLOT_FRAMES, "the model's context runs to frame " + std::to_string(last));
-        } else if (which == "rx15") {
+        } else if (which == "rx15" || which == "runon") {
             require(good.size() == 2 && good[0]->bits != good[1]->bits,
                     "entry " + std::to_string(x.job.entry) + " decodes both ships, got " + std::to_string(good.size()) +
                         " good frames");
-            printf("rx15 entry %d:", x.job.entry);
+            printf("%s entry %d:", which.c_str(), x.job.entry);
             for (const auto* r : good) printf(" good frame of %d bits on path %d", r->n, r->path);
             printf("\n");
         } else {
