@@ -742,7 +742,8 @@ Buffers
      - 32 x 36, LUT RAM
      - The dsp side takes a notice every cycle, so the queue does not fill.
        Notices in the queue at a reset of either end are lost, and their
-       jobs keep the hold-off without an end frame.
+       jobs keep the hold-off without an end frame. So do jobs that a full
+       job FIFO drops.
    * - Pulse records
      - dsp_clk to det_clk
      - 65 bits, request and acknowledge toggles

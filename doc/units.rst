@@ -620,8 +620,9 @@ end frame ``X``, each of them the low 16 bits:
 
 Step ``k`` decides the bit numbered ``k - 14``, so ``X`` is the frame of the
 bit that ended the frame on path 0's grid rather than the newest frame
-read, which lies some 73 frames later. The next slot's burst can start
-within those 73 frames of an end flag.
+read, which lies some 73 frames later. A second burst in the same slot,
+or the next slot's burst after a job that opened late or found no frame,
+can start within those 73 frames of the end.
 
 The notices cross into dsp_clk through a queue of 32 beside the job FIFO.
 det_clk writes at most one notice a cycle and dsp_clk takes one a cycle,
@@ -1327,10 +1328,13 @@ start frame when the flag is clear, with the job's other fields in cycle 13.
 For a context that meets an expired frame, the RTL's last step can come
 before the model's, because the model reads each frame as it is written.
 
-A context let go when ``ring_ok`` falls gives no notice, since the notice
-queue drops what det writes in the crossing reset that lowers ``ring_ok``.
-A context whose report is under way then is released when that report
-ends.
+A context let go when ``ring_ok`` falls gives no notice while the crossing
+reset that lowers ``ring_ok`` lasts, because the notice queue drops what det
+writes then. A context whose report is under way is released when that
+report ends, and a notice it or the scheduler makes after the crossing
+reset, while ``ring_ok`` waits for its 1,008 frames, reaches the detector,
+which discards it, because no job of its group has been written since the
+reset.
 
 .. list-table:: ``det_top`` ports
    :header-rows: 1
