@@ -160,6 +160,8 @@ TESTS = [
     Test("stats_wrap", "unit", "stats_wrap", ["+scenario=wrap"], timeout=600),
     Test("stats_missing_pulse", "unit", "stats", ["+scenario=missing_pulse"], timeout=600),
     Test("stats_spans", "unit", "stats", ["+scenario=spans"], timeout=600),
+    Test("stats_utc_edge", "unit", "stats", ["+scenario=utc_edge"], timeout=600),
+    Test("stats_utc_edge_holdover", "unit", "stats", ["+scenario=utc_edge_holdover"], timeout=600),
     Test("stats_extra_edge", "unit", "stats", ["+scenario=extra_edge"], timeout=600),
     Test("stats_unmarked", "unit", "stats", ["+scenario=unmarked"], timeout=600),
     Test("stats_half_edge", "unit", "stats", ["+scenario=half_edge"], timeout=600),

@@ -60,6 +60,7 @@ struct Plan {
     uint64_t down_first = 361, down_last = 424;     // antenna A down
     bool preloads = true;
     bool utc_first_even = false;        // UTC names pulse 1 an even second
+    bool utc_edge = false;              // UTC writes in and around the cycle of a pulse
     uint32_t pps_pairs() const { return full ? 102400000u : 196608u; }
 };
 
@@ -149,6 +150,7 @@ int main(int argc, char **argv) {
     h.context = std::make_unique<VerilatedContext>();
     h.context->commandArgs(argc, argv);
     h.dut = std::make_unique<Vstats_dut>(h.context.get());
+    h.context->fatalOnError(false);   // an RTL $error becomes a FAIL line below
     Vstats_dut *d = h.dut.get();
 
     // SCENARIO
@@ -193,6 +195,16 @@ int main(int argc, char **argv) {
         plan.pulses = 5;
         plan.last_frame = (plan.first_marker + 4 * 196608) / 2048 + 8;
         plan.stall_first = plan.stall_last = UINT64_MAX;
+    } else if (scenario == "utc_edge" || scenario == "utc_edge_holdover") {
+        // Pulses 5 on are virtual in the holdover case. The first virtual
+        // pulse comes at the loss, so its writes start from the second, when
+        // the spacing is the period.
+        plan.utc_edge = true;
+        if (scenario == "utc_edge_holdover") plan.pulses = 4;
+        plan.last_frame = 5000;
+        plan.stall_first = plan.stall_last = UINT64_MAX;
+        plan.down_first = plan.down_last = UINT64_MAX;
+        plan.preloads = false;
     } else if (scenario == "spans") {
         plan.jitter = true;
         plan.missing = {20};
@@ -235,6 +247,10 @@ int main(int argc, char **argv) {
         bool write;
         uint16_t addr;
         uint32_t data;
+        bool refused = false;           // answered with an error
+        bool check = false;             // read compared with expect
+        uint32_t expect = 0;
+        int trial = -1;                 // UTC_SECONDS write of this trial
     };
     std::deque<Access> accesses;
     for (const auto &p : preloads) {
@@ -246,6 +262,42 @@ int main(int argc, char **argv) {
         accesses.push_front({true, 0x0045, 1000});
         accesses.push_front({true, 0x0044, 1});
     }
+
+    // UTC TRIALS
+    // Each trial writes UTC_PULSE and, in the next cycle, UTC_SECONDS, so
+    // that the UTC_SECONDS request reaches the time base one cycle before,
+    // in, or one cycle after the cycle in which the pulse count steps from n
+    // to n + 1. The write names pulse n + 1, n + 2 or n + 3 and flips its
+    // parity, to even on real pulses and to odd in holdover, so a setting
+    // that takes effect a pulse early or late moves an epoch start. The
+    // pulse cycle is predicted a period after the last one and checked.
+    struct Trial {
+        int offset;                     // request cycle minus pulse cycle
+        int ahead;                      // pulse named, counted from n
+        uint32_t before = 0;            // n
+        uint32_t named = 0;
+        uint32_t seconds = 0;
+        uint64_t aim = 0;               // predicted pulse cycle, as a pair
+        bool refused = false;
+        bool answered = false;
+        uint32_t seconds_shown = 0, base_shown = 0;   // UTC_SECONDS and UTC_BASE after the write
+    };
+    std::vector<Trial> trials;
+    if (plan.utc_edge)
+        for (int ahead = 1; ahead <= 3; ++ahead)
+            for (int offset = -1; offset <= 1; ++offset) trials.push_back({offset, ahead});
+    const bool utc_holdover = scenario == "utc_edge_holdover";
+    size_t trial_next = 0;
+    int trial_armed = -1;
+    uint32_t effect_due = 0;                           // no trial before this pulse
+    std::map<uint64_t, Access> timed;                  // by pair
+    std::vector<std::pair<uint32_t, int>> parity_changes;   // from this pulse, even seconds have this count parity
+    int parity_now = 0;
+    uint32_t utc_seconds_expected = 0, utc_base_expected = 0;
+    std::set<uint32_t> placed_before;                  // holdover pulses whose slot 0 was placed before the write
+    uint32_t count_before = 0;
+    bool trials_done = false;
+
     size_t preload_next = 0;
     bool bus_busy = false;
     Access current{};
@@ -345,10 +397,24 @@ int main(int argc, char **argv) {
         // slot 0 of the epoch at frame 297, each a low write, a high write and
         // a read back
         d->bus_req = 0;
-        bool bus_allowed = plan.utc_first_even ? frame_rel >= 2 : frame_rel >= 310;
-        if (!bus_busy && !accesses.empty() && bus_allowed) {
-            current = accesses.front();
-            accesses.pop_front();
+        bool bus_allowed = plan.utc_first_even || plan.utc_edge ? frame_rel >= 2 : frame_rel >= 310;
+        auto due = timed.find(pair);
+        bool timed_now = due != timed.end();
+        if (timed_now && bus_busy) {
+            h.report("bus still busy at the timed access to " + std::to_string(due->second.addr) + " at pair " +
+                     std::to_string(pair));
+            timed.erase(due);
+            timed_now = false;
+        }
+        bool timed_near = !timed.empty() && timed.begin()->first <= pair + 16;
+        if (timed_now || (!bus_busy && !accesses.empty() && bus_allowed && !timed_near)) {
+            if (timed_now) {
+                current = due->second;
+                timed.erase(due);
+            } else {
+                current = accesses.front();
+                accesses.pop_front();
+            }
             d->bus_req = 1;
             d->bus_write = current.write;
             d->bus_addr = current.addr;
@@ -372,6 +438,10 @@ int main(int argc, char **argv) {
             }
         }
         h.tick();
+        if (h.context->gotError()) {
+            printf("FAIL RTL assertion at pair %llu, pulse count %u\n", (unsigned long long)pair, d->pulse_count);
+            return 1;
+        }
 
         // loss and holdover
         bool lost = d->pps_lost, hold = d->holdover;
@@ -392,7 +462,20 @@ int main(int argc, char **argv) {
         // bus completion
         if (bus_busy && d->bus_ack) {
             bus_busy = false;
-            if (d->bus_err) h.report("access to 0x" + std::to_string(current.addr) + " answered with an error");
+            if (d->bus_err && !current.refused)
+                h.report("access to 0x" + std::to_string(current.addr) + " answered with an error");
+            if (!d->bus_err && current.refused)
+                h.report("access to " + std::to_string(current.addr) + " at pair " + std::to_string(pair) +
+                         " accepted, expected an error");
+            if (current.check && d->bus_rdata != current.expect)
+                h.report("register " + std::to_string(current.addr) + " reads " + std::to_string(d->bus_rdata) +
+                         ", expected " + std::to_string(current.expect));
+            if (current.trial >= 0) {
+                Trial &t = trials[size_t(current.trial)];
+                t.answered = true;
+                accesses.push_back({false, 0x0045, 0, false, true, t.seconds_shown});
+                accesses.push_back({false, 0x0046, 0, false, true, t.base_shown});
+            }
             if (h.cycle - bus_started > 8) h.report("access answered after more than 8 cycles");
             if (current.write && (current.addr & 1) && current.addr >= 0x0800)
                 h.preloads.push_back({frame_now, int((current.addr - 0x0800) / 2), preloads[preload_next].second});
@@ -404,6 +487,50 @@ int main(int argc, char **argv) {
         } else if (bus_busy && h.cycle - bus_started > 64) {
             h.report("register access never answered");
             bus_busy = false;
+        }
+
+        // UTC trial aim and the next trial
+        if (plan.utc_edge && d->pulse_count != count_before) {
+            uint32_t n = d->pulse_count;
+            count_before = n;
+            if (trial_armed >= 0 && n == trials[size_t(trial_armed)].before + 1) {
+                const Trial &t = trials[size_t(trial_armed)];
+                if (pair != t.aim)
+                    h.report("UTC trial " + std::to_string(trial_armed) + ": pulse " + std::to_string(n) +
+                             " taken at pair " + std::to_string(pair) + ", aimed at " + std::to_string(t.aim));
+                trial_armed = -1;
+            }
+            bool eligible = utc_holdover ? d->holdover && n >= uint32_t(plan.pulses) + 2 : n >= 1;
+            if (trial_armed < 0 && trial_next < trials.size() && n >= effect_due && eligible) {
+                Trial &t = trials[trial_next];
+                uint32_t named = n + uint32_t(t.ahead);
+                bool named_even = int(named & 1) == parity_now;
+                if (named_even == utc_holdover) {
+                    t.before = n;
+                    t.named = named;
+                    t.seconds = 2000000 + 2 * uint32_t(trial_next) + (utc_holdover ? 1 : 0);
+                    t.aim = pair + pps_pairs;
+                    t.refused = named <= n + (t.offset >= 0 ? 1 : 0);
+                    timed[t.aim + uint64_t(t.offset) - 1] = {true, 0x0044, named};
+                    timed[t.aim + uint64_t(t.offset)] = {true, 0x0045, t.seconds, t.refused, false, 0, int(trial_next)};
+                    if (!t.refused) {
+                        parity_now = int(named & 1) ^ int(t.seconds & 1);
+                        parity_changes.push_back({named, parity_now});
+                        utc_seconds_expected = t.seconds;
+                        utc_base_expected = named;
+                        // The grid of a virtual pulse is placed when its frame starts, before this write.
+                        if (utc_holdover && t.offset < 0 && t.ahead == 1) placed_before.insert(named);
+                    }
+                    t.seconds_shown = utc_seconds_expected;
+                    t.base_shown = utc_base_expected;
+                    effect_due = t.refused ? n + 1 : named;
+                    trial_armed = int(trial_next++);
+                }
+            }
+            if (!trials_done && trial_next == trials.size() && trial_armed < 0 && n >= effect_due + 3) {
+                trials_done = true;
+                plan.last_frame = frame_rel + 72;
+            }
         }
 
         // marker spans, a few cycles after each pulse
@@ -690,6 +817,63 @@ int main(int argc, char **argv) {
             h.report(text);
         }
         if (d->pulse_count != 5) h.report("pulse count " + std::to_string(d->pulse_count) + " at the end, expected 5");
+    } else if (plan.utc_edge) {
+        // Every real pulse whose frame the records cover starts an epoch
+        // exactly when its UTC second is even, and the epoch carries its
+        // count. A virtual pulse moves no slot, so an even one starts an
+        // epoch only where the prediction reaches it from the last start,
+        // two seconds or more before it.
+        const bool check_numbers = !utc_holdover || args.number("holdover_epoch_numbers", 0);
+        auto even_second = [&](uint32_t q) {
+            int parity = 0;
+            for (const auto &c : parity_changes)
+                if (c.first <= q) parity = c.second;
+            if (placed_before.count(q)) parity ^= 1;
+            return int(q & 1) == parity;
+        };
+        size_t answered = 0;
+        for (const Trial &t : trials) answered += t.answered;
+        if (trial_next < trials.size() || answered < trials.size())
+            h.report(std::to_string(trial_next) + " of " + std::to_string(trials.size()) + " UTC trials ran, " +
+                     std::to_string(answered) + " answered");
+        uint64_t covered_end = 0;
+        for (const auto &e : heads) covered_end = std::max(covered_end, e.first + (e.second & 0x7FF));
+        std::map<uint64_t, uint32_t> pulse_at;
+        int epochs_checked = 0, long_epochs = 0, short_epochs = 0;
+        uint32_t last_start = 0;
+        for (uint32_t q = 2;; ++q) {
+            uint64_t f = plan.start_frame + ((plan.first_marker + uint64_t(q - 1) * pps_pairs) >> 11);
+            if (f >= covered_end) break;
+            pulse_at[f] = q;
+            auto it = heads.find(f);
+            bool starts = it != heads.end() && ((it->second >> 16) & 0xFF) == 0;
+            bool real = q <= uint32_t(plan.pulses);
+            bool expected = even_second(q) && (real || last_start == 0 || q - last_start >= 2);
+            if (starts != expected)
+                h.report("pulse " + std::to_string(q) + (starts ? " starts" : " does not start") +
+                         " an epoch at frame " + std::to_string(f) + ", its UTC second is " +
+                         (even_second(q) ? "even" : "odd"));
+            else if (starts && check_numbers && epochs[f] != q)
+                h.report("epoch at pulse " + std::to_string(q) + " numbered " + std::to_string(epochs[f]));
+            else if (starts)
+                ++epochs_checked;
+            if (starts && last_start != 0 && q - last_start == 3) ++long_epochs;
+            if (starts && last_start != 0 && q - last_start == 1) ++short_epochs;
+            if (starts) last_start = q;
+        }
+        for (const auto &e : heads)
+            if (((e.second >> 16) & 0xFF) == 0 && e.first > plan.start_frame + (plan.first_marker >> 11) &&
+                !pulse_at.count(e.first))
+                h.report("slot 0 at frame " + std::to_string(e.first) + ", where no pulse falls");
+        if (epochs_checked < 12) h.report("only " + std::to_string(epochs_checked) + " epoch starts checked");
+        if (utc_holdover ? long_epochs < 6 : short_epochs < 6)
+            h.report(std::to_string(long_epochs) + " three-second and " + std::to_string(short_epochs) +
+                     " one-second epochs, too few for the settings written");
+        for (size_t k = 0; k < trials.size(); ++k)
+            printf("UTC trial %zu: request %+d cycles from the pulse to %u, names %u, %s\n", k, trials[k].offset,
+                   trials[k].before + 1, trials[k].named, trials[k].refused ? "refused" : "accepted");
+        printf("UTC trials: %zu answered, %d epoch starts on the even seconds%s, %d after one second, %d after three\n",
+               answered, epochs_checked, check_numbers ? " with their pulse counts" : "", short_epochs, long_epochs);
     } else if (scenario == "spans") {
         if (span_checks < 12 || span_longest != 16)
             h.report(std::to_string(span_checks) + " spans checked, the longest over " + std::to_string(span_longest) +
