@@ -162,6 +162,8 @@ TESTS = [
     Test("stats_spans", "unit", "stats", ["+scenario=spans"], timeout=600),
     Test("stats_utc_edge", "unit", "stats", ["+scenario=utc_edge"], timeout=600),
     Test("stats_utc_edge_holdover", "unit", "stats", ["+scenario=utc_edge_holdover"], timeout=600),
+    Test("stats_utc_holdover_epochs", "unit", "stats", ["+scenario=utc_edge_holdover", "+holdover_epoch_numbers=1"],
+         timeout=600),
     Test("stats_extra_edge", "unit", "stats", ["+scenario=extra_edge"], timeout=600),
     Test("stats_unmarked", "unit", "stats", ["+scenario=unmarked"], timeout=600),
     Test("stats_half_edge", "unit", "stats", ["+scenario=half_edge"], timeout=600),
