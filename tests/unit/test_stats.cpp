@@ -253,6 +253,11 @@ int main(int argc, char **argv) {
         int trial = -1;                 // UTC_SECONDS write of this trial
     };
     std::deque<Access> accesses;
+    auto address = [](uint16_t a) {
+        char text[8];
+        snprintf(text, sizeof text, "0x%04x", a);
+        return std::string(text);
+    };
     for (const auto &p : preloads) {
         accesses.push_back({true, uint16_t(0x0800 + 2 * p.first), uint32_t(p.second)});
         accesses.push_back({true, uint16_t(0x0801 + 2 * p.first), uint32_t(p.second >> 32)});
@@ -401,7 +406,7 @@ int main(int argc, char **argv) {
         auto due = timed.find(pair);
         bool timed_now = due != timed.end();
         if (timed_now && bus_busy) {
-            h.report("bus still busy at the timed access to " + std::to_string(due->second.addr) + " at pair " +
+            h.report("bus still busy at the timed access to " + address(due->second.addr) + " at pair " +
                      std::to_string(pair));
             timed.erase(due);
             timed_now = false;
@@ -465,10 +470,10 @@ int main(int argc, char **argv) {
             if (d->bus_err && !current.refused)
                 h.report("access to 0x" + std::to_string(current.addr) + " answered with an error");
             if (!d->bus_err && current.refused)
-                h.report("access to " + std::to_string(current.addr) + " at pair " + std::to_string(pair) +
+                h.report("access to " + address(current.addr) + " at pair " + std::to_string(pair) +
                          " accepted, expected an error");
             if (current.check && d->bus_rdata != current.expect)
-                h.report("register " + std::to_string(current.addr) + " reads " + std::to_string(d->bus_rdata) +
+                h.report("register " + address(current.addr) + " reads " + std::to_string(d->bus_rdata) +
                          ", expected " + std::to_string(current.expect));
             if (current.trial >= 0) {
                 Trial &t = trials[size_t(current.trial)];
