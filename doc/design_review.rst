@@ -20,7 +20,9 @@ CR-8 to CR-10, and a review of the later changes to the detector's floors
 and job rule, by a reviewer who had no part in them, gave CR-11 to CR-14,
 and a review of the later timing changes to the reset and restart paths,
 the register bus, the IQ exporter, the arrival stamp and the engine, by a
-reviewer who had no part in them, found no fault. Every row holds a fault
+reviewer who had no part in them, found no fault, and a review of the end
+notices, the early reports and the second round of timing changes, by a
+reviewer who had no part in them, gave CR-15 to CR-20. Every row holds a fault
 shown by its failing case. A row stays open until the test or run named
 for it exists and passes.
 
@@ -1002,6 +1004,84 @@ for it exists and passes.
      - ``rx_model`` passes at 0b8c0d3 (no job, noise 2.56 dB below the
        threshold), ``rx_noise_floors`` fails (0.186)
      - closed
+
+   * - CR-15
+     - The end notice named the last frame read by its step, some 73 frames
+       after the bit that ended the frame. On the bit-exact model of one
+       168-bit burst (job start 1,056) the notice gave 2,349 where the
+       frame of the deciding step's bit is 2,275, so a weak burst starting
+       within those frames of the end stayed in the hold-off.
+     - medium
+     - ``X`` is the frame of ``t_(0,k-14)`` of the step that reports the
+       first good frame, or of the last step, in the specification, the
+       model and the RTL.
+     - ``rx_weak_after_peak`` (fails with the older ``X``, passes at
+       bce216e); the decode testbench compares each notice with the
+       model's and fails on a planted ``k - 13``. Holding ``X`` at the
+       first good frame while the reporter is busy for a whole step is
+       not exercised by any case
+     - open until the listed tests pass on the routed RTL
+   * - CR-16
+     - The hold-off keeps only its latest ignored peak. In the burst
+       testbench, a training peak on A (start 657) and a later peak on B
+       (start 957) both lie after ``X = 600`` and the notice comes in frame
+       1,250; only the job at 957 is written. When that later peak is a
+       data peak, its context finds no start flag and the message is lost.
+       This needs a notice more than some 450 frames late.
+     - low
+     - Keep up to four ignored peaks per group and open the earliest that
+       lies after ``X``. Not done.
+     - ``burst_notice_kept_training`` (fails, a known miss)
+     - open
+   * - CR-17
+     - The 64-bit run-on after a good frame ends the other paths, so in a
+       two-sector collision of a 72-bit message strong on A and a 168-bit
+       one strong on B in one slot, path 2 stops 96 bits before its own end
+       flag and only one message is decoded, against RX-3. With the good
+       frame now reported at its path's end the run-on only bounds how
+       long a context is held.
+     - medium
+     - Stop only the paths that hold the reported frame's antenna, and let
+       the other single-antenna path run to its own end. Not done: the
+       rule is the specification's, and the bit-exact model with a 400-bit
+       run-on decodes both messages.
+     - ``engine_runon`` (fails, a known miss)
+     - open
+   * - CR-18
+     - The time base's compares against the pulse count are taken a cycle
+       ahead, and their pulse-cycle terms were never exercised: a planted
+       swap of one of them passed every statistics test.
+     - low
+     - ``stats_utc_edge`` and ``stats_utc_edge_holdover`` put UTC writes one
+       cycle before, in and after the cycle of a real and a virtual pulse.
+       The planted swap fires the stale-compare assertion, and three more
+       plants are caught by the assertions or the outcome. The same case
+       found that in holdover the epoch number steps by two from the last
+       anchored epoch, so after a write that changes the even pulses it
+       falls behind the pulse count (``stats_utc_holdover_epochs``).
+     - ``stats_utc_edge`` and ``stats_utc_edge_holdover`` pass;
+       ``stats_utc_holdover_epochs`` fails, a known miss
+     - open
+   * - CR-19
+     - Notices made after a dsp reset, by a report under way or by
+       scheduler drops while ``ring_ok`` waits for its 1,008 frames, pass
+       the crossing reset and reach the detector, where the documents said
+       that none is given. The detector discards them, because no job of
+       the group has been written since the reset. Found by reading.
+     - low
+     - The documents now say what happens. No change to the RTL.
+     - none written
+     - open
+   * - CR-20
+     - A job that a full job FIFO drops, every job written during a det
+       reset among them, gives no notice and keeps the 1,200-frame
+       hold-off with no ``X``, so a weak burst after its message is held
+       off. Found by reading.
+     - low
+     - Have the detector take a dropped job's start as its ``X``. Not
+       done; the specification states the limit.
+     - none written
+     - open
 
 Rechecked without fault, with the figures in the specification: the PLL
 settings, the named clock and PLL input pins against the Trellis database,
