@@ -88,7 +88,7 @@ findings and their state are in `doc/design_review.rst`.
 |---|---|
 | Complete image packs on the pin plan | 1a7b911: 70,914 of 83,640 LUT and carry cells (84.8 %), 60,693 flip-flops (72.6 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 8 DCCA; `make pack` fails above 100 % of any resource |
 | Complete image placed and routed | 1a7b911, seed 7 of the committed flow: adc_a_clk 257.60, adc_b_clk 378.79, det_clk 90.93, eth_rxc 159.49 and eth_tx_clk 137.99 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 78.24 (Open); hold check passes; `global_check` passes (1.455 and 1.451 ns against 2.000); every block in its region; the bitstream packs (1,903,748 bytes, not a release image). Six of ten seeds routed, router1 1,416 to 3,937 s, det_clk met on five (`runs/pnr-1a7b911.md`, with its placement picture) |
-| Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); a burst that lifts its group inside the hold-off of a job that a weak burst's training peak opened now opens its own job, on an antenna that has been below the fall threshold for 32 frames in a row since that opening (`rx_rise_after_weak`, `burst_below_rise`, `burst_quiet`, `burst_peak_window`); a floor is the larger of the leasts of two interleaved sets of aligned eight-frame blocks, so one low window no longer sets it and noise alone opens no job at the reset threshold (`rx_floor_blocks`, `burst_floor_blocks`, and the noise check of `rx_model`: no job in 40,000 frames on eight entries, noise 2.56 dB below the threshold, where the former rule opened one); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist) |
+| Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); a burst that lifts its group inside the hold-off of a job that a weak burst's training peak opened now opens its own job, on an antenna that has been below the fall threshold for 32 frames in a row since that opening (`rx_rise_after_weak`, `burst_below_rise`, `burst_quiet`, `burst_peak_window`); a floor is the larger of the leasts of two interleaved sets of aligned eight-frame blocks, so one low window no longer sets it and noise alone opens no job at the reset threshold (`rx_floor_blocks`, `burst_floor_blocks`, and the noise check of `rx_model`: no job in 40,000 frames on eight entries, noise 2.56 dB below the threshold, where the former rule opened one); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist); each AIS job's engine returns an end notice with the frame of the bit that ended its first good frame, and a training peak that starts after it opens a job inside the hold-off, so a weak burst after a weak burst's peak job is decoded (`rx_weak_after_peak`, `burst_notice_*`, and the two-burst check of `rx_model`); a good frame is reported when its path ends, so the messages of a two-sector collision leave within 5 ms of their end flags while the third path runs on (`rx_collision_latency`, `engine_report`) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
 | Time of arrival | the specification bounds the engine's estimate as 5.49 + 416.7 + 83.3 ns + 3.29 sigma(SNR), from 736 messages of the bit-exact chain; the training tone's Hann window holds the clean estimate within 0.51/24 frame over job starts where the flat window moved it by -4.2 to +13.3/24 frame; `rx_single`, `rx2_arrival` and `rx2_arrival_ppm` meet it at the pins, for example +137 ns at -50 dBFS and -1,530 ns at -88 dBFS, A and B equal in holdover (055baaf) |
@@ -99,7 +99,7 @@ findings and their state are in `doc/design_review.rst`.
 | Host command protocol | Murphi models of the messages and of `host_control` cycle by cycle pass (1,681,317 and 6,614,232 states) and all 28 planted faults give their counterexample (`make model`, 438 s, 18d55a4); the two RTL faults they led to (a repeat of another operation count, a bus answer after the time-out) are fixed and tested by `host_repeats` |
 | Register map and domain resets | `regmap_walk` over the whole map through the UDP port; each domain reset alone by the host with an access in the first cycle after its release |
 | Receive scenarios at the top level, RTL equal to the bit-exact model | in CI: `rx_single`, `rx3_two_sector` (RX-3), `dr8_vde_group` (DR-8), `rx_asm_iq`, `dr3_job_fifo` (DR-3), `rx4_map_change` (RX-4), `rx5_threshold_copy` (RX-5), `rx2_arrival` (RX-2), `rx_lost_a`; in the longer suite `rx16_late_pulse` (RX-16), `dr7_rejoin` (DR-7) and `rx2_arrival_ppm` (SR-d) |
-| Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 143.82 (cc722a3, against 136); `iq_exporter` 108.15 (a35f2e5 with the head write of 07713a6, against 102.4); `det_copies` 432.90 (47dde22); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `det_stamp` 135.30 (seeds 1 and 2) |
+| Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 143.82 and 137.49 on seeds 1 and 2 with the end notices (0cf387f, against 136); `det_top` 96.32 and 108.54 on seeds 1 and 2 (bce216e, against 102.4, so seed 1 misses); `iq_exporter` 108.15 (a35f2e5 with the head write of 07713a6, against 102.4); `det_copies` 432.90 (47dde22); `time_base` 149.86 (6439d7c); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
 | Release checks | line coverage 95.17 % of 5,963 RTL lines, and the gate-level smoke test passes on the synthesized netlist (f2dafae, RTL of 42253a3); neither was run on the present RTL |
 | CI | `.ci/run` on a fresh clone of 1a7b911 with an empty HOME, with ten place-and-route runs on the machine: 150 passed, 0 failed, 1 known miss, in 1,115 s (top 916, models 932, synth 954; `runs/ci-times.md`) |
@@ -125,8 +125,11 @@ These are the known issues of this image. Each has its reason.
 | Arrival bound in the field (RX-20, RX-21) | no packet carries the SNR that the bound needs, so a host cannot apply it per message; a same-channel burst from another sector moves the estimate beyond the bound in about half of such collisions (a floating-point check) |
 | Map writes during the detector's frame work (RX-22) | burst_detect takes the map and thresholds as they change during its frame work, up to 1,024 cycles after a frame's last word, where the model takes them at the frame's read-out |
 | 1PPS monitor and markers (CR-1) | a marker sampled a pair after its pin edge, exactly half a period after a pulse, counts at the time base and not at the monitor, which leaves the loss without holdover for half a period. With both antennas down the time base still holds over on its own timer once an edge has counted since the last pulse, so STATUS then shows 1PPS present and holdover together. Not run: whether a dsp reset taken while the 1PPS pin is high yields a false first marker |
-| Job rule limits (CR-3, CR-4) | only the energy detector can see a burst end. After a job that a peak opened on a group that never went high, a later burst that lifts the group opens its own job at its rise, but one that does not lift it opens none up to 990 frames after that opening, because its training peak cannot be told from a data peak of the first burst (`burst_hold`; at `ENERGY_THRESHOLD` 0xFFFF, the value of the sensitivity runs, a group rises only at 256 times its floor). A burst within about 3 dB above the threshold can stay below the fall threshold for more than the 32 frames in mid-burst, and a training-like data peak then opens a second job (`burst_dip_weak`, a known miss at -78 to -76 dBFS in its scene; `burst_dip` passes at -75.8 dBFS). An antenna that returns in the first floor period blocks the exceptions until its own floors are set. The cases of CR-11 with an ordinary burst at -83 to -80 dBFS and of CR-12 with one antenna's first floors set in mid-burst were not written |
+| Job rule limits (CR-4, CR-16, CR-20) | a burst that does not lift its group is told from the burst before it only by that job's end notice. The hold-off keeps only its latest ignored peak for a notice that comes late, so when a later peak of the next burst comes before the notice it replaces the training peak (`burst_notice_kept_training`, a known miss; it needs a notice some 450 frames late). A job that a full job FIFO drops, or one in the notice queue at a reset, gives no notice and keeps its 1,200-frame hold-off. A job opened by a data or noise peak finds no start flag and ends some 47 bits after its start, and a later data peak of the same weak burst can then open another job. A burst within about 3 dB above the threshold can stay below the fall threshold for more than the 32 frames in mid-burst, and a training-like data peak then opens a second job (`burst_dip_weak`, a known miss at -78 to -76 dBFS in its scene; `burst_dip` passes at -75.8 dBFS). An antenna that returns in the first floor period blocks the exceptions until its own floors are set. The cases of CR-11 with an ordinary burst at -83 to -80 dBFS and of CR-12 with one antenna's first floors set in mid-burst were not written |
 | Host port | during a long eth_tx outage the control block forms a status packet before the reply queue has room, so events that set while it waits leave in a second packet; `async_fifo` opens its write side on its own release rather than after seeing the far end released; the `rst_eth_rx` and `rst_eth_tx` synchronizers into dsp_clk in `osier_top` feed STATUS bits that `host_core` replaces, so synthesis removes them. The budget floor forgives reply debt beyond -4,096 bytes by design. A dsp reset between the time base's intake of a `UTC_SECONDS` write, or a statistics read in progress, and its answer leaves the request to the 512-cycle time-out rather than an error answer (found by reading the register bus, not run) |
+| Collision of a short and a long message (CR-17) | the 64-bit run-on after a good frame ends the other paths, so a 72-bit message strong on A and a 168-bit one strong on B in one slot give one message (`engine_runon`, a known miss); the rule is the specification's, and the bit-exact model with a 400-bit run-on decodes both |
+| UTC epochs in holdover | after a `UTC_SECONDS` write that changes which pulses are even seconds in holdover, the epoch number steps by two from the last anchored epoch and falls behind the even pulse's count (`stats_utc_holdover_epochs`, a known miss); the epoch starts follow the setting |
+| End notice checks | holding the notice's frame at the first good frame while the reporter is busy for a whole step is not exercised by any case; notices made after a dsp reset reach the detector and are discarded, with no case written (CR-19) |
 | Other review rows | RX-11 and RX-14 have no test yet |
 | I/O budgets | `tools/io_budget.py` on 1a7b911 seed 7 passes every routed row (1PPS to the adc_a_clk, adc_b_clk and dsp_clk synchronizers 5.329, 2.427 and 4.976 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
 | Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet; `rx_export_hold`'s allowances for a record cut by the reset or discarded while export is off were not exercised |
