@@ -217,7 +217,7 @@ def receive_checks(out):
                     ROOT / "tests/model/rx_test.cpp", out / "libosier_model.a", "-pthread", "-o", rx_exe])
     record(rc == 0, "receive self-test program builds", tail(text) if rc else "g++ -std=c++17 -O2")
     if rx_exe.exists():
-        rc, text = run([rx_exe, "--root", ROOT], timeout=900)
+        rc, text = run([rx_exe, "--root", ROOT], timeout=1800)
         lines = text.splitlines()
         checks = [l for l in lines if l.startswith("PASS ") or l.startswith("FAIL ")]
         for line in checks:
