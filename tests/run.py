@@ -298,14 +298,14 @@ TESTS = [
     Test("reset_adc_b", "top", "top", ["+scenario=reset_adc_b"], timeout=900),
     Test("reset_adc_a_neg_value", "top", "top", ["+scenario=reset_adc_a", "+first_value_bias=1"],
          timeout=900, expect_fail="after the release returned"),
-    Test("dr3_reset_det_neg_release", "top", "top", ["+scenario=dr3_reset_det", "+release_shift=-1"],
+    Test("dr3_reset_det_neg_release", "top_rx_long", "top", ["+scenario=dr3_reset_det", "+release_shift=-1"],
          timeout=900, expect_fail="gave result 1, expected 0"),
     Test("regmap_walk", "top", "top", ["+scenario=regmap_walk"], timeout=900),
     Test("regmap_walk_neg_reset", "top", "top", ["+scenario=regmap_walk", "+walk_bias=1"],
          timeout=900, expect_fail="SCRATCH reset value"),
     Test("reset_adc_a_skew", "top", "top", ["+scenario=reset_adc_a", "+IDDRX2F_RST_SKEW_PS=70000"],
          timeout=900),
-    Test("reset_adc_a_neg_skew", "top", "top", ["+scenario=reset_adc_a", "+IDDRX2F_RST_SKEW_PS=100000"],
+    Test("reset_adc_a_neg_skew", "top_rx_long", "top", ["+scenario=reset_adc_a", "+IDDRX2F_RST_SKEW_PS=100000"],
          timeout=900, expect_fail="capture"),
     Test("dr2_repeat", "top", "top", ["+scenario=dr2_repeat"], timeout=900),
     Test("dr4_lost_adc", "top", "top", ["+scenario=dr4_lost_adc"], timeout=900),
@@ -316,12 +316,12 @@ TESTS = [
     Test("dr6_pps_handover", "top", "top", ["+scenario=dr6_pps_handover"], timeout=900),
     Test("pps_holdover", "top", "top", ["+scenario=pps_holdover"], timeout=900),
     Test("pps_extra_edge", "top", "top", ["+scenario=pps_extra_edge"], timeout=900),
-    Test("pps_extra_edge_neg_count", "top", "top", ["+scenario=pps_extra_edge", "+bad_expect=1"],
+    Test("pps_extra_edge_neg_count", "top_rx_long", "top", ["+scenario=pps_extra_edge", "+bad_expect=1"],
          timeout=900, expect_fail="after the extra edge"),
-    Test("pps_extra_edge_neg_due", "top", "top", ["+scenario=pps_extra_edge", "+bad_expect=2"],
+    Test("pps_extra_edge_neg_due", "top_rx_long", "top", ["+scenario=pps_extra_edge", "+bad_expect=2"],
          timeout=900, expect_fail="not declared lost"),
     Test("phy_reset", "top", "top", ["+scenario=phy_reset"], timeout=900),
-    Test("phy_reset_neg_hold", "top", "top", ["+scenario=phy_reset", "+bad_expect=1"],
+    Test("phy_reset_neg_hold", "top_rx_long", "top", ["+scenario=phy_reset", "+bad_expect=1"],
          timeout=900, expect_fail="eth_rst_n released"),
     Test("stats_tx_hold", "top", "top", ["+scenario=stats_tx_hold"], timeout=900),
     Test("stats_tx_hold_neg_drops", "top", "top", ["+scenario=stats_tx_hold", "+bad_expect=1"],
@@ -330,7 +330,7 @@ TESTS = [
     Test("slip_restarts", "top", "top", ["+scenario=slip_restarts"], timeout=900),
     Test("top_neg_channel", "top", "top", ["+scenario=tones_bursts", "+model_channel_bias=1"],
          timeout=900, expect_fail="mismatch"),
-    Test("top_neg_stats", "top", "top", ["+scenario=tones_bursts", "+model_nf_bias=1"],
+    Test("top_neg_stats", "top_rx_long", "top", ["+scenario=tones_bursts", "+model_nf_bias=1"],
          timeout=900, expect_fail="statistics mismatch"),
     Test("top_neg_adc_pins", "top", "top", ["+scenario=tones_bursts", "+adc_swap_edges=1"],
          timeout=900, expect_fail="capture A"),
@@ -384,10 +384,10 @@ TESTS = [
     Test("rx_collision_latency_neg", "top_rx_long", "top", ["+scenario=rx_collision_latency", "+bad_expect=1"],
          expect_fail="latency", timeout=2400),
     Test("export_budget_flood", "top", "top", ["+scenario=export_budget_flood"], timeout=900),
-    Test("export_budget_flood_neg", "top", "top",
+    Test("export_budget_flood_neg", "top_rx_long", "top",
          ["+scenario=export_budget_flood", "+floods=1", "+budget_bias_bytes=-2048"],
          expect_fail="held frames beyond the budget", timeout=900),
-    Test("top_neg_rx_ring", "top", "top", ["+scenario=rx_single", "+model_ring_bias=1"],
+    Test("top_neg_rx_ring", "top_rx_long", "top", ["+scenario=rx_single", "+model_ring_bias=1"],
          timeout=900, expect_fail="ring word mismatch"),
     Test("top_neg_rx_arrival", "top_rx_long", "top", ["+scenario=rx_single", "+arrival_bias_ns=1000"],
          timeout=2400, expect_fail="from the flag's pin time"),
@@ -670,7 +670,8 @@ def main():
             from gate import gate as suite
         return suite.main(sys.modules[__name__], args)
 
-    # The receive scenarios that CI has no time for run with the full-length suite.
+    # The receive scenarios and the longer negative runs that CI has no time
+    # for run with the full-length suite.
     wanted = {"all": {t.suite for t in TESTS} - {"full"}, "full": {"full", "top_rx_long"}}.get(args.suite, {args.suite})
     selected = [t for t in TESTS if t.suite in wanted and args.pattern in t.name]
     if not selected:

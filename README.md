@@ -49,7 +49,12 @@ every listed synchronizer feeds only its second, and runs the planted-fault
 check. It prints each stage's time, writes it to `build/ci_times.txt`, and
 ends with a line `ci: N passed, N failed, N known misses`. A test listed in
 `tests/known_misses.tsv` with its reason is counted as a known miss when it
-fails, and fails the run when it passes, so the list is kept exact.
+fails, and fails the run when it passes, so the list is kept exact. Eight
+top-level negative runs of 290 s or more, each a check run on its bad input,
+run with `make full` rather than in CI: `pps_extra_edge_neg_due`,
+`pps_extra_edge_neg_count`, `top_neg_stats`, `top_neg_rx_ring`,
+`reset_adc_a_neg_skew`, `export_budget_flood_neg`, `phy_reset_neg_hold`
+and `dr3_reset_det_neg_release`.
 
 | Target | What it does |
 |---|---|
@@ -64,7 +69,7 @@ fails, and fails the run when it passes, so the list is kept exact.
 | `make model` | the Murphi models of the host command protocol (needs Rumur, Debian package `rumur`), outside CI |
 | `python3 tests/run.py coverage`, `gate` | RTL line coverage of the CI tests, and the smoke test on the synthesized netlist |
 | `make fullload-rtl` | the receive RTL fed with bit-exact channel samples, 75 real slots of full load |
-| `make full` | full-length top-level runs (rates, full load, mixed load, failover) and the long receive scenarios |
+| `make full` | full-length top-level runs (rates, full load, mixed load, failover), the long receive scenarios and the longer negative runs |
 | `make release` | every result from committed files, from a clean checkout |
 
 `build/` may be a link to a cache folder. Each stage keys its output folder
