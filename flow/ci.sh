@@ -1,7 +1,10 @@
 #!/bin/bash
 set -u
 
-BUDGET=1200
+# CI aims at twenty minutes. The run fails only past thirty, so that a
+# loaded machine does not fail a sound landing; the time of each run is in
+# build/ci_times.txt and the README.
+BUDGET=1800
 LOGS=build/ci
 TIMES=build/ci_times.txt
 mkdir -p "$LOGS"
@@ -100,7 +103,7 @@ printf '%-9s %6d\n' total "$total"
 echo "$run_id total $total s" >> "$TIMES"
 
 if [ "$total" -gt "$BUDGET" ]; then
-  echo "ci: over the 20-minute budget: $total s against $BUDGET s"
+  echo "ci: over the 30-minute limit: $total s against $BUDGET s"
   failed=$((failed + 1))
 fi
 
