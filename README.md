@@ -87,8 +87,9 @@ present commit is that of 02a786f, whose layout did not finish
 and the second round of timing changes, so its figures are not those of the
 present RTL; the first image (capture, mixer, channelizer, statistics and
 Ethernet) met every clock on four seeds at 83a9d3f (`runs/seeds-83a9d3f.md`).
-CI figures come from `.ci/run` on a fresh clone of e9d0203 with an empty
-HOME; the present commit differs from it in documents and run records only.
+CI figures come from `.ci/run` on a fresh clone of b2472b3 with an empty
+HOME; the present commit differs from it in documents, run records and the
+time limit of `flow/ci.sh` only.
 The review findings and their state are in `doc/design_review.rst`.
 
 ### Met
@@ -111,7 +112,7 @@ The review findings and their state are in `doc/design_review.rst`.
 | Units out of context | `det_decode` 104.71 MHz (d05c699, seed 1, against 102.4); `burst_detect` 143.82 and 137.49 on seeds 1 and 2 with the end notices (0cf387f, against 136); `det_top` 96.32 and 108.54 on seeds 1 and 2 (bce216e, against 102.4, so seed 1 misses); `iq_exporter` 122.47 (e5f1f86, seed 1, against 102.4); `det_copies` 432.90 (47dde22); `time_base` 142.63 (3145ef0, seed 1); `packet_builder` 196.70 and `host_core` 174.43, 192.09 and 153.63 on eth_tx, eth_rx and dsp (7cbdf3e, against 166, 166 and 136); `export_queue` 195.69 and 239.52 (1ec287e, eth_tx and det); rings 174.89 and 124.53 (6a62e0a, dsp and det); `det_stamp` 135.30 (seeds 1 and 2) |
 | Receive-side area, module alone | the four engine stages 7,095 to 4,152 LUT and carry cells per engine; the engine core 10,172 to 8,543 flip-flops; `det_stamp` 1,845 to 1,105 and `iq_exporter` 4,775 to 4,113 LUT and carry cells; `burst_detect` 4,768 to 3,890 (2f84129 to the present, `runs/ooc-rx-*.md`) |
 | Release checks | line coverage 95.17 % of 5,963 RTL lines, and the gate-level smoke test passes on the synthesized netlist (f2dafae, RTL of 42253a3); neither was run on the present RTL |
-| CI | `.ci/run` on a fresh clone of 1a7b911 with an empty HOME, with ten place-and-route runs on the machine: 150 passed, 0 failed, 1 known miss, in 1,115 s (top 916, models 932, synth 954; `runs/ci-times.md`) |
+| CI | `.ci/run` on a fresh clone of b2472b3 with an empty HOME and nothing else running: 165 passed, 0 failed, 4 known misses, in 1,747 s (top 1,404, models 1,321, synth 1,105; `runs/ci-times.md`) |
 | Planted faults | 6 of 6 caught (`tests/cases/faults.tsv`) |
 
 ### Open
@@ -139,6 +140,7 @@ These are the known issues of this image. Each has its reason.
 | Collision of a short and a long message (CR-17) | the 64-bit run-on after a good frame ends the other paths, so a 72-bit message strong on A and a 168-bit one strong on B in one slot give one message (`engine_runon`, a known miss); the rule is the specification's, and the bit-exact model with a 400-bit run-on decodes both |
 | UTC epochs in holdover | after a `UTC_SECONDS` write that changes which pulses are even seconds in holdover, the epoch number steps by two from the last anchored epoch and falls behind the even pulse's count (`stats_utc_holdover_epochs`, a known miss); the epoch starts follow the setting |
 | End notice checks | holding the notice's frame at the first good frame while the reporter is busy for a whole step is not exercised by any case; notices made after a dsp reset reach the detector and are discarded, with no case written (CR-19) |
+| CI time | the twenty-minute aim is missed: 1,747 s on an idle machine at b2472b3, and 1,444 to 1,701 s on a loaded one. The unit, top and model stages share the machine's cores, and each has grown with the receive-side tests. `flow/ci.sh` fails a run past 3,600 s, because the same run has taken from 1,444 to 1,747 s as the machine's speed varied. Eight top-level negative runs were moved to the full-length suite |
 | Other review rows | RX-11 and RX-14 have no test yet |
 | I/O budgets | `tools/io_budget.py` on 1a7b911 seed 7, the last finished layout and an earlier RTL, passes every routed row (1PPS to the adc_a_clk, adc_b_clk and dsp_clk synchronizers 5.329, 2.427 and 4.976 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
 | Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet; `rx_export_hold`'s allowances for a record cut by the reset or discarded while export is off were not exercised |
