@@ -154,8 +154,11 @@ PACK_CHECK := awk '/Device utilisation:/ { table = 1; next } \
 
 # PLACE AND ROUTE
 # Every clock takes its FREQUENCY from the LPF; nothing here eases a failure.
+# Router1 is the default; router2 negotiates congestion on several threads
+# and is run by name (ROUTER=router2) where router1 leaves a seed unrouted.
 SEED      ?= 1
-PNR_FLAGS := --placer static --detailed-timing-report
+ROUTER    ?= router1
+PNR_FLAGS := --placer static --router $(ROUTER) --detailed-timing-report
 PNR_KEY   := $(shell $(STAMP) key pnr --set "$(NEXTPNR_VERSION)" --set "$(SYNTH_KEY)" --set "seed $(SEED)" \
                --set "$(PNR_FLAGS)" $(LPF) $(FLOORPLAN) flow/pnr_check.py)
 PNR_DIR   := $(BUILD)/pnr/$(PNR_KEY)

@@ -24,6 +24,14 @@ VERILATOR_FLAGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
 COMMON_CPP = ["tests/common/eth.cpp", "tests/common/rgmii.cpp"]
 
 
+# TIME-OUTS
+# A time-out catches a hang, not a slow run. The figures in TESTS and BUILDS
+# are about twice a run's time on an idle machine, but CI runs its three lanes
+# on the same cores, which has stretched runs to 0.97 of their figure and past
+# it, so each run is given TIMEOUT_SCALE times its figure.
+TIMEOUT_SCALE = 2
+
+
 @dataclass
 class Test:
     name: str
@@ -554,7 +562,7 @@ class Builder:
                 + [f"-P{spec.top}.{p}" for p in spec.params] + sources
             taken = self.cores.take(1)
             try:
-                rc, late = run_command(cmd, log, spec.timeout)
+                rc, late = run_command(cmd, log, spec.timeout * TIMEOUT_SCALE)
             finally:
                 self.cores.give(taken)
             if late:
@@ -581,7 +589,7 @@ class Builder:
         cmd += ["-o", "sim"]
         taken = self.cores.take(spec.cores)
         try:
-            rc, late = run_command(cmd, log, spec.timeout)
+            rc, late = run_command(cmd, log, spec.timeout * TIMEOUT_SCALE)
         finally:
             self.cores.give(taken)
         exe = folder / "obj" / "sim"
@@ -598,7 +606,7 @@ def verdict(test, rc, late, text):
     fails = [l for l in lines if l.startswith("FAIL")]
     passes = [l for l in lines if l.startswith("PASS")]
     if late:
-        return False, f"timed out after {test.timeout} s"
+        return False, f"timed out after {test.timeout * TIMEOUT_SCALE} s"
     if test.expect_fail:
         if not fails:
             return False, "negative case was not caught" + (f" ({passes[-1]})" if passes else "")
@@ -644,7 +652,7 @@ def run_test(test, builder):
     log = folder / "run.log"
     taken = builder.cores.take(1)
     try:
-        rc, late = run_command(cmd + test.args, log, test.timeout)
+        rc, late = run_command(cmd + test.args, log, test.timeout * TIMEOUT_SCALE)
     finally:
         builder.cores.give(taken)
     text = log.read_text(errors="replace")

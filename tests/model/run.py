@@ -77,7 +77,14 @@ def record(ok, name, detail):
     print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail), flush=True)
 
 
+# A time-out catches a hang. The figures below are about twice a run's time
+# on an idle machine; CI runs its three lanes on the same cores, so each run
+# is given TIMEOUT_SCALE times its figure, as in tests/run.py.
+TIMEOUT_SCALE = 2
+
+
 def run(cmd, timeout=600, **kwargs):
+    timeout *= TIMEOUT_SCALE
     try:
         done = subprocess.run([str(c) for c in cmd], capture_output=True, text=True, timeout=timeout, **kwargs)
         return done.returncode, done.stdout + done.stderr
