@@ -106,7 +106,7 @@ model:
 # SYNTHESIS
 SYNTH_FLAGS := -nowidelut
 SYNTH_KEY   := $(shell $(STAMP) key synth --set "$(YOSYS_VERSION)" --set "$(SYNTH_FLAGS)" \
-                 $(RTL) $(TABLES) $(CELLS_BB))
+                 $(RTL) $(TABLES) $(CELLS_BB) flow/synth.py)
 SYNTH_DIR   := $(BUILD)/synth/$(SYNTH_KEY)
 
 synth: $(SYNTH_DIR)/done
@@ -116,9 +116,8 @@ synth: $(SYNTH_DIR)/done
 
 $(SYNTH_DIR)/done:
 	mkdir -p $(SYNTH_DIR)
-	yosys -q -l $(SYNTH_DIR)/yosys.log -p "read_slang $(CELLS_BB) $(RTL) --top $(TOP); \
-	  synth_ecp5 $(SYNTH_FLAGS) -top $(TOP) -json $(SYNTH_DIR)/osier.json; \
-	  tee -q -o $(SYNTH_DIR)/stat.txt stat"
+	OSIER_READ="read_slang $(CELLS_BB) $(RTL) --top $(TOP)" OSIER_SYNTH_FLAGS="$(SYNTH_FLAGS)" \
+	  OSIER_TOP=$(TOP) OSIER_SYNTH_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/yosys.log -y flow/synth.py
 	$(STAMP) done $(SYNTH_DIR)
 
 # SYNCHRONIZER STRUCTURE
