@@ -21,27 +21,51 @@ module pulse_cross (
   // A change of any field is a record. One with the newest's pulse count
   // replaces it, as at the det end, so a real pulse that takes a virtual
   // one's place leaves the older record alone.
+  //
+  // The rule runs two cycles behind the time base in three registered
+  // steps, the reset with it, so that neither the subtraction nor the
+  // 65-bit compare drives the record registers' enables: step 1 takes the
+  // record, step 2 compares it with the one before and with the newest as
+  // step 3 will hold it, step 3 writes. Records change once a pulse, so the
+  // delay is of no consequence.
   logic [64:0] now_record, last_record;
   logic [64:0] latest, older;
   logic        older_valid;
-  logic        record_changed;
+  logic [64:0] record_1, record_2;     // the record at steps 1 and 2
+  logic        rst_1, rst_2;           // dsp_rst at the same steps
+  logic        changed_2, differs_2;   // the compares, at step 2's output
 
-  assign now_record     = {time_pulse, pair_count - time_pair, holdover};
-  assign record_changed = now_record != last_record;
+  assign now_record = {time_pulse, pair_count - time_pair, holdover};
+
+  always_ff @(posedge dsp_clk) begin
+    record_1 <= now_record;
+    rst_1    <= dsp_rst;
+    rst_2    <= rst_1;
+    record_2 <= record_1;
+  end
 
   always_ff @(posedge dsp_clk)
-    if (dsp_rst) begin
-      last_record <= now_record;
+    if (rst_1) begin
+      last_record <= record_1;
+      changed_2   <= 1'b0;
+      differs_2   <= 1'b0;
+    end else begin
+      last_record <= record_1;
+      changed_2   <= record_1 != last_record;
+      // the newest that step 3 holds when it takes this compare
+      differs_2   <= record_1[64:33] != (rst_2     ? NO_PULSE[64:33] :
+                                         changed_2 ? record_2[64:33] : latest[64:33]);
+    end
+
+  always_ff @(posedge dsp_clk)
+    if (rst_2) begin
       latest      <= NO_PULSE;
       older_valid <= 1'b0;
-    end else begin
-      last_record <= now_record;
-      if (record_changed) begin
-        latest <= now_record;
-        if (now_record[64:33] != latest[64:33]) begin
-          older       <= latest;
-          older_valid <= 1'b1;
-        end
+    end else if (changed_2) begin
+      latest <= record_2;
+      if (differs_2) begin
+        older       <= latest;
+        older_valid <= 1'b1;
       end
     end
 
@@ -86,7 +110,7 @@ module pulse_cross (
         held        <= latest;
         request     <= !request;
       end
-      if (record_changed && !dsp_rst)
+      if (changed_2)
         send_latest <= 1'b1;
     end
 
