@@ -1277,8 +1277,8 @@ word, because its correlator takes the 32 streams in four passes of eight,
 so a testbench must leave those gaps. The job FIFO holds 32 records
 while its reader stalls, because the writer counts them against the count of
 records taken, which crosses back in Gray code. A det reset alone
-restarts the pulse record handshake, and det_clk then holds the newest
-record again with no older one. ``det_copies`` keeps bit 9 of a map entry
+restarts the pulse record handshake, and the dsp end then sends its older
+and newest records again, older first. ``det_copies`` keeps bit 9 of a map entry
 at 0 and only bits 7:0 of ``CORRELATION_THRESHOLD``, as the registers do.
 
 ``ring_ok`` and the ring count. ``job_fifo`` also takes ``ring_frame`` from
