@@ -118,6 +118,7 @@ $(SYNTH_DIR)/done:
 	mkdir -p $(SYNTH_DIR)
 	OSIER_READ="read_slang $(CELLS_BB) $(RTL) --top $(TOP)" OSIER_SYNTH_FLAGS="$(SYNTH_FLAGS)" \
 	  OSIER_TOP=$(TOP) OSIER_SYNTH_DIR=$(SYNTH_DIR) yosys -q -l $(SYNTH_DIR)/yosys.log -y flow/synth.py
+	test -s $(SYNTH_DIR)/osier.json -a -s $(SYNTH_DIR)/stat.txt
 	$(STAMP) done $(SYNTH_DIR)
 
 # SYNCHRONIZER STRUCTURE

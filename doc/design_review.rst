@@ -22,7 +22,10 @@ and a review of the later timing changes to the reset and restart paths,
 the register bus, the IQ exporter, the arrival stamp and the engine, by a
 reviewer who had no part in them, found no fault, and a review of the end
 notices, the early reports and the second round of timing changes, by a
-reviewer who had no part in them, gave CR-15 to CR-20. Every row holds a fault
+reviewer who had no part in them, gave CR-15 to CR-20, and a review of the
+synthesis of small synchronous resets and of the pulse-record rule in
+registered steps, by a reviewer who had no part in them, gave CR-21 to
+CR-26. Every row holds a fault
 shown by its failing case. A row stays open until the test or run named
 for it exists and passes.
 
@@ -1080,6 +1083,68 @@ for it exists and passes.
      - low
      - Have the detector take a dropped job's start as its ``X``. Not
        done; the specification states the limit.
+     - none written
+     - open
+   * - CR-21
+     - ``flow/synth.py`` counts a synchronous reset class by the name of
+       its R net before the flip-flops are legalised. It leaves out the
+       clock, the reset's polarity and the enable of an enable-over-reset
+       flip-flop, which gets an LSR of its own (R and the enable). So
+       classes of one to three flip-flops stay on LSR: 14 of 22 in
+       ``tests/cases/small_resets.sv``, and 10 flip-flops in 4 classes of
+       the image, 2 of them in one-flop synchronous classes of
+       ``u_burst``.
+     - low
+     - Group by clock, R and their polarities, and by the enable for an
+       enable-over-reset flip-flop, or count the LSR nets after
+       legalisation. Not done in this layout's flow.
+     - ``small_resets`` (fails, a known miss)
+     - open
+   * - CR-22
+     - If ``synth_ecp5`` had no ``map_ffs`` label, ``flow/synth.py`` would
+       finish with status 0 and write no netlist, and ``make synth`` would
+       mark the stage done. Shown on a copy of the pass with the label
+       renamed.
+     - low
+     - The recipe now fails without a netlist and a statistics file
+       (``test -s``). The script itself still does not fail when it finds
+       no synchronous flip-flop before the mapping.
+     - none written
+     - open
+   * - CR-23
+     - ``flow/synth.py`` leaves through ``os._exit``, which drops the
+       buffered end of ``yosys.log`` (the statistics command line and the
+       closing summary). ``osier.json`` and ``stat.txt`` are whole.
+     - low
+     - Flush the C streams before leaving. Not done in this layout's flow.
+     - none written
+     - open
+   * - CR-24
+     - The ``pulse_cross`` test kept records at least 32 cycles apart, so
+       the selection of the record that the write step will hold, for a
+       record one or two cycles after another, was never used: a mutant
+       without it passed every row.
+     - low
+     - A row with records 1 to 3 cycles apart, checked cycle by cycle
+       against the earlier unit fed two cycles late.
+     - ``pulse_cross_close``
+     - open
+   * - CR-25
+     - The window of ``pulse_cross_det_release`` was given as the first
+       five cycles after the dsp end leaves the crossing reset, which is
+       the earlier unit's. For the present unit it is a record entering
+       the time base about four cycles before to two after that release.
+     - low
+     - The known-miss text and the README give the present window.
+     - ``pulse_cross_det_release`` (fails, a known miss)
+     - open
+   * - CR-26
+     - ``make ooc`` still runs plain ``synth_ecp5`` and does not key on
+       ``flow/synth.py``, so the figures out of context no longer come
+       from the image's synthesis. Found by reading.
+     - low
+     - Run the units out of context through ``flow/synth.py``. Not done;
+       the README says so.
      - none written
      - open
 

@@ -60,9 +60,9 @@ and `dr3_reset_det_neg_release`.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `make pack` | synthesis of the whole image, packing on the LPF |
+| `make synth`, `make pack` | synthesis of the whole image (`flow/synth.py`: `synth_ecp5 -nowidelut`, with the synchronous resets of four flip-flops or fewer taken into the data input), packing on the LPF |
 | `make crossings` | the synchronizer structure rules of `tools/cdc_check.py` on the synthesized image |
-| `make pnr SEED=n` | full place and route with the floorplan and every clock constrained |
+| `make pnr SEED=n` | full place and route with the floorplan and every clock constrained (`ROUTER=router2` to route with router2) |
 | `make seeds` | seeds 1 to 4 side by side, judged by the committed-seed rule |
 | `make bitstream` | ecppack of the committed seed |
 | `make ooc UNIT=name` | one unit alone, out of context, at its clock plus a third |
@@ -124,7 +124,7 @@ These are the known issues of this image. Each has its reason.
 | Complete image timing | the present RTL has no routed figure: its layout did not finish, and the placer's estimates before routing were det_clk 66.41 to 69.89 and dsp_clk 48.81 to 54.97 MHz on seeds 3, 4 and 6 of 02a786f (`runs/pnr-02a786f.md`). So the 83.74 and 90.55 MHz of the b181488 image are not shown to be reached, and there is no release bitstream. The last finished layout, of 1a7b911, met no dsp_clk on any seed (61.61 to 83.79 MHz against 102.4; seed 7: det_clk 90.93, dsp_clk 78.24), limited by a register-bus request register through the read select that gathers both antennas' settings, and by the time base's UTC compare. The present RTL gives each antenna's settings a request and answer register of its own, takes the UTC compares a cycle ahead and registers the IQ exporter's end offsets and exponent tries, none of which has been routed. Out of context, `det_top` reaches 96.32 and 108.54 MHz on seeds 1 and 2 against 102.4 (bce216e) |
 | Router and placer | on 02a786f, five of eight seeds stayed in the static placer's strict legalisation for 55 minutes and were stopped, and seeds 3, 4 and 6 were stopped in router1 after 4,689 to 4,818 s with 31,038 to 124,263 arcs left, with tests and CI sharing the machine. At 1a7b911 router1 took 2,790 to 3,940 s on five seeds and left 20,000 to 53,000 arcs on two more. The legaliser's cause was not traced, and the share of congestion and of machine load in the slow routing was not separated. `make seeds` needs every clock met and was not run |
 | Crossing check on the routed images (DR-15) | the notice queue's rows pass the structure check of `make crossings` on the present RTL (87 crossings), but no routed image of it exists. `tools/cdc_check.py` on 1a7b911 seed 7 fails on the ten untimed rows only (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets), which nextpnr does not time, as on b181488 seed 5 (`runs/pnr-1a7b911.md`) |
-| Pulse records after a det reset | a record with a new pulse count that the dsp end takes in the first five dsp_clk cycles after it leaves a det-only crossing reset arrives while the older record is being sent again, so det shows the new record over the record before the replaced newest (`pulse_cross_det_release`, a known miss, also in the unit before its timing change) |
+| Pulse records after a det reset | a record with a new pulse count that enters the unit from about four dsp_clk cycles before to two after the dsp end leaves a det-only crossing reset arrives while the older record is being sent again, so det shows the new record over the record before the replaced newest (`pulse_cross_det_release`, a known miss, also in the unit before its timing change) |
 | Pulse records against the unit before its timing change | with resets at random times, a record within about two dsp_clk cycles of a crossing reset's edge reaches det one value apart from the earlier unit, one value fewer when a det reset cuts it and one more when a holdover flip comes during the sending again (`pulse_cross_unseparated`, a known miss). The new unit equals the earlier one fed two cycles late in every det_clk cycle, and the two agree value for value when records keep 32 cycles from a reset request and 60 from its end (`pulse_cross`) |
 | Global network delay | nextpnr and the ECP5 database give the global networks no delay, so the reset paths of rst_dsp and rst_det are reported without it. `global_check` holds each bridge within 2.000 ns of its DCCA and leaves 7.478 ns of dsp_clk and 10.733 ns of det_clk to the network, an open figure until it is measured; loads behind logic have no budget of their own (CR-6) |
 | Job rule hold-off (CR-10) | the hold-off of a job opened by a rise in a burst's ramp-up ends 40 to 70 frames before a one-slot burst with four stuffing bits ends; whether it must reach the end is not settled |
