@@ -1127,7 +1127,7 @@ for it exists and passes.
      - low
      - A row with records 1 to 3 cycles apart, checked cycle by cycle
        against the earlier unit fed two cycles late.
-     - ``pulse_cross_close``
+     - ``pulse_cross_close_records`` passes
      - open
    * - CR-25
      - The window of ``pulse_cross_det_release`` was given as the first
