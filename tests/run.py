@@ -281,6 +281,7 @@ TESTS = [
     Test("pulse_cross_seed", "unit", "pulse_cross", ["+scenario=random", "+seed=7", "+records=4000"]),
     Test("pulse_cross_unseparated", "unit", "pulse_cross", ["+scenario=random", "+unseparated"]),
     Test("pulse_cross_det_release", "unit", "pulse_cross", ["+scenario=det_release"]),
+    Test("pulse_cross_close_records", "unit", "pulse_cross", ["+scenario=close_records"]),
     Test("small_resets", "unit", "small_resets", timeout=600),
     Test("pulse_cross_neg_sequence", "unit", "pulse_cross", ["+bad_expect=1"], expect_fail="sequence mismatch"),
     Test("pulse_cross_neg_cycle", "unit", "pulse_cross", ["+scenario=random", "+bad_expect=3"],

@@ -126,6 +126,7 @@ module test_pulse_cross;
   logic [130:0] new_pending[$], ref_pending[$];
   realtime      new_times[$], ref_times[$];
   bit           watching = 0;
+  bit           sequenced = 1;   // compare the two units value for value
   int           compared = 0;
   realtime      lag_least = 1e9, lag_most = -1e9;
 
@@ -147,7 +148,7 @@ module test_pulse_cross;
         ref_times.push_back($realtime);
       end
 
-      while (new_pending.size() > 0 && ref_pending.size() > 0) begin
+      while (sequenced && new_pending.size() > 0 && ref_pending.size() > 0) begin
         logic [130:0] new_value, ref_value;
         realtime lag;
         new_value = new_pending.pop_front();
@@ -261,6 +262,17 @@ module test_pulse_cross;
     if ({ref_pulse_new, ref_pulse_old, ref_old_valid} != want)
       fail($sformatf("rule, %s: reference shows %s, expected %s", label,
                      show({ref_pulse_new, ref_pulse_old, ref_old_valid}), show(want)));
+  endtask
+
+  // The dsp end's newest two against the rule, for records too close
+  // together for the det end to take each one.
+  task automatic check_dsp_state(string label);
+    rule_checks++;
+    if (u_dut.latest != model_latest || u_dut.older_valid != model_older_valid ||
+        (model_older_valid && u_dut.older != model_older))
+      fail($sformatf("rule at the dsp end, %s: new unit newest %s older %s valid %0d, expected newest %s older %s valid %0d",
+                     label, show_record(u_dut.latest), show_record(u_dut.older), u_dut.older_valid,
+                     show_record(model_latest), show_record(model_older), model_older_valid));
   endtask
 
   // The det end's values since a mark, against a list, for both units.
@@ -492,6 +504,54 @@ module test_pulse_cross;
     end
   endtask
 
+  // CLOSE RECORDS
+  // Runs of two to six records 1 to 3 dsp_clk cycles apart. A record one
+  // cycle behind another is compared in step 2 with the one that step 3 is
+  // writing in the same cycle. Each run settles before the next. Without a reset the det end
+  // takes only newest records, so after one run in four a det reset alone,
+  // far from any record, has the older one sent again.
+  // The value-for-value comparison is off, because the handshake of the
+  // on-time reference samples a run two cycles earlier and can take another
+  // of its records, so the late reference alone is compared.
+  int close_runs = 0, close_compares = 0, close_decisive = 0;
+
+  // step 2 against a record in step 3
+  always @(posedge dsp_clk)
+    if (watching && !u_dut.rst_1 && !u_dut.rst_2 && u_dut.changed_2 && u_dut.record_1 != u_dut.last_record) begin
+      close_compares++;
+      if (u_dut.record_2[64:33] != u_dut.latest[64:33]) close_decisive++;
+    end
+
+  task automatic run_close_records(int count);
+    logic [31:0] pulse, marker;
+    logic        hold;
+    int          run_length;
+    dsp_cycles(300);
+    pulse  = next_pulse;
+    marker = next_marker;
+    hold   = next_hold;
+    while (records_sent < count) begin
+      run_length = $urandom_range(6, 2);
+      close_runs++;
+      for (int n = 0; n < run_length; n++) begin
+        if (n > 0) dsp_cycles($urandom_range(3, 1));
+        random_change(pulse, marker, hold);
+        model_record({pulse, marker, hold});
+      end
+      dsp_cycles($urandom_range(400, 100));
+      check_dsp_state($sformatf("close records, run ending with record %0d", records_sent));
+      if (new_pulse_new != model_latest)
+        fail($sformatf("rule, close records, run ending with record %0d: new unit shows %s at det, newest is %s",
+                       records_sent, show_record(new_pulse_new), show_record(model_latest)));
+      if ($urandom_range(3) == 0) begin
+        det_reset_step($urandom_range(16, 1));
+        resets_sent++;
+      end
+    end
+    if (close_decisive == 0)
+      fail("stimulus: no record was compared with a newest of another count in step 3");
+  endtask
+
   // MAIN
   string scenario = "all";
   int    seed = 1, count = 2000;
@@ -522,6 +582,10 @@ module test_pulse_cross;
 
     if (scenario == "all" || scenario == "rules") run_rules();
     if (scenario == "det_release") run_det_release();
+    if (scenario == "close_records") begin
+      sequenced = 0;
+      run_close_records(count);
+    end
     if (scenario == "all" || scenario == "random") begin
       if (separated) begin
         random_records(count);
@@ -534,10 +598,13 @@ module test_pulse_cross;
     end
     dsp_cycles(500);
 
-    if (new_pending.size() != 0 || ref_pending.size() != 0)
+    if (sequenced && (new_pending.size() != 0 || ref_pending.size() != 0))
       fail($sformatf("sequence length: new unit showed %0d values, reference %0d",
                      new_history.size(), ref_history.size()));
-    if (errors == 0)
+    if (errors == 0 && scenario == "close_records")
+      $display("PASS %0d records in %0d runs 1 to 3 cycles apart and %0d det resets between runs (seed %0d), %0d compared with the record in step 3, %0d of them under another count than the newest, %0d rule checks, %0d det_clk cycles equal to the late reference",
+               records_sent, close_runs, resets_sent, seed, close_compares, close_decisive, rule_checks, cycles_compared);
+    else if (errors == 0)
       $display("PASS %0d rule checks, %0d records and %0d resets at random (seed %0d, %0s), %0d det-end values equal to the reference, new unit %.1f to %.1f ns behind, %0d det_clk cycles equal to the late reference",
                rule_checks, records_sent, resets_sent, seed, separated ? "separated" : "unseparated", compared, lag_least, lag_most, cycles_compared);
     else

@@ -125,7 +125,7 @@ These are the known issues of this image. Each has its reason.
 | Router and placer | on 02a786f, five of eight seeds stayed in the static placer's strict legalisation for 55 minutes and were stopped, and seeds 3, 4 and 6 were stopped in router1 after 4,689 to 4,818 s with 31,038 to 124,263 arcs left, with tests and CI sharing the machine. At 1a7b911 router1 took 2,790 to 3,940 s on five seeds and left 20,000 to 53,000 arcs on two more. The legaliser's cause was not traced, and the share of congestion and of machine load in the slow routing was not separated. `make seeds` needs every clock met and was not run |
 | Crossing check on the routed images (DR-15) | the notice queue's rows pass the structure check of `make crossings` on the present RTL (87 crossings), but no routed image of it exists. `tools/cdc_check.py` on 1a7b911 seed 7 fails on the ten untimed rows only (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets), which nextpnr does not time, as on b181488 seed 5 (`runs/pnr-1a7b911.md`) |
 | Pulse records after a det reset | a record with a new pulse count that the dsp end takes in the first five dsp_clk cycles after it leaves a det-only crossing reset arrives while the older record is being sent again, so det shows the new record over the record before the replaced newest (`pulse_cross_det_release`, a known miss, also in the unit before its timing change) |
-| Pulse records against the unit before its timing change | with resets at random times, a record within about two dsp_clk cycles of a crossing reset's edge reaches det one value apart from the earlier unit, one value fewer when a det reset cuts it and one more when a holdover flip comes during the sending again (`pulse_cross_unseparated`, a known miss). The new unit equals the earlier one fed two cycles late in every det_clk cycle, and the two agree value for value when records keep 32 cycles from a reset request and 60 from its end (`pulse_cross`) |
+| Pulse records against the unit before its timing change | with resets at random times, a record within about two dsp_clk cycles of a crossing reset's edge reaches det one value apart from the earlier unit, one value fewer when a det reset cuts it and one more when a holdover flip comes during the sending again (`pulse_cross_unseparated`, a known miss). The new unit equals the earlier one fed two cycles late in every det_clk cycle, and the two agree value for value when records keep 32 cycles from a reset request and 60 from its end (`pulse_cross`). Records 1 to 3 dsp_clk cycles apart are compared with the late unit and the record rule only, because the earlier unit's handshake can take another record of such a run (`pulse_cross_close_records`) |
 | Global network delay | nextpnr and the ECP5 database give the global networks no delay, so the reset paths of rst_dsp and rst_det are reported without it. `global_check` holds each bridge within 2.000 ns of its DCCA and leaves 7.478 ns of dsp_clk and 10.733 ns of det_clk to the network, an open figure until it is measured; loads behind logic have no budget of their own (CR-6) |
 | Job rule hold-off (CR-10) | the hold-off of a job opened by a rise in a burst's ramp-up ends 40 to 70 frames before a one-slot burst with four stuffing bits ends; whether it must reach the end is not settled |
 | Floorplan check of multipliers (CR-9) | `pnr_check` checks multipliers against the RAM groups' columns only; a DSP block shared by two clocks is caught by `cdc_check`'s multiplier rule instead |
