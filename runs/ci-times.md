@@ -180,3 +180,30 @@ runs of 290 s or more to the full-length suite, and b2472b3 made the run fail pa
 the limit to 3,600 s and the figures vary more with the machine than with the load. The twenty-minute aim is not met (README, Open). The four known misses counted are
 `burst_dip_weak`, `burst_notice_kept_training`, `engine_runon` and `stats_utc_holdover_epochs`; the models
 stage counts as one pass, and its own known miss, `rx_noise_floors`, shows only in its log.
+
+## Time-outs at twice their figures
+
+The project's CI run of fc2c791 failed at 2,088 s on one test:
+`sens_short` passed its 600 s time-out while the three lanes shared the cores (290 s on an idle machine,
+512 s on the most loaded of the runs above), and six other tests had reached 0.85 to 0.97 of their own.
+`tests/run.py` and `tests/model/run.py` now give every run twice its figure. Two runs of `.ci/run`
+followed, each in a fresh clone with an empty HOME, beside three to seven place-and-route runs of the
+complete image:
+
+| Stage | fc2c791 (project CI) | 5885cc0 | 63a7c63 |
+|---|---|---|---|
+| unit | 349 | 271 | 216 |
+| top | 1,632 | 1,491 | 1,241 |
+| faults | 78 | 63 | 52 |
+| synth | 758 | 1,634 | 1,372 |
+| crossings | 87 | 64 | 44 |
+| models | 1,183 | 1,781 | 1,482 |
+| tools | 137 | 110 | 82 |
+| total (s) | 2,088 | 1,891 | 1,564 |
+| closing line | 164 passed, 1 failed, 4 known misses | 170 passed, 0 failed, 6 known misses | 171 passed, 0 failed, 7 known misses |
+
+The unit stage gained the pulse-record rows and `small_resets`. The known misses counted at 63a7c63 are
+`burst_dip_weak`, `burst_notice_kept_training`, `engine_runon`, `stats_utc_holdover_epochs`,
+`pulse_cross_det_release`, `pulse_cross_unseparated` and `small_resets`; the models stage counts as one
+pass, and its own known miss, `rx_noise_floors`, shows only in its log. The twenty-minute aim is still
+missed.
