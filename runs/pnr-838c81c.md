@@ -27,8 +27,21 @@ the rise in legalisation in parentheses:
 
 ## Routing
 
-RESULTS_TABLE
+No seed had routed when the record was written (11:15 UTC), so there is no routed figure of this image.
+
+| Seed | Router1 at 11:13 UTC |
+|---|---|
+| 2 | 75,131 arcs left after 2,993 s |
+| 3 | 17,205 arcs left after 4,189 s |
+| 5 | 32,822 arcs left after 3,145 s |
+| 6 | stopped at 10:47 after 2,158 s, 130,384 arcs left |
+| 14 | stopped at 10:47 after 2,419 s, 196,574 arcs left |
+
+The two layouts of 859b809 were stopped at 10:36 in router1, seed 3 after 1,654 s with 88,431 arcs left and
+seed 6 after 1,727 s with 162,766, to leave the machine to the runs of 838c81c.
 
 ## Not run
 
-NOT_RUN
+The routed timing, hold, global, crossing and I/O budget checks, the bitstream and the placement picture
+of this image. `make seeds`, `make release`, the full-length runs, coverage and the gate-level smoke test
+on this RTL.
