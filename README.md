@@ -14,11 +14,9 @@ SystemVerilog in the subset that Yosys (read_slang), Verilator and Icarus
 accept.
 
 The image holds every unit of the product on the board's real pinout. It
-packs at 87 % of the device's LUTs. The layout of the present RTL and
-synthesis (838c81c) did not finish in the time given to it. The last
-finished layout is that of 02a786f, the RTL before the pulse-record steps
-and the synthesis of small resets, whose seeds 3 and 6 met every clock but
-dsp_clk, at 72.64 and 78.08 MHz against 102.4 (see Open).
+packs at 81 % of the device's LUT4 and 73 % of its flip-flops. Its image
+of record, seed 5 of 838c81c, meets every clock but dsp_clk, which reaches
+91.70 MHz against 102.4 (see Open), with det_clk at 89.06 MHz.
 
 ## Documents
 
@@ -81,11 +79,10 @@ content of its inputs changes.
 
 The figures below name the commit and run they come from. The RTL and
 synthesis flow of the present commit are those of 838c81c (synthesis key
-`49b7838be7291f59`), whose layout did not finish (`runs/pnr-838c81c.md`).
-The complete image was last placed and routed at 02a786f
-(`runs/pnr-02a786f.md`), whose RTL lacks the pulse-record steps and whose
-synthesis kept every synchronous reset on LSR, so its figures are not those
-of the present image; the first image (capture, mixer, channelizer,
+`49b7838be7291f59`), and its layout figures come from seeds 3 and 5 of that
+netlist (`runs/pnr-838c81c.md`). The RTL before the pulse-record steps and
+the synthesis of small resets was placed and routed at 02a786f
+(`runs/pnr-02a786f.md`); the first image (capture, mixer, channelizer,
 statistics and Ethernet) met every clock on four seeds at 83a9d3f
 (`runs/seeds-83a9d3f.md`). CI figures come from `.ci/run` on a fresh clone
 of 63a7c63 with an empty HOME; the present commit differs from it in
@@ -96,8 +93,8 @@ The review findings and their state are in `doc/design_review.rst`.
 
 | Item | Figure |
 |---|---|
-| Complete image packs on the pin plan | 02a786f: 72,686 of 83,640 LUT and carry cells (86.9 %), 61,681 flip-flops (73.7 %), 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 8 DCCA (placer's count, `runs/pnr-02a786f.md`); `make pack` fails above 100 % of any resource |
-| Complete image placed and routed, last finished layout (earlier RTL) | 02a786f, seed 6 of the flow of 9a54b2c: adc_a_clk 250.82, adc_b_clk 266.81, det_clk 88.36, eth_rxc 179.05 and eth_tx_clk 143.82 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 78.08 (Open); seed 3: det_clk 93.91, dsp_clk 72.64; hold check passes; `global_check` passes (1.451 ns against 2.000); every block in its region; the bitstream packs (1,927,955 bytes, not a release image). Router1 took 5,386 and 6,039 s on a machine otherwise idle (`runs/pnr-02a786f.md`, with its placement picture) |
+| Complete image packs on the pin plan | 838c81c: 67,810 of 83,640 LUT4 (81 %) and 61,741 flip-flops (73 %) in the packer's count (`runs/pnr-838c81c.md`); at 02a786f 72,686 TRELLIS_COMB cells (86.9 %) with the LUT RAM and carry cells, 181 of 208 DP16KD (87.0 %), 70 of 156 MULT18X18D, 8 DCCA (`runs/pnr-02a786f.md`); `make pack` fails above 100 % of any resource |
+| Complete image placed and routed | 838c81c, seed 5 of the committed flow: adc_a_clk 345.30, adc_b_clk 187.44, det_clk 89.06, eth_rxc 159.36 and eth_tx_clk 157.58 MHz against 102.4, 102.4, 76.8, 125 and 125, dsp_clk 91.70 (Open); seed 3: det_clk 82.47, dsp_clk 87.80; hold check passes; `global_check` passes (1.419 ns against 2.000); every block in its region; the bitstream packs (1,910,503 bytes, not a release image). Router1 took 4,442 and 5,338 s, and every one of five seeds passed the placer's strict legalisation (`runs/pnr-838c81c.md`, with its placement picture). At 02a786f, before the pulse-record steps and the synthesis of small resets, seeds 3 and 6 reached dsp_clk 72.64 and 78.08 MHz (`runs/pnr-02a786f.md`) |
 | Design defects mended, each with a test that fails on the earlier RTL | the 1PPS monitor counts only pulses and decides the loss, and holdover follows it (`pps_extra_edge`, `stats_extra_edge`, `stats_unmarked`, `stats_half_edge`); one job per AIS burst before the first floors (`rx_first_floors`, `burst_first_floors`) and for a burst that never lifts its group, whose data peaks opened further jobs (`rx_data_peaks`, `burst_data_peaks`), with a burst's end now taken from 32 frames in a row below the threshold after a high frame (`burst_dip`); a burst that lifts its group inside the hold-off of a job that a weak burst's training peak opened now opens its own job, on an antenna that has been below the fall threshold for 32 frames in a row since that opening (`rx_rise_after_weak`, `burst_below_rise`, `burst_quiet`, `burst_peak_window`); a floor is the larger of the leasts of two interleaved sets of aligned eight-frame blocks, so one low window no longer sets it and noise alone opens no job at the reset threshold (`rx_floor_blocks`, `burst_floor_blocks`, and the noise check of `rx_model`: no job in 40,000 frames on eight entries, noise 2.56 dB below the threshold, where the former rule opened one); `eth_rst_n` released 1,024,000 dsp_clk cycles after `por_dsp` (`phy_reset`, `reset_ctrl_phy`); no statistics word taken while eth_tx is in reset (`stats_tx_hold`, `host_stats_reset`); the export credit saturates at -4,096 and +4,096 bytes (`export_budget_flood`, `host_budget`); the export queue compares on the second synchronizer flop, and `make crossings` fails a first flop that feeds logic (12 faults on the earlier netlist); each AIS job's engine returns an end notice with the frame of the bit that ended its first good frame, and a training peak that starts after it opens a job inside the hold-off, so a weak burst after a weak burst's peak job is decoded (`rx_weak_after_peak`, `burst_notice_*`, and the two-burst check of `rx_model`); a good frame is reported when its path ends, so the messages of a two-sector collision leave within 5 ms of their end flags while the third path runs on (`rx_collision_latency`, `engine_report`) |
 | First image placed and routed (83a9d3f) | seeds 1 to 4 meet every clock, dsp_clk 115.11 to 121.94 MHz against 102.4; bitstream 1,046,947 bytes |
 | Sensitivity, bit-exact against float (20 % PER, 168-bit messages, 1,008 messages a level) | ad385c3, every case within 0.5 dB: (a) both antennas -96.84 and -96.63 dBFS (+0.21 dB, 8.41 dB SNR in 25 kHz); (b) +/-1 kHz offsets +0.23 dB; (c) A down, B alone -93.99 and -93.89 dBFS (+0.10 dB); (d) A's noise 20 dB above B's +0.15 dB and no worse than B alone in either chain (-94.14 against -93.89 dBFS bit-exact); (e) -0.2 dBFS tone in another channel +0.34 dB; the image at its reset thresholds -96.69 dBFS bit-exact. Sigma 0.04 to 0.07 dB (`runs/sensitivity-ad385c3.md`) |
@@ -121,9 +118,9 @@ These are the known issues of this image. Each has its reason.
 
 | Item | State and reason |
 |---|---|
-| Complete image timing | no layout meets dsp_clk at 102.4 MHz, and none since the b181488 image reaches its 90.55 MHz there, so there is no release bitstream. The last finished layout, of 02a786f, reached det_clk 93.91 and 88.36 MHz and dsp_clk 72.64 and 78.08 MHz on seeds 3 and 6 (`runs/pnr-02a786f.md`). Seed 3's dsp_clk path ran through the time base into `utc_pending`, a flop whose LUT-driven LSR had put it 90 tiles from its logic; seed 6's through the pulse-record compare into the older record's enables. The present image takes synchronous resets of four flip-flops or fewer into logic (254 flip-flops in 218 LSR classes before, 2 after) and runs the pulse-record rule in registered steps; its layout is in `runs/pnr-838c81c.md`. Out of context, `det_top` reaches 96.32 and 108.54 MHz on seeds 1 and 2 against 102.4 (bce216e) |
-| Router and placer | router1 took 5,386 and 6,039 s on seeds 3 and 6 of 02a786f with the machine to itself, against 2,790 to 3,940 s at 1a7b911. Router2 diverged on both placements (overuse lowest at about 22,000 wires, then rising). Three of eight seeds stayed in the static placer's strict legalisation for 30 to 65 minutes, whose search for a flip-flop needs a tile of the flop's clock and LSR; the synthesis of small resets took the image's clock and LSR classes from 389 to 182. `make seeds` needs every clock met and was not run |
-| Crossing check on the routed images (DR-15) | the structure check of `make crossings` passes on the present netlist (87 crossings). `tools/cdc_check.py` on 02a786f seed 6 fails on eleven untimed rows only: the ten of earlier images (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets) and the notice queue's LUT RAM read, which nextpnr does not time (`runs/pnr-02a786f.md`) |
+| Complete image timing | dsp_clk misses its 102.4 MHz target on every layout, so there is no release bitstream. The image of record (838c81c seed 5) reaches 91.70 MHz, above the 90.55 MHz of the b181488 image, and seed 3 of the same netlist 87.80 MHz with det_clk at 82.47. Both are limited by the register bus's write into antenna A's trim settings, from `regs_a_bus` through the address decode of `u_dsp_regs` into `u_trim_a` (10.91 and 11.39 ns, 8.89 ns of it routing on seed 5); the next fix is to register the decoded write enables beside the trim unit. Seed 5's det_clk path runs from engine 1's `angle_next` into its tone store (11.23 ns). Out of context, `det_top` reaches 96.32 and 108.54 MHz on seeds 1 and 2 against 102.4 (bce216e) |
+| Router and placer | router1 took 4,442 and 5,338 s on seeds 5 and 3 of 838c81c and 5,386 and 6,039 s on seeds 6 and 3 of 02a786f, against 2,790 to 3,940 s at 1a7b911; seeds 2, 6 and 14 of 838c81c were stopped in router1 with 67,397 to 196,574 arcs left. Router2 diverged on two placements of 02a786f (overuse lowest at about 22,000 wires, then rising). Three of eight seeds of 02a786f stayed in the static placer's strict legalisation for 30 to 65 minutes; after the synthesis of small resets took the clock and LSR classes from 389 to 182, all seven seeds of the new netlists passed it. `make seeds` needs every clock met and was not run |
+| Crossing check on the routed images (DR-15) | the structure check of `make crossings` passes on the present netlist (87 crossings). `tools/cdc_check.py` on 838c81c seed 5 fails on eleven untimed rows only: the ten of earlier images (PLL lock outputs, sample-FIFO and job-FIFO LUT RAM reads, edge-clock stops and CLKDIVF resets) and the notice queue's LUT RAM read, which nextpnr does not time (`runs/pnr-838c81c.md`) |
 | Pulse records after a det reset | a record with a new pulse count that enters the unit from about four dsp_clk cycles before to two after the dsp end leaves a det-only crossing reset arrives while the older record is being sent again, so det shows the new record over the record before the replaced newest (`pulse_cross_det_release`, a known miss, also in the unit before its timing change) |
 | Pulse records against the unit before its timing change | with resets at random times, a record within about two dsp_clk cycles of a crossing reset's edge reaches det one value apart from the earlier unit, one value fewer when a det reset cuts it and one more when a holdover flip comes during the sending again (`pulse_cross_unseparated`, a known miss). The new unit equals the earlier one fed two cycles late in every det_clk cycle, and the two agree value for value when records keep 32 cycles from a reset request and 60 from its end (`pulse_cross`). Records 1 to 3 dsp_clk cycles apart are compared with the late unit and the record rule only, because the earlier unit's handshake can take another record of such a run (`pulse_cross_close_records`) |
 | Synthesis of small synchronous resets (CR-21 to CR-23) | `flow/synth.py` counts a reset class by its R net alone, so enable-over-reset flip-flops and resets used at both polarities still leave classes of one to three flip-flops on LSR (10 flip-flops in 4 classes of the image; `small_resets`, a known miss). The script ends through `os._exit`, which drops the closing lines of `yosys.log`, and it does not itself fail when it finds no synchronous flip-flop; the recipe fails without a netlist |
@@ -146,7 +143,7 @@ These are the known issues of this image. Each has its reason.
 | End notice checks | holding the notice's frame at the first good frame while the reporter is busy for a whole step is not exercised by any case; notices made after a dsp reset reach the detector and are discarded, with no case written (CR-19) |
 | CI time | the twenty-minute aim is missed: 1,747 s on an idle machine at b2472b3, 1,564 and 1,891 s beside place-and-route runs at 63a7c63 and 5885cc0. The unit, top and model stages share the machine's cores, and each has grown with the receive-side tests. The project's CI run of fc2c791 failed at 2,088 s because `sens_short` passed its 600 s time-out under that load, so every test now gets twice its time-out figure; `flow/ci.sh` fails a run past 3,600 s. Eight top-level negative runs were moved to the full-length suite |
 | Other review rows | RX-11 and RX-14 have no test yet |
-| I/O budgets | `tools/io_budget.py` on 02a786f seed 6, the last finished layout and an earlier RTL, passes every routed row (1PPS to the adc_a_clk, adc_b_clk and dsp_clk synchronizers 6.948, 5.281 and 3.373 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
+| I/O budgets | `tools/io_budget.py` on 838c81c seed 5 passes every routed row (1PPS to the adc_a_clk, adc_b_clk and dsp_clk synchronizers 6.921, 5.807 and 4.597 ns against 9.766) and fails on the RGMII receive IDDRX1F setup and hold rows, which `doc/io_budgets.rst` leaves open. The ADC SPI and MDIO budgets rest on assumed pin delays and are not read by it, and the SDIO turnaround leaves 0.23 ns between the FPGA's release (9.77 ns) and the assumed ADC drive (10 ns) |
 | Testbench | `AdcDriver::restart` still resumes the waveform where it stopped, so scenarios that restart a clock other than the corrected failover runs see the returned antenna's signal late; `dr4_lost_adc` and `adc_rejoin` do not clear `EVENTS` before the loss and may pass on a routine status packet; `rx_export_hold`'s allowances for a record cut by the reset or discarded while export is off were not exercised |
 | Map mark with both antennas down | the burst detector sees marks only through the ring words, so a mark in a frame where both antennas are down is missed |
 | Statistics block RAM, host port area | 16 DP16KD against the estimate of 6 (194 bits per stream); host port about 3,980 LUT4 against 3,000 |
