@@ -23,7 +23,7 @@ itself and up to seven layouts at once.
 | 9, 10 | not run | stopped in strict legalisation after 65 min |
 | 13 | not run | stopped in strict legalisation after 30 min |
 | 11, 12 | not run | stopped in router1 after 4,710 and 4,991 s, 78,645 and 32,384 arcs left |
-| 14 | not run | in router1, 32,857 arcs left after 2,871 s, when this record was written |
+| 14 | not run | stopped in router1 after 7,113 s, 17,289 arcs left |
 
 The placement is the same for a seed in both runs (seed 3's placer estimate is det_clk 66.41 and
 dsp_clk 48.81 MHz both times), so the first run's unfinished routes came from the machine's load.
