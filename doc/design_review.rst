@@ -1126,9 +1126,9 @@ for it exists and passes.
        without it passed every row.
      - low
      - A row with records 1 to 3 cycles apart, checked cycle by cycle
-       against the earlier unit fed two cycles late.
+       against the earlier unit fed two cycles late. The mutant fails it.
      - ``pulse_cross_close_records`` passes
-     - open
+     - closed
    * - CR-25
      - The window of ``pulse_cross_det_release`` was given as the first
        five cycles after the dsp end leaves the crossing reset, which is
